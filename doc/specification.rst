@@ -1,0 +1,443 @@
+Fermo-INB specification
+=======================
+
+Fermo-INB is an eight-channel impulse-noise blanker and equalizer for
+power-line-carrier terminals. It is one flat chip in IHP SG13G2 with its pad
+ring, clocked at 118 MHz in the core. Complex samples of up to eight channels
+arrive interleaved on a 12-bit sample port. They are stored per channel in
+blocks of 256 samples, cleaned of impulses, equalized by a complex T/2
+fractionally spaced equalizer, and repaired by reconstruction from the
+equalizer's decisions for up to three iterations. The result leaves as 20-bit
+soft symbols on a modem port, 128 symbols for every block.
+
+The ports, the configuration ring's frame and the integration rules are in
+the interface description (Fermo-INB interface). The reasons behind the sizes
+below are in the design review record (Fermo-INB design review).
+
+Data flow
+---------
+
+.. table:: Units
+   :widths: 14 10 76
+
+   =============== ========= ==========================================================
+   unit            clock     function
+   =============== ========= ==========================================================
+   ``smp_rx``      if        captures sample beats, pairs I and Q, drops orphan beats
+   ``smp_fifo``    if, core  asynchronous FIFO of 16 entries (Gray pointers)
+   ``hist_ctrl``   core      history write pointers, half states, block queue,
+                             arbitration of each history macro's single port
+   ``blk_sched``   core      block sequencing: setup, pass 0, passes 1 to 3,
+                             coefficient commits
+   ``imp_detect``  core      envelope, running mean and mean-square, thresholds
+   ``blanker``     core      erasing and clipping, working buffer and erasure map writes
+   ``fse_eq``      core      complex T/2 equalizer with ``EQ_TAPS`` taps
+   ``slicer``      core      QPSK and 16-QAM decisions, soft symbols
+   ``recon``       core      reconstruction of blanked samples through the channel estimate
+   ``fmt_tx``      core, if  symbol read-out, asynchronous FIFO, modem beats
+   ``cfg_ring``    ring, core configuration ring, shadow registers, commits, status
+   ``mbist``       core      March test of the twelve macros through their BIST ports
+   =============== ========= ==========================================================
+
+A sample pair (I, Q and channel tag) is written by ``hist_ctrl`` into the
+history macro of its channel. Each history macro holds two halves of 256
+words, and a channel fills its halves alternately. A full half is a block.
+Blocks are processed one at a time, in the order in which their halves became
+full, and their symbols leave in the same order.
+
+A block is processed in a setup step and up to four passes over its 256
+samples, one sample per core cycle:
+
+#. Setup loads the channel's configuration, its eight coefficient words, its
+   detector statistics and the context that the channel's previous block left.
+#. Pass 0 reads the block from the history half, runs the impulse detector and
+   the blanker, and writes working buffer A and the erasure map. The history
+   half is then free for symbols.
+#. Passes 1 to ``ITER`` read one working buffer and the erasure map, equalize,
+   slice and reconstruct. Pass 1 reads A and writes B, pass 2 reads B and
+   writes A. The last pass writes no working buffer. Instead it writes the 128
+   soft symbols into words 0 to 127 of the block's history half and the
+   context into words 240 to 255.
+
+The formatter then reads the 128 symbols and sends each as an I beat and a Q
+beat on the modem port.
+
+Number formats
+--------------
+
+All values are two's complement unless marked unsigned. A right shift of a
+signed value is arithmetic, so it rounds toward minus infinity.
+``sat_n(v)`` clamps ``v`` to the range of an ``n``-bit signed number.
+
+.. table:: Word formats
+
+   ====================== ===================================================================
+   word                   bits
+   ====================== ===================================================================
+   history, raw sample    ``[23:12]`` I, ``[11:0]`` Q (12 bits each), ``[31:24]`` zero
+   history, symbol ``k``  ``[20]`` rel, ``[19:10]`` soft I, ``[9:0]`` soft Q, ``[31:21]`` zero
+   working buffer         ``[31:16]`` I, ``[15:0]`` Q (16 bits each)
+   erasure map            ``[0]`` blanked, ``[1]`` erased, ``[2]`` clipped, ``[31:3]`` zero
+   coefficient word ``j`` ``[15:0]`` w I, ``[31:16]`` w Q, ``[47:32]`` h I, ``[63:48]`` h Q
+   ====================== ===================================================================
+
+Channel ``c`` owns coefficient words ``8c`` to ``8c+7``. Word ``j`` holds
+equalizer tap ``w_j`` (used for ``j < EQ_TAPS``) and channel-estimate tap
+``h_j``. The equalizer taps are in units of 2^-14. The channel-estimate taps
+are already scaled by the slicer amplitude, in working-buffer units times 4.
+
+Per-channel configuration
+-------------------------
+
+Each channel has one 64-bit configuration word, written through the ring.
+
+.. table:: Configuration word
+
+   ========= ============= ============================================================
+   bits      name          meaning
+   ========= ============= ============================================================
+   0         ``MOD``       0 QPSK, 1 16-QAM
+   2:1       ``ITER``      iterations 1 to 3; 0 acts as 1
+   5:3       ``DDELAY``    decision delay ``D`` in samples, 0 to 7
+   8:6       ``SOFT_SHIFT`` right shift from equalizer output to soft symbol
+   9         ``ERASE_EN``  erasing enabled
+   10        ``CLIP_EN``   clipping enabled
+   11        reserved      write 0
+   19:12     ``KE``        erase threshold factor, unsigned 4.4
+   27:20     ``KC``        clip threshold factor, unsigned 4.4
+   35:28     ``KL``        clip level factor, unsigned 4.4
+   47:36     ``EMIN``      smallest envelope that can be an outlier, unsigned, also the
+                           lowest clip level
+   61:48     ``AMP``       slicer amplitude ``A`` in working-buffer units, unsigned
+   63:62     reserved      write 0
+   ========= ============= ============================================================
+
+All fields are zero after ``ring_rst_n``. That setting passes samples
+unchanged through pass 0 and runs one iteration with QPSK decisions.
+
+The configuration of a block is the one that the core holds at the start of
+its setup. It does not change while the block is processed.
+
+Pass 0: detector and blanker
+----------------------------
+
+Each channel has detector statistics ``M`` (running mean of the envelope,
+unsigned, 21 bits, 8 fraction bits) and ``P`` (running mean of the squared
+envelope, unsigned, 29 bits, 4 fraction bits). Both are zero after
+``core_rst_n``. Let ``S_0`` be the channel's statistics at setup and ``S_j``
+the statistics after samples 0 to ``j-1`` of the block. At the end of pass 0,
+``S_256`` is stored as the channel's statistics.
+
+For sample ``n`` (``I``, ``Q`` of 12 bits) the thresholds come from
+``(M, P) = S_max(0, n-8)``. The lag of eight samples lets the threshold
+pipeline stay out of the one-cycle accumulator loop. Because the lag counts
+samples of the block, a block never sees another channel's statistics.
+
+::
+
+   e      = |I| + |Q|                                  (13 bits, unsigned)
+   Terase = (P * KE) >> 8
+   Tclip  = (P * KC) >> 8
+   C      = min(2047, max(EMIN, (M * KL) >> 12))
+   Ic     = min(C, max(-C, I)),  Qc = min(C, max(-C, Q))
+
+   if ERASE_EN and e > EMIN and e*e > Terase:   out = (0, 0),   erased
+   elif CLIP_EN and e > EMIN and e*e > Tclip:   out = (Ic, Qc), clipped
+   else:                                        out = (I, Q)
+
+   ec     = |Ic| + |Qc|
+   M'     = M + (((ec << 8) - M) >> 5)
+   P'     = P + (((ec*ec << 4) - P) >> 5)
+
+The statistics are always updated with the clipped sample, whatever the
+outcome, so that a channel whose level rises sharply recovers in a few time
+constants of 32 samples. ``EMIN`` is the clip level's floor, so statistics that
+start at zero grow.
+
+Pass 0 writes working buffer A word ``n`` as ``(out_I << 2, out_Q << 2)`` and
+erasure map word ``n`` with ``blanked = erased or clipped``.
+
+Passes 1 to 3: equalizer, slicer, reconstruction
+------------------------------------------------
+
+In pass ``p`` let ``x[n]`` be the working-buffer sample ``n`` that the pass
+reads, and ``b[n]`` the blanked bit of the erasure map. For ``n < 0`` both
+come from the context (below). ``N`` is ``EQ_TAPS``.
+
+Equalizer
+~~~~~~~~~
+
+Symbol ``k`` (0 to 127) is computed from the window that ends at sample
+``2k+1``::
+
+   accI = sum over j = 0..N-1 of  wI_j * xI[2k+1-j] - wQ_j * xQ[2k+1-j]
+   accQ = sum over j = 0..N-1 of  wI_j * xQ[2k+1-j] + wQ_j * xI[2k+1-j]
+   yI   = sat16(accI >> 14),  yQ = sat16(accQ >> 14)
+
+No window reaches past the last sample of the block. The sums are exact, so
+any factorisation of the complex products gives the same result.
+
+Slicer
+~~~~~~
+
+Each component ``v`` of ``y`` is decided with ``A = AMP``:
+
+* QPSK: level ``+1`` if ``v >= 0``, else ``-1``.
+* 16-QAM: ``+3`` if ``v >= 2A``, ``+1`` if ``0 <= v < 2A``, ``-1`` if
+  ``-2A <= v < 0``, ``-3`` if ``v < -2A``.
+
+The soft symbol is ``sI = sat10(yI >> SOFT_SHIFT)``, ``sQ = sat10(yQ >>
+SOFT_SHIFT)``. Its reliability flag ``rel`` is set when any sample of its
+window was blanked in pass 0, that is when ``b[2k+1-j]`` is set for some ``j``
+in ``0..N-1``.
+
+A level is coded in two bits: ``00`` for ``+1``, ``01`` for ``+3``, ``10`` for
+``-1`` and ``11`` for ``-3``.
+
+Reconstruction
+~~~~~~~~~~~~~~
+
+The decision of symbol ``k`` stands at sample position ``m = 2k+1-D``. Let
+``L(m)`` be the complex level of the decision at position ``m`` for ``-3 <= k
+<= 127``, the context's decisions for ``k < 0``, and zero at every other
+position. For every sample ``n`` from 0 to 255::
+
+   sumI = sum over i = 0..7 of  hI_i * LI(n-i) - hQ_i * LQ(n-i)
+   sumQ = sum over i = 0..7 of  hI_i * LQ(n-i) + hQ_i * LI(n-i)
+   r[n] = (sat16(sumI >> 2), sat16(sumQ >> 2))
+   out[n] = r[n] if b[n] else x[n]
+
+The decisions come from the same pass. A sample can be written back once the
+decision at position ``n`` is known, ``D`` samples after it was read. For
+``n > 255 - D`` the positions past symbol 127 count as zero, so the last
+``D`` samples of a block are reconstructed from fewer decisions. This is
+listed as an open point in the design review record.
+
+Passes 1 and 2 (when they are not the last) write ``out[n]`` to the other
+working buffer at word ``n``. The erasure map is not changed after pass 0.
+
+Context
+~~~~~~~
+
+The last pass leaves the context for the channel's next block in words 240 to
+255 of the block's history half:
+
+.. table:: Context words
+
+   ========= ===================================================================
+   word      content
+   ========= ===================================================================
+   240 + i   ``out[242+i]`` of the last pass, in working-buffer format, i = 0..13
+   254       ``[13:0]`` blanked bits ``b[242..255]``, bit ``i`` for sample ``242+i``
+   255       level codes of symbols 125, 126, 127 of the last pass: ``[1:0]`` I and
+             ``[3:2]`` Q of symbol 125, ``[7:4]`` symbol 126, ``[11:8]`` symbol 127
+   ========= ===================================================================
+
+The next block of the channel reads these words in its setup from the other
+half. Context sample ``-14+i`` is word ``240+i``, and decisions ``k = -3,
+-2, -1`` are symbols 125, 126 and 127. Every pass of the block starts from the
+same context. When the channel has no valid context (after ``core_rst_n``,
+after a dropped block, or for its first block) all context values are zero.
+
+Block order, halves and history arbitration
+-------------------------------------------
+
+Each history half is in one of four states:
+
+.. table:: History half states
+
+   ========== ======================================================= ====================================
+   state      meaning                                                 leaves when
+   ========== ======================================================= ====================================
+   ``FREE``   may be written by the FIFO                              its word 255 is written: ``QUEUED``
+   ``QUEUED`` a full block waiting in the block queue                 the scheduler takes it: ``BUSY``
+   ``BUSY``   the block is processed                                  its last pass ends: ``UNSENT``,
+                                                                      or it is dropped: ``FREE``
+   ``UNSENT`` its symbols wait for the formatter                      the formatter has read symbol 127:
+                                                                      ``FREE``
+   ========== ======================================================= ====================================
+
+A channel writes its samples into its current half, word after word. When
+word 255 is written, the half is queued and the channel moves to its other
+half. FIFO writes into a half that is not ``FREE`` are held back, and so are
+writes to words 240 to 255 of a half whose context the channel's next block
+has not yet read. A held write stops the FIFO, which fills and drops
+``smp_ready``. Nothing is overwritten. With a formatter stall the design
+absorbs, at full rate, the 16 FIFO entries and the free words of every
+channel's current half before ``smp_ready`` falls.
+
+Each history macro has one port. Three requesters can meet on it in a cycle,
+and they are served in this order:
+
+#. the FIFO write,
+#. the block engine (setup context read, pass 0 read, last-pass symbol and
+   context writes),
+#. the formatter read.
+
+``hist_ctrl`` announces every FIFO write one cycle ahead. The engine stalls
+its whole pipeline in a cycle in which the FIFO writes its channel's macro,
+and the formatter waits until it is served. A read and a write never meet on
+one word, because each word belongs to one state of one half.
+
+Block schedule
+--------------
+
+.. table:: Cycle budget of one block with three iterations
+
+   ====================================================== =============
+   step                                                   core cycles
+   ====================================================== =============
+   setup (configuration, 8 coefficient words, 16 context
+   words, statistics)                                     30
+   pass 0: 256 reads, FIFO-write stalls, pipeline drain   256 + 8 + 10
+   passes 1 to 3: 256 reads and a drain of at most 20     3 x 276
+   total, against the requirement of 1,150                1,132
+   ====================================================== =============
+
+Eight channels at 2.5 MS/s bring a block every 1,510 core cycles on average,
+so the engine keeps 25% in hand at the budget. The figure ``block_cycles`` is
+measured at the modem port: the longest interval between the first beats of
+consecutive blocks while blocks wait back to back, or the whole latency of a
+block that waited for no other, whichever is larger.
+
+A sample's trip from working-buffer read to write-back takes at most 20
+cycles: macro access and output register 2, alignment up to ``D`` 7,
+multiply 2, adder tree 2, two-phase accumulate 1, slicer 1, reconstruction 2,
+merge and write 2. The equalizer has ``ceil(EQ_TAPS/2)`` complex multipliers
+of three real multipliers each. Even taps are summed in one cycle and odd
+taps in the next, giving one symbol every two cycles.
+
+Coefficients
+------------
+
+A coefficient commit through the ring carries all eight words of one channel.
+The core writes them into ``u_coef`` in one burst of eight cycles, which the
+scheduler keeps clear of any setup. A block therefore uses either the old set
+or the new one: the new one exactly when the burst ends before its setup
+starts.
+
+Each channel has a coefficient-valid bit, cleared by ``core_rst_n`` and set
+by a completed burst. A burst that a reset interrupts leaves the bit clear.
+A block whose channel has no valid set is dropped whole: its half becomes
+``FREE``, no symbols are sent, the channel's context becomes invalid and the
+dropped-block counter counts it. After every ``core_rst_n`` the host must
+commit each channel's coefficients again.
+
+Clocks
+------
+
+.. table:: Clocks
+
+   ============ =========== ==================== ====================================
+   clock        period      source               drives
+   ============ =========== ==================== ====================================
+   ``core_clk`` 8.474 ns    north pad            core units, all twelve macros, BIST
+   ``if_clk``   20 ns       north pad, mid-side  sample and modem ports
+   ``ring_clk`` 100 ns      north pad            configuration ring
+   ============ =========== ==================== ====================================
+
+The clocks are mutually asynchronous. In scan shift mode each is driven from
+its own pin at 25 MHz. Memory BIST runs on ``core_clk`` at 118 MHz.
+Unit clock gates are ``sg13g2_slgcp_1`` cells behind ``inb_clock_gate``, forced
+on by ``test_mode``. The core clock trunk from its pad to the first branch is
+routed at twice minimum width.
+
+Crossings
+---------
+
+.. table:: Clock-domain crossings
+
+   ================================ ============ ==========================================
+   crossing                         domains      scheme
+   ================================ ============ ==========================================
+   sample FIFO                      if to core   Gray pointers, 2-flop synchronizers
+   symbol FIFO                      core to if   Gray pointers, 2-flop synchronizers
+   configuration copy               ring to core toggle handshake, shadow held stable
+   coefficient commit               ring to core toggle handshake, shadow held stable
+   status snapshot                  core to ring toggle handshake, snapshot held stable
+   ``bist_mode``                    pin to core  2-flop synchronizer
+   resets                           pin to each  ``inb_reset_sync``
+   ================================ ============ ==========================================
+
+Resets
+------
+
+Each reset is active low, asserts asynchronously for the logic of its own
+domain and releases through its own ``inb_reset_sync`` (two stages).
+``test_mode`` bypasses the synchronizers. Every clock must run while any reset
+is asserted.
+
+The two FIFOs between the interface and the core form one crossing unit, and
+the ring-core handshakes another. Each unit is reset as a whole in this order:
+
+#. A reset of domain X isolates X's side of the unit at once (no push, pop or
+   toggle; the port of X is not ready).
+#. Domain Y sees X's reset through a two-stage synchronizer, so Y's side is
+   isolated on a Y clock edge and no register of Y changes asynchronously.
+#. Each side clears its pointers, synchronized copies and toggles only when
+   it sees, through a synchronizer, that the other side is isolated too.
+#. Each side runs again when its own domain is out of reset and it no longer
+   sees the other side's reset.
+
+.. table:: Effect of each reset alone
+
+   ================ ===================================================================
+   reset            effect
+   ================ ===================================================================
+   ``if_rst_n``     drops the sample FIFO's contents, a held I beat and the symbol FIFO's
+                    contents; both ports stop; history write pointers, blocks and the
+                    formatter's read position are kept, so a symbol already in the
+                    symbol FIFO is lost but none is sent twice
+   ``core_rst_n``   clears history pointers, half states, the block queue, the engine,
+                    detector statistics, contexts and coefficient-valid bits, counters
+                    and BIST state; both FIFOs and the beat phases of both ports
+                    restart; the configuration is copied again from the ring's shadow
+   ``ring_rst_n``   clears the ring's shift register, shadows and status copy; the core
+                    keeps its configuration; a coefficient commit that has not finished
+                    leaves that channel's coefficient-valid bit clear
+   ================ ===================================================================
+
+Every reset's minimum length is 1.0 us (10 ``ring_clk``, 50 ``if_clk`` and 118
+``core_clk`` cycles). That covers two synchronizer delays of the slowest clock
+in each direction of every unit's handshake, plus a margin of a factor of two.
+
+Memory BIST
+-----------
+
+BIST starts on a rising ``bist_mode``, seen through a two-flop synchronizer.
+``mbist`` then:
+
+#. drops ``smp_ready`` and stops FIFO writes into history,
+#. lets the scheduler finish the block in work and stops the formatter after
+   its current symbol,
+#. forces every functional ``A_MEN`` low,
+#. tests the macros in eight groups, each group one history macro with at
+   most two others: {``u_hist_0``, ``u_wb_0``}, {``u_hist_1``, ``u_wb_1``},
+   {``u_hist_2``, ``u_ers``}, {``u_hist_3``, ``u_coef``}, then ``u_hist_4`` to
+   ``u_hist_7`` alone,
+#. raises ``bist_done``, with ``bist_fail`` set if any read differed.
+
+For each group the test is March C- over every word with background all zeros
+(element order: up write 0; up read 0 write 1; up read 1 write 0; down read 0
+write 1; down read 1 write 0; down read 0). ``A_MEN`` and ``A_BIST_MEN`` are
+low for at least one cycle before and after every edge of ``A_BIST_EN``, as
+the macro datasheet requires. BIST destroys the memory contents, so the core
+stays idle with both ports not ready until ``core_rst_n``. The host then
+reloads the coefficients.
+
+Test
+----
+
+All flip-flops become scan flip-flops. Two chains, balanced within 5%, start
+at ``scan_in[1:0]`` and end at ``scan_out[1:0]`` on the south pins. Chain 0
+holds core flip-flops, chain 1 the remaining core flip-flops followed by the
+interface and ring domains, with a lockup latch (``sg13g2_dllrq_1``) at each
+change of clock. No chain ends on a synchronizer's first stage.
+``test_mode`` bypasses the reset synchronizers and forces the clock gates on.
+
+Sizing
+------
+
+``EQ_TAPS`` sets the equalizer and with it most of the logic. It may be 4 to
+8. The value is chosen after synthesis to bring the chip nearest to 31,000
+cells. Throughput does not depend on it.
