@@ -1,0 +1,3 @@
+--timescale 1ns/1ps
+rtl/blanker.sv
+tests/unit/blanker_tb.sv

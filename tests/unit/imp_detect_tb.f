@@ -1,0 +1,3 @@
+--timescale 1ns/1ps
+rtl/imp_detect.sv
+tests/unit/imp_detect_tb.sv
