@@ -150,12 +150,14 @@ samples of the block, a block never sees another channel's statistics.
    P'     = P + (((ec*ec << 4) - P) >> 5)
 
 The statistics are always updated with the clipped sample, whatever the
-outcome, so that a channel whose level rises sharply recovers in a few time
+outcome and whether or not ``CLIP_EN`` is set, so that a channel whose level rises sharply recovers in a few time
 constants of 32 samples. ``EMIN`` is the clip level's floor, so statistics that
 start at zero grow.
 
 Pass 0 writes working buffer A word ``n`` as ``(out_I << 2, out_Q << 2)`` and
-erasure map word ``n`` with ``blanked = erased or clipped``.
+erasure map word ``n`` with ``blanked = erased or clipped``. A sample that
+takes the clip branch counts as clipped even when clipping leaves it
+unchanged.
 
 Passes 1 to 3: equalizer, slicer, reconstruction
 ------------------------------------------------
@@ -230,14 +232,22 @@ The last pass leaves the context for the channel's next block in words 240 to
    240 + i   ``out[242+i]`` of the last pass, in working-buffer format, i = 0..13
    254       ``[13:0]`` blanked bits ``b[242..255]``, bit ``i`` for sample ``242+i``
    255       level codes of symbols 125, 126, 127 of the last pass: ``[1:0]`` I and
-             ``[3:2]`` Q of symbol 125, ``[7:4]`` symbol 126, ``[11:8]`` symbol 127
+             ``[3:2]`` Q of symbol 125, ``[5:4]`` I and ``[7:6]`` Q of symbol 126,
+             ``[9:8]`` I and ``[11:10]`` Q of symbol 127
    ========= ===================================================================
 
 The next block of the channel reads these words in its setup from the other
 half. Context sample ``-14+i`` is word ``240+i``, and decisions ``k = -3,
 -2, -1`` are symbols 125, 126 and 127. Every pass of the block starts from the
 same context. When the channel has no valid context (after ``core_rst_n``,
-after a dropped block, or for its first block) all context values are zero.
+after a dropped block, or for its first block) no words are read and all
+sixteen context words count as zero. The samples and blanked bits are then
+zero, and the three decisions have code ``00``, level ``+1``.
+
+With windows that end at sample ``2k+1``, only context samples -6 to -1 reach
+an output for 8 taps, and a context decision matters only while its position
+lies within eight samples of sample 0. The context keeps 14 samples so that
+its layout does not depend on ``EQ_TAPS`` or ``D``.
 
 Block order, halves and history arbitration
 -------------------------------------------
@@ -318,9 +328,10 @@ starts.
 
 Each channel has a coefficient-valid bit, cleared by ``core_rst_n`` and set
 by a completed burst. A burst that a reset interrupts leaves the bit clear.
-A block whose channel has no valid set is dropped whole: its half becomes
-``FREE``, no symbols are sent, the channel's context becomes invalid and the
-dropped-block counter counts it. After every ``core_rst_n`` the host must
+A block whose channel has no valid set is dropped whole at the start of its
+setup: its half becomes ``FREE``, no pass runs, no symbols are sent, the
+detector statistics are unchanged, the channel's context becomes invalid and
+the dropped-block counter counts it. After every ``core_rst_n`` the host must
 commit each channel's coefficients again.
 
 Clocks
