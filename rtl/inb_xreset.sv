@@ -1,0 +1,95 @@
+module inb_xreset (
+  // each raw reset is also sampled as data by the other side's synchronizer
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic a_clk,
+  input  logic a_rst_n,
+  input  logic b_clk,
+  input  logic b_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic test_mode,
+  output logic a_hold,
+  output logic a_clear,
+  output logic b_hold,
+  output logic b_clear
+);
+
+  logic a_own_n;
+  logic b_own_n;
+  logic a_sees_b_run;
+  logic b_sees_a_run;
+  logic a_hold_q;
+  logic b_hold_q;
+  logic a_sees_b_hold;
+  logic b_sees_a_hold;
+
+  // own reset, asserted at once
+  inb_reset_sync u_a_reset (
+    .clk        (a_clk),
+    .rst_n      (a_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (a_own_n)
+  );
+
+  inb_reset_sync u_b_reset (
+    .clk        (b_clk),
+    .rst_n      (b_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (b_own_n)
+  );
+
+  // other side's reset
+  inb_sync u_a_watch (
+    .clk   (a_clk),
+    .rst_n (a_own_n),
+    .d     (b_rst_n),
+    .q     (a_sees_b_run)
+  );
+
+  inb_sync u_b_watch (
+    .clk   (b_clk),
+    .rst_n (b_own_n),
+    .d     (a_rst_n),
+    .q     (b_sees_a_run)
+  );
+
+  // hold
+  always_ff @(posedge a_clk or negedge a_own_n) begin
+    if (!a_own_n) begin
+      a_hold_q <= 1'b1;
+    end else begin
+      a_hold_q <= !a_sees_b_run;
+    end
+  end
+
+  always_ff @(posedge b_clk or negedge b_own_n) begin
+    if (!b_own_n) begin
+      b_hold_q <= 1'b1;
+    end else begin
+      b_hold_q <= !b_sees_a_run;
+    end
+  end
+
+  // other side's hold
+  // These two run without reset. A reset of their own side must not hide the
+  // other side's hold, or that side could leave its reset without clearing.
+  inb_sync u_a_peer (
+    .clk   (a_clk),
+    .rst_n (1'b1),
+    .d     (b_hold_q),
+    .q     (a_sees_b_hold)
+  );
+
+  inb_sync u_b_peer (
+    .clk   (b_clk),
+    .rst_n (1'b1),
+    .d     (a_hold_q),
+    .q     (b_sees_a_hold)
+  );
+
+  // outputs, straight from the pins in test mode
+  assign a_hold = test_mode ? !(a_rst_n && b_rst_n) : a_hold_q;
+  assign b_hold = test_mode ? !(a_rst_n && b_rst_n) : b_hold_q;
+  assign a_clear = test_mode ? a_hold : a_hold_q && a_sees_b_hold;
+  assign b_clear = test_mode ? b_hold : b_hold_q && b_sees_a_hold;
+
+endmodule
