@@ -30,18 +30,21 @@ module recon (
   logic       shift;
   logic [4:0] decision [4];
 
-  assign decision_position = position[0] ^ cfg_q[3];
   assign newest = {sym_valid, sym_code};
   assign shift = sym_valid || (align_valid && decision_position);
 
+  // sample 0 is a decision position when D is odd
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
+      decision_position <= 1'b0;
     end else if (en) begin
       if (pass_start) begin
         position <= '0;
+        decision_position <= cfg_q[3];
       end else if (align_valid) begin
         position <= position + 8'd1;
+        decision_position <= !decision_position;
       end
     end
   end
