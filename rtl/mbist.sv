@@ -159,11 +159,8 @@ module mbist (
               element <= element + 1'b1;
             end
           end
-          if (step) begin
-            second <= 1'b0;
-          end else begin
-            second <= 1'b1;
-          end
+          second <= !step;
+          // the address stays put where the direction turns and after the last element
           if (step && !(element_end && (element == 3'd2 || element == 3'd5))) begin
             if (descending) begin
               address <= address - 1'b1;
