@@ -119,8 +119,8 @@ readback image comes out with bit 0 first.
    1027          commit                                       write     0
    1031:1028     reserved                                     write 0   0
    1039:1032     coefficient-valid bits, bit per channel      read      core status
-   1040          coefficient commit busy                      read      core status
-   1041          configuration copy busy                      read      core status
+   1040          coefficient commit busy                      read      ring status
+   1041          configuration copy busy                      read      ring status
    1042          update ignored since the last capture        read      ring status, cleared by capture
    1043          ``bist_done``                                read      core status
    1044          ``bist_fail``                                read      core status
@@ -135,8 +135,12 @@ An update copies the eight configuration words into the ring's shadow and
 starts a copy into the core. With commit set, it also copies the staged
 coefficients and their channel into the coefficient shadow and starts a
 commit. An update that arrives while a copy or a commit is still busy is
-ignored and sets bit 1042. A configuration copy finishes within 1 us, and a
-commit within 2 us. The host can read the busy bits, or wait that long.
+ignored and sets bit 1042, and so does an update while the ring side of the
+crossing is held by a reset. A configuration copy finishes within 1 us, and a
+commit within 2 us. The busy bits come from the ring side's own handshake
+state, so a capture that shows both clear guarantees that the next update is
+taken. While the ring side is held, a capture leaves the ring unchanged and
+shifting goes on.
 
 Core status reaches the ring through a continuous snapshot handshake and is at
 most 1 us old when captured. All counters are cleared by ``core_rst_n``.

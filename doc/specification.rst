@@ -241,8 +241,9 @@ half. Context sample ``-14+i`` is word ``240+i``, and decisions ``k = -3,
 -2, -1`` are symbols 125, 126 and 127. Every pass of the block starts from the
 same context. When the channel has no valid context (after ``core_rst_n``,
 after a dropped block, or for its first block) no words are read and all
-sixteen context words count as zero. The samples and blanked bits are then
-zero, and the three decisions have code ``00``, level ``+1``.
+context samples and blanked bits count as zero. The three context decisions
+count as level zero, which no level code expresses, so the engine passes a
+context-valid flag to the reconstruction.
 
 With windows that end at sample ``2k+1``, only context samples -6 to -1 reach
 an output for 8 taps, and a context decision matters only while its position

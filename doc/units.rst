@@ -152,6 +152,7 @@ after ``pass_start``.
    ``ctx_x``             sched, eq/recon  448    context samples -14 to -1, working-buffer format
    ``ctx_b``             sched, eq/recon  14     their blanked bits
    ``ctx_d``             sched, recon     12     level codes of decisions -3 to -1
+   ``ctx_valid``         sched, recon     1      context valid; when low, decisions -3 to -1 are zero
    ``coef_q``            sched, eq/recon  512    the block's eight coefficient words
    ``cfg_q``             sched, all       64     the block's configuration word
    ``in_valid``          sched, eq        1      sample ``in_n`` is presented
@@ -169,6 +170,25 @@ after ``pass_start``.
 
 The signals between ``fse_eq``, ``slicer`` and ``recon`` are their own. Every
 symbol and every repaired sample leaves exactly once per pass, in order.
+
+``pass_start`` acts only in a cycle with ``en`` high. The 256 samples follow
+in consecutive enabled cycles without gaps, and ``in_n`` counts 0 to 255,
+because its bit 0 selects the equalizer's tap phase. An output is taken only
+in a cycle where both ``en`` and its valid are high.
+
+.. table:: Pass pipeline latency in enabled cycles
+
+   ======================================== =================
+   from, to                                 cycles
+   ======================================== =================
+   ``in_valid`` of n, ``out_valid`` of n    ``D + 8``
+   ``in_valid`` of 2k+1, ``sym_valid`` of k 6
+   ======================================== =================
+
+With the macro read (2) and the merge and write (2), a sample's trip is
+``D + 12`` cycles, at most 19 against the budget of 20. The stages are input
+line 1, multiply 2, adder tree 1, two-phase accumulate 1, slicer 1 and
+reconstruction 2, with the alignment taken from a tap of the sample line.
 
 Pass 0 runs through ``imp_detect`` and ``blanker`` with the same ``en``,
 ``pass_start`` and input stream (``in_x`` is then the raw history word). The

@@ -67,12 +67,12 @@ def unpack_coefficients(words):
     return w, h
 
 
-# an invalid context is all-zero words, so its decision codes 00 read as level +1
+# an invalid context has zero decisions, which no level code can express
 class Context:
     def __init__(self, samples=None, bits=None, levels=None):
         self.samples = samples or [(0, 0)] * CONTEXT
         self.bits = bits or [0] * CONTEXT
-        self.levels = levels or [(1, 1)] * 3
+        self.levels = levels or [(0, 0)] * 3
 
 
 # detector and blanker
