@@ -1,0 +1,14 @@
+--timescale 1ns/1ps
++define+FUNCTIONAL
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+rtl/inb_sram_256x32.sv
+rtl/inb_sram_64x64.sv
+rtl/imp_detect.sv
+rtl/blanker.sv
+rtl/fse_eq.sv
+rtl/slicer.sv
+rtl/recon.sv
+rtl/blk_sched.sv
+tests/unit/blk_sched_tb.sv
