@@ -1,0 +1,56 @@
+source /opt/signoff/sdc.tcl
+
+# board
+set_load 5.0 [all_outputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# sample port
+set if_edge [at_mean_arrival if_clk]
+set sample_inputs [get_ports {smp_data[*] smp_chan[*] smp_valid}]
+set_input_delay {*}$if_edge -min 2.0 $sample_inputs
+set_input_delay {*}$if_edge -max 13.0 $sample_inputs
+set_output_delay {*}$if_edge -min 0.0 [get_ports smp_ready]
+set_output_delay {*}$if_edge -max 13.0 [get_ports smp_ready]
+
+# modem port
+set modem_outputs [get_ports {mdm_data[*] mdm_chan[*] mdm_rel mdm_valid}]
+set_input_delay {*}$if_edge -min 0.0 [get_ports mdm_ready]
+set_input_delay {*}$if_edge -max 9.0 [get_ports mdm_ready]
+set_output_delay {*}$if_edge -min 0.0 $modem_outputs
+set_output_delay {*}$if_edge -max 9.0 $modem_outputs
+
+# configuration ring
+set ring_edge [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_sdi ring_capture ring_update}]
+set_input_delay {*}$ring_edge -min 0.0 $ring_inputs
+set_input_delay {*}$ring_edge -max 50.0 $ring_inputs
+set_output_delay {*}$ring_edge -min 0.0 [get_ports ring_sdo]
+set_output_delay {*}$ring_edge -max 50.0 [get_ports ring_sdo]
+
+# BIST status
+set core_edge [at_mean_arrival core_clk]
+set bist_outputs [get_ports {bist_done bist_fail}]
+set_output_delay {*}$core_edge -min 0.0 $bist_outputs
+set_output_delay {*}$core_edge -max 1.0 $bist_outputs
+
+# scan chains, read by the tester
+set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_edge -max 10.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$core_edge -max 10.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[1]}]
+set_output_delay {*}$ring_edge -max 10.0 [get_ports {scan_out[1]}]
+
+# core_rst_n asserts asynchronously and is released through its own synchronizer, bounded to the core period
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
+# if_rst_n asserts asynchronously and is released through its own synchronizer, bounded to the interface period
+set_max_delay -ignore_clock_latency -from [get_ports if_rst_n] $if_period
+# ring_rst_n asserts asynchronously and is released through its own synchronizer, bounded to the ring period
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_period
+# the resets are asynchronous to every clock, so hold is not timed
+set_false_path -hold -from [get_ports {core_rst_n if_rst_n ring_rst_n}]
+
+# bist_mode is an asynchronous request into a two-flop synchronizer, bounded to one core period
+set_max_delay -ignore_clock_latency -from [get_ports bist_mode] $core_period
+# bist_mode is asynchronous to the core clock, so hold is not timed
+set_false_path -hold -from [get_ports bist_mode]

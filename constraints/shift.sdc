@@ -1,0 +1,14 @@
+set core_period 40.0
+set if_period 40.0
+set ring_period 40.0
+set core_setup_uncertainty 0.5
+set slow_setup_uncertainty 0.5
+source constraints/clocks.sdc
+
+# test_mode is high in shift mode, so clock gates are forced on and reset synchronizers are bypassed
+set_case_analysis 1 [get_ports test_mode]
+# scan_en is high in shift mode, so every scan flop takes its scan input
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/ports.sdc
+
