@@ -1,0 +1,15 @@
+module inb_clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_mode,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_gate (
+    .CLK  (clk),
+    .GATE (en),
+    .SCE  (test_mode),
+    .GCLK (gclk)
+  );
+
+endmodule
