@@ -1,0 +1,7 @@
+--timescale 1ns/1ps
++define+FUNCTIONAL
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+rtl/inb_sram_512x32.sv
+rtl/hist_ctrl.sv
+tests/unit/hist_ctrl_tb.sv
