@@ -1,0 +1,29 @@
+source flow/supply.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+}
+
+set site_width 0.48
+set row_height 3.78
+set core_side [snap_up [expr {sqrt(($::env(CELL_AREA_ESTIMATE) + $macro_area) / ($::env(UTILIZATION) / 100.0))}] $site_width]
+
+set ring_width [ring_width $core_side]
+set pad_offset [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)}]
+set margin [expr {$pad_offset + $::env(IO_LENGTH) + $::env(PAD_RING_GAP) + [ring_band $ring_width]}]
+set core_x [snap_up $margin $site_width]
+set core_y [snap_up $margin $row_height]
+set die_side [snap_up [expr {$core_side + 2.0 * max($core_x, $core_y)}] $site_width]
+
+set ::env(DIE_AREA) "0 0 $die_side $die_side"
+set ::env(CORE_AREA) "$core_x $core_y [expr {$core_x + $core_side}] [expr {$core_y + $core_side}]"
+
+puts [format "floorplan: macros %.0f um2, cells %.0f um2 at %s%%, core side %.2f um, ring %.1f um, die side %.2f um, pad rows %.1f um in" \
+  $macro_area $::env(CELL_AREA_ESTIMATE) $::env(UTILIZATION) $core_side $ring_width $die_side $pad_offset]
