@@ -500,9 +500,6 @@ module blk_sched #(
         if (second_index[3:0] == 4'd14) begin
           context_b <= stream_word[13:0];
         end
-        if (second_index[3:0] == 4'd15) begin
-          context_d <= stream_word[11:0];
-        end
       end
       if (last_pass && out_valid) begin
         for (int i = 0; i < 14; i++) begin
@@ -517,6 +514,18 @@ module blk_sched #(
             context_b[i] <= in_b;
           end
         end
+      end
+    end
+  end
+
+  // the decision codes are reset, so that a channel without context never
+  // feeds unknown codes into the reconstruction's masked terms
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      context_d <= 12'd0;
+    end else if (en) begin
+      if (second_valid && second_index == 9'd271) begin
+        context_d <= stream_word[11:0];
       end
       if (last_pass && sym_valid) begin
         for (int i = 0; i < 3; i++) begin

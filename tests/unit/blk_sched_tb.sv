@@ -424,7 +424,13 @@ module blk_sched_tb;
   task automatic offer_block(input int chan);
     int half;
     int quiet;
+    int loud;
     quiet = ($urandom_range(1) || !context_valid[chan]) ? 6 : 0;
+    loud = 0;
+    if (!context_valid[chan] && (blocks_total == 2 || $urandom_range(1))) begin
+      quiet = 0;
+      loud = 8;
+    end
     half = int'(next_half[chan]);
     next_half[chan] = !next_half[chan];
     for (int n = 0; n < 256; n++) begin
@@ -432,7 +438,7 @@ module blk_sched_tb;
       logic signed [11:0] sample_q;
       sample_i = 12'($signed($urandom_range(2 * noise)) - noise);
       sample_q = 12'($signed($urandom_range(2 * noise)) - noise);
-      if (n >= quiet && $urandom_range(99) < (n >= 240 ? 4 * impulse_percent : impulse_percent)) begin
+      if (n < loud || (n >= quiet && $urandom_range(99) < (n >= 240 ? 4 * impulse_percent : impulse_percent))) begin
         sample_i = 12'($urandom);
         sample_q = 12'($urandom);
       end
@@ -549,6 +555,10 @@ module blk_sched_tb;
         block_cycles_max = (cycle - take_cycle > block_cycles_max) ? cycle - take_cycle : block_cycles_max;
         block_cycles_min = (cycle - take_cycle < block_cycles_min) ? cycle - take_cycle : block_cycles_min;
       end
+      if ((eng_req && eng_we && $isunknown(eng_wdata)) || (wb0_men && wb0_wen && $isunknown(wb0_din))
+          || (wb1_men && wb1_wen && $isunknown(wb1_din)) || (ers_men && ers_wen && $isunknown(ers_din))) begin
+        fail("unknown value written");
+      end
       if (eng_idle != (!block_in_work && !block_dropping && !blk_done && !blk_drop)) begin
         fail("idle flag wrong");
       end
@@ -654,6 +664,11 @@ module blk_sched_tb;
     for (int c = 0; c < 8; c++) begin
       cfg_word[64 * c +: 64] = random_cfg(c % 4);
     end
+    // the first block after reset starts loud with a short delay, so that
+    // its reconstruction reaches the absent context decisions
+    cfg_word[2:1] = 2'd2;
+    cfg_word[5:3] = 3'd1;
+    cfg_word[9] = 1'b1;
     commit(0, 0);
     commit(1, 0);
     commit(2, 0);
