@@ -291,7 +291,7 @@ module hist_ctrl (
 
   // the engine keeps off a macro in the cycle of its fifo write
   property engine_avoids_write;
-    @(posedge clk) !(eng_req && write_hit[eng_chan]);
+    @(posedge clk) eng_req |-> !write_hit[eng_chan];
   endproperty
 
   assert property (engine_avoids_write);
