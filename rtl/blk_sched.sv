@@ -126,7 +126,7 @@ module blk_sched #(
   logic [13:0] context_b;
   logic [11:0] context_d;
   logic [447:0] ctx_x;
-  logic [13:0] ctx_b;
+  logic [31:0] context_read;
 
   // pass pipeline signals
   logic pass_start;
@@ -280,7 +280,7 @@ module blk_sched #(
   logic [31:0] context_word;
 
   assign last_pass = pass_index == iterations;
-  assign read_last = (pass_index == 2'd0 && block_ctx_valid) ? 9'd271 : 9'd255;
+  assign read_last = (pass_index == 2'd0) ? 9'd271 : 9'd255;
   assign pass_end = last_pass ? (write_valid && write_word == 8'hff) : (stream_done && output_done);
 
   always_comb begin
@@ -443,18 +443,19 @@ module blk_sched #(
       en <= 1'b1;
       en_delayed <= 1'b1;
       eng_req <= 1'b0;
-      eng_we <= 1'b0;
     end else begin
       en <= !(wr_soon_block && history_use_next);
       en_delayed <= en;
       eng_req <= history_use_next && !wr_soon_block;
-      eng_we <= write_valid_next;
     end
   end
 
+  // the write stage registers drive the history port directly
+  assign eng_we = write_valid;
+  assign eng_wdata = write_data;
+
   always_ff @(posedge clk) begin
     eng_addr <= write_valid_next ? {block_half, write_word_next} : history_read_address;
-    eng_wdata <= write_data_next;
   end
 
   // read stream into the pipeline
@@ -486,26 +487,32 @@ module blk_sched #(
   assign in_x = stream_word;
   assign in_b = stream_blanked;
 
-  // context: read in pass 0, rebuilt in the last pass
+  // context: read at the end of pass 0, rebuilt in the last pass
+  // Without a valid context the words are still read, and zeros are kept.
   // The pipeline takes the context only at pass_start, so the last pass can
   // collect the next block's context in the same registers.
+  logic context_load;
+  logic [3:0] context_slot;
+  logic [31:0] context_sample;
+
+  assign context_read = block_ctx_valid ? stream_word : 32'd0;
+  assign context_load = last_pass ? (out_valid && out_n >= 8'd242) : (second_valid && second_index[8]);
+  assign context_slot = last_pass ? out_n[3:0] - 4'd2 : second_index[3:0];
+  assign context_sample = last_pass ? out_x : context_read;
+
   always_ff @(posedge clk) begin
     if (en) begin
-      if (second_valid && second_index[8]) begin
-        for (int i = 0; i < 14; i++) begin
-          if (second_index[3:0] == 4'(i)) begin
-            context_x[i] <= stream_word;
-          end
-        end
-        if (second_index[3:0] == 4'd14) begin
-          context_b <= stream_word[13:0];
+      for (int i = 0; i < 14; i++) begin
+        if (context_load && context_slot == 4'(i)) begin
+          context_x[i] <= context_sample;
         end
       end
-      if (last_pass && out_valid) begin
-        for (int i = 0; i < 14; i++) begin
-          if (out_n == 8'(242 + i)) begin
-            context_x[i] <= out_x;
-          end
+      if (second_valid && second_index[8]) begin
+        if (second_index[3:0] == 4'd14) begin
+          context_b <= context_read[13:0];
+        end
+        if (second_index[3:0] == 4'd15) begin
+          context_d <= context_read[11:0];
         end
       end
       if (last_pass && in_valid) begin
@@ -514,18 +521,6 @@ module blk_sched #(
             context_b[i] <= in_b;
           end
         end
-      end
-    end
-  end
-
-  // the decision codes are reset, so that a channel without context never
-  // feeds unknown codes into the reconstruction's masked terms
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      context_d <= 12'd0;
-    end else if (en) begin
-      if (second_valid && second_index == 9'd271) begin
-        context_d <= stream_word[11:0];
       end
       if (last_pass && sym_valid) begin
         for (int i = 0; i < 3; i++) begin
@@ -539,11 +534,9 @@ module blk_sched #(
 
   always_comb begin
     for (int i = 0; i < 14; i++) begin
-      ctx_x[32*i +: 32] = block_ctx_valid ? context_x[i] : 32'd0;
+      ctx_x[32*i +: 32] = context_x[i];
     end
   end
-
-  assign ctx_b = block_ctx_valid ? context_b : 14'd0;
 
   // working buffer and erasure map ports
   // Writes follow the units' outputs by one cycle and never stall. Reads of
@@ -591,13 +584,20 @@ module blk_sched #(
     end
   end
 
+  // one write register serves both buffers, because a pass writes only one
+  logic [31:0] buffer_din;
+  logic [2:0] erasure_din;
+
+  assign wb0_din = buffer_din;
+  assign wb1_din = buffer_din;
+  assign ers_din = {29'd0, erasure_din};
+
   always_ff @(posedge clk) begin
     wb0_addr <= read_a_next ? read_index_next[7:0] : buffer_write_n;
-    wb0_din <= buffer_write_data;
     wb1_addr <= read_b_next ? read_index_next[7:0] : buffer_write_n;
-    wb1_din <= buffer_write_data;
+    buffer_din <= buffer_write_data;
     ers_addr <= read_map_next ? read_index_next[7:0] : blank_n;
-    ers_din <= {29'd0, blank_erasure};
+    erasure_din <= blank_erasure;
   end
 
   // pass 0 units
@@ -655,7 +655,7 @@ module blk_sched #(
     .en          (en),
     .pass_start  (pass_start),
     .ctx_x       (ctx_x),
-    .ctx_b       (ctx_b),
+    .ctx_b       (context_b),
     .coef_q      (coef_q),
     .cfg_q       (cfg_q),
     .in_valid    (in_valid),

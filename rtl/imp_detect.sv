@@ -27,7 +27,7 @@ module imp_detect (
   logic [20:0] mean_acc;
   logic [28:0] power_acc;
 
-  // stage 0: envelope and threshold partial products
+  // stage 0: envelope, statistics taken for the thresholds
   logic signed [11:0] sample_i;
   logic signed [11:0] sample_q;
   logic [12:0] envelope;
@@ -41,12 +41,8 @@ module imp_detect (
   logic signed [11:0] s1_i;
   logic signed [11:0] s1_q;
   logic [12:0] s1_envelope;
-  logic [32:0] s1_erase_low;
-  logic [32:0] s1_erase_high;
-  logic [32:0] s1_clip_low;
-  logic [32:0] s1_clip_high;
-  logic [24:0] s1_level_low;
-  logic [24:0] s1_level_high;
+  logic [20:0] s1_mean;
+  logic [28:0] s1_power;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -62,29 +58,17 @@ module imp_detect (
       s1_i <= sample_i;
       s1_q <= sample_q;
       s1_envelope <= envelope;
-      s1_erase_low <= power_acc * erase_factor[3:0];
-      s1_erase_high <= power_acc * erase_factor[7:4];
-      s1_clip_low <= power_acc * clip_factor[3:0];
-      s1_clip_high <= power_acc * clip_factor[7:4];
-      s1_level_low <= mean_acc * level_factor[3:0];
-      s1_level_high <= mean_acc * level_factor[7:4];
+      s1_mean <= mean_acc;
+      s1_power <= power_acc;
     end
   end
 
-  // stage 1: threshold sums, envelope square partial products
-  logic [28:0] erase_threshold;
-  logic [28:0] clip_threshold;
-  logic [16:0] mean_level;
-
-  assign erase_threshold = 29'((37'(s1_erase_low) + {s1_erase_high, 4'b0}) >> 8);
-  assign clip_threshold = 29'((37'(s1_clip_low) + {s1_clip_high, 4'b0}) >> 8);
-  assign mean_level = 17'((29'(s1_level_low) + {s1_level_high, 4'b0}) >> 12);
-
+  // stage 1: threshold products, envelope square partial products
   logic s2_valid;
   logic [7:0] s2_n;
   logic signed [11:0] s2_i;
   logic signed [11:0] s2_q;
-  logic [12:0] s2_envelope;
+  logic s2_outlier;
   logic [28:0] s2_erase_threshold;
   logic [28:0] s2_clip_threshold;
   logic [16:0] s2_level;
@@ -104,16 +88,16 @@ module imp_detect (
       s2_n <= s1_n;
       s2_i <= s1_i;
       s2_q <= s1_q;
-      s2_envelope <= s1_envelope;
-      s2_erase_threshold <= erase_threshold;
-      s2_clip_threshold <= clip_threshold;
-      s2_level <= mean_level;
+      s2_outlier <= s1_envelope > 13'(envelope_min);
+      s2_erase_threshold <= 29'((37'(s1_power) * 37'(erase_factor)) >> 8);
+      s2_clip_threshold <= 29'((37'(s1_power) * 37'(clip_factor)) >> 8);
+      s2_level <= 17'((29'(s1_mean) * 29'(level_factor)) >> 12);
       s2_square_low <= s1_envelope * s1_envelope[6:0];
       s2_square_high <= s1_envelope * s1_envelope[12:7];
     end
   end
 
-  // stage 2: envelope square, clip level
+  // stage 2: envelope square against the thresholds, clip level
   logic [25:0] envelope_square;
   logic [16:0] level_floor;
   logic [10:0] clip_level;
@@ -126,10 +110,8 @@ module imp_detect (
   logic [7:0] s3_n;
   logic signed [11:0] s3_i;
   logic signed [11:0] s3_q;
-  logic s3_outlier;
-  logic [25:0] s3_square;
-  logic [28:0] s3_erase_threshold;
-  logic [28:0] s3_clip_threshold;
+  logic s3_over_erase;
+  logic s3_over_clip;
   logic [10:0] s3_clip_level;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -145,15 +127,13 @@ module imp_detect (
       s3_n <= s2_n;
       s3_i <= s2_i;
       s3_q <= s2_q;
-      s3_outlier <= s2_envelope > 13'(envelope_min);
-      s3_square <= envelope_square;
-      s3_erase_threshold <= s2_erase_threshold;
-      s3_clip_threshold <= s2_clip_threshold;
+      s3_over_erase <= s2_outlier && (29'(envelope_square) > s2_erase_threshold);
+      s3_over_clip <= s2_outlier && (29'(envelope_square) > s2_clip_threshold);
       s3_clip_level <= clip_level;
     end
   end
 
-  // stage 3: threshold compares and clipping
+  // stage 3: clipping
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       det_valid <= 1'b0;
@@ -169,14 +149,14 @@ module imp_detect (
       det_q <= s3_q;
       det_clip_i <= clamp(s3_i, s3_clip_level);
       det_clip_q <= clamp(s3_q, s3_clip_level);
-      det_over_erase <= s3_outlier && (29'(s3_square) > s3_erase_threshold);
-      det_over_clip <= s3_outlier && (29'(s3_square) > s3_clip_threshold);
+      det_over_erase <= s3_over_erase;
+      det_over_clip <= s3_over_clip;
     end
   end
 
   // stage 4: envelope of the clipped sample
   logic s5_valid;
-  logic [7:0] s5_n;
+  logic s5_last;
   logic [11:0] s5_clip_envelope;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -189,14 +169,14 @@ module imp_detect (
 
   always_ff @(posedge clk) begin
     if (en) begin
-      s5_n <= det_n;
+      s5_last <= det_n == 8'd255;
       s5_clip_envelope <= magnitude(det_clip_i) + magnitude(det_clip_q);
     end
   end
 
   // stages 5 and 6: square of the clipped envelope
   logic s6_valid;
-  logic [7:0] s6_n;
+  logic s6_last;
   logic [11:0] s6_clip_envelope;
   logic [17:0] s6_square_low;
   logic [17:0] s6_square_high;
@@ -211,7 +191,7 @@ module imp_detect (
 
   always_ff @(posedge clk) begin
     if (en) begin
-      s6_n <= s5_n;
+      s6_last <= s5_last;
       s6_clip_envelope <= s5_clip_envelope;
       s6_square_low <= s5_clip_envelope * s5_clip_envelope[5:0];
       s6_square_high <= s5_clip_envelope * s5_clip_envelope[11:6];
@@ -219,7 +199,7 @@ module imp_detect (
   end
 
   logic s7_valid;
-  logic [7:0] s7_n;
+  logic s7_last;
   logic [11:0] s7_clip_envelope;
   logic [23:0] s7_clip_square;
 
@@ -233,7 +213,7 @@ module imp_detect (
 
   always_ff @(posedge clk) begin
     if (en) begin
-      s7_n <= s6_n;
+      s7_last <= s6_last;
       s7_clip_envelope <= s6_clip_envelope;
       s7_clip_square <= 24'(s6_square_low) + {s6_square_high, 6'b0};
     end
@@ -242,7 +222,7 @@ module imp_detect (
   // stage 7 only delays, so that the update of sample n lands nine cycles
   // after its thresholds were taken and sample n+9 sees S(n+1)
   logic s8_valid;
-  logic [7:0] s8_n;
+  logic s8_last;
   logic [11:0] s8_clip_envelope;
   logic [23:0] s8_clip_square;
 
@@ -256,7 +236,7 @@ module imp_detect (
 
   always_ff @(posedge clk) begin
     if (en) begin
-      s8_n <= s7_n;
+      s8_last <= s7_last;
       s8_clip_envelope <= s7_clip_envelope;
       s8_clip_square <= s7_clip_square;
     end
@@ -292,7 +272,7 @@ module imp_detect (
     if (!rst_n) begin
       mean_stats <= '{default: '0};
       power_stats <= '{default: '0};
-    end else if (en && s8_valid && s8_n == 8'd255) begin
+    end else if (en && s8_valid && s8_last) begin
       mean_stats[chan] <= mean_next;
       power_stats[chan] <= power_next;
     end

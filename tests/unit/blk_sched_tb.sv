@@ -648,7 +648,7 @@ module blk_sched_tb;
       context_valid[c] = 1'b0;
       macro_out[c] = '0;
       for (int i = 0; i < 512; i++) begin
-        hist_mem[c][i] = '0;
+        hist_mem[c][i] = 'x;
       end
     end
     repeat (4) @(posedge clk);
