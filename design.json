@@ -68,8 +68,19 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stall",
+      "+test=cases",
+      "+test=reset_core",
+      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_if",
+      "+test=reset_ring",
+      "+test=beats",
+      "+test=commit",
+      "+test=bist",
+      "+test=ring"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,1512 @@
+`timescale 1ns/1ps
+
+module inb_tb;
+
+  localparam int MAX_IN = 16384;
+  localparam int MAX_OUT = 8192;
+  localparam int FRAME = 1096;
+  localparam int BLOCK = 256;
+  localparam int SYMBOLS = 128;
+  localparam int VARIANTS = 4;
+
+  // a symbol lost to a reset of the interface domain can only be one that sat in the symbol FIFO
+  localparam int GAP_MAX = 40;
+
+  localparam real IF_DRIVE = 4.0;
+  localparam real RING_DRIVE = 20.0;
+  localparam real RESET_NS = 1000.0;
+
+  // pins
+  logic core_clk = 1'b0;
+  logic if_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic if_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+  logic [11:0] smp_data = '0;
+  logic [2:0] smp_chan = '0;
+  logic smp_valid = 1'b0;
+  wire smp_ready;
+  wire [9:0] mdm_data;
+  wire [2:0] mdm_chan;
+  wire mdm_rel;
+  wire mdm_valid;
+  logic mdm_ready = 1'b0;
+  logic ring_sdi = 1'b0;
+  logic ring_capture = 1'b0;
+  logic ring_update = 1'b0;
+  wire ring_sdo;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [1:0] scan_in = 2'b00;
+  wire [1:0] scan_out;
+  logic bist_mode = 1'b0;
+  wire bist_done;
+  wire bist_fail;
+
+  inb_chip dut (
+    .smp_data(smp_data),
+    .smp_chan(smp_chan),
+    .smp_valid(smp_valid),
+    .smp_ready(smp_ready),
+    .mdm_data(mdm_data),
+    .mdm_chan(mdm_chan),
+    .mdm_rel(mdm_rel),
+    .mdm_valid(mdm_valid),
+    .mdm_ready(mdm_ready),
+    .core_clk(core_clk),
+    .if_clk(if_clk),
+    .ring_clk(ring_clk),
+    .core_rst_n(core_rst_n),
+    .if_rst_n(if_rst_n),
+    .ring_rst_n(ring_rst_n),
+    .ring_sdi(ring_sdi),
+    .ring_capture(ring_capture),
+    .ring_update(ring_update),
+    .ring_sdo(ring_sdo),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .bist_mode(bist_mode),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail)
+  );
+
+  // run control
+  string test_name = "workload";
+  string cases_dir = "tests/cases";
+  int errors = 0;
+  int shown = 0;
+  real watchdog_ns = 20.0e6;
+
+  task automatic fail(input string text);
+    errors++;
+    if (shown < 30) $display("BENCH FAIL at %0.1f ns: %s", $realtime, text);
+    shown++;
+  endtask
+
+  task automatic note(input string text);
+    $display("[%0.1f ns] %s", $realtime, text);
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $fatal(1, "test %s failed", test_name);
+    end
+  endtask
+
+  initial begin : watchdog
+    #1.0;
+    #(watchdog_ns);
+    fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_ns / 1000.0));
+    finish_run();
+  end
+
+  // clocks
+  real core_period = 8.474;
+  real if_period = 20.0;
+  real ring_period = 100.0;
+
+  initial begin : core_clock
+    #0.9;
+    forever begin
+      core_clk = 1'b1;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin : if_clock
+    #2.3;
+    forever begin
+      if_clk = 1'b1;
+      #(if_period / 2.0);
+      if_clk = 1'b0;
+      #(if_period / 2.0);
+    end
+  end
+
+  initial begin : ring_clock
+    #6.1;
+    forever begin
+      ring_clk = 1'b1;
+      #(ring_period / 2.0);
+      ring_clk = 1'b0;
+      #(ring_period / 2.0);
+    end
+  end
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic if_cycles(input int count);
+    repeat (count) @(posedge if_clk);
+  endtask
+
+  task automatic ring_cycles(input int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  // case data
+  logic [63:0] cfg_mem [0:7];
+  logic [63:0] coef_mem [0:63];
+  logic [63:0] coef_new [0:7];
+  logic [26:0] in_mem [0:MAX_IN-1];
+  logic [23:0] out_old [0:MAX_OUT-1];
+  logic [23:0] out_new_1 [0:MAX_OUT-1];
+  logic [23:0] out_new_2 [0:MAX_OUT-1];
+  logic [23:0] out_new_3 [0:MAX_OUT-1];
+  logic [31:0] count_mem [0:1];
+  int in_count;
+  int out_count;
+  int variant_count;
+  logic [7:0] case_channels;
+  int case_blocks [8];
+  string case_name;
+
+  // per channel: position in the out files of each expected symbol
+  int chan_out [8][MAX_OUT];
+  int chan_out_count [8];
+  int block_order [MAX_OUT / SYMBOLS];
+  int block_order_count;
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic read_hex_checked(input string path);
+    if (!file_exists(path)) begin
+      fail($sformatf("case file %s is missing", path));
+      finish_run();
+    end
+  endtask
+
+  task automatic load_case(input string name);
+    string base;
+    base = {cases_dir, "/", name, "/"};
+    case_name = name;
+    read_hex_checked({base, "count.hex"});
+    read_hex_checked({base, "cfg.hex"});
+    read_hex_checked({base, "coef.hex"});
+    read_hex_checked({base, "in.hex"});
+    read_hex_checked({base, "out.hex"});
+    $readmemh({base, "count.hex"}, count_mem);
+    $readmemh({base, "cfg.hex"}, cfg_mem);
+    $readmemh({base, "coef.hex"}, coef_mem);
+    in_count = int'(count_mem[0]);
+    out_count = int'(count_mem[1]);
+    if (in_count > MAX_IN || out_count > MAX_OUT || out_count % SYMBOLS != 0) begin
+      fail($sformatf("case %s has %0d samples and %0d symbols", name, in_count, out_count));
+      finish_run();
+    end
+    for (int i = 0; i < MAX_IN; i++) in_mem[i] = '0;
+    $readmemh({base, "in.hex"}, in_mem, 0, in_count - 1);
+    for (int i = 0; i < MAX_OUT; i++) begin
+      out_old[i] = '0;
+      out_new_1[i] = '0;
+      out_new_2[i] = '0;
+      out_new_3[i] = '0;
+    end
+    if (out_count > 0) $readmemh({base, "out.hex"}, out_old, 0, out_count - 1);
+    variant_count = 1;
+
+    // the commit race case brings the outputs of a switch to the new set at block 1, 2 or 3
+    if (file_exists({base, "coef_new.hex"})) begin
+      $readmemh({base, "coef_new.hex"}, coef_new);
+      for (int v = 1; v < VARIANTS; v++) read_hex_checked({base, $sformatf("out_old_new_%0d.hex", v)});
+      $readmemh({base, "out_old_new_1.hex"}, out_new_1, 0, out_count - 1);
+      $readmemh({base, "out_old_new_2.hex"}, out_new_2, 0, out_count - 1);
+      $readmemh({base, "out_old_new_3.hex"}, out_new_3, 0, out_count - 1);
+      variant_count = VARIANTS;
+    end
+
+    case_channels = '0;
+    for (int c = 0; c < 8; c++) begin
+      case_blocks[c] = 0;
+      chan_out_count[c] = 0;
+    end
+    for (int i = 0; i < in_count; i++) begin
+      case_channels[in_mem[i][26:24]] = 1'b1;
+      case_blocks[in_mem[i][26:24]]++;
+    end
+    for (int c = 0; c < 8; c++) case_blocks[c] = case_blocks[c] / BLOCK;
+    block_order_count = 0;
+    for (int i = 0; i < out_count; i++) begin
+      int c;
+      c = out_old[i][23:21];
+      chan_out[c][chan_out_count[c]] = i;
+      chan_out_count[c]++;
+      if (i % SYMBOLS == 0) begin
+        block_order[block_order_count] = c;
+        block_order_count++;
+      end
+    end
+    for (int c = 0; c < 8; c++)
+      if (chan_out_count[c] != case_blocks[c] * SYMBOLS)
+        fail($sformatf("case %s: channel %0d has %0d samples but %0d symbols", name, c,
+                       case_blocks[c] * BLOCK, chan_out_count[c]));
+    note($sformatf("case %s: %0d samples, %0d symbols, channels %b", name, in_count, out_count,
+                   case_channels));
+  endtask
+
+  // reset state seen by the port processes
+  real core_reset_at = -1.0;
+  real if_reset_at = -1.0;
+  int core_reset_edges = 0;
+  real bist_raised_at = -1.0;
+  bit bist_entered = 1'b0;
+  bit x_check = 1'b0;
+
+  // sample source
+  bit src_on = 1'b0;
+  bit src_filler = 1'b0;
+  int src_only = -1;
+  int src_end = 0;
+  real src_gap = 0.0;
+  real src_next_time = 0.0;
+  int src_sent = 0;
+  bit sample_sent [MAX_IN];
+  int src_first_unsent = 0;
+  int src_chan_scan [8];
+  bit cur_have = 1'b0;
+  bit cur_q = 1'b0;
+  int cur_index = -1;
+  logic [26:0] cur_word = '0;
+  logic [14:0] inject_queue [$];
+  int lone_sent = 0;
+  int accepted [8];
+  real block_full_time [8][64];
+  real last_accept_time = 0.0;
+  int filler_seed = 1;
+  int filler_chan = 0;
+  int offer_kind = 0;
+  bit ready_seen_low = 1'b0;
+  real push_time = -1.0;
+
+  // modem side
+  int ready_mode = 0;
+  int ready_seed = 7;
+  bit mdm_hold_valid = 1'b0;
+  logic [13:0] mdm_hold_pins = '0;
+  real modem_beat_time = -1.0;
+  real m_i_time = -1.0;
+
+  task automatic src_reset_all();
+    for (int i = 0; i < MAX_IN; i++) sample_sent[i] = 1'b0;
+    for (int c = 0; c < 8; c++) begin
+      src_chan_scan[c] = 0;
+      accepted[c] = 0;
+    end
+    src_first_unsent = 0;
+    src_sent = 0;
+    cur_have = 1'b0;
+    cur_q = 1'b0;
+  endtask
+
+  function automatic int next_unsent(input int only);
+    if (only < 0) begin
+      while (src_first_unsent < src_end && sample_sent[src_first_unsent]) src_first_unsent++;
+      return (src_first_unsent < src_end) ? src_first_unsent : -1;
+    end
+    while (src_chan_scan[only] < src_end &&
+           (sample_sent[src_chan_scan[only]] || in_mem[src_chan_scan[only]][26:24] != 3'(only)))
+      src_chan_scan[only]++;
+    return (src_chan_scan[only] < src_end) ? src_chan_scan[only] : -1;
+  endfunction
+
+  task automatic pick_sample();
+    int index;
+    if (!src_on || $realtime < src_next_time) return;
+    if (src_filler) begin
+      filler_seed = filler_seed * 1103515245 + 12345;
+      cur_word = {3'(src_only < 0 ? filler_chan : src_only), 12'(filler_seed >> 8), 12'(filler_seed >> 20)};
+      filler_chan = (filler_chan + 1) % 8;
+      cur_index = -1;
+      cur_have = 1'b1;
+      cur_q = 1'b0;
+      return;
+    end
+    index = next_unsent(src_only);
+    if (index < 0) return;
+    cur_index = index;
+    cur_word = in_mem[index];
+    cur_have = 1'b1;
+    cur_q = 1'b0;
+  endtask
+
+  task automatic sample_taken();
+    int c;
+    c = cur_word[26:24];
+    cur_have = 1'b0;
+    cur_q = 1'b0;
+    src_sent++;
+    src_next_time = src_next_time + src_gap;
+    if (src_next_time < $realtime - 200.0) src_next_time = $realtime - 200.0;
+    last_accept_time = $realtime;
+    if (cur_index >= 0) sample_sent[cur_index] = 1'b1;
+    accepted[c]++;
+    if (accepted[c] % BLOCK == 0 && accepted[c] / BLOCK <= 64)
+      block_full_time[c][accepted[c] / BLOCK - 1] = $realtime;
+  endtask
+
+  function automatic bit mdm_ready_next();
+    case (ready_mode)
+      0: return 1'b1;
+      1: return 1'b0;
+      4: return !m_phase;
+      2: begin
+        ready_seed = ready_seed * 1103515245 + 12345;
+        return ((ready_seed >> 16) & 7) != 0;
+      end
+      default: begin
+        ready_seed = ready_seed * 1103515245 + 12345;
+        return ((ready_seed >> 16) & 3) == 0;
+      end
+    endcase
+  endfunction
+
+  // interface side: drive after each if_clk edge, judge the next edge 1 ns before it
+  initial begin : interface_side
+    forever begin
+      @(posedge if_clk);
+      if (core_rst_n === 1'b0) core_reset_edges++;
+      #(IF_DRIVE);
+
+      offer_kind = 0;
+      if (inject_queue.size() > 0 && !cur_q) begin
+        offer_kind = 2;
+        smp_valid = 1'b1;
+        smp_chan = inject_queue[0][14:12];
+        smp_data = inject_queue[0][11:0];
+      end else begin
+        if (!cur_have) pick_sample();
+        if (cur_have) begin
+          offer_kind = 1;
+          smp_valid = 1'b1;
+          smp_chan = cur_word[26:24];
+          smp_data = cur_q ? cur_word[11:0] : cur_word[23:12];
+        end else begin
+          smp_valid = 1'b0;
+        end
+      end
+      mdm_ready = mdm_ready_next();
+
+      #(if_period - IF_DRIVE - 1.0);
+      port_checks();
+      if (smp_valid && smp_ready === 1'b1) begin
+        push_time = $realtime + 1.0;
+        if (offer_kind == 2) begin
+          void'(inject_queue.pop_front());
+          lone_sent++;
+        end else if (!cur_q) begin
+          cur_q = 1'b1;
+        end else begin
+          sample_taken();
+        end
+      end
+      if (smp_valid && smp_ready === 1'b0) ready_seen_low = 1'b1;
+      if (mdm_valid === 1'b1 && mdm_ready) modem_beat();
+      mdm_hold_valid = (mdm_valid === 1'b1) && !mdm_ready;
+      mdm_hold_pins = {mdm_chan, mdm_rel, mdm_data};
+    end
+  end
+
+  // port rules
+  task automatic port_checks();
+    real now;
+    now = $realtime;
+    if (x_check && core_rst_n && if_rst_n && ring_rst_n) begin
+      if ($isunknown({smp_ready, mdm_valid, ring_sdo, bist_done, bist_fail, scan_out}))
+        fail($sformatf("unknown control output: smp_ready %b mdm_valid %b ring_sdo %b bist_done %b bist_fail %b scan_out %b",
+                       smp_ready, mdm_valid, ring_sdo, bist_done, bist_fail, scan_out));
+      if (mdm_valid === 1'b1 && $isunknown({mdm_data, mdm_chan, mdm_rel}))
+        fail($sformatf("unknown modem beat: data %b chan %b rel %b", mdm_data, mdm_chan, mdm_rel));
+    end
+    if (if_rst_n === 1'b0 && now - if_reset_at > 0.5) begin
+      if (smp_ready !== 1'b0) fail($sformatf("smp_ready is %b while if_rst_n is asserted", smp_ready));
+      if (mdm_valid !== 1'b0) fail($sformatf("mdm_valid is %b while if_rst_n is asserted", mdm_valid));
+    end
+    // the interface side sees a core reset through a two-stage synchronizer
+    if (core_rst_n === 1'b0 && core_reset_edges > 3) begin
+      if (smp_ready !== 1'b0) fail($sformatf("smp_ready is %b while core_rst_n is asserted", smp_ready));
+      if (mdm_valid !== 1'b0) fail($sformatf("mdm_valid is %b while core_rst_n is asserted", mdm_valid));
+    end
+    if (bist_entered && core_rst_n === 1'b1 && now - bist_raised_at > 40.0 * if_period) begin
+      if (smp_ready !== 1'b0) fail("smp_ready is high after memory BIST was started");
+    end
+    if (mdm_hold_valid && mdm_valid === 1'b1 && if_rst_n && core_rst_n &&
+        {mdm_chan, mdm_rel, mdm_data} !== mdm_hold_pins)
+      fail($sformatf("modem beat changed while stalled: %h to %h", mdm_hold_pins,
+                     {mdm_chan, mdm_rel, mdm_data}));
+  endtask
+
+  // output checking
+  logic [7:0] loose_mask = '0;
+  bit strict_order = 1'b1;
+  bit out_silent = 1'b0;
+  bit resync = 1'b0;
+  int ptr [8];
+  int order_ptr = 0;
+  int cur_count = 0;
+  int cur_chan = 0;
+  bit cur_loose = 1'b0;
+  bit cur_cut = 1'b0;
+  logic [VARIANTS-1:0] alive = '1;
+  logic [VARIANTS-1:0] block_alive = '1;
+  bit m_phase = 1'b0;
+  logic [9:0] m_i;
+  logic [2:0] m_chan;
+  logic m_rel;
+  int symbols_in = 0;
+  int blocks_in = 0;
+  int loose_blocks = 0;
+  int cut_blocks = 0;
+  int lost_symbols = 0;
+
+  // block timing at the modem port
+  real blk_first_time [512];
+  int blk_chan [512];
+  int blk_index [512];
+  int blk_timed = 0;
+
+  task automatic checker_reset();
+    for (int c = 0; c < 8; c++) ptr[c] = 0;
+    order_ptr = 0;
+    cur_count = 0;
+    cur_loose = 1'b0;
+    cur_cut = 1'b0;
+    alive = '0;
+    for (int v = 0; v < variant_count; v++) alive[v] = 1'b1;
+    m_phase = 1'b0;
+    resync = 1'b0;
+    blk_timed = 0;
+  endtask
+
+  task automatic modem_beat();
+    modem_beat_time = $realtime;
+    if (!m_phase) begin
+      m_i = mdm_data;
+      m_chan = mdm_chan;
+      m_rel = mdm_rel;
+      m_i_time = $realtime;
+      m_phase = 1'b1;
+      return;
+    end
+    m_phase = 1'b0;
+    if (mdm_chan !== m_chan || mdm_rel !== m_rel)
+      fail($sformatf("Q beat tag %0d rel %b differs from its I beat (tag %0d rel %b)", mdm_chan,
+                     mdm_rel, m_chan, m_rel));
+    symbol_in({m_chan, m_rel, m_i, mdm_data});
+  endtask
+
+  function automatic logic [23:0] out_sym(input int v, input int i);
+    case (v)
+      1: return out_new_1[i];
+      2: return out_new_2[i];
+      3: return out_new_3[i];
+      default: return out_old[i];
+    endcase
+  endfunction
+
+  function automatic logic [VARIANTS-1:0] fits(input int c, input int index, input logic [23:0] s);
+    logic [VARIANTS-1:0] hit;
+    hit = '0;
+    if (index >= chan_out_count[c]) return hit;
+    for (int v = 0; v < variant_count; v++)
+      hit[v] = (out_sym(v, chan_out[c][index]) == s);
+    return hit;
+  endfunction
+
+  function automatic int seek(input int c, input int from, input logic [23:0] s);
+    for (int g = 0; g <= GAP_MAX; g++)
+      if ((fits(c, from + g, s) & alive) != '0) return g;
+    return -1;
+  endfunction
+
+  function automatic string sym_text(input logic [23:0] s);
+    return $sformatf("chan %0d rel %0d I %0d Q %0d", s[23:21], s[20], $signed(s[19:10]),
+                     $signed(s[9:0]));
+  endfunction
+
+  task automatic block_start(input int c);
+    cur_chan = c;
+    cur_loose = loose_mask[c];
+    cur_cut = 1'b0;
+    block_alive = alive;
+    if (blk_timed < 512) begin
+      blk_first_time[blk_timed] = m_i_time;
+      blk_chan[blk_timed] = c;
+      blk_index[blk_timed] = cur_loose ? -1 : ptr[c] / SYMBOLS;
+      blk_timed++;
+    end
+    if (cur_loose) begin
+      loose_blocks++;
+      return;
+    end
+    if (ptr[c] >= chan_out_count[c])
+      fail($sformatf("a block of channel %0d was sent beyond the %0d expected", c,
+                     chan_out_count[c] / SYMBOLS));
+    if (strict_order) begin
+      if (order_ptr >= block_order_count || block_order[order_ptr] != c)
+        fail($sformatf("block %0d came from channel %0d, expected channel %0d", order_ptr, c,
+                       order_ptr < block_order_count ? block_order[order_ptr] : -1));
+      order_ptr++;
+    end
+  endtask
+
+  task automatic symbol_in(input logic [23:0] s);
+    int c;
+    int g;
+    logic [VARIANTS-1:0] hit;
+    c = s[23:21];
+    symbols_in++;
+    if (out_silent) begin
+      fail($sformatf("symbol sent while no block may be sent: %s", sym_text(s)));
+      return;
+    end
+
+    // after a reset of the interface domain, skip the symbols that the symbol FIFO lost
+    if (resync) begin
+      resync = 1'b0;
+      if (cur_count != 0) begin
+        if (!cur_loose && c == cur_chan && seek(c, ptr[c], s) >= 0) begin
+          g = seek(c, ptr[c], s);
+          lost_symbols += g;
+          ptr[c] += g;
+          cur_count = ptr[c] % SYMBOLS;
+          cur_cut = 1'b1;
+          if (cur_count == 0) begin
+            blocks_in++;
+            block_start(c);
+          end
+        end else if (!cur_loose) begin
+          lost_symbols += SYMBOLS - cur_count;
+          ptr[cur_chan] += SYMBOLS - cur_count;
+          cur_count = 0;
+          cut_blocks++;
+        end else begin
+          cur_cut = 1'b1;
+        end
+      end
+      if (cur_count == 0) begin
+        blocks_in++;
+        block_start(c);
+        if (!cur_loose) begin
+          g = seek(c, ptr[c], s);
+          if (g < 0) begin
+            fail($sformatf("after a reset, %s is not among the next %0d symbols of channel %0d",
+                           sym_text(s), GAP_MAX, c));
+            g = 0;
+          end
+          lost_symbols += g;
+          ptr[c] += g;
+          cur_count = ptr[c] % SYMBOLS;
+        end
+        cur_cut = 1'b1;
+      end
+    end else if (cur_count == 0) begin
+      blocks_in++;
+      block_start(c);
+    end else if (c != cur_chan) begin
+      if (cur_loose && cur_cut) begin
+        blocks_in++;
+        block_start(c);
+        cur_count = cur_loose ? 0 : ptr[c] % SYMBOLS;
+      end else begin
+        fail($sformatf("tag changed from %0d to %0d after %0d symbols of a block", cur_chan, c,
+                       cur_count));
+        if (!cur_loose) ptr[cur_chan] += SYMBOLS - cur_count;
+        cur_count = 0;
+        blocks_in++;
+        block_start(c);
+      end
+    end
+
+    if (!cur_loose) begin
+      hit = fits(c, ptr[c], s) & alive;
+      if (hit == '0) begin
+        if (ptr[c] < chan_out_count[c])
+          fail($sformatf("channel %0d block %0d symbol %0d: got %s, expected %s", c,
+                         ptr[c] / SYMBOLS, ptr[c] % SYMBOLS, sym_text(s),
+                         sym_text(out_old[chan_out[c][ptr[c]]])));
+        else
+          fail($sformatf("channel %0d: unexpected symbol %s", c, sym_text(s)));
+      end else begin
+        alive = hit;
+      end
+      ptr[c]++;
+      cur_count = ptr[c] % SYMBOLS;
+      if (cur_count == 0) cur_cut = 1'b0;
+    end else begin
+      cur_count++;
+      if (cur_count == SYMBOLS) begin
+        cur_count = 0;
+        cur_cut = 1'b0;
+      end
+    end
+  endtask
+
+  // reset pulses
+  task automatic reset_assert(input bit core, input bit iface, input bit ring);
+    if (core) begin
+      core_rst_n = 1'b0;
+      core_reset_at = $realtime;
+      core_reset_edges = 0;
+    end
+    if (iface) begin
+      if_rst_n = 1'b0;
+      if_reset_at = $realtime;
+    end
+    if (ring) begin
+      ring_rst_n = 1'b0;
+    end
+    if (core || iface) begin
+      // the sender restarts its beat phase with the interface reset, as the integration notes require
+      cur_q = 1'b0;
+      m_phase = 1'b0;
+      if (iface && !core) resync = 1'b1;
+    end
+  endtask
+
+  task automatic reset_release(input bit core, input bit iface, input bit ring);
+    if (core) core_rst_n = 1'b1;
+    if (iface) if_rst_n = 1'b1;
+    if (ring) ring_rst_n = 1'b1;
+  endtask
+
+  task automatic reset_pulse(input bit core, input bit iface, input bit ring);
+    reset_assert(core, iface, ring);
+    #(RESET_NS);
+    if (ring) ring_capture = 1'b1;
+    reset_release(core, iface, ring);
+  endtask
+
+  task automatic reset_finish(input bit core, input bit iface, input bit ring, input real since);
+    if ($realtime < since + RESET_NS) #(since + RESET_NS - $realtime);
+    if (ring) ring_capture = 1'b1;
+    reset_release(core, iface, ring);
+  endtask
+
+  // the resets fall at 0.2 ns, so the asynchronous resets act before the first clock edge
+  task automatic power_on();
+    #0.2;
+    reset_assert(1'b1, 1'b1, 1'b1);
+    #(RESET_NS);
+    reset_release(1'b1, 1'b1, 1'b1);
+    x_check = 1'b1;
+  endtask
+
+  // configuration ring
+  logic [FRAME-1:0] ring_image;
+  real ring_next_update = -1.0;
+
+  task automatic ring_cycle(input logic sdi, input logic capture, input logic update, output logic sdo);
+    @(posedge ring_clk);
+    #(RING_DRIVE);
+    ring_sdi = sdi;
+    ring_capture = capture;
+    ring_update = update;
+    #(ring_period - RING_DRIVE - 5.0);
+    sdo = ring_sdo;
+  endtask
+
+  task automatic ring_idle(input int count);
+    logic sdo;
+    repeat (count) ring_cycle(1'b0, 1'b0, 1'b0, sdo);
+  endtask
+
+  task automatic ring_capture_now();
+    logic sdo;
+    ring_cycle(1'b0, 1'b1, 1'b0, sdo);
+  endtask
+
+  task automatic ring_update_now(input bit with_capture);
+    logic sdo;
+    ring_cycle(1'b0, with_capture, 1'b1, sdo);
+  endtask
+
+  // shift a frame in with bit 0 first, while the captured image comes out with bit 0 first
+  task automatic ring_shift(input logic [FRAME-1:0] frame);
+    logic sdo;
+    ring_next_update = $realtime + 5.0 + (FRAME + 1) * ring_period;
+    for (int j = 0; j < FRAME; j++) begin
+      ring_cycle(frame[j], 1'b0, 1'b0, sdo);
+      ring_image[j] = sdo;
+    end
+  endtask
+
+  function automatic logic [FRAME-1:0] make_frame(input int chan, input bit commit,
+                                                  input bit use_new);
+    logic [FRAME-1:0] frame;
+    frame = '0;
+    for (int c = 0; c < 8; c++) frame[64*c +: 64] = cfg_mem[c];
+    for (int j = 0; j < 8; j++) frame[512 + 64*j +: 64] = use_new ? coef_new[j] : coef_mem[8*chan + j];
+    frame[1026:1024] = 3'(chan);
+    frame[1027] = commit;
+    return frame;
+  endfunction
+
+  function automatic logic [7:0] img_valid();
+    return ring_image[1039:1032];
+  endfunction
+
+  task automatic show_status(input string label);
+    note($sformatf("%s: valid %b busy %b%b ignored %b bist %b%b group %0d erased %0d clipped %0d dropped %0d orphans %0d",
+                   label, ring_image[1039:1032], ring_image[1041], ring_image[1040], ring_image[1042],
+                   ring_image[1043], ring_image[1044], ring_image[1047:1045], ring_image[1063:1048],
+                   ring_image[1079:1064], ring_image[1087:1080], ring_image[1095:1088]));
+  endtask
+
+  // capture the status and shift the next frame in; the status must show both busy bits clear
+  task automatic ring_load(input logic [FRAME-1:0] frame, input string label);
+    int tries;
+    tries = 0;
+    forever begin
+      ring_capture_now();
+      ring_shift(frame);
+      if ($isunknown(ring_image)) fail($sformatf("%s: unknown bits in the ring readback", label));
+      if (ring_image[1041:1040] == 2'b00) break;
+      tries++;
+      if (tries == 4) begin
+        fail($sformatf("%s: busy bits %b still set after %0d readbacks", label, ring_image[1041:1040], tries));
+        break;
+      end
+    end
+  endtask
+
+  // a configuration copy ends within 1 us, a commit within 2 us, and the status is at most 1 us old
+  localparam int SETTLE_RING = 32;
+
+  task automatic commit_channel(input int chan, input bit use_new);
+    ring_load(make_frame(chan, 1'b1, use_new), $sformatf("commit of channel %0d", chan));
+    ring_update_now(1'b0);
+    ring_idle(SETTLE_RING);
+  endtask
+
+  task automatic read_status(input string label);
+    ring_capture_now();
+    ring_shift(make_frame(0, 1'b0, 1'b0));
+    if ($isunknown(ring_image)) fail($sformatf("%s: unknown bits in the ring readback", label));
+    show_status(label);
+  endtask
+
+  task automatic configure(input logic [7:0] channels);
+    logic [7:0] done;
+    int first;
+    done = '0;
+    first = 1;
+    for (int c = 0; c < 8; c++) begin
+      if (!channels[c]) continue;
+      commit_channel(c, 1'b0);
+      if (!first && img_valid() != done)
+        fail($sformatf("coefficient-valid bits %b before the commit of channel %0d, expected %b",
+                       img_valid(), c, done));
+      done[c] = 1'b1;
+      first = 0;
+    end
+    read_status("configured");
+    if (img_valid() != done)
+      fail($sformatf("coefficient-valid bits %b after configuration, expected %b", img_valid(), done));
+    for (int c = 0; c < 8; c++)
+      if (ring_image[64*c +: 64] != cfg_mem[c])
+        fail($sformatf("configuration shadow of channel %0d reads %h, written %h", c,
+                       ring_image[64*c +: 64], cfg_mem[c]));
+  endtask
+
+  // traffic
+  task automatic stream_start(input int count, input real gap_ns);
+    src_end = count;
+    src_gap = gap_ns;
+    src_next_time = $realtime;
+    src_filler = 1'b0;
+    src_only = -1;
+    src_on = 1'b1;
+  endtask
+
+  task automatic stream_wait(input real limit_ns, input string label);
+    real start;
+    start = $realtime;
+    while (next_unsent(-1) >= 0 || cur_have) begin
+      if_cycles(10);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("%s: %0d of %0d samples sent after %0.0f us", label, src_sent, src_end,
+                       limit_ns / 1000.0));
+        break;
+      end
+    end
+  endtask
+
+  function automatic bit output_complete();
+    for (int c = 0; c < 8; c++) begin
+      if (loose_mask[c]) continue;
+      if (ptr[c] < (accepted_blocks(c) * SYMBOLS)) return 1'b0;
+    end
+    return cur_count == 0 || cur_loose;
+  endfunction
+
+  function automatic int accepted_blocks(input int c);
+    int blocks;
+    blocks = accepted[c] / BLOCK;
+    return (blocks * SYMBOLS > chan_out_count[c]) ? chan_out_count[c] / SYMBOLS : blocks;
+  endfunction
+
+  task automatic output_wait(input real limit_ns, input string label);
+    real start;
+    start = $realtime;
+    while (!output_complete()) begin
+      if_cycles(20);
+      if ($realtime - start > limit_ns) begin
+        for (int c = 0; c < 8; c++)
+          if (!loose_mask[c] && ptr[c] < accepted_blocks(c) * SYMBOLS)
+            fail($sformatf("%s: channel %0d sent %0d of %0d symbols", label, c, ptr[c],
+                           accepted_blocks(c) * SYMBOLS));
+        break;
+      end
+    end
+    // nothing more may follow
+    if_cycles(100);
+  endtask
+
+  task automatic expect_all_output(input string label);
+    for (int c = 0; c < 8; c++)
+      if (!loose_mask[c] && ptr[c] != chan_out_count[c])
+        fail($sformatf("%s: channel %0d ended at symbol %0d of %0d", label, c, ptr[c],
+                       chan_out_count[c]));
+    if (strict_order && order_ptr != block_order_count)
+      fail($sformatf("%s: %0d of %0d blocks in order", label, order_ptr, block_order_count));
+    if (variant_count > 1) note($sformatf("%s: outputs agree with variants %b", label, alive));
+  endtask
+
+  task automatic check_counters(input string label, input int dropped, input int orphans);
+    if (dropped >= 0 && ring_image[1087:1080] != 8'(dropped > 255 ? 255 : dropped))
+      fail($sformatf("%s: dropped-block counter %0d, expected %0d", label, ring_image[1087:1080], dropped));
+    if (orphans >= 0 && ring_image[1095:1088] != 8'(orphans > 255 ? 255 : orphans))
+      fail($sformatf("%s: orphan counter %0d, expected %0d", label, ring_image[1095:1088], orphans));
+    if (ring_image[1044] || ring_image[1043])
+      fail($sformatf("%s: BIST status %b%b without BIST", label, ring_image[1043], ring_image[1044]));
+  endtask
+
+  // a case from power-on to its last symbol
+  task automatic run_case(input string name, input real gap_ns);
+    load_case(name);
+    checker_reset();
+    src_reset_all();
+    configure(case_channels);
+    stream_start(in_count, gap_ns);
+    stream_wait(in_count * (gap_ns + 60.0) + 200000.0, name);
+    output_wait(300000.0, name);
+    expect_all_output(name);
+  endtask
+
+
+  // waits on the traffic
+  task automatic wait_mid_block(input int min_blocks, input real limit_ns, input string label);
+    real start;
+    start = $realtime;
+    while (!(blocks_in >= min_blocks && cur_count >= 16 && cur_count <= 96)) begin
+      if_cycles(1);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("%s: no block in flight after %0.0f us", label, limit_ns / 1000.0));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_ready_back(input real limit_ns, input string label);
+    real start;
+    start = $realtime;
+    while (smp_ready !== 1'b1) begin
+      if_cycles(1);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("%s: smp_ready still low %0.1f us after the reset", label, limit_ns / 1000.0));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_pushes(input int count);
+    int seen;
+    real last;
+    seen = 0;
+    last = push_time;
+    while (seen < count) begin
+      if_cycles(1);
+      if (push_time != last) begin
+        seen++;
+        last = push_time;
+      end
+    end
+  endtask
+
+  task automatic source_drain();
+    src_on = 1'b0;
+    while (cur_have) if_cycles(1);
+  endtask
+
+  // abandons a sample half sent, which only a core reset may follow
+  task automatic source_stop();
+    src_on = 1'b0;
+    cur_have = 1'b0;
+    cur_q = 1'b0;
+  endtask
+
+  // the symbols in out.hex whose window held a blanked sample
+  function automatic int reliable_flags(input logic [7:0] channels);
+    int count;
+    count = 0;
+    for (int i = 0; i < out_count; i++)
+      if (channels[out_old[i][23:21]]) count += out_old[i][20];
+    return count;
+  endfunction
+
+  // every flagged window holds a blanked sample, and a sample lies in at most four windows
+  task automatic check_blanked(input string label, input logic [7:0] channels);
+    int blanked;
+    int flagged;
+    int blocks;
+    blocks = 0;
+    for (int c = 0; c < 8; c++) if (channels[c]) blocks += case_blocks[c];
+    blanked = ring_image[1063:1048] + ring_image[1079:1064];
+    flagged = reliable_flags(channels);
+    if (blanked < (flagged + 3) / 4 || blanked > blocks * BLOCK)
+      fail($sformatf("%s: %0d erased and clipped samples, outside %0d to %0d", label, blanked,
+                     (flagged + 3) / 4, blocks * BLOCK));
+  endtask
+
+  // workload: full rate for the first round so that blocks queue, then 2.5 MS/s per channel
+  task automatic test_workload();
+    int first_round;
+    real power_from;
+    real power_to;
+    real worst;
+    int worst_block;
+    load_case("workload");
+    checker_reset();
+    src_reset_all();
+    power_on();
+    configure(case_channels);
+    ready_mode = 0;
+
+    first_round = 8 * BLOCK;
+    if (first_round > in_count) first_round = in_count;
+    stream_start(first_round, 0.0);
+    stream_wait(200000.0, "workload full rate");
+    power_from = $realtime;
+    src_end = in_count;
+    src_gap = 50.0;
+    src_next_time = $realtime;
+    stream_wait(in_count * 60.0 + 100000.0, "workload");
+    output_wait(200000.0, "workload");
+    power_to = $realtime - 100.0 * if_period;
+    expect_all_output("workload");
+
+    read_status("workload");
+    check_counters("workload", 0, 0);
+    check_blanked("workload", case_channels);
+
+    // a block that waited counts from the previous block's first beat, one that did not from its own last sample
+    worst = 0.0;
+    worst_block = -1;
+    for (int b = 0; b < blk_timed; b++) begin
+      real span;
+      if (blk_index[b] < 0) continue;
+      span = blk_first_time[b] - block_full_time[blk_chan[b]][blk_index[b]];
+      if (b > 0 && blk_first_time[b] - blk_first_time[b-1] < span)
+        span = blk_first_time[b] - blk_first_time[b-1];
+      if (span > worst) begin
+        worst = span;
+        worst_block = b;
+      end
+    end
+    note($sformatf("longest block: %0d (channel %0d), %0.1f ns", worst_block,
+                   worst_block >= 0 ? blk_chan[worst_block] : -1, worst));
+    $display("FIGURE block_cycles %0d", int'($ceil(worst / core_period)));
+    if (worst / core_period > 1150.0)
+      fail($sformatf("a block took %0.1f core cycles, more than 1150", worst / core_period));
+    note($sformatf("throughput: %0d samples and %0d symbols, %0.2f MS/s in over %0.1f us at 2.5 MS/s per channel",
+                   in_count, symbols_in, (in_count - first_round) * 1000.0 / (last_accept_time - power_from),
+                   (last_accept_time - power_from) / 1000.0));
+    note($sformatf("throughput: %0.2f Msymbols/s out from the first to the last beat",
+                   symbols_in * 1000.0 / (modem_beat_time - blk_first_time[0])));
+    $display("FIGURE power_from_ns %0d", int'(power_from));
+    $display("FIGURE power_to_ns %0d", int'(power_to));
+  endtask
+
+  // a long modem stall must hold the sample port, and nothing may be lost
+  task automatic test_stall();
+    real start;
+    load_case("workload");
+    checker_reset();
+    src_reset_all();
+    power_on();
+    configure(case_channels);
+    ready_mode = 0;
+    stream_start(in_count, 0.0);
+    wait_mid_block(1, 300000.0, "stall");
+    ready_mode = 1;
+    ready_seen_low = 1'b0;
+    start = $realtime;
+    note("modem stalled for 120 us");
+    #(120000.0);
+    if (!ready_seen_low) fail("smp_ready never fell during a 120 us modem stall");
+    note($sformatf("%0d of %0d samples taken during the stall", src_sent, in_count));
+    ready_mode = 2;
+    stream_wait(400000.0, "stall");
+    output_wait(300000.0, "stall");
+    expect_all_output("stall");
+    read_status("stall");
+    check_counters("stall", 0, 0);
+  endtask
+
+  // edges, quietloud and iter1 one after another, each after a core reset
+  task automatic test_cases();
+    string names [3];
+    names[0] = "edges";
+    names[1] = "quietloud";
+    names[2] = "iter1";
+    power_on();
+    for (int i = 0; i < 3; i++) begin
+      if (i > 0) begin
+        source_drain();
+        if_cycles(50);
+        reset_pulse(1'b1, 1'b0, 1'b0);
+      end
+      load_case(names[i]);
+      checker_reset();
+      src_reset_all();
+      configure(case_channels);
+      ready_mode = (i == 1) ? 0 : 2;
+      stream_start(in_count, 50.0);
+      stream_wait(in_count * 60.0 + 200000.0, names[i]);
+      output_wait(300000.0, names[i]);
+      expect_all_output(names[i]);
+      read_status(names[i]);
+      check_counters(names[i], 0, 0);
+    end
+  endtask
+
+  // core reset in mid-traffic, swept over the FIFO pushes and pops, then a fresh start
+  task automatic test_reset_core(input bit all_three);
+    string label;
+    label = all_three ? "reset_all" : "reset_core";
+    load_case("fresh");
+    checker_reset();
+    src_reset_all();
+    power_on();
+    configure(case_channels);
+    ready_mode = 0;
+    stream_start(in_count, 50.0);
+    wait_mid_block(2, 300000.0, label);
+
+    note($sformatf("%s in mid-traffic at channel %0d symbol %0d", label, cur_chan, cur_count));
+    reset_assert(1'b1, all_three, all_three);
+    if_cycles(4);
+    out_silent = 1'b1;
+    m_phase = 1'b0;
+    reset_finish(1'b1, all_three, all_three, core_reset_at);
+    src_filler = 1'b1;
+    src_gap = 0.0;
+    wait_ready_back(3000.0, label);
+
+    // no channel has a valid coefficient set now, so every block is dropped and the modem port stays quiet
+    for (int k = 0; k < 24; k++) begin
+      wait_pushes(1 + k % 3);
+      core_cycles(k % 8);
+      reset_pulse(1'b1, all_three, all_three);
+      wait_ready_back(3000.0, $sformatf("%s trial %0d", label, k));
+    end
+    read_status($sformatf("%s after the sweep", label));
+    if (img_valid() != 8'h00) fail($sformatf("coefficient-valid bits %b after a core reset", img_valid()));
+
+    source_drain();
+    if_cycles(50);
+    reset_pulse(1'b1, all_three, all_three);
+    out_silent = 1'b0;
+    checker_reset();
+    src_reset_all();
+    src_filler = 1'b0;
+    configure(case_channels);
+    stream_start(in_count, 50.0);
+    stream_wait(in_count * 60.0 + 200000.0, label);
+    output_wait(300000.0, label);
+    expect_all_output(label);
+    read_status(label);
+    check_counters(label, 0, 0);
+  endtask
+
+  // interface reset swept over channel 7 pushes while the other channels' samples are already in history
+  task automatic test_reset_if();
+    load_case("workload");
+    loose_mask = 8'h80;
+    strict_order = 1'b0;
+    checker_reset();
+    src_reset_all();
+    power_on();
+    configure(case_channels);
+    ready_mode = 0;
+    stream_start(in_count, 50.0);
+    for (int k = 0; k < 12; k++) begin
+      wait_mid_block(1, 300000.0, "reset_if");
+      src_only = 7;
+      if_cycles(60);
+      wait_pushes(1 + k % 2);
+      if (k % 2 == 0) if_cycles(k / 4);
+      else core_cycles(k / 2);
+      reset_pulse(1'b0, 1'b1, 1'b0);
+      src_only = -1;
+      wait_ready_back(3000.0, $sformatf("reset_if trial %0d", k));
+      if_cycles(40);
+    end
+    stream_wait(in_count * 60.0 + 200000.0, "reset_if");
+    output_wait(300000.0, "reset_if");
+    expect_all_output("reset_if");
+    note($sformatf("reset_if: %0d symbols lost with the symbol FIFO, %0d blocks cut, %0d channel 7 blocks",
+                   lost_symbols, cut_blocks, loose_blocks));
+    read_status("reset_if");
+    check_counters("reset_if", 0, 0);
+  endtask
+
+  // ring reset swept over the handshakes of a commit to channel 7, whose blocks are then judged loosely
+  task automatic test_reset_ring();
+    int offsets [10] = '{0, 1, 2, 3, 5, 8, 12, 18, 26, 36};
+    load_case("workload");
+    loose_mask = 8'h80;
+    strict_order = 1'b0;
+    checker_reset();
+    src_reset_all();
+    power_on();
+    configure(case_channels);
+    ready_mode = 0;
+    stream_start(in_count, 50.0);
+    for (int k = 0; k < 10; k++) begin
+      ring_load(make_frame(7, 1'b1, 1'b0), $sformatf("reset_ring trial %0d", k));
+      if (k > 0) begin
+        // the first capture after a ring reset shows cleared shadows
+        for (int c = 0; c < 8; c++)
+          if (ring_image[64*c +: 64] != 64'h0)
+            fail($sformatf("configuration shadow %0d reads %h after ring_rst_n", c, ring_image[64*c +: 64]));
+        if (ring_image[1026:1024] != 3'h0 || ring_image[1042])
+          fail("coefficient channel or ignored flag not cleared by ring_rst_n");
+      end
+      ring_update_now(1'b0);
+      @(posedge ring_clk);
+      if (k < 4) ring_cycles(k);
+      core_cycles(offsets[k]);
+      #1.3;
+      reset_pulse(1'b0, 1'b0, 1'b1);
+    end
+    commit_channel(7, 1'b0);
+    stream_wait(in_count * 60.0 + 200000.0, "reset_ring");
+    output_wait(300000.0, "reset_ring");
+    expect_all_output("reset_ring");
+    read_status("reset_ring");
+    if (img_valid() != 8'hFF) fail($sformatf("coefficient-valid bits %b after the sweep", img_valid()));
+    check_counters("reset_ring", -1, 0);
+  endtask
+
+  // lone beats, and an interface reset between the I and Q beats of both ports
+  task automatic test_beats();
+    int dummies;
+    int next;
+    dummies = 0;
+    load_case("beats");
+    strict_order = 1'b0;
+    checker_reset();
+    src_reset_all();
+    power_on();
+    configure(case_channels);
+    ready_mode = 0;
+    stream_start(in_count, 50.0);
+    for (int k = 0; k < 6; k++) begin
+      wait_pushes(40 + 17 * k);
+      source_drain();
+      next = next_unsent(-1);
+      if (next < 0) break;
+      if (k % 2 == 0) begin
+        inject_queue.push_back({3'(in_mem[next][26:24] + 1), 12'(k * 291)});
+      end else begin
+        inject_queue.push_back({3'(in_mem[next][26:24]), 12'h7FF});
+        inject_queue.push_back({3'(in_mem[next][26:24] + 3), 12'h800});
+        inject_queue.push_back({3'(in_mem[next][26:24] + 2), 12'h001});
+      end
+      src_on = 1'b1;
+    end
+
+    for (int k = 0; k < 3; k++) begin
+      wait_mid_block(1 + k, 300000.0, "beats");
+      source_drain();
+      if_cycles(60);
+      inject_queue.push_back({3'(k + 2), 12'hA5A});
+      dummies++;
+      while (inject_queue.size() > 0) if_cycles(1);
+      ready_mode = 4;
+      while (!(m_phase && mdm_valid === 1'b1)) if_cycles(1);
+      if_cycles(2);
+      note($sformatf("if_rst_n between I and Q on both ports, channel %0d symbol %0d", m_chan, ptr[m_chan] % SYMBOLS));
+      src_on = 1'b1;
+      reset_pulse(1'b0, 1'b1, 1'b0);
+      ready_mode = 0;
+      wait_ready_back(3000.0, "beats");
+    end
+    stream_wait(in_count * 60.0 + 200000.0, "beats");
+    output_wait(300000.0, "beats");
+    expect_all_output("beats");
+    note($sformatf("beats: %0d lone beats, %0d symbols lost with the symbol FIFO", lone_sent - dummies, lost_symbols));
+    read_status("beats");
+    check_counters("beats", 0, lone_sent - dummies);
+  endtask
+
+  // a commit of a new set for one channel, landing at successive offsets around the setup of block 1
+  int commit_trials = 14;
+
+  task automatic test_commit();
+    int chan;
+    int last_index;
+    int count;
+    real full_at;
+    real offset;
+    logic [FRAME-1:0] frame;
+    // a ring clock 0.37% slow moves the update edge across the interface and core clock phases
+    ring_period = 100.37;
+    load_case("commit");
+    void'($value$plusargs("trials=%d", commit_trials));
+    chan = -1;
+    for (int c = 0; c < 8; c++) if (case_channels[c]) chan = c;
+    if (variant_count != VARIANTS) fail("commit case has no variants");
+    count = 0;
+    last_index = -1;
+    for (int i = 0; i < in_count; i++)
+      if (in_mem[i][26:24] == 3'(chan)) begin
+        count++;
+        if (count == 2 * BLOCK) last_index = i;
+      end
+    frame = make_frame(chan, 1'b1, 1'b1);
+    power_on();
+
+    for (int t = 0; t < commit_trials; t++) begin
+      // the first two trials land far before and far after the setup, the rest sweep it
+      if (t == 0) offset = -3000.0;
+      else if (t == 1) offset = 4000.0;
+      else offset = -40.0 + 480.0 * (t - 2) / (commit_trials > 3 ? commit_trials - 3 : 1);
+      if (t > 0) begin
+        source_drain();
+        reset_pulse(1'b1, 1'b0, 1'b0);
+      end
+      checker_reset();
+      src_reset_all();
+      commit_channel(chan, 1'b0);
+
+      // hold the last sample of block 1 back and release it so that the block fills offset ns before the update
+      ring_next_update = -1.0;
+      stream_start(last_index, 0.0);
+      fork
+        begin
+          ring_load(frame, "new set");
+          ring_update_now(1'b0);
+        end
+        begin
+          stream_wait(200000.0, "commit");
+          while (ring_next_update < 0.0) if_cycles(1);
+          while ($realtime < ring_next_update - offset - 2.5 * if_period) #(if_period / 4.0);
+          src_end = last_index + 1;
+          stream_wait(10000.0, "commit block");
+          full_at = last_accept_time + 1.0;
+        end
+      join
+      src_end = in_count;
+      stream_wait(200000.0, "commit tail");
+      output_wait(200000.0, "commit");
+      expect_all_output($sformatf("commit trial %0d", t));
+      note($sformatf("commit trial %0d: update %0.1f ns after block 1 filled (%0.1f core cycles), variants %b",
+                     t, ring_next_update - full_at, (ring_next_update - full_at) / core_period, alive));
+      if (offset < -1000.0 && !alive[1])
+        fail($sformatf("commit trial %0d: update 3 us before block 1 filled, yet block 1 used the old set", t));
+      if (offset > 1000.0 && !alive[2])
+        fail($sformatf("commit trial %0d: update 4 us after block 1 filled, yet block 1 used the new set", t));
+      if (!alive[1] && !alive[2])
+        fail($sformatf("commit trial %0d: outputs fit variants %b, expected a switch at block 1 or 2", t, alive));
+    end
+  endtask
+
+  // memory BIST raised in traffic, then a fresh start after core_rst_n
+  task automatic test_bist();
+    real start;
+    int symbols_before;
+    load_case("fresh");
+    checker_reset();
+    src_reset_all();
+    power_on();
+    configure(case_channels);
+    ready_mode = 0;
+    stream_start(in_count, 50.0);
+    wait_mid_block(3, 400000.0, "bist");
+    symbols_before = symbols_in;
+    note($sformatf("bist_mode raised at channel %0d symbol %0d", cur_chan, cur_count));
+    bist_mode = 1'b1;
+    bist_raised_at = $realtime;
+    bist_entered = 1'b1;
+    start = $realtime;
+    while (bist_done !== 1'b1) begin
+      core_cycles(16);
+      if (bist_fail !== 1'b0) begin
+        fail($sformatf("bist_fail is %b before bist_done", bist_fail));
+        break;
+      end
+      if ($realtime - start > 3.0e6) begin
+        fail("bist_done did not rise within 3 ms");
+        break;
+      end
+    end
+    note($sformatf("BIST done after %0.1f us, %0d symbols sent after bist_mode rose",
+                   ($realtime - start) / 1000.0, symbols_in - symbols_before));
+    out_silent = 1'b1;
+    if (bist_fail !== 1'b0) fail($sformatf("bist_fail is %b with bist_done", bist_fail));
+    if (mdm_valid !== 1'b0) fail("mdm_valid is high after BIST");
+    ring_idle(SETTLE_RING);
+    read_status("after BIST");
+    if (ring_image[1044:1043] != 2'b01)
+      fail($sformatf("ring readback shows bist_done %b bist_fail %b", ring_image[1043], ring_image[1044]));
+    if_cycles(200);
+    bist_mode = 1'b0;
+    if_cycles(20);
+    if (smp_ready !== 1'b0 || mdm_valid !== 1'b0) fail("ports ready after BIST without core_rst_n");
+
+    source_stop();
+    reset_pulse(1'b1, 1'b0, 1'b0);
+    bist_entered = 1'b0;
+    core_cycles(8);
+    if (bist_done !== 1'b0) fail("bist_done still high after core_rst_n");
+    wait_ready_back(3000.0, "bist");
+    out_silent = 1'b0;
+    load_case("beats");
+    checker_reset();
+    src_reset_all();
+    configure(case_channels);
+    if (ring_image[1044:1043] != 2'b00)
+      fail($sformatf("ring readback shows bist_done %b bist_fail %b after core_rst_n", ring_image[1043], ring_image[1044]));
+    stream_start(in_count, 50.0);
+    stream_wait(in_count * 60.0 + 200000.0, "after BIST");
+    output_wait(300000.0, "after BIST");
+    expect_all_output("after BIST");
+  endtask
+
+  // readback, capture with update, update while busy, and the status counters
+  task automatic test_ring();
+    logic [FRAME-1:0] frame_a;
+    logic [FRAME-1:0] frame_b;
+    logic [FRAME-1:0] frame_c;
+    logic [FRAME-1:0] seen;
+    int next;
+    load_case("fresh");
+    strict_order = 1'b0;
+    checker_reset();
+    src_reset_all();
+    power_on();
+    frame_a = make_frame(0, 1'b1, 1'b0);
+    frame_b = make_frame(1, 1'b1, 1'b0);
+    frame_c = make_frame(2, 1'b1, 1'b0);
+
+    ring_load(frame_a, "frame A");
+    if (ring_image != '0) fail("ring readback after power-on is not all zeros");
+    ring_update_now(1'b0);
+    ring_idle(SETTLE_RING);
+
+    ring_load(frame_b, "frame B");
+    if (ring_image[1031:0] != {4'h0, 1'b0, frame_a[1026:0]})
+      fail($sformatf("shadow readback differs from frame A at bit %0d", first_difference(ring_image, frame_a, 1027)));
+    if (img_valid() != 8'h01 || ring_image[1095:1040] != '0)
+      fail($sformatf("status after frame A: %h", ring_image[1095:1032]));
+
+    // update and capture on one edge: the shadows take frame B, the image shows the old or the new shadows
+    ring_update_now(1'b1);
+    ring_shift(frame_c);
+    seen = ring_image;
+    if (seen[1026:0] != frame_a[1026:0] && seen[1026:0] != frame_b[1026:0])
+      fail("image captured with an update is neither the old nor the new shadow");
+    ring_idle(SETTLE_RING);
+    ring_load(frame_c, "after capture with update");
+    if (ring_image[1026:0] != frame_b[1026:0])
+      fail($sformatf("shadows after update with capture differ from frame B at bit %0d",
+                     first_difference(ring_image, frame_b, 1027)));
+    if (img_valid() != 8'h03) fail($sformatf("coefficient-valid bits %b after frame B", img_valid()));
+
+    // a second update two edges later finds the commit busy; its content is frame C moved by one bit
+    ring_update_now(1'b0);
+    ring_idle(1);
+    ring_update_now(1'b0);
+    ring_idle(SETTLE_RING);
+    ring_load(make_frame(3, 1'b1, 1'b0), "after update while busy");
+    if (!ring_image[1042]) fail("an update while busy did not set bit 1042");
+    if (ring_image[1026:0] != frame_c[1026:0])
+      fail($sformatf("the ignored update changed the shadows at bit %0d", first_difference(ring_image, frame_c, 1027)));
+    if (img_valid() != 8'h07) fail($sformatf("coefficient-valid bits %b after frame C", img_valid()));
+    ring_load(make_frame(3, 1'b1, 1'b0), "second capture");
+    if (ring_image[1042]) fail("bit 1042 not cleared by the capture that read it");
+    ring_update_now(1'b0);
+    ring_idle(SETTLE_RING);
+    commit_channel(4, 1'b0);
+
+    // channels 5 to 7 have no set, so their blocks are dropped and counted
+    for (int c = 5; c < 8; c++) chan_out_count[c] = 0;
+    ready_mode = 2;
+    stream_start(in_count, 50.0);
+    wait_pushes(100);
+    source_drain();
+    next = next_unsent(-1);
+    for (int i = 0; i < 300; i++)
+      inject_queue.push_back({3'(in_mem[next][26:24] + 1 + i % 2), 12'(i)});
+    src_on = 1'b1;
+    stream_wait(in_count * 60.0 + 200000.0, "ring");
+    output_wait(300000.0, "ring");
+    expect_all_output("ring");
+    ring_idle(SETTLE_RING);
+    read_status("ring");
+    if (img_valid() != 8'h1F) fail($sformatf("coefficient-valid bits %b, expected 00011111", img_valid()));
+    check_counters("ring", case_blocks[5] + case_blocks[6] + case_blocks[7], lone_sent);
+    check_blanked("ring", 8'h1F);
+  endtask
+
+  function automatic int first_difference(input logic [FRAME-1:0] a, input logic [FRAME-1:0] b, input int width);
+    for (int i = 0; i < width; i++) if (a[i] !== b[i]) return i;
+    return -1;
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "stall": test_stall();
+      "cases": test_cases();
+      "reset_core": test_reset_core(1'b0);
+      "reset_all": test_reset_core(1'b1);
+      "reset_if": test_reset_if();
+      "reset_ring": test_reset_ring();
+      "beats": test_beats();
+      "commit": test_commit();
+      "bist": test_bist();
+      "ring": test_ring();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("period_ns=%f", core_period));
+    for (int c = 0; c < 8; c++) ptr[c] = 0;
+    note($sformatf("test %s, core period %0.3f ns", test_name, core_period));
+    run_test(test_name);
+    finish_run();
+  end
+
+endmodule
