@@ -461,7 +461,9 @@ module blk_sched #(
   // read stream into the pipeline
   // Reads are issued only in enabled cycles and used two enabled cycles
   // later. When a stall falls between, the macro output has moved on, so
-  // it is kept at the first stalled cycle and used from there.
+  // it is kept at the first stalled cycle and used from there. The formatter
+  // cannot move a history output meanwhile, because every cycle of the
+  // stream is either an engine read or a fifo write on that macro.
   logic [31:0] stream_raw;
   logic [31:0] save_word;
   logic save_blanked;
