@@ -45,6 +45,8 @@ export FOOTPRINT_TCL = flow/pad_ring.tcl
 export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
 export TAPCELL_TCL = flow/rows.tcl
+export POST_TAPCELL_TCL = flow/read_registers.tcl
+export READ_REGISTER_ROWS = 4
 export PDN_TCL = flow/pdn.tcl
 
 # power grid

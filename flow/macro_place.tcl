@@ -34,14 +34,11 @@ proc put_macro {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 
+  # the halo is given in the macro's own frame, where the pins are on the bottom edge, and turns with it
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set pin_edge [expr {round($::env(MACRO_PIN_HALO) * $dbu)}]
   set other_edge [expr {round($::env(MACRO_HALO) * $dbu)}]
-  if {$orientation eq "R0"} {
-    odb::dbBox_create $inst $other_edge $pin_edge $other_edge $other_edge
-  } else {
-    odb::dbBox_create $inst $other_edge $other_edge $other_edge $pin_edge
-  }
+  odb::dbBox_create $inst $other_edge $pin_edge $other_edge $other_edge
 }
 
 # bank of history macros and coefficients, north-west

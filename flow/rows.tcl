@@ -9,7 +9,11 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set halo [$inst getHalo]
-  odb::dbBlockage_create $block \
-    [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
-    [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]
+  set below [$halo yMin]
+  set above [$halo yMax]
+  if {[$inst getOrient] eq "MX"} {
+    lassign [list $above $below] below above
+  }
+  odb::dbBlockage_create $block [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - $below}] \
+    [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + $above}]
 }

@@ -66,22 +66,6 @@ proc clock_port {iterm} {
   return ""
 }
 
-# the data source of a pin, behind buffers
-proc data_source {iterm} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set driver [net_driver [$iterm getNet]]
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      return $inst
-    }
-    set iterm [only_input $inst]
-  }
-  return ""
-}
-
 proc single_flop_load {inst} {
   set net [[$inst findITerm Q] getNet]
   if {$net eq "NULL"} {
@@ -117,47 +101,47 @@ foreach inst [$block getInsts] {
   }
 }
 
-# synchronizer stages stay together in stage order, so that no stage but the last feeds anything but the next,
-# and no chain ends on a first stage. A first stage takes a pad, a tie or another domain's flop, and feeds one flop
-set follower {}
-set first_stages {}
+# A flop whose output feeds only the data input of one flop of its domain is followed by that flop in the chain.
+# Synchronizer stages so stay together in stage order, every stage but the last feeds only the next one,
+# and no chain ends on a first stage. Longer shift registers are cut into runs of eight.
+set successor {}
+set has_predecessor {}
 foreach inst $flops {
-  set name [$inst getName]
-  set source [data_source [$inst findITerm D]]
-  if {$source eq ""} {
-    continue
-  }
-  set source_master [[$source getMaster] getName]
-  set foreign [expr {[is_pad $source] || [string match sg13g2_tie* $source_master]
-    || ([dict exists $::scan_domain [$source getName]]
-        && [dict get $::scan_domain [$source getName]] ne [dict get $::scan_domain $name])}]
   set next [single_flop_load $inst]
-  if {$foreign && $next ne "" && [dict get $::scan_domain [$next getName]] eq [dict get $::scan_domain $name]} {
-    lappend first_stages $inst
+  if {$next ne "" && $next ne $inst && [dict get $::scan_domain [$next getName]] eq [dict get $::scan_domain [$inst getName]]} {
+    dict set successor [$inst getName] $next
+    dict set has_predecessor [$next getName] 1
   }
 }
 set in_unit {}
 set units {}
-foreach first $first_stages {
-  set unit [list $first]
-  dict set in_unit [$first getName] 1
-  set next [single_flop_load $first]
-  while {$next ne "" && ![dict exists $in_unit [$next getName]] && [llength $unit] < 4} {
-    lappend unit $next
-    dict set in_unit [$next getName] 1
-    if {[llength $unit] >= 2 && [single_flop_load $next] eq ""} {
-      break
-    }
-    set next [single_flop_load $next]
+set runs 0
+foreach inst $flops {
+  set name [$inst getName]
+  if {![dict exists $successor $name] || [dict exists $has_predecessor $name]} {
+    continue
   }
-  lappend units $unit
+  incr runs
+  set unit {}
+  while {$inst ne "" && ![dict exists $in_unit [$inst getName]]} {
+    lappend unit $inst
+    dict set in_unit [$inst getName] 1
+    if {[llength $unit] == 8} {
+      lappend units $unit
+      set unit {}
+    }
+    set inst [expr {[dict exists $successor [$inst getName]] ? [dict get $successor [$inst getName]] : ""}]
+  }
+  if {[llength $unit]} {
+    lappend units $unit
+  }
 }
 foreach inst $flops {
   if {![dict exists $in_unit [$inst getName]]} {
     lappend units [list $inst]
   }
 }
-puts "scan: [llength $flops] scan flops, [llength $first_stages] synchronizers kept in stage order"
+puts "scan: [llength $flops] scan flops, $runs runs of flops that feed only the next kept in order"
 
 # items of each domain, as {x y unit}
 set items {}

@@ -137,17 +137,19 @@ def main():
             fail(f"macro {name} should have its pins down (R0)")
         if any(re.fullmatch(p, name) for p in PINS_UP) and macro["orient"] != "FS":
             fail(f"macro {name} should have its pins up (MX)")
-        pin_side = 1 if macro["orient"] == "N" else 3
-        wanted = tuple(PIN_HALO if side == pin_side else HALO for side in range(4))
+        # the halo is in the macro's own frame, whose bottom edge holds the pins
+        wanted = (HALO, PIN_HALO, HALO, HALO)
         if macro["halo"] != wanted:
-            fail(f"macro {name} has halo {macro['halo']}, not {wanted} (left, bottom, right, top)")
+            fail(f"macro {name} has halo {macro['halo']}, not {wanted} (left, bottom, right, top in its own frame)")
         x0, y0, x1, y1 = box(macro, sizes)
         if any(abs(v * 200 - round(v * 200)) > 1e-6 for v in (x0, y0)):
             fail(f"macro {name} is off the manufacturing grid")
         if x0 < left - 1e-6 or y0 < bottom - 1e-6 or x1 > right + 1e-6 or y1 > top + 1e-6:
             fail(f"macro {name} lies outside the core")
-        halo = macro["halo"] or (0, 0, 0, 0)
-        keepouts.append((name, x0 - halo[0], y0 - halo[1], x1 + halo[2], y1 + halo[3]))
+        halo_left, below, halo_right, above = macro["halo"] or (0, 0, 0, 0)
+        if macro["orient"] == "FS":
+            below, above = above, below
+        keepouts.append((name, x0 - halo_left, y0 - below, x1 + halo_right, y1 + above))
     # Rows must stop at every keep-out. Global placement may still leave a cell's edge over one, but no centre.
     for row in rows:
         rx0, ry0 = float(row[0]) / units, float(row[1]) / units
