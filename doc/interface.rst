@@ -68,8 +68,11 @@ Pairing therefore recovers at the first change of tag after a lost beat.
 
 ``smp_ready`` is low while ``if_rst_n`` or ``core_rst_n`` is asserted, while
 the sample crossing is being reset, while memory BIST runs or has run, and
-while the sample FIFO cannot take two more samples. It is driven from a
-flip-flop beside its pad.
+while the sample FIFO cannot take two more samples (more than 14 of its 16
+entries used after the current cycle). It is driven from a flip-flop beside
+its pad. Both resets clear that flip-flop at once, so ``smp_ready`` can fall
+between clock edges when a reset asserts. An orphan beat also takes a FIFO
+entry, which the core counts and discards.
 
 Modem port
 ----------
@@ -83,7 +86,9 @@ A block's 128 symbols leave in order, and blocks leave in the order in which
 they were processed.
 
 ``mdm_valid`` is low while ``if_rst_n`` or ``core_rst_n`` is asserted and while
-the symbol crossing is being reset.
+the symbol crossing is being reset. Like ``smp_ready`` it falls at once when a
+reset asserts. ``mdm_data``, ``mdm_chan`` and ``mdm_rel`` are not reset and
+carry no meaning while ``mdm_valid`` is low. The symbol FIFO holds 8 symbols.
 
 Configuration ring
 ------------------

@@ -48,11 +48,13 @@ full, and their symbols leave in the same order.
 A block is processed in a setup step and up to four passes over its 256
 samples, one sample per core cycle:
 
-#. Setup loads the channel's configuration, its eight coefficient words, its
-   detector statistics and the context that the channel's previous block left.
+#. Setup loads the channel's configuration, its eight coefficient words and
+   its detector statistics.
 #. Pass 0 reads the block from the history half, runs the impulse detector and
    the blanker, and writes working buffer A and the erasure map. The history
-   half is then free for symbols.
+   half is then free for symbols. Right after its 256 samples, the engine reads
+   the 16 context words that the channel's previous block left in the other
+   half, while the detector pipeline drains.
 #. Passes 1 to ``ITER`` read one working buffer and the erasure map, equalize,
    slice and reconstruct. Pass 1 reads A and writes B, pass 2 reads B and
    writes A. The last pass writes no working buffer. Instead it writes the 128
@@ -298,9 +300,9 @@ Block schedule
    ====================================================== =============
    step                                                   core cycles
    ====================================================== =============
-   setup (configuration, 8 coefficient words, 16 context
-   words, statistics)                                     30
-   pass 0: 256 reads, FIFO-write stalls, pipeline drain   256 + 8 + 10
+   setup (configuration, 8 coefficient words, statistics) 30
+   pass 0: 256 reads, FIFO-write stalls, 16 context reads
+   over the pipeline drain                                256 + 8 + 10
    passes 1 to 3: 256 reads and a drain of at most 20     3 x 276
    total, against the requirement of 1,150                1,132
    ====================================================== =============
@@ -325,7 +327,9 @@ A coefficient commit through the ring carries all eight words of one channel.
 The core writes them into ``u_coef`` in one burst of eight cycles, which the
 scheduler keeps clear of any setup. A block therefore uses either the old set
 or the new one: the new one exactly when the burst ends before its setup
-starts.
+starts. A commit that arrives in the cycle in which a block is taken goes
+first, so that block uses the new set. A commit that arrives during the eight
+coefficient reads of a setup waits for them to end.
 
 Each channel has a coefficient-valid bit, cleared by ``core_rst_n`` and set
 by a completed burst. A burst that a reset interrupts leaves the bit clear.
@@ -400,7 +404,8 @@ the ring-core handshakes another. Each unit is reset as a whole in this order:
                     contents; both ports stop; history write pointers, blocks and the
                     formatter's read position are kept, so a symbol already in the
                     symbol FIFO is lost but none is sent twice
-   ``core_rst_n``   clears history pointers, half states, the block queue, the engine,
+   ``core_rst_n``   drops ``smp_ready`` and ``mdm_valid`` at once, because no port may
+                    accept a transfer while the core is in reset; clears history pointers, half states, the block queue, the engine,
                     detector statistics, contexts and coefficient-valid bits, counters
                     and BIST state; both FIFOs and the beat phases of both ports
                     restart; the configuration is copied again from the ring's shadow
