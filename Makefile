@@ -66,3 +66,42 @@ check-floorplan-fails:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# testbench
+BENCH_DIR = $(BUILD)/bench
+BENCH_BIN = $(BENCH_DIR)/obj/inb_tb
+BENCH_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+BENCH_RUNS = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(run.replace(" ", ",") for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON))
+CORE_PERIOD = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS = $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  -v $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+  -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+.PHONY: bench bench-fails
+
+# the pad models drive their pad pin, which Verilator reports as an assignment to an input
+$(BENCH_BIN): $(RTL_FILES) $(BENCH_FILES) $(DESIGN_JSON)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \
+	  -Wno-SPECIFYIGN -Wno-TIMESCALEMOD +define+FUNCTIONAL --top-module inb_tb \
+	  --Mdir $(BENCH_DIR)/obj -o inb_tb $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) \
+	  > $(BENCH_DIR)/build.log 2>&1 || (grep %Error $(BENCH_DIR)/build.log | head -20; false)
+
+bench: $(BENCH_BIN)
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  sh tb/bench_run.sh $(BENCH_DIR)/$$run.log $(BENCH_BIN) $$(echo $$run | tr ',' ' ') \
+	    +period_ns=$(CORE_PERIOD) || failed=1; \
+	done; exit $$failed
+
+# one wrong symbol in a copy of the workload case must fail the workload run
+bench-fails: $(BENCH_BIN)
+	rm -rf $(BENCH_DIR)/bad && mkdir -p $(BENCH_DIR)/bad
+	cp -r tests/cases/workload $(BENCH_DIR)/bad/
+	$(PYTHON) -c 'import sys; path = sys.argv[1]; lines = open(path).read().split("\n"); \
+	  lines[2000] = "%06x" % (int(lines[2000], 16) ^ 0x400); open(path, "w").write("\n".join(lines))' \
+	  $(BENCH_DIR)/bad/workload/out.hex
+	! sh tb/bench_run.sh $(BENCH_DIR)/bad/workload.log $(BENCH_BIN) +test=workload \
+	  +cases=$(BENCH_DIR)/bad +period_ns=$(CORE_PERIOD)
