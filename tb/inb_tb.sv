@@ -9,8 +9,8 @@ module inb_tb;
   localparam int SYMBOLS = 128;
   localparam int VARIANTS = 4;
 
-  // a symbol lost to a reset of the interface domain can only be one that sat in the symbol FIFO
-  localparam int GAP_MAX = 40;
+  // an interface reset may lose the 8 symbols of the symbol FIFO and the one on the pins
+  localparam int GAP_MAX = 9;
 
   localparam real IF_DRIVE = 4.0;
   localparam real RING_DRIVE = 20.0;
@@ -263,7 +263,6 @@ module inb_tb;
   // reset state seen by the port processes
   real core_reset_at = -1.0;
   real if_reset_at = -1.0;
-  int core_reset_edges = 0;
   real bist_raised_at = -1.0;
   bit bist_entered = 1'b0;
   bit x_check = 1'b0;
@@ -331,7 +330,7 @@ module inb_tb;
     if (src_filler) begin
       filler_seed = filler_seed * 1103515245 + 12345;
       cur_word = {3'(src_only < 0 ? filler_chan : src_only), 12'(filler_seed >> 8), 12'(filler_seed >> 20)};
-      filler_chan = (filler_chan + 1) % 8;
+      filler_chan = (filler_chan + 1) % 7;
       cur_index = -1;
       cur_have = 1'b1;
       cur_q = 1'b0;
@@ -380,7 +379,6 @@ module inb_tb;
   initial begin : interface_side
     forever begin
       @(posedge if_clk);
-      if (core_rst_n === 1'b0) core_reset_edges++;
       #(IF_DRIVE);
 
       offer_kind = 0;
@@ -437,8 +435,7 @@ module inb_tb;
       if (smp_ready !== 1'b0) fail($sformatf("smp_ready is %b while if_rst_n is asserted", smp_ready));
       if (mdm_valid !== 1'b0) fail($sformatf("mdm_valid is %b while if_rst_n is asserted", mdm_valid));
     end
-    // the interface side sees a core reset through a two-stage synchronizer
-    if (core_rst_n === 1'b0 && core_reset_edges > 3) begin
+    if (core_rst_n === 1'b0 && now - core_reset_at > 0.5) begin
       if (smp_ready !== 1'b0) fail($sformatf("smp_ready is %b while core_rst_n is asserted", smp_ready));
       if (mdm_valid !== 1'b0) fail($sformatf("mdm_valid is %b while core_rst_n is asserted", mdm_valid));
     end
@@ -662,7 +659,6 @@ module inb_tb;
     if (core) begin
       core_rst_n = 1'b0;
       core_reset_at = $realtime;
-      core_reset_edges = 0;
     end
     if (iface) begin
       if_rst_n = 1'b0;
@@ -692,11 +688,6 @@ module inb_tb;
     reset_release(core, iface, ring);
   endtask
 
-  task automatic reset_finish(input bit core, input bit iface, input bit ring, input real since);
-    if ($realtime < since + RESET_NS) #(since + RESET_NS - $realtime);
-    if (ring) ring_capture = 1'b1;
-    reset_release(core, iface, ring);
-  endtask
 
   // the resets fall at 0.2 ns, so the asynchronous resets act before the first clock edge
   task automatic power_on();
@@ -1098,6 +1089,7 @@ module inb_tb;
 
   // core reset in mid-traffic, swept over the FIFO pushes and pops, then a fresh start
   task automatic test_reset_core(input bit all_three);
+    int handshake_offsets [6] = '{0, 2, 5, 9, 14, 24};
     string label;
     label = all_three ? "reset_all" : "reset_core";
     load_case("fresh");
@@ -1111,10 +1103,10 @@ module inb_tb;
 
     note($sformatf("%s in mid-traffic at channel %0d symbol %0d", label, cur_chan, cur_count));
     reset_assert(1'b1, all_three, all_three);
-    if_cycles(4);
     out_silent = 1'b1;
-    m_phase = 1'b0;
-    reset_finish(1'b1, all_three, all_three, core_reset_at);
+    #(RESET_NS);
+    if (all_three) ring_capture = 1'b1;
+    reset_release(1'b1, all_three, all_three);
     src_filler = 1'b1;
     src_gap = 0.0;
     wait_ready_back(3000.0, label);
@@ -1126,8 +1118,22 @@ module inb_tb;
       reset_pulse(1'b1, all_three, all_three);
       wait_ready_back(3000.0, $sformatf("%s trial %0d", label, k));
     end
+    // the same reset landing in a commit handshake of channel 7, which the filler never uses
+    for (int k = 0; k < 6; k++) begin
+      ring_load(make_frame(7, 1'b1, 1'b0), $sformatf("%s handshake trial %0d", label, k));
+      ring_update_now(1'b0);
+      @(posedge ring_clk);
+      core_cycles(handshake_offsets[k]);
+      #1.3;
+      reset_pulse(1'b1, all_three, all_three);
+      wait_ready_back(3000.0, $sformatf("%s handshake trial %0d", label, k));
+      ring_idle(SETTLE_RING);
+    end
     read_status($sformatf("%s after the sweep", label));
     if (img_valid() != 8'h00) fail($sformatf("coefficient-valid bits %b after a core reset", img_valid()));
+    commit_channel(7, 1'b0);
+    read_status($sformatf("%s, a commit after the sweep", label));
+    if (img_valid() != 8'h80) fail($sformatf("coefficient-valid bits %b after a commit of channel 7", img_valid()));
 
     source_drain();
     if_cycles(50);
@@ -1268,7 +1274,7 @@ module inb_tb;
   endtask
 
   // a commit of a new set for one channel, landing at successive offsets around the setup of block 1
-  int commit_trials = 14;
+  int commit_trials = 24;
 
   task automatic test_commit();
     int chan;
@@ -1298,7 +1304,7 @@ module inb_tb;
       // the first two trials land far before and far after the setup, the rest sweep it
       if (t == 0) offset = -3000.0;
       else if (t == 1) offset = 4000.0;
-      else offset = -40.0 + 480.0 * (t - 2) / (commit_trials > 3 ? commit_trials - 3 : 1);
+      else offset = -60.0 + 440.0 * (t - 2) / (commit_trials > 3 ? commit_trials - 3 : 1);
       if (t > 0) begin
         source_drain();
         reset_pulse(1'b1, 1'b0, 1'b0);
