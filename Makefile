@@ -80,6 +80,8 @@ SIM_MODELS = $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
   -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
+include tools/bench.mk
+
 .PHONY: bench bench-fails
 
 # the pad models drive their pad pin, which Verilator reports as an assignment to an input
