@@ -107,3 +107,45 @@ bench-fails: $(BENCH_BIN)
 	  $(BENCH_DIR)/bad/workload/out.hex
 	! sh tb/bench_run.sh $(BENCH_DIR)/bad/workload.log $(BENCH_BIN) +test=workload \
 	  +cases=$(BENCH_DIR)/bad +period_ns=$(CORE_PERIOD)
+
+# own sign-off checks
+include tools/checks.mk
+
+CHECKS_DIR = $(BUILD)/checks
+CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_CELL_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CHECK_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+  $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHECK_STAGES = 6_final 5_route 4_cts 3_5_place_dp 3_3_place_gp
+FINAL_DB = $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(FLOW_RESULTS)/$(stage).odb)))
+FINAL_NETLIST = $(CHECKS_DIR)/final_netlist.v
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+SIGNOFF_RUN = $(BUILD)/signoff/full
+FLOW_LOGS = $(wildcard $(FLOW_DIR)/logs/ihp-sg13g2/inb_chip/base/3_*.log)
+
+.PHONY: check-scan check-scan-fails check-xprop check-xprop-fails
+
+$(FINAL_NETLIST): $(FINAL_DB)
+	@test -n "$(FINAL_DB)" || (echo "no placed or routed database in $(FLOW_RESULTS)"; false)
+	mkdir -p $(CHECKS_DIR)
+	CHECK_DB=$< CHECK_NETLIST=$@ $(ROUTER) -exit -no_init -threads $(THREADS) scripts/write_netlist.tcl \
+	  > $@.log 2>&1 || (tail $@.log; false)
+
+check-scan: $(FINAL_NETLIST)
+	$(PYTHON) scripts/check_scan.py $(FINAL_NETLIST) --simulate '$(SIMULATE)' --flop-models $(CHECK_CELL_MODELS) \
+	  $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --flow-log ,$(FLOW_LOGS)) --out $(CHECKS_DIR)/scan
+
+# the scan input of one flop of chain 0 tied low in a copy of the netlist must fail the shift
+check-scan-fails: $(FINAL_NETLIST)
+	! $(PYTHON) scripts/check_scan.py $(FINAL_NETLIST) --simulate '$(SIMULATE)' --flop-models $(CHECK_CELL_MODELS) \
+	  $(addprefix --model ,$(CHECK_MODELS)) --out $(CHECKS_DIR)/scan_broken --break-link 0:1000
+
+check-xprop:
+	$(PYTHON) scripts/check_xprop.py --simulate '$(SIMULATE)' --netlist $(NETLIST) \
+	  $(addprefix --model ,$(CHECK_CELL_MODELS) $(CHECK_MODELS)) --out $(CHECKS_DIR)/xprop
+
+# bist_mode left floating must show as an unknown bist_done
+check-xprop-fails:
+	! $(PYTHON) scripts/check_xprop.py --simulate '$(SIMULATE)' --netlist $(NETLIST) \
+	  $(addprefix --model ,$(CHECK_CELL_MODELS) $(CHECK_MODELS)) --out $(CHECKS_DIR)/xprop_float \
+	  --plusarg +float_bist_mode

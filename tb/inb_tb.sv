@@ -12,6 +12,15 @@ module inb_tb;
   // an interface reset may lose the 8 symbols of the symbol FIFO and the one on the pins
   localparam int GAP_MAX = 9;
 
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_NEVER = 1;
+  localparam int READY_PATTERN = 2;
+  localparam int READY_BEFORE_Q = 3;
+
+  localparam int OFFER_NONE = 0;
+  localparam int OFFER_SAMPLE = 1;
+  localparam int OFFER_LONE = 2;
+
   localparam real IF_DRIVE = 4.0;
   localparam real RING_DRIVE = 20.0;
   localparam real RESET_NS = 1000.0;
@@ -289,12 +298,12 @@ module inb_tb;
   real last_accept_time = 0.0;
   int filler_seed = 1;
   int filler_chan = 0;
-  int offer_kind = 0;
+  int offer_kind = OFFER_NONE;
   bit ready_seen_low = 1'b0;
   real push_time = -1.0;
 
   // modem side
-  int ready_mode = 0;
+  int ready_mode = READY_ALWAYS;
   int ready_seed = 7;
   bit mdm_hold_valid = 1'b0;
   logic [13:0] mdm_hold_pins = '0;
@@ -350,6 +359,7 @@ module inb_tb;
     cur_have = 1'b0;
     cur_q = 1'b0;
     src_sent++;
+    // a source held back for longer than 200 ns resumes at its own rate instead of bursting
     src_next_time = src_next_time + src_gap;
     if (src_next_time < $realtime - 200.0) src_next_time = $realtime - 200.0;
     last_accept_time = $realtime;
@@ -359,19 +369,16 @@ module inb_tb;
       block_full_time[c][accepted[c] / BLOCK - 1] = $realtime;
   endtask
 
+  // the pattern stalls one cycle in eight, at random
   function automatic bit mdm_ready_next();
     case (ready_mode)
-      0: return 1'b1;
-      1: return 1'b0;
-      4: return !m_phase;
-      2: begin
+      READY_NEVER: return 1'b0;
+      READY_BEFORE_Q: return !m_phase;
+      READY_PATTERN: begin
         ready_seed = ready_seed * 1103515245 + 12345;
         return ((ready_seed >> 16) & 7) != 0;
       end
-      default: begin
-        ready_seed = ready_seed * 1103515245 + 12345;
-        return ((ready_seed >> 16) & 3) == 0;
-      end
+      default: return 1'b1;
     endcase
   endfunction
 
@@ -381,16 +388,16 @@ module inb_tb;
       @(posedge if_clk);
       #(IF_DRIVE);
 
-      offer_kind = 0;
+      offer_kind = OFFER_NONE;
       if (inject_queue.size() > 0 && !cur_q) begin
-        offer_kind = 2;
+        offer_kind = OFFER_LONE;
         smp_valid = 1'b1;
         smp_chan = inject_queue[0][14:12];
         smp_data = inject_queue[0][11:0];
       end else begin
         if (!cur_have) pick_sample();
         if (cur_have) begin
-          offer_kind = 1;
+          offer_kind = OFFER_SAMPLE;
           smp_valid = 1'b1;
           smp_chan = cur_word[26:24];
           smp_data = cur_q ? cur_word[11:0] : cur_word[23:12];
@@ -404,7 +411,7 @@ module inb_tb;
       port_checks();
       if (smp_valid && smp_ready === 1'b1) begin
         push_time = $realtime + 1.0;
-        if (offer_kind == 2) begin
+        if (offer_kind == OFFER_LONE) begin
           void'(inject_queue.pop_front());
           lone_sent++;
         end else if (!cur_q) begin
@@ -987,7 +994,7 @@ module inb_tb;
     src_reset_all();
     power_on();
     configure(case_channels);
-    ready_mode = 0;
+    ready_mode = READY_ALWAYS;
 
     first_round = 8 * BLOCK;
     if (first_round > in_count) first_round = in_count;
@@ -1042,17 +1049,17 @@ module inb_tb;
     src_reset_all();
     power_on();
     configure(case_channels);
-    ready_mode = 0;
+    ready_mode = READY_ALWAYS;
     stream_start(in_count, 0.0);
     wait_mid_block(1, 300000.0, "stall");
-    ready_mode = 1;
+    ready_mode = READY_NEVER;
     ready_seen_low = 1'b0;
     start = $realtime;
     note("modem stalled for 120 us");
     #(120000.0);
     if (!ready_seen_low) fail("smp_ready never fell during a 120 us modem stall");
     note($sformatf("%0d of %0d samples taken during the stall", src_sent, in_count));
-    ready_mode = 2;
+    ready_mode = READY_PATTERN;
     stream_wait(400000.0, "stall");
     output_wait(300000.0, "stall");
     expect_all_output("stall");
@@ -1077,7 +1084,7 @@ module inb_tb;
       checker_reset();
       src_reset_all();
       configure(case_channels);
-      ready_mode = (i == 1) ? 0 : 2;
+      ready_mode = (i == 1) ? READY_ALWAYS : READY_PATTERN;
       stream_start(in_count, 50.0);
       stream_wait(in_count * 60.0 + 200000.0, names[i]);
       output_wait(300000.0, names[i]);
@@ -1097,7 +1104,7 @@ module inb_tb;
     src_reset_all();
     power_on();
     configure(case_channels);
-    ready_mode = 0;
+    ready_mode = READY_ALWAYS;
     stream_start(in_count, 50.0);
     wait_mid_block(2, 300000.0, label);
 
@@ -1160,7 +1167,7 @@ module inb_tb;
     src_reset_all();
     power_on();
     configure(case_channels);
-    ready_mode = 0;
+    ready_mode = READY_ALWAYS;
     stream_start(in_count, 50.0);
     for (int k = 0; k < 12; k++) begin
       wait_mid_block(1, 300000.0, "reset_if");
@@ -1193,7 +1200,7 @@ module inb_tb;
     src_reset_all();
     power_on();
     configure(case_channels);
-    ready_mode = 0;
+    ready_mode = READY_ALWAYS;
     stream_start(in_count, 50.0);
     for (int k = 0; k < 10; k++) begin
       ring_load(make_frame(7, 1'b1, 1'b0), $sformatf("reset_ring trial %0d", k));
@@ -1232,7 +1239,7 @@ module inb_tb;
     src_reset_all();
     power_on();
     configure(case_channels);
-    ready_mode = 0;
+    ready_mode = READY_ALWAYS;
     stream_start(in_count, 50.0);
     for (int k = 0; k < 6; k++) begin
       wait_pushes(40 + 17 * k);
@@ -1256,13 +1263,13 @@ module inb_tb;
       inject_queue.push_back({3'(k + 2), 12'hA5A});
       dummies++;
       while (inject_queue.size() > 0) if_cycles(1);
-      ready_mode = 4;
+      ready_mode = READY_BEFORE_Q;
       while (!(m_phase && mdm_valid === 1'b1)) if_cycles(1);
       if_cycles(2);
       note($sformatf("if_rst_n between I and Q on both ports, channel %0d symbol %0d", m_chan, ptr[m_chan] % SYMBOLS));
       src_on = 1'b1;
       reset_pulse(1'b0, 1'b1, 1'b0);
-      ready_mode = 0;
+      ready_mode = READY_ALWAYS;
       wait_ready_back(3000.0, "beats");
     end
     stream_wait(in_count * 60.0 + 200000.0, "beats");
@@ -1354,7 +1361,7 @@ module inb_tb;
     src_reset_all();
     power_on();
     configure(case_channels);
-    ready_mode = 0;
+    ready_mode = READY_ALWAYS;
     stream_start(in_count, 50.0);
     wait_mid_block(3, 400000.0, "bist");
     symbols_before = symbols_in;
@@ -1465,7 +1472,7 @@ module inb_tb;
 
     // channels 5 to 7 have no set, so their blocks are dropped and counted
     for (int c = 5; c < 8; c++) chan_out_count[c] = 0;
-    ready_mode = 2;
+    ready_mode = READY_PATTERN;
     stream_start(in_count, 50.0);
     wait_pushes(100);
     source_drain();
