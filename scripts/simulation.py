@@ -1,0 +1,83 @@
+"""Simulator runs shared by the project's own checks."""
+import os
+import re
+import shlex
+import subprocess
+import time
+from pathlib import Path
+
+
+class CannotRun(Exception):
+    pass
+
+
+def delayed_cell_models(source, folder):
+    """Copy the kit's cell models with 0.1 ns on every flip-flop output.
+
+    With zero-delay cells, a flop behind a longer chain of clock buffers can take the value that
+    another flop launched on the same edge, and some simulators then drop bits in a shift register.
+    The delay on Q keeps every flop of one edge sampling before any of them changes.
+    """
+    text = Path(source).read_text()
+    modules = re.split(r"(?=^module\s)", text, flags=re.M)
+    changed = 0
+    for index, module in enumerate(modules):
+        if re.search(r"\bihp_dff\w*\s*\(", module):
+            module, count = re.subn(r"^(\s*)buf\s*\((Q|Q_N)\s*,", r"\1buf #0.1 (\2,", module, flags=re.M)
+            modules[index] = module
+            changed += count
+    if not changed:
+        raise CannotRun(f"no flip-flop output found in {source}")
+    folder.mkdir(parents=True, exist_ok=True)
+    target = folder / Path(source).name
+    target.write_text("".join(modules))
+    return target
+
+
+def module_names(paths):
+    names = set()
+    for path in paths:
+        names.update(re.findall(r"^\s*(?:module|primitive)\s+(\w+)", Path(path).read_text(), re.M))
+    return names
+
+
+def stub_models(netlist_text, known, folder, allowed):
+    """Empty modules for physical cells that have no simulation model (bond pads, fill)."""
+    used = set(re.findall(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", netlist_text, re.M))
+    used -= {"module", "input", "output", "wire", "assign", "inout"}
+    missing = sorted(used - known)
+    unknown = [name for name in missing if not any(re.fullmatch(pattern, name) for pattern in allowed)]
+    if unknown:
+        raise CannotRun(f"no model for {', '.join(unknown[:5])}")
+    lines = []
+    for name in missing:
+        instance = re.search(rf"^\s*{name}\s+\S+\s*\((.*?)\);", netlist_text, re.M | re.S)
+        pins = sorted(set(re.findall(r"\.(\w+)\s*\(", instance.group(1))))
+        lines.append(f"module {name} ({', '.join(pins)});")
+        lines.extend(f"  input {pin};" for pin in pins)
+        lines.append("endmodule")
+    folder.mkdir(parents=True, exist_ok=True)
+    target = folder / "physical_cells.v"
+    target.write_text("\n".join(lines) + "\n")
+    return target, missing
+
+
+def run(command, files, top, plusargs, folder, name, timeout):
+    """Run the simulator on a file list; a missing tool, a crash or a time-out raises CannotRun."""
+    folder.mkdir(parents=True, exist_ok=True)
+    file_list = folder / f"{name}.f"
+    file_list.write_text("\n".join(str(Path(path).resolve()) for path in files) + "\n")
+    words = [word.format(files=file_list, top=top) for word in shlex.split(command)] + list(plusargs)
+    log = folder / f"{name}.log"
+    (folder / f"{name}.cmd").write_text(" ".join(shlex.quote(word) for word in words) + "\n")
+    start = time.time()
+    try:
+        with open(log, "w") as stream:
+            result = subprocess.run(words, stdout=stream, stderr=subprocess.STDOUT, timeout=timeout,
+                                    cwd=os.getcwd())
+    except FileNotFoundError:
+        raise CannotRun(f"simulator not found: {words[0]}")
+    except subprocess.TimeoutExpired:
+        raise CannotRun(f"{name} still running after {timeout} s, see {log}")
+    seconds = time.time() - start
+    return result.returncode, log.read_text(errors="replace"), log, seconds
