@@ -123,7 +123,7 @@ FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 SIGNOFF_RUN = $(BUILD)/signoff/full
 FLOW_LOGS = $(wildcard $(FLOW_DIR)/logs/ihp-sg13g2/inb_chip/base/3_*.log)
 
-.PHONY: check-scan check-scan-fails check-xprop check-xprop-fails
+.PHONY: check-scan check-scan-fails check-xprop check-xprop-fails check-em check-em-fails
 
 $(FINAL_NETLIST): $(FINAL_DB)
 	@test -n "$(FINAL_DB)" || (echo "no placed or routed database in $(FLOW_RESULTS)"; false)
@@ -149,3 +149,11 @@ check-xprop-fails:
 	! $(PYTHON) scripts/check_xprop.py --simulate '$(SIMULATE)' --netlist $(NETLIST) \
 	  $(addprefix --model ,$(CHECK_CELL_MODELS) $(CHECK_MODELS)) --out $(CHECKS_DIR)/xprop_float \
 	  --plusarg +float_bist_mode
+
+check-em:
+	$(PYTHON) scripts/check_em.py --ir $(SIGNOFF_RUN)/ir --def $(FINAL_DEF) --tech-lef $(TECH_LEF) \
+	  $(addprefix --lef ,$(IO_LEF) $(MACRO_LEFS))
+
+# a made-up grid whose TopMetal1 strap carries 10 mA/um must fail
+check-em-fails:
+	! $(PYTHON) scripts/check_em.py --ir tests/cases/em_over --def tests/cases/em_over/grid.def --tech-lef $(TECH_LEF)
