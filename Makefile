@@ -120,10 +120,13 @@ CHECK_STAGES = 6_final 5_route 4_cts 3_5_place_dp 3_3_place_gp
 FINAL_DB = $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(FLOW_RESULTS)/$(stage).odb)))
 FINAL_NETLIST = $(CHECKS_DIR)/final_netlist.v
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
 SIGNOFF_RUN = $(BUILD)/signoff/full
 FLOW_LOGS = $(wildcard $(FLOW_DIR)/logs/ihp-sg13g2/inb_chip/base/3_*.log)
 
-.PHONY: check-scan check-scan-fails check-xprop check-xprop-fails check-em check-em-fails
+.PHONY: check-scan check-scan-fails check-xprop check-xprop-fails check-em check-em-fails \
+  check-tm2 check-tm2-fails check-trunk check-trunk-fails
 
 $(FINAL_NETLIST): $(FINAL_DB)
 	@test -n "$(FINAL_DB)" || (echo "no placed or routed database in $(FLOW_RESULTS)"; false)
@@ -156,4 +159,19 @@ check-em:
 
 # a made-up grid whose TopMetal1 strap carries 10 mA/um must fail
 check-em-fails:
-	! $(PYTHON) scripts/check_em.py --ir tests/cases/em_over --def tests/cases/em_over/grid.def --tech-lef $(TECH_LEF)
+	! $(PYTHON) scripts/check_em.py --ir tests/cases/layout/em_over --def tests/cases/layout/em_over/grid.def --tech-lef $(TECH_LEF)
+
+check-tm2:
+	$(KLAYOUT_PYTHON) scripts/check_tm2.py $(FINAL_GDS)
+
+# two 10 um straps 4 um apart over 100 um must fail
+check-tm2-fails:
+	! $(KLAYOUT_PYTHON) scripts/check_tm2.py tests/cases/layout/tm2_close/straps.def --lef $(TECH_LEF) \
+	  --layer-map $(PLATFORM_DIR)/sg13g2.map
+
+check-trunk:
+	$(PYTHON) scripts/check_trunk.py $(FINAL_DEF) --tech-lef $(TECH_LEF) --lef $(IO_LEF)
+
+# a trunk of minimum-width Metal4 must fail
+check-trunk-fails:
+	! $(PYTHON) scripts/check_trunk.py tests/cases/layout/trunk_narrow/trunk.def --tech-lef $(TECH_LEF) --lef $(IO_LEF)

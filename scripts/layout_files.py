@@ -22,9 +22,9 @@ def lef_layers(path):
             current = None
         elif current and words[0] == "TYPE":
             current["type"] = words[1]
-        elif current and words[0] == "WIDTH" and len(words) >= 2:
+        elif current and words[0] == "WIDTH" and words[2:] == [";"]:
             current["width"] = float(words[1])
-        elif current and words[0] == "MINWIDTH":
+        elif current and words[0] == "MINWIDTH" and words[2:] == [";"]:
             current["min_width"] = float(words[1])
         elif current and words[0] == "DCCURRENTDENSITY":
             if len(words) < 3 or words[1] != "AVERAGE":
@@ -40,10 +40,10 @@ def lef_layers(path):
 
 
 def lef_vias(path):
-    """Fixed vias of the technology LEF: name -> cut count, cut layer."""
+    """Fixed vias of the technology LEF: name -> {layer: shape count}."""
     vias = {}
     text = open(path).read()
-    for name, body in re.findall(r"^\s*VIA\s+(\S+)[^\n]*\n(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+    for name, body in re.findall(r"^\s*VIA\s+(\S+)[^\n]*\n(.*?)^\s*END\s+\1\b", text, re.M | re.S | re.I):
         layer = None
         cuts = defaultdict(int)
         for line in body.splitlines():
@@ -83,7 +83,7 @@ def def_units(text):
 
 
 def def_vias(text, units):
-    """Vias of the DEF: name -> {cut layer: cut count}, and their bounding boxes in um."""
+    """Vias of the DEF: name -> {layer: shape count}, and their bounding boxes in um."""
     vias, boxes = {}, {}
     section = def_section(text, "VIAS") or ""
     for entry in section.split(";"):
@@ -96,7 +96,9 @@ def def_vias(text, units):
         box = [float("inf"), float("inf"), float("-inf"), float("-inf")]
         if layers:
             rowcol = re.search(r"\+\s*ROWCOL\s+(\d+)\s+(\d+)", entry)
+            cuts[layers.group(1)] = 1
             cuts[layers.group(2)] = int(rowcol.group(1)) * int(rowcol.group(2)) if rowcol else 1
+            cuts[layers.group(3)] = 1
             size = re.search(r"\+\s*CUTSIZE\s+(\d+)\s+(\d+)", entry)
             spacing = re.search(r"\+\s*CUTSPACING\s+(\d+)\s+(\d+)", entry)
             enclosure = re.search(r"\+\s*ENCLOSURE\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", entry)
@@ -208,4 +210,92 @@ def special_wiring(text, units, nets):
                 half = width / 2
                 wires[net].append((layer, min(start[0], end[0]) - half, min(start[1], end[1]) - half,
                                    max(start[0], end[0]) + half, max(start[1], end[1]) + half, width))
+    return wires, vias
+
+
+def def_rules(text, units):
+    """Non-default rules of the DEF: name -> {layer: width in um}."""
+    rules = {}
+    section = def_section(text, "NONDEFAULTRULES") or ""
+    for entry in section.split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if name:
+            rules[name.group(1)] = {layer: int(width) / units
+                                    for layer, width in re.findall(r"\+\s*LAYER\s+(\S+)\s+WIDTH\s+(\d+)", entry)}
+    return rules
+
+
+def find_net(text, pin):
+    """The entry of the net, regular or special, that holds a component pin, given as (component, pin)."""
+    needle = re.compile(rf"\(\s*{re.escape(pin[0])}\s+{re.escape(pin[1])}\s*\)")
+    for name in ("NETS", "SPECIALNETS"):
+        section = def_section(text, name)
+        if section is None:
+            raise Unreadable(f"DEF has no {name}")
+        for entry in section.split(";"):
+            if needle.search(entry.split("+")[0]):
+                return entry
+    return None
+
+
+def net_pins(entry):
+    head = entry.split("+")[0]
+    return re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+
+
+def net_routing(entry, units):
+    """Wires and vias of one regular net.
+
+    Wires are (layer, start, end, rule) with rule 'taper', a taper rule's name, or None for the
+    net's own rule. Vias are (name, x, y). Patches (RECT) are left out.
+    """
+    wires, vias = [], []
+    for statement in re.split(r"\+\s*(?=ROUTED|FIXED|COVER|NOSHIELD)|\bNEW\b", entry)[1:]:
+        words = statement.replace("(", " ( ").replace(")", " ) ").split()
+        if words and words[0] in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+            words = words[1:]
+        if not words:
+            continue
+        if words[0].startswith("+"):
+            break
+        layer = words[0]
+        index = 1
+        rule = None
+        if index < len(words) and words[index] == "TAPER":
+            rule = "taper"
+            index += 1
+        elif index < len(words) and words[index] == "TAPERRULE":
+            rule = words[index + 1]
+            index += 2
+        if index < len(words) and words[index] == "STYLE":
+            index += 2
+        last = None
+        points = []
+        while index < len(words):
+            word = words[index]
+            if word == "(":
+                close = words.index(")", index)
+                values = words[index + 1:close]
+                x = last[0] if values[0] == "*" else int(values[0]) / units
+                y = last[1] if values[1] == "*" else int(values[1]) / units
+                last = (x, y)
+                points.append(last)
+                index = close + 1
+            elif word == "RECT":
+                index = words.index(")", index) + 1
+            elif word == "VIRTUAL":
+                raise Unreadable(f"virtual point in {statement.strip()[:80]}")
+            elif word == "MASK":
+                index += 2
+            elif word == "+":
+                break
+            elif re.fullmatch(r"-?\d+", word):
+                raise Unreadable(f"stray number {word} in {statement.strip()[:80]}")
+            else:
+                if last is None:
+                    raise Unreadable(f"via {word} without a point in {statement.strip()[:80]}")
+                vias.append((word, last[0], last[1]))
+                index += 1
+        for start, end in zip(points, points[1:]):
+            wires.append((layer, start, end, rule))
     return wires, vias
