@@ -1,7 +1,6 @@
 module blanker (
   input  logic clk,
   input  logic rst_n,
-  input  logic en,
   input  logic erase_enable,
   input  logic clip_enable,
   input  logic det_valid,
@@ -15,9 +14,7 @@ module blanker (
   output logic out_valid,
   output logic [7:0] out_n,
   output logic [31:0] out_word,
-  output logic [2:0] out_erasure,
-  output logic erased_inc,
-  output logic clipped_inc
+  output logic [2:0] out_erasure
 );
 
   // decision
@@ -35,28 +32,15 @@ module blanker (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else if (en) begin
+    end else begin
       out_valid <= det_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      out_n <= det_n;
-      out_word <= {{2{kept_i[11]}}, kept_i, 2'b00, {2{kept_q[11]}}, kept_q, 2'b00};
-      out_erasure <= {clipped, erased, erased || clipped};
-    end
-  end
-
-  // counter pulses stay low through a stall, so a held sample counts once
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      erased_inc <= 1'b0;
-      clipped_inc <= 1'b0;
-    end else begin
-      erased_inc <= en && det_valid && erased;
-      clipped_inc <= en && det_valid && clipped;
-    end
+    out_n <= det_n;
+    out_word <= {{2{kept_i[11]}}, kept_i, 2'b00, {2{kept_q[11]}}, kept_q, 2'b00};
+    out_erasure <= {clipped, erased, erased || clipped};
   end
 
 endmodule

@@ -3,6 +3,7 @@ module blk_sched #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic blk_avail,
   input  logic [2:0] blk_chan,
   input  logic blk_half,
@@ -602,11 +603,48 @@ module blk_sched #(
     erasure_din <= blank_erasure;
   end
 
+  // status counter pulses, one per erasure map write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      erased_inc <= 1'b0;
+      clipped_inc <= 1'b0;
+    end else begin
+      erased_inc <= erasure_write && blank_erasure[1];
+      clipped_inc <= erasure_write && blank_erasure[2];
+    end
+  end
+
+  // unit clocks
+  // Each runs only in the enabled cycles of its own passes, which is what
+  // holds the units through a stall. Pass 0 ends seven enabled cycles after
+  // the detector's last statistics update, and the last pass ends after every
+  // output, so neither clock stops with work in flight.
+  logic detect_clock_on;
+  logic pass_clock_on;
+  logic detect_clk;
+  logic pass_clk;
+
+  assign detect_clock_on = en && running && pass_index == 2'd0;
+  assign pass_clock_on = en && running && pass_index != 2'd0;
+
+  inb_clock_gate u_detect_gate (
+    .clk       (clk),
+    .en        (detect_clock_on),
+    .test_mode (test_mode),
+    .gclk      (detect_clk)
+  );
+
+  inb_clock_gate u_pass_gate (
+    .clk       (clk),
+    .en        (pass_clock_on),
+    .test_mode (test_mode),
+    .gclk      (pass_clk)
+  );
+
   // pass 0 units
   imp_detect u_imp_detect (
-    .clk            (clk),
+    .clk            (detect_clk),
     .rst_n          (rst_n),
-    .en             (en),
     .pass_start     (detect_start),
     .chan           (block_chan),
     .erase_factor   (cfg_q[19:12]),
@@ -627,9 +665,8 @@ module blk_sched #(
   );
 
   blanker u_blanker (
-    .clk            (clk),
+    .clk            (detect_clk),
     .rst_n          (rst_n),
-    .en             (en),
     .erase_enable   (cfg_q[9]),
     .clip_enable    (cfg_q[10]),
     .det_valid      (detect_valid),
@@ -643,18 +680,15 @@ module blk_sched #(
     .out_valid      (blank_valid),
     .out_n          (blank_n),
     .out_word       (blank_word),
-    .out_erasure    (blank_erasure),
-    .erased_inc     (erased_inc),
-    .clipped_inc    (clipped_inc)
+    .out_erasure    (blank_erasure)
   );
 
   // pass pipeline
   fse_eq #(
     .EQ_TAPS (EQ_TAPS)
   ) u_fse_eq (
-    .clk         (clk),
+    .clk         (pass_clk),
     .rst_n       (rst_n),
-    .en          (en),
     .pass_start  (pass_start),
     .ctx_x       (ctx_x),
     .ctx_b       (context_b),
@@ -674,9 +708,8 @@ module blk_sched #(
   );
 
   slicer u_slicer (
-    .clk       (clk),
+    .clk       (pass_clk),
     .rst_n     (rst_n),
-    .en        (en),
     .cfg_q     (cfg_q),
     .eq_valid  (eq_valid),
     .eq_k      (eq_k),
@@ -689,9 +722,8 @@ module blk_sched #(
   );
 
   recon u_recon (
-    .clk         (clk),
+    .clk         (pass_clk),
     .rst_n       (rst_n),
-    .en          (en),
     .pass_start  (pass_start),
     .ctx_d       (context_d),
     .ctx_valid   (block_ctx_valid),

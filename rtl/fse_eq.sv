@@ -3,7 +3,6 @@ module fse_eq #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         en,
   input  logic         pass_start,
   // only the newest context samples, the w halves and DDELAY are used
   /* verilator lint_off UNUSEDSIGNAL */
@@ -43,41 +42,37 @@ module fse_eq #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_valid <= '0;
-    end else if (en) begin
-      if (pass_start) begin
-        line_valid <= '0;
-      end else begin
-        line_valid <= {line_valid[LINE-2:0], in_valid};
-      end
+    end else if (pass_start) begin
+      line_valid <= '0;
+    end else begin
+      line_valid <= {line_valid[LINE-2:0], in_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      sample_odd <= in_n[0];
-      sample_k <= in_n[7:1];
+    sample_odd <= in_n[0];
+    sample_k <= in_n[7:1];
 
-      for (int j = 0; j < LINE; j++) begin
-        if (pass_start && j < SUMMED) begin
-          line_x[j] <= ctx_x[32*(13-j) +: 32];
-          line_blanked[j] <= ctx_b[13-j];
-        end else if (j == 0) begin
-          line_x[j] <= in_x;
-          line_blanked[j] <= in_b;
-        end else begin
-          line_x[j] <= line_x[j-1];
-          line_blanked[j] <= line_blanked[j-1];
-        end
+    for (int j = 0; j < LINE; j++) begin
+      if (pass_start && j < SUMMED) begin
+        line_x[j] <= ctx_x[32*(13-j) +: 32];
+        line_blanked[j] <= ctx_b[13-j];
+      end else if (j == 0) begin
+        line_x[j] <= in_x;
+        line_blanked[j] <= in_b;
+      end else begin
+        line_x[j] <= line_x[j-1];
+        line_blanked[j] <= line_blanked[j-1];
       end
+    end
 
-      for (int j = 0; j < SUMMED; j++) begin
-        if (pass_start) begin
-          line_sum[j] <= component_sum(ctx_x[32*(13-j) +: 32]);
-        end else if (j == 0) begin
-          line_sum[j] <= component_sum(in_x);
-        end else begin
-          line_sum[j] <= line_sum[j-1];
-        end
+    for (int j = 0; j < SUMMED; j++) begin
+      if (pass_start) begin
+        line_sum[j] <= component_sum(ctx_x[32*(13-j) +: 32]);
+      end else if (j == 0) begin
+        line_sum[j] <= component_sum(in_x);
+      end else begin
+        line_sum[j] <= line_sum[j-1];
       end
     end
   end
@@ -95,12 +90,10 @@ module fse_eq #(
   logic signed [16:0] weight_difference [MULTIPLIERS];
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      for (int m = 0; m < MULTIPLIERS; m++) begin
-        weight_real[m] <= weight(m, in_n[0], 0);
-        weight_sum[m] <= 17'(weight(m, in_n[0], 0)) + 17'(weight(m, in_n[0], 1));
-        weight_difference[m] <= 17'(weight(m, in_n[0], 1)) - 17'(weight(m, in_n[0], 0));
-      end
+    for (int m = 0; m < MULTIPLIERS; m++) begin
+      weight_real[m] <= weight(m, in_n[0], 0);
+      weight_sum[m] <= 17'(weight(m, in_n[0], 0)) + 17'(weight(m, in_n[0], 1));
+      weight_difference[m] <= 17'(weight(m, in_n[0], 1)) - 17'(weight(m, in_n[0], 0));
     end
   end
 
@@ -121,15 +114,13 @@ module fse_eq #(
   logic signed [23:0] lower [MULTIPLIERS][3];
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      for (int m = 0; m < MULTIPLIERS; m++) begin
-        upper[m][0] <= upper_product(weight_real[m], line_sum[2*m][16:8]);
-        lower[m][0] <= lower_product(weight_real[m], line_sum[2*m][7:0]);
-        upper[m][1] <= upper_product(line_x[2*m][15:0], weight_sum[m][16:8]);
-        lower[m][1] <= lower_product(line_x[2*m][15:0], weight_sum[m][7:0]);
-        upper[m][2] <= upper_product(line_x[2*m][31:16], weight_difference[m][16:8]);
-        lower[m][2] <= lower_product(line_x[2*m][31:16], weight_difference[m][7:0]);
-      end
+    for (int m = 0; m < MULTIPLIERS; m++) begin
+      upper[m][0] <= upper_product(weight_real[m], line_sum[2*m][16:8]);
+      lower[m][0] <= lower_product(weight_real[m], line_sum[2*m][7:0]);
+      upper[m][1] <= upper_product(line_x[2*m][15:0], weight_sum[m][16:8]);
+      lower[m][1] <= lower_product(line_x[2*m][15:0], weight_sum[m][7:0]);
+      upper[m][2] <= upper_product(line_x[2*m][31:16], weight_difference[m][16:8]);
+      lower[m][2] <= lower_product(line_x[2*m][31:16], weight_difference[m][7:0]);
     end
   end
 
@@ -149,13 +140,11 @@ module fse_eq #(
   logic signed [32:0] product_imag [MULTIPLIERS];
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      for (int m = 0; m < MULTIPLIERS; m++) begin
-        product_real[m] <= ((33'(upper[m][0]) - 33'(upper[m][1])) <<< 8)
-                           + 33'(lower[m][0]) - 33'(lower[m][1]);
-        product_imag[m] <= ((33'(upper[m][0]) + 33'(upper[m][2])) <<< 8)
-                           + 33'(lower[m][0]) + 33'(lower[m][2]);
-      end
+    for (int m = 0; m < MULTIPLIERS; m++) begin
+      product_real[m] <= ((33'(upper[m][0]) - 33'(upper[m][1])) <<< 8)
+                         + 33'(lower[m][0]) - 33'(lower[m][1]);
+      product_imag[m] <= ((33'(upper[m][0]) + 33'(upper[m][2])) <<< 8)
+                         + 33'(lower[m][0]) + 33'(lower[m][2]);
     end
   end
 
@@ -176,10 +165,8 @@ module fse_eq #(
   end
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      tree_real <= tree_real_next;
-      tree_imag <= tree_imag_next;
-    end
+    tree_real <= tree_real_next;
+    tree_imag <= tree_imag_next;
   end
 
   // symbol control
@@ -202,20 +189,18 @@ module fse_eq #(
     if (!rst_n) begin
       stage_valid <= '0;
       eq_valid <= 1'b0;
-    end else if (en) begin
+    end else begin
       stage_valid <= {stage_valid[3:2], line_valid[0]};
       eq_valid <= stage_valid[4] && stage_odd[4];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      stage_odd <= {stage_odd[3:2], sample_odd};
-      stage_rel <= {stage_rel[3:2], first_rel};
-      stage_k[2] <= sample_k;
-      stage_k[3] <= stage_k[2];
-      stage_k[4] <= stage_k[3];
-    end
+    stage_odd <= {stage_odd[3:2], sample_odd};
+    stage_rel <= {stage_rel[3:2], first_rel};
+    stage_k[2] <= sample_k;
+    stage_k[3] <= stage_k[2];
+    stage_k[4] <= stage_k[3];
   end
 
   // two-phase accumulate
@@ -231,15 +216,13 @@ module fse_eq #(
   assign scaled_imag = 22'((36'(tree_imag) + 36'(hold_imag)) >>> 14);
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      if (!stage_odd[4]) begin
-        hold_real <= tree_real;
-        hold_imag <= tree_imag;
-      end
-      eq_y <= {saturate(scaled_real), saturate(scaled_imag)};
-      eq_k <= stage_k[4];
-      eq_rel <= stage_rel[4];
+    if (!stage_odd[4]) begin
+      hold_real <= tree_real;
+      hold_imag <= tree_imag;
     end
+    eq_y <= {saturate(scaled_real), saturate(scaled_imag)};
+    eq_k <= stage_k[4];
+    eq_rel <= stage_rel[4];
   end
 
   function automatic logic [15:0] saturate(logic signed [21:0] scaled);
@@ -262,16 +245,14 @@ module fse_eq #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       align_valid <= 1'b0;
-    end else if (en) begin
+    end else begin
       align_valid <= line_valid[align_tap] && !pass_start;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      align_x <= line_x[align_tap];
-      align_b <= line_blanked[align_tap];
-    end
+    align_x <= line_x[align_tap];
+    align_b <= line_blanked[align_tap];
   end
 
 endmodule

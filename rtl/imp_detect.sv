@@ -1,7 +1,6 @@
 module imp_detect (
   input  logic clk,
   input  logic rst_n,
-  input  logic en,
   input  logic pass_start,
   input  logic [2:0] chan,
   input  logic [7:0] erase_factor,
@@ -47,20 +46,18 @@ module imp_detect (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
-    end else if (en) begin
+    end else begin
       s1_valid <= in_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      s1_n <= in_n;
-      s1_i <= sample_i;
-      s1_q <= sample_q;
-      s1_envelope <= envelope;
-      s1_mean <= mean_acc;
-      s1_power <= power_acc;
-    end
+    s1_n <= in_n;
+    s1_i <= sample_i;
+    s1_q <= sample_q;
+    s1_envelope <= envelope;
+    s1_mean <= mean_acc;
+    s1_power <= power_acc;
   end
 
   // stage 1: threshold products, envelope square partial products
@@ -78,23 +75,21 @@ module imp_detect (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
-    end else if (en) begin
+    end else begin
       s2_valid <= s1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      s2_n <= s1_n;
-      s2_i <= s1_i;
-      s2_q <= s1_q;
-      s2_outlier <= s1_envelope > 13'(envelope_min);
-      s2_erase_threshold <= 29'((37'(s1_power) * 37'(erase_factor)) >> 8);
-      s2_clip_threshold <= 29'((37'(s1_power) * 37'(clip_factor)) >> 8);
-      s2_level <= 17'((29'(s1_mean) * 29'(level_factor)) >> 12);
-      s2_square_low <= s1_envelope * s1_envelope[6:0];
-      s2_square_high <= s1_envelope * s1_envelope[12:7];
-    end
+    s2_n <= s1_n;
+    s2_i <= s1_i;
+    s2_q <= s1_q;
+    s2_outlier <= s1_envelope > 13'(envelope_min);
+    s2_erase_threshold <= 29'((37'(s1_power) * 37'(erase_factor)) >> 8);
+    s2_clip_threshold <= 29'((37'(s1_power) * 37'(clip_factor)) >> 8);
+    s2_level <= 17'((29'(s1_mean) * 29'(level_factor)) >> 12);
+    s2_square_low <= s1_envelope * s1_envelope[6:0];
+    s2_square_high <= s1_envelope * s1_envelope[12:7];
   end
 
   // stage 2: envelope square against the thresholds, clip level
@@ -117,41 +112,37 @@ module imp_detect (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
-    end else if (en) begin
+    end else begin
       s3_valid <= s2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      s3_n <= s2_n;
-      s3_i <= s2_i;
-      s3_q <= s2_q;
-      s3_over_erase <= s2_outlier && (29'(envelope_square) > s2_erase_threshold);
-      s3_over_clip <= s2_outlier && (29'(envelope_square) > s2_clip_threshold);
-      s3_clip_level <= clip_level;
-    end
+    s3_n <= s2_n;
+    s3_i <= s2_i;
+    s3_q <= s2_q;
+    s3_over_erase <= s2_outlier && (29'(envelope_square) > s2_erase_threshold);
+    s3_over_clip <= s2_outlier && (29'(envelope_square) > s2_clip_threshold);
+    s3_clip_level <= clip_level;
   end
 
   // stage 3: clipping
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       det_valid <= 1'b0;
-    end else if (en) begin
+    end else begin
       det_valid <= s3_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      det_n <= s3_n;
-      det_i <= s3_i;
-      det_q <= s3_q;
-      det_clip_i <= clamp(s3_i, s3_clip_level);
-      det_clip_q <= clamp(s3_q, s3_clip_level);
-      det_over_erase <= s3_over_erase;
-      det_over_clip <= s3_over_clip;
-    end
+    det_n <= s3_n;
+    det_i <= s3_i;
+    det_q <= s3_q;
+    det_clip_i <= clamp(s3_i, s3_clip_level);
+    det_clip_q <= clamp(s3_q, s3_clip_level);
+    det_over_erase <= s3_over_erase;
+    det_over_clip <= s3_over_clip;
   end
 
   // stage 4: envelope of the clipped sample
@@ -162,16 +153,14 @@ module imp_detect (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s5_valid <= 1'b0;
-    end else if (en) begin
+    end else begin
       s5_valid <= det_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      s5_last <= det_n == 8'd255;
-      s5_clip_envelope <= magnitude(det_clip_i) + magnitude(det_clip_q);
-    end
+    s5_last <= det_n == 8'd255;
+    s5_clip_envelope <= magnitude(det_clip_i) + magnitude(det_clip_q);
   end
 
   // stages 5 and 6: square of the clipped envelope
@@ -184,18 +173,16 @@ module imp_detect (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s6_valid <= 1'b0;
-    end else if (en) begin
+    end else begin
       s6_valid <= s5_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      s6_last <= s5_last;
-      s6_clip_envelope <= s5_clip_envelope;
-      s6_square_low <= s5_clip_envelope * s5_clip_envelope[5:0];
-      s6_square_high <= s5_clip_envelope * s5_clip_envelope[11:6];
-    end
+    s6_last <= s5_last;
+    s6_clip_envelope <= s5_clip_envelope;
+    s6_square_low <= s5_clip_envelope * s5_clip_envelope[5:0];
+    s6_square_high <= s5_clip_envelope * s5_clip_envelope[11:6];
   end
 
   logic s7_valid;
@@ -206,17 +193,15 @@ module imp_detect (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s7_valid <= 1'b0;
-    end else if (en) begin
+    end else begin
       s7_valid <= s6_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      s7_last <= s6_last;
-      s7_clip_envelope <= s6_clip_envelope;
-      s7_clip_square <= 24'(s6_square_low) + {s6_square_high, 6'b0};
-    end
+    s7_last <= s6_last;
+    s7_clip_envelope <= s6_clip_envelope;
+    s7_clip_square <= 24'(s6_square_low) + {s6_square_high, 6'b0};
   end
 
   // stage 7 only delays, so that the update of sample n lands nine cycles
@@ -229,17 +214,15 @@ module imp_detect (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s8_valid <= 1'b0;
-    end else if (en) begin
+    end else begin
       s8_valid <= s7_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      s8_last <= s7_last;
-      s8_clip_envelope <= s7_clip_envelope;
-      s8_clip_square <= s7_clip_square;
-    end
+    s8_last <= s7_last;
+    s8_clip_envelope <= s7_clip_envelope;
+    s8_clip_square <= s7_clip_square;
   end
 
   // stage 8: one-cycle accumulator update
@@ -257,14 +240,12 @@ module imp_detect (
     if (!rst_n) begin
       mean_acc <= '0;
       power_acc <= '0;
-    end else if (en) begin
-      if (pass_start) begin
-        mean_acc <= mean_stats[chan];
-        power_acc <= power_stats[chan];
-      end else if (s8_valid) begin
-        mean_acc <= mean_next;
-        power_acc <= power_next;
-      end
+    end else if (pass_start) begin
+      mean_acc <= mean_stats[chan];
+      power_acc <= power_stats[chan];
+    end else if (s8_valid) begin
+      mean_acc <= mean_next;
+      power_acc <= power_next;
     end
   end
 
@@ -272,7 +253,7 @@ module imp_detect (
     if (!rst_n) begin
       mean_stats <= '{default: '0};
       power_stats <= '{default: '0};
-    end else if (en && s8_valid && s8_last) begin
+    end else if (s8_valid && s8_last) begin
       mean_stats[chan] <= mean_next;
       power_stats[chan] <= power_next;
     end

@@ -277,6 +277,7 @@ module inb_core #(
   ) u_blk_sched (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .test_mode     (test_mode),
     .blk_avail     (blk_avail),
     .blk_chan      (blk_chan),
     .blk_half      (blk_half),

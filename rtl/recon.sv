@@ -1,7 +1,6 @@
 module recon (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         en,
   input  logic         pass_start,
   input  logic [11:0]  ctx_d,
   input  logic         ctx_valid,
@@ -38,30 +37,26 @@ module recon (
     if (!rst_n) begin
       position <= '0;
       decision_position <= 1'b0;
-    end else if (en) begin
-      if (pass_start) begin
-        position <= '0;
-        decision_position <= cfg_q[3];
-      end else if (align_valid) begin
-        position <= position + 8'd1;
-        decision_position <= !decision_position;
-      end
+    end else if (pass_start) begin
+      position <= '0;
+      decision_position <= cfg_q[3];
+    end else if (align_valid) begin
+      position <= position + 8'd1;
+      decision_position <= !decision_position;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      if (pass_start) begin
-        decision[0] <= {ctx_valid, ctx_d[11:8]};
-        decision[1] <= {ctx_valid, ctx_d[7:4]};
-        decision[2] <= {ctx_valid, ctx_d[3:0]};
-        decision[3] <= '0;
-      end else if (shift) begin
-        decision[0] <= newest;
-        decision[1] <= decision[0];
-        decision[2] <= decision[1];
-        decision[3] <= decision[2];
-      end
+    if (pass_start) begin
+      decision[0] <= {ctx_valid, ctx_d[11:8]};
+      decision[1] <= {ctx_valid, ctx_d[7:4]};
+      decision[2] <= {ctx_valid, ctx_d[3:0]};
+      decision[3] <= '0;
+    end else if (shift) begin
+      decision[0] <= newest;
+      decision[1] <= decision[0];
+      decision[2] <= decision[1];
+      decision[3] <= decision[2];
     end
   end
 
@@ -136,23 +131,21 @@ module recon (
     if (!rst_n) begin
       merge_valid <= 1'b0;
       out_valid <= 1'b0;
-    end else if (en) begin
+    end else begin
       merge_valid <= align_valid;
       out_valid <= merge_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      merge_n <= position;
-      merge_x <= align_x;
-      merge_b <= align_b;
-      partial_real <= partial_real_next;
-      partial_imag <= partial_imag_next;
+    merge_n <= position;
+    merge_x <= align_x;
+    merge_b <= align_b;
+    partial_real <= partial_real_next;
+    partial_imag <= partial_imag_next;
 
-      out_n <= merge_n;
-      out_x <= merge_b ? {saturate(scaled_real), saturate(scaled_imag)} : merge_x;
-    end
+    out_n <= merge_n;
+    out_x <= merge_b ? {saturate(scaled_real), saturate(scaled_imag)} : merge_x;
   end
 
   function automatic logic [15:0] saturate(logic signed [18:0] scaled);

@@ -1,7 +1,6 @@
 module slicer (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        en,
   // MOD, SOFT_SHIFT and AMP only
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] cfg_q,
@@ -27,17 +26,15 @@ module slicer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sym_valid <= 1'b0;
-    end else if (en) begin
+    end else begin
       sym_valid <= eq_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      sym_k <= eq_k;
-      sym_word <= {eq_rel, soft_symbol(eq_y[31:16]), soft_symbol(eq_y[15:0])};
-      sym_code <= {level(eq_y[15:0]), level(eq_y[31:16])};
-    end
+    sym_k <= eq_k;
+    sym_word <= {eq_rel, soft_symbol(eq_y[31:16]), soft_symbol(eq_y[15:0])};
+    sym_code <= {level(eq_y[15:0]), level(eq_y[31:16])};
   end
 
   // level code: [1] negative, [0] outer level (3)

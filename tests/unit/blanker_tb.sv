@@ -17,19 +17,28 @@ module blanker_tb;
   logic [7:0] out_n;
   logic [31:0] out_word;
   logic [2:0] out_erasure;
-  logic erased_inc;
-  logic clipped_inc;
-
-  blanker dut (.*);
 
   always #4.237 clk = !clk;
+
+  // a stall stops the blanker's clock
+  logic gclk;
+
+  inb_clock_gate u_gate (
+    .clk       (clk),
+    .en        (en),
+    .test_mode (1'b0),
+    .gclk      (gclk)
+  );
+
+  blanker dut (
+    .clk (gclk),
+    .*
+  );
 
   int errors = 0;
   int samples = 0;
   int erased_expected = 0;
   int clipped_expected = 0;
-  int erased_counted = 0;
-  int clipped_counted = 0;
 
   logic expect_valid;
   logic [7:0] expect_n;
@@ -56,13 +65,6 @@ module blanker_tb;
     word = {out_i * 16'sd4, out_q * 16'sd4};
     erasure = {clipped, erased, erased || clipped};
   endtask
-
-  always @(posedge clk) begin
-    if (rst_n) begin
-      erased_counted += int'(erased_inc);
-      clipped_counted += int'(clipped_inc);
-    end
-  end
 
   initial begin
     int seed;
@@ -111,12 +113,6 @@ module blanker_tb;
         end
         errors++;
       end
-    end
-    en = 1'b0;
-    repeat (3) @(posedge clk);
-    if (erased_counted != erased_expected || clipped_counted != clipped_expected) begin
-      $display("pulses: erased %0d/%0d clipped %0d/%0d", erased_counted, erased_expected, clipped_counted, clipped_expected);
-      errors++;
     end
     if (erased_expected == 0 || clipped_expected == 0) begin
       $display("weak stimulus");

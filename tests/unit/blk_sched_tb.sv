@@ -4,6 +4,7 @@ module blk_sched_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
 
   always #4.237 clk = !clk;
 
@@ -449,6 +450,44 @@ module blk_sched_tb;
     blk_avail <= 1'b1;
   endtask
 
+  // unit clocks
+  // Neither runs while the engine is idle, and a pipeline whose clock stops
+  // for lack of work must have nothing left in flight, or a valid or a
+  // statistics update would wait for the next block.
+  int detect_edges = 0;
+  int pass_edges = 0;
+
+  always @(posedge dut.detect_clk) begin
+    detect_edges++;
+    if (rst_n && eng_idle) begin
+      fail("pass 0 clock runs while idle");
+    end
+  end
+
+  always @(posedge dut.pass_clk) begin
+    pass_edges++;
+    if (rst_n && eng_idle) begin
+      fail("pass clock runs while idle");
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && !(dut.running && dut.pass_index == 2'd0)) begin
+      if (dut.u_imp_detect.s1_valid || dut.u_imp_detect.s2_valid || dut.u_imp_detect.s3_valid
+          || dut.u_imp_detect.det_valid || dut.u_imp_detect.s5_valid || dut.u_imp_detect.s6_valid
+          || dut.u_imp_detect.s7_valid || dut.u_imp_detect.s8_valid || dut.u_blanker.out_valid) begin
+        fail("pass 0 clock stopped with samples in flight");
+      end
+    end
+    if (rst_n && !(dut.running && dut.pass_index != 2'd0)) begin
+      if (dut.u_fse_eq.line_valid[0] || dut.u_fse_eq.stage_valid != 3'd0 || dut.u_fse_eq.eq_valid
+          || dut.u_fse_eq.align_valid || dut.u_slicer.sym_valid || dut.u_recon.merge_valid
+          || dut.u_recon.out_valid) begin
+        fail("pass clock stopped with samples in flight");
+      end
+    end
+  end
+
   // step timing inside the engine
   int detect_start_cycle;
   int pass_start_cycles [$];
@@ -778,6 +817,7 @@ module blk_sched_tb;
     if (erased_seen != erased_total || clipped_seen != clipped_total) begin
       fail($sformatf("counter pulses: erased %0d/%0d, clipped %0d/%0d", erased_seen, erased_total, clipped_seen, clipped_total));
     end
+    $display("unit clock edges: pass 0 %0d, passes 1 to 3 %0d, of %0d cycles", detect_edges, pass_edges, cycle);
     $display("blocks %0d done, %0d dropped; %0d erased, %0d clipped; %0d fifo writes, %0d formatter reads",
              blocks_done, blocks_dropped, erased_seen, clipped_seen, fifo_writes, format_reads);
     if (errors == 0) begin

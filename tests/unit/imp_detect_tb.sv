@@ -21,9 +21,22 @@ module imp_detect_tb;
   logic det_over_erase;
   logic det_over_clip;
 
-  imp_detect dut (.*);
-
   always #4.237 clk = !clk;
+
+  // a stall stops the detector's clock
+  logic gclk;
+
+  inb_clock_gate u_gate (
+    .clk       (clk),
+    .en        (en),
+    .test_mode (1'b0),
+    .gclk      (gclk)
+  );
+
+  imp_detect dut (
+    .clk (gclk),
+    .*
+  );
 
   // reference statistics per channel
   longint model_mean [8];

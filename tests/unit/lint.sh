@@ -5,6 +5,7 @@ set -e
 cd "$(dirname "$0")/../.."
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 list=""
 for file in $files; do
@@ -22,4 +23,5 @@ if [ "$1" = "own" ]; then
 fi
 verilator --lint-only -Wall -DFUNCTIONAL --timescale 1ns/1ps --top-module inb_chip tests/unit/kit.vlt $list tests/unit/pad_models.sv \
   $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-  $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+  $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  -v $cells/sg13g2_udp.v -v $cells/sg13g2_stdcell.v

@@ -9,9 +9,19 @@ module pass_chain_tb;
 
   always #4.237 clk = !clk;
 
+  // the chains hold through a stall because their clock stops
+  logic         gclk;
+  logic         en = 1'b0;
+
+  inb_clock_gate u_gate (
+    .clk(clk),
+    .en(en),
+    .test_mode(1'b0),
+    .gclk(gclk)
+  );
+
   // pass pipeline signals from the engine
 
-  logic         en = 1'b0;
   logic         pass_start = 1'b0;
   logic [447:0] ctx_x = '0;
   logic [13:0]  ctx_b = '0;
@@ -23,6 +33,38 @@ module pass_chain_tb;
   logic [7:0]   in_n = '0;
   logic [31:0]  in_x = '0;
   logic         in_b = 1'b0;
+
+  // stimulus registers on the free clock
+  // They launch at the edge that the gated clock shares, so every chain
+  // register must take the value from before that edge.
+
+  logic         driven_en = 1'b0;
+  logic         driven_start = 1'b0;
+  logic [447:0] driven_ctx_x = '0;
+  logic [13:0]  driven_ctx_b = '0;
+  logic [11:0]  driven_ctx_d = '0;
+  logic         driven_ctx_valid = 1'b0;
+  logic [511:0] driven_coef = '0;
+  logic [63:0]  driven_cfg = '0;
+  logic         driven_valid = 1'b0;
+  logic [7:0]   driven_n = '0;
+  logic [31:0]  driven_x = '0;
+  logic         driven_b = 1'b0;
+
+  always_ff @(posedge clk) begin
+    en <= driven_en;
+    pass_start <= driven_start;
+    ctx_x <= driven_ctx_x;
+    ctx_b <= driven_ctx_b;
+    ctx_d <= driven_ctx_d;
+    ctx_valid <= driven_ctx_valid;
+    coef_q <= driven_coef;
+    cfg_q <= driven_cfg;
+    in_valid <= driven_valid;
+    in_n <= driven_n;
+    in_x <= driven_x;
+    in_b <= driven_b;
+  end
 
   // results of each chain, EQ_TAPS = 4 + chain
 
@@ -49,9 +91,8 @@ module pass_chain_tb;
     fse_eq #(
       .EQ_TAPS(4 + g)
     ) u_fse_eq (
-      .clk(clk),
+      .clk(gclk),
       .rst_n(rst_n),
-      .en(en),
       .pass_start(pass_start),
       .ctx_x(ctx_x),
       .ctx_b(ctx_b),
@@ -71,9 +112,8 @@ module pass_chain_tb;
     );
 
     slicer u_slicer (
-      .clk(clk),
+      .clk(gclk),
       .rst_n(rst_n),
-      .en(en),
       .cfg_q(cfg_q),
       .eq_valid(eq_valid),
       .eq_k(eq_k),
@@ -86,9 +126,8 @@ module pass_chain_tb;
     );
 
     recon u_recon (
-      .clk(clk),
+      .clk(gclk),
       .rst_n(rst_n),
-      .en(en),
       .pass_start(pass_start),
       .ctx_d(ctx_d),
       .ctx_valid(ctx_valid),
@@ -451,35 +490,38 @@ module pass_chain_tb;
     end
   endtask
 
-  // one cycle: drive at the falling edge, then check what the chains show
+  // one cycle: at the falling edge, check what the chains show and set the
+  // inputs of the next cycle, which the stimulus registers launch
   task automatic cycle(bit enable, bit start, bit present, int n);
     @(negedge clk);
-    en = enable;
-    pass_start = start;
-    if (start) begin
-      cfg_q = next_cfg;
-      coef_q = next_coef;
-      ctx_x = next_ctx_x;
-      ctx_b = next_ctx_b;
-      ctx_d = next_ctx_d;
-      ctx_valid = next_ctx_valid;
-    end
-    in_valid = present;
-    if (present) begin
-      in_n = 8'(n);
-      in_x = {16'(x_i[n + OFFSET]), 16'(x_q[n + OFFSET])};
-      in_b = blank[n + OFFSET];
-    end else if (!en) begin
-      in_valid = draw(0, 1) == 1;
-      in_n = 8'($urandom);
-      in_x = $urandom;
-      in_b = draw(0, 1) == 1;
-    end
     check_outputs();
     if (en) begin
       tick++;
     end
     last_enabled = en;
+
+    driven_en = enable;
+    driven_start = start;
+    if (start) begin
+      driven_cfg = next_cfg;
+      driven_coef = next_coef;
+      driven_ctx_x = next_ctx_x;
+      driven_ctx_b = next_ctx_b;
+      driven_ctx_d = next_ctx_d;
+      driven_ctx_valid = next_ctx_valid;
+    end
+    driven_valid = present;
+    if (present) begin
+      in_tick[(started - 1) % 2][n] = tick;
+      driven_n = 8'(n);
+      driven_x = {16'(x_i[n + OFFSET]), 16'(x_q[n + OFFSET])};
+      driven_b = blank[n + OFFSET];
+    end else if (!enable) begin
+      driven_valid = draw(0, 1) == 1;
+      driven_n = 8'($urandom);
+      driven_x = $urandom;
+      driven_b = draw(0, 1) == 1;
+    end
   endtask
 
   function automatic bit all_done(int passes);
@@ -515,11 +557,12 @@ module pass_chain_tb;
 
     last_tick = 0;
     for (int number = 0; number < PASSES; number++) begin
-      // The next pass may start one enabled cycle before the last output.
+      // The next pass may start one enabled cycle before the last output. The
+      // cycle set in the last call is not counted in tick yet.
       gap = draw(0, 3);
       forever begin
         enable = draw(0, 99) < enable_percent || number == 0;
-        if (enable && tick >= last_tick - 1 + gap) begin
+        if (enable && tick + int'(driven_en) >= last_tick - 1 + gap) begin
           break;
         end
         cycle(enable, 1'b0, 1'b0, 0);
@@ -533,7 +576,6 @@ module pass_chain_tb;
       while (sent < 256) begin
         enable = draw(0, 99) < enable_percent;
         if (enable) begin
-          in_tick[(started - 1) % 2][sent] = tick;
           cycle(1'b1, 1'b0, 1'b1, sent);
           sent++;
         end else begin

@@ -5,6 +5,7 @@ module blk_sched #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic blk_avail,
   input  logic [2:0] blk_chan,
   input  logic blk_half,
