@@ -21,6 +21,8 @@ module inb_xreset (
   logic b_hold_q;
   logic a_sees_b_hold;
   logic b_sees_a_hold;
+  logic a_clear_q;
+  logic b_clear_q;
 
   // own reset, asserted at once
   inb_reset_sync u_a_reset (
@@ -86,10 +88,23 @@ module inb_xreset (
     .q     (b_sees_a_hold)
   );
 
+  // clear
+  // Each clear resets synchronizers, so it comes from one flip-flop and
+  // cannot glitch. It takes the next value of hold, so it falls together
+  // with hold. It has no reset, because its own reset must not clear the
+  // crossing before the other side is held.
+  always_ff @(posedge a_clk) begin
+    a_clear_q <= !a_sees_b_run && a_sees_b_hold;
+  end
+
+  always_ff @(posedge b_clk) begin
+    b_clear_q <= !b_sees_a_run && b_sees_a_hold;
+  end
+
   // outputs, straight from the pins in test mode
   assign a_hold = test_mode ? !(a_rst_n && b_rst_n) : a_hold_q;
   assign b_hold = test_mode ? !(a_rst_n && b_rst_n) : b_hold_q;
-  assign a_clear = test_mode ? a_hold : a_hold_q && a_sees_b_hold;
-  assign b_clear = test_mode ? b_hold : b_hold_q && b_sees_a_hold;
+  assign a_clear = test_mode ? a_hold : a_clear_q;
+  assign b_clear = test_mode ? b_hold : b_clear_q;
 
 endmodule

@@ -38,6 +38,23 @@ module inb_xreset_tb;
     if (b_clear && !b_hold) fail("b clears without hold");
   end
 
+  // a clear resets synchronizers, so outside test mode it may change only at
+  // its own clock edge
+  realtime a_edge_time = 0;
+  realtime b_edge_time = 0;
+  bit watch_clear = 1'b0;
+
+  always @(posedge a_clk) a_edge_time = $realtime;
+  always @(posedge b_clk) b_edge_time = $realtime;
+
+  always @(a_clear) begin
+    if (watch_clear && $realtime != a_edge_time) fail("a clear changes between a clock edges");
+  end
+
+  always @(b_clear) begin
+    if (watch_clear && $realtime != b_edge_time) fail("b clear changes between b clock edges");
+  end
+
   task automatic wait_running;
     repeat (12) @(posedge a_clk);
     if (a_hold || b_hold || a_clear || b_clear) fail("crossing still held after release");
@@ -80,6 +97,7 @@ module inb_xreset_tb;
     a_rst_n = 1'b1;
     b_rst_n = 1'b1;
     wait_running();
+    watch_clear = 1'b1;
 
     for (int round = 0; round < 4; round++) begin
       reset_alone(1'b1, real'($urandom_range(0, 2000)) / 97.0);
@@ -99,7 +117,22 @@ module inb_xreset_tb;
     wait_running();
     if (!a_cleared || !b_cleared) fail("overlapping resets did not clear both sides");
 
+    // a's reset lands after a sees b's hold but before a's own hold is set
+    a_cleared = 1'b0;
+    b_cleared = 1'b0;
+    #3;
+    b_rst_n = 1'b0;
+    repeat (2) @(posedge a_clk);
+    #5;
+    a_rst_n = 1'b0;
+    #1000;
+    a_rst_n = 1'b1;
+    b_rst_n = 1'b1;
+    wait_running();
+    if (!a_cleared || !b_cleared) fail("resets in the hold window did not clear both sides");
+
     // test mode: raw resets straight through
+    watch_clear = 1'b0;
     test_mode = 1'b1;
     #1;
     if (a_hold || b_hold || a_clear || b_clear) fail("test mode holds with both resets high");
