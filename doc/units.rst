@@ -18,6 +18,7 @@ Hierarchy
        u_smp_rx, u_smp_fifo, u_hist_ctrl, u_fmt_tx, u_cfg_ring, u_mbist
        u_blk_sched                          engine, holds:
          u_imp_detect, u_blanker, u_fse_eq, u_slicer, u_recon
+         u_detect_gate, u_pass_gate         inb_clock_gate (unit clocks)
        u_hist_0 .. u_hist_7                 inb_sram_512x32 (macro u_mem inside)
        u_wb_0, u_wb_1, u_ers                inb_sram_256x32
        u_coef                               inb_sram_64x64
@@ -116,6 +117,7 @@ coefficient-valid bits of the channels.
    ===================== ===== ====== ===============================================================
    port                  dir   width  function
    ===================== ===== ====== ===============================================================
+   ``test_mode``         in    1      forces both unit clock gates on
    ``cfg_word``          in    512    configuration words of channels 0 to 7 (core copies)
    ``coef_pending``      in    1      a coefficient commit waits; drops if the ring side is reset
    ``coef_chan``         in    3      its channel
@@ -127,7 +129,8 @@ coefficient-valid bits of the channels.
    ``erased_inc``        out   1      pulse: pass 0 erased a sample
    ``clipped_inc``       out   1      pulse: pass 0 clipped a sample
    ``dropped_inc``       out   1      pulse: a block was dropped
-   ``wb0_*``, ``wb1_*``, ``ers_*``, ``coef_*``  out/in   to and from the wrappers
+   ``wb0_*``, ``wb1_*``  both          to and from ``u_wb_0`` and ``u_wb_1``
+   ``ers_*``, ``coef_*`` both          to and from ``u_ers`` and the functional port of ``u_coef``
    ===================== ===== ====== ===============================================================
 
 A commit burst starts only while no setup runs. If ``coef_pending`` falls
@@ -137,17 +140,36 @@ Pass pipeline
 ~~~~~~~~~~~~~
 
 Inside the engine, the passes 1 to 3 run through ``fse_eq``, ``slicer`` and
-``recon``. Every register of the three units holds while ``en`` is low, so
-their latency is counted in enabled cycles. ``blk_sched`` presents the
-samples of a pass in order, one each enabled cycle, starting in the cycle
-after ``pass_start``.
+``recon``. The three units have no stall input. They are clocked by
+``u_pass_gate``, which passes a core clock edge only at the end of a cycle in
+which the stall enable ``en`` is high and a block is in passes 1 to 3. Every
+register of the three units therefore holds while ``en`` is low, and their
+latency is counted in enabled cycles. ``blk_sched`` presents the samples of a
+pass in order, one each enabled cycle, starting in the cycle after
+``pass_start``.
+
+.. table:: Unit clocks in ``blk_sched``
+
+   ================= ========================================= ===============================================
+   gate              clocks                                    enable
+   ================= ========================================= ===============================================
+   ``u_detect_gate`` ``u_imp_detect``, ``u_blanker``           ``en`` and a block in pass 0
+   ``u_pass_gate``   ``u_fse_eq``, ``u_slicer``, ``u_recon``   ``en`` and a block in passes 1 to 3
+   ================= ========================================= ===============================================
+
+Both clocks stop while the engine is idle. Neither stops with a sample in
+flight. Pass 0 ends after its context reads, seven enabled cycles after the
+detector's last statistics update, and the last pass ends with its last
+context write, after every output. ``test_mode`` forces both gates on for
+scan. The enables come from registers of ``blk_sched``. A unit register takes
+the value that a core clock register held before their common edge, in
+simulation as in timing.
 
 .. table:: Pass pipeline signals
 
    ===================== ================ ====== =========================================================
    signal                from, to         width  function
    ===================== ================ ====== =========================================================
-   ``en``                sched, all       1      pipeline enable (stall when low)
    ``pass_start``        sched, all       1      pulse: load the context into the delay lines
    ``ctx_x``             sched, eq/recon  448    context samples -14 to -1, working-buffer format
    ``ctx_b``             sched, eq/recon  14     their blanked bits
@@ -171,10 +193,10 @@ after ``pass_start``.
 The signals between ``fse_eq``, ``slicer`` and ``recon`` are their own. Every
 symbol and every repaired sample leaves exactly once per pass, in order.
 
-``pass_start`` acts only in a cycle with ``en`` high. The 256 samples follow
-in consecutive enabled cycles without gaps, and ``in_n`` counts 0 to 255,
-because its bit 0 selects the equalizer's tap phase. An output is taken only
-in a cycle where both ``en`` and its valid are high.
+``pass_start`` is presented only in a cycle with ``en`` high. The 256 samples
+follow in consecutive enabled cycles without gaps, and ``in_n`` counts 0 to
+255, because its bit 0 selects the equalizer's tap phase. An output is taken
+only in a cycle where both ``en`` and its valid are high.
 
 .. table:: Pass pipeline latency in enabled cycles
 
@@ -190,11 +212,13 @@ With the macro read (2) and the merge and write (2), a sample's trip is
 line 1, multiply 2, adder tree 1, two-phase accumulate 1, slicer 1 and
 reconstruction 2, with the alignment taken from a tap of the sample line.
 
-Pass 0 runs through ``imp_detect`` and ``blanker`` with the same ``en``,
-``pass_start`` and input stream (``in_x`` is then the raw history word). The
-detector keeps the statistics of all eight channels and loads the block's at
-``pass_start``. The blanker produces the working-buffer word and the erasure
-word of each sample, in order.
+Pass 0 runs through ``imp_detect`` and ``blanker`` on the clock of
+``u_detect_gate``, with the same ``pass_start`` and input stream (``in_x`` is
+then the raw history word). The detector keeps the statistics of all eight
+channels and loads the block's at ``pass_start``. The blanker produces the
+working-buffer word and the erasure word of each sample, in order.
+``blk_sched`` raises ``erased_inc`` or ``clipped_inc`` in the cycle in which
+it presents the erasure map write of an erased or clipped sample.
 
 Formatter
 ---------
@@ -228,12 +252,16 @@ Crossing resets
 
 ``inb_xreset`` joins two domains A and B. It takes both clocks, both raw
 resets (after their pads) and ``test_mode``, and gives each side a ``hold``
-(isolate now: no push, pop or toggle, port not ready) and a ``clear``
-(clear pointers, synchronized copies and toggles at the next edge). A side's
-``hold`` follows its own reset at once and the other side's reset through two
-stages of its own clock. Its ``clear`` is ``hold`` and, through two stages,
-the other side's ``hold``. The crossing registers of both sides are reset by
-``clear`` alone, never by a domain's asynchronous reset.
+(isolate now: no push, pop or toggle, port not ready) and a ``clear`` (clear
+pointers, synchronized copies and toggles at the next edge). A side's ``hold``
+follows its own reset at once and the other side's reset through two stages of
+its own clock. Its ``clear`` is one flip-flop. It is high after an edge when
+``hold`` is high after that edge and the other side's ``hold``, seen through
+two stages, was high before it. It cannot glitch, and it falls together with
+``hold``. The flip-flop has no reset and keeps running through its own
+domain's reset, so it rises only once the other side holds. The crossing
+registers of both sides are reset by ``clear`` alone, never by a domain's
+asynchronous reset.
 
 Port lists of the smaller units
 -------------------------------
