@@ -26,12 +26,16 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 
 # layout flow
 FLOW_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/inb_chip/base
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-  WORK_HOME=$(FLOW_DIR) SYNTH_NETLIST=$(NETLIST) OPENROAD_EXE=$(ROUTER) NUM_CORES=$(THREADS)
+FLOW_THREADS = 8
+# a saved stage is reused until the netlist changes, because the flow takes the netlist as always new
+FLOW_KEEP = $(if $(shell test -f $(FLOW_RESULTS)/1_2_yosys.v && test ! $(NETLIST) -nt $(FLOW_RESULTS)/1_2_yosys.v && echo keep), \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc)
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk $(FLOW_KEEP) \
+  WORK_HOME=$(FLOW_DIR) SYNTH_NETLIST=$(NETLIST) OPENROAD_EXE=$(ROUTER) NUM_CORES=$(FLOW_THREADS)
 STAGE_DEFS = 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_3_place_gp
 PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.def
 
-.PHONY: synth cells floorplan place early check-floorplan check-floorplan-fails clean-flow
+.PHONY: synth cells floorplan place cts route gds early check-floorplan check-floorplan-fails clean-flow
 
 synth: $(NETLIST)
 
@@ -52,17 +56,38 @@ place: $(NETLIST)
 	$(FLOW) $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory $(foreach stage,$(STAGE_DEFS),$(FLOW_RESULTS)/$(stage).def)
 
+cts: $(NETLIST)
+	$(FLOW) $(FLOW_RESULTS)/4_cts.odb
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/4_cts.def
+
+route: $(NETLIST)
+	$(FLOW) $(FLOW_RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_route.def
+
+# the flow's stream, with pins on drawing layers, then the kit's seal ring and its metal fill
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+CHIP_GDS = $(FLOW_RESULTS)/inb_chip.gds
+
+gds: $(NETLIST)
+	$(FLOW) $(FLOW_RESULTS)/6_final.gds
+	klayout -zz -rd source=$(FLOW_RESULTS)/6_final.gds -rd target=$(FLOW_RESULTS)/6_pins.gds -r flow/gds_pins.py
+	die=$$(awk '/^DIEAREA/ {print $$7 / 1000.0; exit}' $(FLOW_RESULTS)/6_final.def); \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(FLOW_RESULTS)/6_pins.gds \
+	  -rd width=$$die -rd height=$$die -rd output=$(FLOW_RESULTS)/6_sealed.gds
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_GDS) -rd no_activ $(FLOW_RESULTS)/6_sealed.gds
+
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
-	STAGE_DB=$< STAGE_DEF=$@ $(ROUTER) -exit -no_init -threads $(THREADS) flow/write_def.tcl > $@.log 2>&1 || (tail $@.log; false)
+	STAGE_DB=$< STAGE_DEF=$@ $(ROUTER) -exit -no_init -threads $(FLOW_THREADS) flow/write_def.tcl > $@.log 2>&1 || (tail $@.log; false)
 
 early:
 	signoff run signoff/inb_chip.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) flow/config.mk
+	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) flow/config.mk $(NETLIST)
 
 check-floorplan-fails:
-	! FLOORPLAN_CHECK_UTILIZATION=60 $(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) flow/config.mk
+	! FLOORPLAN_CHECK_UTILIZATION=60 $(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) flow/config.mk $(NETLIST)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -31,7 +31,7 @@ export DONT_BUFFER_PORTS = 1
 
 # floorplan
 export UTILIZATION = 52
-export CELL_AREA_ESTIMATE = 560000
+export CELL_AREA_GROWTH = 1.22
 export MACRO_EDGE_MARGIN = 50
 export MACRO_CHANNEL = 200
 export MACRO_STACK_GAP = 10
@@ -41,6 +41,7 @@ export MACRO_PIN_HALO = 10
 export MACRO_HALO = 40
 export PAD_RING_GAP = 20
 export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
+export MAKE_TRACKS = flow/tracks.tcl
 export FOOTPRINT_TCL = flow/pad_ring.tcl
 export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
@@ -63,3 +64,19 @@ export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export OR_SEED = 1
+
+# clock trees
+export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = flow/clock_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/clock_finish.tcl
+export LAYOUT_SDC = $(SDC_FILE)
+
+# repair
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = flow/route_layers.tcl
+export POST_DETAIL_ROUTE_TCL = flow/trunk_width.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

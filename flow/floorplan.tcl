@@ -3,17 +3,25 @@ source flow/supply.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# areas of the synthesized netlist
 set macro_area 0.0
+set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master isCore]} {
+    set cell_area [expr {$cell_area + $area}]
   }
 }
 
+# The core is sized for the finished layout. Scan flops, clock trees, port buffers and repair grow the
+# synthesized cell area by CELL_AREA_GROWTH, measured on the last routed run.
+set final_cell_area [expr {$cell_area * $::env(CELL_AREA_GROWTH)}]
 set site_width 0.48
 set row_height 3.78
-set core_side [snap_up [expr {sqrt(($::env(CELL_AREA_ESTIMATE) + $macro_area) / ($::env(UTILIZATION) / 100.0))}] $site_width]
+set core_side [snap_up [expr {sqrt(($final_cell_area + $macro_area) / ($::env(UTILIZATION) / 100.0))}] $site_width]
 
 set ring_width [ring_width $core_side]
 set pad_offset [expr {$::env(IO_BONDPAD_SIZE) + $::env(IO_SEALRING_OFFSET)}]
@@ -25,5 +33,5 @@ set die_side [snap_up [expr {$core_side + 2.0 * max($core_x, $core_y)}] $site_wi
 set ::env(DIE_AREA) "0 0 $die_side $die_side"
 set ::env(CORE_AREA) "$core_x $core_y [expr {$core_x + $core_side}] [expr {$core_y + $core_side}]"
 
-puts [format "floorplan: macros %.0f um2, cells %.0f um2 at %s%%, core side %.2f um, ring %.1f um, die side %.2f um, pad rows %.1f um in" \
-  $macro_area $::env(CELL_AREA_ESTIMATE) $::env(UTILIZATION) $core_side $ring_width $die_side $pad_offset]
+puts [format "floorplan: cells %.0f um2 synthesized, %.0f um2 grown by %s, macros %.0f um2, core side %.2f um at %s%%, ring %.1f um, die side %.2f um, pad rows %.1f um in" \
+  $cell_area $final_cell_area $::env(CELL_AREA_GROWTH) $macro_area $core_side $::env(UTILIZATION) $ring_width $die_side $pad_offset]

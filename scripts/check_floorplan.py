@@ -79,6 +79,12 @@ def lef_sizes(paths):
     return sizes
 
 
+def synthesized_cell_area(path, sizes):
+    masters = re.findall(r"^\s*(sg13g2_\w+)\s+\S+\s*\(", open(path).read(), re.M)
+    return sum(sizes[m][0] * sizes[m][1] for m in masters
+               if m in sizes and not m.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner")))
+
+
 def box(component, sizes):
     width, height = sizes[component["master"]]
     if component["orient"] in ("W", "E", "FW", "FE"):
@@ -88,7 +94,7 @@ def box(component, sizes):
 
 
 def main():
-    def_path, config_path = sys.argv[1:3]
+    def_path, config_path, netlist_path = sys.argv[1:4]
     flow = settings(config_path)
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
@@ -118,7 +124,8 @@ def main():
         fail(f"flow utilization {flow.get('UTILIZATION')}%, not {UTILIZATION:g}%")
     macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in macros.values())
     cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells.values())
-    planned_side = math.sqrt((float(flow.get("CELL_AREA_ESTIMATE", "0")) + macro_area) / (UTILIZATION / 100.0))
+    synthesized = synthesized_cell_area(netlist_path, sizes)
+    planned_side = math.sqrt((synthesized * float(flow.get("CELL_AREA_GROWTH", "0")) + macro_area) / (UTILIZATION / 100.0))
     if abs(core_width - planned_side) > 1.0 or abs(core_height - planned_side) > 3.78 + 1.0:
         fail(f"core {core_width:.2f} x {core_height:.2f} um is not the square of {planned_side:.2f} um for {UTILIZATION:g}%")
     utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
