@@ -14,3 +14,5 @@ source constraints/ports.sdc
 
 # scan outputs carry the last flop of each chain, which the tester reads only in shift mode
 set_false_path -to [get_ports {scan_out[*]}]
+# scan inputs reach only the scan data pin of each chain's first flop, which takes it only while scan_en is high
+set_false_path -from [get_ports {scan_in[*]}]

@@ -20,12 +20,14 @@ set_output_delay {*}$if_edge -min 0.0 $modem_outputs
 set_output_delay {*}$if_edge -max 9.0 $modem_outputs
 
 # configuration ring
+# the host's ring budget is half the ring period, so it shrinks with the faster shift clock
 set ring_edge [at_mean_arrival ring_clk]
+set ring_budget [expr {$ring_period / 2.0}]
 set ring_inputs [get_ports {ring_sdi ring_capture ring_update}]
 set_input_delay {*}$ring_edge -min 0.0 $ring_inputs
-set_input_delay {*}$ring_edge -max 50.0 $ring_inputs
+set_input_delay {*}$ring_edge -max $ring_budget $ring_inputs
 set_output_delay {*}$ring_edge -min 0.0 [get_ports ring_sdo]
-set_output_delay {*}$ring_edge -max 50.0 [get_ports ring_sdo]
+set_output_delay {*}$ring_edge -max $ring_budget [get_ports ring_sdo]
 
 # BIST status
 set core_edge [at_mean_arrival core_clk]

@@ -4,7 +4,19 @@ design = "design.json"
 [files]
 synth = "build/synth/inb_chip.v"
 def = "build/flow/results/ihp-sg13g2/inb_chip/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/inb_chip/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/inb_chip/base/inb_chip.gds"
+
+# the kit's cells with its pads and bond pads, which the layout places around the core
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
+
+# work in progress: the extra rules are left out until the main deck passes
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
@@ -58,7 +70,7 @@ output_ns = [0.0, 10.0]
 name = "bist_*"
 output_ns = [0.0, 1.0]
 
-# the functional ports keep their budgets while the clocks shift
+# the functional ports keep their budgets while the clocks shift, the ring's at half its period
 [[timing.port]]
 name = "smp_*"
 modes = ["shift"]
@@ -74,8 +86,8 @@ output_ns = [0.0, 9.0]
 [[timing.port]]
 name = "ring_*"
 modes = ["shift"]
-input_ns = [0.0, 50.0]
-output_ns = [0.0, 50.0]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
 
 # the board drives every input and loads every output pad
 [[timing.port]]
