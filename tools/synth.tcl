@@ -23,7 +23,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top inb_chip {*}$sources
+# sizing trials set the equalizer length without editing the text
+set parameters {}
+if {[info exists ::env(EQ_TAPS)] && $::env(EQ_TAPS) ne ""} {
+  lappend parameters -parameter EQ_TAPS=$::env(EQ_TAPS)
+}
+read_rtl -top inb_chip {*}$parameters {*}$sources
 link_design inb_chip
 
 # instantiated clock gates and pads stay, even where always enabled or unread
