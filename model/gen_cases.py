@@ -387,7 +387,7 @@ def generated_files(directory):
 def main():
     parser = argparse.ArgumentParser(description="write the Fermo-INB test cases")
     parser.add_argument("--out", default=CASES_DIR)
-    parser.add_argument("--eq-taps", type=int, default=6)
+    parser.add_argument("--eq-taps", type=int, default=model.EQ_TAPS)
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a scratch folder and compare with --out")
     args = parser.parse_args()

@@ -4,6 +4,8 @@ import argparse
 import os
 import sys
 
+# the chip's EQ_TAPS, chosen from the cell count
+EQ_TAPS = 4
 CHANNELS = 8
 BLOCK = 256
 SYMBOLS = 128
@@ -190,7 +192,7 @@ def equalizer_pass(config, w, h, taps, context, x, blanked):
 
 
 class InbModel:
-    def __init__(self, eq_taps=6):
+    def __init__(self, eq_taps=EQ_TAPS):
         if not 4 <= eq_taps <= 8:
             raise ValueError("EQ_TAPS must be 4 to 8")
         self.eq_taps = eq_taps
@@ -287,7 +289,7 @@ def symbol_word(channel, rel, soft_i, soft_q):
     return channel << 21 | rel << 20 | (soft_i & 0x3FF) << 10 | (soft_q & 0x3FF)
 
 
-def run_case(case_dir, eq_taps=6, coefficient_words=None):
+def run_case(case_dir, eq_taps=EQ_TAPS, coefficient_words=None):
     config = read_hex(os.path.join(case_dir, "cfg.hex"))
     coefficients = coefficient_words or read_hex(os.path.join(case_dir, "coef.hex"))
     samples = read_hex(os.path.join(case_dir, "in.hex"))
@@ -311,7 +313,7 @@ def write_outputs(case_dir, symbols, sample_count, name="out.hex"):
 def main():
     parser = argparse.ArgumentParser(description="Fermo-INB reference model")
     parser.add_argument("case_dir")
-    parser.add_argument("--eq-taps", type=int, default=6)
+    parser.add_argument("--eq-taps", type=int, default=EQ_TAPS)
     args = parser.parse_args()
 
     model, sample_count = run_case(args.case_dir, args.eq_taps)

@@ -1,5 +1,5 @@
 module blk_sched #(
-  parameter int EQ_TAPS = 6
+  parameter int EQ_TAPS = 4
 ) (
   input  logic clk,
   input  logic rst_n,

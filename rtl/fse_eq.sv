@@ -1,5 +1,5 @@
 module fse_eq #(
-  parameter int EQ_TAPS = 6
+  parameter int EQ_TAPS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,5 +1,5 @@
 module inb_chip #(
-  parameter int EQ_TAPS = 6
+  parameter int EQ_TAPS = 4
 ) (
   input  wire [11:0] smp_data,
   input  wire [2:0] smp_chan,

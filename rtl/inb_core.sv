@@ -1,5 +1,5 @@
 module inb_core #(
-  parameter int EQ_TAPS = 6
+  parameter int EQ_TAPS = 4
 ) (
   input  logic [11:0] smp_data,
   input  logic [2:0] smp_chan,
