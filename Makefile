@@ -35,7 +35,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 STAGE_DEFS = 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_3_place_gp
 PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.def
 
-.PHONY: synth cells floorplan place cts route gds early check-floorplan check-floorplan-fails clean-flow
+.PHONY: synth cells floorplan place cts route gds handoff supply-sources picture early check-floorplan check-floorplan-fails clean-flow
 
 synth: $(NETLIST)
 
@@ -76,6 +76,41 @@ gds: $(NETLIST)
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(FLOW_RESULTS)/6_pins.gds \
 	  -rd width=$$die -rd height=$$die -rd output=$(FLOW_RESULTS)/6_sealed.gds
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_GDS) -rd no_activ $(FLOW_RESULTS)/6_sealed.gds
+
+# hand-off views of the routed chip, each corner's timing model from a session of its own
+HANDOFF_DIR = $(BUILD)/handoff
+SRAM_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_$(1).lib)
+HANDOFF_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(call SRAM_LIBS,slow_1p08V_125C)
+HANDOFF_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(call SRAM_LIBS,typ_1p20V_25C)
+HANDOFF_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(call SRAM_LIBS,fast_1p32V_m55C)
+HANDOFF = HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef HANDOFF_SDC=constraints/func.sdc \
+  HANDOFF_DIR=$(HANDOFF_DIR) $(ROUTER) -exit -no_init -threads $(FLOW_THREADS) flow/handoff.tcl
+
+handoff: $(foreach corner,slow typ fast,$(HANDOFF_DIR)/inb_chip_$(corner).lib) $(HANDOFF_DIR)/inb_chip.lef
+	cp $(CHIP_GDS) $(HANDOFF_DIR)/inb_chip.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/inb_chip.spef
+	ls -l $(HANDOFF_DIR)
+
+$(HANDOFF_DIR)/inb_chip.lef: $(CHIP_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	HANDOFF_CORNER= HANDOFF_LIBS="$(HANDOFF_LIBS_typ)" $(HANDOFF) > $(HANDOFF_DIR)/views.log 2>&1 || (tail $(HANDOFF_DIR)/views.log; false)
+
+$(HANDOFF_DIR)/inb_chip_%.lib: $(CHIP_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" $(HANDOFF) > $(HANDOFF_DIR)/$*.log 2>&1 || (tail $(HANDOFF_DIR)/$*.log; false)
+
+# feed points for the sign-off's [power] table, from the final DEF
+supply-sources:
+	$(PYTHON) scripts/supply_sources.py $(FLOW_RESULTS)/6_final.def --io-lef $(IO_LEF)
+
+# a small picture of the final layout
+PICTURE_LEFS = $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(MACRO_LEFS)
+picture:
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=runs/layout.png PICTURE_WIDTH=600 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail $(FLOW_DIR)/picture.log; false)
 
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 	STAGE_DB=$< STAGE_DEF=$@ $(ROUTER) -exit -no_init -threads $(FLOW_THREADS) flow/write_def.tcl > $@.log 2>&1 || (tail $@.log; false)

@@ -60,7 +60,11 @@ proc tree_leaves {root} {
         incr sinks
       }
     }
-    if {$sinks} {
+    # only nets that reach registers alone, not clock gates, serve as leaves
+    if {$sinks && $sinks == [llength [lmap load [net_loads $net] {
+      if {![[[$load getInst] getMaster] isSequential]} continue
+      set load
+    }]]} {
       lappend leaves $net
     }
   }

@@ -1,5 +1,7 @@
 include = "signoff/inb_chip.limits.toml"
 design = "design.json"
+# the chip takes about an hour, so every tool gets twice its usual time
+patience = 2
 
 [files]
 synth = "build/synth/inb_chip.v"
@@ -17,6 +19,13 @@ netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME
 # work in progress: the extra rules are left out until the main deck passes
 [decks]
 extra_rules = false
+
+# Feed points of the six VDD and six VSS pads, written by scripts/supply_sources.py from the final DEF
+# (make supply-sources). North and south pads reach the grid through the pad ring's rails, so they feed
+# at the nearest strap that enters the pad ring, and the drop along those rails is not counted.
+[power]
+sources.VDD = [["TopMetal2", 280.000, 1233.995], ["TopMetal2", 280.000, 2178.995], ["TopMetal2", 2310.000, 2179.995], ["TopMetal2", 2310.000, 1315.995], ["TopMetal2", 280.000, 364.365], ["TopMetal2", 2310.000, 364.375]]
+sources.VSS = [["TopMetal2", 300.000, 1397.655], ["TopMetal2", 300.000, 2205.655], ["TopMetal2", 2290.000, 2206.655], ["TopMetal2", 2290.000, 1438.655], ["TopMetal2", 300.000, 387.655], ["TopMetal2", 2290.000, 382.655]]
 
 [[mode]]
 name = "func"
