@@ -572,8 +572,10 @@ module inb_tb;
   task automatic symbol_in(input logic [23:0] s);
     int c;
     int g;
+    bit started;
     logic [VARIANTS-1:0] hit;
     c = s[23:21];
+    started = 1'b0;
     symbols_in++;
     if (out_silent) begin
       fail($sformatf("symbol sent while no block may be sent: %s", sym_text(s)));
@@ -583,46 +585,41 @@ module inb_tb;
     // after a reset of the interface domain, skip the symbols that the symbol FIFO lost
     if (resync) begin
       resync = 1'b0;
-      if (cur_count != 0) begin
-        if (!cur_loose && c == cur_chan && seek(c, ptr[c], s) >= 0) begin
-          g = seek(c, ptr[c], s);
-          lost_symbols += g;
-          ptr[c] += g;
-          cur_count = ptr[c] % SYMBOLS;
-          cur_cut = 1'b1;
-          if (cur_count == 0) begin
-            blocks_in++;
-            block_start(c);
-          end
-        end else if (!cur_loose) begin
+      g = loose_mask[c] ? 0 : seek(c, ptr[c], s);
+      if (g < 0) begin
+        fail($sformatf("after a reset, %s is not among the next %0d symbols of channel %0d",
+                       sym_text(s), GAP_MAX, c));
+        g = 0;
+      end
+      if (cur_count != 0 && cur_loose) begin
+        if (c != cur_chan) cur_count = 0;
+        else cur_cut = 1'b1;
+      end else if (cur_count != 0 && (c != cur_chan || cur_count + g >= SYMBOLS)) begin
+        if (c != cur_chan) begin
           lost_symbols += SYMBOLS - cur_count;
           ptr[cur_chan] += SYMBOLS - cur_count;
-          cur_count = 0;
-          cut_blocks++;
-        end else begin
-          cur_cut = 1'b1;
         end
+        cut_blocks++;
+        cur_count = 0;
       end
-      if (cur_count == 0) begin
-        blocks_in++;
-        block_start(c);
-        if (!cur_loose) begin
-          g = seek(c, ptr[c], s);
-          if (g < 0) begin
-            fail($sformatf("after a reset, %s is not among the next %0d symbols of channel %0d",
-                           sym_text(s), GAP_MAX, c));
-            g = 0;
-          end
-          lost_symbols += g;
-          ptr[c] += g;
+      if (!loose_mask[c]) begin
+        lost_symbols += g;
+        ptr[c] += g;
+        if (cur_count != 0) begin
+          cur_count = ptr[c] % SYMBOLS;
+        end else if (ptr[c] % SYMBOLS != 0) begin
+          blocks_in++;
+          block_start(c);
+          started = 1'b1;
           cur_count = ptr[c] % SYMBOLS;
         end
-        cur_cut = 1'b1;
       end
-    end else if (cur_count == 0) begin
+    end
+
+    if (!started && cur_count == 0) begin
       blocks_in++;
       block_start(c);
-    end else if (c != cur_chan) begin
+    end else if (!started && c != cur_chan) begin
       if (cur_loose && cur_cut) begin
         blocks_in++;
         block_start(c);
@@ -694,7 +691,6 @@ module inb_tb;
     if (ring) ring_capture = 1'b1;
     reset_release(core, iface, ring);
   endtask
-
 
   // the resets fall at 0.2 ns, so the asynchronous resets act before the first clock edge
   task automatic power_on();
@@ -894,19 +890,6 @@ module inb_tb;
     if (ring_image[1044] || ring_image[1043])
       fail($sformatf("%s: BIST status %b%b without BIST", label, ring_image[1043], ring_image[1044]));
   endtask
-
-  // a case from power-on to its last symbol
-  task automatic run_case(input string name, input real gap_ns);
-    load_case(name);
-    checker_reset();
-    src_reset_all();
-    configure(case_channels);
-    stream_start(in_count, gap_ns);
-    stream_wait(in_count * (gap_ns + 60.0) + 200000.0, name);
-    output_wait(300000.0, name);
-    expect_all_output(name);
-  endtask
-
 
   // waits on the traffic
   task automatic wait_mid_block(input int min_blocks, input real limit_ns, input string label);
