@@ -180,13 +180,13 @@ CHECK_STAGES = 6_final 5_route 4_cts 3_5_place_dp 3_3_place_gp
 FINAL_DB = $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(FLOW_RESULTS)/$(stage).odb)))
 FINAL_NETLIST = $(CHECKS_DIR)/final_netlist.v
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
-FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+FINAL_GDS = $(CHIP_GDS)
 KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
 SIGNOFF_RUN = $(BUILD)/signoff/full
 FLOW_LOGS = $(wildcard $(FLOW_DIR)/logs/ihp-sg13g2/inb_chip/base/3_*.log)
 
 .PHONY: check-scan check-scan-fails check-xprop check-xprop-fails check-em check-em-fails \
-  check-tm2 check-tm2-fails check-trunk check-trunk-fails
+  check-tm2 check-tm2-fails check-trunk check-trunk-fails check-bist-netlist check-bist-netlist-fails
 
 $(FINAL_NETLIST): $(FINAL_DB)
 	@test -n "$(FINAL_DB)" || (echo "no placed or routed database in $(FLOW_RESULTS)"; false)
@@ -203,12 +203,12 @@ check-scan-fails: $(FINAL_NETLIST)
 	! $(PYTHON) scripts/check_scan.py $(FINAL_NETLIST) --simulate '$(SIMULATE)' --flop-models $(CHECK_CELL_MODELS) \
 	  $(addprefix --model ,$(CHECK_MODELS)) --out $(CHECKS_DIR)/scan_broken --break-link 0:1000
 
-check-xprop:
+check-xprop: $(NETLIST)
 	$(PYTHON) scripts/check_xprop.py --simulate '$(SIMULATE)' --netlist $(NETLIST) \
 	  $(addprefix --model ,$(CHECK_CELL_MODELS) $(CHECK_MODELS)) --out $(CHECKS_DIR)/xprop
 
 # bist_mode left floating must show as an unknown bist_done
-check-xprop-fails:
+check-xprop-fails: $(NETLIST)
 	! $(PYTHON) scripts/check_xprop.py --simulate '$(SIMULATE)' --netlist $(NETLIST) \
 	  $(addprefix --model ,$(CHECK_CELL_MODELS) $(CHECK_MODELS)) --out $(CHECKS_DIR)/xprop_float \
 	  --plusarg +float_bist_mode
@@ -235,3 +235,18 @@ check-trunk:
 # a trunk of minimum-width Metal4 must fail
 check-trunk-fails:
 	! $(PYTHON) scripts/check_trunk.py tests/cases/layout/trunk_narrow/trunk.def --tech-lef $(TECH_LEF) --lef $(IO_LEF)
+
+POWER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+check-bist-netlist: $(FINAL_NETLIST)
+	$(PYTHON) scripts/check_bist_netlist.py $(FINAL_NETLIST) --simulate '$(SIMULATE)' \
+	  --flop-models $(CHECK_CELL_MODELS) $(addprefix --model ,$(CHECK_MODELS)) \
+	  --router '$(ROUTER) -exit -no_init -threads $(THREADS)' --database $(FINAL_DB) \
+	  --spef $(FLOW_RESULTS)/6_final.spef $(addprefix --lib ,$(POWER_LIBS)) --out $(CHECKS_DIR)/bist
+
+# history macro 3 that never takes a BIST write must fail the run
+check-bist-netlist-fails: $(FINAL_NETLIST)
+	! $(PYTHON) scripts/check_bist_netlist.py $(FINAL_NETLIST) --simulate '$(SIMULATE)' \
+	  --flop-models $(CHECK_CELL_MODELS) $(addprefix --model ,$(CHECK_MODELS)) \
+	  --tie '\u_core.u_hist_3.u_mem:A_BIST_WEN=1'"'"'b0' --out $(CHECKS_DIR)/bist_tied

@@ -63,11 +63,19 @@ def stub_models(netlist_text, known, folder, allowed):
 
 
 def run(command, files, top, plusargs, folder, name, timeout):
-    """Run the simulator on a file list; a missing tool, a crash or a time-out raises CannotRun."""
+    """Run the simulator on a file list; a missing tool or a time-out raises CannotRun."""
     folder.mkdir(parents=True, exist_ok=True)
     file_list = folder / f"{name}.f"
     file_list.write_text("\n".join(str(Path(path).resolve()) for path in files) + "\n")
-    words = [word.format(files=file_list, top=top) for word in shlex.split(command)] + list(plusargs)
+    # several tops repeat the option that names the top
+    tops = [top] if isinstance(top, str) else list(top)
+    words = []
+    for word in shlex.split(command):
+        words.append(word.format(files=file_list, top=tops[0]))
+        if "{top}" in word:
+            for other in tops[1:]:
+                words += [words[-2], word.format(files=file_list, top=other)]
+    words += list(plusargs)
     log = folder / f"{name}.log"
     (folder / f"{name}.cmd").write_text(" ".join(shlex.quote(word) for word in words) + "\n")
     start = time.time()

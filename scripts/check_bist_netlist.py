@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+"""Memory BIST on the final netlist, and its power beside the workload's from the same netlist."""
+import argparse
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import simulation
+
+PHYSICAL = [r"bondpad_\w+", r"sg13g2_(fill|decap|antennanp)\w*"]
+COVERAGE = 0.95
+
+parser = argparse.ArgumentParser()
+parser.add_argument("netlist")
+parser.add_argument("--simulate", required=True, help="command; {files} and {top} are filled in")
+parser.add_argument("--flop-models", required=True)
+parser.add_argument("--model", action="append", default=[])
+parser.add_argument("--bench", action="append", default=["tb/inb_tb.sv", "tb/power_window.sv"])
+parser.add_argument("--period-ns", default="8.474")
+parser.add_argument("--router", help="router command for the power report; without it no power is reported")
+parser.add_argument("--database")
+parser.add_argument("--spef")
+parser.add_argument("--sdc", default="constraints/func.sdc")
+parser.add_argument("--lib", action="append", default=[])
+parser.add_argument("--bist-window", default="20000:20000", help="FROM:LENGTH in ns after bist_mode rises")
+parser.add_argument("--workload-window", default="1200000:10000", help="FROM:LENGTH in ns of the workload run")
+parser.add_argument("--headroom", type=float, default=1.25, help="BIST power over workload power allowed")
+parser.add_argument("--tie", metavar="INSTANCE:PIN=VALUE", help="tie one pin in a copy of the netlist")
+parser.add_argument("--out", default="build/checks/bist")
+parser.add_argument("--timeout", type=int, default=1800)
+args = parser.parse_args()
+
+failed = []
+
+
+def fail(message):
+    print(f"check-bist-netlist: FAIL {message}")
+    sys.exit(1)
+
+
+def bench_run(name, plusargs, window):
+    start, length = window.split(":")
+    vcd = out / f"{name}.vcd"
+    words = plusargs + [f"+window_from_ns={start}", f"+window_ns={length}", f"+window_file={vcd}",
+                        f"+period_ns={args.period_ns}"]
+    status, log, log_path, seconds = simulation.run(args.simulate, files, ["inb_tb", "power_window"], words,
+                                                    out, name, args.timeout)
+    lines = [line for line in log.splitlines() if line.strip() and not line.startswith("- ")]
+    for line in [line for line in lines if line.startswith("[")][-3:] + re.findall(r"^BENCH FAIL.*$", log, re.M)[:3]:
+        print(f"check-bist-netlist: {name}: {line}")
+    print(f"check-bist-netlist: {name}: {seconds:.0f} s, log {log_path}")
+    passed = status == 0 and lines and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in log
+    if not passed:
+        failed.append(f"{name} run did not pass on the netlist, see {log_path}")
+    window = re.search(r"^WINDOW (\S+) (\S+)$", log, re.M)
+    return passed, vcd, window
+
+
+def vcd_steps(vcd, window):
+    """The window in the dump's own time steps."""
+    with open(vcd) as stream:
+        header = stream.read(4096)
+    scale = re.search(r"\$timescale\s*(\d+)\s*(s|ms|us|ns|ps|fs)\s*\$end", header)
+    if not scale:
+        raise simulation.CannotRun(f"{vcd} has no timescale")
+    unit = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}[scale.group(2)] * int(scale.group(1))
+    return int(round(float(window.group(1)) / unit)), int(round(float(window.group(2)) / unit))
+
+
+def power(name, vcd, window):
+    begin, end = vcd_steps(vcd, window)
+    environment = dict(os.environ, POWER_DB=args.database, POWER_LIBS=" ".join(args.lib), POWER_SDC=args.sdc,
+                       POWER_SPEF=args.spef, POWER_SCOPE="inb_tb/dut", POWER_BEGIN=str(begin),
+                       POWER_END=str(end), POWER_VCD=str(vcd))
+    log_path = out / f"{name}_power.log"
+    try:
+        with open(log_path, "w") as stream:
+            result = subprocess.run(args.router.split() + ["scripts/power_activity.tcl"], env=environment,
+                                    stdout=stream, stderr=subprocess.STDOUT, timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        raise simulation.CannotRun(f"power of the {name} run still running after {args.timeout} s")
+    log = log_path.read_text(errors="replace")
+    total = re.search(r"^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", log, re.M)
+    annotated = re.search(r"^vcd\s+(\d+)\s*\n\s*unannotated\s+(\d+)", log, re.M)
+    if result.returncode != 0 or not total or not annotated:
+        raise simulation.CannotRun(f"no power report for the {name} run, see {log_path}")
+    milliwatts = float(total.group(4)) * 1000.0
+    macro = re.search(r"^Macro\s+\S+\s+\S+\s+\S+\s+(\S+)", log, re.M)
+    share = int(annotated.group(1)) / max(1, int(annotated.group(1)) + int(annotated.group(2)))
+    print(f"check-bist-netlist: {name}: {milliwatts:.2f} mW, of which macros "
+          f"{float(macro.group(1)) * 1000.0 if macro else 0.0:.2f} mW, over {(end - begin) * 1e-6:.1f} us of the "
+          f"dump, activity on {share:.1%} of the pins, log {log_path}")
+    if share < COVERAGE:
+        failed.append(f"the {name} run's activity reaches only {share:.1%} of the pins")
+    return milliwatts
+
+
+out = Path(args.out).resolve()
+netlist = Path(args.netlist)
+if not netlist.exists():
+    fail(f"netlist {netlist} is missing")
+text = netlist.read_text()
+if args.tie:
+    target, value = args.tie.split("=")
+    instance, pin = target.rsplit(":", 1)
+    pattern = re.compile(rf"(^\s*\w+\s+{re.escape(instance)}\s*\(.*?\.{pin}\()\s*[^(){{}},]*?\s*(\))", re.M | re.S)
+    text, count = pattern.subn(rf"\g<1>{value}\2", text, count=1)
+    if count != 1:
+        fail(f"no scalar pin {pin} on {instance}")
+    netlist = out / "tied_netlist.v"
+    out.mkdir(parents=True, exist_ok=True)
+    netlist.write_text(text)
+    print(f"check-bist-netlist: {instance} pin {pin} tied to {value} in {netlist}")
+
+try:
+    models = [simulation.delayed_cell_models(args.flop_models, out / "models")] + [Path(path) for path in args.model]
+    for path in models + [Path(path) for path in args.bench]:
+        if not path.exists():
+            raise simulation.CannotRun(f"{path} is missing")
+    stubs, _ = simulation.stub_models(text, simulation.module_names(models), out / "models", PHYSICAL)
+    files = models + [stubs, netlist] + [Path(path) for path in args.bench]
+
+    bist_passed, bist_vcd, bist_window = bench_run("bist", ["+test=bist", "+window_after_bist"],
+                                                   args.bist_window)
+    if args.router:
+        workload_passed, workload_vcd, workload_window = bench_run("workload", ["+test=workload"],
+                                                                   args.workload_window)
+        for name, window in (("bist", bist_window), ("workload", workload_window)):
+            if not window:
+                raise simulation.CannotRun(f"the {name} run wrote no activity window")
+        missing = [path for path in [args.database, args.spef] + args.lib if not path or not Path(path).exists()]
+        if missing:
+            raise simulation.CannotRun(f"missing for the power report: {', '.join(map(str, missing))}")
+        bist_power = power("bist", bist_vcd, bist_window)
+        workload_power = power("workload", workload_vcd, workload_window)
+        print(f"check-bist-netlist: BIST {bist_power:.2f} mW, workload {workload_power:.2f} mW, "
+              f"ratio {bist_power / workload_power:.2f} (allowed {args.headroom:g})")
+        if bist_power > args.headroom * workload_power:
+            failed.append(f"BIST draws {bist_power / workload_power:.2f} times the workload's power")
+except simulation.CannotRun as problem:
+    failed.append(str(problem))
+
+for problem in failed:
+    print(f"check-bist-netlist: FAIL {problem}")
+if failed:
+    sys.exit(1)
+print("check-bist-netlist: PASS")
