@@ -250,3 +250,14 @@ check-bist-netlist-fails: $(FINAL_NETLIST)
 	! $(PYTHON) scripts/check_bist_netlist.py $(FINAL_NETLIST) --simulate '$(SIMULATE)' \
 	  --flop-models $(CHECK_CELL_MODELS) $(addprefix --model ,$(CHECK_MODELS)) \
 	  --tie '\u_core.u_hist_3.u_mem:A_BIST_WEN=1'"'"'b0' --out $(CHECKS_DIR)/bist_tied
+
+OWN_CHECKS = check-scan check-xprop check-em check-tm2 check-trunk check-bist-netlist
+
+.PHONY: signoff
+
+# every own check runs after a failure too, so that one run shows all that is missed
+signoff: gds
+	@failed=""; \
+	signoff run signoff/inb_chip.toml --out $(SIGNOFF_RUN) || failed="signoff"; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; false; fi

@@ -1,0 +1,176 @@
+Fermo-INB sign-off
+==================
+
+Fermo-INB is signed off as one flat level, ``inb_chip``, with its pad ring.
+The installed sign-off command judges the testbench on the text and the
+netlists, equivalence, clock-domain crossings, timing in every mode and
+corner, electrical rules, placement, routing, the power grid, IR drop, DRC
+and LVS, as configured for this level. The targets of the requirements that
+it does not measure are covered by the project's own checks below.
+
+The chip has one level, so sign-off timing is flat. No partition is hardened
+on its own, the command times the whole routed layout at once, and no timing
+budget or share of the IR-drop limit is handed between levels.
+
+Running
+-------
+
+``make signoff`` builds the layout through the GDS, runs the sign-off command
+on the chip's configuration, with its results in ``build/signoff/full``, and
+then every own check. It fails if the command or any check fails, and runs
+every check in any case, so that one run shows all that is missed. Each check also has its own target, and a
+second target ending in ``-fails`` that feeds it a bad input and fails if the
+check passes. A check that cannot run (a missing tool, file or report
+section, a line it cannot read, a crash or a time-out) fails.
+
+.. table:: Own checks
+
+   ======================== ================================== ===========================================
+   target                   measures                           limit
+   ======================== ================================== ===========================================
+   ``check-scan``           shift through both scan chains     every bit out equals the bit shifted in
+   ``check-xprop``          control outputs after reset        never unknown
+   ``check-em``             supply current density             40% of the technology LEF's DC limit
+   ``check-tm2``            TopMetal2 spacing                  5 um beside lines wider than 5 um over
+                                                               runs longer than 50 um
+   ``check-trunk``          core clock trunk width             twice the layer's minimum width
+   ``check-bist-netlist``   memory BIST on the final netlist   BENCH PASS, BIST power at most 1.25 times
+                                                               the workload's
+   ======================== ================================== ===========================================
+
+The final netlist is written by the router from the newest database of the
+layout flow (``6_final`` once it exists, else the latest placed stage) into
+``build/checks``. The simulations run in the four-state simulator with the
+kit's cell, pad and SRAM models and without timing. The flip-flop models are
+copied with 0.1 ns on Q, so that flops behind clock buffers of different
+depth sample before any of them changes.
+
+Scan shift
+----------
+
+The chains are traced in the netlist from each ``scan_in`` pad through scan
+inputs, lockup latches and any buffers or inverters to the ``scan_out`` pads.
+Their lengths must match the stitching report of the flow, and together they
+must hold every scan flop. The testbench ``tb/scan_tb.sv`` then holds
+``test_mode`` and ``scan_en`` high and the resets inactive, clocks all three
+domains from their own pins at 25 MHz in phase, and shifts random bits into
+both chains for twice the longer chain's length. Every bit that leaves a
+chain is compared with the bit that entered it one chain length earlier.
+
+The chain structure is the specification's (Fermo-INB specification, section
+Test), and the shift clock is the scan shift mode of the requirements
+(Targets, modes). ``make check-scan-fails`` ties the scan input of one flop
+of chain 0 low in a copy of the netlist.
+
+Four-state outputs
+------------------
+
+The testbench ``tb/xprop_tb.sv`` drives every input of the chip from the
+start, with random sample beats, modem ready, ring bits and scan inputs,
+holds all three resets for their minimum length of 1.0 us, and starts memory
+BIST after 20 us. From the release of the resets to 420 us, after BIST has
+finished, ``smp_ready``, ``mdm_valid``, ``ring_sdo``, ``bist_done`` and
+``bist_fail`` are sampled every nanosecond and must never be X or Z.
+
+The rule is the requirements' four-state check (Verification and sign-off).
+It runs on the text and on the synthesized netlist. The text hides many
+unknowns behind the branches of its ``if`` statements, so the netlist run is
+the stricter one. ``make check-xprop-fails`` leaves ``bist_mode`` floating,
+which the netlist shows as an unknown ``bist_done``.
+
+Supply current density
+----------------------
+
+The sign-off command's IR analysis writes the current of every segment and
+via of each supply net (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of
+the run, in amperes). Each wire segment's current is divided by the width of
+the ``VDD`` or ``VSS`` wire that carries it in the final DEF, and each via's
+current by its number of cuts. The density must stay under 40% of the
+``DCCURRENTDENSITY`` of the technology LEF, which is the requirements' 80% of
+the DC limit, halved for 125 C and 25 years (Targets, EM). The check prints
+the worst ratio on each layer. Connections inside macro and pad outlines
+belong to the cells and are counted but not judged.
+
+.. table:: Current limits
+
+   ================ ========= ========= =======
+   layer            LEF limit allowed   unit
+   ================ ========= ========= =======
+   Metal1           1.0       0.40      mA/um
+   Metal2 to Metal5 2.0       0.80      mA/um
+   TopMetal1        15        6.0       mA/um
+   TopMetal2        16        6.4       mA/um
+   Via1 to Via4     0.4       0.16      mA/cut
+   TopVia1          1.4       0.56      mA/cut
+   TopVia2          10        4.0       mA/cut
+   ================ ========= ========= =======
+
+The check fails while the current files do not exist. ``make check-em-fails``
+reads a made-up grid whose TopMetal1 strap carries 10 mA/um.
+
+TopMetal2 spacing
+-----------------
+
+On the chip's final GDS, with its seal ring and fill, the drawing, pin and
+fill shapes of TopMetal2 are merged. The
+parts of lines wider than 5 um are found by an opening of half that width.
+Every pair of edges closer than 5 um that face each other over more than
+50 um, and of which at least one borders a wide part, is a fault. Power
+straps, the core ring and the pad cells are included. The check also prints
+the closest such run. The rule is the kit's TM2.bR, which the requirements
+ask to be measured in straps and rings too. ``make check-tm2-fails`` reads a
+DEF with two 10 um straps 4 um apart over 100 um.
+
+Clock trunk width
+-----------------
+
+The check finds the pad of ``core_clk`` in the final DEF and the net that
+leaves its ``p2c`` pin, and follows the routed wires of that net from the
+pad to the first fork or pin, which is the first clock buffer. Each piece of
+wire must be at least twice the minimum width of its layer, taken from the
+net's non-default rule, or from the layer's default width where the router
+tapered it. A piece shorter than the width asked for is a wire end or a via
+landing and is listed but not judged.
+
+.. table:: Trunk widths
+
+   ================ ============= ===========
+   layer            minimum width trunk width
+   ================ ============= ===========
+   Metal1           0.16 um       0.32 um
+   Metal2 to Metal5 0.20 um       0.40 um
+   TopMetal1        1.64 um       3.28 um
+   TopMetal2        2.00 um       4.00 um
+   ================ ============= ===========
+
+The rule is in the requirements (Targets, EM) and in the Fermo-INB
+specification, section Clocks. ``make check-trunk-fails`` reads a trunk of
+minimum-width Metal4.
+
+Memory BIST on the final netlist
+--------------------------------
+
+The testbench's ``bist`` run (``+test=bist``) runs on the final netlist and
+must end with BENCH PASS. A second top, ``tb/power_window.sv``, writes the
+chip's activity from 20 us to 40 us after ``bist_mode`` rises, while the
+first group (``u_hist_0`` and ``u_wb_0``) is tested. The ``workload`` run
+on the same netlist gives a 10 us window at full rate, from 1.2 ms. The router
+reads each window into the final database with its extracted parasitics at
+the typical corner and reports the chip's power and the macros' share of it.
+The activity must reach 95% of the pins.
+
+The BIST figure must not exceed 1.25 times the workload figure, because the
+power grid is sized for IR drop at 1.25 times the peak workload power. The
+rule that BIST passes on the final netlist is the requirements' (Deliverables
+and acceptance), and the power figure answers finding R12 of the Fermo-INB
+design review record. Both figures are estimates, because they rest on short
+windows and on the SRAMs' typical power tables. ``make
+check-bist-netlist-fails`` ties the BIST write enable of ``u_hist_3`` low in
+a copy of the netlist.
+
+Clock-tree slew
+---------------
+
+The constraints set no slew limit on clock paths
+(``set_max_transition -clock_path``), so the project has no slew check of
+its own. The clock-pin slew is judged by the sign-off command's clock check.
