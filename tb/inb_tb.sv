@@ -672,7 +672,7 @@ module inb_tb;
       ring_rst_n = 1'b0;
     end
     if (core || iface) begin
-      // the sender restarts its beat phase with the interface reset, as the integration notes require
+      // the sender restarts at an I beat, as a partner reset with if_rst_n does
       cur_q = 1'b0;
       m_phase = 1'b0;
       if (iface && !core) resync = 1'b1;
@@ -762,7 +762,7 @@ module inb_tb;
                    ring_image[1079:1064], ring_image[1087:1080], ring_image[1095:1088]));
   endtask
 
-  // capture the status and shift the next frame in; the status must show both busy bits clear
+  // capture the status and shift the next frame in, with both busy bits clear in the status
   task automatic ring_load(input logic [FRAME-1:0] frame, input string label);
     int tries;
     tries = 0;
@@ -1437,7 +1437,7 @@ module inb_tb;
                      first_difference(ring_image, frame_b, 1027)));
     if (img_valid() != 8'h03) fail($sformatf("coefficient-valid bits %b after frame B", img_valid()));
 
-    // a second update two edges later finds the commit busy; its content is frame C moved by one bit
+    // a second update two edges later finds the commit busy, and would copy frame C moved by one bit
     ring_update_now(1'b0);
     ring_idle(1);
     ring_update_now(1'b0);
