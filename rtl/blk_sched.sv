@@ -224,8 +224,17 @@ module blk_sched #(
   always_ff @(posedge clk) begin
     coef_land_first_index <= coef_read_index;
     coef_land_second_index <= coef_land_first_index;
-    if (coef_land_second) begin
-      coef_q[64*coef_land_second_index +: 64] <= coef_dout;
+  end
+
+  // The word is chosen by a decoder, not by a variable part-select. A
+  // netlist written by Yosys turns that select into a part-select with a
+  // negative base, which the Verilator model reads as word 0, and so lost
+  // words 1 to 7.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (coef_land_second && coef_land_second_index == 3'(i)) begin
+        coef_q[64*i +: 64] <= coef_dout;
+      end
     end
   end
 
