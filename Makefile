@@ -215,7 +215,7 @@ check-xprop-fails: $(NETLIST)
 
 check-em:
 	$(PYTHON) scripts/check_em.py --ir $(SIGNOFF_RUN)/ir --def $(FINAL_DEF) --tech-lef $(TECH_LEF) \
-	  $(addprefix --lef ,$(IO_LEF) $(MACRO_LEFS))
+	  $(addprefix --lef ,$(CELL_LEF) $(IO_LEF) $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(MACRO_LEFS))
 
 # a made-up grid whose TopMetal1 strap carries 10 mA/um must fail
 check-em-fails:
@@ -261,3 +261,54 @@ signoff: gds
 	signoff run signoff/inb_chip.toml --out $(SIGNOFF_RUN) || failed="signoff"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; false; fi
+
+# equivalence of the placed netlist with the RTL
+include tools/eqcheck.mk
+
+EQUIV_DB = $(FLOW_RESULTS)/3_3_place_gp.odb
+# the chains drive the scan outputs, which the RTL ties low, so both designs leave them out
+EQUIV_DROP_PORTS = scan_out
+EQUIV_NETLIST = COMPARE_DB=$(EQUIV_DB) COMPARE_DROP_PORTS='$(addsuffix *,$(EQUIV_DROP_PORTS))' \
+  COMPARE_PHYSICAL_CELLS='bondpad_70x70 sg13g2_Filler* sg13g2_Corner' \
+  $(ROUTER) -exit -no_init -threads $(THREADS) scripts/write_compare_netlist.tcl
+
+.PHONY: eqcheck eqcheck-fails place-checks place-checks-fails
+
+eqcheck:
+	@test -f $(EQUIV_DB) || (echo "no placed database $(EQUIV_DB)"; false)
+	mkdir -p $(EQUIV_DIR)/in
+	COMPARE_NETLIST=$(EQUIV_DIR)/in/placed.v $(EQUIV_NETLIST) > $(EQUIV_DIR)/placed.v.log 2>&1 || (tail $(EQUIV_DIR)/placed.v.log; false)
+	$(EQUIV_REFERENCE)
+	$(call EQUIV_PROVE,placed)
+
+# the placed netlist with the two inputs of one gate swapped must differ
+eqcheck-fails:
+	@test -f $(EQUIV_DB) || (echo "no placed database $(EQUIV_DB)"; false)
+	mkdir -p $(EQUIV_DIR)/in
+	COMPARE_NETLIST=$(EQUIV_DIR)/in/swapped.v COMPARE_SWAP='sg13g2_a21oi_1 A1 B1' $(EQUIV_NETLIST) \
+	  > $(EQUIV_DIR)/swapped.v.log 2>&1 || (tail $(EQUIV_DIR)/swapped.v.log; false)
+	grep swapped $(EQUIV_DIR)/swapped.v.log
+	$(EQUIV_REFERENCE)
+	$(call EQUIV_REFUTE,swapped)
+
+# checks of the placed design, which the flow also runs after global placement
+PLACE_CHECKS_DIR = $(BUILD)/place_checks
+PLACE_CHECK = CHECK_LIBS="$(SLOW_CELL_LIB) $(SLOW_IO_LIB) $(SLOW_MACRO_LIBS)" CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb \
+  $(ROUTER) -exit -no_init -threads $(THREADS) flow/check_placed.tcl
+PLACE_CASES = tests/cases/place
+
+place-checks:
+	SDC_FILE=constraints/flow.sdc $(PLACE_CHECK)
+
+# each bad case must fail its own check: a constraint on a missing port, clocks without port budgets,
+# one history macro on top of another, and the coefficient macro off its supplies
+place-checks-fails:
+	mkdir -p $(PLACE_CHECKS_DIR)
+	! SDC_FILE=$(PLACE_CASES)/unmatched.sdc $(PLACE_CHECK) > $(PLACE_CHECKS_DIR)/unmatched.log 2>&1
+	grep "constraints match nothing" $(PLACE_CHECKS_DIR)/unmatched.log
+	! SDC_FILE=$(PLACE_CASES)/unconstrained.sdc $(PLACE_CHECK) > $(PLACE_CHECKS_DIR)/unconstrained.log 2>&1
+	grep "unconstrained endpoints" $(PLACE_CHECKS_DIR)/unconstrained.log
+	! SDC_FILE=constraints/flow.sdc CHECK_EDIT=$(PLACE_CASES)/macro_overlap.tcl $(PLACE_CHECK) > $(PLACE_CHECKS_DIR)/macro.log 2>&1
+	grep "u_hist_0.u_mem overlaps" $(PLACE_CHECKS_DIR)/macro.log
+	! SDC_FILE=constraints/flow.sdc CHECK_EDIT=$(PLACE_CASES)/floating_supply.tcl $(PLACE_CHECK) > $(PLACE_CHECKS_DIR)/supply.log 2>&1
+	grep "supply pins on no supply net.*u_coef.u_mem/VDD!" $(PLACE_CHECKS_DIR)/supply.log

@@ -20,6 +20,8 @@ args = parser.parse_args()
 
 TOLERANCE = 0.002
 BUCKET = 20.0
+# the solver joins a via to the nearest node of each layer, which can lie a few microns from its cuts
+VIA_REACH = 5.0
 
 
 def fail(message):
@@ -42,6 +44,18 @@ def index_boxes(items):
     return grid
 
 
+def nearby(grid, layer, x, y):
+    column, row = math.floor(x / BUCKET), math.floor(y / BUCKET)
+    found = set()
+    for key in ((column + i, row + j) for i in (-1, 0, 1) for j in (-1, 0, 1)):
+        found.update(grid.get((layer, key), []))
+    return found
+
+
+def box_distance(item, x, y):
+    return math.hypot(max(item[1] - x, 0, x - item[3]), max(item[2] - y, 0, y - item[4]))
+
+
 def covering(grid, layer, x, y):
     key = (layer, (math.floor(x / BUCKET), math.floor(y / BUCKET)))
     return [item for item in grid.get(key, [])
@@ -58,6 +72,7 @@ if not Path(args.def_file).exists():
 try:
     layers = layout_files.lef_layers(args.tech_lef)
     tech_vias = layout_files.lef_vias(args.tech_lef)
+    tech_via_boxes = layout_files.lef_via_boxes(args.tech_lef)
     macros = layout_files.lef_macros(args.lef)
     text = Path(args.def_file).read_text()
     units = layout_files.def_units(text)
@@ -80,27 +95,39 @@ def cut_between(first, second):
     return cuts[0]
 
 
-blocks = [layout_files.placed_box(component, macros) for component in components.values()
-          if component[0] in macros and macros[component[0]]["class"] in ("BLOCK", "PAD")]
+cells = index_boxes([("cell", *layout_files.placed_box(component, macros)) for component in components.values()
+                     if component[0] in macros])
 
 
-def inside_block(x, y):
-    return any(x1 <= x <= x2 and y1 <= y <= y2 for x1, y1, x2, y2 in blocks)
+def inside_cell(x, y):
+    return bool(covering(cells, "cell", x, y))
 
 
 worst = {}
 skipped = defaultdict(int)
+reach = 0.0
 for net, path in files.items():
-    wire_grid = index_boxes(wires[net])
+    # a via's own metal counts as wire, since the solver puts nodes on it
     via_items = []
+    via_metal = []
     for name, x, y in placements[net]:
-        cuts = def_vias.get(name) or tech_vias.get(name)
-        if cuts is None:
+        counts = def_vias.get(name) or tech_vias.get(name)
+        boxes = via_boxes.get(name) or tech_via_boxes.get(name)
+        if counts is None or boxes is None:
             fail(f"{net}: via {name} is defined neither in the DEF nor in the technology LEF")
-        box = via_boxes.get(name, [-0.5, -0.5, 0.5, 0.5])
-        for cut_layer, count in cuts.items():
-            if cut_layer in by_name and by_name[cut_layer]["type"] == "CUT":
-                via_items.append((cut_layer, x + box[0], y + box[1], x + box[2], y + box[3], count, (name, x, y)))
+        known = [layer for layer in boxes if layer in by_name]
+        cut = [layer for layer in known if by_name[layer]["type"] == "CUT"]
+        metal = [boxes[layer] for layer in known if by_name[layer]["type"] == "ROUTING"]
+        for layer in known:
+            if by_name[layer]["type"] == "ROUTING":
+                x1, y1, x2, y2 = boxes[layer]
+                via_metal.append((layer, x + x1, y + y1, x + x2, y + y2, min(x2 - x1, y2 - y1)))
+        # the solver may put the two ends of a via on different points of its metal
+        if cut and metal:
+            x1, y1 = min(box[0] for box in metal), min(box[1] for box in metal)
+            x2, y2 = max(box[2] for box in metal), max(box[3] for box in metal)
+            via_items.append((cut[0], x + x1, y + y1, x + x2, y + y2, counts[cut[0]], (name, x, y)))
+    wire_grid = index_boxes(wires[net] + via_metal)
     via_grid = index_boxes(via_items)
     via_current = defaultdict(float)
     via_cuts = {}
@@ -130,7 +157,7 @@ for net, path in files.items():
                           if shape[1] - TOLERANCE <= x2 <= shape[3] + TOLERANCE
                           and shape[2] - TOLERANCE <= y2 <= shape[4] + TOLERANCE]
                 if not shapes:
-                    if inside_block(x1, y1) and inside_block(x2, y2):
+                    if inside_cell(x1, y1) and inside_cell(x2, y2):
                         skipped[first] += 1
                         continue
                     fail(f"{path}:{number}: no {net} wire on {first} covers ({x1}, {y1}) to ({x2}, {y2})")
@@ -144,13 +171,17 @@ for net, path in files.items():
 
             # vias, counted per cut of the via they pass through
             cut = cut_between(first, second)
-            matches = [item for item in covering(via_grid, cut, x1, y1)]
+            middle = ((x1 + x2) / 2, (y1 + y2) / 2)
+            matches = [(box_distance(item, *middle), math.dist(middle, item[6][1:]), item)
+                       for item in nearby(via_grid, cut, *middle)]
+            matches = [match for match in matches if match[0] <= VIA_REACH]
             if not matches:
-                if inside_block(x1, y1):
+                if inside_cell(x1, y1):
                     skipped[cut] += 1
                     continue
-                fail(f"{path}:{number}: no {net} via on {cut} at ({x1}, {y1})")
-            item = min(matches, key=lambda item: math.dist((x1, y1), item[6][1:]))
+                fail(f"{path}:{number}: no {net} via on {cut} near ({x1}, {y1})")
+            distance, _, item = min(matches)
+            reach = max(reach, distance)
             via_current[(cut, item[6])] += current
             via_cuts[(cut, item[6])] = item[5]
 
@@ -175,8 +206,9 @@ for name in order:
         print(f"{name:<10} {ratio:8.3f} {density:8.4f} {unit:<6}  {where}")
         if ratio > 1.0:
             over.append(name)
+print(f"check-em: every via connection lies within {reach:.2f} um of its via's metal")
 for name, count in sorted(skipped.items()):
-    print(f"check-em: note: {count} {name} connections inside macro or pad outlines are the cells' own and not judged")
+    print(f"check-em: note: {count} {name} connections inside cell, macro or pad outlines are the cells' own and not judged")
 if over:
     fail(f"over the limit on {', '.join(over)}")
 print("check-em: PASS")

@@ -83,7 +83,7 @@ def def_units(text):
 
 
 def def_vias(text, units):
-    """Vias of the DEF: name -> {layer: shape count}, and their bounding boxes in um."""
+    """Vias of the DEF: name -> {layer: shape count}, and name -> {layer: bounding box in um}."""
     vias, boxes = {}, {}
     section = def_section(text, "VIAS") or ""
     for entry in section.split(";"):
@@ -91,31 +91,54 @@ def def_vias(text, units):
         if not name:
             continue
         name = name.group(1)
+        counts = defaultdict(int)
+        shapes = {}
         layers = re.search(r"\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", entry)
-        cuts = defaultdict(int)
-        box = [float("inf"), float("inf"), float("-inf"), float("-inf")]
         if layers:
+            if re.search(r"\+\s*(ORIGIN|OFFSET|PATTERN)\b", entry):
+                raise Unreadable(f"via {name}: ORIGIN, OFFSET and PATTERN are not read")
+            bottom, cut, top = layers.groups()
             rowcol = re.search(r"\+\s*ROWCOL\s+(\d+)\s+(\d+)", entry)
-            cuts[layers.group(1)] = 1
-            cuts[layers.group(2)] = int(rowcol.group(1)) * int(rowcol.group(2)) if rowcol else 1
-            cuts[layers.group(3)] = 1
-            size = re.search(r"\+\s*CUTSIZE\s+(\d+)\s+(\d+)", entry)
-            spacing = re.search(r"\+\s*CUTSPACING\s+(\d+)\s+(\d+)", entry)
-            enclosure = re.search(r"\+\s*ENCLOSURE\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", entry)
             rows, columns = (int(rowcol.group(1)), int(rowcol.group(2))) if rowcol else (1, 1)
-            if size:
-                width = columns * int(size.group(1)) + (columns - 1) * (int(spacing.group(1)) if spacing else 0)
-                height = rows * int(size.group(2)) + (rows - 1) * (int(spacing.group(2)) if spacing else 0)
-                extra = max(int(value) for value in enclosure.groups()) if enclosure else 0
-                box = [-(width / 2 + extra), -(height / 2 + extra), width / 2 + extra, height / 2 + extra]
-        for layer, *corners in re.findall(r"\+\s*RECT\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
-                                          entry):
-            cuts[layer] += 1
+            size = [int(value) for value in re.search(r"\+\s*CUTSIZE\s+(\d+)\s+(\d+)", entry).groups()]
+            spacing = re.search(r"\+\s*CUTSPACING\s+(\d+)\s+(\d+)", entry)
+            spacing = [int(value) for value in spacing.groups()] if spacing else [0, 0]
+            enclosure = re.search(r"\+\s*ENCLOSURE\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", entry)
+            enclosure = [int(value) for value in enclosure.groups()] if enclosure else [0, 0, 0, 0]
+            width = columns * size[0] + (columns - 1) * spacing[0]
+            height = rows * size[1] + (rows - 1) * spacing[1]
+            counts.update({bottom: 1, cut: rows * columns, top: 1})
+            for layer, extra_x, extra_y in ((cut, 0, 0), (bottom, *enclosure[:2]), (top, *enclosure[2:])):
+                shapes[layer] = (-(width / 2 + extra_x), -(height / 2 + extra_y), width / 2 + extra_x,
+                                 height / 2 + extra_y)
+        for layer, *corners in re.findall(
+                r"\+\s*RECT\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry):
+            counts[layer] += 1
             x1, y1, x2, y2 = (int(value) for value in corners)
-            box = [min(box[0], x1, x2), min(box[1], y1, y2), max(box[2], x1, x2), max(box[3], y1, y2)]
-        vias[name] = dict(cuts)
-        boxes[name] = [value / units for value in box]
+            old = shapes.get(layer, (x1, y1, x2, y2))
+            shapes[layer] = (min(old[0], x1, x2), min(old[1], y1, y2), max(old[2], x1, x2), max(old[3], y1, y2))
+        vias[name] = dict(counts)
+        boxes[name] = {layer: tuple(value / units for value in box) for layer, box in shapes.items()}
     return vias, boxes
+
+
+def lef_via_boxes(path):
+    """Fixed vias of the technology LEF: name -> {layer: bounding box in um}."""
+    boxes = {}
+    text = open(path).read()
+    for name, body in re.findall(r"^\s*VIA\s+(\S+)[^\n]*\n(.*?)^\s*END\s+\1\b", text, re.M | re.S | re.I):
+        layer = None
+        shapes = {}
+        for line in body.splitlines():
+            words = line.replace(";", " ").split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"] and layer:
+                x1, y1, x2, y2 = (float(value) for value in words[1:5])
+                old = shapes.get(layer, (x1, y1, x2, y2))
+                shapes[layer] = (min(old[0], x1, x2), min(old[1], y1, y2), max(old[2], x1, x2), max(old[3], y1, y2))
+        boxes[name] = shapes
+    return boxes
 
 
 def def_components(text, units):
