@@ -88,8 +88,10 @@ the ``VDD`` or ``VSS`` wire that carries it in the final DEF, and each via's
 current by its number of cuts. The density must stay under 40% of the
 ``DCCURRENTDENSITY`` of the technology LEF, which is the requirements' 80% of
 the DC limit, halved for 125 C and 25 years (Targets, EM). The check prints
-the worst ratio on each layer. Connections inside macro and pad outlines
-belong to the cells and are counted but not judged.
+the worst ratio on each layer. The metal of a via counts as wire, and a via
+takes the current of the connections that the solver places on or beside it.
+Connections inside the outlines of cells, macros and pads that no supply
+wire covers belong to the cells and are counted but not judged.
 
 .. table:: Current limits
 
