@@ -35,7 +35,10 @@ module inb_core #(
   output logic bist_fail
 );
 
+  // the memory wrappers' assertions also take it as their disable
+  /* verilator lint_off SYNCASYNCNET */
   logic core_rst_sync_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic if_rst_sync_n;
   logic ring_rst_sync_n;
   logic if_cross_hold;
@@ -416,6 +419,7 @@ module inb_core #(
   // memories
   inb_sram_512x32 u_hist_0 (
     .clk       (core_clk),
+    .rst_n     (core_rst_sync_n),
     .men       (hist_men[0]),
     .wen       (hist_wen[0]),
     .ren       (hist_ren[0]),
@@ -433,6 +437,7 @@ module inb_core #(
 
   inb_sram_512x32 u_hist_1 (
     .clk       (core_clk),
+    .rst_n     (core_rst_sync_n),
     .men       (hist_men[1]),
     .wen       (hist_wen[1]),
     .ren       (hist_ren[1]),
@@ -450,6 +455,7 @@ module inb_core #(
 
   inb_sram_512x32 u_hist_2 (
     .clk       (core_clk),
+    .rst_n     (core_rst_sync_n),
     .men       (hist_men[2]),
     .wen       (hist_wen[2]),
     .ren       (hist_ren[2]),
@@ -467,6 +473,7 @@ module inb_core #(
 
   inb_sram_512x32 u_hist_3 (
     .clk       (core_clk),
+    .rst_n     (core_rst_sync_n),
     .men       (hist_men[3]),
     .wen       (hist_wen[3]),
     .ren       (hist_ren[3]),
@@ -484,6 +491,7 @@ module inb_core #(
 
   inb_sram_512x32 u_hist_4 (
     .clk       (core_clk),
+    .rst_n     (core_rst_sync_n),
     .men       (hist_men[4]),
     .wen       (hist_wen[4]),
     .ren       (hist_ren[4]),
@@ -501,6 +509,7 @@ module inb_core #(
 
   inb_sram_512x32 u_hist_5 (
     .clk       (core_clk),
+    .rst_n     (core_rst_sync_n),
     .men       (hist_men[5]),
     .wen       (hist_wen[5]),
     .ren       (hist_ren[5]),
@@ -518,6 +527,7 @@ module inb_core #(
 
   inb_sram_512x32 u_hist_6 (
     .clk       (core_clk),
+    .rst_n     (core_rst_sync_n),
     .men       (hist_men[6]),
     .wen       (hist_wen[6]),
     .ren       (hist_ren[6]),
@@ -535,6 +545,7 @@ module inb_core #(
 
   inb_sram_512x32 u_hist_7 (
     .clk       (core_clk),
+    .rst_n     (core_rst_sync_n),
     .men       (hist_men[7]),
     .wen       (hist_wen[7]),
     .ren       (hist_ren[7]),
@@ -552,6 +563,7 @@ module inb_core #(
 
   inb_sram_256x32 u_wb_0 (
     .clk       (core_clk),
+    .rst_n     (core_rst_sync_n),
     .men       (wb0_men),
     .wen       (wb0_wen),
     .ren       (wb0_ren),
@@ -569,6 +581,7 @@ module inb_core #(
 
   inb_sram_256x32 u_wb_1 (
     .clk       (core_clk),
+    .rst_n     (core_rst_sync_n),
     .men       (wb1_men),
     .wen       (wb1_wen),
     .ren       (wb1_ren),
@@ -586,6 +599,7 @@ module inb_core #(
 
   inb_sram_256x32 u_ers (
     .clk       (core_clk),
+    .rst_n     (core_rst_sync_n),
     .men       (ers_men),
     .wen       (ers_wen),
     .ren       (ers_ren),
@@ -603,6 +617,7 @@ module inb_core #(
 
   inb_sram_64x64 u_coef (
     .clk       (core_clk),
+    .rst_n     (core_rst_sync_n),
     .men       (coef_men),
     .wen       (coef_wen),
     .ren       (coef_ren),

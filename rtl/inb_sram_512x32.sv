@@ -1,5 +1,6 @@
 module inb_sram_512x32 (
   input  logic clk,
+  input  logic rst_n,
   input  logic men,
   input  logic wen,
   input  logic ren,
@@ -47,8 +48,11 @@ module inb_sram_512x32 (
 
   // datasheet rule: both enables low in the cycle before and after every
   // edge of A_BIST_EN
+  // The rule is not checked while the core reset is asserted. The enables
+  // are unknown until the first reset, and a reset drops them between edges.
   property bist_enable_edge_quiet;
-    @(posedge clk) (bist_en != $past(bist_en)) |->
+    @(posedge clk) disable iff (!rst_n)
+      (bist_en != $past(bist_en)) |->
       (!macro_men && !bist_men && !$past(macro_men) && !$past(bist_men));
   endproperty
 

@@ -46,6 +46,7 @@ module hist_ctrl_tb;
   for (genvar c = 0; c < 8; c++) begin : g_macro
     inb_sram_512x32 u_hist (
       .clk       (clk),
+      .rst_n     (rst_n),
       .men       (hist_men[c]),
       .wen       (hist_wen[c]),
       .ren       (hist_ren[c]),

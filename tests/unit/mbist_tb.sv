@@ -46,6 +46,7 @@ module mbist_tb;
   for (genvar c = 0; c < 8; c++) begin : hist
     inb_sram_512x32 u_sram (
       .clk       (clk),
+      .rst_n     (rst_n),
       .men       (1'b1),
       .wen       (1'b0),
       .ren       (1'b1),
@@ -64,6 +65,7 @@ module mbist_tb;
 
   inb_sram_256x32 u_wb_0 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (1'b1),
     .wen       (1'b0),
     .ren       (1'b1),
@@ -81,6 +83,7 @@ module mbist_tb;
 
   inb_sram_256x32 u_wb_1 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (1'b1),
     .wen       (1'b0),
     .ren       (1'b1),
@@ -98,6 +101,7 @@ module mbist_tb;
 
   inb_sram_256x32 u_ers (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (1'b1),
     .wen       (1'b0),
     .ren       (1'b1),
@@ -115,6 +119,7 @@ module mbist_tb;
 
   inb_sram_64x64 u_coef (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (1'b1),
     .wen       (1'b0),
     .ren       (1'b1),
