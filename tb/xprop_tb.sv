@@ -103,7 +103,7 @@ module xprop_tb;
 
   always @(negedge core_clk) scan_in <= 2'($urandom);
 
-  // resets together for their minimum length, BIST started half way
+  // resets together for their minimum length, then BIST once traffic has run
   real released_at;
   initial begin : sequence_of_modes
     #(RESET_NS);
