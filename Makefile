@@ -290,3 +290,27 @@ eqcheck-fails:
 	grep swapped $(EQUIV_DIR)/swapped.v.log
 	$(EQUIV_REFERENCE)
 	$(call EQUIV_REFUTE,swapped)
+
+# checks of the placed design, which the flow also runs after global placement
+.PHONY: place-checks place-checks-fails
+
+PLACE_CHECKS_DIR = $(BUILD)/place_checks
+PLACE_CHECK = CHECK_LIBS="$(SLOW_CELL_LIB) $(SLOW_IO_LIB) $(SLOW_MACRO_LIBS)" CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb \
+  $(ROUTER) -exit -no_init -threads $(THREADS) flow/check_placed.tcl
+PLACE_CASES = tests/cases/place
+
+place-checks:
+	SDC_FILE=constraints/flow.sdc $(PLACE_CHECK)
+
+# each bad case must fail its own check: a constraint on a missing port, clocks without port budgets,
+# one history macro on top of another, and the coefficient macro off its supplies
+place-checks-fails:
+	mkdir -p $(PLACE_CHECKS_DIR)
+	! SDC_FILE=$(PLACE_CASES)/unmatched.sdc $(PLACE_CHECK) > $(PLACE_CHECKS_DIR)/unmatched.log 2>&1
+	grep "constraints match nothing" $(PLACE_CHECKS_DIR)/unmatched.log
+	! SDC_FILE=$(PLACE_CASES)/unconstrained.sdc $(PLACE_CHECK) > $(PLACE_CHECKS_DIR)/unconstrained.log 2>&1
+	grep "unconstrained endpoints" $(PLACE_CHECKS_DIR)/unconstrained.log
+	! SDC_FILE=constraints/flow.sdc CHECK_EDIT=$(PLACE_CASES)/macro_overlap.tcl $(PLACE_CHECK) > $(PLACE_CHECKS_DIR)/macro.log 2>&1
+	grep "u_hist_0.u_mem overlaps" $(PLACE_CHECKS_DIR)/macro.log
+	! SDC_FILE=constraints/flow.sdc CHECK_EDIT=$(PLACE_CASES)/floating_supply.tcl $(PLACE_CHECK) > $(PLACE_CHECKS_DIR)/supply.log 2>&1
+	grep "supply pins on no supply net.*u_coef.u_mem/VDD!" $(PLACE_CHECKS_DIR)/supply.log
