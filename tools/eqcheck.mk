@@ -8,6 +8,7 @@ EQUIV_REFERENCE = gatesyn ref --top inb_chip $(addprefix --lib ,$(EQUIV_LIBS) $(
   || (tail $(EQUIV_DIR)/reference.log; false)
 
 # job file from the template
+EQUIV_CHECKER = eqcheck
 equiv_comma := ,
 equiv_space := $(subst x, ,x)
 EQUIV_LIBERTY = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))
@@ -17,11 +18,11 @@ EQUIV_JOB = sed -e 's|@NAME@|$(1)|g' -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e 's|@T
 # The checker refuses paths through a link and inputs in its own folder, so it runs in the real folder with the inputs in in/.
 # Only exit 0 is a proof, and 2 (no answer) fails like a difference.
 EQUIV_PROVE = $(call EQUIV_JOB,$(1),600) && cd "$$(realpath $(EQUIV_DIR))" && \
-  status=0 && eqcheck --config $(1).yaml > $(1).out 2>&1 || status=$$?; \
+  status=0 && $(EQUIV_CHECKER) --config $(1).yaml > $(1).out 2>&1 || status=$$?; \
   grep -h "Verdict" $(1).out || tail $(1).out; exit $$status
 
 # A bad netlist must end in a difference (exit 1), not in a refusal or a time-out.
 # A difference that rests on the pins shows within seconds, so its search gets a shorter budget.
 EQUIV_REFUTE = $(call EQUIV_JOB,$(1),120) && cd "$$(realpath $(EQUIV_DIR))" && \
-  status=0 && eqcheck --config $(1).yaml > $(1).out 2>&1 || status=$$?; \
+  status=0 && $(EQUIV_CHECKER) --config $(1).yaml > $(1).out 2>&1 || status=$$?; \
   grep -h "Verdict" $(1).out || tail $(1).out; test $$status -eq 1
