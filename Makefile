@@ -314,3 +314,12 @@ place-checks-fails:
 	grep "u_hist_0.u_mem overlaps" $(PLACE_CHECKS_DIR)/macro.log
 	! SDC_FILE=constraints/flow.sdc CHECK_EDIT=$(PLACE_CASES)/floating_supply.tcl $(PLACE_CHECK) > $(PLACE_CHECKS_DIR)/supply.log 2>&1
 	grep "supply pins on no supply net.*u_coef.u_mem/VDD!" $(PLACE_CHECKS_DIR)/supply.log
+
+# the synthesis, router and equivalence tools come with the machine image
+.PHONY: tools-present
+
+tools-present:
+	@for command in $(firstword $(SYNTHESIZE)) $(EQUIV_CHECKER); do \
+	  command -v $$command > /dev/null || { echo "$$command is not on PATH"; exit 1; }; \
+	done
+	@test -n "$(ROUTER)" || { echo "the router is not on PATH"; exit 1; }
