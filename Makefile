@@ -300,19 +300,19 @@ PLACE_CHECK = CHECK_LIBS="$(SLOW_CELL_LIB) $(SLOW_IO_LIB) $(SLOW_MACRO_LIBS)" CH
 PLACE_CASES = tests/cases/place
 
 place-checks:
-	SDC_FILE=constraints/flow.sdc $(PLACE_CHECK)
+	PLACE_CHECK_SDC=constraints/flow.sdc $(PLACE_CHECK)
 
 # each bad case must fail its own check: a constraint on a missing port, clocks without port budgets,
 # one history macro on top of another, and the coefficient macro off its supplies
 place-checks-fails:
 	mkdir -p $(PLACE_CHECKS_DIR)
-	! SDC_FILE=$(PLACE_CASES)/unmatched.sdc $(PLACE_CHECK) > $(PLACE_CHECKS_DIR)/unmatched.log 2>&1
+	! PLACE_CHECK_SDC=$(PLACE_CASES)/unmatched.sdc $(PLACE_CHECK) > $(PLACE_CHECKS_DIR)/unmatched.log 2>&1
 	grep "constraints match nothing" $(PLACE_CHECKS_DIR)/unmatched.log
-	! SDC_FILE=$(PLACE_CASES)/unconstrained.sdc $(PLACE_CHECK) > $(PLACE_CHECKS_DIR)/unconstrained.log 2>&1
+	! PLACE_CHECK_SDC=$(PLACE_CASES)/unconstrained.sdc $(PLACE_CHECK) > $(PLACE_CHECKS_DIR)/unconstrained.log 2>&1
 	grep "unconstrained endpoints" $(PLACE_CHECKS_DIR)/unconstrained.log
-	! SDC_FILE=constraints/flow.sdc CHECK_EDIT=$(PLACE_CASES)/macro_overlap.tcl $(PLACE_CHECK) > $(PLACE_CHECKS_DIR)/macro.log 2>&1
+	! PLACE_CHECK_SDC=constraints/flow.sdc CHECK_EDIT=$(PLACE_CASES)/macro_overlap.tcl $(PLACE_CHECK) > $(PLACE_CHECKS_DIR)/macro.log 2>&1
 	grep "u_hist_0.u_mem overlaps" $(PLACE_CHECKS_DIR)/macro.log
-	! SDC_FILE=constraints/flow.sdc CHECK_EDIT=$(PLACE_CASES)/floating_supply.tcl $(PLACE_CHECK) > $(PLACE_CHECKS_DIR)/supply.log 2>&1
+	! PLACE_CHECK_SDC=constraints/flow.sdc CHECK_EDIT=$(PLACE_CASES)/floating_supply.tcl $(PLACE_CHECK) > $(PLACE_CHECKS_DIR)/supply.log 2>&1
 	grep "supply pins on no supply net.*u_coef.u_mem/VDD!" $(PLACE_CHECKS_DIR)/supply.log
 
 # the synthesis, router and equivalence tools come with the machine image

@@ -59,6 +59,8 @@ export EM_SHARE = 0.4
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = flow/place_checks.tcl
+# the flow drops SDC_FILE before placement, and these checks read the constraints again
+export PLACE_CHECK_SDC = $(SDC_FILE)
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60

@@ -4,7 +4,7 @@ set failures {}
 # constraints that match nothing
 # The constraints are read a second time with their warnings kept, because the flow reads them before this step and lets such warnings pass.
 utl::redirectStringBegin
-read_sdc $::env(SDC_FILE)
+read_sdc $::env(PLACE_CHECK_SDC)
 set messages [utl::redirectStringEnd]
 set unmatched [regexp -all -inline -line {^\[WARNING STA-[0-9]+\].*(?:not found|does nothing).*$} $messages]
 if {[llength $unmatched] > 0} {
