@@ -31,7 +31,6 @@ if {[llength $untimed] > 0} {
 }
 
 # macros
-set dbu [$block getDbUnitsPerMicron]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set core [$block getCoreArea]
 set macros {}
