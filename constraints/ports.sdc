@@ -1,11 +1,12 @@
-source /opt/signoff/sdc.tcl
+# budgets count from the clock at the chip's pins, where the board sees it, so each tree's insertion delay is spent
+# inside them and no reference register is named
 
 # board
 set_load 5.0 [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
 # sample port
-set if_edge [at_mean_arrival if_clk]
+set if_edge [list -clock if_clk]
 set sample_inputs [get_ports {smp_data[*] smp_chan[*] smp_valid}]
 set_input_delay {*}$if_edge -min 2.0 $sample_inputs
 set_input_delay {*}$if_edge -max 13.0 $sample_inputs
@@ -21,7 +22,7 @@ set_output_delay {*}$if_edge -max 9.0 $modem_outputs
 
 # configuration ring
 # the host's ring budget is half the ring period, so it shrinks with the faster shift clock
-set ring_edge [at_mean_arrival ring_clk]
+set ring_edge [list -clock ring_clk]
 set ring_budget [expr {$ring_period / 2.0}]
 set ring_inputs [get_ports {ring_sdi ring_capture ring_update}]
 set_input_delay {*}$ring_edge -min 0.0 $ring_inputs
@@ -30,7 +31,7 @@ set_output_delay {*}$ring_edge -min 0.0 [get_ports ring_sdo]
 set_output_delay {*}$ring_edge -max $ring_budget [get_ports ring_sdo]
 
 # BIST status
-set core_edge [at_mean_arrival core_clk]
+set core_edge [list -clock core_clk]
 set bist_outputs [get_ports {bist_done bist_fail}]
 set_output_delay {*}$core_edge -min 0.0 $bist_outputs
 set_output_delay {*}$core_edge -max 1.0 $bist_outputs

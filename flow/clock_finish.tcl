@@ -122,7 +122,7 @@ while {$net ne "NULL"} {
 }
 puts "clock: trunk of core_clk on [llength $trunk] nets: $trunk"
 
-# port budgets follow the built tree
+# constraints again, now with propagated clocks
 set ::clock_tree_built 1
 source $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
@@ -133,8 +133,18 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# insertion delay at the registers, latest corner
 foreach clock {core_clk if_clk ring_clk} {
-  puts [format "clock: %s mean insertion %.3f ns at the slow corner" $clock [mean_clock_arrival $clock slow]]
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  puts [format "clock: %s insertion %.3f to %.3f ns, mean %.3f ns" $clock [lindex $arrivals 0] [lindex $arrivals end] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 }
 report_worst_slack -max
 report_worst_slack -min

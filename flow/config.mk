@@ -31,7 +31,7 @@ export DONT_BUFFER_PORTS = 1
 
 # floorplan
 export UTILIZATION = 52
-export CELL_AREA_GROWTH = 1.22
+export CELL_AREA_GROWTH = 1.23
 export MACRO_EDGE_MARGIN = 50
 export MACRO_CHANNEL = 200
 export MACRO_STACK_GAP = 10
@@ -78,6 +78,9 @@ export LAYOUT_SDC = $(SDC_FILE)
 # repair
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
+# the router's estimates left one register 2% over its capacitance limit after extraction
+export CAP_MARGIN = 10
+export SLEW_MARGIN = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = flow/route_layers.tcl

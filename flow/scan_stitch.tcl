@@ -297,3 +297,6 @@ if {$imbalance > 0.05} {
   error "scan chains differ by more than 5%"
 }
 set_dont_touch [get_cells scan_lockup_*]
+
+# the lockup latches and their ties come after the supply nets were connected
+global_connect
