@@ -39,6 +39,7 @@ to one, and ``A_BIST_CLK`` to ``clk``.
    port           dir   width  function
    ============== ===== ====== ===================================================
    ``clk``        in    1      core clock
+   ``rst_n``      in    1      synchronized core reset; the ``A_BIST_EN`` rule is not asserted while low
    ``men``        in    1      functional access
    ``wen``        in    1      write
    ``ren``        in    1      read

@@ -633,8 +633,10 @@ module blk_sched #(
   logic detect_clk;
   logic pass_clk;
 
-  assign detect_clock_on = en && running && pass_index == 2'd0;
-  assign pass_clock_on = en && running && pass_index != 2'd0;
+  // Both clocks also run while the core reset is asserted, so the units see
+  // clock edges under reset even when the reset was already low at power-up.
+  assign detect_clock_on = !rst_n || (en && running && pass_index == 2'd0);
+  assign pass_clock_on = !rst_n || (en && running && pass_index != 2'd0);
 
   inb_clock_gate u_detect_gate (
     .clk       (clk),
