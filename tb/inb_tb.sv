@@ -25,6 +25,9 @@ module inb_tb;
   localparam real RING_DRIVE = 20.0;
   localparam real RESET_NS = 1000.0;
 
+  // the ring logic leaves its reset two ring edges after the pin, so a judged capture waits four
+  localparam int RING_SETTLE = 4;
+
   // pins
   logic core_clk = 1'b0;
   logic if_clk = 1'b0;
@@ -300,6 +303,7 @@ module inb_tb;
   int filler_chan = 0;
   int offer_kind = OFFER_NONE;
   bit ready_seen_low = 1'b0;
+  int refused_run = 0;
   real push_time = -1.0;
 
   // modem side
@@ -421,6 +425,7 @@ module inb_tb;
         end
       end
       if (smp_valid && smp_ready === 1'b0) ready_seen_low = 1'b1;
+      refused_run = (smp_valid && smp_ready === 1'b0) ? refused_run + 1 : 0;
       if (mdm_valid === 1'b1 && mdm_ready) modem_beat();
       mdm_hold_valid = (mdm_valid === 1'b1) && !mdm_ready;
       mdm_hold_pins = {mdm_chan, mdm_rel, mdm_data};
@@ -466,6 +471,7 @@ module inb_tb;
   int cur_chan = 0;
   bit cur_loose = 1'b0;
   bit cur_cut = 1'b0;
+  bit cut_carry = 1'b0;
   logic [VARIANTS-1:0] alive = '1;
   logic [VARIANTS-1:0] block_alive = '1;
   bit m_phase = 1'b0;
@@ -490,6 +496,7 @@ module inb_tb;
     cur_count = 0;
     cur_loose = 1'b0;
     cur_cut = 1'b0;
+    cut_carry = 1'b0;
     alive = '0;
     for (int v = 0; v < variant_count; v++) alive[v] = 1'b1;
     m_phase = 1'b0;
@@ -543,10 +550,12 @@ module inb_tb;
                      $signed(s[9:0]));
   endfunction
 
+  // a cut block leaves the edges of the loose blocks of its channel that follow it unknown
   task automatic block_start(input int c);
+    cur_cut = cut_carry && loose_mask[c] && c == cur_chan;
+    cut_carry = 1'b0;
     cur_chan = c;
     cur_loose = loose_mask[c];
-    cur_cut = 1'b0;
     block_alive = alive;
     if (blk_timed < 512) begin
       blk_first_time[blk_timed] = m_i_time;
@@ -573,9 +582,11 @@ module inb_tb;
     int c;
     int g;
     bit started;
+    bit after_reset;
     logic [VARIANTS-1:0] hit;
     c = s[23:21];
     started = 1'b0;
+    after_reset = resync;
     symbols_in++;
     if (out_silent) begin
       fail($sformatf("symbol sent while no block may be sent: %s", sym_text(s)));
@@ -634,6 +645,9 @@ module inb_tb;
       end
     end
 
+    // the block that resumes after a reset may have lost its head or may lose its tail
+    if (after_reset) cur_cut = 1'b1;
+
     if (!cur_loose) begin
       hit = fits(c, ptr[c], s) & alive;
       if (hit == '0) begin
@@ -653,7 +667,7 @@ module inb_tb;
       cur_count++;
       if (cur_count == SYMBOLS) begin
         cur_count = 0;
-        cur_cut = 1'b0;
+        cut_carry = cur_cut;
       end
     end
   endtask
@@ -699,6 +713,7 @@ module inb_tb;
     #(RESET_NS);
     reset_release(1'b1, 1'b1, 1'b1);
     x_check = 1'b1;
+    ring_idle(RING_SETTLE);
   endtask
 
   // configuration ring
@@ -895,7 +910,7 @@ module inb_tb;
   task automatic wait_mid_block(input int min_blocks, input real limit_ns, input string label);
     real start;
     start = $realtime;
-    while (!(blocks_in >= min_blocks && cur_count >= 16 && cur_count <= 96)) begin
+    while (!(blocks_in >= min_blocks && cur_count >= 16 && cur_count <= 96 && !cur_loose)) begin
       if_cycles(1);
       if ($realtime - start > limit_ns) begin
         fail($sformatf("%s: no block in flight after %0.0f us", label, limit_ns / 1000.0));
@@ -1164,6 +1179,34 @@ module inb_tb;
       wait_ready_back(3000.0, $sformatf("reset_if trial %0d", k));
       if_cycles(40);
     end
+
+    // with the modem stalled, the reset drops a full symbol FIFO, and a sample FIFO full behind a
+    // held history write, so smp_ready returns before the modem does
+    for (int k = 0; k < 2; k++) begin
+      int lost_before;
+      real start;
+      wait_mid_block(1, 300000.0, "reset_if stalled");
+      ready_mode = READY_NEVER;
+      src_only = 7;
+      src_filler = 1'b1;
+      src_gap = 0.0;
+      start = $realtime;
+      while (refused_run < 50 && $realtime - start < 200000.0) if_cycles(1);
+      if (refused_run < 50) fail("reset_if: the sample port never filled during a modem stall");
+      lost_before = lost_symbols;
+      reset_pulse(1'b0, 1'b1, 1'b0);
+      wait_ready_back(2000.0, "reset_if with the modem stalled");
+      if_cycles(20);
+      src_only = -1;
+      src_filler = 1'b0;
+      src_gap = 50.0;
+      src_next_time = $realtime;
+      ready_mode = READY_ALWAYS;
+      start = $realtime;
+      while (resync && $realtime - start < 100000.0) if_cycles(1);
+      if (lost_symbols - lost_before < 8)
+        fail($sformatf("reset_if: %0d symbols lost with a full symbol FIFO of 8", lost_symbols - lost_before));
+    end
     stream_wait(in_count * 60.0 + 200000.0, "reset_if");
     output_wait(300000.0, "reset_if");
     expect_all_output("reset_if");
@@ -1188,7 +1231,7 @@ module inb_tb;
     for (int k = 0; k < 10; k++) begin
       ring_load(make_frame(7, 1'b1, 1'b0), $sformatf("reset_ring trial %0d", k));
       if (k > 0) begin
-        // the first capture after a ring reset shows cleared shadows
+        // the first judged capture after a ring reset shows cleared shadows
         for (int c = 0; c < 8; c++)
           if (ring_image[64*c +: 64] != 64'h0)
             fail($sformatf("configuration shadow %0d reads %h after ring_rst_n", c, ring_image[64*c +: 64]));
@@ -1201,6 +1244,7 @@ module inb_tb;
       core_cycles(offsets[k]);
       #1.3;
       reset_pulse(1'b0, 1'b0, 1'b1);
+      ring_idle(RING_SETTLE);
     end
     commit_channel(7, 1'b0);
     stream_wait(in_count * 60.0 + 200000.0, "reset_ring");
