@@ -121,7 +121,9 @@ early:
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) flow/config.mk $(NETLIST)
 
+# a wrong target on a real layout must fail, so the layout has to exist first
 check-floorplan-fails:
+	test -f $(PLACED_DEF) || (echo "no placed layout: $(PLACED_DEF)"; false)
 	! FLOORPLAN_CHECK_UTILIZATION=60 $(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) flow/config.mk $(NETLIST)
 
 clean-flow:
