@@ -64,7 +64,7 @@ route: $(NETLIST)
 	$(FLOW) $(FLOW_RESULTS)/5_route.odb
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_route.def
 
-# the flow's stream, with pins on drawing layers, then the kit's seal ring and its metal fill
+# the flow's stream, with pins on drawing layers, then the kit's seal ring, own fill tiles and the kit's metal fill
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 CHIP_GDS = $(FLOW_RESULTS)/inb_chip.gds
@@ -75,7 +75,8 @@ gds: $(NETLIST)
 	die=$$(awk '/^DIEAREA/ {print $$7 / 1000.0; exit}' $(FLOW_RESULTS)/6_final.def); \
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(FLOW_RESULTS)/6_pins.gds \
 	  -rd width=$$die -rd height=$$die -rd output=$(FLOW_RESULTS)/6_sealed.gds
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_GDS) -rd no_activ $(FLOW_RESULTS)/6_sealed.gds
+	klayout -zz -rd source=$(FLOW_RESULTS)/6_sealed.gds -rd target=$(FLOW_RESULTS)/6_tiled.gds -r flow/gds_fill.py
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_GDS) -rd no_activ $(FLOW_RESULTS)/6_tiled.gds
 
 # hand-off views of the routed chip, each corner's timing model from a session of its own
 HANDOFF_DIR = $(BUILD)/handoff
@@ -109,7 +110,7 @@ supply-sources:
 # a small picture of the final layout
 PICTURE_LEFS = $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(MACRO_LEFS)
 picture:
-	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=runs/layout.png PICTURE_WIDTH=600 \
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=runs/layout.png PICTURE_WIDTH=400 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail $(FLOW_DIR)/picture.log; false)
 
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb

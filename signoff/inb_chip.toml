@@ -24,8 +24,8 @@ extra_rules = false
 # (make supply-sources). North and south pads reach the grid through the pad ring's rails, so they feed
 # at the nearest strap that enters the pad ring, and the drop along those rails is not counted.
 [power]
-sources.VDD = [["TopMetal2", 280.000, 1233.995], ["TopMetal2", 280.000, 2178.995], ["TopMetal2", 2310.000, 2179.995], ["TopMetal2", 2310.000, 1315.995], ["TopMetal2", 280.000, 364.365], ["TopMetal2", 2310.000, 364.375]]
-sources.VSS = [["TopMetal2", 300.000, 1397.655], ["TopMetal2", 300.000, 2205.655], ["TopMetal2", 2290.000, 2206.655], ["TopMetal2", 2290.000, 1438.655], ["TopMetal2", 300.000, 387.655], ["TopMetal2", 2290.000, 382.655]]
+sources.VDD = [["TopMetal2", 280.000, 1233.995], ["TopMetal2", 280.000, 2178.995], ["TopMetal2", 2309.000, 2179.995], ["TopMetal2", 2309.000, 1315.995], ["TopMetal2", 280.000, 364.365], ["TopMetal2", 2309.000, 364.375]]
+sources.VSS = [["TopMetal2", 300.000, 1397.655], ["TopMetal2", 300.000, 2205.655], ["TopMetal2", 2289.000, 2206.655], ["TopMetal2", 2289.000, 1438.655], ["TopMetal2", 300.000, 387.655], ["TopMetal2", 2289.000, 382.655]]
 
 [[mode]]
 name = "func"

@@ -1,0 +1,61 @@
+# Activ and GatPoly tiles, and Metal2 to Metal5 squares, wherever the kit's fill rules leave room.
+# The kit's metal fill keeps 1.5 to 2 um between its squares and leaves the logic windows under the
+# 25% metal density that its deck asks for, and its Activ step takes too long on a die of this size.
+import klayout.db as db
+
+layout = db.Layout()
+layout.read(source)
+top = layout.top_cell()
+um = 1.0 / layout.dbu
+
+
+def scaled(value):
+    return int(round(value * um))
+
+
+def fill_cell(name, shapes):
+    """A cell holding boxes of (layer, datatype, x0, y0, x1, y1) in um."""
+    cell = layout.create_cell(name)
+    for number, datatype, x0, y0, x1, y1 in shapes:
+        cell.shapes(layout.layer(number, datatype)).insert(db.Box(scaled(x0), scaled(y0), scaled(x1), scaled(y1)))
+    return cell
+
+
+def fill(area, cell, width, height):
+    """Places the fill cell in arrays over area and returns how many copies went in."""
+    top.fill_region(area, cell.cell_index(), db.Box(0, 0, scaled(width), scaled(height)), None)
+    return sum(instance.cell_inst.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
+
+
+# inside the seal ring, with 5 um to spare
+seal = db.Region(top.begin_shapes_rec(layout.layer(39, 0)))
+inner = (seal.holes() if not seal.is_empty() else db.Region(top.bbox())).sized(-scaled(5.0))
+
+# every placed cell, pad and macro keeps the front-end tiles 1.1 um away, so no rule inside a cell is met
+# (vias of the router are cells too, and hold metal alone)
+outlines = db.Region()
+for instance in top.each_inst():
+    name = layout.cell(instance.cell_index).name
+    if not name.startswith(("VIA", "sealring")):
+        outlines.insert(instance.bbox())
+free = inner - outlines.sized(scaled(1.1))
+
+# a row of Activ tiles and a row of GatPoly tiles, 1.1 um apart (AFil.b 0.42, GFil.c 0.8, GFil.d 1.1)
+pair = fill_cell("inb_fill_activ_poly", [(1, 22, 0.0, 0.0, 4.0, 3.4), (5, 22, 0.0, 4.5, 3.6, 7.1)])
+count = fill(free, pair, 4.42, 8.2)
+print(f"fill: {count} Activ and GatPoly pairs, {count * 13.6:.0f} um2 Activ, {count * 9.36:.0f} um2 GatPoly")
+
+# 1 um metal squares at 1.42 um, 0.42 um from the drawn metal (MxFil.a1, MxFil.b); macros and pads keep theirs
+hard = db.Region()
+for instance in top.each_inst():
+    if instance.cell.is_proxy() or layout.cell(instance.cell_index).name.startswith(("RM_IHPSG13", "sg13g2_IOPad",
+                                                                                      "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
+        hard.insert(instance.bbox())
+for number in (10, 30, 50, 67):
+    drawn = db.Region(db.RecursiveShapeIterator(layout, top, layout.layer(number, 0)))
+    blocked = drawn.sized(scaled(0.42)) + hard.sized(scaled(0.42)) + db.Region(top.begin_shapes_rec(layout.layer(number, 23)))
+    square = fill_cell(f"inb_fill_metal_{number}", [(number, 22, 0.21, 0.21, 1.21, 1.21)])
+    count = fill(inner - blocked, square, 1.42, 1.42)
+    print(f"fill: {count} squares on layer {number}/22, {count * 1.0:.0f} um2")
+
+layout.write(target)
