@@ -112,3 +112,77 @@ reason = "the 16 mA output pads drive the 5 pF board load, above their Liberty l
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold the last bit of one clock domain for the next in scan chain 1"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_mode"]
+reason = "the BIST request pin is asynchronous and enters the core through the two-stage inb_sync u_sync_bist_mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "if_rst_n", "ring_rst_n"]
+to = ["u_core.u_xr_if.u_a_watch.stage", "u_core.u_xr_if.u_b_watch.stage", "u_core.u_xr_ring.u_a_watch.stage", "u_core.u_xr_ring.u_b_watch.stage"]
+reason = "each crossing reset unit samples the other domain's raw reset as data through two stages of its own clock, so that its side is held on its own clock edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func", "bist"]
+reason = "the core reset asserts at once and is released through two-stage inb_reset_sync chains in the core domain and in both crossing reset units"
+
+[[crossing]]
+scheme = "reset"
+from = ["if_rst_n"]
+modes = ["func", "bist"]
+reason = "the interface reset asserts at once and is released through two-stage inb_reset_sync chains in the interface domain and in the interface-core crossing reset unit"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func", "bist"]
+reason = "the ring reset asserts at once and is released through two-stage inb_reset_sync chains in the ring domain and in the ring-core crossing reset unit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_xr_if.a_hold_q", "u_core.u_xr_if.b_hold_q", "u_core.u_xr_ring.a_hold_q", "u_core.u_xr_ring.b_hold_q"]
+reason = "each side of a crossing reset unit sees the other side's hold through two stages without reset before it clears its crossing registers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_smp_fifo.wr_gray", "u_core.u_smp_fifo.rd_gray", "u_core.u_fmt_tx.u_fifo.wr_gray", "u_core.u_fmt_tx.u_fifo.rd_gray"]
+gated_by = ["u_core.u_xr_if.a_clear_q", "u_core.u_xr_if.b_clear_q"]
+reason = "the Gray-coded pointers of the sample and symbol FIFOs pass two stages on the far side, and only the crossing clear of each side resets them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_smp_fifo.entry", "u_core.u_fmt_tx.u_fifo.entry"]
+reason = "FIFO words are written on one side and read on the other only behind the synchronized write pointer, so a word is stable before the reader selects it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_cfg_ring.copy_request", "u_core.u_cfg_ring.commit_request", "u_core.u_cfg_ring.snapshot_ack", "u_core.u_cfg_ring.copy_ack", "u_core.u_cfg_ring.commit_ack", "u_core.u_cfg_ring.snapshot_request", "u_core.u_cfg_ring.recopy_request"]
+gated_by = ["u_core.u_xr_ring.a_clear_q", "u_core.u_xr_ring.b_clear_q"]
+reason = "the copy, commit, snapshot and recopy toggles between ring and core pass two stages on the far side, and only the crossing clear of each side resets them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_cfg_ring.config_shadow", "u_core.u_cfg_ring.coef_shadow", "u_core.u_cfg_ring.chan_shadow", "u_core.u_cfg_ring.snapshot"]
+reason = "the ring's configuration and coefficient shadows and the core's status snapshot stay unchanged until the far side acknowledges the synchronized toggle that announced them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mbist.stopped", "u_core.u_mbist.fmt_stop"]
+reason = "the BIST stop requests reach the sample port and the modem side of the formatter through two-stage inb_sync cells in the interface domain"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_rst_core.released"]
+to = ["u_core.u_smp_rx.smp_ready", "u_core.u_fmt_tx.mdm_valid"]
+reason = "the core reset clears smp_ready and mdm_valid at once, because no port may accept a transfer while the core is in reset. Their release is harmless, since the interface side's crossing hold keeps both flip-flops' inputs low for longer"
+
+# register arrays of hist_ctrl under other names
+[[retimed]]
+registers = ["u_core.u_hist_ctrl.half_state", "u_core.u_hist_ctrl.write_half", "u_core.u_hist_ctrl.write_word", "u_core.u_hist_ctrl.ctx_valid",
+             "u_core.u_hist_ctrl.ctx_hold", "u_core.u_hist_ctrl.block_entry", "u_core.u_hist_ctrl.unsent_entry"]
+reason = "synthesis names the elements of these unpacked arrays by their index (ctx_hold[0] is element 0, write_word[c][b]), while the RTL reader flattens each array into one vector with element 0 at the top and one flat index (its ctx_hold[0] is element 15). Equal names then pair different elements, and the arrays of vectors pair not at all. The equivalence proof of the placed netlist against the RTL covers these registers"
