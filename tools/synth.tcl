@@ -34,6 +34,7 @@ link_design inb_chip
 # instantiated clock gates and pads stay, even where always enabled or unread
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp_*"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_IOPad*"]
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*"]
 
 read_sdc -read_dir /opt/signoff $constraints
 
