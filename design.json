@@ -1,6 +1,7 @@
 {
   "top": "inb_chip",
   "files": [
+    "rtl/inb_test_mux.sv",
     "rtl/inb_sync.sv",
     "rtl/inb_reset_sync.sv",
     "rtl/inb_xreset.sv",

@@ -19,6 +19,11 @@ module inb_reset_sync (
   end
 
   // scan controls the reset straight from its pin
-  assign rst_sync_n = test_mode ? rst_n : released;
+  inb_test_mux u_bypass (
+    .test_mode  (test_mode),
+    .functional (released),
+    .test       (rst_n),
+    .selected   (rst_sync_n)
+  );
 
 endmodule

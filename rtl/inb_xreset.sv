@@ -102,9 +102,36 @@ module inb_xreset (
   end
 
   // outputs, straight from the pins in test mode
-  assign a_hold = test_mode ? !(a_rst_n && b_rst_n) : a_hold_q;
-  assign b_hold = test_mode ? !(a_rst_n && b_rst_n) : b_hold_q;
-  assign a_clear = test_mode ? a_hold : a_clear_q;
-  assign b_clear = test_mode ? b_hold : b_clear_q;
+  logic pins_hold;
+
+  assign pins_hold = !(a_rst_n && b_rst_n);
+
+  inb_test_mux u_a_hold_bypass (
+    .test_mode  (test_mode),
+    .functional (a_hold_q),
+    .test       (pins_hold),
+    .selected   (a_hold)
+  );
+
+  inb_test_mux u_b_hold_bypass (
+    .test_mode  (test_mode),
+    .functional (b_hold_q),
+    .test       (pins_hold),
+    .selected   (b_hold)
+  );
+
+  inb_test_mux u_a_clear_bypass (
+    .test_mode  (test_mode),
+    .functional (a_clear_q),
+    .test       (pins_hold),
+    .selected   (a_clear)
+  );
+
+  inb_test_mux u_b_clear_bypass (
+    .test_mode  (test_mode),
+    .functional (b_clear_q),
+    .test       (pins_hold),
+    .selected   (b_clear)
+  );
 
 endmodule
