@@ -343,4 +343,7 @@ Port lists of the smaller units
    ``inb_xreset``       ``a_clk``, ``a_rst_n``, ``b_clk``, ``b_rst_n``, ``test_mode``, ``a_hold``,
                         ``a_clear``, ``b_hold``, ``b_clear``
    ``inb_clock_gate``   ``clk``, ``en``, ``test_mode``, ``gclk``; holds ``sg13g2_slgcp_1``
+   ``inb_test_mux``     ``test_mode``, ``functional``, ``test``, ``selected``; holds one
+                        ``sg13g2_mux2_1``, kept through synthesis, for every test-mode bypass of a
+                        reset
    ==================== =========================================================================
