@@ -114,27 +114,26 @@ readback image comes out with bit 0 first.
 
 .. table:: Ring frame
 
-   ============= ============================================ ========= ==============================
-   bits          field                                        access    readback
-   ============= ============================================ ========= ==============================
-   64c+63:64c    configuration word of channel c (c = 0..7)   read/write shadow
-   512+64j+63:   staged coefficient word j (j = 0..7)         read/write shadow
-   512+64j
-   1026:1024     coefficient channel                          read/write shadow
-   1027          commit                                       write     0
-   1031:1028     reserved                                     write 0   0
-   1039:1032     coefficient-valid bits, bit per channel      read      core status
-   1040          coefficient commit busy                      read      ring status
-   1041          configuration copy busy                      read      ring status
-   1042          update ignored since the last capture        read      ring status, cleared by capture
-   1043          ``bist_done``                                read      core status
-   1044          ``bist_fail``                                read      core status
-   1047:1045     first failing BIST group                     read      core status
-   1063:1048     erased samples, saturating                   read      core status
-   1079:1064     clipped samples, saturating                  read      core status
-   1087:1080     dropped blocks, saturating                   read      core status
-   1095:1088     orphan beats, saturating                     read      core status
-   ============= ============================================ ========= ==============================
+   =================== ============================================ =========== ==============================
+   bits                field                                        access      readback
+   =================== ============================================ =========== ==============================
+   64c+63:64c          configuration word of channel c (c = 0..7)   read/write  shadow
+   512+64j+63:512+64j  staged coefficient word j (j = 0..7)         read/write  shadow
+   1026:1024           coefficient channel                          read/write  shadow
+   1027                commit                                       write       0
+   1031:1028           reserved                                     write 0     0
+   1039:1032           coefficient-valid bits, bit per channel      read        core status
+   1040                coefficient commit busy                      read        ring status
+   1041                configuration copy busy                      read        ring status
+   1042                update ignored since the last capture        read        ring status, cleared by capture
+   1043                ``bist_done``                                read        core status
+   1044                ``bist_fail``                                read        core status
+   1047:1045           first failing BIST group                     read        core status
+   1063:1048           erased samples, saturating                   read        core status
+   1079:1064           clipped samples, saturating                  read        core status
+   1087:1080           dropped blocks, saturating                   read        core status
+   1095:1088           orphan beats, saturating                     read        core status
+   =================== ============================================ =========== ==============================
 
 An update copies the eight configuration words into the ring's shadow and
 starts a copy into the core. With commit set, it also copies the staged

@@ -20,24 +20,24 @@ Data flow
 .. table:: Units
    :widths: 14 10 76
 
-   =============== ========= ==========================================================
-   unit            clock     function
-   =============== ========= ==========================================================
-   ``smp_rx``      if        captures sample beats, pairs I and Q, drops orphan beats
-   ``smp_fifo``    if, core  asynchronous FIFO of 16 entries (Gray pointers)
-   ``hist_ctrl``   core      history write pointers, half states, block queue,
-                             arbitration of each history macro's single port
-   ``blk_sched``   core      block sequencing: setup, pass 0, passes 1 to 3,
-                             coefficient commits
-   ``imp_detect``  core      envelope, running mean and mean-square, thresholds
-   ``blanker``     core      erasing and clipping, working buffer and erasure map writes
-   ``fse_eq``      core      complex T/2 equalizer with ``EQ_TAPS`` taps
-   ``slicer``      core      QPSK and 16-QAM decisions, soft symbols
-   ``recon``       core      reconstruction of blanked samples through the channel estimate
-   ``fmt_tx``      core, if  symbol read-out, asynchronous FIFO, modem beats
-   ``cfg_ring``    ring, core configuration ring, shadow registers, commits, status
-   ``mbist``       core      March test of the twelve macros through their BIST ports
-   =============== ========= ==========================================================
+   =============== =========== ==========================================================
+   unit            clock       function
+   =============== =========== ==========================================================
+   ``smp_rx``      if          captures sample beats, pairs I and Q, drops orphan beats
+   ``smp_fifo``    if, core    asynchronous FIFO of 16 entries (Gray pointers)
+   ``hist_ctrl``   core        history write pointers, half states, block queue,
+                               arbitration of each history macro's single port
+   ``blk_sched``   core        block sequencing: setup, pass 0, passes 1 to 3,
+                               coefficient commits
+   ``imp_detect``  core        envelope, running mean and mean-square, thresholds
+   ``blanker``     core        erasing and clipping, working buffer and erasure map writes
+   ``fse_eq``      core        complex T/2 equalizer with ``EQ_TAPS`` taps
+   ``slicer``      core        QPSK and 16-QAM decisions, soft symbols
+   ``recon``       core        reconstruction of blanked samples through the channel estimate
+   ``fmt_tx``      core, if    symbol read-out, asynchronous FIFO, modem beats
+   ``cfg_ring``    ring, core  configuration ring, shadow registers, commits, status
+   ``mbist``       core        March test of the twelve macros through their BIST ports
+   =============== =========== ==========================================================
 
 A sample pair (I, Q and channel tag) is written by ``hist_ctrl`` into the
 history macro of its channel. Each history macro holds two halves of 256
@@ -95,24 +95,24 @@ Each channel has one 64-bit configuration word, written through the ring.
 
 .. table:: Configuration word
 
-   ========= ============= ============================================================
-   bits      name          meaning
-   ========= ============= ============================================================
-   0         ``MOD``       0 QPSK, 1 16-QAM
-   2:1       ``ITER``      iterations 1 to 3; 0 acts as 1
-   5:3       ``DDELAY``    decision delay ``D`` in samples, 0 to 7
-   8:6       ``SOFT_SHIFT`` right shift from equalizer output to soft symbol
-   9         ``ERASE_EN``  erasing enabled
-   10        ``CLIP_EN``   clipping enabled
-   11        reserved      write 0
-   19:12     ``KE``        erase threshold factor, unsigned 4.4
-   27:20     ``KC``        clip threshold factor, unsigned 4.4
-   35:28     ``KL``        clip level factor, unsigned 4.4
-   47:36     ``EMIN``      smallest envelope that can be an outlier, unsigned, also the
-                           lowest clip level
-   61:48     ``AMP``       slicer amplitude ``A`` in working-buffer units, unsigned
-   63:62     reserved      write 0
-   ========= ============= ============================================================
+   ========= =============== ============================================================
+   bits      name            meaning
+   ========= =============== ============================================================
+   0         ``MOD``         0 QPSK, 1 16-QAM
+   2:1       ``ITER``        iterations 1 to 3; 0 acts as 1
+   5:3       ``DDELAY``      decision delay ``D`` in samples, 0 to 7
+   8:6       ``SOFT_SHIFT``  right shift from equalizer output to soft symbol
+   9         ``ERASE_EN``    erasing enabled
+   10        ``CLIP_EN``     clipping enabled
+   11        reserved        write 0
+   19:12     ``KE``          erase threshold factor, unsigned 4.4
+   27:20     ``KC``          clip threshold factor, unsigned 4.4
+   35:28     ``KL``          clip level factor, unsigned 4.4
+   47:36     ``EMIN``        smallest envelope that can be an outlier, unsigned, also the
+                             lowest clip level
+   61:48     ``AMP``         slicer amplitude ``A`` in working-buffer units, unsigned
+   63:62     reserved        write 0
+   ========= =============== ============================================================
 
 All fields are zero after ``ring_rst_n``. That setting passes samples
 unchanged through pass 0 and runs one iteration with QPSK decisions.

@@ -98,7 +98,7 @@ History controller
    ``tx_gnt``            out   1      the read is served in this cycle
    ``tx_rdata``          out   32     ``dout`` of macro ``tx_chan`` as granted two cycles before
    ``tx_done``           in    1      pulse: symbol 127 read, half becomes FREE
-   ``hist_*``            out/in       to and from the eight history wrappers
+   ``hist_*``            both  -      to and from the eight history wrappers
    ===================== ===== ====== ===============================================================
 
 The engine never presents ``eng_req`` for macro c in a cycle following one in
