@@ -10,16 +10,16 @@ ties, pads and macros.
 
 .. table:: Cell count by EQ_TAPS
 
-   ======== ======== ======= ====== =================== ==============
+   ======== ======== ======= ======= =================== ==============
    EQ_TAPS  cells    flops   buffers standard-cell area  all cells
-                                     (um2)
-   ======== ======== ======= ====== =================== ==============
-   4        45,136   8,099   3,321   770,808             48,547
-   5        49,759   8,428   3,549   831,325             53,398
-   6        50,160   8,460   3,272   831,489             53,522
-   7        55,122   8,789   3,752   898,270             58,964
-   8        55,098   8,821   3,815   901,015             59,003
-   ======== ======== ======= ====== =================== ==============
+                                      (um2)
+   ======== ======== ======= ======= =================== ==============
+   4        45,136   8,099   3,321    770,808             48,547
+   5        49,759   8,428   3,549    831,325             53,398
+   6        50,160   8,460   3,272    831,489             53,522
+   7        55,122   8,789   3,752    898,270             58,964
+   8        55,098   8,821   3,815    901,015             59,003
+   ======== ======== ======= ======= =================== ==============
 
 Every value lies above 31,000, so the smallest, 4, is nearest and is the
 chip's setting. Throughput does not depend on it: the workload run measures
