@@ -1,0 +1,35 @@
+Layout runs
+===========
+
+Every run of the layout flow that decided something is listed here and has a record of its own beside this
+file. Setup and hold slack and total negative slack (in ns) and overflow are the flow's figures at global route, with
+both corners loaded. Overflow counts tracks over the global router's adjusted capacity, and none of these
+runs went over the real capacity. Router violations are those left after detailed routing, and none marks a figure of a stage that the run did not reach. Area is that of
+the standard cells without fill, and utilization counts standard cells and macros over the core.
+
+.. table:: Runs
+
+   ====  ==========  =======  =============  ======  ====  ======  ========  ====  =========  ===========
+   Run   Date        Commit   Stage reached  WNS     TNS   Hold    Overflow  DRC   Area um2   Utilization
+   ====  ==========  =======  =============  ======  ====  ======  ========  ====  =========  ===========
+   001a  2026-12-25  c225807  clock trees    none    none  none    none      none  1,067,810  49.6%
+   001b  2026-12-25  c225807  GDS            +0.789  0.0   +0.100  29        0     1,072,850  49.8%
+   002   2026-12-25  3fc592d  GDS            +0.863  0.0   +0.100  5         0     1,064,050  51.9%
+   003   2026-12-25  e66e3e6  GDS, sign-off  +0.746  0.0   +0.100  17        0     950,141    52.3%
+   004   2026-12-25  5024d2f  GDS, sign-off  +0.923  0.0   +0.101  27        0     959,916    52.6%
+   ====  ==========  =======  =============  ======  ====  ======  ========  ====  =========  ===========
+
+Runs 001 and 002 were made from the netlist with six equalizer taps and no engine clock gates, with flow
+settings not yet committed at the time. Run 001 was made on c225807 with a growth of 1.32, and run 002 with
+the settings that 3fc592d then committed. Run 003 was synthesized again from the text with four taps and the
+gated engine.
+
+Records:
+
+- ``001-first-route.rst``: clock trees without a buffer distance, growth measured, constraint faults found by sign-off timing
+- ``002-core-size.rst``: core sized for 52%, trunk widened at the pad
+- ``003-gated-engine.rst``: new netlist, whole sign-off
+- ``004-pin-budgets.rst``: budgets at the pins, repair margins, own fill tiles, whole sign-off
+
+The picture ``layout.png`` shows the layout of run 004 and is made by ``make picture``. The figures of the
+last whole sign-off are in ``signoff.csv``, which ``signoff run --record`` writes.
