@@ -189,7 +189,8 @@ SIGNOFF_RUN = $(BUILD)/signoff/full
 FLOW_LOGS = $(wildcard $(FLOW_DIR)/logs/ihp-sg13g2/inb_chip/base/3_*.log)
 
 .PHONY: check-scan check-scan-fails check-xprop check-xprop-fails check-em check-em-fails \
-  check-tm2 check-tm2-fails check-trunk check-trunk-fails check-bist-netlist check-bist-netlist-fails
+  check-tm2 check-tm2-fails check-trunk check-trunk-fails check-bist-netlist check-bist-netlist-fails \
+  check-peak-power check-peak-power-fails
 
 $(FINAL_NETLIST): $(FINAL_DB)
 	@test -n "$(FINAL_DB)" || (echo "no placed or routed database in $(FLOW_RESULTS)"; false)
@@ -254,7 +255,27 @@ check-bist-netlist-fails: $(FINAL_NETLIST)
 	  --flop-models $(CHECK_CELL_MODELS) $(addprefix --model ,$(CHECK_MODELS)) \
 	  --tie '\u_core.u_hist_3.u_mem:A_BIST_WEN=1'"'"'b0' --out $(CHECKS_DIR)/bist_tied
 
-OWN_CHECKS = check-scan check-xprop check-em check-tm2 check-trunk check-bist-netlist
+# peak workload at the slow corner, with the SRAMs priced per access, against the drop and EM of the sign-off run
+PEAK_DIR = $(CHECKS_DIR)/peak
+PEAK_POWER = $(PYTHON) scripts/check_peak_power.py $(FINAL_NETLIST) --simulate '$(SIMULATE)' \
+  --flop-models $(CHECK_CELL_MODELS) $(addprefix --model ,$(CHECK_MODELS)) \
+  --router '$(ROUTER) -exit -no_init -threads $(THREADS)' --database $(FINAL_DB) \
+  --spef $(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef $(addprefix --lib ,$(SLOW_CELL_LIB) $(SLOW_IO_LIB) $(SLOW_MACRO_LIBS)) \
+  --report $(SIGNOFF_RUN)/report.json --em-log $(PEAK_DIR)/em.log
+
+# only the table of check-em is read, so its verdict is ignored here; a log without the table fails the peak check
+$(PEAK_DIR)/em.log: $(SIGNOFF_RUN)/report.json
+	mkdir -p $(PEAK_DIR)
+	-$(MAKE) --no-print-directory check-em > $@ 2>&1
+
+check-peak-power: $(FINAL_NETLIST) $(PEAK_DIR)/em.log
+	$(PEAK_POWER) --out $(PEAK_DIR)
+
+# a dump taken during configuration, before the steady section, must fail
+check-peak-power-fails: $(FINAL_NETLIST) $(PEAK_DIR)/em.log
+	! $(PEAK_POWER) --window 20000:10000 --out $(CHECKS_DIR)/peak_early
+
+OWN_CHECKS = check-scan check-xprop check-em check-tm2 check-trunk check-bist-netlist check-peak-power
 
 .PHONY: signoff
 

@@ -36,6 +36,8 @@ section, a line it cannot read, a crash or a time-out) fails.
    ``check-trunk``          core clock trunk width             twice the layer's minimum width
    ``check-bist-netlist``   memory BIST on the final netlist   BENCH PASS, BIST power at most 1.25 times
                                                                the workload's
+   ``check-peak-power``     peak-workload power, slow corner   scaled drop at most 1.6% of 1.08 V, scaled
+                                                               EM ratio at most 1
    ======================== ================================== ===========================================
 
 The final netlist is written by the router from the newest database of the
@@ -169,6 +171,54 @@ design review record. Both figures are estimates, because they rest on short
 windows and on the SRAMs' typical power tables. ``make
 check-bist-netlist-fails`` ties the BIST write enable of ``u_hist_3`` low in
 a copy of the netlist.
+
+Peak-workload power
+-------------------
+
+The peak workload of the requirements has all eight channels at 2.5 MS/s
+with impulses and three iterations. In the testbench's ``workload`` run this
+is the steady section that the run prints as ``power_from_ns`` and
+``power_to_ns`` (1,097 us to 1,381 us). The first round before it fills the
+history at the full port rate while the engine waits, and the 1.0 ms before
+that is power-on and configuration through the ring.
+
+``make check-peak-power`` dumps the steady section of the ``workload`` run on
+the final netlist with ``tb/power_window.sv``. The router reads the dump into
+the final database with the sign-off run's slow-corner parasitics and the slow
+Liberty files, and reports the chip's power. The router prices a macro's
+clock edge with the ``when`` conditions on ``A_MEN``, ``A_WEN`` and ``A_REN``
+as if the three pins were independent, which undercounts reads and writes by
+1.5 to 8 times. The check therefore replaces the macros' internal power
+with its own count of every rising ``A_CLK`` edge of each SRAM in the dump,
+priced by the slow Liberty energy of the pin levels just before the edge. The
+check fails if the dump lies outside the steady section.
+
+The corrected power without the pads is compared with the sign-off run's
+power without the pads (``build/signoff/full/report.json``), and the sign-off
+drop and the worst ratio of ``check-em`` are scaled by the same factor. This
+is an estimate, since it assumes that the current is spread over the core as
+in the sign-off run. The three busiest SRAMs (``u_wb_0``, ``u_wb_1`` and
+``u_ers``) lie along the south edge of the core, where the sign-off run finds
+its worst drop and current density, and their share grows most, so the
+scaled figures are a lower bound there. The drop limit is the requirements' 1.6% of 1.08 V
+(17.3 mV), and the EM ratio must not exceed 1. ``make
+check-peak-power-fails`` dumps 10 us during configuration instead.
+
+.. table:: Peak-workload power at the slow corner on the routed layout
+
+   ============================================= ========== ======== ========
+   figure                                        total      SRAMs    pads
+   ============================================= ========== ======== ========
+   sign-off, whole 1.49 ms run                   22.08 mW   0.21 mW  0.75 mW
+   router, steady section                        31.2 mW    3.45 mW  3.17 mW
+   router, steady section, SRAMs per access      34.9 mW    7.17 mW  3.17 mW
+   router, engine busy for 10 us from 1.2 ms     33.9 mW    5.48 mW  1.04 mW
+   same, SRAMs per access                        37.5 mW    9.02 mW  1.04 mW
+   ============================================= ========== ======== ========
+
+The engine works through the queued blocks in bursts of about 60 us, far
+longer than any on-chip decoupling holds, so the grid must carry the busy
+figure as a steady current: 36.4 mW without the pads.
 
 Clock-tree slew
 ---------------
