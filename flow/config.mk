@@ -49,8 +49,12 @@ export TAPCELL_TCL = flow/rows.tcl
 export POST_TAPCELL_TCL = flow/read_registers.tcl
 export READ_REGISTER_ROWS = 4
 export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/pdn_finish.tcl
 
 # power grid
+# The busy engine draws 36.4 mW at the slow corner with every SRAM access priced (make check-peak-power).
+# The width model alone promised 17.3 mV at 60 mW where the layout measured about 0.5 mV per mW, so the
+# figure stays at 60 and the straps are placed twice as densely
 export PEAK_POWER_MW = 60
 export SUPPLY_VOLTS = 1.08
 export IR_DROP_PCT = 1.6

@@ -16,7 +16,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # widths
 set row_height 3.78
-set top_pitch [expr {20 * $row_height}]
+# Metal1 rails reach the grid only at the top straps, so a pitch of ten rows keeps their current and drop low
+set top_pitch [expr {10 * $row_height}]
 set metal5_pitch [expr {8 * $row_height}]
 set ring_width [ring_width $core_side]
 set ring_spacing [top_spacing $ring_width $::ring_least_spacing]
@@ -44,9 +45,10 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $topmetal2_width -pitch $top_p
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# Metal5 straps cross every macro's Metal4 supply pins and join the TopMetal1 straps above.
-# Over the rows they left the grid builder with rails it could not join up, so they stay over the macros
-define_pdn_grid -name macros -macro -cells {RM_IHPSG13_*} -voltage_domains CORE -halo 0 -grid_over_boundary
+# Metal5 straps cross every macro's Metal4 supply pins and join the TopMetal1 straps above. They stay inside
+# the macro, because a strap past its edge blocks the via stacks of the first rails beside it, which were then
+# fed only from their far ends (the worst drop and rail current of the chip).
+define_pdn_grid -name macros -macro -cells {RM_IHPSG13_*} -voltage_domains CORE -halo 0
 add_pdn_stripe -grid macros -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset [expr {$metal5_pitch / 2}]
 add_pdn_connect -grid macros -layers {Metal4 Metal5}
 add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
