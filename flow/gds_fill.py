@@ -21,9 +21,11 @@ def fill_cell(name, shapes):
     return cell
 
 
-def fill(area, cell, width, height):
-    """Places the fill cell in arrays over area and returns how many copies went in."""
-    top.fill_region(area, cell.cell_index(), db.Box(0, 0, scaled(width), scaled(height)), None)
+def fill(area, cell, width, height, left=None, margin=0.0):
+    """Places the fill cell in arrays over area and returns how many copies went in. The part of area that
+    stays farther than margin from every copy goes into left."""
+    top.fill_region(area, cell.cell_index(), db.Box(0, 0, scaled(width), scaled(height)), None, left,
+                    db.Vector(scaled(margin), scaled(margin)), None)
     return sum(instance.cell_inst.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
 
 
@@ -45,17 +47,30 @@ pair = fill_cell("inb_fill_activ_poly", [(1, 22, 0.0, 0.0, 4.0, 3.4), (5, 22, 0.
 count = fill(free, pair, 4.42, 8.2)
 print(f"fill: {count} Activ and GatPoly pairs, {count * 13.6:.0f} um2 Activ, {count * 9.36:.0f} um2 GatPoly")
 
-# 1 um metal squares at 1.42 um, 0.42 um from the drawn metal (MxFil.a1, MxFil.b); macros and pads keep theirs
-hard = db.Region()
+# metal squares 0.42 um from the drawn metal and from each other (MxFil.a1, MxFil.b); pads keep theirs
+pads = db.Region()
+macros = db.Region()
 for instance in top.each_inst():
-    if instance.cell.is_proxy() or layout.cell(instance.cell_index).name.startswith(("RM_IHPSG13", "sg13g2_IOPad",
-                                                                                      "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
-        hard.insert(instance.bbox())
-for number in (10, 30, 50, 67):
+    name = layout.cell(instance.cell_index).name
+    if instance.cell.is_proxy() or name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
+        pads.insert(instance.bbox())
+    elif name.startswith("RM_IHPSG13"):
+        macros.insert(instance.bbox())
+
+# The SRAMs draw nothing above Metal4, so Metal5 squares go over them between the grid's straps, where the
+# bank's windows were short of Metal5. Metal2 takes 2 um squares first, because 1 um squares alone left two
+# logic windows under 25%.
+squares = {10: [1.0], 30: [2.0, 1.0], 50: [1.0], 67: [1.0]}
+for number, sizes in squares.items():
     drawn = db.Region(db.RecursiveShapeIterator(layout, top, layout.layer(number, 0)))
+    hard = pads if number == 67 else pads + macros
     blocked = drawn.sized(scaled(0.42)) + hard.sized(scaled(0.42)) + db.Region(top.begin_shapes_rec(layout.layer(number, 23)))
-    square = fill_cell(f"inb_fill_metal_{number}", [(number, 22, 0.21, 0.21, 1.21, 1.21)])
-    count = fill(inner - blocked, square, 1.42, 1.42)
-    print(f"fill: {count} squares on layer {number}/22, {count * 1.0:.0f} um2")
+    area = inner - blocked
+    for size in sizes:
+        square = fill_cell(f"inb_fill_metal_{number}_{size:g}", [(number, 22, 0.21, 0.21, 0.21 + size, 0.21 + size)])
+        left = db.Region()
+        count = fill(area, square, size + 0.42, size + 0.42, left)
+        print(f"fill: {count} squares of {size:g} um on layer {number}/22, {count * size * size:.0f} um2")
+        area = left
 
 layout.write(target)
