@@ -35,7 +35,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 STAGE_DEFS = 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_3_place_gp
 PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.def
 
-.PHONY: synth cells floorplan place cts route gds handoff supply-sources picture early check-floorplan check-floorplan-fails clean-flow
+.PHONY: synth cells floorplan check-grid place cts route gds handoff supply-sources picture early check-floorplan check-floorplan-fails clean-flow
 
 synth: $(NETLIST)
 
@@ -51,6 +51,13 @@ cells: $(NETLIST)
 floorplan: $(NETLIST)
 	$(FLOW) floorplan
 	$(MAKE) --no-print-directory $(foreach stage,2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn,$(FLOW_RESULTS)/$(stage).def)
+	$(MAKE) --no-print-directory check-grid
+
+# TopMetal2 spacing of the supply grid as soon as it is built
+GRID_LEFS = $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(MACRO_LEFS)
+check-grid:
+	$(KLAYOUT_PYTHON) scripts/check_tm2.py $(FLOW_RESULTS)/2_4_floorplan_pdn.def $(addprefix --lef ,$(GRID_LEFS)) \
+	  --layer-map $(PLATFORM_DIR)/sg13g2.map
 
 place: $(NETLIST)
 	$(FLOW) $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -189,7 +196,7 @@ SIGNOFF_RUN = $(BUILD)/signoff/full
 FLOW_LOGS = $(wildcard $(FLOW_DIR)/logs/ihp-sg13g2/inb_chip/base/3_*.log)
 
 .PHONY: check-scan check-scan-fails check-xprop check-xprop-fails check-em check-em-fails \
-  check-tm2 check-tm2-fails check-trunk check-trunk-fails check-bist-netlist check-bist-netlist-fails \
+  check-tm2 check-tm2-fails check-trunk check-trunk-fails check-top-layer check-top-layer-fails check-bist-netlist check-bist-netlist-fails \
   check-peak-power check-peak-power-fails
 
 $(FINAL_NETLIST): $(FINAL_DB)
@@ -234,11 +241,21 @@ check-tm2-fails:
 	  --layer-map $(PLATFORM_DIR)/sg13g2.map
 
 check-trunk:
-	$(PYTHON) scripts/check_trunk.py $(FINAL_DEF) --tech-lef $(TECH_LEF) --lef $(IO_LEF)
+	$(PYTHON) scripts/check_trunk.py $(FINAL_DEF) --tech-lef $(TECH_LEF) --lef $(IO_LEF) --lef $(CELL_LEF)
 
-# a trunk of minimum-width Metal4 must fail
+# a trunk of minimum-width Metal4 must fail, and so must one narrowed on its third net
 check-trunk-fails:
-	! $(PYTHON) scripts/check_trunk.py tests/cases/layout/trunk_narrow/trunk.def --tech-lef $(TECH_LEF) --lef $(IO_LEF)
+	! $(PYTHON) scripts/check_trunk.py tests/cases/layout/trunk_narrow/trunk.def --tech-lef $(TECH_LEF) --lef $(IO_LEF) --lef $(CELL_LEF)
+	! $(PYTHON) scripts/check_trunk.py tests/cases/layout/trunk_third/trunk.def --tech-lef $(TECH_LEF) --lef $(IO_LEF) --lef $(CELL_LEF)
+
+TOP_LAYER_LEFS = --lef $(IO_LEF) --lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+
+check-top-layer:
+	$(PYTHON) scripts/check_top_layer.py $(FINAL_DEF) --tech-lef $(TECH_LEF) $(TOP_LAYER_LEFS)
+
+# a signal wire on TopMetal1 between two cells must fail
+check-top-layer-fails:
+	! $(PYTHON) scripts/check_top_layer.py tests/cases/layout/top_layer_wire/wire.def --tech-lef $(TECH_LEF) $(TOP_LAYER_LEFS)
 
 POWER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
@@ -275,7 +292,7 @@ check-peak-power: $(FINAL_NETLIST) $(PEAK_DIR)/em.log
 check-peak-power-fails: $(FINAL_NETLIST) $(PEAK_DIR)/em.log
 	! $(PEAK_POWER) --window 20000:10000 --out $(CHECKS_DIR)/peak_early
 
-OWN_CHECKS = check-scan check-xprop check-em check-tm2 check-trunk check-bist-netlist check-peak-power
+OWN_CHECKS = check-scan check-xprop check-em check-tm2 check-trunk check-top-layer check-bist-netlist check-peak-power
 
 .PHONY: signoff
 

@@ -34,6 +34,7 @@ section, a line it cannot read, a crash or a time-out) fails.
    ``check-tm2``            TopMetal2 spacing                  5 um beside lines wider than 5 um over
                                                                runs longer than 50 um
    ``check-trunk``          core clock trunk width             twice the layer's minimum width
+   ``check-top-layer``      signal wiring above Metal5         none outside the pad cells and bond pads
    ``check-bist-netlist``   memory BIST on the final netlist   BENCH PASS, BIST power at most 1.25 times
                                                                the workload's
    ``check-peak-power``     peak-workload power, slow corner   scaled drop at most 1.6% of 1.08 V, scaled
@@ -129,12 +130,16 @@ Clock trunk width
 -----------------
 
 The check finds the pad of ``core_clk`` in the final DEF and the net that
-leaves its ``p2c`` pin, and follows the routed wires of that net from the
-pad to the first fork or pin, which is the first clock buffer. Each piece of
-wire must be at least twice the minimum width of its layer, taken from the
-net's non-default rule, or from the layer's default width where the router
-tapered it. A piece shorter than the width asked for is a wire end or a via
-landing and is listed but not judged.
+leaves its ``p2c`` pin. While a net has one load and that load is a buffer
+or an inverter, every routed piece of the net belongs to the trunk, and the
+check goes on with the net that the cell drives. The first net with more
+than one load is followed from its driver to its first fork. On the current
+layout the trunk is the pad net and three single-load nets of the tree
+builder's buffers, and it ends at the first fork of the fifth net. Each
+piece of wire must be at least twice the minimum width of its layer, taken
+from the net's non-default rule, or from the layer's default width where the
+router tapered it. A piece shorter than the width asked for is a wire end or
+a via landing and is listed but not judged.
 
 .. table:: Trunk widths
 
@@ -149,7 +154,25 @@ landing and is listed but not judged.
 
 The rule is in the requirements (Targets, EM) and in the Fermo-INB
 specification, section Clocks. ``make check-trunk-fails`` reads a trunk of
-minimum-width Metal4.
+minimum-width Metal4, and a trunk of four nets whose third net has no
+non-default rule and runs at the minimum width.
+
+The layout flow gives every net of the trunk the non-default rule
+``clock_trunk`` after the tree is built, the branching net included, and
+widens each of them again after detailed routing where the router narrowed
+a wire at a pin.
+
+Signal layers
+-------------
+
+The locked routing limit allows signals on Metal2 to Metal5. The chip's 52
+signal ports are the kit's bond pads, which carry their pins on TopMetal2,
+and the sign-off routing check counts them as nets above Metal5. ``make
+check-top-layer`` reads the final DEF and fails on any wire or via of a
+routed signal or clock net above Metal5, any such wire of a signal net kept
+as a special net, and any signal port above Metal5, unless the shape lies
+inside a placed pad cell or bond pad. ``make check-top-layer-fails`` reads a
+small layout with one net routed on TopMetal1 between two cells of the core.
 
 Memory BIST on the final netlist
 --------------------------------

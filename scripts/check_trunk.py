@@ -50,111 +50,145 @@ try:
     if len(pads) != 1:
         fail(f"no single input pad on {args.port}")
     pad = pads[0]
-    entry = layout_files.find_net(text, (pad, "p2c"))
-    wires, vias = layout_files.net_routing(entry, units)
 except layout_files.Unreadable as problem:
     fail(f"{path}: {problem}")
 
-net_name = entry.split()[1]
-rule_name = None
-if "NONDEFAULTRULE" in entry:
-    rule_name = entry.split("NONDEFAULTRULE")[1].split()[0]
-sinks = [f"{name}/{pin}" for name, pin in layout_files.net_pins(entry) if name != pad]
-print(f"check-trunk: {args.port} leaves {pad} on net {net_name} (rule {rule_name or 'default'}) toward "
-      f"{', '.join(sinks[:4])}{' and more' if len(sinks) > 4 else ''}")
-if not wires:
-    fail(f"net {net_name} has no routed wires in {path}")
 
-
-def width_of(layer, rule):
-    if rule == "taper" or (rule is None and (rule_name is None or layer not in rules.get(rule_name, {}))):
+def width_of(layer, rule, net_rule):
+    if rule == "taper" or (rule is None and (net_rule is None or layer not in rules.get(net_rule, {}))):
         return layers[layer]["width"]
-    return rules[rule_name if rule is None else rule][layer]
+    return rules[net_rule if rule is None else rule][layer]
 
 
-# wires split wherever another wire or via lands on them
-points = defaultdict(set)
-for layer, start, end, rule in wires:
-    points[layer].update([start, end])
-for name, x, y in vias:
-    shapes = def_vias.get(name) or tech_vias.get(name)
-    if shapes is None:
-        fail(f"via {name} is defined neither in the DEF nor in the technology LEF")
-    for layer in shapes:
-        if layers.get(layer, {}).get("type") == "ROUTING":
-            points[layer].add((x, y))
-
-edges = defaultdict(set)
-pieces = {}
-for layer, start, end, rule in wires:
-    inner = sorted((point for point in points[layer]
-                    if min(start[0], end[0]) - TOLERANCE <= point[0] <= max(start[0], end[0]) + TOLERANCE
-                    and min(start[1], end[1]) - TOLERANCE <= point[1] <= max(start[1], end[1]) + TOLERANCE
-                    and abs((end[0] - start[0]) * (point[1] - start[1]) - (end[1] - start[1]) * (point[0] - start[0])) < 1e-6),
-                   key=lambda point: math.dist(start, point))
-    for first, second in zip(inner, inner[1:]):
-        if key(layer, first) == key(layer, second):
-            continue
-        a, b = key(layer, first), key(layer, second)
-        edges[a].add(b)
-        edges[b].add(a)
-        pieces[frozenset((a, b))] = (layer, first, second, width_of(layer, rule), rule)
-for name, x, y in vias:
-    shapes = def_vias.get(name) or tech_vias.get(name)
-    metals = [layer for layer in shapes if layers.get(layer, {}).get("type") == "ROUTING"]
-    for first, second in zip(metals, metals[1:]):
-        a, b = key(first, (x, y)), key(second, (x, y))
-        edges[a].add(b)
-        edges[b].add(a)
-
-# the walk starts at the wire end nearest the pad
-master = components[pad][0]
-if master not in macros:
-    fail(f"no LEF outline for pad cell {master}")
-x1, y1, x2, y2 = layout_files.placed_box(components[pad], macros)
-leaves = [node for node, near in edges.items() if len(near) == 1]
-if not leaves:
-    fail(f"net {net_name} has no wire end")
+def net_graph(wires, vias, net_rule):
+    """Wires split wherever another wire or via lands on them, as a graph of nodes (layer, x, y)."""
+    points = defaultdict(set)
+    for layer, start, end, rule in wires:
+        points[layer].update([start, end])
+    for name, x, y in vias:
+        shapes = def_vias.get(name) or tech_vias.get(name)
+        if shapes is None:
+            fail(f"via {name} is defined neither in the DEF nor in the technology LEF")
+        for layer in shapes:
+            if layers.get(layer, {}).get("type") == "ROUTING":
+                points[layer].add((x, y))
+    edges = defaultdict(set)
+    pieces = {}
+    for layer, start, end, rule in wires:
+        inner = sorted((point for point in points[layer]
+                        if min(start[0], end[0]) - TOLERANCE <= point[0] <= max(start[0], end[0]) + TOLERANCE
+                        and min(start[1], end[1]) - TOLERANCE <= point[1] <= max(start[1], end[1]) + TOLERANCE
+                        and abs((end[0] - start[0]) * (point[1] - start[1])
+                                - (end[1] - start[1]) * (point[0] - start[0])) < 1e-6),
+                       key=lambda point: math.dist(start, point))
+        for first, second in zip(inner, inner[1:]):
+            if key(layer, first) == key(layer, second):
+                continue
+            a, b = key(layer, first), key(layer, second)
+            edges[a].add(b)
+            edges[b].add(a)
+            pieces[frozenset((a, b))] = (layer, first, second, width_of(layer, rule, net_rule), rule)
+    for name, x, y in vias:
+        shapes = def_vias.get(name) or tech_vias.get(name)
+        metals = [layer for layer in shapes if layers.get(layer, {}).get("type") == "ROUTING"]
+        for first, second in zip(metals, metals[1:]):
+            a, b = key(first, (x, y)), key(second, (x, y))
+            edges[a].add(b)
+            edges[b].add(a)
+    return edges, pieces
 
 
-def pad_distance(node):
+def box_distance(box, node):
+    x1, y1, x2, y2 = box
     return math.hypot(max(x1 - node[1], 0, node[1] - x2), max(y1 - node[2], 0, node[2] - y2))
 
 
-start = min(leaves, key=pad_distance)
-print(f"check-trunk: trunk starts on {start[0]} at ({start[1]}, {start[2]}), {pad_distance(start):.2f} um from the pad")
+def is_buffer(master):
+    """A buffer or inverter: one signal input and one output."""
+    pins = macros.get(master, {}).get("pins", {})
+    directions = sorted(pins.values())
+    return directions == ["INPUT", "OUTPUT"]
 
+
+def output_pin(master):
+    return next(pin for pin, direction in macros[master]["pins"].items() if direction == "OUTPUT")
+
+
+# the trunk runs from the pad through nets of one load, each a buffer or an inverter, to the first net with
+# more loads, which counts only up to its first fork
 trunk = []
-previous, node = None, start
+visited = []
+driver, driver_pin, entry = pad, "p2c", layout_files.find_net(text, (pad, "p2c"))
 while True:
-    ahead = [near for near in edges[node] if near != previous]
-    if previous is not None and len(edges[node]) != 2:
+    try:
+        wires, vias = layout_files.net_routing(entry, units)
+    except layout_files.Unreadable as problem:
+        fail(f"{path}: {problem}")
+    net_name = entry.split()[1]
+    visited.append(net_name)
+    net_rule = entry.split("NONDEFAULTRULE")[1].split()[0] if "NONDEFAULTRULE" in entry else None
+    loads = [(name, pin) for name, pin in layout_files.net_pins(entry) if (name, pin) != (driver, driver_pin)]
+    print(f"check-trunk: net {net_name} (rule {net_rule or 'default'}) from {driver}/{driver_pin} to "
+          f"{', '.join(f'{name}/{pin}' for name, pin in loads[:4])}{' and more' if len(loads) > 4 else ''}")
+    if not wires:
+        fail(f"net {net_name} has no routed wires in {path}")
+    edges, pieces = net_graph(wires, vias, net_rule)
+
+    if len(loads) == 1:
+        walked = list(pieces.values())
+        print(f"check-trunk: one load, all {len(walked)} pieces belong to the trunk")
+    else:
+        if driver not in components or components[driver][0] not in macros:
+            fail(f"no LEF outline for {driver}")
+        driver_box = layout_files.placed_box(components[driver], macros)
+        ends = [node for node, near in edges.items() if len(near) == 1]
+        if not ends:
+            fail(f"net {net_name} has no wire end")
+        start = min(ends, key=lambda node: box_distance(driver_box, node))
+        walked = []
+        previous, node = None, start
+        while True:
+            ahead = [near for near in edges[node] if near != previous]
+            if previous is not None and len(edges[node]) != 2:
+                break
+            if len(ahead) != 1:
+                break
+            following = ahead[0]
+            if frozenset((node, following)) in pieces:
+                walked.append(pieces[frozenset((node, following))])
+            previous, node = node, following
+            if len(walked) > len(pieces):
+                fail(f"net {net_name} routes in a loop")
+        ending = "a fork" if len(edges[node]) > 2 else "a pin"
+        print(f"check-trunk: {len(loads)} loads, the trunk ends at {ending} on {node[0]} at ({node[1]}, {node[2]})")
+    trunk.extend((net_name, *piece) for piece in walked)
+
+    if len(loads) != 1:
         break
-    if len(ahead) != 1:
+    load, load_pin = loads[0]
+    if load == "PIN" or load not in components or not is_buffer(components[load][0]):
+        print(f"check-trunk: the trunk ends at {load}/{load_pin}")
         break
-    nxt = ahead[0]
-    if frozenset((node, nxt)) in pieces:
-        trunk.append(pieces[frozenset((node, nxt))])
-    previous, node = node, nxt
-    if len(trunk) > len(pieces):
-        fail(f"net {net_name} routes in a loop")
-ending = "a fork" if len(edges[node]) > 2 else "a pin"
-print(f"check-trunk: trunk ends at {ending} on {node[0]} at ({node[1]}, {node[2]})")
+    driver, driver_pin = load, output_pin(components[load][0])
+    entry = layout_files.find_net(text, (driver, driver_pin))
+    if entry is None:
+        print(f"check-trunk: {driver}/{driver_pin} drives no net, the trunk ends there")
+        break
 
 narrow, short = [], 0
-print(f"{'layer':<10} {'length':>9} {'width':>7} {'needed':>7}  piece")
-for layer, first, second, width, rule in trunk:
+print(f"{'net':<24} {'layer':<10} {'length':>9} {'width':>7} {'needed':>7}  piece")
+for net_name, layer, first, second, width, rule in trunk:
     length = math.dist(first, second)
     needed = args.factor * layers[layer]["min_width"]
     # a piece shorter than the width asked for is a wire end or a via landing, not a run of wire
     verdict = "short" if length < needed else ("narrow" if width < needed - TOLERANCE else "ok")
     short += verdict == "short"
-    print(f"{layer:<10} {length:9.3f} {width:7.3f} {needed:7.3f}  ({first[0]:.3f}, {first[1]:.3f}) to "
+    print(f"{net_name:<24} {layer:<10} {length:9.3f} {width:7.3f} {needed:7.3f}  ({first[0]:.3f}, {first[1]:.3f}) to "
           f"({second[0]:.3f}, {second[1]:.3f}){' tapered' if rule == 'taper' else ''} {verdict}")
     if verdict == "narrow":
-        narrow.append(f"{layer} {length:.2f} um at {width:.2f} um")
-total = sum(math.dist(first, second) for _, first, second, _, _ in trunk)
-print(f"check-trunk: {len(trunk)} pieces, {total:.1f} um, {short} shorter than the width asked for")
+        narrow.append(f"{net_name} {layer} {length:.2f} um at {width:.2f} um")
+total = sum(math.dist(first, second) for _, _, first, second, _, _ in trunk)
+print(f"check-trunk: {len(visited)} nets, {len(trunk)} pieces, {total:.1f} um, {short} shorter than the width asked for")
 if not trunk:
     fail("no wire between the pad and the first branch")
 if narrow:

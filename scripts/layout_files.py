@@ -57,16 +57,22 @@ def lef_vias(path):
 
 
 def lef_macros(paths):
-    """Macro sizes and classes from cell LEFs."""
+    """Macro sizes, classes and signal pin directions from cell LEFs."""
     macros = {}
     for path in paths:
         text = open(path).read()
         for name, body in re.findall(r"^\s*MACRO\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", text, re.M | re.S):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"CLASS\s+(\w+)", body)
+            pins = {}
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", body, re.M | re.S):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+                use = re.search(r"USE\s+(\w+)", pin_body)
+                if not use or use.group(1) in ("SIGNAL", "CLOCK"):
+                    pins[pin] = direction.group(1) if direction else ""
             if size:
                 macros[name] = {"size": (float(size.group(1)), float(size.group(2))),
-                                "class": kind.group(1) if kind else ""}
+                                "class": kind.group(1) if kind else "", "pins": pins}
     return macros
 
 
