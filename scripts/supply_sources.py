@@ -74,8 +74,8 @@ def main():
                 box = (x0 - half, min(y0, y1), x0 + half, max(y0, y1))
             wires.setdefault(name.group(1), []).append((layer, box, [(x0, y0), (x1, y1)]))
 
-    # The pad ring carries the core rails through every pad and filler, and the grid's straps enter it on the
-    # west and east sides only. Each pad feeds the grid at the strap end in the pad ring nearest to it.
+    # Each pad feeds the grid at the nearest strap end inside the pad ring. On the west and east sides that is
+    # a strap from the core ring to the pad rails, and on the north and south sides the pad's own feed.
     die = [float(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     band = args.pad_row
 

@@ -21,11 +21,11 @@ netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME
 extra_rules = false
 
 # Feed points of the six VDD and six VSS pads, written by scripts/supply_sources.py from the final DEF
-# (make supply-sources). North and south pads reach the grid through the pad ring's rails, so they feed
-# at the nearest strap that enters the pad ring, and the drop along those rails is not counted.
+# (make supply-sources). West and east pads feed at the nearest strap from the core ring to the pad rails,
+# north and south pads at their own feed to the core ring.
 [power]
-sources.VDD = [["TopMetal2", 280.000, 1233.995], ["TopMetal2", 280.000, 2178.995], ["TopMetal2", 2309.000, 2179.995], ["TopMetal2", 2309.000, 1315.995], ["TopMetal2", 280.000, 364.365], ["TopMetal2", 2309.000, 364.375]]
-sources.VSS = [["TopMetal2", 300.000, 1397.655], ["TopMetal2", 300.000, 2205.655], ["TopMetal2", 2289.000, 2206.655], ["TopMetal2", 2289.000, 1438.655], ["TopMetal2", 300.000, 387.655], ["TopMetal2", 2289.000, 382.655]]
+sources.VDD = [["TopMetal2", 280.000, 1224.995], ["TopMetal2", 680.000, 2291.500], ["TopMetal2", 1680.000, 2291.500], ["TopMetal2", 2293.000, 1304.995], ["TopMetal2", 700.000, 281.500], ["TopMetal2", 1645.000, 281.500]]
+sources.VSS = [["TopMetal2", 300.000, 1386.655], ["TopMetal1", 871.800, 2273.000], ["TopMetal1", 1892.400, 2273.000], ["TopMetal2", 2273.000, 1426.655], ["TopMetal1", 1136.400, 300.000], ["TopMetal1", 1968.000, 300.000]]
 
 [[mode]]
 name = "func"
