@@ -1,57 +1,159 @@
 Fermo-INB design review record
 ==============================
 
-The plan was reviewed against the requirements by reviewers who had no part
-in it, working concrete cases through it. A second reading of the plan added
-cases S1 to S5. Each row gives the failing case, its severity, the fix or the
-reason for none, and the test or run that covers it. The last column says
-whether that test or run exists and passes at the commit named in the README.
+The plan was reviewed against the requirements by reviewers who had no part in
+it, working concrete cases through it (R1 to R12). A second reading of the
+plan added cases S1 to S5, and a review of the later change in size and
+floorplan (a 45,000-cell netlist in a 1,848 um core instead of 31,000 cells in
+1,640 um) added C1 to C6. Each row gives the failing case, its severity, the
+fix or the reason for none, the test or run that covers it, and whether that
+test passes at the commit named in the README.
 
-.. table:: Findings
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 8 27 27 25 8
 
-   ==== ======== ================================================== ================================================== ============================================== ====================
-   id   severity failing case                                       fix                                                test or run                                    state
-   ==== ======== ================================================== ================================================== ============================================== ====================
-   R1   high     with 6 taps and a centred window, symbol 0 needs   windows end at the symbol's last sample; each      bench ``edges``: impulses at block edges over  planned
-                 sample -1 and symbol 127 samples past the block,   block leaves 14 repaired samples, their blanked    four blocks of two channels, against the model
-                 so every block's edge symbols used wrong data      bits and 3 decisions in words 240 to 255
-   R2   high     a modem stall of 27 us let new samples overwrite   per-half states; FIFO writes into a half that is   bench ``stall``: ``mdm_ready`` low for 120 us  planned
-                 a half whose symbols were not yet sent             not free are held back and ``smp_ready`` falls
-   R3   high     a reset of one domain alone left the other side's  each crossing is reset as a unit in four steps     bench resets runs: each reset alone, in mid-   planned
-                 FIFO pointer or ring toggle out of step            through ``inb_xreset``                             traffic and around transfers
-   R4   high     ``bist_mode`` in pass 0 raised ``A_BIST_EN`` with  BIST stops intake and output, lets the block       bench ``bist``; assertion in every memory      planned
-                 ``A_MEN`` high around the edge                     finish, gates ``A_MEN`` and keeps one idle cycle   wrapper; BIST on the final netlist
-                                                                    around every ``A_BIST_EN`` edge
-   R5   high     80 um bank channels are all halo, so ``A_DOUT``    10 um halos on pin edges, 40 um elsewhere,         first placement: ``A_DOUT`` load and channel   planned
-                 runs about 860 um (150 fF against 64 fF)           channels of about 200 um with rows                 congestion
-   R6   medium   a coefficient set written in eight ring transfers  the ring stages all eight words and commits them  bench ``commit``: commit at successive cycles  planned
-                 was read half old and half new                     in one burst kept clear of setups                  of a setup, old or new set accepted
-   R7   medium   ``if_rst_n`` between I and Q offset every later    a new pair starts when the tag differs; partners   bench ``beats``                                planned
-                 pair by one beat                                   reset their beat counters with the chip's resets
-   R8   medium   a 2.2 mm die leaves 1,560 um between pad rows for  die about 2.33 mm, at most 20 pads per side        first floorplan                                planned
-                 a 1,640 um core
-   R9   medium   the ``smp_ready`` output budget left 2.0 ns for    ``if_clk`` pad mid-north, insertion under 1.9 ns,  routed port timing at the slow corner          planned
-                 the clock tree                                     ``smp_ready`` register beside its pad
-   R10  low      three buffer macros from x = 300 um ended 71 um    start at x = 150 um with 40 um gaps                floorplan script's macro check                 planned
-                 past the core
-   R11  low      the shared threshold pipeline compared a block's   the pipeline is primed from the loaded             bench ``quietloud``                            planned
-                 first samples with the previous channel's          statistics and the lag counts within the block
-                 statistics
-   R12  low      four history macros at once in BIST draw about     eight groups of one history macro and at most      BIST power from the final netlist              planned
-                 four times the macro current of pass 0             two others
-   S1   medium   the last D samples of a block are reconstructed    none yet; the specification states the behaviour   bench ``edges`` checks the stated behaviour;   open
-                 from fewer decisions and enter the context         and the model follows it                           the repair itself is not built
-                 unrepaired
-   S2   high     a reset of one domain changed the other domain's   the other domain sees the reset through its own    bench resets runs                              planned
-                 crossing registers asynchronously                  synchronizer; pointers clear only once both sides
-                                                                    are isolated
-   S3   high     a queued block's half was not protected, so a      a half is writable only when free; writes to       bench ``stall``; hist_ctrl unit bench          planned
-                 burst of one channel's samples overwrote it and    context words wait until the next block has read
-                 its context                                        them
-   S4   medium   ``core_rst_n`` alone between the beats of a symbol the integration notes require the partners to      bench resets runs: first modem beat after      planned
-                 swapped I and Q at the modem                       reset their beat counters on ``core_rst_n`` too;   each reset is an I beat
-                                                                    the chip restarts with an I beat
-   S5   medium   ``core_rst_n`` during a coefficient burst left a   a coefficient-valid bit per channel, set only by a bench resets runs and ``commit``               planned
-                 mixed set in use                                   whole burst; blocks of a channel without a valid
-                                                                    set are dropped
-   ==== ======== ================================================== ================================================== ============================================== ====================
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - state
+   * - R1
+     - high
+     - With 6 taps and a centred window, symbol 0 needed sample -1 and symbols 126 and 127 samples past the block, so edge symbols used wrong data.
+     - Windows end at the symbol's last sample, and each block leaves 14 repaired samples, their blanked bits and its last three decisions in words 240 to 255 for the next block.
+     - Bench run ``cases`` (case ``edges``: impulses at block edges over four blocks of two channels, exact against the model).
+     - passes
+   * - R2
+     - high
+     - A modem stall of 27 us let new samples overwrite a half whose symbols were not yet sent.
+     - Per-half states; FIFO writes into a half that is not free are held back, the FIFO fills and ``smp_ready`` falls.
+     - Bench run ``stall`` (``mdm_ready`` low for 120 us, exact output, ``smp_ready`` seen low).
+     - passes
+   * - R3
+     - high
+     - A reset of one domain alone left the other side's FIFO pointer or ring toggle out of step.
+     - Each crossing is reset as a unit through ``inb_xreset`` in the specification's four steps.
+     - Bench runs ``reset_core``, ``reset_if``, ``reset_ring``, ``reset_all`` (each reset alone and together, swept over transfers, 1.0 us long); unit benches of ``inb_xreset``, ``smp_rx``, ``fmt_tx``, ``cfg_ring``.
+     - passes
+   * - R4
+     - high
+     - ``bist_mode`` in pass 0 raised ``A_BIST_EN`` with ``A_MEN`` high around the edge.
+     - BIST stops intake and output, lets the block finish, gates ``A_MEN`` and keeps idle cycles around every ``A_BIST_EN`` edge.
+     - Bench run ``bist``; the rule asserted in every memory wrapper; BIST on the final netlist (``make check-bist-netlist``).
+     - passes
+   * - R5
+     - high
+     - 80 um bank channels are all halo, so ``A_DOUT`` ran about 860 um (150 fF against 64 fF).
+     - 10 um halos on pin edges, 40 um elsewhere, channels of about 200 um with rows, read registers fenced beside the pins.
+     - Sign-off electrical check on layout run 004 (capacitance passes, e.g. 38 fF on ``u_hist_0`` bit 3); no overflow in the bank channels at global route.
+     - passes
+   * - R6
+     - medium
+     - A coefficient set written in eight ring transfers was read half old and half new.
+     - The ring stages all eight words and commits them in one burst kept clear of setups.
+     - Bench run ``commit`` (22 commits swept from -6 to +44 core cycles around a setup; the model's old or new set accepted).
+     - passes
+   * - R7
+     - medium
+     - ``if_rst_n`` between I and Q offset every later pair by one beat.
+     - A new pair starts when the tag differs; partners reset their beat counters with the chip's resets.
+     - Bench run ``beats`` (lone beats, ``if_rst_n`` between I and Q on both ports, orphan count).
+     - passes
+   * - R8
+     - medium
+     - A 2.2 mm die left 1,560 um between pad rows for a 1,640 um core.
+     - The die follows the core with a 20 um gap; at most 20 pads per side.
+     - Layout run 004: die 2,589.60 um, 1,949.6 um of pad row between corners, 18 to 20 pads per side.
+     - passes
+   * - R9
+     - medium
+     - The ``smp_ready`` output budget left 2.0 ns for the clock tree.
+     - ``if_clk`` pad mid-north, insertion under 1.9 ns, ``smp_ready`` register beside its pad on the lowest west slot.
+     - Layout run 004: ``if_clk`` insertion 1.31 to 1.40 ns at the slow corner, ``smp_ready`` +1.19 ns at its pin.
+     - passes
+   * - R10
+     - low
+     - Three buffer macros from x = 300 um ended 71 um past the core.
+     - Start at x = 150 um with 40 um gaps.
+     - Placement checks of every run (the buffer row ends at 1,479.9 um, inside the core).
+     - passes
+   * - R11
+     - low
+     - The shared threshold pipeline compared a block's first samples with the previous channel's statistics.
+     - The pipeline is primed from the loaded statistics and its lag counts samples of the block.
+     - Bench run ``cases`` (case ``quietloud``, exact against the model).
+     - passes
+   * - R12
+     - low
+     - Four history macros at once in BIST drew about four times the macro current of pass 0.
+     - Eight groups of one history macro and at most two others.
+     - ``make check-bist-netlist``: BIST 26.6 mW against 42.0 mW for the workload on the final netlist (typical corner, an estimate).
+     - passes
+   * - S1
+     - medium
+     - The last D samples of a block are reconstructed from fewer decisions and enter the context unrepaired.
+     - None yet. The specification states the behaviour and the model follows it.
+     - Bench run ``cases`` checks the stated behaviour; the repair itself is not built.
+     - open
+   * - S2
+     - high
+     - A reset of one domain changed the other domain's crossing registers asynchronously.
+     - The other domain sees the reset through its own synchronizer; pointers and toggles clear only once both sides are held, from one flip-flop per side.
+     - Bench reset runs; the sign-off crossing check on layout run 005.
+     - passes in the bench
+   * - S3
+     - high
+     - A queued block's half was not protected, so a burst of one channel's samples overwrote it and its context.
+     - A half is writable only when free; writes to context words wait until the next block has read them.
+     - Unit bench ``hist_ctrl_tb`` (writes held for queued, unsent and context-held halves); no chip-level run sends 257 samples of one channel back to back.
+     - passes in the unit bench
+   * - S4
+     - medium
+     - ``core_rst_n`` alone between the beats of a symbol swapped I and Q at the modem.
+     - The chip restarts with an I beat after any reset, and the integration notes require the partners to reset their beat counters on ``core_rst_n`` too.
+     - Bench reset runs check that the first modem beat after each reset is an I beat.
+     - passes
+   * - S5
+     - medium
+     - ``core_rst_n`` during a coefficient burst left a mixed set in use.
+     - A coefficient-valid bit per channel, set only by a whole burst; blocks of a channel without a valid set are dropped. Every memory's contents count as lost after a core reset, so a write cut by the reset's assertion does no harm.
+     - Bench run ``reset_core`` (six resets swept over a commit handshake); ``commit``.
+     - passes
+   * - C1
+     - high
+     - The sign-off power (22.08 mW) undercounts the SRAMs, so the drop and EM are judged at too low a power; at the busy engine's 36.4 mW the EM ratio on the Metal1 rails scales to 1.47 of the limit.
+     - Power window set to the workload's steady section; top straps at half the pitch; the grid sized for 60 mW.
+     - ``make check-peak-power`` and ``make check-em`` on layout run 005.
+     - see the README
+   * - C2
+     - medium
+     - TopMetal2 supply connections at the south-east pads were 4.95 um apart over 55 um.
+     - Connections narrowed or spaced in the grid script.
+     - ``make check-tm2`` on layout run 005.
+     - see the README
+   * - C3
+     - medium
+     - Global Activ 30.8% and GatPoly 12.4%, and Metal2 to Metal5 under 25% in some 800 um windows.
+     - Own fill tiles before the kit's metal fill, Metal5 fill over the macros.
+     - Sign-off DRC on layout run 005.
+     - see the README
+   * - C4
+     - medium
+     - The north and south supply pads fed the core through up to 917 um of pad-ring rail, which the drop analysis does not model.
+     - Every core supply pad joined to the core ring directly.
+     - Layout run 005 and its sign-off drop.
+     - see the README
+   * - C5
+     - low
+     - The trunk check followed the core clock only to the first inverter, a third of the trunk.
+     - The check follows single-load buffers and inverters to the first branch.
+     - ``make check-trunk`` and its failing case.
+     - see the README
+   * - C6
+     - low
+     - The floorplan figures of the change came from the six-tap netlist.
+     - Figures restated from the four-tap runs in the run records.
+     - ``runs/README.rst``.
+     - done
