@@ -21,11 +21,9 @@ def fill_cell(name, shapes):
     return cell
 
 
-def fill(area, cell, width, height, left=None, margin=0.0):
-    """Places the fill cell in arrays over area and returns how many copies went in. The part of area that
-    stays farther than margin from every copy goes into left."""
-    top.fill_region(area, cell.cell_index(), db.Box(0, 0, scaled(width), scaled(height)), None, left,
-                    db.Vector(scaled(margin), scaled(margin)), None)
+def fill(area, cell, width, height):
+    """Places the fill cell in arrays over area and returns how many copies went in."""
+    top.fill_region(area, cell.cell_index(), db.Box(0, 0, scaled(width), scaled(height)), None)
     return sum(instance.cell_inst.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
 
 
@@ -47,7 +45,7 @@ pair = fill_cell("inb_fill_activ_poly", [(1, 22, 0.0, 0.0, 4.0, 3.4), (5, 22, 0.
 count = fill(free, pair, 4.42, 8.2)
 print(f"fill: {count} Activ and GatPoly pairs, {count * 13.6:.0f} um2 Activ, {count * 9.36:.0f} um2 GatPoly")
 
-# metal squares 0.42 um from the drawn metal and from each other (MxFil.a1, MxFil.b); pads keep theirs
+# metal fill 0.42 um from the drawn metal and from each other (MxFil.a1, MxFil.b); pads keep theirs
 pads = db.Region()
 macros = db.Region()
 for instance in top.each_inst():
@@ -58,19 +56,15 @@ for instance in top.each_inst():
         macros.insert(instance.bbox())
 
 # The SRAMs draw nothing above Metal4, so Metal5 squares go over them between the grid's straps, where the
-# bank's windows were short of Metal5. Metal2 takes 2 um squares first, because 1 um squares alone left two
-# logic windows under 25%.
-squares = {10: [1.0], 30: [2.0, 1.0], 50: [1.0], 67: [1.0]}
-for number, sizes in squares.items():
+# bank's windows were short of Metal5. Metal2 takes upright 1 by 2 um bars, which fill the gaps between its
+# upright wires more densely than squares, because squares left two logic windows under 25%.
+shapes = {10: (1.0, 2.0), 30: (1.0, 1.0), 50: (1.0, 1.0), 67: (1.0, 1.0)}
+for number, (width, height) in shapes.items():
     drawn = db.Region(db.RecursiveShapeIterator(layout, top, layout.layer(number, 0)))
     hard = pads if number == 67 else pads + macros
     blocked = drawn.sized(scaled(0.42)) + hard.sized(scaled(0.42)) + db.Region(top.begin_shapes_rec(layout.layer(number, 23)))
-    area = inner - blocked
-    for size in sizes:
-        square = fill_cell(f"inb_fill_metal_{number}_{size:g}", [(number, 22, 0.21, 0.21, 0.21 + size, 0.21 + size)])
-        left = db.Region()
-        count = fill(area, square, size + 0.42, size + 0.42, left)
-        print(f"fill: {count} squares of {size:g} um on layer {number}/22, {count * size * size:.0f} um2")
-        area = left
+    piece = fill_cell(f"inb_fill_metal_{number}", [(number, 22, 0.21, 0.21, 0.21 + width, 0.21 + height)])
+    count = fill(inner - blocked, piece, width + 0.42, height + 0.42)
+    print(f"fill: {count} pieces of {width:g} by {height:g} um on layer {number}/22, {count * width * height:.0f} um2")
 
 layout.write(target)
