@@ -81,7 +81,8 @@
       "+test=beats",
       "+test=commit",
       "+test=bist",
-      "+test=ring"
+      "+test=ring",
+      "+test=burst"
     ]
   },
   "spec": "doc/specification.rst",

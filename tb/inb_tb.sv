@@ -242,7 +242,10 @@ module inb_tb;
       $readmemh({base, "out_old_new_3.hex"}, out_new_3, 0, out_count - 1);
       variant_count = VARIANTS;
     end
+    index_case();
+  endtask
 
+  task automatic index_case();
     case_channels = '0;
     for (int c = 0; c < 8; c++) begin
       case_blocks[c] = 0;
@@ -266,9 +269,9 @@ module inb_tb;
     end
     for (int c = 0; c < 8; c++)
       if (chan_out_count[c] != case_blocks[c] * SYMBOLS)
-        fail($sformatf("case %s: channel %0d has %0d samples but %0d symbols", name, c,
+        fail($sformatf("case %s: channel %0d has %0d samples but %0d symbols", case_name, c,
                        case_blocks[c] * BLOCK, chan_out_count[c]));
-    note($sformatf("case %s: %0d samples, %0d symbols, channels %b", name, in_count, out_count,
+    note($sformatf("case %s: %0d samples, %0d symbols, channels %b", case_name, in_count, out_count,
                    case_channels));
   endtask
 
@@ -1517,6 +1520,145 @@ module inb_tb;
     check_blanked("ring", 8'h1F);
   endtask
 
+  // channel 7 takes the four blocks of edges channel 5, and channels 0 to 6 the first block of workload
+  localparam int EDGES_CHAN = 5;
+  localparam int EDGES_BLOCKS = 4;
+  logic [63:0] edges_cfg;
+  logic [63:0] edges_coef [0:7];
+  logic [26:0] edges_in [0:EDGES_BLOCKS*BLOCK-1];
+  logic [23:0] edges_out [0:EDGES_BLOCKS*SYMBOLS-1];
+  logic [26:0] workload_in [0:7*BLOCK-1];
+  logic [23:0] workload_out [0:7*SYMBOLS-1];
+
+  // every channel is processed on its own, so the model's symbols of each channel hold in any arrival order
+  task automatic compose_burst();
+    int taken;
+    int count [8];
+    int next [8];
+    load_case("edges");
+    if (case_blocks[EDGES_CHAN] < EDGES_BLOCKS) begin
+      fail($sformatf("case edges has %0d blocks of channel %0d", case_blocks[EDGES_CHAN], EDGES_CHAN));
+      finish_run();
+    end
+    edges_cfg = cfg_mem[EDGES_CHAN];
+    for (int j = 0; j < 8; j++) edges_coef[j] = coef_mem[8*EDGES_CHAN + j];
+    taken = 0;
+    for (int i = 0; i < in_count && taken < EDGES_BLOCKS * BLOCK; i++)
+      if (in_mem[i][26:24] == 3'(EDGES_CHAN)) begin
+        edges_in[taken] = {3'd7, in_mem[i][23:0]};
+        taken++;
+      end
+    for (int k = 0; k < EDGES_BLOCKS * SYMBOLS; k++)
+      edges_out[k] = {3'd7, out_old[chan_out[EDGES_CHAN][k]][20:0]};
+
+    load_case("workload");
+    for (int c = 0; c < 8; c++) count[c] = 0;
+    for (int i = 0; i < in_count; i++) begin
+      int c;
+      c = in_mem[i][26:24];
+      if (c < 7 && count[c] < BLOCK) begin
+        workload_in[c*BLOCK + count[c]] = in_mem[i];
+        count[c]++;
+      end
+    end
+    for (int c = 0; c < 7; c++)
+      for (int k = 0; k < SYMBOLS; k++) workload_out[c*SYMBOLS + k] = out_old[chan_out[c][k]];
+    cfg_mem[7] = edges_cfg;
+    for (int j = 0; j < 8; j++) coef_mem[56 + j] = edges_coef[j];
+
+    // channel 7 alone, then a round with channel 7 last, then 512 samples of channel 7
+    in_count = 0;
+    for (int k = 0; k < BLOCK; k++) begin
+      in_mem[in_count] = edges_in[k];
+      in_count++;
+    end
+    for (int k = 0; k < BLOCK; k++) begin
+      for (int c = 0; c < 7; c++) begin
+        in_mem[in_count] = workload_in[c*BLOCK + k];
+        in_count++;
+      end
+      in_mem[in_count] = edges_in[BLOCK + k];
+      in_count++;
+    end
+    for (int k = 2 * BLOCK; k < EDGES_BLOCKS * BLOCK; k++) begin
+      in_mem[in_count] = edges_in[k];
+      in_count++;
+    end
+
+    // symbols in the order in which the halves fill
+    out_count = 0;
+    for (int c = 0; c < 8; c++) begin
+      count[c] = 0;
+      next[c] = 0;
+    end
+    for (int i = 0; i < in_count; i++) begin
+      int c;
+      c = in_mem[i][26:24];
+      count[c]++;
+      if (count[c] % BLOCK != 0) continue;
+      for (int k = 0; k < SYMBOLS; k++) begin
+        out_old[out_count] = (c == 7) ? edges_out[next[c] + k] : workload_out[c*SYMBOLS + next[c] + k];
+        out_count++;
+      end
+      next[c] += SYMBOLS;
+    end
+    case_name = "burst";
+    index_case();
+  endtask
+
+  // case S3: channel 7's block waits behind seven others while 257 of its samples arrive back to back
+  task automatic test_burst();
+    int stretches;
+    int taken_at [4] = '{-1, -1, -1, -1};
+    real start;
+    compose_burst();
+    checker_reset();
+    src_reset_all();
+    power_on();
+    configure(case_channels);
+    ready_mode = READY_ALWAYS;
+
+    // the first block leaves its context in half 0 and is sent
+    stream_start(BLOCK, 0.0);
+    stream_wait(100000.0, "burst, first block");
+    output_wait(100000.0, "burst, first block");
+
+    src_end = in_count;
+    src_next_time = $realtime;
+    start = $realtime;
+    while (accepted[7] < 2 * BLOCK && $realtime - start < 200000.0) if_cycles(1);
+    ready_seen_low = 1'b0;
+    stretches = 0;
+    start = $realtime;
+    while (next_unsent(-1) >= 0 || cur_have) begin
+      if_cycles(1);
+      if (refused_run == 1) begin
+        if (stretches < 4) taken_at[stretches] = accepted[7] - 2 * BLOCK;
+        stretches++;
+      end
+      if ($realtime - start > 300000.0) begin
+        fail($sformatf("burst: %0d of %0d samples sent after 300 us", src_sent, in_count));
+        break;
+      end
+    end
+    output_wait(300000.0, "burst");
+    expect_all_output("burst");
+    for (int b = 0; b < blk_timed; b++)
+      if (blk_chan[b] == 7 && blk_index[b] == 1)
+        note($sformatf("burst: block 1 of channel 7 sent %0.0f core cycles after it filled",
+                       (blk_first_time[b] - block_full_time[7][1]) / core_period));
+    note($sformatf("burst: %0d refused stretches, from burst samples %0d %0d %0d %0d", stretches,
+                   taken_at[0], taken_at[1], taken_at[2], taken_at[3]));
+    if (!ready_seen_low) fail("smp_ready never fell during the burst of channel 7");
+
+    // the context words hold the FIFO at word 240 of block 2, and the waiting block's half holds it at block 3
+    if (stretches < 2 || taken_at[0] >= BLOCK || taken_at[1] <= BLOCK)
+      fail($sformatf("burst: the port refused from samples %0d and %0d, expected one stretch within block 2 and one after it",
+                     taken_at[0], stretches > 1 ? taken_at[1] : -1));
+    read_status("burst");
+    check_counters("burst", 0, 0);
+  endtask
+
   function automatic int first_difference(input logic [FRAME-1:0] a, input logic [FRAME-1:0] b, input int width);
     for (int i = 0; i < width; i++) if (a[i] !== b[i]) return i;
     return -1;
@@ -1535,6 +1677,7 @@ module inb_tb;
       "commit": test_commit();
       "bist": test_bist();
       "ring": test_ring();
+      "burst": test_burst();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
