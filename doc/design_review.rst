@@ -107,8 +107,8 @@ test passes at the commit named in the README.
      - high
      - A queued block's half was not protected, so a burst of one channel's samples overwrote it and its context.
      - A half is writable only when free; writes to context words wait until the next block has read them.
-     - Unit bench ``hist_ctrl_tb`` (writes held for queued, unsent and context-held halves); no chip-level run sends 257 samples of one channel back to back.
-     - passes in the unit bench
+     - Bench run ``burst`` (channel 7's block waits behind seven others while 512 of its samples arrive back to back; ``smp_ready`` falls at the context words and at the queued half, every symbol exact); unit bench ``hist_ctrl_tb``.
+     - passes
    * - S4
      - medium
      - ``core_rst_n`` alone between the beats of a symbol swapped I and Q at the modem.
