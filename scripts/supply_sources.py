@@ -100,6 +100,15 @@ def main():
         if best is None:
             print(f"supply-sources: no strap of {net} near {inst}", file=sys.stderr)
             return 1
+        # sign-off takes feed points on TopMetal2 only, so a TopMetal1 feed is fed where it meets the ring
+        if best[1] != "TopMetal2":
+            rings = [box for layer, box, _ in wires[net]
+                     if layer == "TopMetal2" and box[0] <= best[2] <= box[2] and box[2] - box[0] > box[3] - box[1]]
+            if not rings:
+                print(f"supply-sources: the {best[1]} feed of {inst} meets no {net} ring on TopMetal2", file=sys.stderr)
+                return 1
+            ring = min(rings, key=lambda box: abs((box[1] + box[3]) / 2 - best[3]))
+            best = (best[0], "TopMetal2", best[2], (ring[1] + ring[3]) / 2)
         sources[net].append(f'["{best[1]}", {best[2]:.3f}, {best[3]:.3f}]')
     for net, points in sources.items():
         if len(points) != 6:
