@@ -1157,6 +1157,38 @@ module inb_tb;
     expect_all_output(label);
     read_status(label);
     check_counters(label, 0, 0);
+
+    // core reset in test mode
+    test_mode = 1'b1;
+    core_cycles(4);
+    reset_pulse(1'b1, 1'b0, 1'b0);
+    core_cycles(4);
+    test_mode = 1'b0;
+    ring_idle(SETTLE_RING);
+    read_status($sformatf("%s in test mode", label));
+    if (img_valid() != 8'h00)
+      fail($sformatf("coefficient-valid bits %b after a core reset in test mode", img_valid()));
+  endtask
+
+  // smp_ready returns two if_clk edges after the interface side leaves the crossing reset. A
+  // symbol queued during the reset needs three: the two pointer stages, which are held clear
+  // until then, and the beat register. mdm_valid therefore stays low until the edge after
+  // smp_ready returns.
+  task automatic check_modem_restart(input string label);
+    int ready_edge;
+    int valid_edge;
+    ready_edge = 0;
+    valid_edge = 0;
+    for (int count = 1; count <= 16 && valid_edge == 0; count++) begin
+      @(posedge if_clk);
+      #1.0;
+      if (ready_edge == 0 && smp_ready === 1'b1) ready_edge = count;
+      if (mdm_valid === 1'b1) valid_edge = count;
+    end
+    if (valid_edge != 0 && (ready_edge == 0 || valid_edge <= ready_edge))
+      fail($sformatf("%s: mdm_valid rose at if_clk edge %0d after the interface reset, smp_ready at %0d",
+                     label, valid_edge, ready_edge));
+    note($sformatf("%s: smp_ready at if_clk edge %0d, mdm_valid at %0d", label, ready_edge, valid_edge));
   endtask
 
   // interface reset swept over channel 7 pushes while the other channels' samples are already in history
@@ -1178,6 +1210,9 @@ module inb_tb;
       if (k % 2 == 0) if_cycles(k / 4);
       else core_cycles(k / 2);
       reset_pulse(1'b0, 1'b1, 1'b0);
+      fork
+        check_modem_restart($sformatf("reset_if trial %0d", k));
+      join_none
       src_only = -1;
       wait_ready_back(3000.0, $sformatf("reset_if trial %0d", k));
       if_cycles(40);
@@ -1198,6 +1233,9 @@ module inb_tb;
       if (refused_run < 50) fail("reset_if: the sample port never filled during a modem stall");
       lost_before = lost_symbols;
       reset_pulse(1'b0, 1'b1, 1'b0);
+      fork
+        check_modem_restart("reset_if with the modem stalled");
+      join_none
       wait_ready_back(2000.0, "reset_if with the modem stalled");
       if_cycles(20);
       src_only = -1;
