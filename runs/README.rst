@@ -17,6 +17,7 @@ the standard cells without fill, and utilization counts standard cells and macro
    002   2026-12-25  3fc592d  GDS            +0.863  0.0   +0.100  5         0     1,064,050  51.9%
    003   2026-12-25  e66e3e6  GDS, sign-off  +0.746  0.0   +0.100  17        0     950,141    52.3%
    004   2026-12-25  5024d2f  GDS, sign-off  +0.923  0.0   +0.101  27        0     959,916    52.6%
+   005   2026-12-25  279b67b  GDS, sign-off  +0.637  0.0   +0.100  19        0     963,120    52.8%
    ====  ==========  =======  =============  ======  ====  ======  ========  ====  =========  ===========
 
 Runs 001 and 002 were made from the netlist with six equalizer taps and no engine clock gates, with flow
@@ -30,6 +31,7 @@ Records:
 - ``002-core-size.rst``: core sized for 52%, trunk widened at the pad
 - ``003-gated-engine.rst``: new netlist, whole sign-off
 - ``004-pin-budgets.rst``: budgets at the pins, repair margins, own fill tiles, whole sign-off
+- ``005-supply-feeds.rst``: north and south supply feeds, rail via stacks, grid at 45 mW, fill over the bank, whole sign-off
 
-The picture ``layout.png`` shows the layout of run 004 and is made by ``make picture``. The figures of the
+The picture ``layout.png`` shows the layout of run 005 and is made by ``make picture``. The figures of the
 last whole sign-off are in ``signoff.csv``, which ``signoff run --record`` writes.
