@@ -152,7 +152,7 @@ Own checks
    ``check-xprop``           pass        no unknown control output
    ``check-bist-netlist``    fail        ``scan_out[0]`` unknown from 1,001 ns
    ``check-em``              pass        worst ratio 0.197 (Metal1), on the ``ir`` run
-   ``check-peak-power``      not run     no time was left after sign-off
+   ``check-peak-power``      fail        could not run, see below
    ========================  ==========  ======================================================
 
 The trunk check now follows the five nets of the trunk and finds a router taper of 0.42 um on Metal2 at
@@ -160,7 +160,9 @@ the input of ``clkbuf_3_0_0__000426_``. The hook leaves pieces shorter than twic
 while the check judges every piece longer than the rule width. Scan stitching by location ended chain 0
 on ``u_core.u_blk_sched.u_fse_eq.line_x[10][7]``, a delay-line register without reset, so ``scan_out[0]``
 is unknown until that register is first written, and the testbench counts it among the control outputs.
-The BIST run drew 27.70 mW against 43.70 mW for the workload window (ratio 0.63).
+The BIST run drew 27.70 mW against 43.70 mW for the workload window (ratio 0.63). ``check-peak-power``
+reads the power and the drop from one sign-off report, and the whole run's report has no drop because its
+``ir`` check stopped on the feed point, so the check ended on the missing figure and gave no result.
 
 The flow's own final report shows setup misses of up to 2.05 ns, on paths from ``core_rst_n`` and
 ``test_mode``, which the layout constraints bound to one core period, and on the ``bist_fail`` and
