@@ -1,5 +1,5 @@
-Run 005: supply feeds, grid at 45 mW and fill over the bank
-===========================================================
+Run 005: supply feeds, rail via stacks and fill over the bank
+=============================================================
 
 Run 005 took the text of ddbd79d (one kept multiplexer cell for each reset bypass) from synthesis to the
 sealed and filled GDS with the fixes that an independent reading of run 004 asked for. Synthesis gave

@@ -31,7 +31,7 @@ Records:
 - ``002-core-size.rst``: core sized for 52%, trunk widened at the pad
 - ``003-gated-engine.rst``: new netlist, whole sign-off
 - ``004-pin-budgets.rst``: budgets at the pins, repair margins, own fill tiles, whole sign-off
-- ``005-supply-feeds.rst``: north and south supply feeds, rail via stacks, grid at 45 mW, fill over the bank, whole sign-off
+- ``005-supply-feeds.rst``: north and south supply feeds, rail via stacks, fill over the bank, whole sign-off
 
 The picture ``layout.png`` shows the layout of run 005 and is made by ``make picture``. The figures of the
 last whole sign-off are in ``signoff.csv``, which ``signoff run --record`` writes.
