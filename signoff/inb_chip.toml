@@ -24,6 +24,9 @@ extra_rules = false
 # (make supply-sources). West and east pads feed at the nearest strap from the core ring to the pad rails,
 # north and south pads at their own feed to the core ring.
 [power]
+# the steady 2.5 MS/s section that the workload run prints, not its configuration phase
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 sources.VDD = [["TopMetal2", 280.000, 1224.995], ["TopMetal2", 680.000, 2291.500], ["TopMetal2", 1680.000, 2291.500], ["TopMetal2", 2293.000, 1304.995], ["TopMetal2", 700.000, 281.500], ["TopMetal2", 1645.000, 281.500]]
 sources.VSS = [["TopMetal2", 300.000, 1386.655], ["TopMetal2", 863.250, 2216.020], ["TopMetal2", 1864.950, 2216.020], ["TopMetal2", 2273.000, 1426.655], ["TopMetal2", 1108.950, 354.380], ["TopMetal2", 1940.550, 354.380]]
 
