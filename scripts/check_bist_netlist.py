@@ -1,9 +1,7 @@
 #!/usr/bin/env python3
 """Memory BIST on the final netlist, and its power beside the workload's from the same netlist."""
 import argparse
-import os
 import re
-import subprocess
 import sys
 from pathlib import Path
 
@@ -71,26 +69,16 @@ def vcd_steps(vcd, window):
 
 def power(name, vcd, window):
     begin, end = vcd_steps(vcd, window)
-    environment = dict(os.environ, POWER_DB=args.database, POWER_LIBS=" ".join(args.lib), POWER_SDC=args.sdc,
-                       POWER_SPEF=args.spef, POWER_SCOPE="inb_tb/dut", POWER_BEGIN=str(begin),
-                       POWER_END=str(end), POWER_VCD=str(vcd))
+    settings = dict(POWER_DB=args.database, POWER_LIBS=" ".join(args.lib), POWER_SDC=args.sdc,
+                    POWER_SPEF=args.spef, POWER_BEGIN=str(begin), POWER_END=str(end), POWER_VCD=str(vcd))
     log_path = out / f"{name}_power.log"
-    try:
-        with open(log_path, "w") as stream:
-            result = subprocess.run(args.router.split() + ["scripts/power_activity.tcl"], env=environment,
-                                    stdout=stream, stderr=subprocess.STDOUT, timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        raise simulation.CannotRun(f"power of the {name} run still running after {args.timeout} s")
-    log = log_path.read_text(errors="replace")
-    total = re.search(r"^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", log, re.M)
-    annotated = re.search(r"^vcd\s+(\d+)\s*\n\s*unannotated\s+(\d+)", log, re.M)
-    if result.returncode != 0 or not total or not annotated:
-        raise simulation.CannotRun(f"no power report for the {name} run, see {log_path}")
-    milliwatts = float(total.group(4)) * 1000.0
-    macro = re.search(r"^Macro\s+\S+\s+\S+\s+\S+\s+(\S+)", log, re.M)
-    share = int(annotated.group(1)) / max(1, int(annotated.group(1)) + int(annotated.group(2)))
+    groups, annotated, unannotated = simulation.power_report(args.router, settings, log_path, args.timeout,
+                                                             f"the {name} run")
+    milliwatts = groups["Total"][3] * 1000.0
+    macro_mw = groups["Macro"][3] * 1000.0 if "Macro" in groups else 0.0
+    share = annotated / max(1, annotated + unannotated)
     print(f"check-bist-netlist: {name}: {milliwatts:.2f} mW, of which macros "
-          f"{float(macro.group(1)) * 1000.0 if macro else 0.0:.2f} mW, over {(end - begin) * 1e-6:.1f} us of the "
+          f"{macro_mw:.2f} mW, over {(end - begin) * 1e-6:.1f} us of the "
           f"dump, activity on {share:.1%} of the pins, log {log_path}")
     if share < COVERAGE:
         failed.append(f"the {name} run's activity reaches only {share:.1%} of the pins")

@@ -2,9 +2,7 @@
 """Peak-workload power at the slow corner with the SRAMs priced per access, and the supply drop and EM it implies."""
 import argparse
 import json
-import os
 import re
-import subprocess
 import sys
 from collections import Counter, defaultdict
 from pathlib import Path
@@ -120,23 +118,13 @@ def count_accesses(vcd, begin_ns, end_ns, names):
 
 
 def router_power(vcd, begin_ns, end_ns):
-    environment = dict(os.environ, POWER_DB=args.database, POWER_LIBS=" ".join(args.lib), POWER_SDC=args.sdc,
-                       POWER_SPEF=args.spef, POWER_SCOPE="inb_tb/dut", POWER_BEGIN=str(round(begin_ns * 1000)),
-                       POWER_END=str(round(end_ns * 1000)), POWER_VCD=str(vcd))
-    log_path = out / "power.log"
-    try:
-        with open(log_path, "w") as stream:
-            result = subprocess.run(args.router.split() + ["scripts/power_activity.tcl"], env=environment,
-                                    stdout=stream, stderr=subprocess.STDOUT, timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        raise simulation.CannotRun(f"power report still running after {args.timeout} s")
-    log = log_path.read_text(errors="replace")
-    total = re.search(r"^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", log, re.M)
-    macro = re.search(r"^Macro\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", log, re.M)
-    pad = re.search(r"^Pad\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", log, re.M)
-    if result.returncode != 0 or not total or not macro or not pad:
-        raise simulation.CannotRun(f"no power report, see {log_path}")
-    return float(total.group(4)) * 1e3, float(macro.group(1)) * 1e3, float(pad.group(4)) * 1e3
+    settings = dict(POWER_DB=args.database, POWER_LIBS=" ".join(args.lib), POWER_SDC=args.sdc,
+                    POWER_SPEF=args.spef, POWER_BEGIN=str(round(begin_ns * 1000)),
+                    POWER_END=str(round(end_ns * 1000)), POWER_VCD=str(vcd))
+    groups, _, _ = simulation.power_report(args.router, settings, out / "power.log", args.timeout, "the window")
+    if "Macro" not in groups or "Pad" not in groups:
+        raise simulation.CannotRun(f"no macro or pad figure in the power report, see {out / 'power.log'}")
+    return groups["Total"][3] * 1e3, groups["Macro"][0] * 1e3, groups["Pad"][3] * 1e3
 
 
 def worst_em(path):

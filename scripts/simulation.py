@@ -89,3 +89,23 @@ def run(command, files, top, plusargs, folder, name, timeout):
         raise CannotRun(f"{name} still running after {timeout} s, see {log}")
     seconds = time.time() - start
     return result.returncode, log.read_text(errors="replace"), log, seconds
+
+
+def power_report(router, settings, log_path, timeout, what):
+    """Run the router's power report on a dump window; returns each group's four figures in W and the
+    annotation counts. A missing report, a failed run or a time-out raises CannotRun."""
+    environment = dict(os.environ, POWER_SCOPE="inb_tb/dut", **settings)
+    try:
+        with open(log_path, "w") as stream:
+            result = subprocess.run(router.split() + ["scripts/power_activity.tcl"], env=environment,
+                                    stdout=stream, stderr=subprocess.STDOUT, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        raise CannotRun(f"power of {what} still running after {timeout} s")
+    log = Path(log_path).read_text(errors="replace")
+    groups = {}
+    for name, *figures in re.findall(r"^(Total|Macro|Pad)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", log, re.M):
+        groups[name] = [float(figure) for figure in figures]
+    annotated = re.search(r"^vcd\s+(\d+)\s*\n\s*unannotated\s+(\d+)", log, re.M)
+    if result.returncode != 0 or "Total" not in groups or not annotated:
+        raise CannotRun(f"no power report for {what}, see {log_path}")
+    return groups, int(annotated.group(1)), int(annotated.group(2))
