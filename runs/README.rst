@@ -23,7 +23,8 @@ the standard cells without fill, and utilization counts standard cells and macro
 Runs 001 and 002 were made from the netlist with six equalizer taps and no engine clock gates, with flow
 settings not yet committed at the time. Run 001 was made on c225807 with a growth of 1.32, and run 002 with
 the settings that 3fc592d then committed. Run 003 was synthesized again from the text with four taps and the
-gated engine.
+gated engine. The DRC column counts the router's markers after detailed routing; run 005's sign-off found
+two more Metal2 spacing markers, which the trunk hook made after routing (record 005).
 
 Records:
 
