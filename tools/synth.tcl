@@ -38,7 +38,12 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*"]
 
 read_sdc -read_dir /opt/signoff $constraints
 
-synthesize
+# the inner stages guide the equivalence proof of the placed netlist
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+  synthesize -stages $::env(SYNTH_STAGES)
+} else {
+  synthesize
+}
 report_results
 report_cell_usage
 write_netlist $netlist
