@@ -8,6 +8,7 @@ PYTHON ?= python3
 SYNTH_DIR = $(BUILD)/synth
 FLOW_DIR = $(BUILD)/flow
 NETLIST = $(SYNTH_DIR)/inb_chip.v
+export SYNTH_STAGES = $(SYNTH_DIR)/stages
 RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 # kit views
@@ -40,6 +41,7 @@ PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.def
 synth: $(NETLIST)
 
 $(NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl $(DESIGN_JSON)
+	rm -rf $(SYNTH_STAGES)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) $@ constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; false)
 	tail -5 $(SYNTH_DIR)/synth.log
@@ -318,6 +320,7 @@ EQUIV_NETLIST = COMPARE_DB=$(EQUIV_DB) COMPARE_DROP_PORTS='$(addsuffix *,$(EQUIV
 eqcheck:
 	@test -f $(EQUIV_DB) || (echo "no placed database $(EQUIV_DB)"; false)
 	mkdir -p $(EQUIV_DIR)/in
+	rm -rf $(EQUIV_DIR)/in/st && cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/in/st
 	COMPARE_NETLIST=$(EQUIV_DIR)/in/placed.v $(EQUIV_NETLIST) > $(EQUIV_DIR)/placed.v.log 2>&1 || (tail $(EQUIV_DIR)/placed.v.log; false)
 	$(EQUIV_REFERENCE)
 	$(call EQUIV_PROVE,placed)
@@ -326,6 +329,7 @@ eqcheck:
 eqcheck-fails:
 	@test -f $(EQUIV_DB) || (echo "no placed database $(EQUIV_DB)"; false)
 	mkdir -p $(EQUIV_DIR)/in
+	rm -rf $(EQUIV_DIR)/in/st && cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/in/st
 	COMPARE_NETLIST=$(EQUIV_DIR)/in/swapped.v COMPARE_SWAP='sg13g2_nor2b_1 A B_N' $(EQUIV_NETLIST) \
 	  > $(EQUIV_DIR)/swapped.v.log 2>&1 || (tail $(EQUIV_DIR)/swapped.v.log; false)
 	grep swapped $(EQUIV_DIR)/swapped.v.log
