@@ -7,6 +7,11 @@ EQUIV_REFERENCE = gatesyn ref --top inb_chip $(addprefix --lib ,$(EQUIV_LIBS) $(
   > $(EQUIV_DIR)/reference.log 2>&1 && cp tools/eqcheck_pads.v $(EQUIV_DIR)/in/pads.v \
   || (tail $(EQUIV_DIR)/reference.log; false)
 
+# Synthesis stages guide the search. Each stage netlist instantiates the pads, so it gets the same
+# pad models as the two designs, or the checker reads no stage at all.
+EQUIV_STAGES = rm -rf $(EQUIV_DIR)/in/st && cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/in/st && \
+  for stage in $(EQUIV_DIR)/in/st/*.v; do cat tools/eqcheck_pads.v >> $$stage; done
+
 # job file from the template
 EQUIV_CHECKER = eqcheck
 equiv_comma := ,
