@@ -306,7 +306,7 @@ signoff: gds
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; false; fi
 
 # equivalence of the placed netlist with the RTL
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 EQUIV_DB = $(FLOW_RESULTS)/3_3_place_gp.odb
 # the chains drive the scan outputs, which the RTL ties low, so both designs leave them out
@@ -315,21 +315,21 @@ EQUIV_NETLIST = COMPARE_DB=$(EQUIV_DB) COMPARE_DROP_PORTS='$(addsuffix *,$(EQUIV
   COMPARE_PHYSICAL_CELLS='bondpad_70x70 sg13g2_Filler* sg13g2_Corner' \
   $(ROUTER) -exit -no_init -threads $(THREADS) scripts/write_compare_netlist.tcl
 
-.PHONY: eqcheck eqcheck-fails
+.PHONY: equivalence equivalence-fails
 
-eqcheck:
+equivalence:
 	@test -f $(EQUIV_DB) || (echo "no placed database $(EQUIV_DB)"; false)
 	mkdir -p $(EQUIV_DIR)/in
-	rm -rf $(EQUIV_DIR)/in/st && cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/in/st
+	$(EQUIV_STAGES)
 	COMPARE_NETLIST=$(EQUIV_DIR)/in/placed.v $(EQUIV_NETLIST) > $(EQUIV_DIR)/placed.v.log 2>&1 || (tail $(EQUIV_DIR)/placed.v.log; false)
 	$(EQUIV_REFERENCE)
 	$(call EQUIV_PROVE,placed)
 
 # the placed netlist with the two inputs of one gate swapped must differ
-eqcheck-fails:
+equivalence-fails:
 	@test -f $(EQUIV_DB) || (echo "no placed database $(EQUIV_DB)"; false)
 	mkdir -p $(EQUIV_DIR)/in
-	rm -rf $(EQUIV_DIR)/in/st && cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/in/st
+	$(EQUIV_STAGES)
 	COMPARE_NETLIST=$(EQUIV_DIR)/in/swapped.v COMPARE_SWAP='sg13g2_nor2b_1 A B_N' $(EQUIV_NETLIST) \
 	  > $(EQUIV_DIR)/swapped.v.log 2>&1 || (tail $(EQUIV_DIR)/swapped.v.log; false)
 	grep swapped $(EQUIV_DIR)/swapped.v.log
