@@ -3,10 +3,14 @@ design = "design.json"
 # the chip takes about an hour, so every tool gets twice its usual time
 patience = 2
 
+# a layout built in another folder is judged with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/inb_chip.v"
-def = "build/flow/results/ihp-sg13g2/inb_chip/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/inb_chip/base/inb_chip.gds"
+synth = "$build/synth/inb_chip.v"
+def = "$build/flow/results/ihp-sg13g2/inb_chip/base/6_final.def"
+gds = "$build/flow/results/ihp-sg13g2/inb_chip/base/inb_chip.gds"
 
 # the kit's cells with its pads and bond pads, which the layout places around the core
 [platform]
