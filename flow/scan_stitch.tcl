@@ -207,6 +207,119 @@ foreach domain [dict keys $items] {
   }
 }
 
+# Every chain ends on a flop that the functional reset clears and whose whole fan-in is cleared too, so
+# that scan_out is never unknown in functional mode. Few flops qualify (reset synchronizers, crossing
+# handshakes, the BIST entry), so the nearest one of the last domain is moved to the end of the chain.
+proc root_driver {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [only_input $inst]
+    if {$input eq "" || [is_pad $inst] || [[$inst getMaster] isSequential]} {
+      return $inst
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc has_reset {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return 0
+  }
+  set root [root_driver [$pin getNet]]
+  expr {$root ne "" && ![string match sg13g2_tie* [[$root getMaster] getName]]}
+}
+
+# the fan-in of a flop, through other flops too, reaches only pads, ties and flops with a reset
+proc known_after_reset {flop {limit 5000}} {
+  set seen [dict create [$flop getName] 1]
+  set pending [list $flop]
+  for {set head 0} {$head < [llength $pending]} {incr head} {
+    set inst [lindex $pending $head]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      return 0
+    }
+    if {[$master isSequential] && ![string match sg13g2_*lgcp* [$master getName]] && ![has_reset $inst]} {
+      return 0
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        return 0
+      }
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        if {[$net get1stBTerm] eq "NULL"} {
+          return 0
+        }
+        continue
+      }
+      set source [$driver getInst]
+      if {[is_pad $source] || [dict exists $seen [$source getName]]} {
+        continue
+      }
+      dict set seen [$source getName] 1
+      if {[dict size $seen] > $limit} {
+        return 0
+      }
+      lappend pending $source
+    }
+  }
+  return 1
+}
+
+# the last flop of the item feeds no next stage, so no synchronizer's first stage ends a chain
+proc can_end_chain {item successor} {
+  set flop [lindex $item 2 end]
+  if {[dict exists $successor [$flop getName]]} {
+    return 0
+  }
+  expr {[has_reset $flop] && [known_after_reset $flop]}
+}
+
+set chain_ends {}
+foreach chain {0 1} {
+  lassign [lindex $segments $chain end] domain segment_items
+  lassign [lindex $segment_items end] end_x end_y
+  set best {}
+  set best_distance 0
+  foreach owner {0 1} segment_list $segments {
+    foreach position [lsearch -all -index 0 $segment_list $domain] {
+      set index 0
+      foreach item [lindex $segment_list $position 1] {
+        lassign $item x y
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {($best eq "" || $distance < $best_distance) && [lindex $item 2 end] ni $chain_ends
+            && [can_end_chain $item $successor]} {
+          set best [list $owner $position $index]
+          set best_distance $distance
+        }
+        incr index
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "scan: no flop of $domain with a reset and a cleared fan-in can end chain $chain"
+  }
+  lassign $best owner position index
+  set item [lindex $segments $owner $position 1 $index]
+  lset segments $owner $position 1 [lreplace [lindex $segments $owner $position 1] $index $index]
+  set last [expr {[llength [lindex $segments $chain]] - 1}]
+  lset segments $chain $last 1 [concat [lindex $segments $chain $last 1] [list $item]]
+  lappend chain_ends [lindex $item 2 end]
+  puts [format "scan: chain %d ends on %s, moved %.0f um from chain %d" $chain [[lindex $item 2 end] getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}] $owner]
+}
+
 proc new_net {name} {
   odb::dbNet_create [ord::get_db_block] $name
 }
