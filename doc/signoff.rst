@@ -158,9 +158,13 @@ minimum-width Metal4, and a trunk of four nets whose third net has no
 non-default rule and runs at the minimum width.
 
 The layout flow gives every net of the trunk the non-default rule
-``clock_trunk`` after the tree is built, the branching net included, and
-widens each of them again after detailed routing where the router narrowed
-a wire at a pin.
+``clock_trunk`` after the tree is built, the branching net included. After
+detailed routing it widens every path that the router narrowed at a pin and
+that is at least as long as the rule's width, the same bound as this check
+uses. The router's checker then runs on the widened trunk, and a neighbour
+that comes too close is routed again around it. A path that still breaks a
+rule after three rounds is left narrow, so this check fails rather than the
+spacing rules.
 
 Signal layers
 -------------
