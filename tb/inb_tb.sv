@@ -1191,6 +1191,75 @@ module inb_tb;
     note($sformatf("%s: smp_ready at if_clk edge %0d, mdm_valid at %0d", label, ready_edge, valid_edge));
   endtask
 
+  // The last sample of channels 0 to 6 meets an interface reset at these offsets (ns) from the
+  // if_clk edge that took its Q beat, or its I beat for a negative entry. A sample that the port
+  // took but history has not stored is dropped, and the channel's write pointer is kept, so its
+  // last block fills only when the host sends that sample again.
+  real loss_offsets [7] = '{-1.0, 10.0, 19.0, 1.0, 21.0, 26.0, 45.0};
+
+  function automatic int last_sample(input int chan);
+    int index;
+    index = -1;
+    for (int i = 0; i < in_count; i++) if (in_mem[i][26:24] == 3'(chan)) index = i;
+    return index;
+  endfunction
+
+  task automatic send_again(input int index);
+    sample_sent[index] = 1'b0;
+    if (src_first_unsent > index) src_first_unsent = index;
+    if (src_chan_scan[in_mem[index][26:24]] > index) src_chan_scan[in_mem[index][26:24]] = index;
+  endtask
+
+  task automatic lose_last_sample(input int chan, input real offset);
+    int index;
+    int sent_before;
+    real taken_at;
+    real start;
+    bit quiet;
+    index = last_sample(chan);
+    sent_before = ptr[chan];
+    quiet = output_complete() && mdm_valid !== 1'b1 && !m_phase;
+    send_again(index);
+    src_only = chan;
+    src_next_time = $realtime;
+    src_on = 1'b1;
+
+    // the edge that took the beat is 1 ns after the testbench saw it taken
+    if (offset < 0.0) begin
+      while (!(cur_have && cur_q && cur_index == index)) #0.5;
+      taken_at = push_time;
+    end else begin
+      while (!sample_sent[index]) #0.5;
+      taken_at = last_accept_time + 1.0;
+    end
+    #(taken_at + (offset < 0.0 ? -offset : offset) - $realtime);
+    reset_pulse(1'b0, 1'b1, 1'b0);
+    fork
+      check_modem_restart($sformatf("reset_if, last sample of channel %0d", chan));
+    join_none
+    if (quiet) resync = 1'b0;
+    wait_ready_back(3000.0, $sformatf("reset_if, last sample of channel %0d", chan));
+
+    // either the sample reached history and the block is sent, or the host sends it again
+    start = $realtime;
+    while (ptr[chan] < chan_out_count[chan] && $realtime - start < 30000.0) if_cycles(10);
+    if (ptr[chan] == chan_out_count[chan]) begin
+      note($sformatf("reset_if: channel %0d kept its last sample, reset %0.1f ns after its %s beat",
+                     chan, offset < 0.0 ? -offset : offset, offset < 0.0 ? "I" : "Q"));
+      if (offset > 0.0 && offset < 5.0)
+        fail($sformatf("reset_if: channel %0d stored a sample %0.1f ns after the port took it", chan, offset));
+      return;
+    end
+    if (ptr[chan] != sent_before)
+      fail($sformatf("reset_if: channel %0d sent %0d symbols of its last block", chan, ptr[chan] - sent_before));
+    note($sformatf("reset_if: channel %0d lost its last sample, reset %0.1f ns after its %s beat, sent again",
+                   chan, offset < 0.0 ? -offset : offset, offset < 0.0 ? "I" : "Q"));
+    send_again(index);
+    src_next_time = $realtime;
+    stream_wait(10000.0, "reset_if, sample sent again");
+    output_wait(40000.0, "reset_if, sample sent again");
+  endtask
+
   // interface reset swept over channel 7 pushes while the other channels' samples are already in history
   task automatic test_reset_if();
     load_case("workload");
@@ -1198,6 +1267,7 @@ module inb_tb;
     strict_order = 1'b0;
     checker_reset();
     src_reset_all();
+    for (int c = 0; c < 7; c++) sample_sent[last_sample(c)] = 1'b1;
     power_on();
     configure(case_channels);
     ready_mode = READY_ALWAYS;
@@ -1250,6 +1320,10 @@ module inb_tb;
     end
     stream_wait(in_count * 60.0 + 200000.0, "reset_if");
     output_wait(300000.0, "reset_if");
+
+    // last samples, with the modem port idle so that no symbol may be lost
+    for (int c = 0; c < 7; c++) lose_last_sample(c, loss_offsets[c]);
+    src_only = -1;
     expect_all_output("reset_if");
     note($sformatf("reset_if: %0d symbols lost with the symbol FIFO, %0d blocks cut, %0d channel 7 blocks",
                    lost_symbols, cut_blocks, loose_blocks));
