@@ -1137,6 +1137,39 @@ module inb_tb;
       wait_ready_back(3000.0, $sformatf("%s handshake trial %0d", label, k));
       ring_idle(SETTLE_RING);
     end
+
+    // A configuration copy meets a core reset before the core's third edge after the update, the
+    // earliest edge at which its acknowledge can toggle through two synchronizer stages. The copy
+    // stays busy until the ring side is held, so a second update three ring edges later is ignored.
+    if (!all_three) begin
+      logic [FRAME-1:0] copy_frame;
+      copy_frame = make_frame(7, 1'b0, 1'b0);
+      for (int k = 0; k < 3; k++) begin
+        ring_load(copy_frame, $sformatf("%s copy trial %0d", label, k));
+        ring_update_now(1'b0);
+        @(posedge ring_clk);
+        fork
+          begin
+            #(RING_DRIVE);
+            ring_update = 1'b0;
+            ring_idle(1);
+            ring_update_now(1'b0);
+            ring_idle(1);
+          end
+        join_none
+        core_cycles(k);
+        #1.3;
+        reset_pulse(1'b1, 1'b0, 1'b0);
+        wait_ready_back(3000.0, $sformatf("%s copy trial %0d", label, k));
+        ring_idle(SETTLE_RING);
+        ring_load(copy_frame, $sformatf("%s after copy trial %0d", label, k));
+        if (!ring_image[1042])
+          fail($sformatf("%s copy trial %0d: an update while the copy waited for a core in reset was taken", label, k));
+        if (ring_image[511:0] != copy_frame[511:0])
+          fail($sformatf("%s copy trial %0d: configuration shadow differs from the copied frame at bit %0d", label, k,
+                         first_difference(ring_image, copy_frame, 512)));
+      end
+    end
     read_status($sformatf("%s after the sweep", label));
     if (img_valid() != 8'h00) fail($sformatf("coefficient-valid bits %b after a core reset", img_valid()));
     commit_channel(7, 1'b0);
