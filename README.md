@@ -38,7 +38,7 @@ Timing is flat: the chip is one level, so sign-off times it whole.
 | LVS | clean | 25 of 25 items | sign-off run 005 |
 | memory BIST on the final netlist | passes | fails on an unknown `scan_out[0]` in the four-state netlist run (listed miss); BIST 27.7 mW against 43.7 mW workload window, an estimate at the typical corner | `make check-bist-netlist` on run 005 |
 | gate-level simulation, equivalence, RTL against netlist | pass | pass (22 of 22 gate-level runs) | sign-off run 005 |
-| mutants | 85% of 30, 70% of 20 in control | 86.7%, 85% | sign-off `--only mutants` on commit d452c74 |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 85% | sign-off `--only mutants` on commit f25da02 |
 | coverage | 90% lines and branches | 99.5% lines, 99.8% branches | sign-off run 005 |
 
 ## Status
@@ -67,9 +67,15 @@ figure and cause:
   leaves `scan_out[0]` unknown in four-state netlist runs.
 
 Also open, outside the sign-off list: the last `D` samples of a block are
-reconstructed from fewer decisions (design review case S1), and a version of
-the bench's `reset_if` run with shifted stimulus timing once lost 128 symbols
-of channel 3, which was not diagnosed.
+reconstructed from fewer decisions (design review case S1), and the
+specification's reset table does not yet say what an interface reset does to
+a sample that the port has taken but history has not stored. Such a sample
+waits in the beat register until the next `if_clk` edge, or in the sample FIFO
+while a history write is held, and the reset drops it. The channel keeps its
+write pointer, so its later samples each move up one word and the block that
+lost the sample fills one sample later. This is how a version of the bench's
+`reset_if` run lost the last 128 symbols of channel 3. The run now expects it
+at the last sample of channels 0 to 6 and sends a lost sample again.
 
 ## Building and testing
 
