@@ -414,6 +414,13 @@ the ring-core handshakes another. Each unit is reset as a whole in this order:
                     leaves that channel's coefficient-valid bit clear
    ================ ===================================================================
 
+An interface reset also drops a sample whose Q beat the port took at the last
+``if_clk`` edge before it, because that sample waits in the beat register until
+the next edge. A channel keeps its history write pointer, so each of its later
+samples moves up by one word for every sample it lost, and its current block
+fills that many samples later. A sender that sends the lost samples again keeps
+the channel's blocks aligned.
+
 Every reset's minimum length is 1.0 us (10 ``ring_clk``, 50 ``if_clk`` and 118
 ``core_clk`` cycles). That covers two synchronizer delays of the slowest clock
 in each direction of every unit's handshake, plus a margin of a factor of two.

@@ -67,15 +67,14 @@ figure and cause:
   leaves `scan_out[0]` unknown in four-state netlist runs.
 
 Also open, outside the sign-off list: the last `D` samples of a block are
-reconstructed from fewer decisions (design review case S1), and the
-specification's reset table does not yet say what an interface reset does to
-a sample that the port has taken but history has not stored. Such a sample
-waits in the beat register until the next `if_clk` edge, or in the sample FIFO
-while a history write is held, and the reset drops it. The channel keeps its
-write pointer, so its later samples each move up one word and the block that
-lost the sample fills one sample later. This is how a version of the bench's
-`reset_if` run lost the last 128 symbols of channel 3. The run now expects it
-at the last sample of channels 0 to 6 and sends a lost sample again.
+reconstructed from fewer decisions (design review case S1).
+
+An interface reset drops a sample that the port has taken but history has not
+stored (specification, Resets). The channel keeps its write pointer, so its
+later samples each move up one word. This is how an earlier version of the
+bench's `reset_if` run lost the last 128 symbols of channel 3. The run now
+expects that loss at the last sample of channels 0 to 6 and sends the lost
+sample again.
 
 ## Building and testing
 
