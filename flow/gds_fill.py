@@ -72,9 +72,10 @@ def opened(region, width):
     return region.sized(-scaled(width / 2)).sized(scaled(width / 2))
 
 
-# Over the logic the gaps between the upright Metal2 wires are mostly too narrow for a grid of bars. Open areas, where a 3 um square fits, still take 1 by 2 um bars at 58%, to stay under the
-# 75% maximum of a window. The narrow gaps take the free shape itself, at least 1 um wide (M2Fil.a1) and cut
-# every 5 um with 0.42 um between the pieces (M2Fil.a2, M2Fil.b).
+# Over the logic the gaps between the upright Metal2 wires are mostly too narrow for a grid of bars.
+# Open areas, where a 3 um square fits, still take 1 by 2 um bars at 58%, to stay under the 75% maximum
+# of a window. The narrow gaps take the free shape itself, at least 1 um wide (M2Fil.a1) and cut every
+# 5 um with 0.42 um between the pieces (M2Fil.a2, M2Fil.b).
 metal2 = layout.layer(10, 0)
 metal2_fill = layout.layer(10, 22)
 drawn = db.Region(db.RecursiveShapeIterator(layout, top, metal2))
