@@ -31,8 +31,8 @@ extra_rules = false
 # the steady 2.5 MS/s section that the workload run prints, not its configuration phase
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-sources.VDD = [["TopMetal2", 280.000, 1224.995], ["TopMetal2", 680.000, 2291.500], ["TopMetal2", 1680.000, 2291.500], ["TopMetal2", 2293.000, 1304.995], ["TopMetal2", 700.000, 281.500], ["TopMetal2", 1645.000, 281.500]]
-sources.VSS = [["TopMetal2", 300.000, 1386.655], ["TopMetal2", 863.250, 2216.020], ["TopMetal2", 1864.950, 2216.020], ["TopMetal2", 2273.000, 1426.655], ["TopMetal2", 1108.950, 354.380], ["TopMetal2", 1940.550, 354.380]]
+sources.VDD = [["TopMetal2", 280.000, 1233.995], ["TopMetal2", 684.000, 2307.500], ["TopMetal2", 1694.000, 2307.500], ["TopMetal2", 2309.000, 1315.995], ["TopMetal2", 704.000, 281.500], ["TopMetal2", 1658.000, 281.500]]
+sources.VSS = [["TopMetal2", 300.000, 1397.655], ["TopMetal2", 868.050, 2223.580], ["TopMetal2", 1869.750, 2223.580], ["TopMetal2", 2289.000, 1438.655], ["TopMetal2", 1113.750, 361.940], ["TopMetal2", 1964.250, 361.940]]
 
 [[mode]]
 name = "func"
