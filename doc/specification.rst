@@ -456,7 +456,10 @@ All flip-flops become scan flip-flops. Two chains, balanced within 5%, start
 at ``scan_in[1:0]`` and end at ``scan_out[1:0]`` on the south pins. Chain 0
 holds core flip-flops, chain 1 the remaining core flip-flops followed by the
 interface and ring domains, with a lockup latch (``sg13g2_dllrq_1``) at each
-change of clock. No chain ends on a synchronizer's first stage.
+change of clock. No chain ends on a synchronizer's first stage. Each chain ends
+on a flip-flop that the functional reset sets to a known value and whose inputs
+are all known after reset too, so ``scan_out`` is never unknown in functional
+mode.
 ``test_mode`` bypasses the reset synchronizers and forces the clock gates on.
 
 Floorplan
@@ -466,10 +469,10 @@ The square core is sized so that standard cells and macros fill 52% of it at
 the end of the flow. The synthesized cell area grows by a factor measured in
 earlier runs (1.23, from scan flops, clock trees and repair), and the twelve
 macros add 836,714 um2. With ``EQ_TAPS`` = 4 the core is 1,848.00 um on a side
-and the die, with a 20 um gap to the pads, 180 um pads and the seal-ring
-margin, is 2,573.76 um square, an outline of 6,624,241 um2. The pad row
-between corners is then 1,933.76 um, room for 24 pads of 80 um on a side;
-the busiest side holds 20. The derivation of the supply grid and the layout
+and the die, with the 9.0 um core ring, a 20 um gap to the pads, 180 um pads
+and the seal-ring margin, is 2,589.12 um square, an outline of 6,703,542 um2.
+The pad row between corners is then 1,949.12 um, room for 24 pads of 80 um on
+a side; the busiest side holds 20. The derivation of the supply grid and the layout
 figures of each run are in the run records.
 
 Sizing
