@@ -89,7 +89,7 @@ test passes at the commit named in the README.
      - low
      - Four history macros at once in BIST drew about four times the macro current of pass 0.
      - Eight groups of one history macro and at most two others.
-     - ``make check-bist-netlist``: BIST 26.6 mW against 42.0 mW for the workload on the final netlist (typical corner, an estimate).
+     - ``make check-bist-netlist`` on layout run 006: BIST 27.2 mW against 41.5 mW for the workload on the final netlist (typical corner, an estimate).
      - passes
    * - S1
      - medium
@@ -101,8 +101,8 @@ test passes at the commit named in the README.
      - high
      - A reset of one domain changed the other domain's crossing registers asynchronously.
      - The other domain sees the reset through its own synchronizer; pointers and toggles clear only once both sides are held, from one flip-flop per side.
-     - Bench reset runs; the sign-off crossing check on layout run 005.
-     - passes in the bench
+     - Bench reset runs; the sign-off crossing check on layout run 006.
+     - passes
    * - S3
      - high
      - A queued block's half was not protected, so a burst of one channel's samples overwrote it and its context.
@@ -125,32 +125,32 @@ test passes at the commit named in the README.
      - high
      - The sign-off power (22.08 mW) undercounts the SRAMs, so the drop and EM are judged at too low a power; at the busy engine's 36.4 mW the EM ratio on the Metal1 rails scales to 1.47 of the limit.
      - Power window set to the workload's steady section; top straps at half the pitch; the grid sized for 60 mW.
-     - ``make check-peak-power`` and ``make check-em`` on layout run 005.
-     - see the README
+     - Sign-off power and ir on layout run 006 (37.70 mW, SRAMs 3.46 mW, drop 2.02 mV); ``make check-peak-power`` prices each SRAM access (34.88 mW with SRAMs at 7.21 mW, worst EM ratio 0.26).
+     - passes
    * - C2
      - medium
      - TopMetal2 supply connections at the south-east pads were 4.95 um apart over 55 um.
      - Connections narrowed or spaced in the grid script.
-     - ``make check-tm2`` on layout run 005.
-     - see the README
+     - ``make check-tm2`` on layout runs 005 and 006.
+     - passes
    * - C3
      - medium
      - Global Activ 30.8% and GatPoly 12.4%, and Metal2 to Metal5 under 25% in some 800 um windows.
      - Own fill tiles before the kit's metal fill, Metal5 fill over the macros.
-     - Sign-off DRC on layout run 005.
-     - see the README
+     - Sign-off DRC on layout run 006 (lowest Metal2 window 32.6%).
+     - passes
    * - C4
      - medium
      - The north and south supply pads fed the core through up to 917 um of pad-ring rail, which the drop analysis does not model.
      - Every core supply pad joined to the core ring directly.
-     - Layout run 005 and its sign-off drop.
-     - see the README
+     - Sign-off ir on layout run 006, fed at the twelve pads.
+     - passes
    * - C5
      - low
      - The trunk check followed the core clock only to the first inverter, a third of the trunk.
      - The check follows single-load buffers and inverters to the first branch.
-     - ``make check-trunk`` and its failing case.
-     - see the README
+     - ``make check-trunk`` and its failing case; passes on layout run 006.
+     - passes
    * - C6
      - low
      - The floorplan figures of the change came from the six-tap netlist.

@@ -233,15 +233,23 @@ check-peak-power-fails`` dumps 10 us during configuration instead.
 
 .. table:: Peak-workload power at the slow corner on the routed layout
 
-   ============================================= ========== ======== ========
-   figure                                        total      SRAMs    pads
-   ============================================= ========== ======== ========
-   sign-off, whole 1.49 ms run                   22.08 mW   0.21 mW  0.75 mW
-   router, steady section                        31.2 mW    3.45 mW  3.17 mW
-   router, steady section, SRAMs per access      34.9 mW    7.17 mW  3.17 mW
-   router, engine busy for 10 us from 1.2 ms     33.9 mW    5.48 mW  1.04 mW
-   same, SRAMs per access                        37.5 mW    9.02 mW  1.04 mW
-   ============================================= ========== ======== ========
+   ================================================ ========== ======== ========
+   figure                                           total      SRAMs    pads
+   ================================================ ========== ======== ========
+   sign-off, run 004, whole 1.49 ms run             22.08 mW   0.21 mW  0.75 mW
+   sign-off, run 006, steady section                37.70 mW   3.46 mW  3.16 mW
+   router, run 006, steady section                  31.10 mW   3.43 mW  3.16 mW
+   same, SRAMs per access                           34.88 mW   7.21 mW  3.16 mW
+   router, run 004, engine busy for 10 us at 1.2 ms 33.9 mW    5.48 mW  1.04 mW
+   same, SRAMs per access                           37.5 mW    9.02 mW  1.04 mW
+   ================================================ ========== ======== ========
+
+Since run 006 the sign-off figure is taken over the steady section too. It
+still prices the SRAMs from pin probabilities, but its other groups come out
+higher than the router's, so its total lies above the per-access figure
+of the same section (the check's ratio is 0.92). The busy engine's 36.4 mW
+without the pads is 5% above the sign-off run's 34.54 mW, which scales the
+drop of 2.02 mV to 2.1 mV and the worst EM ratio of 0.29 to 0.30.
 
 The engine works through the queued blocks in bursts of about 60 us, far
 longer than any on-chip decoupling holds, so the grid must carry the busy

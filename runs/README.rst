@@ -18,13 +18,15 @@ the standard cells without fill, and utilization counts standard cells and macro
    003   2026-12-25  e66e3e6  GDS, sign-off  +0.746  0.0   +0.100  17        0     950,141    52.3%
    004   2026-12-25  5024d2f  GDS, sign-off  +0.923  0.0   +0.101  27        0     959,916    52.6%
    005   2026-12-25  279b67b  GDS, sign-off  +0.637  0.0   +0.100  19        0     963,120    52.8%
+   006   2026-12-25  3526cd4  GDS, sign-off  +0.707  0.0   +0.100  15        0     949,196    52.4%
    ====  ==========  =======  =============  ======  ====  ======  ========  ====  =========  ===========
 
 Runs 001 and 002 were made from the netlist with six equalizer taps and no engine clock gates, with flow
 settings not yet committed at the time. Run 001 was made on c225807 with a growth of 1.32, and run 002 with
 the settings that 3fc592d then committed. Run 003 was synthesized again from the text with four taps and the
 gated engine. The DRC column counts the router's markers after detailed routing; run 005's sign-off found
-two more Metal2 spacing markers, which the trunk hook made after routing (record 005).
+two more Metal2 spacing markers, which the trunk hook made after routing (record 005). Run 006 kept the
+netlist of run 005.
 
 Records:
 
@@ -33,6 +35,7 @@ Records:
 - ``003-gated-engine.rst``: new netlist, whole sign-off
 - ``004-pin-budgets.rst``: budgets at the pins, repair margins, own fill tiles, whole sign-off
 - ``005-supply-feeds.rst``: north and south supply feeds, rail via stacks, fill over the bank, whole sign-off
+- ``006-trunk-fill-chains.rst``: trunk widened with a spacing check, Metal2 fill in narrow gaps, scan chains ending on reset flip-flops, whole sign-off
 
-The picture ``layout.png`` shows the layout of run 005 and is made by ``make picture``. The figures of the
+The picture ``layout.png`` shows the layout of run 006 and is made by ``make picture``. The figures of the
 last whole sign-off are in ``signoff.csv``, which ``signoff run --record`` writes.
