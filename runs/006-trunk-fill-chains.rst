@@ -66,8 +66,9 @@ minutes. Its short report is in ``006-signoff-excerpt.txt``::
 Both failures were pending rows with nothing left under them (Metal2 spacing, M2.b and M2Fil.h), and
 the ``top_layer`` item of ``routing``, which stays open as a ``tool:`` row: its 52 items are the signal
 ports on the kit's bond pads, on TopMetal2, and ``make check-top-layer`` finds no routed signal above
-Metal5. With the empty rows removed, a second whole run on ef7cbdc gave the verdict given in the
-excerpt.
+Metal5. With the empty rows removed, a second whole run on ef7cbdc (49 minutes, same layout) ended in::
+
+   SIGNOFF OPEN inb_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
 
 Since signoff 1.6d and the steady-section power window, sign-off's power is 37.70 mW at the slow corner,
 of which the SRAMs draw 3.46 mW and the pads 3.16 mW. ``make check-peak-power`` prices every SRAM access

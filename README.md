@@ -11,35 +11,36 @@ pads and is not signed off yet (see Status).
 
 <img src="runs/layout.png" alt="layout of the chip" width="320">
 
-The layout picture is from run 005 (`runs/005-supply-feeds.rst`).
+The layout picture is from run 006 (`runs/006-trunk-fill-chains.rst`).
 
 ## Targets and results
 
-Figures are from the whole sign-off run on layout run 005 (made from commit 279b67b;
-`runs/005-signoff-excerpt.txt`, `runs/signoff.csv`), unless the row names another run.
+Figures are from the whole sign-off run on layout run 006 (made from commit 3526cd4;
+`runs/006-signoff-excerpt.txt`, `runs/signoff.csv`), unless the row names another run.
 Timing is flat: the chip is one level, so sign-off times it whole.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at slow corner with OCV | 8.474 ns, slack >= 0 | +0.630 ns (func and bist) | sign-off run 005 |
-| hold, all corners and modes | slack >= 0 | +0.041 ns (fast corner) | sign-off run 005 |
-| scan shift at 25 MHz | slack >= 0 | +12.02 ns | sign-off run 005 |
-| port budgets (sample 13 ns, modem 9 ns, ring 50 ns) | no easier than the specification | met, sdc check passes | sign-off run 005 |
-| `if_clk` insertion (R9) | under 1.9 ns | 1.22 ns mean at the slow corner | sign-off run 005 |
+| core clock, setup at slow corner with OCV | 8.474 ns, slack >= 0 | +0.656 ns | sign-off run 006 |
+| hold, all corners and modes | slack >= 0 | +0.027 ns | sign-off run 006 |
+| scan shift, bist mode, interface and ring clocks | slack >= 0 | met in every mode and corner (60 of 60 slack items) | sign-off run 006 |
+| port budgets (sample 13 ns, modem 9 ns, ring 50 ns) | no easier than the specification | met, sdc check passes | sign-off run 006 |
 | block with three iterations | at most 1,150 core cycles | 1,124 | bench run `workload` |
-| cells | about 31,000, `EQ_TAPS` 4 to 8 | 45,583 logic cells at `EQ_TAPS` = 4, the nearest value | sign-off run 005, `runs/sizing-eq-taps.rst` |
-| utilization, square core | 52% | 52.8% (core 1,848.00 um, die 2,573.76 um) | sign-off run 005 |
-| static IR drop per rail | 1.6% at workload power | 0.13% (1.46 mV) at sign-off's power, which undercounts the SRAMs; about 0.27% when scaled to 45 mW | sign-off `--only ir` on run 005, run record 005 |
-| supply EM | 40% of the LEF DC limit | worst 0.20 of that bound (7.9% of the LEF limit, a Metal1 rail) at sign-off's power; about 0.39 of the bound when scaled to 45 mW | `make check-em` on run 005 |
-| core clock trunk | twice minimum width | all but one 0.42 um router taper on the third trunk net | `make check-trunk` (listed miss) |
-| TopMetal2 spacing (TM2.bR) | 5 um | met | `make check-tm2` on run 005 |
-| signal layers | Metal2 to Metal5 | no routed signal above Metal5; the 52 bond-pad ports are on TopMetal2 | `make check-top-layer`, sign-off run 005 |
-| DRC | no marker | 1 Metal2 spacing marker at a widened trunk piece, 1 Metal2 density window at 24.72% | sign-off run 005 |
-| LVS | clean | 25 of 25 items | sign-off run 005 |
-| memory BIST on the final netlist | passes | fails on an unknown `scan_out[0]` in the four-state netlist run (listed miss); BIST 27.7 mW against 43.7 mW workload window, an estimate at the typical corner | `make check-bist-netlist` on run 005 |
-| gate-level simulation, equivalence, RTL against netlist | pass | pass (22 of 22 gate-level runs) | sign-off run 005 |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 85% | sign-off `--only mutants` on commit f25da02 |
-| coverage | 90% lines and branches | 99.5% lines, 99.8% branches | sign-off run 005 |
+| cells | about 31,000, `EQ_TAPS` 4 to 8 | 45,583 logic cells at `EQ_TAPS` = 4, the nearest value | sign-off run 006, `runs/sizing-eq-taps.rst` |
+| utilization, square core | 52% | 52.4% (core 1,848.00 um, die 2,589.12 um) | sign-off run 006 |
+| power at the peak workload, slow corner | none | 37.70 mW (SRAMs 3.46 mW); 34.88 mW with every SRAM access priced | sign-off run 006, `make check-peak-power` |
+| static IR drop per rail | 1.6% at workload power | 0.19% (2.02 mV) | sign-off run 006 |
+| supply EM | 40% of the LEF DC limit | worst 0.29 of that bound (a Metal1 rail) | `make check-em` on run 006 |
+| core clock trunk | twice minimum width | met on all 5 trunk nets | `make check-trunk` on run 006 |
+| TopMetal2 spacing (TM2.bR) | 5 um | met (closest 5.00 um) | `make check-tm2` on run 006 |
+| signal layers | Metal2 to Metal5 | no routed signal above Metal5; the 52 bond-pad ports are on TopMetal2 | `make check-top-layer`, sign-off run 006 (`tool:` row) |
+| DRC | no marker | none (extra rules left out, as at a release of this size) | sign-off run 006 |
+| LVS | clean | 25 of 25 items | sign-off run 006 |
+| memory BIST on the final netlist | passes | passes; BIST 27.2 mW against 41.5 mW for the workload, an estimate at the typical corner | `make check-bist-netlist` on run 006 |
+| scan chains | balanced within 5%, flushed | 4,050 and 4,049 flip-flops, no differing bit | `make check-scan` on run 006 |
+| gate-level simulation, equivalence, RTL against netlist | pass | pass (24 of 24 gate-level runs); the RTL comparison rests 557 of 26,322 points on 20,000 random cycles | sign-off run 006 |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 85% | sign-off run 006 |
+| coverage | 90% lines and branches | 99.5% lines, 99.8% branches | sign-off run 006 |
 
 ## Status
 
@@ -48,23 +49,22 @@ from a report, a review or a failing test.
 
 Closed: the RTL and its specification, the reference model, the testbench
 (twelve runs, all passing), synthesis, the layout flow to a sealed and filled
-GDS, timing in every mode at every corner, LVS, gate-level simulation,
-equivalence, supply drop and EM, TopMetal2 spacing, and the own checks for
-scan shift, four-state outputs of the text and the netlist, and signal layers.
+GDS, timing in every mode at every corner, DRC, LVS, gate-level simulation,
+equivalence, power, supply drop and EM, the clock trunk, TopMetal2 spacing,
+scan chains, memory BIST on the final netlist and the own checks.
 
-The chip is not signed off. Open, each listed in `signoff/pending` with its
-figure and cause:
+The chip is not signed off. One item is open, listed in `signoff/pending`:
+the sign-off command's routing check counts the 52 chip ports as signal
+wiring above Metal5, because they are the kit's bond pads on TopMetal2. This
+is a `tool:` row, and the own check `check-top-layer` stands in: it finds no
+routed signal or clock wire or via above Metal5. With that row, the whole
+sign-off on commit ef7cbdc ends in SIGNOFF OPEN (29 checks passed, routing
+open).
 
-- routing top layer: the 52 chip ports are the kit's bond pads on TopMetal2,
-  which the sign-off command counts as signal wiring (a `tool:` row; the own
-  check `check-top-layer` stands in).
-- power: the sign-off command prices the SRAMs' clock energy from independent
-  pin probabilities and undercounts it; `check-peak-power` stands in and must
-  be run again on a whole sign-off report with a drop figure.
-- two Metal2 spacing markers where the trunk hook widened a piece after
-  routing, one Metal2 density window at 24.72%, a 0.42 um narrow taper on the
-  clock trunk, and scan chain 0 ending on a register without reset, which
-  leaves `scan_out[0]` unknown in four-state netlist runs.
+Sign-off prices the SRAMs' clock energy from pin probabilities (3.46 mW where
+`check-peak-power`, counting each access, finds 7.21 mW). Its total is still
+above the per-access figure, so the power and drop checks are not judged too
+low; `doc/signoff.rst` gives the figures.
 
 Also open, outside the sign-off list: the last `D` samples of a block are
 reconstructed from fewer decisions (design review case S1).
@@ -75,6 +75,13 @@ later samples each move up one word. This is how an earlier version of the
 bench's `reset_if` run lost the last 128 symbols of channel 3. The run now
 expects that loss at the last sample of channels 0 to 6 and sends the lost
 sample again.
+
+Three mutants of the whole draw and three of the control draw survive. None
+could be made visible at the pins by a better test: a BIST mismatch needs a
+faulty macro, the engine clock gate's test enable matters only to scan shift
+(the chains exist only in the netlist), two changed context entries are never
+read with four taps, and two extra pulses fall while the engine's clock gates
+are off.
 
 ## Building and testing
 
