@@ -1248,7 +1248,11 @@ module inb_tb;
     int sent_before;
     real taken_at;
     real start;
+    real delay;
+    string beat;
     bit quiet;
+    delay = offset < 0.0 ? -offset : offset;
+    beat = offset < 0.0 ? "I" : "Q";
     index = last_sample(chan);
     sent_before = ptr[chan];
     quiet = output_complete() && mdm_valid !== 1'b1 && !m_phase;
@@ -1265,7 +1269,7 @@ module inb_tb;
       while (!sample_sent[index]) #0.5;
       taken_at = last_accept_time + 1.0;
     end
-    #(taken_at + (offset < 0.0 ? -offset : offset) - $realtime);
+    #(taken_at + delay - $realtime);
     reset_pulse(1'b0, 1'b1, 1'b0);
     fork
       check_modem_restart($sformatf("reset_if, last sample of channel %0d", chan));
@@ -1278,7 +1282,7 @@ module inb_tb;
     while (ptr[chan] < chan_out_count[chan] && $realtime - start < 30000.0) if_cycles(10);
     if (ptr[chan] == chan_out_count[chan]) begin
       note($sformatf("reset_if: channel %0d kept its last sample, reset %0.1f ns after its %s beat",
-                     chan, offset < 0.0 ? -offset : offset, offset < 0.0 ? "I" : "Q"));
+                     chan, delay, beat));
       if (offset > 0.0 && offset < 5.0)
         fail($sformatf("reset_if: channel %0d stored a sample %0.1f ns after the port took it", chan, offset));
       return;
@@ -1286,7 +1290,7 @@ module inb_tb;
     if (ptr[chan] != sent_before)
       fail($sformatf("reset_if: channel %0d sent %0d symbols of its last block", chan, ptr[chan] - sent_before));
     note($sformatf("reset_if: channel %0d lost its last sample, reset %0.1f ns after its %s beat, sent again",
-                   chan, offset < 0.0 ? -offset : offset, offset < 0.0 ? "I" : "Q"));
+                   chan, delay, beat));
     send_again(index);
     src_next_time = $realtime;
     stream_wait(10000.0, "reset_if, sample sent again");
