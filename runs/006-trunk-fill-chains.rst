@@ -55,6 +55,16 @@ Global route
 Setup slack +0.707 ns, no negative slack, hold +0.100 ns after 168 hold buffers, 15 tracks over the
 adjusted capacity on 15 gcell edges, all with free tracks. Detailed routing ended with no violation.
 
+Checks again on run 005
+-----------------------
+
+Before this run, two partial sign-offs judged run 005's layout with signoff 1.6d. ``--only routing``
+still failed ``top_layer`` on the 52 bond-pad ports, so that ``tool:`` row stays. ``--only power,ir``,
+the first with the steady-section window, gave 39.04 mW with 3.45 mW in the SRAMs (run 005's whole run:
+22.60 mW and 0.21 mW) and a drop of 2.06 mV, so the power row could be judged again on this run.
+``check-peak-power`` on that report failed, as expected, on the unknown ``scan_out[0]`` of run 005's
+netlist.
+
 Sign-off
 --------
 

@@ -25,7 +25,7 @@ Timing is flat: the chip is one level, so sign-off times it whole.
 | hold, all corners and modes | slack >= 0 | +0.027 ns | sign-off run 006 |
 | scan shift, bist mode, interface and ring clocks | slack >= 0 | met in every mode and corner (60 of 60 slack items) | sign-off run 006 |
 | port budgets (sample 13 ns, modem 9 ns, ring 50 ns) | no easier than the specification | met, sdc check passes | sign-off run 006 |
-| block with three iterations | at most 1,150 core cycles | 1,124 | bench run `workload` |
+| block with three iterations | at most 1,150 core cycles | 1,124 | bench run `workload`, sign-off run 006 |
 | cells | about 31,000, `EQ_TAPS` 4 to 8 | 45,583 logic cells at `EQ_TAPS` = 4, the nearest value | sign-off run 006, `runs/sizing-eq-taps.rst` |
 | utilization, square core | 52% | 52.4% (core 1,848.00 um, die 2,589.12 um) | sign-off run 006 |
 | power at the peak workload, slow corner | none | 37.70 mW (SRAMs 3.46 mW); 34.88 mW with every SRAM access priced | sign-off run 006, `make check-peak-power` |
