@@ -27,9 +27,10 @@ ir_drop_pct = 1.6
 [power]
 corner = "slow_1p08V_125C"
 
-# signals on Metal2 to Metal5, supply grid on Metal5, TopMetal1 and TopMetal2
+# layers Metal1 to TopMetal2, the supply grid on Metal5, TopMetal1 and TopMetal2; the chip's ports are
+# its bond pads on TopMetal2
 [routing]
-top_layer = "Metal5"
+top_layer = "TopMetal2"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -86,3 +87,9 @@ against = "pin"
 [[goal]]
 figure = "bench_block_cycles"
 max = 1150
+
+# a square core at 52% utilization around the frozen netlist's cells and macros (about 1,789,500 um2),
+# inside the pad ring of 76 pads
+[[goal]]
+figure = "die_area_um2"
+max = 6745000

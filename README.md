@@ -33,7 +33,8 @@ Timing is flat: the chip is one level, so sign-off times it whole.
 | supply EM | 40% of the LEF DC limit | worst 0.29 of that bound (a Metal1 rail) | `make check-em` on run 006 |
 | core clock trunk | twice minimum width | met on all 5 trunk nets | `make check-trunk` on run 006 |
 | TopMetal2 spacing (TM2.bR) | 5 um | met (closest 5.00 um) | `make check-tm2` on run 006 |
-| signal layers | Metal2 to Metal5 | no routed signal above Metal5; the 52 bond-pad ports are on TopMetal2 | `make check-top-layer`, sign-off run 006 (`tool:` row) |
+| routing layers | Metal1 to TopMetal2; signals on Metal2 to Metal5 by the layer plan | the 52 ports are the bond pads on TopMetal2; no routed signal above Metal5 | sign-off run 006 (against the earlier Metal5 limit), `make check-top-layer` on run 006 |
+| die area | at most 6,745,000 um2 | 6,703,542 um2 | floorplan of run 006 |
 | DRC | no marker | none (extra rules left out, as at a release of this size) | sign-off run 006 |
 | LVS | clean | 25 of 25 items | sign-off run 006 |
 | memory BIST on the final netlist | passes | passes; BIST 27.2 mW against 41.5 mW for the workload, an estimate at the typical corner | `make check-bist-netlist` on run 006 |
