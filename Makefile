@@ -368,3 +368,46 @@ tools-present:
 	  command -v $$command > /dev/null || { echo "$$command is not on PATH"; exit 1; }; \
 	done
 	@test -n "$(ROUTER)" || { echo "the router is not on PATH"; exit 1; }
+
+# excerpt of a signed-off layout for its run record: worst paths, clock arrivals, drop, EM and trunk widths
+.PHONY: excerpts excerpts-fails
+
+EXCERPT_LAYOUT ?= $(FLOW_RESULTS)
+EXCERPT_SIGNOFF ?= $(SIGNOFF_RUN)
+EXCERPT_DIR = $(BUILD)/excerpts
+EXCERPT_OUT ?= $(EXCERPT_DIR)/paths-and-clocks.txt
+EXCERPT_RUN ?= the layout in $(EXCERPT_LAYOUT)
+EXCERPT_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+EXCERPT_DEF = $(EXCERPT_LAYOUT)/6_final.def
+EXCERPT_LEFS = $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(MACRO_LEFS)
+EXCERPT_WRITE = $(PYTHON) scripts/write_excerpts.py --def $(EXCERPT_DEF) --em-log $(EXCERPT_DIR)/em.log \
+  --trunk-log $(EXCERPT_DIR)/trunk.log $(foreach corner,$(EXCERPT_CORNERS),--latency $(corner)=$(EXCERPT_DIR)/latency_$(corner).txt)
+
+# one timing session per corner, because several corners in one session mix their delays
+$(EXCERPT_DIR)/latency_%.txt: $(EXCERPT_SIGNOFF)/parasitics/%.spef $(EXCERPT_DEF) scripts/clock_latency.tcl
+	mkdir -p $(EXCERPT_DIR)
+	LATENCY_LIBS="$(HANDOFF_LIBS_$(firstword $(subst _, ,$*)))" LATENCY_LEFS="$(EXCERPT_LEFS)" LATENCY_DEF=$(EXCERPT_DEF) \
+	  LATENCY_SDC=constraints/func.sdc LATENCY_SPEF=$< LATENCY_OUT=$@.part \
+	  $(ROUTER) -exit -no_init -threads $(THREADS) scripts/clock_latency.tcl > $(EXCERPT_DIR)/latency_$*.log 2>&1 \
+	  || (tail $(EXCERPT_DIR)/latency_$*.log; false)
+	mv $@.part $@
+
+# only the tables of check-em and check-trunk are read, so their verdicts go into the excerpt instead of stopping it
+excerpts: $(foreach corner,$(EXCERPT_CORNERS),$(EXCERPT_DIR)/latency_$(corner).txt)
+	-$(PYTHON) scripts/check_em.py --ir $(EXCERPT_SIGNOFF)/ir --def $(EXCERPT_DEF) --tech-lef $(TECH_LEF) \
+	  $(addprefix --lef ,$(CELL_LEF) $(IO_LEF) $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(MACRO_LEFS)) > $(EXCERPT_DIR)/em.log 2>&1
+	-$(PYTHON) scripts/check_trunk.py $(EXCERPT_DEF) --tech-lef $(TECH_LEF) --lef $(IO_LEF) --lef $(CELL_LEF) \
+	  > $(EXCERPT_DIR)/trunk.log 2>&1
+	$(EXCERPT_WRITE) --signoff $(EXCERPT_SIGNOFF) --out $(EXCERPT_OUT) \
+	  --title "Written by make excerpts on $(EXCERPT_RUN), with scripts of commit $$(git rev-parse --short HEAD)."
+
+# a copy of the sign-off report without its ir check must fail rather than print a drop of zero
+excerpts-fails: $(foreach corner,$(EXCERPT_CORNERS),$(EXCERPT_DIR)/latency_$(corner).txt)
+	rm -rf $(EXCERPT_DIR)/no_ir && mkdir -p $(EXCERPT_DIR)/no_ir
+	ln -s $(abspath $(EXCERPT_SIGNOFF))/timing $(abspath $(EXCERPT_SIGNOFF))/ir $(EXCERPT_DIR)/no_ir/
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["checks"]["ir"]; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(EXCERPT_SIGNOFF)/report.json $(EXCERPT_DIR)/no_ir/report.json
+	! $(EXCERPT_WRITE) --signoff $(EXCERPT_DIR)/no_ir --out $(EXCERPT_DIR)/no_ir/excerpt.txt --title "no ir" \
+	  > $(EXCERPT_DIR)/no_ir/run.log 2>&1
+	cat $(EXCERPT_DIR)/no_ir/run.log
+	grep -q "report.json has no check ir" $(EXCERPT_DIR)/no_ir/run.log
