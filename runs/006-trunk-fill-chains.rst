@@ -111,6 +111,19 @@ The hold slack fell by 14 ps and still passes. The flow's own final report reads
 -2.05 ns) on recovery paths from ``test_mode`` through the reset bypass multiplexers; its constraints
 leave ``test_mode`` free, while every sign-off mode holds it constant.
 
+Paths and clocks
+----------------
+
+``make excerpts`` on this layout and its first whole sign-off run wrote ``006-paths-and-clocks.txt``,
+with the worst setup and hold path of each mode and corner, each clock's arrival at its clock pins,
+the drop and worst node of each rail, the worst EM ratio per layer and the trunk widths. The worst
+setup path at the slow corner stays inside the reconstruction filter (``u_core.u_blk_sched.u_recon``,
+``decision_position`` to ``partial_imag[0][19]``, +0.656 ns). The worst hold path of the functional
+and BIST modes at the fast corner runs from the ``ring_sdi`` pad into ``u_core.u_cfg_ring``
+(+0.027 ns), and at the slow corner from ``u_core.u_mbist`` into the BIST address of ``u_wb_0``
+(+0.191 ns). Without derates, ``core_clk`` arrives at its 5,347 clock pins between 1.576 and
+1.935 ns at the slow corner (0.360 ns apart), earliest at the SRAM ``u_wb_0``.
+
 ``make handoff`` wrote the views of this layout, each corner's timing model in a session of its own with
 only that corner's Liberty loaded: ``mdm_valid`` leaves 4.85 ns after ``if_clk`` in the slow view,
 2.97 ns in the typical and 2.05 ns in the fast one, at the smallest load. The kit's extra DRC rules were

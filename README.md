@@ -99,6 +99,7 @@ floorplan checks, and ends with `N passed, M failed`.
 | `make place`, `make cts`, `make route`, `make gds` | layout stages, each saving its database |
 | `make signoff` | the whole sign-off and every own check |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC under `build/handoff/` |
+| `make excerpts` | worst paths per mode and corner, clock arrivals, supply drop, EM and trunk widths of a sign-off run, for its run record |
 | `make cases`, `make check-cases` | the reference model's test cases |
 
 The project needs the installed `signoff` command, the synthesis tool, the
