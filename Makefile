@@ -87,8 +87,14 @@ gds: $(NETLIST)
 	klayout -zz -rd source=$(FLOW_RESULTS)/6_sealed.gds -rd target=$(FLOW_RESULTS)/6_tiled.gds -r flow/gds_fill.py
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_GDS) -rd no_activ $(FLOW_RESULTS)/6_tiled.gds
 
-# hand-off views of the routed chip, each corner's timing model from a session of its own
+# hand-off views of the signed-off chip, each corner's timing model from a session of its own
 HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_SIGNOFF = $(BUILD)/signoff/full
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift bist
+SIGNOFF_CORNER_slow = slow_1p08V_125C
+SIGNOFF_CORNER_typ = typ_1p20V_25C
+SIGNOFF_CORNER_fast = fast_1p32V_m40C
 SRAM_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_$(1).lib)
 HANDOFF_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(call SRAM_LIBS,slow_1p08V_125C)
@@ -96,21 +102,59 @@ HANDOFF_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFO
   $(call SRAM_LIBS,typ_1p20V_25C)
 HANDOFF_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(call SRAM_LIBS,fast_1p32V_m55C)
-HANDOFF = HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef HANDOFF_SDC=constraints/func.sdc \
-  HANDOFF_DIR=$(HANDOFF_DIR) $(ROUTER) -exit -no_init -threads $(FLOW_THREADS) flow/handoff.tcl
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/inb_chip,.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+HANDOFF = HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SDC=constraints/func.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
+  $(ROUTER) -exit -no_init -threads $(THREADS) flow/handoff.tcl
 
-handoff: $(foreach corner,slow typ fast,$(HANDOFF_DIR)/inb_chip_$(corner).lib) $(HANDOFF_DIR)/inb_chip.lef
-	cp $(CHIP_GDS) $(HANDOFF_DIR)/inb_chip.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/inb_chip.spef
-	ls -l $(HANDOFF_DIR)
+.PHONY: handoff check-handoff check-handoff-fails
 
-$(HANDOFF_DIR)/inb_chip.lef: $(CHIP_GDS)
+handoff: $(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory check-handoff
+
+# the layout that sign-off judged, so the views wait for its run
+$(HANDOFF_DIR)/inb_chip.gds: $(CHIP_GDS) $(HANDOFF_SIGNOFF)/report.json
+	mkdir -p $(HANDOFF_DIR)
+	cp $(CHIP_GDS) $@
+
+$(HANDOFF_DIR)/inb_chip.lef $(HANDOFF_DIR)/inb_chip.v &: $(FLOW_RESULTS)/6_final.odb $(HANDOFF_SIGNOFF)/report.json flow/handoff.tcl
 	mkdir -p $(HANDOFF_DIR)
 	HANDOFF_CORNER= HANDOFF_LIBS="$(HANDOFF_LIBS_typ)" $(HANDOFF) > $(HANDOFF_DIR)/views.log 2>&1 || (tail $(HANDOFF_DIR)/views.log; false)
 
-$(HANDOFF_DIR)/inb_chip_%.lib: $(CHIP_GDS)
+$(HANDOFF_DIR)/inb_chip_%.spef: $(HANDOFF_SIGNOFF)/report.json
 	mkdir -p $(HANDOFF_DIR)
-	HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" $(HANDOFF) > $(HANDOFF_DIR)/$*.log 2>&1 || (tail $(HANDOFF_DIR)/$*.log; false)
+	cp $(HANDOFF_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$*).spef $@
+
+$(HANDOFF_DIR)/inb_chip_%.lib: $(HANDOFF_DIR)/inb_chip_%.spef $(FLOW_RESULTS)/6_final.odb flow/handoff.tcl constraints/func.sdc
+	HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SPEF=$< $(HANDOFF) > $(HANDOFF_DIR)/$*.log 2>&1 \
+	  || (tail $(HANDOFF_DIR)/$*.log; false)
+
+$(HANDOFF_DIR)/inb_chip_%.sdc: constraints/%.sdc constraints/clocks.sdc constraints/ports.sdc scripts/inline_sdc.tcl
+	mkdir -p $(HANDOFF_DIR)
+	tclsh scripts/inline_sdc.tcl $< $@
+
+# each view read back once, by the tools of chip integration, against the final DEF and the sign-off run
+HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --def $(FINAL_DEF) --signoff $(HANDOFF_SIGNOFF) --tech-lef $(TECH_LEF) \
+  --klayout-python $(KLAYOUT_PYTHON) $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(SIGNOFF_CORNER_$(corner)) '$(HANDOFF_LIBS_$(corner))')
+
+check-handoff:
+	$(HANDOFF_CHECK) --views $(HANDOFF_DIR) --out $(HANDOFF_DIR)/check
+
+# a LEF with smp_ready moved by 10 um must fail, and so must the slow corner's Liberty handed off as the fast one
+HANDOFF_BAD = $(BUILD)/handoff_bad
+check-handoff-fails:
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/pin $(HANDOFF_BAD)/corner
+	for view in $(notdir $(HANDOFF_VIEWS)); do \
+	  ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_BAD)/pin/$$view; ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_BAD)/corner/$$view; \
+	done
+	rm $(HANDOFF_BAD)/pin/inb_chip.lef $(HANDOFF_BAD)/corner/inb_chip_fast.lib
+	awk '/^  PIN smp_ready$$/ {pin = 1} /^  END smp_ready$$/ {pin = 0} pin && $$1 == "RECT" {$$3 += 10; $$5 += 10} {print}' \
+	  $(HANDOFF_DIR)/inb_chip.lef > $(HANDOFF_BAD)/pin/inb_chip.lef
+	cp $(HANDOFF_DIR)/inb_chip_slow.lib $(HANDOFF_BAD)/corner/inb_chip_fast.lib
+	! $(HANDOFF_CHECK) --views $(HANDOFF_BAD)/pin --only lef --out $(HANDOFF_BAD)/pin/check > $(HANDOFF_BAD)/pin.log 2>&1
+	grep "FAIL lef pin smp_ready" $(HANDOFF_BAD)/pin.log
+	! $(HANDOFF_CHECK) --views $(HANDOFF_BAD)/corner --only liberty --out $(HANDOFF_BAD)/corner/check > $(HANDOFF_BAD)/corner.log 2>&1
+	grep "FAIL liberty fast" $(HANDOFF_BAD)/corner.log
 
 # feed points for the sign-off's [power] table, from the final DEF
 supply-sources:

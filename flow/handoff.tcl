@@ -2,22 +2,58 @@ foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
 read_db $::env(HANDOFF_DB)
+set block [ord::get_db_block]
+set out $::env(HANDOFF_DIR)
 
-# A timing model counts the board's driving cell into every arc, so views leave it out
-if {$::env(HANDOFF_CORNER) ne ""} {
-  rename set_driving_cell board_driving_cell
-  proc set_driving_cell {args} {}
+# abstract and netlist
+if {$::env(HANDOFF_CORNER) eq ""} {
+  set topmetal2 [[ord::get_db_tech] findLayer TopMetal2]
+
+  # The grid gives VDD a pin on a piece of the core ring, and leaves one of its bond pads without a pin.
+  # The abstract takes its supply pins from the bond pads alone, because the chip is bonded only there.
+  set pads {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "bondpad_70x70"} {
+      continue
+    }
+    set net [[$inst findITerm pad] getNet]
+    if {[$net getSigType] in {POWER GROUND}} {
+      dict lappend pads [$net getName] [$inst getBBox]
+    }
+  }
+  dict for {name boxes} $pads {
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    foreach box $boxes {
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $topmetal2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $bpin setPlacementStatus FIRM
+    }
+    puts "abstract: $name on [llength $boxes] bond pads"
+  }
+  write_abstract_lef $out/inb_chip.lef
+
+  # physical cells carry no logic, so the netlist leaves them out
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[string match sg13g2_fill_* [$master getName]] || [string match sg13g2_Filler* [$master getName]]
+          || [$master getName] in {sg13g2_Corner sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $out/inb_chip.v
+  exit
 }
+
+# A timing model counts the board's driving cell into every arc, so the model leaves it out
+rename set_driving_cell board_driving_cell
+proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 source $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
-
-set out $::env(HANDOFF_DIR)
-if {$::env(HANDOFF_CORNER) eq ""} {
-  write_abstract_lef $out/inb_chip.lef
-  write_verilog $out/inb_chip.v
-  write_sdc $out/inb_chip.sdc
-} else {
-  write_timing_model -library_name inb_chip_$::env(HANDOFF_CORNER) $out/inb_chip_$::env(HANDOFF_CORNER).lib
-}
+write_timing_model -library_name inb_chip_$::env(HANDOFF_CORNER) $out/inb_chip_$::env(HANDOFF_CORNER).lib
