@@ -98,7 +98,7 @@ floorplan checks, and ends with `N passed, M failed`.
 | `make synth`, `make cells` | synthesis and the cell count |
 | `make place`, `make cts`, `make route`, `make gds` | layout stages, each saving its database |
 | `make signoff` | the whole sign-off and every own check |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC under `build/handoff/` |
+| `make handoff`, `make check-handoff` | GDS, LEF, netlist, Liberty and SPEF per corner and SDC per mode under `build/handoff/`, each read back and compared with the final DEF and the sign-off run |
 | `make cases`, `make check-cases` | the reference model's test cases |
 
 The project needs the installed `signoff` command, the synthesis tool, the
