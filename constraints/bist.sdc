@@ -4,6 +4,7 @@ set ring_period 100.0
 set core_setup_uncertainty 0.25
 set slow_setup_uncertainty 0.5
 source constraints/clocks.sdc
+source constraints/crossings.sdc
 
 # test_mode is low during memory BIST, so clock gates and reset synchronizers work normally
 set_case_analysis 0 [get_ports test_mode]

@@ -4,6 +4,7 @@ set ring_period 100.0
 set core_setup_uncertainty 0.25
 set slow_setup_uncertainty 0.5
 source constraints/clocks.sdc
+source constraints/crossings.sdc
 source constraints/ports.sdc
 
 # test_mode and scan_en stay free in layout, so that functional and shift paths are both repaired, and each is bounded to one core period
