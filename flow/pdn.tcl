@@ -34,7 +34,7 @@ puts [format "grid: ring %.2f um spaced %.2f, TopMetal1 %.2f, TopMetal2 %.2f eve
   $ring_width $ring_spacing $topmetal1_width $topmetal2_width $top_pitch $metal5_width $metal5_pitch]
 
 # core grid
-define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
   -core_offsets $::ring_offset -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring

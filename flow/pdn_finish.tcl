@@ -226,21 +226,6 @@ dict for {sbox strap} $narrow {
   odb::dbSBox_destroy $sbox
   odb::dbSBox_create $swire $topmetal2 $x0 $new_y0 $x1 $new_y1 STRIPE
 
-  # the grid's block pin on the strap follows it
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach pin_box [$bpin getBoxes] {
-        if {[$pin_box getTechLayer] eq $topmetal2 && [box_list $pin_box] eq $box} {
-          set status [$bpin getPlacementStatus]
-          odb::dbBPin_destroy $bpin
-          set bpin [odb::dbBPin_create $bterm]
-          odb::dbBox_create $bpin $topmetal2 $x0 $new_y0 $x1 $new_y1
-          $bpin setPlacementStatus $status
-          break
-        }
-      }
-    }
-  }
   foreach {via via_box} $vias {
     odb::dbSBox_destroy $via
     top_via $swire [list [lindex $via_box 0] $new_y0 [lindex $via_box 2] $new_y1]
