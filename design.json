@@ -62,6 +62,7 @@
   "bench": {
     "top": "inb_tb",
     "files": [
+      "tb/sram_fault.sv",
       "tb/inb_tb.sv"
     ],
     "inc": [],
@@ -80,7 +81,7 @@
       "+test=reset_ring",
       "+test=beats",
       "+test=commit",
-      "+test=bist",
+      "+test=bist +bist_fault=hist_4-read1-17+ers-read0-30+coef-read1-63+hist_6-address0-8",
       "+test=ring",
       "+test=burst"
     ]

@@ -1591,6 +1591,136 @@ module inb_tb;
     stream_wait(in_count * 60.0 + 200000.0, "after BIST");
     output_wait(300000.0, "after BIST");
     expect_all_output("after BIST");
+    bist_fault_cases();
+  endtask
+
+  // memory faults under BIST
+  // A case reads MACRO-KIND-BIT, such as hist_4-read1-17 (read data bit 17 of
+  // u_hist_4 stuck at 1) or hist_6-address0-8 (address bit 8 stuck at 0, so
+  // words 256 to 511 alias words 0 to 255). Cases are joined with '+'.
+  function automatic int macro_group(input string macro);
+    if (macro.len() == 6 && macro.substr(0, 4) == "hist_" && macro[5] >= "0" && macro[5] <= "7")
+      return macro[5] - "0";
+    case (macro)
+      "wb_0": return 0;
+      "wb_1": return 1;
+      "ers": return 2;
+      "coef": return 3;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic int fault_split(input string text, input byte mark, output string parts [$]);
+    int from;
+    parts.delete();
+    from = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == mark) begin
+        parts.push_back(text.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    return parts.size();
+  endfunction
+
+  task automatic bist_fault_case(input string spec);
+    string parts [$];
+    string macro;
+    int group;
+    int kind;
+    int index;
+    int width;
+    int depth;
+    real start;
+    real fail_at;
+    real done_at;
+
+    // decode
+    kind = -1;
+    group = -1;
+    if (fault_split(spec, "-", parts) == 3) begin
+      macro = parts[0];
+      group = macro_group(macro);
+      case (parts[1])
+        "read0": kind = sram_fault::READ_LOW;
+        "read1": kind = sram_fault::READ_HIGH;
+        "address0": kind = sram_fault::ADDRESS_LOW;
+        "address1": kind = sram_fault::ADDRESS_HIGH;
+        default: kind = -1;
+      endcase
+      index = parts[2].atoi();
+    end
+    width = macro == "coef" ? 64 : 32;
+    depth = macro == "coef" ? 6 : macro.substr(0, 4) == "hist_" ? 9 : 8;
+    if (group < 0 || kind < 0 || index < 0 || index >= (kind <= sram_fault::READ_HIGH ? width : depth)) begin
+      fail($sformatf("fault %s: not MACRO-KIND-BIT with a macro, kind and bit that exist", spec));
+      return;
+    end
+
+    // fault, then a fresh core
+    sram_fault::target = {"u_", macro, ".u_mem"};
+    sram_fault::kind = kind;
+    sram_fault::index = index;
+    sram_fault::active = 1'b1;
+    sram_fault::placed = 0;
+    sram_fault::serial++;
+    #1;
+    if (sram_fault::placed != 1) fail($sformatf("fault %s: placed in %0d macro models", spec, sram_fault::placed));
+    reset_pulse(1'b1, 1'b0, 1'b0);
+    core_cycles(64);
+
+    bist_mode = 1'b1;
+    bist_raised_at = $realtime;
+    bist_entered = 1'b1;
+    start = $realtime;
+    fail_at = -1.0;
+    while (bist_done !== 1'b1) begin
+      core_cycles(16);
+      if (fail_at < 0.0 && bist_fail === 1'b1) fail_at = $realtime;
+      if ($realtime - start > 3.0e6) begin
+        fail($sformatf("fault %s: bist_done did not rise within 3 ms", spec));
+        break;
+      end
+    end
+    done_at = $realtime;
+    if (bist_fail !== 1'b1) fail($sformatf("fault %s: bist_fail is %b with bist_done", spec, bist_fail));
+    ring_idle(SETTLE_RING);
+    read_status($sformatf("fault %s", spec));
+    note($sformatf("BIST fault %s: done %b fail %b group %0d, fail after %0.1f us, done after %0.1f us",
+                   spec, ring_image[1043], ring_image[1044], ring_image[1047:1045],
+                   fail_at < 0.0 ? -1.0 : (fail_at - start) / 1000.0, (done_at - start) / 1000.0));
+    if (ring_image[1044:1043] != 2'b11)
+      fail($sformatf("fault %s: ring readback shows bist_done %b bist_fail %b", spec, ring_image[1043], ring_image[1044]));
+    if (ring_image[1047:1045] != 3'(group))
+      fail($sformatf("fault %s: ring readback names group %0d, the fault is in group %0d", spec, ring_image[1047:1045], group));
+
+    // clear
+    bist_mode = 1'b0;
+    sram_fault::active = 1'b0;
+    sram_fault::serial++;
+    reset_pulse(1'b1, 1'b0, 1'b0);
+    bist_entered = 1'b0;
+    core_cycles(8);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      fail($sformatf("fault %s: bist_done %b bist_fail %b after core_rst_n", spec, bist_done, bist_fail));
+  endtask
+
+  task automatic bist_fault_cases();
+    string list;
+    string specs [$];
+    if (!$value$plusargs("bist_fault=%s", list)) return;
+    void'(fault_split(list, "+", specs));
+    foreach (specs[i]) bist_fault_case(specs[i]);
+  endtask
+
+  // faults alone, without traffic, for the slower simulations
+  task automatic test_bist_fault();
+    string list;
+    if (!$value$plusargs("bist_fault=%s", list)) fail("bist_fault run without +bist_fault=CASES");
+    // the status reads shift the case's configuration back in, so it must be known
+    load_case("fresh");
+    power_on();
+    bist_fault_cases();
   endtask
 
   // readback, capture with update, update while busy, and the status counters
@@ -1825,6 +1955,7 @@ module inb_tb;
       "beats": test_beats();
       "commit": test_commit();
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       "ring": test_ring();
       "burst": test_burst();
       default: fail($sformatf("unknown test %s", name));
