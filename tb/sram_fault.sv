@@ -27,8 +27,7 @@ module sram_fault_probe #(
   bit hit = 1'b0;
   int kind = sram_fault::READ_LOW;
   int index = 0;
-  logic [ADDR_WIDTH-1:0] address = '0;
-  bit address_held = 1'b0;
+  event changed;
 
   function automatic bit contains(input string text, input string part);
     for (int i = 0; i + part.len() <= text.len(); i++) begin
@@ -47,33 +46,24 @@ module sram_fault_probe #(
       sram_fault::placed++;
       $display("[%0.1f ns] fault %0d bit %0d in %s", $realtime, kind, index, name);
     end
+    -> changed;
   end
 
-  for (genvar b = 0; b < DATA_WIDTH; b++) begin : read_bit
-    always @(hit or kind or index) begin
-      if (hit && index == b && kind == sram_fault::READ_LOW) begin
-        force SRAM_1P_behavioral_bm_bist.dr_r[b] = 1'b0;
-      end else if (hit && index == b && kind == sram_fault::READ_HIGH) begin
-        force SRAM_1P_behavioral_bm_bist.dr_r[b] = 1'b1;
+  // a stuck read bit is written back into the read register after every read
+  always @(SRAM_1P_behavioral_bm_bist.dr_r or changed) begin
+    if (hit && kind == sram_fault::READ_LOW) SRAM_1P_behavioral_bm_bist.dr_r[index] = 1'b0;
+    if (hit && kind == sram_fault::READ_HIGH) SRAM_1P_behavioral_bm_bist.dr_r[index] = 1'b1;
+  end
+
+  for (genvar b = 0; b < ADDR_WIDTH; b++) begin : address_bit
+    always @(changed) begin
+      if (hit && index == b && kind == sram_fault::ADDRESS_LOW) begin
+        force SRAM_1P_behavioral_bm_bist.ADDR_MUX[b] = 1'b0;
+      end else if (hit && index == b && kind == sram_fault::ADDRESS_HIGH) begin
+        force SRAM_1P_behavioral_bm_bist.ADDR_MUX[b] = 1'b1;
       end else begin
-        release SRAM_1P_behavioral_bm_bist.dr_r[b];
+        release SRAM_1P_behavioral_bm_bist.ADDR_MUX[b];
       end
-    end
-  end
-
-  // The force is made again at every address change, because a forced
-  // expression did not follow the address in the chip's simulation.
-  always @(hit or kind or index or SRAM_1P_behavioral_bm_bist.A_BIST_EN or
-           SRAM_1P_behavioral_bm_bist.A_BIST_ADDR or SRAM_1P_behavioral_bm_bist.A_ADDR) begin
-    if (hit && (kind == sram_fault::ADDRESS_LOW || kind == sram_fault::ADDRESS_HIGH)) begin
-      address = SRAM_1P_behavioral_bm_bist.A_BIST_EN ? SRAM_1P_behavioral_bm_bist.A_BIST_ADDR
-                                                     : SRAM_1P_behavioral_bm_bist.A_ADDR;
-      address[index] = kind == sram_fault::ADDRESS_HIGH;
-      force SRAM_1P_behavioral_bm_bist.ADDR_MUX = address;
-      address_held = 1'b1;
-    end else if (address_held) begin
-      release SRAM_1P_behavioral_bm_bist.ADDR_MUX;
-      address_held = 1'b0;
     end
   end
 
