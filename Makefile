@@ -198,7 +198,7 @@ SIGNOFF_RUN = $(BUILD)/signoff/full
 FLOW_LOGS = $(wildcard $(FLOW_DIR)/logs/ihp-sg13g2/inb_chip/base/3_*.log)
 
 .PHONY: check-scan check-scan-fails check-xprop check-xprop-fails check-em check-em-fails \
-  check-tm2 check-tm2-fails check-trunk check-trunk-fails check-top-layer check-top-layer-fails check-bist-netlist check-bist-netlist-fails \
+  check-tm2 check-tm2-fails check-trunk check-trunk-fails check-top-layer check-top-layer-fails check-bist-netlist check-bist-netlist-fails check-bist-faults check-bist-faults-fails \
   check-peak-power check-peak-power-fails
 
 $(FINAL_NETLIST): $(FINAL_DB)
@@ -262,16 +262,26 @@ check-top-layer-fails:
 POWER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
+# memory faults of the testbench, each with the BIST group that must report it
+BIST_FAULTS = hist_4-read1-17=4 ers-read0-30=2 coef-read1-63=3 hist_6-address0-8=6
+BIST_NETLIST = $(PYTHON) scripts/check_bist_netlist.py $(FINAL_NETLIST) --simulate '$(SIMULATE)' \
+  --flop-models $(CHECK_CELL_MODELS) $(addprefix --model ,$(CHECK_MODELS))
+
 check-bist-netlist: $(FINAL_NETLIST)
-	$(PYTHON) scripts/check_bist_netlist.py $(FINAL_NETLIST) --simulate '$(SIMULATE)' \
-	  --flop-models $(CHECK_CELL_MODELS) $(addprefix --model ,$(CHECK_MODELS)) \
+	$(BIST_NETLIST) $(addprefix --fault ,$(BIST_FAULTS)) \
 	  --router '$(ROUTER) -exit -no_init -threads $(THREADS)' --database $(FINAL_DB) \
 	  --spef $(FLOW_RESULTS)/6_final.spef $(addprefix --lib ,$(POWER_LIBS)) --out $(CHECKS_DIR)/bist
 
+check-bist-faults: $(FINAL_NETLIST)
+	$(BIST_NETLIST) --faults-only $(addprefix --fault ,$(BIST_FAULTS)) --out $(CHECKS_DIR)/bist_faults
+
+# a stuck read bit in history macro 4 that is expected to pass must fail
+check-bist-faults-fails: $(FINAL_NETLIST)
+	! $(BIST_NETLIST) --faults-only --fault hist_4-read1-17=pass --out $(CHECKS_DIR)/bist_fault_pass
+
 # history macro 3 that never takes a BIST write must fail the run
 check-bist-netlist-fails: $(FINAL_NETLIST)
-	! $(PYTHON) scripts/check_bist_netlist.py $(FINAL_NETLIST) --simulate '$(SIMULATE)' \
-	  --flop-models $(CHECK_CELL_MODELS) $(addprefix --model ,$(CHECK_MODELS)) \
+	! $(BIST_NETLIST) \
 	  --tie '\u_core.u_hist_3.u_mem:A_BIST_WEN=1'"'"'b0' --out $(CHECKS_DIR)/bist_tied
 
 # peak workload at the slow corner, with the SRAMs priced per access, against the drop and EM of the sign-off run

@@ -35,8 +35,9 @@ section, a line it cannot read, a crash or a time-out) fails.
                                                                runs longer than 50 um
    ``check-trunk``          core clock trunk width             twice the layer's minimum width
    ``check-top-layer``      signal wiring above Metal5         none outside the pad cells and bond pads
-   ``check-bist-netlist``   memory BIST on the final netlist   BENCH PASS, BIST power at most 1.25 times
-                                                               the workload's
+   ``check-bist-netlist``   memory BIST on the final netlist   BENCH PASS without faults, each fault
+                                                               reported in its own group, BIST power at
+                                                               most 1.25 times the workload's
    ``check-peak-power``     peak-workload power, slow corner   scaled drop at most 1.6% of 1.08 V, scaled
                                                                EM ratio at most 1
    ======================== ================================== ===========================================
@@ -198,6 +199,34 @@ design review record. Both figures are estimates, because they rest on short
 windows and on the SRAMs' typical power tables. ``make
 check-bist-netlist-fails`` ties the BIST write enable of ``u_hist_3`` low in
 a copy of the netlist.
+
+The same check runs the testbench's ``bist_fault`` run once for each memory
+fault below, without traffic. ``tb/sram_fault.sv`` binds a probe into every
+SRAM model. The probe of the named macro holds one bit of the model's read
+register at its stuck value, writing it back after every read, or forces one
+bit of the model's address. The probe finds its macro by the instance
+name, which holds ``u_hist_4.u_mem`` in the RTL and in the netlists alike.
+Each run must show ``bist_done`` and ``bist_fail`` set, name the group of the
+faulty macro in the ring status, and end with BENCH PASS. The testbench
+derives the expected group from the macro's name, and the check compares the
+status that the run prints with the group in the table below.
+
+.. table:: Memory faults under BIST
+
+   ======================= ============================================ =====
+   case                    fault                                        group
+   ======================= ============================================ =====
+   ``hist_4-read1-17``     read data bit 17 of ``u_hist_4`` stuck at 1  4
+   ``ers-read0-30``        read data bit 30 of ``u_ers`` stuck at 0     2
+   ``coef-read1-63``       read data bit 63 of ``u_coef`` stuck at 1    3
+   ``hist_6-address0-8``   address bit 8 of ``u_hist_6`` stuck at 0, so 6
+                           words 256 to 511 alias words 0 to 255
+   ======================= ============================================ =====
+
+The RTL bench runs the same four cases at the end of its ``bist`` run.
+``make check-bist-faults`` runs the fault cases alone, and ``make
+check-bist-faults-fails`` expects a passing BIST from ``hist_4-read1-17``,
+which must fail.
 
 Peak-workload power
 -------------------

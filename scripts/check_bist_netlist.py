@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Memory BIST on the final netlist, and its power beside the workload's from the same netlist."""
+"""Memory BIST on the final netlist, without and with memory faults, and its power beside the workload's."""
 import argparse
 import re
 import sys
@@ -15,7 +15,7 @@ parser.add_argument("netlist")
 parser.add_argument("--simulate", required=True, help="command; {files} and {top} are filled in")
 parser.add_argument("--flop-models", required=True)
 parser.add_argument("--model", action="append", default=[])
-parser.add_argument("--bench", action="append", default=["tb/inb_tb.sv", "tb/power_window.sv"])
+parser.add_argument("--bench", action="append", default=["tb/sram_fault.sv", "tb/inb_tb.sv", "tb/power_window.sv"])
 parser.add_argument("--period-ns", default="8.474")
 parser.add_argument("--router", help="router command for the power report; without it no power is reported")
 parser.add_argument("--database")
@@ -26,6 +26,9 @@ parser.add_argument("--bist-window", default="20000:20000", help="FROM:LENGTH in
 parser.add_argument("--workload-window", default="1200000:10000", help="FROM:LENGTH in ns of the workload run")
 parser.add_argument("--headroom", type=float, default=1.25, help="BIST power over workload power allowed")
 parser.add_argument("--tie", metavar="INSTANCE:PIN=VALUE", help="tie one pin in a copy of the netlist")
+parser.add_argument("--fault", action="append", default=[], metavar="CASE=GROUP",
+                    help="a memory fault of the bench (hist_4-read1-17) and the group it must fail, or pass")
+parser.add_argument("--faults-only", action="store_true", help="run the fault cases alone")
 parser.add_argument("--out", default="build/checks/bist")
 parser.add_argument("--timeout", type=int, default=1800)
 args = parser.parse_args()
@@ -54,6 +57,36 @@ def bench_run(name, plusargs, window):
         failed.append(f"{name} run did not pass on the netlist, see {log_path}")
     window = re.search(r"^WINDOW (\S+) (\S+)$", log, re.M)
     return passed, vcd, window
+
+
+def fault_run(case, expected):
+    """A fault case alone, judged by the bench and again by the status that it prints."""
+    name = f"fault_{case}"
+    bench = [Path(path) for path in args.bench if Path(path).name != "power_window.sv"]
+    words = ["+test=bist_fault", f"+bist_fault={case}", f"+period_ns={args.period_ns}"]
+    status, log, log_path, seconds = simulation.run(args.simulate, models + [stubs, netlist] + bench, "inb_tb",
+                                                    words, out, name, args.timeout)
+    lines = [line for line in log.splitlines() if line.strip() and not line.startswith("- ")]
+    placed = re.findall(r"^\[[^]]*\] fault \d+ bit \d+ in (.+)$", log, re.M)
+    result = re.search(rf"^\[[^]]*\] BIST fault {re.escape(case)}: done (\S) fail (\S) group (\d+)", log, re.M)
+    for line in placed[:1] + ([result.group(0)] if result else []) + re.findall(r"^BENCH FAIL.*$", log, re.M)[:3]:
+        print(f"check-bist-netlist: {name}: {line}")
+    print(f"check-bist-netlist: {name}: {seconds:.0f} s, log {log_path}")
+    if len(placed) != 1:
+        failed.append(f"{case}: the fault was placed in {len(placed)} macro models, see {log_path}")
+    if not result:
+        failed.append(f"{case}: the run printed no BIST result, see {log_path}")
+        return
+    done, fail_bit, group = result.group(1), result.group(2), int(result.group(3))
+    if expected == "pass":
+        if (done, fail_bit) != ("1", "0"):
+            failed.append(f"{case}: expected a passing BIST, read done {done} fail {fail_bit} group {group}")
+    elif (done, fail_bit, group) != ("1", "1", int(expected)):
+        failed.append(f"{case}: expected a failing BIST in group {expected}, read done {done} fail {fail_bit} "
+                      f"group {group}")
+    passed = status == 0 and lines and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in log
+    if not passed:
+        failed.append(f"{case}: the bench did not pass on the netlist, see {log_path}")
 
 
 def vcd_steps(vcd, window):
@@ -110,9 +143,18 @@ try:
     stubs, _ = simulation.stub_models(text, simulation.module_names(models), out / "models", PHYSICAL)
     files = models + [stubs, netlist] + [Path(path) for path in args.bench]
 
-    bist_passed, bist_vcd, bist_window = bench_run("bist", ["+test=bist", "+window_after_bist"],
-                                                   args.bist_window)
-    if args.router:
+    for entry in args.fault:
+        case, _, expected = entry.partition("=")
+        if not re.fullmatch(r"[0-7]|pass", expected):
+            raise simulation.CannotRun(f"--fault {entry}: the expectation is a group from 0 to 7, or pass")
+        fault_run(case, expected)
+    if args.faults_only:
+        if not args.fault:
+            raise simulation.CannotRun("--faults-only without a --fault")
+    else:
+        bist_passed, bist_vcd, bist_window = bench_run("bist", ["+test=bist", "+window_after_bist"],
+                                                       args.bist_window)
+    if args.router and not args.faults_only:
         workload_passed, workload_vcd, workload_window = bench_run("workload", ["+test=workload"],
                                                                    args.workload_window)
         for name, window in (("bist", bist_window), ("workload", workload_window)):
