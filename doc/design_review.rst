@@ -5,7 +5,10 @@ The plan was reviewed against the requirements by reviewers who had no part in
 it, working concrete cases through it (R1 to R12). A second reading of the
 plan added cases S1 to S5, and a review of the later change in size and
 floorplan (a 45,000-cell netlist in a 1,848 um core instead of 31,000 cells in
-1,640 um) added C1 to C6. Each row gives the failing case, its severity, the
+1,640 um) added C1 to C6. A reading of the landed design at layout run 006
+added F1 to F4, and an independent review of the repair of case S1, who saw
+only the requirements, the specification and the change, added S1-R1 to
+S1-R7. Each row gives the failing case, its severity, the
 fix or the reason for none, the test or run that covers it, and whether that
 test passes at the commit named in the README.
 
@@ -157,3 +160,27 @@ test passes at the commit named in the README.
      - Figures restated from the four-tap runs in the run records.
      - ``runs/README.rst``.
      - done
+   * - F1
+     - high
+     - Every memory BIST run passed and none injected a fault, so a BIST whose comparator never fired would pass too; the sign-off's BIST-mismatch mutant survived.
+     - A testbench probe bound into the kit's SRAM model holds one read-data bit or one address bit of a named macro: a read bit stuck at 1 in ``u_hist_4``, at 0 in ``u_ers`` and at 1 in ``u_coef``, and address bit 8 of ``u_hist_6`` stuck at 0. Each must raise ``bist_fail`` and ``bist_done`` and name its group (4, 2, 3, 6) in the ring status.
+     - ``make bist-faults`` on the RTL and ``make check-bist-netlist`` on the final netlist, each beside the fault-free run; ``make bist-faults-fails`` shows that the fault runs catch the mismatch stuck at 0. The sign-off's bench may not reach inside the design, so its mutant 7 still survives there. Only four of the 24 comparator checks (12 macros, read 0 and read 1) have a fault case.
+     - passes
+   * - F2
+     - medium
+     - Shift mode read the crossing exceptions, so hold was never timed through the lockup latches where chain 1 changes clock, though the tester pulses all three scan clocks from one edge.
+     - The crossing exceptions moved to ``constraints/crossings.sdc``, read by func, bist and the flow. Shift times its three clocks as one set, with hold untimed only into the core and from the core to the ring, which no chain crosses and where no crossing is sampled while ``scan_en`` is high.
+     - Sign-off slack on run 006 with these constraints (``runs/shift-hold-flow-modes.rst``): lockup-latch hold +0.178 ns at the fast corner, setup over +17 ns; the whole sign-off of run 007.
+     - passes
+   * - F3
+     - low
+     - ``constraints/flow.sdc`` left ``test_mode`` free, so the flow's final report timed recovery and max-delay paths from ``test_mode`` through the reset bypass (-0.95 and -0.82 ns) that no mode has.
+     - The flow holds ``test_mode`` low, as func and bist do; ``scan_en`` stays free so that shift paths are repaired.
+     - Flow on the run-006 netlist: the ``test_mode`` paths are gone. The final report still misses on pad paths (``bist_fail`` -1.41 ns, ``scan_en`` -0.40 ns), because the flow's own extraction puts about 1.5 pF on each pad cell's ``pad`` pin where sign-off has the pin's 0.22 pF; sign-off meets those paths.
+     - open
+   * - F4
+     - low
+     - Run records gave slack figures but not the paths, so the margin could not be judged from them.
+     - ``make excerpts`` writes the worst setup and hold path of each mode and corner with the units and clocks it crosses, each clock's insertion and skew from a timing session per corner, the drop of each rail with its place, the worst EM ratio per layer and the trunk widths.
+     - ``runs/006-paths-and-clocks.txt`` and ``runs/007-paths-and-clocks.txt``; ``make excerpts-fails``.
+     - passes

@@ -353,7 +353,8 @@ Clocks
    ============ =========== ==================== ====================================
 
 The clocks are mutually asynchronous. In scan shift mode each is driven from
-its own pin at 25 MHz. Memory BIST runs on ``core_clk`` at 118 MHz.
+its own pin at 25 MHz, and the tester pulses all three from one timing edge,
+so shift mode times them as one synchronous set. Memory BIST runs on ``core_clk`` at 118 MHz.
 Unit clock gates are ``sg13g2_slgcp_1`` cells behind ``inb_clock_gate``, forced
 on by ``test_mode``. The core clock trunk from its pad to the first branch is
 routed at twice minimum width.
@@ -468,10 +469,10 @@ Floorplan
 The square core is sized so that standard cells and macros fill 52% of it at
 the end of the flow. The synthesized cell area grows by a factor measured in
 earlier runs (1.23, from scan flops, clock trees and repair), and the twelve
-macros add 836,714 um2. With ``EQ_TAPS`` = 4 the core is 1,848.00 um on a side
+macros add 836,714 um2. With ``EQ_TAPS`` = 4 the core is 1,849.92 um on a side
 and the die, with the 9.0 um core ring, a 20 um gap to the pads, 180 um pads
-and the seal-ring margin, is 2,589.12 um square, an outline of 6,703,542 um2.
-The pad row between corners is then 1,949.12 um, room for 24 pads of 80 um on
+and the seal-ring margin, is 2,591.04 um square, an outline of 6,713,488 um2, inside the limit of
+6,745,000 um2. The pad row between corners is then 1,951.04 um, room for 24 pads of 80 um on
 a side; the busiest side holds 20. The derivation of the supply grid and the layout
 figures of each run are in the run records.
 
