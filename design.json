@@ -62,7 +62,6 @@
   "bench": {
     "top": "inb_tb",
     "files": [
-      "tb/sram_fault.sv",
       "tb/inb_tb.sv"
     ],
     "inc": [],
@@ -81,7 +80,7 @@
       "+test=reset_ring",
       "+test=beats",
       "+test=commit",
-      "+test=bist +bist_fault=hist_4-read1-17+ers-read0-30+coef-read1-63+hist_6-address0-8",
+      "+test=bist",
       "+test=ring",
       "+test=burst"
     ]

@@ -1595,6 +1595,10 @@ module inb_tb;
   endtask
 
   // memory faults under BIST
+  // The cases need the fault probe of tb/sram_fault.sv, which defines
+  // SRAM_FAULT_PROBE and must come first in the file list. Without it the
+  // cases are not built, and a run that asks for them fails.
+`ifdef SRAM_FAULT_PROBE
   // A case reads MACRO-KIND-BIT, such as hist_4-read1-17 (read data bit 17 of
   // u_hist_4 stuck at 1) or hist_6-address0-8 (address bit 8 stuck at 0, so
   // words 256 to 511 alias words 0 to 255). Cases are joined with '+'.
@@ -1712,6 +1716,13 @@ module inb_tb;
     void'(fault_split(list, "+", specs));
     foreach (specs[i]) bist_fault_case(specs[i]);
   endtask
+`else
+  task automatic bist_fault_cases();
+    string list;
+    if ($value$plusargs("bist_fault=%s", list))
+      fail($sformatf("faults %s asked for, but the testbench was built without tb/sram_fault.sv", list));
+  endtask
+`endif
 
   // faults alone, without traffic, for the slower simulations
   task automatic test_bist_fault();

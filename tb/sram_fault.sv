@@ -1,3 +1,6 @@
+// tb/inb_tb.sv builds its fault cases only where this file comes before it
+`define SRAM_FAULT_PROBE
+
 package sram_fault;
 
   localparam int READ_LOW = 0;
