@@ -201,11 +201,12 @@ include tools/bench.mk
 .PHONY: bench bench-fails
 
 # the pad models drive their pad pin, which Verilator reports as an assignment to an input
+BENCH_BUILD = verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \
+  -Wno-SPECIFYIGN -Wno-TIMESCALEMOD +define+FUNCTIONAL --top-module inb_tb -o inb_tb
+
 $(BENCH_BIN): $(RTL_FILES) $(BENCH_FILES) $(DESIGN_JSON)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \
-	  -Wno-SPECIFYIGN -Wno-TIMESCALEMOD +define+FUNCTIONAL --top-module inb_tb \
-	  --Mdir $(BENCH_DIR)/obj -o inb_tb $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) \
+	$(BENCH_BUILD) --Mdir $(BENCH_DIR)/obj $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) \
 	  > $(BENCH_DIR)/build.log 2>&1 || (grep %Error $(BENCH_DIR)/build.log | head -20; false)
 
 bench: $(BENCH_BIN)
@@ -223,6 +224,60 @@ bench-fails: $(BENCH_BIN)
 	  $(BENCH_DIR)/bad/workload/out.hex
 	! sh tb/bench_run.sh $(BENCH_DIR)/bad/workload.log $(BENCH_BIN) +test=workload \
 	  +cases=$(BENCH_DIR)/bad +period_ns=$(CORE_PERIOD)
+
+# memory faults under BIST
+# The fault probe is bound into the SRAM models, so these runs have a testbench
+# build of their own and stay out of the design's bench, which keeps to the pins.
+BIST_FAULTS = hist_4-read1-17=4 ers-read0-30=2 coef-read1-63=3 hist_6-address0-8=6
+BIST_FAULT_CASES = $(foreach fault,$(BIST_FAULTS),$(firstword $(subst =, ,$(fault))))
+FAULT_DIR = $(BUILD)/bench_faults
+FAULT_BIN = $(FAULT_DIR)/obj/inb_tb
+FAULT_FILES = tb/sram_fault.sv $(BENCH_FILES)
+
+.PHONY: bist-faults bist-faults-fails
+
+$(FAULT_BIN): $(RTL_FILES) $(FAULT_FILES) $(DESIGN_JSON)
+	mkdir -p $(FAULT_DIR)
+	$(BENCH_BUILD) --Mdir $(FAULT_DIR)/obj $(RTL_FILES) $(SIM_MODELS) $(FAULT_FILES) \
+	  > $(FAULT_DIR)/build.log 2>&1 || (grep %Error $(FAULT_DIR)/build.log | head -20; false)
+
+bist-faults: $(FAULT_BIN)
+	@failed=0; for run in +test=bist $(foreach case,$(BIST_FAULT_CASES),+test=bist_fault,+bist_fault=$(case)); do \
+	  sh tb/bench_run.sh $(FAULT_DIR)/$$run.log $(FAULT_BIN) $$(echo $$run | tr ',' ' ') \
+	    +period_ns=$(CORE_PERIOD) || failed=1; \
+	done; exit $$failed
+
+# The comparator of the history groups never flags a read of the first pass
+# (mbist.sv line 228, the design sign-off's mutant 7). The fault-free run must
+# still pass, the hist_4 case must fail, and the cases whose fault the second
+# pass or another group's comparator finds must still pass.
+MUTANT_DIR = $(BUILD)/bench_mutant
+MUTANT_BIN = $(MUTANT_DIR)/obj/inb_tb
+MUTANT_RTL = $(patsubst rtl/mbist.sv,$(MUTANT_DIR)/mbist.sv,$(RTL_FILES))
+MUTANT_FAIL_CASES = hist_4-read1-17
+MUTANT_PASS_CASES = $(filter-out $(MUTANT_FAIL_CASES),$(BIST_FAULT_CASES))
+
+$(MUTANT_DIR)/mbist.sv: rtl/mbist.sv
+	mkdir -p $(MUTANT_DIR)
+	sed '228s/: |hist_dout\[32\*i +: 32\];/: 1'"'"'b0;/' rtl/mbist.sv > $@
+	test "$$(diff rtl/mbist.sv $@ | grep -c '^>')" = 1 || (echo "mbist.sv line 228 no longer holds the comparator"; rm $@; false)
+
+$(MUTANT_BIN): $(MUTANT_RTL) $(FAULT_FILES) $(DESIGN_JSON)
+	$(BENCH_BUILD) --Mdir $(MUTANT_DIR)/obj $(MUTANT_RTL) $(SIM_MODELS) $(FAULT_FILES) \
+	  > $(MUTANT_DIR)/build.log 2>&1 || (grep %Error $(MUTANT_DIR)/build.log | head -20; false)
+
+bist-faults-fails: $(MUTANT_BIN)
+	@diff rtl/mbist.sv $(MUTANT_DIR)/mbist.sv | grep '^[<>]'
+	@failed=0; \
+	for run in +test=bist $(foreach case,$(MUTANT_PASS_CASES),+test=bist_fault,+bist_fault=$(case)); do \
+	  sh tb/bench_run.sh $(MUTANT_DIR)/$$run.log $(MUTANT_BIN) $$(echo $$run | tr ',' ' ') \
+	    +period_ns=$(CORE_PERIOD) || failed=1; \
+	done; \
+	for case in $(MUTANT_FAIL_CASES); do \
+	  if sh tb/bench_run.sh $(MUTANT_DIR)/+test=bist_fault,+bist_fault=$$case.log $(MUTANT_BIN) +test=bist_fault \
+	    +bist_fault=$$case +period_ns=$(CORE_PERIOD); then echo "     $$case passed, so the mutant was not caught"; failed=1; \
+	  else echo "     $$case failed as it must"; fi; \
+	done; exit $$failed
 
 # own sign-off checks
 include tools/checks.mk
@@ -306,8 +361,6 @@ check-top-layer-fails:
 POWER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
-# memory faults of the testbench, each with the BIST group that must report it
-BIST_FAULTS = hist_4-read1-17=4 ers-read0-30=2 coef-read1-63=3 hist_6-address0-8=6
 BIST_NETLIST = $(PYTHON) scripts/check_bist_netlist.py $(FINAL_NETLIST) --simulate '$(SIMULATE)' \
   --flop-models $(CHECK_CELL_MODELS) $(addprefix --model ,$(CHECK_MODELS))
 
