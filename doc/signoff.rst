@@ -213,20 +213,38 @@ status that the run prints with the group in the table below.
 
 .. table:: Memory faults under BIST
 
-   ======================= ============================================ =====
-   case                    fault                                        group
-   ======================= ============================================ =====
-   ``hist_4-read1-17``     read data bit 17 of ``u_hist_4`` stuck at 1  4
-   ``ers-read0-30``        read data bit 30 of ``u_ers`` stuck at 0     2
-   ``coef-read1-63``       read data bit 63 of ``u_coef`` stuck at 1    3
-   ``hist_6-address0-8``   address bit 8 of ``u_hist_6`` stuck at 0, so 6
+   ======================= ============================================ ===== ===================
+   case                    fault                                        group with mutant 7
+   ======================= ============================================ ===== ===================
+   ``hist_4-read1-17``     read data bit 17 of ``u_hist_4`` stuck at 1  4     run fails
+   ``ers-read0-30``        read data bit 30 of ``u_ers`` stuck at 0     2     run passes
+   ``coef-read1-63``       read data bit 63 of ``u_coef`` stuck at 1    3     run passes
+   ``hist_6-address0-8``   address bit 8 of ``u_hist_6`` stuck at 0, so 6     run passes
                            words 256 to 511 alias words 0 to 255
-   ======================= ============================================ =====
+   ======================= ============================================ ===== ===================
 
-The RTL bench runs the same four cases at the end of its ``bist`` run.
-``make check-bist-faults`` runs the fault cases alone, and ``make
+The probe reaches inside the design, which the sign-off's testbench must not
+do, so ``tb/sram_fault.sv`` is not among the bench files of ``design.json``.
+The testbench builds its fault cases only when that file is compiled ahead of
+it, and a run that asks for faults without it fails. ``make bist-faults``
+builds the testbench with the probe in a folder of its own
+(``build/bench_faults``) and runs the fault-free ``bist`` run and one
+``bist_fault`` run for each case on the RTL. ``make check-bist-faults`` runs
+the fault cases alone on the final netlist, and ``make
 check-bist-faults-fails`` expects a passing BIST from ``hist_4-read1-17``,
 which must fail.
+
+Mutant 7 of the sign-off's draw holds the first-pass comparator of the
+history groups at 0 (``|hist_dout`` in ``rtl/mbist.sv``, line 228). It
+survives the sign-off's mutants check, because no pin-level run gives a
+history macro a bit that reads 1 where 0 was written, and the sign-off's
+bench may not reach inside the design to make one. ``make bist-faults-fails``
+applies the same change to a copy of ``rtl/mbist.sv`` in
+``build/bench_mutant`` and builds the fault testbench on it. The fault-free
+``bist`` run must still pass and the ``hist_4-read1-17`` run must fail,
+so it is the fault run that catches the mutation. The other three cases
+must still pass, as the last column shows, because their faults are found by
+the second pass or by the comparator of another group.
 
 Peak-workload power
 -------------------
