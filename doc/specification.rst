@@ -56,7 +56,8 @@ samples, one sample per core cycle:
    the 16 context words that the channel's previous block left in the other
    half, while the detector pipeline drains.
 #. Passes 1 to ``ITER`` read one working buffer and the erasure map, equalize,
-   slice and reconstruct. Pass 1 reads A and writes B, pass 2 reads B and
+   slice and reconstruct. Every pass but the last also repairs the context
+   samples that the next pass reads. Pass 1 reads A and writes B, pass 2 reads B and
    writes A. The last pass writes no working buffer. Instead it writes the 128
    soft symbols into words 0 to 127 of the block's history half and the
    context into words 240 to 255.
@@ -202,9 +203,9 @@ Reconstruction
 ~~~~~~~~~~~~~~
 
 The decision of symbol ``k`` stands at sample position ``m = 2k+1-D``. Let
-``L(m)`` be the complex level of the decision at position ``m`` for ``-3 <= k
+``L(m)`` be the complex level of the decision at position ``m`` for ``-4 <= k
 <= 127``, the context's decisions for ``k < 0``, and zero at every other
-position. For every sample ``n`` from 0 to 255::
+position. For every sample ``n`` from ``-D`` to 255::
 
    sumI = sum over i = 0..7 of  hI_i * LI(n-i) - hQ_i * LQ(n-i)
    sumQ = sum over i = 0..7 of  hI_i * LQ(n-i) + hQ_i * LI(n-i)
@@ -212,13 +213,44 @@ position. For every sample ``n`` from 0 to 255::
    out[n] = r[n] if b[n] else x[n]
 
 The decisions come from the same pass. A sample can be written back once the
-decision at position ``n`` is known, ``D`` samples after it was read. For
-``n > 255 - D`` the positions past symbol 127 count as zero, so the last
-``D`` samples of a block are reconstructed from fewer decisions. This is
-listed as an open point in the design review record.
+decision at position ``n`` is known, ``D`` samples after it was read.
 
-Passes 1 and 2 (when they are not the last) write ``out[n]`` to the other
-working buffer at word ``n``. The erasure map is not changed after pass 0.
+Samples ``-D`` to ``-1`` are the previous block's last ``D`` samples, held in
+the context. Their decisions at positions up to ``-D-1`` are the context's
+(symbols 124 to 127 of the previous block's last pass), and those at positions
+``-D+1`` to ``-1`` are this pass's first symbols, so every one of them is
+reconstructed from the full set of eight positions. Passes 1 and 2 (when they
+are not the last) write ``out[-D..-1]`` back into the context samples ``-D``
+to ``-1``, and the next pass equalizes with that repaired context. The last
+pass writes no repaired context samples: it leaves the context of the next
+block instead (Context).
+
+Samples ``n > 255 - D`` of a block have decisions past symbol 127 only in the
+next block of the channel, so each pass of this block reconstructs them from
+the positions up to ``255 - D`` and counts the rest as zero. The block's own
+symbols whose windows reach those samples are computed from that partial
+repair, since they leave before the next block arrives. The next block, whose
+first symbols hold the missing decisions, reconstructs the samples again in
+each of its passes, so its passes 2 and 3 equalize with them fully repaired.
+Its pass 1 equalizes with the repair that the previous block's last pass
+left, since no decision of the new block exists before pass 1. Over the
+bench's workload the repair changes the decisions as given in the table below.
+
+Passes 1 and 2 (when they are not the last) write ``out[n]`` for ``n`` from 0
+to 255 to the other working buffer at word ``n``. The erasure map is not
+changed after pass 0.
+
+.. table:: Effect of the context repair on the bench's workload
+
+   ==================================== ==================================
+   figure (``model/context_effect.py``)  with the repair against without
+   ==================================== ==================================
+   blocks processed                     24 (eight channels, three each)
+   decisions                            3,072
+   decisions that differ                2, both of symbol 0 of a block
+   soft symbols that differ             10
+   blocks with a differing decision     2
+   ==================================== ==================================
 
 Context
 ~~~~~~~
@@ -233,23 +265,25 @@ The last pass leaves the context for the channel's next block in words 240 to
    ========= ===================================================================
    240 + i   ``out[242+i]`` of the last pass, in working-buffer format, i = 0..13
    254       ``[13:0]`` blanked bits ``b[242..255]``, bit ``i`` for sample ``242+i``
-   255       level codes of symbols 125, 126, 127 of the last pass: ``[1:0]`` I and
+   255       level codes of symbols 124 to 127 of the last pass: ``[1:0]`` I and
              ``[3:2]`` Q of symbol 125, ``[5:4]`` I and ``[7:6]`` Q of symbol 126,
-             ``[9:8]`` I and ``[11:10]`` Q of symbol 127
+             ``[9:8]`` I and ``[11:10]`` Q of symbol 127, ``[13:12]`` I and
+             ``[15:14]`` Q of symbol 124
    ========= ===================================================================
 
 The next block of the channel reads these words in its setup from the other
-half. Context sample ``-14+i`` is word ``240+i``, and decisions ``k = -3,
--2, -1`` are symbols 125, 126 and 127. Every pass of the block starts from the
-same context. When the channel has no valid context (after ``core_rst_n``,
+half. Context sample ``-14+i`` is word ``240+i``, and decisions ``k = -4, -3,
+-2, -1`` are symbols 124, 125, 126 and 127. Pass 1 starts from the context as
+read; each later pass starts from it with samples ``-D`` to ``-1`` as the
+pass before repaired them (Reconstruction). When the channel has no valid context (after ``core_rst_n``,
 after a dropped block, or for its first block) no words are read and all
-context samples and blanked bits count as zero. The three context decisions
+context samples and blanked bits count as zero. The four context decisions
 count as level zero, which no level code expresses, so the engine passes a
 context-valid flag to the reconstruction.
 
 With windows that end at sample ``2k+1``, only context samples -6 to -1 reach
 an output for 8 taps, and a context decision matters only while its position
-lies within eight samples of sample 0. The context keeps 14 samples so that
+lies within eight samples of sample ``-D``. The context keeps 14 samples so that
 its layout does not depend on ``EQ_TAPS`` or ``D``.
 
 Block order, halves and history arbitration
@@ -312,6 +346,11 @@ so the engine keeps 25% in hand at the budget. The figure ``block_cycles`` is
 measured at the modem port: the longest interval between the first beats of
 consecutive blocks while blocks wait back to back, or the whole latency of a
 block that waited for no other, whichever is larger.
+
+The repair of context samples ``-D`` to ``-1`` takes no cycle of its own:
+they enter the alignment line at the start of the pass, ahead of sample 0,
+and leave the reconstruction in the cycles before sample 0 does, into the
+context registers rather than a working buffer.
 
 A sample's trip from working-buffer read to write-back takes at most 20
 cycles: macro access and output register 2, alignment up to ``D`` 7,

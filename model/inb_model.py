@@ -69,12 +69,16 @@ def unpack_coefficients(words):
     return w, h
 
 
+# decisions k = -4 to -1 that a block keeps from the channel's previous block
+CONTEXT_DECISIONS = 4
+
+
 # an invalid context has zero decisions, which no level code can express
 class Context:
     def __init__(self, samples=None, bits=None, levels=None):
         self.samples = samples or [(0, 0)] * CONTEXT
         self.bits = bits or [0] * CONTEXT
-        self.levels = levels or [(0, 0)] * 3
+        self.levels = levels or [(0, 0)] * CONTEXT_DECISIONS
 
 
 # detector and blanker
@@ -158,14 +162,18 @@ def reconstruct(h, levels):
     return sat(sum_i >> 2, 16), sat(sum_q >> 2, 16)
 
 
-def equalizer_pass(config, w, h, taps, context, x, blanked):
-    """One of passes 1 to 3; returns symbols (rel, sI, sQ), decisions and out[]."""
+def equalizer_pass(config, w, h, taps, context, x, blanked, repair=True):
+    """One of passes 1 to 3; returns symbols (rel, sI, sQ), decisions, out[] and
+    the context for the next pass, whose samples -D to -1 are reconstructed again
+    from this pass's first decisions.  With repair False the pass behaves as the
+    design did before that repair: three context decisions, context unchanged."""
     xs = context.samples + x
     bs = context.bits + blanked
     delay = config.delay
     positions = {}
 
-    for k, level in zip((-3, -2, -1), context.levels):
+    context_levels = context.levels if repair else [(0, 0)] + context.levels[1:]
+    for k, level in zip(range(-CONTEXT_DECISIONS, 0), context_levels):
         positions[2 * k + 1 - delay] = level
 
     symbols = []
@@ -181,21 +189,26 @@ def equalizer_pass(config, w, h, taps, context, x, blanked):
         rel = int(any(bs[last - j] for j in range(taps)))
         symbols.append((rel, sat(y_i >> config.soft_shift, 10), sat(y_q >> config.soft_shift, 10)))
 
-    out = []
-    for n in range(BLOCK):
-        if blanked[n]:
-            history = [positions.get(n - i, (0, 0)) for i in range(RECON_TAPS)]
-            out.append(reconstruct(h, history))
-        else:
-            out.append(x[n])
-    return symbols, levels, out
+    def repaired(n):
+        history = [positions.get(n - i, (0, 0)) for i in range(RECON_TAPS)]
+        return reconstruct(h, history)
+
+    out = [repaired(n) if blanked[n] else x[n] for n in range(BLOCK)]
+
+    samples = list(context.samples)
+    if repair:
+        for n in range(-delay, 0):
+            if context.bits[CONTEXT + n]:
+                samples[CONTEXT + n] = repaired(n)
+    return symbols, levels, out, Context(samples, context.bits, context.levels)
 
 
 class InbModel:
-    def __init__(self, eq_taps=EQ_TAPS):
+    def __init__(self, eq_taps=EQ_TAPS, repair=True):
         if not 4 <= eq_taps <= 8:
             raise ValueError("EQ_TAPS must be 4 to 8")
         self.eq_taps = eq_taps
+        self.repair = repair
         self.config = [0] * CHANNELS
         self.coefficients = [[0] * 8 for _ in range(CHANNELS)]
         self.output = []
@@ -256,9 +269,11 @@ class InbModel:
 
         # passes 1 to ITER
         for _ in range(config.iterations):
-            symbols, levels, x = equalizer_pass(config, w, h, self.eq_taps, context, x, blanked)
+            symbols, levels, x, context = equalizer_pass(
+                config, w, h, self.eq_taps, context, x, blanked, self.repair)
 
-        self.context[channel] = Context(x[BLOCK - CONTEXT:], blanked[BLOCK - CONTEXT:], levels[-3:])
+        self.context[channel] = Context(x[BLOCK - CONTEXT:], blanked[BLOCK - CONTEXT:],
+                                        levels[-CONTEXT_DECISIONS:])
         self.blocks.append((channel, index, True))
         self.blanked += sum(blanked)
         for k, (rel, soft_i, soft_q) in enumerate(symbols):
@@ -289,12 +304,12 @@ def symbol_word(channel, rel, soft_i, soft_q):
     return channel << 21 | rel << 20 | (soft_i & 0x3FF) << 10 | (soft_q & 0x3FF)
 
 
-def run_case(case_dir, eq_taps=EQ_TAPS, coefficient_words=None):
+def run_case(case_dir, eq_taps=EQ_TAPS, coefficient_words=None, repair=True):
     config = read_hex(os.path.join(case_dir, "cfg.hex"))
     coefficients = coefficient_words or read_hex(os.path.join(case_dir, "coef.hex"))
     samples = read_hex(os.path.join(case_dir, "in.hex"))
 
-    model = InbModel(eq_taps)
+    model = InbModel(eq_taps, repair)
     for channel in range(CHANNELS):
         model.set_config(channel, config[channel])
         model.set_coefficients(channel, coefficients[8 * channel:8 * channel + 8])
