@@ -205,7 +205,8 @@ Reconstruction
 The decision of symbol ``k`` stands at sample position ``m = 2k+1-D``. Let
 ``L(m)`` be the complex level of the decision at position ``m`` for ``-4 <= k
 <= 127``, the context's decisions for ``k < 0``, and zero at every other
-position. For every sample ``n`` from ``-D`` to 255::
+position. For every sample ``n`` from 0 to 255, and for the repaired context
+samples below::
 
    sumI = sum over i = 0..7 of  hI_i * LI(n-i) - hQ_i * LQ(n-i)
    sumQ = sum over i = 0..7 of  hI_i * LQ(n-i) + hQ_i * LI(n-i)
@@ -215,30 +216,44 @@ position. For every sample ``n`` from ``-D`` to 255::
 The decisions come from the same pass. A sample can be written back once the
 decision at position ``n`` is known, ``D`` samples after it was read.
 
-Samples ``-D`` to ``-1`` are the previous block's last ``D`` samples, held in
-the context. Their decisions at positions up to ``-D-1`` are the context's
-(symbols 124 to 127 of the previous block's last pass), and those at positions
-``-D+1`` to ``-1`` are this pass's first symbols, so every one of them is
-reconstructed from the full set of eight positions. Passes 1 and 2 (when they
-are not the last) write ``out[-D..-1]`` back into the context samples ``-D``
-to ``-1``, and the next pass equalizes with that repaired context. The last
-pass writes no repaired context samples: it leaves the context of the next
-block instead (Context).
+Decisions stand only on positions of the parity of ``1-D``, so sample
+``256-D`` already has all its decisions within its block. Samples ``n >=
+257-D`` have decisions past symbol 127 only in the next block of the channel.
+Each pass of this block reconstructs them from the positions up to ``255-D``
+and counts the rest as zero. The block's own symbols whose windows reach those
+samples are computed from that partial repair, because they leave before the
+next block arrives (for ``D`` = 7, symbols 125 to 127).
 
-Samples ``n > 255 - D`` of a block have decisions past symbol 127 only in the
-next block of the channel, so each pass of this block reconstructs them from
-the positions up to ``255 - D`` and counts the rest as zero. The block's own
-symbols whose windows reach those samples are computed from that partial
-repair, since they leave before the next block arrives. The next block, whose
-first symbols hold the missing decisions, reconstructs the samples again in
-each of its passes, so its passes 2 and 3 equalize with them fully repaired.
-Its pass 1 equalizes with the repair that the previous block's last pass
-left, since no decision of the new block exists before pass 1. Over the
-bench's workload the repair changes the decisions as given in the table below.
+The next block repairs them. Its samples ``-D+1`` to ``-1`` are the previous
+block's samples ``257-D`` to 255, held in the context. Their positions up to
+``-D`` hold the context's decisions (symbols 124 to 127 of the previous block's
+last pass) and those from ``-D+1`` on hold this pass's first symbols, so each
+of them is reconstructed from all eight positions. Passes 1 and 2 (when they
+are not the last) write ``out[n]`` back into context sample ``n`` for ``n``
+from ``max(-D+1, 2-EQ_TAPS)`` to -1, which are the samples that the next
+pass's windows reach, and the next pass equalizes with that repaired context.
+Pass 1 equalizes with the repair that the previous block's last pass left,
+since no decision of the new block exists before it. The last pass writes no
+context sample: it leaves the context of the next block instead (Context).
+The repair therefore changes nothing when ``ITER`` is 1 or ``D`` is 0 or 1.
+
+The context is used under the configuration and coefficients of the block
+that reads it. After a change of ``D`` or of the coefficient set between two
+blocks of a channel, the first block repairs its context samples from
+decisions placed by its own ``D`` and reconstructed through its own channel
+estimate, as for any other sample of the block.
+
+The fourth context decision (symbol 124) stands at position ``-7-D``. It
+reaches no repaired context sample, but at ``D`` = 0 it is the last of the
+eight positions of sample 0 (``L(-7)``, through ``h_7``).
 
 Passes 1 and 2 (when they are not the last) write ``out[n]`` for ``n`` from 0
 to 255 to the other working buffer at word ``n``. The erasure map is not
 changed after pass 0.
+
+The bench's workload runs every channel with ``ITER`` = 3 and ``D`` of 4, 2,
+6, 4, 3, 5, 4 and 1 on channels 0 to 7, so it shows the repair's effect only
+for those settings.
 
 .. table:: Effect of the context repair on the bench's workload
 
@@ -271,11 +286,11 @@ The last pass leaves the context for the channel's next block in words 240 to
              ``[15:14]`` Q of symbol 124
    ========= ===================================================================
 
-The next block of the channel reads these words in its setup from the other
-half. Context sample ``-14+i`` is word ``240+i``, and decisions ``k = -4, -3,
+The next block of the channel reads these words from the other half at the
+end of its pass 0. Context sample ``-14+i`` is word ``240+i``, and decisions ``k = -4, -3,
 -2, -1`` are symbols 124, 125, 126 and 127. Pass 1 starts from the context as
-read; each later pass starts from it with samples ``-D`` to ``-1`` as the
-pass before repaired them (Reconstruction). When the channel has no valid context (after ``core_rst_n``,
+read, and each later pass from the context as the pass before repaired it
+(Reconstruction). When the channel has no valid context (after ``core_rst_n``,
 after a dropped block, or for its first block) no words are read and all
 context samples and blanked bits count as zero. The four context decisions
 count as level zero, which no level code expresses, so the engine passes a
@@ -283,7 +298,7 @@ context-valid flag to the reconstruction.
 
 With windows that end at sample ``2k+1``, only context samples -6 to -1 reach
 an output for 8 taps, and a context decision matters only while its position
-lies within eight samples of sample ``-D``. The context keeps 14 samples so that
+lies within seven samples below a reconstructed sample. The context keeps 14 samples so that
 its layout does not depend on ``EQ_TAPS`` or ``D``.
 
 Block order, halves and history arbitration
@@ -347,10 +362,11 @@ measured at the modem port: the longest interval between the first beats of
 consecutive blocks while blocks wait back to back, or the whole latency of a
 block that waited for no other, whichever is larger.
 
-The repair of context samples ``-D`` to ``-1`` takes no cycle of its own:
-they enter the alignment line at the start of the pass, ahead of sample 0,
-and leave the reconstruction in the cycles before sample 0 does, into the
-context registers rather than a working buffer.
+The repair of the context samples takes no cycle of its own. Context samples
+``-D`` to -1 enter the alignment line at the start of the pass, ahead of
+sample 0, and leave the reconstruction in the cycles before sample 0 does. Those
+in the repaired range go into the context registers, never to a working
+buffer.
 
 A sample's trip from working-buffer read to write-back takes at most 20
 cycles: macro access and output register 2, alignment up to ``D`` 7,

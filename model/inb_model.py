@@ -164,8 +164,8 @@ def reconstruct(h, levels):
 
 def equalizer_pass(config, w, h, taps, context, x, blanked, repair=True):
     """One of passes 1 to 3; returns symbols (rel, sI, sQ), decisions, out[] and
-    the context for the next pass, whose samples -D to -1 are reconstructed again
-    from this pass's first decisions.  With repair False the pass behaves as the
+    the context for the next pass, whose samples -D+1 to -1 (those that a window
+    reaches) are reconstructed again from this pass's first decisions.  With repair False the pass behaves as the
     design did before that repair: three context decisions, context unchanged."""
     xs = context.samples + x
     bs = context.bits + blanked
@@ -195,9 +195,10 @@ def equalizer_pass(config, w, h, taps, context, x, blanked, repair=True):
 
     out = [repaired(n) if blanked[n] else x[n] for n in range(BLOCK)]
 
+    # sample -D has only context decisions, and samples below 2-taps reach no window
     samples = list(context.samples)
     if repair:
-        for n in range(-delay, 0):
+        for n in range(max(1 - delay, 2 - taps), 0):
             if context.bits[CONTEXT + n]:
                 samples[CONTEXT + n] = repaired(n)
     return symbols, levels, out, Context(samples, context.bits, context.levels)

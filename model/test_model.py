@@ -84,21 +84,33 @@ class ReconstructionTest(unittest.TestCase):
         self.assertEqual(levels[0], (1, 1))
 
     def test_context_repair(self):
-        # D = 1: context sample -1 takes decisions k = -1 to -4 at positions -2 to -8
-        settings = config(delay=1, iterations=2)
+        # D = 3: samples -2 and -1 take symbol 0 and the context's k = -1 to -3
+        settings = config(delay=3, iterations=2)
         w = [(0, 0)] * 8
         h = [(4 * (i + 1), 0) for i in range(8)]
         samples = [(5, 5)] * 14
-        context = model.Context(samples=samples, bits=[0] * 12 + [1, 1],
+        context = model.Context(samples=samples, bits=[0] * 11 + [1, 1, 1],
                                 levels=[(1, 1), (3, -1), (-3, 1), (-1, -1)])
         x = [(7, 7)] * 256
         blanked = [0] * 256
         _, _, _, after = model.equalizer_pass(settings, w, h, 6, context, x, blanked)
-        self.assertEqual(after.samples[13], (12, 4))
-        self.assertEqual(after.samples[12], (5, 5))
+        self.assertEqual(after.samples[12:], [(4, -4), (4, -4)])
+        self.assertEqual(after.samples[11], (5, 5))
         self.assertEqual(after.bits, context.bits)
         _, _, _, before = model.equalizer_pass(settings, w, h, 6, context, x, blanked, False)
         self.assertEqual(before.samples, samples)
+
+    def test_fourth_decision_at_delay_zero(self):
+        settings = config(delay=0, iterations=1)
+        w = [(0, 0)] * 8
+        h = [(0, 0)] * 7 + [(400, 0)]
+        context = model.Context(levels=[(1, -1), (0, 0), (0, 0), (0, 0)])
+        x = [(7, 7)] * 256
+        blanked = [1] + [0] * 255
+        _, _, out, _ = model.equalizer_pass(settings, w, h, 4, context, x, blanked)
+        self.assertEqual(out[0], (100, -100))
+        _, _, out, _ = model.equalizer_pass(settings, w, h, 4, context, x, blanked, False)
+        self.assertEqual(out[0], (0, 0))
 
 
 class BlockTest(unittest.TestCase):
