@@ -174,8 +174,8 @@ simulation as in timing.
    ``pass_start``        sched, all       1      pulse: load the context into the delay lines
    ``ctx_x``             sched, eq/recon  448    context samples -14 to -1, working-buffer format
    ``ctx_b``             sched, eq/recon  14     their blanked bits
-   ``ctx_d``             sched, recon     12     level codes of decisions -3 to -1
-   ``ctx_valid``         sched, recon     1      context valid; when low, decisions -3 to -1 are zero
+   ``ctx_d``             sched, recon     16     level codes of decisions -4 to -1, in context word 255's order
+   ``ctx_valid``         sched, recon     1      context valid; when low, decisions -4 to -1 are zero
    ``coef_q``            sched, eq/recon  512    the block's eight coefficient words
    ``cfg_q``             sched, all       64     the block's configuration word
    ``in_valid``          sched, eq        1      sample ``in_n`` is presented
@@ -187,12 +187,17 @@ simulation as in timing.
    ``sym_word``          slicer, sched    21     ``[20]`` rel, ``[19:10]`` sI, ``[9:0]`` sQ
    ``sym_code``          slicer, sched    4      ``[1:0]`` I level code, ``[3:2]`` Q level code
    ``out_valid``         recon, sched     1      repaired sample ``out_n`` is ready
-   ``out_n``             recon, sched     8      sample index
+   ``out_context``       recon, sched     1      the sample is context sample ``out_n - 256``
+   ``out_n``             recon, sched     8      sample index, modulo 256
    ``out_x``             recon, sched     32     repaired sample, working-buffer format
    ===================== ================ ====== =========================================================
 
 The signals between ``fse_eq``, ``slicer`` and ``recon`` are their own. Every
 symbol and every repaired sample leaves exactly once per pass, in order.
+Context samples ``-D`` to -1 leave first, in the ``D`` cycles before sample 0,
+because ``fse_eq`` marks them in its sample line at ``pass_start`` and passes
+them to the alignment tap. ``blk_sched`` writes those that the next pass
+reaches back into ``ctx_x`` and never into a working buffer.
 
 ``pass_start`` is presented only in a cycle with ``en`` high. The 256 samples
 follow in consecutive enabled cycles without gaps, and ``in_n`` counts 0 to

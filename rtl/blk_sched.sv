@@ -125,7 +125,7 @@ module blk_sched #(
   // context of the block
   logic [31:0] context_x [14];
   logic [13:0] context_b;
-  logic [11:0] context_d;
+  logic [15:0] context_d;
   logic [447:0] ctx_x;
   logic [31:0] context_read;
 
@@ -142,6 +142,8 @@ module blk_sched #(
   logic [20:0] sym_word;
   logic [3:0] sym_code;
   logic out_valid;
+  logic out_context;
+  logic out_sample;
   logic [7:0] out_n;
   logic [31:0] out_x;
 
@@ -299,7 +301,7 @@ module blk_sched #(
       context_word = context_x[context_pointer[3:0]];
     end else begin
       context_ready = output_done && symbol_done;
-      context_word = context_pointer[0] ? {20'd0, context_d} : {18'd0, context_b};
+      context_word = context_pointer[0] ? {16'd0, context_d} : {18'd0, context_b};
     end
   end
 
@@ -328,13 +330,13 @@ module blk_sched #(
       end
 
       // last sample and last symbol of the pass
-      if (pass_index == 2'd0 ? (blank_valid && blank_n == 8'd255) : (out_valid && out_n == 8'd255)) begin
+      if (pass_index == 2'd0 ? (blank_valid && blank_n == 8'd255) : (out_sample && out_n == 8'd255)) begin
         output_done_next = 1'b1;
       end
       if (sym_valid && sym_k == 7'd127) begin
         symbol_done_next = 1'b1;
       end
-      if (last_pass && out_valid && out_n >= 8'd242) begin
+      if (last_pass && out_sample && out_n >= 8'd242) begin
         context_filled_next = context_filled + 4'd1;
       end
 
@@ -499,18 +501,25 @@ module blk_sched #(
   assign in_x = stream_word;
   assign in_b = stream_blanked;
 
-  // context: read at the end of pass 0, rebuilt in the last pass
+  // context: read at the end of pass 0, repaired in the other passes but the
+  // last, rebuilt in the last pass
   // Without a valid context the words are still read, and zeros are kept.
-  // The pipeline takes the context only at pass_start, so the last pass can
-  // collect the next block's context in the same registers.
+  // The pipeline takes the context only at pass_start, so a pass can repair
+  // or collect context samples in the same registers.
   logic context_load;
+  logic context_repair;
+  logic [8:0] repair_first;
   logic [3:0] context_slot;
   logic [31:0] context_sample;
 
+  // samples -D+1 to -1 that a window of the next pass reaches
+  assign repair_first = (cfg_q[5:3] > 3'(EQ_TAPS - 1)) ? 9'(258 - EQ_TAPS) : 9'd257 - 9'(cfg_q[5:3]);
+  assign out_sample = out_valid && !out_context;
+  assign context_repair = !last_pass && out_valid && out_context && {1'b0, out_n} >= repair_first;
   assign context_read = block_ctx_valid ? stream_word : 32'd0;
-  assign context_load = last_pass ? (out_valid && out_n >= 8'd242) : (second_valid && second_index[8]);
-  assign context_slot = last_pass ? out_n[3:0] - 4'd2 : second_index[3:0];
-  assign context_sample = last_pass ? out_x : context_read;
+  assign context_load = last_pass ? (out_sample && out_n >= 8'd242) : (second_valid && second_index[8]) || context_repair;
+  assign context_slot = (last_pass || context_repair) ? out_n[3:0] - 4'd2 : second_index[3:0];
+  assign context_sample = (last_pass || context_repair) ? out_x : context_read;
 
   always_ff @(posedge clk) begin
     if (en) begin
@@ -524,7 +533,7 @@ module blk_sched #(
           context_b <= context_read[13:0];
         end
         if (second_index[3:0] == 4'd15) begin
-          context_d <= context_read[11:0];
+          context_d <= context_read[15:0];
         end
       end
       if (last_pass && in_valid) begin
@@ -539,6 +548,9 @@ module blk_sched #(
           if (sym_k == 7'(125 + i)) begin
             context_d[4*i +: 4] <= sym_code;
           end
+        end
+        if (sym_k == 7'd124) begin
+          context_d[15:12] <= sym_code;
         end
       end
     end
@@ -562,7 +574,7 @@ module blk_sched #(
   logic read_b_next;
   logic read_map_next;
 
-  assign buffer_write = en && running && (pass_index == 2'd0 ? blank_valid : (out_valid && !last_pass));
+  assign buffer_write = en && running && (pass_index == 2'd0 ? blank_valid : (out_sample && !last_pass));
   assign buffer_write_b = pass_index == 2'd1;
   assign buffer_write_n = (pass_index == 2'd0) ? blank_n : out_n;
   assign buffer_write_data = (pass_index == 2'd0) ? blank_word : out_x;
@@ -746,6 +758,7 @@ module blk_sched #(
     .sym_valid   (sym_valid),
     .sym_code    (sym_code),
     .out_valid   (out_valid),
+    .out_context (out_context),
     .out_n       (out_n),
     .out_x       (out_x)
   );

@@ -35,6 +35,7 @@ module fse_eq #(
   logic [31:0]        line_x       [LINE];
   logic [LINE-1:0]    line_blanked;
   logic [LINE-1:0]    line_valid;
+  logic [LINE-1:0]    line_context;
   logic signed [16:0] line_sum     [SUMMED];
   logic               sample_odd;
   logic [6:0]         sample_k;
@@ -46,6 +47,19 @@ module fse_eq #(
       line_valid <= '0;
     end else begin
       line_valid <= {line_valid[LINE-2:0], in_valid};
+    end
+  end
+
+  // context samples -1 to -D pass down the line ahead of sample 0 for their repair
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_context <= '0;
+    end else if (pass_start) begin
+      for (int j = 0; j < LINE; j++) begin
+        line_context[j] <= j < int'(cfg_q[5:3]);
+      end
+    end else begin
+      line_context <= {line_context[LINE-2:0], 1'b0};
     end
   end
 
@@ -236,7 +250,7 @@ module fse_eq #(
 
   // decision alignment
   // Sample n leaves line entry D+4 in the cycle in which the symbol of sample
-  // n+D leaves the slicer.
+  // n+D leaves the slicer. Context samples leave ahead of sample 0.
 
   logic [3:0] align_tap;
 
@@ -246,7 +260,7 @@ module fse_eq #(
     if (!rst_n) begin
       align_valid <= 1'b0;
     end else begin
-      align_valid <= line_valid[align_tap] && !pass_start;
+      align_valid <= (line_valid[align_tap] || line_context[align_tap]) && !pass_start;
     end
   end
 

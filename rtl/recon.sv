@@ -2,9 +2,9 @@ module recon (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         pass_start,
-  input  logic [11:0]  ctx_d,
+  input  logic [15:0]  ctx_d,
   input  logic         ctx_valid,
-  // only the h halves and the parity of DDELAY are used
+  // only the h halves and DDELAY are used
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [511:0] coef_q,
   input  logic [63:0]  cfg_q,
@@ -15,6 +15,7 @@ module recon (
   input  logic         sym_valid,
   input  logic [3:0]   sym_code,
   output logic         out_valid,
+  output logic         out_context,
   output logic [7:0]   out_n,
   output logic [31:0]  out_x
 );
@@ -22,8 +23,9 @@ module recon (
   // decision line
   // Entry 0 holds the newest decision. Each decision is {present, Q code, I code}.
   // A decision position that no symbol reaches (past symbol 127) shifts in as zero.
+  // A pass starts at context sample -D, which is never a decision position.
 
-  logic [7:0] position;
+  logic [8:0] position;
   logic       decision_position;
   logic [4:0] newest;
   logic       shift;
@@ -32,16 +34,15 @@ module recon (
   assign newest = {sym_valid, sym_code};
   assign shift = sym_valid || (align_valid && decision_position);
 
-  // sample 0 is a decision position when D is odd
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
       decision_position <= 1'b0;
     end else if (pass_start) begin
-      position <= '0;
-      decision_position <= cfg_q[3];
+      position <= -9'(cfg_q[5:3]);
+      decision_position <= 1'b0;
     end else if (align_valid) begin
-      position <= position + 8'd1;
+      position <= position + 9'd1;
       decision_position <= !decision_position;
     end
   end
@@ -51,7 +52,7 @@ module recon (
       decision[0] <= {ctx_valid, ctx_d[11:8]};
       decision[1] <= {ctx_valid, ctx_d[7:4]};
       decision[2] <= {ctx_valid, ctx_d[3:0]};
-      decision[3] <= '0;
+      decision[3] <= {ctx_valid, ctx_d[15:12]};
     end else if (shift) begin
       decision[0] <= newest;
       decision[1] <= decision[0];
@@ -118,6 +119,7 @@ module recon (
   // merge
 
   logic               merge_valid;
+  logic               merge_context;
   logic [7:0]         merge_n;
   logic [31:0]        merge_x;
   logic               merge_b;
@@ -138,12 +140,14 @@ module recon (
   end
 
   always_ff @(posedge clk) begin
-    merge_n <= position;
+    merge_context <= position[8];
+    merge_n <= position[7:0];
     merge_x <= align_x;
     merge_b <= align_b;
     partial_real <= partial_real_next;
     partial_imag <= partial_imag_next;
 
+    out_context <= merge_context;
     out_n <= merge_n;
     out_x <= merge_b ? {saturate(scaled_real), saturate(scaled_imag)} : merge_x;
   end
