@@ -16,11 +16,19 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
 COMMIT_CHANNEL = 3
 
+# context case: every channel's D and ITER, the block before which D and one coefficient set change
+CONTEXT_DELAYS = (0, 1, 2, 3, 4, 5, 6, 7)
+CONTEXT_ITERATIONS = (2, 3, 3, 2, 1, 2, 1, 3)
+CONTEXT_SWITCH_BLOCK = 2
+DELAY_CHANNEL, DELAY_AFTER = 3, 7
+NEW_SET_CHANNEL = 2
+
 
 class Channel:
     def __init__(self, number, seed, modulation=0, gain=280.0, delay=4, iterations=3,
                  impulse_fraction=0.0, burst=(2, 10), impulse_level=(1500.0, 2900.0),
-                 noise=0.05, edge_impulses=False, head_impulses=0):
+                 noise=0.05, edge_impulses=False, head_impulses=0, boundary=None, echo=0j,
+                 forced=None):
         self.number = number
         self.seed = seed
         self.modulation = modulation
@@ -33,6 +41,9 @@ class Channel:
         self.noise = noise
         self.edge_impulses = edge_impulses
         self.head_impulses = head_impulses
+        self.boundary = boundary
+        self.echo = echo
+        self.forced = forced or {}
 
 
 # signal path
@@ -41,7 +52,7 @@ def symbol_alphabet(modulation):
     return (-1, 1) if modulation == 0 else (-3, -1, 1, 3)
 
 
-def make_channel(rng, delay):
+def make_channel(rng, delay, echo=0j):
     """T/2 pulse through a short multipath channel, main path placed so the equalizer can centre."""
     main = min(max(0, delay - 2), 4)
     paths = [0j] * 6
@@ -56,6 +67,7 @@ def make_channel(rng, delay):
         for k, s in enumerate(pulse):
             if 0 <= offset + i + k < model.RECON_TAPS:
                 response[offset + i + k] += p * s
+    response[model.RECON_TAPS - 1] += echo
     peak = max(abs(v) for v in response)
     return [v / peak for v in response]
 
@@ -74,6 +86,7 @@ def transmit(rng, channel, response, sample_count):
     symbols = {}
     for q in range(first, sample_count // 2 + 8):
         symbols[q] = complex(rng.choice(alphabet), rng.choice(alphabet))
+    symbols.update(channel.forced)
 
     clean = []
     for n in range(sample_count):
@@ -100,6 +113,16 @@ def impulse_mask(rng, channel, sample_count):
                     for n in range(position, min(position + length, edge + model.CONTEXT)):
                         mask[n] = True
                     position += length + rng.randint(1, 5)
+        return mask
+
+    # every sample in (tail, head) of a boundary, the rest of both edges at random
+    if channel.boundary:
+        tail, head = channel.boundary
+        for block_start in range(0, sample_count, model.BLOCK):
+            for n in range(block_start - 8, block_start + 8):
+                if 0 <= n < sample_count:
+                    offset = n - block_start
+                    mask[n] = offset in tail or offset in head or rng.random() < 0.5
         return mask
 
     # impulses inside the detector lag at the head of every block but the first
@@ -217,7 +240,7 @@ def soft_shift(amp, modulation):
 
 def build_channel(channel, blocks, taps):
     rng = random.Random(channel.seed)
-    response = make_channel(rng, channel.delay)
+    response = make_channel(rng, channel.delay, channel.echo)
     sample_count = blocks * model.BLOCK
     symbols, noisy = transmit(rng, channel, response, sample_count)
     clean = [(quantize(v.real), quantize(v.imag)) for v in noisy]
@@ -293,6 +316,8 @@ def case_channels(name):
                     delay=2 + c % 5, impulse_fraction=0.10, burst=(1, 6),
                     impulse_level=(1000.0, 2500.0), noise=0.04)
             for c in range(8)]
+    if name == "context":
+        return 3, "round", 1, [context_channel(c) for c in range(8)]
     if name == "beats":
         return 2, "round", 1, [
             Channel(c, 701 + c, modulation=m, gain=g, delay=4, impulse_fraction=0.10,
@@ -301,7 +326,27 @@ def case_channels(name):
     raise ValueError(name)
 
 
-CASES = ("workload", "edges", "quietloud", "iter1", "commit", "fresh", "beats")
+CASES = ("workload", "edges", "quietloud", "iter1", "commit", "fresh", "beats", "context")
+
+
+def context_channel(number):
+    delay = CONTEXT_DELAYS[number]
+    modulation = number % 2
+    boundary = (range(-4, 0), range(0, 2))
+    echo = 0j
+    forced = {}
+    if delay == 0:
+        # sample 0 blanked, 248..251 left clean, h_7 large, and symbol 124 unlike 125..127
+        boundary = ((), range(0, 3))
+        echo = 0.5 - 0.4j
+        for block in range(2):
+            forced[model.SYMBOLS * block + 124] = complex(1, -1)
+            for k in (125, 126, 127):
+                forced[model.SYMBOLS * block + k] = complex(-1, 1)
+    return Channel(number, 801 + number, modulation=modulation,
+                   gain=280.0 if modulation == 0 else 100.0, delay=delay,
+                   iterations=CONTEXT_ITERATIONS[number], boundary=boundary, echo=echo,
+                   forced=forced, noise=0.04 if modulation == 0 else 0.03)
 
 
 def symbol_errors(built, decisions):
@@ -333,6 +378,8 @@ def write_case(name, directory, taps):
     model.write_hex(os.path.join(directory, "coef.hex"), coefficients, 16, HEADER)
     words = [c << 24 | (i & 0xFFF) << 12 | (q & 0xFFF) for c, (i, q) in stream]
     model.write_hex(os.path.join(directory, "in.hex"), words, 7, HEADER)
+    if name == "context":
+        write_switch(directory, built, config, coefficients, taps)
 
     result, sample_count = model.run_case(directory, taps)
     model.write_outputs(directory, result.symbols(), sample_count)
@@ -340,6 +387,8 @@ def write_case(name, directory, taps):
     if name == "commit":
         write_commit_variants(directory, built[COMMIT_CHANNEL], config, coefficients, stream,
                               taps, result.symbols())
+    if name == "context":
+        check_context(directory, built, result, taps)
 
     errors, total = symbol_errors(built, result.decisions)
     print("%-10s %6d samples %5d symbols  blanked %.3f  impulses %.3f  SER %.4f (%d/%d)"
@@ -374,6 +423,102 @@ def write_commit_variants(directory, data, config, coefficients, stream, taps, o
                 raise RuntimeError("commit variant %d is not distinguishable" % first_new)
         variants.append(symbols)
         model.write_outputs(directory, symbols, len(stream), "out_old_new_%d.hex" % first_new)
+
+
+def write_switch(directory, built, config, coefficients, taps):
+    """D of one channel and the coefficients of another change once every channel has sent
+    the blocks before the switch block, so that the switch block is the first to see them."""
+    switch_at = CONTEXT_SWITCH_BLOCK * model.BLOCK * len(built)
+    next_config = list(config)
+    delayed = model.Config(config[DELAY_CHANNEL])
+    next_config[DELAY_CHANNEL] = config[DELAY_CHANNEL] & ~(7 << 3) | DELAY_AFTER << 3
+    if delayed.delay == DELAY_AFTER:
+        raise RuntimeError("the switch leaves D unchanged")
+
+    data = built[NEW_SET_CHANNEL]
+    channel = data["channel"]
+    new_set, _ = coefficient_set(
+        Channel(channel.number, channel.seed, channel.modulation, channel.gain * 0.9,
+                channel.delay, noise=channel.noise * 2),
+        [v * 1.1 for v in data["response"]], taps, channel.seed + 11)
+    next_coefficients = list(coefficients)
+    next_coefficients[8 * NEW_SET_CHANNEL:8 * NEW_SET_CHANNEL + 8] = new_set
+
+    model.write_hex(os.path.join(directory, "switch.hex"), [switch_at], 8, HEADER)
+    model.write_hex(os.path.join(directory, "cfg_switch.hex"), next_config, 16, HEADER)
+    model.write_hex(os.path.join(directory, "coef_switch.hex"), next_coefficients, 16, HEADER)
+
+
+def symbol_differences(first, second):
+    """Soft symbols that differ, counted per (channel, block)."""
+    counts = {}
+    position = [0] * model.CHANNELS
+    for a, b in zip(first, second):
+        block = position[a[0]] // model.SYMBOLS
+        position[a[0]] += 1
+        if a != b:
+            counts[(a[0], block)] = counts.get((a[0], block), 0) + 1
+    return counts
+
+
+def run_with_context(directory, taps, change):
+    """Runs the case with every context passed through change() before each pass."""
+    original = model.equalizer_pass
+
+    def changed(config, w, h, taps, context, x, blanked, repair=True):
+        return original(config, w, h, taps, change(config, context), x, blanked, repair)
+
+    model.equalizer_pass = changed
+    try:
+        result, _ = model.run_case(directory, taps)
+    finally:
+        model.equalizer_pass = original
+    return result
+
+
+def check_context(directory, built, result, taps):
+    """The case must fail a design without the repair, and one that takes the fourth context
+    decision from the wrong symbol."""
+    plain, _ = model.run_case(directory, taps, repair=False)
+    if len(plain.output) != len(result.output):
+        raise RuntimeError("context: the runs without the repair sent a different count")
+    counts = symbol_differences(result.output, plain.output)
+    decisions = sum(a != b for a, b in zip(result.decisions, plain.decisions))
+    print("context: %d soft symbols and %d decisions differ without the repair"
+          % (sum(counts.values()), decisions))
+    for (channel, block), count in sorted(counts.items()):
+        settings = model.Config(result.config[channel] if block >= CONTEXT_SWITCH_BLOCK
+                                else built[channel]["config"])
+        print("  channel %d block %d (D %d, ITER %d): %d" % (
+            channel, block, settings.delay, settings.iterations, count))
+
+    zero_delay = CONTEXT_DELAYS.index(0)
+    needed = [(zero_delay, b) for b in range(1, 3)] + [
+        (DELAY_CHANNEL, CONTEXT_SWITCH_BLOCK), (NEW_SET_CHANNEL, CONTEXT_SWITCH_BLOCK)]
+    for key in needed:
+        if key not in counts:
+            raise RuntimeError("context: channel %d block %d is the same without the repair" % key)
+    for channel, iterations in enumerate(CONTEXT_ITERATIONS):
+        idle = iterations == 1 or CONTEXT_DELAYS[channel] == 1
+        if idle and any(c == channel for c, _ in counts):
+            raise RuntimeError("context: the repair changed channel %d, where it has no effect"
+                               % channel)
+
+    # the fourth decision read from any other symbol's bits must change the output
+    h_7 = built[zero_delay]["coefficients"][7] >> 32
+    if h_7 == 0:
+        raise RuntimeError("context: h_7 of the D = 0 channel is zero")
+    for wrong in (1, 2, 3):
+        def swap(config, context, wrong=wrong):
+            levels = list(context.levels)
+            levels[0] = levels[wrong]
+            return model.Context(context.samples, context.bits, levels)
+        swapped = run_with_context(directory, taps, swap)
+        differ = symbol_differences(result.output, swapped.output)
+        if not differ:
+            raise RuntimeError("context: symbol 124 read as symbol %d changes nothing" % (124 + wrong))
+        print("context: symbol 124 read as symbol %d changes %d soft symbols"
+              % (124 + wrong, sum(differ.values())))
 
 
 def generated_files(directory):

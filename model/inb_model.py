@@ -310,11 +310,24 @@ def run_case(case_dir, eq_taps=EQ_TAPS, coefficient_words=None, repair=True):
     coefficients = coefficient_words or read_hex(os.path.join(case_dir, "coef.hex"))
     samples = read_hex(os.path.join(case_dir, "in.hex"))
 
+    # a case may switch configuration and coefficients once, after a given number of samples
+    switch_at = -1
+    if os.path.exists(os.path.join(case_dir, "switch.hex")):
+        switch_at = read_hex(os.path.join(case_dir, "switch.hex"))[0]
+        next_config = read_hex(os.path.join(case_dir, "cfg_switch.hex"))
+        next_coefficients = read_hex(os.path.join(case_dir, "coef_switch.hex"))
+
     model = InbModel(eq_taps, repair)
     for channel in range(CHANNELS):
         model.set_config(channel, config[channel])
         model.set_coefficients(channel, coefficients[8 * channel:8 * channel + 8])
-    for word in samples:
+    for index, word in enumerate(samples):
+        if index == switch_at:
+            for channel in range(CHANNELS):
+                model.set_config(channel, next_config[channel])
+                words = next_coefficients[8 * channel:8 * channel + 8]
+                if words != coefficients[8 * channel:8 * channel + 8]:
+                    model.set_coefficients(channel, words)
         model.push_sample(word >> 24 & 7, word >> 12 & 0xFFF, word & 0xFFF)
     return model, len(samples)
 

@@ -1,5 +1,6 @@
 import filecmp
 import os
+import random
 import subprocess
 import sys
 import tempfile
@@ -111,6 +112,81 @@ class ReconstructionTest(unittest.TestCase):
         self.assertEqual(out[0], (100, -100))
         _, _, out, _ = model.equalizer_pass(settings, w, h, 4, context, x, blanked, False)
         self.assertEqual(out[0], (0, 0))
+
+
+def chained_blocks(settings, taps, repair, seed=5, blocks=2, commit=False):
+    """Passes of consecutive blocks of one channel with random taps and samples, blanked at
+    samples 248 to 255 and 0 to 7; returns every block's symbols and the context after each pass."""
+    rng = random.Random(seed)
+    w = [(rng.randint(-6000, 6000), rng.randint(-6000, 6000)) for _ in range(8)]
+    h = [(rng.randint(-900, 900), rng.randint(-900, 900)) for _ in range(8)]
+    context = model.Context()
+    symbols = []
+    contexts = []
+    for block in range(blocks):
+        if commit and block > 0:
+            h = [(rng.randint(-900, 900), rng.randint(-900, 900)) for _ in range(8)]
+        x = [(rng.randint(-3000, 3000), rng.randint(-3000, 3000)) for _ in range(256)]
+        blanked = [int(n < 8 or n >= 248) for n in range(256)]
+        for _ in range(settings.iterations):
+            contexts.append(context)
+            result, levels, x, context = model.equalizer_pass(
+                settings, w, h, taps, context, x, blanked, repair)
+        symbols.append(result)
+        context = model.Context(x[-14:], blanked[-14:], levels[-4:])
+    return symbols, contexts
+
+
+class ChainTest(unittest.TestCase):
+    def test_delay_one_needs_no_repair(self):
+        settings = config(delay=1, iterations=3)
+        for taps in (4, 8):
+            self.assertEqual(chained_blocks(settings, taps, True)[0],
+                             chained_blocks(settings, taps, False)[0])
+
+    def test_delay_seven_repairs_what_windows_reach(self):
+        settings = config(delay=7, iterations=2)
+        for taps, first in ((4, 12), (8, 8)):
+            _, contexts = chained_blocks(settings, taps, True)
+            stored, repaired = contexts[2].samples, contexts[3].samples
+            self.assertEqual(repaired[:first], stored[:first])
+            for n in range(first, 14):
+                self.assertNotEqual(repaired[n], stored[n], "context sample %d" % (n - 14))
+
+    def test_sample_minus_delay_kept_after_commit(self):
+        # a new channel estimate would give sample -D a new value, but only -D+1 to -1 are written
+        settings = config(delay=2, iterations=2)
+        _, contexts = chained_blocks(settings, 4, True, commit=True)
+        self.assertEqual(contexts[3].samples[:13], contexts[2].samples[:13])
+        self.assertNotEqual(contexts[3].samples[13], contexts[2].samples[13])
+
+    def test_delay_change_places_context_decisions_by_new_delay(self):
+        # through h_7 sample -1 reads position -8, symbol 127 of the previous block at D = 7 and
+        # symbol 126 at D = 5, while D = 0 repairs nothing
+        w = [(0, 0)] * 8
+        h = [(0, 0)] * 7 + [(4, 0)]
+        context = model.Context(bits=[0] * 13 + [1], levels=[(1, 1), (3, -1), (-3, 1), (-1, 3)])
+        x = [(7, 7)] * 256
+        blanked = [0] * 256
+        samples = {}
+        for delay in (0, 5, 7):
+            settings = config(delay=delay, iterations=2, modulation=1)
+            _, _, _, after = model.equalizer_pass(settings, w, h, 4, context, x, blanked)
+            samples[delay] = after.samples[13]
+        self.assertEqual(samples, {0: (0, 0), 5: (-3, 1), 7: (-1, 3)})
+
+    def test_single_iteration_has_no_effect(self):
+        for delay in range(8):
+            settings = config(delay=delay, iterations=1)
+            self.assertEqual(chained_blocks(settings, 4, True, seed=delay, blocks=3)[0],
+                             chained_blocks(settings, 4, False, seed=delay, blocks=3)[0])
+
+    def test_repair_changes_symbol_zero(self):
+        settings = config(delay=4, iterations=2)
+        with_repair, _ = chained_blocks(settings, 4, True)
+        without, _ = chained_blocks(settings, 4, False)
+        self.assertEqual(with_repair[0], without[0])
+        self.assertNotEqual(with_repair[1][0], without[1][0])
 
 
 class BlockTest(unittest.TestCase):
