@@ -170,6 +170,10 @@ module inb_tb;
   logic [63:0] cfg_mem [0:7];
   logic [63:0] coef_mem [0:63];
   logic [63:0] coef_new [0:7];
+  logic [63:0] cfg_switch [0:7];
+  logic [63:0] coef_switch [0:63];
+  logic [31:0] switch_mem [0:0];
+  int switch_at;
   logic [26:0] in_mem [0:MAX_IN-1];
   logic [23:0] out_old [0:MAX_OUT-1];
   logic [23:0] out_new_1 [0:MAX_OUT-1];
@@ -241,6 +245,17 @@ module inb_tb;
       $readmemh({base, "out_old_new_2.hex"}, out_new_2, 0, out_count - 1);
       $readmemh({base, "out_old_new_3.hex"}, out_new_3, 0, out_count - 1);
       variant_count = VARIANTS;
+    end
+
+    // the context case changes settings once, after switch_at samples
+    switch_at = -1;
+    if (file_exists({base, "switch.hex"})) begin
+      read_hex_checked({base, "cfg_switch.hex"});
+      read_hex_checked({base, "coef_switch.hex"});
+      $readmemh({base, "switch.hex"}, switch_mem);
+      $readmemh({base, "cfg_switch.hex"}, cfg_switch);
+      $readmemh({base, "coef_switch.hex"}, coef_switch);
+      switch_at = int'(switch_mem[0]);
     end
     index_case();
   endtask
@@ -1068,31 +1083,81 @@ module inb_tb;
     check_counters("stall", 0, 0);
   endtask
 
-  // edges, quietloud and iter1 one after another, each after a core reset
+  // new settings through the ring: one configuration copy, or a commit of each channel whose set changed
+  task automatic switch_settings(input string label);
+    logic [7:0] changed;
+    logic [7:0] valid;
+    changed = '0;
+    for (int j = 0; j < 64; j++) begin
+      if (coef_switch[j] != coef_mem[j]) changed[j / 8] = 1'b1;
+      coef_mem[j] = coef_switch[j];
+    end
+    for (int c = 0; c < 8; c++) cfg_mem[c] = cfg_switch[c];
+    if (changed == '0) begin
+      ring_load(make_frame(0, 1'b0, 1'b0), $sformatf("%s configuration", label));
+      ring_update_now(1'b0);
+      ring_idle(SETTLE_RING);
+    end
+    for (int c = 0; c < 8; c++)
+      if (changed[c]) commit_channel(c, 1'b0);
+    read_status($sformatf("%s switched", label));
+    valid = img_valid();
+    if (valid != case_channels)
+      fail($sformatf("%s: coefficient-valid bits %b after the switch, expected %b", label, valid,
+                     case_channels));
+    for (int c = 0; c < 8; c++)
+      if (ring_image[64*c +: 64] != cfg_mem[c])
+        fail($sformatf("%s: configuration shadow of channel %0d reads %h after the switch, written %h",
+                       label, c, ring_image[64*c +: 64], cfg_mem[c]));
+    note($sformatf("%s: settings switched after %0d samples, new sets for channels %b", label,
+                   switch_at, changed));
+  endtask
+
+  // one case from a core reset, with its switch once the blocks before it have left
+  task automatic play_case(input string name, input int ready);
+    load_case(name);
+    checker_reset();
+    src_reset_all();
+    configure(case_channels);
+    ready_mode = ready;
+    if (switch_at > 0) begin
+      stream_start(switch_at, 50.0);
+      stream_wait(switch_at * 60.0 + 200000.0, name);
+      output_wait(300000.0, $sformatf("%s before the switch", name));
+      switch_settings(name);
+      src_end = in_count;
+      src_next_time = $realtime;
+    end else begin
+      stream_start(in_count, 50.0);
+    end
+    stream_wait(in_count * 60.0 + 200000.0, name);
+    output_wait(300000.0, name);
+    expect_all_output(name);
+    read_status(name);
+    check_counters(name, 0, 0);
+  endtask
+
+  // edges, quietloud, iter1 and context one after another, each after a core reset
   task automatic test_cases();
-    string names [3];
+    string names [4];
     names[0] = "edges";
     names[1] = "quietloud";
     names[2] = "iter1";
+    names[3] = "context";
     power_on();
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 4; i++) begin
       if (i > 0) begin
         source_drain();
         if_cycles(50);
         reset_pulse(1'b1, 1'b0, 1'b0);
       end
-      load_case(names[i]);
-      checker_reset();
-      src_reset_all();
-      configure(case_channels);
-      ready_mode = (i == 1) ? READY_ALWAYS : READY_PATTERN;
-      stream_start(in_count, 50.0);
-      stream_wait(in_count * 60.0 + 200000.0, names[i]);
-      output_wait(300000.0, names[i]);
-      expect_all_output(names[i]);
-      read_status(names[i]);
-      check_counters(names[i], 0, 0);
+      play_case(names[i], (i == 1) ? READY_ALWAYS : READY_PATTERN);
     end
+  endtask
+
+  task automatic test_context();
+    power_on();
+    play_case("context", READY_PATTERN);
   endtask
 
   // core reset in mid-traffic, swept over the FIFO pushes and pops, then a fresh start
@@ -1818,6 +1883,7 @@ module inb_tb;
       "workload": test_workload();
       "stall": test_stall();
       "cases": test_cases();
+      "context": test_context();
       "reset_core": test_reset_core(1'b0);
       "reset_all": test_reset_core(1'b1);
       "reset_if": test_reset_if();
