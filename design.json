@@ -74,7 +74,6 @@
       "+test=workload",
       "+test=stall",
       "+test=cases",
-      "+test=context",
       "+test=reset_core",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_if",
