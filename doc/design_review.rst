@@ -93,10 +93,52 @@ test passes at the commit named in the README.
      - passes
    * - S1
      - medium
-     - The last D samples of a block are reconstructed from fewer decisions and enter the context unrepaired.
-     - None yet. The specification states the behaviour and the model follows it.
-     - Bench run ``cases`` checks the stated behaviour; the repair itself is not built.
+     - The last samples of a block were reconstructed from fewer decisions and entered the next block's context partly repaired.
+     - Each pass but the last reconstructs the previous block's samples 257-D to 255 again from the context's four decisions and its own first decisions, and the next pass equalizes with them (specification, Reconstruction). The block's own last symbols still use the partial repair, since their missing decisions arrive with the next block.
+     - Model tests ``test_context_repair`` and ``test_fourth_decision_at_delay_zero``; bench runs ``workload`` and ``cases`` against the regenerated cases (the workload's expected symbols differ in 10 soft symbols from the design before the repair).
+     - passes
+   * - S1-R1
+     - medium
+     - The fourth context decision (symbol 124) reaches only sample 0 at D = 0, and no case used D = 0, so a wrong bit position of it would pass every run.
+     - The specification says where it counts. A case with D = 0, a blanked sample 0 in a later block and a symbol-124 level unlike the others.
+     - Model test ``test_fourth_decision_at_delay_zero``; bench run ``cases`` with case ``context`` (channel 0 at D = 0; the generator refuses the case unless reading symbol 124 from the bits of symbol 125, 126 or 127 changes the output).
+     - passes
+   * - S1-R2
+     - low
+     - Only samples 257-D to 255 lack decisions, not the last D: sample 256-D has all its positions in its block.
+     - Specification corrected; the repair starts at context sample -D+1.
+     - Model tests ``test_context_repair``, ``test_delay_one_needs_no_repair`` and ``test_delay_seven_repairs_what_windows_reach``.
+     - passes
+   * - S1-R3
+     - low
+     - After a change of D or of the coefficients between two blocks, the repair rewrites context samples with decisions placed by the new D.
+     - The specification states that the context is used under the reading block's configuration and coefficients.
+     - Model test ``test_delay_change_places_context_decisions_by_new_delay``; case ``context`` (channel 3 from D = 3 to 7, a commit on channel 2, both before block 2). The change from 7 to 0 is not run.
+     - passes
+   * - S1-R4
+     - low
+     - At four taps most repaired samples reach no window, and at ITER = 1 none is used.
+     - The repair writes back only samples max(-D+1, 2-EQ_TAPS) to -1, those that a window of the next pass reaches; the specification says that ITER = 1 and D of 0 or 1 leave it without effect.
+     - Model tests ``test_context_repair`` and ``test_single_iteration_has_no_effect``. No pin-level test can see a repair of samples that no window reads (sign-off mutants 21 and 101 survive for that reason).
+     - passes
+   * - S1-R5
+     - low
+     - A repaired context sample written to a working buffer at word 256-j would be overwritten before it was read, so no port would show it.
+     - The scheduler keeps context outputs out of the working-buffer write and the pass-end count.
+     - None in the bench, which sees only the pins: a write of context sample -j to word 256-j is overwritten in the same pass. A probe of the working-buffer wrappers bound into the testbench caught such a mutant in a trial but is not part of the bench, because the sign-off runs the bench on a flattened design.
      - open
+   * - S1-R6
+     - low
+     - The specification said the context words were read in setup in one section and after pass 0 in another.
+     - Corrected: they are read at the end of pass 0.
+     - None: the bench cannot see when the history port is read. The RTL reads the words after pass 0, as before the repair.
+     - done
+   * - S1-R7
+     - low
+     - The workload runs every channel with ITER = 3 and D of 1 to 6, so its effect figure says nothing of other settings, and the remaining partial repair of a block's own last symbols was no longer recorded.
+     - The specification states the workload's settings beside the figure and keeps the remaining limit in Reconstruction; this row and S1 record it.
+     - Bench run ``cases`` with case ``context`` (D of 0 to 7, ITER of 1 to 3, both modulations, impulses on samples 248 to 255 and 0 to 7 of three blocks a channel; 12 of 3,072 soft symbols differ from the design without the repair). Eight taps are not run, since the chip has four.
+     - passes
    * - S2
      - high
      - A reset of one domain changed the other domain's crossing registers asynchronously.
