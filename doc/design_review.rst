@@ -212,7 +212,7 @@ test passes at the commit named in the README.
      - medium
      - Shift mode read the crossing exceptions, so hold was never timed through the lockup latches where chain 1 changes clock, though the tester pulses all three scan clocks from one edge.
      - The crossing exceptions moved to ``constraints/crossings.sdc``, read by func, bist and the flow. Shift times its three clocks as one set, with hold untimed only into the core and from the core to the ring, which no chain crosses and where no crossing is sampled while ``scan_en`` is high.
-     - Sign-off slack on run 006 with these constraints (``runs/shift-hold-flow-modes.rst``): lockup-latch hold +0.178 ns at the fast corner, setup over +17 ns; the whole sign-off of run 007.
+     - Sign-off slack on run 006 with these constraints (``runs/shift-hold-flow-modes.rst``) and the whole sign-off of run 007; ``make lockup-paths`` on run 007: hold into the latches +0.274 and +0.206 ns at the fast corner, setup over +17 ns at the slow corner.
      - passes
    * - F3
      - low

@@ -284,6 +284,9 @@ check-peak-power-fails`` dumps 10 us during configuration instead.
    figure                                           total      SRAMs    pads
    ================================================ ========== ======== ========
    sign-off, run 004, whole 1.49 ms run             22.08 mW   0.21 mW  0.75 mW
+   sign-off, run 007, steady section                38.37 mW   3.46 mW  3.16 mW
+   router, run 007, steady section                  31.70 mW   3.44 mW  3.16 mW
+   same, SRAMs per access                           35.47 mW   7.21 mW  3.16 mW
    sign-off, run 006, steady section                37.70 mW   3.46 mW  3.16 mW
    router, run 006, steady section                  31.10 mW   3.43 mW  3.16 mW
    same, SRAMs per access                           34.88 mW   7.21 mW  3.16 mW
@@ -294,7 +297,7 @@ check-peak-power-fails`` dumps 10 us during configuration instead.
 Since run 006 the sign-off figure is taken over the steady section too. It
 still prices the SRAMs from pin probabilities, but its other groups come out
 higher than the router's, so its total lies above the per-access figure
-of the same section (the check's ratio is 0.92). The busy engine's 36.4 mW
+of the same section (the check's ratio is 0.92 in runs 006 and 007). The busy engine's 36.4 mW
 without the pads is 5% above the sign-off run's 34.54 mW, which scales the
 drop of 2.02 mV to 2.1 mV and the worst EM ratio of 0.29 to 0.30.
 
