@@ -1,11 +1,11 @@
 Fermo-INB integration notes
 ===========================
 
-Fermo-INB is one flat chip with its pad ring, 2,589.12 um square, with 76 pads
+Fermo-INB is one flat chip with its pad ring, 2,591.04 um square, with 76 pads
 on the kit's 70 um bond pads: 52 signal pads and 24 supply pads. These notes
 give what a board or system needs beside the hand-off views. The functions of
 the pins, the port protocols and the ring frame are in the Fermo-INB interface
-description. Figures come from layout run 006 and its sign-off unless a row
+description. Figures come from layout run 007 and its sign-off unless a row
 names another source.
 
 Hand-off views
@@ -81,24 +81,24 @@ off by nanoseconds. ``make check-handoff-fails`` feeds a LEF with
 ``smp_ready`` moved by 10 um and the slow model in place of the fast one, and
 both must fail.
 
-.. table:: Port slack of run 006 in the functional mode, in ns (sign-off; Liberty model in parentheses)
+.. table:: Port slack of run 007 in the functional mode, in ns (sign-off; Liberty model in parentheses)
 
    ================ ======================= =======================
    port             setup, slow corner      hold, fast corner
    ================ ======================= =======================
-   ``smp_ready``    1.136 (1.132)           1.747 (1.746)
-   ``smp_data[0]``  6.183 (6.183)           1.585 (1.585)
-   ``mdm_valid``    4.226 (4.221)           1.928 (1.927)
-   ``mdm_ready``    6.677 (6.677)           0.193 (0.193)
-   ``ring_sdo``     42.905 (42.900)         1.968 (1.967)
-   ``ring_sdi``     48.026 (48.026)         0.027 (0.027)
-   ``bist_done``    0.945 (0.940)           2.037 (2.036)
-   ``bist_fail``    0.674 (0.669)           2.189 (2.188)
+   ``smp_ready``    1.124 (1.120)           1.735 (1.734)
+   ``smp_data[0]``  6.186 (6.187)           1.592 (1.592)
+   ``mdm_valid``    4.264 (4.258)           1.915 (1.914)
+   ``mdm_ready``    7.281 (7.281)           0.154 (0.154)
+   ``ring_sdo``     42.934 (42.928)         1.990 (1.988)
+   ``ring_sdi``     47.469 (47.469)         0.193 (0.193)
+   ``bist_done``    1.201 (1.196)           1.932 (1.931)
+   ``bist_fail``    0.753 (0.748)           2.093 (2.092)
    ================ ======================= =======================
 
 The input rows are from the hand-off netlist on sign-off's extraction. The
-hold slack of ``ring_sdi`` at the fast corner is the chip's smallest hold
-slack.
+hold slack of ``mdm_ready`` at the fast corner is the smallest of these
+ports; the chip's smallest hold slack (+0.034 ns) is inside the core.
 
 Pins
 ----
@@ -114,37 +114,37 @@ the period less the budget. Sign-off timed every input driven by an
 
 .. table:: Signal pins
 
-   ================== ===== ====== =================== ========== ======================================
-   pin                dir   side   pad cell            clock      budget
-   ================== ===== ====== =================== ========== ======================================
-   ``smp_data[11:0]`` in    west   IOPadIn             ``if_clk`` input 2.0 to 13.0 ns
-   ``smp_chan[2:0]``  in    west   IOPadIn             ``if_clk`` input 2.0 to 13.0 ns
-   ``smp_valid``      in    west   IOPadIn             ``if_clk`` input 2.0 to 13.0 ns
-   ``smp_ready``      out   west   IOPadOut16mA        ``if_clk`` output 13.0 ns
-   ``mdm_data[9:0]``  out   east   IOPadOut16mA        ``if_clk`` output 9.0 ns
-   ``mdm_chan[2:0]``  out   east   IOPadOut16mA        ``if_clk`` output 9.0 ns
-   ``mdm_rel``        out   east   IOPadOut16mA        ``if_clk`` output 9.0 ns
-   ``mdm_valid``      out   east   IOPadOut16mA        ``if_clk`` output 9.0 ns
-   ``mdm_ready``      in    east   IOPadIn             ``if_clk`` input 0 to 9.0 ns
-   ``core_clk``       in    north  IOPadIn             clock      118 MHz
-   ``if_clk``         in    north  IOPadIn             clock      50 MHz
-   ``ring_clk``       in    north  IOPadIn             clock      10 MHz
-   ``core_rst_n``     in    north  IOPadIn             async      at least 1.0 us low
-   ``if_rst_n``       in    north  IOPadIn             async      at least 1.0 us low
-   ``ring_rst_n``     in    north  IOPadIn             async      at least 1.0 us low
+   ================== ===== ====== =================== ============ ======================================
+   pin                dir   side   pad cell            clock        budget
+   ================== ===== ====== =================== ============ ======================================
+   ``smp_data[11:0]`` in    west   IOPadIn             ``if_clk``   input 2.0 to 13.0 ns
+   ``smp_chan[2:0]``  in    west   IOPadIn             ``if_clk``   input 2.0 to 13.0 ns
+   ``smp_valid``      in    west   IOPadIn             ``if_clk``   input 2.0 to 13.0 ns
+   ``smp_ready``      out   west   IOPadOut16mA        ``if_clk``   output 13.0 ns
+   ``mdm_data[9:0]``  out   east   IOPadOut16mA        ``if_clk``   output 9.0 ns
+   ``mdm_chan[2:0]``  out   east   IOPadOut16mA        ``if_clk``   output 9.0 ns
+   ``mdm_rel``        out   east   IOPadOut16mA        ``if_clk``   output 9.0 ns
+   ``mdm_valid``      out   east   IOPadOut16mA        ``if_clk``   output 9.0 ns
+   ``mdm_ready``      in    east   IOPadIn             ``if_clk``   input 0 to 9.0 ns
+   ``core_clk``       in    north  IOPadIn             clock        118 MHz
+   ``if_clk``         in    north  IOPadIn             clock        50 MHz
+   ``ring_clk``       in    north  IOPadIn             clock        10 MHz
+   ``core_rst_n``     in    north  IOPadIn             async        at least 1.0 us low
+   ``if_rst_n``       in    north  IOPadIn             async        at least 1.0 us low
+   ``ring_rst_n``     in    north  IOPadIn             async        at least 1.0 us low
    ``ring_sdi``       in    north  IOPadIn             ``ring_clk`` input 0 to 50 ns (20 ns in shift)
    ``ring_capture``   in    north  IOPadIn             ``ring_clk`` input 0 to 50 ns (20 ns in shift)
    ``ring_update``    in    north  IOPadIn             ``ring_clk`` input 0 to 50 ns (20 ns in shift)
    ``ring_sdo``       out   north  IOPadOut16mA        ``ring_clk`` output 50 ns (20 ns in shift)
-   ``test_mode``      in    south  IOPadIn             static     held while the clocks run
-   ``scan_en``        in    south  IOPadIn             static     held while the clocks run
-   ``scan_in[1:0]``   in    south  IOPadIn             shift      input 0 to 10 ns
+   ``test_mode``      in    south  IOPadIn             static       held while the clocks run
+   ``scan_en``        in    south  IOPadIn             static       held while the clocks run
+   ``scan_in[1:0]``   in    south  IOPadIn             shift        input 0 to 10 ns
    ``scan_out[0]``    out   south  IOPadOut16mA        ``core_clk`` output 10 ns, in shift
    ``scan_out[1]``    out   south  IOPadOut16mA        ``ring_clk`` output 10 ns, in shift
-   ``bist_mode``      in    south  IOPadIn             async      level held for the whole test
+   ``bist_mode``      in    south  IOPadIn             async        level held for the whole test
    ``bist_done``      out   south  IOPadOut16mA        ``core_clk`` output 1.0 ns
    ``bist_fail``      out   south  IOPadOut16mA        ``core_clk`` output 1.0 ns
-   ================== ===== ====== =================== ========== ======================================
+   ================== ===== ====== =================== ============ ======================================
 
 The output pads drive 16 mA into a 5 pF board load. That is above the
 maximum capacitance of their Liberty view (2.1 pF in the slow model), though
@@ -173,21 +173,23 @@ LEF.
    ============================== ============ ============== =============================== ==========================
    condition                      core power   core current   pads                            source
    ============================== ============ ============== =============================== ==========================
-   peak workload, steady section  34.54 mW     32.0 mA        3.16 mW                         sign-off run 006
-   engine busy, SRAMs per access  36.4 mW      33.7 mA        3.16 mW                         ``make check-peak-power``
-                                                                                              on run 006
+   peak workload, steady section  35.21 mW     32.6 mA        3.16 mW                         sign-off run 007
+   same, SRAMs priced per access  32.31 mW     29.9 mA        3.16 mW                         ``make check-peak-power``
+                                                                                              on run 007
+   engine busy for 10 us          36.4 mW      33.7 mA        1.04 mW                         run 004, Fermo-INB
+                                                                                              sign-off notes
    ============================== ============ ============== =============================== ==========================
 
 The core current is shared by the six ``VDD`` pads, about 5.6 mA each at the
 busy figure. Sign-off does not split the pads' 3.16 mW between the supplies.
 Drawn wholly from ``IOVDD`` at 3.0 V it is 1.05 mA. The static drop at the
-sign-off power is 2.02 mV (0.19%). The engine works in bursts of about 60 us,
+sign-off power is 2.01 mV (0.19%). The engine works in bursts of about 60 us,
 so the busy figure is a steady load for the board's supply.
 
-Memory BIST draws 27.2 mW against 41.5 mW for the workload in the same
-estimate at the typical corner (``make check-bist-netlist`` on run 006, from
-20 us windows with the SRAMs' typical power tables). At 1.2 V that is 22.7 mA
-during BIST against 34.6 mA for the workload.
+Memory BIST draws 27.5 mW against 42.3 mW for the workload in the same
+estimate at the typical corner (``make check-bist-netlist`` on run 007, from
+20 us windows with the SRAMs' typical power tables). At 1.2 V that is 22.9 mA
+during BIST against 35.3 mA for the workload.
 
 Clocks
 ------
@@ -195,17 +197,18 @@ Clocks
 The three clocks come from separate sources and need no phase relation. Their
 tree delays from the pin to the registers are inside the timing models.
 
-.. table:: Clocks and their mean insertion delay (sign-off run 006)
+.. table:: Clocks and their mean insertion delay (sign-off run 007)
 
    ============ ========= ======== ======== ========
    clock        period    slow     typical  fast
    ============ ========= ======== ======== ========
-   ``core_clk`` 8.474 ns  1.82 ns  1.18 ns  0.81 ns
-   ``if_clk``   20 ns     1.22 ns  0.82 ns  0.57 ns
-   ``ring_clk`` 100 ns    1.25 ns  0.80 ns  0.54 ns
+   ``core_clk`` 8.474 ns  1.70 ns  1.09 ns  0.73 ns
+   ``if_clk``   20 ns     1.24 ns  0.82 ns  0.57 ns
+   ``ring_clk`` 100 ns    1.25 ns  0.82 ns  0.57 ns
    ============ ========= ======== ======== ========
 
-In scan shift every clock is driven at 25 MHz from its own pin, and memory
+In scan shift every clock is driven at 25 MHz from its own pin, all three
+from one timing edge of the tester, and memory
 BIST runs on ``core_clk`` at 118 MHz.
 
 Resets
@@ -289,7 +292,7 @@ Scan
 ----
 
 The chip has two scan chains, from ``scan_in[0]`` to ``scan_out[0]`` with
-4,050 flip-flops and from ``scan_in[1]`` to ``scan_out[1]`` with 4,049
+4,060 flip-flops and from ``scan_in[1]`` to ``scan_out[1]`` with 4,058
 flip-flops. Chain 1 passes from the core into the interface and ring domains
 through two lockup latches (``scan_lockup_0`` and ``scan_lockup_1``), so the
 three clocks may be pulsed together.
@@ -297,36 +300,36 @@ three clocks may be pulsed together.
 #. Hold the three resets high and ``bist_mode`` low.
 #. Set ``test_mode`` high. It forces the clock gates on and bypasses the reset
    synchronizers.
-#. Set ``scan_en`` high and pulse all three clocks together at 25 MHz, 4,050
+#. Set ``scan_en`` high and pulse all three clocks together at 25 MHz, 4,060
    times to load both chains. ``scan_in`` changes within 10 ns of the rising
    edge, and ``scan_out`` is valid 10 ns before the next one.
 #. For a capture, set ``scan_en`` low for one clock pulse, then unload as in
    the previous step.
 
 ``test_mode`` and ``scan_en`` must be static while the clocks run. The shift
-of both chains was simulated on the final netlist of run 006
+of both chains was simulated on the final netlist of run 007
 (``make check-scan``), and no capture pattern has been run.
 
 Limitations
 -----------
 
-The chip is not signed off. Sign-off of run 006 ends in SIGNOFF OPEN, with
-the routing check's upper-layer limit open on the 52 signal ports, which sit
-on the kit's bond pads in TopMetal2. No routed signal runs above Metal5.
+The whole sign-off of layout run 007 ends in SIGNOFF PASS. The only target
+that is not met is the cell count, which is an estimate.
 
 .. table:: Targets not met
 
    ========================================= ======================= =====================================
    target                                    limit                   result
    ========================================= ======================= =====================================
-   sign-off                                  SIGNOFF PASS            SIGNOFF OPEN (routing, bond-pad ports)
-   cell count                                about 31,000            45,583 logic cells at ``EQ_TAPS`` = 4
+   cell count                                about 31,000            45,285 logic cells at ``EQ_TAPS`` = 4
    ========================================= ======================= =====================================
 
 Other limitations that a system can see:
 
-* The last ``D`` samples of a block are reconstructed from fewer decisions
-  (Fermo-INB design review, case S1).
+* A block's own last symbols, whose windows reach its samples ``257-D`` to
+  255, are computed from a partial repair of those samples, since the
+  decisions that complete it belong to the channel's next block (Fermo-INB
+  specification, section Reconstruction). The next block repairs them.
 * An interface reset drops a sample whose Q beat the port took at the last
   ``if_clk`` edge before it, and the channel's later samples move up one word
   (Fermo-INB specification, section Resets).
@@ -335,9 +338,4 @@ Other limitations that a system can see:
   ``bist_mode`` pins, which the constraints bound to one period of their
   clock, may read tighter than in sign-off. The shift and BIST modes are timed
   from the netlist and SPEF with their SDC.
-* The final DEF gives ``VDD`` and ``VSS`` each a pin on a piece of the
-  TopMetal2 core ring near the south-east corner, and none on the bond pads
-  of ``u_pad_vdd_5`` (x = 1,658 um) and ``u_pad_vss_5`` (x = 1,976 um) on the
-  south side. The LEF takes the supply pins from the 24 bond pads instead, so
-  it differs from the DEF there.
 * The BIST current is an estimate at the typical corner.

@@ -92,6 +92,19 @@ In shift mode, ``make lockup-paths`` reads the same sign-off run. Hold into ``sc
 +0.274 ns and into ``scan_lockup_1`` +0.206 ns at the fast corner; the paths out of the latches have
 more than 20 ns of hold, and setup through them is at least +17.2 ns at the slow corner.
 
+Hand-off views
+--------------
+
+``make handoff`` wrote every view from this layout and its whole sign-off, and ``check-handoff`` read them
+back: the GDS is the one sign-off judged (same SHA-256), the LEF is 2,591.04 um square with all 52 signal
+pins at the final DEF's positions and a pin of its net on each of the 76 bond pads, including the
+south-east supply pads, and the port slacks of the netlist and of each corner's Liberty model agree with
+sign-off to the picosecond for the netlist and within 6.2 ps for the models::
+
+   pass lef bond_pads: 76 bond pads in the final DEF, 0 without a pin of their net in the LEF
+   pass liberty fast ring_sdo min: slack 1.9877 against 1.9897, -2.0 ps apart
+   check-handoff: PASS
+
 The kit's extra DRC rules
 -------------------------
 
