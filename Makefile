@@ -225,26 +225,35 @@ bench-fails: $(BENCH_BIN)
 	! sh tb/bench_run.sh $(BENCH_DIR)/bad/workload.log $(BENCH_BIN) +test=workload \
 	  +cases=$(BENCH_DIR)/bad +period_ns=$(CORE_PERIOD)
 
-# memory faults under BIST
-# The fault probe is bound into the SRAM models, so these runs have a testbench
-# build of their own and stay out of the design's bench, which keeps to the pins.
+# memory faults under BIST, and the working-buffer writes
+# The probes are bound into the SRAM models and the buffer wrappers, so these
+# runs have a testbench build of their own and stay out of the design's bench,
+# which keeps to the pins.
 BIST_FAULTS = hist_4-read1-17=4 ers-read0-30=2 coef-read1-63=3 hist_6-address0-8=6
 BIST_FAULT_CASES = $(foreach fault,$(BIST_FAULTS),$(firstword $(subst =, ,$(fault))))
-FAULT_DIR = $(BUILD)/bench_faults
-FAULT_BIN = $(FAULT_DIR)/obj/inb_tb
-FAULT_FILES = tb/sram_fault.sv $(BENCH_FILES)
+PROBE_DIR = $(BUILD)/bench_probes
+PROBE_BIN = $(PROBE_DIR)/obj/inb_tb
+PROBE_FILES = tb/sram_fault.sv tb/wb_probe.sv $(BENCH_FILES)
+PROBE_RUNS = +test=cases +test=workload
 
-.PHONY: bist-faults bist-faults-fails
+.PHONY: bist-faults bist-faults-fails bench-probes bench-probes-fails
 
-$(FAULT_BIN): $(RTL_FILES) $(FAULT_FILES) $(DESIGN_JSON)
-	mkdir -p $(FAULT_DIR)
-	$(BENCH_BUILD) --Mdir $(FAULT_DIR)/obj $(RTL_FILES) $(SIM_MODELS) $(FAULT_FILES) \
-	  > $(FAULT_DIR)/build.log 2>&1 || (grep %Error $(FAULT_DIR)/build.log | head -20; false)
+$(PROBE_BIN): $(RTL_FILES) $(PROBE_FILES) $(DESIGN_JSON)
+	mkdir -p $(PROBE_DIR)
+	$(BENCH_BUILD) --Mdir $(PROBE_DIR)/obj $(RTL_FILES) $(SIM_MODELS) $(PROBE_FILES) \
+	  > $(PROBE_DIR)/build.log 2>&1 || (grep %Error $(PROBE_DIR)/build.log | head -20; false)
 
-bist-faults: $(FAULT_BIN)
+bist-faults: $(PROBE_BIN)
 	@failed=0; for run in +test=bist $(foreach case,$(BIST_FAULT_CASES),+test=bist_fault,+bist_fault=$(case)); do \
-	  sh tb/bench_run.sh $(FAULT_DIR)/$$run.log $(FAULT_BIN) $$(echo $$run | tr ',' ' ') \
+	  sh tb/bench_run.sh $(PROBE_DIR)/$$run.log $(PROBE_BIN) $$(echo $$run | tr ',' ' ') \
 	    +period_ns=$(CORE_PERIOD) || failed=1; \
+	done; exit $$failed
+
+# a run passes only if it also reports the buffer check
+bench-probes: $(PROBE_BIN)
+	@failed=0; for run in $(PROBE_RUNS); do \
+	  sh tb/bench_run.sh $(PROBE_DIR)/$$run.log $(PROBE_BIN) $$run +period_ns=$(CORE_PERIOD) || failed=1; \
+	  grep -h 'working buffers took' $(PROBE_DIR)/$$run.log | sed 's/^/     /' | grep . || failed=1; \
 	done; exit $$failed
 
 # The comparator of the history groups never flags a read of the first pass
@@ -262,8 +271,8 @@ $(MUTANT_DIR)/mbist.sv: rtl/mbist.sv
 	sed '228s/: |hist_dout\[32\*i +: 32\];/: 1'"'"'b0;/' rtl/mbist.sv > $@
 	test "$$(diff rtl/mbist.sv $@ | grep -c '^>')" = 1 || (echo "mbist.sv line 228 no longer holds the comparator"; rm $@; false)
 
-$(MUTANT_BIN): $(MUTANT_RTL) $(FAULT_FILES) $(DESIGN_JSON)
-	$(BENCH_BUILD) --Mdir $(MUTANT_DIR)/obj $(MUTANT_RTL) $(SIM_MODELS) $(FAULT_FILES) \
+$(MUTANT_BIN): $(MUTANT_RTL) $(PROBE_FILES) $(DESIGN_JSON)
+	$(BENCH_BUILD) --Mdir $(MUTANT_DIR)/obj $(MUTANT_RTL) $(SIM_MODELS) $(PROBE_FILES) \
 	  > $(MUTANT_DIR)/build.log 2>&1 || (grep %Error $(MUTANT_DIR)/build.log | head -20; false)
 
 bist-faults-fails: $(MUTANT_BIN)
@@ -277,6 +286,41 @@ bist-faults-fails: $(MUTANT_BIN)
 	  if sh tb/bench_run.sh $(MUTANT_DIR)/+test=bist_fault,+bist_fault=$$case.log $(MUTANT_BIN) +test=bist_fault \
 	    +bist_fault=$$case +period_ns=$(CORE_PERIOD); then echo "     $$case passed, so the mutant was not caught"; failed=1; \
 	  else echo "     $$case failed as it must"; fi; \
+	done; exit $$failed
+
+# Context outputs of the reconstruction also reach the working-buffer write,
+# at words 256-D to 255, and the same pass overwrites them. The bench's own
+# build of the copy must pass the cases run, since the pins do not show the
+# writes, and the probe build must fail both runs.
+WB_MUTANT_DIR = $(BUILD)/bench_wb_mutant
+WB_MUTANT_RTL = $(patsubst rtl/blk_sched.sv,$(WB_MUTANT_DIR)/blk_sched.sv,$(RTL_FILES))
+WB_MUTANT_PLAIN = $(WB_MUTANT_DIR)/plain/inb_tb
+WB_MUTANT_PROBE = $(WB_MUTANT_DIR)/probe/inb_tb
+
+$(WB_MUTANT_DIR)/blk_sched.sv: rtl/blk_sched.sv
+	mkdir -p $(WB_MUTANT_DIR)
+	sed '/assign buffer_write =/s/(out_sample && !last_pass)/(out_valid \&\& !last_pass)/' rtl/blk_sched.sv > $@
+	test "$$(diff rtl/blk_sched.sv $@ | grep -c '^>')" = 1 || (echo "blk_sched.sv no longer gates buffer_write with out_sample"; rm $@; false)
+
+$(WB_MUTANT_PLAIN): $(WB_MUTANT_RTL) $(BENCH_FILES) $(DESIGN_JSON)
+	$(BENCH_BUILD) --Mdir $(WB_MUTANT_DIR)/plain $(WB_MUTANT_RTL) $(SIM_MODELS) $(BENCH_FILES) \
+	  > $(WB_MUTANT_DIR)/plain.log 2>&1 || (grep %Error $(WB_MUTANT_DIR)/plain.log | head -20; false)
+
+$(WB_MUTANT_PROBE): $(WB_MUTANT_RTL) $(PROBE_FILES) $(DESIGN_JSON)
+	$(BENCH_BUILD) --Mdir $(WB_MUTANT_DIR)/probe $(WB_MUTANT_RTL) $(SIM_MODELS) $(PROBE_FILES) \
+	  > $(WB_MUTANT_DIR)/probe.log 2>&1 || (grep %Error $(WB_MUTANT_DIR)/probe.log | head -20; false)
+
+bench-probes-fails: $(WB_MUTANT_PLAIN) $(WB_MUTANT_PROBE)
+	@diff rtl/blk_sched.sv $(WB_MUTANT_DIR)/blk_sched.sv | grep '^[<>]'
+	@failed=0; \
+	sh tb/bench_run.sh $(WB_MUTANT_DIR)/plain/+test=cases.log $(WB_MUTANT_PLAIN) +test=cases \
+	  +period_ns=$(CORE_PERIOD) || failed=1; \
+	for run in $(PROBE_RUNS); do \
+	  if sh tb/bench_run.sh $(WB_MUTANT_DIR)/probe/$$run.log $(WB_MUTANT_PROBE) $$run +period_ns=$(CORE_PERIOD); then \
+	    echo "     $$run passed, so the probe missed the mutant"; failed=1; \
+	  elif ! grep -q 'written where word' $(WB_MUTANT_DIR)/probe/$$run.log; then \
+	    echo "     $$run failed, but not on a working-buffer write"; failed=1; \
+	  else echo "     $$run failed on the working-buffer writes as it must"; fi; \
 	done; exit $$failed
 
 # own sign-off checks

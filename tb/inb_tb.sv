@@ -1011,6 +1011,7 @@ module inb_tb;
     power_on();
     configure(case_channels);
     ready_mode = READY_ALWAYS;
+    wb_start();
 
     first_round = 8 * BLOCK;
     if (first_round > in_count) first_round = in_count;
@@ -1024,6 +1025,7 @@ module inb_tb;
     output_wait(200000.0, "workload");
     power_to = $realtime - 100.0 * if_period;
     expect_all_output("workload");
+    wb_check("workload");
 
     read_status("workload");
     check_counters("workload", 0, 0);
@@ -1113,6 +1115,61 @@ module inb_tb;
                    switch_at, changed));
   endtask
 
+  // working-buffer writes
+  // The checks need the probe of tb/wb_probe.sv, which is bound into the buffer
+  // wrappers, defines WB_PROBE and must come before this file. The design's
+  // bench keeps to the pins, so there the checks are not built.
+`ifdef WB_PROBE
+  logic [63:0] cfg_start [0:7];
+
+  task automatic wb_start();
+    for (int c = 0; c < 8; c++) cfg_start[c] = cfg_mem[c];
+    wb_probe::clear();
+    wb_probe::watch = 1'b1;
+  endtask
+
+  // pass 0 writes buffer 0, then passes 1 and 2 write buffers 1 and 0 unless they are the last
+  task automatic wb_check(input string label);
+    int expected [2];
+    int early_blocks;
+    int iterations;
+    logic [63:0] cfg;
+    wb_probe::watch = 1'b0;
+    if (wb_probe::placed != 2) fail($sformatf("%s: working-buffer probe placed in %0d wrappers", label, wb_probe::placed));
+
+    // a block takes the settings that the core holds at its setup
+    expected = '{0, 0};
+    for (int c = 0; c < 8; c++) begin
+      early_blocks = case_blocks[c];
+      if (switch_at > 0) begin
+        early_blocks = 0;
+        for (int i = 0; i < switch_at; i++) if (int'(in_mem[i][26:24]) == c) early_blocks++;
+        early_blocks = early_blocks / BLOCK;
+      end
+      for (int b = 0; b < case_blocks[c]; b++) begin
+        cfg = (b < early_blocks) ? cfg_start[c] : cfg_switch[c];
+        iterations = (cfg[2:1] == 2'd0) ? 1 : int'(cfg[2:1]);
+        expected[0] += (iterations == 3) ? 2 : 1;
+        expected[1] += (iterations >= 2) ? 1 : 0;
+      end
+    end
+
+    foreach (wb_probe::misses[i]) fail($sformatf("%s: %s", label, wb_probe::misses[i]));
+    for (int b = 0; b < 2; b++)
+      if (wb_probe::passes[b] != expected[b] || wb_probe::next_word[b] != 0)
+        fail($sformatf("%s: working buffer %0d took %0d full passes and %0d more words, expected %0d passes",
+                       label, b, wb_probe::passes[b], wb_probe::next_word[b], expected[b]));
+    note($sformatf("%s: working buffers took %0d and %0d passes of 256 words in order, %0d stray writes",
+                   label, wb_probe::passes[0], wb_probe::passes[1], wb_probe::misses.size()));
+  endtask
+`else
+  task automatic wb_start();
+  endtask
+
+  task automatic wb_check(input string label);
+  endtask
+`endif
+
   // one case from a core reset, with its switch once the blocks before it have left
   task automatic play_case(input string name, input int ready);
     load_case(name);
@@ -1120,6 +1177,7 @@ module inb_tb;
     src_reset_all();
     configure(case_channels);
     ready_mode = ready;
+    wb_start();
     if (switch_at > 0) begin
       stream_start(switch_at, 50.0);
       stream_wait(switch_at * 60.0 + 200000.0, name);
@@ -1133,6 +1191,7 @@ module inb_tb;
     stream_wait(in_count * 60.0 + 200000.0, name);
     output_wait(300000.0, name);
     expect_all_output(name);
+    wb_check(name);
     read_status(name);
     check_counters(name, 0, 0);
   endtask
