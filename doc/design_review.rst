@@ -128,8 +128,8 @@ test passes at the commit named in the README.
      - low
      - A repaired context sample written to a working buffer at word 256-j would be overwritten before it was read, so no port would show it.
      - The scheduler keeps context outputs out of the working-buffer write and the pass-end count.
-     - None in the bench, which sees only the pins: a write of context sample -j to word 256-j is overwritten in the same pass. A probe of the working-buffer wrappers bound into the testbench caught such a mutant in a trial but is not part of the bench, because the sign-off runs the bench on a flattened design.
-     - open
+     - ``make bench-probes``: a probe bound into the working-buffer wrappers, in the project's own probe build, requires every write of ``u_wb_0`` and ``u_wb_1`` to follow the previous one in order 0 to 255 and the number of full passes that each block's ``ITER`` gives, in the ``cases`` and ``workload`` runs. ``make bench-probes-fails`` lets the context outputs into the working-buffer write in a copy of ``blk_sched``. The bench's ``cases`` run passes on that copy, since the pins do not show the writes, and both probe runs fail on them. The probe is not part of the sign-off's bench, which may not reach inside the design, and it checks write addresses, not data.
+     - passes
    * - S1-R6
      - low
      - The specification said the context words were read in setup in one section and after pass 0 in another.

@@ -228,7 +228,7 @@ do, so ``tb/sram_fault.sv`` is not among the bench files of ``design.json``.
 The testbench builds its fault cases only when that file is compiled ahead of
 it, and a run that asks for faults without it fails. ``make bist-faults``
 builds the testbench with the probe in a folder of its own
-(``build/bench_faults``) and runs the fault-free ``bist`` run and one
+(``build/bench_probes``) and runs the fault-free ``bist`` run and one
 ``bist_fault`` run for each case on the RTL. ``make check-bist-faults`` runs
 the fault cases alone on the final netlist, and ``make
 check-bist-faults-fails`` expects a passing BIST from ``hist_4-read1-17``,
@@ -245,6 +245,20 @@ applies the same change to a copy of ``rtl/mbist.sv`` in
 so it is the fault run that catches the mutation. The other three cases
 must still pass, as the last column shows, because their faults are found by
 the second pass or by the comparator of another group.
+
+The same build carries a second probe, from ``tb/wb_probe.sv``, bound into
+the working-buffer wrappers ``u_wb_0`` and ``u_wb_1``. Every functional write
+must take the word after the previous write of that buffer, in passes of words
+0 to 255, and each case must end with the number of full passes that the
+blocks' ``ITER`` values give: one pass of ``u_wb_0`` per block, a second one
+for ``ITER`` = 3, and one pass of ``u_wb_1`` for ``ITER`` of 2 or 3. A context
+sample written to word 256-j breaks the order, although the same pass
+overwrites the word before any read, so no pin shows it. ``make bench-probes``
+runs ``cases`` and ``workload`` with this check. ``make bench-probes-fails``
+lets the context outputs into the working-buffer write in a copy of
+``rtl/blk_sched.sv`` in ``build/bench_wb_mutant``. The bench's own build of
+that copy must pass ``cases``, and both runs of the probe build must fail on a
+working-buffer write.
 
 Peak-workload power
 -------------------

@@ -109,6 +109,7 @@ floorplan checks, and ends with `N passed, M failed`.
 |---|---|
 | `make bench` | the twelve testbench runs in Verilator |
 | `make bist-faults`, `make bist-faults-fails` | memory faults under BIST on the RTL, with a probe bound into the SRAM models outside the design's bench, and the same runs on a BIST comparator that misses first-pass errors |
+| `make bench-probes`, `make bench-probes-fails` | the `cases` and `workload` runs in the probe build, with a probe bound into the working-buffer wrappers that checks the order and number of their writes, and the same runs on a scheduler that also writes context samples to the working buffer |
 | `make synth`, `make cells` | synthesis and the cell count |
 | `make place`, `make cts`, `make route`, `make gds` | layout stages, each saving its database |
 | `make signoff` | the whole sign-off and every own check |
