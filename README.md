@@ -16,7 +16,8 @@ The layout picture is from run 007 (`runs/007-context-repair.rst`).
 ## Targets and results
 
 Figures are from the whole sign-off run on layout run 007 (layout made from commit
-dc08582, sign-off of commit 8bb3f2d, which differs only in the testbench's fault runs;
+dc08582, sign-off of commit 8bb3f2d, which differs only in the testbench's fault runs; later
+commits add the testbench's own probe runs and documents, and change no design or layout file;
 `runs/007-signoff-excerpt.txt`, `runs/signoff.csv`), unless the row names another run.
 `make signoff` builds the sign-off's timing, IR and EM reports in full under
 `build/signoff/full` (timing/MODE/CORNER, ir/, and the own checks under
@@ -68,8 +69,6 @@ Open:
 - A block's own last symbols, whose windows reach its samples 257-D to 255,
   are still computed from a partial repair, since the decisions that complete
   it belong to the next block (specification, Reconstruction).
-- Review case S1-R5: a write of a repaired context sample into a working
-  buffer would be overwritten within the pass, and no pin-level test sees it.
 - Finding F3: the flow's own final report still misses on pad paths
   (`bist_fail` -1.41 ns, `scan_en` -0.40 ns in a trial on run 006's netlist),
   because the flow's extraction puts about 1.5 pF on each pad cell's `pad`
