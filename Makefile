@@ -522,21 +522,17 @@ tools-present:
 
 # shift-mode paths through the lockup latches of chain 1, from a sign-off run, one corner a session
 LOCKUP_SIGNOFF ?= $(SIGNOFF_RUN)
-LOCKUP_CORNER_fast = fast_1p32V_m40C
-LOCKUP_CORNER_slow = slow_1p08V_125C
+LOCKUP_SLACK = slack [(]
 
 .PHONY: lockup-paths
 
 lockup-paths:
 	mkdir -p $(CHECKS_DIR)
-	for corner in fast slow; do \
-	  case $$corner in fast) libs="$(HANDOFF_LIBS_fast)"; name=$(LOCKUP_CORNER_fast);; slow) libs="$(HANDOFF_LIBS_slow)"; name=$(LOCKUP_CORNER_slow);; esac; \
-	  LOCKUP_LIBS="$$libs" LOCKUP_CORNER=$$name LOCKUP_SIGNOFF=$(LOCKUP_SIGNOFF) \
-	    openroad -exit -no_init -threads $(THREADS) scripts/lockup_paths.tcl > $(CHECKS_DIR)/lockup_$$corner.log 2>&1 \
-	    || { tail $(CHECKS_DIR)/lockup_$$corner.log; exit 1; }; \
-	  grep -q "slack (" $(CHECKS_DIR)/lockup_$$corner.log || { echo "no lockup path in $(CHECKS_DIR)/lockup_$$corner.log"; exit 1; }; \
-	  echo "$$corner:"; grep -E "^===|slack \(" $(CHECKS_DIR)/lockup_$$corner.log | paste - - | awk '{print "  " $$2, $$3, $$4, $$5, $$6}'; \
-	done
+	$(foreach corner,fast slow,LOCKUP_LIBS="$(HANDOFF_LIBS_$(corner))" LOCKUP_CORNER=$(SIGNOFF_CORNER_$(corner)) \
+	  LOCKUP_SIGNOFF=$(LOCKUP_SIGNOFF) openroad -exit -no_init -threads $(THREADS) scripts/lockup_paths.tcl \
+	  > $(CHECKS_DIR)/lockup_$(corner).log 2>&1 || { tail $(CHECKS_DIR)/lockup_$(corner).log; exit 1; }; \
+	  grep -q "$(LOCKUP_SLACK)" $(CHECKS_DIR)/lockup_$(corner).log || { echo "no lockup path in $(CHECKS_DIR)/lockup_$(corner).log"; exit 1; }; \
+	  echo "$(corner):"; grep -E "^===|$(LOCKUP_SLACK)" $(CHECKS_DIR)/lockup_$(corner).log | paste - - | awk '{print "  " $$2, $$3, $$4, $$5, $$6}';)
 
 # excerpt of a signed-off layout for its run record: worst paths, clock arrivals, drop, EM and trunk widths
 .PHONY: excerpts excerpts-fails

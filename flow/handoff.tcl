@@ -7,32 +7,6 @@ set out $::env(HANDOFF_DIR)
 
 # abstract and netlist
 if {$::env(HANDOFF_CORNER) eq ""} {
-  set topmetal2 [[ord::get_db_tech] findLayer TopMetal2]
-
-  # The grid gives VDD a pin on a piece of the core ring, and leaves one of its bond pads without a pin.
-  # The abstract takes its supply pins from the bond pads alone, because the chip is bonded only there.
-  set pads {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "bondpad_70x70"} {
-      continue
-    }
-    set net [[$inst findITerm pad] getNet]
-    if {[$net getSigType] in {POWER GROUND}} {
-      dict lappend pads [$net getName] [$inst getBBox]
-    }
-  }
-  dict for {name boxes} $pads {
-    set bterm [$block findBTerm $name]
-    foreach bpin [$bterm getBPins] {
-      odb::dbBPin_destroy $bpin
-    }
-    foreach box $boxes {
-      set bpin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $bpin $topmetal2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      $bpin setPlacementStatus FIRM
-    }
-    puts "abstract: $name on [llength $boxes] bond pads"
-  }
   write_abstract_lef $out/inb_chip.lef
 
   # physical cells carry no logic, so the netlist leaves them out

@@ -182,10 +182,6 @@ def check_lef(arguments, die, pins, pads, pad_nets):
     stray = ['%s %s' % (name, box) for name, boxes in ports.items() for box in boxes if box not in squares.get(name, [])]
     judge(not stray, 'lef', 'off_pad', '%d LEF ports off the bond pads%s'
           % (len(stray), (': ' + ', '.join(stray)) if stray else ''))
-    for name in ('VDD', 'VSS', 'IOVDD', 'IOVSS'):
-        extra = [box for box in pins.get(name, []) if box not in squares.get(name, [])]
-        if extra:
-            print('note: the final DEF gives %s %d port(s) off its bond pads, left out of the LEF: %s' % (name, len(extra), extra))
 
 
 def timing_script(arguments, path, libs, verilog, top, spef, sdc, netlist):
