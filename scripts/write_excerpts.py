@@ -47,6 +47,15 @@ def items(check):
     return {item["name"]: item["text"] for item in checks[check]["items"]}
 
 
+def item_match(check, found, name, pattern):
+    if name not in found:
+        fail(f"report.json has no {check} item {name}")
+    match = re.match(pattern, found[name])
+    if not match:
+        fail(f"{check} item {name} not read: {found[name]}")
+    return match
+
+
 def figure(name):
     if name not in figures:
         fail(f"report.json has no figure {name}")
@@ -120,11 +129,7 @@ for mode in MODES:
             found = []
             for role in roles:
                 name = f"{role}/{mode}/{corner}"
-                if name not in slack_items:
-                    fail(f"report.json has no slack item {name}")
-                match = re.match(r"(-?[\d.e+-]+) ns \(at least [^)]*\), (\S+) to (\S+)$", slack_items[name])
-                if not match:
-                    fail(f"slack item {name} not read: {slack_items[name]}")
+                match = item_match("slack", slack_items, name, r"(-?[\d.e+-]+) ns \(at least [^)]*\), (\S+) to (\S+)$")
                 found.append((float(match[1]), role, match[2], match[3]))
             slack, role, start_pin, end_pin = min(found)
             recorded = figure(f"{side}_slack_{mode}_{corner}_ns")
@@ -194,11 +199,7 @@ lines += ["Supply drop", "",
 lines.append(f"{'rail':<5} {'drop':>22}  worst node")
 for rail in RAILS:
     name = f"drop/{rail}"
-    if name not in ir_items:
-        fail(f"report.json has no ir item {name}")
-    match = re.match(r"([\d.]+) % \(at most [^)]*\), ([\d.]+) mV at (\S+) \(", ir_items[name])
-    if not match:
-        fail(f"ir item {name} not read: {ir_items[name]}")
+    match = item_match("ir", ir_items, name, r"([\d.]+) % \(at most [^)]*\), ([\d.]+) mV at (\S+) \(")
     nodes = []
     path = signoff / "ir" / f"{rail}.voltage.csv"
     for number, row in enumerate(read(path).splitlines()[1:], 2):
