@@ -17,7 +17,8 @@ The layout picture is from run 007 (`runs/007-context-repair.rst`).
 
 Figures are from the whole sign-off run on layout run 007 (layout made from commit
 dc08582, sign-off of commit 8bb3f2d, which differs only in the testbench's fault runs; later
-commits add the testbench's own probe runs and documents, and change no design or layout file;
+commits add the testbench's own probe runs, report and hand-off scripts and documents, and change no
+design, constraint or layout file;
 `runs/007-signoff-excerpt.txt`, `runs/signoff.csv`), unless the row names another run.
 `make signoff` builds the sign-off's timing, IR and EM reports in full under
 `build/signoff/full` (timing/MODE/CORNER, ir/, and the own checks under
