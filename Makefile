@@ -449,12 +449,28 @@ OWN_CHECKS = check-scan check-xprop check-em check-tm2 check-trunk check-top-lay
 
 .PHONY: signoff
 
-# every own check runs after a failure too, so that one run shows all that is missed
+# every own check runs after a failure too, so that one run shows all that is missed;
+# SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open
+SIGNOFF_FLAGS ?=
 signoff: gds
 	@failed=""; \
-	signoff run signoff/inb_chip.toml --out $(SIGNOFF_RUN) || failed="signoff"; \
+	signoff run signoff/inb_chip.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN) || failed="signoff"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; false; fi
+
+# a release: sign-off under the release bars with every own check, then the hand-off views read back, the
+# report excerpts and the lockup-latch paths of that layout; each step runs after a failure too
+.PHONY: release extra-drc
+release:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || failed="signoff"; \
+	for step in handoff excerpts lockup-paths; do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "make release: failed: $$failed"; false; fi
+
+# the kit's extra DRC rules, which sign-off leaves out at this size, on the GDS that make gds wrote, in a folder of their own
+EXTRA_DRC_RUN = $(BUILD)/signoff/extra
+extra-drc: $(CHIP_GDS)
+	signoff run signoff/inb_chip_extra.toml --only drc -j $(THREADS) --out $(EXTRA_DRC_RUN)
 
 # equivalence of the placed netlist with the RTL
 include tools/equivalence.mk
