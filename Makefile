@@ -229,7 +229,12 @@ bench-fails: $(BENCH_BIN)
 # The probes are bound into the SRAM models and the buffer wrappers, so these
 # runs have a testbench build of their own and stay out of the design's bench,
 # which keeps to the pins.
-BIST_FAULTS = hist_4-read1-17=4 ers-read0-30=2 coef-read1-63=3 hist_6-address0-8=6
+# every macro's read data stuck at 0 and at 1 (the 24 comparator checks), and one address bit of each size
+BIST_FAULTS = hist_0-read0-0=0 hist_0-read1-31=0 hist_1-read0-5=1 hist_1-read1-26=1 hist_2-read0-10=2 hist_2-read1-21=2 \
+  hist_3-read0-15=3 hist_3-read1-16=3 hist_4-read0-20=4 hist_4-read1-17=4 hist_5-read0-25=5 hist_5-read1-6=5 \
+  hist_6-read0-30=6 hist_6-read1-1=6 hist_7-read0-3=7 hist_7-read1-28=7 wb_0-read0-7=0 wb_0-read1-24=0 \
+  wb_1-read0-12=1 wb_1-read1-19=1 ers-read0-30=2 ers-read1-2=2 coef-read0-40=3 coef-read1-63=3 \
+  hist_6-address0-8=6 wb_1-address1-7=1 coef-address0-5=3
 BIST_FAULT_CASES = $(foreach fault,$(BIST_FAULTS),$(firstword $(subst =, ,$(fault))))
 PROBE_DIR = $(BUILD)/bench_probes
 PROBE_BIN = $(PROBE_DIR)/obj/inb_tb
@@ -258,12 +263,12 @@ bench-probes: $(PROBE_BIN)
 
 # The comparator of the history groups never flags a read of the first pass
 # (mbist.sv line 228, the design sign-off's mutant 7). The fault-free run must
-# still pass, the hist_4 case must fail, and the cases whose fault the second
-# pass or another group's comparator finds must still pass.
+# still pass, every history macro's read bit stuck at 1 must fail, and the cases
+# whose fault the second pass or another group's comparator finds must still pass.
 MUTANT_DIR = $(BUILD)/bench_mutant
 MUTANT_BIN = $(MUTANT_DIR)/obj/inb_tb
 MUTANT_RTL = $(patsubst rtl/mbist.sv,$(MUTANT_DIR)/mbist.sv,$(RTL_FILES))
-MUTANT_FAIL_CASES = hist_4-read1-17
+MUTANT_FAIL_CASES = $(foreach case,$(BIST_FAULT_CASES),$(if $(and $(filter hist_%,$(case)),$(findstring -read1-,$(case))),$(case)))
 MUTANT_PASS_CASES = $(filter-out $(MUTANT_FAIL_CASES),$(BIST_FAULT_CASES))
 
 $(MUTANT_DIR)/mbist.sv: rtl/mbist.sv

@@ -211,17 +211,31 @@ faulty macro in the ring status, and end with BENCH PASS. The testbench
 derives the expected group from the macro's name, and the check compares the
 status that the run prints with the group in the table below.
 
+Every macro has a read bit stuck at 0 and one stuck at 1, so each of the 24
+comparator checks (twelve macros, reading 0 and reading 1) meets one fault.
+One address bit is stuck in a macro of each size. A case is named
+MACRO-KIND-BIT, such as ``hist_4-read1-17`` for read data bit 17 of
+``u_hist_4`` stuck at 1, or ``hist_6-address0-8`` for address bit 8 of
+``u_hist_6`` stuck at 0, so that words 256 to 511 alias words 0 to 255.
+
 .. table:: Memory faults under BIST
 
-   ======================= ============================================ ===== ===================
-   case                    fault                                        group with mutant 7
-   ======================= ============================================ ===== ===================
-   ``hist_4-read1-17``     read data bit 17 of ``u_hist_4`` stuck at 1  4     run fails
-   ``ers-read0-30``        read data bit 30 of ``u_ers`` stuck at 0     2     run passes
-   ``coef-read1-63``       read data bit 63 of ``u_coef`` stuck at 1    3     run passes
-   ``hist_6-address0-8``   address bit 8 of ``u_hist_6`` stuck at 0, so 6     run passes
-                           words 256 to 511 alias words 0 to 255
-   ======================= ============================================ ===== ===================
+   ============ ===== ========= ========= =========== ========================
+   macro        group read0 bit read1 bit address bit with mutant 7
+   ============ ===== ========= ========= =========== ========================
+   ``u_hist_0`` 0     0         31                    read1 fails, others pass
+   ``u_hist_1`` 1     5         26                    read1 fails, others pass
+   ``u_hist_2`` 2     10        21                    read1 fails, others pass
+   ``u_hist_3`` 3     15        16                    read1 fails, others pass
+   ``u_hist_4`` 4     20        17                    read1 fails, others pass
+   ``u_hist_5`` 5     25        6                     read1 fails, others pass
+   ``u_hist_6`` 6     30        1         8 at 0      read1 fails, others pass
+   ``u_hist_7`` 7     3         28                    read1 fails, others pass
+   ``u_wb_0``   0     7         24                    all pass
+   ``u_wb_1``   1     12        19        7 at 1      all pass
+   ``u_ers``    2     30        2                     all pass
+   ``u_coef``   3     40        63        5 at 0      all pass
+   ============ ===== ========= ========= =========== ========================
 
 The probe reaches inside the design, which the sign-off's testbench must not
 do, so ``tb/sram_fault.sv`` is not among the bench files of ``design.json``.
@@ -241,10 +255,10 @@ history macro a bit that reads 1 where 0 was written, and the sign-off's
 bench may not reach inside the design to make one. ``make bist-faults-fails``
 applies the same change to a copy of ``rtl/mbist.sv`` in
 ``build/bench_mutant`` and builds the fault testbench on it. The fault-free
-``bist`` run must still pass and the ``hist_4-read1-17`` run must fail,
-so it is the fault run that catches the mutation. The other three cases
-must still pass, as the last column shows, because their faults are found by
-the second pass or by the comparator of another group.
+``bist`` run must still pass and every history macro's read1 case must fail,
+so it is the fault runs that catch the mutation. The other cases must still
+pass, as the last column shows, because their faults are found by the second
+pass or by the comparator of another group.
 
 The same build carries a second probe, from ``tb/wb_probe.sv``, bound into
 the working-buffer wrappers ``u_wb_0`` and ``u_wb_1``. Every functional write
