@@ -140,21 +140,29 @@ HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --def $(FINAL_DEF) --signoff 
 check-handoff:
 	$(HANDOFF_CHECK) --views $(HANDOFF_DIR) --out $(HANDOFF_DIR)/check
 
-# a LEF with smp_ready moved by 10 um must fail, and so must the slow corner's Liberty handed off as the fast one
+# a LEF with smp_ready moved by 10 um and core_clk as a signal pin must fail, and so must the slow corner's Liberty
+# handed off as the fast one, and a netlist with a supply bond pad tied to a constant
 HANDOFF_BAD = $(BUILD)/handoff_bad
 check-handoff-fails:
-	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/pin $(HANDOFF_BAD)/corner
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/pin $(HANDOFF_BAD)/corner $(HANDOFF_BAD)/pads
 	for view in $(notdir $(HANDOFF_VIEWS)); do \
-	  ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_BAD)/pin/$$view; ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_BAD)/corner/$$view; \
+	  for case in pin corner pads; do ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_BAD)/$$case/$$view; done; \
 	done
-	rm $(HANDOFF_BAD)/pin/inb_chip.lef $(HANDOFF_BAD)/corner/inb_chip_fast.lib
-	awk '/^  PIN smp_ready$$/ {pin = 1} /^  END smp_ready$$/ {pin = 0} pin && $$1 == "RECT" {$$3 += 10; $$5 += 10} {print}' \
+	rm $(HANDOFF_BAD)/pin/inb_chip.lef $(HANDOFF_BAD)/corner/inb_chip_fast.lib $(HANDOFF_BAD)/pads/inb_chip.v
+	awk '/^  PIN (smp_ready|core_clk)$$/ {pin = $$2} /^  END (smp_ready|core_clk)$$/ {pin = ""} \
+	  pin == "smp_ready" && $$1 == "RECT" {$$3 += 10; $$5 += 10} pin == "core_clk" && $$1 == "USE" {$$2 = "SIGNAL"} {print}' \
 	  $(HANDOFF_DIR)/inb_chip.lef > $(HANDOFF_BAD)/pin/inb_chip.lef
 	cp $(HANDOFF_DIR)/inb_chip_slow.lib $(HANDOFF_BAD)/corner/inb_chip_fast.lib
+	awk '/^endmodule/ {print " bondpad_70x70 IO_BOND_u_pad_vdd_0 (.pad(1'"'"'b1));"} {print}' \
+	  $(HANDOFF_DIR)/inb_chip.v > $(HANDOFF_BAD)/pads/inb_chip.v
 	! $(HANDOFF_CHECK) --views $(HANDOFF_BAD)/pin --only lef --out $(HANDOFF_BAD)/pin/check > $(HANDOFF_BAD)/pin.log 2>&1
 	grep "FAIL lef pin smp_ready" $(HANDOFF_BAD)/pin.log
+	grep "FAIL lef clock_pins" $(HANDOFF_BAD)/pin.log
 	! $(HANDOFF_CHECK) --views $(HANDOFF_BAD)/corner --only liberty --out $(HANDOFF_BAD)/corner/check > $(HANDOFF_BAD)/corner.log 2>&1
 	grep "FAIL liberty fast" $(HANDOFF_BAD)/corner.log
+	grep "FAIL liberty fast/iovdd" $(HANDOFF_BAD)/corner.log
+	! $(HANDOFF_CHECK) --views $(HANDOFF_BAD)/pads --only netlist --out $(HANDOFF_BAD)/pads/check > $(HANDOFF_BAD)/pads.log 2>&1
+	grep "FAIL netlist bond_pads" $(HANDOFF_BAD)/pads.log
 
 # feed points for the sign-off's [power] table, from the final DEF
 supply-sources:

@@ -7,7 +7,22 @@ set out $::env(HANDOFF_DIR)
 
 # abstract and netlist
 if {$::env(HANDOFF_CORNER) eq ""} {
+  foreach name {core_clk if_clk ring_clk} {
+    [$block findBTerm $name] setSigType CLOCK
+  }
   write_abstract_lef $out/inb_chip.lef
+
+  # A supply bond pad sits on a special net, which the netlist writer turns into a constant on its pin,
+  # so these bond pads leave the netlist with their pads and the supplies stay in the LEF only
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "bondpad_70x70"} {
+      continue
+    }
+    set net [[$inst findITerm pad] getNet]
+    if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+      odb::dbInst_destroy $inst
+    }
+  }
 
   # physical cells carry no logic, so the netlist leaves them out
   set physical {}
@@ -31,3 +46,26 @@ source $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
 write_timing_model -library_name inb_chip_$::env(HANDOFF_CORNER) $out/inb_chip_$::env(HANDOFF_CORNER).lib
+
+# The model maps every supply to the core voltage, so IOVDD takes the kit I/O library's own value
+set io_volts ""
+foreach lib $::env(HANDOFF_LIBS) {
+  if {[string match *sg13g2_io_* [file tail $lib]]} {
+    set stream [open $lib]
+    regexp {voltage_map\s*\(\s*iovdd\s*,\s*([0-9.]+)\s*\)} [read $stream] -> io_volts
+    close $stream
+  }
+}
+if {$io_volts eq ""} {
+  error "no iovdd voltage in the I/O library"
+}
+set model $out/inb_chip_$::env(HANDOFF_CORNER).lib
+set stream [open $model]
+set text [read $stream]
+close $stream
+if {![regsub {voltage_map\("IOVDD", [0-9.]+\)} $text "voltage_map(\"IOVDD\", $io_volts)" text]} {
+  error "no IOVDD voltage_map in $model"
+}
+set stream [open $model w]
+puts -nonewline $stream $text
+close $stream

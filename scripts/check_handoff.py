@@ -22,6 +22,9 @@ NETLIST_TOLERANCE_NS = 0.002
 MODEL_TOLERANCE_NS = 0.020
 GDS_TOLERANCE_UM = 0.001
 
+SUPPLY_NETS = ('VDD', 'VSS', 'IOVDD', 'IOVSS')
+CLOCK_PINS = ('core_clk', 'if_clk', 'ring_clk')
+
 # bond pads have no timing view, since they are metal only
 BLACK_BOXES = {'bondpad_70x70'}
 COUNTED_CELLS = ['sg13g2_sdfrbpq_1', 'sg13g2_sdfrbpq_2', 'sg13g2_dllrq_1', 'sg13g2_slgcp_1',
@@ -141,6 +144,7 @@ def check_lef(arguments, die, pins, pads, pad_nets):
         out.write('set master [[ord::get_db] findMaster inb_chip]\n'
                   'puts "size [$master getWidth] [$master getHeight]"\n'
                   'foreach mterm [$master getMTerms] {\n'
+                  '  puts "use [$mterm getName] [$mterm getSigType]"\n'
                   '  foreach mpin [$mterm getMPins] {\n'
                   '    foreach box [$mpin getGeometry] {\n'
                   '      puts "pin [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"\n'
@@ -160,7 +164,12 @@ def check_lef(arguments, die, pins, pads, pad_nets):
             words = line.split()
             ports.setdefault(words[1], []).append((words[2],) + tuple(int(value) for value in words[3:7]))
 
-    signals = [name for name in pins if name in ports and name not in ('VDD', 'VSS', 'IOVDD', 'IOVSS')]
+    uses = dict(re.findall(r'^use (\S+) (\S+)$', text, re.M))
+    unclocked = ['%s %s' % (name, uses.get(name, 'missing')) for name in CLOCK_PINS if uses.get(name) != 'CLOCK']
+    judge(not unclocked, 'lef', 'clock_pins', '%d of %d clock pins with USE CLOCK%s'
+          % (len(CLOCK_PINS) - len(unclocked), len(CLOCK_PINS), (': ' + ', '.join(unclocked)) if unclocked else ''))
+
+    signals = [name for name in pins if name in ports and name not in SUPPLY_NETS]
     moved = [name for name in signals if sorted(ports[name]) != pins[name]]
     for name in moved:
         judge(False, 'lef', 'pin %s' % name, 'LEF %s, final DEF %s' % (sorted(ports[name]), pins[name]))
@@ -238,6 +247,19 @@ def board_netlist(arguments):
     return path, len(names)
 
 
+def check_bond_pads(arguments, pad_nets):
+    # a supply bond pad in the netlist hangs on a constant, which a tool reads as logic
+    text = open(need(os.path.join(arguments.views, 'inb_chip.v'))).read()
+    pads = re.findall(r'^\s*bondpad_70x70\s+(\S+)\s*\(\s*\.pad\s*\(\s*([^)]*?)\s*\)\s*\)\s*;', text, re.M)
+    tied = ['%s (%s)' % (instance, net) for instance, net in pads if re.fullmatch(r"\d*'[bhd][0-9a-fA-FxXzZ]+|[01]", net)]
+    supply = ['%s (%s)' % (instance, pad_nets[instance]) for instance, _ in pads if pad_nets.get(instance) in SUPPLY_NETS]
+    signal_pads = sum(1 for net in pad_nets.values() if net not in SUPPLY_NETS)
+    judge(not tied and not supply and len(pads) == signal_pads, 'netlist', 'bond_pads',
+          '%d bond pads, %d of the final DEF on signal nets, %d tied to a constant%s, %d on a supply net%s'
+          % (len(pads), signal_pads, len(tied), (': ' + ', '.join(tied[:4])) if tied else '',
+             len(supply), (': ' + ', '.join(supply[:4])) if supply else ''))
+
+
 def check_netlist(arguments, name, corner, libs, reference_counts):
     script = os.path.join(arguments.out, 'netlist_%s.tcl' % name)
     timing_script(arguments, script, libs, os.path.join(arguments.views, 'inb_chip.v'), 'inb_chip',
@@ -278,6 +300,13 @@ def check_liberty(arguments, name, corner, libs, board):
     library = re.search(r'^library\s*\((\S+)\)', open(lib).read(2000), re.M)
     judge(library is not None and library.group(1) == 'inb_chip_%s' % name, 'liberty', '%s/name' % name,
           'library %s' % (library.group(1) if library else 'none'))
+    model_volts = re.search(r'voltage_map\s*\(\s*"?IOVDD"?\s*,\s*([0-9.]+)\s*\)', open(lib).read(5000))
+    kit = [path for path in libs if 'sg13g2_io_' in os.path.basename(path)]
+    kit_volts = re.search(r'voltage_map\s*\(\s*iovdd\s*,\s*([0-9.]+)\s*\)', open(need(kit[0])).read(20000)) if kit else None
+    if kit_volts is None:
+        raise SystemExit('no iovdd voltage in the I/O library of corner %s' % name)
+    judge(model_volts is not None and float(model_volts.group(1)) == float(kit_volts.group(1)), 'liberty', '%s/iovdd' % name,
+          'IOVDD %s V, the I/O library %s V' % (model_volts.group(1) if model_volts else 'missing', kit_volts.group(1)))
     return read_ports(text)
 
 
@@ -358,6 +387,11 @@ def main():
                 words = line.split()
                 if words[:1] == ['-'] and len(words) > 2:
                     counts[words[2]] = counts.get(words[2], 0) + 1
+
+    # supply bond pads stay out of the netlist
+    counts['bondpad_70x70'] = sum(1 for net in pad_nets.values() if net not in SUPPLY_NETS)
+    if 'netlist' in parts:
+        check_bond_pads(arguments, pad_nets)
 
     board, port_count = board_netlist(arguments)
     for name, corner, libs in arguments.corner:
