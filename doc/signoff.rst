@@ -326,12 +326,13 @@ Since run 006 the sign-off figure is taken over the steady section too. It
 still prices the SRAMs from pin probabilities, but its other groups come out
 higher than the router's, so its total lies above the per-access figure
 of the same section (the check's ratio is 0.92 in runs 006 and 007). The busy engine's 36.4 mW
-without the pads is 5% above the sign-off run's 34.54 mW, which scales the
-drop of 2.02 mV to 2.1 mV and the worst EM ratio of 0.29 to 0.30.
+without the pads, a figure of run 004, is 3.4% above run 007's sign-off
+figure of 35.21 mW without the pads, which scales run 007's drop of 2.01 mV
+to 2.08 mV and its worst EM ratio of 0.216 to 0.223.
 
 The engine works through the queued blocks in bursts of about 60 us, far
 longer than any on-chip decoupling holds, so the grid must carry the busy
-figure as a steady current: 36.4 mW without the pads.
+figure as a steady current: 36.4 mW without the pads in run 004.
 
 Clock-tree slew
 ---------------
