@@ -33,16 +33,19 @@ Pins
    ``ring_update``    in    ring_clk  north  copy the ring into the shadows
    ``ring_sdo``       out   ring_clk  north  ring serial data out
    ``test_mode``      in    static    south  scan and test mode
-   ``scan_en``        in    test      south  scan shift enable
-   ``scan_in[1:0]``   in    test      south  scan chain inputs
-   ``scan_out[1:0]``  out   test      south  scan chain outputs
+   ``scan_en``        in    static    south  scan shift enable
+   ``scan_in[1:0]``   in    core_clk  south  scan chain inputs
+   ``scan_out[0]``    out   core_clk  south  scan chain 0 output
+   ``scan_out[1]``    out   ring_clk  south  scan chain 1 output
    ``bist_mode``      in    async     south  rising edge starts memory BIST
    ``bist_done``      out   core_clk  south  BIST finished
    ``bist_fail``      out   core_clk  south  BIST found a fault, valid with ``bist_done``
    ================== ===== ========= ====== ==========================================
 
 All data pins are sampled and driven on the rising edge of their clock.
-Every output except ``scan_out`` is driven straight from a flip-flop.
+Every output except ``scan_out`` is driven straight from a flip-flop. A
+static pin changes only while the clocks are stopped. The scan pins are timed
+in shift only, with all three clocks at 25 MHz.
 
 .. table:: Pin timing budgets
 
@@ -141,10 +144,16 @@ coefficients and their channel into the coefficient shadow and starts a
 commit. An update that arrives while a copy or a commit is still busy is
 ignored and sets bit 1042, and so does an update while the ring side of the
 crossing is held by a reset. A configuration copy finishes within 1 us, and a
-commit within 2 us. The busy bits come from the ring side's own handshake
-state, so a capture that shows both clear guarantees that the next update is
-taken. While the ring side is held, a capture leaves the ring unchanged and
-shifting goes on.
+commit within 2 us.
+
+While the ring side is held, a capture is ignored as well. The ring keeps the
+bits shifted into it, and shifting goes on. The ring side is held for up to
+1.0 us after the last reset release, and whenever ``core_rst_n`` is asserted.
+A capture that was taken shows the ring side's own handshake state in the
+busy bits, so bits 1040 and 1041 both clear guarantee that the next update is
+taken. The host must therefore either wait 1.0 us after the last reset
+release before it captures or updates, or shift ones into bits 1040 to 1042
+before the capture. An ignored capture then reads as busy.
 
 Core status reaches the ring through a continuous snapshot handshake and is at
 most 1 us old when captured. All counters are cleared by ``core_rst_n``.
@@ -173,6 +182,8 @@ Requests that meet
                                                          the edge
    ``bist_mode`` rising while a block is processed       the block finishes and its symbols are kept in history
                                                          but not sent; BIST then runs
+   ``bist_mode`` high when ``core_rst_n`` is released    taken as a rising edge, because the core reset clears
+                                                         the synchronizer; BIST runs again
    a reset during a coefficient burst                    the channel's coefficient-valid bit stays clear
    ===================================================== ==========================================================
 
