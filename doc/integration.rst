@@ -21,9 +21,11 @@ database that sign-off judged, and then reads each one back
    file                       content
    ========================== =====================================================================
    ``inb_chip.gds``           the sealed and filled layout, identical to the GDS of the sign-off run
-   ``inb_chip.lef``           abstract with the die size and a pin on every bond pad, on TopMetal2
-   ``inb_chip.v``             final netlist with scan flip-flops, lockup latches, clock gates and
-                              pad cells; fill, pad fillers, corners and supply pads are left out
+   ``inb_chip.lef``           abstract with the die size and a pin on every bond pad, on TopMetal2,
+                              with ``USE CLOCK`` on the three clock pins
+   ``inb_chip.v``             final netlist with scan flip-flops, lockup latches, clock gates, the
+                              52 signal pad cells and their bond pads; fill, pad fillers, corners,
+                              supply pads and their bond pads are left out
    ``inb_chip_CORNER.lib``    timing model at ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C)
                               and ``fast`` (1.32 V, -40 C), functional mode
    ``inb_chip_CORNER.spef``   sign-off's extraction at each corner
@@ -35,9 +37,19 @@ Liberty files loaded, from sign-off's extraction of that corner and the
 functional constraints without the board's driving cell. The clock tree
 delays are inside the arcs, so the chip's clocks are ideal at its pins. The
 model has two arcs for each path, and the one with ``sdf_cond`` carries the
-early times. The netlist links with the kit's standard-cell, I/O and SRAM
-Liberty files. Only ``bondpad_70x70`` has no timing view, and the 52 nets from
-the bond pads to the pad cells carry no parasitics, as in sign-off.
+early times. The model writer maps every supply to the core voltage, so the
+hand-off script sets ``IOVDD`` in ``voltage_map`` to the value of the kit's
+I/O library of the same corner (3.0, 3.3 and 3.6 V). The kit has SRAM Liberty
+files at -55 C only for its fast corner, so the fast model and the fast
+netlist timing use the SRAMs at -55 C beside the other cells at -40 C.
+
+The netlist links with the kit's standard-cell, I/O and SRAM Liberty files.
+Only ``bondpad_70x70`` has no timing view, and the 52 nets from the bond pads
+to the pad cells carry no parasitics, as in sign-off. The netlist has the 52
+signal ports and no supply port. A supply bond pad sits on a special net,
+which the netlist writer would turn into a logic constant on the pad's pin,
+so the supply bond pads are left out with their pad cells. The supply pins
+(``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``) are in the LEF and the GDS only.
 
 The written SDC files contain the constraint files of each mode in place of
 their ``source`` lines, and they end with ``set_propagated_clock``, because
@@ -61,14 +73,18 @@ instantiates the chip, with the functional SDC.
                        die; SHA-256 against the GDS that sign-off judged
    LEF                 size against the DEF die; the 52 signal pins against   exact
                        the DEF pins; a pin of the right net on each of the
-                       76 bond pads, and no pin elsewhere
+                       76 bond pads, and no pin elsewhere; ``USE CLOCK`` on
+                       the three clock pins
    netlist, SPEF       cells without a timing view; nets without parasitics;  2 ps
                        counts of scan flip-flops, lockup latches, clock
-                       gates, pads and SRAMs against the DEF; setup and hold
-                       slack of the output ports against sign-off
+                       gates, pads and SRAMs against the DEF; the 52 bond
+                       pads of signal nets, none on a supply net or a
+                       constant; setup and hold slack of the output ports
+                       against sign-off
    Liberty             setup and hold slack of eight ports, two for each      20 ps
                        interface, against the netlist timed with sign-off's
-                       extraction at the same corner
+                       extraction at the same corner; ``IOVDD`` voltage
+                       against the kit's I/O library
    SDC                 each mode read without a warning, three clocks         none
    =================== ====================================================== ============
 
@@ -77,9 +93,10 @@ input port. The input ports are therefore compared with the hand-off netlist
 timed on sign-off's extraction, which repeats sign-off's output slack to the
 picosecond. The model tolerance of 20 ps covers the interpolation of its
 tables at the board's 5 pF and driving cell. A model of the wrong corner is
-off by nanoseconds. ``make check-handoff-fails`` feeds a LEF with
-``smp_ready`` moved by 10 um and the slow model in place of the fast one, and
-both must fail.
+off by nanoseconds. ``make check-handoff-fails`` feeds three bad sets of
+views, and each must fail: a LEF with ``smp_ready`` moved by 10 um and
+``core_clk`` as a signal pin, the slow model in place of the fast one, and a
+netlist with a supply bond pad tied to a constant.
 
 .. table:: Port slack of run 007 in the functional mode, in ns (sign-off; Liberty model in parentheses)
 
@@ -108,9 +125,16 @@ Every input pad is ``sg13g2_IOPadIn`` and every output pad
 from the rising clock edge at the chip's clock pin. An input changes between
 its minimum and its maximum after the edge. An output budget is the time that
 the board needs before the next edge, so the chip drives the pin valid within
-the period less the budget. Sign-off timed every input driven by an
-``sg13g2_buf_4`` and every output loaded with 5 pF. An input pad presents
-0.22 pF (slow corner).
+the period less the budget. Every output is timed for hold against a
+minimum output delay of 0 ns, so a board input whose hold time is 0 ns or
+less is covered. The hold slack in the port slack table (section Hand-off
+views) is the further time by which an output stays valid after the edge at
+the fast corner. Sign-off timed every input, the clock pins included, driven
+by an ``sg13g2_buf_4`` and every output loaded with 5 pF. That driver gives a
+transition of 0.31 ns at the pin at the slow corner, which is the input slew
+that sign-off assumed. An input presents 0.244 pF at the slow corner, 0.242 pF
+at the typical and 0.240 pF at the fast corner (the pin capacitance of the
+timing models).
 
 .. table:: Signal pins
 
@@ -136,12 +160,12 @@ the period less the budget. Sign-off timed every input driven by an
    ``ring_capture``   in    north  IOPadIn             ``ring_clk`` input 0 to 50 ns (20 ns in shift)
    ``ring_update``    in    north  IOPadIn             ``ring_clk`` input 0 to 50 ns (20 ns in shift)
    ``ring_sdo``       out   north  IOPadOut16mA        ``ring_clk`` output 50 ns (20 ns in shift)
-   ``test_mode``      in    south  IOPadIn             static       held while the clocks run
-   ``scan_en``        in    south  IOPadIn             static       held while the clocks run
-   ``scan_in[1:0]``   in    south  IOPadIn             shift        input 0 to 10 ns
+   ``test_mode``      in    south  IOPadIn             static       changed only with the clocks stopped
+   ``scan_en``        in    south  IOPadIn             static       changed only with the clocks stopped
+   ``scan_in[1:0]``   in    south  IOPadIn             ``core_clk`` input 0 to 10 ns, in shift
    ``scan_out[0]``    out   south  IOPadOut16mA        ``core_clk`` output 10 ns, in shift
    ``scan_out[1]``    out   south  IOPadOut16mA        ``ring_clk`` output 10 ns, in shift
-   ``bist_mode``      in    south  IOPadIn             async        level held for the whole test
+   ``bist_mode``      in    south  IOPadIn             async        high for the test, low before reset ends
    ``bist_done``      out   south  IOPadOut16mA        ``core_clk`` output 1.0 ns
    ``bist_fail``      out   south  IOPadOut16mA        ``core_clk`` output 1.0 ns
    ================== ===== ====== =================== ============ ======================================
@@ -168,28 +192,66 @@ Supplies
 All 24 pads must be bonded. The bond pad of each is a pin of its net in the
 LEF.
 
-.. table:: Supply currents at the slow corner (1.08 V core, 3.0 V pads)
+The figures below are estimates from simulated windows on the final netlist
+of run 007, priced by the router's power report on the final database with
+sign-off's extraction and the Liberty files of each corner. The core current
+is the core power divided by the corner's core voltage (1.08, 1.20 and
+1.32 V). The pad figure is the pad cells' own power plus the charging of the
+5 pF board loads at the corner's I/O voltage (3.0, 3.3 and 3.6 V).
 
-   ============================== ============ ============== =============================== ==========================
-   condition                      core power   core current   pads                            source
-   ============================== ============ ============== =============================== ==========================
-   peak workload, steady section  35.21 mW     32.6 mA        3.16 mW                         sign-off run 007
-   same, SRAMs priced per access  32.31 mW     29.9 mA        3.16 mW                         ``make check-peak-power``
-                                                                                              on run 007
-   engine busy for 10 us          36.4 mW      33.7 mA        1.04 mW                         run 004, Fermo-INB
-                                                                                              sign-off notes
-   ============================== ============ ============== =============================== ==========================
+.. table:: Supply currents
 
-The core current is shared by the six ``VDD`` pads, about 5.6 mA each at the
-busy figure. Sign-off does not split the pads' 3.16 mW between the supplies.
-Drawn wholly from ``IOVDD`` at 3.0 V it is 1.05 mA. The static drop at the
-sign-off power is 2.01 mV (0.19%). The engine works in bursts of about 60 us,
-so the busy figure is a steady load for the board's supply.
+   ============================= ====== ========== ========== ======== =========================================
+   condition                     corner core power VDD        pads     source
+   ============================= ====== ========== ========== ======== =========================================
+   peak workload, steady         slow   35.21 mW   32.6 mA    3.16 mW  sign-off run 007
+   section of 284 us
+   same, SRAMs priced per access slow   32.31 mW   29.9 mA    3.16 mW  ``make check-peak-power`` on run 007
+   same                          typ    39.01 mW   32.5 mA    3.87 mW  peak-power script by hand, run 007
+   same                          fast   47.63 mW   36.1 mA    4.70 mW  peak-power script by hand, run 007
+   engine busy, 10 us from       slow   33.4 mW    31.0 mA    1.06 mW  router on the workload window of
+   1.2 ms, SRAMs from pin                                              ``make check-bist-netlist``, run 007
+   probabilities
+   same                          typ    40.5 mW    33.8 mA    1.30 mW  same
+   same                          fast   49.4 mW    37.4 mA    1.57 mW  same
+   engine busy, SRAMs priced     slow   36.4 mW    33.7 mA    1.04 mW  run 004, an earlier layout
+   per access
+   memory BIST, group 0, 20 us   slow   22.0 mW    20.3 mA    0.03 mW  router on the BIST window of
+   window from 20 us after                                             ``make check-bist-netlist``, run 007
+   ``bist_mode`` rises
+   same                          typ    27.4 mW    22.8 mA    0.04 mW  same
+   same                          fast   36.6 mW    27.7 mA    0.05 mW  same
+   ============================= ====== ========== ========== ======== =========================================
 
-Memory BIST draws 27.5 mW against 42.3 mW for the workload in the same
-estimate at the typical corner (``make check-bist-netlist`` on run 007, from
-20 us windows with the SRAMs' typical power tables). At 1.2 V that is 22.9 mA
-during BIST against 35.3 mA for the workload.
+The peak workload is the steady section of the testbench's ``workload``
+run, with all eight channels at 2.5 MS/s and impulses. The typical and fast
+rows were made by ``scripts/check_peak_power.py`` run by hand with the Liberty
+files and sign-off extraction of that corner, which repeats the workload on
+the final netlist and prices every SRAM access. The router prices the SRAMs'
+clock energy from pin probabilities, which undercounts their accesses, so
+the busy-engine and BIST rows are low by the SRAMs' share. On run 004 the
+count of every access added 3.6 mW to the busy figure at the slow corner. The
+busy engine was not priced per access on run 007. The BIST rows cover one
+20 us window in group 0 only, and the other groups were not measured.
+
+The largest figure is the busy engine at the fast corner, 37.4 mA, about
+6.2 mA for each of the six ``VDD`` pads. The engine works in bursts of about
+60 us, so the busy figure is a steady load for the board's supply. The
+static drop at the sign-off power is 2.01 mV (0.19%).
+
+Sign-off does not split the pad power between ``VDD`` and ``IOVDD``. Drawn
+wholly from ``IOVDD`` the peak-workload figure is 1.05 mA at the slow corner,
+1.17 mA at the typical and 1.31 mA at the fast corner. Most of it is the board
+loads of the 15 modem outputs. In the same 284 us window of the workload
+they rise 15,237 times (14,968 on ``mdm_data``, 224 on ``mdm_rel``, 24 on
+``mdm_valid`` and 21 on ``mdm_chan``), counted in the dump of ``make
+check-peak-power`` on run 007. That is 53.6 million rising edges a second, and
+5 pF x V x 53.6 MHz gives 0.80, 0.89 and 0.97 mA from ``IOVDD`` at 3.0, 3.3
+and 3.6 V (2.41, 2.92 and 3.48 mW, against 2.43, 2.95 and 3.50 mW of
+switching power in the pad group). The modem port can send one beat per
+``if_clk`` cycle, so each output rises at most 25 million times a second. The
+15 outputs then draw at most 5.6, 6.2 and 6.8 mA from ``IOVDD`` at 3.0, 3.3
+and 3.6 V, which bounds their share for any traffic.
 
 Clocks
 ------
@@ -197,19 +259,44 @@ Clocks
 The three clocks come from separate sources and need no phase relation. Their
 tree delays from the pin to the registers are inside the timing models.
 
-.. table:: Clocks and their mean insertion delay (sign-off run 007)
+The insertion delay below is the arrival of the rising edge at the clock pins
+of the flip-flops, latches and SRAMs of each clock (5,366, 558 and 2,208
+pins), without the constraints' 5% derates. It was taken in one timing
+session per corner on the hand-off netlist with sign-off's extraction of that
+corner and the functional constraints, and it agrees within 1 ps with the
+arrivals that ``make excerpts`` lists for run 007.
 
-   ============ ========= ======== ======== ========
-   clock        period    slow     typical  fast
-   ============ ========= ======== ======== ========
-   ``core_clk`` 8.474 ns  1.70 ns  1.09 ns  0.73 ns
-   ``if_clk``   20 ns     1.24 ns  0.82 ns  0.57 ns
-   ``ring_clk`` 100 ns    1.25 ns  0.82 ns  0.57 ns
-   ============ ========= ======== ======== ========
+.. table:: Clock insertion delay of run 007, in ns (minimum, mean and maximum)
+
+   ============ ========= =================== =================== ===================
+   clock        period    slow                typical             fast
+   ============ ========= =================== =================== ===================
+   ``core_clk`` 8.474 ns  1.252, 1.722, 1.815 0.802, 1.102, 1.171 0.537, 0.742, 0.799
+   ``if_clk``   20 ns     1.214, 1.268, 1.301 0.802, 0.835, 0.858 0.563, 0.582, 0.601
+   ``ring_clk`` 100 ns    1.251, 1.272, 1.296 0.821, 0.837, 0.854 0.568, 0.582, 0.601
+   ============ ========= =================== =================== ===================
+
+The constraints take every clock with a 50% duty cycle, and no other duty
+cycle was timed. No flip-flop uses the falling edge, and only the two lockup
+latches of scan shift are open while their clock is low. The setup
+uncertainty (0.25 ns on ``core_clk``, 0.5 ns on ``if_clk`` and ``ring_clk``)
+and the hold uncertainty of 50 ps are the whole allowance for the sources'
+period jitter, so a source whose jitter exceeds them is outside what sign-off
+covered. Sign-off timed the clock pins with the same ``sg13g2_buf_4`` driver
+as the other inputs.
 
 In scan shift every clock is driven at 25 MHz from its own pin, all three
-from one timing edge of the tester, and memory
-BIST runs on ``core_clk`` at 118 MHz.
+from one timing edge of the tester, and memory BIST runs on ``core_clk`` at
+118 MHz.
+
+Throughput
+----------
+
+At the full rate of 2.5 MS/s on all eight channels, a block arrives every
+1,510 core cycles. A block with three iterations took at most 1,124 cycles in
+the testbench's ``workload`` run of sign-off run 007, against the
+specification's limit of 1,150. The engine can therefore carry 34% more than
+the full rate (25.6% of its time is idle), and 31% (23.8% idle) at the limit.
 
 Resets
 ------
@@ -221,9 +308,14 @@ reset can leave a crossing with one side cleared and the other not.
 
 The resets may be released in any order. Each crossing holds both of its
 sides until each sees the other released. While the ring side of the
-configuration crossing is still held, an update is ignored and sets bit 1042
-of the ring frame. The host must therefore wait 1.0 us after the last
-release before the first update, or capture and read bits 1040 to 1042.
+configuration crossing is held, an update is ignored and sets bit 1042 of the
+ring frame, and a capture is ignored too, so the ring keeps the bits shifted
+into it. A capture alone therefore cannot show that the hold has ended. The
+host must wait 1.0 us after the last release before the first capture or
+update. Because a reset of the core alone also holds the ring side, the host
+shifts ones into bits 1040 to 1042 before every capture that it uses to poll
+the busy bits. An ignored capture then reads as busy, and only a capture that
+was taken can show the three bits clear.
 
 The converter on the sample port and the modem on the modem port must reset
 their beat counters whenever ``if_rst_n`` or ``core_rst_n`` is asserted. After
@@ -242,8 +334,11 @@ Bring-up
    1.0 us.
 #. Shift in a ring frame with the eight configuration words and update.
 #. For each channel, shift in its eight coefficient words with the channel
-   number and the commit bit, and update. Wait until the commit-busy bit
-   reads zero, or 2 us, before the next update.
+   number and the commit bit, and update. Every update copies bits 0 to 1031
+   into the shadows, so each of these frames must carry the eight
+   configuration words again. Before the next update, wait 2 us, or capture
+   (with the marker of section Resets) until bits 1040 and 1041 both read
+   zero.
 #. Start the sample stream.
 
 A channel whose coefficients were never committed has its blocks dropped. The
@@ -267,14 +362,26 @@ BIST runs in functional mode, with ``test_mode`` and ``scan_en`` low and
 #. The chip drops ``smp_ready``, finishes the block in work, stops the modem
    port after its current symbol and tests the twelve SRAMs in eight groups
    with March C-.
-#. ``bist_done`` rises at the end, and ``bist_fail`` is valid with it. In the
-   testbench's ``bist`` run on the text, ``bist_done`` rose 356 us after
-   ``bist_mode``.
+#. ``bist_done`` rises at the end, and ``bist_fail`` is valid with it.
 #. For the failing group, capture the ring and read bits 1043 (done), 1044
    (fail) and 1047:1045 (first failing group).
-#. Assert ``core_rst_n``. BIST destroys the stored blocks and coefficients,
-   so the chip stays idle with both ports not ready until then, and bring-up
-   starts again from the coefficients.
+#. Lower ``bist_mode``, then hold ``core_rst_n`` low for at least 1.0 us and
+   release it. BIST destroys the stored blocks and coefficients, so the chip
+   stays idle with both ports not ready until the core reset. Bring-up then
+   goes on from step 4, since the ring still holds the configuration.
+
+``bist_mode`` must be low before ``core_rst_n`` is released. The core reset
+clears the ``bist_mode`` synchronizer and the BIST controller's record of the
+last level, so a ``bist_mode`` still high at the release is taken as a new
+rising edge. BIST then runs again and both ports stay not ready.
+
+In the testbench's ``bist`` run on the final netlist of run 007 (``make
+check-bist-netlist``), ``bist_done`` rose 356.0 us after ``bist_mode``. The
+March takes about 347 us of that (ten operations on each of 512 words in each
+of the eight groups, one core cycle each), independent of traffic. The rest
+depends on traffic, because the test starts only when the block in work is
+finished (at most 1,124 cycles, 9.5 us) and the formatter's reads from
+history are done. That run sent 112 symbols after ``bist_mode`` rose.
 
 .. table:: BIST groups
 
@@ -303,18 +410,40 @@ three clocks may be pulsed together.
 #. Set ``scan_en`` high and pulse all three clocks together at 25 MHz, 4,060
    times to load both chains. ``scan_in`` changes within 10 ns of the rising
    edge, and ``scan_out`` is valid 10 ns before the next one.
-#. For a capture, set ``scan_en`` low for one clock pulse, then unload as in
-   the previous step.
+#. For a capture, stop the clocks, set ``scan_en`` low and wait at least
+   20 ns. Then give one rising edge on one clock only, at least 100 ns after
+   the last shift edge, with the other two clocks held low. Set ``scan_en``
+   high, wait 20 ns and unload as in the previous step. Each clock domain is
+   captured in a pattern of its own.
 
-``test_mode`` and ``scan_en`` must be static while the clocks run. The shift
-of both chains was simulated on the final netlist of run 007
-(``make check-scan``), and no capture pattern has been run.
+``test_mode`` and ``scan_en`` change only while the clocks are stopped. Shift
+is a sign-off mode (``shift``, all three clocks at 25 MHz), and the functional
+paths inside each clock domain are timed at its functional clock in ``func``.
+Capture itself is not a sign-off mode, and three things in it are not timed:
+the transition of ``scan_en``, the paths through the ``test_mode`` bypasses of
+the reset synchronizers and clock gates, and every path between two clock
+domains, which the constraints bound only as crossings. In one timing session
+on the hand-off netlist at the slow corner with sign-off's extraction,
+``scan_en`` reaches the last flip-flop 5.7 ns after its pin and ``test_mode``
+11.5 ns after its pin, so 20 ns covers both. The 100 ns after the last shift
+edge is the period of ``ring_clk``, the slowest functional clock, and it also
+covers the crossings, which the constraints bound to 20 ns at most. A single
+clock edge per capture keeps a crossing from launching and capturing in the
+same pulse, since the three clocks' edges have no timed relation. The capture
+is therefore a slow-speed test, not an at-speed one. The shift of both chains
+was simulated on the final netlist of run 007 (``make check-scan``), and no
+capture pattern has been run.
+
+No scan DEF or chain list is handed off. The chain order is in the netlist:
+each chain runs from its ``scan_in`` pad through the ``SCD`` pin of every scan
+flip-flop, and through the two lockup latches in chain 1, to its ``scan_out``
+pad.
 
 Limitations
 -----------
 
-The whole sign-off of layout run 007 ends in SIGNOFF PASS. The only target
-that is not met is the cell count, which is an estimate.
+The whole sign-off of layout run 007 ends in SIGNOFF PASS. The cell count,
+which is an estimate, is the one target of the requirements that is not met.
 
 .. table:: Targets not met
 
@@ -338,4 +467,18 @@ Other limitations that a system can see:
   ``bist_mode`` pins, which the constraints bound to one period of their
   clock, may read tighter than in sign-off. The shift and BIST modes are timed
   from the netlist and SPEF with their SDC.
-* The BIST current is an estimate at the typical corner.
+* Scan capture is not timed in any sign-off mode, no capture pattern has been
+  simulated, and no scan DEF or chain list is handed off (section Scan).
+* Sign-off's equivalence check of the RTL against the netlist rests 564 of
+  its 26,379 compare points on 20,000 random cycles instead of a proof.
+* Three mutants of the whole draw and three of the control draw survive the
+  sign-off's mutant check. The BIST mismatch mutant needs a faulty macro,
+  which the project's own memory fault runs supply, and they catch it. The
+  engine clock gate's test enable matters only to scan shift. Two changed
+  context entries hold samples that no window reads with four taps, and two
+  extra pulses fall while the engine's clock gates are off. No test at the
+  pins was found for these five.
+* Every current figure is an estimate from a simulated window (section
+  Supplies). The BIST figures cover one 20 us window in group 0 only.
+* The kit's fast-corner SRAM Liberty files are at -55 C, so the fast
+  figures take the SRAMs 15 C colder than the other cells.
