@@ -104,7 +104,7 @@ netlist with a supply bond pad tied to a constant.
    port             setup, slow corner      hold, fast corner
    ================ ======================= =======================
    ``smp_ready``    1.124 (1.120)           1.735 (1.734)
-   ``smp_data[0]``  6.186 (6.187)           1.592 (1.592)
+   ``smp_data[0]``  6.186 (6.186)           1.592 (1.592)
    ``mdm_valid``    4.264 (4.258)           1.915 (1.914)
    ``mdm_ready``    7.281 (7.281)           0.154 (0.154)
    ``ring_sdo``     42.934 (42.928)         1.990 (1.988)
@@ -245,10 +245,10 @@ wholly from ``IOVDD`` the peak-workload figure is 1.05 mA at the slow corner,
 loads of the 15 modem outputs. In the same 284 us window of the workload
 they rise 15,237 times (14,968 on ``mdm_data``, 224 on ``mdm_rel``, 24 on
 ``mdm_valid`` and 21 on ``mdm_chan``), counted in the dump of ``make
-check-peak-power`` on run 007. That is 53.6 million rising edges a second, and
-5 pF x V x 53.6 MHz gives 0.80, 0.89 and 0.97 mA from ``IOVDD`` at 3.0, 3.3
-and 3.6 V (2.41, 2.92 and 3.48 mW, against 2.43, 2.95 and 3.50 mW of
-switching power in the pad group). The modem port can send one beat per
+check-peak-power`` on run 007. Each rising edge draws the charge of 5 pF at
+the I/O voltage from ``IOVDD``, so 53.6 million edges a second give 0.80,
+0.89 and 0.97 mA at 3.0, 3.3 and 3.6 V (2.41, 2.92 and 3.48 mW, against
+2.43, 2.95 and 3.50 mW of switching power in the pad group). The modem port can send one beat per
 ``if_clk`` cycle, so each output rises at most 25 million times a second. The
 15 outputs then draw at most 5.6, 6.2 and 6.8 mA from ``IOVDD`` at 3.0, 3.3
 and 3.6 V, which bounds their share for any traffic.
