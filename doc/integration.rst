@@ -117,6 +117,10 @@ The input rows are from the hand-off netlist on sign-off's extraction. The
 hold slack of ``mdm_ready`` at the fast corner is the smallest of these
 ports; the chip's smallest hold slack (+0.034 ns) is inside the core.
 
+The release layout has the same DEF as run 007. Its views, written by ``make
+handoff`` after its whole sign-off, pass all 104 items of the read-back with
+the figures above.
+
 Pins
 ----
 
