@@ -503,7 +503,10 @@ write 1; down read 1 write 0; down read 0). ``A_MEN`` and ``A_BIST_MEN`` are
 low for at least one cycle before and after every edge of ``A_BIST_EN``, as
 the macro datasheet requires. BIST destroys the memory contents, so the core
 stays idle with both ports not ready until ``core_rst_n``. The host then
-reloads the coefficients.
+reloads the coefficients. The core reset also clears the synchronizer and the
+record of the last ``bist_mode`` seen, so ``bist_mode`` must be low before
+``core_rst_n`` is released. A ``bist_mode`` still high at the release is a
+new rising edge, and BIST starts again.
 
 Test
 ----
