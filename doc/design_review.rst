@@ -8,7 +8,9 @@ floorplan (a 45,000-cell netlist in a 1,848 um core instead of 31,000 cells in
 1,640 um) added C1 to C6. A reading of the landed design at layout run 006
 added F1 to F4, and an independent review of the repair of case S1, who saw
 only the requirements, the specification and the change, added S1-R1 to
-S1-R7. Each row gives the failing case, its severity, the
+S1-R7. A read of the integration notes against the hand-off views, with only
+the views beside them, added I1 to I6 (the low-severity points of that read,
+figures and wording, are grouped in I6). Each row gives the failing case, its severity, the
 fix or the reason for none, the test or run that covers it, and whether that
 test passes at the commit named in the README.
 
@@ -225,4 +227,40 @@ test passes at the commit named in the README.
      - Run records gave slack figures but not the paths, so the margin could not be judged from them.
      - ``make excerpts`` writes the worst setup and hold path of each mode and corner with the units and clocks it crosses, each clock's insertion and skew from a timing session per corner, the drop of each rail with its place, the worst EM ratio per layer and the trunk widths.
      - ``runs/006-paths-and-clocks.txt`` and ``runs/007-paths-and-clocks.txt``; ``make excerpts-fails``.
+     - passes
+   * - I1
+     - high
+     - The notes' BIST exit restarted bring-up without lowering ``bist_mode``. The core reset clears the synchronizer and the last level seen, so a level still high at the release of ``core_rst_n`` starts BIST again and both ports stay not ready.
+     - Specification (Memory BIST), interface description and integration notes: ``bist_mode`` is low before ``core_rst_n`` is released. The restart is the design's behaviour and is kept.
+     - Bench run ``bist`` holds ``bist_mode`` high through a core reset and expects BIST to run again and end without a failure; a copy whose synchronizer and last level reset to 1 fails that run.
+     - passes
+   * - I2
+     - medium
+     - Supply currents were given at the slow corner only, with no current during BIST and no split of the pad power.
+     - Integration notes, section Supplies: peak workload, busy engine and BIST at the slow, typical and fast corners, and the modem outputs' IOVDD current into the 5 pF board loads.
+     - The peak-power script run by hand at each corner on run 007's final netlist, whose DEF the release layout repeats.
+     - passes
+   * - I3
+     - medium
+     - A ring capture is ignored while the ring side is held after a reset, and the read-back then shows the bits shifted in, which read as not busy.
+     - Interface description and integration notes: the host waits 1.0 us after the last release, or shifts ones into bits 1040 to 1042 before each busy poll.
+     - Documentation only; the wait or the marker was not added to a bench run.
+     - passes
+   * - I4
+     - medium
+     - The scan capture step gave no settling time and no statement of what is timed; chain order was not handed off.
+     - Integration notes, section Scan: capture one clock at a time at low speed after ``scan_en`` has settled (5.7 ns, ``test_mode`` 11.5 ns at the slow corner); paths between domains, the ``scan_en`` transition and the ``test_mode`` bypass are untimed; chain order is in the netlist.
+     - No capture pattern was simulated; listed as a limitation in the notes.
+     - open
+   * - I5
+     - medium
+     - The hand-off netlist tied the 24 supply bond pads to logic constants; the LEF gave the clock pins ``USE SIGNAL``; the timing models mapped ``IOVDD`` to the core voltage.
+     - The hand-off leaves supply bond pads out of the netlist, marks the three clock pins ``USE CLOCK`` and takes ``IOVDD`` from the kit's I/O library of each corner.
+     - ``make check-handoff`` (104 items) and ``make check-handoff-fails``, which feeds a view with each fault.
+     - passes
+   * - I6
+     - low
+     - Figures and wording: clock insertion means not traceable to a run, input load and slew, output hold, the ``smp_data[0]`` model slack, measurement windows, a run-006 comparison in the sign-off notes, the throughput margin, and the limitations list.
+     - Corrected in the integration and sign-off notes; clock insertion recomputed in one timing session per corner.
+     - Documentation only.
      - passes

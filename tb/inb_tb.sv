@@ -1693,6 +1693,30 @@ module inb_tb;
     read_status("after BIST");
     if (ring_image[1044:1043] != 2'b01)
       fail($sformatf("ring readback shows bist_done %b bist_fail %b", ring_image[1043], ring_image[1044]));
+
+    // bist_mode still high when the core reset ends is a new request
+    // the port may be ready until the request has passed the synchronizer, as after any rise of bist_mode
+    source_stop();
+    reset_pulse(1'b1, 1'b0, 1'b0);
+    bist_raised_at = $realtime;
+    core_cycles(8);
+    if (bist_done !== 1'b0) fail("bist_done still high after core_rst_n with bist_mode high");
+    start = $realtime;
+    while (bist_done !== 1'b1) begin
+      core_cycles(16);
+      if (mdm_valid !== 1'b0) begin
+        fail("mdm_valid rose while bist_mode stayed high through core_rst_n");
+        break;
+      end
+      if ($realtime - start > 3.0e6) begin
+        fail("BIST did not run again with bist_mode high at the release of core_rst_n");
+        break;
+      end
+    end
+    note($sformatf("BIST ran again after core_rst_n with bist_mode high, done after %0.1f us",
+                   ($realtime - start) / 1000.0));
+    if (bist_fail !== 1'b0) fail($sformatf("bist_fail is %b after the second BIST", bist_fail));
+
     if_cycles(200);
     bist_mode = 1'b0;
     if_cycles(20);
