@@ -5,8 +5,9 @@ Fermo-INB is one flat chip with its pad ring, 2,591.04 um square, with 76 pads
 on the kit's 70 um bond pads: 52 signal pads and 24 supply pads. These notes
 give what a board or system needs beside the hand-off views. The functions of
 the pins, the port protocols and the ring frame are in the Fermo-INB interface
-description. Figures come from layout run 007 and its sign-off unless a row
-names another source.
+description. Release 1.0 (run 008) built the layout of run 007 again from a
+clean checkout, DEF for DEF, and its sign-off gave the same figures, so the
+figures below name run 007 unless a row names another source.
 
 Hand-off views
 --------------
@@ -118,7 +119,7 @@ hold slack of ``mdm_ready`` at the fast corner is the smallest of these
 ports; the chip's smallest hold slack (+0.034 ns) is inside the core.
 
 The release layout has the same DEF as run 007. Its views, written by ``make
-handoff`` after its whole sign-off, pass all 104 items of the read-back with
+release`` after its whole sign-off, pass all 104 items of the read-back with
 the figures above.
 
 Pins
@@ -239,8 +240,9 @@ busy engine was not priced per access on run 007. The BIST rows cover one
 20 us window in group 0 only, and the other groups were not measured.
 
 The largest figure is the busy engine at the fast corner, 37.4 mA, about
-6.2 mA for each of the six ``VDD`` pads. The engine works in bursts of about
-60 us, so the busy figure is a steady load for the board's supply. The
+6.2 mA for each of the six ``VDD`` pads. At the full rate the engine is busy
+for up to 9.5 us (1,124 cycles) of every 12.8 us (1,510 cycles), so the
+board's supply should carry the busy figure as a steady load. The
 static drop at the sign-off power is 2.01 mV (0.19%).
 
 Sign-off does not split the pad power between ``VDD`` and ``IOVDD``. Drawn
@@ -446,7 +448,8 @@ pad.
 Limitations
 -----------
 
-The whole sign-off of layout run 007 ends in SIGNOFF PASS. The cell count,
+The whole sign-off of release 1.0 ends in SIGNOFF PASS under the release
+bars, as that of run 007 did. The cell count,
 which is an estimate, is the one target of the requirements that is not met.
 
 .. table:: Targets not met

@@ -20,6 +20,7 @@ the standard cells without fill, and utilization counts standard cells and macro
    005   2026-12-25  279b67b  GDS, sign-off  +0.637  0.0   +0.100  19        0     963,120    52.8%
    006   2026-12-25  3526cd4  GDS, sign-off  +0.707  0.0   +0.100  15        0     949,196    52.4%
    007   2026-12-25  dc08582  GDS, sign-off  +0.708  0.0   +0.101  35        0     946,710    52.2%
+   008   2026-12-25  26dfff4  GDS, release   +0.708  0.0   +0.101  35        0     946,710    52.2%
    ====  ==========  =======  =============  ======  ====  ======  ========  ====  =========  ===========
 
 Runs 001 and 002 were made from the netlist with six equalizer taps and no engine clock gates, with flow
@@ -27,7 +28,8 @@ settings not yet committed at the time. Run 001 was made on c225807 with a growt
 the settings that 3fc592d then committed. Run 003 was synthesized again from the text with four taps and the
 gated engine. The DRC column counts the router's markers after detailed routing; run 005's sign-off found
 two more Metal2 spacing markers, which the trunk hook made after routing (record 005). Run 006 kept the
-netlist of run 005. Run 007 was synthesized again from the RTL with the context repair.
+netlist of run 005. Run 007 was synthesized again from the RTL with the context repair. Run 008 is release
+1.0, built from a clean checkout by ``make release``; it repeats run 007's netlist and final DEF byte for byte.
 
 Records:
 
@@ -39,8 +41,9 @@ Records:
 - ``006-trunk-fill-chains.rst``: trunk widened with a spacing check, Metal2 fill in narrow gaps, scan chains ending on reset flip-flops, whole sign-off
 - ``shift-hold-flow-modes.rst``: shift mode timed as one set of clocks, lockup-latch paths on run 006, the flow's constraints
 - ``007-context-repair.rst``: netlist with the context repair, supply pins on the bond pads, whole sign-off, the kit's extra DRC rules on run 006
-- ``006-paths-and-clocks.txt``, ``007-paths-and-clocks.txt``: worst paths of each mode and corner, clock arrivals, drop, EM and trunk widths, written by ``make excerpts``
-- ``006-signoff-excerpt.txt``, ``007-signoff-excerpt.txt``: the verdict lines of the whole sign-off runs
+- ``008-release-1.0.rst``: release 1.0 from a clean checkout, sign-off under the release bars, own checks, hand-off read-back, the kit's extra DRC rules
+- ``006-paths-and-clocks.txt``, ``007-paths-and-clocks.txt``, ``008-paths-and-clocks.txt``: worst paths of each mode and corner, clock arrivals, drop, EM and trunk widths, written by ``make excerpts``
+- ``006-signoff-excerpt.txt``, ``007-signoff-excerpt.txt``, ``008-signoff-excerpt.txt``: the verdict lines of the whole sign-off runs
 
-The picture ``layout.png`` shows the layout of run 007 and is made by ``make picture``. The figures of the
+The picture ``layout.png`` shows the layout of run 008 (release 1.0) and is made by ``make picture``. The figures of the
 last whole sign-off are in ``signoff.csv``, which ``signoff run --record`` writes.

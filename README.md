@@ -7,76 +7,107 @@ channels arrive on a 12-bit sample port, are stored per channel in blocks of
 T/2 fractionally spaced equalizer with up to three rounds of reconstruction,
 and leave as 20-bit soft symbols on a modem port. The core runs at 118 MHz,
 the ports at 50 MHz and the configuration ring at 10 MHz. The chip has 76
-pads (see Status).
+pads on a die of 2,591.04 um square.
 
 <img src="runs/layout.png" alt="layout of the chip" width="320">
 
-The layout picture is from run 007 (`runs/007-context-repair.rst`).
+The picture shows the layout of release 1.0 (run 008, `runs/008-release-1.0.rst`).
+
+## Release 1.0
+
+Release 1.0 is commit 26dfff4. A clean checkout of that commit with an
+empty `build/` was built by `make release` in 96 minutes on
+2026-12-25: synthesis, the layout to GDS, the whole sign-off under its release
+bars (`signoff run signoff/inb_chip.toml --release`), every own check, the
+hand-off views with their read-back, the report excerpts and the lockup-latch
+paths. The sign-off ends in **SIGNOFF PASS** (30 checks passed, none
+open, `runs/008-signoff-excerpt.txt`), and every own check and the read-back
+pass. The layout is the same as that of run 007, DEF for DEF. The kit's extra
+DRC rules, which sign-off leaves out at this size, found no marker in the
+design's own shapes on the same GDS; 971 markers inside the kit's pad cells,
+where a bond pad meets its I/O cell, are listed and not counted, as in
+sign-off (`runs/008-release-1.0.rst`).
+
+Closed at this release:
+
+- Every target of the requirements is met except the cell count, which is an
+  estimate (45,285 logic cells at `EQ_TAPS` = 4, the nearest setting).
+- Sign-off: timing in the three modes at three corners, IR drop, EM, DRC,
+  LVS, gate-level simulation, equivalence, coverage and mutants.
+- Memory BIST on the final netlist, passing and with a fault in each of the
+  24 comparator checks (every macro's read data stuck at 0 and at 1) and an
+  address fault in a macro of each size; scan shift of both chains on the
+  final netlist.
+- Hand-off views (GDS, LEF, netlist, Liberty and SPEF per corner, SDC per
+  mode), read back and compared with the sign-off run; integration notes
+  (`doc/integration.rst`).
+
+Open at this release:
+
+- The flow's own final timing report misses on pad paths (`bist_fail`
+  -1.28 ns, `smp_ready` -0.97 ns, a `scan_en` path -0.47 ns), because its
+  extraction puts about 1.6 pF on the net from a pad cell to its bond pad,
+  where sign-off has 0.22 pF. The net has no wires, so the figure comes from
+  the pin shapes. Sign-off meets these paths (design review F3).
+- Hold at the fast corner has 0.034 ns of slack.
+- Scan capture is timed in no mode and no capture pattern was simulated
+  (design review I4).
+- A block's own last symbols, whose windows reach its samples 257-D to 255,
+  are computed from a partial repair, since the decisions that complete it
+  belong to the next block (specification, Reconstruction).
+- Sign-off's RTL equivalence rests 564 of 26,379 compare points on 20,000
+  random cycles instead of a proof.
+- Six mutants survive the sign-off's draw (see Status).
+
+How the views and reports are built: `make release` does all of the
+following, and each step can run alone.
+
+| command | writes |
+|---|---|
+| `make signoff` (`SIGNOFF_FLAGS=--release` at a release) | the whole sign-off in `build/signoff/full`: timing reports per mode and corner in `timing/`, IR drop and EM in `ir/`, DRC and LVS in `drc/` and `lvs/`, the parasitics per corner in `parasitics/`, and `report.json`; then every own check in `build/checks` |
+| `make handoff` | the views in `build/handoff`, each corner's timing model from a session of its own, then `make check-handoff` reads every view back into `build/handoff/check` |
+| `make excerpts` | `build/excerpts/paths-and-clocks.txt`: worst paths per mode and corner, clock insertion and skew, drop per rail, EM per layer, trunk widths |
+| `make lockup-paths` | shift-mode setup and hold through each lockup latch at the fast and slow corners, in `build/checks` |
+| `make extra-drc` | the kit's extra DRC rules on the GDS, in `build/signoff/extra` (about 90 minutes) |
 
 ## Targets and results
 
-Figures are from the whole sign-off run on layout run 007 (layout made from commit
-dc08582, sign-off of commit 8bb3f2d, which differs only in the testbench's fault runs; later
-commits add the testbench's own probe runs, report and hand-off scripts and documents, and change no
-design, constraint or layout file;
-`runs/007-signoff-excerpt.txt`, `runs/signoff.csv`), unless the row names another run.
-`make signoff` builds the sign-off's timing, IR and EM reports in full under
-`build/signoff/full` (timing/MODE/CORNER, ir/, and the own checks under
-`build/checks`), and `make excerpts` writes their short form for a run record.
-Timing is flat: the chip is one level, so sign-off times it whole.
+Figures are from the release 1.0 run (layout run 008 of commit 26dfff4),
+its whole sign-off (`runs/008-signoff-excerpt.txt`, which
+`runs/signoff.csv` matches) and its own checks, unless a row names another
+run. Timing is flat: the chip is one level, so sign-off times it whole.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at slow corner with OCV | 8.474 ns, slack >= 0 | +0.702 ns (`u_hist_4` read data into its output register) | sign-off run 007 |
-| hold, fast corner, every mode | slack >= 0 | +0.034 ns | sign-off run 007 |
-| scan shift with the three clocks as one set, bist mode, interface and ring clocks | slack >= 0 | met in every mode and corner (60 of 60 slack items); hold through the lockup latches +0.206 ns at the fast corner | sign-off run 007, `make lockup-paths` on run 007 |
-| port budgets (sample 13 ns, modem 9 ns, ring 50 ns) | no easier than the specification | met, sdc check passes | sign-off run 007 |
-| block with three iterations | at most 1,150 core cycles | 1,124 | bench run `workload`, sign-off run 007 |
-| cells | about 31,000, `EQ_TAPS` 4 to 8 | 45,285 logic cells at `EQ_TAPS` = 4, the nearest value | sign-off run 007, `runs/sizing-eq-taps.rst` |
-| utilization, square core | 52% | 52.2% (core 1,849.92 um, die 2,591.04 um) | sign-off run 007 |
-| die area | at most 6,745,000 um2 | 6,713,488 um2 | sign-off run 007 (goal) |
-| power at the peak workload, slow corner | none | 38.37 mW (SRAMs 3.46 mW); 35.47 mW with every SRAM access priced | sign-off run 007, `make check-peak-power` |
-| static IR drop per rail | 1.6% at workload power | 0.19% (2.01 mV on VDD, 1.95 mV on VSS) | sign-off run 007 |
-| supply EM | 40% of the LEF DC limit | worst 0.22 of that bound (a Metal1 rail) | `make check-em` on run 007 |
-| core clock trunk | twice minimum width | met on all 4 trunk nets | `make check-trunk` on run 007 |
-| TopMetal2 spacing (TM2.bR) | 5 um | met (closest 5.00 um) | `make check-tm2` on run 007 |
-| routing layers | Metal1 to TopMetal2; signals on Metal2 to Metal5 by the layer plan | the 52 ports are the bond pads on TopMetal2; no routed signal above Metal5 | sign-off run 007, `make check-top-layer` on run 007 |
-| DRC | no marker | none; the kit's extra rules, run once on run 006's layout, found none either | sign-off run 007, `runs/007-context-repair.rst` |
-| LVS | clean | 25 of 25 items | sign-off run 007 |
-| memory BIST on the final netlist | passes, and fails on a faulty macro | passes; four injected faults each raise `bist_fail` and name their group; BIST 27.5 mW against 42.3 mW for the workload, an estimate at the typical corner | `make check-bist-netlist` on run 007 |
-| scan chains | balanced within 5%, flushed | 4,060 and 4,058 flip-flops, no differing bit | `make check-scan` on run 007 |
-| gate-level simulation, equivalence, RTL against netlist | pass | pass (24 of 24 gate-level runs); the RTL comparison rests 564 of 26,379 points on 20,000 random cycles | sign-off run 007 |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 85% | sign-off run 007 |
-| coverage | 90% lines and branches | 99.5% lines, 99.8% branches | sign-off run 007 |
+| core clock, setup at slow corner with OCV | 8.474 ns, slack >= 0 | +0.702 ns (`u_hist_4` read data into its output register) | release sign-off |
+| hold, fast corner, every mode | slack >= 0 | +0.034 ns | release sign-off |
+| scan shift with the three clocks as one set, bist mode, interface and ring clocks | slack >= 0 | met in every mode and corner (60 of 60 slack items); hold through the lockup latches +0.206 ns at the fast corner | release sign-off, `make lockup-paths` |
+| port budgets (sample 13 ns, modem 9 ns, ring 50 ns) | no easier than the specification | met, sdc check passes | release sign-off |
+| block with three iterations | at most 1,150 core cycles | 1,124 | bench run `workload`, release sign-off |
+| cells | about 31,000, `EQ_TAPS` 4 to 8 | 45,285 logic cells at `EQ_TAPS` = 4, the nearest value | release sign-off, `runs/sizing-eq-taps.rst` |
+| utilization, square core | 52% | 52.2% (core 1,849.92 um, die 2,591.04 um) | release sign-off |
+| die area | at most 6,745,000 um2 | 6,713,488 um2 | release sign-off (goal) |
+| power at the peak workload, slow corner | none | 38.37 mW (SRAMs 3.46 mW); 35.47 mW with every SRAM access priced | release sign-off, `make check-peak-power` |
+| static IR drop per rail | 1.6% at workload power | 0.19% (2.01 mV on VDD, 1.95 mV on VSS) | release sign-off |
+| supply EM | 40% of the LEF DC limit | worst 0.22 of that bound (a Metal1 rail) | `make check-em` |
+| core clock trunk | twice minimum width | met on all 4 trunk nets | `make check-trunk` |
+| TopMetal2 spacing (TM2.bR) | 5 um | met (closest 5.00 um) | `make check-tm2` |
+| routing layers | Metal1 to TopMetal2; signals on Metal2 to Metal5 by the layer plan | the 52 ports are the bond pads on TopMetal2; no routed signal above Metal5 | release sign-off, `make check-top-layer` |
+| DRC | no marker | none; the kit's extra rules found none either, beside 971 uncounted markers inside the kit's pad cells | release sign-off, `make extra-drc` |
+| LVS | clean | 25 of 25 items | release sign-off |
+| memory BIST on the final netlist | passes, and fails on a faulty macro | passes; 27 injected faults each raise `bist_fail` and name their group; BIST 27.5 mW against 42.3 mW for the workload, an estimate at the typical corner | `make check-bist-netlist` |
+| scan chains | balanced within 5%, flushed | 4,060 and 4,058 flip-flops, no differing bit | `make check-scan` |
+| gate-level simulation, equivalence, RTL against netlist | pass | pass (24 of 24 gate-level runs); the RTL comparison rests 564 of 26,379 points on 20,000 random cycles | release sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 85% | release sign-off |
+| coverage | 90% lines and branches | 99.5% lines, 99.8% branches | release sign-off |
 
 ## Status
 
-The chip is signed off on layout run 007. The whole sign-off of commit
-8bb3f2d ends in SIGNOFF PASS (29 checks passed, none open), and every own check passes on the same
-layout (`make check-scan`, `check-xprop`, `check-em`, `check-tm2`,
-`check-trunk`, `check-top-layer`, `check-bist-netlist`, `check-peak-power`).
-`signoff/pending` is empty. Release 1.0, built again from a clean checkout,
-and the kit's extra DRC rules on that release layout have not been run yet
-(the extra rules ran once, on run 006's layout, and found nothing).
-
-The RTL changed at commit 2786393 for design review case S1: each pass but
-the last reconstructs the previous block's last samples again, and the next
-pass equalizes with that repaired context. An independent review of the
-change added cases S1-R1 to S1-R7 (`doc/design_review.rst`). From there on an
-RTL change needs a reason from a report, a review or a failing test.
-
-Open:
-
-- A block's own last symbols, whose windows reach its samples 257-D to 255,
-  are still computed from a partial repair, since the decisions that complete
-  it belong to the next block (specification, Reconstruction).
-- Finding F3: the flow's own final report still misses on pad paths
-  (`bist_fail` -1.41 ns, `scan_en` -0.40 ns in a trial on run 006's netlist),
-  because the flow's extraction puts about 1.5 pF on each pad cell's `pad`
-  pin where sign-off has its 0.22 pF. Sign-off meets those paths.
-- Hold at the fast corner is +0.034 ns.
-- The memory fault runs cover four of the 24 comparator checks (twelve
-  macros, read 0 and read 1).
+`signoff/pending` is empty. The RTL last changed at commit 2786393 for
+design review case S1: each pass but the last reconstructs the previous
+block's last samples again, and the next pass equalizes with that repaired
+context. From there on an RTL change needs a reason from a report, a review
+or a failing test. The commits after release 1.0 change only documents.
 
 Sign-off prices the SRAMs' clock energy from pin probabilities (3.46 mW where
 `check-peak-power`, counting each access, finds 7.21 mW). Its total is still
@@ -113,7 +144,9 @@ floorplan checks, and ends with `N passed, M failed`.
 | `make synth`, `make cells` | synthesis and the cell count |
 | `make place`, `make cts`, `make route`, `make gds` | layout stages, each saving its database |
 | `make signoff` | the whole sign-off and every own check |
+| `make release` | the sign-off under the release bars with every own check, the hand-off views and their read-back, the excerpts and the lockup-latch paths |
 | `make handoff`, `make check-handoff` | GDS, LEF, netlist, Liberty and SPEF per corner and SDC per mode under `build/handoff/`, each read back and compared with the final DEF and the sign-off run |
+| `make extra-drc` | the kit's extra DRC rules on the built GDS |
 | `make lockup-paths` | shift-mode setup and hold through each lockup latch at the fast and slow corners, from a sign-off run |
 | `make excerpts` | worst paths per mode and corner, clock arrivals, supply drop, EM and trunk widths of a sign-off run, for its run record |
 | `make cases`, `make check-cases` | the reference model's test cases |
@@ -128,7 +161,7 @@ step each one runs. `build/` is a working folder and is never committed.
 - `doc/specification.rst`: the design, its arithmetic, schedule, memories, clocks, resets, BIST and test
 - `doc/interface.rst`: pins, ports, the ring frame and the outcome where requests meet
 - `doc/units.rst`: the signals between units
-- `doc/integration.rst`: notes for the board and system
+- `doc/integration.rst`: notes for chip integration, the board and the system
 - `doc/design_review.rst`: the review findings and the tests that cover them
 - `doc/signoff.rst`: the project's own checks
 - `runs/README.rst`: the table of layout runs and their records
