@@ -79,27 +79,27 @@ run. Timing is flat: the chip is one level, so sign-off times it whole.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at slow corner with OCV | 8.474 ns, slack >= 0 | +0.702 ns (`u_hist_4` read data into its output register) | release sign-off |
-| hold, fast corner, every mode | slack >= 0 | +0.034 ns | release sign-off |
-| scan shift with the three clocks as one set, bist mode, interface and ring clocks | slack >= 0 | met in every mode and corner (60 of 60 slack items); hold through the lockup latches +0.206 ns at the fast corner | release sign-off, `make lockup-paths` |
-| port budgets (sample 13 ns, modem 9 ns, ring 50 ns) | no easier than the specification | met, sdc check passes | release sign-off |
-| block with three iterations | at most 1,150 core cycles | 1,124 | bench run `workload`, release sign-off |
-| cells | about 31,000, `EQ_TAPS` 4 to 8 | 45,285 logic cells at `EQ_TAPS` = 4, the nearest value | release sign-off, `runs/sizing-eq-taps.rst` |
-| utilization, square core | 52% | 52.2% (core 1,849.92 um, die 2,591.04 um) | release sign-off |
-| die area | at most 6,745,000 um2 | 6,713,488 um2 | release sign-off (goal) |
-| power at the peak workload, slow corner | none | 38.37 mW (SRAMs 3.46 mW); 35.47 mW with every SRAM access priced | release sign-off, `make check-peak-power` |
-| static IR drop per rail | 1.6% at workload power | 0.19% (2.01 mV on VDD, 1.95 mV on VSS) | release sign-off |
-| supply EM | 40% of the LEF DC limit | worst 0.22 of that bound (a Metal1 rail) | `make check-em` |
-| core clock trunk | twice minimum width | met on all 4 trunk nets | `make check-trunk` |
-| TopMetal2 spacing (TM2.bR) | 5 um | met (closest 5.00 um) | `make check-tm2` |
-| routing layers | Metal1 to TopMetal2; signals on Metal2 to Metal5 by the layer plan | the 52 ports are the bond pads on TopMetal2; no routed signal above Metal5 | release sign-off, `make check-top-layer` |
-| DRC | no marker | none; the kit's extra rules found none either, beside 971 uncounted markers inside the kit's pad cells | release sign-off, `make extra-drc` |
-| LVS | clean | 25 of 25 items | release sign-off |
-| memory BIST on the final netlist | passes, and fails on a faulty macro | passes; 27 injected faults each raise `bist_fail` and name their group; BIST 27.5 mW against 42.3 mW for the workload, an estimate at the typical corner | `make check-bist-netlist` |
-| scan chains | balanced within 5%, flushed | 4,060 and 4,058 flip-flops, no differing bit | `make check-scan` |
-| gate-level simulation, equivalence, RTL against netlist | pass | pass (24 of 24 gate-level runs); the RTL comparison rests 564 of 26,379 points on 20,000 random cycles | release sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 85% | release sign-off |
-| coverage | 90% lines and branches | 99.5% lines, 99.8% branches | release sign-off |
+| core clock, setup at slow corner with OCV | 8.474 ns, slack >= 0 | +0.702 ns (`u_hist_4` read data into its output register) | run 008 sign-off (26dfff4) |
+| hold, fast corner, every mode | slack >= 0 | +0.034 ns | run 008 sign-off (26dfff4) |
+| scan shift with the three clocks as one set, bist mode, interface and ring clocks | slack >= 0 | met in every mode and corner (60 of 60 slack items); hold through the lockup latches +0.206 ns at the fast corner | run 008 sign-off (26dfff4), `make lockup-paths` |
+| port budgets (sample 13 ns, modem 9 ns, ring 50 ns) | no easier than the specification | met, sdc check passes | run 008 sign-off (26dfff4) |
+| block with three iterations | at most 1,150 core cycles | 1,124 | bench run `workload`, run 008 sign-off (26dfff4) |
+| cells | about 31,000, `EQ_TAPS` 4 to 8 | 45,285 logic cells at `EQ_TAPS` = 4, the nearest value | run 008 sign-off (26dfff4), `runs/sizing-eq-taps.rst` |
+| utilization, square core | 52% | 52.2% (core 1,849.92 um, die 2,591.04 um) | run 008 sign-off (26dfff4) |
+| die area | at most 6,745,000 um2 | 6,713,488 um2 | run 008 sign-off (26dfff4), goal |
+| power at the peak workload, slow corner | none | 38.37 mW (SRAMs 3.46 mW); 35.47 mW with every SRAM access priced | run 008 sign-off (26dfff4), `make check-peak-power` |
+| static IR drop per rail | 1.6% at workload power | 0.19% (2.01 mV on VDD, 1.95 mV on VSS) | run 008 sign-off (26dfff4) |
+| supply EM | 40% of the LEF DC limit | worst 0.22 of that bound (a Metal1 rail) | `make check-em` on run 008 (26dfff4) |
+| core clock trunk | twice minimum width | met on all 4 trunk nets | `make check-trunk` on run 008 (26dfff4) |
+| TopMetal2 spacing (TM2.bR) | 5 um | met (closest 5.00 um) | `make check-tm2` on run 008 (26dfff4) |
+| routing layers | Metal1 to TopMetal2; signals on Metal2 to Metal5 by the layer plan | the 52 ports are the bond pads on TopMetal2; no routed signal above Metal5 | run 008 sign-off (26dfff4), `make check-top-layer` |
+| DRC | no marker | none; the kit's extra rules found none either, beside 971 uncounted markers inside the kit's pad cells | run 008 sign-off (26dfff4); `make extra-drc` on the rehearsal build of 879cf22, whose GDS equals run 008's (`runs/008-release-1.0.rst`) |
+| LVS | clean | 25 of 25 items | run 008 sign-off (26dfff4) |
+| memory BIST on the final netlist | passes, and fails on a faulty macro | passes; 27 injected faults each raise `bist_fail` and name their group; BIST 27.5 mW against 42.3 mW for the workload, an estimate at the typical corner | `make check-bist-netlist` on run 008 (26dfff4) |
+| scan chains | balanced within 5%, flushed | 4,060 and 4,058 flip-flops, no differing bit | `make check-scan` on run 008 (26dfff4) |
+| gate-level simulation, equivalence, RTL against netlist | pass | pass (24 of 24 gate-level runs); the RTL comparison rests 564 of 26,379 points on 20,000 random cycles | run 008 sign-off (26dfff4) |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 85% | run 008 sign-off (26dfff4) |
+| coverage | 90% lines and branches | 99.5% lines, 99.8% branches | run 008 sign-off (26dfff4) |
 
 ## Status
 
@@ -150,6 +150,10 @@ floorplan checks, and ends with `N passed, M failed`.
 | `make lockup-paths` | shift-mode setup and hold through each lockup latch at the fast and slow corners, from a sign-off run |
 | `make excerpts` | worst paths per mode and corner, clock arrivals, supply drop, EM and trunk widths of a sign-off run, for its run record |
 | `make cases`, `make check-cases` | the reference model's test cases |
+
+`make -n signoff` and `make -n release` are not dry runs: each recipe line
+that starts the sign-off also calls make for the own checks, so make runs it,
+and the sign-off empties its output folder first.
 
 The project needs the installed `signoff` command, the synthesis tool, the
 router, the simulator and the equivalence checker, OpenROAD-flow-scripts, and
