@@ -36,10 +36,10 @@ top_supply_layer = "TopMetal2"
 [decks]
 density = true
 
-# clocks
+# clocks; the tester's 25 MHz clock times both scan shift and scan capture
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.5]
 
