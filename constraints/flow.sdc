@@ -11,6 +11,7 @@ source constraints/crossings.sdc
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/ports.sdc
+source constraints/resets.sdc
 
 # scan_en stays free in layout, so that functional and shift paths are both repaired, and is bounded to one core period
 set_max_delay -ignore_clock_latency -from [get_ports scan_en] $core_period

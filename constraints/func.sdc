@@ -12,6 +12,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/ports.sdc
+source constraints/resets.sdc
 
 # scan outputs carry the last flop of each chain, which the tester reads only in shift mode
 set_false_path -to [get_ports {scan_out[*]}]

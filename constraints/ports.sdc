@@ -44,15 +44,6 @@ set_output_delay {*}$core_edge -max 10.0 [get_ports {scan_out[0]}]
 set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[1]}]
 set_output_delay {*}$ring_edge -max 10.0 [get_ports {scan_out[1]}]
 
-# core_rst_n asserts asynchronously and is released through its own synchronizer, bounded to the core period
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
-# if_rst_n asserts asynchronously and is released through its own synchronizer, bounded to the interface period
-set_max_delay -ignore_clock_latency -from [get_ports if_rst_n] $if_period
-# ring_rst_n asserts asynchronously and is released through its own synchronizer, bounded to the ring period
-set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_period
-# the resets are asynchronous to every clock, so hold is not timed
-set_false_path -hold -from [get_ports {core_rst_n if_rst_n ring_rst_n}]
-
 # bist_mode is an asynchronous request into a two-flop synchronizer, bounded to one core period
 set_max_delay -ignore_clock_latency -from [get_ports bist_mode] $core_period
 # bist_mode is asynchronous to the core clock, so hold is not timed

@@ -22,4 +22,5 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/ports.sdc
+source constraints/resets.sdc
 

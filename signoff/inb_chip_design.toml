@@ -42,6 +42,10 @@ sdc = ["constraints/shift.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
@@ -82,22 +86,28 @@ output_ns = [0.0, 10.0]
 name = "bist_*"
 output_ns = [0.0, 1.0]
 
-# the functional ports keep their budgets while the clocks shift, the ring's at half its period
+# in capture the tester moves a reset half a tester cycle from each edge, while the clocks are stopped
+[[timing.port]]
+name = "*_rst_n"
+modes = ["capture"]
+input_ns = [20.0, 20.0]
+
+# the functional ports keep their budgets at the tester's clock, the ring's at half its period
 [[timing.port]]
 name = "smp_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [2.0, 13.0]
 output_ns = [0.0, 13.0]
 
 [[timing.port]]
 name = "mdm_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 
 [[timing.port]]
 name = "ring_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
@@ -127,6 +137,13 @@ scheme = "synchroniser"
 from = ["core_rst_n", "if_rst_n", "ring_rst_n"]
 to = ["u_core.u_xr_if.u_a_watch.stage", "u_core.u_xr_if.u_b_watch.stage", "u_core.u_xr_ring.u_a_watch.stage", "u_core.u_xr_ring.u_b_watch.stage"]
 reason = "each crossing reset unit samples the other domain's raw reset as data through two stages of its own clock, so that its side is held on its own clock edge"
+
+# in capture the resets bypass their synchronizers, so this entry comes first in that mode
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "if_rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "in capture, test_mode takes each reset pin through its bypass straight to the flops' reset pins and to the crossing holds. The tester moves a reset only while the clocks are stopped, and the capture constraints time recovery, removal and the watch flops' data from half a tester cycle after one edge to half a cycle before the next"
 
 [[crossing]]
 scheme = "reset"
