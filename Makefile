@@ -129,7 +129,7 @@ $(HANDOFF_DIR)/inb_chip_%.lib: $(HANDOFF_DIR)/inb_chip_%.spef $(FLOW_RESULTS)/6_
 	HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SPEF=$< $(HANDOFF) > $(HANDOFF_DIR)/$*.log 2>&1 \
 	  || (tail $(HANDOFF_DIR)/$*.log; false)
 
-$(HANDOFF_DIR)/inb_chip_%.sdc: constraints/%.sdc constraints/clocks.sdc constraints/ports.sdc scripts/inline_sdc.tcl
+$(HANDOFF_DIR)/inb_chip_%.sdc: $(wildcard constraints/*.sdc) scripts/inline_sdc.tcl
 	mkdir -p $(HANDOFF_DIR)
 	tclsh scripts/inline_sdc.tcl $< $@
 
@@ -458,7 +458,31 @@ check-peak-power: $(FINAL_NETLIST) $(PEAK_DIR)/em.log
 check-peak-power-fails: $(FINAL_NETLIST) $(PEAK_DIR)/em.log
 	! $(PEAK_POWER) --window 20000:10000 --out $(CHECKS_DIR)/peak_early
 
-OWN_CHECKS = check-scan check-xprop check-em check-tm2 check-trunk check-top-layer check-bist-netlist check-peak-power
+# scan_en and test_mode freed from the capture mode's case analysis and timed against the capture edge, on the
+# sign-off run's layout and extraction at each corner; every path from both pins must meet it
+SETTLE_CORNERS = slow typ fast
+SETTLE = $(foreach corner,$(SETTLE_CORNERS),SETTLE_LIBS="$(HANDOFF_LIBS_$(corner))" SETTLE_CORNER=$(SIGNOFF_CORNER_$(corner)) \
+  SETTLE_SIGNOFF=$(SIGNOFF_RUN) SETTLE_WINDOW=$(SETTLE_WINDOW) openroad -exit -no_init -threads $(THREADS) scripts/capture_settling.tcl \
+  > $(SETTLE_DIR)/$(corner).log 2>&1 || { tail $(SETTLE_DIR)/$(corner).log; exit 1; };) \
+  awk '/^SETTLE / {count++; print "  " $$0; if ($$10 < 0) missed++} \
+    END {if (count != 4 * $(words $(SETTLE_CORNERS))) {print "capture settling: " count " results, expected " 4 * $(words $(SETTLE_CORNERS)); exit 1} \
+    if (missed) {print "capture settling: " missed " negative"; exit 1} print "capture settling: PASS"}' $(SETTLE_DIR)/*.log
+
+.PHONY: check-capture-settling check-capture-settling-fails
+
+check-capture-settling: SETTLE_DIR = $(CHECKS_DIR)/settle
+check-capture-settling:
+	rm -rf $(SETTLE_DIR) && mkdir -p $(SETTLE_DIR)
+	@$(SETTLE)
+
+# pins that change 0.2 ns before the capture edge must fail
+check-capture-settling-fails: SETTLE_DIR = $(CHECKS_DIR)/settle_late
+check-capture-settling-fails: SETTLE_WINDOW = 39.8
+check-capture-settling-fails:
+	rm -rf $(SETTLE_DIR) && mkdir -p $(SETTLE_DIR)
+	@! ( $(SETTLE) )
+
+OWN_CHECKS = check-scan check-xprop check-em check-tm2 check-trunk check-top-layer check-bist-netlist check-peak-power check-capture-settling
 
 .PHONY: signoff
 
