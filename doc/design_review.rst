@@ -245,7 +245,7 @@ test passes at the commit named in the README.
      - A ring capture is ignored while the ring side is held after a reset, and the read-back then shows the bits shifted in, which read as not busy.
      - Interface description and integration notes: the host waits 1.0 us after the last release, or shifts ones into bits 1040 to 1042 before each busy poll.
      - Documentation only; the wait or the marker was not added to a bench run.
-     - passes
+     - done
    * - I4
      - medium
      - The scan capture step gave no settling time and no statement of what is timed; chain order was not handed off.
@@ -263,4 +263,4 @@ test passes at the commit named in the README.
      - Figures and wording: clock insertion means not traceable to a run, input load and slew, output hold, the ``smp_data[0]`` model slack, measurement windows, a run-006 comparison in the sign-off notes, the throughput margin, and the limitations list.
      - Corrected in the integration and sign-off notes; clock insertion recomputed in one timing session per corner.
      - Documentation only.
-     - passes
+     - done
