@@ -91,7 +91,7 @@ gds: $(NETLIST)
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_SIGNOFF = $(BUILD)/signoff/full
 HANDOFF_CORNERS = slow typ fast
-HANDOFF_MODES = func shift bist
+HANDOFF_MODES = func shift bist capture
 SIGNOFF_CORNER_slow = slow_1p08V_125C
 SIGNOFF_CORNER_typ = typ_1p20V_25C
 SIGNOFF_CORNER_fast = fast_1p32V_m40C
@@ -135,7 +135,7 @@ $(HANDOFF_DIR)/inb_chip_%.sdc: constraints/%.sdc constraints/clocks.sdc constrai
 
 # each view read back once, by the tools of chip integration, against the final DEF and the sign-off run
 HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --def $(FINAL_DEF) --signoff $(HANDOFF_SIGNOFF) --tech-lef $(TECH_LEF) \
-  --klayout-python $(KLAYOUT_PYTHON) $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(SIGNOFF_CORNER_$(corner)) '$(HANDOFF_LIBS_$(corner))')
+  --klayout-python $(KLAYOUT_PYTHON) $(addprefix --mode ,$(HANDOFF_MODES)) $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(SIGNOFF_CORNER_$(corner)) '$(HANDOFF_LIBS_$(corner))')
 
 check-handoff:
 	$(HANDOFF_CHECK) --views $(HANDOFF_DIR) --out $(HANDOFF_DIR)/check

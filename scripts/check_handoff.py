@@ -311,7 +311,7 @@ def check_liberty(arguments, name, corner, libs, board):
 
 
 def check_modes(arguments, board, libs):
-    for mode in ('func', 'shift', 'bist'):
+    for mode in arguments.mode:
         script = os.path.join(arguments.out, 'sdc_%s.tcl' % mode)
         with open(script, 'w') as out:
             out.write('read_liberty %s\nread_liberty %s\nread_verilog %s\nlink_design inb_board\nread_sdc %s\n'
@@ -363,6 +363,7 @@ def main():
     parser.add_argument('--tech-lef', required=True)
     parser.add_argument('--klayout-python', required=True)
     parser.add_argument('--corner', nargs=3, action='append', required=True, metavar=('NAME', 'SIGNOFF', 'LIBS'))
+    parser.add_argument('--mode', action='append', required=True)
     parser.add_argument('--only', action='append', choices=['gds', 'lef', 'netlist', 'liberty', 'sdc'])
     parser.add_argument('--out', required=True)
     arguments = parser.parse_args()
