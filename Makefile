@@ -103,7 +103,7 @@ HANDOFF_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFO
 HANDOFF_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(call SRAM_LIBS,fast_1p32V_m55C)
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/inb_chip,.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _chains.txt)
 HANDOFF = HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SDC=constraints/func.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
   $(ROUTER) -exit -no_init -threads $(THREADS) flow/handoff.tcl
 
@@ -120,6 +120,12 @@ $(HANDOFF_DIR)/inb_chip.gds: $(CHIP_GDS) $(HANDOFF_SIGNOFF)/report.json
 $(HANDOFF_DIR)/inb_chip.lef $(HANDOFF_DIR)/inb_chip.v &: $(FLOW_RESULTS)/6_final.odb $(HANDOFF_SIGNOFF)/report.json flow/handoff.tcl
 	mkdir -p $(HANDOFF_DIR)
 	HANDOFF_CORNER= HANDOFF_LIBS="$(HANDOFF_LIBS_typ)" $(HANDOFF) > $(HANDOFF_DIR)/views.log 2>&1 || (tail $(HANDOFF_DIR)/views.log; false)
+
+# the chains as stitched in the routed database, read back from the netlist by check-handoff
+$(HANDOFF_DIR)/inb_chip_chains.txt: $(FLOW_RESULTS)/6_final.odb $(HANDOFF_SIGNOFF)/report.json flow/scan_chains.tcl flow/scan_common.tcl
+	mkdir -p $(HANDOFF_DIR)
+	CHAINS_DB=$< CHAINS_FILE=$@ $(ROUTER) -exit -no_init -threads $(THREADS) flow/scan_chains.tcl > $(HANDOFF_DIR)/chains.log 2>&1 \
+	  || (tail $(HANDOFF_DIR)/chains.log; false)
 
 $(HANDOFF_DIR)/inb_chip_%.spef: $(HANDOFF_SIGNOFF)/report.json
 	mkdir -p $(HANDOFF_DIR)
