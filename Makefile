@@ -147,14 +147,17 @@ check-handoff:
 	$(HANDOFF_CHECK) --views $(HANDOFF_DIR) --out $(HANDOFF_DIR)/check
 
 # a LEF with smp_ready moved by 10 um and core_clk as a signal pin must fail, and so must the slow corner's Liberty
-# handed off as the fast one, and a netlist with a supply bond pad tied to a constant
+# handed off as the fast one, a netlist with a supply bond pad tied to a constant, and a chain list with two
+# adjacent flops of chain 0 swapped and a core flop of chain 1 listed on if_clk
 HANDOFF_BAD = $(BUILD)/handoff_bad
+HANDOFF_BAD_CASES = pin corner pads chains
 check-handoff-fails:
-	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/pin $(HANDOFF_BAD)/corner $(HANDOFF_BAD)/pads
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(addprefix $(HANDOFF_BAD)/,$(HANDOFF_BAD_CASES))
 	for view in $(notdir $(HANDOFF_VIEWS)); do \
-	  for case in pin corner pads; do ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_BAD)/$$case/$$view; done; \
+	  for case in $(HANDOFF_BAD_CASES); do ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_BAD)/$$case/$$view; done; \
 	done
-	rm $(HANDOFF_BAD)/pin/inb_chip.lef $(HANDOFF_BAD)/corner/inb_chip_fast.lib $(HANDOFF_BAD)/pads/inb_chip.v
+	rm $(HANDOFF_BAD)/pin/inb_chip.lef $(HANDOFF_BAD)/corner/inb_chip_fast.lib $(HANDOFF_BAD)/pads/inb_chip.v \
+	  $(HANDOFF_BAD)/chains/inb_chip_chains.txt
 	awk '/^  PIN (smp_ready|core_clk)$$/ {pin = $$2} /^  END (smp_ready|core_clk)$$/ {pin = ""} \
 	  pin == "smp_ready" && $$1 == "RECT" {$$3 += 10; $$5 += 10} pin == "core_clk" && $$1 == "USE" {$$2 = "SIGNAL"} {print}' \
 	  $(HANDOFF_DIR)/inb_chip.lef > $(HANDOFF_BAD)/pin/inb_chip.lef
@@ -169,6 +172,13 @@ check-handoff-fails:
 	grep "FAIL liberty fast/iovdd" $(HANDOFF_BAD)/corner.log
 	! $(HANDOFF_CHECK) --views $(HANDOFF_BAD)/pads --only netlist --out $(HANDOFF_BAD)/pads/check > $(HANDOFF_BAD)/pads.log 2>&1
 	grep "FAIL netlist bond_pads" $(HANDOFF_BAD)/pads.log
+	awk '$$1 == 0 && $$2 == 100 {held = $$0; name = $$4; next} \
+	  $$1 == 0 && $$2 == 101 {split(held, field); field[4] = $$4; $$4 = name; \
+	    print field[1], field[2], field[3], field[4], field[5], field[6]} \
+	  $$1 == 1 && $$2 == 10 {$$5 = "if_clk"} {print}' $(HANDOFF_DIR)/inb_chip_chains.txt > $(HANDOFF_BAD)/chains/inb_chip_chains.txt
+	! $(HANDOFF_CHECK) --views $(HANDOFF_BAD)/chains --only chains --out $(HANDOFF_BAD)/chains/check > $(HANDOFF_BAD)/chains.log 2>&1
+	grep "FAIL chains 0/links" $(HANDOFF_BAD)/chains.log
+	grep "FAIL chains 1/clocks" $(HANDOFF_BAD)/chains.log
 
 # feed points for the sign-off's [power] table, from the final DEF
 supply-sources:

@@ -31,6 +31,14 @@ COUNTED_CELLS = ['sg13g2_sdfrbpq_1', 'sg13g2_sdfrbpq_2', 'sg13g2_dllrq_1', 'sg13
                  'sg13g2_IOPadIn', 'sg13g2_IOPadOut16mA', 'bondpad_70x70',
                  'RM_IHPSG13_1P_512x32_c2_bm_bist', 'RM_IHPSG13_1P_256x32_c2_bm_bist', 'RM_IHPSG13_1P_64x64_c2_bm_bist']
 
+# chain list columns, and the cells that repair may put on a chain link or a clock net
+CHAIN_COLUMNS = 'chain position kind instance clock inverted'
+CHAINS = 2
+BUFFER = re.compile(r'sg13g2_(buf|dlygate)\w*')
+INVERTER = re.compile(r'sg13g2_inv_\w+')
+OUTPUT_PINS = {'X', 'Y', 'Q', 'Q_N', 'GCLK', 'p2c', 'L_HI', 'L_LO'}
+CHAIN_CELLS = re.compile(r'sg13g2_(sdf\w+|dllrq\w*)')
+
 failures = []
 
 
@@ -355,6 +363,208 @@ def compare_ports(name, signoff, netlist, model):
                   'slack %.4f against %.4f, %.1f ps apart' % (timed[0], flat[0], 1000 * (timed[0] - flat[0])))
 
 
+def read_netlist(path):
+    text = open(need(path)).read()
+    instances = {}
+    drivers = {}
+    statement = re.compile(r'^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);', re.M | re.S)
+    connection = re.compile(r'\.(\w+)\s*\(\s*(\\\S+\s|[^(){}\s]+)\s*\)')
+    for cell, name, body in statement.findall(text):
+        if cell == 'module':
+            continue
+        name = name.lstrip('\\')
+        pins = {pin: net.strip().lstrip('\\') for pin, net in connection.findall(body)}
+        instances[name] = (cell, pins)
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                drivers[net] = (name, pin)
+    aliases = {left.lstrip('\\'): right.lstrip('\\')
+               for left, right in re.findall(r'^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;', text, re.M)}
+    return instances, drivers, aliases
+
+
+def trace_back(netlist, net, through_gates=False):
+    # the driver of a net behind buffers and inverters (and clock gates on a clock net), with the inversions passed
+    instances, drivers, aliases = netlist
+    inverted = 0
+    for _ in range(1000):
+        while net not in drivers and net in aliases:
+            net = aliases[net]
+        if net not in drivers:
+            return None, None, inverted, 'undriven net %s' % net
+        name, pin = drivers[net]
+        cell, pins = instances[name]
+        if BUFFER.fullmatch(cell) or INVERTER.fullmatch(cell):
+            inverted ^= INVERTER.fullmatch(cell) is not None
+            net = pins.get('A')
+        elif through_gates and pin == 'GCLK':
+            net = pins.get('CLK')
+        else:
+            return name, pin, inverted, cell
+    return None, None, inverted, 'a loop'
+
+
+def read_chains(path):
+    lines = open(need(path)).read().splitlines()
+    problems = []
+    if not lines or lines[0].split() != CHAIN_COLUMNS.split():
+        problems.append('header %r, expected %r' % (lines[0] if lines else '', CHAIN_COLUMNS))
+    chains = {}
+    for number, line in enumerate(lines[1:], 2):
+        words = line.split()
+        if (len(words) != 6 or not words[0].isdigit() or not words[1].isdigit() or words[5] not in ('0', '1')
+                or words[2] not in ('scan_in', 'flop', 'lockup', 'scan_out')
+                or (words[4] != '-' if words[2].startswith('scan_') else words[4] not in CLOCK_PINS)):
+            problems.append('line %d unread: %s' % (number, line[:120]))
+            continue
+        chains.setdefault(int(words[0]), []).append(
+            {'position': int(words[1]), 'kind': words[2], 'instance': words[3], 'clock': words[4],
+             'inverted': int(words[5])})
+    if sorted(chains) != list(range(CHAINS)):
+        problems.append('chains %s, expected 0 to %d' % (sorted(chains), CHAINS - 1))
+    for chain, rows in sorted(chains.items()):
+        if [row['position'] for row in rows] != list(range(len(rows))):
+            problems.append('chain %d positions are not 0 to %d in order' % (chain, len(rows) - 1))
+        kinds = [row['kind'] for row in rows]
+        if (kinds[0] != 'scan_in' or rows[0]['instance'] != 'scan_in[%d]' % chain or kinds[-1] != 'scan_out'
+                or rows[-1]['instance'] != 'scan_out[%d]' % chain or kinds.count('scan_in') + kinds.count('scan_out') != 2):
+            problems.append('chain %d does not run from scan_in[%d] to scan_out[%d]' % (chain, chain, chain))
+    return chains, problems
+
+
+def read_components(path):
+    components = {}
+    section = False
+    statement = ''
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith('COMPONENTS'):
+                section = True
+            elif line.startswith('END COMPONENTS'):
+                break
+            elif section:
+                statement += ' ' + line.strip()
+                if statement.rstrip().endswith(';'):
+                    words = statement.split()
+                    status = re.search(r'\+ (PLACED|FIXED|COVER|UNPLACED)', statement)
+                    components[re.sub(r'\\(.)', r'\1', words[1])] = (words[2], status.group(1) if status else 'UNPLACED')
+                    statement = ''
+    return components
+
+
+def listed(items, limit=4):
+    return (': ' + ', '.join(items[:limit]) + (', ...' if len(items) > limit else '')) if items else ''
+
+
+def check_chains(arguments):
+    chains, problems = read_chains(os.path.join(arguments.views, 'inb_chip_chains.txt'))
+    judge(not problems, 'chains', 'format', '%d chains, %s elements%s' % (
+        len(chains), ' and '.join(str(len(rows)) for _, rows in sorted(chains.items())), listed(problems)))
+    if problems:
+        print('chains: the list is not compared further')
+        return
+
+    netlist = read_netlist(os.path.join(arguments.views, 'inb_chip.v'))
+    instances = netlist[0]
+    pads = {pins.get('pad'): name for name, (cell, pins) in instances.items() if 'pad' in pins and cell.startswith('sg13g2_IOPad')}
+    for chain, rows in sorted(chains.items()):
+        broken = []
+        wrong_clocks = []
+        clocks = []
+        previous = rows[0]
+        for row in rows[1:]:
+            name = row['instance']
+            if row['kind'] == 'scan_out':
+                name = pads.get(row['instance'])
+                pin = 'c2p'
+            else:
+                pin = 'SCD' if row['kind'] == 'flop' else 'D'
+            cell, pins = instances.get(name, (None, {}))
+            shape = {'flop': ('SCD', 'SCE', 'CLK', 'Q'), 'lockup': ('D', 'GATE_N', 'Q'), 'scan_out': ('c2p',)}[row['kind']]
+            if cell is None or any(need_pin not in pins for need_pin in shape):
+                broken.append('%d %s is no %s in the netlist' % (row['position'], row['instance'], row['kind']))
+                previous = row
+                continue
+
+            source, source_pin, inverted, reached = trace_back(netlist, pins[pin])
+            if previous['kind'] == 'scan_in':
+                expected = (pads.get(previous['instance']), 'p2c')
+            else:
+                expected = (previous['instance'], 'Q')
+            if (source, source_pin) != expected or inverted != row['inverted']:
+                broken.append('%d %s/%s from %s%s, listed after %s/%s%s' % (
+                    row['position'], row['instance'], pin, '%s/%s' % (source, source_pin) if source else reached,
+                    ' inverted' if inverted else '', expected[0], expected[1], ' inverted' if row['inverted'] else ''))
+
+            if row['kind'] != 'scan_out':
+                driver, driver_pin, _, reached = trace_back(netlist, pins['CLK' if row['kind'] == 'flop' else 'GATE_N'],
+                                                            through_gates=True)
+                traced = instances[driver][1].get('pad') if driver_pin == 'p2c' else None
+                if traced != row['clock']:
+                    wrong_clocks.append('%d %s listed on %s, traced to %s' % (
+                        row['position'], row['instance'], row['clock'], traced or reached))
+                clocks.append((row, traced))
+            previous = row
+
+        judge(not broken, 'chains', '%d/links' % chain, '%d links from scan_in[%d] to scan_out[%d], %d not as listed%s'
+              % (len(rows) - 1, chain, chain, len(broken), listed(broken)))
+        judge(not wrong_clocks, 'chains', '%d/clocks' % chain, '%d elements, %d not on the listed clock%s'
+              % (len(clocks), len(wrong_clocks), listed(wrong_clocks)))
+
+        # a lockup latch at each change of clock, open on the clock of the flop before it
+        misplaced = []
+        runs = []
+        latches = []
+        last_flop = None
+        for row, traced in clocks:
+            if row['kind'] == 'lockup':
+                latches.append((row, traced))
+                continue
+            if last_flop is not None:
+                change = traced != last_flop[1]
+                if change and (len(latches) != 1 or latches[0][1] != last_flop[1]):
+                    misplaced.append('%d latches between %s (%s) and %s (%s)'
+                                     % (len(latches), last_flop[0]['instance'], last_flop[1], row['instance'], traced))
+                elif not change and latches:
+                    misplaced.append('%s inside %s' % (', '.join(latch['instance'] for latch, _ in latches), traced))
+            if not runs or runs[-1][0] != traced:
+                runs.append([traced, 0])
+            runs[-1][1] += 1
+            last_flop = (row, traced)
+            latches = []
+        judge(not misplaced, 'chains', '%d/lockup' % chain, 'flops by clock %s, lockup latches %s%s' % (
+            ', '.join('%s %d' % (clock, count) for clock, count in runs),
+            ', '.join('%s at %d' % (row['instance'], row['position']) for row, _ in clocks if row['kind'] == 'lockup') or 'none',
+            listed(misplaced)))
+
+    # every scan flop and lockup latch of the netlist in exactly one chain
+    elements = [row for _, rows in sorted(chains.items()) for row in rows if row['kind'] in ('flop', 'lockup')]
+    counts = {}
+    for row in elements:
+        counts[row['instance']] = counts.get(row['instance'], 0) + 1
+    scan_flops = {name for name, (cell, pins) in instances.items() if 'SCD' in pins and 'SCE' in pins}
+    latches = {name for name, (cell, pins) in instances.items() if 'GATE_N' in pins and 'D' in pins}
+    repeated = sorted('%s %d times' % (name, count) for name, count in counts.items() if count > 1)
+    missing = sorted((scan_flops | latches) - set(counts))
+    lengths = [sum(1 for row in rows if row['kind'] == 'flop') for _, rows in sorted(chains.items())]
+    judge(not repeated and not missing, 'chains', 'coverage',
+          '%d scan flops and %d lockup latches in the netlist, %d listed more than once, %d in no chain%s; '
+          'chains of %s flops' % (len(scan_flops), len(latches), len(repeated), len(missing),
+                                  listed(repeated + missing), ' and '.join(str(length) for length in lengths)))
+
+    # each listed element placed in the final DEF, and as many chain cells there as listed
+    components = read_components(need(arguments.final_def))
+    unplaced = ['%s %s' % (row['instance'], components[row['instance']][1] if row['instance'] in components else 'missing')
+                for row in elements if components.get(row['instance'], ('', ''))[1] not in ('PLACED', 'FIXED')]
+    recast = ['%s %s in the DEF, %s in the netlist' % (row['instance'], components[row['instance']][0], instances[row['instance']][0])
+              for row in elements if row['instance'] in components and row['instance'] in instances
+              and components[row['instance']][0] != instances[row['instance']][0]]
+    in_def = sum(1 for cell, _ in components.values() if CHAIN_CELLS.fullmatch(cell))
+    judge(not unplaced and not recast and in_def == len(elements), 'chains', 'def',
+          '%d listed elements, %d scan flops and lockup latches in the final DEF, %d not placed, %d of another cell%s'
+          % (len(elements), in_def, len(unplaced), len(recast), listed(unplaced + recast)))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--views', required=True)
@@ -364,10 +574,10 @@ def main():
     parser.add_argument('--klayout-python', required=True)
     parser.add_argument('--corner', nargs=3, action='append', required=True, metavar=('NAME', 'SIGNOFF', 'LIBS'))
     parser.add_argument('--mode', action='append', required=True)
-    parser.add_argument('--only', action='append', choices=['gds', 'lef', 'netlist', 'liberty', 'sdc'])
+    parser.add_argument('--only', action='append', choices=['gds', 'lef', 'netlist', 'liberty', 'sdc', 'chains'])
     parser.add_argument('--out', required=True)
     arguments = parser.parse_args()
-    parts = arguments.only or ['gds', 'lef', 'netlist', 'liberty', 'sdc']
+    parts = arguments.only or ['gds', 'lef', 'netlist', 'liberty', 'sdc', 'chains']
     os.makedirs(arguments.out, exist_ok=True)
 
     die, pins, pads, pad_nets = read_def(need(arguments.final_def))
@@ -375,6 +585,8 @@ def main():
         check_gds(arguments, die)
     if 'lef' in parts:
         check_lef(arguments, die, pins, pads, pad_nets)
+    if 'chains' in parts:
+        check_chains(arguments)
 
     counts = {}
     in_component = None
