@@ -440,10 +440,35 @@ is therefore a slow-speed test, not an at-speed one. The shift of both chains
 was simulated on the final netlist of run 007 (``make check-scan``), and no
 capture pattern has been run.
 
-No scan DEF or chain list is handed off. The chain order is in the netlist:
-each chain runs from its ``scan_in`` pad through the ``SCD`` pin of every scan
-flip-flop, and through the two lockup latches in chain 1, to its ``scan_out``
-pad.
+The chain order is handed off as ``inb_chip_chains.txt``, which ``make
+handoff`` writes from the routed database. After a header line that names the
+columns, the file has one line for each element of a chain in shift order,
+from the ``scan_in`` pad to the ``scan_out`` pad, with the two lockup latches
+of chain 1 in their places. Each chain has 4,062 lines.
+
+.. table:: Columns of the chain list
+
+   ============ =================================================================
+   column       content
+   ============ =================================================================
+   ``chain``    0 or 1
+   ``position`` 0 at the ``scan_in`` pad, counting every element after it
+   ``kind``     ``scan_in``, ``flop``, ``lockup`` or ``scan_out``
+   ``instance`` instance name as in the netlist, or the port at either end
+   ``clock``    the clock pin that clocks the element (``core_clk``,
+                ``if_clk`` or ``ring_clk``), or ``-`` at either end
+   ``inverted`` 1 where the link into the element passes an odd number of
+                inverters, otherwise 0
+   ============ =================================================================
+
+The clock is traced from the element's clock pin back to the clock pad
+through the tree's buffers and inverters and the clock gates. A lockup latch
+is listed on the clock of the flip-flop before it. No link of the release
+layout is inverted. ``make check-handoff`` traces every link and clock of the
+list again in the hand-off netlist, each link from the previous element's
+``Q`` through buffers and inverters only. It also finds every listed element
+placed in the final DEF, a lockup latch at each change of clock and nowhere
+else, and every scan flip-flop of the netlist in exactly one chain.
 
 Limitations
 -----------
