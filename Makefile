@@ -91,7 +91,7 @@ gds: $(NETLIST)
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_SIGNOFF = $(BUILD)/signoff/full
 HANDOFF_CORNERS = slow typ fast
-HANDOFF_MODES = func shift bist
+HANDOFF_MODES = func shift bist capture
 SIGNOFF_CORNER_slow = slow_1p08V_125C
 SIGNOFF_CORNER_typ = typ_1p20V_25C
 SIGNOFF_CORNER_fast = fast_1p32V_m40C
@@ -103,7 +103,7 @@ HANDOFF_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFO
 HANDOFF_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(call SRAM_LIBS,fast_1p32V_m55C)
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/inb_chip,.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _chains.txt)
 HANDOFF = HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SDC=constraints/func.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
   $(ROUTER) -exit -no_init -threads $(THREADS) flow/handoff.tcl
 
@@ -121,6 +121,12 @@ $(HANDOFF_DIR)/inb_chip.lef $(HANDOFF_DIR)/inb_chip.v &: $(FLOW_RESULTS)/6_final
 	mkdir -p $(HANDOFF_DIR)
 	HANDOFF_CORNER= HANDOFF_LIBS="$(HANDOFF_LIBS_typ)" $(HANDOFF) > $(HANDOFF_DIR)/views.log 2>&1 || (tail $(HANDOFF_DIR)/views.log; false)
 
+# the chains as stitched in the routed database, read back from the netlist by check-handoff
+$(HANDOFF_DIR)/inb_chip_chains.txt: $(FLOW_RESULTS)/6_final.odb $(HANDOFF_SIGNOFF)/report.json flow/scan_chains.tcl flow/scan_common.tcl
+	mkdir -p $(HANDOFF_DIR)
+	CHAINS_DB=$< CHAINS_FILE=$@ $(ROUTER) -exit -no_init -threads $(THREADS) flow/scan_chains.tcl > $(HANDOFF_DIR)/chains.log 2>&1 \
+	  || (tail $(HANDOFF_DIR)/chains.log; false)
+
 $(HANDOFF_DIR)/inb_chip_%.spef: $(HANDOFF_SIGNOFF)/report.json
 	mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$*).spef $@
@@ -135,20 +141,23 @@ $(HANDOFF_DIR)/inb_chip_%.sdc: $(wildcard constraints/*.sdc) scripts/inline_sdc.
 
 # each view read back once, by the tools of chip integration, against the final DEF and the sign-off run
 HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --def $(FINAL_DEF) --signoff $(HANDOFF_SIGNOFF) --tech-lef $(TECH_LEF) \
-  --klayout-python $(KLAYOUT_PYTHON) $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(SIGNOFF_CORNER_$(corner)) '$(HANDOFF_LIBS_$(corner))')
+  --klayout-python $(KLAYOUT_PYTHON) $(addprefix --mode ,$(HANDOFF_MODES)) $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(SIGNOFF_CORNER_$(corner)) '$(HANDOFF_LIBS_$(corner))')
 
 check-handoff:
 	$(HANDOFF_CHECK) --views $(HANDOFF_DIR) --out $(HANDOFF_DIR)/check
 
 # a LEF with smp_ready moved by 10 um and core_clk as a signal pin must fail, and so must the slow corner's Liberty
-# handed off as the fast one, and a netlist with a supply bond pad tied to a constant
+# handed off as the fast one, a netlist with a supply bond pad tied to a constant, and a chain list with two
+# adjacent flops of chain 0 swapped and a core flop of chain 1 listed on if_clk
 HANDOFF_BAD = $(BUILD)/handoff_bad
+HANDOFF_BAD_CASES = pin corner pads chains
 check-handoff-fails:
-	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/pin $(HANDOFF_BAD)/corner $(HANDOFF_BAD)/pads
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(addprefix $(HANDOFF_BAD)/,$(HANDOFF_BAD_CASES))
 	for view in $(notdir $(HANDOFF_VIEWS)); do \
-	  for case in pin corner pads; do ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_BAD)/$$case/$$view; done; \
+	  for case in $(HANDOFF_BAD_CASES); do ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_BAD)/$$case/$$view; done; \
 	done
-	rm $(HANDOFF_BAD)/pin/inb_chip.lef $(HANDOFF_BAD)/corner/inb_chip_fast.lib $(HANDOFF_BAD)/pads/inb_chip.v
+	rm $(HANDOFF_BAD)/pin/inb_chip.lef $(HANDOFF_BAD)/corner/inb_chip_fast.lib $(HANDOFF_BAD)/pads/inb_chip.v \
+	  $(HANDOFF_BAD)/chains/inb_chip_chains.txt
 	awk '/^  PIN (smp_ready|core_clk)$$/ {pin = $$2} /^  END (smp_ready|core_clk)$$/ {pin = ""} \
 	  pin == "smp_ready" && $$1 == "RECT" {$$3 += 10; $$5 += 10} pin == "core_clk" && $$1 == "USE" {$$2 = "SIGNAL"} {print}' \
 	  $(HANDOFF_DIR)/inb_chip.lef > $(HANDOFF_BAD)/pin/inb_chip.lef
@@ -163,6 +172,13 @@ check-handoff-fails:
 	grep "FAIL liberty fast/iovdd" $(HANDOFF_BAD)/corner.log
 	! $(HANDOFF_CHECK) --views $(HANDOFF_BAD)/pads --only netlist --out $(HANDOFF_BAD)/pads/check > $(HANDOFF_BAD)/pads.log 2>&1
 	grep "FAIL netlist bond_pads" $(HANDOFF_BAD)/pads.log
+	awk '$$1 == 0 && $$2 == 100 {held = $$0; name = $$4; next} \
+	  $$1 == 0 && $$2 == 101 {split(held, field); field[4] = $$4; $$4 = name; \
+	    print field[1], field[2], field[3], field[4], field[5], field[6]} \
+	  $$1 == 1 && $$2 == 10 {$$5 = "if_clk"} {print}' $(HANDOFF_DIR)/inb_chip_chains.txt > $(HANDOFF_BAD)/chains/inb_chip_chains.txt
+	! $(HANDOFF_CHECK) --views $(HANDOFF_BAD)/chains --only chains --out $(HANDOFF_BAD)/chains/check > $(HANDOFF_BAD)/chains.log 2>&1
+	grep "FAIL chains 0/links" $(HANDOFF_BAD)/chains.log
+	grep "FAIL chains 1/clocks" $(HANDOFF_BAD)/chains.log
 
 # feed points for the sign-off's [power] table, from the final DEF
 supply-sources:
