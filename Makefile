@@ -135,7 +135,7 @@ $(HANDOFF_DIR)/inb_chip_%.lib: $(HANDOFF_DIR)/inb_chip_%.spef $(FLOW_RESULTS)/6_
 	HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SPEF=$< $(HANDOFF) > $(HANDOFF_DIR)/$*.log 2>&1 \
 	  || (tail $(HANDOFF_DIR)/$*.log; false)
 
-$(HANDOFF_DIR)/inb_chip_%.sdc: $(wildcard constraints/*.sdc) scripts/inline_sdc.tcl
+$(HANDOFF_DIR)/inb_chip_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) scripts/inline_sdc.tcl
 	mkdir -p $(HANDOFF_DIR)
 	tclsh scripts/inline_sdc.tcl $< $@
 
