@@ -32,9 +32,19 @@ FLOW_THREADS = 8
 FLOW_KEEP = $(if $(shell test -f $(FLOW_RESULTS)/1_2_yosys.v && test ! $(NETLIST) -nt $(FLOW_RESULTS)/1_2_yosys.v && echo keep), \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc)
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk $(FLOW_KEEP) \
-  WORK_HOME=$(FLOW_DIR) SYNTH_NETLIST=$(NETLIST) OPENROAD_EXE=$(ROUTER) NUM_CORES=$(FLOW_THREADS)
+  WORK_HOME=$(FLOW_DIR) SYNTH_NETLIST=$(NETLIST) OPENROAD_EXE=$(ROUTER) NUM_CORES=$(FLOW_THREADS) BONDPAD_LEF=$(BONDPAD_LEF)
 STAGE_DEFS = 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_3_place_gp
 PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.def
+
+# bond pad pinned on TopMetal2 alone, its lower plates left as the kit's obstructions
+BONDPAD_LEF = $(FLOW_DIR)/bondpad_70x70.lef
+$(BONDPAD_LEF): $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+	mkdir -p $(@D)
+	awk '/^ *PIN pad/ {pin = 1} pin && /LAYER/ {keep = /LAYER TopMetal2 /} !(pin && !keep && /LAYER|RECT/) {print} /^ *END pad/ {pin = 0}' $< > $@.new
+	test "$$(awk '/^ *PIN pad/,/^ *END pad/' $@.new | grep -c 'LAYER TopMetal2 ')" = 1 \
+	  && test "$$(awk '/^ *PIN pad/,/^ *END pad/' $@.new | grep -c 'LAYER')" = 1 \
+	  || (echo "bond pad pin of $< is not one TopMetal2 shape in $@.new"; false)
+	mv $@.new $@
 
 .PHONY: synth cells floorplan check-grid place cts route gds handoff supply-sources picture early check-floorplan check-floorplan-fails clean-flow
 
@@ -50,7 +60,7 @@ cells: $(NETLIST)
 	$(PYTHON) scripts/cell_count.py $(NETLIST) > $(SYNTH_DIR)/cells.txt
 	cat $(SYNTH_DIR)/cells.txt
 
-floorplan: $(NETLIST)
+floorplan: $(NETLIST) $(BONDPAD_LEF)
 	$(FLOW) floorplan
 	$(MAKE) --no-print-directory $(foreach stage,2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn,$(FLOW_RESULTS)/$(stage).def)
 	$(MAKE) --no-print-directory check-grid
@@ -61,15 +71,15 @@ check-grid:
 	$(KLAYOUT_PYTHON) scripts/check_tm2.py $(FLOW_RESULTS)/2_4_floorplan_pdn.def $(addprefix --lef ,$(GRID_LEFS)) \
 	  --layer-map $(PLATFORM_DIR)/sg13g2.map
 
-place: $(NETLIST)
+place: $(NETLIST) $(BONDPAD_LEF)
 	$(FLOW) $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory $(foreach stage,$(STAGE_DEFS),$(FLOW_RESULTS)/$(stage).def)
 
-cts: $(NETLIST)
+cts: $(NETLIST) $(BONDPAD_LEF)
 	$(FLOW) $(FLOW_RESULTS)/4_cts.odb
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/4_cts.def
 
-route: $(NETLIST)
+route: $(NETLIST) $(BONDPAD_LEF)
 	$(FLOW) $(FLOW_RESULTS)/5_route.odb
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_route.def
 
@@ -78,7 +88,7 @@ KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayo
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 CHIP_GDS = $(FLOW_RESULTS)/inb_chip.gds
 
-gds: $(NETLIST)
+gds: $(NETLIST) $(BONDPAD_LEF)
 	$(FLOW) $(FLOW_RESULTS)/6_final.gds
 	klayout -zz -rd source=$(FLOW_RESULTS)/6_final.gds -rd target=$(FLOW_RESULTS)/6_pins.gds -r flow/gds_pins.py
 	die=$$(awk '/^DIEAREA/ {print $$7 / 1000.0; exit}' $(FLOW_RESULTS)/6_final.def); \

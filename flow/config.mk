@@ -12,7 +12,10 @@ export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 export ADDITIONAL_TYP_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 export LOAD_ADDITIONAL_FILES = 0
-export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+# The router's extraction takes every layer of a pin for metal of the net, and priced the bond pad's
+# 70 um plates on Metal2 to Metal5 at about 0.4 pF each, where sign-off counts no metal on a net
+# without wires. The bond pad is read with its pin on TopMetal2 alone, where the bond lands (Makefile).
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/sg13g2_io.lef $(BONDPAD_LEF)
 export ADDITIONAL_GDS += $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds
 export ADDITIONAL_TYP_LIBS += $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 
