@@ -219,9 +219,9 @@ test passes at the commit named in the README.
    * - F3
      - low
      - ``constraints/flow.sdc`` left ``test_mode`` free, so the flow's final report timed recovery and max-delay paths from ``test_mode`` through the reset bypass (-0.95 and -0.82 ns) that no mode has.
-     - The flow holds ``test_mode`` low, as func and bist do; ``scan_en`` stays free so that shift paths are repaired.
-     - Flow on the run-006 netlist: the ``test_mode`` paths are gone. The final report still misses on pad paths (``bist_fail`` -1.41 ns, ``scan_en`` -0.40 ns), because the flow's own extraction puts about 1.5 pF on each pad cell's ``pad`` pin where sign-off has the pin's 0.22 pF; sign-off meets those paths.
-     - open
+     - The flow holds ``test_mode`` low, as func and bist do; ``scan_en`` stays free so that shift paths are repaired. The final report then still missed on pad paths, because the router's final extraction took the bond pad's 70 um pin plates on Metal2 to TopMetal1 for wires of the net, 1.620 pF on each of the 52 port nets, where sign-off counts no wire. The flow now reads the bond pad with its pin on TopMetal2 alone, where the bond lands.
+     - Flow on the run-006 netlist: the ``test_mode`` paths are gone. Run 009 on the run-008 netlist: the pad paths that missed (``bist_fail`` -1.28 ns, ``smp_ready`` -0.97 ns, ``scan_en`` -0.47 ns) meet (+0.86, +1.18, +2.55 ns), the final report has no negative slack, and the port nets carry 0.023 pF. The repairs and the routed layout are unchanged, since the earlier stages gave these nets no wire.
+     - passes
    * - F4
      - low
      - Run records gave slack figures but not the paths, so the margin could not be judged from them.

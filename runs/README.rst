@@ -21,6 +21,7 @@ the standard cells without fill, and utilization counts standard cells and macro
    006   2026-12-25  3526cd4  GDS, sign-off  +0.707  0.0   +0.100  15        0     949,196    52.4%
    007   2026-12-25  dc08582  GDS, sign-off  +0.708  0.0   +0.101  35        0     946,710    52.2%
    008   2026-12-25  26dfff4  GDS, release   +0.708  0.0   +0.101  35        0     946,710    52.2%
+   009   2026-12-26  fbb677b  GDS            +0.708  0.0   +0.101  35        0     946,710    52.2%
    ====  ==========  =======  =============  ======  ====  ======  ========  ====  =========  ===========
 
 Runs 001 and 002 were made from the netlist with six equalizer taps and no engine clock gates, with flow
@@ -30,6 +31,8 @@ gated engine. The DRC column counts the router's markers after detailed routing;
 two more Metal2 spacing markers, which the trunk hook made after routing (record 005). Run 006 kept the
 netlist of run 005. Run 007 was synthesized again from the RTL with the context repair. Run 008 is release
 1.0, built from a clean checkout by ``make release``; it repeats run 007's netlist and final DEF byte for byte.
+Run 009 ran the flow again on run 008's netlist with the bond pad pinned on TopMetal2 for the flow's
+extraction; its final DEF is run 008's.
 
 Records:
 
@@ -42,6 +45,7 @@ Records:
 - ``shift-hold-flow-modes.rst``: shift mode timed as one set of clocks, lockup-latch paths on run 006, the flow's constraints
 - ``007-context-repair.rst``: netlist with the context repair, supply pins on the bond pads, whole sign-off, the kit's extra DRC rules on run 006
 - ``008-release-1.0.rst``: release 1.0 from a clean checkout, sign-off under the release bars, own checks, hand-off read-back, the kit's extra DRC rules
+- ``009-pad-net-extraction.rst``: the flow's final extraction of the pad nets, bond pad pinned on TopMetal2, final report without a miss, layout unchanged
 - ``006-paths-and-clocks.txt``, ``007-paths-and-clocks.txt``, ``008-paths-and-clocks.txt``: worst paths of each mode and corner, clock arrivals, drop, EM and trunk widths, written by ``make excerpts``
 - ``006-signoff-excerpt.txt``, ``007-signoff-excerpt.txt``, ``008-signoff-excerpt.txt``: the verdict lines of the whole sign-off runs
 
