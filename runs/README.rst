@@ -46,6 +46,7 @@ Records:
 - ``007-context-repair.rst``: netlist with the context repair, supply pins on the bond pads, whole sign-off, the kit's extra DRC rules on run 006
 - ``008-release-1.0.rst``: release 1.0 from a clean checkout, sign-off under the release bars, own checks, hand-off read-back, the kit's extra DRC rules
 - ``009-pad-net-extraction.rst``: the flow's final extraction of the pad nets, bond pad pinned on TopMetal2, final report without a miss, layout unchanged
+- ``010-capture-mode.rst``: the capture mode's first timing on run 008's layout, its worst paths, the settling of ``scan_en`` and ``test_mode``, timing figures recorded
 - ``006-paths-and-clocks.txt``, ``007-paths-and-clocks.txt``, ``008-paths-and-clocks.txt``: worst paths of each mode and corner, clock arrivals, drop, EM and trunk widths, written by ``make excerpts``
 - ``006-signoff-excerpt.txt``, ``007-signoff-excerpt.txt``, ``008-signoff-excerpt.txt``: the verdict lines of the whole sign-off runs
 
