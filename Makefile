@@ -515,20 +515,26 @@ OWN_CHECKS = check-scan check-xprop check-em check-tm2 check-trunk check-top-lay
 # every own check runs after a failure too, so that one run shows all that is missed;
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open
 SIGNOFF_FLAGS ?=
+# The steps go on after a failure and the failed ones are named at the end. The sign-off command has a line
+# of its own, without make, so that a dry run (make -n) prints it instead of starting it.
+FAILED_STEPS = $(BUILD)/failed_$@
+RUN_STEPS = for step in $(1); do $(MAKE) --no-print-directory $$step $(2) || echo $$step >> $(FAILED_STEPS); done
+REPORT_STEPS = if [ -s $(FAILED_STEPS) ]; then echo "make $@: failed:" $$(cat $(FAILED_STEPS)); false; fi
+
 signoff: gds
-	@failed=""; \
-	signoff run signoff/inb_chip.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN) || failed="signoff"; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; false; fi
+	@rm -f $(FAILED_STEPS)
+	@signoff run signoff/inb_chip.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN) || echo signoff >> $(FAILED_STEPS)
+	@$(call RUN_STEPS,$(OWN_CHECKS))
+	@$(REPORT_STEPS)
 
 # a release: sign-off under the release bars with every own check, then the hand-off views read back, the
 # report excerpts and the lockup-latch paths of that layout; each step runs after a failure too
 .PHONY: release extra-drc
 release:
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || failed="signoff"; \
-	for step in handoff excerpts lockup-paths; do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
-	if [ -n "$$failed" ]; then echo "make release: failed: $$failed"; false; fi
+	@rm -f $(FAILED_STEPS)
+	@$(call RUN_STEPS,signoff,SIGNOFF_FLAGS=--release)
+	@$(call RUN_STEPS,handoff excerpts lockup-paths)
+	@$(REPORT_STEPS)
 
 # the kit's extra DRC rules, which sign-off leaves out at this size, on the GDS that make gds wrote, in a folder of their own
 EXTRA_DRC_RUN = $(BUILD)/signoff/extra
