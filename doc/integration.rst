@@ -30,7 +30,10 @@ database that sign-off judged, and then reads each one back
    ``inb_chip_CORNER.lib``    timing model at ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C)
                               and ``fast`` (1.32 V, -40 C), functional mode
    ``inb_chip_CORNER.spef``   sign-off's extraction at each corner
-   ``inb_chip_MODE.sdc``      the constraints of ``func``, ``shift`` and ``bist``, self-contained
+   ``inb_chip_MODE.sdc``      the constraints of ``func``, ``shift``, ``bist`` and ``capture``,
+                              self-contained
+   ``inb_chip_chains.txt``    both scan chains in shift order, with each element's clock
+                              (section Scan)
    ========================== =====================================================================
 
 Each timing model is written in a session of its own with only its corner's
@@ -87,6 +90,9 @@ instantiates the chip, with the functional SDC.
                        extraction at the same corner; ``IOVDD`` voltage
                        against the kit's I/O library
    SDC                 each mode read without a warning, three clocks         none
+   chain list          every link and clock traced in the netlist; every      exact
+                       element placed in the DEF; every scan flip-flop in
+                       one chain; a lockup latch at each change of clock
    =================== ====================================================== ============
 
 Sign-off lists the slack of every output port but not the worst path from an
@@ -94,10 +100,11 @@ input port. The input ports are therefore compared with the hand-off netlist
 timed on sign-off's extraction, which repeats sign-off's output slack to the
 picosecond. The model tolerance of 20 ps covers the interpolation of its
 tables at the board's 5 pF and driving cell. A model of the wrong corner is
-off by nanoseconds. ``make check-handoff-fails`` feeds three bad sets of
+off by nanoseconds. ``make check-handoff-fails`` feeds four bad sets of
 views, and each must fail: a LEF with ``smp_ready`` moved by 10 um and
-``core_clk`` as a signal pin, the slow model in place of the fast one, and a
-netlist with a supply bond pad tied to a constant.
+``core_clk`` as a signal pin, the slow model in place of the fast one, a
+netlist with a supply bond pad tied to a constant, and a chain list with two
+flip-flops of chain 0 swapped and a core flip-flop listed on ``if_clk``.
 
 .. table:: Port slack of run 007 in the functional mode, in ns (sign-off; Liberty model in parentheses)
 
@@ -416,29 +423,46 @@ three clocks may be pulsed together.
 #. Set ``scan_en`` high and pulse all three clocks together at 25 MHz, 4,060
    times to load both chains. ``scan_in`` changes within 10 ns of the rising
    edge, and ``scan_out`` is valid 10 ns before the next one.
-#. For a capture, stop the clocks, set ``scan_en`` low and wait at least
-   20 ns. Then give one rising edge on one clock only, at least 100 ns after
-   the last shift edge, with the other two clocks held low. Set ``scan_en``
-   high, wait 20 ns and unload as in the previous step. Each clock domain is
-   captured in a pattern of its own.
+#. For a capture, stop the clocks, set ``scan_en`` low at least 20 ns after
+   the last shift edge, and give one rising edge on one clock only, at least
+   20 ns after ``scan_en`` fell, with the other two clocks held low. Set
+   ``scan_en`` high at least 20 ns after the capture edge and at least 20 ns
+   before the first unload edge, and unload as in the previous step. Each
+   clock domain is captured in a pattern of its own.
 
-``test_mode`` and ``scan_en`` change only while the clocks are stopped. Shift
-is a sign-off mode (``shift``, all three clocks at 25 MHz), and the functional
-paths inside each clock domain are timed at its functional clock in ``func``.
-Capture itself is not a sign-off mode, and three things in it are not timed:
-the transition of ``scan_en``, the paths through the ``test_mode`` bypasses of
-the reset synchronizers and clock gates, and every path between two clock
-domains, which the constraints bound only as crossings. In one timing session
-on the hand-off netlist at the slow corner with sign-off's extraction,
-``scan_en`` reaches the last flip-flop 5.7 ns after its pin and ``test_mode``
-11.5 ns after its pin, so 20 ns covers both. The 100 ns after the last shift
-edge is the period of ``ring_clk``, the slowest functional clock, and it also
-covers the crossings, which the constraints bound to 20 ns at most. A single
-clock edge per capture keeps a crossing from launching and capturing in the
-same pulse, since the three clocks' edges have no timed relation. The capture
-is therefore a slow-speed test, not an at-speed one. The shift of both chains
-was simulated on the final netlist of run 007 (``make check-scan``), and no
-capture pattern has been run.
+``test_mode``, ``scan_en`` and the resets change only while the clocks are
+stopped, at least 20 ns after the last edge and 20 ns before the next. Shift
+and capture are sign-off modes (``shift`` and ``capture``, all three clocks at
+25 MHz), and the functional paths inside each clock domain are also timed at
+their functional clock in ``func``. In ``capture``, ``test_mode`` is high and
+``scan_en`` low, and the reset pins reach the flip-flops through the
+``test_mode`` bypasses of the reset synchronizers, so their recovery and
+removal are timed from the 20 ns window above. A single clock edge per
+capture keeps a crossing from launching and capturing in the same pattern,
+so paths between two clock domains keep only the bounds of the crossings
+(40 ns in this mode). The capture is a slow-speed test, not an at-speed one.
+
+``scan_en`` and ``test_mode`` are held by case analysis in the capture mode,
+so ``make check-capture-settling`` times them in a session of its own on the
+sign-off run's layout and extraction, with both pins moving 20 ns before the
+capture edge and every other constraint of the mode.
+
+.. table:: Capture timing at the slow and fast corners (ns)
+
+   =================================================== ========= =========
+   figure                                              slow      fast
+   =================================================== ========= =========
+   ``scan_en`` pin to its last scan enable             5.731     2.215
+   ``test_mode`` pin to its last reset or gate pin     7.113     2.834
+   worst setup, a crossing bound from ``core_rst_n``   +6.941    +15.028
+   worst recovery of a reset through its bypass        +12.251   +16.951
+   worst hold                                          +0.124    +0.034
+   worst removal of a reset through its bypass         +20.031   +19.897
+   =================================================== ========= =========
+
+The figures are from the capture mode's first run on the release 1.0 layout
+(run record 010). The shift of both chains is simulated on the final netlist by ``make
+check-scan``, and capture patterns by ``make check-capture`` (below).
 
 The chain order is handed off as ``inb_chip_chains.txt``, which ``make
 handoff`` writes from the routed database. After a header line that names the
@@ -499,10 +523,10 @@ Other limitations that a system can see:
   ``bist_mode`` pins, which the constraints bound to one period of their
   clock, may read tighter than in sign-off. The shift and BIST modes are timed
   from the netlist and SPEF with their SDC.
-* Scan capture is not timed in any sign-off mode, no capture pattern has been
-  simulated, and no scan DEF or chain list is handed off (section Scan).
-* Sign-off's equivalence check of the RTL against the netlist rests 564 of
-  its 26,379 compare points on 20,000 random cycles instead of a proof.
+* Sign-off's equivalence check of the RTL against the netlist rests part of
+  its compare points on 20,000 random cycles instead of a proof. The count
+  varies from run to run of the same design: release 1.0's run left 564 of
+  26,379 points to random cycles, and another clean build gave 415.
 * Three mutants of the whole draw and three of the control draw survive the
   sign-off's mutant check. The BIST mismatch mutant needs a faulty macro,
   which the project's own memory fault runs supply, and they catch it. The
