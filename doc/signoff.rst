@@ -40,6 +40,8 @@ section, a line it cannot read, a crash or a time-out) fails.
                                                                most 1.25 times the workload's
    ``check-peak-power``     peak-workload power, slow corner   scaled drop at most 1.6% of 1.08 V, scaled
                                                                EM ratio at most 1
+   ``check-capture-         ``scan_en`` and ``test_mode``      every path from both pins meets the
+   settling``               before a capture edge              capture edge 20 ns after the pin moves
    ======================== ================================== ===========================================
 
 The final netlist is written by the router from the newest database of the
@@ -65,6 +67,25 @@ The chain structure is the specification's (Fermo-INB specification, section
 Test), and the shift clock is the scan shift mode of the requirements
 (Targets, modes). ``make check-scan-fails`` ties the scan input of one flop
 of chain 0 low in a copy of the netlist.
+
+Capture settling
+----------------
+
+The capture mode holds ``scan_en`` low and ``test_mode`` high by case
+analysis, so the sign-off command does not time their change. The script
+``scripts/capture_settling.tcl`` reads the sign-off run's layout and
+extraction at each corner in a session of its own, with that corner's
+Liberty files and ``constraints/capture.sdc``. It then lifts the case analysis
+of both pins and gives them an input delay of half the 40 ns tester cycle on
+each clock, as the resets have in that mode. Every setup, recovery and gating
+check from either pin must then meet the next capture edge, and every hold
+and removal check the edge before. The check prints each pin's latest and
+earliest arrival after its own change, with its slack and end point, and
+fails on a negative slack or a missing result.
+
+The window is that of the capture procedure in the integration notes
+(section Scan). ``make check-capture-settling-fails`` moves both pins to
+0.2 ns before the capture edge.
 
 Four-state outputs
 ------------------
