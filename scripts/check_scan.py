@@ -3,15 +3,10 @@
 import argparse
 import re
 import sys
-from collections import defaultdict
 from pathlib import Path
 
 import simulation
-
-CHAINS = 2
-PASS_THROUGH = r"sg13g2_(buf|dlygate4sd\d|dlygate)\w*"
-INVERTING = r"sg13g2_inv\w*"
-PHYSICAL = [r"bondpad_\w+", r"sg13g2_(fill|decap|antennanp)\w*"]
+from scan_chains import CHAINS, PHYSICAL, ChainError, is_scan_flop, parse_netlist, tie_pin, trace
 
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
@@ -33,67 +28,6 @@ def fail(message):
     sys.exit(1)
 
 
-def parse_netlist(text):
-    instances = {}
-    loads = defaultdict(list)
-    statement = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
-    connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
-    for cell, name, body in statement.findall(text):
-        if cell in ("module", "assign"):
-            continue
-        pins = {pin: net.strip() for pin, net in connection.findall(body)}
-        instances[name.strip()] = (cell, pins)
-        for pin, net in pins.items():
-            if net:
-                loads[net].append((name.strip(), pin))
-    for left, right in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", text, re.M):
-        loads[right].extend(loads.get(left, []))
-    return instances, loads
-
-
-def chain_sinks(net, instances, loads, inverted, seen):
-    """Chain inputs fed by a net, through buffers and inverters."""
-    found = []
-    for name, pin in loads.get(net, []):
-        cell, pins = instances[name]
-        if pin == "SCD" and "SCE" in pins:
-            found.append((name, "flop", inverted))
-        elif pin == "D" and "GATE_N" in pins:
-            found.append((name, "latch", inverted))
-        elif pin == "c2p" and re.search(r"scan_out", pins.get("pad", "")):
-            found.append((name, "end", inverted))
-        elif pin == "A" and name not in seen and (re.fullmatch(PASS_THROUGH, cell) or re.fullmatch(INVERTING, cell)):
-            seen.add(name)
-            output = pins.get("X") or pins.get("Y")
-            flip = inverted ^ bool(re.fullmatch(INVERTING, cell))
-            found.extend(chain_sinks(output, instances, loads, flip, seen))
-    return found
-
-
-def trace(chain, instances, loads):
-    pad = [name for name, (cell, pins) in instances.items()
-           if "p2c" in pins and re.fullmatch(rf"scan_in\[{chain}\]", pins.get("pad", ""))]
-    if len(pad) != 1:
-        fail(f"no single input pad on scan_in[{chain}]")
-    net = instances[pad[0]][1]["p2c"]
-    flops, latches, inverted = [], 0, False
-    while True:
-        sinks = chain_sinks(net, instances, loads, inverted, set())
-        if len(sinks) != 1:
-            where = flops[-1] if flops else pad[0]
-            fail(f"chain {chain} forks or stops after {where} ({len(sinks)} chain inputs on its output)")
-        name, kind, inverted = sinks[0]
-        if kind == "end":
-            return flops, latches, inverted, pad[0]
-        if kind == "flop":
-            flops.append(name)
-        else:
-            latches += 1
-        if len(flops) > len(instances):
-            fail(f"chain {chain} runs in a loop")
-        net = instances[name][1]["Q"]
-
-
 def flow_report(paths):
     for path in paths:
         if Path(path).exists():
@@ -109,13 +43,17 @@ if not netlist.exists():
     fail(f"netlist {netlist} is missing")
 text = netlist.read_text()
 instances, loads = parse_netlist(text)
-scan_flops = sum(1 for cell, pins in instances.values() if "SCD" in pins and "SCE" in pins)
+scan_flops = sum(1 for cell, pins in instances.values() if is_scan_flop(pins))
 print(f"check-scan: {netlist}: {len(instances)} instances, {scan_flops} scan flops")
 
 # chains by tracing
 lengths, inversions, latch_count, traced = [], [], 0, []
 for chain in range(CHAINS):
-    flops, latches, inverted, pad = trace(chain, instances, loads)
+    try:
+        links, latches, inverted = trace(chain, instances, loads)
+    except ChainError as problem:
+        fail(str(problem))
+    flops = [name for name, _ in links]
     lengths.append(len(flops))
     inversions.append(int(inverted))
     latch_count += latches
@@ -139,11 +77,10 @@ out.mkdir(parents=True, exist_ok=True)
 if args.break_link:
     chain, position = (int(value) for value in args.break_link.split(":"))
     victim = traced[sum(lengths[:chain]) + position]
-    escaped = re.escape(victim)
-    pattern = re.compile(rf"(^\s*\w+\s+{escaped}\s*\(.*?\.SCD\s*\()\s*[^()]*?\s*(\))", re.M | re.S)
-    text, count = pattern.subn(r"\g<1>1'b0\2", text, count=1)
-    if count != 1:
-        fail(f"could not cut the scan input of {victim}")
+    try:
+        text = tie_pin(text, victim, "SCD", "1'b0")
+    except ChainError as problem:
+        fail(str(problem))
     netlist = out / "broken_netlist.v"
     netlist.write_text(text)
     print(f"check-scan: scan input of {victim} (chain {chain}, flop {position}) tied low in {netlist}")
