@@ -353,7 +353,7 @@ KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
 SIGNOFF_RUN = $(BUILD)/signoff/full
 FLOW_LOGS = $(wildcard $(FLOW_DIR)/logs/ihp-sg13g2/inb_chip/base/3_*.log)
 
-.PHONY: check-scan check-scan-fails check-xprop check-xprop-fails check-em check-em-fails \
+.PHONY: check-scan check-scan-fails check-capture check-capture-fails check-xprop check-xprop-fails check-em check-em-fails \
   check-tm2 check-tm2-fails check-trunk check-trunk-fails check-top-layer check-top-layer-fails check-bist-netlist check-bist-netlist-fails check-bist-faults check-bist-faults-fails \
   check-peak-power check-peak-power-fails
 
@@ -371,6 +371,16 @@ check-scan: $(FINAL_NETLIST)
 check-scan-fails: $(FINAL_NETLIST)
 	! $(PYTHON) scripts/check_scan.py $(FINAL_NETLIST) --simulate '$(SIMULATE)' --flop-models $(CHECK_CELL_MODELS) \
 	  $(addprefix --model ,$(CHECK_MODELS)) --out $(CHECKS_DIR)/scan_broken --break-link 0:1000
+
+CAPTURE = $(PYTHON) scripts/check_capture.py $(FINAL_NETLIST) --simulate '$(SIMULATE)' --flop-models $(CHECK_CELL_MODELS) \
+  $(addprefix --model ,$(CHECK_MODELS))
+
+check-capture: $(FINAL_NETLIST)
+	$(CAPTURE) --out $(CHECKS_DIR)/capture
+
+# the D pin of one ring-clock flop tied high in a copy of the netlist must fail the capture
+check-capture-fails: $(FINAL_NETLIST)
+	! $(CAPTURE) --tie-d 'u_core.u_cfg_ring.ring_bits[5]=1'"'"'b1' --out $(CHECKS_DIR)/capture_tied
 
 check-xprop: $(NETLIST)
 	$(PYTHON) scripts/check_xprop.py --simulate '$(SIMULATE)' --netlist $(NETLIST) \
@@ -458,7 +468,7 @@ check-peak-power: $(FINAL_NETLIST) $(PEAK_DIR)/em.log
 check-peak-power-fails: $(FINAL_NETLIST) $(PEAK_DIR)/em.log
 	! $(PEAK_POWER) --window 20000:10000 --out $(CHECKS_DIR)/peak_early
 
-OWN_CHECKS = check-scan check-xprop check-em check-tm2 check-trunk check-top-layer check-bist-netlist check-peak-power
+OWN_CHECKS = check-scan check-capture check-xprop check-em check-tm2 check-trunk check-top-layer check-bist-netlist check-peak-power
 
 .PHONY: signoff
 

@@ -1,0 +1,300 @@
+#!/usr/bin/env python3
+"""Scan capture patterns on a netlist, each flop compared with the RTL after the same capture edge."""
+import argparse
+import json
+import random
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+import simulation
+from scan_chains import CHAINS, PHYSICAL, ChainError, clock_domains, is_scan_flop, parse_netlist, tie_pin, trace
+
+DOMAINS = ["core_clk", "if_clk", "ring_clk"]
+SEEDS = {
+    "core_clk": [101, 102, 103, 104, 105, 106, 107, 108],
+    "if_clk": [201, 202, 203, 204, 205, 206, 207, 208],
+    "ring_clk": [301, 302, 303, 304, 305, 306, 307, 308],
+}
+INPUT_BITS = 20
+LISTED = 10
+
+parser = argparse.ArgumentParser()
+parser.add_argument("netlist")
+parser.add_argument("--design", default="design.json", help="top, RTL files and macros")
+parser.add_argument("--simulate", required=True, help="command; {files} and {top} are filled in")
+parser.add_argument("--flop-models", required=True, help="the kit's cell models, copied with a delay on Q")
+parser.add_argument("--model", action="append", default=[], help="more models, the macros' among them")
+parser.add_argument("--bench", default="tb/capture_tb.sv")
+parser.add_argument("--tie-d", metavar="REGISTER=VALUE", help="tie the D pin of one flop in a copy of the netlist")
+parser.add_argument("--out", default="build/checks/capture")
+parser.add_argument("--timeout", type=int, default=900)
+args = parser.parse_args()
+
+
+def fail(message):
+    print(f"check-capture: FAIL {message}")
+    sys.exit(1)
+
+
+def register_name(instance):
+    return re.sub(r"\$_\w+$", "", instance.lstrip("\\"))
+
+
+def modules_of(path):
+    text = re.sub(r"/\*.*?\*/", "", Path(path).read_text(), flags=re.S)
+    text = re.sub(r"//.*", "", text)
+    return re.findall(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, re.M | re.S)
+
+
+def rtl_modules(paths):
+    """Declared names and instances of each module, from the RTL text."""
+    modules = {}
+    for path in paths:
+        for module, body in modules_of(path):
+            types = {"logic", "reg", "bit"} | set(re.findall(r"typedef\s+enum\b[^;]*?}\s*(\w+)\s*;", body, re.S))
+            declarations = re.findall(r"^[ \t]*(?:(?:input|output|inout)[ \t]+)?(\w+)[ \t]+(?:signed[ \t]+)?"
+                                      r"(?:\[[^\]]*\][ \t]*)*(\w+)", body, re.M)
+            instances = re.findall(r"^\s*(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(\w+)\s*\(", body, re.M)
+            modules[module] = ({name for kind, name in declarations if kind in types},
+                               {name: cell for cell, name in instances})
+    return modules
+
+
+def in_rtl(name, modules, top):
+    *scopes, leaf = name.split(".")
+    module = top
+    for scope in scopes:
+        module = modules.get(module, (set(), {}))[1].get(scope)
+        if module is None:
+            return False
+    return re.match(r"\w+", leaf).group(0) in modules.get(module, (set(), {}))[0]
+
+
+def macro_pins(modules, module, macros, path=""):
+    """Output pins of every macro instance below a module."""
+    pins = []
+    for instance, cell in modules.get(module, (set(), {}))[1].items():
+        if cell in macros:
+            pins += [f"{path}{instance}.{pin}" for pin in macros[cell]]
+        else:
+            pins += macro_pins(modules, cell, macros, f"{path}{instance}.")
+    return pins
+
+
+def reference_bench(path, registers, states, unknown):
+    """A second top that deposits each pattern's state into the RTL, reads it back, and reads it after the edge."""
+    width = len(registers)
+    # The RTL's assertions are written for reachable states, and a random state need not be one.
+    lines = ["module capture_reference;", "", f"  logic [0:{width - 1}] state [{len(states)}];", "",
+             "  initial begin", "    $assertoff;"]
+    lines += [f"    force capture_tb.dut.{pin} = 'x;" for pin in unknown]
+    lines += [f"    state[{index}] = {width}'b{bits};" for index, bits in enumerate(states)]
+    lines += ["  end", "", f"  function automatic logic [0:{width - 1}] registers();"]
+    lines += [f"    registers[{index}] = capture_tb.dut.{name};" for index, name in enumerate(registers)]
+    lines += ["  endfunction", "", "  always @(capture_tb.deposit_state) begin"]
+    lines += [f"    capture_tb.dut.{name} = state[capture_tb.pattern][{index}];"
+              for index, name in enumerate(registers)]
+    lines += ["    #1;", '    $display("READBACK %0d %b", capture_tb.pattern, registers());', "  end", "",
+              "  always @(capture_tb.sample_state)",
+              '    $display("EXPECTED %0d %b", capture_tb.pattern, registers());', "", "endmodule", ""]
+    path.write_text("\n".join(lines))
+
+
+def simulate(files, tops, plusargs, name):
+    status, log, log_path, seconds = simulation.run(args.simulate, files, tops, plusargs, out, name, args.timeout)
+    print(f"check-capture: {name} run {seconds:.0f} s, log {log_path}")
+    if status != 0 or not re.search(r"^CAPTURE DONE$", log, re.M) or "CAPTURE FAIL" in log:
+        raise simulation.CannotRun(f"the {name} run did not finish (exit {status}), see {log_path}")
+    return log
+
+
+def bits_by_pattern(log, word, width):
+    found = {}
+    for index, bits in re.findall(rf"^{word} (\d+) ([01xzXZ]+)$", log, re.M):
+        if len(bits) != width:
+            raise simulation.CannotRun(f"{word} of pattern {index} has {len(bits)} bits, not {width}")
+        found[int(index)] = bits.lower()
+    return found
+
+
+out = Path(args.out)
+out.mkdir(parents=True, exist_ok=True)
+netlist = Path(args.netlist)
+if not netlist.exists():
+    fail(f"netlist {netlist} is missing")
+text = netlist.read_text()
+instances, loads = parse_netlist(text)
+scan_flops = sum(1 for cell, pins in instances.values() if is_scan_flop(pins))
+
+# chains and clocks
+chains, latch_count = [], 0
+try:
+    for chain in range(CHAINS):
+        links, latches, inverted = trace(chain, instances, loads)
+        chains.append((links, inverted))
+        latch_count += latches
+except ChainError as problem:
+    fail(str(problem))
+order = [flop for links, _ in chains for flop, _ in links]
+if len(set(order)) != scan_flops:
+    fail(f"the chains hold {len(set(order))} of {scan_flops} scan flops")
+print(f"check-capture: {netlist}: chains of {' and '.join(str(len(links)) for links, _ in chains)} flops, "
+      f"{latch_count} lockup latches, which are not compared")
+domain_of = clock_domains(instances, order)
+sizes = Counter(domain_of.values())
+print("check-capture: clocks: " + ", ".join(f"{domain} {sizes[domain]} flops" for domain in DOMAINS))
+stray = [register_name(flop) for flop in order if domain_of[flop] not in DOMAINS]
+if stray:
+    fail(f"{len(stray)} flops on no chip clock or on an inverted one, such as {stray[0]}")
+
+# A register that resets to 1 sits in a cell that resets to 0 and holds its complement.
+complement = {flop for flop in order if re.search(r"\$_DFFE?_[PN][PN]1", flop) and "RESET_B" in instances[flop][1]}
+print(f"check-capture: {len(complement)} flops hold the complement of a register that resets to 1")
+
+# a bad copy, to show that a changed capture path fails
+if args.tie_d:
+    target, value = args.tie_d.split("=")
+    victims = [flop for flop in order if register_name(flop) == target]
+    if len(victims) != 1:
+        fail(f"no single flop holds {target}")
+    try:
+        text = tie_pin(text, victims[0], "D", value)
+    except ChainError as problem:
+        fail(str(problem))
+    netlist = out / "tied_netlist.v"
+    netlist.write_text(text)
+    print(f"check-capture: D of {target} tied to {value} in {netlist}")
+
+# RTL registers under the flops' names
+design = json.loads(Path(args.design).read_text())
+rtl = [Path(path) for path in design["files"]]
+for path in rtl + [Path(path) for path in args.model]:
+    if not path.exists():
+        fail(f"{path} is missing")
+modules = rtl_modules(rtl)
+names = {flop: register_name(flop) for flop in order}
+unnamed = [flop for flop in order if not in_rtl(names[flop], modules, design["top"])]
+registers = [flop for flop in order if flop not in unnamed]
+
+# The shifts write the macros in the netlist run alone, so their outputs are unknown in the reference.
+macros = {}
+for path in args.model:
+    for cell, body in modules_of(path):
+        if cell in design["macros"]:
+            macros[cell] = re.findall(r"^\s*output\s*(?:\[[^\]]*\]\s*)?(\w+)\s*;", body, re.M)
+missing = [cell for cell in design["macros"] if not macros.get(cell)]
+if missing:
+    fail(f"no model with outputs for the macros {', '.join(missing)}")
+unknown = macro_pins(modules, design["top"], macros)
+print(f"check-capture: reference: the RTL of {args.design}, {len(rtl)} files, with the kit's models; "
+      f"{len(unknown)} macro outputs held unknown")
+
+# patterns
+plan = [(domain, seed) for domain in DOMAINS for seed in SEEDS[domain]]
+print("check-capture: seeds " + ", ".join(f"{domain} {' '.join(map(str, SEEDS[domain]))}" for domain in DOMAINS))
+shifts = max(len(links) for links, _ in chains)
+loaded, setup_words, load_lines = [], [], []
+for domain, seed in plan:
+    draw = random.Random(seed)
+    scanned = {flop: draw.getrandbits(1) for flop in order}
+    loaded.append({flop: scanned[flop] ^ (flop in complement) for flop in order})
+    setup_words.append(f"{draw.getrandbits(INPUT_BITS) << 2 | DOMAINS.index(domain):06x}")
+    streams = []
+    for links, _ in chains:
+        stream = [0] * shifts
+        for position, (flop, inverted) in enumerate(links):
+            stream[shifts - 1 - position] = scanned[flop] ^ inverted
+        streams.append(stream)
+    load_lines += [f"{streams[1][cycle]}{streams[0][cycle]}" for cycle in range(shifts)]
+(out / "setup.hex").write_text("\n".join(setup_words) + "\n")
+(out / "load.bin").write_text("\n".join(load_lines) + "\n")
+reference_bench(out / "capture_reference.sv", [names[flop] for flop in registers],
+                ["".join(str(state[flop]) for flop in registers) for state in loaded], unknown)
+
+# netlist run, then the RTL run
+try:
+    models = [simulation.delayed_cell_models(args.flop_models, out / "models")] + [Path(path) for path in args.model]
+    stubs, _ = simulation.stub_models(text, simulation.module_names(models), out / "models", PHYSICAL)
+    common = [f"+patterns={len(plan)}", f"+shifts={shifts}", f"+setup={(out / 'setup.hex').resolve()}"]
+    netlist_log = simulate(models + [stubs, netlist, Path(args.bench)], "capture_tb",
+                           common + [f"+load={(out / 'load.bin').resolve()}"], "netlist")
+    reference_log = simulate(models + rtl + [Path(args.bench), out / "capture_reference.sv"],
+                             ["capture_tb", "capture_reference"], common + ["+reference"], "reference")
+    unloads = defaultdict(dict)
+    for index, chain, bits in re.findall(r"^UNLOAD (\d+) (\d) ([01xzXZ]+)$", netlist_log, re.M):
+        if len(bits) < shifts:
+            raise simulation.CannotRun(f"the unload of pattern {index} has {len(bits)} bits, fewer than {shifts}")
+        unloads[int(index)][int(chain)] = bits.lower()
+    readbacks = bits_by_pattern(reference_log, "READBACK", len(registers))
+    expected = bits_by_pattern(reference_log, "EXPECTED", len(registers))
+    for index in range(len(plan)):
+        if len(unloads[index]) != CHAINS or index not in readbacks or index not in expected:
+            raise simulation.CannotRun(f"pattern {index} was not unloaded or has no reference")
+except simulation.CannotRun as problem:
+    fail(str(problem))
+print("check-capture: timing: zero delay, cell models without specify paths, 0.1 ns on flop outputs")
+
+# a deposit that does not read back has no RTL register under its name either
+for index in range(len(plan)):
+    for column, flop in enumerate(registers):
+        if readbacks[index][column] != str(loaded[index][flop]) and flop not in unnamed:
+            unnamed.append(flop)
+(out / "unnamed.txt").write_text("".join(f"{names[flop]}\n" for flop in unnamed))
+print(f"check-capture: {len(unnamed)} flops have no RTL register under their name and are masked"
+      + "".join(f"\n  {names[flop]}" for flop in unnamed[:LISTED])
+      + (f"\n  and {len(unnamed) - LISTED} more in {out / 'unnamed.txt'}" if len(unnamed) > LISTED else ""))
+
+# compare
+unload_bit = {}
+for chain, (links, inverted) in enumerate(chains):
+    for position, (flop, link_inverted) in enumerate(links):
+        unload_bit[flop] = (chain, len(links) - 1 - position, inverted ^ link_inverted ^ (flop in complement))
+column_of = {flop: column for column, flop in enumerate(registers)}
+tally = defaultdict(Counter)
+moved = Counter()
+seen = set()
+differences = []
+for index, (domain, seed) in enumerate(plan):
+    for flop in order:
+        group = "own" if domain_of[flop] == domain else "held"
+        value = "x" if flop in unnamed else expected[index][column_of[flop]]
+        if value not in "01":
+            tally[domain][f"{group} masked"] += 1
+            continue
+        chain, cycle, flip = unload_bit[flop]
+        got = unloads[index][chain][cycle]
+        if got in "01":
+            got = str(int(got) ^ flip)
+        tally[domain][f"{group} compared"] += 1
+        seen.add(flop)
+        if value != str(loaded[index][flop]):
+            tally[domain][f"{group} changed"] += 1
+            moved[flop] += 1
+        if got != value:
+            differences.append((index, domain, seed, names[flop], got, value))
+for domain in DOMAINS:
+    counts = tally[domain]
+    still = sum(1 for flop in seen if domain_of[flop] == domain and not moved[flop])
+    print(f"check-capture: {domain}: {len(SEEDS[domain])} patterns, its flops {counts['own compared']} bits compared "
+          f"and {counts['own masked']} masked, {counts['own changed']} bits changed at the edge, {still} flops never; "
+          f"other flops {counts['held compared']} bits compared and {counts['held masked']} masked")
+(out / "differences.txt").write_text("".join(" ".join(map(str, difference)) + "\n" for difference in differences))
+for index, domain, seed, name, got, value in differences[:LISTED]:
+    print(f"check-capture: pattern {index} ({domain}, seed {seed}): {name} captured {got}, the RTL gives {value}")
+
+problems = []
+if differences:
+    problems.append(f"{len(differences)} captured bits in {len({item[0] for item in differences})} patterns differ "
+                    f"from the RTL, listed in {out / 'differences.txt'}")
+for domain in DOMAINS:
+    if not tally[domain]["own changed"]:
+        problems.append(f"no flop of {domain} changed at its edge")
+    if tally[domain]["held changed"]:
+        problems.append(f"{tally[domain]['held changed']} bits of other clocks changed at the {domain} edge in the RTL")
+for problem in problems:
+    print(f"check-capture: FAIL {problem}")
+if problems:
+    sys.exit(1)
+print("check-capture: PASS")
