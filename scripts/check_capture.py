@@ -253,8 +253,8 @@ for chain, (links, inverted) in enumerate(chains):
         unload_bit[flop] = (chain, len(links) - 1 - position, inverted ^ link_inverted ^ (flop in complement))
 column_of = {flop: column for column, flop in enumerate(registers)}
 tally = defaultdict(Counter)
-moved = Counter()
-seen = set()
+changes = Counter()
+captured = set()
 differences = []
 for index, (domain, seed) in enumerate(plan):
     for flop in order:
@@ -268,18 +268,21 @@ for index, (domain, seed) in enumerate(plan):
         if got in "01":
             got = str(int(got) ^ flip)
         tally[domain][f"{group} compared"] += 1
-        seen.add(flop)
         if value != str(loaded[index][flop]):
             tally[domain][f"{group} changed"] += 1
-            moved[flop] += 1
+            changes[flop] += 1
+        if group == "own":
+            captured.add(flop)
         if got != value:
             differences.append((index, domain, seed, names[flop], got, value))
 for domain in DOMAINS:
     counts = tally[domain]
-    still = sum(1 for flop in seen if domain_of[flop] == domain and not moved[flop])
-    print(f"check-capture: {domain}: {len(SEEDS[domain])} patterns, its flops {counts['own compared']} bits compared "
-          f"and {counts['own masked']} masked, {counts['own changed']} bits changed at the edge, {still} flops never; "
-          f"other flops {counts['held compared']} bits compared and {counts['held masked']} masked")
+    unchanged = sum(1 for flop in captured if domain_of[flop] == domain and not changes[flop])
+    print(f"check-capture: {domain}: {len(SEEDS[domain])} patterns, own flops {counts['own compared']} bits compared "
+          f"and {counts['own masked']} masked ({counts['own changed']} changed at the edge, {unchanged} flops never), "
+          f"other clocks' flops {counts['held compared']} compared and {counts['held masked']} masked")
+(out / "unchanged.txt").write_text("".join(f"{domain_of[flop]} {names[flop]}\n" for flop in order
+                                           if flop in captured and not changes[flop]))
 (out / "differences.txt").write_text("".join(" ".join(map(str, difference)) + "\n" for difference in differences))
 for index, domain, seed, name, got, value in differences[:LISTED]:
     print(f"check-capture: pattern {index} ({domain}, seed {seed}): {name} captured {got}, the RTL gives {value}")
