@@ -250,7 +250,7 @@ test passes at the commit named in the README.
      - medium
      - The scan capture step gave no settling time and no statement of what is timed; chain order was not handed off.
      - Integration notes, section Scan: capture one clock at a time at low speed after ``scan_en`` has settled (5.7 ns, ``test_mode`` 11.5 ns at the slow corner); paths between domains, the ``scan_en`` transition and the ``test_mode`` bypass are untimed; chain order is in the netlist.
-     - No capture pattern was simulated; listed as a limitation in the notes.
+     - ``make check-capture``: 24 random patterns, eight per clock, on the final netlist of release 1.0 without delays, every flop compared with its RTL register except the macro read registers; ``make check-capture-fails``. Capture timing and fault coverage are not checked.
      - open
    * - I5
      - medium

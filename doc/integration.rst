@@ -437,8 +437,12 @@ covers the crossings, which the constraints bound to 20 ns at most. A single
 clock edge per capture keeps a crossing from launching and capturing in the
 same pulse, since the three clocks' edges have no timed relation. The capture
 is therefore a slow-speed test, not an at-speed one. The shift of both chains
-was simulated on the final netlist of run 007 (``make check-scan``), and no
-capture pattern has been run.
+was simulated on the final netlist of run 007 (``make check-scan``). Eight
+random capture patterns per clock were simulated on the final netlist of
+release 1.0 without delays (``make check-capture``), and every flip-flop
+whose value the RTL gives after the edge took that value. Flip-flops that
+read a macro output are not compared. No pattern generator was run, so the
+stuck-at fault coverage of the patterns is not known.
 
 No scan DEF or chain list is handed off. The chain order is in the netlist:
 each chain runs from its ``scan_in`` pad through the ``SCD`` pin of every scan
@@ -474,8 +478,9 @@ Other limitations that a system can see:
   ``bist_mode`` pins, which the constraints bound to one period of their
   clock, may read tighter than in sign-off. The shift and BIST modes are timed
   from the netlist and SPEF with their SDC.
-* Scan capture is not timed in any sign-off mode, no capture pattern has been
-  simulated, and no scan DEF or chain list is handed off (section Scan).
+* Scan capture is not timed in any sign-off mode, its patterns were simulated
+  without delays and without a measure of fault coverage, and no scan DEF or
+  chain list is handed off (section Scan).
 * Sign-off's equivalence check of the RTL against the netlist rests 564 of
   its 26,379 compare points on 20,000 random cycles instead of a proof.
 * Three mutants of the whole draw and three of the control draw survive the

@@ -29,6 +29,7 @@ section, a line it cannot read, a crash or a time-out) fails.
    target                   measures                           limit
    ======================== ================================== ===========================================
    ``check-scan``           shift through both scan chains     every bit out equals the bit shifted in
+   ``check-capture``        one capture edge per clock         every flop with a known RTL value takes it
    ``check-xprop``          control outputs after reset        never unknown
    ``check-em``             supply current density             40% of the technology LEF's DC limit
    ``check-tm2``            TopMetal2 spacing                  5 um beside lines wider than 5 um over
@@ -65,6 +66,70 @@ The chain structure is the specification's (Fermo-INB specification, section
 Test), and the shift clock is the scan shift mode of the requirements
 (Targets, modes). ``make check-scan-fails`` ties the scan input of one flop
 of chain 0 low in a copy of the netlist.
+
+Scan capture
+------------
+
+The testbench ``tb/capture_tb.sv`` follows the capture steps of the
+integration notes (section Scan) with 24 patterns, eight for each clock. Each
+pattern's seed is listed in ``scripts/check_capture.py`` and gives a random
+value to every scan flop and to the functional inputs ``smp_data``,
+``smp_chan``, ``smp_valid``, ``mdm_ready``, ``ring_sdi``, ``ring_capture``
+and ``ring_update``. With the resets inactive, ``bist_mode`` low and
+``test_mode`` high, both chains are loaded with the three clocks pulsed
+together at 25 MHz. ``scan_en`` falls 40 ns after the last shift edge, the
+pattern's clock alone rises 120 ns after that edge, ``scan_en`` rises 40 ns
+after the capture edge, and the chains are unloaded from 20 ns later while
+the next pattern is loaded. Chain order, inversions and each flop's clock
+are traced in the netlist as for the shift.
+
+The expected value of each flop comes from the RTL. The same testbench runs
+the RTL with the kit's models, and a module written by the check deposits the
+pattern's state into the register of each flop's name before the edge, reads
+it back, and reads every register again after the edge. The flop
+``\u_core.u_blk_sched.buffer_din[0]$_DFF_P_`` stands for the register
+``u_core.u_blk_sched.buffer_din[0]``. The eight registers that reset to 1 sit
+complemented in flops that reset to 0, and are compared as such. The shifts
+write the macros in the netlist run only, so the macro outputs are held
+unknown in the RTL run. A flop whose RTL value is unknown after the edge is
+masked, and so is a flop whose name is no register of the RTL or whose
+deposit does not read back. Those are listed. Every other flop is compared,
+those of the two idle clocks too, and an unknown netlist bit where the RTL
+gives 0 or 1 is a difference. The check also fails when no flop of a clock
+changes at its edge.
+
+.. table:: Capture patterns on the final netlist of release 1.0
+
+   ============ ======= ===== ======== ====== ======= =========== =============
+   clock        seeds   flops own bits masked changed flops never other clocks'
+                              compared                changed     bits compared
+   ============ ======= ===== ======== ====== ======= =========== =============
+   ``core_clk`` 101-108 5,353 39,496   3,328  10,745  1,729       22,120
+   ``if_clk``   201-208 557   4,456    0      323     445         60,488
+   ``ring_clk`` 301-308 2,208 17,664   0      3,731   797         47,280
+   ============ ======= ===== ======== ====== ======= =========== =============
+
+No bit differs, and every flop's name is a register of the RTL. The masked
+bits are the read registers of the twelve macros, 416 flops in each core
+pattern. The netlist run takes one to two minutes and the RTL run a second.
+
+The simulation has no delays, so the check shows the logic of each capture
+and not its timing. SDF written from the sign-off parasitics by the timing
+engine annotates every cell in the simulator, but a shift of both chains with
+the slow corner's delays took 17.5 minutes against 6 s without them, so no
+corner is simulated. The patterns leave out what the macros take in and give
+out, the resets, the ``test_mode`` bypasses and the output pads. A flop that
+keeps its value at its own clock's edge in every pattern has shown only its
+hold path. About four in five of the 2,971 such flops are FIFO entries, the
+ring's shadow words, coefficient and context words and per-channel
+statistics, each written only when a random state raises its write enable and
+selects its word (``unchanged.txt`` beside the logs lists them). No pattern
+generator is installed, so the stuck-at fault coverage of the patterns is not
+measured.
+
+``make check-capture-fails`` ties the D pin of ``u_core.u_cfg_ring.ring_bits[5]``
+high in a copy of the netlist, and the check names that flop in the three
+ring patterns where the RTL gives 0.
 
 Four-state outputs
 ------------------

@@ -50,8 +50,8 @@ Open at this release:
   where sign-off has 0.22 pF. The net has no wires, so the figure comes from
   the pin shapes. Sign-off meets these paths (design review F3).
 - Hold at the fast corner has 0.034 ns of slack.
-- Scan capture is timed in no mode and no capture pattern was simulated
-  (design review I4).
+- Scan capture is timed in no mode (design review I4). Its patterns are
+  simulated without delays, and their fault coverage is not measured.
 - A block's own last symbols, whose windows reach its samples 257-D to 255,
   are computed from a partial repair, since the decisions that complete it
   belong to the next block (specification, Reconstruction).
@@ -97,6 +97,7 @@ run. Timing is flat: the chip is one level, so sign-off times it whole.
 | LVS | clean | 25 of 25 items | run 008 sign-off (26dfff4) |
 | memory BIST on the final netlist | passes, and fails on a faulty macro | passes; 27 injected faults each raise `bist_fail` and name their group; BIST 27.5 mW against 42.3 mW for the workload, an estimate at the typical corner | `make check-bist-netlist` on run 008 (26dfff4) |
 | scan chains | balanced within 5%, flushed | 4,060 and 4,058 flip-flops, no differing bit | `make check-scan` on run 008 (26dfff4) |
+| scan capture, one clock edge per pattern | every flip-flop takes its RTL register's value | 24 patterns, 191,504 bits compared, none differs; 3,328 macro read-register bits masked | `make check-capture` on run 008 (26dfff4) |
 | gate-level simulation, equivalence, RTL against netlist | pass | pass (24 of 24 gate-level runs); the RTL comparison rests 564 of 26,379 points on 20,000 random cycles | run 008 sign-off (26dfff4) |
 | mutants | 85% of 30, 70% of 20 in control | 90%, 85% | run 008 sign-off (26dfff4) |
 | coverage | 90% lines and branches | 99.5% lines, 99.8% branches | run 008 sign-off (26dfff4) |
