@@ -461,8 +461,16 @@ capture edge and every other constraint of the mode.
    =================================================== ========= =========
 
 The figures are from the capture mode's first run on the release 1.0 layout
-(run record 010). The shift of both chains is simulated on the final netlist by ``make
-check-scan``, and capture patterns by ``make check-capture`` (below).
+(run record 010).
+
+The shift of both chains is simulated on the final netlist by ``make
+check-scan``. ``make check-capture`` simulates eight random capture patterns
+for each clock on the final netlist without delays, following the steps above,
+and compares every flip-flop after the edge with the RTL register of its name
+from the same state. Flip-flops that read a macro output are masked. On
+release 1.0's netlist no compared bit differed (Fermo-INB sign-off notes,
+section Scan capture). No pattern generator is installed, so the stuck-at
+fault coverage of the patterns is not measured.
 
 The chain order is handed off as ``inb_chip_chains.txt``, which ``make
 handoff`` writes from the routed database. After a header line that names the
@@ -527,6 +535,9 @@ Other limitations that a system can see:
   its compare points on 20,000 random cycles instead of a proof. The count
   varies from run to run of the same design: release 1.0's run left 564 of
   26,379 points to random cycles, and another clean build gave 415.
+* The scan capture patterns were simulated without delays, and their stuck-at
+  fault coverage is not measured, since no pattern generator is installed
+  (section Scan).
 * Three mutants of the whole draw and three of the control draw survive the
   sign-off's mutant check. The BIST mismatch mutant needs a faulty macro,
   which the project's own memory fault runs supply, and they catch it. The
