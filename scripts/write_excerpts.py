@@ -17,7 +17,6 @@ parser.add_argument("--title", required=True)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
-MODES = ("func", "shift", "bist")
 RAILS = ("VDD", "VSS")
 
 
@@ -119,10 +118,11 @@ def units(block):
 
 slack_items = items("slack")
 corners = list(dict.fromkeys(name.split("/")[2] for name in slack_items if name.count("/") == 2))
+modes = list(dict.fromkeys(name.split("/")[1] for name in slack_items if name.count("/") == 2))
 lines += ["Worst paths", "", "Slack, start and end are the sign-off's (report.json, check slack); the units and clocks",
           "are read from the path in timing/MODE/CORNER/setup.rpt or hold.rpt of the same run.", ""]
-lines.append(f"{'mode':<6} {'corner':<16} {'check':<13} {'slack ns':>9}  path")
-for mode in MODES:
+lines.append(f"{'mode':<7} {'corner':<16} {'check':<13} {'slack ns':>9}  path")
+for mode in modes:
     for corner in corners:
         for side, roles, report_file in (("setup", ("setup", "output_setup"), "setup.rpt"),
                                          ("hold", ("hold", "output_hold"), "hold.rpt")):
@@ -146,8 +146,8 @@ for mode in MODES:
                 fail(f"{rpt} holds no path {start} to {end} at {slack} ns")
             block = blocks[0]
             crossed = " > ".join(units(block)) or "top level only"
-            lines.append(f"{mode:<6} {corner:<16} {role:<13} {recorded:9.4f}  {start_pin} to {end_pin}")
-            lines.append(f"{'':<48}clocks {block['clocks'][0]} to {block['clocks'][1]}, units {crossed}")
+            lines.append(f"{mode:<7} {corner:<16} {role:<13} {recorded:9.4f}  {start_pin} to {end_pin}")
+            lines.append(f"{'':<49}clocks {block['clocks'][0]} to {block['clocks'][1]}, units {crossed}")
 lines.append("")
 
 # clock arrivals
