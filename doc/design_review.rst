@@ -249,9 +249,9 @@ test passes at the commit named in the README.
    * - I4
      - medium
      - The scan capture step gave no settling time and no statement of what is timed; chain order was not handed off.
-     - Integration notes, section Scan: capture one clock at a time at low speed after ``scan_en`` has settled (5.7 ns, ``test_mode`` 11.5 ns at the slow corner); paths between domains, the ``scan_en`` transition and the ``test_mode`` bypass are untimed; chain order is in the netlist.
-     - ``make check-capture``: 24 random patterns, eight per clock, on the final netlist of release 1.0 without delays, every flop compared with its RTL register except the macro read registers; ``make check-capture-fails``. Capture timing and fault coverage are not checked.
-     - open
+     - Capture is the sign-off mode ``capture``: the three clocks at 40 ns in clock groups that keep the crossing bounds, ``test_mode`` high and ``scan_en`` low, the resets timed through their bypasses with recovery and removal from a 20 ns tester window. The settling of ``scan_en`` and ``test_mode`` is timed against the capture edge on the sign-off run's extraction. The hand-off adds the capture SDC and the chain list, and the integration notes give the procedure with these figures.
+     - Release 1.1 (run 011): sign-off timing of ``capture`` at three corners; ``make check-capture-settling`` (``scan_en`` 5.731 ns, ``test_mode`` 7.113 ns at the slow corner) and its failing case; ``make check-capture`` (24 patterns, 191,504 bits compared with the RTL, none differs) and ``make check-capture-fails``; ``make check-handoff`` traces the chain list (114 items) and ``make check-handoff-fails`` feeds a list with two flops swapped. The patterns run without delays, and their fault coverage is not measured.
+     - passes
    * - I5
      - medium
      - The hand-off netlist tied the 24 supply bond pads to logic constants; the LEF gave the clock pins ``USE SIGNAL``; the timing models mapped ``IOVDD`` to the core voltage.

@@ -6,8 +6,9 @@ on the kit's 70 um bond pads: 52 signal pads and 24 supply pads. These notes
 give what a board or system needs beside the hand-off views. The functions of
 the pins, the port protocols and the ring frame are in the Fermo-INB interface
 description. Release 1.0 (run 008) built the layout of run 007 again from a
-clean checkout, DEF for DEF, and its sign-off gave the same figures, so the
-figures below name run 007 unless a row names another source.
+clean checkout, DEF for DEF, and release 1.1 (run 011) built it once more with
+the capture mode and the chain list added. Their sign-offs gave the same
+figures, so the figures below name run 007 unless a row names another source.
 
 Hand-off views
 --------------
@@ -125,9 +126,10 @@ The input rows are from the hand-off netlist on sign-off's extraction. The
 hold slack of ``mdm_ready`` at the fast corner is the smallest of these
 ports; the chip's smallest hold slack (+0.034 ns) is inside the core.
 
-The release layout has the same DEF as run 007. Its views, written by ``make
-release`` after its whole sign-off, pass all 104 items of the read-back with
-the figures above.
+The release layout has the same DEF as run 007. The views of release 1.1,
+written by ``make release`` after its whole sign-off, pass all 114 items of
+the read-back, the chain list and the capture SDC among them, with the
+figures above.
 
 Pins
 ----
@@ -460,15 +462,15 @@ capture edge and every other constraint of the mode.
    worst removal of a reset through its bypass         +20.031   +19.897
    =================================================== ========= =========
 
-The figures are from the capture mode's first run on the release 1.0 layout
-(run record 010).
+The figures are those of release 1.1's sign-off run (run 011), the same as
+the capture mode's first run on the release 1.0 layout (run 010).
 
 The shift of both chains is simulated on the final netlist by ``make
 check-scan``. ``make check-capture`` simulates eight random capture patterns
 for each clock on the final netlist without delays, following the steps above,
 and compares every flip-flop after the edge with the RTL register of its name
 from the same state. Flip-flops that read a macro output are masked. On
-release 1.0's netlist no compared bit differed (Fermo-INB sign-off notes,
+release 1.1's netlist no compared bit differed (Fermo-INB sign-off notes,
 section Scan capture). No pattern generator is installed, so the stuck-at
 fault coverage of the patterns is not measured.
 
@@ -505,8 +507,8 @@ else, and every scan flip-flop of the netlist in exactly one chain.
 Limitations
 -----------
 
-The whole sign-off of release 1.0 ends in SIGNOFF PASS under the release
-bars, as that of run 007 did. The cell count,
+The whole sign-off of release 1.1 ends in SIGNOFF PASS under the release
+bars with the four modes, as those of release 1.0 and run 007 did. The cell count,
 which is an estimate, is the one target of the requirements that is not met.
 
 .. table:: Targets not met

@@ -22,6 +22,7 @@ the standard cells without fill, and utilization counts standard cells and macro
    007   2026-12-25  dc08582  GDS, sign-off  +0.708  0.0   +0.101  35        0     946,710    52.2%
    008   2026-12-25  26dfff4  GDS, release   +0.708  0.0   +0.101  35        0     946,710    52.2%
    009   2026-12-26  fbb677b  GDS            +0.708  0.0   +0.101  35        0     946,710    52.2%
+   011   2026-12-26  3328328  GDS, release   +0.708  0.0   +0.101  35        0     946,710    52.2%
    ====  ==========  =======  =============  ======  ====  ======  ========  ====  =========  ===========
 
 Runs 001 and 002 were made from the netlist with six equalizer taps and no engine clock gates, with flow
@@ -33,6 +34,8 @@ netlist of run 005. Run 007 was synthesized again from the RTL with the context 
 1.0, built from a clean checkout by ``make release``; it repeats run 007's netlist and final DEF byte for byte.
 Run 009 ran the flow again on run 008's netlist with the bond pad pinned on TopMetal2 for the flow's
 extraction; its final DEF is run 008's.
+Run 010 timed run 008's layout in the new capture mode and ran no flow, so it has no row. Run 011 is
+release 1.1, built from a clean checkout by ``make release``; its netlist and final DEF are run 008's.
 
 Records:
 
@@ -47,8 +50,9 @@ Records:
 - ``008-release-1.0.rst``: release 1.0 from a clean checkout, sign-off under the release bars, own checks, hand-off read-back, the kit's extra DRC rules
 - ``009-pad-net-extraction.rst``: the flow's final extraction of the pad nets, bond pad pinned on TopMetal2, final report without a miss, layout unchanged
 - ``010-capture-mode.rst``: the capture mode's first timing on run 008's layout, its worst paths, the settling of ``scan_en`` and ``test_mode``, timing figures recorded
-- ``006-paths-and-clocks.txt``, ``007-paths-and-clocks.txt``, ``008-paths-and-clocks.txt``: worst paths of each mode and corner, clock arrivals, drop, EM and trunk widths, written by ``make excerpts``
-- ``006-signoff-excerpt.txt``, ``007-signoff-excerpt.txt``, ``008-signoff-excerpt.txt``: the verdict lines of the whole sign-off runs
+- ``011-release-1.1.rst``: release 1.1 from a clean checkout, sign-off under the release bars with the capture mode, own checks with the capture patterns and settling, hand-off with the chain list
+- ``006-paths-and-clocks.txt`` to ``008-paths-and-clocks.txt`` and ``011-paths-and-clocks.txt``: worst paths of each mode and corner, clock arrivals, drop, EM and trunk widths, written by ``make excerpts``
+- ``006-signoff-excerpt.txt`` to ``008-signoff-excerpt.txt`` and ``011-signoff-excerpt.txt``: the verdict lines of the whole sign-off runs
 
-The picture ``layout.png`` shows the layout of run 008 (release 1.0) and is made by ``make picture``. The figures of the
+The picture ``layout.png`` shows the layout of runs 008 and 011 (releases 1.0 and 1.1, the same DEF) and is made by ``make picture``. The figures of the
 last whole sign-off are in ``signoff.csv``, which ``signoff run --record`` writes.

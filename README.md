@@ -11,7 +11,69 @@ pads on a die of 2,591.04 um square.
 
 <img src="runs/layout.png" alt="layout of the chip" width="320">
 
-The picture shows the layout of release 1.0 (run 008, `runs/008-release-1.0.rst`).
+The picture shows the layout of releases 1.0 and 1.1, whose final DEF is the
+same (runs 008 and 011, `runs/011-release-1.1.rst`).
+
+## Release 1.1
+
+Release 1.1 is commit 3328328. A clean checkout of that commit with an empty
+`build/` was built by `make release` in 92 minutes on 2026-12-26, as for
+release 1.0. The whole sign-off under the release bars ends in **SIGNOFF
+PASS** (30 checks passed, none open, `runs/011-signoff-excerpt.txt`), with
+timing in the four modes `func`, `shift`, `bist` and `capture` at the three
+corners. Every own check passes, `make check-capture` and
+`make check-capture-settling` among them, and the hand-off read-back passes
+all 114 items, the chain list included. The layout is release 1.0's, DEF for
+DEF, and the RTL is unchanged (`runs/011-release-1.1.rst`).
+
+Closed at this release:
+
+- Scan capture is a sign-off mode (`capture`, all three clocks at the
+  tester's 40 ns): one clock per capture, the resets timed through their
+  `test_mode` bypasses with recovery and removal, and paths between domains
+  held to their crossing bounds. `scan_en` and `test_mode`, which the mode
+  holds by case analysis, are timed against the capture edge on the sign-off
+  run's extraction by `make check-capture-settling` (design review I4, run
+  records 010 and 011).
+- Capture patterns on the final netlist: `make check-capture` loads 24
+  random patterns through both chains, eight per clock, gives one capture
+  edge and compares every flip-flop with the RTL register of its name from
+  the same state. No bit differs, and a netlist with one flip-flop's input
+  tied fails.
+- The chain list of the final database is handed off
+  (`inb_chip_chains.txt`) with the capture SDC, and `make check-handoff`
+  traces it again in the hand-off netlist and the final DEF.
+- The flow's own final report meets every path: its extraction had put
+  1.62 pF on each net from a pad cell to its bond pad, from the bond pad's
+  pin plates on Metal2 to TopMetal1. The flow now reads the bond pad pinned on
+  TopMetal2 alone; the repairs and the layout did not change (design review
+  F3, run record 009).
+- A dry run (`make -n signoff` or `make -n release`) prints the sign-off
+  command instead of starting it.
+
+Open at this release:
+
+- Hold at the fast corner has 0.034 ns of slack, as at release 1.0.
+- The capture patterns run without delays, and their stuck-at fault coverage
+  is not measured, since no pattern generator is installed. 2,971 flip-flops
+  never changed at their own edge in the 24 patterns, so only their hold
+  value was compared; the macros' read registers (416 flip-flops) are masked;
+  the resets, the functional side of the bypasses and the output pads are not
+  exercised.
+- `scan_en` and `test_mode` settling is timed by an own check, not by the
+  sign-off command, because the capture mode holds both pins by case
+  analysis.
+- Neither the flow's extraction nor sign-off's counts the bond pad's own
+  metal on the 52 port nets (about 0.1 pF for its Metal2 plate alone, by the
+  kit's extraction rules).
+- A block's own last symbols, whose windows reach its samples 257-D to 255,
+  are computed from a partial repair, since the decisions that complete it
+  belong to the next block (specification, Reconstruction).
+- Sign-off's RTL equivalence rests part of its compare points on 20,000
+  random cycles instead of a proof. The count varies from run to run of the
+  same design: 564 of 26,379 in the release 1.1 run, and 415 in another clean
+  build of release 1.0's design.
+- Six mutants survive the sign-off's draw (see Status).
 
 ## Release 1.0
 
@@ -72,35 +134,39 @@ following, and each step can run alone.
 
 ## Targets and results
 
-Figures are from the release 1.0 run (layout run 008 of commit 26dfff4),
-its whole sign-off (`runs/008-signoff-excerpt.txt`, which
-`runs/signoff.csv` matches) and its own checks, unless a row names another
-run. Timing is flat: the chip is one level, so sign-off times it whole.
+Figures are from the release 1.1 run (layout run 011 of commit 3328328),
+its whole sign-off (`runs/011-signoff-excerpt.txt`, which `runs/signoff.csv`
+matches) and its own checks, unless a row names another run. Timing is flat:
+the chip is one level, so sign-off times it whole.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at slow corner with OCV | 8.474 ns, slack >= 0 | +0.702 ns (`u_hist_4` read data into its output register) | run 008 sign-off (26dfff4) |
-| hold, fast corner, every mode | slack >= 0 | +0.034 ns | run 008 sign-off (26dfff4) |
-| scan shift with the three clocks as one set, bist mode, interface and ring clocks | slack >= 0 | met in every mode and corner (60 of 60 slack items); hold through the lockup latches +0.206 ns at the fast corner | run 008 sign-off (26dfff4), `make lockup-paths` |
-| port budgets (sample 13 ns, modem 9 ns, ring 50 ns) | no easier than the specification | met, sdc check passes | run 008 sign-off (26dfff4) |
-| block with three iterations | at most 1,150 core cycles | 1,124 | bench run `workload`, run 008 sign-off (26dfff4) |
-| cells | about 31,000, `EQ_TAPS` 4 to 8 | 45,285 logic cells at `EQ_TAPS` = 4, the nearest value | run 008 sign-off (26dfff4), `runs/sizing-eq-taps.rst` |
-| utilization, square core | 52% | 52.2% (core 1,849.92 um, die 2,591.04 um) | run 008 sign-off (26dfff4) |
-| die area | at most 6,745,000 um2 | 6,713,488 um2 | run 008 sign-off (26dfff4), goal |
-| power at the peak workload, slow corner | none | 38.37 mW (SRAMs 3.46 mW); 35.47 mW with every SRAM access priced | run 008 sign-off (26dfff4), `make check-peak-power` |
-| static IR drop per rail | 1.6% at workload power | 0.19% (2.01 mV on VDD, 1.95 mV on VSS) | run 008 sign-off (26dfff4) |
-| supply EM | 40% of the LEF DC limit | worst 0.22 of that bound (a Metal1 rail) | `make check-em` on run 008 (26dfff4) |
-| core clock trunk | twice minimum width | met on all 4 trunk nets | `make check-trunk` on run 008 (26dfff4) |
-| TopMetal2 spacing (TM2.bR) | 5 um | met (closest 5.00 um) | `make check-tm2` on run 008 (26dfff4) |
-| routing layers | Metal1 to TopMetal2; signals on Metal2 to Metal5 by the layer plan | the 52 ports are the bond pads on TopMetal2; no routed signal above Metal5 | run 008 sign-off (26dfff4), `make check-top-layer` |
-| DRC | no marker | none; the kit's extra rules found none either, beside 971 uncounted markers inside the kit's pad cells | run 008 sign-off (26dfff4); `make extra-drc` on the rehearsal build of 879cf22, whose GDS equals run 008's (`runs/008-release-1.0.rst`) |
-| LVS | clean | 25 of 25 items | run 008 sign-off (26dfff4) |
-| memory BIST on the final netlist | passes, and fails on a faulty macro | passes; 27 injected faults each raise `bist_fail` and name their group; BIST 27.5 mW against 42.3 mW for the workload, an estimate at the typical corner | `make check-bist-netlist` on run 008 (26dfff4) |
-| scan chains | balanced within 5%, flushed | 4,060 and 4,058 flip-flops, no differing bit | `make check-scan` on run 008 (26dfff4) |
-| scan capture, one clock edge per pattern | every flip-flop takes its RTL register's value | 24 patterns, 191,504 bits compared, none differs; 3,328 macro read-register bits masked | `make check-capture` on run 008 (26dfff4) |
-| gate-level simulation, equivalence, RTL against netlist | pass | pass (24 of 24 gate-level runs); the RTL comparison rests 564 of 26,379 points on 20,000 random cycles | run 008 sign-off (26dfff4) |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 85% | run 008 sign-off (26dfff4) |
-| coverage | 90% lines and branches | 99.5% lines, 99.8% branches | run 008 sign-off (26dfff4) |
+| core clock, setup at slow corner with OCV | 8.474 ns, slack >= 0 | +0.702 ns (`u_hist_4` read data into its output register) | run 011 sign-off (3328328) |
+| hold, fast corner, every mode | slack >= 0 | +0.034 ns | run 011 sign-off (3328328) |
+| scan shift with the three clocks as one set, bist mode, interface and ring clocks | slack >= 0 | met in every mode and corner (81 of 81 slack items); hold through the lockup latches +0.206 ns at the fast corner | run 011 sign-off (3328328), `make lockup-paths` |
+| port budgets (sample 13 ns, modem 9 ns, ring 50 ns) | no easier than the specification | met, sdc check passes | run 011 sign-off (3328328) |
+| block with three iterations | at most 1,150 core cycles | 1,124 | bench run `workload`, run 011 sign-off (3328328) |
+| cells | about 31,000, `EQ_TAPS` 4 to 8 | 45,285 logic cells at `EQ_TAPS` = 4, the nearest value | run 011 sign-off (3328328), `runs/sizing-eq-taps.rst` |
+| utilization, square core | 52% | 52.2% (core 1,849.92 um, die 2,591.04 um) | run 011 sign-off (3328328) |
+| die area | at most 6,745,000 um2 | 6,713,488 um2 | run 011 sign-off (3328328), goal |
+| power at the peak workload, slow corner | none | 38.37 mW (SRAMs 3.46 mW); 35.47 mW with every SRAM access priced | run 011 sign-off (3328328), `make check-peak-power` |
+| static IR drop per rail | 1.6% at workload power | 0.19% (2.01 mV on VDD, 1.95 mV on VSS) | run 011 sign-off (3328328) |
+| supply EM | 40% of the LEF DC limit | worst 0.22 of that bound (a Metal1 rail) | `make check-em` on run 011 (3328328) |
+| core clock trunk | twice minimum width | met on all 4 trunk nets | `make check-trunk` on run 011 (3328328) |
+| TopMetal2 spacing (TM2.bR) | 5 um | met (closest 5.00 um) | `make check-tm2` on run 011 (3328328) |
+| routing layers | Metal1 to TopMetal2; signals on Metal2 to Metal5 by the layer plan | the 52 ports are the bond pads on TopMetal2; no routed signal above Metal5 | run 011 sign-off (3328328), `make check-top-layer` |
+| DRC | no marker | none; the kit's extra rules found none either, beside 971 uncounted markers inside the kit's pad cells | run 011 sign-off (3328328); `make extra-drc` on the rehearsal build of 879cf22, whose GDS equals those of runs 008 and 011 (`runs/008-release-1.0.rst`, `runs/011-release-1.1.rst`) |
+| LVS | clean | 25 of 25 items | run 011 sign-off (3328328) |
+| memory BIST on the final netlist | passes, and fails on a faulty macro | passes; 27 injected faults each raise `bist_fail` and name their group; BIST 27.5 mW against 42.0 mW for the workload, an estimate at the typical corner | `make check-bist-netlist` on run 011 (3328328) |
+| scan chains | balanced within 5%, flushed | 4,060 and 4,058 flip-flops, no differing bit | `make check-scan` on run 011 (3328328) |
+| scan capture timing, each clock at 40 ns with one clock per capture | slack >= 0 | setup +6.941 ns (a crossing bound from `core_rst_n`), recovery +12.251 ns, hold +0.034 ns at the fast corner | run 011 sign-off (3328328), mode `capture` |
+| `scan_en` and `test_mode` settling before a capture edge | within the procedure's 20 ns | `scan_en` 5.731 ns, `test_mode` 7.113 ns at the slow corner | `make check-capture-settling` on run 011 (3328328) |
+| scan capture, one clock edge per pattern | every flip-flop takes its RTL register's value | 24 patterns, 191,504 bits compared, none differs; 3,328 macro read-register bits masked | `make check-capture` on run 011 (3328328) |
+| scan chain list | handed off and read back | 2 chains, 4,062 elements each, every link and clock traced in the netlist and every element placed (114 of 114 read-back items) | `make handoff` on run 011 (3328328) |
+| flow's own final report | no miss that sign-off does not show | WNS 0, TNS 0, worst setup +0.71 ns, hold +0.03 ns | run 011 flow (3328328), run record 009 |
+| gate-level simulation, equivalence, RTL against netlist | pass | pass (24 of 24 gate-level runs); the RTL comparison rests 564 of 26,379 points on 20,000 random cycles, a count that varies from run to run | run 011 sign-off (3328328) |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 85% | run 011 sign-off (3328328) |
+| coverage | 90% lines and branches | 99.5% lines, 99.8% branches | run 011 sign-off (3328328) |
 
 ## Status
 
@@ -108,7 +174,8 @@ run. Timing is flat: the chip is one level, so sign-off times it whole.
 design review case S1: each pass but the last reconstructs the previous
 block's last samples again, and the next pass equalizes with that repaired
 context. From there on an RTL change needs a reason from a report, a review
-or a failing test. The commits after release 1.0 change only documents.
+or a failing test. Release 1.1 changed the constraints, the flow's view of the bond pad, the
+own checks and the hand-off, and left the RTL and the layout as they were.
 
 Sign-off prices the SRAMs' clock energy from pin probabilities (3.46 mW where
 `check-peak-power`, counting each access, finds 7.21 mW). Its total is still
@@ -146,15 +213,13 @@ floorplan checks, and ends with `N passed, M failed`.
 | `make place`, `make cts`, `make route`, `make gds` | layout stages, each saving its database |
 | `make signoff` | the whole sign-off and every own check |
 | `make release` | the sign-off under the release bars with every own check, the hand-off views and their read-back, the excerpts and the lockup-latch paths |
-| `make handoff`, `make check-handoff` | GDS, LEF, netlist, Liberty and SPEF per corner and SDC per mode under `build/handoff/`, each read back and compared with the final DEF and the sign-off run |
+| `make handoff`, `make check-handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode and the scan chain list under `build/handoff/`, each read back and compared with the final DEF and the sign-off run |
+| `make check-capture`, `make check-capture-fails` | 24 scan capture patterns on the final netlist, each flip-flop compared with its RTL register, and the same on a netlist with one flip-flop's input tied |
+| `make check-capture-settling` | `scan_en` and `test_mode` against the capture edge, on the sign-off run's layout and extraction at three corners |
 | `make extra-drc` | the kit's extra DRC rules on the built GDS |
 | `make lockup-paths` | shift-mode setup and hold through each lockup latch at the fast and slow corners, from a sign-off run |
 | `make excerpts` | worst paths per mode and corner, clock arrivals, supply drop, EM and trunk widths of a sign-off run, for its run record |
 | `make cases`, `make check-cases` | the reference model's test cases |
-
-`make -n signoff` and `make -n release` are not dry runs: each recipe line
-that starts the sign-off also calls make for the own checks, so make runs it,
-and the sign-off empties its output folder first.
 
 The project needs the installed `signoff` command, the synthesis tool, the
 router, the simulator and the equivalence checker, OpenROAD-flow-scripts, and
