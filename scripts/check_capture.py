@@ -9,7 +9,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 import simulation
-from scan_chains import CHAINS, PHYSICAL, ChainError, clock_domains, is_scan_flop, parse_netlist, tie_pin, trace
+from scan_chains import CHAINS, PHYSICAL, ChainError, clock_domains, read_chains, tie_pin
 
 DOMAINS = ["core_clk", "if_clk", "ring_clk"]
 SEEDS = {
@@ -122,24 +122,15 @@ def bits_by_pattern(log, word, width):
 out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
 netlist = Path(args.netlist)
-if not netlist.exists():
-    fail(f"netlist {netlist} is missing")
-text = netlist.read_text()
-instances, loads = parse_netlist(text)
-scan_flops = sum(1 for cell, pins in instances.values() if is_scan_flop(pins))
-
-# chains and clocks
-chains, latch_count = [], 0
 try:
-    for chain in range(CHAINS):
-        links, latches, inverted = trace(chain, instances, loads)
-        chains.append((links, inverted))
-        latch_count += latches
+    text, instances, _, _, traced = read_chains(netlist)
 except ChainError as problem:
     fail(str(problem))
+
+# chains and clocks
+chains = [(links, inverted) for links, _, inverted in traced]
+latch_count = sum(latches for _, latches, _ in traced)
 order = [flop for links, _ in chains for flop, _ in links]
-if len(set(order)) != scan_flops:
-    fail(f"the chains hold {len(set(order))} of {scan_flops} scan flops")
 print(f"check-capture: {netlist}: chains of {' and '.join(str(len(links)) for links, _ in chains)} flops, "
       f"{latch_count} lockup latches, which are not compared")
 domain_of = clock_domains(instances, order)

@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 import simulation
-from scan_chains import CHAINS, PHYSICAL, ChainError, is_scan_flop, parse_netlist, tie_pin, trace
+from scan_chains import CHAINS, PHYSICAL, ChainError, read_chains, tie_pin
 
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
@@ -39,20 +39,15 @@ def flow_report(paths):
 
 
 netlist = Path(args.netlist)
-if not netlist.exists():
-    fail(f"netlist {netlist} is missing")
-text = netlist.read_text()
-instances, loads = parse_netlist(text)
-scan_flops = sum(1 for cell, pins in instances.values() if is_scan_flop(pins))
+try:
+    text, instances, _, scan_flops, chains = read_chains(netlist)
+except ChainError as problem:
+    fail(str(problem))
 print(f"check-scan: {netlist}: {len(instances)} instances, {scan_flops} scan flops")
 
 # chains by tracing
 lengths, inversions, latch_count, traced = [], [], 0, []
-for chain in range(CHAINS):
-    try:
-        links, latches, inverted = trace(chain, instances, loads)
-    except ChainError as problem:
-        fail(str(problem))
+for chain, (links, latches, inverted) in enumerate(chains):
     flops = [name for name, _ in links]
     lengths.append(len(flops))
     inversions.append(int(inverted))
@@ -60,8 +55,6 @@ for chain in range(CHAINS):
     traced.extend(flops)
     print(f"check-scan: chain {chain} has {len(flops)} flops and {latches} lockup latches"
           f"{', inverting' if inverted else ''}")
-if len(set(traced)) != scan_flops:
-    fail(f"the chains hold {len(set(traced))} of {scan_flops} scan flops")
 
 report, report_path = flow_report(args.flow_log)
 if report is None:

@@ -1,6 +1,7 @@
 """Scan chains and clock domains of a flat netlist, found by tracing its nets."""
 import re
 from collections import defaultdict
+from pathlib import Path
 
 CHAINS = 2
 PASS_THROUGH = r"sg13g2_(buf|dlygate4sd\d|dlygate)\w*"
@@ -79,6 +80,22 @@ def trace(chain, instances, loads):
         if len(flops) > len(instances):
             raise ChainError(f"chain {chain} runs in a loop")
         net = instances[name][1]["Q"]
+
+
+def read_chains(path):
+    """The netlist's text, instances, loads and scan flop count, and the trace of every chain, which must
+    hold every scan flop once."""
+    path = Path(path)
+    if not path.exists():
+        raise ChainError(f"netlist {path} is missing")
+    text = path.read_text()
+    instances, loads = parse_netlist(text)
+    scan_flops = sum(1 for cell, pins in instances.values() if is_scan_flop(pins))
+    chains = [trace(chain, instances, loads) for chain in range(CHAINS)]
+    traced = {name for links, _, _ in chains for name, _ in links}
+    if len(traced) != scan_flops:
+        raise ChainError(f"the chains hold {len(traced)} of {scan_flops} scan flops")
+    return text, instances, loads, scan_flops, chains
 
 
 def clock_domains(instances, flops):
