@@ -3,22 +3,6 @@ source flow/scan_common.tcl
 read_db $::env(CHAINS_DB)
 set block [ord::get_db_block]
 
-proc net_driver {net} {
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc is_pad {inst} {
-  string match PAD* [[$inst getMaster] getType]
-}
-
 proc pad_port {inst} {
   set port [[[$inst findITerm pad] getNet] get1stBTerm]
   expr {$port eq "NULL" ? "" : [$port getName]}

@@ -22,3 +22,19 @@ proc port_core_net {port} {
   }
   return $net
 }
+
+proc net_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_pad {inst} {
+  string match PAD* [[$inst getMaster] getType]
+}

@@ -14,18 +14,6 @@ if {$unplaced} {
   global_placement -density $::env(PLACE_DENSITY) -skip_io
 }
 
-proc net_driver {net} {
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc only_input {inst} {
   set inputs {}
   foreach iterm [$inst getITerms] {
@@ -37,10 +25,6 @@ proc only_input {inst} {
     return [lindex $inputs 0]
   }
   return ""
-}
-
-proc is_pad {inst} {
-  string match PAD* [[$inst getMaster] getType]
 }
 
 # the clock of a pin is the port behind its pad, followed back through buffers, inverters and clock gates
