@@ -176,6 +176,12 @@ block's last samples again, and the next pass equalizes with that repaired
 context. From there on an RTL change needs a reason from a report, a review
 or a failing test. Release 1.1 changed the constraints, the flow's view of the bond pad, the
 own checks and the hand-off, and left the RTL and the layout as they were.
+The commits after release 1.1 share code that the release had twice: the
+netlist reading and chain tracing of `check-scan` and `check-capture`, and
+two procedures of the scan scripts. On the release build both checks and
+their failing cases give the release run's lines, the chain list written
+again equals the release's, and the flow run again from global placement
+gives its final DEF byte for byte.
 
 Sign-off prices the SRAMs' clock energy from pin probabilities (3.46 mW where
 `check-peak-power`, counting each access, finds 7.21 mW). Its total is still
