@@ -63,6 +63,11 @@ Open at this release:
 - `scan_en` and `test_mode` settling is timed by an own check, not by the
   sign-off command, because the capture mode holds both pins by case
   analysis.
+- A shift of both chains with the slow corner's delays (SDF) passed but
+  reported 12,689 hold-check violations in the SRAM models, against the
+  models' own 1.0 ns limits, which the SDF did not replace. At the one
+  examined the macro's inputs were still unknown; the rest were not studied
+  (`tools/README.rst`).
 - Neither the flow's extraction nor sign-off's counts the bond pad's own
   metal on the 52 port nets (about 0.1 pF for its Metal2 plate alone, by the
   kit's extraction rules).
