@@ -118,8 +118,9 @@ What failed or went unchecked
 * Neither extraction counts the bond pad's own metal on the port nets.
 * The capture check runs without delays. A shift with the slow corner's SDF
   (run apart from the release, on run 008's extraction) passed but reported
-  12,689 hold-check violations in four SRAM models against their own 1.0 ns
-  limits; the one examined had unknown inputs, and the rest were not studied.
+  12,689 timing-check violations on five instances. The first 300 were hold
+  checks of four SRAM models against their own 1.0 ns limits, the one
+  examined had unknown inputs, and the rest were not studied.
 * The kit's extra DRC rules were not run again. The GDS equals that of runs
   008 and of the rehearsal build of 879cf22 on which they passed.
 * Six mutants survive the sign-off's draw (numbers 7, 18, 21, 90, 94 and

@@ -64,10 +64,10 @@ Open at this release:
   sign-off command, because the capture mode holds both pins by case
   analysis.
 - A shift of both chains with the slow corner's delays (SDF) passed but
-  reported 12,689 hold-check violations in the SRAM models, against the
-  models' own 1.0 ns limits, which the SDF did not replace. At the one
-  examined the macro's inputs were still unknown; the rest were not studied
-  (`tools/README.rst`).
+  reported 12,689 timing-check violations on five instances. The first 300
+  were hold checks of four SRAM models against the models' own 1.0 ns
+  limits, which the SDF did not replace, and at the one examined the macro's
+  inputs were still unknown. The rest were not studied (`tools/README.rst`).
 - Neither the flow's extraction nor sign-off's counts the bond pad's own
   metal on the 52 port nets (about 0.1 pF for its Metal2 plate alone, by the
   kit's extraction rules).
