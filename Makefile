@@ -408,6 +408,32 @@ check-capture: $(FINAL_NETLIST)
 check-capture-fails: $(FINAL_NETLIST)
 	! $(CAPTURE) --tie-d 'u_core.u_cfg_ring.ring_bits[5]=1'"'"'b1' --out $(CHECKS_DIR)/capture_tied
 
+# One pattern for each clock with the delays of the sign-off run at the slow and fast corners, since a shift of
+# both chains with delays takes about 18 minutes. The models' timing checks report and do not stop the run.
+CAPTURE_TIMED_CORNERS = slow fast
+
+.PHONY: check-capture-timed check-capture-timed-fails
+
+check-capture-timed:
+	$(MAKE) --no-print-directory -j $(words $(CAPTURE_TIMED_CORNERS)) $(addprefix $(CHECKS_DIR)/capture_,$(addsuffix /PASS,$(CAPTURE_TIMED_CORNERS)))
+
+$(CHECKS_DIR)/capture_%.sdf: $(SIGNOFF_RUN)/report.json scripts/write_sdf.tcl
+	mkdir -p $(@D)
+	SDF_LIBS="$(HANDOFF_LIBS_$*)" SDF_CORNER=$(SIGNOFF_CORNER_$*) SDF_SIGNOFF=$(SIGNOFF_RUN) SDF_FILE=$@ \
+	  openroad -exit -no_init -threads $(THREADS) scripts/write_sdf.tcl > $@.log 2>&1 || (tail $@.log; false)
+
+$(CHECKS_DIR)/capture_%/PASS: $(FINAL_NETLIST) $(CHECKS_DIR)/capture_%.sdf
+	rm -f $@
+	$(CAPTURE) --simulate-timed '$(SIMULATE_TIMED)' --sdf $(CHECKS_DIR)/capture_$*.sdf --per-clock 1 --timeout 7200 \
+	  --out $(@D) > $(@D).log 2>&1 || (tail -5 $(@D).log; false)
+	tail -5 $(@D).log
+	touch $@
+
+# the D pin of one ring-clock flop tied low in a copy must fail with the slow corner's delays too
+check-capture-timed-fails: $(FINAL_NETLIST) $(CHECKS_DIR)/capture_slow.sdf
+	! $(CAPTURE) --simulate-timed '$(SIMULATE_TIMED)' --sdf $(CHECKS_DIR)/capture_slow.sdf --per-clock 1 --timeout 7200 \
+	  --tie-d 'u_core.u_cfg_ring.ring_bits[5]=1'"'"'b0' --out $(CHECKS_DIR)/capture_slow_tied
+
 check-xprop: $(NETLIST)
 	$(PYTHON) scripts/check_xprop.py --simulate '$(SIMULATE)' --netlist $(NETLIST) \
 	  $(addprefix --model ,$(CHECK_CELL_MODELS) $(CHECK_MODELS)) --out $(CHECKS_DIR)/xprop

@@ -28,6 +28,9 @@ parser.add_argument("--flop-models", required=True, help="the kit's cell models,
 parser.add_argument("--model", action="append", default=[], help="more models, the macros' among them")
 parser.add_argument("--bench", default="tb/capture_tb.sv")
 parser.add_argument("--tie-d", metavar="REGISTER=VALUE", help="tie the D pin of one flop in a copy of the netlist")
+parser.add_argument("--simulate-timed", help="command for the netlist run with delays; {files}, {top} and {sdf} are filled in")
+parser.add_argument("--sdf", help="delays of the netlist, for --simulate-timed")
+parser.add_argument("--per-clock", type=int, default=8, help="patterns for each clock, the first seeds of each list")
 parser.add_argument("--out", default="build/checks/capture")
 parser.add_argument("--timeout", type=int, default=900)
 args = parser.parse_args()
@@ -102,8 +105,9 @@ def reference_bench(path, registers, states, unknown):
     path.write_text("\n".join(lines))
 
 
-def simulate(files, tops, plusargs, name):
-    status, log, log_path, seconds = simulation.run(args.simulate, files, tops, plusargs, out, name, args.timeout)
+def simulate(files, tops, plusargs, name, command=None):
+    status, log, log_path, seconds = simulation.run(command or args.simulate, files, tops, plusargs, out, name,
+                                                    args.timeout)
     print(f"check-capture: {name} run {seconds:.0f} s, log {log_path}")
     if status != 0 or not re.search(r"^CAPTURE DONE$", log, re.M) or "CAPTURE FAIL" in log:
         raise simulation.CannotRun(f"the {name} run did not finish (exit {status}), see {log_path}")
@@ -183,8 +187,11 @@ print(f"check-capture: reference: the RTL of {args.design}, {len(rtl)} files, wi
       f"{len(unknown)} macro outputs held unknown")
 
 # patterns
-plan = [(domain, seed) for domain in DOMAINS for seed in SEEDS[domain]]
-print("check-capture: seeds " + ", ".join(f"{domain} {' '.join(map(str, SEEDS[domain]))}" for domain in DOMAINS))
+if not 1 <= args.per_clock <= len(SEEDS[DOMAINS[0]]):
+    fail(f"--per-clock {args.per_clock} is outside 1 to {len(SEEDS[DOMAINS[0]])}")
+seeds = {domain: SEEDS[domain][:args.per_clock] for domain in DOMAINS}
+plan = [(domain, seed) for domain in DOMAINS for seed in seeds[domain]]
+print("check-capture: seeds " + ", ".join(f"{domain} {' '.join(map(str, seeds[domain]))}" for domain in DOMAINS))
 shifts = max(len(links) for links, _ in chains)
 loaded, setup_words, load_lines = [], [], []
 for domain, seed in plan:
@@ -209,8 +216,16 @@ try:
     models = [simulation.delayed_cell_models(args.flop_models, out / "models")] + [Path(path) for path in args.model]
     stubs, _ = simulation.stub_models(text, simulation.module_names(models), out / "models", PHYSICAL)
     common = [f"+patterns={len(plan)}", f"+shifts={shifts}", f"+setup={(out / 'setup.hex').resolve()}"]
+    netlist_command = args.simulate
+    if args.simulate_timed:
+        if not args.sdf or not Path(args.sdf).exists():
+            raise simulation.CannotRun(f"no delay file {args.sdf} for the timed netlist run")
+        netlist_command = args.simulate_timed.replace("{sdf}", str(Path(args.sdf).resolve()))
     netlist_log = simulate(models + [stubs, netlist, Path(args.bench)], "capture_tb",
-                           common + [f"+load={(out / 'load.bin').resolve()}"], "netlist")
+                           common + [f"+load={(out / 'load.bin').resolve()}"], "netlist", netlist_command)
+    if args.simulate_timed:
+        for line in re.findall(r"^\[tchk\].*$", netlist_log, re.M):
+            print(f"check-capture: netlist run: {line}")
     reference_log = simulate(models + rtl + [Path(args.bench), out / "capture_reference.sv"],
                              ["capture_tb", "capture_reference"], common + ["+reference"], "reference")
     unloads = defaultdict(dict)
@@ -225,7 +240,10 @@ try:
             raise simulation.CannotRun(f"pattern {index} was not unloaded or has no reference")
 except simulation.CannotRun as problem:
     fail(str(problem))
-print("check-capture: timing: zero delay, cell models without specify paths, 0.1 ns on flop outputs")
+if args.simulate_timed:
+    print(f"check-capture: timing: netlist run with the delays of {args.sdf}; RTL run without delays")
+else:
+    print("check-capture: timing: zero delay, cell models without specify paths, 0.1 ns on flop outputs")
 
 # a deposit that does not read back has no RTL register under its name either
 for index in range(len(plan)):
@@ -269,7 +287,7 @@ for index, (domain, seed) in enumerate(plan):
 for domain in DOMAINS:
     counts = tally[domain]
     unchanged = sum(1 for flop in captured if domain_of[flop] == domain and not changes[flop])
-    print(f"check-capture: {domain}: {len(SEEDS[domain])} patterns, own flops {counts['own compared']} bits compared "
+    print(f"check-capture: {domain}: {len(seeds[domain])} patterns, own flops {counts['own compared']} bits compared "
           f"and {counts['own masked']} masked ({counts['own changed']} changed at the edge, {unchanged} flops never), "
           f"other clocks' flops {counts['held compared']} compared and {counts['held masked']} masked")
 (out / "unchanged.txt").write_text("".join(f"{domain_of[flop]} {names[flop]}\n" for flop in order
