@@ -112,6 +112,9 @@ HANDOFF_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFO
   $(call SRAM_LIBS,typ_1p20V_25C)
 HANDOFF_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(call SRAM_LIBS,fast_1p32V_m55C)
+# a timing session on a sign-off run's layout and extraction: corner (slow, typ, fast), run folder, constraints
+SIGNOFF_SESSION = SESSION_LIBS="$(HANDOFF_LIBS_$(1))" SESSION_CORNER=$(SIGNOFF_CORNER_$(1)) SESSION_SIGNOFF=$(2) \
+  SESSION_SDC=$(3) openroad -exit -no_init -threads $(THREADS)
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/inb_chip,.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _chains.txt)
 HANDOFF = HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SDC=constraints/func.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
@@ -419,8 +422,8 @@ check-capture-timed:
 
 $(CHECKS_DIR)/capture_%.sdf: $(SIGNOFF_RUN)/report.json scripts/write_sdf.tcl
 	mkdir -p $(@D)
-	SDF_LIBS="$(HANDOFF_LIBS_$*)" SDF_CORNER=$(SIGNOFF_CORNER_$*) SDF_SIGNOFF=$(SIGNOFF_RUN) SDF_FILE=$@ \
-	  openroad -exit -no_init -threads $(THREADS) scripts/write_sdf.tcl > $@.log 2>&1 || (tail $@.log; false)
+	SDF_FILE=$@ $(call SIGNOFF_SESSION,$*,$(SIGNOFF_RUN),constraints/capture.sdc) scripts/write_sdf.tcl \
+	  > $@.log 2>&1 || (tail $@.log; false)
 
 $(CHECKS_DIR)/capture_%/PASS: $(FINAL_NETLIST) $(CHECKS_DIR)/capture_%.sdf
 	rm -f $@
@@ -523,8 +526,8 @@ check-peak-power-fails: $(FINAL_NETLIST) $(PEAK_DIR)/em.log
 # scan_en and test_mode freed from the capture mode's case analysis and timed against the capture edge, on the
 # sign-off run's layout and extraction at each corner; every path from both pins must meet it
 SETTLE_CORNERS = slow typ fast
-SETTLE = $(foreach corner,$(SETTLE_CORNERS),SETTLE_LIBS="$(HANDOFF_LIBS_$(corner))" SETTLE_CORNER=$(SIGNOFF_CORNER_$(corner)) \
-  SETTLE_SIGNOFF=$(SIGNOFF_RUN) SETTLE_WINDOW=$(SETTLE_WINDOW) openroad -exit -no_init -threads $(THREADS) scripts/capture_settling.tcl \
+SETTLE = $(foreach corner,$(SETTLE_CORNERS),SETTLE_WINDOW=$(SETTLE_WINDOW) \
+  $(call SIGNOFF_SESSION,$(corner),$(SIGNOFF_RUN),constraints/capture.sdc) scripts/capture_settling.tcl \
   > $(SETTLE_DIR)/$(corner).log 2>&1 || { tail $(SETTLE_DIR)/$(corner).log; exit 1; };) \
   awk '/^SETTLE / {count++; print "  " $$0; if ($$10 < 0) missed++} \
     END {if (count != 4 * $(words $(SETTLE_CORNERS))) {print "capture settling: " count " results, expected " 4 * $(words $(SETTLE_CORNERS)); exit 1} \
@@ -650,8 +653,8 @@ LOCKUP_SLACK = slack [(]
 
 lockup-paths:
 	mkdir -p $(CHECKS_DIR)
-	$(foreach corner,fast slow,LOCKUP_LIBS="$(HANDOFF_LIBS_$(corner))" LOCKUP_CORNER=$(SIGNOFF_CORNER_$(corner)) \
-	  LOCKUP_SIGNOFF=$(LOCKUP_SIGNOFF) openroad -exit -no_init -threads $(THREADS) scripts/lockup_paths.tcl \
+	$(foreach corner,fast slow,$(call SIGNOFF_SESSION,$(corner),$(LOCKUP_SIGNOFF),constraints/shift.sdc) \
+	  scripts/lockup_paths.tcl \
 	  > $(CHECKS_DIR)/lockup_$(corner).log 2>&1 || { tail $(CHECKS_DIR)/lockup_$(corner).log; exit 1; }; \
 	  grep -q "$(LOCKUP_SLACK)" $(CHECKS_DIR)/lockup_$(corner).log || { echo "no lockup path in $(CHECKS_DIR)/lockup_$(corner).log"; exit 1; }; \
 	  echo "$(corner):"; grep -E "^===|$(LOCKUP_SLACK)" $(CHECKS_DIR)/lockup_$(corner).log | paste - - | awk '{print "  " $$2, $$3, $$4, $$5, $$6}';)

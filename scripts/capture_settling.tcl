@@ -1,12 +1,5 @@
 # settling of scan_en and test_mode before a capture edge, on a sign-off run's layout and extraction, one corner a session
-foreach lib $::env(SETTLE_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(SETTLE_SIGNOFF)/layout/final.odb
-read_spef $::env(SETTLE_SIGNOFF)/parasitics/$::env(SETTLE_CORNER).spef
-set ::clock_tree_built 1
-read_sdc constraints/capture.sdc
-set_propagated_clock [all_clocks]
+source scripts/signoff_session.tcl
 
 # Capture holds scan_en and test_mode by case analysis. Here they are freed and, like the resets, change half a
 # tester cycle from each edge, so every path from their pins is timed against the capture edge that follows.
@@ -29,7 +22,7 @@ foreach name {scan_en test_mode} {
     set end [lindex $ends 0]
     set arrival [get_property [lindex [get_property $end points] end] arrival]
     set endpoint [get_full_name [get_property $end endpoint]]
-    puts [format "SETTLE %s %s %s window %.3f arrival %.3f slack %.3f at %s" $name $kind $::env(SETTLE_CORNER) \
+    puts [format "SETTLE %s %s %s window %.3f arrival %.3f slack %.3f at %s" $name $kind $::env(SESSION_CORNER) \
       $window [expr {$arrival - $window}] [get_property $end slack] $endpoint]
     report_checks -from [get_ports $name] -path_delay $kind -format full_clock_expanded -digits 3
   }

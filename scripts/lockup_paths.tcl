@@ -1,12 +1,5 @@
 # paths into and out of each lockup latch in shift mode, one corner a session
-foreach lib $::env(LOCKUP_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(LOCKUP_SIGNOFF)/layout/final.odb
-read_spef $::env(LOCKUP_SIGNOFF)/parasitics/$::env(LOCKUP_CORNER).spef
-set ::clock_tree_built 1
-read_sdc constraints/shift.sdc
-set_propagated_clock [all_clocks]
+source scripts/signoff_session.tcl
 
 set latches [get_cells -filter "ref_name == sg13g2_dllrq_1" scan_lockup_*]
 if {[llength $latches] == 0} {
