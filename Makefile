@@ -420,6 +420,9 @@ CAPTURE_TIMED_CORNERS = slow fast
 check-capture-timed:
 	$(MAKE) --no-print-directory -j $(words $(CAPTURE_TIMED_CORNERS)) $(addprefix $(CHECKS_DIR)/capture_,$(addsuffix /PASS,$(CAPTURE_TIMED_CORNERS)))
 
+# kept for a second look at the delays of a failing pattern
+.PRECIOUS: $(CHECKS_DIR)/capture_%.sdf
+
 $(CHECKS_DIR)/capture_%.sdf: $(SIGNOFF_RUN)/report.json scripts/write_sdf.tcl
 	mkdir -p $(@D)
 	SDF_FILE=$@ $(call SIGNOFF_SESSION,$*,$(SIGNOFF_RUN),constraints/capture.sdc) scripts/write_sdf.tcl \
