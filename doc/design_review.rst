@@ -250,7 +250,7 @@ test passes at the commit named in the README.
      - medium
      - The scan capture step gave no settling time and no statement of what is timed; chain order was not handed off.
      - Capture is the sign-off mode ``capture``: the three clocks at 40 ns in clock groups that keep the crossing bounds, ``test_mode`` high and ``scan_en`` low, the resets timed through their bypasses with recovery and removal from a 20 ns tester window. The settling of ``scan_en`` and ``test_mode`` is timed against the capture edge on the sign-off run's extraction. The hand-off adds the capture SDC and the chain list, and the integration notes give the procedure with these figures.
-     - Release 1.1 (run 011): sign-off timing of ``capture`` at three corners; ``make check-capture-settling`` (``scan_en`` 5.731 ns, ``test_mode`` 7.113 ns at the slow corner) and its failing case; ``make check-capture`` (24 patterns, 191,504 bits compared with the RTL, none differs) and ``make check-capture-fails``; ``make check-handoff`` traces the chain list (114 items) and ``make check-handoff-fails`` feeds a list with two flops swapped. The patterns run without delays, and their fault coverage is not measured.
+     - Release 1.1 (run 011): sign-off timing of ``capture`` at three corners; ``make check-capture-settling`` (``scan_en`` 5.731 ns, ``test_mode`` 7.113 ns at the slow corner) and its failing case; ``make check-capture`` (24 patterns, 191,504 bits compared with the RTL, none differs) and ``make check-capture-fails``; ``make check-handoff`` traces the chain list (114 items) and ``make check-handoff-fails`` feeds a list with two flops swapped. After the release, ``make check-capture-timed`` ran one pattern per clock with the slow and fast corners' delays on the same netlist, and no bit differed. Fault coverage is not measured.
      - passes
    * - I5
      - medium

@@ -471,8 +471,10 @@ for each clock on the final netlist without delays, following the steps above,
 and compares every flip-flop after the edge with the RTL register of its name
 from the same state. Flip-flops that read a macro output are masked. On
 release 1.1's netlist no compared bit differed (Fermo-INB sign-off notes,
-section Scan capture). No pattern generator is installed, so the stuck-at
-fault coverage of the patterns is not measured.
+section Scan capture). ``make check-capture-timed`` runs the first pattern of
+each clock with the sign-off run's delays at the slow and fast corners, and
+on the same netlist no bit differed there either. No pattern generator is
+installed, so the stuck-at fault coverage of the patterns is not measured.
 
 The chain order is handed off as ``inb_chip_chains.txt``, which ``make
 handoff`` writes from the routed database. After a header line that names the
@@ -537,7 +539,8 @@ Other limitations that a system can see:
   its compare points on 20,000 random cycles instead of a proof. The count
   varies from run to run of the same design: release 1.0's run left 564 of
   26,379 points to random cycles, and another clean build gave 415.
-* The scan capture patterns were simulated without delays, and their stuck-at
+* Most scan capture patterns were simulated without delays, and one pattern
+  per clock with the delays of the slow and fast corners. Their stuck-at
   fault coverage is not measured, since no pattern generator is installed
   (section Scan).
 * Three mutants of the whole draw and three of the control draw survive the

@@ -116,10 +116,37 @@ bits are the read registers of the twelve macros, 416 flops in each core
 pattern. The netlist run takes one to two minutes and the RTL run a second.
 
 The simulation has no delays, so the check shows the logic of each capture
-and not its timing. SDF written from the sign-off parasitics by the timing
-engine annotates every cell in the simulator, but a shift of both chains with
-the slow corner's delays took 17.5 minutes against 6 s without them, so no
-corner is simulated. The patterns leave out what the macros take in and give
+and not its timing. With delays a shift of both chains took 7 to 18 minutes
+against 6 s without them, so ``make check-capture-timed`` runs only
+the first pattern of each clock, at the slow and the fast corner side by
+side. ``scripts/write_sdf.tcl`` writes each corner's SDF from the sign-off
+run's layout and extraction with the capture constraints, the netlist run
+takes it, and the RTL run stays without delays. The models' timing checks
+only report. The SRAM models check hold against a fixed 1.0 ns, which the
+SDF's conditional checks do not replace, where the kit's Liberty asks 0.03 to
+0.36 ns at the fast corner and up to 0.91 ns at the slow one. So their
+reports are expected and are printed with the result, not judged.
+``make check-capture-timed-fails`` ties one ring flop's input low and runs
+the slow corner.
+
+.. table:: Capture patterns with delays on the final netlist of release 1.1
+
+   ====== ============= =================== ============= ===========================
+   corner own bits      other clocks' bits  netlist run   timing-check reports
+          compared      compared
+   ====== ============= =================== ============= ===========================
+   slow   7,702         16,236              30 minutes    16,088 on 5 instances
+   fast   7,702         16,236              29 minutes    612,081 on 12 instances
+   ====== ============= =================== ============= ===========================
+
+No bit differs at either corner, and 416 macro read-register bits of the core
+pattern are masked. With the ring flop tied, the slow run reads 0 where the
+RTL gives 1 and fails. The instances behind the reports were not listed in
+these runs. A separate shift with the slow delays stopped after 300 reports,
+all hold checks of four SRAM macros, and at the one examined the macro's
+inputs were still unknown (``tools/README.rst``).
+
+The patterns leave out what the macros take in and give
 out, the resets, the ``test_mode`` bypasses and the output pads. A flop that
 keeps its value at its own clock's edge in every pattern has shown only its
 hold path. About four in five of the 2,971 such flops are FIFO entries, the

@@ -105,6 +105,30 @@ two flops swapped and a core flop listed on ``if_clk``. A clean clone of the
 documents' commit 771ad1c with an empty ``HOME`` passed ``.ci/run``, 8 of 8
 steps in 8 minutes 31 seconds.
 
+After the release
+-----------------
+
+``make check-capture-timed`` (commit 2d5a6de) ran on the release netlist and
+the release sign-off run, in a build folder that links to both. It wrote SDF
+at the slow and fast corners from the sign-off run's layout and extraction,
+and ran the first capture pattern of each clock with those delays, the two
+corners side by side:
+
+.. table:: Capture patterns with delays on the release netlist
+
+   ====== ========================== ============ ================================
+   corner bits compared (own, other)  netlist run  timing-check reports of models
+   ====== ========================== ============ ================================
+   slow   7,702 and 16,236            1,800 s      16,088 on 5 instances
+   fast   7,702 and 16,236            1,736 s      612,081 on 12 instances
+   ====== ========================== ============ ================================
+
+No bit differed at either corner. ``check-capture-timed-fails``, with one ring
+flop's input tied low and the slow delays, read 0 where the RTL gives 1 and
+failed. The reports come from the SRAM models' fixed 1.0 ns hold checks,
+which the SDF's conditional checks do not replace. They were not listed
+instance by instance.
+
 What failed or went unchecked
 -----------------------------
 
@@ -116,7 +140,8 @@ What failed or went unchecked
   so their settling is timed by the own check on the sign-off run's
   extraction, not by the sign-off command.
 * Neither extraction counts the bond pad's own metal on the port nets.
-* The capture check runs without delays. A shift with the slow corner's SDF
+* The release's capture check runs without delays; the timed check above ran
+  one pattern per clock after the release. A shift with the slow corner's SDF
   (run apart from the release, on run 008's extraction) passed but reported
   12,689 timing-check violations on five instances. The first 300 were hold
   checks of four SRAM models against their own 1.0 ns limits, the one

@@ -54,8 +54,13 @@ Closed at this release:
 Open at this release:
 
 - Hold at the fast corner has 0.034 ns of slack, as at release 1.0.
-- The capture patterns run without delays, and their stuck-at fault coverage
-  is not measured, since no pattern generator is installed. 2,971 flip-flops
+- The capture patterns of the release run without delays, and their stuck-at
+  fault coverage is not measured, since no pattern generator is installed.
+  After the release, `make check-capture-timed` ran the first pattern of each
+  clock on the release netlist with the sign-off run's delays at the slow and
+  fast corners: no bit differs, and a tied input fails. The SRAM models'
+  timing checks reported against their fixed 1.0 ns hold limits (16,088 at
+  the slow corner, 612,081 at the fast one) and were not studied one by one. 2,971 flip-flops
   never changed at their own edge in the 24 patterns, so only their hold
   value was compared; the macros' read registers (416 flip-flops) are masked;
   the resets, the functional side of the bypasses and the output pads are not
@@ -166,7 +171,7 @@ the chip is one level, so sign-off times it whole.
 | scan chains | balanced within 5%, flushed | 4,060 and 4,058 flip-flops, no differing bit | `make check-scan` on run 011 (3328328) |
 | scan capture timing, each clock at 40 ns with one clock per capture | slack >= 0 | setup +6.941 ns (a crossing bound from `core_rst_n`), recovery +12.251 ns, hold +0.034 ns at the fast corner | run 011 sign-off (3328328), mode `capture` |
 | `scan_en` and `test_mode` settling before a capture edge | within the procedure's 20 ns | `scan_en` 5.731 ns, `test_mode` 7.113 ns at the slow corner | `make check-capture-settling` on run 011 (3328328) |
-| scan capture, one clock edge per pattern | every flip-flop takes its RTL register's value | 24 patterns, 191,504 bits compared, none differs; 3,328 macro read-register bits masked | `make check-capture` on run 011 (3328328) |
+| scan capture, one clock edge per pattern | every flip-flop takes its RTL register's value | 24 patterns, 191,504 bits compared, none differs; 3,328 macro read-register bits masked; with the slow and fast delays, one pattern per clock, 23,938 bits each, none differs | `make check-capture` on run 011 (3328328); with delays, `make check-capture-timed` on run 011's netlist (commit 2d5a6de) |
 | scan chain list | handed off and read back | 2 chains, 4,062 elements each, every link and clock traced in the netlist and every element placed (114 of 114 read-back items) | `make handoff` on run 011 (3328328) |
 | flow's own final report | no miss that sign-off does not show | WNS 0, TNS 0, worst setup +0.71 ns, hold +0.03 ns | run 011 flow (3328328), run record 009 |
 | gate-level simulation, equivalence, RTL against netlist | pass | pass (24 of 24 gate-level runs); the RTL comparison rests 564 of 26,379 points on 20,000 random cycles, a count that varies from run to run | run 011 sign-off (3328328) |
@@ -181,12 +186,14 @@ block's last samples again, and the next pass equalizes with that repaired
 context. From there on an RTL change needs a reason from a report, a review
 or a failing test. Release 1.1 changed the constraints, the flow's view of the bond pad, the
 own checks and the hand-off, and left the RTL and the layout as they were.
-The commits after release 1.1 share code that the release had twice: the
-netlist reading and chain tracing of `check-scan` and `check-capture`, and
-two procedures of the scan scripts. On the release build both checks and
+The commits after release 1.1 add `make check-capture-timed` and share code
+that the release had twice: the netlist reading and chain tracing of
+`check-scan` and `check-capture`, two procedures of the scan scripts, and
+the timing session of `lockup-paths` and `check-capture-settling`. On the release build both checks and
 their failing cases give the release run's lines, the chain list written
-again equals the release's, and the flow run again from global placement
-gives its final DEF byte for byte.
+again equals the release's, the lockup paths and settling results are the
+release's, and the flow run again from global placement gives its final DEF
+byte for byte.
 
 Sign-off prices the SRAMs' clock energy from pin probabilities (3.46 mW where
 `check-peak-power`, counting each access, finds 7.21 mW). Its total is still
@@ -226,6 +233,7 @@ floorplan checks, and ends with `N passed, M failed`.
 | `make release` | the sign-off under the release bars with every own check, the hand-off views and their read-back, the excerpts and the lockup-latch paths |
 | `make handoff`, `make check-handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode and the scan chain list under `build/handoff/`, each read back and compared with the final DEF and the sign-off run |
 | `make check-capture`, `make check-capture-fails` | 24 scan capture patterns on the final netlist, each flip-flop compared with its RTL register, and the same on a netlist with one flip-flop's input tied |
+| `make check-capture-timed`, `make check-capture-timed-fails` | the first capture pattern of each clock with the sign-off run's delays at the slow and fast corners (about 30 minutes), and the slow run on a netlist with one input tied |
 | `make check-capture-settling` | `scan_en` and `test_mode` against the capture edge, on the sign-off run's layout and extraction at three corners |
 | `make extra-drc` | the kit's extra DRC rules on the built GDS |
 | `make lockup-paths` | shift-mode setup and hold through each lockup latch at the fast and slow corners, from a sign-off run |
