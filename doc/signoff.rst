@@ -124,8 +124,8 @@ run's layout and extraction with the capture constraints, the netlist run
 takes it, and the RTL run stays without delays. The models' timing checks
 only report. The SRAM models check hold against a fixed 1.0 ns, which the
 SDF's conditional checks do not replace, where the kit's Liberty asks 0.03 to
-0.36 ns at the fast corner and up to 0.91 ns at the slow one. So their
-reports are expected and are printed with the result, not judged.
+0.36 ns at the fast corner and up to 0.91 ns at the slow one. The reports
+are therefore printed with the result and not judged.
 ``make check-capture-timed-fails`` ties one ring flop's input low and runs
 the slow corner.
 

@@ -125,9 +125,10 @@ corners side by side:
 
 No bit differed at either corner. ``check-capture-timed-fails``, with one ring
 flop's input tied low and the slow delays, read 0 where the RTL gives 1 and
-failed. The reports come from the SRAM models' fixed 1.0 ns hold checks,
-which the SDF's conditional checks do not replace. They were not listed
-instance by instance.
+failed. The reports were not listed instance by instance. The chip has 12
+SRAM macros, whose models check hold against a fixed 1.0 ns that the SDF's
+conditional checks do not replace, and the first 300 reports of a separate
+shift with the slow delays were all such checks.
 
 What failed or went unchecked
 -----------------------------
