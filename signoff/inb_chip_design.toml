@@ -30,6 +30,11 @@ to_ns = "power_to_ns"
 sources.VDD = [["TopMetal2", 280.000, 1233.995], ["TopMetal2", 684.000, 2309.500], ["TopMetal2", 1694.000, 2309.500], ["TopMetal2", 2311.000, 1315.995], ["TopMetal2", 704.000, 281.500], ["TopMetal2", 1658.000, 281.500]]
 sources.VSS = [["TopMetal2", 300.000, 1397.655], ["TopMetal2", 868.050, 2227.360], ["TopMetal2", 1869.750, 2227.360], ["TopMetal2", 2291.000, 1438.655], ["TopMetal2", 1113.750, 361.940], ["TopMetal2", 1964.250, 361.940]]
 
+# release 1.2: the peak workload's power at the slow corner, 10% below release 1.1's 38.37 mW
+[[goal]]
+figure = "power_mw"
+max = 34.5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
