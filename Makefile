@@ -526,6 +526,34 @@ check-peak-power: $(FINAL_NETLIST) $(PEAK_DIR)/em.log
 check-peak-power-fails: $(FINAL_NETLIST) $(PEAK_DIR)/em.log
 	! $(PEAK_POWER) --window 20000:10000 --out $(CHECKS_DIR)/peak_early
 
+# power of a sign-off run by group and by unit, with its register clock nets, from the inputs of its power session
+.PHONY: power-breakdown power-breakdown-fails
+
+BREAKDOWN_SIGNOFF ?= $(SIGNOFF_RUN)
+BREAKDOWN_DIR = $(BUILD)/power
+BREAKDOWN_SESSION = $(BREAKDOWN_DIR)/session
+BREAKDOWN = $(PYTHON) scripts/power_breakdown.py --session $(BREAKDOWN_SESSION)
+
+power-breakdown:
+	rm -rf $(BREAKDOWN_SESSION) && mkdir -p $(BREAKDOWN_SESSION)
+	BREAKDOWN_POWER_TCL=$(BREAKDOWN_SIGNOFF)/power/power.tcl BREAKDOWN_OUT=$(BREAKDOWN_SESSION) \
+	  openroad -exit -no_init -threads $(THREADS) scripts/power_breakdown.tcl > $(BREAKDOWN_DIR)/session.log 2>&1 \
+	  || (tail $(BREAKDOWN_DIR)/session.log; false)
+	$(BREAKDOWN) --signoff $(BREAKDOWN_SIGNOFF) --clock-nets $(BREAKDOWN_DIR)/clock_nets.tsv > $(BREAKDOWN_DIR)/breakdown.rst.part
+	mv $(BREAKDOWN_DIR)/breakdown.rst.part $(BREAKDOWN_DIR)/breakdown.rst
+	sed -n '/^By group/,/^total/p' $(BREAKDOWN_DIR)/breakdown.rst
+
+# the run's instance table cut short after 100,000 lines must fail, on the session that power-breakdown left
+power-breakdown-fails:
+	test -f $(BREAKDOWN_SESSION)/netlist.v || (echo "no session in $(BREAKDOWN_SESSION), run make power-breakdown first"; false)
+	rm -rf $(BREAKDOWN_DIR)/truncated && mkdir -p $(BREAKDOWN_DIR)/truncated/power
+	ln -s $(abspath $(BREAKDOWN_SIGNOFF))/report.json $(abspath $(BREAKDOWN_SIGNOFF))/activity $(BREAKDOWN_DIR)/truncated/
+	ln -s $(abspath $(BREAKDOWN_SIGNOFF))/power/unannotated.txt $(BREAKDOWN_DIR)/truncated/power/
+	head -n 100000 $(BREAKDOWN_SIGNOFF)/power/instances.tsv > $(BREAKDOWN_DIR)/truncated/power/instances.tsv
+	! $(BREAKDOWN) --signoff $(BREAKDOWN_DIR)/truncated > $(BREAKDOWN_DIR)/truncated/breakdown.rst 2> $(BREAKDOWN_DIR)/truncated/run.log
+	cat $(BREAKDOWN_DIR)/truncated/run.log
+	grep -q "instances.tsv and the netlist differ" $(BREAKDOWN_DIR)/truncated/run.log
+
 # scan_en and test_mode freed from the capture mode's case analysis and timed against the capture edge, on the
 # sign-off run's layout and extraction at each corner; every path from both pins must meet it
 SETTLE_CORNERS = slow typ fast

@@ -447,6 +447,67 @@ The engine works through the queued blocks in bursts of about 60 us, far
 longer than any on-chip decoupling holds, so the grid must carry the busy
 figure as a steady current: 36.4 mW without the pads in run 004.
 
+Power breakdown
+---------------
+
+``make power-breakdown`` splits the power of a sign-off run
+(``BREAKDOWN_SIGNOFF``, by default ``build/signoff/full``) into
+``build/power/breakdown.rst``. A timing session reads the libraries, layout,
+parasitics, port loads and pin activities that the run's own power session
+read, and writes the final netlist. Every register is evaluated as annotated
+and again with all its pins but the clock held at zero transitions and at
+their simulated duty. The second figure without leakage is the register's
+clock-pin share.
+
+.. table:: Groups
+
+   ======================  ====================================================
+   group                   instances
+   ======================  ====================================================
+   clock network           clock tree buffers and inverters, clock gates, and
+                           the clock-pin share of every register
+   register internal       the rest of the registers' power, leakage included
+   combinational           all other standard cells, repair buffers included
+   macros                  the twelve SRAMs
+   pads                    the pad cells, with the corner and filler cells
+   ======================  ====================================================
+
+The clock tree is traced back from every clock pin of a register, clock gate
+or SRAM through buffers, inverters and gates to its pad. The unit table takes
+registers and SRAMs by their names under ``u_core``. A combinational cell
+whose name carries no unit is walked forward through combinational cells to
+the first register, clock gate or SRAM inputs, and its power is split equally
+among the units reached. Cells that reach only ports go to "top, other", and
+the clock tree and the pads have rows of their own. The clock activity table
+gives, for every net that drives register clock pins, its clock, the nearest
+clock gate and the toggle rate that the workload simulation annotated on its
+driver pin, or "default" where the pin has none.
+
+The script fails on a missing file or an unread line, when the netlist and
+the run's instance table name different instances, when a register's
+annotated power differs from that table, and when either table misses the
+run's total by more than 0.01 mW. ``make power-breakdown-fails`` cuts the
+instance table after 100,000 lines.
+
+.. table:: Power by group, release 1.1 (run 011), slow corner, steady section
+
+   ======================  ==========  ======
+   group                   power       share
+   ======================  ==========  ======
+   clock network           22.58 mW    58.8%
+   register internal       4.17 mW     10.9%
+   combinational           5.01 mW     13.1%
+   macros                  3.46 mW     9.0%
+   pads                    3.16 mW     8.2%
+   total                   38.37 mW
+   ======================  ==========  ======
+
+Of the clock network, 15.08 mW are the clock pins of the 8,120 registers and
+7.50 mW the 1,349 tree buffers and inverters and the two clock gates.
+``u_blk_sched`` takes 15.51 mW of the total, and 2,465 of its 3,632
+registers sit behind its two clock gates, which pass 19.4% and 58.6% of the
+core clock's edges.
+
 Clock-tree slew
 ---------------
 

@@ -238,6 +238,7 @@ floorplan checks, and ends with `N passed, M failed`.
 | `make extra-drc` | the kit's extra DRC rules on the built GDS |
 | `make lockup-paths` | shift-mode setup and hold through each lockup latch at the fast and slow corners, from a sign-off run |
 | `make excerpts` | worst paths per mode and corner, clock arrivals, supply drop, EM and trunk widths of a sign-off run, for its run record |
+| `make power-breakdown`, `make power-breakdown-fails` | a sign-off run's power by group, by unit and by register clock net, from the inputs of its own power session, and the same on an instance table cut short |
 | `make cases`, `make check-cases` | the reference model's test cases |
 
 The project needs the installed `signoff` command, the synthesis tool, the
