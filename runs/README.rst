@@ -34,7 +34,7 @@ netlist of run 005. Run 007 was synthesized again from the RTL with the context 
 1.0, built from a clean checkout by ``make release``; it repeats run 007's netlist and final DEF byte for byte.
 Run 009 ran the flow again on run 008's netlist with the bond pad pinned on TopMetal2 for the flow's
 extraction; its final DEF is run 008's.
-Run 010 timed run 008's layout in the new capture mode and ran no flow, so it has no row. Run 011 is
+Run 010 timed run 008's layout in the new capture mode and ran no flow, so it has no row, and neither has run 012, which split run 011's sign-off power. Run 011 is
 release 1.1, built from a clean checkout by ``make release``; its netlist and final DEF are run 008's.
 
 Records:
@@ -51,6 +51,7 @@ Records:
 - ``009-pad-net-extraction.rst``: the flow's final extraction of the pad nets, bond pad pinned on TopMetal2, final report without a miss, layout unchanged
 - ``010-capture-mode.rst``: the capture mode's first timing on run 008's layout, its worst paths, the settling of ``scan_en`` and ``test_mode``, timing figures recorded
 - ``011-release-1.1.rst``: release 1.1 from a clean checkout, sign-off under the release bars with the capture mode, own checks with the capture patterns and settling, hand-off with the chain list
+- ``012-power-breakdown.rst``: release 1.1's sign-off power by group, by unit and by register bank, the activity of every register clock net, and the plan of clock gates for release 1.2
 - ``006-paths-and-clocks.txt`` to ``008-paths-and-clocks.txt`` and ``011-paths-and-clocks.txt``: worst paths of each mode and corner, clock arrivals, drop, EM and trunk widths, written by ``make excerpts``
 - ``006-signoff-excerpt.txt`` to ``008-signoff-excerpt.txt`` and ``011-signoff-excerpt.txt``: the verdict lines of the whole sign-off runs
 
