@@ -11,6 +11,7 @@ module cfg_ring (
   input  logic         core_rst_n,
   input  logic         core_hold,
   input  logic         core_clear,
+  input  logic         test_mode,
   output logic [511:0] cfg_word,
   output logic         coef_pending,
   output logic [2:0]   coef_chan,
@@ -247,10 +248,19 @@ module cfg_ring (
   assign snapshot_load = (snapshot_request == snapshot_ack_seen) && !core_hold;
 
   // configuration copy
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  logic copy_clk;
+
+  inb_clock_gate u_copy_gate (
+    .clk       (core_clk),
+    .en        (copy_take),
+    .test_mode (test_mode),
+    .gclk      (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cfg_word <= '0;
-    end else if (copy_take) begin
+    end else begin
       cfg_word <= config_shadow;
     end
   end

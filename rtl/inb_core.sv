@@ -373,6 +373,7 @@ module inb_core #(
     .core_rst_n   (core_rst_sync_n),
     .core_hold    (core_ring_hold),
     .core_clear   (core_ring_clear),
+    .test_mode    (test_mode),
     .cfg_word     (cfg_word),
     .coef_pending (coef_pending),
     .coef_chan    (coef_chan),
