@@ -228,16 +228,26 @@ module blk_sched #(
     coef_land_second_index <= coef_land_first_index;
   end
 
-  // The word is chosen by a decoder, not by a variable part-select. A
-  // netlist written by Yosys turns that select into a part-select with a
-  // negative base, which the Verilator model reads as word 0, and so lost
-  // words 1 to 7.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      if (coef_land_second && coef_land_second_index == 3'(i)) begin
-        coef_q[64*i +: 64] <= coef_dout;
-      end
+  // Each word has its own clock gate, opened by a decoder rather than a
+  // variable part-select. A netlist written by Yosys turns that select into a
+  // part-select with a negative base, which the Verilator model reads as word
+  // 0, and so lost words 1 to 7.
+  for (genvar word = 0; word < 8; word++) begin : g_coef_word
+    logic word_clk;
+    logic [63:0] coef;
+
+    inb_clock_gate u_gate (
+      .clk       (clk),
+      .en        (coef_land_second && coef_land_second_index == 3'(word)),
+      .test_mode (test_mode),
+      .gclk      (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      coef <= coef_dout;
     end
+
+    assign coef_q[64*word +: 64] = coef;
   end
 
   // coefficient commit bursts
