@@ -531,13 +531,27 @@ module blk_sched #(
   assign context_slot = (last_pass || context_repair) ? out_n[3:0] - 4'd2 : second_index[3:0];
   assign context_sample = (last_pass || context_repair) ? out_x : context_read;
 
+  // one clock gate for each context sample
+  for (genvar slot = 0; slot < 14; slot++) begin : g_context_slot
+    logic slot_clk;
+    logic [31:0] sample;
+
+    inb_clock_gate u_gate (
+      .clk       (clk),
+      .en        (en && context_load && context_slot == 4'(slot)),
+      .test_mode (test_mode),
+      .gclk      (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      sample <= context_sample;
+    end
+
+    assign context_x[slot] = sample;
+  end
+
   always_ff @(posedge clk) begin
     if (en) begin
-      for (int i = 0; i < 14; i++) begin
-        if (context_load && context_slot == 4'(i)) begin
-          context_x[i] <= context_sample;
-        end
-      end
       if (second_valid && second_index[8]) begin
         if (second_index[3:0] == 4'd14) begin
           context_b <= context_read[13:0];
