@@ -8,6 +8,7 @@ module inb_sram_256x32 (
   input  logic [31:0] din,
   output logic [31:0] dout,
   input  logic func_off,
+  input  logic test_mode,
   input  logic bist_en,
   input  logic bist_men,
   input  logic bist_wen,
@@ -18,6 +19,8 @@ module inb_sram_256x32 (
 
   logic macro_men;
   logic [31:0] macro_dout;
+  logic macro_read;
+  logic read_clk;
 
   assign macro_men = men && !func_off;
 
@@ -42,7 +45,21 @@ module inb_sram_256x32 (
   );
 
   // read register beside the pins
+  // The macro output changes only after an edge with its enable and read
+  // enable both set, so the register is clocked in the cycle after such an
+  // edge and holds the same word as a free-running one would.
   always_ff @(posedge clk) begin
+    macro_read <= bist_en ? (bist_men && bist_ren) : (macro_men && ren);
+  end
+
+  inb_clock_gate u_read_gate (
+    .clk       (clk),
+    .en        (macro_read),
+    .test_mode (test_mode),
+    .gclk      (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     dout <= macro_dout;
   end
 
