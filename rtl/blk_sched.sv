@@ -189,13 +189,23 @@ module blk_sched #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // block setup, clocked only when a block is taken
+  logic take_clk;
+
+  inb_clock_gate u_take_gate (
+    .clk       (clk),
+    .en        (take_now),
+    .test_mode (test_mode),
+    .gclk      (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_chan <= 3'd0;
       block_half <= 1'b0;
       block_ctx_valid <= 1'b0;
       cfg_q <= '0;
-    end else if (take_now) begin
+    end else begin
       block_chan <= blk_chan;
       block_half <= blk_half;
       block_ctx_valid <= blk_ctx_valid;

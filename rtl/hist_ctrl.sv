@@ -1,6 +1,7 @@
 module hist_ctrl (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic fifo_valid,
   input  logic [27:0] fifo_data,
   output logic fifo_pop,
@@ -250,10 +251,17 @@ module hist_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (blk_done) begin
-      unsent_entry[unsent_tail[3:0]] <= work_index;
-    end
+  logic unsent_clk;
+
+  inb_clock_gate u_unsent_gate (
+    .clk       (clk),
+    .en        (blk_done),
+    .test_mode (test_mode),
+    .gclk      (unsent_clk)
+  );
+
+  always_ff @(posedge unsent_clk) begin
+    unsent_entry[unsent_tail[3:0]] <= work_index;
   end
 
   // port of each macro: fifo write, then engine, then formatter

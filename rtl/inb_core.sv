@@ -235,6 +235,7 @@ module inb_core #(
   hist_ctrl u_hist_ctrl (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .test_mode     (test_mode),
     .fifo_valid    (fifo_valid),
     .fifo_data     (fifo_data),
     .fifo_pop      (fifo_pop),
