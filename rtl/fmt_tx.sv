@@ -3,6 +3,7 @@ module fmt_tx (
   input  logic rst_n,
   input  logic core_hold,
   input  logic core_clear,
+  input  logic test_mode,
   input  logic tx_avail,
   input  logic [2:0] tx_chan,
   output logic tx_req,
@@ -83,18 +84,19 @@ module fmt_tx (
     .WIDTH     (24),
     .ADDR_BITS (FIFO_ADDR_BITS)
   ) u_fifo (
-    .wr_clk   (clk),
-    .wr_hold  (core_hold),
-    .wr_clear (core_clear),
-    .wr_push  (flight_2),
-    .wr_data  ({flight_chan_2, tx_rdata[20:0]}),
-    .wr_count (fifo_count),
-    .rd_clk   (if_clk),
-    .rd_hold  (if_hold),
-    .rd_clear (if_clear),
-    .rd_valid (entry_valid),
-    .rd_data  (entry),
-    .rd_pop   (entry_pop)
+    .test_mode (test_mode),
+    .wr_clk    (clk),
+    .wr_hold   (core_hold),
+    .wr_clear  (core_clear),
+    .wr_push   (flight_2),
+    .wr_data   ({flight_chan_2, tx_rdata[20:0]}),
+    .wr_count  (fifo_count),
+    .rd_clk    (if_clk),
+    .rd_hold   (if_hold),
+    .rd_clear  (if_clear),
+    .rd_valid  (entry_valid),
+    .rd_data   (entry),
+    .rd_pop    (entry_pop)
   );
 
   inb_sync u_stop (

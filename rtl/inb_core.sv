@@ -217,18 +217,19 @@ module inb_core #(
   );
 
   smp_fifo u_smp_fifo (
-    .wr_clk   (if_clk),
-    .wr_hold  (if_cross_hold),
-    .wr_clear (if_cross_clear),
-    .wr_push  (sample_push),
-    .wr_data  (sample_push_data),
-    .wr_count (sample_count),
-    .rd_clk   (core_clk),
-    .rd_hold  (core_cross_hold),
-    .rd_clear (core_cross_clear),
-    .rd_valid (fifo_valid),
-    .rd_data  (fifo_data),
-    .rd_pop   (fifo_pop)
+    .test_mode (test_mode),
+    .wr_clk    (if_clk),
+    .wr_hold   (if_cross_hold),
+    .wr_clear  (if_cross_clear),
+    .wr_push   (sample_push),
+    .wr_data   (sample_push_data),
+    .wr_count  (sample_count),
+    .rd_clk    (core_clk),
+    .rd_hold   (core_cross_hold),
+    .rd_clear  (core_cross_clear),
+    .rd_valid  (fifo_valid),
+    .rd_data   (fifo_data),
+    .rd_pop    (fifo_pop)
   );
 
   // history
@@ -340,6 +341,7 @@ module inb_core #(
     .rst_n      (core_rst_sync_n),
     .core_hold  (core_cross_hold),
     .core_clear (core_cross_clear),
+    .test_mode  (test_mode),
     .tx_avail   (tx_avail),
     .tx_chan    (tx_chan),
     .tx_req     (tx_req),

@@ -2,6 +2,7 @@ module smp_fifo #(
   parameter int WIDTH = 28,
   parameter int ADDR_BITS = 4
 ) (
+  input  logic test_mode,
   input  logic wr_clk,
   input  logic wr_hold,
   input  logic wr_clear,
@@ -37,10 +38,23 @@ module smp_fifo #(
   assign wr_take = wr_push && !wr_hold;
   assign wr_binary_next = wr_binary + 1'b1;
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_take) begin
-      entry[wr_binary[ADDR_BITS-1:0]] <= wr_data;
+  // one clock gate for each word
+  for (genvar word = 0; word < DEPTH; word++) begin : g_entry
+    logic word_clk;
+    logic [WIDTH-1:0] data;
+
+    inb_clock_gate u_gate (
+      .clk       (wr_clk),
+      .en        (wr_take && wr_binary[ADDR_BITS-1:0] == ADDR_BITS'(word)),
+      .test_mode (test_mode),
+      .gclk      (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      data <= wr_data;
     end
+
+    assign entry[word] = data;
   end
 
   // crossing registers are cleared by wr_clear alone, never by a reset

@@ -181,7 +181,7 @@ reason = "the Gray-coded pointers of the sample and symbol FIFOs pass two stages
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_smp_fifo.entry", "u_core.u_fmt_tx.u_fifo.entry"]
+from = ["u_core.u_smp_fifo.g_entry[*].data", "u_core.u_fmt_tx.u_fifo.g_entry[*].data"]
 reason = "FIFO words are written on one side and read on the other only behind the synchronized write pointer, so a word is stable before the reader selects it"
 
 [[crossing]]
