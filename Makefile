@@ -550,6 +550,47 @@ check-capture-settling-fails:
 	rm -rf $(SETTLE_DIR) && mkdir -p $(SETTLE_DIR)
 	@! ( $(SETTLE) )
 
+# gated read register of each SRAM wrapper against a free-running one, proved by k-induction
+READ_GATES_DIR = $(BUILD)/read_gates
+READ_GATES_SIZES = 512x32 256x32 64x64
+READ_GATES_PROVE = sby -f -j $(THREADS)
+
+.PHONY: check-read-gates check-read-gates-fails
+
+check-read-gates:
+	@rm -rf $(READ_GATES_DIR)/proof && mkdir -p $(READ_GATES_DIR)/proof
+	@READ_GATE_RTL=$(abspath rtl) $(READ_GATES_PROVE) --prefix $(READ_GATES_DIR)/proof/read_gates tests/formal/read_gates.sby \
+	  > $(READ_GATES_DIR)/proof/run.log 2>&1; \
+	result=$$?; \
+	for size in $(READ_GATES_SIZES); do \
+	  log=$(READ_GATES_DIR)/proof/read_gates_sram_$$size/logfile.txt; \
+	  if grep -q "successful proof by k-induction" $$log 2>/dev/null && grep -q "DONE (PASS" $$log; then \
+	    echo "inb_sram_$$size: read register proved"; \
+	  else \
+	    echo "inb_sram_$$size: not proved, see $$log"; result=1; \
+	  fi; \
+	done; \
+	exit $$result
+
+# a copy of the 64x64 wrapper without the BIST read in macro_read, and one of the 256x32 wrapper that leaves
+# out reads with a write, must each give a counterexample
+READ_GATES_BAD = $(READ_GATES_DIR)/bad
+READ_GATES_REFUTE = ! READ_GATE_RTL=$(abspath $(READ_GATES_BAD))/$(1) $(READ_GATES_PROVE) -d $(READ_GATES_BAD)/$(1)/proof \
+  tests/formal/read_gates.sby sram_$(2) > $(READ_GATES_BAD)/$(1).log 2>&1 && grep "returned FAIL for basecase" $(READ_GATES_BAD)/$(1).log \
+  && grep "failed assertion" $(READ_GATES_BAD)/$(1).log
+
+check-read-gates-fails:
+	rm -rf $(READ_GATES_BAD) && mkdir -p $(READ_GATES_BAD)/no_bist $(READ_GATES_BAD)/no_write
+	cp rtl/inb_clock_gate.sv $(READ_GATES_BAD)/no_bist/
+	cp rtl/inb_clock_gate.sv $(READ_GATES_BAD)/no_write/
+	sed 's/bist_en ? (bist_men && bist_ren) : (macro_men && ren)/macro_men \&\& ren/' rtl/inb_sram_64x64.sv \
+	  > $(READ_GATES_BAD)/no_bist/inb_sram_64x64.sv
+	grep -q "macro_read <= macro_men && ren;" $(READ_GATES_BAD)/no_bist/inb_sram_64x64.sv
+	sed 's/(macro_men && ren)/(macro_men \&\& ren \&\& !wen)/' rtl/inb_sram_256x32.sv > $(READ_GATES_BAD)/no_write/inb_sram_256x32.sv
+	grep -q "(macro_men && ren && !wen);" $(READ_GATES_BAD)/no_write/inb_sram_256x32.sv
+	$(call READ_GATES_REFUTE,no_bist,64x64)
+	$(call READ_GATES_REFUTE,no_write,256x32)
+
 OWN_CHECKS = check-scan check-capture check-xprop check-em check-tm2 check-trunk check-top-layer check-bist-netlist check-peak-power \
   check-capture-settling
 
