@@ -410,8 +410,14 @@ Clocks
 The clocks are mutually asynchronous. In scan shift mode each is driven from
 its own pin at 25 MHz, and the tester pulses all three from one timing edge,
 so shift mode times them as one synchronous set. Memory BIST runs on ``core_clk`` at 118 MHz.
-Unit clock gates are ``sg13g2_slgcp_1`` cells behind ``inb_clock_gate``, forced
-on by ``test_mode``. The core clock trunk from its pad to the first branch is
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``inb_clock_gate``, forced on by
+``test_mode``. Two gate the engine's units. Sixty-one more gate register banks
+that load rarely: the core's configuration copy, the block's channel
+configuration, each coefficient word, each context sample, the unsent queue,
+the read register of each SRAM wrapper and each word of the sample and symbol
+FIFOs. Each enable is the bank's own load condition, built from registers of
+the gate's own clock, so a gated bank holds exactly what it held behind a hold
+multiplexer. The core clock trunk from its pad to the first branch is
 routed at twice minimum width.
 
 Crossings

@@ -19,6 +19,8 @@ Hierarchy
        u_blk_sched                          engine, holds:
          u_imp_detect, u_blanker, u_fse_eq, u_slicer, u_recon
          u_detect_gate, u_pass_gate         inb_clock_gate (unit clocks)
+         u_take_gate, g_coef_word[0..7],
+         g_context_slot[0..13]              inb_clock_gate (register banks)
        u_hist_0 .. u_hist_7                 inb_sram_512x32 (macro u_mem inside)
        u_wb_0, u_wb_1, u_ers                inb_sram_256x32
        u_coef                               inb_sram_64x64
@@ -33,6 +35,13 @@ Memory wrappers
 macro named ``u_mem``. ``A_BM`` and ``A_BIST_BM`` are tied to ones, ``A_DLY``
 to one, and ``A_BIST_CLK`` to ``clk``.
 
+The macro output changes only after an edge at which the macro is enabled and
+reads, on the functional port or, while ``bist_en`` is high, on the BIST port.
+The register ``macro_read`` records that condition, and the read register
+``dout`` is clocked through ``u_read_gate`` only in the following cycle. It
+therefore holds in every cycle the word that a register loading ``A_DOUT`` on
+every edge would hold.
+
 .. table:: Wrapper ports (AW address bits, DW data bits)
 
    ============== ===== ====== ===================================================
@@ -45,8 +54,9 @@ to one, and ``A_BIST_CLK`` to ``clk``.
    ``ren``        in    1      read
    ``addr``       in    AW     word address
    ``din``        in    DW     write data
-   ``dout``       out   DW     read data register, loads ``A_DOUT`` every cycle
+   ``dout``       out   DW     read data register, loads ``A_DOUT`` in the cycle after each read
    ``func_off``   in    1      forces the functional ``A_MEN`` low (from ``mbist``)
+   ``test_mode``  in    1      forces the read register's clock gate on
    ``bist_en``    in    1      ``A_BIST_EN``
    ``bist_men``   in    1      ``A_BIST_MEN``
    ``bist_wen``   in    1      ``A_BIST_WEN``
@@ -104,7 +114,8 @@ History controller
 The engine never presents ``eng_req`` for macro c in a cycle following one in
 which ``hist_wr_soon[c]`` was high. ``hist_ctrl`` may check this with an
 assertion. ``tx_gnt`` is high when ``tx_req`` is high and neither the FIFO
-nor the engine uses that macro in the cycle.
+nor the engine uses that macro in the cycle. The unsent queue's entries are
+clocked through ``u_unsent_gate`` only at ``blk_done``, when one is written.
 
 Engine
 ------
@@ -118,7 +129,7 @@ coefficient-valid bits of the channels.
    ===================== ===== ====== ===============================================================
    port                  dir   width  function
    ===================== ===== ====== ===============================================================
-   ``test_mode``         in    1      forces both unit clock gates on
+   ``test_mode``         in    1      forces every clock gate of the engine on
    ``cfg_word``          in    512    configuration words of channels 0 to 7 (core copies)
    ``coef_pending``      in    1      a coefficient commit waits; drops if the ring side is reset
    ``coef_chan``         in    3      its channel
@@ -158,7 +169,21 @@ pass in order, one each enabled cycle, starting in the cycle after
    ``u_pass_gate``   ``u_fse_eq``, ``u_slicer``, ``u_recon``   ``en`` and a block in passes 1 to 3
    ================= ========================================= ===============================================
 
-Both clocks stop while the engine is idle. Neither stops with a sample in
+Both clocks stop while the engine is idle. Further gates clock register banks
+of ``blk_sched`` that load rarely, each from its own load condition.
+
+.. table:: Register bank clocks in ``blk_sched``
+
+   ============================ ====================================== =====================================================
+   gate                         registers                              enable
+   ============================ ====================================== =====================================================
+   ``u_take_gate``              ``cfg_q``, ``block_chan``,             ``take_now``
+                                ``block_half``, ``block_ctx_valid``
+   ``g_coef_word[i].u_gate``    word i of ``coef_q``                   ``coef_land_second`` and landing index i
+   ``g_context_slot[i].u_gate`` sample i of ``context_x``              ``en``, ``context_load`` and ``context_slot`` = i
+   ============================ ====================================== =====================================================
+
+ Neither stops with a sample in
 flight. Pass 0 ends after its context reads, seven enabled cycles after the
 detector's last statistics update, and the last pass ends with its last
 context write, after every output. ``test_mode`` forces both gates on for
@@ -235,6 +260,11 @@ sends two beats per symbol on the modem port. ``fmt_stop`` (from ``mbist``)
 stops it after the current symbol, and ``fmt_idle`` reports that it has
 stopped.
 
+Both asynchronous FIFOs are ``smp_fifo``. Each word is a register of its own
+behind a clock gate on the write side's clock (``g_entry[i].u_gate``), opened
+only by a write at that word's pointer, and the read side selects a word by
+its pointer as before.
+
 Configuration ring
 ------------------
 
@@ -243,7 +273,8 @@ Configuration ring
 ``coef_ack``, and holds the status counters, which count the pulses
 ``erased_inc``, ``clipped_inc``, ``dropped_inc`` and ``orphan_inc``. It reads
 ``coef_valid``, ``bist_done``, ``bist_fail`` and ``bist_group`` for the
-status snapshot.
+status snapshot. ``cfg_word`` is clocked through ``u_copy_gate``, which opens
+only in the cycle of ``copy_take``, and keeps its asynchronous core reset.
 
 Memory BIST
 -----------
