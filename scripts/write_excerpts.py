@@ -150,6 +150,39 @@ for mode in modes:
             lines.append(f"{'':<49}clocks {block['clocks'][0]} to {block['clocks'][1]}, units {crossed}")
 lines.append("")
 
+# clock gating checks
+lines += ["Clock gating checks", "",
+          "Worst setup and hold slack at the enable (GATE) pins of the clock gates, from the slack lines of",
+          "timing/MODE/CORNER/sta.tsv of the same run, with the number of gates timed.", ""]
+lines.append(f"{'mode':<7} {'corner':<16} {'gates':>5} {'setup ns':>9} {'hold ns':>8}  worst setup, worst hold")
+for mode in modes:
+    for corner in corners:
+        table = signoff / "timing" / mode / corner / "sta.tsv"
+        worst = {}
+        gates = {}
+        for row in read(table).splitlines():
+            fields = row.split("\t")
+            if fields[0] != "slack":
+                continue
+            if len(fields) < 6:
+                fail(f"{table}: line not read: {row}")
+            if not fields[5].endswith("/GATE"):
+                continue
+            if fields[2] not in ("setup", "hold"):
+                fail(f"{table}: line not read: {row}")
+            try:
+                slack = float(fields[4])
+            except ValueError:
+                fail(f"{table}: line not read: {row}")
+            gates.setdefault(fields[2], set()).add(fields[5])
+            if fields[2] not in worst or slack < worst[fields[2]][0]:
+                worst[fields[2]] = (slack, fields[5].rsplit("/", 1)[0])
+        if set(worst) != {"setup", "hold"} or len(gates["setup"]) != len(gates["hold"]):
+            fail(f"{table} does not time setup and hold at the same clock gates")
+        lines.append(f"{mode:<7} {corner:<16} {len(gates['setup']):5} {worst['setup'][0]:9.4f} {worst['hold'][0]:8.4f}"
+                     f"  {worst['setup'][1]}, {worst['hold'][1]}")
+lines.append("")
+
 # clock arrivals
 lines += ["Clock arrivals", "",
           "Arrival of each clock's rising edge at the clock pins of its registers, latches and SRAMs, in one timing",
