@@ -43,6 +43,8 @@ section, a line it cannot read, a crash or a time-out) fails.
                                                                    EM ratio at most 1
    ``check-capture-settling``   ``scan_en`` and ``test_mode``      every path from both pins meets the
                                 before a capture edge              capture edge 20 ns after the pin moves
+   ``check-read-gates``         gated SRAM read registers          proved equal to a free-running register
+                                                                   from the edge after the first read
    ============================ ================================== ===========================================
 
 The final netlist is written by the router from the newest database of the
@@ -178,6 +180,26 @@ fails on a negative slack or a missing result.
 The window is that of the capture procedure in the integration notes
 (section Scan). ``make check-capture-settling-fails`` moves both pins to
 0.2 ns before the capture edge.
+
+Gated read registers
+--------------------
+
+Each SRAM wrapper clocks its read register ``dout`` only in the cycle after
+the macro was enabled and read (Fermo-INB unit descriptions, Memory
+wrappers). The equivalence proofs take the macros at their pins, so they
+cannot show that this equals the register of release 1.1, which loaded the
+macro output on every edge. ``make check-read-gates`` proves it with SymbiYosys
+for each of the three wrappers, with the kit's behavioural SRAM model and its
+full array, by k-induction: from the edge after the first read, ``dout``
+equals a register that loads the macro output on every edge, with every input
+of the wrapper free, ``bist_en``, ``test_mode`` and ``rst_n`` among them. The
+gate cell is a behavioural stand-in with the kit cell's function (a latch open
+while the clock is low, then an AND), because the kit's model holds a
+primitive that the proof's reader cannot take. The wrapper's own assertion on
+the BIST enable edges is left out, which leaves the inputs wider, not
+narrower. ``make check-read-gates-fails`` runs the proof on a copy of the
+64x64 wrapper without the BIST read and on a copy of the 256x32 wrapper that
+leaves out reads during a write, and each must give a counterexample.
 
 Four-state outputs
 ------------------
