@@ -60,8 +60,9 @@ def rtl_modules(paths):
             declarations = re.findall(r"^[ \t]*(?:(?:input|output|inout)[ \t]+)?(\w+)[ \t]+(?:signed[ \t]+)?"
                                       r"(?:\[[^\]]*\][ \t]*)*(\w+)", body, re.M)
             instances = re.findall(r"^\s*(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(\w+)\s*\(", body, re.M)
+            labels = set(re.findall(r"\bbegin\s*:\s*(\w+)", body))
             modules[module] = ({name for kind, name in declarations if kind in types},
-                               {name: cell for cell, name in instances})
+                               {name: cell for cell, name in instances}, labels)
     return modules
 
 
@@ -69,16 +70,20 @@ def in_rtl(name, modules, top):
     *scopes, leaf = name.split(".")
     module = top
     for scope in scopes:
-        module = modules.get(module, (set(), {}))[1].get(scope)
+        # a loop of generate blocks stays in its module, whose names it declares
+        block = re.fullmatch(r"(\w+)\[\d+\]", scope)
+        if block and block[1] in modules.get(module, (set(), {}, set()))[2]:
+            continue
+        module = modules.get(module, (set(), {}, set()))[1].get(scope)
         if module is None:
             return False
-    return re.match(r"\w+", leaf).group(0) in modules.get(module, (set(), {}))[0]
+    return re.match(r"\w+", leaf).group(0) in modules.get(module, (set(), {}, set()))[0]
 
 
 def macro_pins(modules, module, macros, path=""):
     """Output pins of every macro instance below a module."""
     pins = []
-    for instance, cell in modules.get(module, (set(), {}))[1].items():
+    for instance, cell in modules.get(module, (set(), {}, set()))[1].items():
         if cell in macros:
             pins += [f"{path}{instance}.{pin}" for pin in macros[cell]]
         else:
