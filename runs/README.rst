@@ -23,6 +23,8 @@ the standard cells without fill, and utilization counts standard cells and macro
    008   2026-12-25  26dfff4  GDS, release   +0.708  0.0   +0.101  35        0     946,710    52.2%
    009   2026-12-26  fbb677b  GDS            +0.708  0.0   +0.101  35        0     946,710    52.2%
    011   2026-12-26  3328328  GDS, release   +0.708  0.0   +0.101  35        0     946,710    52.2%
+   013   2026-12-26  6c7531a  GDS, sign-off  +0.777  0.0   +0.100  52        0     923,658    53.0%
+   014   2026-12-26  0f4c0d7  GDS, release   +0.777  0.0   +0.100  52        0     923,658    53.0%
    ====  ==========  =======  =============  ======  ====  ======  ========  ====  =========  ===========
 
 Runs 001 and 002 were made from the netlist with six equalizer taps and no engine clock gates, with flow
@@ -36,6 +38,9 @@ Run 009 ran the flow again on run 008's netlist with the bond pad pinned on TopM
 extraction; its final DEF is run 008's.
 Run 010 timed run 008's layout in the new capture mode and ran no flow, so it has no row, and neither has run 012, which split run 011's sign-off power. Run 011 is
 release 1.1, built from a clean checkout by ``make release``; its netlist and final DEF are run 008's.
+Run 013 was synthesized again from the RTL with the clock gates, in a worktree whose RTL, constraints, flow and
+sign-off configuration equal commit 6c7531a. Run 014 is release 1.2, built from a clean checkout by
+``make release``; its netlist, final DEF and GDS are run 013's.
 
 Records:
 
@@ -52,8 +57,10 @@ Records:
 - ``010-capture-mode.rst``: the capture mode's first timing on run 008's layout, its worst paths, the settling of ``scan_en`` and ``test_mode``, timing figures recorded
 - ``011-release-1.1.rst``: release 1.1 from a clean checkout, sign-off under the release bars with the capture mode, own checks with the capture patterns and settling, hand-off with the chain list
 - ``012-power-breakdown.rst``: release 1.1's sign-off power by group, by unit and by register bank, the activity of every register clock net, and the plan of clock gates for release 1.2
-- ``006-paths-and-clocks.txt`` to ``008-paths-and-clocks.txt`` and ``011-paths-and-clocks.txt``: worst paths of each mode and corner, clock arrivals, drop, EM and trunk widths, written by ``make excerpts``
-- ``006-signoff-excerpt.txt`` to ``008-signoff-excerpt.txt`` and ``011-signoff-excerpt.txt``: the verdict lines of the whole sign-off runs
+- ``013-clock-gates.rst``: the clock gates in six steps, each with its sign-off power on a layout of its own, the whole sign-off and own checks of the last, power by group and unit before and after
+- ``014-release-1.2.rst``: release 1.2 from a clean checkout, sign-off under the release bars with the power goal, own checks with the read-register proof, hand-off
+- ``006-paths-and-clocks.txt`` to ``008-paths-and-clocks.txt``, ``011-paths-and-clocks.txt`` and ``014-paths-and-clocks.txt``: worst paths of each mode and corner, clock arrivals, drop, EM and trunk widths, written by ``make excerpts``
+- ``006-signoff-excerpt.txt`` to ``008-signoff-excerpt.txt``, ``011-signoff-excerpt.txt`` and ``014-signoff-excerpt.txt``: the verdict lines of the whole sign-off runs
 
-The picture ``layout.png`` shows the layout of runs 008 and 011 (releases 1.0 and 1.1, the same DEF) and is made by ``make picture``. The figures of the
+The picture ``layout.png`` shows the layout of runs 013 and 014 (release 1.2, the same DEF) and is made by ``make picture``. The figures of the
 last whole sign-off are in ``signoff.csv``, which ``signoff run --record`` writes.
