@@ -270,32 +270,32 @@ test passes at the commit named in the README.
      - medium
      - The plan gated ``block_entry`` of ``hist_ctrl`` with ``block_full``, which is decoded from the sample FIFO's words, registers of ``if_clk`` read through the pointer multiplexer. A word from the other clock domain would then reach a clock-gate enable, against the rule that enables come from registers of the gate's own clock, and against the crossing entry written for the FIFO.
      - ``block_entry`` stays behind its hold multiplexer. Only ``unsent_entry`` is gated, by ``blk_done``, a register.
-     - Sign-off ``crossings`` on layout run 013 (19 of 19 items).
-     - open
+     - Sign-off ``crossings`` on layout runs 013 and 014 (19 of 19 items).
+     - passes
    * - P2
      - medium
      - Without its hold multiplexer, ``cfg_word`` takes ``config_shadow`` on every edge of a forced-on gate in capture, so the 488-bit ring-to-core word could lose the qualifier that the crossing check recognises.
-     - None needed if the crossing check passes with the copy behind its gate in every mode it searches; otherwise the hold multiplexer is kept beside the gate.
-     - Sign-off ``crossings`` on layout run 013, every mode (19 of 19 items).
-     - open
+     - None needed: the crossing check passes with the copy behind its gate in every mode it searches. Had it failed, the hold multiplexer would have stayed beside the gate.
+     - Sign-off ``crossings`` on layout runs 013 and 014, every mode (19 of 19 items).
+     - passes
    * - P3
      - low
      - A reset on the SRAM wrappers' new ``macro_read`` register would drop a read in the cycle before a core reset, so ``dout`` would keep an older word than a free-running register.
      - ``macro_read`` has no reset. Every enable of a macro is low under core reset, so it is 0 from the first edge under reset.
      - ``make check-read-gates`` (proof with ``rst_n`` free).
-     - open
+     - passes
    * - P4
      - low
      - The equivalence proofs compare the macros at their pins, so they cannot show that a gated read register equals the free-running one. That rests on the macro model, whose output changes only after an edge with both its enable and its read enable set, writes with a read included.
      - An own proof for each wrapper, with the kit's SRAM model and full array, by k-induction: from the edge after the first read, ``dout`` equals a register that loads the macro output at every edge. The read condition keeps writes with a read.
      - ``make check-read-gates`` (three proofs) and ``make check-read-gates-fails`` (copies without the BIST read, or without reads during a write, give counterexamples).
-     - open
+     - passes
    * - P5
      - low
      - Each new gate adds mutants that no test at the pins kills (its test enable, and a read condition made wider, which behaves as the old register), and three of the thirty mutants of release 1.1's draw already survive against a bar of 85%.
      - The per-word and per-sample gates are one generate loop each, and every wrapper's read gate has the same form. Survivors are listed with their reason.
-     - Sign-off ``mutants`` on the release RTL.
-     - open
+     - Sign-off ``mutants`` on the release RTL: 93% of the whole draw and 85% of the control draw, five survivors listed in the integration notes.
+     - passes
    * - P6
      - low
      - With the test enable of each gate tied to ``test_mode``, scan capture never uses the gates' enables. The enable decoders of the coefficient words, context samples and read registers, which capture observed through the hold multiplexers, now end only at a gate pin.
@@ -305,18 +305,18 @@ test passes at the commit named in the README.
    * - P7
      - low
      - The tightest enables at the gate's clock-gating setup were estimated at +1.0 to +1.6 ns, and release 1.1's worst setup path ends on a read register of ``u_hist_4``, which the change moves behind a gate.
-     - None needed after the layout: the worst clock-gating setup is +2.756 ns and hold +0.209 ns over 39 gates in every mode and corner, and the worst setup is +0.670 ns.
-     - Sign-off ``slack`` on layout run 013 (81 of 81 items).
-     - open
+     - None needed after the layout: over the 63 gates in every mode and corner the worst clock-gating setup is +1.383 ns and hold +0.289 ns, and the worst setup of the chip is +0.710 ns, on the read register of ``u_hist_0``.
+     - Sign-off ``slack`` on layout runs 013 and 014 (81 of 81 items).
+     - passes
    * - P8
      - low
      - The rule that enables come from ``core_clk`` registers does not fit gates on ``if_clk``.
      - The rule reads: registers of the gate's own clock. The sample FIFO's word gates are on ``if_clk``, with enables from the write pointer and ``smp_rx``, registers of that clock.
      - Documentation only.
-     - open
+     - done
    * - P9
      - low
      - The specification and the unit descriptions named two clock gates, and the SRAM wrappers gained a ``test_mode`` port.
      - Specification section Clocks, the unit descriptions and their port tables updated.
      - Documentation only.
-     - open
+     - done
