@@ -1,14 +1,15 @@
 Fermo-INB integration notes
 ===========================
 
-Fermo-INB is one flat chip with its pad ring, 2,591.04 um square, with 76 pads
+Fermo-INB is one flat chip with its pad ring, 2,565.60 um square, with 76 pads
 on the kit's 70 um bond pads: 52 signal pads and 24 supply pads. These notes
 give what a board or system needs beside the hand-off views. The functions of
 the pins, the port protocols and the ring frame are in the Fermo-INB interface
-description. Release 1.0 (run 008) built the layout of run 007 again from a
-clean checkout, DEF for DEF, and release 1.1 (run 011) built it once more with
-the capture mode and the chain list added. Their sign-offs gave the same
-figures, so the figures below name run 007 unless a row names another source.
+description. Release 1.2 (run 014) adds clock gates to the register banks
+that load rarely and builds the layout of run 013 again from a clean checkout,
+DEF for DEF. Its figures replace those of releases 1.0 and 1.1 (runs 007, 008
+and 011) wherever this release measured them again, and a row that keeps an
+older figure names its run.
 
 Hand-off views
 --------------
@@ -107,29 +108,28 @@ views, and each must fail: a LEF with ``smp_ready`` moved by 10 um and
 netlist with a supply bond pad tied to a constant, and a chain list with two
 flip-flops of chain 0 swapped and a core flip-flop listed on ``if_clk``.
 
-.. table:: Port slack of run 007 in the functional mode, in ns (sign-off; Liberty model in parentheses)
+.. table:: Port slack of run 014 in the functional mode, in ns (sign-off; Liberty model in parentheses)
 
    ================ ======================= =======================
    port             setup, slow corner      hold, fast corner
    ================ ======================= =======================
-   ``smp_ready``    1.124 (1.120)           1.735 (1.734)
-   ``smp_data[0]``  6.186 (6.186)           1.592 (1.592)
-   ``mdm_valid``    4.264 (4.258)           1.915 (1.914)
-   ``mdm_ready``    7.281 (7.281)           0.154 (0.154)
-   ``ring_sdo``     42.934 (42.928)         1.990 (1.988)
-   ``ring_sdi``     47.469 (47.469)         0.193 (0.193)
-   ``bist_done``    1.201 (1.196)           1.932 (1.931)
-   ``bist_fail``    0.753 (0.748)           2.093 (2.092)
+   ``smp_ready``    0.926 (0.922)           1.815 (1.814)
+   ``smp_data[0]``  6.359 (6.360)           1.510 (1.510)
+   ``mdm_valid``    3.892 (3.887)           2.043 (2.041)
+   ``mdm_ready``    6.141 (6.141)           0.146 (0.146)
+   ``ring_sdo``     43.283 (43.277)         1.922 (1.921)
+   ``ring_sdi``     47.516 (47.517)         0.185 (0.185)
+   ``bist_done``    0.919 (0.915)           2.052 (2.051)
+   ``bist_fail``    0.939 (0.935)           2.049 (2.048)
    ================ ======================= =======================
 
 The input rows are from the hand-off netlist on sign-off's extraction. The
 hold slack of ``mdm_ready`` at the fast corner is the smallest of these
-ports; the chip's smallest hold slack (+0.034 ns) is inside the core.
+ports; the chip's smallest hold slack (+0.037 ns) is inside the core.
 
-The release layout has the same DEF as run 007. The views of release 1.1,
-written by ``make release`` after its whole sign-off, pass all 114 items of
-the read-back, the chain list and the capture SDC among them, with the
-figures above.
+The views of release 1.2, written by ``make release`` after its whole
+sign-off, pass all 114 items of the read-back, the chain list and the capture
+SDC among them, with the figures above.
 
 Pins
 ----
@@ -206,9 +206,13 @@ Supplies
 All 24 pads must be bonded. The bond pad of each is a pin of its net in the
 LEF.
 
-The figures below are estimates from simulated windows on the final netlist
-of run 007, priced by the router's power report on the final database with
-sign-off's extraction and the Liberty files of each corner. The core current
+The figures below are estimates from simulated windows on the final netlist,
+priced by the router's power report on the final database with sign-off's
+extraction and the Liberty files of each corner. The peak-workload rows are
+release 1.2's (runs 013 and 014, the same layout). The busy-engine and BIST
+rows are release 1.1's (run 007) and were not measured again. Release 1.2's
+clock gates lowered the peak workload by 9.9 mW, and they stop clocks in those
+windows too. The core current
 is the core power divided by the corner's core voltage (1.08, 1.20 and
 1.32 V). The pad figure is the pad cells' own power plus the charging of the
 5 pF board loads at the corner's I/O voltage (3.0, 3.3 and 3.6 V).
@@ -218,11 +222,11 @@ is the core power divided by the corner's core voltage (1.08, 1.20 and
    ============================= ====== ========== ========== ======== =========================================
    condition                     corner core power VDD        pads     source
    ============================= ====== ========== ========== ======== =========================================
-   peak workload, steady         slow   35.21 mW   32.6 mA    3.16 mW  sign-off run 007
+   peak workload, steady         slow   25.27 mW   23.4 mA    3.16 mW  sign-off run 014
    section of 284 us
-   same, SRAMs priced per access slow   32.31 mW   29.9 mA    3.16 mW  ``make check-peak-power`` on run 007
-   same                          typ    39.01 mW   32.5 mA    3.87 mW  peak-power script by hand, run 007
-   same                          fast   47.63 mW   36.1 mA    4.70 mW  peak-power script by hand, run 007
+   same, SRAMs priced per access slow   25.01 mW   23.2 mA    3.16 mW  ``make check-peak-power`` on run 013
+   same                          typ    29.90 mW   24.9 mA    3.88 mW  peak-power script by hand, run 013
+   same                          fast   36.53 mW   27.7 mA    4.70 mW  peak-power script by hand, run 013
    engine busy, 10 us from       slow   33.4 mW    31.0 mA    1.06 mW  router on the workload window of
    1.2 ms, SRAMs from pin                                              ``make check-bist-netlist``, run 007
    probabilities
@@ -248,11 +252,11 @@ count of every access added 3.6 mW to the busy figure at the slow corner. The
 busy engine was not priced per access on run 007. The BIST rows cover one
 20 us window in group 0 only, and the other groups were not measured.
 
-The largest figure is the busy engine at the fast corner, 37.4 mA, about
-6.2 mA for each of the six ``VDD`` pads. At the full rate the engine is busy
-for up to 9.5 us (1,124 cycles) of every 12.8 us (1,510 cycles), so the
-board's supply should carry the busy figure as a steady load. The
-static drop at the sign-off power is 2.01 mV (0.19%).
+The largest figure is release 1.1's busy engine at the fast corner,
+37.4 mA, about 6.2 mA for each of the six ``VDD`` pads. At the full rate the
+engine is busy for up to 9.5 us (1,124 cycles) of every 12.8 us (1,510
+cycles), so the board's supply should carry the busy figure as a steady load.
+The static drop at the sign-off power is 1.72 mV (0.16%).
 
 Sign-off does not split the pad power between ``VDD`` and ``IOVDD``. Drawn
 wholly from ``IOVDD`` the peak-workload figure is 1.05 mA at the slow corner,
@@ -275,20 +279,20 @@ The three clocks come from separate sources and need no phase relation. Their
 tree delays from the pin to the registers are inside the timing models.
 
 The insertion delay below is the arrival of the rising edge at the clock pins
-of the flip-flops, latches and SRAMs of each clock (5,366, 558 and 2,208
+of the flip-flops, latches and SRAMs of each clock (5,378, 558 and 2,208
 pins), without the constraints' 5% derates. It was taken in one timing
-session per corner on the hand-off netlist with sign-off's extraction of that
-corner and the functional constraints, and it agrees within 1 ps with the
-arrivals that ``make excerpts`` lists for run 007.
+session per corner on the final DEF with sign-off's extraction of that corner
+and the functional constraints, by ``make excerpts`` on run 014. The core
+clock's earliest and latest pins are both SRAM clocks.
 
-.. table:: Clock insertion delay of run 007, in ns (minimum, mean and maximum)
+.. table:: Clock insertion delay of run 014, in ns (minimum, mean and maximum)
 
    ============ ========= =================== =================== ===================
    clock        period    slow                typical             fast
    ============ ========= =================== =================== ===================
-   ``core_clk`` 8.474 ns  1.252, 1.722, 1.815 0.802, 1.102, 1.171 0.537, 0.742, 0.799
-   ``if_clk``   20 ns     1.214, 1.268, 1.301 0.802, 0.835, 0.858 0.563, 0.582, 0.601
-   ``ring_clk`` 100 ns    1.251, 1.272, 1.296 0.821, 0.837, 0.854 0.568, 0.582, 0.601
+   ``core_clk`` 8.474 ns  1.632, 1.940, 2.183 1.043, 1.241, 1.382 0.700, 0.836, 0.919
+   ``if_clk``   20 ns     1.380, 1.460, 1.489 0.908, 0.961, 0.978 0.636, 0.668, 0.683
+   ``ring_clk`` 100 ns    1.218, 1.239, 1.260 0.803, 0.816, 0.827 0.557, 0.568, 0.577
    ============ ========= =================== =================== ===================
 
 The constraints take every clock with a 50% duty cycle, and no other duty
@@ -309,7 +313,7 @@ Throughput
 
 At the full rate of 2.5 MS/s on all eight channels, a block arrives every
 1,510 core cycles. A block with three iterations took at most 1,124 cycles in
-the testbench's ``workload`` run of sign-off run 007, against the
+the testbench's ``workload`` run of sign-off runs 007 and 014, against the
 specification's limit of 1,150. The engine can therefore carry 34% more than
 the full rate (25.6% of its time is idle), and 31% (23.8% idle) at the limit.
 
@@ -391,7 +395,8 @@ last level, so a ``bist_mode`` still high at the release is taken as a new
 rising edge. BIST then runs again and both ports stay not ready.
 
 In the testbench's ``bist`` run on the final netlist of run 007 (``make
-check-bist-netlist``), ``bist_done`` rose 356.0 us after ``bist_mode``. The
+check-bist-netlist``), and again on that of run 013, ``bist_done`` rose
+356.0 us after ``bist_mode``. The
 March takes about 347 us of that (ten operations on each of 512 words in each
 of the eight groups, one core cycle each), independent of traffic. The rest
 depends on traffic, because the test starts only when the block in work is
@@ -413,16 +418,16 @@ history are done. That run sent 112 symbols after ``bist_mode`` rose.
 Scan
 ----
 
-The chip has two scan chains, from ``scan_in[0]`` to ``scan_out[0]`` with
-4,060 flip-flops and from ``scan_in[1]`` to ``scan_out[1]`` with 4,058
-flip-flops. Chain 1 passes from the core into the interface and ring domains
-through two lockup latches (``scan_lockup_0`` and ``scan_lockup_1``), so the
-three clocks may be pulsed together.
+The chip has two scan chains, from ``scan_in[0]`` to ``scan_out[0]`` and
+from ``scan_in[1]`` to ``scan_out[1]``, with 4,065 flip-flops each. Chain 1
+passes from the core into the interface and ring domains through two lockup
+latches (``scan_lockup_0`` and ``scan_lockup_1``), so the three clocks may be
+pulsed together.
 
 #. Hold the three resets high and ``bist_mode`` low.
 #. Set ``test_mode`` high. It forces the clock gates on and bypasses the reset
    synchronizers.
-#. Set ``scan_en`` high and pulse all three clocks together at 25 MHz, 4,060
+#. Set ``scan_en`` high and pulse all three clocks together at 25 MHz, 4,067
    times to load both chains. ``scan_in`` changes within 10 ns of the rising
    edge, and ``scan_out`` is valid 10 ns before the next one.
 #. For a capture, stop the clocks, set ``scan_en`` low at least 20 ns after
@@ -454,33 +459,41 @@ capture edge and every other constraint of the mode.
    =================================================== ========= =========
    figure                                              slow      fast
    =================================================== ========= =========
-   ``scan_en`` pin to its last scan enable             5.731     2.215
-   ``test_mode`` pin to its last reset or gate pin     7.113     2.834
-   worst setup, a crossing bound from ``core_rst_n``   +6.941    +15.028
-   worst recovery of a reset through its bypass        +12.251   +16.951
-   worst hold                                          +0.124    +0.034
-   worst removal of a reset through its bypass         +20.031   +19.897
+   ``scan_en`` pin to its last scan enable             5.903     2.347
+   ``test_mode`` pin to its last reset or gate pin     8.414     3.305
+   worst setup, a crossing bound from ``core_rst_n``   +7.044    +14.929
+   worst recovery of a reset through its bypass        +11.283   +16.563
+   worst hold                                          +0.188    +0.037
+   worst removal of a reset through its bypass         +20.217   +19.960
    =================================================== ========= =========
 
-The figures are those of release 1.1's sign-off run (run 011), the same as
-the capture mode's first run on the release 1.0 layout (run 010).
+The figures are those of release 1.2's sign-off run (run 014), the same as
+those of run 013 on the same layout.
 
 The shift of both chains is simulated on the final netlist by ``make
 check-scan``. ``make check-capture`` simulates eight random capture patterns
 for each clock on the final netlist without delays, following the steps above,
 and compares every flip-flop after the edge with the RTL register of its name
 from the same state. Flip-flops that read a macro output are masked. On
-release 1.1's netlist no compared bit differed (Fermo-INB sign-off notes,
+release 1.2's netlist no compared bit differed (Fermo-INB sign-off notes,
 section Scan capture). ``make check-capture-timed`` runs the first pattern of
 each clock with the sign-off run's delays at the slow and fast corners, and
-on the same netlist no bit differed there either. No pattern generator is
-installed, so the stuck-at fault coverage of the patterns is not measured.
+on release 1.1's netlist no bit differed there either; it was not run on
+release 1.2's. No pattern generator is installed, so the stuck-at fault
+coverage of the patterns is not measured.
+
+``test_mode`` holds every clock gate open, so a capture edge reaches all
+registers whatever the gates' enables are. The enable logic of the 63 gates
+is therefore not observed in capture. Where a gate replaced a hold
+multiplexer, the decoders of the coefficient words, context samples, FIFO
+words and read registers now end only at a gate's enable pin, so scan tests
+them no longer (Fermo-INB design review, P6).
 
 The chain order is handed off as ``inb_chip_chains.txt``, which ``make
 handoff`` writes from the routed database. After a header line that names the
 columns, the file has one line for each element of a chain in shift order,
 from the ``scan_in`` pad to the ``scan_out`` pad, with the two lockup latches
-of chain 1 in their places. Each chain has 4,062 lines.
+of chain 1 in their places. Chain 0 has 4,067 lines and chain 1 4,069.
 
 .. table:: Columns of the chain list
 
@@ -509,16 +522,17 @@ else, and every scan flip-flop of the netlist in exactly one chain.
 Limitations
 -----------
 
-The whole sign-off of release 1.1 ends in SIGNOFF PASS under the release
-bars with the four modes, as those of release 1.0 and run 007 did. The cell count,
-which is an estimate, is the one target of the requirements that is not met.
+The whole sign-off of release 1.2 ends in SIGNOFF PASS under the release
+bars with the four modes and the power goal, as those of releases 1.0 and 1.1
+did. The cell count, which is an estimate, is the one target of the
+requirements that is not met.
 
 .. table:: Targets not met
 
    ========================================= ======================= =====================================
    target                                    limit                   result
    ========================================= ======================= =====================================
-   cell count                                about 31,000            45,285 logic cells at ``EQ_TAPS`` = 4
+   cell count                                about 31,000            41,588 logic cells at ``EQ_TAPS`` = 4
    ========================================= ======================= =====================================
 
 Other limitations that a system can see:
@@ -537,19 +551,22 @@ Other limitations that a system can see:
   from the netlist and SPEF with their SDC.
 * Sign-off's equivalence check of the RTL against the netlist rests part of
   its compare points on 20,000 random cycles instead of a proof. The count
-  varies from run to run of the same design: release 1.0's run left 564 of
-  26,379 points to random cycles, and another clean build gave 415.
+  varies from run to run: release 1.2's run left RANDOM of POINTS points to
+  random cycles, release 1.0's 564 of 26,379, and another clean build of
+  release 1.0's design 415.
 * Most scan capture patterns were simulated without delays, and one pattern
   per clock with the delays of the slow and fast corners. Their stuck-at
   fault coverage is not measured, since no pattern generator is installed
   (section Scan).
-* Three mutants of the whole draw and three of the control draw survive the
-  sign-off's mutant check. The BIST mismatch mutant needs a faulty macro,
-  which the project's own memory fault runs supply, and they catch it. The
-  engine clock gate's test enable matters only to scan shift. Two changed
-  context entries hold samples that no window reads with four taps, and two
-  extra pulses fall while the engine's clock gates are off. No test at the
-  pins was found for these five.
+* Two mutants of the whole draw and three of the control draw survive the
+  sign-off's mutant check, and no test at the pins can catch them. The BIST
+  mismatch mutant needs a faulty macro, which the project's own memory fault
+  runs supply, and they catch it. A stopped clock on the gate of context
+  sample 8 leaves a sample that no window reads with four taps. Three widen a
+  condition (a pass start in pass 0, a first sample in a stall and an erasure
+  map write outside pass 0) in cycles where the units they feed are not
+  clocked or the added term is never high, so they change nothing at the
+  pins.
 * Every current figure is an estimate from a simulated window (section
   Supplies). The BIST figures cover one 20 us window in group 0 only.
 * The kit's fast-corner SRAM Liberty files are at -55 C, so the fast

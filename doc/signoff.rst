@@ -102,6 +102,17 @@ those of the two idle clocks too, and an unknown netlist bit where the RTL
 gives 0 or 1 is a difference. The check also fails when no flop of a clock
 changes at its edge.
 
+.. table:: Capture patterns on the final netlist of release 1.2
+
+   ============ ======= ===== ======== ====== ======= =========== =============
+   clock        seeds   flops own bits masked changed flops never other clocks'
+                              compared                changed     bits compared
+   ============ ======= ===== ======== ====== ======= =========== =============
+   ``core_clk`` 101-108 5,365 39,592   3,328  15,898  786         22,120
+   ``if_clk``   201-208 557   4,456    0      2,085   21          60,584
+   ``ring_clk`` 301-308 2,208 17,664   0      4,320   375         47,376
+   ============ ======= ===== ======== ====== ======= =========== =============
+
 .. table:: Capture patterns on the final netlist of release 1.0
 
    ============ ======= ===== ======== ====== ======= =========== =============
@@ -113,9 +124,11 @@ changes at its edge.
    ``ring_clk`` 301-308 2,208 17,664   0      3,731   797         47,280
    ============ ======= ===== ======== ====== ======= =========== =============
 
-No bit differs, and every flop's name is a register of the RTL. The masked
-bits are the read registers of the twelve macros, 416 flops in each core
-pattern. The netlist run takes one to two minutes and the RTL run a second.
+No bit differs in either release, and every flop's name is a register of the
+RTL. The masked bits are the read registers of the twelve macros, 416 flops
+in each core pattern. In release 1.2 the clock gates' enables no longer
+decide which word of a bank a capture edge writes, so each gated word takes
+its input at every capture edge and far fewer flops keep their value. The netlist run takes one to two minutes and the RTL run a second.
 
 The simulation has no delays, so the check shows the logic of each capture
 and not its timing. With delays a shift of both chains took 7 to 18 minutes
@@ -151,10 +164,12 @@ inputs were still unknown (``tools/README.rst``).
 The patterns leave out what the macros take in and give
 out, the resets, the ``test_mode`` bypasses and the output pads. A flop that
 keeps its value at its own clock's edge in every pattern has shown only its
-hold path. About four in five of the 2,971 such flops are FIFO entries, the
-ring's shadow words, coefficient and context words and per-channel
-statistics, each written only when a random state raises its write enable and
-selects its word (``unchanged.txt`` beside the logs lists them). No pattern
+hold path. In release 1.0 about four in five of the 2,971 such flops were
+FIFO entries, the ring's shadow words, coefficient and context words and
+per-channel statistics, each written only when a random state raises its
+write enable and selects its word. Release 1.2 has 1,182 such flops
+(``unchanged.txt`` beside the logs lists them), because the gated words are
+clocked at every capture edge with ``test_mode`` high. No pattern
 generator is installed, so the stuck-at fault coverage of the patterns is not
 measured.
 
@@ -446,6 +461,9 @@ check-peak-power-fails`` dumps 10 us during configuration instead.
    ================================================ ========== ======== ========
    figure                                           total      SRAMs    pads
    ================================================ ========== ======== ========
+   sign-off, run 014, steady section                28.43 mW   3.45 mW  3.16 mW
+   router, run 013, steady section                  24.40 mW   3.44 mW  3.16 mW
+   same, SRAMs per access                           28.17 mW   7.21 mW  3.16 mW
    sign-off, run 004, whole 1.49 ms run             22.08 mW   0.21 mW  0.75 mW
    sign-off, run 007, steady section                38.37 mW   3.46 mW  3.16 mW
    router, run 007, steady section                  31.70 mW   3.44 mW  3.16 mW
@@ -460,7 +478,12 @@ check-peak-power-fails`` dumps 10 us during configuration instead.
 Since run 006 the sign-off figure is taken over the steady section too. It
 still prices the SRAMs from pin probabilities, but its other groups come out
 higher than the router's, so its total lies above the per-access figure
-of the same section (the check's ratio is 0.92 in runs 006 and 007). The busy engine's 36.4 mW
+of the same section (the check's ratio is 0.92 in runs 006 and 007). Release
+1.2's clock gates lowered the registers and trees that the router and
+sign-off price alike, so the two now nearly meet: the per-access figure
+without the pads is 0.99 of sign-off's on run 013 (25.01 against
+25.27 mW), which still leaves sign-off's drop and EM at the higher figure.
+The busy engine's 36.4 mW
 without the pads, a figure of run 004, is 3.4% above run 007's sign-off
 figure of 35.21 mW without the pads, which scales run 007's drop of 2.01 mV
 to 2.08 mV and its worst EM ratio of 0.216 to 0.223.
@@ -511,24 +534,29 @@ annotated power differs from that table, and when either table misses the
 run's total by more than 0.01 mW. ``make power-breakdown-fails`` cuts the
 instance table after 100,000 lines.
 
-.. table:: Power by group, release 1.1 (run 011), slow corner, steady section
+.. table:: Power by group, slow corner, steady section
 
-   ======================  ==========  ======
-   group                   power       share
-   ======================  ==========  ======
-   clock network           22.58 mW    58.8%
-   register internal       4.17 mW     10.9%
-   combinational           5.01 mW     13.1%
-   macros                  3.46 mW     9.0%
-   pads                    3.16 mW     8.2%
-   total                   38.37 mW
-   ======================  ==========  ======
+   ======================  ==================  ==================
+   group                   release 1.1         release 1.2
+                           (run 011)           (run 014)
+   ======================  ==================  ==================
+   clock network           22.58 mW (58.8%)    11.61 mW (40.8%)
+   register internal       4.17 mW (10.9%)     4.89 mW (17.2%)
+   combinational           5.01 mW (13.1%)     5.31 mW (18.7%)
+   macros                  3.46 mW (9.0%)      3.45 mW (12.1%)
+   pads                    3.16 mW (8.2%)      3.16 mW (11.1%)
+   total                   38.37 mW            28.43 mW
+   ======================  ==================  ==================
 
-Of the clock network, 15.08 mW are the clock pins of the 8,120 registers and
-7.50 mW the 1,349 tree buffers and inverters and the two clock gates.
-``u_blk_sched`` takes 15.51 mW of the total, and 2,465 of its 3,632
-registers sit behind its two clock gates, which pass 19.4% and 58.6% of the
-core clock's edges.
+In release 1.1 the clock network was 15.08 mW at the clock pins of the 8,120
+registers and 7.50 mW in the 1,349 tree buffers and inverters and the two
+clock gates. ``u_blk_sched`` took 15.51 mW of the total, and 2,465 of its
+3,632 registers sat behind its two clock gates, which pass 19.4% and 58.6% of
+the core clock's edges. Release 1.2's 61 further gates leave 842 registers on
+the free-running core clock, and the clock network falls by 10.97 mW. The
+registers' other power and the combinational logic rise by 1.03 mW together,
+because without their hold multiplexers the gated banks' inputs follow their
+sources in every cycle (run records 012 and 013).
 
 Clock-tree slew
 ---------------

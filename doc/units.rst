@@ -169,8 +169,16 @@ pass in order, one each enabled cycle, starting in the cycle after
    ``u_pass_gate``   ``u_fse_eq``, ``u_slicer``, ``u_recon``   ``en`` and a block in passes 1 to 3
    ================= ========================================= ===============================================
 
-Both clocks stop while the engine is idle. Further gates clock register banks
-of ``blk_sched`` that load rarely, each from its own load condition.
+Both clocks stop while the engine is idle. Neither stops with a sample in
+flight. Pass 0 ends after its context reads, seven enabled cycles after the
+detector's last statistics update, and the last pass ends with its last
+context write, after every output. ``test_mode`` forces both gates on for
+scan. The enables come from registers of ``blk_sched``. A unit register takes
+the value that a core clock register held before their common edge, in
+simulation as in timing.
+
+Further gates clock the register banks of ``blk_sched`` that load rarely,
+each from its own load condition, and ``test_mode`` forces them on as well.
 
 .. table:: Register bank clocks in ``blk_sched``
 
@@ -182,14 +190,6 @@ of ``blk_sched`` that load rarely, each from its own load condition.
    ``g_coef_word[i].u_gate``    word i of ``coef_q``                   ``coef_land_second`` and landing index i
    ``g_context_slot[i].u_gate`` sample i of ``context_x``              ``en``, ``context_load`` and ``context_slot`` = i
    ============================ ====================================== =====================================================
-
- Neither stops with a sample in
-flight. Pass 0 ends after its context reads, seven enabled cycles after the
-detector's last statistics update, and the last pass ends with its last
-context write, after every output. ``test_mode`` forces both gates on for
-scan. The enables come from registers of ``blk_sched``. A unit register takes
-the value that a core clock register held before their common edge, in
-simulation as in timing.
 
 .. table:: Pass pipeline signals
 

@@ -7,12 +7,62 @@ channels arrive on a 12-bit sample port, are stored per channel in blocks of
 T/2 fractionally spaced equalizer with up to three rounds of reconstruction,
 and leave as 20-bit soft symbols on a modem port. The core runs at 118 MHz,
 the ports at 50 MHz and the configuration ring at 10 MHz. The chip has 76
-pads on a die of 2,591.04 um square.
+pads on a die of 2,565.60 um square.
 
 <img src="runs/layout.png" alt="layout of the chip" width="320">
 
-The picture shows the layout of releases 1.0 and 1.1, whose final DEF is the
-same (runs 008 and 011, `runs/011-release-1.1.rst`).
+The picture shows the layout of release 1.2 (run 014,
+`runs/014-release-1.2.rst`). Releases 1.0 and 1.1 had another layout, the
+same for both, on a die of 2,591.04 um.
+
+## Release 1.2
+
+Release 1.2 is commit 0f4c0d7. A clean checkout of that commit with an empty
+`build/`, beside the project's lock, was built by `make release` in 99
+minutes on 2026-12-26. The whole sign-off under the release bars ends in
+**SIGNOFF PASS** (30 checks passed, none open, `runs/014-signoff-excerpt.txt`),
+with the new power goal among its goals. Every own check passes, the new
+`make check-read-gates` among them, and the hand-off read-back passes all
+114 items (`runs/014-release-1.2.rst`).
+
+Closed at this release:
+
+- Power at the peak workload, slow corner, is **28.43 mW**, 25.9% below
+  release 1.1's 38.37 mW and under the goal of 34.5 mW. Sixty-one clock gates
+  behind `inb_clock_gate`, forced on by `test_mode`, now clock the register
+  banks that loaded rarely but were clocked on every edge: the configuration
+  copy, the block's channel configuration, the coefficient words, the context
+  samples, the unsent queue, the SRAM wrappers' read registers and the FIFO
+  words. The registers' clock pins and the clock tree fell from 22.58 to
+  11.61 mW (run records 012 and 013).
+- Equal function: the locked testbench passes, unchanged, in every run;
+  sign-off's gate-level runs, equivalence and RTL comparison pass; a proof for
+  each SRAM wrapper shows that its gated read register holds the same word as
+  the free-running one (`make check-read-gates`).
+- Every figure that release 1.1 met is met again: setup +0.710 ns and hold
+  +0.037 ns (release 1.1: +0.702 and +0.034), each of the 63 clock gates timed
+  for clock-gating setup and hold in the four modes at three corners (worst
+  +1.38 ns and +0.29 ns), 1,124 core cycles a block, drop 0.16%, cell area
+  923,658 um2 (release 1.1: 946,710), die 2,565.60 um square.
+- The review of the plan found nine points before the RTL changed, P1 to P9
+  (design review). Its one change to the plan left `block_entry` behind its
+  multiplexer, because its enable would come from the sample FIFO's words.
+
+Open at this release:
+
+- Scan capture cannot reach the gates' enable decoders, which end at a gate
+  pin whose test enable is held (design review P6). Stuck-at coverage is not
+  measured, as before.
+- Five mutants of the sign-off's draw survive (see Status).
+- The RTL comparison rests 570 of 26,415 points on 20,000 random cycles
+  instead of a proof.
+- The capture patterns with the sign-off run's delays
+  (`make check-capture-timed`) ran on release 1.1's netlist only, not on
+  release 1.2's.
+- The supply currents of the busy engine and of memory BIST in the
+  integration notes are release 1.1's; they were not measured again.
+- The other open items of release 1.1 below stand, but for hold at the fast
+  corner, now +0.037 ns.
 
 ## Release 1.1
 
@@ -144,83 +194,85 @@ following, and each step can run alone.
 
 ## Targets and results
 
-Figures are from the release 1.1 run (layout run 011 of commit 3328328),
-its whole sign-off (`runs/011-signoff-excerpt.txt`, which `runs/signoff.csv`
+Figures are from the release 1.2 run (layout run 014 of commit 0f4c0d7),
+its whole sign-off (`runs/014-signoff-excerpt.txt`, which `runs/signoff.csv`
 matches) and its own checks, unless a row names another run. Timing is flat:
 the chip is one level, so sign-off times it whole.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at slow corner with OCV | 8.474 ns, slack >= 0 | +0.702 ns (`u_hist_4` read data into its output register) | run 011 sign-off (3328328) |
-| hold, fast corner, every mode | slack >= 0 | +0.034 ns | run 011 sign-off (3328328) |
-| scan shift with the three clocks as one set, bist mode, interface and ring clocks | slack >= 0 | met in every mode and corner (81 of 81 slack items); hold through the lockup latches +0.206 ns at the fast corner | run 011 sign-off (3328328), `make lockup-paths` |
-| port budgets (sample 13 ns, modem 9 ns, ring 50 ns) | no easier than the specification | met, sdc check passes | run 011 sign-off (3328328) |
-| block with three iterations | at most 1,150 core cycles | 1,124 | bench run `workload`, run 011 sign-off (3328328) |
-| cells | about 31,000, `EQ_TAPS` 4 to 8 | 45,285 logic cells at `EQ_TAPS` = 4, the nearest value | run 011 sign-off (3328328), `runs/sizing-eq-taps.rst` |
-| utilization, square core | 52% | 52.2% (core 1,849.92 um, die 2,591.04 um) | run 011 sign-off (3328328) |
-| die area | at most 6,745,000 um2 | 6,713,488 um2 | run 011 sign-off (3328328), goal |
-| power at the peak workload, slow corner | none | 38.37 mW (SRAMs 3.46 mW); 35.47 mW with every SRAM access priced | run 011 sign-off (3328328), `make check-peak-power` |
-| static IR drop per rail | 1.6% at workload power | 0.19% (2.01 mV on VDD, 1.95 mV on VSS) | run 011 sign-off (3328328) |
-| supply EM | 40% of the LEF DC limit | worst 0.22 of that bound (a Metal1 rail) | `make check-em` on run 011 (3328328) |
-| core clock trunk | twice minimum width | met on all 4 trunk nets | `make check-trunk` on run 011 (3328328) |
-| TopMetal2 spacing (TM2.bR) | 5 um | met (closest 5.00 um) | `make check-tm2` on run 011 (3328328) |
-| routing layers | Metal1 to TopMetal2; signals on Metal2 to Metal5 by the layer plan | the 52 ports are the bond pads on TopMetal2; no routed signal above Metal5 | run 011 sign-off (3328328), `make check-top-layer` |
-| DRC | no marker | none; the kit's extra rules found none either, beside 971 uncounted markers inside the kit's pad cells | run 011 sign-off (3328328); `make extra-drc` on the rehearsal build of 879cf22, whose GDS equals those of runs 008 and 011 (`runs/008-release-1.0.rst`, `runs/011-release-1.1.rst`) |
-| LVS | clean | 25 of 25 items | run 011 sign-off (3328328) |
-| memory BIST on the final netlist | passes, and fails on a faulty macro | passes; 27 injected faults each raise `bist_fail` and name their group; BIST 27.5 mW against 42.0 mW for the workload, an estimate at the typical corner | `make check-bist-netlist` on run 011 (3328328) |
-| scan chains | balanced within 5%, flushed | 4,060 and 4,058 flip-flops, no differing bit | `make check-scan` on run 011 (3328328) |
-| scan capture timing, each clock at 40 ns with one clock per capture | slack >= 0 | setup +6.941 ns (a crossing bound from `core_rst_n`), recovery +12.251 ns, hold +0.034 ns at the fast corner | run 011 sign-off (3328328), mode `capture` |
-| `scan_en` and `test_mode` settling before a capture edge | within the procedure's 20 ns | `scan_en` 5.731 ns, `test_mode` 7.113 ns at the slow corner | `make check-capture-settling` on run 011 (3328328) |
-| scan capture, one clock edge per pattern | every flip-flop takes its RTL register's value | 24 patterns, 191,504 bits compared, none differs; 3,328 macro read-register bits masked; with the slow and fast delays, one pattern per clock, 23,938 bits each, none differs | `make check-capture` on run 011 (3328328); with delays, `make check-capture-timed` on run 011's netlist (commit 2d5a6de) |
-| scan chain list | handed off and read back | 2 chains, 4,062 elements each, every link and clock traced in the netlist and every element placed (114 of 114 read-back items) | `make handoff` on run 011 (3328328) |
-| flow's own final report | no miss that sign-off does not show | WNS 0, TNS 0, worst setup +0.71 ns, hold +0.03 ns | run 011 flow (3328328), run record 009 |
-| gate-level simulation, equivalence, RTL against netlist | pass | pass (24 of 24 gate-level runs); the RTL comparison rests 564 of 26,379 points on 20,000 random cycles, a count that varies from run to run | run 011 sign-off (3328328) |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 85% | run 011 sign-off (3328328) |
-| coverage | 90% lines and branches | 99.5% lines, 99.8% branches | run 011 sign-off (3328328) |
+| core clock, setup at slow corner with OCV | 8.474 ns, slack >= 0 | +0.710 ns (`u_hist_0` read data into its output register) | run 014 sign-off (0f4c0d7) |
+| hold, fast corner, every mode | slack >= 0 | +0.037 ns (release 1.1: +0.034 ns) | run 014 sign-off (0f4c0d7) |
+| clock gating, every gate in every mode and corner | slack >= 0 | 63 gates; setup +1.383 ns (slow), hold +0.289 ns (fast) | run 014 sign-off (0f4c0d7), `runs/014-paths-and-clocks.txt` |
+| scan shift with the three clocks as one set, bist mode, interface and ring clocks | slack >= 0 | met in every mode and corner (81 of 81 slack items); hold through the lockup latches +0.220 ns at the fast corner | run 014 sign-off (0f4c0d7), `make lockup-paths` |
+| port budgets (sample 13 ns, modem 9 ns, ring 50 ns) | no easier than the specification | met, sdc check passes | run 014 sign-off (0f4c0d7) |
+| block with three iterations | at most 1,150 core cycles | 1,124 | bench run `workload`, run 014 sign-off (0f4c0d7) |
+| cells | about 31,000, `EQ_TAPS` 4 to 8 | 41,588 logic cells at `EQ_TAPS` = 4, the nearest value | run 014 sign-off (0f4c0d7), `runs/sizing-eq-taps.rst` |
+| utilization, square core | 52% | 53.0% (core 1,824.48 um, die 2,565.60 um) | run 014 sign-off (0f4c0d7) |
+| die area | at most 6,745,000 um2 | 6,582,303 um2 | run 014 sign-off (0f4c0d7), goal |
+| cell area | no larger than release 1.1's 946,710 um2 | 923,658 um2 | run 014 sign-off (0f4c0d7) |
+| power at the peak workload, slow corner | goal: at most 34.5 mW | 28.43 mW (release 1.1: 38.37); 28.17 mW with every SRAM access priced | run 014 sign-off (0f4c0d7), goal; `make check-peak-power` |
+| static IR drop per rail | 1.6% at workload power | 0.16% (1.72 mV) | run 014 sign-off (0f4c0d7) |
+| supply EM | 40% of the LEF DC limit | worst 0.23 of that bound (a Metal1 rail) | `make check-em` on run 014 (0f4c0d7) |
+| core clock trunk | twice minimum width | met on all 5 trunk nets | `make check-trunk` on run 014 (0f4c0d7) |
+| TopMetal2 spacing (TM2.bR) | 5 um | met (closest 5.00 um) | `make check-tm2` on run 014 (0f4c0d7) |
+| routing layers | Metal1 to TopMetal2; signals on Metal2 to Metal5 by the layer plan | the 52 ports are the bond pads on TopMetal2; no routed signal above Metal5 | run 014 sign-off (0f4c0d7), `make check-top-layer` |
+| DRC | no marker | none; the kit's extra rules found none either, beside 971 uncounted markers inside the kit's pad cells | run 014 sign-off (0f4c0d7); `make extra-drc` on the GDS of run 013, equal to run 014's |
+| LVS | clean | 23 of 23 items | run 014 sign-off (0f4c0d7) |
+| memory BIST on the final netlist | passes, and fails on a faulty macro | passes; 27 injected faults each raise `bist_fail` and name their group; BIST 17.6 mW against 33.2 mW for the workload, an estimate at the typical corner | `make check-bist-netlist` on run 014 (0f4c0d7) |
+| scan chains | balanced within 5%, flushed | 4,065 and 4,065 flip-flops, no differing bit | `make check-scan` on run 014 (0f4c0d7) |
+| scan capture timing, each clock at 40 ns with one clock per capture | slack >= 0 | setup +7.044 ns (a crossing bound from `core_rst_n`), recovery +11.283 ns, hold +0.037 ns at the fast corner | run 014 sign-off (0f4c0d7), mode `capture` |
+| `scan_en` and `test_mode` settling before a capture edge | within the procedure's 20 ns | `scan_en` 5.903 ns, `test_mode` 8.414 ns at the slow corner | `make check-capture-settling` on run 014 (0f4c0d7) |
+| scan capture, one clock edge per pattern | every flip-flop takes its RTL register's value | 24 patterns, 191,792 bits compared, none differs; 3,328 macro read-register bits masked | `make check-capture` on run 014 (0f4c0d7); with delays only on release 1.1's netlist (run record 011) |
+| gated SRAM read registers | equal to free-running ones | proved for the three wrappers by k-induction | `make check-read-gates` on 0f4c0d7 |
+| scan chain list | handed off and read back | 2 chains, every link and clock traced in the netlist and every element placed (114 of 114 read-back items) | `make handoff` on run 014 (0f4c0d7) |
+| flow's own final report | no miss that sign-off does not show | WNS 0, TNS 0, worst setup +0.75 ns | run 014 flow (0f4c0d7) |
+| gate-level simulation, equivalence, RTL against netlist | pass | pass (24 of 24 gate-level runs); the RTL comparison rests 570 of 26,415 points on 20,000 random cycles, a count that varies from run to run | run 014 sign-off (0f4c0d7) |
+| mutants | 85% of 30, 70% of 20 in control | 93%, 85% | run 014 sign-off (0f4c0d7) |
+| coverage | 90% lines and branches | 99.5% lines, 99.8% branches | run 014 sign-off (0f4c0d7) |
 
 ## Status
 
-`signoff/pending` is empty. The RTL last changed at commit 2786393 for
-design review case S1: each pass but the last reconstructs the previous
-block's last samples again, and the next pass equalizes with that repaired
-context. From there on an RTL change needs a reason from a report, a review
-or a failing test. Release 1.1 changed the constraints, the flow's view of the bond pad, the
-own checks and the hand-off, and left the RTL and the layout as they were.
-The commits after release 1.1 add `make check-capture-timed` and share code
-that the release had twice: the netlist reading and chain tracing of
-`check-scan` and `check-capture`, two procedures of the scan scripts, and
-the timing session of `lockup-paths` and `check-capture-settling`. On the release build both checks and
-their failing cases give the release run's lines, the chain list written
-again equals the release's, the lockup paths and settling results are the
-release's, and the flow run again from global placement gives its final DEF
-byte for byte.
+`signoff/pending` is empty. The testbench under `tb/` and the cases under
+`tests/cases/` are locked at release 1.1's content and did not change. The
+RTL changed at release 1.2 for the first time since commit 2786393 (design
+review case S1). The reason for each change is a row of the power breakdown of
+release 1.1 (run record 012), and the plan was reviewed before the RTL
+changed (design review P1 to P9). Each of the six changes is a commit of its
+own with its gain measured by sign-off's power check on a layout of its own
+(39be05a to f96e1d4, run record 013). The constraints did not change: each
+clock gate takes its clock-gating checks from the cell's Liberty in every
+mode, and `test_mode` holds every gate open in shift and capture.
 
-Sign-off prices the SRAMs' clock energy from pin probabilities (3.46 mW where
+Sign-off prices the SRAMs' clock energy from pin probabilities (3.45 mW where
 `check-peak-power`, counting each access, finds 7.21 mW). Its total is still
-above the per-access figure, so the power and drop checks are not judged too
-low; `doc/signoff.rst` gives the figures.
+above the per-access figure, but only by 1% without the pads (25.27 against
+25.01 mW), so the power and drop checks are not judged too low;
+`doc/signoff.rst` gives the figures.
 
 An interface reset drops a sample that the port has taken but history has not
 stored (specification, Resets). The channel keeps its write pointer, so its
 later samples each move up one word. The bench's `reset_if` run expects that
 loss at the last sample of channels 0 to 6 and sends the lost sample again.
 
-Three mutants of the whole draw and three of the control draw survive the
-sign-off's mutant check. The BIST mismatch (mutant 7) needs a faulty macro,
-which the sign-off's bench may not place inside the design; `make
-bist-faults-fails` shows that the project's own fault runs catch it. The
-engine clock gate's test enable matters only to scan shift, two changed
-context entries hold samples that no window reads with four taps, and two
-extra pulses fall while the engine's clock gates are off. No pin-level test
-was found for these.
+Two mutants of the whole draw and three of the control draw survive the
+sign-off's mutant check, and each needs something that no test at the pins
+can give. The BIST mismatch (mutant 7) needs a faulty macro, which the
+sign-off's bench may not place inside the design; `make bist-faults-fails`
+shows that the project's own fault runs catch it. Mutant 17 stops the clock
+of context sample 8, a sample that no window reads with four taps. Mutants
+90, 94 and 106 widen a condition (a pass start in pass 0, a first sample in a
+stall, an erasure map write outside pass 0) in cycles where the units they
+feed are not clocked or the added term is never high.
 
 ## Building and testing
 
 The test command is `bash .ci/run`. It runs the model's self-test and case
 check, the sign-off command's lock, design, bench and mutant checks, synthesis
 and the flow through global placement with its own checks, an equivalence
-proof of the placed netlist against the RTL, the early sign-off and the
-floorplan checks, and ends with `N passed, M failed`.
+proof of the placed netlist against the RTL, the early sign-off, the
+floorplan checks and the read-register proof with its failing case, and ends
+with `N passed, M failed`.
 
 | target | what it does |
 |---|---|
@@ -235,6 +287,7 @@ floorplan checks, and ends with `N passed, M failed`.
 | `make check-capture`, `make check-capture-fails` | 24 scan capture patterns on the final netlist, each flip-flop compared with its RTL register, and the same on a netlist with one flip-flop's input tied |
 | `make check-capture-timed`, `make check-capture-timed-fails` | the first capture pattern of each clock with the sign-off run's delays at the slow and fast corners (about 30 minutes), and the slow run on a netlist with one input tied |
 | `make check-capture-settling` | `scan_en` and `test_mode` against the capture edge, on the sign-off run's layout and extraction at three corners |
+| `make check-read-gates`, `make check-read-gates-fails` | a proof by k-induction, for each SRAM wrapper with the kit's model, that the gated read register equals a free-running one, and the same on two wrappers with a read condition left out |
 | `make extra-drc` | the kit's extra DRC rules on the built GDS |
 | `make lockup-paths` | shift-mode setup and hold through each lockup latch at the fast and slow corners, from a sign-off run |
 | `make excerpts` | worst paths per mode and corner, clock arrivals, supply drop, EM and trunk widths of a sign-off run, for its run record |
@@ -242,8 +295,8 @@ floorplan checks, and ends with `N passed, M failed`.
 | `make cases`, `make check-cases` | the reference model's test cases |
 
 The project needs the installed `signoff` command, the synthesis tool, the
-router, the simulator and the equivalence checker, OpenROAD-flow-scripts, and
-the IHP SG13G2 kit. `tools/README.rst` names the tools, their versions and the
+router, the simulator and the equivalence checker, OpenROAD-flow-scripts,
+SymbiYosys with Yosys for the read-register proof, and the IHP SG13G2 kit. `tools/README.rst` names the tools, their versions and the
 step each one runs. `build/` is a working folder and is never committed.
 
 ## Documents
