@@ -234,15 +234,16 @@ the chip is one level, so sign-off times it whole.
 ## Status
 
 `signoff/pending` is empty. The testbench under `tb/` and the cases under
-`tests/cases/` are locked at release 1.1's content and did not change. The
-RTL changed at release 1.2 for the first time since commit 2786393 (design
-review case S1). The reason for each change is a row of the power breakdown of
-release 1.1 (run record 012), and the plan was reviewed before the RTL
-changed (design review P1 to P9). Each of the six changes is a commit of its
-own with its gain measured by sign-off's power check on a layout of its own
-(39be05a to f96e1d4, run record 013). The constraints did not change: each
-clock gate takes its clock-gating checks from the cell's Liberty in every
-mode, and `test_mode` holds every gate open in shift and capture.
+`tests/cases/` are locked at their content of commit 0c446d2 and did not
+change. The RTL changed at release 1.2 for the first time since commit
+2786393 (design review case S1). The reason for each change is a row of the
+power breakdown of release 1.1 (run record 012), and the plan was reviewed
+before the RTL changed (design review P1 to P9). Each of the six changes is a
+commit of its own with its gain measured by sign-off's power check on a
+layout of its own (39be05a to f96e1d4, run record 013). The constraints did
+not change: each clock gate takes its clock-gating checks from the cell's
+Liberty in every mode, and `test_mode` holds every gate open in shift and
+capture.
 
 Sign-off prices the SRAMs' clock energy from pin probabilities (3.45 mW where
 `check-peak-power`, counting each access, finds 7.21 mW). Its total is still
