@@ -478,9 +478,9 @@ from the same state. Flip-flops that read a macro output are masked. On
 release 1.2's netlist no compared bit differed (Fermo-INB sign-off notes,
 section Scan capture). ``make check-capture-timed`` runs the first pattern of
 each clock with the sign-off run's delays at the slow and fast corners, and
-on release 1.1's netlist no bit differed there either; it was not run on
-release 1.2's. No pattern generator is installed, so the stuck-at fault
-coverage of the patterns is not measured.
+on the netlists of releases 1.1 and 1.2 no bit differed there either. No
+pattern generator is installed, so the stuck-at fault coverage of the
+patterns is not measured.
 
 ``test_mode`` holds every clock gate open, so a capture edge reaches all
 registers whatever the gates' enables are. The enable logic of the 63 gates

@@ -144,20 +144,24 @@ are therefore printed with the result and not judged.
 ``make check-capture-timed-fails`` ties one ring flop's input low and runs
 the slow corner.
 
-.. table:: Capture patterns with delays on the final netlist of release 1.1
+.. table:: Capture patterns with delays on the final netlists of releases 1.1 and 1.2
 
-   ====== ============= =================== ============= ===========================
-   corner own bits      other clocks' bits  netlist run   timing-check reports
-          compared      compared
-   ====== ============= =================== ============= ===========================
-   slow   7,702         16,236              30 minutes    16,088 on 5 instances
-   fast   7,702         16,236              29 minutes    612,081 on 12 instances
-   ====== ============= =================== ============= ===========================
+   ======= ====== ============= =================== ============= ===========================
+   release corner own bits      other clocks' bits  netlist run   timing-check reports
+                  compared      compared
+   ======= ====== ============= =================== ============= ===========================
+   1.1     slow   7,702         16,236              30 minutes    16,088 on 5 instances
+   1.1     fast   7,702         16,236              29 minutes    612,081 on 12 instances
+   1.2     slow   7,714         16,260              28 minutes    2,684,304 on 481 instances
+   1.2     fast   7,714         16,260              30 minutes    1,663,371 on 291 instances
+   ======= ====== ============= =================== ============= ===========================
 
 No bit differs at either corner, and 416 macro read-register bits of the core
 pattern are masked. With the ring flop tied, the slow run reads 0 where the
 RTL gives 1 and fails. The instances behind the reports were not listed in
-these runs. A separate shift with the slow delays stopped after 300 reports,
+these runs. On release 1.2's netlist the reports grew more than a
+hundredfold, on far more instances, and were not studied either; the check's
+result does not rest on them. A separate shift with the slow delays stopped after 300 reports,
 all hold checks of four SRAM macros, and at the one examined the macro's
 inputs were still unknown (``tools/README.rst``).
 

@@ -93,12 +93,36 @@ check-capture-fails`` and ``power-breakdown`` ran on run 013's layout, which
 is this one: the tied ring flip-flop failed in 3 patterns, and the breakdown
 of this run's sign-off gives the tables of record 013 to the last digit.
 
+After the release
+-----------------
+
+``make check-capture-timed`` ran on the release clone after ``make release``.
+It wrote SDF at the slow and fast corners from the sign-off run's layout and
+extraction and ran the first capture pattern of each clock with those delays,
+the two corners side by side, in 30 minutes:
+
+.. table:: Capture patterns with delays on the release netlist
+
+   ====== ========================== ============ ================================
+   corner bits compared (own, other)  netlist run  timing-check reports of models
+   ====== ========================== ============ ================================
+   slow   7,714 and 16,260            1,662 s      2,684,304 on 481 instances
+   fast   7,714 and 16,260            1,802 s      1,663,371 on 291 instances
+   ====== ========================== ============ ================================
+
+No bit differed at either corner. The timing-check reports, which only report,
+grew from release 1.1's 16,088 on 5 instances and 612,081 on 12. The run
+gives no list of them, and they were not studied, so their cause is not
+known. Its failing case was not run on this netlist.
+
 What failed or went unchecked
 -----------------------------
 
 * The enable logic of the clock gates is not observed in scan capture
   (design review P6), and no pattern generator was run.
-* ``make check-capture-timed`` was not part of the release.
+* ``make check-capture-timed`` ran after the release and passed, but its
+  models' timing-check reports rose to millions on hundreds of instances and
+  were not studied.
 * The busy-engine and BIST supply currents of the integration notes were not
   measured again.
 * The other open items of release 1.1 stand (run record 011), but for hold

@@ -56,9 +56,12 @@ Open at this release:
 - Five mutants of the sign-off's draw survive (see Status).
 - The RTL comparison rests 570 of 26,415 points on 20,000 random cycles
   instead of a proof.
-- The capture patterns with the sign-off run's delays
-  (`make check-capture-timed`) ran on release 1.1's netlist only, not on
-  release 1.2's.
+- After the release, `make check-capture-timed` ran the first capture
+  pattern of each clock on the release netlist with the sign-off run's delays
+  at the slow and fast corners: no bit differs. The models' timing checks,
+  which only report, gave 2,684,304 reports on 481 instances at the slow
+  corner and 1,663,371 on 291 at the fast one, far more than on release 1.1's
+  netlist (16,088 on 5 and 612,081 on 12). They were not studied.
 - The supply currents of the busy engine and of memory BIST in the
   integration notes are release 1.1's; they were not measured again.
 - The other open items of release 1.1 below stand, but for hold at the fast
@@ -223,7 +226,7 @@ the chip is one level, so sign-off times it whole.
 | scan chains | balanced within 5%, flushed | 4,065 and 4,065 flip-flops, no differing bit | `make check-scan` on run 014 (0f4c0d7) |
 | scan capture timing, each clock at 40 ns with one clock per capture | slack >= 0 | setup +7.044 ns (a crossing bound from `core_rst_n`), recovery +11.283 ns, hold +0.037 ns at the fast corner | run 014 sign-off (0f4c0d7), mode `capture` |
 | `scan_en` and `test_mode` settling before a capture edge | within the procedure's 20 ns | `scan_en` 5.903 ns, `test_mode` 8.414 ns at the slow corner | `make check-capture-settling` on run 014 (0f4c0d7) |
-| scan capture, one clock edge per pattern | every flip-flop takes its RTL register's value | 24 patterns, 191,792 bits compared, none differs; 3,328 macro read-register bits masked | `make check-capture` on run 014 (0f4c0d7); with delays only on release 1.1's netlist (run record 011) |
+| scan capture, one clock edge per pattern | every flip-flop takes its RTL register's value | 24 patterns, 191,792 bits compared, none differs; 3,328 macro read-register bits masked; with the slow and fast delays, one pattern per clock, 23,974 bits each, none differs | `make check-capture` on run 014 (0f4c0d7); with delays, `make check-capture-timed` on run 014 after the release |
 | gated SRAM read registers | equal to free-running ones | proved for the three wrappers by k-induction | `make check-read-gates` on 0f4c0d7 |
 | scan chain list | handed off and read back | 2 chains, every link and clock traced in the netlist and every element placed (114 of 114 read-back items) | `make handoff` on run 014 (0f4c0d7) |
 | flow's own final report | no miss that sign-off does not show | WNS 0, TNS 0, worst setup +0.75 ns | run 014 flow (0f4c0d7) |
