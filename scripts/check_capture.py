@@ -66,24 +66,28 @@ def rtl_modules(paths):
     return modules
 
 
+# declared names, instances and generate labels of a module that the RTL does not define
+NO_MODULE = (set(), {}, set())
+
+
 def in_rtl(name, modules, top):
     *scopes, leaf = name.split(".")
     module = top
     for scope in scopes:
         # a loop of generate blocks stays in its module, whose names it declares
         block = re.fullmatch(r"(\w+)\[\d+\]", scope)
-        if block and block[1] in modules.get(module, (set(), {}, set()))[2]:
+        if block and block[1] in modules.get(module, NO_MODULE)[2]:
             continue
-        module = modules.get(module, (set(), {}, set()))[1].get(scope)
+        module = modules.get(module, NO_MODULE)[1].get(scope)
         if module is None:
             return False
-    return re.match(r"\w+", leaf).group(0) in modules.get(module, (set(), {}, set()))[0]
+    return re.match(r"\w+", leaf).group(0) in modules.get(module, NO_MODULE)[0]
 
 
 def macro_pins(modules, module, macros, path=""):
     """Output pins of every macro instance below a module."""
     pins = []
-    for instance, cell in modules.get(module, (set(), {}, set()))[1].items():
+    for instance, cell in modules.get(module, NO_MODULE)[1].items():
         if cell in macros:
             pins += [f"{path}{instance}.{pin}" for pin in macros[cell]]
         else:
