@@ -1,4 +1,5 @@
-set core_period 8.474
+# the speed grade sets the core period: 8.474 ns at 118 MHz, 7.407 ns at 135 MHz
+set core_period $::env(CORE_PERIOD_NS)
 set if_period 20.0
 set ring_period 100.0
 set core_setup_uncertainty 0.25

@@ -1,5 +1,4 @@
 include = "signoff/inb_chip.limits.toml"
-design = "design.json"
 # the chip takes about an hour, so every tool gets twice its usual time
 patience = 2
 
@@ -38,6 +37,7 @@ max = 34.5
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period" }
 
 [[mode]]
 name = "shift"
@@ -46,6 +46,7 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period" }
 
 [[mode]]
 name = "capture"
