@@ -128,6 +128,209 @@ source $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# clock advance
+# The SRAM's clock-to-output takes most of the core period, so each SRAM is clocked SRAM_CLOCK_ADVANCE ns
+# before its read registers. Both clock pins move together, because in BIST the macro reads on A_BIST_CLK
+# while Liberty times A_DOUT from A_CLK alone. The BIST status registers drive pads whose 5 pF load takes
+# half the period, so they are clocked PORT_CLOCK_ADVANCE ns early, inside the port skew that sign-off allows.
+# Each group of pins gets a buffer fed from the tree net whose arrival fits best.
+proc pin_arrival {iterm} {
+  set name [string map [list "\[" "\\\[" "\]" "\\\]"] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  if {$arrival eq ""} {
+    error "no arrival at $name"
+  }
+  return $arrival
+}
+
+proc read_register_arrival {macro} {
+  set arrivals {}
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    # through any buffers that repair put on the read data
+    set pending [list [$iterm getNet]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      foreach load [net_loads $net] {
+        set inst [$load getInst]
+        if {[[$inst getMaster] isSequential]} {
+          lappend arrivals [pin_arrival [$inst findITerm CLK]]
+        } elseif {[is_buffer $inst]} {
+          lappend pending [[net_driver_of $inst] getNet]
+        }
+      }
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no read register behind [$macro getName]"
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+proc net_driver_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+# the register behind an output pad, through buffers and inverters
+proc port_register {port} {
+  set inst [[net_driver [[port_pad_pin $port c2p] getNet]] getInst]
+  while {![[$inst getMaster] isSequential]} {
+    if {![is_buffer $inst]} {
+      error "$port is not driven by a register through buffers"
+    }
+    set inst [[net_driver [[lindex [tree_inputs $inst] 0] getNet]] getInst]
+  }
+  return $inst
+}
+
+proc tree_inputs {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+# tree nets from a pin's net up to the pad, with the arrival at each net's driver
+proc tree_candidates {net max_fanout} {
+  set candidates {}
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![[[$driver getInst] getMaster] isCore] || [[[$driver getInst] getMaster] isSequential]} {
+      break
+    }
+    if {[llength [net_loads $net]] < $max_fanout} {
+      lappend candidates [list $net [pin_arrival $driver]]
+    }
+    set net [[lindex [tree_inputs [$driver getInst]] 0] getNet]
+  }
+  return $candidates
+}
+
+proc best_candidate {candidates target} {
+  set best ""
+  foreach candidate $candidates {
+    set error [expr {abs([lindex $candidate 1] - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $candidate
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    error "no tree net with room for one more load"
+  }
+  return $best
+}
+
+proc feed_buffer {buffer net} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  set driver [net_driver $net]
+  $buffer setLocation {*}[lrange [$driver getAvgXY] 1 2]
+  $buffer setPlacementStatus PLACED
+}
+
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set buffer_delay 0.15
+set groups {}
+foreach entry $::sram_clock_pins {
+  set inst [$block findInst [lindex $entry 0]]
+  set pins [list [$inst findITerm A_CLK] [$inst findITerm A_BIST_CLK]]
+  lappend groups [list [$inst getName] $pins [expr {[read_register_arrival $inst] - $::env(SRAM_CLOCK_ADVANCE)}]]
+}
+foreach port $::env(EARLY_CLOCK_PORTS) {
+  set register [port_register $port]
+  set pin [$register findITerm CLK]
+  lappend groups [list [$register getName] [list $pin] [expr {[pin_arrival $pin] - $::env(PORT_CLOCK_ADVANCE)}]]
+}
+
+set moves {}
+foreach group $groups {
+  lassign $group name pins target
+  set candidates [tree_candidates [[lindex $pins 0] getNet] $max_fanout]
+  set source [lindex [best_candidate $candidates [expr {$target - $buffer_delay}]] 0]
+  set buffer_name "clock_advance_[string map {. _ [ _ ] _ $ _} $name]"
+  set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+  set output [odb::dbNet_create $block "${buffer_name}_net"]
+  $output setSigType CLOCK
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $output
+  }
+  [$buffer findITerm X] connect $output
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  feed_buffer $buffer $source
+  lappend moves [list $name $pins $target $buffer $candidates]
+}
+estimate_parasitics -placement
+
+# one more choice of source net, with the buffer's and wire's delay as measured
+foreach move $moves {
+  lassign $move name pins target buffer candidates
+  set measured [expr {[pin_arrival [lindex $pins 0]] - [pin_arrival [net_driver [[$buffer findITerm A] getNet]]]}]
+  set source [lindex [best_candidate $candidates [expr {$target - $measured}]] 0]
+  if {$source ne [[$buffer findITerm A] getNet]} {
+    feed_buffer $buffer $source
+  }
+}
+estimate_parasitics -placement
+foreach move $moves {
+  lassign $move name pins target buffer
+  puts [format "clock: %s at %.3f ns from %s, target %.3f ns" $name [pin_arrival [lindex $pins 0]] \
+    [[[$buffer findITerm A] getNet] getName] $target]
+}
+
+# SRAM inputs with soft edges
+# A weak driver can leave a macro input near its 0.595 ns slew limit, where repair finds no stronger cell of
+# its kind. Such a pin gets a buffer of its own beside it.
+set soft_edge 0.45
+set input_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set softened 0
+foreach entry $::sram_clock_pins {
+  set inst [$block findInst [lindex $entry 0]]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[net_driver $net] eq ""} {
+      continue
+    }
+    set name [string map [list "\[" "\\\[" "\]" "\\\]"] "[$inst getName]/[$mterm getName]"]
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew < $soft_edge} {
+      continue
+    }
+    set buffer_name "macro_input_[incr softened]"
+    set buffer [odb::dbInst_create $block $input_buffer_master $buffer_name]
+    set output [odb::dbNet_create $block "${buffer_name}_net"]
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    $buffer setLocation {*}[lrange [$iterm getAvgXY] 1 2]
+    $buffer setPlacementStatus PLACED
+    puts [format "sram inputs: %s at %.3f ns slew gets %s" [$inst getName]/[$mterm getName] $slew $buffer_name]
+  }
+}
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

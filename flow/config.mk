@@ -34,7 +34,8 @@ export DONT_BUFFER_PORTS = 1
 
 # floorplan
 export UTILIZATION = 52
-export CELL_AREA_GROWTH = 1.23
+# standard-cell area of the last routed layout, which sizes the core for the finished layout
+export FINAL_CELL_AREA = 916300
 export MACRO_EDGE_MARGIN = 50
 export MACRO_CHANNEL = 200
 export MACRO_STACK_GAP = 10
@@ -80,6 +81,9 @@ export CTS_CLUSTER_SIZE = 8
 export PRE_CTS_TCL = flow/clock_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/clock_finish.tcl
+export SRAM_CLOCK_ADVANCE = 0.5
+export EARLY_CLOCK_PORTS = bist_done bist_fail
+export PORT_CLOCK_ADVANCE = 0.4
 export LAYOUT_SDC = $(SDC_FILE)
 
 # repair
@@ -91,5 +95,5 @@ export SLEW_MARGIN = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = flow/route_layers.tcl
-export POST_DETAIL_ROUTE_TCL = flow/trunk_width.tcl
+export POST_DETAIL_ROUTE_TCL = flow/route_finish.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -16,9 +16,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The core is sized for the finished layout. Scan flops, clock trees, port buffers and repair grow the
-# synthesized cell area by CELL_AREA_GROWTH, measured on the last routed run.
-set final_cell_area [expr {$cell_area * $::env(CELL_AREA_GROWTH)}]
+# The core is sized for the finished layout, whose scan flops, clock trees, port buffers and repair add to
+# the synthesized cells. FINAL_CELL_AREA is the cell area of the last routed layout.
+set final_cell_area $::env(FINAL_CELL_AREA)
 set site_width 0.48
 set row_height 3.78
 set core_side [snap_up [expr {sqrt(($final_cell_area + $macro_area) / ($::env(UTILIZATION) / 100.0))}] $site_width]
@@ -33,5 +33,5 @@ set die_side [snap_up [expr {$core_side + 2.0 * max($core_x, $core_y)}] $site_wi
 set ::env(DIE_AREA) "0 0 $die_side $die_side"
 set ::env(CORE_AREA) "$core_x $core_y [expr {$core_x + $core_side}] [expr {$core_y + $core_side}]"
 
-puts [format "floorplan: cells %.0f um2 synthesized, %.0f um2 grown by %s, macros %.0f um2, core side %.2f um at %s%%, ring %.1f um, die side %.2f um, pad rows %.1f um in" \
-  $cell_area $final_cell_area $::env(CELL_AREA_GROWTH) $macro_area $core_side $::env(UTILIZATION) $ring_width $die_side $pad_offset]
+puts [format "floorplan: cells %.0f um2 synthesized, %.0f um2 in the finished layout, macros %.0f um2, core side %.2f um at %s%%, ring %.1f um, die side %.2f um, pad rows %.1f um in" \
+  $cell_area $final_cell_area $macro_area $core_side $::env(UTILIZATION) $ring_width $die_side $pad_offset]

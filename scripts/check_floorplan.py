@@ -7,6 +7,7 @@ import sys
 from collections import defaultdict
 
 UTILIZATION = float(os.environ.get("FLOORPLAN_CHECK_UTILIZATION", "52"))
+UTILIZATION_TOLERANCE = 0.5
 ORIENTATIONS = {"N", "FS"}
 PIN_HALO = 10.0
 HALO = 40.0
@@ -95,6 +96,7 @@ def box(component, sizes):
 
 def main():
     def_path, config_path, netlist_path = sys.argv[1:4]
+    final = "--final" in sys.argv[4:]
     flow = settings(config_path)
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
@@ -125,13 +127,21 @@ def main():
     macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in macros.values())
     cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells.values())
     synthesized = synthesized_cell_area(netlist_path, sizes)
-    planned_side = math.sqrt((synthesized * float(flow.get("CELL_AREA_GROWTH", "0")) + macro_area) / (UTILIZATION / 100.0))
+    if "FINAL_CELL_AREA" not in flow:
+        fail("the flow settings have no FINAL_CELL_AREA")
+        finished = synthesized
+    else:
+        finished = float(flow["FINAL_CELL_AREA"])
+    planned_side = math.sqrt((finished + macro_area) / (UTILIZATION / 100.0))
+    print(f"cells {synthesized:.0f} um2 synthesized, {finished:.0f} um2 in the finished layout by the flow settings")
     if abs(core_width - planned_side) > 1.0 or abs(core_height - planned_side) > 3.78 + 1.0:
         fail(f"core {core_width:.2f} x {core_height:.2f} um is not the square of {planned_side:.2f} um for {UTILIZATION:g}%")
     utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
-    print(f"utilization {utilization:.1f}% now ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros), core sized for {UTILIZATION:g}%")
-    if utilization > UTILIZATION + 1.0:
-        fail(f"placed utilization {utilization:.1f}% is over the {UTILIZATION:g}% the core was sized for")
+    print(f"utilization {utilization:.2f}% now ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros), core sized for {UTILIZATION:g}%")
+    if utilization > UTILIZATION + UTILIZATION_TOLERANCE:
+        fail(f"utilization {utilization:.2f}% is over the {UTILIZATION:g}% the core was sized for")
+    if final and abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        fail(f"final utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE} points of {UTILIZATION:g}%")
 
     # macros: count, orientation, pins to the logic, halos, keep-outs, grid
     if len(macros) != 12:
