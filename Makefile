@@ -1,9 +1,28 @@
 include tools/tools.mk
 
 BUILD ?= build
-DESIGN_JSON ?= design.json
 THREADS ?= 4
 PYTHON ?= python3
+
+# Speed grades, each with its core period, design file, sign-off configuration and run. The layout is built
+# once at the faster grade's clock and signed off at both. The constraints take the core period from
+# CORE_PERIOD_NS, and checks that depend on it run for GRADE.
+GRADES = 118 135
+GRADE ?= 118
+LAYOUT_GRADE = 135
+PERIOD_118 = 8.474
+PERIOD_135 = 7.407
+DESIGN_JSON_118 = design.json
+DESIGN_JSON_135 = design_135.json
+SIGNOFF_CONFIG_118 = signoff/inb_chip.toml
+SIGNOFF_CONFIG_135 = signoff/inb_chip_135.toml
+SIGNOFF_RUN_118 = $(BUILD)/signoff/full
+SIGNOFF_RUN_135 = $(BUILD)/signoff/full_135
+export CORE_PERIOD_NS = $(PERIOD_$(GRADE))
+DESIGN_JSON = $(DESIGN_JSON_$(GRADE))
+SIGNOFF_RUN = $(SIGNOFF_RUN_$(GRADE))
+GRADE_SUFFIX = $(if $(filter $(GRADE),118),,_$(GRADE))
+LAYOUT_PERIOD = CORE_PERIOD_NS=$(PERIOD_$(LAYOUT_GRADE))
 
 SYNTH_DIR = $(BUILD)/synth
 FLOW_DIR = $(BUILD)/flow
@@ -31,7 +50,7 @@ FLOW_THREADS = 8
 # a saved stage is reused until the netlist changes, because the flow takes the netlist as always new
 FLOW_KEEP = $(if $(shell test -f $(FLOW_RESULTS)/1_2_yosys.v && test ! $(NETLIST) -nt $(FLOW_RESULTS)/1_2_yosys.v && echo keep), \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc)
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk $(FLOW_KEEP) \
+FLOW = $(LAYOUT_PERIOD) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk $(FLOW_KEEP) \
   WORK_HOME=$(FLOW_DIR) SYNTH_NETLIST=$(NETLIST) OPENROAD_EXE=$(ROUTER) NUM_CORES=$(FLOW_THREADS) BONDPAD_LEF=$(BONDPAD_LEF)
 STAGE_DEFS = 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_3_place_gp
 PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.def
@@ -46,14 +65,14 @@ $(BONDPAD_LEF): $(PLATFORM_DIR)/lef/bondpad_70x70.lef
 	  || (echo "bond pad pin of $< is not one TopMetal2 shape in $@.new"; false)
 	mv $@.new $@
 
-.PHONY: synth cells floorplan check-grid place cts route gds handoff supply-sources picture early check-floorplan check-floorplan-fails clean-flow
+.PHONY: synth cells floorplan check-grid place cts route final gds handoff supply-sources picture early check-floorplan check-floorplan-fails clean-flow
 
 synth: $(NETLIST)
 
 $(NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl $(DESIGN_JSON)
 	rm -rf $(SYNTH_STAGES)
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIZE) $@ constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; false)
+	$(LAYOUT_PERIOD) $(SYNTHESIZE) $@ constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; false)
 	tail -5 $(SYNTH_DIR)/synth.log
 
 cells: $(NETLIST)
@@ -82,6 +101,10 @@ cts: $(NETLIST) $(BONDPAD_LEF)
 route: $(NETLIST) $(BONDPAD_LEF)
 	$(FLOW) $(FLOW_RESULTS)/5_route.odb
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_route.def
+
+# the final database and DEF, without the stream
+final: $(NETLIST) $(BONDPAD_LEF)
+	$(FLOW) $(FLOW_RESULTS)/6_final.def
 
 # the flow's stream, with pins on drawing layers, then the kit's seal ring, own fill tiles and the kit's metal fill
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
@@ -207,7 +230,7 @@ $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 	STAGE_DB=$< STAGE_DEF=$@ $(ROUTER) -exit -no_init -threads $(FLOW_THREADS) flow/write_def.tcl > $@.log 2>&1 || (tail $@.log; false)
 
 early:
-	signoff run signoff/inb_chip.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG_$(LAYOUT_GRADE)) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) flow/config.mk $(NETLIST)
@@ -216,6 +239,16 @@ check-floorplan:
 check-floorplan-fails:
 	test -f $(PLACED_DEF) || (echo "no placed layout: $(PLACED_DEF)"; false)
 	! FLOORPLAN_CHECK_UTILIZATION=60 $(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) flow/config.mk $(NETLIST)
+
+# the finished layout's utilization, within half a point of the target
+.PHONY: check-floorplan-final check-floorplan-final-fails
+check-floorplan-final: $(FINAL_DEF)
+	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF) flow/config.mk $(NETLIST) --final
+
+# the placed layout, before clock trees and repair, lies outside the tolerance and must fail as a finished one
+check-floorplan-final-fails:
+	test -f $(PLACED_DEF) || (echo "no placed layout: $(PLACED_DEF)"; false)
+	! $(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) flow/config.mk $(NETLIST) --final
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -379,7 +412,6 @@ FINAL_NETLIST = $(CHECKS_DIR)/final_netlist.v
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 FINAL_GDS = $(CHIP_GDS)
 KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
-SIGNOFF_RUN = $(BUILD)/signoff/full
 FLOW_LOGS = $(wildcard $(FLOW_DIR)/logs/ihp-sg13g2/inb_chip/base/3_*.log)
 
 .PHONY: check-scan check-scan-fails check-capture check-capture-fails check-xprop check-xprop-fails check-em check-em-fails \
@@ -487,12 +519,12 @@ POWER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR
   $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
 BIST_NETLIST = $(PYTHON) scripts/check_bist_netlist.py $(FINAL_NETLIST) --simulate '$(SIMULATE)' \
-  --flop-models $(CHECK_CELL_MODELS) $(addprefix --model ,$(CHECK_MODELS))
+  --flop-models $(CHECK_CELL_MODELS) $(addprefix --model ,$(CHECK_MODELS)) --period-ns $(CORE_PERIOD_NS)
 
 check-bist-netlist: $(FINAL_NETLIST)
 	$(BIST_NETLIST) $(addprefix --fault ,$(BIST_FAULTS)) \
 	  --router '$(ROUTER) -exit -no_init -threads $(THREADS)' --database $(FINAL_DB) \
-	  --spef $(FLOW_RESULTS)/6_final.spef $(addprefix --lib ,$(POWER_LIBS)) --out $(CHECKS_DIR)/bist
+	  --spef $(FLOW_RESULTS)/6_final.spef $(addprefix --lib ,$(POWER_LIBS)) --out $(CHECKS_DIR)/bist$(GRADE_SUFFIX)
 
 check-bist-faults: $(FINAL_NETLIST)
 	$(BIST_NETLIST) --faults-only $(addprefix --fault ,$(BIST_FAULTS)) --out $(CHECKS_DIR)/bist_faults
@@ -507,12 +539,12 @@ check-bist-netlist-fails: $(FINAL_NETLIST)
 	  --tie '\u_core.u_hist_3.u_mem:A_BIST_WEN=1'"'"'b0' --out $(CHECKS_DIR)/bist_tied
 
 # peak workload at the slow corner, with the SRAMs priced per access, against the drop and EM of the sign-off run
-PEAK_DIR = $(CHECKS_DIR)/peak
+PEAK_DIR = $(CHECKS_DIR)/peak$(GRADE_SUFFIX)
 PEAK_POWER = $(PYTHON) scripts/check_peak_power.py $(FINAL_NETLIST) --simulate '$(SIMULATE)' \
   --flop-models $(CHECK_CELL_MODELS) $(addprefix --model ,$(CHECK_MODELS)) \
   --router '$(ROUTER) -exit -no_init -threads $(THREADS)' --database $(FINAL_DB) \
   --spef $(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef $(addprefix --lib ,$(SLOW_CELL_LIB) $(SLOW_IO_LIB) $(SLOW_MACRO_LIBS)) \
-  --report $(SIGNOFF_RUN)/report.json --em-log $(PEAK_DIR)/em.log
+  --report $(SIGNOFF_RUN)/report.json --em-log $(PEAK_DIR)/em.log --period-ns $(CORE_PERIOD_NS)
 
 # only the table of check-em is read, so its verdict is ignored here; a log without the table fails the peak check
 $(PEAK_DIR)/em.log: $(SIGNOFF_RUN)/report.json
@@ -620,7 +652,7 @@ check-read-gates-fails:
 	$(call READ_GATES_REFUTE,no_write,256x32)
 
 OWN_CHECKS = check-scan check-capture check-xprop check-em check-tm2 check-trunk check-top-layer check-bist-netlist check-peak-power \
-  check-capture-settling check-read-gates
+  check-capture-settling check-read-gates check-floorplan-final
 
 .PHONY: signoff
 
@@ -633,10 +665,20 @@ FAILED_STEPS = $(BUILD)/failed_$@
 RUN_STEPS = for step in $(1); do $(MAKE) --no-print-directory $$step $(2) || echo $$step >> $(FAILED_STEPS); done
 REPORT_STEPS = if [ -s $(FAILED_STEPS) ]; then echo "make $@: failed:" $$(cat $(FAILED_STEPS)); false; fi
 
+# the two grades' sign-off runs go side by side, each with its own log, and the checks that depend on the
+# core period run for each grade
+GRADE_CHECKS = check-bist-netlist check-peak-power
+
 signoff: gds
 	@rm -f $(FAILED_STEPS)
-	@signoff run signoff/inb_chip.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN) || echo signoff >> $(FAILED_STEPS)
-	@$(call RUN_STEPS,$(OWN_CHECKS))
+	@mkdir -p $(BUILD)/signoff
+	@signoff run $(SIGNOFF_CONFIG_118) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN_118) > $(SIGNOFF_RUN_118).log 2>&1 \
+	  || echo signoff-118 >> $(FAILED_STEPS) & \
+	signoff run $(SIGNOFF_CONFIG_135) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN_135) > $(SIGNOFF_RUN_135).log 2>&1 \
+	  || echo signoff-135 >> $(FAILED_STEPS) & \
+	wait; cat $(SIGNOFF_RUN_118).log $(SIGNOFF_RUN_135).log
+	@$(call RUN_STEPS,$(OWN_CHECKS),GRADE=118)
+	@$(call RUN_STEPS,$(GRADE_CHECKS),GRADE=135)
 	@$(REPORT_STEPS)
 
 # a release: sign-off under the release bars with every own check, then the hand-off views read back, the
@@ -688,7 +730,7 @@ equivalence-fails:
 .PHONY: place-checks place-checks-fails
 
 PLACE_CHECKS_DIR = $(BUILD)/place_checks
-PLACE_CHECK = CHECK_LIBS="$(SLOW_CELL_LIB) $(SLOW_IO_LIB) $(SLOW_MACRO_LIBS)" CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb \
+PLACE_CHECK = $(LAYOUT_PERIOD) CHECK_LIBS="$(SLOW_CELL_LIB) $(SLOW_IO_LIB) $(SLOW_MACRO_LIBS)" CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb \
   $(ROUTER) -exit -no_init -threads $(THREADS) flow/check_placed.tcl
 PLACE_CASES = tests/cases/place
 
