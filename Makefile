@@ -125,6 +125,8 @@ HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_SIGNOFF = $(BUILD)/signoff/full
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift bist capture
+# the 135 MHz grade's functional and BIST constraints, beside the 118 MHz grade's
+HANDOFF_GRADE_MODES = func_135 bist_135
 SIGNOFF_CORNER_slow = slow_1p08V_125C
 SIGNOFF_CORNER_typ = typ_1p20V_25C
 SIGNOFF_CORNER_fast = fast_1p32V_m40C
@@ -139,7 +141,7 @@ HANDOFF_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLA
 SIGNOFF_SESSION = SESSION_LIBS="$(HANDOFF_LIBS_$(1))" SESSION_CORNER=$(SIGNOFF_CORNER_$(1)) SESSION_SIGNOFF=$(2) \
   SESSION_SDC=$(3) openroad -exit -no_init -threads $(THREADS)
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/inb_chip,.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _chains.txt)
+  $(foreach mode,$(HANDOFF_MODES) $(HANDOFF_GRADE_MODES),_$(mode).sdc) _chains.txt)
 HANDOFF = HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SDC=constraints/func.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
   $(ROUTER) -exit -no_init -threads $(THREADS) flow/handoff.tcl
 
@@ -173,11 +175,16 @@ $(HANDOFF_DIR)/inb_chip_%.lib: $(HANDOFF_DIR)/inb_chip_%.spef $(FLOW_RESULTS)/6_
 
 $(HANDOFF_DIR)/inb_chip_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) scripts/inline_sdc.tcl
 	mkdir -p $(HANDOFF_DIR)
-	tclsh scripts/inline_sdc.tcl $< $@
+	CORE_PERIOD_NS=$(PERIOD_118) tclsh scripts/inline_sdc.tcl $< $@
+
+$(HANDOFF_DIR)/inb_chip_%_135.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) scripts/inline_sdc.tcl
+	mkdir -p $(HANDOFF_DIR)
+	CORE_PERIOD_NS=$(PERIOD_135) tclsh scripts/inline_sdc.tcl $< $@
 
 # each view read back once, by the tools of chip integration, against the final DEF and the sign-off run
 HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --def $(FINAL_DEF) --signoff $(HANDOFF_SIGNOFF) --tech-lef $(TECH_LEF) \
-  --klayout-python $(KLAYOUT_PYTHON) $(addprefix --mode ,$(HANDOFF_MODES)) $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(SIGNOFF_CORNER_$(corner)) '$(HANDOFF_LIBS_$(corner))')
+  --klayout-python $(KLAYOUT_PYTHON) $(addprefix --mode ,$(HANDOFF_MODES) $(HANDOFF_GRADE_MODES)) \
+  $(foreach mode,func bist,--core-period $(mode)=$(PERIOD_118) --core-period $(mode)_135=$(PERIOD_135)) $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(SIGNOFF_CORNER_$(corner)) '$(HANDOFF_LIBS_$(corner))')
 
 check-handoff:
 	$(HANDOFF_CHECK) --views $(HANDOFF_DIR) --out $(HANDOFF_DIR)/check
@@ -688,6 +695,7 @@ release:
 	@rm -f $(FAILED_STEPS)
 	@$(call RUN_STEPS,signoff,SIGNOFF_FLAGS=--release)
 	@$(call RUN_STEPS,handoff excerpts lockup-paths)
+	@$(call RUN_STEPS,excerpts,GRADE=135)
 	@$(REPORT_STEPS)
 
 # the kit's extra DRC rules, which sign-off leaves out at this size, on the GDS that make gds wrote, in a folder of their own
@@ -779,7 +787,7 @@ lockup-paths:
 EXCERPT_LAYOUT ?= $(FLOW_RESULTS)
 EXCERPT_SIGNOFF ?= $(SIGNOFF_RUN)
 EXCERPT_DIR = $(BUILD)/excerpts
-EXCERPT_OUT ?= $(EXCERPT_DIR)/paths-and-clocks.txt
+EXCERPT_OUT ?= $(EXCERPT_DIR)/paths-and-clocks$(GRADE_SUFFIX).txt
 EXCERPT_RUN ?= the layout in $(EXCERPT_LAYOUT)
 EXCERPT_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 EXCERPT_DEF = $(EXCERPT_LAYOUT)/6_final.def

@@ -330,6 +330,9 @@ def check_modes(arguments, board, libs):
         warnings = [line for line in text.splitlines() if line.startswith(('Warning', 'Error'))]
         periods = dict(re.findall(r'^period (\S+) (\S+)$', text, re.M))
         sourced = re.findall(r'^\s*source\s', open(os.path.join(arguments.views, 'inb_chip_%s.sdc' % mode)).read(), re.M)
+        core = arguments.core_period.get(mode)
+        if core is not None and abs(float(periods.get('core_clk', 0.0)) - core) > 0.0005:
+            warnings.append('Error: core_clk period %s ns, the grade has %.3f ns' % (periods.get('core_clk'), core))
         judge(not warnings and len(periods) == 3 and not sourced, 'sdc', mode,
               'clocks %s, %d warnings, %d source lines%s'
               % (', '.join('%s %.3f ns' % (clock, float(period)) for clock, period in sorted(periods.items())),
@@ -574,9 +577,12 @@ def main():
     parser.add_argument('--klayout-python', required=True)
     parser.add_argument('--corner', nargs=3, action='append', required=True, metavar=('NAME', 'SIGNOFF', 'LIBS'))
     parser.add_argument('--mode', action='append', required=True)
+    parser.add_argument('--core-period', action='append', default=[], metavar='MODE=NS',
+                        help="core_clk period that a mode's SDC must give")
     parser.add_argument('--only', action='append', choices=['gds', 'lef', 'netlist', 'liberty', 'sdc', 'chains'])
     parser.add_argument('--out', required=True)
     arguments = parser.parse_args()
+    arguments.core_period = {mode: float(period) for mode, period in (item.split('=') for item in arguments.core_period)}
     parts = arguments.only or ['gds', 'lef', 'netlist', 'liberty', 'sdc', 'chains']
     os.makedirs(arguments.out, exist_ok=True)
 

@@ -5,6 +5,12 @@ proc inline {path channel} {
     if {[regexp {^\s*source\s+(\S+)\s*$} $line -> sourced]} {
       puts $channel "# $sourced"
       inline $sourced $channel
+    } elseif {[regexp {\$::env\((\w+)\)} $line -> name]} {
+      # the hand-off reads alone, so a value from the environment is written in
+      if {![info exists ::env($name)]} {
+        error "$path needs $name in the environment"
+      }
+      puts $channel [string map [list "\$::env($name)" $::env($name)] $line]
     } else {
       puts $channel $line
     }
