@@ -187,8 +187,9 @@ lines.append("")
 lines += ["Clock arrivals", "",
           "Arrival of each clock's rising edge at the clock pins of its registers, latches and SRAMs, in one timing",
           "session per corner on the final DEF with the sign-off run's parasitics (parasitics/CORNER.spef), the",
-          "functional constraints and no derates. Skew is the latest arrival less the earliest.", ""]
-lines.append(f"{'clock':<9} {'corner':<16} {'pins':>5} {'min ns':>7} {'max ns':>7} {'skew ns':>8}  earliest, latest")
+          "functional constraints and no derates. Skew is the latest arrival less the earliest. The SRAMs' clock",
+          "pins are shown apart from the registers and latches, since the clock script clocks them early.", ""]
+lines.append(f"{'clock':<9} {'pins of':<10} {'corner':<16} {'pins':>5} {'min ns':>7} {'max ns':>7} {'skew ns':>8}  earliest, latest")
 clocks = [match[1] for match in (re.fullmatch(r"period_(\w+)_ns", name) for name in figures) if match]
 if not clocks:
     fail("report.json has no period_CLOCK_ns figure")
@@ -212,9 +213,13 @@ for clock in clocks:
                 fail(f"{sessions[corner]}: line not read: {row}")
         if not sinks:
             fail(f"{sessions[corner]} has no clock pin of {clock}")
-        early, late = min(sinks), max(sinks)
-        lines.append(f"{clock:<9} {corner:<16} {len(sinks):5} {early[0]:7.3f} {late[0]:7.3f} {late[0] - early[0]:8.3f}"
-                     f"  {early[1]}, {late[1]}")
+        srams = [sink for sink in sinks if sink[1].endswith(".u_mem/A_CLK")]
+        for kind, group in (("registers", [sink for sink in sinks if sink not in srams]), ("SRAMs", srams)):
+            if not group:
+                continue
+            early, late = min(group), max(group)
+            lines.append(f"{clock:<9} {kind:<10} {corner:<16} {len(group):5} {early[0]:7.3f} {late[0]:7.3f}"
+                         f" {late[0] - early[0]:8.3f}  {early[1]}, {late[1]}")
 unclocked = {row for corner in corners for row in read(sessions[corner]).splitlines() if row.startswith("unclocked")}
 lines += ["", f"Clock pins that no clock reaches in the functional mode: {len(unclocked)}.",
           f"Sign-off's own figures for comparison (report.json): clock_latency_ns {figure('clock_latency_ns'):.3f},"
