@@ -409,7 +409,7 @@ Clocks
 
 The clocks are mutually asynchronous. In scan shift mode each is driven from
 its own pin at 25 MHz, and the tester pulses all three from one timing edge,
-so shift mode times them as one synchronous set. Memory BIST runs on ``core_clk`` at 118 MHz.
+so shift mode times them as one synchronous set. Memory BIST runs on ``core_clk`` at the grade's rate.
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``inb_clock_gate``, forced on by
 ``test_mode``. Two gate the engine's units. Sixty-one more gate register banks
 that load rarely: the core's configuration copy, the block's channel
@@ -419,6 +419,42 @@ FIFOs. Each enable is the bank's own load condition, built from registers of
 the gate's own clock, so a gated bank holds exactly what it held behind a hold
 multiplexer. The core clock trunk from its pad to the first branch is
 routed at twice minimum width.
+
+Speed grades
+~~~~~~~~~~~~
+
+The chip is built once and signed off at two speed grades, which differ only
+in the period of ``core_clk`` in the functional and BIST modes. Uncertainties,
+derates, port budgets and the other clocks are the same at both.
+
+.. table:: Speed grades
+
+   ===== ============ ============================= ==============================
+   grade ``core_clk`` sign-off configuration        cycles of a 12.8 us block set
+   ===== ============ ============================= ==============================
+   118   8.474 ns     ``signoff/inb_chip.toml``     1,510
+   135   7.407 ns     ``signoff/inb_chip_135.toml`` 1,728
+   ===== ============ ============================= ==============================
+
+A block takes the same 1,124 cycles at either grade, so the faster grade only
+adds headroom. The bounds that the constraints write in core periods follow
+the grade:
+
+.. table:: Bounds in core periods
+
+   ======================================= ======== ======== =====================================================
+   bound                                   118      135      reason
+   ======================================= ======== ======== =====================================================
+   interface or ring to core, data path    8.474 ns 7.407 ns a Gray pointer, toggle or held word settles before the
+                                                             core's second synchronizer stage samples it
+   core to interface or ring, data path    8.474 ns 7.407 ns a Gray read pointer changes at most once a core
+                                                             period, so one bit at a time is in flight
+   ``bist_mode`` and ``core_rst_n`` pins   8.474 ns 7.407 ns the first synchronizer stage sees one edge a period
+   ``scan_en`` in layout                   8.474 ns 7.407 ns shift paths are repaired at the functional period
+   ======================================= ======== ======== =====================================================
+
+Each bound is one core period at its grade, so a bound met at 135 MHz holds
+at 118 MHz. The reset length below covers both grades.
 
 Crossings
 ---------
@@ -484,7 +520,7 @@ fills that many samples later. A sender that sends the lost samples again keeps
 the channel's blocks aligned.
 
 Every reset's minimum length is 1.0 us (10 ``ring_clk``, 50 ``if_clk`` and 118
-``core_clk`` cycles). That covers two synchronizer delays of the slowest clock
+``core_clk`` cycles, 135 at the 135 MHz grade). That covers two synchronizer delays of the slowest clock
 in each direction of every unit's handshake, plus a margin of a factor of two.
 
 Memory BIST
