@@ -6,6 +6,7 @@
     "rtl/inb_reset_sync.sv",
     "rtl/inb_xreset.sv",
     "rtl/inb_clock_gate.sv",
+    "rtl/inb_sram_read.sv",
     "rtl/inb_sram_512x32.sv",
     "rtl/inb_sram_256x32.sv",
     "rtl/inb_sram_64x64.sv",

@@ -19,8 +19,6 @@ module inb_sram_64x64 (
 
   logic macro_men;
   logic [63:0] macro_dout;
-  logic macro_read;
-  logic read_clk;
 
   assign macro_men = men && !func_off;
 
@@ -44,24 +42,17 @@ module inb_sram_64x64 (
     .A_BIST_BM   ({64{1'b1}})
   );
 
-  // read register beside the pins
-  // The macro output changes only after an edge with its enable and read
-  // enable both set, so the register is clocked in the cycle after such an
-  // edge and holds the same word as a free-running one would.
-  always_ff @(posedge clk) begin
-    macro_read <= bist_en ? (bist_men && bist_ren) : (macro_men && ren);
-  end
-
-  inb_clock_gate u_read_gate (
-    .clk       (clk),
-    .en        (macro_read),
-    .test_mode (test_mode),
-    .gclk      (read_clk)
+  inb_sram_read #(.WIDTH(64)) u_read (
+    .clk        (clk),
+    .test_mode  (test_mode),
+    .macro_men  (macro_men),
+    .ren        (ren),
+    .bist_en    (bist_en),
+    .bist_men   (bist_men),
+    .bist_ren   (bist_ren),
+    .macro_dout (macro_dout),
+    .dout       (dout)
   );
-
-  always_ff @(posedge read_clk) begin
-    dout <= macro_dout;
-  end
 
   // datasheet rule: both enables low in the cycle before and after every
   // edge of A_BIST_EN
