@@ -600,8 +600,8 @@ check-read-gates:
 	done; \
 	exit $$result
 
-# a copy of the 64x64 wrapper without the BIST read in macro_read, and one of the 256x32 wrapper that leaves
-# out reads with a write, must each give a counterexample
+# a read module without the BIST read under the 64x64 wrapper, and a 256x32 wrapper that hides reads with a
+# write from its read module, must each give a counterexample
 READ_GATES_BAD = $(READ_GATES_DIR)/bad
 READ_GATES_REFUTE = ! READ_GATE_RTL=$(abspath $(READ_GATES_BAD))/$(1) $(READ_GATES_PROVE) -d $(READ_GATES_BAD)/$(1)/proof \
   tests/formal/read_gates.sby sram_$(2) > $(READ_GATES_BAD)/$(1).log 2>&1 && grep "returned FAIL for basecase" $(READ_GATES_BAD)/$(1).log \
@@ -609,13 +609,13 @@ READ_GATES_REFUTE = ! READ_GATE_RTL=$(abspath $(READ_GATES_BAD))/$(1) $(READ_GAT
 
 check-read-gates-fails:
 	rm -rf $(READ_GATES_BAD) && mkdir -p $(READ_GATES_BAD)/no_bist $(READ_GATES_BAD)/no_write
-	cp rtl/inb_clock_gate.sv $(READ_GATES_BAD)/no_bist/
-	cp rtl/inb_clock_gate.sv $(READ_GATES_BAD)/no_write/
-	sed 's/bist_en ? (bist_men && bist_ren) : (macro_men && ren)/macro_men \&\& ren/' rtl/inb_sram_64x64.sv \
-	  > $(READ_GATES_BAD)/no_bist/inb_sram_64x64.sv
-	grep -q "macro_read <= macro_men && ren;" $(READ_GATES_BAD)/no_bist/inb_sram_64x64.sv
-	sed 's/(macro_men && ren)/(macro_men \&\& ren \&\& !wen)/' rtl/inb_sram_256x32.sv > $(READ_GATES_BAD)/no_write/inb_sram_256x32.sv
-	grep -q "(macro_men && ren && !wen);" $(READ_GATES_BAD)/no_write/inb_sram_256x32.sv
+	cp rtl/inb_clock_gate.sv rtl/inb_sram_64x64.sv $(READ_GATES_BAD)/no_bist/
+	cp rtl/inb_clock_gate.sv rtl/inb_sram_read.sv $(READ_GATES_BAD)/no_write/
+	sed 's/bist_en ? (bist_men && bist_ren) : (macro_men && ren)/macro_men \&\& ren/' rtl/inb_sram_read.sv \
+	  > $(READ_GATES_BAD)/no_bist/inb_sram_read.sv
+	grep -q "macro_read <= macro_men && ren;" $(READ_GATES_BAD)/no_bist/inb_sram_read.sv
+	sed 's/\.ren  *(ren)/.ren (ren \&\& !wen)/' rtl/inb_sram_256x32.sv > $(READ_GATES_BAD)/no_write/inb_sram_256x32.sv
+	grep -q ".ren (ren && !wen)" $(READ_GATES_BAD)/no_write/inb_sram_256x32.sv
 	$(call READ_GATES_REFUTE,no_bist,64x64)
 	$(call READ_GATES_REFUTE,no_write,256x32)
 
