@@ -216,9 +216,10 @@ gate cell is a behavioural stand-in with the kit cell's function (a latch open
 while the clock is low, then an AND), because the kit's model holds a
 primitive that the proof's reader cannot take. The wrapper's own assertion on
 the BIST enable edges is left out, which leaves the inputs wider, not
-narrower. ``make check-read-gates-fails`` runs the proof on a copy of the
-64x64 wrapper without the BIST read and on a copy of the 256x32 wrapper that
-leaves out reads during a write, and each must give a counterexample.
+narrower. ``make check-read-gates-fails`` runs the proof on the 64x64 wrapper
+with a copy of ``inb_sram_read`` that leaves out the BIST read, and on a copy
+of the 256x32 wrapper that hides reads during a write from its read module.
+Each must give a counterexample.
 
 Four-state outputs
 ------------------

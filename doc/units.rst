@@ -24,6 +24,7 @@ Hierarchy
        u_hist_0 .. u_hist_7                 inb_sram_512x32 (macro u_mem inside)
        u_wb_0, u_wb_1, u_ers                inb_sram_256x32
        u_coef                               inb_sram_64x64
+         u_read                             inb_sram_read (in each wrapper)
 
 The parameter ``EQ_TAPS`` (default 6) is declared on ``inb_chip`` and passed
 down to ``inb_core``, ``blk_sched`` and ``fse_eq``.
@@ -32,15 +33,18 @@ Memory wrappers
 ---------------
 
 ``inb_sram_512x32``, ``inb_sram_256x32`` and ``inb_sram_64x64`` each hold one
-macro named ``u_mem``. ``A_BM`` and ``A_BIST_BM`` are tied to ones, ``A_DLY``
-to one, and ``A_BIST_CLK`` to ``clk``.
+macro named ``u_mem`` and one read module ``inb_sram_read`` named ``u_read``.
+``A_BM`` and ``A_BIST_BM`` are tied to ones, ``A_DLY`` to one, and
+``A_BIST_CLK`` to ``clk``.
 
 The macro output changes only after an edge at which the macro is enabled and
 reads, on the functional port or, while ``bist_en`` is high, on the BIST port.
-The register ``macro_read`` records that condition, and the read register
-``dout`` is clocked through ``u_read_gate`` only in the following cycle. It
-therefore holds in every cycle the word that a register loading ``A_DOUT`` on
-every edge would hold.
+In ``u_read`` the register ``macro_read`` records that condition, and the read
+register ``dout`` is clocked through the gate ``u_gate`` only in the following
+cycle. It therefore holds in every cycle the word that a register loading
+``A_DOUT`` on every edge would hold. Synthesis keeps these names, such as
+``u_core.u_hist_0.u_read.macro_read``, ``u_core.u_hist_0.u_read.dout[31:0]``
+and the gate cell ``u_core.u_hist_0.u_read.u_gate.u_gate``.
 
 .. table:: Wrapper ports (AW address bits, DW data bits)
 
@@ -379,6 +383,10 @@ Port lists of the smaller units
    ``inb_xreset``       ``a_clk``, ``a_rst_n``, ``b_clk``, ``b_rst_n``, ``test_mode``, ``a_hold``,
                         ``a_clear``, ``b_hold``, ``b_clear``
    ``inb_clock_gate``   ``clk``, ``en``, ``test_mode``, ``gclk``; holds ``sg13g2_slgcp_1``
+   ``inb_sram_read``    parameter ``WIDTH`` (32); ``clk``, ``test_mode``, ``macro_men``, ``ren``,
+                        ``bist_en``, ``bist_men``, ``bist_ren``, ``macro_dout``, ``dout``; the
+                        read enable register, its ``inb_clock_gate`` and the read register of an
+                        SRAM wrapper
    ``inb_test_mux``     ``test_mode``, ``functional``, ``test``, ``selected``; holds one
                         ``sg13g2_mux2_1``, kept through synthesis, for every test-mode bypass of a
                         reset
