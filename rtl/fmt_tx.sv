@@ -47,6 +47,7 @@ module fmt_tx (
   logic slot_free;
   logic i_beat_taken;
   logic port_rst_n;
+  logic hold_seen;
 
   // symbol reads
   // Data returns two cycles after the grant. A read is started only when the
@@ -106,10 +107,22 @@ module fmt_tx (
     .q     (stop_seen)
   );
 
+  // hold, one edge late
+  // The crossing clear can end before the hold does, so the pointer stages may
+  // already show a symbol queued during a reset when the hold falls. A pop waits
+  // one more edge, so that mdm_valid never returns before smp_ready.
+  always_ff @(posedge if_clk or negedge if_rst_n) begin
+    if (!if_rst_n) begin
+      hold_seen <= 1'b1;
+    end else begin
+      hold_seen <= if_hold;
+    end
+  end
+
   // modem beats, I then Q
   assign slot_free = !mdm_valid || mdm_ready;
   assign i_beat_taken = mdm_valid && mdm_ready && !phase_q;
-  assign entry_pop = slot_free && !i_beat_taken && entry_valid && !stop_seen;
+  assign entry_pop = slot_free && !i_beat_taken && entry_valid && !stop_seen && !hold_seen;
 
   // same early drop on the core's reset as smp_ready
   assign port_rst_n = if_rst_n && rst_n;
