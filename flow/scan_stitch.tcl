@@ -50,8 +50,7 @@ proc clock_port {iterm} {
   return ""
 }
 
-proc single_flop_load {inst} {
-  set net [[$inst findITerm Q] getNet]
+proc only_load {net} {
   if {$net eq "NULL"} {
     return ""
   }
@@ -64,7 +63,27 @@ proc single_flop_load {inst} {
   if {[llength $loads] != 1} {
     return ""
   }
-  set load [lindex $loads 0]
+  return [lindex $loads 0]
+}
+
+# The next stage of a synchronizer with a synchronous clear is reached through one gate, so one gate with a
+# single load is looked through.
+proc single_flop_load {inst} {
+  set load [only_load [[$inst findITerm Q] getNet]]
+  if {$load eq ""} {
+    return ""
+  }
+  set gate [$load getInst]
+  if {![[$gate getMaster] isSequential] && ![dict exists $::scan_domain [$gate getName]]} {
+    set outputs [lmap iterm [$gate getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $outputs] != 1} {
+      return ""
+    }
+    set load [only_load [[lindex $outputs 0] getNet]]
+    if {$load eq ""} {
+      return ""
+    }
+  }
   if {[[$load getMTerm] getName] ne "D" || ![dict exists $::scan_domain [[$load getInst] getName]]} {
     return ""
   }
