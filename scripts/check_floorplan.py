@@ -260,7 +260,8 @@ def main():
         fail(f"{len(plain_flops)} flops are not scan flops, such as {plain_flops[0]}")
     def repeater(inst):
         master = components.get(inst, {}).get("master", "")
-        return "X" if master.startswith("sg13g2_buf_") else "Y" if master.startswith("sg13g2_inv_") else None
+        # hold repair puts delay cells on scan paths in the routed layout
+        return "X" if master.startswith(("sg13g2_buf_", "sg13g2_dlygate")) else "Y" if master.startswith("sg13g2_inv_") else None
 
     lengths = []
     seen = set()
