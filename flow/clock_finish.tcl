@@ -295,8 +295,9 @@ foreach move $moves {
 
 # SRAM inputs with soft edges
 # A weak driver can leave a macro input near its 0.595 ns slew limit, where repair finds no stronger cell of
-# its kind. Such a pin gets a buffer of its own beside it.
-set soft_edge 0.45
+# its kind. Such a pin gets a buffer of its own beside it, kept from the repairs that follow, which would
+# otherwise remove or shrink it.
+set soft_edge 0.40
 set input_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set softened 0
 foreach entry $::sram_clock_pins {
@@ -326,6 +327,7 @@ foreach entry $::sram_clock_pins {
     [$buffer findITerm VSS] connect [$block findNet VSS]
     $buffer setLocation {*}[lrange [$iterm getAvgXY] 1 2]
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     puts [format "sram inputs: %s at %.3f ns slew gets %s" [$inst getName]/[$mterm getName] $slew $buffer_name]
   }
 }
