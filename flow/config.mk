@@ -34,7 +34,7 @@ export DONT_BUFFER_PORTS = 1
 
 # floorplan
 export UTILIZATION = 52
-# standard-cell area of the last routed layout, which sizes the core for the finished layout
+# standard-cell area of a routed layout (the trial before run 016), which sizes the core for the finished layout
 export FINAL_CELL_AREA = 916300
 export MACRO_EDGE_MARGIN = 50
 export MACRO_CHANNEL = 200
