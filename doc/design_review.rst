@@ -12,7 +12,11 @@ S1-R7. A read of the integration notes against the hand-off views, with only
 the views beside them, added I1 to I6 (the low-severity points of that read,
 figures and wording, are grouped in I6). An independent review of the plan of
 clock gates for release 1.2, made before the RTL changed, by a reviewer who saw
-only the requirements, the specification, the RTL and the plan, added P1 to P9. Each row gives the failing case, its severity, the
+only the requirements, the specification, the RTL and the plan, added P1 to P9. An independent review of
+the 135 MHz grade's plan (record 015), made after the plan's first trial layout and before the release
+layout, by a reviewer who saw the requirements, the specification, the plan, its changes and that trial,
+added G1 to G4. Rows B1 and B2 are faults that the locked testbench and a sign-off check found at the grade
+on the same changes. Each row gives the failing case, its severity, the
 fix or the reason for none, the test or run that covers it, and whether that
 test passes at the commit named in the README.
 
@@ -320,3 +324,40 @@ test passes at the commit named in the README.
      - Specification section Clocks, the unit descriptions and their port tables updated.
      - Documentation only.
      - done
+   * - G1
+     - high
+     - ``check-floorplan-final`` followed the scan chains only through buffers and inverters, while hold repair puts delay cells on them, so on the trial's final DEF it reported chain 0 broken at ``hold17994`` and chain 1 at ``hold18265``, and every ``make signoff`` would fail it.
+     - The check traces chains through ``sg13g2_dlygate*`` cells too, as the hand-off chain list does.
+     - ``make check-floorplan-final`` on the release layout (both chains traced, 4,066 and 4,065 flops).
+     - passes
+   * - G2
+     - medium
+     - The core sizing from ``FINAL_CELL_AREA`` was not shown to land inside half a point: the trial, sized with 935,000 um2, finished at 916,296 um2 and 51.48%, which the final check fails.
+     - ``FINAL_CELL_AREA`` took the trial's 916,300 um2, and the layout built with it was measured. The specification's floorplan section names the setting in place of the growth factor.
+     - ``make check-floorplan-final`` on the release layout (52.34%, 925,322 um2 of cells).
+     - passes
+   * - G3
+     - medium
+     - The buffers that clock finish puts at soft SRAM inputs were removed or shrunk by the repair that follows (four of ten gone, three down to ``buf_1``), and ``u_hist_5`` ``A_ADDR[5]`` reached 0.541 ns at the slow corner against the macro's 0.595 ns.
+     - The buffers are kept from the later repairs, and the threshold is 0.40 ns.
+     - Sign-off ``electrical`` on the release layout, and the SRAM input slews of record 016.
+     - passes
+   * - G4
+     - low
+     - The plan promised 0.5 ns of advance and hold into the SRAM inputs gaining it. The trial had 0.44 to 0.67 ns at the slow corner and 0.16 to 0.32 ns at the fast one, and SRAM input hold at the fast corner stayed the thinnest on the chip (+0.079 ns).
+     - Record 016 gives the advance each SRAM got at both corners and the SRAM input hold of each grade. The plan's text in record 015 is left as it was read.
+     - Record 016.
+     - done
+   * - B1
+     - high
+     - At 7.407 ns the locked testbench's ``reset_if`` run failed: in trial 9 ``mdm_valid`` rose at the same ``if_clk`` edge as ``smp_ready`` after the interface reset. With the faster core the crossing clear ends before the hold, so the symbol FIFO's pointer stages already show a queued symbol when the hold falls.
+     - ``fmt_tx`` pops its first symbol one ``if_clk`` edge after the hold falls.
+     - Sign-off ``bench`` of both configurations (17 of 17 items each).
+     - passes
+   * - B2
+     - high
+     - On the first layout of the read module, sign-off ``crossings`` failed: the stitcher ended an ``if_clk`` segment, before the lockup latch, on ``u_fmt_tx.u_fifo.wr_gray_stage[3]``, whose next stage it did not see through the synchronous clear's gate.
+     - Scan stitching looks through one gate with a single load for a flop's only successor, so such stages stay together.
+     - Sign-off ``crossings`` on the release layout.
+     - passes
+

@@ -567,14 +567,15 @@ Floorplan
 ---------
 
 The square core is sized so that standard cells and macros fill 52% of it at
-the end of the flow. The synthesized cell area grows by a factor measured in
-earlier runs (1.23, from scan flops, clock trees and repair), and the twelve
-macros add 836,714 um2. With ``EQ_TAPS`` = 4 and the register-bank clock
-gates the core is 1,824.48 um on a side and the die, with the 9.0 um core
-ring, a 20 um gap to the pads, 180 um pads and the seal-ring margin, is
-2,565.60 um square, an outline of 6,582,303 um2, inside the limit of
-6,745,000 um2. The pad row between corners is then 1,925.60 um, room for 24
-pads of 80 um on a side; the busiest side holds 20. The derivation of the supply grid and the layout
+the end of the flow, within half a point. The cell area is that of a routed
+layout (``FINAL_CELL_AREA``, 916,300 um2), since scan flops, clock trees and
+the repairs at the grade's clock add about a quarter to the synthesized
+cells, and the twelve macros add 836,714 um2. The core is then 1,836.48 um on
+a side and the die, with the 9.0 um core ring, a 20 um gap to the pads,
+180 um pads and the seal-ring margin, is 2,577.60 um square, an outline of
+6,644,022 um2, inside the limit of 6,745,000 um2. The pad row between corners
+is then 1,937.60 um, room for 24 pads of 80 um on a side; the busiest side
+holds 20. The derivation of the supply grid and the layout
 figures of each run are in the run records.
 
 Sizing
