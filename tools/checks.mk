@@ -3,3 +3,6 @@ SIMULATE = poppy sim -nospecify --threads $(THREADS) --seed 1 -f {files} --top {
 
 # the netlist run of a capture check with delays from SDF, whose checks only report; {sdf} is filled in too
 SIMULATE_TIMED = poppy sim --threads 1 --seed 1 -sdf max:capture_tb.dut={sdf} -f {files} --top {top}
+
+# the testbench's BIST runs with delays from SDF, each timing-check report written to {checks}
+SIMULATE_BIST_TIMED = poppy sim --threads 1 --seed 1 -sdf max:inb_tb.dut={sdf} -tchk_report {checks} -f {files} --top {top}
