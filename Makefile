@@ -440,6 +440,42 @@ check-capture-timed-fails: $(FINAL_NETLIST) $(CHECKS_DIR)/capture_slow.sdf
 	! $(CAPTURE) --simulate-timed '$(SIMULATE_TIMED)' --sdf $(CHECKS_DIR)/capture_slow.sdf --per-clock 1 --timeout 7200 \
 	  --tie-d 'u_core.u_cfg_ring.ring_bits[5]=1'"'"'b0' --out $(CHECKS_DIR)/capture_slow_tied
 
+# Memory BIST on the final netlist with the sign-off run's delays at the slow and fast corners, at the core period
+# of a speed grade (7.407 ns at 135 MHz, 8.474 ns at 118 MHz). The models' timing checks report and do not stop
+# the run, and each run lists them beside its log.
+GRADE_PERIOD_NS ?= 7.407
+BIST_TIMED_CORNERS = slow fast
+BIST_TIMED_DIR = $(CHECKS_DIR)/bist_timed_$(GRADE_PERIOD_NS)
+BIST_TIMED = $(BIST_NETLIST) --simulate-timed '$(SIMULATE_BIST_TIMED)' --period-ns $(GRADE_PERIOD_NS) --timeout 3600
+
+.PHONY: check-bist-timed check-bist-timed-fails
+
+check-bist-timed:
+	$(MAKE) --no-print-directory -j $(words $(BIST_TIMED_CORNERS)) $(addprefix $(BIST_TIMED_DIR)/,$(addsuffix /PASS,$(BIST_TIMED_CORNERS)))
+
+.PRECIOUS: $(CHECKS_DIR)/bist_%.sdf
+
+# the delays do not depend on the core period, so one file of each corner serves both grades
+$(CHECKS_DIR)/bist_%.sdf: $(SIGNOFF_RUN)/report.json scripts/write_sdf.tcl
+	mkdir -p $(@D)
+	CORE_PERIOD_NS=$(GRADE_PERIOD_NS) SDF_FILE=$@ $(call SIGNOFF_SESSION,$*,$(SIGNOFF_RUN),constraints/bist.sdc) \
+	  scripts/write_sdf.tcl > $@.log 2>&1 || (tail $@.log; false)
+
+$(BIST_TIMED_DIR)/%/PASS: $(FINAL_NETLIST) $(CHECKS_DIR)/bist_%.sdf
+	rm -f $@
+	mkdir -p $(@D)
+	$(BIST_TIMED) --sdf $(CHECKS_DIR)/bist_$*.sdf --out $(@D) > $(@D).log 2>&1 || (tail -5 $(@D).log; false)
+	grep -v "^check-bist-netlist: bist:   " $(@D).log | tail -6
+	touch $@
+
+# a read bit of the coefficient store stuck at 1 must fail the timed BIST at the slow corner, in its own group
+check-bist-timed-fails: $(FINAL_NETLIST) $(CHECKS_DIR)/bist_slow.sdf
+	mkdir -p $(BIST_TIMED_DIR)
+	! $(BIST_TIMED) --sdf $(CHECKS_DIR)/bist_slow.sdf --faults-only --fault coef-read1-63=pass \
+	  --out $(BIST_TIMED_DIR)/slow_fault > $(BIST_TIMED_DIR)/slow_fault.log 2>&1
+	tail -3 $(BIST_TIMED_DIR)/slow_fault.log
+	grep -q "coef-read1-63: expected a passing BIST, read done 1 fail 1 group 3$$" $(BIST_TIMED_DIR)/slow_fault.log
+
 check-xprop: $(NETLIST)
 	$(PYTHON) scripts/check_xprop.py --simulate '$(SIMULATE)' --netlist $(NETLIST) \
 	  $(addprefix --model ,$(CHECK_CELL_MODELS) $(CHECK_MODELS)) --out $(CHECKS_DIR)/xprop

@@ -3,12 +3,31 @@
 import argparse
 import re
 import sys
+from collections import Counter, defaultdict
 from pathlib import Path
 
 import simulation
 
 PHYSICAL = [r"bondpad_\w+", r"sg13g2_(fill|decap|antennanp)\w*"]
 COVERAGE = 0.95
+# sampled on every core edge once the bench checks its control outputs, until the run ends
+BIST_PINS = """`timescale 1ns/1ps
+
+module bist_pins;
+
+  int unknown = 0;
+  real first = -1.0;
+
+  always @(posedge inb_tb.core_clk)
+    if (inb_tb.x_check && inb_tb.core_rst_n === 1'b1 && $isunknown({inb_tb.bist_done, inb_tb.bist_fail})) begin
+      if (unknown == 0) first = $realtime;
+      unknown++;
+    end
+
+  final $display("BIST PINS unknown %0d first %0.1f", unknown, first);
+
+endmodule
+"""
 
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
@@ -17,6 +36,9 @@ parser.add_argument("--flop-models", required=True)
 parser.add_argument("--model", action="append", default=[])
 parser.add_argument("--bench", action="append", default=["tb/sram_fault.sv", "tb/inb_tb.sv", "tb/power_window.sv"])
 parser.add_argument("--period-ns", default="8.474")
+parser.add_argument("--simulate-timed",
+                    help="command for the runs with delays; {files}, {top}, {sdf} and {checks} are filled in")
+parser.add_argument("--sdf", help="delays of the netlist, for --simulate-timed")
 parser.add_argument("--router", help="router command for the power report; without it no power is reported")
 parser.add_argument("--database")
 parser.add_argument("--spef")
@@ -48,7 +70,7 @@ def bench_run(name, plusargs, window):
                         f"+period_ns={args.period_ns}"]
     status, log, log_path, seconds = simulation.run(args.simulate, files, ["inb_tb", "power_window"], words,
                                                     out, name, args.timeout)
-    lines = [line for line in log.splitlines() if line.strip() and not line.startswith("- ")]
+    lines = bench_lines(log)
     for line in [line for line in lines if line.startswith("[")][-3:] + re.findall(r"^BENCH FAIL.*$", log, re.M)[:3]:
         print(f"check-bist-netlist: {name}: {line}")
     print(f"check-bist-netlist: {name}: {seconds:.0f} s, log {log_path}")
@@ -64,9 +86,9 @@ def fault_run(case, expected):
     name = f"fault_{case}"
     bench = [Path(path) for path in args.bench if Path(path).name != "power_window.sv"]
     words = ["+test=bist_fault", f"+bist_fault={case}", f"+period_ns={args.period_ns}"]
-    status, log, log_path, seconds = simulation.run(args.simulate, models + [stubs, netlist] + bench, "inb_tb",
+    status, log, log_path, seconds = simulation.run(command(name), models + [stubs, netlist] + bench, "inb_tb",
                                                     words, out, name, args.timeout)
-    lines = [line for line in log.splitlines() if line.strip() and not line.startswith("- ")]
+    lines = bench_lines(log)
     placed = re.findall(r"^\[[^]]*\] fault \d+ bit \d+ in (.+)$", log, re.M)
     result = re.search(rf"^\[[^]]*\] BIST fault {re.escape(case)}: done (\S) fail (\S) group (\d+)", log, re.M)
     for line in placed[:1] + ([result.group(0)] if result else []) + re.findall(r"^BENCH FAIL.*$", log, re.M)[:3]:
@@ -87,6 +109,138 @@ def fault_run(case, expected):
     passed = status == 0 and lines and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in log
     if not passed:
         failed.append(f"{case}: the bench did not pass on the netlist, see {log_path}")
+    if args.simulate_timed:
+        annotation(log, log_path)
+        timing_checks(name, log, log_path)
+
+
+def bench_lines(log):
+    """The bench's own lines, without the pin watch and the simulator's summary of timing checks after the verdict."""
+    return [line for line in log.splitlines() if line.strip() and not line.startswith(("- ", "[tchk]", "BIST PINS"))]
+
+
+def command(name):
+    if not args.simulate_timed:
+        return args.simulate
+    report = out / f"{name}_checks.tsv"
+    report.unlink(missing_ok=True)
+    return args.simulate_timed.replace("{sdf}", str(sdf)).replace("{checks}", str(report))
+
+
+def bist_clock_paths(source, target):
+    """Copy the delays with each SRAM's A_CLK to A_DOUT rows repeated for A_BIST_CLK.
+
+    The SRAM Liberty times A_DOUT from A_CLK alone, so the SDF leaves the model's A_BIST_CLK path at its
+    1.0 ns default. The wrappers put both clock pins on one net, and the simulator then takes the shorter
+    path for every read, functional reads included, which hides the 6.4 ns access time at the slow corner.
+    """
+    text = source.read_text()
+    pattern = re.compile(r"^(\s*)\(IOPATH A_CLK (A_DOUT\[\d+\]) (.*)$", re.M)
+    text, count = pattern.subn(lambda row: f"{row.group(0)}\n{row.group(1)}(IOPATH A_BIST_CLK {row.group(2)} "
+                                           f"{row.group(3)}", text)
+    cells = len(re.findall(r'^\s*\(CELLTYPE "RM_IHPSG13_\w+"\)', text, re.M))
+    if not count:
+        raise simulation.CannotRun(f"{source} has no A_CLK to A_DOUT delay of an SRAM")
+    out.mkdir(parents=True, exist_ok=True)
+    target.write_text(text)
+    print(f"check-bist-netlist: {source}: {count} SRAM read delays from A_CLK repeated for A_BIST_CLK, "
+          f"{cells} SRAM cell entries, in {target}")
+    return target
+
+
+def annotation(log, log_path):
+    """The simulator's summary of the SDF it applied; any cell or instance left without delays fails."""
+    found = re.search(r"^\[sdf\] .*$", log, re.M)
+    if not found:
+        failed.append(f"the run applied no delays, see {log_path}")
+        return
+    line = found.group(0)
+    counts = {name: re.search(pattern, line) for name, pattern in (
+        ("cells", r"cells (\d+)/(\d+) matched \((\d+) not found, (\d+) CELLTYPE mismatch\)"),
+        ("errors", r"parse errors (\d+)"),
+        ("coverage", r"coverage: (\d+) of (\d+) annotatable instances fully annotated \((\d+) partial, (\d+) not, "
+                     r"(\d+) path rows at default\)"))}
+    if not all(counts.values()):
+        failed.append(f"the delay summary could not be read, see {log_path}")
+        return
+    matched, cells, missing, mismatched = (int(value) for value in counts["cells"].groups())
+    full, annotatable, partial, bare, default_rows = (int(value) for value in counts["coverage"].groups())
+    print(f"check-bist-netlist: delays on {matched} of {cells} cells, {full} of {annotatable} instances in full, "
+          f"{partial} in part, {bare} without, {default_rows} path rows at the model's default")
+    if matched != cells or missing or mismatched or int(counts["errors"].group(1)) or bare or default_rows:
+        failed.append(f"delays missing from the run, see {log_path}")
+
+
+def timing_checks(name, log, log_path):
+    """Count and list the models' timing-check reports, which do not stop the run."""
+    summary = re.search(r"^\[tchk\] timing checks .*?: (\d+) violation\(s\) on (\d+) instance\(s\)$", log, re.M)
+    report = out / f"{name}_checks.tsv"
+    if not summary or not report.exists():
+        failed.append(f"the {name} run gave no timing-check report, see {log_path}")
+        return
+    rows = []
+    with open(report) as stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        if not {"t", "instance", "cell", "check"} <= set(header):
+            failed.append(f"{report} has no column of time, instance, cell or check")
+            return
+        for line in stream:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                failed.append(f"{report}: a row of {len(fields)} fields, not {len(header)}")
+                return
+            rows.append(dict(zip(header, fields)))
+    instances = {row["instance"] for row in rows}
+    if len(rows) != int(summary.group(1)) or len(instances) != int(summary.group(2)):
+        failed.append(f"{report} holds {len(rows)} reports on {len(instances)} instances, the run counted "
+                      f"{summary.group(1)} on {summary.group(2)}")
+        return
+    by_kind = defaultdict(list)
+    by_instance = Counter()
+    for row in rows:
+        by_kind[(row["cell"], row["check"])].append(row)
+        by_instance[(row["instance"], row["cell"], row["check"])] += 1
+    lines = [f"{'cell':<34} {'check':<10} {'reports':>8} {'instances':>9} {'first ns':>10} {'last ns':>10}"]
+    for (cell, check), group in sorted(by_kind.items(), key=lambda item: -len(item[1])):
+        times = [int(row["t"]) / 1000.0 for row in group]
+        lines.append(f"{cell:<34} {check:<10} {len(group):>8} {len({row['instance'] for row in group}):>9} "
+                     f"{min(times):>10.1f} {max(times):>10.1f}")
+    lines += ["", f"{'reports':>8}  instance, cell, check"]
+    lines += [f"{number:>8}  {instance} {cell} {check}" for (instance, cell, check), number in by_instance.most_common()]
+    (out / f"{name}_checks.txt").write_text("\n".join(lines) + "\n")
+    print(f"check-bist-netlist: {name}: {len(rows)} timing-check reports on {len(instances)} instances, "
+          f"listed in {out / f'{name}_checks.txt'}")
+    for line in lines[1:1 + len(by_kind)]:
+        print(f"check-bist-netlist: {name}:   {line}")
+
+
+def timed_bist_run():
+    """The fault-free bist run with delays, with a watch on bist_done and bist_fail after the first reset."""
+    name = "bist"
+    watch = out / "bist_pins.sv"
+    watch.write_text(BIST_PINS)
+    bench = [Path(path) for path in args.bench if Path(path).name != "power_window.sv"]
+    status, log, log_path, seconds = simulation.run(command(name), models + [stubs, netlist] + bench + [watch],
+                                                    ["inb_tb", "bist_pins"], ["+test=bist", f"+period_ns={args.period_ns}"],
+                                                    out, name, args.timeout)
+    lines = bench_lines(log)
+    for line in [line for line in lines if line.startswith("[")][-8:] + re.findall(r"^BENCH FAIL.*$", log, re.M)[:3]:
+        print(f"check-bist-netlist: {name}: {line}")
+    print(f"check-bist-netlist: {name}: {seconds:.0f} s, log {log_path}")
+    annotation(log, log_path)
+    timing_checks(name, log, log_path)
+    if status != 0 or not lines or lines[-1] != "BENCH PASS" or "BENCH FAIL" in log:
+        failed.append(f"the bist run did not pass with delays, see {log_path}")
+    notes = [re.search(pattern, log, re.M) for pattern in (r"^\[[^]]*\] BIST done after ",
+                                                           r"^\[[^]]*\] after BIST: .* bist 10 ",
+                                                           r"^\[[^]]*\] BIST ran again after core_rst_n ")]
+    if not all(notes):
+        failed.append(f"the bist run did not report both BIST runs done and passed, see {log_path}")
+    pins = re.search(r"^BIST PINS unknown (\d+) first (\S+)$", log, re.M)
+    if not pins:
+        failed.append(f"the bist run printed no watch of bist_done and bist_fail, see {log_path}")
+    elif int(pins.group(1)):
+        failed.append(f"bist_done or bist_fail unknown at {pins.group(1)} core edges, first at {pins.group(2)} ns")
 
 
 def vcd_steps(vcd, window):
@@ -136,7 +290,17 @@ if args.tie:
     print(f"check-bist-netlist: {instance} pin {pin} tied to {value} in {netlist}")
 
 try:
-    models = [simulation.delayed_cell_models(args.flop_models, out / "models")] + [Path(path) for path in args.model]
+    if args.simulate_timed:
+        if args.router:
+            raise simulation.CannotRun("power is reported from the runs without delays, not with --simulate-timed")
+        if not args.sdf or not Path(args.sdf).exists():
+            raise simulation.CannotRun(f"no delay file {args.sdf} for the runs with delays")
+        sdf = bist_clock_paths(Path(args.sdf), out / "delays.sdf")
+        # the SDF times the flops, so the kit's models run as they are
+        models = [Path(args.flop_models)] + [Path(path) for path in args.model]
+    else:
+        models = [simulation.delayed_cell_models(args.flop_models, out / "models")]
+        models += [Path(path) for path in args.model]
     for path in models + [Path(path) for path in args.bench]:
         if not path.exists():
             raise simulation.CannotRun(f"{path} is missing")
@@ -151,6 +315,8 @@ try:
     if args.faults_only:
         if not args.fault:
             raise simulation.CannotRun("--faults-only without a --fault")
+    elif args.simulate_timed:
+        timed_bist_run()
     else:
         bist_passed, bist_vcd, bist_window = bench_run("bist", ["+test=bist", "+window_after_bist"],
                                                        args.bist_window)
