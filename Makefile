@@ -562,6 +562,31 @@ check-peak-power: $(FINAL_NETLIST) $(PEAK_DIR)/em.log
 check-peak-power-fails: $(FINAL_NETLIST) $(PEAK_DIR)/em.log
 	! $(PEAK_POWER) --window 20000:10000 --out $(CHECKS_DIR)/peak_early
 
+# Core power and supply current of the busy engine and of memory BIST at the three corners, at the core period of
+# a speed grade, with the SRAMs priced per access on both ports. The windows are those of check-bist-netlist.
+SUPPLY_CORNERS = slow typ fast
+SUPPLY_VOLTS_slow = 1.08
+SUPPLY_VOLTS_typ = 1.20
+SUPPLY_VOLTS_fast = 1.32
+SUPPLY_DIR = $(BUILD)/supply/$(GRADE_PERIOD_NS)
+SUPPLY = $(PYTHON) scripts/supply_currents.py $(FINAL_NETLIST) --simulate '$(SIMULATE)' \
+  --flop-models $(CHECK_CELL_MODELS) $(addprefix --model ,$(CHECK_MODELS)) --period-ns $(GRADE_PERIOD_NS) \
+  --router '$(ROUTER) -exit -no_init -threads $(THREADS)' --database $(FINAL_DB) \
+  $(foreach corner,$(SUPPLY_CORNERS),--corner $(corner)=$(SUPPLY_VOLTS_$(corner)) \
+    --spef $(corner)=$(SIGNOFF_RUN)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef $(addprefix --lib $(corner)=,$(HANDOFF_LIBS_$(corner))))
+
+.PHONY: supply-currents supply-currents-fails
+
+supply-currents: $(FINAL_NETLIST)
+	$(SUPPLY) --out $(SUPPLY_DIR)
+
+# a workload window during configuration, while the engine is idle, must fail
+supply-currents-fails: $(FINAL_NETLIST)
+	mkdir -p $(dir $(SUPPLY_DIR))
+	! $(SUPPLY) --workload-window 200000:10000 --out $(SUPPLY_DIR)_idle > $(SUPPLY_DIR)_idle.log 2>&1
+	tail -3 $(SUPPLY_DIR)_idle.log
+	grep -q "so the engine is not busy$$" $(SUPPLY_DIR)_idle.log
+
 # power of a sign-off run by group and by unit, with its register clock nets, from the inputs of its power session
 .PHONY: power-breakdown power-breakdown-fails
 

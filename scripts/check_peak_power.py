@@ -4,13 +4,12 @@ import argparse
 import json
 import re
 import sys
-from collections import Counter, defaultdict
 from pathlib import Path
 
 import simulation
+from sram_power import access_energies, count_accesses
 
 PHYSICAL = [r"bondpad_\w+", r"sg13g2_(fill|decap|antennanp)\w*"]
-PORTS = ("A_CLK", "A_MEN", "A_WEN", "A_REN")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
@@ -37,84 +36,6 @@ args = parser.parse_args()
 def fail(message):
     print(f"check-peak-power: FAIL {message}")
     sys.exit(1)
-
-
-def access_energies(paths):
-    """Energy in pJ of one rising A_CLK edge of each SRAM cell, keyed by the MEN, WEN, REN levels of its when."""
-    energies = {}
-    for path in paths:
-        text = Path(path).read_text()
-        for cell in re.finditer(r"^\s*cell\s*\(\s*\"?(RM_IHPSG13_\w+?)\"?\s*\)", text, re.M):
-            clock = re.compile(r"\bpin\s*\(\s*\"?A_CLK\"?\s*\)").search(text, cell.end())
-            if not clock:
-                raise simulation.CannotRun(f"{path}: {cell.group(1)} has no A_CLK pin")
-            following = re.compile(r"\n\s*pin\s*\(").search(text, clock.end())
-            body = text[clock.end():following.start() if following else len(text)]
-            table = {}
-            for when, energy in re.findall(r'when\s*:\s*"([^"]*)"\s*;\s*rise_power\s*\(\s*"?\w*"?\s*\)\s*\{\s*'
-                                           r'values\s*\(\s*"?([0-9.eE+-]+)', body):
-                levels = {}
-                for term in when.split("&"):
-                    term = term.strip()
-                    levels[term.lstrip("!")] = "0" if term.startswith("!") else "1"
-                if set(levels) == {"A_MEN", "A_WEN", "A_REN"}:
-                    table[levels["A_MEN"] + levels["A_WEN"] + levels["A_REN"]] = float(energy)
-            if len(table) != 8:
-                raise simulation.CannotRun(f"{path}: A_CLK of {cell.group(1)} has {len(table)} of 8 access energies")
-            energies[cell.group(1)] = table
-    return energies
-
-
-def count_accesses(vcd, begin_ns, end_ns, names):
-    """Rising A_CLK edges of every SRAM instance in the window, by the MEN, WEN, REN levels just before the edge."""
-    ids = defaultdict(list)
-    scopes = []
-    counts = defaultdict(Counter)
-    scale = None
-    with open(vcd, "rb") as stream:
-        for raw in stream:
-            line = raw.decode(errors="replace")
-            if line.startswith("$timescale"):
-                found = re.search(r"(\d+)\s*(s|ms|us|ns|ps|fs)", line + stream.readline().decode())
-                scale = int(found.group(1)) * {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3,
-                                               "fs": 1e-6}[found.group(2)]
-            elif line.startswith("$scope"):
-                scopes.append(line.split()[2])
-            elif line.startswith("$upscope") and scopes:
-                scopes.pop()
-            elif line.startswith("$var") and scopes and scopes[-1] in names and line.split()[4] in PORTS:
-                words = line.split()
-                ids[words[3].encode()].append((scopes[-1], words[4]))
-            elif line.startswith("$enddefinitions"):
-                break
-        if scale is None:
-            raise simulation.CannotRun(f"{vcd} has no timescale")
-        # keep only instances that have all four pins
-        pins = defaultdict(set)
-        for refs in ids.values():
-            for scope, pin in refs:
-                pins[scope].add(pin)
-        memories = {scope for scope, found in pins.items() if found == set(PORTS)}
-        ids = {key: [ref for ref in refs if ref[0] in memories] for key, refs in ids.items()}
-        level = defaultdict(lambda: 120)
-        begin, end = begin_ns / scale, end_ns / scale
-        time = 0
-        for line in stream:
-            if line[0] == 35:
-                time = int(line[1:])
-                if time > end:
-                    break
-                continue
-            refs = ids.get(line[1:].rstrip())
-            if not refs:
-                continue
-            for scope, pin in refs:
-                before = level[(scope, pin)]
-                level[(scope, pin)] = line[0]
-                if pin == "A_CLK" and before == 48 and line[0] == 49 and begin <= time < end:
-                    state = bytes([level[(scope, "A_MEN")], level[(scope, "A_WEN")], level[(scope, "A_REN")]])
-                    counts[scope][state.decode()] += 1
-    return memories, counts
 
 
 def router_power(vcd, begin_ns, end_ns):
