@@ -680,8 +680,8 @@ check-read-gates-fails:
 	$(call READ_GATES_REFUTE,no_bist,64x64)
 	$(call READ_GATES_REFUTE,no_write,256x32)
 
-OWN_CHECKS = check-scan check-capture check-xprop check-em check-tm2 check-trunk check-top-layer check-bist-netlist check-peak-power \
-  check-capture-settling check-read-gates
+OWN_CHECKS = check-scan check-capture check-xprop check-em check-tm2 check-trunk check-top-layer check-bist-netlist check-bist-timed \
+  check-peak-power check-capture-settling check-read-gates
 
 .PHONY: signoff
 
