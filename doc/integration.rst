@@ -208,12 +208,9 @@ LEF.
 
 The figures below are estimates from simulated windows on the final netlist,
 priced by the router's power report on the final database with sign-off's
-extraction and the Liberty files of each corner. The peak-workload rows are
-release 1.2's (runs 013 and 014, the same layout). The busy-engine and BIST
-rows are release 1.1's (run 007) and were not measured again. Release 1.2's
-clock gates lowered the peak workload by 9.9 mW, and they stop clocks in those
-windows too. The core current
-is the core power divided by the corner's core voltage (1.08, 1.20 and
+extraction and the Liberty files of each corner. All rows are release 1.2's
+(runs 013 and 014, the same layout), at the core period of 8.474 ns. The core
+current is the core power divided by the corner's core voltage (1.08, 1.20 and
 1.32 V). The pad figure is the pad cells' own power plus the charging of the
 5 pF board loads at the corner's I/O voltage (3.0, 3.3 and 3.6 V).
 
@@ -227,33 +224,44 @@ is the core power divided by the corner's core voltage (1.08, 1.20 and
    same, SRAMs priced per access slow   25.01 mW   23.2 mA    3.16 mW  ``make check-peak-power`` on run 013
    same                          typ    29.90 mW   24.9 mA    3.88 mW  peak-power script by hand, run 013
    same                          fast   36.53 mW   27.7 mA    4.70 mW  peak-power script by hand, run 013
-   engine busy, 10 us from       slow   33.4 mW    31.0 mA    1.06 mW  router on the workload window of
-   1.2 ms, SRAMs from pin                                              ``make check-bist-netlist``, run 007
-   probabilities
-   same                          typ    40.5 mW    33.8 mA    1.30 mW  same
-   same                          fast   49.4 mW    37.4 mA    1.57 mW  same
-   engine busy, SRAMs priced     slow   36.4 mW    33.7 mA    1.04 mW  run 004, an earlier layout
-   per access
-   memory BIST, group 0, 20 us   slow   22.0 mW    20.3 mA    0.03 mW  router on the BIST window of
-   window from 20 us after                                             ``make check-bist-netlist``, run 007
-   ``bist_mode`` rises
-   same                          typ    27.4 mW    22.8 mA    0.04 mW  same
-   same                          fast   36.6 mW    27.7 mA    0.05 mW  same
+   engine busy, 10 us from       slow   30.1 mW    27.9 mA    1.06 mW  ``make supply-currents`` on run 014
+   1.2 ms, SRAMs priced per
+   access
+   same                          typ    35.9 mW    29.9 mA    1.30 mW  same
+   same                          fast   43.8 mW    33.2 mA    1.58 mW  same
+   memory BIST, group 0, 20 us   slow   11.6 mW    10.7 mA    0.03 mW  same
+   window from 20 us after
+   ``bist_mode`` rises, SRAMs
+   priced per access
+   same                          typ    14.1 mW    11.7 mA    0.04 mW  same
+   same                          fast   17.1 mW    12.9 mA    0.05 mW  same
    ============================= ====== ========== ========== ======== =========================================
 
 The peak workload is the steady section of the testbench's ``workload``
 run, with all eight channels at 2.5 MS/s and impulses. The typical and fast
 rows were made by ``scripts/check_peak_power.py`` run by hand with the Liberty
 files and sign-off extraction of that corner, which repeats the workload on
-the final netlist and prices every SRAM access. The router prices the SRAMs'
-clock energy from pin probabilities, which undercounts their accesses, so
-the busy-engine and BIST rows are low by the SRAMs' share. On run 004 the
-count of every access added 3.6 mW to the busy figure at the slow corner. The
-busy engine was not priced per access on run 007. The BIST rows cover one
-20 us window in group 0 only, and the other groups were not measured.
+the final netlist and prices every SRAM access.
 
-The largest figure is release 1.1's busy engine at the fast corner,
-37.4 mA, about 6.2 mA for each of the six ``VDD`` pads. At the full rate the
+``make supply-currents`` makes the busy-engine and BIST rows at the three
+corners for the core period in ``GRADE_PERIOD_NS``. It runs the testbench's
+``workload`` and ``bist`` runs on the final netlist and reads the windows of
+``make check-bist-netlist`` into the router's power report. The router prices
+the SRAMs' clock energy from pin probabilities, so the script takes the
+macros' internal power out and puts in the energy of every access that the
+window shows, on the functional port and on the BIST port, from the Liberty
+table of the corner. The workload window must show a working-buffer access in
+at least three quarters of its core cycles, so that the engine is busy in it.
+The BIST rows cover one 20 us window in group 0 only, and the other groups
+were not measured.
+
+At 7.407 ns the same layout gives 33.4 mW (30.9 mA) for the busy engine and
+12.5 mW (11.6 mA) for BIST at the slow corner, and 48.6 mW (36.8 mA) and
+18.5 mW (14.0 mA) at the fast corner, though release 1.2 does not meet that
+period (``runs/timed-bist-release-1.2.rst``).
+
+The largest figure is the busy engine at the fast corner, 33.2 mA, about
+5.5 mA for each of the six ``VDD`` pads. At the full rate the
 engine is busy for up to 9.5 us (1,124 cycles) of every 12.8 us (1,510
 cycles), so the board's supply should carry the busy figure as a steady load.
 The static drop at the sign-off power is 1.72 mV (0.16%).

@@ -39,6 +39,9 @@ section, a line it cannot read, a crash or a time-out) fails.
    ``check-bist-netlist``       memory BIST on the final netlist   BENCH PASS without faults, each fault
                                                                    reported in its own group, BIST power at
                                                                    most 1.25 times the workload's
+   ``check-bist-timed``         memory BIST on the final netlist   BENCH PASS at the slow and fast corners
+                                with delays, at the grade's core   with every cell timed, ``bist_done`` and
+                                period                             ``bist_fail`` never unknown
    ``check-peak-power``         peak-workload power, slow corner   scaled drop at most 1.6% of 1.08 V, scaled
                                                                    EM ratio at most 1
    ``check-capture-settling``   ``scan_en`` and ``test_mode``      every path from both pins meets the
@@ -427,6 +430,49 @@ lets the context outputs into the working-buffer write in a copy of
 ``rtl/blk_sched.sv`` in ``build/bench_wb_mutant``. The bench's own build of
 that copy must pass ``cases``, and both runs of the probe build must fail on a
 working-buffer write.
+
+Memory BIST with delays
+-----------------------
+
+``make check-bist-timed`` runs the testbench's ``bist`` run on the final
+netlist with the delays of the sign-off run at the slow and at the fast
+corner, both at once on one core each. The core period is that of the speed
+grade in ``GRADE_PERIOD_NS``, 7.407 ns by default and 8.474 ns for the
+118 MHz grade. The run covers the whole March of all twelve macros twice,
+once started in traffic and once at the release of ``core_rst_n``, and takes
+about 5 minutes a corner, so no shortened March is needed.
+
+The delays are written by ``scripts/write_sdf.tcl`` from the sign-off run's
+database and extraction of each corner, in the constraints of the ``bist``
+mode. They do not depend on the core period, so one file serves both
+grades, and it equals the capture check's file but for its date. The SRAM
+Liberty times ``A_DOUT`` from ``A_CLK`` only, and the SDF therefore leaves
+the model's path from ``A_BIST_CLK`` at its default of 1.0 ns. The wrappers
+put both clock pins on one net, and the simulator takes the shorter of the two
+paths at every read, functional reads included. The check copies each
+``A_CLK`` to ``A_DOUT`` row to ``A_BIST_CLK`` in its own copy of the file,
+so that a read takes its 6.4 ns at the slow corner. The timed capture
+check does not copy them, and its macro outputs are masked.
+
+The cell models run as the kit gives them, without the 0.1 ns on Q of the
+untimed checks. A run fails when the testbench fails, when either BIST does
+not end with ``bist_done`` and without ``bist_fail``, on a time-out of one
+hour, and when the simulator's summary shows a cell, an instance or a path
+row left without delays. A second top, written by the check, samples
+``bist_done`` and ``bist_fail`` at every core edge once the testbench checks
+its control outputs, and any unknown value fails. The models' timing checks
+only report, as in the timed capture check. Each run counts them and lists
+them by cell and check and by instance beside its log
+(``bist_checks.txt``), but does not judge them.
+
+``make check-bist-timed-fails`` runs the fault case ``coef-read1-63`` at the
+slow corner and expects a passing BIST. It must fail, because the BIST
+reports the fault in group 3.
+
+A pass shows that the March reads back what it wrote at the nominal delays
+of each corner. It is not a timing sign-off, since the simulation has neither
+the 5% derate nor the clock uncertainty. The setup margin of the SRAM read
+path at the slow corner belongs to sign-off timing.
 
 Peak-workload power
 -------------------

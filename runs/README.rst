@@ -59,6 +59,7 @@ Records:
 - ``012-power-breakdown.rst``: release 1.1's sign-off power by group, by unit and by register bank, the activity of every register clock net, and the plan of clock gates for release 1.2
 - ``013-clock-gates.rst``: the clock gates in six steps, each with its sign-off power on a layout of its own, the whole sign-off and own checks of the last, power by group and unit before and after
 - ``014-release-1.2.rst``: release 1.2 from a clean checkout, sign-off under the release bars with the power goal, own checks with the read-register proof, hand-off
+- ``timed-bist-release-1.2.rst``: memory BIST with the sign-off delays on run 014 at both speed grades, the SRAMs' read delay from the BIST clock, sign-off timing at 7.407 ns, supply currents of the busy engine and of BIST at both grades
 - ``006-paths-and-clocks.txt`` to ``008-paths-and-clocks.txt``, ``011-paths-and-clocks.txt`` and ``014-paths-and-clocks.txt``: worst paths of each mode and corner, clock arrivals, drop, EM and trunk widths, written by ``make excerpts``
 - ``006-signoff-excerpt.txt`` to ``008-signoff-excerpt.txt``, ``011-signoff-excerpt.txt`` and ``014-signoff-excerpt.txt``: the verdict lines of the whole sign-off runs
 

@@ -62,8 +62,18 @@ Open at this release:
   which only report, gave 2,684,304 reports on 481 instances at the slow
   corner and 1,663,371 on 291 at the fast one, far more than on release 1.1's
   netlist (16,088 on 5 and 612,081 on 12). They were not studied.
-- The supply currents of the busy engine and of memory BIST in the
-  integration notes are release 1.1's; they were not measured again.
+- After the release, `make check-bist-timed` ran memory BIST on the release
+  netlist with the sign-off run's delays at the slow and fast corners, at
+  8.474 ns and at 7.407 ns: it passes in each case, and a stuck read bit of
+  the coefficient store fails it. The SDF had left the SRAMs' read delay from
+  the BIST clock at the model's 1.0 ns, which the simulator took for every
+  read; with the read delay from `A_CLK` copied to it, BIST still passes at
+  7.407 ns and fails at 7.0 ns. Sign-off timing at 7.407 ns gives -0.357 ns
+  on the SRAM read path (`runs/timed-bist-release-1.2.rst`).
+- After the release, `make supply-currents` measured the busy engine and
+  memory BIST on the release layout with the SRAMs priced per access: at
+  8.474 ns the busy engine draws 27.9 mA at the slow corner and 33.2 mA at
+  the fast one, and BIST 10.7 and 12.9 mA (integration notes).
 - The other open items of release 1.1 below stand, but for hold at the fast
   corner, now +0.037 ns.
 
