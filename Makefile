@@ -461,7 +461,7 @@ $(CHECKS_DIR)/bist_%.sdf: $(SIGNOFF_RUN)/report.json scripts/write_sdf.tcl
 	CORE_PERIOD_NS=$(GRADE_PERIOD_NS) SDF_FILE=$@ $(call SIGNOFF_SESSION,$*,$(SIGNOFF_RUN),constraints/bist.sdc) \
 	  scripts/write_sdf.tcl > $@.log 2>&1 || (tail $@.log; false)
 
-$(BIST_TIMED_DIR)/%/PASS: $(FINAL_NETLIST) $(CHECKS_DIR)/bist_%.sdf
+$(BIST_TIMED_DIR)/%/PASS: $(FINAL_NETLIST) $(CHECKS_DIR)/bist_%.sdf scripts/check_bist_netlist.py scripts/simulation.py
 	rm -f $@
 	mkdir -p $(@D)
 	$(BIST_TIMED) --sdf $(CHECKS_DIR)/bist_$*.sdf --out $(@D) > $(@D).log 2>&1 || (tail -5 $(@D).log; false)

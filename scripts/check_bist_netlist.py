@@ -115,8 +115,9 @@ def fault_run(case, expected):
 
 
 def bench_lines(log):
-    """The bench's own lines, without the pin watch and the simulator's summary of timing checks after the verdict."""
-    return [line for line in log.splitlines() if line.strip() and not line.startswith(("- ", "[tchk]", "BIST PINS"))]
+    """The bench's own lines, without the pin watch and the timing-check summary that follow the verdict."""
+    skipped = ("- ", "[tchk]", "BIST PINS")
+    return [line for line in log.splitlines() if line.strip() and not line.startswith(skipped)]
 
 
 def command(name):
@@ -173,11 +174,14 @@ def annotation(log, log_path):
 
 def timing_checks(name, log, log_path):
     """Count and list the models' timing-check reports, which do not stop the run."""
-    summary = re.search(r"^\[tchk\] timing checks .*?: (\d+) violation\(s\) on (\d+) instance\(s\)$", log, re.M)
+    summary = re.search(r"^\[tchk\] timing checks .*?unit (\d+)(ps|fs|ns)\): (\d+) violation\(s\) on (\d+) "
+                        r"instance\(s\)$", log, re.M)
     report = out / f"{name}_checks.tsv"
     if not summary or not report.exists():
         failed.append(f"the {name} run gave no timing-check report, see {log_path}")
         return
+    tick_ns = int(summary.group(1)) * {"fs": 1e-6, "ps": 1e-3, "ns": 1.0}[summary.group(2)]
+    reported, reported_instances = int(summary.group(3)), int(summary.group(4))
     rows = []
     with open(report) as stream:
         header = stream.readline().rstrip("\n").split("\t")
@@ -186,14 +190,14 @@ def timing_checks(name, log, log_path):
             return
         for line in stream:
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != len(header):
-                failed.append(f"{report}: a row of {len(fields)} fields, not {len(header)}")
+            if len(fields) != len(header) or not fields[header.index("t")].isdigit():
+                failed.append(f"{report}: a row that cannot be read: {line.strip()}")
                 return
             rows.append(dict(zip(header, fields)))
     instances = {row["instance"] for row in rows}
-    if len(rows) != int(summary.group(1)) or len(instances) != int(summary.group(2)):
+    if len(rows) != reported or len(instances) != reported_instances:
         failed.append(f"{report} holds {len(rows)} reports on {len(instances)} instances, the run counted "
-                      f"{summary.group(1)} on {summary.group(2)}")
+                      f"{reported} on {reported_instances}")
         return
     by_kind = defaultdict(list)
     by_instance = Counter()
@@ -202,11 +206,12 @@ def timing_checks(name, log, log_path):
         by_instance[(row["instance"], row["cell"], row["check"])] += 1
     lines = [f"{'cell':<34} {'check':<10} {'reports':>8} {'instances':>9} {'first ns':>10} {'last ns':>10}"]
     for (cell, check), group in sorted(by_kind.items(), key=lambda item: -len(item[1])):
-        times = [int(row["t"]) / 1000.0 for row in group]
+        times = [int(row["t"]) * tick_ns for row in group]
         lines.append(f"{cell:<34} {check:<10} {len(group):>8} {len({row['instance'] for row in group}):>9} "
                      f"{min(times):>10.1f} {max(times):>10.1f}")
     lines += ["", f"{'reports':>8}  instance, cell, check"]
-    lines += [f"{number:>8}  {instance} {cell} {check}" for (instance, cell, check), number in by_instance.most_common()]
+    lines += [f"{number:>8}  {instance} {cell} {check}"
+              for (instance, cell, check), number in by_instance.most_common()]
     (out / f"{name}_checks.txt").write_text("\n".join(lines) + "\n")
     print(f"check-bist-netlist: {name}: {len(rows)} timing-check reports on {len(instances)} instances, "
           f"listed in {out / f'{name}_checks.txt'}")
@@ -220,9 +225,9 @@ def timed_bist_run():
     watch = out / "bist_pins.sv"
     watch.write_text(BIST_PINS)
     bench = [Path(path) for path in args.bench if Path(path).name != "power_window.sv"]
+    words = ["+test=bist", f"+period_ns={args.period_ns}"]
     status, log, log_path, seconds = simulation.run(command(name), models + [stubs, netlist] + bench + [watch],
-                                                    ["inb_tb", "bist_pins"], ["+test=bist", f"+period_ns={args.period_ns}"],
-                                                    out, name, args.timeout)
+                                                    ["inb_tb", "bist_pins"], words, out, name, args.timeout)
     lines = bench_lines(log)
     for line in [line for line in lines if line.startswith("[")][-8:] + re.findall(r"^BENCH FAIL.*$", log, re.M)[:3]:
         print(f"check-bist-netlist: {name}: {line}")
