@@ -250,10 +250,10 @@ corners for the core period in ``GRADE_PERIOD_NS``. It runs the testbench's
 the SRAMs' clock energy from pin probabilities, so the script takes the
 macros' internal power out and puts in the energy of every access that the
 window shows, on the functional port and on the BIST port, from the Liberty
-table of the corner. The workload window must show a working-buffer access in
-at least three quarters of its core cycles, so that the engine is busy in it.
-The BIST rows cover one 20 us window in group 0 only, and the other groups
-were not measured.
+table of the corner. The workload window must show at least three
+working-buffer accesses for every four core cycles, so that the engine is
+busy in it. The BIST rows cover one 20 us window in group 0 only, and the
+other groups were not measured.
 
 At 7.407 ns the same layout gives 33.4 mW (30.9 mA) for the busy engine and
 12.5 mW (11.6 mA) for BIST at the slow corner, and 48.6 mW (36.8 mA) and
