@@ -87,7 +87,8 @@ on one core, so the whole March runs at each corner. The fault run is
    ========= ====== ====================== ========= ==========================
 
 Every run had all 51,056 cells of the SDF matched, no instance without delays
-and no path row at its default. ``bist_done`` and ``bist_fail`` were never
+and no path row at its default. The simulator left 7,716 entries unapplied:
+7,664 timing checks and the 52 wires to the bond pads, which have no model. ``bist_done`` and ``bist_fail`` were never
 unknown at a core edge after reset. Writing the two SDF files took 25 s.
 With one flip-flop's entry removed from the file, a fault run failed on
 "1 without, 7 path rows at the model's default".
