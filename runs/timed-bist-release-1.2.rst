@@ -1,8 +1,8 @@
 Memory BIST with delays and supply currents on release 1.2
 ==========================================================
 
-This record runs the new ``make check-bist-timed`` and ``make
-supply-currents`` on release 1.2 (run 014), at the core periods of both speed
+This record holds the first runs of ``make check-bist-timed`` and ``make
+supply-currents``, on release 1.2 (run 014) at the core periods of both speed
 grades, 8.474 ns and 7.407 ns. The netlist, database and sign-off run are
 those of run 014, read from its build, and no layout was made. The 135 MHz
 grade will be signed off on a new layout, and both targets are meant to be
@@ -11,10 +11,10 @@ run on that layout again.
 SRAM read delay in the timed runs
 ---------------------------------
 
-The first timed BIST runs, with the sign-off run's slow delays and no other
-change, passed at 8.474 ns and at 7.407 ns. Sign-off timing of the same
-layout misses 7.407 ns on the SRAM read path, so the pass at 7.407 ns was
-examined. The simulator's summary of the SDF showed 12 path rows left at the
+The first timed BIST runs, made by hand with the simulator command of the
+check and the sign-off run's slow delays as written, passed at 8.474 ns and at
+7.407 ns. Timing of the same layout at 7.407 ns misses on the SRAM read path
+(below), so the pass at 7.407 ns was examined. The simulator's summary of the SDF showed 12 path rows left at the
 model's default, one for each macro::
 
    coverage: 51043 of 51055 annotatable instances fully annotated (12 partial, 0 not, 12 path rows at default)
@@ -69,7 +69,7 @@ Timed BIST
 
 Each run is the testbench's ``bist`` run, with both BIST runs, traffic before
 the first and the ``beats`` case after the second. It took about 5 minutes
-on one core, so the whole March runs at each corner. The fault run is
+on one core, so the March is not shortened. The fault run is
 ``check-bist-timed-fails``.
 
 .. table:: ``make check-bist-timed`` on run 014
@@ -88,8 +88,9 @@ on one core, so the whole March runs at each corner. The fault run is
 
 Every run had all 51,056 cells of the SDF matched, no instance without delays
 and no path row at its default. The simulator left 7,716 entries unapplied:
-7,664 timing checks and the 52 wires to the bond pads, which have no model. ``bist_done`` and ``bist_fail`` were never
-unknown at a core edge after reset. Writing the two SDF files took 25 s.
+7,664 timing checks and the 52 wires to the bond pads, which have no model.
+``bist_done`` and ``bist_fail`` were never unknown at a core edge after
+reset. Writing the two SDF files took 25 s.
 With one flip-flop's entry removed from the file, a fault run failed on
 "1 without, 7 path rows at the model's default".
 
@@ -103,10 +104,10 @@ clock gates at the slow corner, 320 fall in the first 10 ns, while the
 resets are held. The other 863 are setup checks of registers that take data
 across clocks: 674 on ``write_data``, ``write_addr`` and ``write_chan`` of
 ``u_hist_ctrl``, which load the sample FIFO's output on every core edge, and
-189 on the first stages of synchronizers. None of them was studied further. A classification
-of the timed capture check's reports is being written for
-``scripts/check_capture.py``, and these lists can go through it once it
-lands.
+189 on the first stages of synchronizers. None of them was studied
+further. A classification of the timed capture check's reports is being
+written for ``scripts/check_capture.py``, and these lists can go through it
+once it lands.
 
 Supply currents
 ---------------
@@ -138,15 +139,15 @@ probabilities, which the per-access figure replaces.
    7.407 ns BIST   fast   18.5 mW    14.0 mA   0.05 mW   9.7 mW       17.4 mW
    ======== ====== ====== ========== ========= ========= ============ ============
 
-The workload window had working-buffer accesses in 1.36 of its core cycles at
-8.474 ns (1,610 in 1,180) and 1.36 at 7.407 ns (1,842 in 1,350). The BIST
-window had 3,385 and 3,864 BIST accesses and no functional one. Release 1.1
-gave 33.4 mW for the busy engine and 22.0 mW for BIST at the slow corner, on
-run 007 with the SRAMs from pin probabilities only. The modem port's data pins
-changed 130 times in the 7.407 ns busy window against 71 at 8.474 ns, which
-nearly doubles the pad figure. The BIST window
-lies in group 0 at 8.474 ns (about 43 us a group), and may reach into group 1
-at 7.407 ns (about 38 us a group); the other groups were not measured.
+The workload window had 1.36 working-buffer accesses a core cycle at both
+periods (1,610 in 1,180 cycles at 8.474 ns, 1,842 in 1,350 at 7.407 ns). The
+BIST window had 3,385 and 3,864 BIST accesses and no functional one. Release
+1.1 gave 33.4 mW for the busy engine and 22.0 mW for BIST at the slow corner,
+on run 007 with the SRAMs from pin probabilities only. The modem port's data
+pins changed 130 times in the 7.407 ns busy window against 71 at 8.474 ns,
+which nearly doubles the pad figure. The BIST window lies in group 0 at
+8.474 ns (about 43 us a group) and may reach into group 1 at 7.407 ns (about
+38 us a group). The other groups were not measured.
 ``make supply-currents-fails`` put the workload window at 200 us, in the
 configuration, and failed with no working-buffer access.
 
@@ -155,4 +156,6 @@ Not run
 
 The targets were not run on the new layout, which did not exist yet. The
 timing-check reports were not classified. The BIST window covers group 0
-only.
+only. The 8.474 ns timed runs used the check before it read the report's time
+unit from the simulator's summary and refused unreadable rows, and the
+7.407 ns runs and the failing case were repeated with the final check.
