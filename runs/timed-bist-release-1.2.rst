@@ -77,10 +77,10 @@ on one core, so the March is not shortened. The fault run is
    ========= ====== ====================== ========= ==========================
    period    corner result                 run       timing-check reports
    ========= ====== ====================== ========= ==========================
-   8.474 ns  slow   PASS, BIST 356.0 us    286 s     13,416 on 367 instances
-   8.474 ns  fast   PASS, BIST 356.0 us    264 s     567,948 on 185 instances
-   7.407 ns  slow   PASS, BIST 311.1 us    280 s     13,527 on 378 instances
-   7.407 ns  fast   PASS, BIST 311.1 us    283 s     566,887 on 185 instances
+   8.474 ns  slow   PASS, BIST 356.0 us    256 s     13,416 on 367 instances
+   8.474 ns  fast   PASS, BIST 356.0 us    251 s     567,948 on 185 instances
+   7.407 ns  slow   PASS, BIST 311.1 us    293 s     13,527 on 378 instances
+   7.407 ns  fast   PASS, BIST 311.1 us    290 s     566,887 on 185 instances
    7.407 ns  slow   ``coef-read1-63``:     71 s      6,483 on 324 instances
                     fail in group 3, so
                     the failing case fails
@@ -156,6 +156,4 @@ Not run
 
 The targets were not run on the new layout, which did not exist yet. The
 timing-check reports were not classified. The BIST window covers group 0
-only. The 8.474 ns timed runs used the check before it read the report's time
-unit from the simulator's summary and refused unreadable rows, and the
-7.407 ns runs and the failing case were repeated with the final check.
+only.
