@@ -479,6 +479,41 @@ check-capture-timed-fails: $(FINAL_NETLIST) $(CHECKS_DIR)/capture_slow.sdf
 	! $(CAPTURE) --simulate-timed '$(SIMULATE_TIMED)' --sdf $(CHECKS_DIR)/capture_slow.sdf --per-clock 1 --timeout 7200 \
 	  --tie-d 'u_core.u_cfg_ring.ring_bits[5]=1'"'"'b0' --out $(CHECKS_DIR)/capture_slow_tied
 
+# Memory BIST on the final netlist with the sign-off run's delays at the slow and fast corners, at the core period
+# of a speed grade (GRADE=135 for 7.407 ns, as make signoff runs it). The models' timing checks report and do not
+# stop the run, and each run lists them beside its log.
+BIST_TIMED_CORNERS = slow fast
+BIST_TIMED_DIR = $(CHECKS_DIR)/bist_timed_$(CORE_PERIOD_NS)
+BIST_TIMED = $(BIST_NETLIST) --simulate-timed '$(SIMULATE_BIST_TIMED)' --period-ns $(CORE_PERIOD_NS) --timeout 3600
+
+.PHONY: check-bist-timed check-bist-timed-fails
+
+check-bist-timed:
+	$(MAKE) --no-print-directory -j $(words $(BIST_TIMED_CORNERS)) $(addprefix $(BIST_TIMED_DIR)/,$(addsuffix /PASS,$(BIST_TIMED_CORNERS)))
+
+.PRECIOUS: $(CHECKS_DIR)/bist_%.sdf
+
+# the delays do not depend on the core period, so one file of each corner serves both grades
+$(CHECKS_DIR)/bist_%.sdf: $(SIGNOFF_RUN)/report.json scripts/write_sdf.tcl
+	mkdir -p $(@D)
+	CORE_PERIOD_NS=$(CORE_PERIOD_NS) SDF_FILE=$@ $(call SIGNOFF_SESSION,$*,$(SIGNOFF_RUN),constraints/bist.sdc) \
+	  scripts/write_sdf.tcl > $@.log 2>&1 || (tail $@.log; false)
+
+$(BIST_TIMED_DIR)/%/PASS: $(FINAL_NETLIST) $(CHECKS_DIR)/bist_%.sdf scripts/check_bist_netlist.py scripts/simulation.py
+	rm -f $@
+	mkdir -p $(@D)
+	$(BIST_TIMED) --sdf $(CHECKS_DIR)/bist_$*.sdf --out $(@D) > $(@D).log 2>&1 || (tail -5 $(@D).log; false)
+	grep -v "^check-bist-netlist: bist:   " $(@D).log | tail -6
+	touch $@
+
+# a read bit of the coefficient store stuck at 1 must fail the timed BIST at the slow corner, in its own group
+check-bist-timed-fails: $(FINAL_NETLIST) $(CHECKS_DIR)/bist_slow.sdf
+	mkdir -p $(BIST_TIMED_DIR)
+	! $(BIST_TIMED) --sdf $(CHECKS_DIR)/bist_slow.sdf --faults-only --fault coef-read1-63=pass \
+	  --out $(BIST_TIMED_DIR)/slow_fault > $(BIST_TIMED_DIR)/slow_fault.log 2>&1
+	tail -3 $(BIST_TIMED_DIR)/slow_fault.log
+	grep -q "coef-read1-63: expected a passing BIST, read done 1 fail 1 group 3$$" $(BIST_TIMED_DIR)/slow_fault.log
+
 check-xprop: $(NETLIST)
 	$(PYTHON) scripts/check_xprop.py --simulate '$(SIMULATE)' --netlist $(NETLIST) \
 	  $(addprefix --model ,$(CHECK_CELL_MODELS) $(CHECK_MODELS)) --out $(CHECKS_DIR)/xprop
@@ -564,6 +599,31 @@ check-peak-power: $(FINAL_NETLIST) $(PEAK_DIR)/em.log
 # a dump taken during configuration, before the steady section, must fail
 check-peak-power-fails: $(FINAL_NETLIST) $(PEAK_DIR)/em.log
 	! $(PEAK_POWER) --window 20000:10000 --out $(CHECKS_DIR)/peak_early
+
+# Core power and supply current of the busy engine and of memory BIST at the three corners, at the core period of
+# a speed grade, with the SRAMs priced per access on both ports. The windows are those of check-bist-netlist.
+SUPPLY_CORNERS = slow typ fast
+SUPPLY_VOLTS_slow = 1.08
+SUPPLY_VOLTS_typ = 1.20
+SUPPLY_VOLTS_fast = 1.32
+SUPPLY_DIR = $(BUILD)/supply/$(CORE_PERIOD_NS)
+SUPPLY = $(PYTHON) scripts/supply_currents.py $(FINAL_NETLIST) --simulate '$(SIMULATE)' \
+  --flop-models $(CHECK_CELL_MODELS) $(addprefix --model ,$(CHECK_MODELS)) --period-ns $(CORE_PERIOD_NS) \
+  --router '$(ROUTER) -exit -no_init -threads $(THREADS)' --database $(FINAL_DB) \
+  $(foreach corner,$(SUPPLY_CORNERS),--corner $(corner)=$(SUPPLY_VOLTS_$(corner)) \
+    --spef $(corner)=$(SIGNOFF_RUN)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef $(addprefix --lib $(corner)=,$(HANDOFF_LIBS_$(corner))))
+
+.PHONY: supply-currents supply-currents-fails
+
+supply-currents: $(FINAL_NETLIST)
+	$(SUPPLY) --out $(SUPPLY_DIR)
+
+# a workload window during configuration, while the engine is idle, must fail
+supply-currents-fails: $(FINAL_NETLIST)
+	mkdir -p $(dir $(SUPPLY_DIR))
+	! $(SUPPLY) --workload-window 200000:10000 --out $(SUPPLY_DIR)_idle > $(SUPPLY_DIR)_idle.log 2>&1
+	tail -3 $(SUPPLY_DIR)_idle.log
+	grep -q "so the engine is not busy$$" $(SUPPLY_DIR)_idle.log
 
 # power of a sign-off run by group and by unit, with its register clock nets, from the inputs of its power session
 .PHONY: power-breakdown power-breakdown-fails
@@ -674,7 +734,7 @@ REPORT_STEPS = if [ -s $(FAILED_STEPS) ]; then echo "make $@: failed:" $$(cat $(
 
 # the two grades' sign-off runs go side by side, each with its own log, and the checks that depend on the
 # core period run for each grade
-GRADE_CHECKS = check-bist-netlist check-peak-power
+GRADE_CHECKS = check-bist-netlist check-peak-power check-bist-timed
 
 signoff: gds
 	@rm -f $(FAILED_STEPS)

@@ -62,8 +62,18 @@ Open at this release:
   which only report, gave 2,684,304 reports on 481 instances at the slow
   corner and 1,663,371 on 291 at the fast one, far more than on release 1.1's
   netlist (16,088 on 5 and 612,081 on 12). They were not studied.
-- The supply currents of the busy engine and of memory BIST in the
-  integration notes are release 1.1's; they were not measured again.
+- After the release, `make check-bist-timed` ran memory BIST on the release
+  netlist with the sign-off run's delays at the slow and fast corners, at
+  8.474 ns and at 7.407 ns: it passes in each case, and a stuck read bit of
+  the coefficient store fails it. The SDF had left the SRAMs' read delay from
+  the BIST clock at the model's 1.0 ns, which the simulator took for every
+  read; with the read delay from `A_CLK` copied to it, BIST still passes at
+  7.407 ns and fails at 7.0 ns. Sign-off timing at 7.407 ns gives -0.357 ns
+  on the SRAM read path (`runs/timed-bist-release-1.2.rst`).
+- After the release, `make supply-currents` measured the busy engine and
+  memory BIST on the release layout with the SRAMs priced per access: at
+  8.474 ns the busy engine draws 27.9 mA at the slow corner and 33.2 mA at
+  the fast one, and BIST 10.7 and 12.9 mA (integration notes).
 - The other open items of release 1.1 below stand, but for hold at the fast
   corner, now +0.037 ns.
 
@@ -290,6 +300,8 @@ with `N passed, M failed`.
 | `make handoff`, `make check-handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode and the scan chain list under `build/handoff/`, each read back and compared with the final DEF and the sign-off run |
 | `make check-capture`, `make check-capture-fails` | 24 scan capture patterns on the final netlist, each flip-flop compared with its RTL register, and the same on a netlist with one flip-flop's input tied |
 | `make check-capture-timed`, `make check-capture-timed-fails` | the first capture pattern of each clock with the sign-off run's delays at the slow and fast corners (about 30 minutes), and the slow run on a netlist with one input tied |
+| `make check-bist-timed`, `make check-bist-timed-fails` | memory BIST on the final netlist with the sign-off run's delays at the slow and fast corners, at the core period of `GRADE` (`GRADE=135` for 7.407 ns, as `make signoff` runs it; about 5 minutes), and the slow run of one macro fault, which must fail |
+| `make supply-currents`, `make supply-currents-fails` | core power, `VDD` current and pad power of the busy engine and of memory BIST at three corners for the core period of `GRADE` (118 or 135), with every SRAM access priced (about 4 minutes), and the same with the workload window in the configuration, which must fail |
 | `make check-capture-settling` | `scan_en` and `test_mode` against the capture edge, on the sign-off run's layout and extraction at three corners |
 | `make check-read-gates`, `make check-read-gates-fails` | a proof by k-induction, for each SRAM wrapper with the kit's model, that the gated read register equals a free-running one, and the same on two wrappers with a read condition left out |
 | `make extra-drc` | the kit's extra DRC rules on the built GDS |
