@@ -25,6 +25,7 @@ the standard cells without fill, and utilization counts standard cells and macro
    011   2026-12-26  3328328  GDS, release   +0.708  0.0   +0.101  35        0     946,710    52.2%
    013   2026-12-26  6c7531a  GDS, sign-off  +0.777  0.0   +0.100  52        0     923,658    53.0%
    014   2026-12-26  0f4c0d7  GDS, release   +0.777  0.0   +0.100  52        0     923,658    53.0%
+   016   2026-12-26  1146f33  GDS, sign-off  -0.060  -0.1  +0.101  75        0     925,322    52.3%
    ====  ==========  =======  =============  ======  ====  ======  ========  ====  =========  ===========
 
 Runs 001 and 002 were made from the netlist with six equalizer taps and no engine clock gates, with flow
@@ -41,6 +42,9 @@ release 1.1, built from a clean checkout by ``make release``; its netlist and fi
 Run 013 was synthesized again from the RTL with the clock gates, in a worktree whose RTL, constraints, flow and
 sign-off configuration equal commit 6c7531a. Run 014 is release 1.2, built from a clean checkout by
 ``make release``; its netlist, final DEF and GDS are run 013's.
+Run 015 timed run 014's layout at the 135 MHz grade and ran no flow, so it has no row. Run 016 is the layout of
+the 135 MHz grade, built at 7.407 ns and signed off at both grades; its row gives layout C of its record,
+whose flow inputs equal commit 1146f33.
 
 Records:
 
@@ -59,6 +63,8 @@ Records:
 - ``012-power-breakdown.rst``: release 1.1's sign-off power by group, by unit and by register bank, the activity of every register clock net, and the plan of clock gates for release 1.2
 - ``013-clock-gates.rst``: the clock gates in six steps, each with its sign-off power on a layout of its own, the whole sign-off and own checks of the last, power by group and unit before and after
 - ``014-release-1.2.rst``: release 1.2 from a clean checkout, sign-off under the release bars with the power goal, own checks with the read-register proof, hand-off
+- ``015-grade-timing.rst``: release 1.2's layout timed at 7.407 ns by path class, SRAM clock arrivals against their read registers, and the plan of the 135 MHz grade
+- ``016-grade-layout.rst``: three layouts at the 135 MHz grade, slack by path class at both grades, the SRAM clock advance at both corners
 - ``timed-bist-release-1.2.rst``: memory BIST with the sign-off delays on run 014 at both speed grades, the SRAMs' read delay from the BIST clock, sign-off timing at 7.407 ns, supply currents of the busy engine and of BIST at both grades
 - ``006-paths-and-clocks.txt`` to ``008-paths-and-clocks.txt``, ``011-paths-and-clocks.txt`` and ``014-paths-and-clocks.txt``: worst paths of each mode and corner, clock arrivals, drop, EM and trunk widths, written by ``make excerpts``
 - ``006-signoff-excerpt.txt`` to ``008-signoff-excerpt.txt``, ``011-signoff-excerpt.txt`` and ``014-signoff-excerpt.txt``: the verdict lines of the whole sign-off runs
