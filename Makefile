@@ -415,7 +415,7 @@ check-capture-fails: $(FINAL_NETLIST)
 # both chains with delays takes about 18 minutes. The models' timing checks report and do not stop the run.
 CAPTURE_TIMED_CORNERS = slow fast
 
-.PHONY: check-capture-timed check-capture-timed-fails
+.PHONY: check-capture-timed check-capture-timed-fails check-timing-checks-fails
 
 check-capture-timed:
 	$(MAKE) --no-print-directory -j $(words $(CAPTURE_TIMED_CORNERS)) $(addprefix $(CHECKS_DIR)/capture_,$(addsuffix /PASS,$(CAPTURE_TIMED_CORNERS)))
@@ -428,17 +428,42 @@ $(CHECKS_DIR)/capture_%.sdf: $(SIGNOFF_RUN)/report.json scripts/write_sdf.tcl
 	SDF_FILE=$@ $(call SIGNOFF_SESSION,$*,$(SIGNOFF_RUN),constraints/capture.sdc) scripts/write_sdf.tcl \
 	  > $@.log 2>&1 || (tail $@.log; false)
 
-$(CHECKS_DIR)/capture_%/PASS: $(FINAL_NETLIST) $(CHECKS_DIR)/capture_%.sdf
+# the simulator's report names no pins, so a plug-in gives the model's line of each check
+VPI_INCLUDE = $(shell verilator --getenv VERILATOR_ROOT)/include/vltstd
+TIMING_PLUGIN = $(CHECKS_DIR)/timing_check_sites.so
+
+$(TIMING_PLUGIN): scripts/timing_check_sites.c
+	mkdir -p $(@D)
+	test -f $(VPI_INCLUDE)/vpi_user.h || (echo "no vpi_user.h in $(VPI_INCLUDE)"; false)
+	$(CC) -O2 -Wall -Werror -shared -fPIC -I$(VPI_INCLUDE) -o $@ $<
+
+CAPTURE_TIMED = $(CAPTURE) --simulate-timed '$(SIMULATE_TIMED)' --timing-plugin $(TIMING_PLUGIN) --per-clock 1 --timeout 7200
+
+$(CHECKS_DIR)/capture_%/PASS: $(FINAL_NETLIST) $(CHECKS_DIR)/capture_%.sdf $(TIMING_PLUGIN)
 	rm -f $@
-	$(CAPTURE) --simulate-timed '$(SIMULATE_TIMED)' --sdf $(CHECKS_DIR)/capture_$*.sdf --per-clock 1 --timeout 7200 \
-	  --out $(@D) > $(@D).log 2>&1 || (tail -5 $(@D).log; false)
+	$(CAPTURE_TIMED) --sdf $(CHECKS_DIR)/capture_$*.sdf --out $(@D) > $(@D).log 2>&1 || (tail -5 $(@D).log; false)
 	tail -5 $(@D).log
 	touch $@
 
 # the D pin of one ring-clock flop tied low in a copy must fail with the slow corner's delays too
-check-capture-timed-fails: $(FINAL_NETLIST) $(CHECKS_DIR)/capture_slow.sdf
-	! $(CAPTURE) --simulate-timed '$(SIMULATE_TIMED)' --sdf $(CHECKS_DIR)/capture_slow.sdf --per-clock 1 --timeout 7200 \
-	  --tie-d 'u_core.u_cfg_ring.ring_bits[5]=1'"'"'b0' --out $(CHECKS_DIR)/capture_slow_tied
+check-capture-timed-fails: $(FINAL_NETLIST) $(CHECKS_DIR)/capture_slow.sdf $(TIMING_PLUGIN)
+	! $(CAPTURE_TIMED) --sdf $(CHECKS_DIR)/capture_slow.sdf --tie-d 'u_core.u_cfg_ring.ring_bits[5]=1'"'"'b0' \
+	  --out $(CHECKS_DIR)/capture_slow_tied
+	$(MAKE) --no-print-directory check-timing-checks-fails TIMING_RUN=$(CHECKS_DIR)/capture_slow_tied
+
+# a run's report must pass the classifier, and the same report with a row of seven fields must fail it
+TIMING_RUN = $(CHECKS_DIR)/capture_slow
+TIMING_CLASSIFY = $(PYTHON) scripts/timing_checks.py classify --scope capture_tb.dut \
+  $(addprefix --model ,$(TIMING_RUN)/models/sg13g2_stdcell.v $(CHECK_MODELS))
+
+check-timing-checks-fails:
+	$(TIMING_CLASSIFY) $(TIMING_RUN)/timing_checks.tsv $(TIMING_RUN)/timing_check_sites.tsv --out $(TIMING_RUN)
+	mkdir -p $(TIMING_RUN)_cut
+	cp $(TIMING_RUN)/timing_checks.tsv $(TIMING_RUN)_cut/timing_checks.tsv
+	printf '1000\tcapture_tb.dut.u_core\tsg13g2_dfrbp_1\t$$setup\t1000\t900\t200\n' >> $(TIMING_RUN)_cut/timing_checks.tsv
+	! $(TIMING_CLASSIFY) $(TIMING_RUN)_cut/timing_checks.tsv $(TIMING_RUN)/timing_check_sites.tsv \
+	  --out $(TIMING_RUN)_cut > $(TIMING_RUN)_cut/classify.log
+	grep "timing_checks.tsv:[0-9]*: cannot parse" $(TIMING_RUN)_cut/classify.log
 
 check-xprop: $(NETLIST)
 	$(PYTHON) scripts/check_xprop.py --simulate '$(SIMULATE)' --netlist $(NETLIST) \

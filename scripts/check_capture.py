@@ -9,6 +9,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 import simulation
+import timing_checks
 from scan_chains import CHAINS, PHYSICAL, ChainError, clock_domains, read_chains, tie_pin
 
 DOMAINS = ["core_clk", "if_clk", "ring_clk"]
@@ -30,6 +31,8 @@ parser.add_argument("--bench", default="tb/capture_tb.sv")
 parser.add_argument("--tie-d", metavar="REGISTER=VALUE", help="tie the D pin of one flop in a copy of the netlist")
 parser.add_argument("--simulate-timed", help="command for the netlist run with delays; {files}, {top} and {sdf} are filled in")
 parser.add_argument("--sdf", help="delays of the netlist, for --simulate-timed")
+parser.add_argument("--timing-plugin", help="the simulator plug-in that lists each timing-check report's site, "
+                    "for --simulate-timed")
 parser.add_argument("--per-clock", type=int, default=8, help="patterns for each clock, the first seeds of each list")
 parser.add_argument("--out", default="build/checks/capture")
 parser.add_argument("--timeout", type=int, default=900)
@@ -229,12 +232,44 @@ try:
     if args.simulate_timed:
         if not args.sdf or not Path(args.sdf).exists():
             raise simulation.CannotRun(f"no delay file {args.sdf} for the timed netlist run")
-        netlist_command = args.simulate_timed.replace("{sdf}", str(Path(args.sdf).resolve()))
+        if "{report}" not in args.simulate_timed or "{plugin}" not in args.simulate_timed:
+            raise simulation.CannotRun("the timed command lists no timing-check reports ({report}, {plugin})")
+        if not args.timing_plugin or not Path(args.timing_plugin).exists():
+            raise simulation.CannotRun(f"no plug-in {args.timing_plugin} for the sites of the timing checks")
+        netlist_command = (args.simulate_timed.replace("{sdf}", str(Path(args.sdf).resolve()))
+                           .replace("{report}", str((out / "timing_checks.tsv").resolve()))
+                           .replace("{plugin}", str(Path(args.timing_plugin).resolve())))
+        # scan_en at each report tells a shift edge from a capture edge
+        common_timed = [f"+timing_check_sites={(out / 'timing_check_sites.tsv').resolve()}",
+                        "+timing_check_state=capture_tb.scan_en"]
+    else:
+        common_timed = []
     netlist_log = simulate(models + [stubs, netlist, Path(args.bench)], "capture_tb",
-                           common + [f"+load={(out / 'load.bin').resolve()}"], "netlist", netlist_command)
+                           common + common_timed + [f"+load={(out / 'load.bin').resolve()}"], "netlist",
+                           netlist_command)
     if args.simulate_timed:
-        for line in re.findall(r"^\[tchk\].*$", netlist_log, re.M):
+        summaries = re.findall(r"^\[tchk\].*$", netlist_log, re.M)
+        for line in summaries:
             print(f"check-capture: netlist run: {line}")
+        counted = re.search(r"(\d+) violation", summaries[-1]) if summaries else None
+        if not counted:
+            raise simulation.CannotRun("the netlist run's log has no count of timing-check reports")
+        try:
+            listed = timing_checks.classify(out / "timing_checks.tsv", out / "timing_check_sites.tsv", models,
+                                            "capture_tb.dut")
+        except timing_checks.CannotParse as problem:
+            raise simulation.CannotRun(f"timing-check reports: {problem}")
+        if len(listed) != int(counted[1]):
+            raise simulation.CannotRun(f"{len(listed)} timing-check reports listed, {counted[1]} counted in the log")
+        if any(row[-1] == "-" for row in listed):
+            raise simulation.CannotRun("the plug-in did not find capture_tb.scan_en for the timing-check reports")
+        timing_checks.write_list(listed, out / "timing_checks.txt")
+        table = timing_checks.summary([out / "timing_checks.txt"])
+        (out / "timing_checks_summary.txt").write_text(table)
+        print(f"check-capture: {len(listed)} timing-check reports by check, cell and pins, "
+              f"listed in {out / 'timing_checks.txt'}")
+        for row in table.splitlines():
+            print(f"  {row}")
     reference_log = simulate(models + rtl + [Path(args.bench), out / "capture_reference.sv"],
                              ["capture_tb", "capture_reference"], common + ["+reference"], "reference")
     unloads = defaultdict(dict)
