@@ -140,7 +140,16 @@ takes it, and the RTL run stays without delays. The models' timing checks
 only report. The SRAM models check hold against a fixed 1.0 ns, which the
 SDF's conditional checks do not replace, where the kit's Liberty asks 0.03 to
 0.36 ns at the fast corner and up to 0.91 ns at the slow one. The reports
-are therefore printed with the result and not judged.
+are therefore listed and classified, but not judged. The simulator's report
+names no pins, so a VPI plug-in (``scripts/timing_check_sites.c``) writes the
+model line of each violated check and the value of ``scan_en`` at it.
+``timing_checks.txt`` beside the logs has one row for each report with its
+check, cell, pin pair, instance, times and limit, and
+``timing_checks_summary.txt`` sums them by check, cell and pins with the
+instance groups and the reports at each value of ``scan_en``. A row that
+cannot be read or paired with its check fails the check, and so does a count
+that differs from the simulator's. ``make check-timing-checks-fails`` shows a
+malformed row failing the classifier.
 ``make check-capture-timed-fails`` ties one ring flop's input low and runs
 the slow corner.
 
@@ -158,10 +167,33 @@ the slow corner.
 
 No bit differs at either corner, and 416 macro read-register bits of the core
 pattern are masked. With the ring flop tied, the slow run reads 0 where the
-RTL gives 1 and fails. The instances behind the reports were not listed in
-these runs. On release 1.2's netlist the reports grew more than a
-hundredfold, on far more instances, and were not studied either; the check's
-result does not rest on them. A separate shift with the slow delays stopped after 300 reports,
+RTL gives 1 and fails.
+
+On release 1.2's netlist none of the reports is a timing fault of the layout
+(run 015). Almost all come at shift edges, on paths from ``ring_clk`` to
+``core_clk`` whose hold the shift constraints leave untimed, because the
+tester pulses all clocks on one edge, the flops then take their scan input and
+the macros belong to no chain. The rest are SRAM checks against the models'
+own 1.0 ns.
+
+.. table:: Timing-check reports on release 1.2's netlist (run 015)
+
+   ======================================== ============ ===================== ==========================
+   class                                    instances    reports               cause
+                                            slow / fast  slow / fast
+   ======================================== ============ ===================== ==========================
+   setup at the D pins of ``cfg_word``      475 / 279    2,604,208 / 1,103,300 ring data in shift, D not
+                                                                               selected
+   setup at two synchronizers' first stages 2 / 0        9,053 / 0             ring data in shift, D not
+                                                                               selected
+   hold at ``A_DIN`` of ``u_coef``          1 / 1        61,822 / 112,085      ring data in shift, macro
+                                                                               content not observed
+   hold at other SRAM pins                  3 / 12       9,221 / 447,986       the model's fixed limit
+   ======================================== ============ ===================== ==========================
+
+A report at a capture edge (``scan_en`` low) on a pin that the capture
+constraints time would be a fault, and the summary shows it in its own
+column. The check does not fail on one. A separate shift with the slow delays stopped after 300 reports,
 all hold checks of four SRAM macros, and at the one examined the macro's
 inputs were still unknown (``tools/README.rst``).
 

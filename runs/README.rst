@@ -40,7 +40,8 @@ Run 010 timed run 008's layout in the new capture mode and ran no flow, so it ha
 release 1.1, built from a clean checkout by ``make release``; its netlist and final DEF are run 008's.
 Run 013 was synthesized again from the RTL with the clock gates, in a worktree whose RTL, constraints, flow and
 sign-off configuration equal commit 6c7531a. Run 014 is release 1.2, built from a clean checkout by
-``make release``; its netlist, final DEF and GDS are run 013's.
+``make release``; its netlist, final DEF and GDS are run 013's. Run 015 classified the timing-check reports of
+run 014's timed capture check and ran no flow, so it has no row.
 
 Records:
 
@@ -59,6 +60,7 @@ Records:
 - ``012-power-breakdown.rst``: release 1.1's sign-off power by group, by unit and by register bank, the activity of every register clock net, and the plan of clock gates for release 1.2
 - ``013-clock-gates.rst``: the clock gates in six steps, each with its sign-off power on a layout of its own, the whole sign-off and own checks of the last, power by group and unit before and after
 - ``014-release-1.2.rst``: release 1.2 from a clean checkout, sign-off under the release bars with the power goal, own checks with the read-register proof, hand-off
+- ``015-timing-checks.rst``: the timing-check reports of the timed capture check on release 1.2, each tied to its check and pins, in four classes, none a fault of the layout
 - ``006-paths-and-clocks.txt`` to ``008-paths-and-clocks.txt``, ``011-paths-and-clocks.txt`` and ``014-paths-and-clocks.txt``: worst paths of each mode and corner, clock arrivals, drop, EM and trunk widths, written by ``make excerpts``
 - ``006-signoff-excerpt.txt`` to ``008-signoff-excerpt.txt``, ``011-signoff-excerpt.txt`` and ``014-signoff-excerpt.txt``: the verdict lines of the whole sign-off runs
 

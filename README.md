@@ -61,7 +61,11 @@ Open at this release:
   at the slow and fast corners: no bit differs. The models' timing checks,
   which only report, gave 2,684,304 reports on 481 instances at the slow
   corner and 1,663,371 on 291 at the fast one, far more than on release 1.1's
-  netlist (16,088 on 5 and 612,081 on 12). They were not studied.
+  netlist (16,088 on 5 and 612,081 on 12). Run 015 tied each to its check and
+  pins: none is a timing fault of the layout. Nearly all come at shift edges on
+  the paths from `ring_clk` to `core_clk` that the shift constraints leave
+  untimed for hold, and the rest are SRAM holds against the models' fixed 1.0 ns
+  (`runs/015-timing-checks.rst`).
 - The supply currents of the busy engine and of memory BIST in the
   integration notes are release 1.1's; they were not measured again.
 - The other open items of release 1.1 below stand, but for hold at the fast
@@ -289,7 +293,7 @@ with `N passed, M failed`.
 | `make release` | the sign-off under the release bars with every own check, the hand-off views and their read-back, the excerpts and the lockup-latch paths |
 | `make handoff`, `make check-handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode and the scan chain list under `build/handoff/`, each read back and compared with the final DEF and the sign-off run |
 | `make check-capture`, `make check-capture-fails` | 24 scan capture patterns on the final netlist, each flip-flop compared with its RTL register, and the same on a netlist with one flip-flop's input tied |
-| `make check-capture-timed`, `make check-capture-timed-fails` | the first capture pattern of each clock with the sign-off run's delays at the slow and fast corners (about 30 minutes), and the slow run on a netlist with one input tied |
+| `make check-capture-timed`, `make check-capture-timed-fails` | the first capture pattern of each clock with the sign-off run's delays at the slow and fast corners (about 40 minutes), with every timing-check report listed by check, cell, pins and instance, and the slow run on a netlist with one input tied, whose report must then fail the classifier with one malformed row added (`make check-timing-checks-fails` alone) |
 | `make check-capture-settling` | `scan_en` and `test_mode` against the capture edge, on the sign-off run's layout and extraction at three corners |
 | `make check-read-gates`, `make check-read-gates-fails` | a proof by k-induction, for each SRAM wrapper with the kit's model, that the gated read register equals a free-running one, and the same on two wrappers with a read condition left out |
 | `make extra-drc` | the kit's extra DRC rules on the built GDS |
