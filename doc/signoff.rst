@@ -170,11 +170,12 @@ pattern are masked. With the ring flop tied, the slow run reads 0 where the
 RTL gives 1 and fails.
 
 On release 1.2's netlist none of the reports is a timing fault of the layout
-(run 015). Almost all come at shift edges, on paths from ``ring_clk`` to
+(run 015). Most come at shift edges, on paths from ``ring_clk`` to
 ``core_clk`` whose hold the shift constraints leave untimed, because the
 tester pulses all clocks on one edge, the flops then take their scan input and
-the macros belong to no chain. The rest are SRAM checks against the models'
-own 1.0 ns.
+the macros belong to no chain. The others are SRAM checks against the models'
+own 1.0 ns, and 78 of them came at a capture edge, each holding at least the
+SDF's limit.
 
 .. table:: Timing-check reports on release 1.2's netlist (run 015)
 
@@ -192,10 +193,12 @@ own 1.0 ns.
    ======================================== ============ ===================== ==========================
 
 A report at a capture edge (``scan_en`` low) on a pin that the capture
-constraints time would be a fault, and the summary shows it in its own
-column. The check does not fail on one. A separate shift with the slow delays stopped after 300 reports,
-all hold checks of four SRAM macros, and at the one examined the macro's
-inputs were still unknown (``tools/README.rst``).
+constraints time can point to a fault, and the summary counts those reports
+apart. The check does not fail on one.
+
+A separate shift with the slow delays stopped after 300 reports, all hold
+checks of four SRAM macros, and at the one examined the macro's inputs were
+still unknown (``tools/README.rst``).
 
 The patterns leave out what the macros take in and give
 out, the resets, the ``test_mode`` bypasses and the output pads. A flop that
