@@ -257,7 +257,7 @@ try:
         try:
             listed = timing_checks.classify(out / "timing_checks.tsv", out / "timing_check_sites.tsv", models,
                                             "capture_tb.dut")
-        except timing_checks.CannotParse as problem:
+        except (timing_checks.CannotParse, OSError) as problem:
             raise simulation.CannotRun(f"timing-check reports: {problem}")
         if len(listed) != int(counted[1]):
             raise simulation.CannotRun(f"{len(listed)} timing-check reports listed, {counted[1]} counted in the log")
