@@ -66,6 +66,7 @@ Records:
 - ``015-grade-timing.rst``: release 1.2's layout timed at 7.407 ns by path class, SRAM clock arrivals against their read registers, and the plan of the 135 MHz grade
 - ``016-grade-layout.rst``: three layouts at the 135 MHz grade, slack by path class at both grades, the SRAM clock advance at both corners
 - ``timed-bist-release-1.2.rst``: memory BIST with the sign-off delays on run 014 at both speed grades, the SRAMs' read delay from the BIST clock, sign-off timing at 7.407 ns, supply currents of the busy engine and of BIST at both grades
+- ``timing-checks-release-1.2.rst``: the timing-check reports of the timed capture check on release 1.2, each tied to its check and pins, in four classes, none a fault of the layout
 - ``006-paths-and-clocks.txt`` to ``008-paths-and-clocks.txt``, ``011-paths-and-clocks.txt`` and ``014-paths-and-clocks.txt``: worst paths of each mode and corner, clock arrivals, drop, EM and trunk widths, written by ``make excerpts``
 - ``006-signoff-excerpt.txt`` to ``008-signoff-excerpt.txt``, ``011-signoff-excerpt.txt`` and ``014-signoff-excerpt.txt``: the verdict lines of the whole sign-off runs
 
