@@ -808,12 +808,12 @@ equivalence:
 	$(EQUIV_REFERENCE)
 	$(call EQUIV_PROVE,placed)
 
-# the placed netlist with the two inputs of one gate swapped must differ
+# the placed netlist with inputs of the two AND terms of one gate swapped must differ
 equivalence-fails:
 	@test -f $(EQUIV_DB) || (echo "no placed database $(EQUIV_DB)"; false)
 	mkdir -p $(EQUIV_DIR)/in
 	$(EQUIV_STAGES)
-	COMPARE_NETLIST=$(EQUIV_DIR)/in/swapped.v COMPARE_SWAP='sg13g2_nor2b_1 A B_N' $(EQUIV_NETLIST) \
+	COMPARE_NETLIST=$(EQUIV_DIR)/in/swapped.v COMPARE_SWAP='sg13g2_a22oi_1 A1 B1' $(EQUIV_NETLIST) \
 	  > $(EQUIV_DIR)/swapped.v.log 2>&1 || (tail $(EQUIV_DIR)/swapped.v.log; false)
 	grep swapped $(EQUIV_DIR)/swapped.v.log
 	$(EQUIV_REFERENCE)
