@@ -26,8 +26,8 @@ netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME
 # the steady 2.5 MS/s section that the workload run prints, not its configuration phase
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-sources.VDD = [["TopMetal2", 280.000, 1224.995], ["TopMetal2", 680.000, 2283.500], ["TopMetal2", 1680.000, 2283.500], ["TopMetal2", 2285.000, 1304.995], ["TopMetal2", 700.000, 281.500], ["TopMetal2", 1645.000, 281.500]]
-sources.VSS = [["TopMetal2", 300.000, 1386.655], ["TopMetal2", 868.050, 2200.900], ["TopMetal2", 1869.750, 2200.900], ["TopMetal2", 2265.000, 1426.655], ["TopMetal2", 1094.850, 361.940], ["TopMetal2", 1945.350, 361.940]]
+sources.VDD = [["TopMetal2", 280.000, 1224.995], ["TopMetal2", 680.000, 2295.500], ["TopMetal2", 1680.000, 2295.500], ["TopMetal2", 2297.000, 1315.995], ["TopMetal2", 704.000, 281.500], ["TopMetal2", 1658.000, 281.500]]
+sources.VSS = [["TopMetal2", 300.000, 1386.655], ["TopMetal2", 868.050, 2212.240], ["TopMetal2", 1869.750, 2212.240], ["TopMetal2", 2277.000, 1438.655], ["TopMetal2", 1113.750, 361.940], ["TopMetal2", 1964.250, 361.940]]
 
 # release 1.2: the peak workload's power at the slow corner, 10% below release 1.1's 38.37 mW
 [[goal]]
