@@ -1,15 +1,16 @@
 Fermo-INB integration notes
 ===========================
 
-Fermo-INB is one flat chip with its pad ring, 2,565.60 um square, with 76 pads
+Fermo-INB is one flat chip with its pad ring, 2,577.60 um square, with 76 pads
 on the kit's 70 um bond pads: 52 signal pads and 24 supply pads. These notes
 give what a board or system needs beside the hand-off views. The functions of
 the pins, the port protocols and the ring frame are in the Fermo-INB interface
-description. Release 1.2 (run 014) adds clock gates to the register banks
-that load rarely and builds the layout of run 013 again from a clean checkout,
-DEF for DEF. Its figures replace those of releases 1.0 and 1.1 (runs 007, 008
-and 011) wherever this release measured them again, and a row that keeps an
-older figure names its run.
+description. Release 1.3 (run 017) is one layout signed off at two speed
+grades, with ``core_clk`` at 8.474 ns (118 MHz) and at 7.407 ns (135 MHz) in
+the functional and BIST modes. Everything else, the other clocks, the port
+budgets, the pins and the scan procedure, is the same at both. Its figures
+replace those of the earlier releases wherever this release measured them
+again, and a row that keeps an older figure names its run.
 
 Hand-off views
 --------------
@@ -164,7 +165,7 @@ timing models).
    ``mdm_rel``        out   east   IOPadOut16mA        ``if_clk``   output 9.0 ns
    ``mdm_valid``      out   east   IOPadOut16mA        ``if_clk``   output 9.0 ns
    ``mdm_ready``      in    east   IOPadIn             ``if_clk``   input 0 to 9.0 ns
-   ``core_clk``       in    north  IOPadIn             clock        118 MHz
+   ``core_clk``       in    north  IOPadIn             clock        118 or 135 MHz
    ``if_clk``         in    north  IOPadIn             clock        50 MHz
    ``ring_clk``       in    north  IOPadIn             clock        10 MHz
    ``core_rst_n``     in    north  IOPadIn             async        at least 1.0 us low
@@ -314,7 +315,7 @@ as the other inputs.
 
 In scan shift every clock is driven at 25 MHz from its own pin, all three
 from one timing edge of the tester, and memory BIST runs on ``core_clk`` at
-118 MHz.
+the grade's rate.
 
 Throughput
 ----------
@@ -382,7 +383,7 @@ Memory BIST
 -----------
 
 BIST runs in functional mode, with ``test_mode`` and ``scan_en`` low and
-``core_clk`` at 118 MHz.
+``core_clk`` at the grade's rate (8.474 or 7.407 ns).
 
 #. Raise ``bist_mode`` and keep it high. It passes a two-stage synchronizer,
    so its edge needs no timing relation to any clock.

@@ -22,7 +22,7 @@ Pins
    ``mdm_rel``        out   if_clk    east   symbol rests on a blanked sample
    ``mdm_valid``      out   if_clk    east   beat offered
    ``mdm_ready``      in    if_clk    east   beat taken when high with ``mdm_valid``
-   ``core_clk``       in    -         north  core clock, 118 MHz
+   ``core_clk``       in    -         north  core clock, 118 MHz (135 MHz grade: 135 MHz)
    ``if_clk``         in    -         north  interface clock, 50 MHz
    ``ring_clk``       in    -         north  ring clock, 10 MHz
    ``core_rst_n``     in    async     north  core reset, active low
