@@ -12,12 +12,25 @@ The chip has one level, so sign-off timing is flat. No partition is hardened
 on its own, the command times the whole routed layout at once, and no timing
 budget or share of the IR-drop limit is handed between levels.
 
+The chip has two speed grades, signed off on the same layout by two
+configurations: ``signoff/inb_chip.toml`` with ``core_clk`` at 8.474 ns and
+``signoff/inb_chip_135.toml`` at 7.407 ns. Both include the same design
+configuration and the locked limits, so every limit binds at both. Each has
+its own design file (``design.json``, ``design_135.json``), whose testbench
+runs take the grade's period, and passes the period to the functional and BIST
+constraints as ``CORE_PERIOD_NS``. The 135 MHz configuration adds the goal
+``period_ns`` at most 7.407.
+
 Running
 -------
 
 ``make signoff`` builds the layout through the GDS, runs the sign-off command
-on the chip's configuration, with its results in ``build/signoff/full``, and
-then every own check. It fails if the command or any check fails, and runs
+on both configurations side by side, with their results in
+``build/signoff/full`` and ``build/signoff/full_135``, and then every own
+check. The checks that depend on the core period (``check-bist-netlist``,
+``check-peak-power`` and ``check-bist-timed``) run for the grade in
+``GRADE``, and ``make signoff`` runs the first two at both grades and the
+timed BIST at 135 MHz. It fails if the command or any check fails, and runs
 every check in any case, so that one run shows all that is missed. Each check also has its own target, and a
 second target ending in ``-fails`` that feeds it a bad input and fails if the
 check passes. A check that cannot run (a missing tool, file or report
@@ -48,6 +61,8 @@ section, a line it cannot read, a crash or a time-out) fails.
                                 before a capture edge              capture edge 20 ns after the pin moves
    ``check-read-gates``         gated SRAM read registers          proved equal to a free-running register
                                                                    from the edge after the first read
+   ``check-floorplan-final``    utilization of the final layout    52% of the square core within half a
+                                                                   point, chains traced through delay cells
    ============================ ================================== ===========================================
 
 The final netlist is written by the router from the newest database of the
