@@ -611,7 +611,11 @@ PEAK_POWER = $(PYTHON) scripts/check_peak_power.py $(FINAL_NETLIST) --simulate '
   --flop-models $(CHECK_CELL_MODELS) $(addprefix --model ,$(CHECK_MODELS)) \
   --router '$(ROUTER) -exit -no_init -threads $(THREADS)' --database $(FINAL_DB) \
   --spef $(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef $(addprefix --lib ,$(SLOW_CELL_LIB) $(SLOW_IO_LIB) $(SLOW_MACRO_LIBS)) \
-  --report $(SIGNOFF_RUN)/report.json --em-log $(PEAK_DIR)/em.log --period-ns $(CORE_PERIOD_NS)
+  --report $(SIGNOFF_RUN)/report.json --em-log $(PEAK_DIR)/em.log --period-ns $(CORE_PERIOD_NS) --window $(PEAK_WINDOW_$(GRADE))
+# the dump lies inside the workload run's steady section, which ends at 1,381,082 ns at 8.474 ns and at
+# 1,371,882 ns at 7.407 ns
+PEAK_WINDOW_118 = 1097000:284000
+PEAK_WINDOW_135 = 1097000:274000
 
 # only the table of check-em is read, so its verdict is ignored here; a log without the table fails the peak check
 $(PEAK_DIR)/em.log: $(SIGNOFF_RUN)/report.json
