@@ -11,6 +11,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--signoff", required=True, help="folder of a whole sign-off run")
 parser.add_argument("--def", dest="def_file", required=True, help="final DEF that the run signed off")
 parser.add_argument("--latency", action="append", default=[], help="CORNER=FILE from clock_latency.tcl")
+parser.add_argument("--supply-volts", default="1.08", help="core supply of the power corner")
 parser.add_argument("--em-log", required=True)
 parser.add_argument("--trunk-log", required=True)
 parser.add_argument("--title", required=True)
@@ -237,7 +238,7 @@ lines += ["Supply drop", "",
 lines.append(f"{'rail':<5} {'drop':>22}  worst node")
 for rail in RAILS:
     name = f"drop/{rail}"
-    match = item_match("ir", ir_items, name, r"([\d.]+) % \(at most [^)]*\), ([\d.]+) mV at (\S+) \(")
+    match = item_match("ir", ir_items, name, r"([\d.]+) % \(at most [^)]*\), ([\d.]+) mV at (\S+) \(([\d.]+), ([\d.]+)\)")
     nodes = []
     path = signoff / "ir" / f"{rail}.voltage.csv"
     for number, row in enumerate(read(path).splitlines()[1:], 2):
@@ -250,6 +251,13 @@ for rail in RAILS:
         fail(f"{path} holds no node")
     extreme = min(nodes)[0] if rail == "VDD" else max(nodes)[0]
     worst = [node for node in nodes if node[1] == match[3] and abs(node[0] - extreme) < 1e-6]
+    # The file lists a node under one of its instances, often a filler, while sign-off names the nearest
+    # logic cell. That cell stands only if sign-off's drop is the file's worst to its printed precision.
+    drop_mv = 1000.0 * ((float(args.supply_volts) - extreme) if rail == "VDD" else extreme)
+    if not worst and abs(drop_mv - float(match[2])) < 0.006:
+        x, y = float(match[4]), float(match[5])
+        layer = min((abs(node[3] - x) + abs(node[4] - y), node[2]) for node in nodes if abs(node[0] - extreme) < 1e-6)[1]
+        worst = [(extreme, match[3], layer, x, y)]
     if not worst:
         fail(f"{path}: {match[3]}, named by sign-off, is not at the worst voltage {extreme} V")
     volts, instance, layer, x, y = worst[0]
