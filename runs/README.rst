@@ -26,6 +26,7 @@ the standard cells without fill, and utilization counts standard cells and macro
    013   2026-12-26  6c7531a  GDS, sign-off  +0.777  0.0   +0.100  52        0     923,658    53.0%
    014   2026-12-26  0f4c0d7  GDS, release   +0.777  0.0   +0.100  52        0     923,658    53.0%
    016   2026-12-26  1146f33  GDS, sign-off  -0.060  -0.1  +0.101  75        0     925,322    52.3%
+   017   2026-12-26  561b227  GDS, release   -0.060  -0.1  +0.101  75        0     925,322    52.3%
    ====  ==========  =======  =============  ======  ====  ======  ========  ====  =========  ===========
 
 Runs 001 and 002 were made from the netlist with six equalizer taps and no engine clock gates, with flow
@@ -44,7 +45,8 @@ sign-off configuration equal commit 6c7531a. Run 014 is release 1.2, built from 
 ``make release``; its netlist, final DEF and GDS are run 013's.
 Run 015 timed run 014's layout at the 135 MHz grade and ran no flow, so it has no row. Run 016 is the layout of
 the 135 MHz grade, built at 7.407 ns and signed off at both grades; its row gives layout C of its record,
-whose flow inputs equal commit 1146f33.
+whose flow inputs equal commit 1146f33. Run 017 is release 1.3, built from a clean checkout by
+``make release``; its netlist and final DEF are run 016's.
 
 Records:
 
@@ -65,10 +67,11 @@ Records:
 - ``014-release-1.2.rst``: release 1.2 from a clean checkout, sign-off under the release bars with the power goal, own checks with the read-register proof, hand-off
 - ``015-grade-timing.rst``: release 1.2's layout timed at 7.407 ns by path class, SRAM clock arrivals against their read registers, and the plan of the 135 MHz grade
 - ``016-grade-layout.rst``: three layouts at the 135 MHz grade, slack by path class at both grades, the SRAM clock advance at both corners
+- ``017-release-1.3.rst``: release 1.3 from a clean checkout, both grades signed off under the release bars on one layout, own checks, hand-off with the grade's constraints, the timed gate-level runs, power by group before and after
 - ``timed-bist-release-1.2.rst``: memory BIST with the sign-off delays on run 014 at both speed grades, the SRAMs' read delay from the BIST clock, sign-off timing at 7.407 ns, supply currents of the busy engine and of BIST at both grades
 - ``timing-checks-release-1.2.rst``: the timing-check reports of the timed capture check on release 1.2, each tied to its check and pins, in four classes, none a fault of the layout
-- ``006-paths-and-clocks.txt`` to ``008-paths-and-clocks.txt``, ``011-paths-and-clocks.txt`` and ``014-paths-and-clocks.txt``: worst paths of each mode and corner, clock arrivals, drop, EM and trunk widths, written by ``make excerpts``
-- ``006-signoff-excerpt.txt`` to ``008-signoff-excerpt.txt``, ``011-signoff-excerpt.txt`` and ``014-signoff-excerpt.txt``: the verdict lines of the whole sign-off runs
+- ``006-paths-and-clocks.txt`` to ``008-paths-and-clocks.txt``, ``011-paths-and-clocks.txt``, ``014-paths-and-clocks.txt``, and ``017-paths-and-clocks.txt`` with ``017-paths-and-clocks-135.txt`` for the two grades: worst paths of each mode and corner, clock arrivals, drop, EM and trunk widths, written by ``make excerpts``
+- ``006-signoff-excerpt.txt`` to ``008-signoff-excerpt.txt``, ``011-signoff-excerpt.txt``, ``014-signoff-excerpt.txt`` and ``017-signoff-excerpt.txt`` (both grades): the verdict lines of the whole sign-off runs
 
-The picture ``layout.png`` shows the layout of runs 013 and 014 (release 1.2, the same DEF) and is made by ``make picture``. The figures of the
+The picture ``layout.png`` shows the layout of runs 016 and 017 (release 1.3, the same DEF) and is made by ``make picture``. The figures of the
 last whole sign-off are in ``signoff.csv``, which ``signoff run --record`` writes.
