@@ -109,28 +109,35 @@ views, and each must fail: a LEF with ``smp_ready`` moved by 10 um and
 netlist with a supply bond pad tied to a constant, and a chain list with two
 flip-flops of chain 0 swapped and a core flip-flop listed on ``if_clk``.
 
-.. table:: Port slack of run 014 in the functional mode, in ns (sign-off; Liberty model in parentheses)
+.. table:: Port slack of run 017 in the functional mode at 118 MHz, in ns (sign-off; Liberty model in parentheses)
 
    ================ ======================= =======================
    port             setup, slow corner      hold, fast corner
    ================ ======================= =======================
-   ``smp_ready``    0.926 (0.922)           1.815 (1.814)
-   ``smp_data[0]``  6.359 (6.360)           1.510 (1.510)
-   ``mdm_valid``    3.892 (3.887)           2.043 (2.041)
-   ``mdm_ready``    6.141 (6.141)           0.146 (0.146)
-   ``ring_sdo``     43.283 (43.277)         1.922 (1.921)
-   ``ring_sdi``     47.516 (47.517)         0.185 (0.185)
-   ``bist_done``    0.919 (0.915)           2.052 (2.051)
-   ``bist_fail``    0.939 (0.935)           2.049 (2.048)
+   ``smp_ready``    0.776 (0.771)           1.856 (1.855)
+   ``smp_data[0]``  6.329 (6.329)           1.506 (1.505)
+   ``mdm_valid``    4.034 (4.031)           1.986 (1.985)
+   ``mdm_ready``    5.786 (5.786)           0.322 (0.322)
+   ``ring_sdo``     43.027 (43.023)         1.958 (1.957)
+   ``ring_sdi``     47.047 (47.047)         0.385 (0.385)
+   ``bist_done``    1.123 (1.119)           1.976 (1.975)
+   ``bist_fail``    1.165 (1.160)           1.964 (1.963)
    ================ ======================= =======================
+
+At 135 MHz only the ports timed on ``core_clk`` change: ``bist_done`` has
++0.056 ns of setup at the slow corner in sign-off's 135 MHz run. The timing
+models are written with the 118 MHz grade's constraints, and the hand-off adds
+the 135 MHz grade's functional and BIST constraints to read them with.
 
 The input rows are from the hand-off netlist on sign-off's extraction. The
 hold slack of ``mdm_ready`` at the fast corner is the smallest of these
-ports; the chip's smallest hold slack (+0.037 ns) is inside the core.
+ports; the chip's smallest hold slack (+0.080 ns) is inside the core.
 
-The views of release 1.2, written by ``make release`` after its whole
-sign-off, pass all 114 items of the read-back, the chain list and the capture
-SDC among them, with the figures above.
+The views of release 1.3, written by ``make release`` after both sign-off
+runs, pass 113 of the 116 items of the read-back, the chain list and both
+grades' constraints among them, with the figures above. The netlist's
+parasitics item fails at each corner, because ten leaf buffers of the core
+clock tree drive no load and have no net in the extraction (run record 017).
 
 Pins
 ----
@@ -209,34 +216,44 @@ LEF.
 
 The figures below are estimates from simulated windows on the final netlist,
 priced by the router's power report on the final database with sign-off's
-extraction and the Liberty files of each corner. All rows are release 1.2's
-(runs 013 and 014, the same layout), at the core period of 8.474 ns. The core
-current is the core power divided by the corner's core voltage (1.08, 1.20 and
-1.32 V). The pad figure is the pad cells' own power plus the charging of the
-5 pF board loads at the corner's I/O voltage (3.0, 3.3 and 3.6 V).
+extraction and the Liberty files of each corner. The busy-engine and BIST rows
+are release 1.3's layout at both grades (``make supply-currents`` on the
+sign-off build of run 016, whose final DEF is run 017's). The peak-workload
+rows name their run. The core current is the core power divided by the
+corner's core voltage (1.08, 1.20 and 1.32 V). The pad figure is the pad
+cells' own power plus the charging of the 5 pF board loads at the corner's I/O
+voltage (3.0, 3.3 and 3.6 V).
 
 .. table:: Supply currents
 
-   ============================= ====== ========== ========== ======== =========================================
-   condition                     corner core power VDD        pads     source
-   ============================= ====== ========== ========== ======== =========================================
-   peak workload, steady         slow   25.27 mW   23.4 mA    3.16 mW  sign-off run 014
+   ============================= ===== ====== ========== ========== ======== =========================================
+   condition                     grade corner core power VDD        pads     source
+   ============================= ===== ====== ========== ========== ======== =========================================
+   peak workload, steady         118   slow   25.15 mW   23.3 mA    3.15 mW  sign-off run 017
    section of 284 us
-   same, SRAMs priced per access slow   25.01 mW   23.2 mA    3.16 mW  ``make check-peak-power`` on run 013
-   same                          typ    29.90 mW   24.9 mA    3.88 mW  peak-power script by hand, run 013
-   same                          fast   36.53 mW   27.7 mA    4.70 mW  peak-power script by hand, run 013
-   engine busy, 10 us from       slow   30.1 mW    27.9 mA    1.06 mW  ``make supply-currents`` on run 014
+   same                          135   slow   26.31 mW   24.4 mA    3.26 mW  sign-off run 017, 135 MHz configuration
+   same, SRAMs priced per access 118   slow   24.92 mW   23.1 mA    3.15 mW  ``make check-peak-power`` on run 017
+   same                          135   slow   26.21 mW   24.3 mA    3.26 mW  ``make check-peak-power GRADE=135``
+   same                          118   typ    29.90 mW   24.9 mA    3.88 mW  peak-power script by hand, run 013
+   same                          118   fast   36.53 mW   27.7 mA    4.70 mW  peak-power script by hand, run 013
+   engine busy, 10 us from       118   slow   29.8 mW    27.6 mA    1.05 mW  ``make supply-currents``
    1.2 ms, SRAMs priced per
    access
-   same                          typ    35.9 mW    29.9 mA    1.30 mW  same
-   same                          fast   43.8 mW    33.2 mA    1.58 mW  same
-   memory BIST, group 0, 20 us   slow   11.6 mW    10.7 mA    0.03 mW  same
+   same                          118   typ    35.7 mW    29.7 mA    1.29 mW  same
+   same                          118   fast   43.9 mW    33.2 mA    1.56 mW  same
+   same                          135   slow   33.6 mW    31.1 mA    1.99 mW  ``make supply-currents GRADE=135``
+   same                          135   typ    40.3 mW    33.6 mA    2.44 mW  same
+   same                          135   fast   49.5 mW    37.5 mA    2.96 mW  same
+   memory BIST, group 0, 20 us   118   slow   12.0 mW    11.1 mA    0.03 mW  ``make supply-currents``
    window from 20 us after
    ``bist_mode`` rises, SRAMs
    priced per access
-   same                          typ    14.1 mW    11.7 mA    0.04 mW  same
-   same                          fast   17.1 mW    12.9 mA    0.05 mW  same
-   ============================= ====== ========== ========== ======== =========================================
+   same                          118   typ    14.6 mW    12.1 mA    0.04 mW  same
+   same                          118   fast   17.8 mW    13.5 mA    0.04 mW  same
+   same                          135   slow   13.5 mW    12.5 mA    0.03 mW  ``make supply-currents GRADE=135``
+   same                          135   typ    16.4 mW    13.7 mA    0.04 mW  same
+   same                          135   fast   20.1 mW    15.2 mA    0.04 mW  same
+   ============================= ===== ====== ========== ========== ======== =========================================
 
 The peak workload is the steady section of the testbench's ``workload``
 run, with all eight channels at 2.5 MS/s and impulses. The typical and fast
@@ -256,16 +273,13 @@ working-buffer accesses for every four core cycles, so that the engine is
 busy in it. The BIST rows cover one 20 us window in group 0 only, and the
 other groups were not measured.
 
-At 7.407 ns the same layout gives 33.4 mW (30.9 mA) for the busy engine and
-12.5 mW (11.6 mA) for BIST at the slow corner, and 48.6 mW (36.8 mA) and
-18.5 mW (14.0 mA) at the fast corner, though release 1.2 does not meet that
-period (``runs/timed-bist-release-1.2.rst``).
-
-The largest figure is the busy engine at the fast corner, 33.2 mA, about
-5.5 mA for each of the six ``VDD`` pads. At the full rate the
-engine is busy for up to 9.5 us (1,124 cycles) of every 12.8 us (1,510
-cycles), so the board's supply should carry the busy figure as a steady load.
-The static drop at the sign-off power is 1.72 mV (0.16%).
+The largest figure is the busy engine of the 135 MHz grade at the fast
+corner, 37.5 mA, about 6.3 mA for each of the six ``VDD`` pads (118 MHz:
+33.2 mA). At the full rate the engine is busy for 1,124 cycles of every
+1,510 at 118 MHz and of every 1,728 at 135 MHz, so the board's supply should
+carry the busy figure as a steady load. The static drop at the sign-off power
+is 1.80 mV (0.17%) at 118 MHz and 1.96 mV (0.18%) at
+135 MHz.
 
 Sign-off does not split the pad power between ``VDD`` and ``IOVDD``. Drawn
 wholly from ``IOVDD`` the peak-workload figure is 1.05 mA at the slow corner,
