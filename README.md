@@ -6,14 +6,98 @@ channels arrive on a 12-bit sample port, are stored per channel in blocks of
 256 samples in twelve SRAM macros, cleaned of impulses, equalized by a complex
 T/2 fractionally spaced equalizer with up to three rounds of reconstruction,
 and leave as 20-bit soft symbols on a modem port. The core runs at 118 MHz,
-the ports at 50 MHz and the configuration ring at 10 MHz. The chip has 76
-pads on a die of 2,565.60 um square.
+or at 135 MHz in the faster speed grade of the same layout, the ports at
+50 MHz and the configuration ring at 10 MHz. The chip has 76 pads on a die of
+2,577.60 um square.
 
 <img src="runs/layout.png" alt="layout of the chip" width="320">
 
-The picture shows the layout of release 1.2 (run 014,
-`runs/014-release-1.2.rst`). Releases 1.0 and 1.1 had another layout, the
-same for both, on a die of 2,591.04 um.
+The picture shows the layout of release 1.3 (run 017,
+`runs/017-release-1.3.rst`). Release 1.2 had another layout on a die of
+2,565.60 um, and releases 1.0 and 1.1 one of 2,591.04 um.
+
+## Release 1.3
+
+Release 1.3 is commit 561b227. It adds a 135 MHz speed grade: the same
+function, pins and layout, with `core_clk` at 7.407 ns in the functional and
+BIST modes (`signoff/inb_chip_135.toml`, beside `signoff/inb_chip.toml` at
+8.474 ns). The layout is built once, at the faster grade's clock, and both
+configurations are signed off on it. A clean checkout of 561b227 with an
+empty `build/`, beside the project's lock, was built by `make release`
+in 139 minutes on 2026-12-26. Both sign-off runs under the release bars end
+in **SIGNOFF PASS** (30 checks passed each, none open,
+`runs/017-signoff-excerpt.txt`), with the power goal at both grades and the
+period goal of the 135 MHz grade. The layout is not closed on every own
+check: `make release` reported three failed steps. Two were the project's
+scripts, mended after the run and run again on the release build, where they
+pass: `check-peak-power` at 135 MHz was given the 118 MHz grade's workload
+window (5c5986b), and the excerpts stopped where sign-off names a logic cell
+at a node that the drop file lists under a filler (686b2e7). The third is
+open: the hand-off read-back passes 113 of 116 items and fails the netlist's
+parasitics item at each corner, because the clock advance leaves ten leaf
+buffers of the core clock tree without a load, so extraction writes no
+parasitics for their nets (`signoff/pending`, run record 017).
+
+Closed at this release:
+
+- Both grades are signed off on one layout (run 017): setup +0.056 ns at
+  7.407 ns and +0.776 ns at 8.474 ns, hold +0.080 ns at the fast corner in
+  every mode (release 1.2: +0.037 ns), all 63 clock gates timed in every mode
+  and corner. Power at the peak workload, slow corner, is 28.30 mW at
+  118 MHz and 29.57 mW at 135 MHz, both under the goal of 34.5 mW.
+- Measured before changing (record 015): release 1.2's layout at 7.407 ns
+  failed 219 endpoints, worst -0.357 ns on the SRAM read path, because the
+  clock script hung each SRAM on the nearest leaf of the register tree.
+  The flow now clocks each SRAM 0.45 to 0.73 ns ahead of its read registers
+  at the slow corner from a buffer of its own, clocks the two BIST status
+  registers 0.4 ns early for their 5 pF pads, buffers soft SRAM inputs,
+  repairs at the grade's period and once more on the routed design (record
+  016). No RTL was retimed.
+- An independent review of the plan found G1 to G4, and the grade's own runs
+  found B1 and B2 (design review). B1 was a real fault that the locked
+  testbench found at 7.407 ns: after an interface reset `mdm_valid` could
+  return at the same edge as `smp_ready`, against the specification's order.
+  `fmt_tx` now pops one edge later, and the testbench passes unchanged at both
+  periods. B2 was a scan stitch that ended a segment on a synchronizer's first
+  stage, which crossings failed.
+- The 118 MHz grade moved from 28.43 to 28.30 mW: the clock network
+  +0.59 mW (0.24 mW of it the fourteen advance buffers, the rest the rebuilt
+  tree), register internal power -0.18 mW and combinational cells and repair
+  buffers -0.52 mW. The one new register (`fmt_tx`'s hold flag) adds under
+  0.01 mW.
+- R1: every timing-check report of the timed capture check on release 1.2 is
+  tied to its check and pins, and none is a timing fault of that layout
+  (`runs/timing-checks-release-1.2.rst`). The check now lists and classifies
+  its reports on every run. On the release 1.3 netlist it passes at both
+  corners, no bit differs, and its 1,625,780 (slow) and 3,116,573 (fast)
+  reports fall in release 1.2's classes (run record 017).
+- R2: the busy-engine and BIST supply currents are measured again on the new
+  layout at both grades with every SRAM access priced (integration notes).
+- R3: the three SRAM wrappers share one read module, `inb_sram_read`; the
+  read-gate proof, the chain list and check-capture follow its names.
+- R4: the core is sized from a routed layout's cell area, and the final
+  layout sits at 52.34% (check-floorplan holds it to half a point and fails
+  on release 1.2's 52.96%). The die is 2,577.60 um square, 6,644,022 um2.
+- Memory BIST on the final netlist with the sign-off run's delays at 7.407 ns
+  passes at the slow and fast corners, and a stuck read bit of the
+  coefficient store fails it in its group (`make check-bist-timed`).
+- The hand-off holds the 135 MHz grade's functional and BIST constraints
+  beside the 118 MHz grade's, and each is read back with its period.
+
+Open at this release:
+
+- The hand-off read-back fails on the ten loadless clock buffers (above).
+  The clock script should remove a leaf buffer that the advance empties; that
+  changes the layout and needs a release run of its own.
+- The 135 MHz grade's worst path is `bist_done` to its pad with +0.056 ns,
+  and hold into the SRAM inputs at the fast corner is the chip's thinnest
+  (+0.080 ns, design review G4).
+- Scan capture cannot reach the gates' enable decoders (design review P6),
+  and stuck-at coverage is not measured.
+- Mutant survivors, the RTL comparison's random points (550 of 26,418) and
+  the SRAM models' timing checks that the SDF cannot reach stand as in
+  release 1.2 (see Status).
+- The BIST supply-current window covers group 0 only.
 
 ## Release 1.2
 
@@ -211,56 +295,56 @@ following, and each step can run alone.
 
 ## Targets and results
 
-Figures are from the release 1.2 run (layout run 014 of commit 0f4c0d7),
-its whole sign-off (`runs/014-signoff-excerpt.txt`, which `runs/signoff.csv`
-matches) and its own checks, unless a row names another run. Timing is flat:
-the chip is one level, so sign-off times it whole.
+Figures are from the release 1.3 run (run 017 of commit 561b227), its two
+sign-off runs under the release bars (`runs/017-signoff-excerpt.txt`, which
+`runs/signoff.csv` matches) and its own checks, unless a row names another
+run. Run 016's sign-off build has the same netlist and final DEF. Timing is
+flat: the chip is one level, so sign-off times it whole.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at slow corner with OCV | 8.474 ns, slack >= 0 | +0.710 ns (`u_hist_0` read data into its output register) | run 014 sign-off (0f4c0d7) |
-| hold, fast corner, every mode | slack >= 0 | +0.037 ns (release 1.1: +0.034 ns) | run 014 sign-off (0f4c0d7) |
-| clock gating, every gate in every mode and corner | slack >= 0 | 63 gates; setup +1.383 ns (slow), hold +0.289 ns (fast) | run 014 sign-off (0f4c0d7), `runs/014-paths-and-clocks.txt` |
-| scan shift with the three clocks as one set, bist mode, interface and ring clocks | slack >= 0 | met in every mode and corner (81 of 81 slack items); hold through the lockup latches +0.220 ns at the fast corner | run 014 sign-off (0f4c0d7), `make lockup-paths` |
-| port budgets (sample 13 ns, modem 9 ns, ring 50 ns) | no easier than the specification | met, sdc check passes | run 014 sign-off (0f4c0d7) |
-| block with three iterations | at most 1,150 core cycles | 1,124 | bench run `workload`, run 014 sign-off (0f4c0d7) |
-| cells | about 31,000, `EQ_TAPS` 4 to 8 | 41,588 logic cells at `EQ_TAPS` = 4, the nearest value | run 014 sign-off (0f4c0d7), `runs/sizing-eq-taps.rst` |
-| utilization, square core | 52% | 53.0% (core 1,824.48 um, die 2,565.60 um) | run 014 sign-off (0f4c0d7) |
-| die area | at most 6,745,000 um2 | 6,582,303 um2 | run 014 sign-off (0f4c0d7), goal |
-| cell area | no larger than release 1.1's 946,710 um2 | 923,658 um2 | run 014 sign-off (0f4c0d7) |
-| power at the peak workload, slow corner | goal: at most 34.5 mW | 28.43 mW (release 1.1: 38.37); 28.17 mW with every SRAM access priced | run 014 sign-off (0f4c0d7), goal; `make check-peak-power` |
-| static IR drop per rail | 1.6% at workload power | 0.16% (1.72 mV) | run 014 sign-off (0f4c0d7) |
-| supply EM | 40% of the LEF DC limit | worst 0.23 of that bound (a Metal1 rail) | `make check-em` on run 014 (0f4c0d7) |
-| core clock trunk | twice minimum width | met on all 5 trunk nets | `make check-trunk` on run 014 (0f4c0d7) |
-| TopMetal2 spacing (TM2.bR) | 5 um | met (closest 5.00 um) | `make check-tm2` on run 014 (0f4c0d7) |
-| routing layers | Metal1 to TopMetal2; signals on Metal2 to Metal5 by the layer plan | the 52 ports are the bond pads on TopMetal2; no routed signal above Metal5 | run 014 sign-off (0f4c0d7), `make check-top-layer` |
-| DRC | no marker | none; the kit's extra rules found none either, beside 971 uncounted markers inside the kit's pad cells | run 014 sign-off (0f4c0d7); `make extra-drc` on the GDS of run 013, equal to run 014's |
-| LVS | clean | 23 of 23 items | run 014 sign-off (0f4c0d7) |
-| memory BIST on the final netlist | passes, and fails on a faulty macro | passes; 27 injected faults each raise `bist_fail` and name their group; BIST 17.6 mW against 33.2 mW for the workload, an estimate at the typical corner | `make check-bist-netlist` on run 014 (0f4c0d7) |
-| scan chains | balanced within 5%, flushed | 4,065 and 4,065 flip-flops, no differing bit | `make check-scan` on run 014 (0f4c0d7) |
-| scan capture timing, each clock at 40 ns with one clock per capture | slack >= 0 | setup +7.044 ns (a crossing bound from `core_rst_n`), recovery +11.283 ns, hold +0.037 ns at the fast corner | run 014 sign-off (0f4c0d7), mode `capture` |
-| `scan_en` and `test_mode` settling before a capture edge | within the procedure's 20 ns | `scan_en` 5.903 ns, `test_mode` 8.414 ns at the slow corner | `make check-capture-settling` on run 014 (0f4c0d7) |
-| scan capture, one clock edge per pattern | every flip-flop takes its RTL register's value | 24 patterns, 191,792 bits compared, none differs; 3,328 macro read-register bits masked; with the slow and fast delays, one pattern per clock, 23,974 bits each, none differs | `make check-capture` on run 014 (0f4c0d7); with delays, `make check-capture-timed` on run 014 after the release |
-| gated SRAM read registers | equal to free-running ones | proved for the three wrappers by k-induction | `make check-read-gates` on 0f4c0d7 |
-| scan chain list | handed off and read back | 2 chains, every link and clock traced in the netlist and every element placed (114 of 114 read-back items) | `make handoff` on run 014 (0f4c0d7) |
-| flow's own final report | no miss that sign-off does not show | WNS 0, TNS 0, worst setup +0.75 ns | run 014 flow (0f4c0d7) |
-| gate-level simulation, equivalence, RTL against netlist | pass | pass (24 of 24 gate-level runs); the RTL comparison rests 570 of 26,415 points on 20,000 random cycles, a count that varies from run to run | run 014 sign-off (0f4c0d7) |
-| mutants | 85% of 30, 70% of 20 in control | 93%, 85% | run 014 sign-off (0f4c0d7) |
-| coverage | 90% lines and branches | 99.5% lines, 99.8% branches | run 014 sign-off (0f4c0d7) |
+| core clock, 118 MHz grade, setup at slow corner with OCV | 8.474 ns, slack >= 0 | +0.776 ns (`smp_ready` to its pad) | run 017 sign-off, `signoff/inb_chip.toml` (561b227) |
+| core clock, 135 MHz grade, setup at slow corner with OCV | 7.407 ns, slack >= 0 | +0.056 ns (`bist_done` to its pad); period goal 7.407 ns met | run 017 sign-off, `signoff/inb_chip_135.toml` (561b227) |
+| hold, fast corner, every mode, both grades | slack >= 0 | +0.080 ns (release 1.2: +0.037 ns) | run 017 sign-off (561b227) |
+| clock gating, every gate in every mode and corner | slack >= 0 | 63 gates; setup +3.143 ns at 118 MHz and +2.076 ns at 135 MHz (slow), hold +0.303 ns (fast) | run 017 sign-off (561b227), `runs/017-paths-and-clocks.txt` and `-135.txt` |
+| scan shift with the three clocks as one set, bist mode, interface and ring clocks | slack >= 0 | met in every mode and corner (81 of 81 slack items at each grade); hold through the lockup latches +0.276 ns at the fast corner | run 017 sign-off (561b227), `make lockup-paths` |
+| port budgets (sample 13 ns, modem 9 ns, ring 50 ns) | no easier than the specification | met at both grades, sdc check passes; port registers within 0.412 ns of the mean clock arrival (at most 0.5) | run 017 sign-off (561b227) |
+| block with three iterations | at most 1,150 core cycles | 1,124 at 8.474 ns, 1,121 at 7.407 ns | bench run `workload` of each configuration, run 017 (561b227) |
+| cells | about 31,000, `EQ_TAPS` 4 to 8 | 41,962 logic cells at `EQ_TAPS` = 4, the nearest value | run 017 sign-off (561b227), `runs/sizing-eq-taps.rst` |
+| utilization, square core | 52%, within half a point | 52.34% (core 1,836.48 um, die 2,577.60 um) | `make check-floorplan-final` on run 017 (561b227) |
+| die area | at most 6,745,000 um2 | 6,644,022 um2 | run 017 sign-off (561b227), goal |
+| power at the peak workload, slow corner | goal: at most 34.5 mW at each grade | 28.30 mW at 118 MHz (release 1.2: 28.43), 29.57 mW at 135 MHz; with every SRAM access priced 28.07 and 29.47 mW | run 017 sign-off (561b227), goal; `make check-peak-power` |
+| static IR drop per rail | 1.6% at workload power | 0.17% (1.80 mV) at 118 MHz, 0.18% (1.96 mV) at 135 MHz | run 017 sign-off (561b227) |
+| supply EM | 40% of the LEF DC limit | worst 0.26 of that bound at 118 MHz (a Metal1 rail), 0.30 at 135 MHz scaled by `make check-peak-power GRADE=135` | `make check-em` on run 017 (561b227) |
+| core clock trunk | twice minimum width | met on all 4 trunk nets | `make check-trunk` on run 017 (561b227) |
+| TopMetal2 spacing (TM2.bR) | 5 um | met (closest 5.00 um) | `make check-tm2` on run 017 (561b227) |
+| routing layers | Metal1 to TopMetal2; signals on Metal2 to Metal5 by the layer plan | the 52 ports are the bond pads on TopMetal2; no routed signal above Metal5 | run 017 sign-off (561b227), `make check-top-layer` |
+| DRC | no marker | none, beside 971 uncounted markers inside the kit's pad cells; the kit's extra rules were not run on this layout | run 017 sign-off (561b227) |
+| LVS | clean | 25 of 25 items | run 017 sign-off (561b227) |
+| memory BIST on the final netlist | passes, and fails on a faulty macro | passes; 27 injected faults each raise `bist_fail` and name their group; BIST 18.1 mW against 33.0 mW for the workload, an estimate at the typical corner; with the slow and fast delays at 7.407 ns it passes, and a stuck read bit of the coefficient store fails it in group 3 | `make check-bist-netlist` on run 017 (561b227); `make check-bist-timed GRADE=135` on run 016 |
+| scan chains | balanced within 5%, flushed | 4,066 and 4,065 flip-flops, no differing bit | `make check-scan` on run 017 (561b227) |
+| scan capture timing, each clock at 40 ns with one clock per capture | slack >= 0 | setup +7.033 ns, hold +0.080 ns at the fast corner | run 017 sign-off (561b227), mode `capture` |
+| `scan_en` and `test_mode` settling before a capture edge | within the procedure's 20 ns | `scan_en` 5.064 ns, `test_mode` 9.679 ns at the slow corner | `make check-capture-settling` on run 017 (561b227) |
+| scan capture, one clock edge per pattern | every flip-flop takes its RTL register's value | 24 patterns, 191,816 bits compared, none differs; 3,328 macro read-register bits masked; with the slow and fast delays, one pattern per clock, none differs, and every timing-check report falls in a known class | `make check-capture` on run 017 (561b227); with delays, `make check-capture-timed` on run 016 |
+| gated SRAM read registers | equal to free-running ones | proved for the three wrappers by k-induction, through the shared read module | `make check-read-gates` on 561b227 |
+| scan chain list and the grade's constraints | handed off and read back | 2 chains, every link and clock traced; the 135 MHz grade's func and bist constraints read back at 7.407 ns; 113 of 116 read-back items pass, and the netlist's parasitics item fails at each corner on 10 clock buffers left without a load (open) | `make handoff` on run 017 (561b227) |
+| flow's own final report | no miss that sign-off does not show | WNS 0, TNS 0, worst setup +0.16 ns at 7.407 ns | run 017 flow (561b227) |
+| gate-level simulation, equivalence, RTL against netlist | pass | pass (24 of 24 gate-level runs at each grade); the RTL comparison rests 550 of 26,418 points on 20,000 random cycles, a count that varies from run to run | run 017 sign-off (561b227) |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 90% | run 017 sign-off (561b227) |
+| coverage | 90% lines and branches | 99.5% lines, 99.8% branches | run 017 sign-off (561b227) |
 
 ## Status
 
 `signoff/pending` is empty. The testbench under `tb/` and the cases under
 `tests/cases/` are locked at their content of commit 0c446d2 and did not
-change. The RTL changed at release 1.2 for the first time since commit
-2786393 (design review case S1). The reason for each change is a row of the
-power breakdown of release 1.1 (run record 012), and the plan was reviewed
-before the RTL changed (design review P1 to P9). Each of the six changes is a
-commit of its own with its gain measured by sign-off's power check on a
-layout of its own (39be05a to f96e1d4, run record 013). The constraints did
-not change: each clock gate takes its clock-gating checks from the cell's
-Liberty in every mode, and `test_mode` holds every gate open in shift and
-capture.
+change; at release 1.3 it runs at both periods through its `+period_ns`
+plusarg. The RTL changed twice at release 1.3: the SRAM wrappers' read gate
+moved into one module (review item R3), and `fmt_tx` pops its first symbol
+after an interface reset one edge later (design review B1), which the
+testbench found at 7.407 ns. The constraints take the core period from
+`CORE_PERIOD_NS`, and no uncertainty, derate, budget or exception changed.
+Each bound written in core periods follows the grade (specification, Speed
+grades).
 
 Sign-off prices the SRAMs' clock energy from pin probabilities (3.45 mW where
 `check-peak-power`, counting each access, finds 7.21 mW). Its total is still
@@ -273,20 +357,28 @@ stored (specification, Resets). The channel keeps its write pointer, so its
 later samples each move up one word. The bench's `reset_if` run expects that
 loss at the last sample of channels 0 to 6 and sends the lost sample again.
 
-Two mutants of the whole draw and three of the control draw survive the
-sign-off's mutant check, and each needs something that no test at the pins
-can give. The BIST mismatch (mutant 7) needs a faulty macro, which the
-sign-off's bench may not place inside the design; `make bist-faults-fails`
-shows that the project's own fault runs catch it. Mutant 17 stops the clock
-of context sample 8, a sample that no window reads with four taps. Mutants
-90, 94 and 106 widen a condition (a pass start in pass 0, a first sample in a
-stall, an erasure map write outside pass 0) in cycles where the units they
-feed are not clocked or the added term is never high.
+Three mutants of the whole draw and two of the control draw survive the
+sign-off's mutant check at release 1.3 (90% of each, against 85% and 70%),
+and each needs something that no test at the pins can give. The BIST
+mismatch (mutant 7) needs a faulty macro, which the sign-off's bench may not
+place inside the design; `make bist-faults-fails` shows that the project's own
+fault runs catch it. Mutant 17 stops the clock of context sample 8, a sample
+that no window reads with four taps. Mutant 27, new at this release, keeps
+the first synchronizer stage of the symbol FIFO's write pointer from its
+crossing clear; since `fmt_tx` now waits an edge after the hold falls, that
+stage has followed the cleared write pointer by then, and no port shows the
+difference. The locked
+testbench cannot be given a test inside the FIFO. Mutants 90 and 94 widen a
+condition (a pass start in pass 0, a first sample in a stall) in cycles where
+the units they feed are not clocked or the added term is never high, and
+mutant 106 was set aside by the sign-off's own rule.
 
 ## Building and testing
 
 The test command is `bash .ci/run`. It runs the model's self-test and case
-check, the sign-off command's lock, design, bench and mutant checks, synthesis
+check, the sign-off command's lock, design, bench and mutant checks, the lock,
+design and bench checks of the 135 MHz configuration (the testbench at
+7.407 ns), synthesis
 and the flow through global placement with its own checks, an equivalence
 proof of the placed netlist against the RTL, the early sign-off, the
 floorplan checks and the read-register proof with its failing case, and ends
@@ -298,8 +390,10 @@ with `N passed, M failed`.
 | `make bist-faults`, `make bist-faults-fails` | memory faults under BIST on the RTL, with a probe bound into the SRAM models outside the design's bench, and the same runs on a BIST comparator that misses first-pass errors |
 | `make bench-probes`, `make bench-probes-fails` | the `cases` and `workload` runs in the probe build, with a probe bound into the working-buffer wrappers that checks the order and number of their writes, and the same runs on a scheduler that also writes context samples to the working buffer |
 | `make synth`, `make cells` | synthesis and the cell count |
-| `make place`, `make cts`, `make route`, `make gds` | layout stages, each saving its database |
-| `make signoff` | the whole sign-off and every own check |
+| `make place`, `make cts`, `make route`, `make final`, `make gds` | layout stages, each saving its database; the layout is built at the 135 MHz grade's period |
+| `make signoff` | the whole sign-off of both grades, side by side, and every own check; the checks that depend on the core period take `GRADE` (118 or 135) |
+| `make check-floorplan-final`, `make check-floorplan-final-fails` | the finished layout's utilization within half a point of 52%, and the same on the placed layout, which must fail |
+| `make equivalence`, `make equivalence-fails` | the placed netlist proved equal to the RTL, and a copy with two inputs of one gate swapped, which must differ |
 | `make release` | the sign-off under the release bars with every own check, the hand-off views and their read-back, the excerpts and the lockup-latch paths |
 | `make handoff`, `make check-handoff` | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode and the scan chain list under `build/handoff/`, each read back and compared with the final DEF and the sign-off run |
 | `make check-capture`, `make check-capture-fails` | 24 scan capture patterns on the final netlist, each flip-flop compared with its RTL register, and the same on a netlist with one flip-flop's input tied |
@@ -310,7 +404,7 @@ with `N passed, M failed`.
 | `make check-read-gates`, `make check-read-gates-fails` | a proof by k-induction, for each SRAM wrapper with the kit's model, that the gated read register equals a free-running one, and the same on two wrappers with a read condition left out |
 | `make extra-drc` | the kit's extra DRC rules on the built GDS |
 | `make lockup-paths` | shift-mode setup and hold through each lockup latch at the fast and slow corners, from a sign-off run |
-| `make excerpts` | worst paths per mode and corner, clock arrivals, supply drop, EM and trunk widths of a sign-off run, for its run record |
+| `make excerpts` | worst paths per mode and corner, the clock-gating table, clock arrivals with the SRAM pins apart, supply drop, EM and trunk widths of a sign-off run, for its run record (`GRADE=135` for the 135 MHz run) |
 | `make power-breakdown`, `make power-breakdown-fails` | a sign-off run's power by group, by unit and by register clock net, from the inputs of its own power session, and the same on an instance table cut short |
 | `make cases`, `make check-cases` | the reference model's test cases |
 
