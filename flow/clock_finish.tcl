@@ -1,4 +1,5 @@
 source flow/scan_common.tcl
+source flow/buffer_loads.tcl
 
 set block [ord::get_db_block]
 
@@ -81,7 +82,7 @@ foreach entry $::sram_clock_pins {
   set best ""
   set best_distance 0
   foreach leaf [tree_leaves [$block findNet $net_name]] {
-    if {[llength [net_loads $leaf]] >= $max_fanout} {
+    if {[llength [net_loads $leaf]] > $max_fanout - 2} {
       continue
     }
     set point [net_driver_point $leaf]
@@ -98,6 +99,7 @@ foreach entry $::sram_clock_pins {
     error "no leaf of the tree on $net_name has room for the clock of $inst_name"
   }
   $pin connect $best
+  [$inst findITerm A_BIST_CLK] connect $best
   puts [format "clock: %s on %s, %.0f um from its driver" $inst_name [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
@@ -337,6 +339,10 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# every buffer drives a load: one left without one (as leaf buffers of moved clock pins were) has a net
+# that extraction skips
+check_buffer_loads $block
 
 # insertion delay at the registers, latest corner
 foreach clock {core_clk if_clk ring_clk} {
