@@ -9,6 +9,7 @@ module mbist_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic bist_mode = 1'b0;
+  logic test_mode = 1'b0;
   logic eng_idle;
   logic fmt_idle;
   logic intake_stop;
@@ -54,6 +55,7 @@ module mbist_tb;
       .din       (32'd0),
       .dout      (hist_dout[32*c +: 32]),
       .func_off  (func_off),
+      .test_mode (test_mode),
       .bist_en   (bist_en[c]),
       .bist_men  (bist_men[c]),
       .bist_wen  (bist_wen),
@@ -73,6 +75,7 @@ module mbist_tb;
     .din       (32'd0),
     .dout      (wb0_dout),
     .func_off  (func_off),
+    .test_mode (test_mode),
     .bist_en   (bist_en[8]),
     .bist_men  (bist_men[8]),
     .bist_wen  (bist_wen),
@@ -91,6 +94,7 @@ module mbist_tb;
     .din       (32'd0),
     .dout      (wb1_dout),
     .func_off  (func_off),
+    .test_mode (test_mode),
     .bist_en   (bist_en[9]),
     .bist_men  (bist_men[9]),
     .bist_wen  (bist_wen),
@@ -109,6 +113,7 @@ module mbist_tb;
     .din       (32'd0),
     .dout      (ers_dout),
     .func_off  (func_off),
+    .test_mode (test_mode),
     .bist_en   (bist_en[10]),
     .bist_men  (bist_men[10]),
     .bist_wen  (bist_wen),
@@ -127,6 +132,7 @@ module mbist_tb;
     .din       (64'd0),
     .dout      (coef_dout),
     .func_off  (func_off),
+    .test_mode (test_mode),
     .bist_en   (bist_en[11]),
     .bist_men  (bist_men[11]),
     .bist_wen  (bist_wen),
