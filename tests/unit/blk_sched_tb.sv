@@ -242,16 +242,16 @@ module blk_sched_tb;
     longint x_i [-14:255];
     longint x_q [-14:255];
     logic b [-14:255];
-    longint out_i [256];
-    longint out_q [256];
+    longint out_i [-14:255];
+    longint out_q [-14:255];
     longint level_i [-40:300];
     longint level_q [-40:300];
     longint y_i;
     longint y_q;
     longint soft_i;
     longint soft_q;
-    longint decided_i [-3:127];
-    longint decided_q [-3:127];
+    longint decided_i [-4:127];
+    longint decided_q [-4:127];
     logic reliable [128];
     longint w_i [8];
     longint w_q [8];
@@ -325,9 +325,12 @@ module blk_sched_tb;
       x_q[-14 + i] = model_context_valid[chan] ? longint'($signed(model_context[chan][i][15:0])) : 0;
       b[-14 + i] = model_context_valid[chan] ? model_context[chan][14][i] : 1'b0;
     end
-    for (int k = -3; k < 0; k++) begin
-      decided_i[k] = model_context_valid[chan] ? level_of(model_context[chan][15][4 * (k + 3) +: 2]) : 0;
-      decided_q[k] = model_context_valid[chan] ? level_of(model_context[chan][15][4 * (k + 3) + 2 +: 2]) : 0;
+    // symbol 124 sits in bits 15:12 of word 255, after symbols 125 to 127
+    for (int k = -4; k < 0; k++) begin
+      int field;
+      field = (k == -4) ? 12 : 4 * (k + 3);
+      decided_i[k] = model_context_valid[chan] ? level_of(model_context[chan][15][field +: 2]) : 0;
+      decided_q[k] = model_context_valid[chan] ? level_of(model_context[chan][15][field + 2 +: 2]) : 0;
     end
 
     // passes 1 to ITER
@@ -355,11 +358,11 @@ module blk_sched_tb;
         level_i[m] = 0;
         level_q[m] = 0;
       end
-      for (int k = -3; k < 128; k++) begin
+      for (int k = -4; k < 128; k++) begin
         level_i[2 * k + 1 - delay] = decided_i[k];
         level_q[2 * k + 1 - delay] = decided_q[k];
       end
-      for (int n = 0; n < 256; n++) begin
+      for (int n = -14; n < 256; n++) begin
         longint sum_i;
         longint sum_q;
         sum_i = 0;
@@ -375,6 +378,14 @@ module blk_sched_tb;
         x_i[n] = out_i[n];
         x_q[n] = out_q[n];
       end
+
+      // context samples that the next pass's windows reach are repaired
+      if (pass < iterations) begin
+        for (int n = (1 - delay > 2 - EQ_TAPS) ? 1 - delay : 2 - EQ_TAPS; n < 0; n++) begin
+          x_i[n] = out_i[n];
+          x_q[n] = out_q[n];
+        end
+      end
     end
 
     // context left for the next block
@@ -389,6 +400,7 @@ module blk_sched_tb;
     for (int k = 125; k < 128; k++) begin
       expect_context[15][4 * (k - 125) +: 4] = {code(decided_q[k]), code(decided_i[k])};
     end
+    expect_context[15][15:12] = {code(decided_q[124]), code(decided_i[124])};
   endtask
 
   // block source and checks
@@ -800,13 +812,17 @@ module blk_sched_tb;
     chan_plan.push_back(0);
     chan_plan.push_back(1);
     plan_total += 2;
+    // take_stop moves away from the clock edge, because the take gate's latch
+    // closes at the edge while blk_take samples take_now there
     wait (block_in_work);
+    #1;
     take_stop = 1'b1;
     wait_blocks(plan_total - 1);
     repeat (400) @(posedge clk);
     if (!eng_idle || !blk_avail || block_in_work) begin
       fail("take_stop did not hold the engine");
     end
+    #1;
     take_stop = 1'b0;
     wait_blocks(plan_total);
     repeat (50) @(posedge clk);
