@@ -25,7 +25,7 @@ module pass_chain_tb;
   logic         pass_start = 1'b0;
   logic [447:0] ctx_x = '0;
   logic [13:0]  ctx_b = '0;
-  logic [11:0]  ctx_d = '0;
+  logic [15:0]  ctx_d = '0;
   logic         ctx_valid = 1'b0;
   logic [511:0] coef_q = '0;
   logic [63:0]  cfg_q = '0;
@@ -42,7 +42,7 @@ module pass_chain_tb;
   logic         driven_start = 1'b0;
   logic [447:0] driven_ctx_x = '0;
   logic [13:0]  driven_ctx_b = '0;
-  logic [11:0]  driven_ctx_d = '0;
+  logic [15:0]  driven_ctx_d = '0;
   logic         driven_ctx_valid = 1'b0;
   logic [511:0] driven_coef = '0;
   logic [63:0]  driven_cfg = '0;
@@ -73,6 +73,7 @@ module pass_chain_tb;
   logic [20:0] sym_word  [CHAINS];
   logic [3:0]  sym_code  [CHAINS];
   logic        out_valid [CHAINS];
+  logic        out_context [CHAINS];
   logic [7:0]  out_n     [CHAINS];
   logic [31:0] out_x     [CHAINS];
   logic        y_valid   [CHAINS];
@@ -139,6 +140,7 @@ module pass_chain_tb;
       .sym_valid(sym_valid[g]),
       .sym_code(sym_code[g]),
       .out_valid(out_valid[g]),
+      .out_context(out_context[g]),
       .out_n(out_n[g]),
       .out_x(out_x[g])
     );
@@ -157,7 +159,7 @@ module pass_chain_tb;
   int     w_q [8];
   int     h_i [8];
   int     h_q [8];
-  int     context_code [3];
+  int     context_code [4];
   bit     context_valid;
   bit     qam;
   int     delay;
@@ -171,7 +173,7 @@ module pass_chain_tb;
   logic [31:0] expect_y    [2][CHAINS][128];
   logic [20:0] expect_word [2][CHAINS][128];
   logic [3:0]  expect_code [2][CHAINS][128];
-  logic [31:0] expect_out  [2][CHAINS][256];
+  logic [31:0] expect_out  [2][CHAINS][270];
   int          expect_delay [2];
   int          in_tick [2][256];
 
@@ -184,6 +186,7 @@ module pass_chain_tb;
   int     y_next   [CHAINS];
   int     out_pass [CHAINS];
   int     out_next [CHAINS];
+  int     expect_transfers = 0;
   int     max_out_latency = 0;
   int     max_sym_latency = 0;
   bit     last_enabled = 1'b1;
@@ -192,7 +195,7 @@ module pass_chain_tb;
   logic [511:0] next_coef;
   logic [447:0] next_ctx_x;
   logic [13:0]  next_ctx_b;
-  logic [11:0]  next_ctx_d;
+  logic [15:0]  next_ctx_d;
   logic         next_ctx_valid;
 
   function automatic int draw(int low, int high);
@@ -309,7 +312,7 @@ module pass_chain_tb;
       endcase
     end
 
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 4; k++) begin
       context_code[k] = draw(0, 15);
     end
     context_valid = draw(0, 3) != 0;
@@ -335,7 +338,8 @@ module pass_chain_tb;
       next_ctx_x[32*i +: 32] = {16'(x_i[i]), 16'(x_q[i])};
       next_ctx_b[i] = blank[i];
     end
-    next_ctx_d = {4'(context_code[2]), 4'(context_code[1]), 4'(context_code[0])};
+    // context_code[k + 4] is decision k, and word 255 holds decision -4 above -3 to -1
+    next_ctx_d = {4'(context_code[0]), 4'(context_code[3]), 4'(context_code[2]), 4'(context_code[1])};
     next_ctx_valid = context_valid;
   endtask
 
@@ -364,9 +368,9 @@ module pass_chain_tb;
         level_q[p] = 0;
       end
       if (context_valid) begin
-        for (int k = -3; k < 0; k++) begin
-          level_i[2 * k + 1 - delay + 32] = level_value(context_code[k + 3] & 3);
-          level_q[2 * k + 1 - delay + 32] = level_value(context_code[k + 3] >> 2);
+        for (int k = -4; k < 0; k++) begin
+          level_i[2 * k + 1 - delay + 32] = level_value(context_code[k + 4] & 3);
+          level_q[2 * k + 1 - delay + 32] = level_value(context_code[k + 4] >> 2);
         end
       end
 
@@ -392,7 +396,8 @@ module pass_chain_tb;
         level_q[2 * k + 1 - delay + 32] = level_value(code_q);
       end
 
-      for (int n = 0; n < 256; n++) begin
+      // context samples -D to -1 leave ahead of sample 0
+      for (int n = -delay; n < 256; n++) begin
         if (blank[n + OFFSET]) begin
           sum_i = 0;
           sum_q = 0;
@@ -400,9 +405,9 @@ module pass_chain_tb;
             sum_i += longint'(h_i[i]) * level_i[n - i + 32] - longint'(h_q[i]) * level_q[n - i + 32];
             sum_q += longint'(h_i[i]) * level_q[n - i + 32] + longint'(h_q[i]) * level_i[n - i + 32];
           end
-          expect_out[side][g][n] = {16'(clamp(sum_i >>> 2, 16)), 16'(clamp(sum_q >>> 2, 16))};
+          expect_out[side][g][n + OFFSET] = {16'(clamp(sum_i >>> 2, 16)), 16'(clamp(sum_q >>> 2, 16))};
         end else begin
-          expect_out[side][g][n] = {16'(x_i[n + OFFSET]), 16'(x_q[n + OFFSET])};
+          expect_out[side][g][n + OFFSET] = {16'(x_i[n + OFFSET]), 16'(x_q[n + OFFSET])};
         end
       end
     end
@@ -421,11 +426,12 @@ module pass_chain_tb;
     int latency;
 
     for (int g = 0; g < CHAINS; g++) begin
-      if (!last_enabled && held[g] !== {22'd0, sym_valid[g], sym_k[g], sym_code[g], sym_word[g],
-                                        out_valid[g], out_n[g], out_x[g]}) begin
+      if (!last_enabled && held[g] !== {21'd0, sym_valid[g], sym_k[g], sym_code[g], sym_word[g],
+                                        out_valid[g], out_context[g], out_n[g], out_x[g]}) begin
         fail($sformatf("chain %0d changed while disabled", g));
       end
-      held[g] = {22'd0, sym_valid[g], sym_k[g], sym_code[g], sym_word[g], out_valid[g], out_n[g], out_x[g]};
+      held[g] = {21'd0, sym_valid[g], sym_k[g], sym_code[g], sym_word[g], out_valid[g], out_context[g], out_n[g],
+                 out_x[g]};
     end
 
     if (!en) begin
@@ -466,23 +472,27 @@ module pass_chain_tb;
         end
       end
 
+      // out_next counts from 0 at context sample -D. A context sample below
+      // 2-EQ_TAPS reaches no window, so only its place in the stream is checked.
       if (out_valid[g]) begin
+        int n;
         side = out_pass[g] % 2;
+        n = out_next[g] - expect_delay[side];
         if (out_pass[g] >= started) begin
           fail($sformatf("chain %0d sample outside a pass", g));
-        end else if (out_n[g] != 8'(out_next[g]) || out_x[g] !== expect_out[side][g][out_next[g]]) begin
-          fail($sformatf("chain %0d sample n %0d x %h, expected n %0d x %h (D %0d)", g, out_n[g],
-                         out_x[g], out_next[g], expect_out[side][g][out_next[g]],
-                         expect_delay[side]));
+        end else if (out_n[g] != 8'(n) || out_context[g] !== (n < 0)
+                     || (n >= -2 - g && out_x[g] !== expect_out[side][g][n + OFFSET])) begin
+          fail($sformatf("chain %0d sample n %0d context %b x %h, expected n %0d x %h (D %0d)", g, out_n[g],
+                         out_context[g], out_x[g], n, expect_out[side][g][n + OFFSET], expect_delay[side]));
         end
-        latency = tick - in_tick[side][out_next[g]];
-        if (latency != expect_delay[side] + 8) begin
-          fail($sformatf("chain %0d sample latency %0d with D %0d", g, latency, expect_delay[side]));
+        latency = tick - in_tick[side][(n < 0) ? 0 : n];
+        if (latency != expect_delay[side] + 8 + ((n < 0) ? n : 0)) begin
+          fail($sformatf("chain %0d sample %0d latency %0d with D %0d", g, n, latency, expect_delay[side]));
         end
         max_out_latency = (latency > max_out_latency) ? latency : max_out_latency;
         checked++;
         out_next[g]++;
-        if (out_next[g] == 256) begin
+        if (out_next[g] == 256 + expect_delay[side]) begin
           out_next[g] = 0;
           out_pass[g]++;
         end
@@ -569,6 +579,7 @@ module pass_chain_tb;
       end
       make_pass(number);
       make_expected(started % 2);
+      expect_transfers += CHAINS * (384 + delay);
       started++;
       cycle(1'b1, 1'b1, 1'b0, 0);
 
@@ -595,10 +606,10 @@ module pass_chain_tb;
 
     $display("passes %0d, enabled cycles %0d, transfers checked %0d", PASSES, tick, checked);
     $display("longest sample latency %0d, symbol latency %0d", max_out_latency, max_sym_latency);
-    if (errors == 0 && checked == PASSES * CHAINS * 384) begin
+    if (errors == 0 && checked == expect_transfers) begin
       $display("BENCH PASS");
     end else begin
-      $display("errors %0d, transfers %0d of %0d", errors, checked, PASSES * CHAINS * 384);
+      $display("errors %0d, transfers %0d of %0d", errors, checked, expect_transfers);
       $display("BENCH FAIL");
     end
     $finish;
