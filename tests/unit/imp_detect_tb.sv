@@ -209,6 +209,10 @@ module imp_detect_tb;
     run_block(0, 300, 5);
 
     // thresholds and clipping across channels, with stalls
+    // The settings change only after the last sample has left, as the engine
+    // holds them for a whole block.
+    wait (next_out == 256);
+    #1;
     erase_factor = 8'h60;
     clip_factor = 8'h28;
     level_factor = 8'h30;
@@ -219,6 +223,8 @@ module imp_detect_tb;
     end
 
     // zero floor and tiny factors
+    wait (next_out == 256);
+    #1;
     erase_factor = 8'h11;
     clip_factor = 8'h08;
     level_factor = 8'hff;
