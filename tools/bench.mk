@@ -10,3 +10,6 @@ bench-poppy:
 	    $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) $$(echo $$run | tr ',' ' ') \
 	    +period_ns=$(CORE_PERIOD) || failed=1; \
 	done; exit $$failed
+
+# unit benches, each given -f LIST --top BENCH
+UNIT_SIMULATE = poppy sim --threads $(THREADS) --seed 1 --cache $(UNIT_DIR)/cache
