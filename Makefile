@@ -405,6 +405,44 @@ bench-probes-fails: $(WB_MUTANT_PLAIN) $(WB_MUTANT_PROBE)
 	  else echo "     $$run failed on the working-buffer writes as it must"; fi; \
 	done; exit $$failed
 
+# unit benches, one file list each in tests/unit
+UNIT_DIR = $(BUILD)/unit
+UNIT_LISTS = $(sort $(wildcard tests/unit/*_tb.f))
+UNIT_TIMEOUT = 600
+
+.PHONY: unit unit-fails
+
+unit:
+	@test -n "$(UNIT_LISTS)" || { echo "no file list in tests/unit"; exit 1; }
+	@passed=0; failed=0; for list in $(UNIT_LISTS); do \
+	  bench=$$(basename $$list .f); \
+	  if sh tests/unit/bench_run.sh $(UNIT_DIR)/$$bench.log $(UNIT_TIMEOUT) $(UNIT_SIMULATE) -f $$list --top $$bench; then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "unit: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# A copy of smp_rx that never flags an orphan, and a copy of cfg_ring_tb's list
+# without the clock gate, must fail those two benches, and only those.
+UNIT_BAD_DIR = $(BUILD)/unit_bad
+
+unit-fails:
+	rm -rf $(UNIT_BAD_DIR) && mkdir -p $(UNIT_BAD_DIR)/lists
+	sed 's/assign push_data = {!same_chan,/assign push_data = {1'"'"'b0,/' rtl/smp_rx.sv > $(UNIT_BAD_DIR)/smp_rx.sv
+	test "$$(diff rtl/smp_rx.sv $(UNIT_BAD_DIR)/smp_rx.sv | grep -c '^>')" = 1 \
+	  || (echo "smp_rx.sv no longer builds push_data from same_chan"; false)
+	for list in $(UNIT_LISTS); do \
+	  sed 's#^rtl/smp_rx.sv$$#$(UNIT_BAD_DIR)/smp_rx.sv#' $$list > $(UNIT_BAD_DIR)/lists/$$(basename $$list); \
+	done
+	sed '\#^rtl/inb_clock_gate.sv$$#d' tests/unit/cfg_ring_tb.f > $(UNIT_BAD_DIR)/lists/cfg_ring_tb.f
+	grep -q '^$(UNIT_BAD_DIR)/smp_rx.sv$$' $(UNIT_BAD_DIR)/lists/smp_rx_tb.f
+	! grep -q inb_clock_gate $(UNIT_BAD_DIR)/lists/cfg_ring_tb.f
+	! $(MAKE) --no-print-directory unit UNIT_DIR=$(UNIT_BAD_DIR)/run \
+	  UNIT_LISTS="$$(echo $(UNIT_BAD_DIR)/lists/*.f)" > $(UNIT_BAD_DIR)/unit.log 2>&1
+	@cat $(UNIT_BAD_DIR)/unit.log
+	test "$$(grep '^FAIL' $(UNIT_BAD_DIR)/unit.log | awk '{print $$2}' | sort | tr '\n' ' ')" = "cfg_ring_tb smp_rx_tb " \
+	  || (echo "the failing benches are not exactly cfg_ring_tb and smp_rx_tb"; false)
+	grep -qx "unit: $$(($(words $(UNIT_LISTS)) - 2)) passed, 2 failed" $(UNIT_BAD_DIR)/unit.log
+
 # own sign-off checks
 include tools/checks.mk
 
