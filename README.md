@@ -381,12 +381,13 @@ design and bench checks of the 135 MHz configuration (the testbench at
 7.407 ns), synthesis
 and the flow through global placement with its own checks, an equivalence
 proof of the placed netlist against the RTL, the early sign-off, the
-floorplan checks and the read-register proof with its failing case, and ends
-with `N passed, M failed`.
+floorplan checks and the read-register proof with its failing case, and the
+unit benches with their failing case, and ends with `N passed, M failed`.
 
 | target | what it does |
 |---|---|
 | `make bench` | the twelve testbench runs in Verilator |
+| `make unit`, `make unit-fails` | every unit bench of `tests/unit` built from its file list and run in the simulator, and the same on a copy of `smp_rx` that flags no orphan and a `cfg_ring_tb` list without the clock gate, which must fail those two benches and only those |
 | `make bist-faults`, `make bist-faults-fails` | memory faults under BIST on the RTL, with a probe bound into the SRAM models outside the design's bench, and the same runs on a BIST comparator that misses first-pass errors |
 | `make bench-probes`, `make bench-probes-fails` | the `cases` and `workload` runs in the probe build, with a probe bound into the working-buffer wrappers that checks the order and number of their writes, and the same runs on a scheduler that also writes context samples to the working buffer |
 | `make synth`, `make cells` | synthesis and the cell count |
