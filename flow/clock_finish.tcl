@@ -218,13 +218,14 @@ proc tree_candidates {net max_fanout} {
   return $candidates
 }
 
+# A late clock costs setup on the SRAM read path or at the pad, an early one only on the paths into the SRAM
+# inputs and the status registers, which have over a nanosecond to spare. So the choice is the latest net
+# that arrives no more than 30 ps after the target, and the earliest net when none does.
 proc best_candidate {candidates target} {
   set best ""
-  foreach candidate $candidates {
-    set error [expr {abs([lindex $candidate 1] - $target)}]
-    if {$best eq "" || $error < $best_error} {
+  foreach candidate [lsort -real -index 1 $candidates] {
+    if {$best eq "" || [lindex $candidate 1] <= $target + 0.03} {
       set best $candidate
-      set best_error $error
     }
   }
   if {$best eq ""} {
@@ -290,9 +291,10 @@ foreach move $moves {
 }
 estimate_parasitics -placement
 foreach move $moves {
-  lassign $move name pins target buffer
-  puts [format "clock: %s at %.3f ns from %s, target %.3f ns" $name [pin_arrival [lindex $pins 0]] \
-    [[[$buffer findITerm A] getNet] getName] $target]
+  lassign $move name pins target buffer candidates
+  puts [format "clock: %s at %.3f ns from %s, target %.3f ns, candidates %s" $name [pin_arrival [lindex $pins 0]] \
+    [[[$buffer findITerm A] getNet] getName] $target \
+    [join [lmap candidate $candidates {format "%s %.3f" [[lindex $candidate 0] getName] [lindex $candidate 1]}] ", "]]
 }
 
 # SRAM inputs with soft edges
