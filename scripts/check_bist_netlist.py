@@ -64,12 +64,8 @@ def fail(message):
 
 
 def bench_run(name, plusargs, window):
-    start, length = window.split(":")
-    vcd = out / f"{name}.vcd"
-    words = plusargs + [f"+window_from_ns={start}", f"+window_ns={length}", f"+window_file={vcd}",
-                        f"+period_ns={args.period_ns}"]
-    status, log, log_path, seconds = simulation.run(args.simulate, files, ["inb_tb", "power_window"], words,
-                                                    out, name, args.timeout)
+    status, log, log_path, seconds, vcd, window = simulation.window_run(args.simulate, files, plusargs, window,
+                                                                        args.period_ns, out, name, args.timeout)
     lines = bench_lines(log)
     for line in [line for line in lines if line.startswith("[")][-3:] + re.findall(r"^BENCH FAIL.*$", log, re.M)[:3]:
         print(f"check-bist-netlist: {name}: {line}")
@@ -77,7 +73,6 @@ def bench_run(name, plusargs, window):
     passed = status == 0 and lines and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in log
     if not passed:
         failed.append(f"{name} run did not pass on the netlist, see {log_path}")
-    window = re.search(r"^WINDOW (\S+) (\S+)$", log, re.M)
     return passed, vcd, window
 
 

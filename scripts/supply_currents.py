@@ -51,17 +51,12 @@ def by_corner(entries, option):
 
 
 def bench_run(name, plusargs, window):
-    start, length = window.split(":")
-    vcd = out / f"{name}.vcd"
-    words = plusargs + [f"+window_from_ns={start}", f"+window_ns={length}", f"+window_file={vcd}",
-                        f"+period_ns={args.period_ns}"]
-    status, log, log_path, seconds = simulation.run(args.simulate, files, ["inb_tb", "power_window"], words,
-                                                    out, name, args.timeout)
+    status, log, log_path, seconds, vcd, found = simulation.window_run(args.simulate, files, plusargs, window,
+                                                                       args.period_ns, out, name, args.timeout)
     lines = [line for line in log.splitlines() if line.strip() and not line.startswith("- ")]
     print(f"supply-currents: {name} run {seconds:.0f} s, log {log_path}")
     if status != 0 or not lines or lines[-1] != "BENCH PASS" or "BENCH FAIL" in log:
         raise simulation.CannotRun(f"the {name} run did not pass on the netlist, see {log_path}")
-    found = re.search(r"^WINDOW (\S+) (\S+)$", log, re.M)
     if not found:
         raise simulation.CannotRun(f"the {name} run wrote no activity window, see {log_path}")
     return vcd, float(found.group(1)), float(found.group(2))
