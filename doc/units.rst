@@ -226,7 +226,9 @@ symbol and every repaired sample leaves exactly once per pass, in order.
 Context samples ``-D`` to -1 leave first, in the ``D`` cycles before sample 0,
 because ``fse_eq`` marks them in its sample line at ``pass_start`` and passes
 them to the alignment tap. ``blk_sched`` writes those that the next pass
-reaches back into ``ctx_x`` and never into a working buffer.
+reaches back into ``ctx_x`` and never into a working buffer. Context
+samples below ``2-EQ_TAPS`` reach no window of the next pass, so their
+repaired values are not defined and no bench should compare them.
 
 ``pass_start`` is presented only in a cycle with ``en`` high. The 256 samples
 follow in consecutive enabled cycles without gaps, and ``in_n`` counts 0 to
