@@ -667,15 +667,18 @@ check-peak-power: $(FINAL_NETLIST) $(PEAK_DIR)/em.log
 check-peak-power-fails: $(FINAL_NETLIST) $(PEAK_DIR)/em.log
 	! $(PEAK_POWER) --window 20000:10000 --out $(CHECKS_DIR)/peak_early
 
-# Core power and supply current of the busy engine and of memory BIST at the three corners, at the core period of
-# a speed grade, with the SRAMs priced per access on both ports. The windows are those of check-bist-netlist.
+# Core power and supply current of the busy engine and of every memory BIST group at the three corners, at the
+# core period of a speed grade, with the SRAMs priced per access on both ports. The workload window is that of
+# check-bist-netlist. Four simulations of one thread each run at once.
 SUPPLY_CORNERS = slow typ fast
+SUPPLY_SIMULATIONS = 4
 SUPPLY_VOLTS_slow = 1.08
 SUPPLY_VOLTS_typ = 1.20
 SUPPLY_VOLTS_fast = 1.32
 SUPPLY_DIR = $(BUILD)/supply/$(CORE_PERIOD_NS)
-SUPPLY = $(PYTHON) scripts/supply_currents.py $(FINAL_NETLIST) --simulate '$(SIMULATE)' \
-  --flop-models $(CHECK_CELL_MODELS) $(addprefix --model ,$(CHECK_MODELS)) --period-ns $(CORE_PERIOD_NS) \
+SUPPLY = $(PYTHON) scripts/supply_currents.py $(FINAL_NETLIST) --simulate '$(SIMULATE_ONE_THREAD)' \
+  --simulations $(SUPPLY_SIMULATIONS) --flop-models $(CHECK_CELL_MODELS) $(addprefix --model ,$(CHECK_MODELS)) \
+  --period-ns $(CORE_PERIOD_NS) \
   --router '$(ROUTER) -exit -no_init -threads $(THREADS)' --database $(FINAL_DB) \
   $(foreach corner,$(SUPPLY_CORNERS),--corner $(corner)=$(SUPPLY_VOLTS_$(corner)) \
     --spef $(corner)=$(SIGNOFF_RUN)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef $(addprefix --lib $(corner)=,$(HANDOFF_LIBS_$(corner))))
@@ -685,12 +688,21 @@ SUPPLY = $(PYTHON) scripts/supply_currents.py $(FINAL_NETLIST) --simulate '$(SIM
 supply-currents: $(FINAL_NETLIST)
 	$(SUPPLY) --out $(SUPPLY_DIR)
 
-# a workload window during configuration, while the engine is idle, must fail
+# A workload window during configuration, while the engine is idle, must fail. So must a BIST window that runs
+# past the end of every group's march, before any window is dumped, and a 1 us window from 10 us into the march,
+# where the march addresses lie above every partner macro of groups 0 to 3 at both speed grades.
 supply-currents-fails: $(FINAL_NETLIST)
 	mkdir -p $(dir $(SUPPLY_DIR))
 	! $(SUPPLY) --workload-window 200000:10000 --out $(SUPPLY_DIR)_idle > $(SUPPLY_DIR)_idle.log 2>&1
 	tail -3 $(SUPPLY_DIR)_idle.log
 	grep -q "so the engine is not busy$$" $(SUPPLY_DIR)_idle.log
+	! $(SUPPLY) --bist-window 30000:20000 --out $(SUPPLY_DIR)_late > $(SUPPLY_DIR)_late.log 2>&1
+	tail -1 $(SUPPLY_DIR)_late.log
+	grep -q "^supply-currents: FAIL no window in group 0, 1, 2, 3, 4, 5, 6, 7: " $(SUPPLY_DIR)_late.log
+	! ls $(SUPPLY_DIR)_late/*.vcd 2> /dev/null
+	! $(SUPPLY) --bist-window 10000:1000 --out $(SUPPLY_DIR)_short > $(SUPPLY_DIR)_short.log 2>&1
+	tail -1 $(SUPPLY_DIR)_short.log
+	grep -q "^supply-currents: FAIL the window of group 0 has no BIST access on u_wb_0$$" $(SUPPLY_DIR)_short.log
 
 # power of a sign-off run by group and by unit, with its register clock nets, from the inputs of its power session
 .PHONY: power-breakdown power-breakdown-fails

@@ -91,14 +91,16 @@ def run(command, files, top, plusargs, folder, name, timeout):
     return result.returncode, log.read_text(errors="replace"), log, seconds
 
 
-def window_run(command, files, plusargs, window, period_ns, folder, name, timeout):
-    """A testbench run that dumps the activity of a window given as START:LENGTH in ns. Returns the run's
-    status, log, log path and seconds, the dump's path and the window that the bench printed (or None)."""
+def window_run(command, files, plusargs, window, period_ns, folder, name, timeout, tops=()):
+    """A testbench run that dumps the activity of a window given as START:LENGTH in ns, with more bench tops
+    if given. Returns the run's status, log, log path and seconds, the dump's path and the window that the
+    bench printed (or None)."""
     start, length = window.split(":")
     dump = folder / f"{name}.vcd"
     words = list(plusargs) + [f"+window_from_ns={start}", f"+window_ns={length}", f"+window_file={dump}",
                               f"+period_ns={period_ns}"]
-    status, log, log_path, seconds = run(command, files, ["inb_tb", "power_window"], words, folder, name, timeout)
+    status, log, log_path, seconds = run(command, files, ["inb_tb", "power_window", *tops], words, folder, name,
+                                         timeout)
     printed = re.search(r"^WINDOW (\S+) (\S+)$", log, re.M)
     return status, log, log_path, seconds, dump, printed
 
