@@ -400,7 +400,7 @@ unit benches with their failing case, and ends with `N passed, M failed`.
 | `make check-capture`, `make check-capture-fails` | 24 scan capture patterns on the final netlist, each flip-flop compared with its RTL register, and the same on a netlist with one flip-flop's input tied |
 | `make check-capture-timed`, `make check-capture-timed-fails` | the first capture pattern of each clock with the sign-off run's delays at the slow and fast corners (about 40 minutes), with every timing-check report listed by check, cell, pins and instance, and the slow run on a netlist with one input tied, whose report must then fail the classifier with one malformed row added (`make check-timing-checks-fails` alone) |
 | `make check-bist-timed`, `make check-bist-timed-fails` | memory BIST on the final netlist with the sign-off run's delays at the slow and fast corners, at the core period of `GRADE` (`GRADE=135` for 7.407 ns, as `make signoff` runs it; about 5 minutes), and the slow run of one macro fault, which must fail |
-| `make supply-currents`, `make supply-currents-fails` | core power, `VDD` current and pad power of the busy engine and of memory BIST at three corners for the core period of `GRADE` (118 or 135), with every SRAM access priced (about 4 minutes), and the same with the workload window in the configuration, which must fail |
+| `make supply-currents`, `make supply-currents-fails` | core power, `VDD` current and pad power of the busy engine and of each of the eight memory BIST groups at three corners for the core period of `GRADE` (118 or 135), with every SRAM access priced and each group's window placed in its march by a first BIST run (about 9 minutes), and the same with the workload window in the configuration, or with a BIST window past the end of the march, which must fail |
 | `make check-capture-settling` | `scan_en` and `test_mode` against the capture edge, on the sign-off run's layout and extraction at three corners |
 | `make check-read-gates`, `make check-read-gates-fails` | a proof by k-induction, for each SRAM wrapper with the kit's model, that the gated read register equals a free-running one, and the same on two wrappers with a read condition left out |
 | `make extra-drc` | the kit's extra DRC rules on the built GDS |
