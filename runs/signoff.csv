@@ -2,32 +2,32 @@ name,figure,value
 inb_chip,bench_block_cycles,1124
 inb_chip,bench_power_from_ns,1.09708e+06
 inb_chip,bench_power_to_ns,1.38108e+06
-inb_chip,cell_area_um2,925322
+inb_chip,cell_area_um2,929114
 inb_chip,core_area_um2,3.36682e+06
 inb_chip,die_area_um2,6.64402e+06
-inb_chip,excepted_endpoints,46277
+inb_chip,excepted_endpoints,46269
 inb_chip,exceptions,34
-inb_chip,hold_slack_ns,0.080485
+inb_chip,hold_slack_ns,0.099327
 inb_chip,max_delays_ns,168.474
 inb_chip,period_ns,8.474
-inb_chip,power_mw,28.3044
-inb_chip,setup_slack_ns,0.775542
+inb_chip,power_mw,28.1251
+inb_chip,setup_slack_ns,0.762533
 inb_chip,synth_cells,43849
-inb_chip,timed_endpoints,80295
-inb_chip,wire_length_um,3.37244e+06
+inb_chip,timed_endpoints,80291
+inb_chip,wire_length_um,3.38421e+06
 inb_chip_135,bench_block_cycles,1121
 inb_chip_135,bench_power_from_ns,1.09708e+06
 inb_chip_135,bench_power_to_ns,1.37188e+06
-inb_chip_135,cell_area_um2,925322
+inb_chip_135,cell_area_um2,929114
 inb_chip_135,core_area_um2,3.36682e+06
 inb_chip_135,die_area_um2,6.64402e+06
-inb_chip_135,excepted_endpoints,46277
+inb_chip_135,excepted_endpoints,46269
 inb_chip_135,exceptions,34
-inb_chip_135,hold_slack_ns,0.080485
+inb_chip_135,hold_slack_ns,0.099327
 inb_chip_135,max_delays_ns,167.407
 inb_chip_135,period_ns,7.407
-inb_chip_135,power_mw,29.5722
-inb_chip_135,setup_slack_ns,0.05589
+inb_chip_135,power_mw,29.364
+inb_chip_135,setup_slack_ns,0.04917
 inb_chip_135,synth_cells,43849
-inb_chip_135,timed_endpoints,80295
-inb_chip_135,wire_length_um,3.37244e+06
+inb_chip_135,timed_endpoints,80291
+inb_chip_135,wire_length_um,3.38421e+06
