@@ -236,23 +236,27 @@ voltage (3.0, 3.3 and 3.6 V).
    same                          135   slow   26.21 mW   24.3 mA    3.26 mW  ``make check-peak-power GRADE=135``
    same                          118   typ    29.90 mW   24.9 mA    3.88 mW  peak-power script by hand, run 013
    same                          118   fast   36.53 mW   27.7 mA    4.70 mW  peak-power script by hand, run 013
-   engine busy, 10 us from       118   slow   29.8 mW    27.6 mA    1.05 mW  ``make supply-currents``
+   engine busy, 10 us from       118   slow   29.6 mW    27.4 mA    1.05 mW  ``make supply-currents`` on run 018
    1.2 ms, SRAMs priced per
    access
-   same                          118   typ    35.7 mW    29.7 mA    1.29 mW  same
-   same                          118   fast   43.9 mW    33.2 mA    1.56 mW  same
-   same                          135   slow   33.6 mW    31.1 mA    1.99 mW  ``make supply-currents GRADE=135``
-   same                          135   typ    40.3 mW    33.6 mA    2.44 mW  same
-   same                          135   fast   49.5 mW    37.5 mA    2.96 mW  same
-   memory BIST, group 0, 20 us   118   slow   12.0 mW    11.1 mA    0.03 mW  ``make supply-currents``
-   window from 20 us after
-   ``bist_mode`` rises, SRAMs
-   priced per access
-   same                          118   typ    14.6 mW    12.1 mA    0.04 mW  same
-   same                          118   fast   17.8 mW    13.5 mA    0.04 mW  same
-   same                          135   slow   13.5 mW    12.5 mA    0.03 mW  ``make supply-currents GRADE=135``
-   same                          135   typ    16.4 mW    13.7 mA    0.04 mW  same
-   same                          135   fast   20.1 mW    15.2 mA    0.04 mW  same
+   same                          118   typ    35.5 mW    29.6 mA    1.29 mW  same
+   same                          118   fast   43.6 mW    33.0 mA    1.56 mW  same
+   same                          135   slow   33.4 mW    30.9 mA    1.99 mW  ``make supply-currents GRADE=135``
+   same                          135   typ    40.0 mW    33.3 mA    2.44 mW  same
+   same                          135   fast   49.2 mW    37.2 mA    2.96 mW  same
+   memory BIST, groups 0 to 2,   118   slow   11.7 mW    10.8 mA    0.03 mW  ``make supply-currents`` on run 018
+   20 us from 10 us into each
+   group's march, SRAMs priced
+   per access
+   same                          118   typ    14.1 mW    11.7 mA    0.04 mW  same
+   same                          118   fast   17.4 mW    13.2 mA    0.04 mW  same
+   same, group 3                 118   slow   10.8 mW    10.0 mA    0.03 mW  same
+   same, groups 4 to 7           118   slow   10.4 mW    9.7 mA     0.03 mW  same
+   same, groups 0 to 2           135   slow   13.1 mW    12.1 mA    0.03 mW  ``make supply-currents GRADE=135``
+   same                          135   typ    15.9 mW    13.3 mA    0.04 mW  same
+   same                          135   fast   19.4 mW    14.7 mA    0.04 mW  same
+   same, group 3                 135   slow   12.2 mW    11.3 mA    0.03 mW  same
+   same, groups 4 to 7           135   slow   11.8 mW    10.9 mA    0.03 mW  same
    ============================= ===== ====== ========== ========== ======== =========================================
 
 The peak workload is the steady section of the testbench's ``workload``
@@ -263,19 +267,28 @@ the final netlist and prices every SRAM access.
 
 ``make supply-currents`` makes the busy-engine and BIST rows at the three
 corners for the core period of the speed grade in ``GRADE`` (118 or 135). It runs the testbench's
-``workload`` and ``bist`` runs on the final netlist and reads the windows of
-``make check-bist-netlist`` into the router's power report. The router prices
+``workload`` and ``bist`` runs on the final netlist and reads their windows into
+the router's power report. The router prices
 the SRAMs' clock energy from pin probabilities, so the script takes the
 macros' internal power out and puts in the energy of every access that the
 window shows, on the functional port and on the BIST port, from the Liberty
 table of the corner. The workload window must show at least three
 working-buffer accesses for every four core cycles, so that the engine is
-busy in it. The BIST rows cover one 20 us window in group 0 only, and the
-other groups were not measured.
+busy in it. A first BIST run finds each group's march (43.39 us at 118 MHz,
+37.93 us at 135 MHz), and one run for each of the eight groups then dumps its
+window. Each window must show BIST accesses on every macro of its group and
+on no other, and no functional access. Groups 0 to 3 test a history SRAM with
+one of ``u_wb_0``, ``u_wb_1``, ``u_ers`` and ``u_coef``, and groups 4 to 7 a
+history SRAM alone. The rows are 20 us averages: in groups 0 to 3 the partner
+macro is accessed in runs of up to 512 cycles (981 of the window's 2,360
+cycles at 118 MHz), so the current while both macros are accessed in the same
+cycle is not shown on its own. Groups of the same kind agree within 0.1 mW,
+and each BIST row gives the largest of the groups that it names. The runs were made on run 018's layout B, whose final DEF is run
+019's.
 
 The largest figure is the busy engine of the 135 MHz grade at the fast
-corner, 37.5 mA, about 6.3 mA for each of the six ``VDD`` pads (118 MHz:
-33.2 mA). At the full rate the engine is busy for 1,124 cycles of every
+corner, 37.2 mA, about 6.2 mA for each of the six ``VDD`` pads (118 MHz:
+33.0 mA). The largest BIST current is 14.7 mA (135 MHz, fast corner). At the full rate the engine is busy for 1,124 cycles of every
 1,510 at 118 MHz and of every 1,728 at 135 MHz, so the board's supply should
 carry the busy figure as a steady load. The static drop at the sign-off power
 is 1.80 mV (0.17%) at 118 MHz and 1.96 mV (0.18%) at
@@ -591,6 +604,6 @@ Other limitations that a system can see:
   clocked or the added term is never high, so they change nothing at the
   pins.
 * Every current figure is an estimate from a simulated window (section
-  Supplies). The BIST figures cover one 20 us window in group 0 only.
+  Supplies). The BIST figures are 20 us averages in each group's march.
 * The kit's fast-corner SRAM Liberty files are at -55 C, so the fast
   figures take the SRAMs 15 C colder than the other cells.
