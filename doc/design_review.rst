@@ -16,7 +16,7 @@ only the requirements, the specification, the RTL and the plan, added P1 to P9. 
 the 135 MHz grade's plan (record 015), made after the plan's first trial layout and before the release
 layout, by a reviewer who saw the requirements, the specification, the plan, its changes and that trial,
 added G1 to G4. Rows B1 and B2 are faults that the locked testbench and a sign-off check found at the grade
-on the same changes. Each row gives the failing case, its severity, the
+on the same changes, and B3 one that the release's own hand-off read-back found. Each row gives the failing case, its severity, the
 fix or the reason for none, the test or run that covers it, and whether that
 test passes at the commit named in the README.
 
@@ -334,7 +334,7 @@ test passes at the commit named in the README.
      - medium
      - The core sizing from ``FINAL_CELL_AREA`` was not shown to land inside half a point: the trial, sized with 935,000 um2, finished at 916,296 um2 and 51.48%, which the final check fails.
      - ``FINAL_CELL_AREA`` took the trial's 916,300 um2, and the layout built with it was measured. The specification's floorplan section names the setting in place of the growth factor.
-     - ``make check-floorplan-final`` on the release layout (52.34%, 925,322 um2 of cells).
+     - ``make check-floorplan-final`` on the release layouts (52.34% and 925,322 um2 of cells at release 1.3, 52.45% and 929,114 um2 at release 1.3.1).
      - passes
    * - G3
      - medium
@@ -359,5 +359,11 @@ test passes at the commit named in the README.
      - On the first layout of the read module, sign-off ``crossings`` failed: the stitcher ended an ``if_clk`` segment, before the lockup latch, on ``u_fmt_tx.u_fifo.wr_gray_stage[3]``, whose next stage it did not see through the synchronous clear's gate.
      - Scan stitching looks through one gate with a single load for a flop's only successor, so such stages stay together.
      - Sign-off ``crossings`` on the release layout.
+     - passes
+   * - B3
+     - medium
+     - At release 1.3 the hand-off read-back failed its netlist parasitics item at each corner: ten leaf buffers of the core clock tree drove no load, so extraction wrote no parasitics for their nets. The tree builder had hung them on the SRAMs' ``A_BIST_CLK`` pins, which the clock advance then moved onto its own buffers.
+     - The clock script holds ``A_BIST_CLK`` out of the tree with ``A_CLK``, and the flow stops if any buffer drives no load (that check fails on release 1.3's database, naming the ten buffers).
+     - ``make check-handoff`` on the release layout.
      - passes
 
