@@ -5,7 +5,7 @@ Fermo-INB is one flat chip with its pad ring, 2,577.60 um square, with 76 pads
 on the kit's 70 um bond pads: 52 signal pads and 24 supply pads. These notes
 give what a board or system needs beside the hand-off views. The functions of
 the pins, the port protocols and the ring frame are in the Fermo-INB interface
-description. Release 1.3 (run 017) is one layout signed off at two speed
+description. Release 1.3.1 (run 019) is one layout signed off at two speed
 grades, with ``core_clk`` at 8.474 ns (118 MHz) and at 7.407 ns (135 MHz) in
 the functional and BIST modes. Everything else, the other clocks, the port
 budgets, the pins and the scan procedure, is the same at both. Its figures
@@ -109,35 +109,36 @@ views, and each must fail: a LEF with ``smp_ready`` moved by 10 um and
 netlist with a supply bond pad tied to a constant, and a chain list with two
 flip-flops of chain 0 swapped and a core flip-flop listed on ``if_clk``.
 
-.. table:: Port slack of run 017 in the functional mode at 118 MHz, in ns (sign-off; Liberty model in parentheses)
+.. table:: Port slack of run 019 in the functional mode at 118 MHz, in ns (sign-off; Liberty model in parentheses)
 
    ================ ======================= =======================
    port             setup, slow corner      hold, fast corner
    ================ ======================= =======================
-   ``smp_ready``    0.776 (0.771)           1.856 (1.855)
-   ``smp_data[0]``  6.329 (6.329)           1.506 (1.505)
-   ``mdm_valid``    4.034 (4.031)           1.986 (1.985)
-   ``mdm_ready``    5.786 (5.786)           0.322 (0.322)
-   ``ring_sdo``     43.027 (43.023)         1.958 (1.957)
-   ``ring_sdi``     47.047 (47.047)         0.385 (0.385)
-   ``bist_done``    1.123 (1.119)           1.976 (1.975)
-   ``bist_fail``    1.165 (1.160)           1.964 (1.963)
+   ``smp_ready``    0.763 (0.758)           1.852 (1.851)
+   ``smp_data[0]``  6.424 (6.424)           1.494 (1.494)
+   ``mdm_valid``    3.831 (3.827)           2.013 (2.012)
+   ``mdm_ready``    5.946 (5.945)           0.305 (0.305)
+   ``ring_sdo``     42.931 (42.927)         1.976 (1.974)
+   ``ring_sdi``     47.200 (47.199)         0.372 (0.373)
+   ``bist_done``    1.134 (1.130)           1.972 (1.971)
+   ``bist_fail``    1.116 (1.111)           1.982 (1.981)
    ================ ======================= =======================
 
-At 135 MHz only the ports timed on ``core_clk`` change: ``bist_done`` has
-+0.056 ns of setup at the slow corner in sign-off's 135 MHz run. The timing
+At 135 MHz only the ports timed on ``core_clk`` change: ``bist_fail`` has
++0.049 ns and ``bist_done`` +0.067 ns of setup at the slow corner in
+sign-off's 135 MHz run. The timing
 models are written with the 118 MHz grade's constraints, and the hand-off adds
 the 135 MHz grade's functional and BIST constraints to read them with.
 
 The input rows are from the hand-off netlist on sign-off's extraction. The
 hold slack of ``mdm_ready`` at the fast corner is the smallest of these
-ports; the chip's smallest hold slack (+0.080 ns) is inside the core.
+ports; the chip's smallest hold slack (+0.099 ns) is inside the core.
 
-The views of release 1.3, written by ``make release`` after both sign-off
-runs, pass 113 of the 116 items of the read-back, the chain list and both
-grades' constraints among them, with the figures above. The netlist's
-parasitics item fails at each corner, because ten leaf buffers of the core
-clock tree drive no load and have no net in the extraction (run record 017).
+The views of release 1.3.1, written by ``make release`` after both sign-off
+runs, pass all 116 items of the read-back, the chain list, the netlist's
+parasitics at each corner and both grades' constraints among them, with the
+figures above (run record 019). Release 1.3's views failed the parasitics
+item, because ten leaf buffers of its clock tree drove no load.
 
 Pins
 ----
@@ -217,8 +218,8 @@ LEF.
 The figures below are estimates from simulated windows on the final netlist,
 priced by the router's power report on the final database with sign-off's
 extraction and the Liberty files of each corner. The busy-engine and BIST rows
-are release 1.3's layout at both grades (``make supply-currents`` on the
-sign-off build of run 016, whose final DEF is run 017's). The peak-workload
+are release 1.3.1's layout at both grades (``make supply-currents`` on run
+018's layout B, whose final DEF is run 019's). The peak-workload
 rows name their run. The core current is the core power divided by the
 corner's core voltage (1.08, 1.20 and 1.32 V). The pad figure is the pad
 cells' own power plus the charging of the 5 pF board loads at the corner's I/O
@@ -229,11 +230,11 @@ voltage (3.0, 3.3 and 3.6 V).
    ============================= ===== ====== ========== ========== ======== =========================================
    condition                     grade corner core power VDD        pads     source
    ============================= ===== ====== ========== ========== ======== =========================================
-   peak workload, steady         118   slow   25.15 mW   23.3 mA    3.15 mW  sign-off run 017
+   peak workload, steady         118   slow   24.97 mW   23.1 mA    3.15 mW  sign-off run 019
    section of 284 us
-   same                          135   slow   26.31 mW   24.4 mA    3.26 mW  sign-off run 017, 135 MHz configuration
-   same, SRAMs priced per access 118   slow   24.92 mW   23.1 mA    3.15 mW  ``make check-peak-power`` on run 017
-   same                          135   slow   26.21 mW   24.3 mA    3.26 mW  ``make check-peak-power GRADE=135``
+   same                          135   slow   26.10 mW   24.2 mA    3.26 mW  sign-off run 019, 135 MHz configuration
+   same, SRAMs priced per access 118   slow   24.71 mW   22.9 mA    3.15 mW  ``make check-peak-power`` on run 019
+   same                          135   slow   26.01 mW   24.1 mA    3.26 mW  ``make check-peak-power GRADE=135``
    same                          118   typ    29.90 mW   24.9 mA    3.88 mW  peak-power script by hand, run 013
    same                          118   fast   36.53 mW   27.7 mA    4.70 mW  peak-power script by hand, run 013
    engine busy, 10 us from       118   slow   29.6 mW    27.4 mA    1.05 mW  ``make supply-currents`` on run 018
@@ -291,8 +292,8 @@ corner, 37.2 mA, about 6.2 mA for each of the six ``VDD`` pads (118 MHz:
 33.0 mA). The largest BIST current is 14.7 mA (135 MHz, fast corner). At the full rate the engine is busy for 1,124 cycles of every
 1,510 at 118 MHz and of every 1,728 at 135 MHz, so the board's supply should
 carry the busy figure as a steady load. The static drop at the sign-off power
-is 1.80 mV (0.17%) at 118 MHz and 1.96 mV (0.18%) at
-135 MHz.
+is 1.82 mV (0.17%) at 118 MHz and 1.99 mV (0.18%) at
+135 MHz (run 019).
 
 Sign-off does not split the pad power between ``VDD`` and ``IOVDD``. Drawn
 wholly from ``IOVDD`` the peak-workload figure is 1.05 mA at the slow corner,
@@ -315,21 +316,24 @@ The three clocks come from separate sources and need no phase relation. Their
 tree delays from the pin to the registers are inside the timing models.
 
 The insertion delay below is the arrival of the rising edge at the clock pins
-of the flip-flops, latches and SRAMs of each clock (5,378, 558 and 2,208
-pins), without the constraints' 5% derates. It was taken in one timing
-session per corner on the final DEF with sign-off's extraction of that corner
-and the functional constraints, by ``make excerpts`` on run 014. The core
-clock's earliest and latest pins are both SRAM clocks.
+of the flip-flops and latches of each clock (5,366, 559 and 2,208 pins) and
+at the twelve SRAM clock pins, without the constraints' 5% derates. It was
+taken in one timing session per corner on the final DEF with sign-off's
+extraction of that corner and the functional constraints, by ``make
+excerpts`` on run 019. The SRAMs are clocked ahead of their read registers
+by the clock advance, so their pins are given apart.
 
-.. table:: Clock insertion delay of run 014, in ns (minimum, mean and maximum)
+.. table:: Clock insertion delay of run 019, in ns (earliest and latest pin)
 
-   ============ ========= =================== =================== ===================
-   clock        period    slow                typical             fast
-   ============ ========= =================== =================== ===================
-   ``core_clk`` 8.474 ns  1.632, 1.940, 2.183 1.043, 1.241, 1.382 0.700, 0.836, 0.919
-   ``if_clk``   20 ns     1.380, 1.460, 1.489 0.908, 0.961, 0.978 0.636, 0.668, 0.683
-   ``ring_clk`` 100 ns    1.218, 1.239, 1.260 0.803, 0.816, 0.827 0.557, 0.568, 0.577
-   ============ ========= =================== =================== ===================
+   ========================== ========= ============ ============ ============
+   clock, pins                period    slow         typical      fast
+   ========================== ========= ============ ============ ============
+   ``core_clk``, registers    7.407 or  1.729, 2.337 1.090, 1.470 0.727, 0.968
+                              8.474 ns
+   ``core_clk``, SRAMs        same      1.602, 1.841 1.001, 1.174 0.649, 0.787
+   ``if_clk``                 20 ns     1.432, 1.626 0.900, 1.048 0.598, 0.715
+   ``ring_clk``               100 ns    1.454, 1.498 0.912, 0.940 0.596, 0.618
+   ========================== ========= ============ ============ ============
 
 The constraints take every clock with a 50% duty cycle, and no other duty
 cycle was timed. No flip-flop uses the falling edge, and only the two lockup
