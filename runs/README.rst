@@ -27,6 +27,8 @@ the standard cells without fill, and utilization counts standard cells and macro
    014   2026-12-26  0f4c0d7  GDS, release   +0.777  0.0   +0.100  52        0     923,658    53.0%
    016   2026-12-26  1146f33  GDS, sign-off  -0.060  -0.1  +0.101  75        0     925,322    52.3%
    017   2026-12-26  561b227  GDS, release   -0.060  -0.1  +0.101  75        0     925,322    52.3%
+   018   2026-12-26  3aa0489  GDS, timing    -1.024  -10.8 +0.101  267       0     929,114    52.4%
+   019   2026-12-26  c6eb8e9  GDS, release   -1.024  -10.8 +0.101  267       0     929,114    52.4%
    ====  ==========  =======  =============  ======  ====  ======  ========  ====  =========  ===========
 
 Runs 001 and 002 were made from the netlist with six equalizer taps and no engine clock gates, with flow
@@ -47,6 +49,10 @@ Run 015 timed run 014's layout at the 135 MHz grade and ran no flow, so it has n
 the 135 MHz grade, built at 7.407 ns and signed off at both grades; its row gives layout C of its record,
 whose flow inputs equal commit 1146f33. Run 017 is release 1.3, built from a clean checkout by
 ``make release``; its netlist and final DEF are run 016's.
+Run 018 held the SRAMs' BIST clock pins out of the tree; its row gives layout B of its record, which was
+timed by sign-off's slack, clocks and electrical checks alone, and whose flow inputs equal commit 3aa0489.
+Its global-route figures are an estimate that the extracted layout did not repeat (record 018). Run 019 is
+release 1.3.1, built from a clean checkout by ``make release``; its netlist and final DEF are run 018's.
 
 Records:
 
@@ -68,10 +74,12 @@ Records:
 - ``015-grade-timing.rst``: release 1.2's layout timed at 7.407 ns by path class, SRAM clock arrivals against their read registers, and the plan of the 135 MHz grade
 - ``016-grade-layout.rst``: three layouts at the 135 MHz grade, slack by path class at both grades, the SRAM clock advance at both corners
 - ``017-release-1.3.rst``: release 1.3 from a clean checkout, both grades signed off under the release bars on one layout, own checks, hand-off with the grade's constraints, the timed gate-level runs, power by group before and after
+- ``018-clock-pins.rst``: the SRAM BIST clock pins held out of the tree, two trial layouts, the advance's choice of tree net, path classes at both grades
+- ``019-release-1.3.1.rst``: release 1.3.1 from a clean checkout, the record renewed after a first release run, both grades signed off, the 135 MHz sign-off run again after the kernel stopped it, own checks and the whole hand-off read-back
 - ``timed-bist-release-1.2.rst``: memory BIST with the sign-off delays on run 014 at both speed grades, the SRAMs' read delay from the BIST clock, sign-off timing at 7.407 ns, supply currents of the busy engine and of BIST at both grades
 - ``timing-checks-release-1.2.rst``: the timing-check reports of the timed capture check on release 1.2, each tied to its check and pins, in four classes, none a fault of the layout
-- ``006-paths-and-clocks.txt`` to ``008-paths-and-clocks.txt``, ``011-paths-and-clocks.txt``, ``014-paths-and-clocks.txt``, and ``017-paths-and-clocks.txt`` with ``017-paths-and-clocks-135.txt`` for the two grades: worst paths of each mode and corner, clock arrivals, drop, EM and trunk widths, written by ``make excerpts``
-- ``006-signoff-excerpt.txt`` to ``008-signoff-excerpt.txt``, ``011-signoff-excerpt.txt``, ``014-signoff-excerpt.txt`` and ``017-signoff-excerpt.txt`` (both grades): the verdict lines of the whole sign-off runs
+- ``006-paths-and-clocks.txt`` to ``008-paths-and-clocks.txt``, ``011-paths-and-clocks.txt``, ``014-paths-and-clocks.txt``, ``017-paths-and-clocks.txt`` and ``019-paths-and-clocks.txt``, each with ``-135.txt`` for the 135 MHz grade: worst paths of each mode and corner, clock arrivals, drop, EM and trunk widths, written by ``make excerpts``
+- ``006-signoff-excerpt.txt`` to ``008-signoff-excerpt.txt``, ``011-signoff-excerpt.txt``, ``014-signoff-excerpt.txt``, ``017-signoff-excerpt.txt`` and ``019-signoff-excerpt.txt`` (both grades): the verdict lines of the whole sign-off runs
 
-The picture ``layout.png`` shows the layout of runs 016 and 017 (release 1.3, the same DEF) and is made by ``make picture``. The figures of the
+The picture ``layout.png`` shows the layout of runs 018 and 019 (release 1.3.1, the same DEF) and is made by ``make picture``. The figures of the
 last whole sign-off are in ``signoff.csv``, which ``signoff run --record`` writes.

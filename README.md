@@ -12,9 +12,77 @@ or at 135 MHz in the faster speed grade of the same layout, the ports at
 
 <img src="runs/layout.png" alt="layout of the chip" width="320">
 
-The picture shows the layout of release 1.3 (run 017,
-`runs/017-release-1.3.rst`). Release 1.2 had another layout on a die of
+The picture shows the layout of release 1.3.1 (run 019,
+`runs/019-release-1.3.1.rst`). Release 1.3 had a layout on the same die that
+differs in its clock tree. Release 1.2 had another layout on a die of
 2,565.60 um, and releases 1.0 and 1.1 one of 2,591.04 um.
+
+## Release 1.3.1
+
+Release 1.3.1 is commit c6eb8e9. It is release 1.3 with the fault that its
+hand-off read-back found mended: the clock script held each SRAM's `A_CLK`
+out of the tree while the tree was built, but not `A_BIST_CLK`, so the tree
+builder hung ten leaf buffers on those pins alone, and the clock advance then
+left them without a load and their nets without parasitics. The script now
+holds both clock pins out, and the flow stops on any buffer that drives no
+load (design review B3, run record 018). Function, pins, RTL and netlist are
+release 1.3's, and both speed grades are signed off on the new layout.
+
+A clean checkout of c6eb8e9 with an empty `build/`, beside the project's
+lock, was built by `make release` in 127 minutes on 2026-12-26. The 118 MHz
+sign-off under the release bars ends in **SIGNOFF PASS** (30 checks passed,
+none open). The 135 MHz sign-off of that run was stopped by the kernel for
+want of memory, because another DRC run had been started beside the release.
+It was run again on the release build with the same command and folder, and
+ends in **SIGNOFF PASS** (30 checks passed, none open). The steps of `make
+release` that read the 135 MHz run came after it had finished (run record
+019, `runs/019-signoff-excerpt.txt`), so `make release` reports only the
+stopped run as failed. Every own check passes, and the hand-off read-back passes all 116 items.
+
+Closed at this release:
+
+- The hand-off read-back passes every item, the netlist's parasitics at each
+  corner among them (`signoff/pending` is empty).
+- Both grades on one layout: setup +0.049 ns at 7.407 ns (`bist_fail` to its
+  pad) and +0.763 ns at 8.474 ns (`smp_ready` to its pad), hold +0.099 ns at
+  the fast corner (release 1.3: +0.080 ns), all 63 clock gates timed.
+- Power at the peak workload, slow corner: 28.13 mW at 118 MHz and 29.36 mW
+  at 135 MHz (release 1.3: 28.30 and 29.57 mW). At 118 MHz the clock network
+  fell by 0.23 mW, with the ten loadless buffers gone and the tree rebuilt
+  without the BIST clock pins; the registers and combinational cells moved by
+  under 0.03 mW each.
+- The clock advance now takes the latest tree net that arrives no more than
+  30 ps after its target, since a late clock costs the SRAM read path or the
+  pad and an early one only paths with a nanosecond to spare (record 018).
+- Memory BIST supply current is measured in each of the eight BIST groups at
+  both grades, on this layout: at most 14.7 mA (135 MHz, fast corner, groups
+  0 to 2), against 37.2 mA for the busy engine (integration notes).
+- Every unit bench of `tests/unit` builds and passes in the simulator, and
+  `make unit` runs them in CI. The two benches that had been broken since
+  release 1.2 expected behaviour from before the context repair, or changed
+  their inputs on the clock edge; no design fault was found.
+
+Open at this release:
+
+- The 135 MHz grade's worst path is `bist_fail` to its pad with +0.049 ns,
+  and the port registers are within 0.457 ns of the mean clock arrival,
+  against sign-off's 0.5 ns, because the BIST status registers are clocked
+  early.
+- Hold into the SRAM inputs at the fast corner is the chip's thinnest,
+  +0.099 ns.
+- Scan capture cannot reach the gates' enable decoders (design review P6),
+  and stuck-at coverage is not measured.
+- Mutants 7, 17, 27, 90, 94 and 106 survive; 106 had been set aside by
+  sign-off's analysis in release 1.3 and was not this time, so the control
+  draw is 85% (bar 70%). The RTL comparison rests 549 of 26,418 points on
+  random cycles.
+- The BIST supply rows are 20 us averages in each group's march, so the
+  current while both macros of groups 0 to 3 are accessed in the same cycle
+  is not shown on its own.
+- The kit's extra DRC rules were not run on this layout: the run started
+  beside the release was stopped to free memory.
+- At global route the flow's estimate was -1.02 ns of setup on one long
+  route, which the extracted layout did not repeat (record 018).
 
 ## Release 1.3
 
@@ -86,9 +154,8 @@ Closed at this release:
 
 Open at this release:
 
-- The hand-off read-back fails on the ten loadless clock buffers (above).
-  The clock script should remove a leaf buffer that the advance empties; that
-  changes the layout and needs a release run of its own.
+- The hand-off read-back fails on the ten loadless clock buffers (above),
+  mended in release 1.3.1.
 - The 135 MHz grade's worst path is `bist_done` to its pad with +0.056 ns,
   and hold into the SRAM inputs at the fast corner is the chip's thinnest
   (+0.080 ns, design review G4).
@@ -295,49 +362,49 @@ following, and each step can run alone.
 
 ## Targets and results
 
-Figures are from the release 1.3 run (run 017 of commit 561b227), its two
-sign-off runs under the release bars (`runs/017-signoff-excerpt.txt`, which
+Figures are from the release 1.3.1 run (run 019 of commit c6eb8e9), its two
+sign-off runs under the release bars (`runs/019-signoff-excerpt.txt`, which
 `runs/signoff.csv` matches) and its own checks, unless a row names another
-run. Run 016's sign-off build has the same netlist and final DEF. Timing is
+run. Run 018's layout B has the same netlist and final DEF. Timing is
 flat: the chip is one level, so sign-off times it whole.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, 118 MHz grade, setup at slow corner with OCV | 8.474 ns, slack >= 0 | +0.776 ns (`smp_ready` to its pad) | run 017 sign-off, `signoff/inb_chip.toml` (561b227) |
-| core clock, 135 MHz grade, setup at slow corner with OCV | 7.407 ns, slack >= 0 | +0.056 ns (`bist_done` to its pad); period goal 7.407 ns met | run 017 sign-off, `signoff/inb_chip_135.toml` (561b227) |
-| hold, fast corner, every mode, both grades | slack >= 0 | +0.080 ns (release 1.2: +0.037 ns) | run 017 sign-off (561b227) |
-| clock gating, every gate in every mode and corner | slack >= 0 | 63 gates; setup +3.143 ns at 118 MHz and +2.076 ns at 135 MHz (slow), hold +0.303 ns (fast) | run 017 sign-off (561b227), `runs/017-paths-and-clocks.txt` and `-135.txt` |
-| scan shift with the three clocks as one set, bist mode, interface and ring clocks | slack >= 0 | met in every mode and corner (81 of 81 slack items at each grade); hold through the lockup latches +0.276 ns at the fast corner | run 017 sign-off (561b227), `make lockup-paths` |
-| port budgets (sample 13 ns, modem 9 ns, ring 50 ns) | no easier than the specification | met at both grades, sdc check passes; port registers within 0.412 ns of the mean clock arrival (at most 0.5) | run 017 sign-off (561b227) |
-| block with three iterations | at most 1,150 core cycles | 1,124 at 8.474 ns, 1,121 at 7.407 ns | bench run `workload` of each configuration, run 017 (561b227) |
-| cells | about 31,000, `EQ_TAPS` 4 to 8 | 41,962 logic cells at `EQ_TAPS` = 4, the nearest value | run 017 sign-off (561b227), `runs/sizing-eq-taps.rst` |
-| utilization, square core | 52%, within half a point | 52.34% (core 1,836.48 um, die 2,577.60 um) | `make check-floorplan-final` on run 017 (561b227) |
-| die area | at most 6,745,000 um2 | 6,644,022 um2 | run 017 sign-off (561b227), goal |
-| power at the peak workload, slow corner | goal: at most 34.5 mW at each grade | 28.30 mW at 118 MHz (release 1.2: 28.43), 29.57 mW at 135 MHz; with every SRAM access priced 28.07 and 29.47 mW | run 017 sign-off (561b227), goal; `make check-peak-power` |
-| static IR drop per rail | 1.6% at workload power | 0.17% (1.80 mV) at 118 MHz, 0.18% (1.96 mV) at 135 MHz | run 017 sign-off (561b227) |
-| supply EM | 40% of the LEF DC limit | worst 0.26 of that bound at 118 MHz (a Metal1 rail), 0.30 at 135 MHz scaled by `make check-peak-power GRADE=135` | `make check-em` on run 017 (561b227) |
-| core clock trunk | twice minimum width | met on all 4 trunk nets | `make check-trunk` on run 017 (561b227) |
-| TopMetal2 spacing (TM2.bR) | 5 um | met (closest 5.00 um) | `make check-tm2` on run 017 (561b227) |
-| routing layers | Metal1 to TopMetal2; signals on Metal2 to Metal5 by the layer plan | the 52 ports are the bond pads on TopMetal2; no routed signal above Metal5 | run 017 sign-off (561b227), `make check-top-layer` |
-| DRC | no marker | none, beside 971 uncounted markers inside the kit's pad cells; the kit's extra rules were not run on this layout | run 017 sign-off (561b227) |
-| LVS | clean | 25 of 25 items | run 017 sign-off (561b227) |
-| memory BIST on the final netlist | passes, and fails on a faulty macro | passes; 27 injected faults each raise `bist_fail` and name their group; BIST 18.1 mW against 33.0 mW for the workload, an estimate at the typical corner; with the slow and fast delays at 7.407 ns it passes, and a stuck read bit of the coefficient store fails it in group 3 | `make check-bist-netlist` on run 017 (561b227); `make check-bist-timed GRADE=135` on run 016 |
-| scan chains | balanced within 5%, flushed | 4,066 and 4,065 flip-flops, no differing bit | `make check-scan` on run 017 (561b227) |
-| scan capture timing, each clock at 40 ns with one clock per capture | slack >= 0 | setup +7.033 ns, hold +0.080 ns at the fast corner | run 017 sign-off (561b227), mode `capture` |
-| `scan_en` and `test_mode` settling before a capture edge | within the procedure's 20 ns | `scan_en` 5.064 ns, `test_mode` 9.679 ns at the slow corner | `make check-capture-settling` on run 017 (561b227) |
-| scan capture, one clock edge per pattern | every flip-flop takes its RTL register's value | 24 patterns, 191,816 bits compared, none differs; 3,328 macro read-register bits masked; with the slow and fast delays, one pattern per clock, none differs, and every timing-check report falls in a known class | `make check-capture` on run 017 (561b227); with delays, `make check-capture-timed` on run 016 |
-| gated SRAM read registers | equal to free-running ones | proved for the three wrappers by k-induction, through the shared read module | `make check-read-gates` on 561b227 |
-| scan chain list and the grade's constraints | handed off and read back | 2 chains, every link and clock traced; the 135 MHz grade's func and bist constraints read back at 7.407 ns; 113 of 116 read-back items pass, and the netlist's parasitics item fails at each corner on 10 clock buffers left without a load (open) | `make handoff` on run 017 (561b227) |
-| flow's own final report | no miss that sign-off does not show | WNS 0, TNS 0, worst setup +0.16 ns at 7.407 ns | run 017 flow (561b227) |
-| gate-level simulation, equivalence, RTL against netlist | pass | pass (24 of 24 gate-level runs at each grade); the RTL comparison rests 550 of 26,418 points on 20,000 random cycles, a count that varies from run to run | run 017 sign-off (561b227) |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 90% | run 017 sign-off (561b227) |
-| coverage | 90% lines and branches | 99.5% lines, 99.8% branches | run 017 sign-off (561b227) |
+| core clock, 118 MHz grade, setup at slow corner with OCV | 8.474 ns, slack >= 0 | +0.763 ns (`smp_ready` to its pad) | run 019 sign-off, `signoff/inb_chip.toml` (c6eb8e9) |
+| core clock, 135 MHz grade, setup at slow corner with OCV | 7.407 ns, slack >= 0 | +0.049 ns (`bist_fail` to its pad); period goal 7.407 ns met | run 019 sign-off, `signoff/inb_chip_135.toml` (c6eb8e9) |
+| hold, fast corner, every mode, both grades | slack >= 0 | +0.099 ns (release 1.3: +0.080 ns) | run 019 sign-off (c6eb8e9) |
+| clock gating, every gate in every mode and corner | slack >= 0 | 63 gates; setup +2.621 ns at 118 MHz and +1.554 ns at 135 MHz (slow), hold +0.287 ns (fast) | run 019 sign-off (c6eb8e9), `runs/019-paths-and-clocks.txt` and `-135.txt` |
+| scan shift with the three clocks as one set, bist mode, interface and ring clocks | slack >= 0 | met in every mode and corner (81 of 81 slack items at each grade); hold through the lockup latches +0.264 ns at the fast corner | run 019 sign-off (c6eb8e9), `make lockup-paths` |
+| port budgets (sample 13 ns, modem 9 ns, ring 50 ns) | no easier than the specification | met at both grades, sdc check passes; port registers within 0.457 ns of the mean clock arrival (at most 0.5) | run 019 sign-off (c6eb8e9) |
+| block with three iterations | at most 1,150 core cycles | 1,124 at 8.474 ns, 1,121 at 7.407 ns | bench run `workload` of each configuration, run 019 (c6eb8e9) |
+| cells | about 31,000, `EQ_TAPS` 4 to 8 | 41,962 logic cells at `EQ_TAPS` = 4, the nearest value | run 019 sign-off (c6eb8e9), `runs/sizing-eq-taps.rst` |
+| utilization, square core | 52%, within half a point | 52.45% (core 1,836.48 um, die 2,577.60 um) | `make check-floorplan-final` on run 019 (c6eb8e9) |
+| die area | at most 6,745,000 um2 | 6,644,022 um2 | run 019 sign-off (c6eb8e9), goal |
+| power at the peak workload, slow corner | goal: at most 34.5 mW at each grade | 28.13 mW at 118 MHz (release 1.3: 28.30), 29.36 mW at 135 MHz; with every SRAM access priced 27.87 and 29.27 mW | run 019 sign-off (c6eb8e9), goal; `make check-peak-power` |
+| static IR drop per rail | 1.6% at workload power | 0.17% (1.82 mV) at 118 MHz, 0.18% (1.99 mV) at 135 MHz | run 019 sign-off (c6eb8e9) |
+| supply EM | 40% of the LEF DC limit | worst 0.20 of that bound at 118 MHz (a Metal1 rail), 0.23 at 135 MHz scaled by `make check-peak-power GRADE=135` | `make check-em` on run 019 (c6eb8e9) |
+| core clock trunk | twice minimum width | met on all 4 trunk nets | `make check-trunk` on run 019 (c6eb8e9) |
+| TopMetal2 spacing (TM2.bR) | 5 um | met (closest 5.00 um) | `make check-tm2` on run 019 (c6eb8e9) |
+| routing layers | Metal1 to TopMetal2; signals on Metal2 to Metal5 by the layer plan | the 52 ports are the bond pads on TopMetal2; no routed signal above Metal5 | run 019 sign-off (c6eb8e9), `make check-top-layer` |
+| DRC | no marker | none, beside 971 uncounted markers inside the kit's pad cells; the kit's extra rules were not run on this layout | run 019 sign-off (c6eb8e9) |
+| LVS | clean | 25 of 25 items | run 019 sign-off (c6eb8e9) |
+| memory BIST on the final netlist | passes, and fails on a faulty macro | passes; 27 injected faults each raise `bist_fail` and name their group; BIST 17.8 mW against 32.8 mW for the workload, an estimate at the typical corner; with the slow and fast delays at 7.407 ns it passes, and a stuck read bit of the coefficient store fails it in group 3 | `make check-bist-netlist` and `make check-bist-timed GRADE=135` on run 019 (c6eb8e9) |
+| scan chains | balanced within 5%, flushed | 4,066 and 4,065 flip-flops, no differing bit | `make check-scan` on run 019 (c6eb8e9) |
+| scan capture timing, each clock at 40 ns with one clock per capture | slack >= 0 | setup +6.191 ns, hold +0.099 ns at the fast corner | run 019 sign-off (c6eb8e9), mode `capture` |
+| `scan_en` and `test_mode` settling before a capture edge | within the procedure's 20 ns | `scan_en` 5.527 ns, `test_mode` 10.739 ns at the slow corner | `make check-capture-settling` on run 019 (c6eb8e9) |
+| scan capture, one clock edge per pattern | every flip-flop takes its RTL register's value | 24 patterns, 191,816 bits compared, none differs; 3,328 macro read-register bits masked; with the slow and fast delays, one pattern per clock, none differs, and every timing-check report falls in a known class | `make check-capture` on run 019 (c6eb8e9); with delays, `make check-capture-timed` on run 019 |
+| gated SRAM read registers | equal to free-running ones | proved for the three wrappers by k-induction, through the shared read module | `make check-read-gates` on run 019 (c6eb8e9) |
+| scan chain list and the grade's constraints | handed off and read back | 2 chains, every link and clock traced; the 135 MHz grade's func and bist constraints read back at 7.407 ns; all 116 read-back items pass | `make handoff` on run 019 (c6eb8e9) |
+| flow's own final report | no miss that sign-off does not show | WNS 0, TNS 0, worst setup +0.15 ns at 7.407 ns | run 019 flow (c6eb8e9) |
+| gate-level simulation, equivalence, RTL against netlist | pass | pass (24 of 24 gate-level runs at each grade); the RTL comparison rests 549 of 26,418 points on 20,000 random cycles, a count that varies from run to run | run 019 sign-off (c6eb8e9) |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 85% | run 019 sign-off (c6eb8e9) |
+| coverage | 90% lines and branches | 99.5% lines, 99.8% branches | run 019 sign-off (c6eb8e9) |
 
 ## Status
 
 `signoff/pending` is empty. The testbench under `tb/` and the cases under
 `tests/cases/` are locked at their content of commit 0c446d2 and did not
-change; at release 1.3 it runs at both periods through its `+period_ns`
+change; since release 1.3 it runs at both periods through its `+period_ns`
 plusarg. The RTL changed twice at release 1.3: the SRAM wrappers' read gate
 moved into one module (review item R3), and `fmt_tx` pops its first symbol
 after an interface reset one edge later (design review B1), which the
@@ -346,19 +413,19 @@ testbench found at 7.407 ns. The constraints take the core period from
 Each bound written in core periods follows the grade (specification, Speed
 grades).
 
-Sign-off prices the SRAMs' clock energy from pin probabilities (3.45 mW where
-`check-peak-power`, counting each access, finds 7.21 mW). Its total is still
-above the per-access figure, but only by 1% without the pads (25.27 against
-25.01 mW), so the power and drop checks are not judged too low;
-`doc/signoff.rst` gives the figures.
+Sign-off prices the SRAMs' clock energy from pin probabilities (3.44 mW where
+`check-peak-power`, counting each access, finds 7.21 mW at 118 MHz in run
+019). Its total is still above the per-access figure, but only by 1% without
+the pads (24.97 against 24.71 mW), so the power and drop checks are not
+judged too low; `doc/signoff.rst` gives the figures of release 1.2.
 
 An interface reset drops a sample that the port has taken but history has not
 stored (specification, Resets). The channel keeps its write pointer, so its
 later samples each move up one word. The bench's `reset_if` run expects that
 loss at the last sample of channels 0 to 6 and sends the lost sample again.
 
-Three mutants of the whole draw and two of the control draw survive the
-sign-off's mutant check at release 1.3 (90% of each, against 85% and 70%),
+Three mutants of the whole draw and three of the control draw survive the
+sign-off's mutant check at release 1.3.1 (90% and 85%, against 85% and 70%),
 and each needs something that no test at the pins can give. The BIST
 mismatch (mutant 7) needs a faulty macro, which the sign-off's bench may not
 place inside the design; `make bist-faults-fails` shows that the project's own
@@ -370,8 +437,11 @@ stage has followed the cleared write pointer by then, and no port shows the
 difference. The locked
 testbench cannot be given a test inside the FIFO. Mutants 90 and 94 widen a
 condition (a pass start in pass 0, a first sample in a stall) in cycles where
-the units they feed are not clocked or the added term is never high, and
-mutant 106 was set aside by the sign-off's own rule.
+the units they feed are not clocked or the added term is never high.
+Mutant 106 changes only the erasure SRAM's pins while it is idle. Sign-off
+set it aside for that reason at release 1.3, but its analysis may not finish
+on a design of this size, and at release 1.3.1 it did not, so 106 counts as a
+survivor.
 
 ## Building and testing
 
