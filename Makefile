@@ -14,10 +14,14 @@ PERIOD_118 = 8.474
 PERIOD_135 = 7.407
 DESIGN_JSON_118 = design.json
 DESIGN_JSON_135 = design_135.json
-SIGNOFF_CONFIG_118 = signoff/inb_chip.toml
-SIGNOFF_CONFIG_135 = signoff/inb_chip_135.toml
-SIGNOFF_RUN_118 = $(BUILD)/signoff/full
-SIGNOFF_RUN_135 = $(BUILD)/signoff/full_135
+# The layout that the sign-off runs, own checks, hand-off and excerpts judge: base, the layout that the flow
+# builds, or eco, the ECO of release 1.4 (make eco), each with its own configurations and folders.
+VARIANT ?= base
+VARIANT_SUFFIX = $(if $(filter base,$(VARIANT)),,_$(VARIANT))
+SIGNOFF_CONFIG_118 = signoff/inb_chip$(VARIANT_SUFFIX).toml
+SIGNOFF_CONFIG_135 = signoff/inb_chip$(VARIANT_SUFFIX)_135.toml
+SIGNOFF_RUN_118 = $(BUILD)/signoff/full$(VARIANT_SUFFIX)
+SIGNOFF_RUN_135 = $(BUILD)/signoff/full$(VARIANT_SUFFIX)_135
 export CORE_PERIOD_NS = $(PERIOD_$(GRADE))
 DESIGN_JSON = $(DESIGN_JSON_$(GRADE))
 SIGNOFF_RUN = $(SIGNOFF_RUN_$(GRADE))
@@ -46,6 +50,7 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 
 # layout flow
 FLOW_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/inb_chip/base
+LAYOUT_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/inb_chip/$(VARIANT)
 FLOW_THREADS = 8
 # a saved stage is reused until the netlist changes, because the flow takes the netlist as always new
 FLOW_KEEP = $(if $(shell test -f $(FLOW_RESULTS)/1_2_yosys.v && test ! $(NETLIST) -nt $(FLOW_RESULTS)/1_2_yosys.v && echo keep), \
@@ -109,20 +114,25 @@ final: $(NETLIST) $(BONDPAD_LEF)
 # the flow's stream, with pins on drawing layers, then the kit's seal ring, own fill tiles and the kit's metal fill
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
-CHIP_GDS = $(FLOW_RESULTS)/inb_chip.gds
+CHIP_GDS = $(LAYOUT_RESULTS)/inb_chip.gds
+
+# a results folder's 6_final.gds and .def to its inb_chip.gds
+define CHIP_STREAM
+	klayout -zz -rd source=$(1)/6_final.gds -rd target=$(1)/6_pins.gds -r flow/gds_pins.py
+	die=$$(awk '/^DIEAREA/ {print $$7 / 1000.0; exit}' $(1)/6_final.def); \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(1)/6_pins.gds \
+	  -rd width=$$die -rd height=$$die -rd output=$(1)/6_sealed.gds
+	klayout -zz -rd source=$(1)/6_sealed.gds -rd target=$(1)/6_tiled.gds -r flow/gds_fill.py
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(1)/inb_chip.gds -rd no_activ $(1)/6_tiled.gds
+endef
 
 gds: $(NETLIST) $(BONDPAD_LEF)
 	$(FLOW) $(FLOW_RESULTS)/6_final.gds
-	klayout -zz -rd source=$(FLOW_RESULTS)/6_final.gds -rd target=$(FLOW_RESULTS)/6_pins.gds -r flow/gds_pins.py
-	die=$$(awk '/^DIEAREA/ {print $$7 / 1000.0; exit}' $(FLOW_RESULTS)/6_final.def); \
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(FLOW_RESULTS)/6_pins.gds \
-	  -rd width=$$die -rd height=$$die -rd output=$(FLOW_RESULTS)/6_sealed.gds
-	klayout -zz -rd source=$(FLOW_RESULTS)/6_sealed.gds -rd target=$(FLOW_RESULTS)/6_tiled.gds -r flow/gds_fill.py
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_GDS) -rd no_activ $(FLOW_RESULTS)/6_tiled.gds
+	$(call CHIP_STREAM,$(FLOW_RESULTS))
 
 # hand-off views of the signed-off chip, each corner's timing model from a session of its own
-HANDOFF_DIR = $(BUILD)/handoff
-HANDOFF_SIGNOFF = $(BUILD)/signoff/full
+HANDOFF_DIR = $(BUILD)/handoff$(VARIANT_SUFFIX)
+HANDOFF_SIGNOFF = $(SIGNOFF_RUN_118)
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift bist capture
 # the 135 MHz grade's functional and BIST constraints, beside the 118 MHz grade's
@@ -142,7 +152,7 @@ SIGNOFF_SESSION = SESSION_LIBS="$(HANDOFF_LIBS_$(1))" SESSION_CORNER=$(SIGNOFF_C
   SESSION_SDC=$(3) openroad -exit -no_init -threads $(THREADS)
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/inb_chip,.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES) $(HANDOFF_GRADE_MODES),_$(mode).sdc) _chains.txt)
-HANDOFF = HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SDC=constraints/func.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
+HANDOFF = HANDOFF_DB=$(LAYOUT_RESULTS)/6_final.odb HANDOFF_SDC=constraints/func.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
   $(ROUTER) -exit -no_init -threads $(THREADS) flow/handoff.tcl
 
 .PHONY: handoff check-handoff check-handoff-fails
@@ -155,12 +165,12 @@ $(HANDOFF_DIR)/inb_chip.gds: $(CHIP_GDS) $(HANDOFF_SIGNOFF)/report.json
 	mkdir -p $(HANDOFF_DIR)
 	cp $(CHIP_GDS) $@
 
-$(HANDOFF_DIR)/inb_chip.lef $(HANDOFF_DIR)/inb_chip.v &: $(FLOW_RESULTS)/6_final.odb $(HANDOFF_SIGNOFF)/report.json flow/handoff.tcl
+$(HANDOFF_DIR)/inb_chip.lef $(HANDOFF_DIR)/inb_chip.v &: $(LAYOUT_RESULTS)/6_final.odb $(HANDOFF_SIGNOFF)/report.json flow/handoff.tcl
 	mkdir -p $(HANDOFF_DIR)
 	HANDOFF_CORNER= HANDOFF_LIBS="$(HANDOFF_LIBS_typ)" $(HANDOFF) > $(HANDOFF_DIR)/views.log 2>&1 || (tail $(HANDOFF_DIR)/views.log; false)
 
 # the chains as stitched in the routed database, read back from the netlist by check-handoff
-$(HANDOFF_DIR)/inb_chip_chains.txt: $(FLOW_RESULTS)/6_final.odb $(HANDOFF_SIGNOFF)/report.json flow/scan_chains.tcl flow/scan_common.tcl
+$(HANDOFF_DIR)/inb_chip_chains.txt: $(LAYOUT_RESULTS)/6_final.odb $(HANDOFF_SIGNOFF)/report.json flow/scan_chains.tcl flow/scan_common.tcl
 	mkdir -p $(HANDOFF_DIR)
 	CHAINS_DB=$< CHAINS_FILE=$@ $(ROUTER) -exit -no_init -threads $(THREADS) flow/scan_chains.tcl > $(HANDOFF_DIR)/chains.log 2>&1 \
 	  || (tail $(HANDOFF_DIR)/chains.log; false)
@@ -169,7 +179,7 @@ $(HANDOFF_DIR)/inb_chip_%.spef: $(HANDOFF_SIGNOFF)/report.json
 	mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$*).spef $@
 
-$(HANDOFF_DIR)/inb_chip_%.lib: $(HANDOFF_DIR)/inb_chip_%.spef $(FLOW_RESULTS)/6_final.odb flow/handoff.tcl constraints/func.sdc
+$(HANDOFF_DIR)/inb_chip_%.lib: $(HANDOFF_DIR)/inb_chip_%.spef $(LAYOUT_RESULTS)/6_final.odb flow/handoff.tcl constraints/func.sdc
 	HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SPEF=$< $(HANDOFF) > $(HANDOFF_DIR)/$*.log 2>&1 \
 	  || (tail $(HANDOFF_DIR)/$*.log; false)
 
@@ -192,7 +202,7 @@ check-handoff:
 # a LEF with smp_ready moved by 10 um and core_clk as a signal pin must fail, and so must the slow corner's Liberty
 # handed off as the fast one, a netlist with a supply bond pad tied to a constant, and a chain list with two
 # adjacent flops of chain 0 swapped and a core flop of chain 1 listed on if_clk
-HANDOFF_BAD = $(BUILD)/handoff_bad
+HANDOFF_BAD = $(BUILD)/handoff$(VARIANT_SUFFIX)_bad
 HANDOFF_BAD_CASES = pin corner pads chains
 check-handoff-fails:
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(addprefix $(HANDOFF_BAD)/,$(HANDOFF_BAD_CASES))
@@ -230,7 +240,7 @@ supply-sources:
 # a small picture of the final layout
 PICTURE_LEFS = $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(MACRO_LEFS)
 picture:
-	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=runs/layout.png PICTURE_WIDTH=400 \
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(LAYOUT_RESULTS)/6_final.def PICTURE_PNG=runs/layout.png PICTURE_WIDTH=400 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail $(FLOW_DIR)/picture.log; false)
 
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
@@ -443,20 +453,78 @@ unit-fails:
 	  || (echo "the failing benches are not exactly cfg_ring_tb and smp_rx_tb"; false)
 	grep -qx "unit: $$(($(words $(UNIT_LISTS)) - 2)) passed, 2 failed" $(UNIT_BAD_DIR)/unit.log
 
+# The ECO of release 1.4 on release 1.3.1's routed chip: the clock gates' test enable moves from test_mode to
+# scan_en (design review P6). The RTL change is a patch that applies to a copy, the layout change a metal-only
+# script on the final database, and both have sign-off configurations of their own.
+ECO_DIR = $(BUILD)/eco
+ECO_RTL_DIR = $(ECO_DIR)/rtl
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHED = $(ECO_RTL_DIR)/patched
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_FILES))
+ECO_DESIGN_JSONS = $(ECO_DIR)/design.json $(ECO_DIR)/design_135.json
+ECO_NETLIST = $(ECO_DIR)/synth/inb_chip.v
+ECO_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/inb_chip/eco
+# the layers that the change may use, Metal1 below them only for the pins' via plates
+ECO_LAYERS = ECO_BOTTOM_LAYER=Metal2 ECO_TOP_LAYER=Metal4
+
+.PHONY: eco-rtl eco-synth eco
+
+eco-rtl: $(ECO_DESIGN_JSONS)
+
+$(ECO_PATCHED): $(wildcard rtl/*.sv) $(ECO_PATCHES)
+	rm -rf $(ECO_RTL_DIR)
+	mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_RTL_DIR)
+	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_DIR) --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+# the design files with the patched RTL in place of rtl/
+$(ECO_DESIGN_JSONS): $(ECO_DIR)/%: % $(ECO_PATCHED)
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design["files"] = [sys.argv[3] + path[3:] if path.startswith("rtl/") else path for path in design["files"]]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@ $(ECO_RTL_DIR)
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_PATCHED) $(wildcard constraints/*.sdc) tools/synth.tcl
+	mkdir -p $(@D)
+	$(LAYOUT_PERIOD) SYNTH_STAGES=$(@D)/stages $(SYNTHESIZE) $@ constraints/func.sdc $(ECO_RTL_FILES) \
+	  > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; false)
+	tail -5 $(@D)/synth.log
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco_scan_enable.tcl flow/buffer_loads.tcl
+	mkdir -p $(@D)
+	ECO_BASE_DB=$< ECO_DB=$@ ECO_REPORT=$(@D)/eco_changes.txt ECO_DRC_REPORT=$(@D)/eco_drc.rpt $(ECO_LAYERS) \
+	  $(ROUTER) -exit -no_init -threads $(FLOW_THREADS) flow/eco_scan_enable.tcl > $(@D)/eco.log 2>&1 \
+	  || (tail -20 $(@D)/eco.log; rm -f $@; false)
+	grep "^eco:" $(@D)/eco.log
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(@D)/6_1_fill.sdc
+
+# the final report and stream of the flow, then the chip's stream as for the base layout
+eco: $(ECO_RESULTS)/inb_chip.gds
+
+$(ECO_RESULTS)/inb_chip.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(FLOW) FLOW_VARIANT=eco do-6_report
+	$(FLOW) FLOW_VARIANT=eco do-gds
+	$(call CHIP_STREAM,$(ECO_RESULTS))
+
 # own sign-off checks
 include tools/checks.mk
 
-CHECKS_DIR = $(BUILD)/checks
+CHECKS_DIR = $(BUILD)/checks$(VARIANT_SUFFIX)
 CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_CELL_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 CHECK_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_io/verilog/sg13g2_io.v \
   $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CHECK_STAGES = 6_final 5_route 4_cts 3_5_place_dp 3_3_place_gp
-FINAL_DB = $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(FLOW_RESULTS)/$(stage).odb)))
+FINAL_DB = $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(LAYOUT_RESULTS)/$(stage).odb)))
 FINAL_NETLIST = $(CHECKS_DIR)/final_netlist.v
-FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
 FINAL_GDS = $(CHIP_GDS)
 KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
+# the ECO's checks compare with its patched RTL and the netlist synthesized from it
+CHECK_DESIGN_JSON = $(if $(filter eco,$(VARIANT)),$(ECO_DIR)/$(DESIGN_JSON),$(DESIGN_JSON))
+CHECK_SYNTH_NETLIST = $(if $(filter eco,$(VARIANT)),$(ECO_NETLIST),$(NETLIST))
 FLOW_LOGS = $(wildcard $(FLOW_DIR)/logs/ihp-sg13g2/inb_chip/base/3_*.log)
 
 .PHONY: check-scan check-scan-fails check-capture check-capture-fails check-xprop check-xprop-fails check-em check-em-fails \
@@ -464,7 +532,7 @@ FLOW_LOGS = $(wildcard $(FLOW_DIR)/logs/ihp-sg13g2/inb_chip/base/3_*.log)
   check-peak-power check-peak-power-fails
 
 $(FINAL_NETLIST): $(FINAL_DB)
-	@test -n "$(FINAL_DB)" || (echo "no placed or routed database in $(FLOW_RESULTS)"; false)
+	@test -n "$(FINAL_DB)" || (echo "no placed or routed database in $(LAYOUT_RESULTS)"; false)
 	mkdir -p $(CHECKS_DIR)
 	CHECK_DB=$< CHECK_NETLIST=$@ $(ROUTER) -exit -no_init -threads $(THREADS) scripts/write_netlist.tcl \
 	  > $@.log 2>&1 || (tail $@.log; false)
@@ -478,7 +546,7 @@ check-scan-fails: $(FINAL_NETLIST)
 	! $(PYTHON) scripts/check_scan.py $(FINAL_NETLIST) --simulate '$(SIMULATE)' --flop-models $(CHECK_CELL_MODELS) \
 	  $(addprefix --model ,$(CHECK_MODELS)) --out $(CHECKS_DIR)/scan_broken --break-link 0:1000
 
-CAPTURE = $(PYTHON) scripts/check_capture.py $(FINAL_NETLIST) --simulate '$(SIMULATE)' --flop-models $(CHECK_CELL_MODELS) \
+CAPTURE = $(PYTHON) scripts/check_capture.py $(FINAL_NETLIST) --design $(CHECK_DESIGN_JSON) --simulate '$(SIMULATE)' --flop-models $(CHECK_CELL_MODELS) \
   $(addprefix --model ,$(CHECK_MODELS))
 
 check-capture: $(FINAL_NETLIST)
@@ -577,13 +645,13 @@ check-bist-timed-fails: $(FINAL_NETLIST) $(CHECKS_DIR)/bist_slow.sdf
 	tail -3 $(BIST_TIMED_DIR)/slow_fault.log
 	grep -q "coef-read1-63: expected a passing BIST, read done 1 fail 1 group 3$$" $(BIST_TIMED_DIR)/slow_fault.log
 
-check-xprop: $(NETLIST)
-	$(PYTHON) scripts/check_xprop.py --simulate '$(SIMULATE)' --netlist $(NETLIST) \
+check-xprop: $(CHECK_SYNTH_NETLIST)
+	$(PYTHON) scripts/check_xprop.py --design $(CHECK_DESIGN_JSON) --simulate '$(SIMULATE)' --netlist $(CHECK_SYNTH_NETLIST) \
 	  $(addprefix --model ,$(CHECK_CELL_MODELS) $(CHECK_MODELS)) --out $(CHECKS_DIR)/xprop
 
 # bist_mode left floating must show as an unknown bist_done
-check-xprop-fails: $(NETLIST)
-	! $(PYTHON) scripts/check_xprop.py --simulate '$(SIMULATE)' --netlist $(NETLIST) \
+check-xprop-fails: $(CHECK_SYNTH_NETLIST)
+	! $(PYTHON) scripts/check_xprop.py --design $(CHECK_DESIGN_JSON) --simulate '$(SIMULATE)' --netlist $(CHECK_SYNTH_NETLIST) \
 	  $(addprefix --model ,$(CHECK_CELL_MODELS) $(CHECK_MODELS)) --out $(CHECKS_DIR)/xprop_float \
 	  --plusarg +float_bist_mode
 
@@ -629,7 +697,7 @@ BIST_NETLIST = $(PYTHON) scripts/check_bist_netlist.py $(FINAL_NETLIST) --simula
 check-bist-netlist: $(FINAL_NETLIST)
 	$(BIST_NETLIST) $(addprefix --fault ,$(BIST_FAULTS)) \
 	  --router '$(ROUTER) -exit -no_init -threads $(THREADS)' --database $(FINAL_DB) \
-	  --spef $(FLOW_RESULTS)/6_final.spef $(addprefix --lib ,$(POWER_LIBS)) --out $(CHECKS_DIR)/bist$(GRADE_SUFFIX)
+	  --spef $(LAYOUT_RESULTS)/6_final.spef $(addprefix --lib ,$(POWER_LIBS)) --out $(CHECKS_DIR)/bist$(GRADE_SUFFIX)
 
 check-bist-faults: $(FINAL_NETLIST)
 	$(BIST_NETLIST) --faults-only $(addprefix --fault ,$(BIST_FAULTS)) --out $(CHECKS_DIR)/bist_faults
@@ -675,7 +743,7 @@ SUPPLY_SIMULATIONS = 4
 SUPPLY_VOLTS_slow = 1.08
 SUPPLY_VOLTS_typ = 1.20
 SUPPLY_VOLTS_fast = 1.32
-SUPPLY_DIR = $(BUILD)/supply/$(CORE_PERIOD_NS)
+SUPPLY_DIR = $(BUILD)/supply$(VARIANT_SUFFIX)/$(CORE_PERIOD_NS)
 SUPPLY = $(PYTHON) scripts/supply_currents.py $(FINAL_NETLIST) --simulate '$(SIMULATE_ONE_THREAD)' \
   --simulations $(SUPPLY_SIMULATIONS) --flop-models $(CHECK_CELL_MODELS) $(addprefix --model ,$(CHECK_MODELS)) \
   --period-ns $(CORE_PERIOD_NS) \
@@ -838,9 +906,9 @@ release:
 	@$(REPORT_STEPS)
 
 # the kit's extra DRC rules, which sign-off leaves out at this size, on the GDS that make gds wrote, in a folder of their own
-EXTRA_DRC_RUN = $(BUILD)/signoff/extra
+EXTRA_DRC_RUN = $(BUILD)/signoff/extra$(VARIANT_SUFFIX)
 extra-drc: $(CHIP_GDS)
-	signoff run signoff/inb_chip_extra.toml --only drc -j $(THREADS) --out $(EXTRA_DRC_RUN)
+	signoff run signoff/inb_chip_extra.toml -D variant=$(VARIANT) --only drc -j $(THREADS) --out $(EXTRA_DRC_RUN)
 
 # equivalence of the placed netlist with the RTL
 include tools/equivalence.mk
@@ -923,9 +991,9 @@ lockup-paths:
 # excerpt of a signed-off layout for its run record: worst paths, clock arrivals, drop, EM and trunk widths
 .PHONY: excerpts excerpts-fails
 
-EXCERPT_LAYOUT ?= $(FLOW_RESULTS)
+EXCERPT_LAYOUT ?= $(LAYOUT_RESULTS)
 EXCERPT_SIGNOFF ?= $(SIGNOFF_RUN)
-EXCERPT_DIR = $(BUILD)/excerpts
+EXCERPT_DIR = $(BUILD)/excerpts$(VARIANT_SUFFIX)
 EXCERPT_OUT ?= $(EXCERPT_DIR)/paths-and-clocks$(GRADE_SUFFIX).txt
 EXCERPT_RUN ?= the layout in $(EXCERPT_LAYOUT)
 EXCERPT_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C

@@ -4,6 +4,8 @@ design = "design.json"
 # the 118 MHz grade
 [vars]
 core_period = "8.474"
+variant = "base"
+synth_dir = "synth"
 
 # as at a release of a chip over 10,000 cells, the extra rules are left out
 [decks]

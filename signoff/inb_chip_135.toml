@@ -4,6 +4,8 @@ design = "design_135.json"
 # the 135 MHz grade, judged on the same layout as the 118 MHz grade
 [vars]
 core_period = "7.407"
+variant = "base"
+synth_dir = "synth"
 
 [[goal]]
 figure = "period_ns"

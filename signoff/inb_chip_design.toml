@@ -6,10 +6,11 @@ patience = 2
 [vars]
 build = "build"
 
+# the layout of a flow variant (base, or eco for the ECO) and the netlist of its synthesis
 [files]
-synth = "$build/synth/inb_chip.v"
-def = "$build/flow/results/ihp-sg13g2/inb_chip/base/6_final.def"
-gds = "$build/flow/results/ihp-sg13g2/inb_chip/base/inb_chip.gds"
+synth = "$build/$synth_dir/inb_chip.v"
+def = "$build/flow/results/ihp-sg13g2/inb_chip/$variant/6_final.def"
+gds = "$build/flow/results/ihp-sg13g2/inb_chip/$variant/inb_chip.gds"
 
 # the kit's cells with its pads and bond pads, which the layout places around the core
 [platform]
