@@ -410,8 +410,8 @@ Clocks
 The clocks are mutually asynchronous. In scan shift mode each is driven from
 its own pin at 25 MHz, and the tester pulses all three from one timing edge,
 so shift mode times them as one synchronous set. Memory BIST runs on ``core_clk`` at the grade's rate.
-Clock gates are ``sg13g2_slgcp_1`` cells behind ``inb_clock_gate``, forced on by
-``test_mode``. Two gate the engine's units. Sixty-one more gate register banks
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``inb_clock_gate``, forced on in
+scan shift (section Clock gates in scan test). Two gate the engine's units. Sixty-one more gate register banks
 that load rarely: the core's configuration copy, the block's channel
 configuration, each coefficient word, each context sample, the unsent queue,
 the read register of each SRAM wrapper and each word of the sample and symbol
@@ -561,7 +561,95 @@ change of clock. No chain ends on a synchronizer's first stage. Each chain ends
 on a flip-flop that the functional reset sets to a known value and whose inputs
 are all known after reset too, so ``scan_out`` is never unknown in functional
 mode.
-``test_mode`` bypasses the reset synchronizers and forces the clock gates on.
+``test_mode`` bypasses the reset synchronizers. Up to release 1.3.1 it also
+forces the clock gates on. From release 1.4 the gates take ``scan_en`` instead,
+as the next section describes.
+
+Clock gates in scan test (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the test enable (``SCE``) of all 63 gates tied to ``test_mode``, a scan
+capture clocks every gated bank whatever its enable is, so the decoders of the
+coefficient words, context samples, read registers and FIFO words end at gate
+pins that capture never observes (design review, P6). Release 1.4 ties
+``SCE`` to ``scan_en``. The change is made on release 1.3.1's routed chip as a
+metal-only ECO. Its RTL is a patch (``eco/``) that ``make`` applies to a copy
+of ``rtl/``. In the patch ``inb_clock_gate`` takes ``scan_en`` on ``SCE``, and
+every unit that holds a gate takes ``scan_en`` in place of ``test_mode`` and
+passes it down. Release 1.3.1's RTL, constraints and scripts stay as they are,
+so that ``make`` still rebuilds its database.
+
+``sg13g2_slgcp_1`` latches ``GATE or SCE`` while ``CLK`` is low and gives
+``GCLK = CLK and latch``. While ``CLK`` is high the latch holds, so a change
+of ``SCE`` cannot reach ``GCLK``. While ``CLK`` is low the change passes the
+latch, but ``GCLK`` is held low by ``CLK``. A change of ``scan_en`` at either
+clock level therefore cannot glitch a gated clock, provided that it settles
+at every ``SCE`` pin before the next rising edge and not within the latch's
+hold time after it. The scan procedure changes ``scan_en`` only while the
+clocks are stopped low, at least 20 ns from every edge, so the latch is
+transparent when ``SCE`` moves.
+
+.. table:: Clock gates by mode, from release 1.4
+
+   ========== ============= =========== ============ =========================
+   mode       ``test_mode`` ``scan_en`` ``SCE``      gates
+   ========== ============= =========== ============ =========================
+   function   0             0           0            follow their enables
+   BIST       0             0           0            follow their enables
+   shift      1             1           1            on
+   capture    1             0           0            follow their enables
+   ========== ============= =========== ============ =========================
+
+Function, BIST and shift are unchanged. In capture a gated bank now loads only
+when its enable is true, as the RTL does, so the unload observes each enable
+decoder. The gates' clock-gating checks are timed in ``capture`` at its 40 ns
+period, where ``GATE`` now matters.
+
+The ECO (``make eco``, ``flow/eco_scan_enable.tcl``) finds the gates and both
+repeater trees by query on the final database. It adds, removes, moves and
+resizes no cell:
+
+#. Each gate's ``SCE`` pin is traced back through the ``test_mode`` tree. Where
+   a buffer or inverter of that tree feeds clock gates alone, directly or
+   through further repeaters, the input of the highest such repeater moves
+   instead of the ``SCE`` pins below it. Those repeaters then serve the
+   ``scan_en`` side unchanged, and no cell is left without a load.
+#. Each moved pin joins the nearest net of the ``scan_en`` tree that has its
+   polarity (counting the inverters from the pad), that keeps within the
+   fanout limit of 8, and whose wire lies on the layers that the ECO may use.
+#. The ``test_mode`` net that a pin leaves keeps its wire but for the branch
+   that served the pin, which is cut back until it joins the rest of the net.
+   A cut stops at the first wire above the ECO's layers, and where the stub
+   left there would be below its layer's minimum area, the shortest chain of
+   cut wire that meets it stays.
+#. The ``scan_en`` nets that gain a pin are routed again on the ECO's layers.
+   Every other net is held as fixed wiring during that route and gets its own
+   wire back after it, because the router otherwise moves neighbouring wires.
+#. The flow's final report and stream follow as for the base layout.
+
+Trials on release 1.3.1's database moved 18 pins: 9 repeater inputs (54 of
+the 63 ``SCE`` pins behind them) and 9 ``SCE`` pins whose ``test_mode`` net
+also feeds the test multiplexers, directly or through repeaters. Six ``test_mode`` nets are cut, and 17
+``scan_en`` leaf nets are routed again, 23 nets in all. Each ``scan_en`` net
+gains one or two pins and stays at 8 loads or fewer. The new wire from a moved
+pin to its net is 4 to 79 um. Sign-off's electrical check judges the slew and
+capacitance of every changed net, and ``make check-capture-settling`` measures
+``scan_en`` at every ``SCE`` pin against the capture edge at the three
+corners.
+
+The ECO may change Metal1 to Metal4 and Via1 to Via3, seven of the thirteen
+masks from Metal1 to TopMetal2. Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
+TopMetal2 are held, as are the base layers. Metal4 is needed because some
+``test_mode`` branches reach their pin by a via stack from a Metal4 wire
+(``rebuffer7219/A``, for example). Held at Metal3, such a cut leaves the
+stack's Metal2 plate over the pin, and the pin cannot be reached. Metal1
+changes only in the plates of Via1.
+
+Both sign-off configurations of the ECO (``signoff/inb_chip_eco.toml`` and
+``signoff/inb_chip_eco_135.toml``) hold these layers and the base layers,
+clock tree, ports, pins, pin order and outline against release 1.3.1's
+rebuilt database, and bound the cells added, removed, moved and resized to 0
+and the nets routed again to 23.
 
 Floorplan
 ---------
