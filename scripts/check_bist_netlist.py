@@ -10,6 +10,8 @@ import simulation
 
 PHYSICAL = [r"bondpad_\w+", r"sg13g2_(fill|decap|antennanp)\w*"]
 COVERAGE = 0.95
+# the pin watch and the timing-check summary follow the verdict
+NOT_BENCH = ("- ", "[tchk]", "BIST PINS")
 # sampled on every core edge once the bench checks its control outputs, until the run ends
 BIST_PINS = """`timescale 1ns/1ps
 
@@ -66,11 +68,11 @@ def fail(message):
 def bench_run(name, plusargs, window):
     status, log, log_path, seconds, vcd, window = simulation.window_run(args.simulate, files, plusargs, window,
                                                                         args.period_ns, out, name, args.timeout)
-    lines = bench_lines(log)
+    lines = simulation.bench_lines(log, NOT_BENCH)
     for line in [line for line in lines if line.startswith("[")][-3:] + re.findall(r"^BENCH FAIL.*$", log, re.M)[:3]:
         print(f"check-bist-netlist: {name}: {line}")
     print(f"check-bist-netlist: {name}: {seconds:.0f} s, log {log_path}")
-    passed = status == 0 and lines and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in log
+    passed = simulation.bench_passed(status, log, NOT_BENCH)
     if not passed:
         failed.append(f"{name} run did not pass on the netlist, see {log_path}")
     return passed, vcd, window
@@ -83,7 +85,6 @@ def fault_run(case, expected):
     words = ["+test=bist_fault", f"+bist_fault={case}", f"+period_ns={args.period_ns}"]
     status, log, log_path, seconds = simulation.run(command(name), models + [stubs, netlist] + bench, "inb_tb",
                                                     words, out, name, args.timeout)
-    lines = bench_lines(log)
     placed = re.findall(r"^\[[^]]*\] fault \d+ bit \d+ in (.+)$", log, re.M)
     result = re.search(rf"^\[[^]]*\] BIST fault {re.escape(case)}: done (\S) fail (\S) group (\d+)", log, re.M)
     for line in placed[:1] + ([result.group(0)] if result else []) + re.findall(r"^BENCH FAIL.*$", log, re.M)[:3]:
@@ -101,18 +102,11 @@ def fault_run(case, expected):
     elif (done, fail_bit, group) != ("1", "1", int(expected)):
         failed.append(f"{case}: expected a failing BIST in group {expected}, read done {done} fail {fail_bit} "
                       f"group {group}")
-    passed = status == 0 and lines and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in log
-    if not passed:
+    if not simulation.bench_passed(status, log, NOT_BENCH):
         failed.append(f"{case}: the bench did not pass on the netlist, see {log_path}")
     if args.simulate_timed:
         annotation(log, log_path)
         timing_checks(name, log, log_path)
-
-
-def bench_lines(log):
-    """The bench's own lines, without the pin watch and the timing-check summary that follow the verdict."""
-    skipped = ("- ", "[tchk]", "BIST PINS")
-    return [line for line in log.splitlines() if line.strip() and not line.startswith(skipped)]
 
 
 def command(name):
@@ -223,13 +217,13 @@ def timed_bist_run():
     words = ["+test=bist", f"+period_ns={args.period_ns}"]
     status, log, log_path, seconds = simulation.run(command(name), models + [stubs, netlist] + bench + [watch],
                                                     ["inb_tb", "bist_pins"], words, out, name, args.timeout)
-    lines = bench_lines(log)
+    lines = simulation.bench_lines(log, NOT_BENCH)
     for line in [line for line in lines if line.startswith("[")][-8:] + re.findall(r"^BENCH FAIL.*$", log, re.M)[:3]:
         print(f"check-bist-netlist: {name}: {line}")
     print(f"check-bist-netlist: {name}: {seconds:.0f} s, log {log_path}")
     annotation(log, log_path)
     timing_checks(name, log, log_path)
-    if status != 0 or not lines or lines[-1] != "BENCH PASS" or "BENCH FAIL" in log:
+    if not simulation.bench_passed(status, log, NOT_BENCH):
         failed.append(f"the bist run did not pass with delays, see {log_path}")
     notes = [re.search(pattern, log, re.M) for pattern in (r"^\[[^]]*\] BIST done after ",
                                                            r"^\[[^]]*\] after BIST: .* bist 10 ",

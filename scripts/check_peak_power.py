@@ -82,9 +82,8 @@ try:
              f"+period_ns={args.period_ns}"]
     status, log, log_path, seconds = simulation.run(args.simulate, files, ["inb_tb", "power_window"], words,
                                                     out, "workload", args.timeout)
-    lines = [line for line in log.splitlines() if line.strip() and not line.startswith("- ")]
     print(f"check-peak-power: workload: {seconds:.0f} s, log {log_path}")
-    if status != 0 or not lines or lines[-1] != "BENCH PASS" or "BENCH FAIL" in log:
+    if not simulation.bench_passed(status, log):
         fail(f"the workload run did not pass on the netlist, see {log_path}")
     window = re.search(r"^WINDOW (\S+) (\S+)$", log, re.M)
     steady_from = re.search(r"^FIGURE power_from_ns (\d+)$", log, re.M)

@@ -91,6 +91,18 @@ def run(command, files, top, plusargs, folder, name, timeout):
     return result.returncode, log.read_text(errors="replace"), log, seconds
 
 
+def bench_lines(log, skipped=("- ",)):
+    """The bench's own lines of a log. Lines that start with one of skipped (the simulator's closing lines, watches
+    bound beside the bench) may follow the verdict and are left out."""
+    return [line for line in log.splitlines() if line.strip() and not line.startswith(skipped)]
+
+
+def bench_passed(status, log, skipped=("- ",)):
+    """The simulator exited with 0, the bench's last own line is BENCH PASS and no BENCH FAIL stands in the log."""
+    lines = bench_lines(log, skipped)
+    return status == 0 and bool(lines) and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in log
+
+
 def window_run(command, files, plusargs, window, period_ns, folder, name, timeout, tops=()):
     """A testbench run that dumps the activity of a window given as START:LENGTH in ns, with more bench tops
     if given. Returns the run's status, log, log path and seconds, the dump's path and the window that the

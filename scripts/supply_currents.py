@@ -13,6 +13,8 @@ PHYSICAL = [r"bondpad_\w+", r"sg13g2_(fill|decap|antennanp)\w*"]
 COVERAGE = 0.95
 ACCESS = ("101", "110", "111")
 GROUPS = 8
+# the group watch prints its lines after the verdict
+WATCH_LINES = ("- ", "BIST ")
 # groups 0 to 3 test one of these beside their history macro
 PARTNERS = ["u_wb_0", "u_wb_1", "u_ers", "u_coef"]
 
@@ -87,11 +89,6 @@ def by_corner(entries, option):
     return table
 
 
-def passed(log):
-    lines = [line for line in log.splitlines() if line.strip() and not line.startswith(("- ", "BIST "))]
-    return lines and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in log
-
-
 def marches(name, log, log_path):
     """Each group's march as printed by the group watch, in ns."""
     raised = re.search(r"^BIST RAISED (\S+)$", log, re.M)
@@ -113,7 +110,7 @@ def schedule_run():
                                                     ["inb_tb", "bist_groups"], words, out, "bist_groups",
                                                     args.timeout)
     print(f"supply-currents: bist_groups run {seconds:.0f} s, log {log_path}")
-    if status != 0 or not passed(log):
+    if not simulation.bench_passed(status, log, WATCH_LINES):
         raise simulation.CannotRun(f"the bist_groups run did not pass on the netlist, see {log_path}")
     return marches("bist_groups", log, log_path)
 
@@ -124,7 +121,7 @@ def bench_run(name, plusargs, window, watched=False):
                                                                        args.period_ns, out, name, args.timeout,
                                                                        ["bist_groups"] if watched else [])
     print(f"supply-currents: {name} run {seconds:.0f} s, log {log_path}")
-    if status != 0 or not passed(log):
+    if not simulation.bench_passed(status, log, WATCH_LINES):
         raise simulation.CannotRun(f"the {name} run did not pass on the netlist, see {log_path}")
     if not found:
         raise simulation.CannotRun(f"the {name} run wrote no activity window, see {log_path}")
