@@ -18,6 +18,11 @@ DESIGN_JSON_135 = design_135.json
 # builds, or eco, the ECO of release 1.4 (make eco), each with its own configurations and folders.
 VARIANT ?= base
 VARIANT_SUFFIX = $(if $(filter base,$(VARIANT)),,_$(VARIANT))
+# the ECO's patched copy of the RTL, unit benches and proofs (make eco-rtl)
+ECO_DIR = $(BUILD)/eco
+ECO_RTL_DIR = $(ECO_DIR)/rtl
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHED = $(ECO_RTL_DIR)/patched
 SIGNOFF_CONFIG_118 = signoff/inb_chip$(VARIANT_SUFFIX).toml
 SIGNOFF_CONFIG_135 = signoff/inb_chip$(VARIANT_SUFFIX)_135.toml
 SIGNOFF_RUN_118 = $(BUILD)/signoff/full$(VARIANT_SUFFIX)
@@ -70,7 +75,7 @@ $(BONDPAD_LEF): $(PLATFORM_DIR)/lef/bondpad_70x70.lef
 	  || (echo "bond pad pin of $< is not one TopMetal2 shape in $@.new"; false)
 	mv $@.new $@
 
-.PHONY: synth cells floorplan check-grid place cts route final gds handoff supply-sources picture early check-floorplan check-floorplan-fails clean-flow
+.PHONY: synth cells floorplan check-grid place cts route final gds handoff supply-sources picture picture-eco early check-floorplan check-floorplan-fails clean-flow
 
 synth: $(NETLIST)
 
@@ -242,6 +247,15 @@ PICTURE_LEFS = $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(PLATFORM_DIR)/lef/bondpad_70x
 picture:
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(LAYOUT_RESULTS)/6_final.def PICTURE_PNG=runs/layout.png PICTURE_WIDTH=400 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail $(FLOW_DIR)/picture.log; false)
+
+# the ECO's nets on the die: the test_mode nets that it cut in orange, the scan_en nets routed again in blue
+ECO_CHANGES = $(ECO_RESULTS)/eco_changes.txt
+picture-eco:
+	SHAPES_DB=$(ECO_RESULTS)/6_final.odb SHAPES_FILE=$(ECO_RESULTS)/eco_shapes.txt \
+	  SHAPES_NETS="$$(awk '/^cut nets:/ {getline; print}' $(ECO_CHANGES))" \
+	  SHAPES_MORE_NETS="$$(awk '/^routed nets:/ {getline; print}' $(ECO_CHANGES))" \
+	  $(ROUTER) -exit -no_init flow/net_shapes.tcl > $(ECO_RESULTS)/eco_shapes.log 2>&1 || (tail $(ECO_RESULTS)/eco_shapes.log; false)
+	$(PYTHON) scripts/draw_nets.py $(ECO_RESULTS)/eco_shapes.txt runs/eco-nets.png --width 400
 
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 	STAGE_DB=$< STAGE_DEF=$@ $(ROUTER) -exit -no_init -threads $(FLOW_THREADS) flow/write_def.tcl > $@.log 2>&1 || (tail $@.log; false)
@@ -416,15 +430,17 @@ bench-probes-fails: $(WB_MUTANT_PLAIN) $(WB_MUTANT_PROBE)
 	done; exit $$failed
 
 # unit benches, one file list each in tests/unit
-UNIT_DIR = $(BUILD)/unit
+# the ECO's benches run in its patched copy, whose lists name the same paths
+UNIT_ROOT = $(if $(filter eco,$(VARIANT)),$(ECO_DIR),.)
+UNIT_DIR = $(abspath $(BUILD))/unit$(VARIANT_SUFFIX)
 UNIT_LISTS = $(sort $(wildcard tests/unit/*_tb.f))
 UNIT_TIMEOUT = 600
 
 .PHONY: unit unit-fails
 
-unit:
+unit: $(if $(filter eco,$(VARIANT)),$(ECO_PATCHED))
 	@test -n "$(UNIT_LISTS)" || { echo "no file list in tests/unit"; exit 1; }
-	@passed=0; failed=0; for list in $(UNIT_LISTS); do \
+	@cd $(UNIT_ROOT) && passed=0; failed=0; for list in $(UNIT_LISTS); do \
 	  bench=$$(basename $$list .f); \
 	  if sh tests/unit/bench_run.sh $(UNIT_DIR)/$$bench.log $(UNIT_TIMEOUT) $(UNIT_SIMULATE) -f $$list --top $$bench; then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
@@ -456,10 +472,6 @@ unit-fails:
 # The ECO of release 1.4 on release 1.3.1's routed chip: the clock gates' test enable moves from test_mode to
 # scan_en (design review P6). The RTL change is a patch that applies to a copy, the layout change a metal-only
 # script on the final database, and both have sign-off configurations of their own.
-ECO_DIR = $(BUILD)/eco
-ECO_RTL_DIR = $(ECO_DIR)/rtl
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_PATCHED = $(ECO_RTL_DIR)/patched
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_FILES))
 ECO_DESIGN_JSONS = $(ECO_DIR)/design.json $(ECO_DIR)/design_135.json
 ECO_NETLIST = $(ECO_DIR)/synth/inb_chip.v
@@ -471,12 +483,24 @@ ECO_LAYERS = ECO_BOTTOM_LAYER=Metal2 ECO_TOP_LAYER=Metal4
 
 eco-rtl: $(ECO_DESIGN_JSONS)
 
-$(ECO_PATCHED): $(wildcard rtl/*.sv) $(ECO_PATCHES)
-	rm -rf $(ECO_RTL_DIR)
-	mkdir -p $(ECO_DIR)
-	cp -r rtl $(ECO_RTL_DIR)
-	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_DIR) --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
+# the RTL, unit benches and proofs, patched in a copy
+ECO_COPIED = rtl tests/unit tests/formal
+
+# The copy is made again only when the content of its sources or patches changes, and the file that marks it
+# holds their checksum.
+ECO_SOURCES_SUM = cat $$(find $(ECO_COPIED) -type f | sort) $(ECO_PATCHES) | sha256sum | cut -c1-64
+
+.PHONY: eco-sources
+eco-sources:
+
+$(ECO_PATCHED): eco-sources
+	@sum=$$($(ECO_SOURCES_SUM)); \
+	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then \
+	  rm -rf $(addprefix $(ECO_DIR)/,$(ECO_COPIED)) && mkdir -p $(ECO_DIR)/tests && \
+	  $(foreach folder,$(ECO_COPIED),cp -r $(folder) $(ECO_DIR)/$(folder) &&) \
+	  for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_DIR) --no-backup-if-mismatch < $$patch || exit 1; done && \
+	  echo $$sum > $@; \
+	fi
 
 # the design files with the patched RTL in place of rtl/
 $(ECO_DESIGN_JSONS): $(ECO_DIR)/%: % $(ECO_PATCHED)
@@ -825,19 +849,22 @@ check-capture-settling-fails:
 	@! ( $(SETTLE) )
 
 # gated read register of each SRAM wrapper against a free-running one, proved by k-induction
-READ_GATES_DIR = $(BUILD)/read_gates
+READ_GATES_DIR = $(BUILD)/read_gates$(VARIANT_SUFFIX)
 READ_GATES_SIZES = 512x32 256x32 64x64
 READ_GATES_PROVE = sby -f -j $(THREADS)
 
 .PHONY: check-read-gates check-read-gates-fails
 
-check-read-gates:
+# the ECO's proof runs in its patched copy of rtl/ and tests/formal
+READ_GATES_ROOT = $(if $(filter eco,$(VARIANT)),$(ECO_DIR),.)
+
+check-read-gates: $(if $(filter eco,$(VARIANT)),$(ECO_PATCHED))
 	@rm -rf $(READ_GATES_DIR)/proof && mkdir -p $(READ_GATES_DIR)/proof
-	@READ_GATE_RTL=$(abspath rtl) $(READ_GATES_PROVE) --prefix $(READ_GATES_DIR)/proof/read_gates tests/formal/read_gates.sby \
-	  > $(READ_GATES_DIR)/proof/run.log 2>&1; \
+	@cd $(READ_GATES_ROOT) && READ_GATE_RTL=$(abspath $(READ_GATES_ROOT)/rtl) $(READ_GATES_PROVE) \
+	  --prefix $(abspath $(READ_GATES_DIR))/proof/read_gates tests/formal/read_gates.sby > $(abspath $(READ_GATES_DIR))/proof/run.log 2>&1; \
 	result=$$?; \
 	for size in $(READ_GATES_SIZES); do \
-	  log=$(READ_GATES_DIR)/proof/read_gates_sram_$$size/logfile.txt; \
+	  log=$(abspath $(READ_GATES_DIR))/proof/read_gates_sram_$$size/logfile.txt; \
 	  if grep -q "successful proof by k-induction" $$log 2>/dev/null && grep -q "DONE (PASS" $$log; then \
 	    echo "inb_sram_$$size: read register proved"; \
 	  else \
@@ -865,8 +892,33 @@ check-read-gates-fails:
 	$(call READ_GATES_REFUTE,no_bist,64x64)
 	$(call READ_GATES_REFUTE,no_write,256x32)
 
+# Every clock gate's test enable from the scan_en pad through an even number of inverters, and test_mode on the
+# test multiplexers alone. Release 1.3.1's layout, whose gates take test_mode, must fail at all 63 gates.
+.PHONY: check-test-enables check-test-enables-fails check-eco-stream check-eco-stream-fails
+TEST_ENABLES = $(ROUTER) -exit -no_init scripts/check_test_enables.tcl
+
+check-test-enables:
+	CHECK_DB=$(LAYOUT_RESULTS)/6_final.odb $(TEST_ENABLES)
+
+check-test-enables-fails:
+	mkdir -p $(CHECKS_DIR)
+	! CHECK_DB=$(FLOW_RESULTS)/6_final.odb $(TEST_ENABLES) > $(CHECKS_DIR)/test_enables_base.log 2>&1
+	tail -2 $(CHECKS_DIR)/test_enables_base.log
+	grep -q "FAIL 63 faults" $(CHECKS_DIR)/test_enables_base.log
+
+# The ECO's stream against the base layout's, fill included: only Via1, Metal2, Via2, Metal3, Via3 and Metal4
+# may differ. Metal3 alone must differ.
+ECO_CHANGED_LAYERS = 19,10,29,30,49,50
+ECO_STREAMS = $(FLOW_RESULTS)/inb_chip.gds $(ECO_RESULTS)/inb_chip.gds
+
+check-eco-stream:
+	$(KLAYOUT_PYTHON) scripts/check_stream_layers.py $(ECO_STREAMS) --changed $(ECO_CHANGED_LAYERS)
+
+check-eco-stream-fails:
+	! $(KLAYOUT_PYTHON) scripts/check_stream_layers.py $(ECO_STREAMS) --only 30
+
 OWN_CHECKS = check-scan check-capture check-xprop check-em check-tm2 check-trunk check-top-layer check-bist-netlist check-peak-power \
-  check-capture-settling check-read-gates check-floorplan-final
+  check-capture-settling check-read-gates check-floorplan-final check-test-enables check-eco-stream unit
 
 .PHONY: signoff
 
@@ -879,30 +931,53 @@ FAILED_STEPS = $(BUILD)/failed_$@
 RUN_STEPS = for step in $(1); do $(MAKE) --no-print-directory $$step $(2) || echo $$step >> $(FAILED_STEPS); done
 REPORT_STEPS = if [ -s $(FAILED_STEPS) ]; then echo "make $@: failed:" $$(cat $(FAILED_STEPS)); false; fi
 
-# the two grades' sign-off runs go side by side, each with its own log, and the checks that depend on the
-# core period run for each grade
+# The four sign-off runs, the base layout and the ECO at both grades, go side by side as far as memory allows,
+# each with its own log. One run took at most SIGNOFF_PEAK_GB of memory (record 020). The own checks then judge
+# the ECO's layout, and those that depend on the core period run for each grade.
+SIGNOFF_PEAK_GB = 13
+SIGNOFF_JOBS = $(shell awk -v peak=$(SIGNOFF_PEAK_GB) '/^MemTotal:/ {jobs = int($$2 / 1048576 / peak); print (jobs < 1 ? 1 : jobs)}' /proc/meminfo)
+SIGNOFF_VARIANTS = base eco
+SIGNOFF_RUN_TARGETS = $(foreach variant,$(SIGNOFF_VARIANTS),$(foreach grade,$(GRADES),signoff-run-$(variant)-$(grade)))
 GRADE_CHECKS = check-bist-netlist check-peak-power check-bist-timed
+
+.PHONY: signoff signoff-runs $(SIGNOFF_RUN_TARGETS)
 
 signoff: gds
 	@rm -f $(FAILED_STEPS)
 	@mkdir -p $(BUILD)/signoff
-	@signoff run $(SIGNOFF_CONFIG_118) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN_118) > $(SIGNOFF_RUN_118).log 2>&1 \
-	  || echo signoff-118 >> $(FAILED_STEPS) & \
-	signoff run $(SIGNOFF_CONFIG_135) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN_135) > $(SIGNOFF_RUN_135).log 2>&1 \
-	  || echo signoff-135 >> $(FAILED_STEPS) & \
-	wait; cat $(SIGNOFF_RUN_118).log $(SIGNOFF_RUN_135).log
-	@$(call RUN_STEPS,$(OWN_CHECKS),GRADE=118)
-	@$(call RUN_STEPS,$(GRADE_CHECKS),GRADE=135)
+	@echo "make signoff: $(words $(SIGNOFF_RUN_TARGETS)) sign-off runs, at most $(SIGNOFF_JOBS) at once"
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-runs FAILED_STEPS=$(abspath $(FAILED_STEPS))
+	@$(call RUN_STEPS,$(OWN_CHECKS),GRADE=118 VARIANT=eco)
+	@$(call RUN_STEPS,$(GRADE_CHECKS),GRADE=135 VARIANT=eco)
 	@$(REPORT_STEPS)
 
-# a release: sign-off under the release bars with every own check, then the hand-off views read back, the
-# report excerpts and the lockup-latch paths of that layout; each step runs after a failure too
+signoff-runs: $(SIGNOFF_RUN_TARGETS)
+
+$(filter signoff-run-eco-%,$(SIGNOFF_RUN_TARGETS)): eco
+
+# the sign-off command has a line of its own, without make, so that a dry run (make -n) prints it
+SIGNOFF_RUN_VARIANT = $(word 1,$(subst -, ,$*))
+SIGNOFF_RUN_SUFFIX = $(if $(filter base,$(SIGNOFF_RUN_VARIANT)),,_$(SIGNOFF_RUN_VARIANT))$(if $(filter 118,$(word 2,$(subst -, ,$*))),,_$(word 2,$(subst -, ,$*)))
+$(SIGNOFF_RUN_TARGETS): signoff-run-%:
+	@signoff run signoff/inb_chip$(SIGNOFF_RUN_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full$(SIGNOFF_RUN_SUFFIX) \
+	  > $(BUILD)/signoff/full$(SIGNOFF_RUN_SUFFIX).log 2>&1 || echo signoff-$* >> $(FAILED_STEPS)
+	@tail -3 $(BUILD)/signoff/full$(SIGNOFF_RUN_SUFFIX).log
+
+# A release: sign-off of both layouts under the release bars with every own check on the ECO's layout, then
+# the timed capture and its failing case, the hand-off views read back, the lockup-latch paths and the report
+# excerpts of the ECO's layout, and the excerpts of the base layout for comparison. Each step runs after a
+# failure too.
+RELEASE_STEPS = check-capture-timed check-capture-timed-fails handoff lockup-paths
+
 .PHONY: release extra-drc
 release:
 	@rm -f $(FAILED_STEPS)
 	@$(call RUN_STEPS,signoff,SIGNOFF_FLAGS=--release)
-	@$(call RUN_STEPS,handoff excerpts lockup-paths)
-	@$(call RUN_STEPS,excerpts,GRADE=135)
+	@$(call RUN_STEPS,$(RELEASE_STEPS),VARIANT=eco)
+	@$(call RUN_STEPS,excerpts,VARIANT=eco)
+	@$(call RUN_STEPS,excerpts,VARIANT=eco GRADE=135)
+	@$(call RUN_STEPS,excerpts,VARIANT=base)
+	@$(call RUN_STEPS,excerpts,VARIANT=base GRADE=135)
 	@$(REPORT_STEPS)
 
 # the kit's extra DRC rules, which sign-off leaves out at this size, on the GDS that make gds wrote, in a folder of their own

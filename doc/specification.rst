@@ -583,11 +583,11 @@ so that ``make`` still rebuilds its database.
 ``GCLK = CLK and latch``. While ``CLK`` is high the latch holds, so a change
 of ``SCE`` cannot reach ``GCLK``. While ``CLK`` is low the change passes the
 latch, but ``GCLK`` is held low by ``CLK``. A change of ``scan_en`` at either
-clock level therefore cannot glitch a gated clock, provided that it settles
-at every ``SCE`` pin before the next rising edge and not within the latch's
-hold time after it. The scan procedure changes ``scan_en`` only while the
-clocks are stopped low, at least 20 ns from every edge, so the latch is
-transparent when ``SCE`` moves.
+clock level therefore cannot glitch a gated clock, provided that it reaches
+every ``SCE`` pin outside the latch's setup and hold window at the rising
+edge. The scan procedure changes ``scan_en`` at least 20 ns after a rising
+edge and 20 ns before the next. Its rise after a capture edge may meet the
+falling edge of a 25 MHz capture pulse, which is harmless at either level.
 
 .. table:: Clock gates by mode, from release 1.4
 
@@ -617,6 +617,9 @@ resizes no cell:
 #. Each moved pin joins the nearest net of the ``scan_en`` tree that has its
    polarity (counting the inverters from the pad), that keeps within the
    fanout limit of 8, and whose wire lies on the layers that the ECO may use.
+   Every leaf net of that tree carries ``scan_en`` uninverted, so a moved
+   inverter joins an inner net of the tree, ahead of the scan enables below
+   it.
 #. The ``test_mode`` net that a pin leaves keeps its wire but for the branch
    that served the pin, which is cut back until it joins the rest of the net.
    A cut stops at the first wire above the ECO's layers, and where the stub
@@ -630,26 +633,49 @@ resizes no cell:
 Trials on release 1.3.1's database moved 18 pins: 9 repeater inputs (54 of
 the 63 ``SCE`` pins behind them) and 9 ``SCE`` pins whose ``test_mode`` net
 also feeds the test multiplexers, directly or through repeaters. Six ``test_mode`` nets are cut, and 17
-``scan_en`` leaf nets are routed again, 23 nets in all. Each ``scan_en`` net
-gains one or two pins and stays at 8 loads or fewer. The new wire from a moved
-pin to its net is 4 to 79 um. Sign-off's electrical check judges the slew and
-capacitance of every changed net, and ``make check-capture-settling`` measures
-``scan_en`` at every ``SCE`` pin against the capture edge at the three
-corners.
+``scan_en`` nets are routed again (12 leaf nets and 5 inner nets, which take
+the five moved inverters), 23 nets in all. Each ``scan_en`` net gains one or
+two pins and stays at 8 loads or fewer. The new wire from a moved pin to its
+net is 4 to 79 um. Both trees are held constant by case analysis in every
+sign-off mode, so sign-off does not judge their slew and capacitance. ``make
+check-capture-settling`` frees them, measures ``scan_en`` at every ``SCE``
+pin against the capture edge at the three corners, and checks the slew and
+capacitance of both trees' pins there.
 
-The ECO may change Metal1 to Metal4 and Via1 to Via3, seven of the thirteen
-masks from Metal1 to TopMetal2. Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
-TopMetal2 are held, as are the base layers. Metal4 is needed because some
-``test_mode`` branches reach their pin by a via stack from a Metal4 wire
-(``rebuffer7219/A``, for example). Held at Metal3, such a cut leaves the
-stack's Metal2 plate over the pin, and the pin cannot be reached. Metal1
-changes only in the plates of Via1.
+The ECO may change Via1 to Metal4, six of the thirteen masks from Metal1 to
+TopMetal2: Via1, Metal2, Via2, Metal3, Via3 and Metal4. Metal1, Via4, Metal5,
+TopVia1, TopMetal1, TopVia2 and TopMetal2 are held, as are the base layers.
+The router may draw Metal1 only in the plates of Via1, and each of those lies
+inside its cell's Metal1 pin, so the Metal1 mask stays the same. Metal4 is
+needed because some ``test_mode`` branches reach their pin by a via stack
+from a Metal4 wire (``rebuffer7219/A``, for example). Held at Metal3, such a
+cut leaves the stack's Metal2 plate over the pin, and the pin cannot be
+reached.
 
 Both sign-off configurations of the ECO (``signoff/inb_chip_eco.toml`` and
 ``signoff/inb_chip_eco_135.toml``) hold these layers and the base layers,
 clock tree, ports, pins, pin order and outline against release 1.3.1's
 rebuilt database, and bound the cells added, removed, moved and resized to 0
-and the nets routed again to 23.
+and the nets routed again to 23. They compare the DEF, which holds no metal
+fill, and hold ``scan_en`` and ``test_mode`` low in their equivalence checks,
+so none of their checks tells the ECO from an unchanged layout. These checks
+do:
+
+- ``make check-test-enables`` traces every ``SCE`` pin to the ``scan_en``
+  pad through an even number of inverters and finds ``test_mode`` on the test
+  multiplexers' selects alone. On release 1.3.1's layout it fails at all 63
+  gates.
+- ``make check-capture VARIANT=eco`` compares capture patterns on the ECO's
+  netlist with the patched RTL, and sees every gate's enable both ways.
+  ``make check-capture-enable-fails`` ties one enable decoder's output in a
+  copy of each netlist: capture misses it on release 1.3.1's netlist and
+  finds it on the ECO's.
+- ``make check-eco-stream`` compares the ECO's stream with release 1.3.1's,
+  fill included, on every layer but Via1 to Metal4.
+
+The patch ``eco/tests_scan_en.patch`` makes the same change in the unit
+benches and the read-register proof, which ``make unit VARIANT=eco`` and
+``make check-read-gates VARIANT=eco`` run on the patched copy.
 
 Floorplan
 ---------

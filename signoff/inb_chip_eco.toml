@@ -13,8 +13,10 @@ synth_dir = "eco/synth"
 [decks]
 extra_rules = false
 
-# Against release 1.3.1's final layout, rebuilt by make. The change may use Metal1 to Metal4 and Via1 to Via3,
-# because branches of the test_mode tree reach their pins by via stacks from Metal4; every layer above is held.
+# Against release 1.3.1's final layout, rebuilt by make. The change may use Via1 to Metal4, because branches of
+# the test_mode tree reach their pins by via stacks from Metal4; every layer above is held. Metal1 is not listed,
+# because this check counts each new Via1 there, though its plate lies inside a cell's pin; make check-eco-stream
+# shows the Metal1 mask unchanged.
 [frozen]
 start = "$build/flow/results/ihp-sg13g2/inb_chip/base/6_final.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
