@@ -188,13 +188,19 @@ $(HANDOFF_DIR)/inb_chip_%.lib: $(HANDOFF_DIR)/inb_chip_%.spef $(LAYOUT_RESULTS)/
 	HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SPEF=$< $(HANDOFF) > $(HANDOFF_DIR)/$*.log 2>&1 \
 	  || (tail $(HANDOFF_DIR)/$*.log; false)
 
-$(HANDOFF_DIR)/inb_chip_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) scripts/inline_sdc.tcl
+# the ECO's hand-off takes the constraints of its patched copy, whose comments describe its clock gates
+HANDOFF_SDC_DIR = $(if $(filter eco,$(VARIANT)),$(ECO_DIR)/constraints,constraints)
+
+$(HANDOFF_DIR)/inb_chip_%.sdc: $(HANDOFF_SDC_DIR)/%.sdc $(wildcard constraints/*.sdc) scripts/inline_sdc.tcl
 	mkdir -p $(HANDOFF_DIR)
 	CORE_PERIOD_NS=$(PERIOD_118) tclsh scripts/inline_sdc.tcl $< $@
 
-$(HANDOFF_DIR)/inb_chip_%_135.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) scripts/inline_sdc.tcl
+$(HANDOFF_DIR)/inb_chip_%_135.sdc: $(HANDOFF_SDC_DIR)/%.sdc $(wildcard constraints/*.sdc) scripts/inline_sdc.tcl
 	mkdir -p $(HANDOFF_DIR)
 	CORE_PERIOD_NS=$(PERIOD_135) tclsh scripts/inline_sdc.tcl $< $@
+
+$(ECO_DIR)/constraints/%.sdc: $(ECO_PATCHED)
+	test -f $@
 
 # each view read back once, by the tools of chip integration, against the final DEF and the sign-off run
 HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --def $(FINAL_DEF) --signoff $(HANDOFF_SIGNOFF) --tech-lef $(TECH_LEF) \
@@ -483,8 +489,8 @@ ECO_LAYERS = ECO_BOTTOM_LAYER=Metal2 ECO_TOP_LAYER=Metal4
 
 eco-rtl: $(ECO_DESIGN_JSONS)
 
-# the RTL, unit benches and proofs, patched in a copy
-ECO_COPIED = rtl tests/unit tests/formal
+# the RTL, unit benches, proofs and constraints, patched in a copy
+ECO_COPIED = rtl tests/unit tests/formal constraints
 
 # The copy is made again only when the content of its sources or patches changes, and the file that marks it
 # holds their checksum.
@@ -892,6 +898,25 @@ check-read-gates-fails:
 	$(call READ_GATES_REFUTE,no_bist,64x64)
 	$(call READ_GATES_REFUTE,no_write,256x32)
 
+# Slew, capacitance and fanout on every pin of the scan_en and test_mode trees at the three corners, with the
+# constants of the capture mode freed, since every sign-off mode holds both trees constant. A slew limit of
+# 0.5 ns must fail.
+.PHONY: check-test-trees check-test-trees-fails
+TREES_CORNERS = slow typ fast
+TREES = $(foreach corner,$(TREES_CORNERS),$(call SIGNOFF_SESSION,$(corner),$(SIGNOFF_RUN),constraints/capture.sdc) \
+  scripts/test_trees.tcl > $(TREES_DIR)/$(corner).log 2>&1 || { grep "^TREE" $(TREES_DIR)/$(corner).log; tail -3 $(TREES_DIR)/$(corner).log; exit 1; }; \
+  grep "^TREE" $(TREES_DIR)/$(corner).log;)
+
+check-test-trees: TREES_DIR = $(CHECKS_DIR)/trees
+check-test-trees:
+	@rm -rf $(TREES_DIR) && mkdir -p $(TREES_DIR)
+	@$(TREES)
+
+check-test-trees-fails: TREES_DIR = $(CHECKS_DIR)/trees_tight
+check-test-trees-fails:
+	@rm -rf $(TREES_DIR) && mkdir -p $(TREES_DIR)
+	@! ( export TREES_MAX_SLEW=0.5; $(TREES) )
+
 # Every clock gate's test enable from the scan_en pad through an even number of inverters, and test_mode on the
 # test multiplexers alone. Release 1.3.1's layout, whose gates take test_mode, must fail at all 63 gates.
 .PHONY: check-test-enables check-test-enables-fails check-eco-stream check-eco-stream-fails
@@ -918,7 +943,7 @@ check-eco-stream-fails:
 	! $(KLAYOUT_PYTHON) scripts/check_stream_layers.py $(ECO_STREAMS) --only 30
 
 OWN_CHECKS = check-scan check-capture check-xprop check-em check-tm2 check-trunk check-top-layer check-bist-netlist check-peak-power \
-  check-capture-settling check-read-gates check-floorplan-final check-test-enables check-eco-stream unit
+  check-capture-settling check-read-gates check-floorplan-final check-test-enables check-test-trees check-eco-stream unit
 
 .PHONY: signoff
 

@@ -16,7 +16,10 @@ only the requirements, the specification, the RTL and the plan, added P1 to P9. 
 the 135 MHz grade's plan (record 015), made after the plan's first trial layout and before the release
 layout, by a reviewer who saw the requirements, the specification, the plan, its changes and that trial,
 added G1 to G4. Rows B1 and B2 are faults that the locked testbench and a sign-off check found at the grade
-on the same changes, and B3 one that the release's own hand-off read-back found. Each row gives the failing case, its severity, the
+on the same changes, and B3 one that the release's own hand-off read-back found. An independent review of the
+plan of release 1.4's ECO (specification, section Clock gates in scan test, as of commit 0c9eb4f), by a
+reviewer who saw the requirements, the plan, the patch, the constraints and a trial database of the change,
+added E1 to E7. Each row gives the failing case, its severity, the
 fix or the reason for none, the test or run that covers it, and whether that
 test passes at the commit named in the README.
 
@@ -366,4 +369,45 @@ test passes at the commit named in the README.
      - The clock script holds ``A_BIST_CLK`` out of the tree with ``A_CLK``, and the flow stops if any buffer drives no load (that check fails on release 1.3's database, naming the ten buffers).
      - ``make check-handoff`` on the release layout.
      - passes
-
+   * - E1
+     - medium
+     - An ECO that changed nothing would pass every check that the plan named: both ECO configurations hold ``scan_en`` and ``test_mode`` low in their equivalence checks, the frozen goals are upper bounds that an unchanged layout meets, and electrical and settling checks pass with ``SCE`` on ``test_mode``. Only the capture check tells them apart (release 1.3.1's netlist against the patched RTL differed in 14,795 bits in 16 patterns).
+     - The plan names the checks that do: ``check-test-enables`` traces every ``SCE`` pin to the ``scan_en`` pad through an even number of inverters and fails at all 63 gates on release 1.3.1's layout; ``check-capture`` on the ECO's netlist against the patched RTL, with every enable seen both ways, and ``check-capture-enable-fails`` for a stuck enable decoder.
+     - ``make check-test-enables VARIANT=eco`` and its failing case, ``make check-capture VARIANT=eco``, ``make check-capture-enable-fails`` (record 020).
+     - passes
+   * - E2
+     - medium
+     - The RTL patch changed no test, so 10 of the 11 unit benches and the read-register proof's wrapper did not compile against the patched RTL, and ``check-read-gates`` proved the unpatched RTL.
+     - ``eco/tests_scan_en.patch`` makes the same port change in the unit benches and the proof, and both run on the patched copy.
+     - ``make unit VARIANT=eco`` (11 of 11) and ``make check-read-gates VARIANT=eco`` (three wrappers proved).
+     - passes
+   * - E3
+     - medium
+     - The plan said that sign-off's electrical check judges the changed nets, but every sign-off mode holds both trees constant, and the timing engines drop slew and capacitance checks on constant pins.
+     - ``check-test-trees`` frees both trees in the capture mode's session and checks slew, capacitance and fanout on each of their pins at the three corners. A slew limit of 0.5 ns must fail.
+     - ``make check-test-trees VARIANT=eco`` and its failing case (record 020).
+     - passes
+   * - E4
+     - low
+     - The plan counted seven masks. A stream comparison of both releases, fill included, shows Metal1 unchanged, since each new Via1 plate lies inside its cell's Metal1 pin, so the ECO changes six (Via1 to Metal4). Sign-off's frozen check compares the DEF, which has no fill, so it cannot show that.
+     - The plan says six masks. ``check-eco-stream`` compares every layer but Via1 to Metal4, fill included; Metal3 alone must differ.
+     - ``make check-eco-stream VARIANT=eco`` and its failing case.
+     - passes
+   * - E5
+     - low
+     - Five of the 17 ``scan_en`` nets that the plan called leaf nets are inner nets of the tree, which take the five moved inverters ahead of the scan enables below them (worst ``SCE`` arrival 4.62 ns after ``scan_en`` at the slow corner, against the 20 ns window).
+     - The plan names 12 leaf and 5 inner nets, and why the inverters need inner nets.
+     - ``make check-capture-settling`` at every ``SCE`` pin (record 020).
+     - done
+   * - E6
+     - low
+     - The plan said that ``scan_en`` moves at least 20 ns from every edge, but the scan procedure lets it rise 20 ns after the capture edge, when a 25 MHz capture pulse falls. That is harmless at either clock level.
+     - The plan's argument is stated for any change outside the latch's setup and hold window at the rising edge.
+     - Reading of the specification, section Clock gates in scan test.
+     - done
+   * - E7
+     - low
+     - The integration notes, the sign-off notes and comments in the frozen constraints still said that ``test_mode`` forces the gates on.
+     - The integration notes' scan section and the sign-off notes describe release 1.4. ``eco/constraints_comments.patch`` changes the two comments in the patched copy of the constraints, whose capture and shift files the ECO's hand-off carries. Release 1.3.1's constraints stay as they are.
+     - Reading of the integration notes, section Scan, and of the hand-off's ``inb_chip_capture.sdc`` and ``inb_chip_shift.sdc``.
+     - done

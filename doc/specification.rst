@@ -675,7 +675,9 @@ do:
 
 The patch ``eco/tests_scan_en.patch`` makes the same change in the unit
 benches and the read-register proof, which ``make unit VARIANT=eco`` and
-``make check-read-gates VARIANT=eco`` run on the patched copy.
+``make check-read-gates VARIANT=eco`` run on the patched copy. The patch
+``eco/constraints_comments.patch`` changes only the comments of the capture
+and shift constraints, in the copy that the ECO's hand-off carries.
 
 Floorplan
 ---------
