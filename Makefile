@@ -567,6 +567,9 @@ $(FINAL_NETLIST): $(FINAL_DB)
 	CHECK_DB=$< CHECK_NETLIST=$@ $(ROUTER) -exit -no_init -threads $(THREADS) scripts/write_netlist.tcl \
 	  > $@.log 2>&1 || (tail $@.log; false)
 
+.PHONY: final-netlist
+final-netlist: $(FINAL_NETLIST)
+
 check-scan: $(FINAL_NETLIST)
 	$(PYTHON) scripts/check_scan.py $(FINAL_NETLIST) --simulate '$(SIMULATE)' --flop-models $(CHECK_CELL_MODELS) \
 	  $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --flow-log ,$(FLOW_LOGS)) --out $(CHECKS_DIR)/scan
@@ -955,11 +958,23 @@ SIGNOFF_FLAGS ?=
 FAILED_STEPS = $(BUILD)/failed_$@
 RUN_STEPS = for step in $(1); do $(MAKE) --no-print-directory $$step $(2) || echo $$step >> $(FAILED_STEPS); done
 REPORT_STEPS = if [ -s $(FAILED_STEPS) ]; then echo "make $@: failed:" $$(cat $(FAILED_STEPS)); false; fi
+# The same, CHECK_JOBS steps at once, each with its log in build/steps (named with TAG) printed when it ends.
+# The netlist that they share is written first.
+CHECK_JOBS = 4
+STEP_LOGS = $(BUILD)/steps
+RUN_PARALLEL = $(MAKE) --no-print-directory final-netlist $(2) || echo final-netlist >> $(FAILED_STEPS); \
+  $(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(addprefix step/,$(1)) STEP_VARS='$(2)' STEP_TAG=$(3) \
+  FAILED_STEPS=$(abspath $(FAILED_STEPS)) || true
+
+step/%:
+	@mkdir -p $(STEP_LOGS)
+	@$(MAKE) --no-print-directory $* $(STEP_VARS) > $(STEP_LOGS)/$*$(STEP_TAG).log 2>&1 || echo $*$(STEP_TAG) >> $(FAILED_STEPS); \
+	  echo "== $* $(STEP_VARS)"; tail -n 15 $(STEP_LOGS)/$*$(STEP_TAG).log
 
 # The four sign-off runs, the base layout and the ECO at both grades, go side by side as far as memory allows,
-# each with its own log. One run took at most SIGNOFF_PEAK_GB of memory (record 020). The own checks then judge
-# the ECO's layout, and those that depend on the core period run for each grade.
-SIGNOFF_PEAK_GB = 13
+# each with its own log. One run took up to 20.1 GB of memory (record 020), so each is given 21 GB. The own
+# checks then judge the ECO's layout, and those that depend on the core period run for each grade.
+SIGNOFF_PEAK_GB = 21
 SIGNOFF_JOBS = $(shell awk -v peak=$(SIGNOFF_PEAK_GB) '/^MemTotal:/ {jobs = int($$2 / 1048576 / peak); print (jobs < 1 ? 1 : jobs)}' /proc/meminfo)
 SIGNOFF_VARIANTS = base eco
 SIGNOFF_RUN_TARGETS = $(foreach variant,$(SIGNOFF_VARIANTS),$(foreach grade,$(GRADES),signoff-run-$(variant)-$(grade)))
@@ -972,8 +987,8 @@ signoff: gds
 	@mkdir -p $(BUILD)/signoff
 	@echo "make signoff: $(words $(SIGNOFF_RUN_TARGETS)) sign-off runs, at most $(SIGNOFF_JOBS) at once"
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-runs FAILED_STEPS=$(abspath $(FAILED_STEPS))
-	@$(call RUN_STEPS,$(OWN_CHECKS),GRADE=118 VARIANT=eco)
-	@$(call RUN_STEPS,$(GRADE_CHECKS),GRADE=135 VARIANT=eco)
+	@$(call RUN_PARALLEL,$(OWN_CHECKS),GRADE=118 VARIANT=eco,_eco)
+	@$(call RUN_PARALLEL,$(GRADE_CHECKS),GRADE=135 VARIANT=eco,_eco_135)
 	@$(REPORT_STEPS)
 
 signoff-runs: $(SIGNOFF_RUN_TARGETS)
@@ -992,13 +1007,14 @@ $(SIGNOFF_RUN_TARGETS): signoff-run-%:
 # the timed capture and its failing case, the hand-off views read back, the lockup-latch paths and the report
 # excerpts of the ECO's layout, and the excerpts of the base layout for comparison. Each step runs after a
 # failure too.
-RELEASE_STEPS = check-capture-timed check-capture-timed-fails handoff lockup-paths
+RELEASE_STEPS = check-capture-timed-fails handoff lockup-paths
 
 .PHONY: release extra-drc
 release:
 	@rm -f $(FAILED_STEPS)
 	@$(call RUN_STEPS,signoff,SIGNOFF_FLAGS=--release)
-	@$(call RUN_STEPS,$(RELEASE_STEPS),VARIANT=eco)
+	@$(call RUN_STEPS,check-capture-timed,VARIANT=eco)
+	@$(call RUN_PARALLEL,$(RELEASE_STEPS),VARIANT=eco,_eco)
 	@$(call RUN_STEPS,excerpts,VARIANT=eco)
 	@$(call RUN_STEPS,excerpts,VARIANT=eco GRADE=135)
 	@$(call RUN_STEPS,excerpts,VARIANT=base)

@@ -2,6 +2,7 @@
 """Worst paths, clock arrivals, supply drop, EM and trunk widths of one sign-off run, as a plain-text excerpt."""
 import argparse
 import hashlib
+import os
 import json
 import re
 import sys
@@ -65,9 +66,11 @@ def figure(name):
 lines = [args.title, ""]
 
 # the layout must be the one signed off
-signed = [digest for name, digest in report.get("inputs", {}).items() if name.endswith("6_final.def")]
+# an ECO's run also reads the base layout's DEF, so the input is found by its path
+signed = [digest for name, digest in report.get("inputs", {}).items()
+          if os.path.normpath(name) == os.path.normpath(args.def_file)]
 if len(signed) != 1:
-    fail("report.json names no single final DEF among its inputs")
+    fail(f"report.json does not name {args.def_file} among its inputs")
 if not Path(args.def_file).is_file():
     fail(f"{args.def_file} is missing")
 if hashlib.sha256(Path(args.def_file).read_bytes()).hexdigest() != signed[0]:
