@@ -465,10 +465,9 @@ latches (``scan_lockup_0`` and ``scan_lockup_1``), so the three clocks may be
 pulsed together.
 
 #. Hold the three resets high and ``bist_mode`` low.
-#. Set ``test_mode`` high. It forces the clock gates on and bypasses the reset
-   synchronizers.
-#. Set ``scan_en`` high and pulse all three clocks together at 25 MHz, 4,067
-   times to load both chains. ``scan_in`` changes within 10 ns of the rising
+#. Set ``test_mode`` high. It bypasses the reset synchronizers.
+#. Set ``scan_en`` high, which also holds every clock gate on, and pulse all
+   three clocks together at 25 MHz, 4,067 times to load both chains. ``scan_in`` changes within 10 ns of the rising
    edge, and ``scan_out`` is valid 10 ns before the next one.
 #. For a capture, stop the clocks, set ``scan_en`` low at least 20 ns after
    the last shift edge, and give one rising edge on one clock only, at least
@@ -522,12 +521,16 @@ on the netlists of releases 1.1 and 1.2 no bit differed there either. No
 pattern generator is installed, so the stuck-at fault coverage of the
 patterns is not measured.
 
-``test_mode`` holds every clock gate open, so a capture edge reaches all
-registers whatever the gates' enables are. The enable logic of the 63 gates
-is therefore not observed in capture. Where a gate replaced a hold
-multiplexer, the decoders of the coefficient words, context samples, FIFO
-words and read registers now end only at a gate's enable pin, so scan tests
-them no longer (Fermo-INB design review, P6).
+From release 1.4 the clock gates take ``scan_en`` on their test enable
+(Fermo-INB specification, section Clock gates in scan test). In shift they
+are on. In capture, with ``scan_en`` low, each gate follows its enable, so a
+gated bank captures only when its enable is true, and the unload observes the
+decoders of the coefficient words, context samples, FIFO words and read
+registers. Up to release 1.3.1 ``test_mode`` held every gate open in capture,
+and that logic was not observed (Fermo-INB design review, P6). ``scan_en``
+must therefore have settled at every gate, as at every scan flip-flop, before
+the capture edge. The 20 ns windows of the procedure above hold for it
+unchanged. The stuck-at fault coverage of the patterns is still not measured.
 
 The chain order is handed off as ``inb_chip_chains.txt``, which ``make
 handoff`` writes from the routed database. After a header line that names the
