@@ -522,18 +522,29 @@ $(ECO_NETLIST): $(ECO_PATCHED) $(wildcard constraints/*.sdc) tools/synth.tcl
 	  > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; false)
 	tail -5 $(@D)/synth.log
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco_scan_enable.tcl flow/buffer_loads.tcl
-	mkdir -p $(@D)
-	ECO_BASE_DB=$< ECO_DB=$@ ECO_REPORT=$(@D)/eco_changes.txt ECO_DRC_REPORT=$(@D)/eco_drc.rpt $(ECO_LAYERS) \
-	  $(ROUTER) -exit -no_init -threads $(FLOW_THREADS) flow/eco_scan_enable.tcl > $(@D)/eco.log 2>&1 \
-	  || (tail -20 $(@D)/eco.log; rm -f $@; false)
-	grep "^eco:" $(@D)/eco.log
-	cp $(FLOW_RESULTS)/6_1_fill.sdc $(@D)/6_1_fill.sdc
+# The change is made again only when the content of the base database, the scripts or the layers changes. The
+# checksum file marks it, and the final report and streams follow from it.
+ECO_SUM = $(ECO_RESULTS)/eco.sum
+ECO_INPUTS_SUM = { cat $(FLOW_RESULTS)/6_final.odb flow/eco_scan_enable.tcl flow/buffer_loads.tcl; echo $(ECO_LAYERS); } \
+  | sha256sum | cut -c1-64
+
+$(ECO_SUM): eco-sources
+	@test -f $(FLOW_RESULTS)/6_final.odb || (echo "no base database $(FLOW_RESULTS)/6_final.odb"; false)
+	@sum=$$($(ECO_INPUTS_SUM)); \
+	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then \
+	  mkdir -p $(@D) && rm -f $@ && \
+	  echo "ECO_BASE_DB=$(FLOW_RESULTS)/6_final.odb $(ECO_LAYERS) $(ROUTER) flow/eco_scan_enable.tcl" && \
+	  ECO_BASE_DB=$(FLOW_RESULTS)/6_final.odb ECO_DB=$(@D)/6_1_fill.odb ECO_REPORT=$(@D)/eco_changes.txt \
+	    ECO_DRC_REPORT=$(@D)/eco_drc.rpt $(ECO_LAYERS) \
+	    $(ROUTER) -exit -no_init -threads $(FLOW_THREADS) flow/eco_scan_enable.tcl > $(@D)/eco.log 2>&1 \
+	    || { tail -20 $(@D)/eco.log; rm -f $(@D)/6_1_fill.odb; exit 1; }; \
+	  grep "^eco:" $(@D)/eco.log && cp $(FLOW_RESULTS)/6_1_fill.sdc $(@D)/6_1_fill.sdc && echo $$sum > $@; \
+	fi
 
 # the final report and stream of the flow, then the chip's stream as for the base layout
 eco: $(ECO_RESULTS)/inb_chip.gds
 
-$(ECO_RESULTS)/inb_chip.gds: $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_RESULTS)/inb_chip.gds: $(ECO_SUM)
 	$(FLOW) FLOW_VARIANT=eco do-6_report
 	$(FLOW) FLOW_VARIANT=eco do-gds
 	$(call CHIP_STREAM,$(ECO_RESULTS))
