@@ -546,15 +546,36 @@ check-scan-fails: $(FINAL_NETLIST)
 	! $(PYTHON) scripts/check_scan.py $(FINAL_NETLIST) --simulate '$(SIMULATE)' --flop-models $(CHECK_CELL_MODELS) \
 	  $(addprefix --model ,$(CHECK_MODELS)) --out $(CHECKS_DIR)/scan_broken --break-link 0:1000
 
+CLOCK_GATES = 63
 CAPTURE = $(PYTHON) scripts/check_capture.py $(FINAL_NETLIST) --design $(CHECK_DESIGN_JSON) --simulate '$(SIMULATE)' --flop-models $(CHECK_CELL_MODELS) \
-  $(addprefix --model ,$(CHECK_MODELS))
+  $(addprefix --model ,$(CHECK_MODELS)) --liberty $(SLOW_CELL_LIB) --clock-gates $(CLOCK_GATES)
 
-check-capture: $(FINAL_NETLIST)
+check-capture: $(FINAL_NETLIST) $(CHECK_DESIGN_JSON)
 	$(CAPTURE) --out $(CHECKS_DIR)/capture
 
 # the D pin of one ring-clock flop tied high in a copy of the netlist must fail the capture
 check-capture-fails: $(FINAL_NETLIST)
 	! $(CAPTURE) --tie-d 'u_core.u_cfg_ring.ring_bits[5]=1'"'"'b1' --out $(CHECKS_DIR)/capture_tied
+
+# The enable of one coefficient word's clock gate tied low in a copy of each netlist. Release 1.3.1's gates take
+# test_mode, so its capture misses the fault and must pass. The ECO's gates take scan_en, so its capture must
+# fail, with every differing flop behind that gate.
+ENABLE_FAULT_GATE = u_core.u_blk_sched.g_coef_word[3].u_gate.u_gate
+ENABLE_FAULT_LOG = $(CHECKS_DIR)/capture_enable_tied.log
+
+.PHONY: check-capture-enable-fails capture-enable-fault
+
+check-capture-enable-fails:
+	$(MAKE) --no-print-directory capture-enable-fault VARIANT=base
+	$(MAKE) --no-print-directory capture-enable-fault VARIANT=eco
+
+capture-enable-fault: $(FINAL_NETLIST) $(CHECK_DESIGN_JSON)
+	$(CAPTURE) --tie-pin '$(ENABLE_FAULT_GATE)/GATE=1'"'"'b0' --out $(CHECKS_DIR)/capture_enable_tied \
+	  > $(ENABLE_FAULT_LOG) 2>&1; status=$$?; \
+	grep -E '^check-capture: (.* tied to |enables of|differences|FAIL|PASS)' $(ENABLE_FAULT_LOG); \
+	$(if $(filter eco,$(VARIANT)),test $$status = 1 \
+	  && test "$$(grep -c '^check-capture: differences ' $(ENABLE_FAULT_LOG))" = 1 \
+	  && grep -qF 'check-capture: differences behind clock gate $(ENABLE_FAULT_GATE):' $(ENABLE_FAULT_LOG),test $$status = 0)
 
 # One pattern for each clock with the delays of the sign-off run at the slow and fast corners, since a shift of
 # both chains with delays takes about 18 minutes. The models' timing checks report and do not stop the run.
@@ -582,7 +603,8 @@ $(TIMING_PLUGIN): scripts/timing_check_sites.c
 	test -f $(VPI_INCLUDE)/vpi_user.h || (echo "no vpi_user.h in $(VPI_INCLUDE)"; false)
 	$(CC) -O2 -Wall -Werror -shared -fPIC -I$(VPI_INCLUDE) -o $@ $<
 
-CAPTURE_TIMED = $(CAPTURE) --simulate-timed '$(SIMULATE_TIMED)' --timing-plugin $(TIMING_PLUGIN) --per-clock 1 --timeout 7200
+CAPTURE_TIMED = $(CAPTURE) --simulate-timed '$(SIMULATE_TIMED)' --timing-plugin $(TIMING_PLUGIN) --per-clock 1 --timeout 7200 \
+  --enables report
 
 $(CHECKS_DIR)/capture_%/PASS: $(FINAL_NETLIST) $(CHECKS_DIR)/capture_%.sdf $(TIMING_PLUGIN)
 	rm -f $@

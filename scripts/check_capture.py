@@ -10,7 +10,8 @@ from pathlib import Path
 
 import simulation
 import timing_checks
-from scan_chains import CHAINS, PHYSICAL, ChainError, clock_domains, read_chains, tie_pin
+from cell_logic import Cones, LogicError, read_functions
+from scan_chains import CHAINS, CLOCK_GATE, PHYSICAL, ChainError, clock_domains, clock_gates, read_chains, tie_pin
 
 DOMAINS = ["core_clk", "if_clk", "ring_clk"]
 SEEDS = {
@@ -18,6 +19,12 @@ SEEDS = {
     "if_clk": [201, 202, 203, 204, 205, 206, 207, 208],
     "ring_clk": [301, 302, 303, 304, 305, 306, 307, 308],
 }
+# first seed of the patterns drawn for the clock gates' enables, counting up
+ENABLE_SEEDS = {"core_clk": 1101, "if_clk": 2101, "ring_clk": 3101}
+ENABLE_PATTERNS = 40
+ENABLE_TRIES = 2000
+# pins that the bench holds through a capture
+HELD_PORTS = {"test_mode": 1, "scan_en": 0, "core_rst_n": 1, "if_rst_n": 1, "ring_rst_n": 1, "bist_mode": 0}
 INPUT_BITS = 20
 LISTED = 10
 
@@ -29,6 +36,13 @@ parser.add_argument("--flop-models", required=True, help="the kit's cell models,
 parser.add_argument("--model", action="append", default=[], help="more models, the macros' among them")
 parser.add_argument("--bench", default="tb/capture_tb.sv")
 parser.add_argument("--tie-d", metavar="REGISTER=VALUE", help="tie the D pin of one flop in a copy of the netlist")
+parser.add_argument("--tie-pin", metavar="INSTANCE/PIN=VALUE", action="append", default=[],
+                    help="tie one pin of one instance in a copy of the netlist")
+parser.add_argument("--enables", choices=["require", "report"], default="require",
+                    help="require every clock gate's enable to be seen 0 and 1 at its own clock's capture edges, "
+                         "with patterns drawn for it, or only report what the patterns give")
+parser.add_argument("--clock-gates", type=int, help="the count of clock gates that the netlist must hold")
+parser.add_argument("--liberty", help="cell functions, for the patterns drawn for the enables")
 parser.add_argument("--simulate-timed", help="command for the netlist run with delays; {files}, {top} and {sdf} are filled in")
 parser.add_argument("--sdf", help="delays of the netlist, for --simulate-timed")
 parser.add_argument("--timing-plugin", help="the simulator plug-in that lists each timing-check report's site, "
@@ -117,6 +131,17 @@ def reference_bench(path, registers, states, unknown):
     path.write_text("\n".join(lines))
 
 
+def gate_probe(path, nets):
+    """A second top of the netlist run that prints every enable net at each capture edge."""
+    values = [net if re.fullmatch(r"1'b[01]", net) else f"capture_tb.dut.{net}" + (" " if net.startswith("\\") else "")
+              for net in nets]
+    lines = ["module capture_gates;", "",
+             "  always @(posedge capture_tb.core_clk or posedge capture_tb.if_clk or posedge capture_tb.ring_clk)",
+             "    if (!capture_tb.scan_en)", '      $display("GATES %0d %b", capture_tb.pattern, {']
+    lines += [f"        {value}," for value in values[:-1]] + [f"        {values[-1]}", "      });", "", "endmodule", ""]
+    path.write_text("\n".join(lines))
+
+
 def simulate(files, tops, plusargs, name, command=None):
     status, log, log_path, seconds = simulation.run(command or args.simulate, files, tops, plusargs, out, name,
                                                     args.timeout)
@@ -160,19 +185,48 @@ if stray:
 complement = {flop for flop in order if re.search(r"\$_DFFE?_[PN][PN]1", flop) and "RESET_B" in instances[flop][1]}
 print(f"check-capture: {len(complement)} flops hold the complement of a register that resets to 1")
 
+# Clock gates, each with its clock and the net on its enable. The probe reads that net and not the pin, so that
+# a pin tied in a copy still shows what its decoder gives.
+gates = sorted((name for name, (cell, _) in instances.items() if re.fullmatch(CLOCK_GATE, cell)), key=register_name)
+gate_domain = clock_domains(instances, gates)
+enable_net = {gate: instances[gate][1].get("GATE") for gate in gates}
+gate_sizes = Counter(gate_domain.values())
+print(f"check-capture: {len(gates)} clock gates: " + ", ".join(f"{domain} {gate_sizes[domain]}" for domain in DOMAINS))
+if args.clock_gates is not None and len(gates) != args.clock_gates:
+    fail(f"{len(gates)} clock gates in the netlist, not {args.clock_gates}")
+stray = [register_name(gate) for gate in gates if gate_domain[gate] not in DOMAINS or not enable_net[gate]]
+if stray:
+    fail(f"{len(stray)} clock gates on no chip clock or with no enable net, such as {stray[0]}")
+
+gate_of = clock_gates(instances, order)
+print(f"check-capture: {sum(1 for gate in gate_of.values() if gate)} flops behind the clock gates")
+
 # a bad copy, to show that a changed capture path fails
+ties = []
 if args.tie_d:
     target, value = args.tie_d.split("=")
     victims = [flop for flop in order if register_name(flop) == target]
     if len(victims) != 1:
         fail(f"no single flop holds {target}")
+    ties.append((victims[0], "D", value, f"D of {target}"))
+for item in args.tie_pin:
+    match = re.fullmatch(r"(.+)/(\w+)=(.+)", item)
+    if not match:
+        fail(f"--tie-pin {item} is not INSTANCE/PIN=VALUE")
+    victims = [name for name in instances if register_name(name) == match[1]]
+    if len(victims) != 1:
+        fail(f"no single instance {match[1]}")
+    ties.append((victims[0], match[2], match[3], f"{match[2]} of {match[1]}"))
+for instance, pin, value, what in ties:
     try:
-        text = tie_pin(text, victims[0], "D", value)
+        text = tie_pin(text, instance, pin, value)
     except ChainError as problem:
         fail(str(problem))
+    print(f"check-capture: {what} tied to {value}")
+if ties:
     netlist = out / "tied_netlist.v"
     netlist.write_text(text)
-    print(f"check-capture: D of {target} tied to {value} in {netlist}")
+    print(f"check-capture: tied copy {netlist}")
 
 # RTL registers under the flops' names
 design = json.loads(Path(args.design).read_text())
@@ -204,13 +258,68 @@ if not 1 <= args.per_clock <= len(SEEDS[DOMAINS[0]]):
 seeds = {domain: SEEDS[domain][:args.per_clock] for domain in DOMAINS}
 plan = [(domain, seed) for domain in DOMAINS for seed in seeds[domain]]
 print("check-capture: seeds " + ", ".join(f"{domain} {' '.join(map(str, seeds[domain]))}" for domain in DOMAINS))
+
+
+def draw_state(seed):
+    draw = random.Random(seed)
+    return draw, {flop: draw.getrandbits(1) for flop in order}, draw.getrandbits(INPUT_BITS)
+
+
+states = [draw_state(seed)[1:] for _, seed in plan]
+
+# A decoded enable, such as a FIFO word's, is true in one state of its pointer, so random states rarely reach
+# it. Further patterns draw the flops in front of each enable that has not yet taken both values, from the cell
+# functions, until it takes the missing one. The probe of the netlist run judges what the patterns reached.
+if args.enables == "require":
+    if not args.liberty or not Path(args.liberty).exists():
+        fail(f"no cell functions {args.liberty} for the patterns of the enables")
+    try:
+        cones = Cones(instances, read_functions(args.liberty), {flop: flop for flop in order}, HELD_PORTS)
+        foreseen = defaultdict(set)
+        for (domain, _), (scanned, _) in zip(plan, states):
+            for gate in gates:
+                if gate_domain[gate] == domain:
+                    foreseen[gate].add(cones.value(enable_net[gate], scanned))
+        drawn = []
+        for domain in DOMAINS:
+            wanted = [(gate, value) for gate in gates if gate_domain[gate] == domain for value in (1, 0)
+                      if value not in foreseen[gate]]
+            for seed in range(ENABLE_SEEDS[domain], ENABLE_SEEDS[domain] + ENABLE_PATTERNS):
+                if not wanted:
+                    break
+                draw, scanned, inputs = draw_state(seed)
+                pinned = set()
+                for gate, value in wanted:
+                    _, reads = cones.cone(enable_net[gate])
+                    free = sorted(reads - pinned)
+                    for _ in range(ENABLE_TRIES if free else 1):
+                        if cones.value(enable_net[gate], scanned) == value:
+                            pinned |= reads
+                            break
+                        for flop in free:
+                            scanned[flop] = draw.getrandbits(1)
+                reached = {(gate, cones.value(enable_net[gate], scanned)) for gate in gates
+                           if gate_domain[gate] == domain}
+                if not reached & set(wanted):
+                    break
+                for gate, value in reached:
+                    foreseen[gate].add(value)
+                wanted = [item for item in wanted if item not in reached]
+                plan.append((domain, seed))
+                states.append((scanned, inputs))
+                drawn.append(seed)
+            for gate, value in wanted:
+                print(f"check-capture: no state found that sets the enable of {register_name(gate)} to {value}")
+    except LogicError as problem:
+        fail(str(problem))
+    print(f"check-capture: {len(drawn)} patterns drawn for the enables, seeds {' '.join(map(str, drawn))}"
+          if drawn else "check-capture: no patterns drawn for the enables")
+
 shifts = max(len(links) for links, _ in chains)
 loaded, setup_words, load_lines = [], [], []
-for domain, seed in plan:
-    draw = random.Random(seed)
-    scanned = {flop: draw.getrandbits(1) for flop in order}
+for (domain, seed), (scanned, inputs) in zip(plan, states):
     loaded.append({flop: scanned[flop] ^ (flop in complement) for flop in order})
-    setup_words.append(f"{draw.getrandbits(INPUT_BITS) << 2 | DOMAINS.index(domain):06x}")
+    setup_words.append(f"{inputs << 2 | DOMAINS.index(domain):06x}")
     streams = []
     for links, _ in chains:
         stream = [0] * shifts
@@ -222,6 +331,7 @@ for domain, seed in plan:
 (out / "load.bin").write_text("\n".join(load_lines) + "\n")
 reference_bench(out / "capture_reference.sv", [names[flop] for flop in registers],
                 ["".join(str(state[flop]) for flop in registers) for state in loaded], unknown)
+gate_probe(out / "capture_gates.sv", [enable_net[gate] for gate in gates])
 
 # netlist run, then the RTL run
 try:
@@ -244,9 +354,11 @@ try:
                         "+timing_check_state=capture_tb.scan_en"]
     else:
         common_timed = []
-    netlist_log = simulate(models + [stubs, netlist, Path(args.bench)], "capture_tb",
+    netlist_log = simulate(models + [stubs, netlist, Path(args.bench), out / "capture_gates.sv"],
+                           ["capture_tb", "capture_gates"],
                            common + common_timed + [f"+load={(out / 'load.bin').resolve()}"], "netlist",
                            netlist_command)
+    enables = bits_by_pattern(netlist_log, "GATES", len(gates))
     if args.simulate_timed:
         summaries = re.findall(r"^\[tchk\].*$", netlist_log, re.M)
         for line in summaries:
@@ -282,6 +394,8 @@ try:
     for index in range(len(plan)):
         if len(unloads[index]) != CHAINS or index not in readbacks or index not in expected:
             raise simulation.CannotRun(f"pattern {index} was not unloaded or has no reference")
+        if index not in enables:
+            raise simulation.CannotRun(f"the probe printed no enables at the capture edge of pattern {index}")
 except simulation.CannotRun as problem:
     fail(str(problem))
 if args.simulate_timed:
@@ -309,6 +423,7 @@ tally = defaultdict(Counter)
 changes = Counter()
 captured = set()
 differences = []
+differing = Counter()
 for index, (domain, seed) in enumerate(plan):
     for flop in order:
         group = "own" if domain_of[flop] == domain else "held"
@@ -328,10 +443,12 @@ for index, (domain, seed) in enumerate(plan):
             captured.add(flop)
         if got != value:
             differences.append((index, domain, seed, names[flop], got, value))
+            differing[flop] += 1
 for domain in DOMAINS:
     counts = tally[domain]
     unchanged = sum(1 for flop in captured if domain_of[flop] == domain and not changes[flop])
-    print(f"check-capture: {domain}: {len(seeds[domain])} patterns, own flops {counts['own compared']} bits compared "
+    patterns = sum(1 for item, _ in plan if item == domain)
+    print(f"check-capture: {domain}: {patterns} patterns, own flops {counts['own compared']} bits compared "
           f"and {counts['own masked']} masked ({counts['own changed']} changed at the edge, {unchanged} flops never), "
           f"other clocks' flops {counts['held compared']} compared and {counts['held masked']} masked")
 (out / "unchanged.txt").write_text("".join(f"{domain_of[flop]} {names[flop]}\n" for flop in order
@@ -339,11 +456,39 @@ for domain in DOMAINS:
 (out / "differences.txt").write_text("".join(" ".join(map(str, difference)) + "\n" for difference in differences))
 for index, domain, seed, name, got, value in differences[:LISTED]:
     print(f"check-capture: pattern {index} ({domain}, seed {seed}): {name} captured {got}, the RTL gives {value}")
+behind = defaultdict(list)
+for flop in sorted(differing, key=names.get):
+    behind[gate_of[flop]].append(flop)
+for gate, flops in sorted(behind.items(), key=lambda item: register_name(item[0] or "")):
+    where = f"behind clock gate {register_name(gate)}" if gate else "on no clock gate"
+    print(f"check-capture: differences {where}: {sum(differing[flop] for flop in flops)} bits in {len(flops)} flops, "
+          + ", ".join(names[flop] for flop in flops[:3]) + (", ..." if len(flops) > 3 else ""))
+
+# each enable at the capture edges of its own clock
+seen = {gate: Counter() for gate in gates}
+for index, (domain, _) in enumerate(plan):
+    for column, gate in enumerate(gates):
+        if gate_domain[gate] == domain:
+            seen[gate][enables[index][column]] += 1
+driven = [gate for gate in gates if seen[gate]["0"] and seen[gate]["1"]]
+(out / "enables.txt").write_text("gate clock zeros ones unknown\n" + "".join(
+    f"{register_name(gate)} {gate_domain[gate]} {seen[gate]['0']} {seen[gate]['1']} "
+    f"{sum(seen[gate].values()) - seen[gate]['0'] - seen[gate]['1']}\n" for gate in gates))
+print(f"check-capture: enables of {len(driven)} of {len(gates)} clock gates seen 0 and 1 at their own clock's "
+      f"capture edges, listed in {out / 'enables.txt'}")
+undriven = [gate for gate in gates if gate not in driven]
+for gate in undriven[:LISTED]:
+    values = ", ".join(f"{value} in {count}" for value, count in sorted(seen[gate].items())) or "no pattern"
+    print(f"check-capture: enable of {register_name(gate)} ({gate_domain[gate]}): {values}")
 
 problems = []
 if differences:
     problems.append(f"{len(differences)} captured bits in {len({item[0] for item in differences})} patterns differ "
                     f"from the RTL, listed in {out / 'differences.txt'}")
+if undriven and args.enables == "require":
+    problems.append(f"the enables of {len(undriven)} clock gates were not seen both 0 and 1: "
+                    + ", ".join(register_name(gate) for gate in undriven[:LISTED])
+                    + (", ..." if len(undriven) > LISTED else ""))
 for domain in DOMAINS:
     if not tally[domain]["own changed"]:
         problems.append(f"no flop of {domain} changed at its edge")

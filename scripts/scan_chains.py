@@ -128,6 +128,28 @@ def clock_domains(instances, flops):
     return found
 
 
+def clock_gates(instances, flops):
+    """The clock gate whose output reaches each flop's clock pin through buffers and inverters, or None."""
+    drivers = {pins[pin]: name for name, (cell, pins) in instances.items() for pin in ("X", "Y", "GCLK")
+               if pins.get(pin)}
+    found = {}
+    for flop in flops:
+        net, gate = instances[flop][1].get("CLK"), None
+        for _ in range(100):
+            source = drivers.get(net)
+            if source is None:
+                break
+            cell, pins = instances[source]
+            if re.fullmatch(CLOCK_GATE, cell):
+                gate = source
+                break
+            if not (re.fullmatch(PASS_THROUGH, cell) or re.fullmatch(INVERTING, cell)):
+                break
+            net = pins.get("A")
+        found[flop] = gate
+    return found
+
+
 def tie_pin(text, instance, pin, value):
     """The netlist text with one pin of one instance tied to a constant."""
     pattern = re.compile(rf"(^\s*\w+\s+{re.escape(instance)}\s*\([^;]*?\.{pin}\s*\()\s*[^();]*?\s*(\))", re.M)

@@ -5,7 +5,7 @@ module capture_tb;
   localparam real PERIOD = 40.0;
   localparam real SAMPLE = 15.0;
   localparam real CAPTURE_DELAY = 120.0;
-  localparam int MAX_PATTERNS = 64;
+  localparam int MAX_PATTERNS = 128;
   localparam int MAX_SHIFTS = 8192;
 
   // pins
