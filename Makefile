@@ -823,14 +823,14 @@ power-breakdown-fails:
 	grep -q "instances.tsv and the netlist differ" $(BREAKDOWN_DIR)/truncated/run.log
 
 # scan_en and test_mode freed from the capture mode's case analysis and timed against the capture edge, on the
-# sign-off run's layout and extraction at each corner; every path from both pins must meet it
+# sign-off run's layout and extraction at each corner; every path from both pins must meet it, and scan_en must
+# reach the SCE pin of every clock gate
 SETTLE_CORNERS = slow typ fast
 SETTLE = $(foreach corner,$(SETTLE_CORNERS),SETTLE_WINDOW=$(SETTLE_WINDOW) \
   $(call SIGNOFF_SESSION,$(corner),$(SIGNOFF_RUN),constraints/capture.sdc) scripts/capture_settling.tcl \
   > $(SETTLE_DIR)/$(corner).log 2>&1 || { tail $(SETTLE_DIR)/$(corner).log; exit 1; };) \
-  awk '/^SETTLE / {count++; print "  " $$0; if ($$10 < 0) missed++} \
-    END {if (count != 4 * $(words $(SETTLE_CORNERS))) {print "capture settling: " count " results, expected " 4 * $(words $(SETTLE_CORNERS)); exit 1} \
-    if (missed) {print "capture settling: " missed " negative"; exit 1} print "capture settling: PASS"}' $(SETTLE_DIR)/*.log
+  awk -v corners="$(foreach corner,$(SETTLE_CORNERS),$(SIGNOFF_CORNER_$(corner)))" -v gates=$(CLOCK_GATES) \
+    -v table=$(SETTLE_DIR)/sce.txt -f scripts/capture_settling.awk $(addprefix $(SETTLE_DIR)/,$(addsuffix .log,$(SETTLE_CORNERS)))
 
 .PHONY: check-capture-settling check-capture-settling-fails
 
