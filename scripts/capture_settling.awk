@@ -6,6 +6,7 @@ BEGIN {
     known[corner_names[number]] = 1
   }
   figure = "^(-|-?[0-9]+\\.[0-9]+)$"
+  print "corner pin setup_arrival setup_slack hold_arrival hold_slack" > table
 }
 
 /^SETTLE / {
@@ -47,7 +48,9 @@ BEGIN {
     hold_pin[$2] = $3
   }
   if ($5 < 0 || $7 < 0) {
-    print "capture settling: negative slack at " $3 " (" $2 ")"
+    if (negative < 5) {
+      print "capture settling: negative slack at " $3 " (" $2 ")"
+    }
     negative++
   }
 }
