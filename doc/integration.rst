@@ -492,7 +492,8 @@ so paths between two clock domains keep only the bounds of the crossings
 ``scan_en`` and ``test_mode`` are held by case analysis in the capture mode,
 so ``make check-capture-settling`` times them in a session of its own on the
 sign-off run's layout and extraction, with both pins moving 20 ns before the
-capture edge and every other constraint of the mode.
+capture edge and every other constraint of the mode. It also requires
+``scan_en`` to reach the ``SCE`` pin of all 63 clock gates and to settle there.
 
 .. table:: Capture timing at the slow and fast corners (ns)
 
@@ -514,8 +515,10 @@ The shift of both chains is simulated on the final netlist by ``make
 check-scan``. ``make check-capture`` simulates eight random capture patterns
 for each clock on the final netlist without delays, following the steps above,
 and compares every flip-flop after the edge with the RTL register of its name
-from the same state. Flip-flops that read a macro output are masked. On
-release 1.2's netlist no compared bit differed (Fermo-INB sign-off notes,
+from the same state. Further patterns drawn for the clock gates' enables take
+each of the 63 enables to 0 and to 1 at its own clock's capture edge, and the
+check fails if one is not seen both ways. Flip-flops that read a macro output
+are masked. On release 1.2's netlist no compared bit differed (Fermo-INB sign-off notes,
 section Scan capture). ``make check-capture-timed`` runs the first pattern of
 each clock with the sign-off run's delays at the slow and fast corners, and
 on the netlists of releases 1.1 and 1.2 no bit differed there either. No

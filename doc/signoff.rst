@@ -42,7 +42,8 @@ section, a line it cannot read, a crash or a time-out) fails.
    target                       measures                           limit
    ============================ ================================== ===========================================
    ``check-scan``               shift through both scan chains     every bit out equals the bit shifted in
-   ``check-capture``            one capture edge per clock         every flop with a known RTL value takes it
+   ``check-capture``            one capture edge per clock         every flop with a known RTL value takes it,
+                                                                   every clock gate's enable seen 0 and 1
    ``check-xprop``              control outputs after reset        never unknown
    ``check-em``                 supply current density             40% of the technology LEF's DC limit
    ``check-tm2``                TopMetal2 spacing                  5 um beside lines wider than 5 um over
@@ -58,7 +59,8 @@ section, a line it cannot read, a crash or a time-out) fails.
    ``check-peak-power``         peak-workload power, slow corner   scaled drop at most 1.6% of 1.08 V, scaled
                                                                    EM ratio at most 1
    ``check-capture-settling``   ``scan_en`` and ``test_mode``      every path from both pins meets the
-                                before a capture edge              capture edge 20 ns after the pin moves
+                                before a capture edge              capture edge 20 ns after the pin moves,
+                                                                   ``scan_en`` reaches all 63 ``SCE`` pins
    ``check-read-gates``         gated SRAM read registers          proved equal to a free-running register
                                                                    from the edge after the first read
    ``check-floorplan-final``    utilization of the final layout    52% of the square core within half a
@@ -93,7 +95,9 @@ Scan capture
 ------------
 
 The testbench ``tb/capture_tb.sv`` follows the capture steps of the
-integration notes (section Scan) with 24 patterns, eight for each clock. Each
+integration notes (section Scan) with eight random patterns for each clock,
+followed by the patterns drawn for the clock gates' enables (section Clock
+gate enables below). Each
 pattern's seed is listed in ``scripts/check_capture.py`` and gives a random
 value to every scan flop and to the functional inputs ``smp_data``,
 ``smp_chan``, ``smp_valid``, ``mdm_ready``, ``ring_sdi``, ``ring_capture``
@@ -119,6 +123,30 @@ deposit does not read back. Those are listed. Every other flop is compared,
 those of the two idle clocks too, and an unknown netlist bit where the RTL
 gives 0 or 1 is a difference. The check also fails when no flop of a clock
 changes at its edge.
+
+.. table:: Capture patterns on the final netlists of release 1.3.1 and of the ECO of release 1.4
+
+   ======= ============ ================ ===== ======== ====== ======= =========== =============
+   release clock        seeds            flops own bits masked changed flops never other clocks'
+                                               compared                changed     bits compared
+   ======= ============ ================ ===== ======== ====== ======= =========== =============
+   1.3.1   ``core_clk`` 101-108,         5,365 108,878  9,152  43,668  611         60,852
+                        1101-1114
+   1.3.1   ``if_clk``   201-208,         558   12,276   0      5,792   4           166,606
+                        2101-2114
+   1.3.1   ``ring_clk`` 301-308          2,208 17,664   0      3,467   585         47,384
+   1.4     ``core_clk`` 101-108,         5,365 113,102  4,928  13,786  1,757       60,852
+                        1101-1114
+   1.4     ``if_clk``   201-208,         558   12,276   0      1,052   224         166,606
+                        2101-2114
+   1.4     ``ring_clk`` 301-308          2,208 17,664   0      3,467   585         47,384
+   ======= ============ ================ ===== ======== ====== ======= =========== =============
+
+No bit differs on either netlist. In release 1.4 the gated banks load only
+where their enable is true, as in the RTL, so far fewer flops change at the
+edge, and a macro's read register is masked only in the patterns that read
+the macro. The netlist run of the 52 patterns takes two and a half to three
+minutes and the RTL run a second.
 
 .. table:: Capture patterns on the final netlist of release 1.2
 
@@ -146,7 +174,58 @@ No bit differs in either release, and every flop's name is a register of the
 RTL. The masked bits are the read registers of the twelve macros, 416 flops
 in each core pattern. In release 1.2 the clock gates' enables no longer
 decide which word of a bank a capture edge writes, so each gated word takes
-its input at every capture edge and far fewer flops keep their value. The netlist run takes one to two minutes and the RTL run a second.
+its input at every capture edge and far fewer flops keep their value.
+
+Clock gate enables
+~~~~~~~~~~~~~~~~~~
+
+From release 1.4 every clock gate follows its enable in capture
+(Fermo-INB specification, section Clock gates in scan test), so each enable
+decoder is observed through the registers behind its gate. The check finds
+the gates by their cell (``sg13g2_slgcp_1``) and fails unless the netlist
+holds exactly 63. Each gate's clock is traced as for the flops. A second top
+of the netlist run prints the net on every gate's ``GATE`` pin at each capture
+edge. Every enable must be seen 0 in at least one pattern of its own clock and
+1 in at least one, and the check fails otherwise, naming the gates and
+listing all of them with their counts in ``enables.txt`` beside the logs.
+
+Random states raise only the enables that are true in many states. Most
+enables select one word of a bank by an index or a pointer, together with a
+strobe (a sample FIFO word's is its write strobe and one of 16 pointer
+values, a context sample's one of 14 slots). Such an enable is true in one
+state in 32 to 256, and the 24 random patterns take only 24 of the 63 enables
+both ways. Further patterns are therefore added on the clock of each enable
+that is still missing a value. Each starts from a random state. For every
+missing value in turn, the flops of the enable's logic cone are drawn again
+until the cone, evaluated from the cell functions of the Liberty file, gives
+that value, and those flops are then held for the rest of the pattern. One
+word of a bank is selected per pattern, so 14 core and 14 interface patterns
+are added (seeds 1101 to 1114 and 2101 to 2114), and every enable of both
+netlists is then seen 0 and 1. The probe of the simulation, and not the
+evaluation, decides whether an enable was reached. The ring clock has no
+gate. The timed runs take one random pattern for each clock and only report
+the enables.
+
+.. table:: Enables seen 0 and 1 at their own clock's capture edges
+
+   ======= ===== =============== ================ =================
+   release gates random patterns patterns added   all patterns
+   ======= ===== =============== ================ =================
+   1.3.1   63    24              28               63
+   1.4     63    24              28               63
+   ======= ===== =============== ================ =================
+
+In release 1.3.1 ``test_mode`` holds every gate open in capture, so an enable
+changes no register there, but the decoders still take both values.
+``make check-capture-enable-fails`` ties the ``GATE`` pin of
+``u_core.u_blk_sched.g_coef_word[3].u_gate.u_gate`` low in a copy of each
+netlist, and sums the differing flops by the clock gate in front of them. On
+release 1.3.1's netlist, with its RTL, the check must pass, because capture
+cannot see the fault there (design review, P6). On the ECO's netlist, with the
+patched RTL, the check must fail with every differing flop behind that gate.
+It does so with 34 bits of coefficient word 3, in the one pattern that
+selects the word, and the enables of all 63 gates are still seen both ways,
+because the probe reads the decoder's net and not the tied pin.
 
 The simulation has no delays, so the check shows the logic of each capture
 and not its timing. With delays a shift of both chains took 7 to 18 minutes
@@ -248,6 +327,27 @@ check from either pin must then meet the next capture edge, and every hold
 and removal check the edge before. The check prints each pin's latest and
 earliest arrival after its own change, with its slack and end point, and
 fails on a negative slack or a missing result.
+
+The session also times ``scan_en`` to the test enable (``SCE``) of every
+clock gate, found by its cell. Each ``SCE`` pin gets the latest and earliest
+arrival after ``scan_en`` moves, with the slack of the gate's setup and hold
+checks against its clock pin. ``sce.txt`` beside the logs lists every pin at
+every corner, and the check prints for each corner the count of pins reached
+from ``scan_en`` and the worst setup and hold slack with their pins. It fails
+unless all 63 ``SCE`` pins are reached at every corner. On release 1.3.1's
+layout ``SCE`` is on ``test_mode``, none is reached, and the check fails for
+that reason.
+
+.. table:: ``scan_en`` at the 63 ``SCE`` pins of the ECO's sign-off run (ns)
+
+   ====== ======= ============ ============== ============ ======================================
+   corner reached latest       worst setup    worst hold   pin of the worst setup slack
+                  arrival      slack          slack
+   ====== ======= ============ ============== ============ ======================================
+   slow   63      4.899        14.645         20.046       ``u_core.u_wb_0.u_read.u_gate.u_gate``
+   typ    63      2.976        16.723         19.988       ``u_core.u_wb_0.u_read.u_gate.u_gate``
+   fast   63      1.972        17.849         19.937       ``u_core.u_wb_0.u_read.u_gate.u_gate``
+   ====== ======= ============ ============== ============ ======================================
 
 The window is that of the capture procedure in the integration notes
 (section Scan). ``make check-capture-settling-fails`` moves both pins to
