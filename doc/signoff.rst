@@ -310,8 +310,9 @@ generator is installed, so the stuck-at fault coverage of the patterns is not
 measured.
 
 ``make check-capture-fails`` ties the D pin of ``u_core.u_cfg_ring.ring_bits[5]``
-high in a copy of the netlist, and the check names that flop in the three
-ring patterns where the RTL gives 0.
+high in a copy of the netlist, and the check names that flop in the ring
+patterns where the RTL gives 0, five of the eight on the netlists of release
+1.3.1 and of the ECO.
 
 Capture settling
 ----------------
