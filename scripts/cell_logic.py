@@ -8,8 +8,9 @@ class LogicError(Exception):
 
 
 def parse_function(text):
-    """A Liberty function as a nested tuple: ("pin", name), ("const", 0 or 1), ("not", x), ("and" | "or" | "xor", [x, ...])."""
-    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!*+^()']|\S", text)
+    """A Liberty function as nested tuples: ("pin", name), ("const", 0 or 1), ("not", node) and
+    ("and", nodes), ("or", nodes) or ("xor", nodes)."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!*&+|^()']|\S", text)
     position = 0
 
     def peek():
@@ -49,9 +50,9 @@ def parse_function(text):
     # a space between two operands is an AND too, so a name, ! or ( after an operand continues the product
     def product():
         items = [primary()]
-        while peek() is not None and (peek() == "*" or peek() in ("!", "(", "0", "1")
+        while peek() is not None and (peek() in ("*", "&", "!", "(", "0", "1")
                                       or re.fullmatch(r"[A-Za-z_]\w*", peek())):
-            if peek() == "*":
+            if peek() in ("*", "&"):
                 take()
             items.append(primary())
         return items[0] if len(items) == 1 else ("and", items)

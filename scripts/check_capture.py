@@ -138,7 +138,8 @@ def gate_probe(path, nets):
     lines = ["module capture_gates;", "",
              "  always @(posedge capture_tb.core_clk or posedge capture_tb.if_clk or posedge capture_tb.ring_clk)",
              "    if (!capture_tb.scan_en)", '      $display("GATES %0d %b", capture_tb.pattern, {']
-    lines += [f"        {value}," for value in values[:-1]] + [f"        {values[-1]}", "      });", "", "endmodule", ""]
+    lines += [f"        {value}," for value in values[:-1]]
+    lines += [f"        {values[-1]}", "      });", "", "endmodule", ""]
     path.write_text("\n".join(lines))
 
 
