@@ -1040,7 +1040,7 @@ $(SIGNOFF_RUN_TARGETS): signoff-run-%:
 # the timed capture and its failing case, the hand-off views read back, the lockup-latch paths and the report
 # excerpts of the ECO's layout, and the excerpts of the base layout for comparison. Each step runs after a
 # failure too.
-RELEASE_STEPS = check-capture-timed-fails handoff lockup-paths
+RELEASE_STEPS = check-capture-timed-fails check-capture-enable-fails handoff lockup-paths
 
 .PHONY: release extra-drc
 release:
