@@ -521,7 +521,7 @@ check fails if one is not seen both ways. Flip-flops that read a macro output
 are masked. On release 1.2's netlist no compared bit differed (Fermo-INB sign-off notes,
 section Scan capture). ``make check-capture-timed`` runs the first pattern of
 each clock with the sign-off run's delays at the slow and fast corners, and
-on the netlists of releases 1.1 and 1.2 no bit differed there either. No
+on the netlists of releases 1.1, 1.2 and 1.4 no bit differed there either. No
 pattern generator is installed, so the stuck-at fault coverage of the
 patterns is not measured.
 

@@ -250,7 +250,7 @@ malformed row failing the classifier.
 ``make check-capture-timed-fails`` ties one ring flop's input low and runs
 the slow corner.
 
-.. table:: Capture patterns with delays on the final netlists of releases 1.1 and 1.2
+.. table:: Capture patterns with delays on the final netlists of releases 1.1, 1.2 and 1.4
 
    ======= ====== ============= =================== ============= ===========================
    release corner own bits      other clocks' bits  netlist run   timing-check reports
@@ -260,10 +260,17 @@ the slow corner.
    1.1     fast   7,702         16,236              29 minutes    612,081 on 12 instances
    1.2     slow   7,714         16,260              28 minutes    2,684,304 on 481 instances
    1.2     fast   7,714         16,260              30 minutes    1,663,371 on 291 instances
+   1.4     slow   7,971         16,262              27 minutes    1,797,548 on 365 instances
+   1.4     fast   7,971         16,262              27 minutes    1,596,920 on 219 instances
    ======= ====== ============= =================== ============= ===========================
 
-No bit differs at either corner, and 416 macro read-register bits of the core
-pattern are masked. With the ring flop tied, the slow run reads 0 where the
+No bit differs at either corner. In releases 1.1 and 1.2, 416 macro
+read-register bits of the core pattern are masked, and on the ECO's netlist
+160, because there only the read registers of the macros that the pattern
+reads are clocked. On the ECO's netlist five reports came at a capture edge,
+all at the fast corner and on SRAM BIST-port hold checks against the models'
+own 1.0 ns (four on ``A_BIST_ADDR``, one on ``A_BIST_REN``). They were not
+examined further. With the ring flop tied, the slow run reads 0 where the
 RTL gives 1 and fails.
 
 On release 1.2's netlist none of the reports is a timing fault of the layout
