@@ -24,13 +24,17 @@ constraints as ``CORE_PERIOD_NS``. The 135 MHz configuration adds the goal
 Running
 -------
 
-``make signoff`` builds the layout through the GDS, runs the sign-off command
-on both configurations side by side, with their results in
-``build/signoff/full`` and ``build/signoff/full_135``, and then every own
-check. The checks that depend on the core period (``check-bist-netlist``,
-``check-peak-power`` and ``check-bist-timed``) run for the grade in
-``GRADE``, and ``make signoff`` runs the first two at both grades and the
-timed BIST at 135 MHz. It fails if the command or any check fails, and runs
+``make signoff`` builds the layout through the GDS and the ECO of release
+1.4 on it, and runs the sign-off command on four configurations: the base
+layout and the ECO at both grades, with their results in
+``build/signoff/full``, ``full_135``, ``full_eco`` and ``full_eco_135``. One
+run took up to 20.1 GB of memory, so the runs go two at a time on a machine
+of 47 GB (``SIGNOFF_PEAK_GB`` sets the share). Then every own check runs on
+the ECO's layout (``VARIANT=eco``, results in ``build/checks_eco``), four at
+a time with a log each in ``build/steps``. The checks that depend on the
+core period (``check-bist-netlist``, ``check-peak-power`` and
+``check-bist-timed``) run for the grade in ``GRADE``, and ``make signoff``
+runs the first two at both grades and the timed BIST at 135 MHz. It fails if the command or any check fails, and runs
 every check in any case, so that one run shows all that is missed. Each check also has its own target, and a
 second target ending in ``-fails`` that feeds it a bad input and fails if the
 check passes. A check that cannot run (a missing tool, file or report
@@ -65,7 +69,25 @@ section, a line it cannot read, a crash or a time-out) fails.
                                                                    from the edge after the first read
    ``check-floorplan-final``    utilization of the final layout    52% of the square core within half a
                                                                    point, chains traced through delay cells
+   ``check-test-enables``       source of every clock gate's       ``scan_en`` pad through an even number of
+                                ``SCE`` pin (release 1.4)          inverters, ``test_mode`` on the test
+                                                                   multiplexers' selects alone
+   ``check-test-trees``         slew, capacitance and fanout on    no violation of the cells' limits at any
+                                the ``scan_en`` and ``test_mode``  corner, with the capture mode's case
+                                trees                              analysis freed
+   ``check-eco-stream``         the ECO's stream against the base  every layer but Via1 to Metal4 the same,
+                                layout's, fill included            fill included
+   ``unit``                     the unit benches                   every bench passes (on the patched copy
+                                                                   for ``VARIANT=eco``)
    ============================ ================================== ===========================================
+
+``check-test-enables-fails`` runs the first on release 1.3.1's layout, where
+it must fail at all 63 gates. ``check-test-trees-fails`` sets a slew limit of
+0.5 ns, and ``check-eco-stream-fails`` compares Metal3 alone, which the ECO
+changes. Sign-off's own checks hold both test trees constant in every mode,
+which is why ``check-test-trees`` frees them, and its frozen check compares
+the DEF, which has no fill, which is why ``check-eco-stream`` compares the
+streams.
 
 The final netlist is written by the router from the newest database of the
 layout flow (``6_final`` once it exists, else the latest placed stage) into
