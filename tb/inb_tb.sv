@@ -1012,6 +1012,7 @@ module inb_tb;
     configure(case_channels);
     ready_mode = READY_ALWAYS;
     wb_start();
+    context_start();
 
     first_round = 8 * BLOCK;
     if (first_round > in_count) first_round = in_count;
@@ -1026,6 +1027,7 @@ module inb_tb;
     power_to = $realtime - 100.0 * if_period;
     expect_all_output("workload");
     wb_check("workload");
+    context_check("workload");
 
     read_status("workload");
     check_counters("workload", 0, 0);
@@ -1170,6 +1172,39 @@ module inb_tb;
   endtask
 `endif
 
+  // context words
+  // The checks need the probe of tb/context_probe.sv, which is bound into the
+  // kit's SRAM model and must come before this file.
+`ifdef CONTEXT_PROBE
+  task automatic context_start();
+    context_probe::clear();
+    context_probe::watch = 1'b1;
+  endtask
+
+  // every block leaves its context once, and an unblanked context sample as its last pass read it
+  task automatic context_check(input string label);
+    int expected;
+    context_probe::watch = 1'b0;
+    if (context_probe::placed != 11)
+      fail($sformatf("%s: context probe placed in %0d macros", label, context_probe::placed));
+    expected = 0;
+    for (int c = 0; c < 8; c++) expected += case_blocks[c];
+    foreach (context_probe::misses[i]) fail($sformatf("%s: %s", label, context_probe::misses[i]));
+    if (context_probe::blocks != expected || context_probe::compared == 0)
+      fail($sformatf("%s: %0d contexts written with %0d words compared, expected %0d contexts", label,
+                     context_probe::blocks, context_probe::compared, expected));
+    note($sformatf("%s: %0d contexts written, %0d words as read, %0d repaired samples not compared, %0d differ",
+                   label, context_probe::blocks, context_probe::compared, context_probe::repaired,
+                   context_probe::misses.size()));
+  endtask
+`else
+  task automatic context_start();
+  endtask
+
+  task automatic context_check(input string label);
+  endtask
+`endif
+
   // one case from a core reset, with its switch once the blocks before it have left
   task automatic play_case(input string name, input int ready);
     load_case(name);
@@ -1178,6 +1213,7 @@ module inb_tb;
     configure(case_channels);
     ready_mode = ready;
     wb_start();
+    context_start();
     if (switch_at > 0) begin
       stream_start(switch_at, 50.0);
       stream_wait(switch_at * 60.0 + 200000.0, name);
@@ -1192,6 +1228,7 @@ module inb_tb;
     output_wait(300000.0, name);
     expect_all_output(name);
     wb_check(name);
+    context_check(name);
     read_status(name);
     check_counters(name, 0, 0);
   endtask
