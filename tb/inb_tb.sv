@@ -102,7 +102,20 @@ module inb_tb;
     $display("[%0.1f ns] %s", $realtime, text);
   endtask
 
+  // FIFO clears, judged once at the end of every run of a build with tb/crossing_probe.sv ahead of this file
+  task automatic crossing_report();
+`ifdef CROSSING_PROBE
+    if (crossing_probe::placed != 2 || crossing_probe::clears == 0)
+      fail($sformatf("crossing probe placed in %0d FIFOs, %0d cleared edges seen", crossing_probe::placed,
+                     crossing_probe::clears));
+    foreach (crossing_probe::misses[i]) fail(crossing_probe::misses[i]);
+    note($sformatf("FIFO clears: %0d cleared edges seen, %0d with a register not cleared", crossing_probe::clears,
+                   crossing_probe::missed));
+`endif
+  endtask
+
   task automatic finish_run();
+    crossing_report();
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
