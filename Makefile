@@ -315,8 +315,9 @@ BIST_FAULTS = hist_0-read0-0=0 hist_0-read1-31=0 hist_1-read0-5=1 hist_1-read1-2
 BIST_FAULT_CASES = $(foreach fault,$(BIST_FAULTS),$(firstword $(subst =, ,$(fault))))
 PROBE_DIR = $(BUILD)/bench_probes
 PROBE_BIN = $(PROBE_DIR)/obj/inb_tb
-PROBE_FILES = tb/sram_fault.sv tb/wb_probe.sv $(BENCH_FILES)
-PROBE_RUNS = +test=cases +test=workload
+PROBE_FILES = tb/sram_fault.sv tb/wb_probe.sv tb/context_probe.sv tb/crossing_probe.sv $(BENCH_FILES)
+PROBE_CASE_RUNS = +test=cases +test=workload
+PROBE_RUNS = $(PROBE_CASE_RUNS) +test=reset_if
 
 .PHONY: bist-faults bist-faults-fails bench-probes bench-probes-fails
 
@@ -331,11 +332,17 @@ bist-faults: $(PROBE_BIN)
 	    +period_ns=$(CORE_PERIOD) || failed=1; \
 	done; exit $$failed
 
-# a run passes only if it also reports the buffer check
+# a run passes only if it also reports its checks: the FIFO clears in every run, the
+# buffers and contexts where a case is played
 bench-probes: $(PROBE_BIN)
 	@failed=0; for run in $(PROBE_RUNS); do \
 	  sh tb/bench_run.sh $(PROBE_DIR)/$$run.log $(PROBE_BIN) $$run +period_ns=$(CORE_PERIOD) || failed=1; \
-	  grep -h 'working buffers took' $(PROBE_DIR)/$$run.log | sed 's/^/     /' | grep . || failed=1; \
+	  grep -h 'FIFO clears' $(PROBE_DIR)/$$run.log | sed 's/^/     /' | grep . || failed=1; \
+	done; \
+	for run in $(PROBE_CASE_RUNS); do \
+	  for check in 'working buffers took' 'contexts written'; do \
+	    grep -h "$$check" $(PROBE_DIR)/$$run.log | sed 's/^/     /' | grep . || failed=1; \
+	  done; \
 	done; exit $$failed
 
 # The comparator of the history groups never flags a read of the first pass
@@ -370,10 +377,14 @@ bist-faults-fails: $(MUTANT_BIN)
 	  else echo "     $$case failed as it must"; fi; \
 	done; exit $$failed
 
-# Context outputs of the reconstruction also reach the working-buffer write,
-# at words 256-D to 255, and the same pass overwrites them. The bench's own
-# build of the copy must pass the cases run, since the pins do not show the
-# writes, and the probe build must fail both runs.
+# Three copies of the RTL that the pins do not tell from it, each of which a
+# probe must fail. In the first, context outputs of the reconstruction also
+# reach the working-buffer write, at words 256-D to 255, and the same pass
+# overwrites them. The bench's own build of that copy must pass the cases run,
+# and the probe build must fail both case runs on a working-buffer write. In
+# the second, context sample 8 is never loaded, so its history word is wrong
+# (the sign-off's mutant 17). In the third, the symbol FIFO's first stage of the
+# write pointer is not cleared (the sign-off's mutant 27).
 WB_MUTANT_DIR = $(BUILD)/bench_wb_mutant
 WB_MUTANT_RTL = $(patsubst rtl/blk_sched.sv,$(WB_MUTANT_DIR)/blk_sched.sv,$(RTL_FILES))
 WB_MUTANT_PLAIN = $(WB_MUTANT_DIR)/plain/inb_tb
@@ -392,18 +403,58 @@ $(WB_MUTANT_PROBE): $(WB_MUTANT_RTL) $(PROBE_FILES) $(DESIGN_JSON)
 	$(BENCH_BUILD) --Mdir $(WB_MUTANT_DIR)/probe $(WB_MUTANT_RTL) $(SIM_MODELS) $(PROBE_FILES) \
 	  > $(WB_MUTANT_DIR)/probe.log 2>&1 || (grep %Error $(WB_MUTANT_DIR)/probe.log | head -20; false)
 
-bench-probes-fails: $(WB_MUTANT_PLAIN) $(WB_MUTANT_PROBE)
+CONTEXT_MUTANT_DIR = $(BUILD)/bench_context_mutant
+CONTEXT_MUTANT_RTL = $(patsubst rtl/blk_sched.sv,$(CONTEXT_MUTANT_DIR)/blk_sched.sv,$(RTL_FILES))
+CONTEXT_MUTANT_BIN = $(CONTEXT_MUTANT_DIR)/obj/inb_tb
+
+$(CONTEXT_MUTANT_DIR)/blk_sched.sv: rtl/blk_sched.sv
+	mkdir -p $(CONTEXT_MUTANT_DIR)
+	sed "s/(en \&\& context_load \&\& context_slot == 4'(slot))/(slot != 8 \&\& en \&\& context_load \&\& context_slot == 4'(slot))/" \
+	  rtl/blk_sched.sv > $@
+	test "$$(diff rtl/blk_sched.sv $@ | grep -c '^>')" = 1 || (echo "blk_sched.sv no longer gates each context slot"; rm $@; false)
+
+$(CONTEXT_MUTANT_BIN): $(CONTEXT_MUTANT_RTL) $(PROBE_FILES) $(DESIGN_JSON)
+	$(BENCH_BUILD) --Mdir $(CONTEXT_MUTANT_DIR)/obj $(CONTEXT_MUTANT_RTL) $(SIM_MODELS) $(PROBE_FILES) \
+	  > $(CONTEXT_MUTANT_DIR)/build.log 2>&1 || (grep %Error $(CONTEXT_MUTANT_DIR)/build.log | head -20; false)
+
+CLEAR_MUTANT_DIR = $(BUILD)/bench_clear_mutant
+CLEAR_MUTANT_RTL = $(patsubst rtl/smp_fifo.sv,$(CLEAR_MUTANT_DIR)/smp_fifo.sv,$(RTL_FILES))
+CLEAR_MUTANT_BIN = $(CLEAR_MUTANT_DIR)/obj/inb_tb
+
+# the symbol FIFO is the one 24 bits wide
+$(CLEAR_MUTANT_DIR)/smp_fifo.sv: rtl/smp_fifo.sv
+	mkdir -p $(CLEAR_MUTANT_DIR)
+	sed "s/^      wr_gray_stage <= '0;/      wr_gray_stage <= (WIDTH == 24) ? wr_gray : '0;/" rtl/smp_fifo.sv > $@
+	test "$$(diff rtl/smp_fifo.sv $@ | grep -c '^>')" = 1 || (echo "smp_fifo.sv no longer clears wr_gray_stage"; rm $@; false)
+
+$(CLEAR_MUTANT_BIN): $(CLEAR_MUTANT_RTL) $(PROBE_FILES) $(DESIGN_JSON)
+	$(BENCH_BUILD) --Mdir $(CLEAR_MUTANT_DIR)/obj $(CLEAR_MUTANT_RTL) $(SIM_MODELS) $(PROBE_FILES) \
+	  > $(CLEAR_MUTANT_DIR)/build.log 2>&1 || (grep %Error $(CLEAR_MUTANT_DIR)/build.log | head -20; false)
+
+bench-probes-fails: $(WB_MUTANT_PLAIN) $(WB_MUTANT_PROBE) $(CONTEXT_MUTANT_BIN) $(CLEAR_MUTANT_BIN)
 	@diff rtl/blk_sched.sv $(WB_MUTANT_DIR)/blk_sched.sv | grep '^[<>]'
 	@failed=0; \
 	sh tb/bench_run.sh $(WB_MUTANT_DIR)/plain/+test=cases.log $(WB_MUTANT_PLAIN) +test=cases \
 	  +period_ns=$(CORE_PERIOD) || failed=1; \
-	for run in $(PROBE_RUNS); do \
+	for run in $(PROBE_CASE_RUNS); do \
 	  if sh tb/bench_run.sh $(WB_MUTANT_DIR)/probe/$$run.log $(WB_MUTANT_PROBE) $$run +period_ns=$(CORE_PERIOD); then \
 	    echo "     $$run passed, so the probe missed the mutant"; failed=1; \
 	  elif ! grep -q 'written where word' $(WB_MUTANT_DIR)/probe/$$run.log; then \
 	    echo "     $$run failed, but not on a working-buffer write"; failed=1; \
 	  else echo "     $$run failed on the working-buffer writes as it must"; fi; \
 	done; exit $$failed
+	@diff rtl/blk_sched.sv $(CONTEXT_MUTANT_DIR)/blk_sched.sv | grep '^[<>]'
+	@if sh tb/bench_run.sh $(CONTEXT_MUTANT_DIR)/+test=workload.log $(CONTEXT_MUTANT_BIN) +test=workload \
+	  +period_ns=$(CORE_PERIOD); then echo "     workload passed, so the context probe missed the mutant"; false; \
+	elif ! grep -q 'context word 248 written' $(CONTEXT_MUTANT_DIR)/+test=workload.log; then \
+	  echo "     workload failed, but not on context word 248"; false; \
+	else echo "     workload failed on context word 248 as it must"; fi
+	@diff rtl/smp_fifo.sv $(CLEAR_MUTANT_DIR)/smp_fifo.sv | grep '^[<>]'
+	@if sh tb/bench_run.sh $(CLEAR_MUTANT_DIR)/+test=reset_if.log $(CLEAR_MUTANT_BIN) +test=reset_if \
+	  +period_ns=$(CORE_PERIOD); then echo "     reset_if passed, so the crossing probe missed the mutant"; false; \
+	elif ! grep -q 'u_fmt_tx.u_fifo.u_clear_probe: read side after its clear' $(CLEAR_MUTANT_DIR)/+test=reset_if.log; then \
+	  echo "     reset_if failed, but not on the symbol FIFO's read side"; false; \
+	else echo "     reset_if failed on the symbol FIFO's clear as it must"; fi
 
 # unit benches, one file list each in tests/unit
 UNIT_DIR = $(BUILD)/unit
