@@ -61,6 +61,18 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# Probes bound into the kit's SRAM model, which the design's bench may not hold. They find
+# the macros of the flattened mutant build too. The workload run checks the context words that
+# each block leaves in history, and the BIST runs hold one read bit of every macro at 1, then
+# one at 0, so that each of the 24 comparator checks meets a fault.
+[[extra_bench]]
+top = "inb_tb"
+files = ["tb/sram_fault.sv", "tb/context_probe.sv", "tb/inb_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload",
+            "+test=bist_fault +bist_fault=hist_0-read1-31+hist_1-read1-26+hist_2-read1-21+hist_3-read1-16+hist_4-read1-17+hist_5-read1-6+hist_6-read1-1+hist_7-read1-28+wb_0-read1-24+wb_1-read1-19+ers-read1-2+coef-read1-63",
+            "+test=bist_fault +bist_fault=hist_0-read0-0+hist_1-read0-5+hist_2-read0-10+hist_3-read0-15+hist_4-read0-20+hist_5-read0-25+hist_6-read0-30+hist_7-read0-3+wb_0-read0-7+wb_1-read0-12+ers-read0-30+coef-read0-40"]
+
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0, test_mode = 0 }
