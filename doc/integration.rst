@@ -598,14 +598,16 @@ Other limitations that a system can see:
   per clock with the delays of the slow and fast corners. Their stuck-at
   fault coverage is not measured, since no pattern generator is installed
   (section Scan).
-* Two mutants of the whole draw and three of the control draw survive the
-  sign-off's mutant check, and no test at the pins can catch them. The BIST
-  mismatch mutant needs a faulty macro, which the project's own memory fault
-  runs supply, and they catch it. A stopped clock on the gate of context
-  sample 8 leaves a sample that no window reads with four taps. Three widen a
-  condition (a pass start in pass 0, a first sample in a stall and an erasure
-  map write outside pass 0) in cycles where the units they feed are not
-  clocked or the added term is never high, so they change nothing at the
+* Five mutants survive the design's testbench, and no test at the pins can
+  catch them. The sign-off's extra bench, with probes bound into the SRAM
+  models, catches the BIST mismatch mutant (a faulty macro) and a stopped
+  clock on context sample 8 (a sample that no window reads with four taps),
+  but a release counts the design's testbench alone. The project's probe
+  build catches a symbol FIFO pointer stage left out of the crossing clear,
+  which the pop one edge after the hold hides from the modem port. Three
+  widen a condition (a pass start in pass 0, a first sample in a stall and an
+  erasure map write outside pass 0) in cycles where the units they feed are
+  not clocked or the added term is never high, so they change nothing at the
   pins.
 * Every current figure is an estimate from a simulated window (section
   Supplies). The BIST figures are 20 us averages in each group's march.

@@ -456,17 +456,18 @@ the fault cases alone on the final netlist, and ``make
 check-bist-faults-fails`` expects a passing BIST from ``hist_4-read1-17``,
 which must fail.
 
-Mutant 7 of the sign-off's draw holds the first-pass comparator of the
-history groups at 0 (``|hist_dout`` in ``rtl/mbist.sv``, line 228). It
-survives the sign-off's mutants check, because no pin-level run gives a
-history macro a bit that reads 1 where 0 was written, and the sign-off's
-bench may not reach inside the design to make one. ``make bist-faults-fails``
-applies the same change to a copy of ``rtl/mbist.sv`` in
-``build/bench_mutant`` and builds the fault testbench on it. The fault-free
-``bist`` run must still pass and every history macro's read1 case must fail,
-so it is the fault runs that catch the mutation. The other cases must still
-pass, as the last column shows, because their faults are found by the second
-pass or by the comparator of another group.
+Mutant 7 of the sign-off's draw holds the first-pass comparator of
+``u_hist_4`` at 0 (``|hist_dout`` in ``rtl/mbist.sv``, line 228, for
+history macro 4). No pin-level run gives a history macro a bit that reads 1
+where 0 was written, and the design's bench may not reach inside the design
+to make one, so the design's bench cannot catch it. The extra bench of the
+sign-off configuration (below) catches it. ``make bist-faults-fails``
+applies the change to all eight history macros in a copy of
+``rtl/mbist.sv`` in ``build/bench_mutant`` and builds the fault testbench on
+it. The fault-free ``bist`` run must still pass and every history macro's
+read1 case must fail, so it is the fault runs that catch the mutation. The
+other cases must still pass, as the last column shows, because their faults
+are found by the second pass or by the comparator of another group.
 
 The same build carries a second probe, from ``tb/wb_probe.sv``, bound into
 the working-buffer wrappers ``u_wb_0`` and ``u_wb_1``. Every functional write
@@ -481,6 +482,48 @@ lets the context outputs into the working-buffer write in a copy of
 ``rtl/blk_sched.sv`` in ``build/bench_wb_mutant``. The bench's own build of
 that copy must pass ``cases``, and both runs of the probe build must fail on a
 working-buffer write.
+
+A third probe, from ``tb/context_probe.sv``, is bound into the kit's SRAM
+model and follows the functional accesses of the history macros, the working
+buffers and the erasure map. A read of history word 128, which only pass 0
+makes, marks its half as the block in work. Until that half's word 255 is
+written, every context word that the last pass writes must hold what the
+specification gives (section Context) as far as the macros show it. Word
+240+i holds sample 242+i as the last pass read it from the working buffer,
+and word 254 holds the blanked bits that the pass read from the erasure map.
+A blanked sample is rebuilt from decisions, which the probe does not compute,
+so it is counted and not compared. Each case run must end with one context
+for every block. With four taps no window reads a context sample below -2,
+so a context register that never loads shows only in its history word
+(the sign-off's mutant 17 stops the clock of sample 8).
+
+A fourth probe, from ``tb/crossing_probe.sv``, is bound into both FIFO
+crossings. After every edge at which one side's clear is high, that side's
+pointer, its Gray copy and both synchronizer stages of the other side's
+pointer must read zero (specification, Resets). The sign-off's mutant 27
+keeps the first stage of the symbol FIFO's write pointer out of the clear.
+That stage takes the write pointer again at the next edge, and ``fmt_tx``
+pops only an edge after the hold falls, so no port shows the difference. It
+shows in ``reset_if``, where the core writes the symbol FIFO before the
+interface side's clear has ended. Every run of the probe build reports its
+cleared edges, and ``make bench-probes`` also runs ``reset_if``. ``make
+bench-probes-fails`` builds two more copies. In ``build/bench_context_mutant``
+context sample 8 never loads, and ``workload`` must fail on context word 248.
+In ``build/bench_clear_mutant`` the symbol FIFO keeps that stage through its
+clear, and ``reset_if`` must fail on that FIFO.
+
+The sign-off configuration adds the testbench with ``tb/sram_fault.sv`` and
+``tb/context_probe.sv`` as an extra bench, with three runs. The ``workload``
+run checks the context words. Two ``bist_fault`` runs take the read1 cases
+and then the read0 cases of the table above, one macro after another, so that
+each of the 24 comparator checks meets its fault (about 10 s each). The
+design check holds only the design's own bench to the pins. The mutant check
+flattens the design but keeps the kit's SRAM model as a module, so both
+probes find the mutants' macros too. An extra bench counts for coverage and
+mutants, but not at a release, so mutants 7 and 17 are caught in CI and still
+survive at a release. The FIFO clear probe is bound into ``smp_fifo``, which
+the flattened design no longer has, so it stays in the probe build, and
+mutant 27 survives the sign-off in either case.
 
 Memory BIST with delays
 -----------------------

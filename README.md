@@ -402,10 +402,11 @@ flat: the chip is one level, so sign-off times it whole.
 
 ## Status
 
-`signoff/pending` is empty. The testbench under `tb/` and the cases under
-`tests/cases/` are locked at their content of commit 0c446d2 and did not
-change; since release 1.3 it runs at both periods through its `+period_ns`
-plusarg. The RTL changed twice at release 1.3: the SRAM wrappers' read gate
+`signoff/pending` is empty. The design's testbench (`tb/inb_tb.sv`) and the
+cases under `tests/cases/` keep the runs and checks of commit 0c446d2; since
+release 1.3 it runs at both periods through its `+period_ns` plusarg. After
+release 1.3.1 the testbench gained hooks for two probes, which only the
+probe build and the sign-off's extra bench compile. The RTL changed twice at release 1.3: the SRAM wrappers' read gate
 moved into one module (review item R3), and `fmt_tx` pops its first symbol
 after an interface reset one edge later (design review B1), which the
 testbench found at 7.407 ns. The constraints take the core period from
@@ -424,24 +425,28 @@ stored (specification, Resets). The channel keeps its write pointer, so its
 later samples each move up one word. The bench's `reset_if` run expects that
 loss at the last sample of channels 0 to 6 and sends the lost sample again.
 
-Three mutants of the whole draw and three of the control draw survive the
-sign-off's mutant check at release 1.3.1 (90% and 85%, against 85% and 70%),
-and each needs something that no test at the pins can give. The BIST
-mismatch (mutant 7) needs a faulty macro, which the sign-off's bench may not
-place inside the design; `make bist-faults-fails` shows that the project's own
-fault runs catch it. Mutant 17 stops the clock of context sample 8, a sample
-that no window reads with four taps. Mutant 27, new at this release, keeps
-the first synchronizer stage of the symbol FIFO's write pointer from its
-crossing clear; since `fmt_tx` now waits an edge after the hold falls, that
-stage has followed the cleared write pointer by then, and no port shows the
-difference. The locked
-testbench cannot be given a test inside the FIFO. Mutants 90 and 94 widen a
+Mutants 7, 17, 27, 90 and 94 survive the design's testbench, which keeps to
+the pins (90% of the whole draw and 90% of the control draw with 106 set
+aside; at release 1.3.1, 90% and 85% with 106 counted). The sign-off
+configuration adds an extra bench with probes bound into the kit's SRAM
+model, which catches 7 and 17, but a release counts the design's testbench
+alone (`doc/signoff.rst`, section Memory BIST on the final netlist). Mutant 7
+holds the first-pass BIST comparator of `u_hist_4` at 0 and needs a faulty
+macro. Mutant 17 stops the clock of context sample 8, a sample that no window
+reads with four taps, so only its history word shows it. Mutant 27 keeps the
+first synchronizer stage of the symbol FIFO's write pointer from its crossing
+clear. The stage takes the write pointer again at the next edge, and
+`fmt_tx` pops only an edge after the hold falls, so no port shows the
+difference. The probe build's FIFO clear probe catches it (`make
+bench-probes-fails`), but the mutant check flattens `smp_fifo` away, so no
+bench of the sign-off can hold that probe. Mutants 90 and 94 widen a
 condition (a pass start in pass 0, a first sample in a stall) in cycles where
-the units they feed are not clocked or the added term is never high.
-Mutant 106 changes only the erasure SRAM's pins while it is idle. Sign-off
-set it aside for that reason at release 1.3, but its analysis may not finish
-on a design of this size, and at release 1.3.1 it did not, so 106 counts as a
-survivor.
+the units they feed are not clocked. Mutant 106 lets the erasure map be
+written outside pass 0, but the blanker's output is never valid there,
+because the detector drains within the 16 context reads before its clock
+stops. Under 106 the erasure SRAM's pins do not change in any of the twelve
+runs, idle or not, so no test or probe can see it. Sign-off sets it aside,
+but its analysis may not finish under load, as at release 1.3.1.
 
 ## Building and testing
 
@@ -459,7 +464,7 @@ unit benches with their failing case, and ends with `N passed, M failed`.
 | `make bench` | the twelve testbench runs in Verilator |
 | `make unit`, `make unit-fails` | every unit bench of `tests/unit` built from its file list and run in the simulator, and the same on a copy of `smp_rx` that flags no orphan and a `cfg_ring_tb` list without the clock gate, which must fail those two benches and only those |
 | `make bist-faults`, `make bist-faults-fails` | memory faults under BIST on the RTL, with a probe bound into the SRAM models outside the design's bench, and the same runs on a BIST comparator that misses first-pass errors |
-| `make bench-probes`, `make bench-probes-fails` | the `cases` and `workload` runs in the probe build, with a probe bound into the working-buffer wrappers that checks the order and number of their writes, and the same runs on a scheduler that also writes context samples to the working buffer |
+| `make bench-probes`, `make bench-probes-fails` | the `cases`, `workload` and `reset_if` runs in the probe build, with probes that check the order and number of the working-buffer writes, the context words written to history and the FIFO crossings' clears, and the same runs on three copies of the RTL that each probe must fail |
 | `make synth`, `make cells` | synthesis and the cell count |
 | `make place`, `make cts`, `make route`, `make final`, `make gds` | layout stages, each saving its database; the layout is built at the 135 MHz grade's period |
 | `make signoff` | the whole sign-off of both grades, side by side, and every own check; the checks that depend on the core period take `GRADE` (118 or 135) |
