@@ -214,7 +214,7 @@ test passes at the commit named in the README.
      - high
      - Every memory BIST run passed and none injected a fault, so a BIST whose comparator never fired would pass too; the sign-off's BIST-mismatch mutant survived.
      - A testbench probe bound into the kit's SRAM model holds one read-data bit or one address bit of a named macro: a read bit stuck at 1 in ``u_hist_4``, at 0 in ``u_ers`` and at 1 in ``u_coef``, and address bit 8 of ``u_hist_6`` stuck at 0. Each must raise ``bist_fail`` and ``bist_done`` and name its group (4, 2, 3, 6) in the ring status.
-     - ``make bist-faults`` on the RTL and ``make check-bist-netlist`` on the final netlist, each beside the fault-free run; ``make bist-faults-fails`` shows that the fault runs catch the mismatch stuck at 0. The sign-off's bench may not reach inside the design, so its mutant 7 still survives there. Each of the 24 comparator checks (12 macros, read 0 and read 1) has a fault case, and one address bit is stuck in a macro of each size; under the mutant every history macro's read-1 case fails.
+     - ``make bist-faults`` on the RTL and ``make check-bist-netlist`` on the final netlist, each beside the fault-free run; ``make bist-faults-fails`` shows that the fault runs catch the mismatch stuck at 0. The design's bench may not reach inside the design, so mutant 7 survives it, and the sign-off's extra bench, which counts outside a release, catches it with the same probe. Each of the 24 comparator checks (12 macros, read 0 and read 1) has a fault case, and one address bit is stuck in a macro of each size; under the mutant every history macro's read-1 case fails.
      - passes
    * - F2
      - medium
