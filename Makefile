@@ -1077,7 +1077,8 @@ signoff: gds
 
 signoff-runs: $(SIGNOFF_RUN_TARGETS)
 
-$(filter signoff-run-eco-%,$(SIGNOFF_RUN_TARGETS)): eco
+# the ECO's runs read its layout, its patched RTL and the netlist synthesized from that RTL
+$(filter signoff-run-eco-%,$(SIGNOFF_RUN_TARGETS)): eco eco-rtl eco-synth
 
 # the sign-off command has a line of its own, without make, so that a dry run (make -n) prints it
 SIGNOFF_RUN_VARIANT = $(word 1,$(subst -, ,$*))
