@@ -508,7 +508,11 @@ capture edge and every other constraint of the mode. It also requires
    =================================================== ========= =========
 
 The figures are those of release 1.2's sign-off run (run 014), the same as
-those of run 013 on the same layout.
+those of run 013 on the same layout. On release 1.4's layout (run 021),
+``scan_en`` reaches its last scan flip-flop 5.870 ns and its last ``SCE`` pin
+4.899 ns after it moves at the slow corner (2.207 and 1.972 ns at the fast
+one), so every clock gate's test enable settles 14.645 ns before the capture
+edge. ``test_mode`` reaches its last reset pin in 10.378 ns.
 
 The shift of both chains is simulated on the final netlist by ``make
 check-scan``. ``make check-capture`` simulates eight random capture patterns

@@ -29,6 +29,8 @@ the standard cells without fill, and utilization counts standard cells and macro
    017   2026-12-26  561b227  GDS, release   -0.060  -0.1  +0.101  75        0     925,322    52.3%
    018   2026-12-26  3aa0489  GDS, timing    -1.024  -10.8 +0.101  267       0     929,114    52.4%
    019   2026-12-26  c6eb8e9  GDS, release   -1.024  -10.8 +0.101  267       0     929,114    52.4%
+   020   2026-12-26  a159dda  ECO, sign-off  none    none  none    none      0     929,114    52.4%
+   021   2026-12-26  9e191c4  ECO, release   -1.024  -10.8 +0.101  267       0     929,114    52.4%
    ====  ==========  =======  =============  ======  ====  ======  ========  ====  =========  ===========
 
 Runs 001 and 002 were made from the netlist with six equalizer taps and no engine clock gates, with flow
@@ -53,6 +55,9 @@ Run 018 held the SRAMs' BIST clock pins out of the tree; its row gives layout B 
 timed by sign-off's slack, clocks and electrical checks alone, and whose flow inputs equal commit 3aa0489.
 Its global-route figures are an estimate that the extracted layout did not repeat (record 018). Run 019 is
 release 1.3.1, built from a clean checkout by ``make release``; its netlist and final DEF are run 018's.
+Run 020 is the ECO of release 1.4 on run 019's build: it ran no flow, and its router figure counts the
+violations left after the ECO's route of 17 nets. Run 021 is release 1.4 from a clean checkout; its base
+netlist and final DEF are run 019's, and its ECO's final DEF is run 020's.
 
 Records:
 
@@ -76,10 +81,14 @@ Records:
 - ``017-release-1.3.rst``: release 1.3 from a clean checkout, both grades signed off under the release bars on one layout, own checks, hand-off with the grade's constraints, the timed gate-level runs, power by group before and after
 - ``018-clock-pins.rst``: the SRAM BIST clock pins held out of the tree, two trial layouts, the advance's choice of tree net, path classes at both grades
 - ``019-release-1.3.1.rst``: release 1.3.1 from a clean checkout, the record renewed after a first release run, both grades signed off, the 135 MHz sign-off run again after the kernel stopped it, own checks and the whole hand-off read-back
+- ``020-eco-scan-enable.rst``: the ECO of release 1.4 on release 1.3.1's build, its trials, the nets and layers it changed, sign-off of both ECO configurations against run 019, the memory of one sign-off run, the ECO's own checks
+- ``021-release-1.4.rst``: release 1.4 from a clean checkout, its failed start of the ECO's sign-off runs, the four sign-off runs under the release bars, own checks, hand-off and the kit's extra DRC rules on the ECO's stream
 - ``timed-bist-release-1.2.rst``: memory BIST with the sign-off delays on run 014 at both speed grades, the SRAMs' read delay from the BIST clock, sign-off timing at 7.407 ns, supply currents of the busy engine and of BIST at both grades
 - ``timing-checks-release-1.2.rst``: the timing-check reports of the timed capture check on release 1.2, each tied to its check and pins, in four classes, none a fault of the layout
-- ``006-paths-and-clocks.txt`` to ``008-paths-and-clocks.txt``, ``011-paths-and-clocks.txt``, ``014-paths-and-clocks.txt``, ``017-paths-and-clocks.txt`` and ``019-paths-and-clocks.txt``, each with ``-135.txt`` for the 135 MHz grade: worst paths of each mode and corner, clock arrivals, drop, EM and trunk widths, written by ``make excerpts``
-- ``006-signoff-excerpt.txt`` to ``008-signoff-excerpt.txt``, ``011-signoff-excerpt.txt``, ``014-signoff-excerpt.txt``, ``017-signoff-excerpt.txt`` and ``019-signoff-excerpt.txt`` (both grades): the verdict lines of the whole sign-off runs
+- ``006-paths-and-clocks.txt`` to ``008-paths-and-clocks.txt``, ``011-paths-and-clocks.txt``, ``014-paths-and-clocks.txt``, ``017-paths-and-clocks.txt``, ``019-paths-and-clocks.txt`` and ``021-paths-and-clocks.txt`` (the ECO's layout), each with ``-135.txt`` for the 135 MHz grade: worst paths of each mode and corner, clock arrivals, drop, EM and trunk widths, written by ``make excerpts``
+- ``006-signoff-excerpt.txt`` to ``008-signoff-excerpt.txt``, ``011-signoff-excerpt.txt``, ``014-signoff-excerpt.txt``, ``017-signoff-excerpt.txt``, ``019-signoff-excerpt.txt`` (both grades) and ``021-signoff-excerpt.txt`` (the base layout and the ECO at both grades): the verdict lines of the whole sign-off runs
 
-The picture ``layout.png`` shows the layout of runs 018 and 019 (release 1.3.1, the same DEF) and is made by ``make picture``. The figures of the
+The picture ``layout.png`` shows the layout of runs 020 and 021 (release 1.4, the same DEF) and is made by ``make picture VARIANT=eco``.
+``eco-nets.png`` shows the nets that the ECO changed (``make picture-eco``): the cut ``test_mode`` nets in orange and the
+``scan_en`` nets routed again in blue. The figures of the
 last whole sign-off are in ``signoff.csv``, which ``signoff run --record`` writes.
