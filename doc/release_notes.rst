@@ -8,8 +8,112 @@ bars with every own check, and writes the hand-off views with their
 read-back, the report excerpts and the lockup-latch paths. Releases 1.0 and
 1.1 share one layout on a die of 2,591.04 um square, and release 1.2 has
 another on a die of 2,565.60 um. Releases 1.3 and 1.3.1 are built on a die
-of 2,577.60 um, and their layouts differ in the clock tree. The newest
-release comes first.
+of 2,577.60 um, and their layouts differ in the clock tree. Release 1.4 is
+release 1.3.1's layout with a metal-only ECO, and its release run builds both.
+The newest release comes first.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 9e191c4. It is release 1.3.1 with a metal-only
+ECO: the test enable of every clock gate moves from ``test_mode`` to
+``scan_en``, so that scan capture observes the gates' enable decoders
+(design review P6). The ECO is a script on release 1.3.1's routed database
+(``make eco``), whose RTL change is a patch that ``make`` applies to a copy
+(``eco/``). Release 1.3.1's RTL, constraints and scripts are unchanged, and
+``make`` still builds its database, which the ECO's sign-off holds against.
+The plan is the specification's section Clock gates in scan test, and an
+independent review of it added rows E1 to E7 to the design review (run
+records 020 and 021).
+
+A clean checkout of 9e191c4 with an empty ``build/``, beside the project's
+lock, was built by ``make release`` from 21:25 to 23:11 on 2026-12-26 with
+nothing else heavy on the machine, and failed. The ECO's two sign-off runs
+waited only for the ECO's layout, not for its patched RTL's design files or
+the netlist synthesized from that RTL, so both stopped at once, and every
+step that reads them failed too. Commit f3b2149 makes them wait for all
+three. A clean release of the fixed commit could not be run in the time left,
+so the ECO's sign-off runs and the failed steps were run on the release build
+by their own ``make`` targets (run record 021). The base layout's two runs of
+``make release`` and the ECO's two runs after it end in **SIGNOFF PASS**
+under the release bars (30, 30, 31 and 31 checks passed, none open).
+
+Closed at this release:
+
+- In scan capture each clock gate follows its enable. ``make check-capture``
+  on the ECO's netlist, against the patched RTL, sees all 63 enables at 0 and
+  at 1 (52 patterns, no bit differs), and one coefficient word's enable tied
+  low is missed on release 1.3.1's netlist and caught on the ECO's
+  (``make check-capture-enable-fails``).
+- The ECO adds, removes, moves and resizes no cell, and routes 23 nets again
+  (6 ``test_mode`` nets cut back, 17 ``scan_en`` nets routed). It changes six
+  masks, Via1 to Metal4. Sign-off's frozen check finds no change on the base
+  layers or Via4 to TopMetal2, and a comparison of both streams, fill
+  included, finds Metal1 and every layer above Metal4 unchanged.
+- Every ``SCE`` pin comes from the ``scan_en`` pad through an even number of
+  inverters, and ``test_mode`` feeds the 15 test multiplexers alone. The nine
+  ``test_mode`` repeaters that fed gates alone now serve the ``scan_en``
+  side, so no cell drives nothing.
+- ``scan_en`` settles at every ``SCE`` pin 14.645 ns before the capture
+  edge at the slow corner, and both test trees have no slew, capacitance or
+  fanout violation at any corner with the case analysis freed.
+- The unit benches and the read-register proof have the same port change as
+  a test patch and pass on the patched copy.
+- The figures of release 1.3.1 hold: setup +0.762 ns at 8.474 ns and
+  +0.048 ns at 7.407 ns (release 1.3.1: +0.763 and +0.049), hold +0.100 ns,
+  port skew 0.457 ns, power 28.13 and 29.36 mW, drop 1.82 and 1.99 mV.
+- ``make signoff`` signs off the base layout and the ECO at both grades, two
+  runs at a time, since one run takes up to 20.1 GB of the machine's 47 GB,
+  and runs the own checks on the ECO's layout four at a time. The release
+  run's memory peaked at 37.0 GB.
+
+Open at this release:
+
+- The release run did not run through (above), and a clean-checkout release
+  of f3b2149 has not been run.
+- The kit's extra DRC rules were started on the ECO's stream of the release
+  build after its sign-off runs (run record 021 gives their result).
+- Stuck-at fault coverage of the capture patterns is not measured, since no
+  pattern generator is installed. Each decoded word's enable is true in one
+  added pattern only.
+- The 135 MHz grade's margin stays thin: +0.048 ns at the ``bist_fail`` pad
+  and port skew 0.457 ns against 0.5 ns. Hold into the SRAM inputs is
+  +0.100 ns.
+- The cut ``test_mode`` nets keep open stubs above Metal4 where their
+  branches came down from Metal5.
+- The RTL comparison rests 549 of 26,418 points on random cycles.
+- Mutants survive as argued below.
+
+Surviving mutants at release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutants 7, 17, 27, 90 and 94 survive the design's testbench, which keeps to
+the pins, and 106 is set aside by sign-off when its analysis finishes. After
+release 1.4's commit the sign-off configuration gained an extra bench with
+probes bound into the kit's SRAM model, which catches 7 and 17: a mutant
+check of the merged configuration gave 96.7% of the whole draw and 90% of the
+control draw with 106 set aside. A release counts the design's testbench
+alone, so at a release all six stand as before (sign-off notes, section
+Memory BIST on the final netlist).
+
+- Mutant 7 holds the first-pass BIST comparator of ``u_hist_4`` at 0 and needs
+  a faulty macro. The extra bench's two ``bist_fault`` runs meet each of the
+  24 comparator checks with a stuck bit.
+- Mutant 17 stops the clock of context sample 8, a sample that no window
+  reads with four taps, so only its history word shows it. The context probe
+  requires each context word that the last pass writes to history to hold
+  the sample as that pass read it.
+- Mutant 27 keeps the first synchronizer stage of the symbol FIFO's write
+  pointer from its crossing clear. The stage takes the write pointer again at
+  the next edge, and ``fmt_tx`` pops only an edge after the hold falls, so no
+  port shows it. The probe build's FIFO clear probe catches it (``make
+  bench-probes-fails``), but the mutant check flattens ``smp_fifo`` away, so
+  no bench of the sign-off can hold that probe.
+- Mutants 90 and 94 widen a condition (a pass start in pass 0, a first sample
+  in a stall) in cycles where the units they feed are not clocked.
+- Mutant 106 lets the erasure map be written outside pass 0, but the
+  blanker's output is never valid there. Under 106 the erasure SRAM's pins do
+  not change in any of the twelve runs, so no test or probe can see it.
 
 Release 1.3.1
 -------------
