@@ -21,7 +21,7 @@ fails and names the ten buffers:
 
 Two layouts were built from the same netlist with ``make final`` and timed by
 sign-off's ``slack``, ``clocks`` and ``electrical`` checks of both
-configurations, in the lead's build folder.
+configurations, in the project's working build folder.
 
 .. table:: Layouts of run 018
 
