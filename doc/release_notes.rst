@@ -62,6 +62,9 @@ Closed at this release:
 - The figures of release 1.3.1 hold: setup +0.762 ns at 8.474 ns and
   +0.048 ns at 7.407 ns (release 1.3.1: +0.763 and +0.049), hold +0.100 ns,
   port skew 0.457 ns, power 28.13 and 29.36 mW, drop 1.82 and 1.99 mV.
+- The kit's extra DRC rules pass on the ECO's stream of the release build:
+  863 rules and no marker, beside the 971 that the kit's pad cells always
+  give.
 - ``make signoff`` signs off the base layout and the ECO at both grades, two
   runs at a time, since one run takes up to 20.1 GB of the machine's 47 GB,
   and runs the own checks on the ECO's layout four at a time. The release
@@ -71,8 +74,6 @@ Open at this release:
 
 - The release run did not run through (above), and a clean-checkout release
   of f3b2149 has not been run.
-- The kit's extra DRC rules were started on the ECO's stream of the release
-  build after its sign-off runs (run record 021 gives their result).
 - Stuck-at fault coverage of the capture patterns is not measured, since no
   pattern generator is installed. Each decoded word's enable is true in one
   added pattern only.

@@ -107,9 +107,15 @@ the ECO's stream beside them (``make extra-drc VARIANT=eco``):
 
 No step of these failed. They ended at 01:21 on 2026-12-27.
 
-The kit's extra DRC rules (``make extra-drc VARIANT=eco``) were started at
-00:05 on the ECO's stream of this build, beside the light steps above, and
-were still running when this record was first written.
+The kit's extra DRC rules (``make extra-drc VARIANT=eco``) ran from 00:05 to
+01:34 on the ECO's stream of this build, beside the light steps above after
+both ECO sign-off runs had ended. The machine's memory stayed below 15 GB:
+
+::
+
+   PASS  drc          3 of 3 items passed, 5353 s
+           note: not counted: 971 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+   items: gds/wires 0 shapes missing, gds/cells 0 cells differ, deck: ran 863 KLayout rules, density
 
 .. table:: Sign-off figures of release 1.3.1 (run 019) and release 1.4 (run 021, the ECO)
 

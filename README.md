@@ -51,7 +51,7 @@ sign-off times it whole.
 | core clock trunk | twice minimum width | met on all 4 trunk nets | `make check-trunk` |
 | TopMetal2 spacing (TM2.bR) | 5 um | met (closest 5.00 um) | `make check-tm2` |
 | routing layers | Metal1 to TopMetal2; signals on Metal2 to Metal5 by the layer plan | the 52 ports are the bond pads on TopMetal2; no routed signal above Metal5 | sign-off, `make check-top-layer` |
-| DRC | no marker | none, beside 971 uncounted markers inside the kit's pad cells; the kit's extra rules on the ECO's stream: see record 021 | sign-off, `make extra-drc VARIANT=eco` |
+| DRC | no marker | none, beside 971 uncounted markers inside the kit's pad cells; with the kit's extra rules (863 rules) on the ECO's stream, none | sign-off, `make extra-drc VARIANT=eco` (run 021) |
 | LVS | clean | 25 of 25 items | sign-off |
 | memory BIST on the final netlist | passes, and fails on a faulty macro | passes at both grades; 27 injected faults each raise `bist_fail` and name their group; with the slow and fast delays at 7.407 ns it passes | `make check-bist-netlist` and `make check-bist-timed GRADE=135` |
 | scan chains | balanced within 5%, flushed | 4,066 and 4,065 flip-flops, no differing bit | `make check-scan` |
@@ -93,6 +93,8 @@ Closed at this release:
 - `make signoff` runs two sign-off runs at a time (one takes up to 20.1 GB
   of the machine's 47 GB) and the own checks four at a time. The release
   run's memory peaked at 37.0 GB.
+- The kit's extra DRC rules pass on the ECO's stream of the release build
+  (863 rules, no marker beside the kit's pad cells).
 - The bench's pass test is one function (`scripts/simulation.py`), and the
   README keeps the release history in `doc/release_notes.rst`.
 
@@ -101,8 +103,6 @@ Open at this release:
 - The release run did not run through, and a clean-checkout release of
   f3b2149 has not been run. The ECO's sign-off runs and the steps after them
   were run by hand on the release build.
-- The kit's extra DRC rules were started on the ECO's stream of the release
-  build after its sign-off runs; record 021 gives their result.
 - Stuck-at fault coverage of the capture patterns is not measured.
 - The 135 MHz grade's margin stays thin: +0.048 ns at the `bist_fail` pad
   and port skew 0.457 ns against 0.5 ns; hold into the SRAM inputs is
