@@ -1,5 +1,6 @@
 `timescale 1ns/1ps
-// tb/inb_tb.sv builds its context checks only where this file comes before it
+// tb/inb_tb.sv builds its context checks only where this file comes before it, and tb/sram_fault.sv,
+// whose package matches the instance names, comes before this file
 `define CONTEXT_PROBE
 
 package context_probe;
@@ -93,20 +94,13 @@ module context_word_probe #(
   string name;
   int kind = -1;
 
-  function automatic bit contains(input string text, input string part);
-    for (int i = 0; i + part.len() <= text.len(); i++) begin
-      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
-    end
-    return 1'b0;
-  endfunction
-
   initial begin
     name = $sformatf("%m");
     for (int c = 0; c < 8; c++)
-      if (contains(name, $sformatf("u_hist_%0d.", c))) kind = c;
-    if (contains(name, "u_wb_0.")) kind = context_probe::BUFFER_0;
-    if (contains(name, "u_wb_1.")) kind = context_probe::BUFFER_1;
-    if (contains(name, "u_ers.")) kind = context_probe::ERASURE;
+      if (sram_fault::contains(name, $sformatf("u_hist_%0d.", c))) kind = c;
+    if (sram_fault::contains(name, "u_wb_0.")) kind = context_probe::BUFFER_0;
+    if (sram_fault::contains(name, "u_wb_1.")) kind = context_probe::BUFFER_1;
+    if (sram_fault::contains(name, "u_ers.")) kind = context_probe::ERASURE;
     if (kind >= 0) context_probe::placed++;
   end
 

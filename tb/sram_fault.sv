@@ -15,6 +15,14 @@ package sram_fault;
   int serial = 0;
   int placed = 0;
 
+  // whether an instance name holds a part of a hierarchical name
+  function automatic bit contains(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
 endpackage
 
 // A fault is placed in the SRAM model's read register or address mux, inside
@@ -32,17 +40,10 @@ module sram_fault_probe #(
   int index = 0;
   event changed;
 
-  function automatic bit contains(input string text, input string part);
-    for (int i = 0; i + part.len() <= text.len(); i++) begin
-      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
-    end
-    return 1'b0;
-  endfunction
-
   initial name = $sformatf("%m");
 
   always @(sram_fault::serial) begin
-    hit = sram_fault::active && sram_fault::target != "" && contains(name, sram_fault::target);
+    hit = sram_fault::active && sram_fault::target != "" && sram_fault::contains(name, sram_fault::target);
     kind = sram_fault::kind;
     index = sram_fault::index;
     if (hit) begin
