@@ -310,11 +310,12 @@ include tools/bench.mk
 # the pad models drive their pad pin, which Verilator reports as an assignment to an input
 BENCH_BUILD = verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \
   -Wno-SPECIFYIGN -Wno-TIMESCALEMOD +define+FUNCTIONAL --top-module inb_tb -o inb_tb
+# a bench build in a folder, from RTL and bench files, with its log beside the folder; its errors shown on failure
+BUILD_BENCH = $(BENCH_BUILD) --Mdir $(1) $(2) $(SIM_MODELS) $(3) > $(1).log 2>&1 || (grep %Error $(1).log | head -20; false)
 
 $(BENCH_BIN): $(RTL_FILES) $(BENCH_FILES) $(DESIGN_JSON)
 	mkdir -p $(BENCH_DIR)
-	$(BENCH_BUILD) --Mdir $(BENCH_DIR)/obj $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) \
-	  > $(BENCH_DIR)/build.log 2>&1 || (grep %Error $(BENCH_DIR)/build.log | head -20; false)
+	$(call BUILD_BENCH,$(BENCH_DIR)/obj,$(RTL_FILES),$(BENCH_FILES))
 
 bench: $(BENCH_BIN)
 	@failed=0; for run in $(BENCH_RUNS); do \
@@ -353,8 +354,7 @@ PROBE_RUNS = $(PROBE_CASE_RUNS) +test=reset_if
 
 $(PROBE_BIN): $(RTL_FILES) $(PROBE_FILES) $(DESIGN_JSON)
 	mkdir -p $(PROBE_DIR)
-	$(BENCH_BUILD) --Mdir $(PROBE_DIR)/obj $(RTL_FILES) $(SIM_MODELS) $(PROBE_FILES) \
-	  > $(PROBE_DIR)/build.log 2>&1 || (grep %Error $(PROBE_DIR)/build.log | head -20; false)
+	$(call BUILD_BENCH,$(PROBE_DIR)/obj,$(RTL_FILES),$(PROBE_FILES))
 
 bist-faults: $(PROBE_BIN)
 	@failed=0; for run in +test=bist $(foreach case,$(BIST_FAULT_CASES),+test=bist_fault,+bist_fault=$(case)); do \
@@ -391,8 +391,7 @@ $(MUTANT_DIR)/mbist.sv: rtl/mbist.sv
 	test "$$(diff rtl/mbist.sv $@ | grep -c '^>')" = 1 || (echo "mbist.sv line 228 no longer holds the comparator"; rm $@; false)
 
 $(MUTANT_BIN): $(MUTANT_RTL) $(PROBE_FILES) $(DESIGN_JSON)
-	$(BENCH_BUILD) --Mdir $(MUTANT_DIR)/obj $(MUTANT_RTL) $(SIM_MODELS) $(PROBE_FILES) \
-	  > $(MUTANT_DIR)/build.log 2>&1 || (grep %Error $(MUTANT_DIR)/build.log | head -20; false)
+	$(call BUILD_BENCH,$(MUTANT_DIR)/obj,$(MUTANT_RTL),$(PROBE_FILES))
 
 bist-faults-fails: $(MUTANT_BIN)
 	@diff rtl/mbist.sv $(MUTANT_DIR)/mbist.sv | grep '^[<>]'
@@ -426,12 +425,10 @@ $(WB_MUTANT_DIR)/blk_sched.sv: rtl/blk_sched.sv
 	test "$$(diff rtl/blk_sched.sv $@ | grep -c '^>')" = 1 || (echo "blk_sched.sv no longer gates buffer_write with out_sample"; rm $@; false)
 
 $(WB_MUTANT_PLAIN): $(WB_MUTANT_RTL) $(BENCH_FILES) $(DESIGN_JSON)
-	$(BENCH_BUILD) --Mdir $(WB_MUTANT_DIR)/plain $(WB_MUTANT_RTL) $(SIM_MODELS) $(BENCH_FILES) \
-	  > $(WB_MUTANT_DIR)/plain.log 2>&1 || (grep %Error $(WB_MUTANT_DIR)/plain.log | head -20; false)
+	$(call BUILD_BENCH,$(WB_MUTANT_DIR)/plain,$(WB_MUTANT_RTL),$(BENCH_FILES))
 
 $(WB_MUTANT_PROBE): $(WB_MUTANT_RTL) $(PROBE_FILES) $(DESIGN_JSON)
-	$(BENCH_BUILD) --Mdir $(WB_MUTANT_DIR)/probe $(WB_MUTANT_RTL) $(SIM_MODELS) $(PROBE_FILES) \
-	  > $(WB_MUTANT_DIR)/probe.log 2>&1 || (grep %Error $(WB_MUTANT_DIR)/probe.log | head -20; false)
+	$(call BUILD_BENCH,$(WB_MUTANT_DIR)/probe,$(WB_MUTANT_RTL),$(PROBE_FILES))
 
 CONTEXT_MUTANT_DIR = $(BUILD)/bench_context_mutant
 CONTEXT_MUTANT_RTL = $(patsubst rtl/blk_sched.sv,$(CONTEXT_MUTANT_DIR)/blk_sched.sv,$(RTL_FILES))
@@ -444,8 +441,7 @@ $(CONTEXT_MUTANT_DIR)/blk_sched.sv: rtl/blk_sched.sv
 	test "$$(diff rtl/blk_sched.sv $@ | grep -c '^>')" = 1 || (echo "blk_sched.sv no longer gates each context slot"; rm $@; false)
 
 $(CONTEXT_MUTANT_BIN): $(CONTEXT_MUTANT_RTL) $(PROBE_FILES) $(DESIGN_JSON)
-	$(BENCH_BUILD) --Mdir $(CONTEXT_MUTANT_DIR)/obj $(CONTEXT_MUTANT_RTL) $(SIM_MODELS) $(PROBE_FILES) \
-	  > $(CONTEXT_MUTANT_DIR)/build.log 2>&1 || (grep %Error $(CONTEXT_MUTANT_DIR)/build.log | head -20; false)
+	$(call BUILD_BENCH,$(CONTEXT_MUTANT_DIR)/obj,$(CONTEXT_MUTANT_RTL),$(PROBE_FILES))
 
 CLEAR_MUTANT_DIR = $(BUILD)/bench_clear_mutant
 CLEAR_MUTANT_RTL = $(patsubst rtl/smp_fifo.sv,$(CLEAR_MUTANT_DIR)/smp_fifo.sv,$(RTL_FILES))
@@ -458,8 +454,7 @@ $(CLEAR_MUTANT_DIR)/smp_fifo.sv: rtl/smp_fifo.sv
 	test "$$(diff rtl/smp_fifo.sv $@ | grep -c '^>')" = 1 || (echo "smp_fifo.sv no longer clears wr_gray_stage"; rm $@; false)
 
 $(CLEAR_MUTANT_BIN): $(CLEAR_MUTANT_RTL) $(PROBE_FILES) $(DESIGN_JSON)
-	$(BENCH_BUILD) --Mdir $(CLEAR_MUTANT_DIR)/obj $(CLEAR_MUTANT_RTL) $(SIM_MODELS) $(PROBE_FILES) \
-	  > $(CLEAR_MUTANT_DIR)/build.log 2>&1 || (grep %Error $(CLEAR_MUTANT_DIR)/build.log | head -20; false)
+	$(call BUILD_BENCH,$(CLEAR_MUTANT_DIR)/obj,$(CLEAR_MUTANT_RTL),$(PROBE_FILES))
 
 bench-probes-fails: $(WB_MUTANT_PLAIN) $(WB_MUTANT_PROBE) $(CONTEXT_MUTANT_BIN) $(CLEAR_MUTANT_BIN)
 	@diff rtl/blk_sched.sv $(WB_MUTANT_DIR)/blk_sched.sv | grep '^[<>]'
