@@ -10,9 +10,10 @@ source constraints/crossings.sdc
 # captured on another in the same pattern. Paths between domains keep only their crossing bounds.
 set_clock_groups -asynchronous -allow_paths -group core_clk -group if_clk -group ring_clk
 
-# test_mode is high through scan, so clock gates are forced on and the reset pins reach the flops through the bypasses
+# test_mode is high through scan, so the reset pins reach the flops through the bypasses
 set_case_analysis 1 [get_ports test_mode]
-# scan_en is low for the capture edge, so every scan flop takes its functional input
+# scan_en is low for the capture edge, so every scan flop takes its functional input and every clock gate follows
+# its enable
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/ports.sdc

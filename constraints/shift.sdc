@@ -16,9 +16,9 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # no chain passes from core to ring, so hold is not timed there
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
-# test_mode is high in shift mode, so clock gates are forced on and reset synchronizers are bypassed
+# test_mode is high in shift mode, so reset synchronizers are bypassed
 set_case_analysis 1 [get_ports test_mode]
-# scan_en is high in shift mode, so every scan flop takes its scan input
+# scan_en is high in shift mode, so every scan flop takes its scan input and every clock gate is on
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/ports.sdc

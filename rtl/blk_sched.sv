@@ -3,7 +3,7 @@ module blk_sched #(
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_mode,
+  input  logic scan_en,
   input  logic blk_avail,
   input  logic [2:0] blk_chan,
   input  logic blk_half,
@@ -195,7 +195,7 @@ module blk_sched #(
   inb_clock_gate u_take_gate (
     .clk       (clk),
     .en        (take_now),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (take_clk)
   );
 
@@ -249,7 +249,7 @@ module blk_sched #(
     inb_clock_gate u_gate (
       .clk       (clk),
       .en        (coef_land_second && coef_land_second_index == 3'(word)),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gclk      (word_clk)
     );
 
@@ -549,7 +549,7 @@ module blk_sched #(
     inb_clock_gate u_gate (
       .clk       (clk),
       .en        (en && context_load && context_slot == 4'(slot)),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gclk      (slot_clk)
     );
 
@@ -687,14 +687,14 @@ module blk_sched #(
   inb_clock_gate u_detect_gate (
     .clk       (clk),
     .en        (detect_clock_on),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (detect_clk)
   );
 
   inb_clock_gate u_pass_gate (
     .clk       (clk),
     .en        (pass_clock_on),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (pass_clk)
   );
 

@@ -11,7 +11,7 @@ module cfg_ring (
   input  logic         core_rst_n,
   input  logic         core_hold,
   input  logic         core_clear,
-  input  logic         test_mode,
+  input  logic         scan_en,
   output logic [511:0] cfg_word,
   output logic         coef_pending,
   output logic [2:0]   coef_chan,
@@ -253,7 +253,7 @@ module cfg_ring (
   inb_clock_gate u_copy_gate (
     .clk       (core_clk),
     .en        (copy_take),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (copy_clk)
   );
 

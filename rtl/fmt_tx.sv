@@ -3,7 +3,7 @@ module fmt_tx (
   input  logic rst_n,
   input  logic core_hold,
   input  logic core_clear,
-  input  logic test_mode,
+  input  logic scan_en,
   input  logic tx_avail,
   input  logic [2:0] tx_chan,
   output logic tx_req,
@@ -85,7 +85,7 @@ module fmt_tx (
     .WIDTH     (24),
     .ADDR_BITS (FIFO_ADDR_BITS)
   ) u_fifo (
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .wr_clk    (clk),
     .wr_hold   (core_hold),
     .wr_clear  (core_clear),

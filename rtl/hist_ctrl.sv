@@ -1,7 +1,7 @@
 module hist_ctrl (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_mode,
+  input  logic scan_en,
   input  logic fifo_valid,
   input  logic [27:0] fifo_data,
   output logic fifo_pop,
@@ -256,7 +256,7 @@ module hist_ctrl (
   inb_clock_gate u_unsent_gate (
     .clk       (clk),
     .en        (blk_done),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (unsent_clk)
   );
 

@@ -1,14 +1,14 @@
 module inb_clock_gate (
   input  logic clk,
   input  logic en,
-  input  logic test_mode,
+  input  logic scan_en,
   output logic gclk
 );
 
   sg13g2_slgcp_1 u_gate (
     .CLK  (clk),
     .GATE (en),
-    .SCE  (test_mode),
+    .SCE  (scan_en),
     .GCLK (gclk)
   );
 

@@ -8,7 +8,7 @@ module inb_sram_512x32 (
   input  logic [31:0] din,
   output logic [31:0] dout,
   input  logic func_off,
-  input  logic test_mode,
+  input  logic scan_en,
   input  logic bist_en,
   input  logic bist_men,
   input  logic bist_wen,
@@ -44,7 +44,7 @@ module inb_sram_512x32 (
 
   inb_sram_read #(.WIDTH(32)) u_read (
     .clk        (clk),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .macro_men  (macro_men),
     .ren        (ren),
     .bist_en    (bist_en),

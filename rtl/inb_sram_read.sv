@@ -2,7 +2,7 @@ module inb_sram_read #(
   parameter int WIDTH = 32
 ) (
   input  logic clk,
-  input  logic test_mode,
+  input  logic scan_en,
   input  logic macro_men,
   input  logic ren,
   input  logic bist_en,
@@ -26,7 +26,7 @@ module inb_sram_read #(
   inb_clock_gate u_gate (
     .clk       (clk),
     .en        (macro_read),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (read_clk)
   );
 

@@ -2,7 +2,7 @@ module smp_fifo #(
   parameter int WIDTH = 28,
   parameter int ADDR_BITS = 4
 ) (
-  input  logic test_mode,
+  input  logic scan_en,
   input  logic wr_clk,
   input  logic wr_hold,
   input  logic wr_clear,
@@ -46,7 +46,7 @@ module smp_fifo #(
     inb_clock_gate u_gate (
       .clk       (wr_clk),
       .en        (wr_take && wr_binary[ADDR_BITS-1:0] == ADDR_BITS'(word)),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gclk      (word_clk)
     );
 

@@ -9,7 +9,7 @@ module read_gate_check #(
   input  logic [$clog2(WORDS)-1:0] addr,
   input  logic [DATA_BITS-1:0] din,
   input  logic func_off,
-  input  logic test_mode,
+  input  logic scan_en,
   input  logic bist_en,
   input  logic bist_men,
   input  logic bist_wen,

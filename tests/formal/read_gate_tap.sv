@@ -12,7 +12,7 @@ module read_gate_tap #(
   output logic [DATA_BITS-1:0] dout,
   output logic [DATA_BITS-1:0] macro_dout,
   input  logic func_off,
-  input  logic test_mode,
+  input  logic scan_en,
   input  logic bist_en,
   input  logic bist_men,
   input  logic bist_wen,

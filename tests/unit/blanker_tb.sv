@@ -26,7 +26,7 @@ module blanker_tb;
   inb_clock_gate u_gate (
     .clk       (clk),
     .en        (en),
-    .test_mode (1'b0),
+    .scan_en   (1'b0),
     .gclk      (gclk)
   );
 

@@ -4,7 +4,7 @@ module blk_sched_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
 
   always #4.237 clk = !clk;
 
@@ -66,22 +66,22 @@ module blk_sched_tb;
 
   inb_sram_256x32 u_wb_0 (
     .clk (clk), .rst_n (rst_n), .men (wb0_men), .wen (wb0_wen), .ren (wb0_ren), .addr (wb0_addr), .din (wb0_din), .dout (wb0_dout),
-    .func_off (1'b0), .test_mode (test_mode), .bist_en (1'b0), .bist_men (1'b0), .bist_wen (1'b0), .bist_ren (1'b0), .bist_addr ('0), .bist_din ('0)
+    .func_off (1'b0), .scan_en   (scan_en), .bist_en (1'b0), .bist_men (1'b0), .bist_wen (1'b0), .bist_ren (1'b0), .bist_addr ('0), .bist_din ('0)
   );
 
   inb_sram_256x32 u_wb_1 (
     .clk (clk), .rst_n (rst_n), .men (wb1_men), .wen (wb1_wen), .ren (wb1_ren), .addr (wb1_addr), .din (wb1_din), .dout (wb1_dout),
-    .func_off (1'b0), .test_mode (test_mode), .bist_en (1'b0), .bist_men (1'b0), .bist_wen (1'b0), .bist_ren (1'b0), .bist_addr ('0), .bist_din ('0)
+    .func_off (1'b0), .scan_en   (scan_en), .bist_en (1'b0), .bist_men (1'b0), .bist_wen (1'b0), .bist_ren (1'b0), .bist_addr ('0), .bist_din ('0)
   );
 
   inb_sram_256x32 u_ers (
     .clk (clk), .rst_n (rst_n), .men (ers_men), .wen (ers_wen), .ren (ers_ren), .addr (ers_addr), .din (ers_din), .dout (ers_dout),
-    .func_off (1'b0), .test_mode (test_mode), .bist_en (1'b0), .bist_men (1'b0), .bist_wen (1'b0), .bist_ren (1'b0), .bist_addr ('0), .bist_din ('0)
+    .func_off (1'b0), .scan_en   (scan_en), .bist_en (1'b0), .bist_men (1'b0), .bist_wen (1'b0), .bist_ren (1'b0), .bist_addr ('0), .bist_din ('0)
   );
 
   inb_sram_64x64 u_coef (
     .clk (clk), .rst_n (rst_n), .men (coef_men), .wen (coef_wen), .ren (coef_ren), .addr (coef_addr), .din (coef_din), .dout (coef_dout),
-    .func_off (1'b0), .test_mode (test_mode), .bist_en (1'b0), .bist_men (1'b0), .bist_wen (1'b0), .bist_ren (1'b0), .bist_addr ('0), .bist_din ('0)
+    .func_off (1'b0), .scan_en   (scan_en), .bist_en (1'b0), .bist_men (1'b0), .bist_wen (1'b0), .bist_ren (1'b0), .bist_addr ('0), .bist_din ('0)
   );
 
   int errors = 0;

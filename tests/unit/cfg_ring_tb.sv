@@ -14,7 +14,7 @@ module cfg_ring_tb;
   logic core_rst_raw_n = 1'b0;
   logic ring_rst_n;
   logic core_rst_n;
-  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
   logic ring_hold;
   logic ring_clear;
   logic core_hold;

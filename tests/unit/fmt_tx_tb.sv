@@ -51,7 +51,7 @@ module fmt_tx_tb;
     .rst_n      (core_rst_sync_n),
     .core_hold  (core_hold),
     .core_clear (core_clear),
-    .test_mode  (test_mode),
+    .scan_en    (test_mode),
     .tx_avail   (tx_avail),
     .tx_chan    (tx_chan),
     .tx_req     (tx_req),

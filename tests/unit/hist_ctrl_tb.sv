@@ -4,7 +4,7 @@ module hist_ctrl_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
   logic fifo_valid;
   logic [27:0] fifo_data;
   logic fifo_pop;
@@ -55,7 +55,7 @@ module hist_ctrl_tb;
       .din       (hist_din[32*c +: 32]),
       .dout      (hist_dout[32*c +: 32]),
       .func_off  (1'b0),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .bist_en   (1'b0),
       .bist_men  (1'b0),
       .bist_wen  (1'b0),

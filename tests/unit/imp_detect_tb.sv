@@ -29,7 +29,7 @@ module imp_detect_tb;
   inb_clock_gate u_gate (
     .clk       (clk),
     .en        (en),
-    .test_mode (1'b0),
+    .scan_en   (1'b0),
     .gclk      (gclk)
   );
 

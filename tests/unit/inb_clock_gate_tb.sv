@@ -2,7 +2,7 @@ module inb_clock_gate_tb;
 
   logic clk = 1'b0;
   logic en = 1'b0;
-  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
   logic gclk;
   int gated_edges = 0;
   int expect_edges = 0;
@@ -18,12 +18,12 @@ module inb_clock_gate_tb;
 
   // the enable changes after the rising edge and acts at the next one
   always @(posedge clk) begin
-    if (en || test_mode) begin
+    if (en || scan_en) begin
       expect_edges++;
     end
     #1;
     en <= ($urandom_range(2) == 0);
-    test_mode <= ($urandom_range(9) == 0);
+    scan_en <= ($urandom_range(9) == 0);
   end
 
   always @(negedge clk) begin

@@ -9,7 +9,7 @@ module mbist_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic bist_mode = 1'b0;
-  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
   logic eng_idle;
   logic fmt_idle;
   logic intake_stop;
@@ -55,7 +55,7 @@ module mbist_tb;
       .din       (32'd0),
       .dout      (hist_dout[32*c +: 32]),
       .func_off  (func_off),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .bist_en   (bist_en[c]),
       .bist_men  (bist_men[c]),
       .bist_wen  (bist_wen),
@@ -75,7 +75,7 @@ module mbist_tb;
     .din       (32'd0),
     .dout      (wb0_dout),
     .func_off  (func_off),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .bist_en   (bist_en[8]),
     .bist_men  (bist_men[8]),
     .bist_wen  (bist_wen),
@@ -94,7 +94,7 @@ module mbist_tb;
     .din       (32'd0),
     .dout      (wb1_dout),
     .func_off  (func_off),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .bist_en   (bist_en[9]),
     .bist_men  (bist_men[9]),
     .bist_wen  (bist_wen),
@@ -113,7 +113,7 @@ module mbist_tb;
     .din       (32'd0),
     .dout      (ers_dout),
     .func_off  (func_off),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .bist_en   (bist_en[10]),
     .bist_men  (bist_men[10]),
     .bist_wen  (bist_wen),
@@ -132,7 +132,7 @@ module mbist_tb;
     .din       (64'd0),
     .dout      (coef_dout),
     .func_off  (func_off),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .bist_en   (bist_en[11]),
     .bist_men  (bist_men[11]),
     .bist_wen  (bist_wen),

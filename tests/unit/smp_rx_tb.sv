@@ -60,7 +60,7 @@ module smp_rx_tb;
   );
 
   smp_fifo dut_fifo (
-    .test_mode (test_mode),
+    .scan_en   (test_mode),
     .wr_clk   (if_clk),
     .wr_hold  (if_hold),
     .wr_clear (if_clear),
