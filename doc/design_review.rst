@@ -239,7 +239,7 @@ test passes at the commit named in the README.
      - passes
    * - I1
      - high
-     - The notes' BIST exit restarted bring-up without lowering ``bist_mode``. The core reset clears the synchronizer and the last level seen, so a level still high at the release of ``core_rst_n`` starts BIST again and both ports stay not ready.
+     - The notes' BIST exit restarted bring-up without lowering ``bist_mode``. The core reset clears the synchronizer and the last level seen, so a level still high at the release of ``core_rst_n`` starts BIST again, and beats that the sample port takes before it closes again are lost.
      - Specification (Memory BIST), interface description and integration notes: ``bist_mode`` is low before ``core_rst_n`` is released. The restart is the design's behaviour and is kept.
      - Bench run ``bist`` holds ``bist_mode`` high through a core reset and expects BIST to run again and end without a failure; a copy whose synchronizer and last level reset to 1 fails that run.
      - passes

@@ -432,7 +432,10 @@ BIST runs in functional mode, with ``test_mode`` and ``scan_en`` low and
 ``bist_mode`` must be low before ``core_rst_n`` is released. The core reset
 clears the ``bist_mode`` synchronizer and the BIST controller's record of the
 last level, so a ``bist_mode`` still high at the release is taken as a new
-rising edge. BIST then runs again and both ports stay not ready.
+rising edge. BIST then runs again. As after any rising edge of ``bist_mode``,
+the sample port closes only once the stop has crossed into the ``if_clk``
+domain, so ``smp_ready`` can be high for up to two ``if_clk`` cycles within
+about 100 ns of the release, and beats taken then are lost.
 
 In the testbench's ``bist`` run on the final netlist of run 007 (``make
 check-bist-netlist``), and again on that of run 013, ``bist_done`` rose
