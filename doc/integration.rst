@@ -420,7 +420,10 @@ BIST runs in functional mode, with ``test_mode`` and ``scan_en`` low and
    so its edge needs no timing relation to any clock.
 #. The chip drops ``smp_ready``, finishes the block in work, stops the modem
    port after its current symbol and tests the twelve SRAMs in eight groups
-   with March C-.
+   with March C-. The symbol that the modem port is offering when the stop
+   arrives stays offered until the modem has taken both its beats.
+   ``mdm_valid`` then stays low until ``core_rst_n``, and the symbols still in
+   the symbol FIFO are not sent.
 #. ``bist_done`` rises at the end, and ``bist_fail`` is valid with it.
 #. For the failing group, capture the ring and read bits 1043 (done), 1044
    (fail) and 1047:1045 (first failing group).
