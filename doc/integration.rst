@@ -597,8 +597,8 @@ Other limitations that a system can see:
   255, are computed from a partial repair of those samples, since the
   decisions that complete it belong to the channel's next block (Fermo-INB
   specification, section Reconstruction). The next block repairs them.
-* An interface reset drops a sample whose Q beat the port took at the last
-  ``if_clk`` edge before it, and the channel's later samples move up one word
+* An interface reset drops up to 15 samples that history has not stored, and
+  each channel's block alignment is then unknown until ``core_rst_n``
   (Fermo-INB specification, section Resets).
 * The timing models cover the functional mode only. They leave out path
   exceptions with ``-through`` or ``-to``, so the paths from the reset and

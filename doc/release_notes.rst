@@ -215,11 +215,11 @@ power).
 Samples lost at an interface reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An interface reset drops a sample that the port has taken but history has
-not stored (specification, Resets). The channel keeps its write pointer, so
-its later samples each move up one word. The bench's ``reset_if`` run
-expects that loss at the last sample of channels 0 to 6 and sends the lost
-sample again.
+An interface reset drops every sample that the port has taken but history has
+not stored, up to 15 (specification, Resets). The channel keeps its write
+pointer, so its later samples move up one word for each sample lost. The
+bench's ``reset_if`` run expects that loss at the last sample of channels 0
+to 6 and sends the lost sample again.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

@@ -512,12 +512,11 @@ the ring-core handshakes another. Each unit is reset as a whole in this order:
                     leaves that channel's coefficient-valid bit clear
    ================ ===================================================================
 
-An interface reset also drops a sample whose Q beat the port took at the last
-``if_clk`` edge before it, because that sample waits in the beat register until
-the next edge. A channel keeps its history write pointer, so each of its later
-samples moves up by one word for every sample it lost, and its current block
-fills that many samples later. A sender that sends the lost samples again keeps
-the channel's blocks aligned.
+An interface reset drops every sample that the port has taken and history has
+not stored, up to 15 (those in the sample FIFO and one in the beat register).
+The ports do not show how many each channel lost. Each channel keeps its
+history write pointer, so its block alignment is unknown until ``core_rst_n``
+clears the history pointers.
 
 Every reset's minimum length is 1.0 us (10 ``ring_clk``, 50 ``if_clk`` and 118
 ``core_clk`` cycles, 135 at the 135 MHz grade). That covers two synchronizer delays of the slowest clock
