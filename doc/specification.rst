@@ -498,10 +498,12 @@ the ring-core handshakes another. Each unit is reset as a whole in this order:
    ================ ===================================================================
    reset            effect
    ================ ===================================================================
-   ``if_rst_n``     drops the sample FIFO's contents, a held I beat and the symbol FIFO's
-                    contents; both ports stop; history write pointers, blocks and the
-                    formatter's read position are kept, so a symbol already in the
-                    symbol FIFO is lost but none is sent twice
+   ``if_rst_n``     drops the sample FIFO's contents, a held I beat, the symbol FIFO's
+                    contents and the symbol in the modem port's output register (at
+                    most 9 symbols in all, counting reads on their way into the FIFO);
+                    both ports stop; history write pointers, blocks and the
+                    formatter's read position are kept, so a dropped symbol is lost
+                    but none is sent twice
    ``core_rst_n``   drops ``smp_ready`` and ``mdm_valid`` at once, because no port may
                     accept a transfer while the core is in reset; clears history pointers, half states, the block queue, the engine,
                     detector statistics, contexts and coefficient-valid bits, counters
