@@ -325,7 +325,7 @@ half. FIFO writes into a half that is not ``FREE`` are held back, and so are
 writes to words 240 to 255 of a half whose context the channel's next block
 has not yet read. A held write stops the FIFO, which fills and drops
 ``smp_ready``. Nothing is overwritten. With a formatter stall the design
-absorbs, at full rate, the 16 FIFO entries and the free words of every
+absorbs, at full rate, 15 of the 16 FIFO entries and the free words of every
 channel's current half before ``smp_ready`` falls.
 
 Each history macro has one port. Three requesters can meet on it in a cycle,
