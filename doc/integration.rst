@@ -393,11 +393,10 @@ Bring-up
    1.0 us.
 #. Shift in a ring frame with the eight configuration words and update.
 #. For each channel, shift in its eight coefficient words with the channel
-   number and the commit bit, and update. Every update copies bits 0 to 1031
-   into the shadows, so each of these frames must carry the eight
-   configuration words again. Before the next update, wait 2 us, or capture
-   (with the marker of section Resets) until bits 1040 and 1041 both read
-   zero.
+   number and the commit bit, and update. Every update copies the eight
+   configuration words into the shadow, so each of these frames must carry
+   them again. Before the next update, wait 2 us, or capture (with the
+   marker of section Resets) until bits 1040 and 1041 both read zero.
 #. Start the sample stream.
 
 A channel whose coefficients were never committed has its blocks dropped. The

@@ -30,7 +30,7 @@ Pins
    ``ring_rst_n``     in    async     north  ring reset, active low
    ``ring_sdi``       in    ring_clk  north  ring serial data in
    ``ring_capture``   in    ring_clk  north  load the readback image
-   ``ring_update``    in    ring_clk  north  copy the ring into the shadows
+   ``ring_update``    in    ring_clk  north  update the shadows from the ring
    ``ring_sdo``       out   ring_clk  north  ring serial data out
    ``test_mode``      in    static    south  scan and test mode
    ``scan_en``        in    static    south  scan shift enable
@@ -107,9 +107,10 @@ drives ``ring_sdo``. At each rising edge of ``ring_clk``:
    0                0               shift: bit ``i`` takes bit ``i+1``, bit 1095 takes
                                     ``ring_sdi``
    1                0               load the readback image
-   0                1               hold, and copy bits 0 to 1031 into the shadows
-   1                1               copy bits 0 to 1031 into the shadows, and load the
-                                    readback image
+   0                1               hold, and update: copy bits 0 to 511 into the
+                                    configuration shadow, and bits 512 to 1026 into the
+                                    coefficient shadow when bit 1027 is set
+   1                1               update as above, and load the readback image
    ================ =============== =====================================================
 
 A frame is therefore shifted in with bit 0 first, and after a capture the
@@ -141,10 +142,11 @@ readback image comes out with bit 0 first.
 An update copies the eight configuration words into the ring's shadow and
 starts a copy into the core. With commit set, it also copies the staged
 coefficients and their channel into the coefficient shadow and starts a
-commit. An update that arrives while a copy or a commit is still busy is
-ignored and sets bit 1042, and so does an update while the ring side of the
-crossing is held by a reset. A configuration copy finishes within 1 us, and a
-commit within 2 us.
+commit. Without commit, the coefficient shadow and bits 512 to 1026 of the
+readback stay as they were. An update that arrives while a copy or a commit
+is still busy is ignored and sets bit 1042, and so does an update while the
+ring side of the crossing is held by a reset. A configuration copy finishes
+within 1 us, and a commit within 2 us.
 
 While the ring side is held, a capture is ignored as well. The ring keeps the
 bits shifted into it, and shifting goes on. The ring side is held for up to
