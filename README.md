@@ -41,7 +41,7 @@ sign-off times it whole.
 | clock gating, every gate in every mode and corner | slack >= 0 | 63 gates; setup +2.622 ns at 118 MHz and +1.555 ns at 135 MHz (slow), +10.566 ns in capture at 40 ns, hold +0.287 ns (fast) | sign-off, `runs/021-paths-and-clocks.txt` and `-135.txt` |
 | scan shift with the three clocks as one set, bist mode, interface and ring clocks | slack >= 0 | met in every mode and corner (81 of 81 slack items at each grade); hold through the lockup latches +0.264 ns at the fast corner | sign-off, `make lockup-paths` |
 | port budgets (sample 13 ns, modem 9 ns, ring 50 ns) | no easier than the specification | met at both grades, sdc check passes; port registers within 0.457 ns of the mean clock arrival (at most 0.5) | sign-off |
-| block with three iterations | at most 1,150 core cycles | 1,124 at 8.474 ns, 1,121 at 7.407 ns | bench run `workload` of each configuration |
+| block with three iterations, each channel at up to 2.5 MS/s | at most 1,150 core cycles | 1,124 at 8.474 ns, 1,121 at 7.407 ns | bench run `workload` of each configuration |
 | cells | about 31,000, `EQ_TAPS` 4 to 8 | 41,962 logic cells at `EQ_TAPS` = 4, the nearest value | sign-off, `runs/sizing-eq-taps.rst` |
 | utilization, square core | 52%, within half a point | 52.45% (core 1,836.48 um, die 2,577.60 um) | `make check-floorplan-final` |
 | die area | at most 6,745,000 um2 | 6,644,022 um2 | sign-off, goal |
