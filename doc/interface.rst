@@ -181,7 +181,8 @@ Requests that meet
    in its passes
    ``ring_update`` while a copy or a commit is busy      ignored, bit 1042 set
    ``ring_capture`` and ``ring_update`` on one edge      both act; the shadows take the bits shifted in before
-                                                         the edge
+                                                         the edge, and the readback image shows the shadows as
+                                                         they were before the edge
    ``bist_mode`` rising while a block is processed       the block finishes and its symbols are kept in history
                                                          but not sent; BIST then runs
    ``bist_mode`` high when ``core_rst_n`` is released    taken as a rising edge, because the core reset clears
