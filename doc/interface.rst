@@ -132,7 +132,7 @@ readback image comes out with bit 0 first.
    1042                update ignored since the last capture        read        ring status, cleared by capture
    1043                ``bist_done``                                read        core status
    1044                ``bist_fail``                                read        core status
-   1047:1045           first failing BIST group                     read        core status
+   1047:1045           first failing BIST group                     read        core status, 0 while bit 1044 is 0
    1063:1048           erased samples, saturating                   read        core status
    1079:1064           clipped samples, saturating                  read        core status
    1087:1080           dropped blocks, saturating                   read        core status
