@@ -145,7 +145,8 @@ coefficients and their channel into the coefficient shadow and starts a
 commit. Without commit, the coefficient shadow and bits 512 to 1026 of the
 readback stay as they were. An update that arrives while a copy or a commit
 is still busy is ignored and sets bit 1042, and so does an update while the
-ring side of the crossing is held by a reset. A configuration copy finishes
+ring side of the crossing is held by a reset. An update ignored at a
+capture's own edge shows in the next capture. A configuration copy finishes
 within 1 us, and a commit within 2 us.
 
 While the ring side is held, a capture is ignored as well. The ring keeps the
