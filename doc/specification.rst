@@ -131,10 +131,11 @@ envelope, unsigned, 29 bits, 4 fraction bits). Both are zero after
 the statistics after samples 0 to ``j-1`` of the block. At the end of pass 0,
 ``S_256`` is stored as the channel's statistics.
 
-For sample ``n`` (``I``, ``Q`` of 12 bits) the thresholds come from
-``(M, P) = S_max(0, n-8)``. The lag of eight samples lets the threshold
-pipeline stay out of the one-cycle accumulator loop. Because the lag counts
-samples of the block, a block never sees another channel's statistics.
+For sample ``n`` (``I``, ``Q`` of 12 bits) the thresholds and the clip level
+``C`` come from ``(M, P) = S_max(0, n-8)``, and the update takes
+``S_n = (M_n, P_n)`` to ``S_(n+1)``. The lag of eight samples lets the
+threshold pipeline stay out of the one-cycle accumulator loop. Because the lag
+counts samples of the block, a block never sees another channel's statistics.
 
 ::
 
@@ -148,9 +149,9 @@ samples of the block, a block never sees another channel's statistics.
    elif CLIP_EN and e > EMIN and e*e > Tclip:   out = (Ic, Qc), clipped
    else:                                        out = (I, Q)
 
-   ec     = |Ic| + |Qc|
-   M'     = M + (((ec << 8) - M) >> 5)
-   P'     = P + (((ec*ec << 4) - P) >> 5)
+   ec      = |Ic| + |Qc|
+   M_(n+1) = M_n + (((ec << 8) - M_n) >> 5)
+   P_(n+1) = P_n + (((ec*ec << 4) - P_n) >> 5)
 
 The statistics are always updated with the clipped sample, whatever the
 outcome and whether or not ``CLIP_EN`` is set, so that a channel whose level rises sharply recovers in a few time
