@@ -411,7 +411,8 @@ Clocks
    ``ring_clk`` 100 ns      north pad            configuration ring
    ============ =========== ==================== ====================================
 
-The clocks are mutually asynchronous. In scan shift mode each is driven from
+The clocks are mutually asynchronous. In function and BIST all three must run
+without pause. In scan shift mode each is driven from
 its own pin at 25 MHz, and the tester pulses all three from one timing edge,
 so shift mode times them as one synchronous set. Memory BIST runs on ``core_clk`` at the grade's rate.
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``inb_clock_gate``, forced on in
