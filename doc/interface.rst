@@ -70,12 +70,13 @@ orphan: it is dropped and counted, and the new beat becomes the held I beat.
 Pairing therefore recovers at the first change of tag after a lost beat.
 
 ``smp_ready`` is low while ``if_rst_n`` or ``core_rst_n`` is asserted, while
-the sample crossing is being reset, while memory BIST runs or has run, and
-while the sample FIFO cannot take two more samples (more than 14 of its 16
-entries used after the current cycle). It is driven from a flip-flop beside
-its pad. Both resets clear that flip-flop at once, so ``smp_ready`` can fall
-between clock edges when a reset asserts. An orphan beat also takes a FIFO
-entry, which the core counts and discards.
+the sample crossing is being reset, while memory BIST runs or has run (once
+its stop has passed a two-stage ``if_clk`` synchronizer), and while the sample
+FIFO cannot take two more samples (more than 14 of its 16 entries used after
+the current cycle). It is driven from a flip-flop beside its pad. Both resets
+clear that flip-flop at once, so ``smp_ready`` can fall between clock edges
+when a reset asserts. An orphan beat also takes a FIFO entry, which the core
+counts and discards.
 
 Modem port
 ----------
