@@ -354,8 +354,11 @@ Throughput
 At the full rate of 2.5 MS/s on all eight channels, a block arrives every
 1,510 core cycles. A block with three iterations took at most 1,124 cycles in
 the testbench's ``workload`` run of sign-off runs 007 and 014, against the
-specification's limit of 1,150. The engine can therefore carry 34% more than
-the full rate (25.6% of its time is idle), and 31% (23.8% idle) at the limit.
+specification's limit of 1,150, so the engine is idle for 25.6% of its time
+(23.8% at the limit). The limit holds while each channel sends at most
+2.5 MS/s. A channel that sends faster on the sample port stalls its own
+blocks, because its FIFO writes go first on its history macro. Its symbols
+also wait while its next block runs pass 0.
 
 Resets
 ------
@@ -393,11 +396,10 @@ Bring-up
    1.0 us.
 #. Shift in a ring frame with the eight configuration words and update.
 #. For each channel, shift in its eight coefficient words with the channel
-   number and the commit bit, and update. Every update copies bits 0 to 1031
-   into the shadows, so each of these frames must carry the eight
-   configuration words again. Before the next update, wait 2 us, or capture
-   (with the marker of section Resets) until bits 1040 and 1041 both read
-   zero.
+   number and the commit bit, and update. Every update copies the eight
+   configuration words into the shadow, so each of these frames must carry
+   them again. Before the next update, wait 2 us, or capture (with the
+   marker of section Resets) until bits 1040 and 1041 both read zero.
 #. Start the sample stream.
 
 A channel whose coefficients were never committed has its blocks dropped. The
@@ -420,7 +422,10 @@ BIST runs in functional mode, with ``test_mode`` and ``scan_en`` low and
    so its edge needs no timing relation to any clock.
 #. The chip drops ``smp_ready``, finishes the block in work, stops the modem
    port after its current symbol and tests the twelve SRAMs in eight groups
-   with March C-.
+   with March C-. The symbol that the modem port is offering when the stop
+   arrives stays offered until the modem has taken both its beats.
+   ``mdm_valid`` then stays low until ``core_rst_n``, and the symbols still in
+   the symbol FIFO are not sent.
 #. ``bist_done`` rises at the end, and ``bist_fail`` is valid with it.
 #. For the failing group, capture the ring and read bits 1043 (done), 1044
    (fail) and 1047:1045 (first failing group).
@@ -432,7 +437,10 @@ BIST runs in functional mode, with ``test_mode`` and ``scan_en`` low and
 ``bist_mode`` must be low before ``core_rst_n`` is released. The core reset
 clears the ``bist_mode`` synchronizer and the BIST controller's record of the
 last level, so a ``bist_mode`` still high at the release is taken as a new
-rising edge. BIST then runs again and both ports stay not ready.
+rising edge. BIST then runs again. As after any rising edge of ``bist_mode``,
+the sample port closes only once the stop has crossed into the ``if_clk``
+domain, so ``smp_ready`` can be high for up to two ``if_clk`` cycles within
+about 100 ns of the release, and beats taken then are lost.
 
 In the testbench's ``bist`` run on the final netlist of run 007 (``make
 check-bist-netlist``), and again on that of run 013, ``bist_done`` rose
@@ -591,8 +599,8 @@ Other limitations that a system can see:
   255, are computed from a partial repair of those samples, since the
   decisions that complete it belong to the channel's next block (Fermo-INB
   specification, section Reconstruction). The next block repairs them.
-* An interface reset drops a sample whose Q beat the port took at the last
-  ``if_clk`` edge before it, and the channel's later samples move up one word
+* An interface reset drops up to 15 samples that history has not stored, and
+  each channel's block alignment is then unknown until ``core_rst_n``
   (Fermo-INB specification, section Resets).
 * The timing models cover the functional mode only. They leave out path
   exceptions with ``-through`` or ``-to``, so the paths from the reset and

@@ -30,7 +30,7 @@ Pins
    ``ring_rst_n``     in    async     north  ring reset, active low
    ``ring_sdi``       in    ring_clk  north  ring serial data in
    ``ring_capture``   in    ring_clk  north  load the readback image
-   ``ring_update``    in    ring_clk  north  copy the ring into the shadows
+   ``ring_update``    in    ring_clk  north  update the shadows from the ring
    ``ring_sdo``       out   ring_clk  north  ring serial data out
    ``test_mode``      in    static    south  scan and test mode
    ``scan_en``        in    static    south  scan shift enable
@@ -70,12 +70,13 @@ orphan: it is dropped and counted, and the new beat becomes the held I beat.
 Pairing therefore recovers at the first change of tag after a lost beat.
 
 ``smp_ready`` is low while ``if_rst_n`` or ``core_rst_n`` is asserted, while
-the sample crossing is being reset, while memory BIST runs or has run, and
-while the sample FIFO cannot take two more samples (more than 14 of its 16
-entries used after the current cycle). It is driven from a flip-flop beside
-its pad. Both resets clear that flip-flop at once, so ``smp_ready`` can fall
-between clock edges when a reset asserts. An orphan beat also takes a FIFO
-entry, which the core counts and discards.
+the sample crossing is being reset, while memory BIST runs or has run (once
+its stop has passed a two-stage ``if_clk`` synchronizer), and while the sample
+FIFO cannot take two more samples (more than 14 of its 16 entries used after
+the current cycle). It is driven from a flip-flop beside its pad. Both resets
+clear that flip-flop at once, so ``smp_ready`` can fall between clock edges
+when a reset asserts. An orphan beat also takes a FIFO entry, which the core
+counts and discards.
 
 Modem port
 ----------
@@ -107,9 +108,10 @@ drives ``ring_sdo``. At each rising edge of ``ring_clk``:
    0                0               shift: bit ``i`` takes bit ``i+1``, bit 1095 takes
                                     ``ring_sdi``
    1                0               load the readback image
-   0                1               hold, and copy bits 0 to 1031 into the shadows
-   1                1               copy bits 0 to 1031 into the shadows, and load the
-                                    readback image
+   0                1               hold, and update: copy bits 0 to 511 into the
+                                    configuration shadow, and bits 512 to 1026 into the
+                                    coefficient shadow when bit 1027 is set
+   1                1               update as above, and load the readback image
    ================ =============== =====================================================
 
 A frame is therefore shifted in with bit 0 first, and after a capture the
@@ -131,7 +133,7 @@ readback image comes out with bit 0 first.
    1042                update ignored since the last capture        read        ring status, cleared by capture
    1043                ``bist_done``                                read        core status
    1044                ``bist_fail``                                read        core status
-   1047:1045           first failing BIST group                     read        core status
+   1047:1045           first failing BIST group                     read        core status, 0 while bit 1044 is 0
    1063:1048           erased samples, saturating                   read        core status
    1079:1064           clipped samples, saturating                  read        core status
    1087:1080           dropped blocks, saturating                   read        core status
@@ -141,10 +143,12 @@ readback image comes out with bit 0 first.
 An update copies the eight configuration words into the ring's shadow and
 starts a copy into the core. With commit set, it also copies the staged
 coefficients and their channel into the coefficient shadow and starts a
-commit. An update that arrives while a copy or a commit is still busy is
-ignored and sets bit 1042, and so does an update while the ring side of the
-crossing is held by a reset. A configuration copy finishes within 1 us, and a
-commit within 2 us.
+commit. Without commit, the coefficient shadow and bits 512 to 1026 of the
+readback stay as they were. An update that arrives while a copy or a commit
+is still busy is ignored and sets bit 1042, and so does an update while the
+ring side of the crossing is held by a reset. An update ignored at a
+capture's own edge shows in the next capture. A configuration copy finishes
+within 1 us, and a commit within 2 us.
 
 While the ring side is held, a capture is ignored as well. The ring keeps the
 bits shifted into it, and shifting goes on. The ring side is held for up to
@@ -179,7 +183,8 @@ Requests that meet
    in its passes
    ``ring_update`` while a copy or a commit is busy      ignored, bit 1042 set
    ``ring_capture`` and ``ring_update`` on one edge      both act; the shadows take the bits shifted in before
-                                                         the edge
+                                                         the edge, and the readback image shows the shadows as
+                                                         they were before the edge
    ``bist_mode`` rising while a block is processed       the block finishes and its symbols are kept in history
                                                          but not sent; BIST then runs
    ``bist_mode`` high when ``core_rst_n`` is released    taken as a rising edge, because the core reset clears

@@ -131,10 +131,11 @@ envelope, unsigned, 29 bits, 4 fraction bits). Both are zero after
 the statistics after samples 0 to ``j-1`` of the block. At the end of pass 0,
 ``S_256`` is stored as the channel's statistics.
 
-For sample ``n`` (``I``, ``Q`` of 12 bits) the thresholds come from
-``(M, P) = S_max(0, n-8)``. The lag of eight samples lets the threshold
-pipeline stay out of the one-cycle accumulator loop. Because the lag counts
-samples of the block, a block never sees another channel's statistics.
+For sample ``n`` (``I``, ``Q`` of 12 bits) the thresholds and the clip level
+``C`` come from ``(M, P) = S_max(0, n-8)``, and the update takes
+``S_n = (M_n, P_n)`` to ``S_(n+1)``. The lag of eight samples lets the
+threshold pipeline stay out of the one-cycle accumulator loop. Because the lag
+counts samples of the block, a block never sees another channel's statistics.
 
 ::
 
@@ -148,9 +149,9 @@ samples of the block, a block never sees another channel's statistics.
    elif CLIP_EN and e > EMIN and e*e > Tclip:   out = (Ic, Qc), clipped
    else:                                        out = (I, Q)
 
-   ec     = |Ic| + |Qc|
-   M'     = M + (((ec << 8) - M) >> 5)
-   P'     = P + (((ec*ec << 4) - P) >> 5)
+   ec      = |Ic| + |Qc|
+   M_(n+1) = M_n + (((ec << 8) - M_n) >> 5)
+   P_(n+1) = P_n + (((ec*ec << 4) - P_n) >> 5)
 
 The statistics are always updated with the clipped sample, whatever the
 outcome and whether or not ``CLIP_EN`` is set, so that a channel whose level rises sharply recovers in a few time
@@ -325,7 +326,7 @@ half. FIFO writes into a half that is not ``FREE`` are held back, and so are
 writes to words 240 to 255 of a half whose context the channel's next block
 has not yet read. A held write stops the FIFO, which fills and drops
 ``smp_ready``. Nothing is overwritten. With a formatter stall the design
-absorbs, at full rate, the 16 FIFO entries and the free words of every
+absorbs, at full rate, 15 of the 16 FIFO entries and the free words of every
 channel's current half before ``smp_ready`` falls.
 
 Each history macro has one port. Three requesters can meet on it in a cycle,
@@ -360,7 +361,10 @@ Eight channels at 2.5 MS/s bring a block every 1,510 core cycles on average,
 so the engine keeps 25% in hand at the budget. The figure ``block_cycles`` is
 measured at the modem port: the longest interval between the first beats of
 consecutive blocks while blocks wait back to back, or the whole latency of a
-block that waited for no other, whichever is larger.
+block that waited for no other, whichever is larger. The limit of 1,150
+cycles holds while each channel sends at most 2.5 MS/s. A channel that sends
+faster on the port stalls its own blocks, because its FIFO writes go first on
+its history macro. Its symbols also wait while its next block runs pass 0.
 
 The repair of the context samples takes no cycle of its own. Context samples
 ``-D`` to -1 enter the alignment line at the start of the pass, ahead of
@@ -407,7 +411,8 @@ Clocks
    ``ring_clk`` 100 ns      north pad            configuration ring
    ============ =========== ==================== ====================================
 
-The clocks are mutually asynchronous. In scan shift mode each is driven from
+The clocks are mutually asynchronous. In function and BIST all three must run
+without pause. In scan shift mode each is driven from
 its own pin at 25 MHz, and the tester pulses all three from one timing edge,
 so shift mode times them as one synchronous set. Memory BIST runs on ``core_clk`` at the grade's rate.
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``inb_clock_gate``, forced on in
@@ -498,10 +503,12 @@ the ring-core handshakes another. Each unit is reset as a whole in this order:
    ================ ===================================================================
    reset            effect
    ================ ===================================================================
-   ``if_rst_n``     drops the sample FIFO's contents, a held I beat and the symbol FIFO's
-                    contents; both ports stop; history write pointers, blocks and the
-                    formatter's read position are kept, so a symbol already in the
-                    symbol FIFO is lost but none is sent twice
+   ``if_rst_n``     drops the sample FIFO's contents, a held I beat, the symbol FIFO's
+                    contents and the symbol in the modem port's output register (at
+                    most 9 symbols in all, counting reads on their way into the FIFO);
+                    both ports stop; history write pointers, blocks and the
+                    formatter's read position are kept, so a dropped symbol is lost
+                    but none is sent twice
    ``core_rst_n``   drops ``smp_ready`` and ``mdm_valid`` at once, because no port may
                     accept a transfer while the core is in reset; clears history pointers, half states, the block queue, the engine,
                     detector statistics, contexts and coefficient-valid bits, counters
@@ -512,12 +519,11 @@ the ring-core handshakes another. Each unit is reset as a whole in this order:
                     leaves that channel's coefficient-valid bit clear
    ================ ===================================================================
 
-An interface reset also drops a sample whose Q beat the port took at the last
-``if_clk`` edge before it, because that sample waits in the beat register until
-the next edge. A channel keeps its history write pointer, so each of its later
-samples moves up by one word for every sample it lost, and its current block
-fills that many samples later. A sender that sends the lost samples again keeps
-the channel's blocks aligned.
+An interface reset drops every sample that the port has taken and history has
+not stored, up to 15 (those in the sample FIFO and one in the beat register).
+The ports do not show how many each channel lost. Each channel keeps its
+history write pointer, so its block alignment is unknown until ``core_rst_n``
+clears the history pointers.
 
 Every reset's minimum length is 1.0 us (10 ``ring_clk``, 50 ``if_clk`` and 118
 ``core_clk`` cycles, 135 at the 135 MHz grade). That covers two synchronizer delays of the slowest clock
