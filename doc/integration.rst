@@ -364,7 +364,8 @@ Resets
 ------
 
 Each reset is active low, asserts at once and is released through a
-two-stage synchronizer of its own clock. All three clocks must run while any
+two-stage synchronizer of its own clock. The ring's shift register, and
+with it ``ring_sdo``, clears at the first ``ring_clk`` edge of a ring reset. All three clocks must run while any
 reset is low, and each reset must be held low for at least 1.0 us. A shorter
 reset can leave a crossing with one side cleared and the other not.
 

@@ -391,7 +391,9 @@ first, so that block uses the new set. A commit that arrives during the eight
 coefficient reads of a setup waits for them to end.
 
 Each channel has a coefficient-valid bit, cleared by ``core_rst_n`` and set
-by a completed burst. A burst that a reset interrupts leaves the bit clear.
+by a completed burst. The core clears the channel's bit as soon as it sees the
+commit, also while the commit waits for a setup's reads or is withdrawn by a
+ring reset, so a commit that a reset interrupts leaves the bit clear.
 A block whose channel has no valid set is dropped whole at the start of its
 setup: its half becomes ``FREE``, no pass runs, no symbols are sent, the
 detector statistics are unchanged, the channel's context becomes invalid and
@@ -484,17 +486,25 @@ Resets
 Each reset is active low, asserts asynchronously for the logic of its own
 domain and releases through its own ``inb_reset_sync`` (two stages).
 ``test_mode`` bypasses the synchronizers. Every clock must run while any reset
-is asserted.
+is asserted. A register without reset never loads under a condition, or from
+data, that a reset changes between clock edges. Such a load changes several
+flip-flops (and a clock gate) on one edge, and a reset arriving near that edge
+could reach them on different sides of it. The crossings' pushes, pops and
+shadow loads, the pairing state behind a sample push and the ring's shift
+register therefore see their own domain's reset at its next clock edge.
 
 The two FIFOs between the interface and the core form one crossing unit, and
 the ring-core handshakes another. Each unit is reset as a whole in this order:
 
-#. A reset of domain X isolates X's side of the unit at once (no push, pop or
-   toggle; the port of X is not ready).
+#. A reset of domain X makes the port of X not ready at once and stops the
+   toggles of X's side. X's pushes, pops and shadow loads stop at X's next
+   clock edge, so an edge either completes one whole or does nothing.
 #. Domain Y sees X's reset through a two-stage synchronizer, so Y's side is
    isolated on a Y clock edge and no register of Y changes asynchronously.
 #. Each side clears its pointers, synchronized copies and toggles only when
-   it sees, through a synchronizer, that the other side is isolated too.
+   it sees, through a synchronizer, that the other side has stopped too, and
+   two edges after it first sees that. A toggle sent before the other side
+   stopped is therefore seen before the clear.
 #. Each side runs again when its own domain is out of reset and it no longer
    sees the other side's reset.
 
@@ -514,9 +524,10 @@ the ring-core handshakes another. Each unit is reset as a whole in this order:
                     detector statistics, contexts and coefficient-valid bits, counters
                     and BIST state; both FIFOs and the beat phases of both ports
                     restart; the configuration is copied again from the ring's shadow
-   ``ring_rst_n``   clears the ring's shift register, shadows and status copy; the core
-                    keeps its configuration; a coefficient commit that has not finished
-                    leaves that channel's coefficient-valid bit clear
+   ``ring_rst_n``   clears the ring's shift register (at the next ``ring_clk`` edge),
+                    shadows and status copy; the core keeps its configuration; a
+                    coefficient commit that has not finished leaves that channel's
+                    coefficient-valid bit clear
    ================ ===================================================================
 
 An interface reset drops every sample that the port has taken and history has

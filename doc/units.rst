@@ -60,7 +60,7 @@ and the gate cell ``u_core.u_hist_0.u_read.u_gate.u_gate``.
    ``din``        in    DW     write data
    ``dout``       out   DW     read data register, loads ``A_DOUT`` in the cycle after each read
    ``func_off``   in    1      forces the functional ``A_MEN`` low (from ``mbist``)
-   ``test_mode``  in    1      forces the read register's clock gate on
+   ``scan_en``    in    1      forces the read register's clock gate on in scan shift
    ``bist_en``    in    1      ``A_BIST_EN``
    ``bist_men``   in    1      ``A_BIST_MEN``
    ``bist_wen``   in    1      ``A_BIST_WEN``
@@ -133,9 +133,10 @@ coefficient-valid bits of the channels.
    ===================== ===== ====== ===============================================================
    port                  dir   width  function
    ===================== ===== ====== ===============================================================
-   ``test_mode``         in    1      forces every clock gate of the engine on
+   ``scan_en``           in    1      forces every clock gate of the engine on in scan shift
    ``cfg_word``          in    512    configuration words of channels 0 to 7 (core copies)
    ``coef_pending``      in    1      a coefficient commit waits; drops if the ring side is reset
+   ``coef_seen``         in    1      a commit is seen, also under the ring's hold
    ``coef_chan``         in    3      its channel
    ``coef_set``          in    512    its eight words, stable while ``coef_pending``
    ``coef_ack``          out   1      pulse: the burst of eight writes has finished
@@ -149,8 +150,9 @@ coefficient-valid bits of the channels.
    ``ers_*``, ``coef_*`` both          to and from ``u_ers`` and the functional port of ``u_coef``
    ===================== ===== ====== ===============================================================
 
-A commit burst starts only while no setup runs. If ``coef_pending`` falls
-before the eighth write, the burst stops and the channel's bit stays clear.
+A commit burst starts only while no setup runs. The channel's bit clears while
+``coef_seen`` is high and no burst runs or has just ended. If ``coef_pending``
+falls before the eighth write, the burst stops and the bit stays clear.
 
 Pass pipeline
 ~~~~~~~~~~~~~
@@ -176,13 +178,13 @@ pass in order, one each enabled cycle, starting in the cycle after
 Both clocks stop while the engine is idle. Neither stops with a sample in
 flight. Pass 0 ends after its context reads, seven enabled cycles after the
 detector's last statistics update, and the last pass ends with its last
-context write, after every output. ``test_mode`` forces both gates on for
-scan. The enables come from registers of ``blk_sched``. A unit register takes
+context write, after every output. ``scan_en`` forces both gates on for
+scan shift. The enables come from registers of ``blk_sched``. A unit register takes
 the value that a core clock register held before their common edge, in
 simulation as in timing.
 
 Further gates clock the register banks of ``blk_sched`` that load rarely,
-each from its own load condition, and ``test_mode`` forces them on as well.
+each from its own load condition, and ``scan_en`` forces them on as well.
 
 .. table:: Register bank clocks in ``blk_sched``
 
@@ -295,16 +297,18 @@ Crossing resets
 
 ``inb_xreset`` joins two domains A and B. It takes both clocks, both raw
 resets (after their pads) and ``test_mode``, and gives each side a ``hold``
-(isolate now: no push, pop or toggle, port not ready) and a ``clear`` (clear
-pointers, synchronized copies and toggles at the next edge). A side's ``hold``
-follows its own reset at once and the other side's reset through two stages of
-its own clock. Its ``clear`` is one flip-flop. It is high after an edge when
-``hold`` is high after that edge and the other side's ``hold``, seen through
-two stages, was high before it. It cannot glitch, and it falls together with
-``hold``. The flip-flop has no reset and keeps running through its own
-domain's reset, so it rises only once the other side holds. The crossing
-registers of both sides are reset by ``clear`` alone, never by a domain's
-asynchronous reset.
+(no toggle, port not ready), a ``stop`` (no push, pop or shadow load) and a
+``clear`` (clear pointers, synchronized copies and toggles at the next edge).
+A side's ``hold`` follows its own reset at once and the other side's reset
+through two stages of its own clock. Its ``stop`` is the same condition taken
+at an edge of its own clock, so it changes only at edges, also for its own
+reset. Its ``clear`` is the last of two flip-flops. It is high after an edge
+when ``hold`` is high after that edge and the other side's ``stop``, seen
+through two stages, was high before this edge and the one before it. It cannot
+glitch, and it falls together with ``hold``. The flip-flops have no reset and
+keep running through their own domain's reset, so the clear rises only once
+the other side has stopped. The crossing registers of both sides are reset by
+``clear`` alone, never by a domain's asynchronous reset.
 
 Port lists of the smaller units
 -------------------------------
@@ -316,7 +320,8 @@ Port lists of the smaller units
    ======================= ===== ====== =========================================================
    ``ring_clk``            in    1      ring clock
    ``ring_rst_n``          in    1      ring reset from ``u_rst_ring``
-   ``ring_hold``           in    1      from ``u_xr_ring`` (ring side)
+   ``ring_hold``           in    1      from ``u_xr_ring`` (ring side), for the snapshot
+   ``ring_stop``           in    1      from ``u_xr_ring`` (ring side), for captures and updates
    ``ring_clear``          in    1      from ``u_xr_ring`` (ring side)
    ``ring_sdi``            in    1      pin
    ``ring_capture``        in    1      pin
@@ -328,6 +333,7 @@ Port lists of the smaller units
    ``core_clear``          in    1      from ``u_xr_ring`` (core side)
    ``cfg_word``            out   512    core copy of the eight configuration words
    ``coef_pending``        out   1      core side: a commit waits
+   ``coef_seen``           out   1      core side: a commit is seen, whether held or not
    ``coef_chan``           out   3      its channel (ring shadow, stable while pending)
    ``coef_set``            out   512    its words (ring shadow, stable while pending)
    ``coef_ack``            in    1      pulse from ``blk_sched``
@@ -383,9 +389,9 @@ Port lists of the smaller units
                         assertion, release after two flip-flops, raw reset passed straight
                         through in test mode
    ``inb_xreset``       ``a_clk``, ``a_rst_n``, ``b_clk``, ``b_rst_n``, ``test_mode``, ``a_hold``,
-                        ``a_clear``, ``b_hold``, ``b_clear``
-   ``inb_clock_gate``   ``clk``, ``en``, ``test_mode``, ``gclk``; holds ``sg13g2_slgcp_1``
-   ``inb_sram_read``    parameter ``WIDTH`` (32); ``clk``, ``test_mode``, ``macro_men``, ``ren``,
+                        ``a_stop``, ``a_clear``, ``b_hold``, ``b_stop``, ``b_clear``
+   ``inb_clock_gate``   ``clk``, ``en``, ``scan_en``, ``gclk``; holds ``sg13g2_slgcp_1``
+   ``inb_sram_read``    parameter ``WIDTH`` (32); ``clk``, ``scan_en``, ``macro_men``, ``ren``,
                         ``bist_en``, ``bist_men``, ``bist_ren``, ``macro_dout``, ``dout``; the
                         read enable register, its ``inb_clock_gate`` and the read register of an
                         SRAM wrapper

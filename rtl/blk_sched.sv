@@ -21,6 +21,7 @@ module blk_sched #(
   input  logic [31:0] eng_rdata,
   input  logic [511:0] cfg_word,
   input  logic coef_pending,
+  input  logic coef_seen,
   input  logic [2:0] coef_chan,
   input  logic [511:0] coef_set,
   output logic coef_ack,
@@ -262,7 +263,8 @@ module blk_sched #(
 
   // coefficient commit bursts
   // A burst never starts while the setup reads the store. The channel's bit
-  // is set only if the commit is still pending through the eighth write.
+  // clears as soon as the commit is seen, even under the ring's hold, and is
+  // set only if the commit is still pending through the eighth write.
   assign burst_start = burst_wanted && !coef_read_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -290,6 +292,8 @@ module blk_sched #(
         burst_active <= 1'b1;
         burst_index <= 3'd0;
         burst_chan <= coef_chan;
+      end
+      if (coef_seen && !burst_active && !burst_acked) begin
         coef_valid[coef_chan] <= 1'b0;
       end
       if (!coef_pending) begin

@@ -2,6 +2,7 @@ module cfg_ring (
   input  logic         ring_clk,
   input  logic         ring_rst_n,
   input  logic         ring_hold,
+  input  logic         ring_stop,
   input  logic         ring_clear,
   input  logic         ring_sdi,
   input  logic         ring_capture,
@@ -11,9 +12,11 @@ module cfg_ring (
   input  logic         core_rst_n,
   input  logic         core_hold,
   input  logic         core_clear,
+  input  logic         test_mode,
   input  logic         scan_en,
   output logic [511:0] cfg_word,
   output logic         coef_pending,
+  output logic         coef_seen,
   output logic [2:0]   coef_chan,
   output logic [511:0] coef_set,
   input  logic         coef_ack,
@@ -37,6 +40,7 @@ module cfg_ring (
   logic [511:0] coef_shadow;
   logic [2:0] chan_shadow;
   logic ring_resetting;
+  logic ring_bits_rst_n;
   logic shadow_clear;
   logic update_ignored;
   logic [STATUS_BITS-1:0] status_copy;
@@ -82,8 +86,8 @@ module cfg_ring (
   // ring side handshake state
   assign copy_busy = copy_request != copy_ack_seen;
   assign commit_busy = commit_request != commit_ack_seen;
-  assign update_accept = ring_update && !ring_hold && !copy_busy && !commit_busy;
-  assign recopy_start = recopy_request_seen && !recopy_done && !ring_hold && !copy_busy;
+  assign update_accept = ring_update && !ring_stop && !ring_resetting && !copy_busy && !commit_busy;
+  assign recopy_start = recopy_request_seen && !recopy_done && !ring_stop && !ring_resetting && !copy_busy;
   assign copy_start = update_accept || recopy_start;
   assign commit_start = update_accept && ring_bits[COMMIT_BIT];
   assign snapshot_take = (snapshot_request_seen != snapshot_ack) && !ring_hold;
@@ -101,11 +105,27 @@ module cfg_ring (
     config_shadow
   };
 
+  // ring reset state
+  // The reset reaches the shift register, the shadows and the update through
+  // this one flop, at an edge. The shadows load the shift register on an
+  // update, and a reset that cleared it between edges could give them part of
+  // a frame.
+  always_ff @(posedge ring_clk) begin
+    ring_resetting <= !ring_rst_n;
+  end
+
+  inb_test_mux u_bits_reset (
+    .test_mode  (test_mode),
+    .functional (!ring_resetting),
+    .test       (ring_rst_n),
+    .selected   (ring_bits_rst_n)
+  );
+
   // shift register
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always_ff @(posedge ring_clk or negedge ring_bits_rst_n) begin
+    if (!ring_bits_rst_n) begin
       ring_bits <= '0;
-    end else if (ring_capture && !ring_hold) begin
+    end else if (ring_capture && !ring_stop) begin
       ring_bits <= readback;
     end else if (!ring_capture && !ring_update) begin
       ring_bits <= {ring_sdi, ring_bits[RING_BITS-1:1]};
@@ -119,14 +139,6 @@ module cfg_ring (
   // ring reset clears them only once the crossing clear shows that the core
   // side is held as well. A core reset alone leaves them.
   assign shadow_clear = ring_resetting && ring_clear;
-
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      ring_resetting <= 1'b1;
-    end else begin
-      ring_resetting <= 1'b0;
-    end
-  end
 
   always_ff @(posedge ring_clk) begin
     if (shadow_clear) begin
@@ -155,13 +167,17 @@ module cfg_ring (
       update_ignored <= 1'b0;
     end else if (ring_update && !update_accept) begin
       update_ignored <= 1'b1;
-    end else if (ring_capture && !ring_hold) begin
+    end else if (ring_capture && !ring_stop) begin
       update_ignored <= 1'b0;
     end
   end
 
+  // A snapshot that the core took while its reset cleared the counters can
+  // mix old and new bits, so the crossing clear empties the copy.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
+      status_copy <= '0;
+    end else if (ring_clear) begin
       status_copy <= '0;
     end else if (snapshot_take) begin
       status_copy <= snapshot;
@@ -244,7 +260,8 @@ module cfg_ring (
 
   // core side handshake state
   assign copy_take = (copy_request_seen != copy_ack) && !core_hold;
-  assign coef_pending = (commit_request_seen != commit_ack) && !core_hold;
+  assign coef_seen = commit_request_seen != commit_ack;
+  assign coef_pending = coef_seen && !core_hold;
   assign snapshot_load = (snapshot_request == snapshot_ack_seen) && !core_hold;
 
   // configuration copy

@@ -2,6 +2,7 @@ module fmt_tx (
   input  logic clk,
   input  logic rst_n,
   input  logic core_hold,
+  input  logic core_stop,
   input  logic core_clear,
   input  logic scan_en,
   input  logic tx_avail,
@@ -18,7 +19,7 @@ module fmt_tx (
   output logic fmt_idle,
   input  logic if_clk,
   input  logic if_rst_n,
-  input  logic if_hold,
+  input  logic if_stop,
   input  logic if_clear,
   output logic [9:0] mdm_data,
   output logic [2:0] mdm_chan,
@@ -61,13 +62,20 @@ module fmt_tx (
     if (!rst_n) begin
       tx_req <= 1'b0;
       tx_addr <= '0;
-      flight_1 <= 1'b0;
-      flight_2 <= 1'b0;
     end else begin
       tx_req <= request_next;
       if (grant) begin
         tx_addr <= tx_addr + 1'b1;
       end
+    end
+  end
+
+  // flight_2 pushes into the FIFO, so it clears at an edge, not at once
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_1 <= 1'b0;
+      flight_2 <= 1'b0;
+    end else begin
       flight_1 <= grant;
       flight_2 <= flight_1;
     end
@@ -87,22 +95,27 @@ module fmt_tx (
   ) u_fifo (
     .scan_en   (scan_en),
     .wr_clk    (clk),
-    .wr_hold   (core_hold),
+    .wr_hold   (core_stop),
     .wr_clear  (core_clear),
     .wr_push   (flight_2),
     .wr_data   ({flight_chan_2, tx_rdata[20:0]}),
     .wr_count  (fifo_count),
     .rd_clk    (if_clk),
-    .rd_hold   (if_hold),
+    .rd_hold   (if_stop),
     .rd_clear  (if_clear),
     .rd_valid  (entry_valid),
     .rd_data   (entry),
     .rd_pop    (entry_pop)
   );
 
+  // Everything behind a pop changes only at an if_clk edge, so that a reset
+  // cannot reach the FIFO's read pointer flops on different sides of one
+  // edge. mdm_valid alone drops at once, and offer is its copy for the pop.
+  logic offer;
+
   inb_sync u_stop (
     .clk   (if_clk),
-    .rst_n (if_rst_n),
+    .rst_n (1'b1),
     .d     (fmt_stop),
     .q     (stop_seen)
   );
@@ -111,17 +124,13 @@ module fmt_tx (
   // The crossing clear can end before the hold does, so the pointer stages may
   // already show a symbol queued during a reset when the hold falls. A pop waits
   // one more edge, so that mdm_valid never returns before smp_ready.
-  always_ff @(posedge if_clk or negedge if_rst_n) begin
-    if (!if_rst_n) begin
-      hold_seen <= 1'b1;
-    end else begin
-      hold_seen <= if_hold;
-    end
+  always_ff @(posedge if_clk) begin
+    hold_seen <= if_stop;
   end
 
   // modem beats, I then Q
-  assign slot_free = !mdm_valid || mdm_ready;
-  assign i_beat_taken = mdm_valid && mdm_ready && !phase_q;
+  assign slot_free = !offer || mdm_ready;
+  assign i_beat_taken = offer && mdm_ready && !phase_q;
   assign entry_pop = slot_free && !i_beat_taken && entry_valid && !stop_seen && !hold_seen;
 
   // same early drop on the core's reset as smp_ready
@@ -135,10 +144,13 @@ module fmt_tx (
     end
   end
 
-  always_ff @(posedge if_clk or negedge if_rst_n) begin
-    if (!if_rst_n) begin
+  // the core's reset reaches offer through the crossing stop
+  always_ff @(posedge if_clk) begin
+    if (!if_rst_n || if_stop) begin
+      offer <= 1'b0;
       phase_q <= 1'b0;
     end else if (slot_free) begin
+      offer <= i_beat_taken || entry_pop;
       phase_q <= i_beat_taken;
     end
   end

@@ -42,10 +42,13 @@ module inb_core #(
   logic if_rst_sync_n;
   logic ring_rst_sync_n;
   logic if_cross_hold;
+  logic if_cross_stop;
   logic if_cross_clear;
   logic core_cross_hold;
+  logic core_cross_stop;
   logic core_cross_clear;
   logic ring_cross_hold;
+  logic ring_cross_stop;
   logic ring_cross_clear;
   logic core_ring_hold;
   logic core_ring_clear;
@@ -130,6 +133,7 @@ module inb_core #(
 
   logic [511:0] cfg_word;
   logic coef_pending;
+  logic coef_seen;
   logic [2:0] coef_chan;
   logic [511:0] coef_set;
   logic coef_ack;
@@ -168,8 +172,10 @@ module inb_core #(
     .b_rst_n   (core_rst_n),
     .test_mode (test_mode),
     .a_hold    (if_cross_hold),
+    .a_stop    (if_cross_stop),
     .a_clear   (if_cross_clear),
     .b_hold    (core_cross_hold),
+    .b_stop    (core_cross_stop),
     .b_clear   (core_cross_clear)
   );
 
@@ -180,8 +186,13 @@ module inb_core #(
     .b_rst_n   (core_rst_n),
     .test_mode (test_mode),
     .a_hold    (ring_cross_hold),
+    .a_stop    (ring_cross_stop),
     .a_clear   (ring_cross_clear),
     .b_hold    (core_ring_hold),
+    // the core's copy and commit are single toggles, and act on the hold
+    /* verilator lint_off PINCONNECTEMPTY */
+    .b_stop    (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .b_clear   (core_ring_clear)
   );
 
@@ -219,13 +230,13 @@ module inb_core #(
   smp_fifo u_smp_fifo (
     .scan_en   (scan_en),
     .wr_clk    (if_clk),
-    .wr_hold   (if_cross_hold),
+    .wr_hold   (if_cross_stop),
     .wr_clear  (if_cross_clear),
     .wr_push   (sample_push),
     .wr_data   (sample_push_data),
     .wr_count  (sample_count),
     .rd_clk    (core_clk),
-    .rd_hold   (core_cross_hold),
+    .rd_hold   (core_cross_stop),
     .rd_clear  (core_cross_clear),
     .rd_valid  (fifo_valid),
     .rd_data   (fifo_data),
@@ -300,6 +311,7 @@ module inb_core #(
     .eng_rdata     (eng_rdata),
     .cfg_word      (cfg_word),
     .coef_pending  (coef_pending),
+    .coef_seen     (coef_seen),
     .coef_chan     (coef_chan),
     .coef_set      (coef_set),
     .coef_ack      (coef_ack),
@@ -340,6 +352,7 @@ module inb_core #(
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
     .core_hold  (core_cross_hold),
+    .core_stop  (core_cross_stop),
     .core_clear (core_cross_clear),
     .scan_en    (scan_en),
     .tx_avail   (tx_avail),
@@ -353,7 +366,7 @@ module inb_core #(
     .fmt_idle   (fmt_idle),
     .if_clk     (if_clk),
     .if_rst_n   (if_rst_sync_n),
-    .if_hold    (if_cross_hold),
+    .if_stop    (if_cross_stop),
     .if_clear   (if_cross_clear),
     .mdm_data   (mdm_data),
     .mdm_chan   (mdm_chan),
@@ -367,6 +380,7 @@ module inb_core #(
     .ring_clk     (ring_clk),
     .ring_rst_n   (ring_rst_sync_n),
     .ring_hold    (ring_cross_hold),
+    .ring_stop    (ring_cross_stop),
     .ring_clear   (ring_cross_clear),
     .ring_sdi     (ring_sdi),
     .ring_capture (ring_capture),
@@ -376,9 +390,11 @@ module inb_core #(
     .core_rst_n   (core_rst_sync_n),
     .core_hold    (core_ring_hold),
     .core_clear   (core_ring_clear),
+    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .cfg_word     (cfg_word),
     .coef_pending (coef_pending),
+    .coef_seen    (coef_seen),
     .coef_chan    (coef_chan),
     .coef_set     (coef_set),
     .coef_ack     (coef_ack),

@@ -8,8 +8,10 @@ module inb_xreset (
   /* verilator lint_on SYNCASYNCNET */
   input  logic test_mode,
   output logic a_hold,
+  output logic a_stop,
   output logic a_clear,
   output logic b_hold,
+  output logic b_stop,
   output logic b_clear
 );
 
@@ -19,6 +21,8 @@ module inb_xreset (
   logic b_sees_a_run;
   logic a_hold_q;
   logic b_hold_q;
+  logic a_stop_q;
+  logic b_stop_q;
   logic a_sees_b_hold;
   logic b_sees_a_hold;
   logic a_clear_q;
@@ -71,34 +75,60 @@ module inb_xreset (
     end
   end
 
+  // stop
+  // Stop is hold taken at an edge of its own clock, even for its own reset.
+  // It gates every push, pop and shadow load, each of which changes several
+  // flip-flops and a clock gate on one edge. A hold that rose between edges
+  // could reach them on different sides of that edge.
+  always_ff @(posedge a_clk) begin
+    a_stop_q <= !a_own_n || !a_sees_b_run;
+  end
+
+  always_ff @(posedge b_clk) begin
+    b_stop_q <= !b_own_n || !b_sees_a_run;
+  end
+
   // other side's hold
   // These two run without reset. A reset of their own side must not hide the
   // other side's hold, or that side could leave its reset without clearing.
+  // Each watches the other side's stop, the later of its two holds.
   inb_sync u_a_peer (
     .clk   (a_clk),
     .rst_n (1'b1),
-    .d     (b_hold_q),
+    .d     (b_stop_q),
     .q     (a_sees_b_hold)
   );
 
   inb_sync u_b_peer (
     .clk   (b_clk),
     .rst_n (1'b1),
-    .d     (a_hold_q),
+    .d     (a_stop_q),
     .q     (b_sees_a_hold)
   );
 
   // clear
   // Each clear resets synchronizers, so it comes from one flip-flop and
-  // cannot glitch. It takes the next value of hold, so it falls together
-  // with hold. It has no reset, because its own reset must not clear the
-  // crossing before the other side is held.
+  // cannot glitch. It has no reset, because its own reset must not clear the
+  // crossing before the other side is held. It rises two edges after this
+  // side sees the other side's hold, so that a toggle sent before that hold
+  // is seen here before the synchronizers are cleared, and it falls together
+  // with hold.
+  logic a_clear_wanted;
+  logic b_clear_wanted;
+  logic a_clear_first;
+  logic b_clear_first;
+
+  assign a_clear_wanted = !a_sees_b_run && a_sees_b_hold;
+  assign b_clear_wanted = !b_sees_a_run && b_sees_a_hold;
+
   always_ff @(posedge a_clk) begin
-    a_clear_q <= !a_sees_b_run && a_sees_b_hold;
+    a_clear_first <= a_clear_wanted;
+    a_clear_q <= a_clear_first && a_clear_wanted;
   end
 
   always_ff @(posedge b_clk) begin
-    b_clear_q <= !b_sees_a_run && b_sees_a_hold;
+    b_clear_first <= b_clear_wanted;
+    b_clear_q <= b_clear_first && b_clear_wanted;
   end
 
   // outputs, straight from the pins in test mode
@@ -118,6 +148,20 @@ module inb_xreset (
     .functional (b_hold_q),
     .test       (pins_hold),
     .selected   (b_hold)
+  );
+
+  inb_test_mux u_a_stop_bypass (
+    .test_mode  (test_mode),
+    .functional (a_stop_q),
+    .test       (pins_hold),
+    .selected   (a_stop)
+  );
+
+  inb_test_mux u_b_stop_bypass (
+    .test_mode  (test_mode),
+    .functional (b_stop_q),
+    .test       (pins_hold),
+    .selected   (b_stop)
   );
 
   inb_test_mux u_a_clear_bypass (

@@ -24,7 +24,9 @@ module smp_rx (
   logic port_rst_n;
 
   // beat capture beside the pads
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The pairing state behind push clears at an edge, not at once, because
+  // push opens a FIFO word's clock gate and moves its pointers on one edge.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
@@ -44,10 +46,8 @@ module smp_rx (
   // an orphan keeps its own tag, and its Q field carries no meaning
   assign push_data = {!same_chan, held_chan, held_data, beat_data};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_valid <= 1'b0;
-    end else if (hold) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n || hold) begin
       held_valid <= 1'b0;
     end else if (beat_valid) begin
       held_valid <= !held_valid || !same_chan;

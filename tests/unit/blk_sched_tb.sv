@@ -26,6 +26,7 @@ module blk_sched_tb;
   logic [31:0] eng_rdata;
   logic [511:0] cfg_word = '0;
   logic coef_pending = 1'b0;
+  logic coef_seen;
   logic [2:0] coef_chan = '0;
   logic [511:0] coef_set = '0;
   logic coef_ack;
@@ -59,6 +60,9 @@ module blk_sched_tb;
   logic [5:0] coef_addr;
   logic [63:0] coef_din;
   logic [63:0] coef_dout;
+
+  // no ring hold in this bench, so a commit is seen exactly while it is pending
+  assign coef_seen = coef_pending;
 
   blk_sched #(
     .EQ_TAPS (EQ_TAPS)
@@ -153,6 +157,8 @@ module blk_sched_tb;
   // coefficient store mirror, seen at the store's port and the ack
   logic [63:0] coef_mirror [64];
   logic [7:0] valid_mirror = '0;
+  bit commit_open = 1'b0;
+  bit commit_open_before = 1'b0;
   logic [63:0] staged [8];
   logic [2:0] staged_chan;
   logic [7:0] coef_valid_before;
@@ -162,6 +168,10 @@ module blk_sched_tb;
     coef_valid_before <= coef_valid;
     cfg_before <= cfg_word;
     if (rst_n) begin
+      // the bit clears one edge after the commit is first seen and stays clear until the ack
+      if (commit_open_before) begin
+        valid_mirror[staged_chan] = 1'b0;
+      end
       if (coef_men && coef_wen) begin
         coef_mirror[coef_addr] <= coef_din;
         valid_mirror[coef_addr[5:3]] = 1'b0;
@@ -171,7 +181,9 @@ module blk_sched_tb;
       end
       if (coef_ack) begin
         valid_mirror[staged_chan] = 1'b1;
+        commit_open = 1'b0;
       end
+      commit_open_before = commit_open;
       if (coef_valid != valid_mirror) begin
         fail($sformatf("coefficient valid bits %b, expected %b", coef_valid, valid_mirror));
       end
@@ -659,6 +671,7 @@ module blk_sched_tb;
     coef_chan = 3'(chan);
     staged_chan = 3'(chan);
     coef_pending = 1'b1;
+    commit_open = 1'b1;
     commit_busy = 1'b1;
     if (abort_after > 0) begin
       do begin
@@ -666,6 +679,7 @@ module blk_sched_tb;
       end while (!(coef_men && coef_wen && coef_addr[2:0] == 3'(abort_after)));
       #1;
       coef_pending = 1'b0;
+      commit_open = 1'b0;
       repeat (2) @(posedge clk);
       #1;
     end else begin

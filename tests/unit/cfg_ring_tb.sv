@@ -16,6 +16,8 @@ module cfg_ring_tb;
   logic core_rst_n;
   logic scan_en = 1'b0;
   logic ring_hold;
+  logic ring_stop;
+  logic test_mode = 1'b0;
   logic ring_clear;
   logic core_hold;
   logic core_clear;
@@ -25,6 +27,7 @@ module cfg_ring_tb;
   logic ring_sdo;
   logic [511:0] cfg_word;
   logic coef_pending;
+  logic coef_seen;
   logic [2:0] coef_chan;
   logic [511:0] coef_set;
   logic coef_ack;
@@ -63,8 +66,12 @@ module cfg_ring_tb;
     .b_rst_n   (core_rst_raw_n),
     .test_mode (1'b0),
     .a_hold    (ring_hold),
+    .a_stop    (ring_stop),
     .a_clear   (ring_clear),
     .b_hold    (core_hold),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .b_stop    (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .b_clear   (core_clear)
   );
 

@@ -10,8 +10,10 @@ module fmt_tx_tb;
   logic if_rst_sync_n;
   logic core_rst_sync_n;
   logic if_hold;
+  logic if_stop;
   logic if_clear;
   logic core_hold;
+  logic core_stop;
   logic core_clear;
   logic tx_avail;
   logic [2:0] tx_chan;
@@ -41,8 +43,10 @@ module fmt_tx_tb;
     .b_rst_n   (core_rst_n),
     .test_mode (test_mode),
     .a_hold    (if_hold),
+    .a_stop    (if_stop),
     .a_clear   (if_clear),
     .b_hold    (core_hold),
+    .b_stop    (core_stop),
     .b_clear   (core_clear)
   );
 
@@ -50,6 +54,7 @@ module fmt_tx_tb;
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
     .core_hold  (core_hold),
+    .core_stop  (core_stop),
     .core_clear (core_clear),
     .scan_en    (test_mode),
     .tx_avail   (tx_avail),
@@ -63,7 +68,7 @@ module fmt_tx_tb;
     .fmt_idle   (fmt_idle),
     .if_clk     (if_clk),
     .if_rst_n   (if_rst_sync_n),
-    .if_hold    (if_hold),
+    .if_stop    (if_stop),
     .if_clear   (if_clear),
     .mdm_data   (mdm_data),
     .mdm_chan   (mdm_chan),

@@ -8,8 +8,10 @@ module inb_xreset_tb;
   logic b_rst_n = 1'b0;
   logic test_mode = 1'b0;
   logic a_hold;
+  logic a_stop;
   logic a_clear;
   logic b_hold;
+  logic b_stop;
   logic b_clear;
   int errors = 0;
   bit a_cleared;
@@ -25,17 +27,19 @@ module inb_xreset_tb;
     errors++;
   endtask
 
-  // a side clears only once the other side is isolated
+  // a side clears only once the other side has stopped
   always @(posedge a_clk) begin
-    if (!test_mode && a_clear && !b_hold && !a_cleared) fail("a clears while b runs");
+    if (!test_mode && a_clear && !b_stop && !a_cleared) fail("a clears while b runs");
     if (a_clear) a_cleared = 1'b1;
     if (a_clear && !a_hold) fail("a clears without hold");
+    if (a_clear && !a_stop) fail("a clears without stop");
   end
 
   always @(posedge b_clk) begin
-    if (!test_mode && b_clear && !a_hold && !b_cleared) fail("b clears while a runs");
+    if (!test_mode && b_clear && !a_stop && !b_cleared) fail("b clears while a runs");
     if (b_clear) b_cleared = 1'b1;
     if (b_clear && !b_hold) fail("b clears without hold");
+    if (b_clear && !b_stop) fail("b clears without stop");
   end
 
   // a clear resets synchronizers, so outside test mode it may change only at
@@ -55,9 +59,18 @@ module inb_xreset_tb;
     if (watch_clear && $realtime != b_edge_time) fail("b clear changes between b clock edges");
   end
 
+  // a stop gates pushes and shadow loads, so outside test mode it changes only at its own clock edge
+  always @(a_stop) begin
+    if (watch_clear && $realtime != a_edge_time) fail("a stop changes between a clock edges");
+  end
+
+  always @(b_stop) begin
+    if (watch_clear && $realtime != b_edge_time) fail("b stop changes between b clock edges");
+  end
+
   task automatic wait_running;
     repeat (12) @(posedge a_clk);
-    if (a_hold || b_hold || a_clear || b_clear) fail("crossing still held after release");
+    if (a_hold || b_hold || a_stop || b_stop || a_clear || b_clear) fail("crossing still held after release");
   endtask
 
   task automatic reset_alone(input bit side_a, input real start_ns);
