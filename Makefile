@@ -14,19 +14,10 @@ PERIOD_118 = 8.474
 PERIOD_135 = 7.407
 DESIGN_JSON_118 = design.json
 DESIGN_JSON_135 = design_135.json
-# The layout that the sign-off runs, own checks, hand-off and excerpts judge: base, the layout that the flow
-# builds, or eco, the ECO of release 1.4 (make eco), each with its own configurations and folders.
-VARIANT ?= base
-VARIANT_SUFFIX = $(if $(filter base,$(VARIANT)),,_$(VARIANT))
-# the ECO's patched copy of the RTL, unit benches and proofs (make eco-rtl)
-ECO_DIR = $(BUILD)/eco
-ECO_RTL_DIR = $(ECO_DIR)/rtl
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_PATCHED = $(ECO_RTL_DIR)/patched
-SIGNOFF_CONFIG_118 = signoff/inb_chip$(VARIANT_SUFFIX).toml
-SIGNOFF_CONFIG_135 = signoff/inb_chip$(VARIANT_SUFFIX)_135.toml
-SIGNOFF_RUN_118 = $(BUILD)/signoff/full$(VARIANT_SUFFIX)
-SIGNOFF_RUN_135 = $(BUILD)/signoff/full$(VARIANT_SUFFIX)_135
+SIGNOFF_CONFIG_118 = signoff/inb_chip.toml
+SIGNOFF_CONFIG_135 = signoff/inb_chip_135.toml
+SIGNOFF_RUN_118 = $(BUILD)/signoff/full
+SIGNOFF_RUN_135 = $(BUILD)/signoff/full_135
 export CORE_PERIOD_NS = $(PERIOD_$(GRADE))
 DESIGN_JSON = $(DESIGN_JSON_$(GRADE))
 SIGNOFF_RUN = $(SIGNOFF_RUN_$(GRADE))
@@ -55,7 +46,6 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 
 # layout flow
 FLOW_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/inb_chip/base
-LAYOUT_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/inb_chip/$(VARIANT)
 FLOW_THREADS = 8
 # a saved stage is reused until the netlist changes, because the flow takes the netlist as always new
 FLOW_KEEP = $(if $(shell test -f $(FLOW_RESULTS)/1_2_yosys.v && test ! $(NETLIST) -nt $(FLOW_RESULTS)/1_2_yosys.v && echo keep), \
@@ -75,7 +65,7 @@ $(BONDPAD_LEF): $(PLATFORM_DIR)/lef/bondpad_70x70.lef
 	  || (echo "bond pad pin of $< is not one TopMetal2 shape in $@.new"; false)
 	mv $@.new $@
 
-.PHONY: synth cells floorplan check-grid place cts route final gds handoff supply-sources picture picture-eco early check-floorplan check-floorplan-fails clean-flow
+.PHONY: synth cells floorplan check-grid place cts route final gds handoff supply-sources picture early check-floorplan check-floorplan-fails clean-flow
 
 synth: $(NETLIST)
 
@@ -119,7 +109,7 @@ final: $(NETLIST) $(BONDPAD_LEF)
 # the flow's stream, with pins on drawing layers, then the kit's seal ring, own fill tiles and the kit's metal fill
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
-CHIP_GDS = $(LAYOUT_RESULTS)/inb_chip.gds
+CHIP_GDS = $(FLOW_RESULTS)/inb_chip.gds
 
 # a results folder's 6_final.gds and .def to its inb_chip.gds
 define CHIP_STREAM
@@ -136,7 +126,7 @@ gds: $(NETLIST) $(BONDPAD_LEF)
 	$(call CHIP_STREAM,$(FLOW_RESULTS))
 
 # hand-off views of the signed-off chip, each corner's timing model from a session of its own
-HANDOFF_DIR = $(BUILD)/handoff$(VARIANT_SUFFIX)
+HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_SIGNOFF = $(SIGNOFF_RUN_118)
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift bist capture
@@ -157,7 +147,7 @@ SIGNOFF_SESSION = SESSION_LIBS="$(HANDOFF_LIBS_$(1))" SESSION_CORNER=$(SIGNOFF_C
   SESSION_SDC=$(3) openroad -exit -no_init -threads $(THREADS)
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/inb_chip,.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES) $(HANDOFF_GRADE_MODES),_$(mode).sdc) _chains.txt)
-HANDOFF = HANDOFF_DB=$(LAYOUT_RESULTS)/6_final.odb HANDOFF_SDC=constraints/func.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
+HANDOFF = HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SDC=constraints/func.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
   $(ROUTER) -exit -no_init -threads $(THREADS) flow/handoff.tcl
 
 .PHONY: handoff check-handoff check-handoff-fails
@@ -170,12 +160,12 @@ $(HANDOFF_DIR)/inb_chip.gds: $(CHIP_GDS) $(HANDOFF_SIGNOFF)/report.json
 	mkdir -p $(HANDOFF_DIR)
 	cp $(CHIP_GDS) $@
 
-$(HANDOFF_DIR)/inb_chip.lef $(HANDOFF_DIR)/inb_chip.v &: $(LAYOUT_RESULTS)/6_final.odb $(HANDOFF_SIGNOFF)/report.json flow/handoff.tcl
+$(HANDOFF_DIR)/inb_chip.lef $(HANDOFF_DIR)/inb_chip.v &: $(FLOW_RESULTS)/6_final.odb $(HANDOFF_SIGNOFF)/report.json flow/handoff.tcl
 	mkdir -p $(HANDOFF_DIR)
 	HANDOFF_CORNER= HANDOFF_LIBS="$(HANDOFF_LIBS_typ)" $(HANDOFF) > $(HANDOFF_DIR)/views.log 2>&1 || (tail $(HANDOFF_DIR)/views.log; false)
 
 # the chains as stitched in the routed database, read back from the netlist by check-handoff
-$(HANDOFF_DIR)/inb_chip_chains.txt: $(LAYOUT_RESULTS)/6_final.odb $(HANDOFF_SIGNOFF)/report.json flow/scan_chains.tcl flow/scan_common.tcl
+$(HANDOFF_DIR)/inb_chip_chains.txt: $(FLOW_RESULTS)/6_final.odb $(HANDOFF_SIGNOFF)/report.json flow/scan_chains.tcl flow/scan_common.tcl
 	mkdir -p $(HANDOFF_DIR)
 	CHAINS_DB=$< CHAINS_FILE=$@ $(ROUTER) -exit -no_init -threads $(THREADS) flow/scan_chains.tcl > $(HANDOFF_DIR)/chains.log 2>&1 \
 	  || (tail $(HANDOFF_DIR)/chains.log; false)
@@ -184,23 +174,17 @@ $(HANDOFF_DIR)/inb_chip_%.spef: $(HANDOFF_SIGNOFF)/report.json
 	mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$*).spef $@
 
-$(HANDOFF_DIR)/inb_chip_%.lib: $(HANDOFF_DIR)/inb_chip_%.spef $(LAYOUT_RESULTS)/6_final.odb flow/handoff.tcl constraints/func.sdc
+$(HANDOFF_DIR)/inb_chip_%.lib: $(HANDOFF_DIR)/inb_chip_%.spef $(FLOW_RESULTS)/6_final.odb flow/handoff.tcl constraints/func.sdc
 	HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SPEF=$< $(HANDOFF) > $(HANDOFF_DIR)/$*.log 2>&1 \
 	  || (tail $(HANDOFF_DIR)/$*.log; false)
 
-# the ECO's hand-off takes the constraints of its patched copy, whose comments describe its clock gates
-HANDOFF_SDC_DIR = $(if $(filter eco,$(VARIANT)),$(ECO_DIR)/constraints,constraints)
-
-$(HANDOFF_DIR)/inb_chip_%.sdc: $(HANDOFF_SDC_DIR)/%.sdc $(wildcard constraints/*.sdc) scripts/inline_sdc.tcl
+$(HANDOFF_DIR)/inb_chip_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) scripts/inline_sdc.tcl
 	mkdir -p $(HANDOFF_DIR)
 	CORE_PERIOD_NS=$(PERIOD_118) tclsh scripts/inline_sdc.tcl $< $@
 
-$(HANDOFF_DIR)/inb_chip_%_135.sdc: $(HANDOFF_SDC_DIR)/%.sdc $(wildcard constraints/*.sdc) scripts/inline_sdc.tcl
+$(HANDOFF_DIR)/inb_chip_%_135.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) scripts/inline_sdc.tcl
 	mkdir -p $(HANDOFF_DIR)
 	CORE_PERIOD_NS=$(PERIOD_135) tclsh scripts/inline_sdc.tcl $< $@
-
-$(ECO_DIR)/constraints/%.sdc: $(ECO_PATCHED)
-	test -f $@
 
 # each view read back once, by the tools of chip integration, against the final DEF and the sign-off run
 HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --def $(FINAL_DEF) --signoff $(HANDOFF_SIGNOFF) --tech-lef $(TECH_LEF) \
@@ -213,7 +197,7 @@ check-handoff:
 # a LEF with smp_ready moved by 10 um and core_clk as a signal pin must fail, and so must the slow corner's Liberty
 # handed off as the fast one, a netlist with a supply bond pad tied to a constant, and a chain list with two
 # adjacent flops of chain 0 swapped and a core flop of chain 1 listed on if_clk
-HANDOFF_BAD = $(BUILD)/handoff$(VARIANT_SUFFIX)_bad
+HANDOFF_BAD = $(BUILD)/handoff_bad
 HANDOFF_BAD_CASES = pin corner pads chains
 check-handoff-fails:
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(addprefix $(HANDOFF_BAD)/,$(HANDOFF_BAD_CASES))
@@ -251,17 +235,8 @@ supply-sources:
 # a small picture of the final layout
 PICTURE_LEFS = $(TECH_LEF) $(CELL_LEF) $(IO_LEF) $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(MACRO_LEFS)
 picture:
-	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(LAYOUT_RESULTS)/6_final.def PICTURE_PNG=runs/layout.png PICTURE_WIDTH=400 \
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=runs/layout.png PICTURE_WIDTH=400 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail $(FLOW_DIR)/picture.log; false)
-
-# the ECO's nets on the die: the test_mode nets that it cut in orange, the scan_en nets routed again in blue
-ECO_CHANGES = $(ECO_RESULTS)/eco_changes.txt
-picture-eco:
-	SHAPES_DB=$(ECO_RESULTS)/6_final.odb SHAPES_FILE=$(ECO_RESULTS)/eco_shapes.txt \
-	  SHAPES_NETS="$$(awk '/^cut nets:/ {getline; print}' $(ECO_CHANGES))" \
-	  SHAPES_MORE_NETS="$$(awk '/^routed nets:/ {getline; print}' $(ECO_CHANGES))" \
-	  $(ROUTER) -exit -no_init flow/net_shapes.tcl > $(ECO_RESULTS)/eco_shapes.log 2>&1 || (tail $(ECO_RESULTS)/eco_shapes.log; false)
-	$(PYTHON) scripts/draw_nets.py $(ECO_RESULTS)/eco_shapes.txt runs/eco-nets.png --width 400
 
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 	STAGE_DB=$< STAGE_DEF=$@ $(ROUTER) -exit -no_init -threads $(FLOW_THREADS) flow/write_def.tcl > $@.log 2>&1 || (tail $@.log; false)
@@ -482,17 +457,15 @@ bench-probes-fails: $(WB_MUTANT_PLAIN) $(WB_MUTANT_PROBE) $(CONTEXT_MUTANT_BIN) 
 	else echo "     reset_if failed on the symbol FIFO's clear as it must"; fi
 
 # unit benches, one file list each in tests/unit
-# the ECO's benches run in its patched copy, whose lists name the same paths
-UNIT_ROOT = $(if $(filter eco,$(VARIANT)),$(ECO_DIR),.)
-UNIT_DIR = $(abspath $(BUILD))/unit$(VARIANT_SUFFIX)
+UNIT_DIR = $(abspath $(BUILD))/unit
 UNIT_LISTS = $(sort $(wildcard tests/unit/*_tb.f))
 UNIT_TIMEOUT = 600
 
 .PHONY: unit unit-fails
 
-unit: $(if $(filter eco,$(VARIANT)),$(ECO_PATCHED))
+unit:
 	@test -n "$(UNIT_LISTS)" || { echo "no file list in tests/unit"; exit 1; }
-	@cd $(UNIT_ROOT) && passed=0; failed=0; for list in $(UNIT_LISTS); do \
+	@passed=0; failed=0; for list in $(UNIT_LISTS); do \
 	  bench=$$(basename $$list .f); \
 	  if sh tests/unit/bench_run.sh $(UNIT_DIR)/$$bench.log $(UNIT_TIMEOUT) $(UNIT_SIMULATE) -f $$list --top $$bench; then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
@@ -521,97 +494,22 @@ unit-fails:
 	  || (echo "the failing benches are not exactly cfg_ring_tb and smp_rx_tb"; false)
 	grep -qx "unit: $$(($(words $(UNIT_LISTS)) - 2)) passed, 2 failed" $(UNIT_BAD_DIR)/unit.log
 
-# The ECO of release 1.4 on release 1.3.1's routed chip: the clock gates' test enable moves from test_mode to
-# scan_en (design review P6). The RTL change is a patch that applies to a copy, the layout change a metal-only
-# script on the final database, and both have sign-off configurations of their own.
-ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_FILES))
-ECO_DESIGN_JSONS = $(ECO_DIR)/design.json $(ECO_DIR)/design_135.json
-ECO_NETLIST = $(ECO_DIR)/synth/inb_chip.v
-ECO_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/inb_chip/eco
-# the layers that the change may use, Metal1 below them only for the pins' via plates
-ECO_LAYERS = ECO_BOTTOM_LAYER=Metal2 ECO_TOP_LAYER=Metal4
-
-.PHONY: eco-rtl eco-synth eco
-
-eco-rtl: $(ECO_DESIGN_JSONS)
-
-# the RTL, unit benches, proofs and constraints, patched in a copy
-ECO_COPIED = rtl tests/unit tests/formal constraints
-
-# The copy is made again only when the content of its sources or patches changes, and the file that marks it
-# holds their checksum.
-ECO_SOURCES_SUM = cat $$(find $(ECO_COPIED) -type f | sort) $(ECO_PATCHES) | sha256sum | cut -c1-64
-
-.PHONY: eco-sources
-eco-sources:
-
-$(ECO_PATCHED): eco-sources
-	@sum=$$($(ECO_SOURCES_SUM)); \
-	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then \
-	  rm -rf $(addprefix $(ECO_DIR)/,$(ECO_COPIED)) && mkdir -p $(ECO_DIR)/tests && \
-	  $(foreach folder,$(ECO_COPIED),cp -r $(folder) $(ECO_DIR)/$(folder) &&) \
-	  for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_DIR) --no-backup-if-mismatch < $$patch || exit 1; done && \
-	  echo $$sum > $@; \
-	fi
-
-# the design files with the patched RTL in place of rtl/
-$(ECO_DESIGN_JSONS): $(ECO_DIR)/%: % $(ECO_PATCHED)
-	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-	  design["files"] = [sys.argv[3] + path[3:] if path.startswith("rtl/") else path for path in design["files"]]; \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@ $(ECO_RTL_DIR)
-
-eco-synth: $(ECO_NETLIST)
-
-$(ECO_NETLIST): $(ECO_PATCHED) $(wildcard constraints/*.sdc) tools/synth.tcl
-	mkdir -p $(@D)
-	$(LAYOUT_PERIOD) SYNTH_STAGES=$(@D)/stages $(SYNTHESIZE) $@ constraints/func.sdc $(ECO_RTL_FILES) \
-	  > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; false)
-	tail -5 $(@D)/synth.log
-
-# The change is made again only when the content of the base database, the scripts or the layers changes. The
-# checksum file marks it, and the final report and streams follow from it.
-ECO_SUM = $(ECO_RESULTS)/eco.sum
-ECO_INPUTS_SUM = { cat $(FLOW_RESULTS)/6_final.odb flow/eco_scan_enable.tcl flow/buffer_loads.tcl; echo $(ECO_LAYERS); } \
-  | sha256sum | cut -c1-64
-
-$(ECO_SUM): eco-sources
-	@test -f $(FLOW_RESULTS)/6_final.odb || (echo "no base database $(FLOW_RESULTS)/6_final.odb"; false)
-	@sum=$$($(ECO_INPUTS_SUM)); \
-	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then \
-	  mkdir -p $(@D) && rm -f $@ && \
-	  echo "ECO_BASE_DB=$(FLOW_RESULTS)/6_final.odb $(ECO_LAYERS) $(ROUTER) flow/eco_scan_enable.tcl" && \
-	  ECO_BASE_DB=$(FLOW_RESULTS)/6_final.odb ECO_DB=$(@D)/6_1_fill.odb ECO_REPORT=$(@D)/eco_changes.txt \
-	    ECO_DRC_REPORT=$(@D)/eco_drc.rpt $(ECO_LAYERS) \
-	    $(ROUTER) -exit -no_init -threads $(FLOW_THREADS) flow/eco_scan_enable.tcl > $(@D)/eco.log 2>&1 \
-	    || { tail -20 $(@D)/eco.log; rm -f $(@D)/6_1_fill.odb; exit 1; }; \
-	  grep "^eco:" $(@D)/eco.log && cp $(FLOW_RESULTS)/6_1_fill.sdc $(@D)/6_1_fill.sdc && echo $$sum > $@; \
-	fi
-
-# the final report and stream of the flow, then the chip's stream as for the base layout
-eco: $(ECO_RESULTS)/inb_chip.gds
-
-$(ECO_RESULTS)/inb_chip.gds: $(ECO_SUM)
-	$(FLOW) FLOW_VARIANT=eco do-6_report
-	$(FLOW) FLOW_VARIANT=eco do-gds
-	$(call CHIP_STREAM,$(ECO_RESULTS))
-
 # own sign-off checks
 include tools/checks.mk
 
-CHECKS_DIR = $(BUILD)/checks$(VARIANT_SUFFIX)
+CHECKS_DIR = $(BUILD)/checks
 CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_CELL_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 CHECK_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_io/verilog/sg13g2_io.v \
   $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CHECK_STAGES = 6_final 5_route 4_cts 3_5_place_dp 3_3_place_gp
-FINAL_DB = $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(LAYOUT_RESULTS)/$(stage).odb)))
+FINAL_DB = $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(FLOW_RESULTS)/$(stage).odb)))
 FINAL_NETLIST = $(CHECKS_DIR)/final_netlist.v
-FINAL_DEF = $(LAYOUT_RESULTS)/6_final.def
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 FINAL_GDS = $(CHIP_GDS)
 KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
-# the ECO's checks compare with its patched RTL and the netlist synthesized from it
-CHECK_DESIGN_JSON = $(if $(filter eco,$(VARIANT)),$(ECO_DIR)/$(DESIGN_JSON),$(DESIGN_JSON))
-CHECK_SYNTH_NETLIST = $(if $(filter eco,$(VARIANT)),$(ECO_NETLIST),$(NETLIST))
+CHECK_DESIGN_JSON = $(DESIGN_JSON)
+CHECK_SYNTH_NETLIST = $(NETLIST)
 FLOW_LOGS = $(wildcard $(FLOW_DIR)/logs/ihp-sg13g2/inb_chip/base/3_*.log)
 
 .PHONY: check-scan check-scan-fails check-capture check-capture-fails check-xprop check-xprop-fails check-em check-em-fails \
@@ -619,7 +517,7 @@ FLOW_LOGS = $(wildcard $(FLOW_DIR)/logs/ihp-sg13g2/inb_chip/base/3_*.log)
   check-peak-power check-peak-power-fails
 
 $(FINAL_NETLIST): $(FINAL_DB)
-	@test -n "$(FINAL_DB)" || (echo "no placed or routed database in $(LAYOUT_RESULTS)"; false)
+	@test -n "$(FINAL_DB)" || (echo "no placed or routed database in $(FLOW_RESULTS)"; false)
 	mkdir -p $(CHECKS_DIR)
 	CHECK_DB=$< CHECK_NETLIST=$@ $(ROUTER) -exit -no_init -threads $(THREADS) scripts/write_netlist.tcl \
 	  > $@.log 2>&1 || (tail $@.log; false)
@@ -647,25 +545,19 @@ check-capture: $(FINAL_NETLIST) $(CHECK_DESIGN_JSON)
 check-capture-fails: $(FINAL_NETLIST)
 	! $(CAPTURE) --tie-d 'u_core.u_cfg_ring.ring_bits[5]=1'"'"'b1' --out $(CHECKS_DIR)/capture_tied
 
-# The enable of one coefficient word's clock gate tied low in a copy of each netlist. Release 1.3.1's gates take
-# test_mode, so its capture misses the fault and must pass. The ECO's gates take scan_en, so its capture must
-# fail, with every differing flop behind that gate.
+# The enable of one coefficient word's clock gate tied low in a copy of the netlist. The gates take scan_en, so
+# capture observes the enable, and the capture must fail with every differing flop behind that gate.
 ENABLE_FAULT_GATE = u_core.u_blk_sched.g_coef_word[3].u_gate.u_gate
 ENABLE_FAULT_LOG = $(CHECKS_DIR)/capture_enable_tied.log
 
-.PHONY: check-capture-enable-fails capture-enable-fault
+.PHONY: check-capture-enable-fails
 
-check-capture-enable-fails:
-	$(MAKE) --no-print-directory capture-enable-fault VARIANT=base
-	$(MAKE) --no-print-directory capture-enable-fault VARIANT=eco
-
-capture-enable-fault: $(FINAL_NETLIST) $(CHECK_DESIGN_JSON)
+check-capture-enable-fails: $(FINAL_NETLIST) $(CHECK_DESIGN_JSON)
 	$(CAPTURE) --tie-pin '$(ENABLE_FAULT_GATE)/GATE=1'"'"'b0' --out $(CHECKS_DIR)/capture_enable_tied \
 	  > $(ENABLE_FAULT_LOG) 2>&1; status=$$?; \
 	grep -E '^check-capture: (.* tied to |enables of|differences|FAIL|PASS)' $(ENABLE_FAULT_LOG); \
-	$(if $(filter eco,$(VARIANT)),test $$status = 1 \
-	  && test "$$(grep -c '^check-capture: differences ' $(ENABLE_FAULT_LOG))" = 1 \
-	  && grep -qF 'check-capture: differences behind clock gate $(ENABLE_FAULT_GATE):' $(ENABLE_FAULT_LOG),test $$status = 0)
+	test $$status = 1 && test "$$(grep -c '^check-capture: differences ' $(ENABLE_FAULT_LOG))" = 1 \
+	  && grep -qF 'check-capture: differences behind clock gate $(ENABLE_FAULT_GATE):' $(ENABLE_FAULT_LOG)
 
 # One pattern for each clock with the delays of the sign-off run at the slow and fast corners, since a shift of
 # both chains with delays takes about 18 minutes. The models' timing checks report and do not stop the run.
@@ -809,7 +701,7 @@ BIST_NETLIST = $(PYTHON) scripts/check_bist_netlist.py $(FINAL_NETLIST) --simula
 check-bist-netlist: $(FINAL_NETLIST)
 	$(BIST_NETLIST) $(addprefix --fault ,$(BIST_FAULTS)) \
 	  --router '$(ROUTER) -exit -no_init -threads $(THREADS)' --database $(FINAL_DB) \
-	  --spef $(LAYOUT_RESULTS)/6_final.spef $(addprefix --lib ,$(POWER_LIBS)) --out $(CHECKS_DIR)/bist$(GRADE_SUFFIX)
+	  --spef $(FLOW_RESULTS)/6_final.spef $(addprefix --lib ,$(POWER_LIBS)) --out $(CHECKS_DIR)/bist$(GRADE_SUFFIX)
 
 check-bist-faults: $(FINAL_NETLIST)
 	$(BIST_NETLIST) --faults-only $(addprefix --fault ,$(BIST_FAULTS)) --out $(CHECKS_DIR)/bist_faults
@@ -855,7 +747,7 @@ SUPPLY_SIMULATIONS = 4
 SUPPLY_VOLTS_slow = 1.08
 SUPPLY_VOLTS_typ = 1.20
 SUPPLY_VOLTS_fast = 1.32
-SUPPLY_DIR = $(BUILD)/supply$(VARIANT_SUFFIX)/$(CORE_PERIOD_NS)
+SUPPLY_DIR = $(BUILD)/supply/$(CORE_PERIOD_NS)
 SUPPLY = $(PYTHON) scripts/supply_currents.py $(FINAL_NETLIST) --simulate '$(SIMULATE_ONE_THREAD)' \
   --simulations $(SUPPLY_SIMULATIONS) --flop-models $(CHECK_CELL_MODELS) $(addprefix --model ,$(CHECK_MODELS)) \
   --period-ns $(CORE_PERIOD_NS) \
@@ -937,18 +829,15 @@ check-capture-settling-fails:
 	@! ( $(SETTLE) )
 
 # gated read register of each SRAM wrapper against a free-running one, proved by k-induction
-READ_GATES_DIR = $(BUILD)/read_gates$(VARIANT_SUFFIX)
+READ_GATES_DIR = $(BUILD)/read_gates
 READ_GATES_SIZES = 512x32 256x32 64x64
 READ_GATES_PROVE = sby -f -j $(THREADS)
 
 .PHONY: check-read-gates check-read-gates-fails
 
-# the ECO's proof runs in its patched copy of rtl/ and tests/formal
-READ_GATES_ROOT = $(if $(filter eco,$(VARIANT)),$(ECO_DIR),.)
-
-check-read-gates: $(if $(filter eco,$(VARIANT)),$(ECO_PATCHED))
+check-read-gates:
 	@rm -rf $(READ_GATES_DIR)/proof && mkdir -p $(READ_GATES_DIR)/proof
-	@cd $(READ_GATES_ROOT) && READ_GATE_RTL=$(abspath $(READ_GATES_ROOT)/rtl) $(READ_GATES_PROVE) \
+	@READ_GATE_RTL=$(abspath rtl) $(READ_GATES_PROVE) \
 	  --prefix $(abspath $(READ_GATES_DIR))/proof/read_gates tests/formal/read_gates.sby > $(abspath $(READ_GATES_DIR))/proof/run.log 2>&1; \
 	result=$$?; \
 	for size in $(READ_GATES_SIZES); do \
@@ -1000,32 +889,27 @@ check-test-trees-fails:
 	@! ( export TREES_MAX_SLEW=0.5; $(TREES) )
 
 # Every clock gate's test enable from the scan_en pad through an even number of inverters, and test_mode on the
-# test multiplexers alone. Release 1.3.1's layout, whose gates take test_mode, must fail at all 63 gates.
-.PHONY: check-test-enables check-test-enables-fails check-eco-stream check-eco-stream-fails
+# test multiplexers alone. A copy of the final database with one gate's SCE moved to the test_mode tree must fail
+# at that gate alone.
+.PHONY: check-test-enables check-test-enables-fails
 TEST_ENABLES = $(ROUTER) -exit -no_init scripts/check_test_enables.tcl
 
 check-test-enables:
-	CHECK_DB=$(LAYOUT_RESULTS)/6_final.odb $(TEST_ENABLES)
+	CHECK_DB=$(FLOW_RESULTS)/6_final.odb $(TEST_ENABLES)
+
+TEST_ENABLE_FAULT_GATE = u_core.u_blk_sched.g_coef_word\[3\].u_gate.u_gate
 
 check-test-enables-fails:
 	mkdir -p $(CHECKS_DIR)
-	! CHECK_DB=$(FLOW_RESULTS)/6_final.odb $(TEST_ENABLES) > $(CHECKS_DIR)/test_enables_base.log 2>&1
-	tail -2 $(CHECKS_DIR)/test_enables_base.log
-	grep -q "FAIL 63 faults" $(CHECKS_DIR)/test_enables_base.log
-
-# The ECO's stream against the base layout's, fill included: only Via1, Metal2, Via2, Metal3, Via3 and Metal4
-# may differ. Metal3 alone must differ.
-ECO_CHANGED_LAYERS = 19,10,29,30,49,50
-ECO_STREAMS = $(FLOW_RESULTS)/inb_chip.gds $(ECO_RESULTS)/inb_chip.gds
-
-check-eco-stream:
-	$(KLAYOUT_PYTHON) scripts/check_stream_layers.py $(ECO_STREAMS) --changed $(ECO_CHANGED_LAYERS)
-
-check-eco-stream-fails:
-	! $(KLAYOUT_PYTHON) scripts/check_stream_layers.py $(ECO_STREAMS) --only 30
+	FAULT_DB=$(FLOW_RESULTS)/6_final.odb FAULT_GATE='$(TEST_ENABLE_FAULT_GATE)' FAULT_OUT=$(CHECKS_DIR)/test_enable_fault.odb \
+	  $(ROUTER) -exit -no_init scripts/test_enable_fault.tcl > $(CHECKS_DIR)/test_enable_fault.log 2>&1 \
+	  || (tail $(CHECKS_DIR)/test_enable_fault.log; false)
+	! CHECK_DB=$(CHECKS_DIR)/test_enable_fault.odb $(TEST_ENABLES) > $(CHECKS_DIR)/test_enables_fault.log 2>&1
+	tail -2 $(CHECKS_DIR)/test_enables_fault.log
+	grep -q "FAIL 1 faults" $(CHECKS_DIR)/test_enables_fault.log
 
 OWN_CHECKS = check-scan check-capture check-xprop check-em check-tm2 check-trunk check-top-layer check-bist-netlist check-peak-power \
-  check-capture-settling check-read-gates check-floorplan-final check-test-enables check-test-trees check-eco-stream unit
+  check-capture-settling check-read-gates check-floorplan-final check-test-enables check-test-trees unit
 
 .PHONY: signoff
 
@@ -1050,13 +934,12 @@ step/%:
 	@$(MAKE) --no-print-directory $* $(STEP_VARS) > $(STEP_LOGS)/$*$(STEP_TAG).log 2>&1 || echo $*$(STEP_TAG) >> $(FAILED_STEPS); \
 	  echo "== $* $(STEP_VARS)"; tail -n 15 $(STEP_LOGS)/$*$(STEP_TAG).log
 
-# The four sign-off runs, the base layout and the ECO at both grades, go side by side as far as memory allows,
-# each with its own log. One run took up to 20.1 GB of memory (record 020), so each is given 21 GB. The own
-# checks then judge the ECO's layout, and those that depend on the core period run for each grade.
+# The sign-off runs of both grades go side by side as far as memory allows, each with its own log. One run took
+# up to 20.1 GB of memory (record 020), so each is given 21 GB. The own checks then judge the layout, and those
+# that depend on the core period run for each grade.
 SIGNOFF_PEAK_GB = 21
 SIGNOFF_JOBS = $(shell awk -v peak=$(SIGNOFF_PEAK_GB) '/^MemTotal:/ {jobs = int($$2 / 1048576 / peak); print (jobs < 1 ? 1 : jobs)}' /proc/meminfo)
-SIGNOFF_VARIANTS = base eco
-SIGNOFF_RUN_TARGETS = $(foreach variant,$(SIGNOFF_VARIANTS),$(foreach grade,$(GRADES),signoff-run-$(variant)-$(grade)))
+SIGNOFF_RUN_TARGETS = $(foreach grade,$(GRADES),signoff-run-$(grade))
 GRADE_CHECKS = check-bist-netlist check-peak-power check-bist-timed
 
 .PHONY: signoff signoff-runs $(SIGNOFF_RUN_TARGETS)
@@ -1066,45 +949,38 @@ signoff: gds
 	@mkdir -p $(BUILD)/signoff
 	@echo "make signoff: $(words $(SIGNOFF_RUN_TARGETS)) sign-off runs, at most $(SIGNOFF_JOBS) at once"
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-runs FAILED_STEPS=$(abspath $(FAILED_STEPS))
-	@$(call RUN_PARALLEL,$(OWN_CHECKS),GRADE=118 VARIANT=eco,_eco)
-	@$(call RUN_PARALLEL,$(GRADE_CHECKS),GRADE=135 VARIANT=eco,_eco_135)
+	@$(call RUN_PARALLEL,$(OWN_CHECKS),GRADE=118,)
+	@$(call RUN_PARALLEL,$(GRADE_CHECKS),GRADE=135,_135)
 	@$(REPORT_STEPS)
 
 signoff-runs: $(SIGNOFF_RUN_TARGETS)
 
-# the ECO's runs read its layout, its patched RTL and the netlist synthesized from that RTL
-$(filter signoff-run-eco-%,$(SIGNOFF_RUN_TARGETS)): eco eco-rtl eco-synth
-
 # the sign-off command has a line of its own, without make, so that a dry run (make -n) prints it
-SIGNOFF_RUN_VARIANT = $(word 1,$(subst -, ,$*))
-SIGNOFF_RUN_SUFFIX = $(if $(filter base,$(SIGNOFF_RUN_VARIANT)),,_$(SIGNOFF_RUN_VARIANT))$(if $(filter 118,$(word 2,$(subst -, ,$*))),,_$(word 2,$(subst -, ,$*)))
+SIGNOFF_RUN_SUFFIX = $(if $(filter 118,$*),,_$*)
 $(SIGNOFF_RUN_TARGETS): signoff-run-%:
 	@signoff run signoff/inb_chip$(SIGNOFF_RUN_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full$(SIGNOFF_RUN_SUFFIX) \
 	  > $(BUILD)/signoff/full$(SIGNOFF_RUN_SUFFIX).log 2>&1 || echo signoff-$* >> $(FAILED_STEPS)
 	@tail -3 $(BUILD)/signoff/full$(SIGNOFF_RUN_SUFFIX).log
 
-# A release: sign-off of both layouts under the release bars with every own check on the ECO's layout, then
-# the timed capture and its failing case, the hand-off views read back, the lockup-latch paths and the report
-# excerpts of the ECO's layout, and the excerpts of the base layout for comparison. Each step runs after a
-# failure too.
+# A release: sign-off at both grades under the release bars with every own check, then the timed capture and
+# its failing case, the hand-off views read back, the lockup-latch paths and the report excerpts of both
+# grades. Each step runs after a failure too.
 RELEASE_STEPS = check-capture-timed-fails check-capture-enable-fails handoff lockup-paths
 
 .PHONY: release extra-drc
 release:
 	@rm -f $(FAILED_STEPS)
 	@$(call RUN_STEPS,signoff,SIGNOFF_FLAGS=--release)
-	@$(call RUN_STEPS,check-capture-timed,VARIANT=eco)
-	@$(call RUN_PARALLEL,$(RELEASE_STEPS),VARIANT=eco,_eco)
-	@$(call RUN_STEPS,excerpts,VARIANT=eco)
-	@$(call RUN_STEPS,excerpts,VARIANT=eco GRADE=135)
-	@$(call RUN_STEPS,excerpts,VARIANT=base)
-	@$(call RUN_STEPS,excerpts,VARIANT=base GRADE=135)
+	@$(call RUN_STEPS,check-capture-timed,)
+	@$(call RUN_PARALLEL,$(RELEASE_STEPS),,)
+	@$(call RUN_STEPS,excerpts,)
+	@$(call RUN_STEPS,excerpts,GRADE=135)
 	@$(REPORT_STEPS)
 
 # the kit's extra DRC rules, which sign-off leaves out at this size, on the GDS that make gds wrote, in a folder of their own
-EXTRA_DRC_RUN = $(BUILD)/signoff/extra$(VARIANT_SUFFIX)
+EXTRA_DRC_RUN = $(BUILD)/signoff/extra
 extra-drc: $(CHIP_GDS)
-	signoff run signoff/inb_chip_extra.toml -D variant=$(VARIANT) --only drc -j $(THREADS) --out $(EXTRA_DRC_RUN)
+	signoff run signoff/inb_chip_extra.toml --only drc -j $(THREADS) --out $(EXTRA_DRC_RUN)
 
 # equivalence of the placed netlist with the RTL
 include tools/equivalence.mk
@@ -1187,9 +1063,9 @@ lockup-paths:
 # excerpt of a signed-off layout for its run record: worst paths, clock arrivals, drop, EM and trunk widths
 .PHONY: excerpts excerpts-fails
 
-EXCERPT_LAYOUT ?= $(LAYOUT_RESULTS)
+EXCERPT_LAYOUT ?= $(FLOW_RESULTS)
 EXCERPT_SIGNOFF ?= $(SIGNOFF_RUN)
-EXCERPT_DIR = $(BUILD)/excerpts$(VARIANT_SUFFIX)
+EXCERPT_DIR = $(BUILD)/excerpts
 EXCERPT_OUT ?= $(EXCERPT_DIR)/paths-and-clocks$(GRADE_SUFFIX).txt
 EXCERPT_RUN ?= the layout in $(EXCERPT_LAYOUT)
 EXCERPT_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
