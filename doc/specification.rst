@@ -578,35 +578,20 @@ change of clock. No chain ends on a synchronizer's first stage. Each chain ends
 on a flip-flop that the functional reset sets to a known value and whose inputs
 are all known after reset too, so ``scan_out`` is never unknown in functional
 mode.
-``test_mode`` bypasses the reset synchronizers. Up to release 1.3.1 it also
-forces the clock gates on. From release 1.4 the gates take ``scan_en`` instead,
-as the next section describes.
+``test_mode`` bypasses the reset synchronizers and reaches no clock gate.
 
-Clock gates in scan test (release 1.4)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clock gates in scan test
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the test enable (``SCE``) of all 63 gates tied to ``test_mode``, a scan
-capture clocks every gated bank whatever its enable is, so the decoders of the
-coefficient words, context samples, read registers and FIFO words end at gate
-pins that capture never observes (design review, P6). Release 1.4 ties
-``SCE`` to ``scan_en``. The change is made on release 1.3.1's routed chip as a
-metal-only ECO. Its RTL is a patch (``eco/``) that ``make`` applies to a copy
-of ``rtl/``. In the patch ``inb_clock_gate`` takes ``scan_en`` on ``SCE``, and
-every unit that holds a gate takes ``scan_en`` in place of ``test_mode`` and
-passes it down. Release 1.3.1's RTL, constraints and scripts stay as they are,
-so that ``make`` still rebuilds its database.
+The test enable (``SCE``) of each of the 63 gates is driven by ``scan_en``.
+``inb_clock_gate`` takes it as a port, and every unit that holds a gate
+passes it down. In shift every gate is on, so the chains shift through every
+bank. In capture, with ``scan_en`` low, each gate follows its enable as in
+function, so a gated bank loads only when its enable is true, and the unload
+observes the enable decoders of the coefficient words, context samples, read
+registers and FIFO words through the registers behind them.
 
-``sg13g2_slgcp_1`` latches ``GATE or SCE`` while ``CLK`` is low and gives
-``GCLK = CLK and latch``. While ``CLK`` is high the latch holds, so a change
-of ``SCE`` cannot reach ``GCLK``. While ``CLK`` is low the change passes the
-latch, but ``GCLK`` is held low by ``CLK``. A change of ``scan_en`` at either
-clock level therefore cannot glitch a gated clock, provided that it reaches
-every ``SCE`` pin outside the latch's setup and hold window at the rising
-edge. The scan procedure changes ``scan_en`` at least 20 ns after a rising
-edge and 20 ns before the next. Its rise after a capture edge may meet the
-falling edge of a 25 MHz capture pulse, which is harmless at either level.
-
-.. table:: Clock gates by mode, from release 1.4
+.. table:: Clock gates by mode
 
    ========== ============= =========== ============ =========================
    mode       ``test_mode`` ``scan_en`` ``SCE``      gates
@@ -617,84 +602,42 @@ falling edge of a 25 MHz capture pulse, which is harmless at either level.
    capture    1             0           0            follow their enables
    ========== ============= =========== ============ =========================
 
-Function, BIST and shift are unchanged. In capture a gated bank now loads only
-when its enable is true, as the RTL does, so the unload observes each enable
-decoder. The gates' clock-gating checks are timed in ``capture`` at its 40 ns
-period, where ``GATE`` now matters.
+``sg13g2_slgcp_1`` latches ``GATE or SCE`` while ``CLK`` is low and gives
+``GCLK = CLK and latch``. While ``CLK`` is high the latch holds, so a change
+of ``SCE`` cannot reach ``GCLK``. While ``CLK`` is low the change passes the
+latch, but ``GCLK`` is held low by ``CLK``. A change of ``scan_en`` at either
+clock level therefore cannot glitch a gated clock, provided that it reaches
+every ``SCE`` pin outside the latch's setup and hold window at the rising
+edge. The windows of the scan procedure (Fermo-INB integration notes, section
+Scan) keep every change far outside it. The rise of ``scan_en`` after a
+capture edge may meet the falling edge of the 25 MHz capture pulse, which is
+harmless at either level.
 
-The ECO (``make eco``, ``flow/eco_scan_enable.tcl``) finds the gates and both
-repeater trees by query on the final database. It adds, removes, moves and
-resizes no cell:
+Before a capture edge the clocks stand low, so each latch is open and, once
+``scan_en`` has fallen, passes ``GATE`` alone, which last changed at the
+final shift edge. The capture mode holds ``scan_en`` at 0 by case analysis
+and times the gates' clock-gating checks at its 40 ns period, so ``GATE`` is
+timed there as in function. The fall of ``scan_en`` is not timed by the
+mode, and it must settle at every ``SCE`` pin before the capture edge.
 
-#. Each gate's ``SCE`` pin is traced back through the ``test_mode`` tree. Where
-   a buffer or inverter of that tree feeds clock gates alone, directly or
-   through further repeaters, the input of the highest such repeater moves
-   instead of the ``SCE`` pins below it. Those repeaters then serve the
-   ``scan_en`` side unchanged, and no cell is left without a load.
-#. Each moved pin joins the nearest net of the ``scan_en`` tree that has its
-   polarity (counting the inverters from the pad), that keeps within the
-   fanout limit of 8, and whose wire lies on the layers that the ECO may use.
-   Every leaf net of that tree carries ``scan_en`` uninverted, so a moved
-   inverter joins an inner net of the tree, ahead of the scan enables below
-   it.
-#. The ``test_mode`` net that a pin leaves keeps its wire but for the branch
-   that served the pin, which is cut back until it joins the rest of the net.
-   A cut stops at the first wire above the ECO's layers, and where the stub
-   left there would be below its layer's minimum area, the shortest chain of
-   cut wire that meets it stays.
-#. The ``scan_en`` nets that gain a pin are routed again on the ECO's layers.
-   Every other net is held as fixed wiring during that route and gets its own
-   wire back after it, because the router otherwise moves neighbouring wires.
-#. The flow's final report and stream follow as for the base layout.
+The own checks below show this on the final layout (Fermo-INB sign-off
+notes):
 
-Trials on release 1.3.1's database moved 18 pins: 9 repeater inputs (54 of
-the 63 ``SCE`` pins behind them) and 9 ``SCE`` pins whose ``test_mode`` net
-also feeds the test multiplexers, directly or through repeaters. Six ``test_mode`` nets are cut, and 17
-``scan_en`` nets are routed again (12 leaf nets and 5 inner nets, which take
-the five moved inverters), 23 nets in all. Each ``scan_en`` net gains one or
-two pins and stays at 8 loads or fewer. The new wire from a moved pin to its
-net is 4 to 79 um. Both trees are held constant by case analysis in every
-sign-off mode, so sign-off does not judge their slew and capacitance. ``make
-check-capture-settling`` frees them, measures ``scan_en`` at every ``SCE``
-pin against the capture edge at the three corners, and checks the slew and
-capacitance of both trees' pins there.
-
-The ECO may change Via1 to Metal4, six of the thirteen masks from Metal1 to
-TopMetal2: Via1, Metal2, Via2, Metal3, Via3 and Metal4. Metal1, Via4, Metal5,
-TopVia1, TopMetal1, TopVia2 and TopMetal2 are held, as are the base layers.
-The router may draw Metal1 only in the plates of Via1, and each of those lies
-inside its cell's Metal1 pin, so the Metal1 mask stays the same. Metal4 is
-needed because some ``test_mode`` branches reach their pin by a via stack
-from a Metal4 wire (``rebuffer7219/A``, for example). Held at Metal3, such a
-cut leaves the stack's Metal2 plate over the pin, and the pin cannot be
-reached.
-
-Both sign-off configurations of the ECO (``signoff/inb_chip_eco.toml`` and
-``signoff/inb_chip_eco_135.toml``) hold these layers and the base layers,
-clock tree, ports, pins, pin order and outline against release 1.3.1's
-rebuilt database, and bound the cells added, removed, moved and resized to 0
-and the nets routed again to 23. They compare the DEF, which holds no metal
-fill, and hold ``scan_en`` and ``test_mode`` low in their equivalence checks,
-so none of their checks tells the ECO from an unchanged layout. These checks
-do:
-
-- ``make check-test-enables`` traces every ``SCE`` pin to the ``scan_en``
-  pad through an even number of inverters and finds ``test_mode`` on the test
-  multiplexers' selects alone. On release 1.3.1's layout it fails at all 63
-  gates.
-- ``make check-capture VARIANT=eco`` compares capture patterns on the ECO's
-  netlist with the patched RTL, and sees every gate's enable both ways.
-  ``make check-capture-enable-fails`` ties one enable decoder's output in a
-  copy of each netlist: capture misses it on release 1.3.1's netlist and
-  finds it on the ECO's.
-- ``make check-eco-stream`` compares the ECO's stream with release 1.3.1's,
-  fill included, on every layer but Via1 to Metal4.
-
-The patch ``eco/tests_scan_en.patch`` makes the same change in the unit
-benches and the read-register proof, which ``make unit VARIANT=eco`` and
-``make check-read-gates VARIANT=eco`` run on the patched copy. The patch
-``eco/constraints_comments.patch`` changes only the comments of the capture
-and shift constraints, in the copy that the ECO's hand-off carries.
+- ``check-test-enables`` traces every ``SCE`` pin to the ``scan_en`` pad
+  through an even number of inverters and finds ``test_mode`` on the test
+  multiplexers' selects alone. ``check-test-enables-fails`` moves one gate's
+  ``SCE`` to the ``test_mode`` tree in a copy of the final database, and the
+  check must report exactly one fault.
+- ``check-capture`` compares the flip-flops with the RTL after each capture
+  edge and sees the enable of every gate at 0 and at 1.
+- ``check-capture-enable-fails`` ties one coefficient word's enable low in a
+  copy of the netlist, and the capture must fail with every differing
+  flip-flop behind that gate.
+- ``check-capture-settling`` times ``scan_en`` to all 63 ``SCE`` pins
+  against the capture edge at the three corners.
+- ``check-test-trees`` checks slew, capacitance and fanout on every pin of
+  the ``scan_en`` and ``test_mode`` trees, which the sign-off modes hold
+  constant.
 
 Floorplan
 ---------
