@@ -20,11 +20,13 @@ ECO: the test enable of every clock gate moves from ``test_mode`` to
 ``scan_en``, so that scan capture observes the gates' enable decoders
 (design review P6). The ECO is a script on release 1.3.1's routed database
 (``make eco``), whose RTL change is a patch that ``make`` applies to a copy
-(``eco/``). Release 1.3.1's RTL, constraints and scripts are unchanged, and
-``make`` still builds its database, which the ECO's sign-off holds against.
-The plan is the specification's section Clock gates in scan test, and an
-independent review of it added rows E1 to E7 to the design review (run
-records 020 and 021).
+(``eco/``). Release 1.3.1's RTL, constraints and scripts are unchanged at
+this release, and its ``make`` still builds their database, which the ECO's
+sign-off holds against.
+An independent review of its plan added rows E1 to E7 to the design review
+(run records 020 and 021). The ECO's scripts, patches and sign-off
+configurations stay in the tree outside the build and CI, and run at commit
+fd3e42c (``make eco``).
 
 A clean checkout of 9e191c4 with an empty ``build/``, beside the project's
 lock, was built by ``make release`` from 21:25 to 23:11 on 2026-12-26 with
@@ -84,6 +86,46 @@ Open at this release:
   branches came down from Metal5.
 - The RTL comparison rests 549 of 26,418 points on random cycles.
 - Mutants survive as argued below.
+
+Method of the ECO
+~~~~~~~~~~~~~~~~~
+
+``flow/eco_scan_enable.tcl`` finds the gates and both repeater trees by query
+on the final database. Each gate's ``SCE`` pin is traced back through the
+``test_mode`` tree, and where a repeater of that tree feeds clock gates alone,
+the input of the highest such repeater moves instead of the ``SCE`` pins below
+it. Each moved pin joins the nearest ``scan_en`` net of its polarity that
+stays within the fanout limit of 8 and has wire on the ECO's layers. Every
+leaf net carries ``scan_en`` uninverted, so the five moved inverters join
+inner nets. The ``test_mode`` branch that served a moved pin is cut back to
+the rest of its net, stopping at the first wire above the ECO's layers and
+keeping the shortest chain of cut wire that leaves no stub below its layer's
+minimum area. The ``scan_en`` nets that gain a pin are then routed again with
+every other net held as fixed wiring, because the router otherwise moves
+neighbouring wires. On release 1.3.1's database 18 pins moved: 9 repeater
+inputs, with 54 ``SCE`` pins behind them, and 9 ``SCE`` pins whose
+``test_mode`` net also feeds the test multiplexers. Each new wire is 4 to
+79 um.
+
+The ECO may change Via1 to Metal4. Metal4 is needed because some
+``test_mode`` branches come down to their pin by a via stack from a Metal4
+wire (``rebuffer7219/A``), and a cut held at Metal3 leaves the stack's Metal2
+plate over the pin.
+
+Both ECO configurations (``signoff/inb_chip_eco.toml`` and
+``signoff/inb_chip_eco_135.toml``) include the design configuration and the
+locked limits, and add a ``[frozen]`` table against release 1.3.1's rebuilt
+database. It holds the base layers, clock tree, ports, pins, pin order,
+outline and Via4 to TopMetal2, and their goals allow no cell to be added,
+removed, moved or resized and at most 23 nets to be routed again. They
+compare the DEF, which
+has no fill, and hold ``scan_en`` and ``test_mode`` low in their equivalence
+checks, so none of their checks tells the ECO from an unchanged layout
+(design review, E1). ``check-test-enables``, ``check-capture`` and
+``check-eco-stream`` do. ``eco/tests_scan_en.patch`` makes the same port
+change in the unit benches and the read-register proof, and
+``eco/constraints_comments.patch`` changes the comments of the capture and
+shift constraints in the copy that the ECO's hand-off carries.
 
 Surviving mutants at release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
