@@ -24,14 +24,12 @@ constraints as ``CORE_PERIOD_NS``. The 135 MHz configuration adds the goal
 Running
 -------
 
-``make signoff`` builds the layout through the GDS and the ECO of release
-1.4 on it, and runs the sign-off command on four configurations: the base
-layout and the ECO at both grades, with their results in
-``build/signoff/full``, ``full_135``, ``full_eco`` and ``full_eco_135``. One
-run took up to 20.1 GB of memory, so the runs go two at a time on a machine
-of 47 GB (``SIGNOFF_PEAK_GB`` sets the share). Then every own check runs on
-the ECO's layout (``VARIANT=eco``, results in ``build/checks_eco``), four at
-a time with a log each in ``build/steps``. The checks that depend on the
+``make signoff`` builds the layout through the GDS and runs the sign-off
+command on it at both grades, with the results in ``build/signoff/full`` and
+``full_135``. One run took up to 20.1 GB of memory, so the runs go two at a
+time on a machine of 47 GB (``SIGNOFF_PEAK_GB`` sets the share). Then every
+own check runs on the layout (results in ``build/checks``), four at a time
+with a log each in ``build/steps``. The checks that depend on the
 core period (``check-bist-netlist``, ``check-peak-power`` and
 ``check-bist-timed``) run for the grade in ``GRADE``, and ``make signoff``
 runs the first two at both grades and the timed BIST at 135 MHz. It fails if the command or any check fails, and runs
@@ -70,24 +68,20 @@ section, a line it cannot read, a crash or a time-out) fails.
    ``check-floorplan-final``    utilization of the final layout    52% of the square core within half a
                                                                    point, chains traced through delay cells
    ``check-test-enables``       source of every clock gate's       ``scan_en`` pad through an even number of
-                                ``SCE`` pin (release 1.4)          inverters, ``test_mode`` on the test
+                                ``SCE`` pin                        inverters, ``test_mode`` on the test
                                                                    multiplexers' selects alone
    ``check-test-trees``         slew, capacitance and fanout on    no violation of the cells' limits at any
                                 the ``scan_en`` and ``test_mode``  corner, with the capture mode's case
                                 trees                              analysis freed
-   ``check-eco-stream``         the ECO's stream against the base  every layer but Via1 to Metal4 the same,
-                                layout's, fill included            fill included
-   ``unit``                     the unit benches                   every bench passes (on the patched copy
-                                                                   for ``VARIANT=eco``)
+   ``unit``                     the unit benches                   every bench passes
    ============================ ================================== ===========================================
 
-``check-test-enables-fails`` runs the first on release 1.3.1's layout, where
-it must fail at all 63 gates. ``check-test-trees-fails`` sets a slew limit of
-0.5 ns, and ``check-eco-stream-fails`` compares Metal3 alone, which the ECO
-changes. Sign-off's own checks hold both test trees constant in every mode,
-which is why ``check-test-trees`` frees them, and its frozen check compares
-the DEF, which has no fill, which is why ``check-eco-stream`` compares the
-streams.
+``check-test-enables-fails`` moves the ``SCE`` pin of
+``u_core.u_blk_sched.g_coef_word[3].u_gate.u_gate`` to the ``test_mode``
+tree in a copy of the final database (``scripts/test_enable_fault.tcl``), and
+the check must report exactly one fault. ``check-test-trees-fails`` sets
+a slew limit of 0.5 ns. The sign-off command holds both test trees constant
+in every mode, which is why ``check-test-trees`` frees them.
 
 The final netlist is written by the router from the newest database of the
 layout flow (``6_final`` once it exists, else the latest placed stage) into
@@ -146,7 +140,7 @@ those of the two idle clocks too, and an unknown netlist bit where the RTL
 gives 0 or 1 is a difference. The check also fails when no flop of a clock
 changes at its edge.
 
-.. table:: Capture patterns on the final netlists of release 1.3.1 and of the ECO of release 1.4
+.. table:: Capture patterns on the final netlists of release 1.3.1 (run 019) and release 1.4 (run 021)
 
    ======= ============ ================ ===== ======== ====== ======= =========== =============
    release clock        seeds            flops own bits masked changed flops never other clocks'
@@ -201,15 +195,15 @@ its input at every capture edge and far fewer flops keep their value.
 Clock gate enables
 ~~~~~~~~~~~~~~~~~~
 
-From release 1.4 every clock gate follows its enable in capture
-(Fermo-INB specification, section Clock gates in scan test), so each enable
-decoder is observed through the registers behind its gate. The check finds
-the gates by their cell (``sg13g2_slgcp_1``) and fails unless the netlist
-holds exactly 63. Each gate's clock is traced as for the flops. A second top
-of the netlist run prints the net on every gate's ``GATE`` pin at each capture
-edge. Every enable must be seen 0 in at least one pattern of its own clock and
-1 in at least one, and the check fails otherwise, naming the gates and
-listing all of them with their counts in ``enables.txt`` beside the logs.
+Every clock gate follows its enable in capture (Fermo-INB specification,
+section Clock gates in scan test), so each enable decoder is observed through
+the registers behind its gate. The check finds the gates by their cell
+(``sg13g2_slgcp_1``) and fails unless the netlist holds exactly 63. Each
+gate's clock is traced as for the flops. A second top of the netlist run
+prints the net on every gate's ``GATE`` pin at each capture edge. Every enable
+must be seen 0 in at least one pattern of its own clock and 1 in at least
+one, and the check fails otherwise, naming the gates and listing all of them
+with their counts in ``enables.txt`` beside the logs.
 
 Random states raise only the enables that are true in many states. Most
 enables select one word of a bank by an index or a pointer, together with a
@@ -228,7 +222,7 @@ evaluation, decides whether an enable was reached. The ring clock has no
 gate. The timed runs take one random pattern for each clock and only report
 the enables.
 
-.. table:: Enables seen 0 and 1 at their own clock's capture edges
+.. table:: Enables seen 0 and 1 at their own clock's capture edges, on the netlists of runs 019 and 021
 
    ======= ===== =============== ================ =================
    release gates random patterns patterns added   all patterns
@@ -237,17 +231,16 @@ the enables.
    1.4     63    24              28               63
    ======= ===== =============== ================ =================
 
-In release 1.3.1 ``test_mode`` holds every gate open in capture, so an enable
-changes no register there, but the decoders still take both values.
+In release 1.3.1 ``test_mode`` held every gate open in capture, so an enable
+changed no register there, but the decoders still took both values.
 ``make check-capture-enable-fails`` ties the ``GATE`` pin of
-``u_core.u_blk_sched.g_coef_word[3].u_gate.u_gate`` low in a copy of each
-netlist, and sums the differing flops by the clock gate in front of them. On
-release 1.3.1's netlist, with its RTL, the check must pass, because capture
-cannot see the fault there (design review, P6). On the ECO's netlist, with the
-patched RTL, the check must fail with every differing flop behind that gate.
-It does so with 34 bits of coefficient word 3, in the one pattern that
-selects the word, and the enables of all 63 gates are still seen both ways,
-because the probe reads the decoder's net and not the tied pin.
+``u_core.u_blk_sched.g_coef_word[3].u_gate.u_gate`` low in a copy of the
+final netlist, and sums the differing flops by the clock gate in front of
+them. The check must fail with every differing flop behind that gate. On
+release 1.4's netlist (run 021) it failed with 34 bits of coefficient word 3,
+in the one pattern that selects the word, where release 1.3.1's netlist
+passed it. The enables of all 63 gates are still seen both ways, because the
+probe reads the decoder's net and not the tied pin.
 
 The simulation has no delays, so the check shows the logic of each capture
 and not its timing. With delays a shift of both chains took 7 to 18 minutes
@@ -287,9 +280,9 @@ the slow corner.
    ======= ====== ============= =================== ============= ===========================
 
 No bit differs at either corner. In releases 1.1 and 1.2, 416 macro
-read-register bits of the core pattern are masked, and on the ECO's netlist
-160, because there only the read registers of the macros that the pattern
-reads are clocked. On the ECO's netlist five reports came at a capture edge,
+read-register bits of the core pattern are masked, and in release 1.4 (run
+021) 160, because there only the read registers of the macros that the
+pattern reads are clocked. In release 1.4 five reports came at a capture edge,
 all at the fast corner and on SRAM BIST-port hold checks against the models'
 own 1.0 ns (four on ``A_BIST_ADDR``, one on ``A_BIST_REN``). They were not
 examined further. With the ring flop tied, the slow run reads 0 where the
@@ -340,8 +333,8 @@ measured.
 
 ``make check-capture-fails`` ties the D pin of ``u_core.u_cfg_ring.ring_bits[5]``
 high in a copy of the netlist, and the check names that flop in the ring
-patterns where the RTL gives 0, five of the eight on the netlists of release
-1.3.1 and of the ECO.
+patterns where the RTL gives 0, five of the eight on the netlists of releases
+1.3.1 and 1.4.
 
 Capture settling
 ----------------
@@ -364,11 +357,9 @@ arrival after ``scan_en`` moves, with the slack of the gate's setup and hold
 checks against its clock pin. ``sce.txt`` beside the logs lists every pin at
 every corner, and the check prints for each corner the count of pins reached
 from ``scan_en`` and the worst setup and hold slack with their pins. It fails
-unless all 63 ``SCE`` pins are reached at every corner. On release 1.3.1's
-layout ``SCE`` is on ``test_mode``, none is reached, and the check fails for
-that reason.
+unless all 63 ``SCE`` pins are reached at every corner.
 
-.. table:: ``scan_en`` at the 63 ``SCE`` pins of the ECO's sign-off run (ns)
+.. table:: ``scan_en`` at the 63 ``SCE`` pins of release 1.4's sign-off run (run 021, ns)
 
    ====== ======= ============ ============== ============ ======================================
    corner reached latest       worst setup    worst hold   pin of the worst setup slack
@@ -394,7 +385,7 @@ macro output on every edge. ``make check-read-gates`` proves it with SymbiYosys
 for each of the three wrappers, with the kit's behavioural SRAM model and its
 full array, by k-induction: from the edge after the first read, ``dout``
 equals a register that loads the macro output on every edge, with every input
-of the wrapper free, ``bist_en``, ``test_mode`` and ``rst_n`` among them. The
+of the wrapper free, ``bist_en``, ``scan_en`` and ``rst_n`` among them. The
 gate cell is a behavioural stand-in with the kit cell's function (a latch open
 while the clock is low, then an AND), because the kit's model holds a
 primitive that the proof's reader cannot take. The wrapper's own assertion on
