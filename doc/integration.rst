@@ -530,23 +530,18 @@ and compares every flip-flop after the edge with the RTL register of its name
 from the same state. Further patterns drawn for the clock gates' enables take
 each of the 63 enables to 0 and to 1 at its own clock's capture edge, and the
 check fails if one is not seen both ways. Flip-flops that read a macro output
-are masked. On release 1.2's netlist no compared bit differed (Fermo-INB sign-off notes,
-section Scan capture). ``make check-capture-timed`` runs the first pattern of
+are masked. On release 1.4's netlist (run 021) no compared bit differed
+(Fermo-INB sign-off notes, section Scan capture). ``make check-capture-timed`` runs the first pattern of
 each clock with the sign-off run's delays at the slow and fast corners, and
 on the netlists of releases 1.1, 1.2 and 1.4 no bit differed there either. No
 pattern generator is installed, so the stuck-at fault coverage of the
 patterns is not measured.
 
-From release 1.4 the clock gates take ``scan_en`` on their test enable
-(Fermo-INB specification, section Clock gates in scan test). In shift they
-are on. In capture, with ``scan_en`` low, each gate follows its enable, so a
-gated bank captures only when its enable is true, and the unload observes the
-decoders of the coefficient words, context samples, FIFO words and read
-registers. Up to release 1.3.1 ``test_mode`` held every gate open in capture,
-and that logic was not observed (Fermo-INB design review, P6). ``scan_en``
-must therefore have settled at every gate, as at every scan flip-flop, before
-the capture edge. The 20 ns windows of the procedure above hold for it
-unchanged. The stuck-at fault coverage of the patterns is still not measured.
+In capture each clock gate follows its enable, because the gates take
+``scan_en`` on their test enable (Fermo-INB specification, section Clock gates
+in scan test). ``scan_en`` must therefore have settled at every gate, as at
+every scan flip-flop, before the capture edge, which the 20 ns windows of the
+procedure above provide.
 
 The chain order is handed off as ``inb_chip_chains.txt``, which ``make
 handoff`` writes from the routed database. After a header line that names the
