@@ -88,7 +88,7 @@ Records:
 - ``006-paths-and-clocks.txt`` to ``008-paths-and-clocks.txt``, ``011-paths-and-clocks.txt``, ``014-paths-and-clocks.txt``, ``017-paths-and-clocks.txt``, ``019-paths-and-clocks.txt`` and ``021-paths-and-clocks.txt`` (the ECO's layout), each with ``-135.txt`` for the 135 MHz grade: worst paths of each mode and corner, clock arrivals, drop, EM and trunk widths, written by ``make excerpts``
 - ``006-signoff-excerpt.txt`` to ``008-signoff-excerpt.txt``, ``011-signoff-excerpt.txt``, ``014-signoff-excerpt.txt``, ``017-signoff-excerpt.txt``, ``019-signoff-excerpt.txt`` (both grades) and ``021-signoff-excerpt.txt`` (the base layout and the ECO at both grades): the verdict lines of the whole sign-off runs
 
-The picture ``layout.png`` shows the layout of runs 020 and 021 (release 1.4, the same DEF) and is made by ``make picture VARIANT=eco``.
-``eco-nets.png`` shows the nets that the ECO changed (``make picture-eco``): the cut ``test_mode`` nets in orange and the
-``scan_en`` nets routed again in blue. The figures of the
+The picture ``layout.png`` shows the layout of runs 020 and 021 (release 1.4, the same DEF), and ``make picture`` draws
+it from the layout flow's final DEF. ``eco-nets.png`` shows the nets that the ECO changed, drawn by ``make picture-eco``
+at commit fd3e42c: the cut ``test_mode`` nets in orange and the ``scan_en`` nets routed again in blue. The figures of the
 last whole sign-off are in ``signoff.csv``, which ``signoff run --record`` writes.
