@@ -486,12 +486,16 @@ Resets
 Each reset is active low, asserts asynchronously for the logic of its own
 domain and releases through its own ``inb_reset_sync`` (two stages).
 ``test_mode`` bypasses the synchronizers. Every clock must run while any reset
-is asserted. A register without reset never loads under a condition, or from
-data, that a reset changes between clock edges. Such a load changes several
-flip-flops (and a clock gate) on one edge, and a reset arriving near that edge
-could reach them on different sides of it. The crossings' pushes, pops and
-shadow loads, the pairing state behind a sample push and the ring's shift
-register therefore see their own domain's reset at its next clock edge.
+is asserted. Where one clock edge loads several registers without reset (a
+FIFO word with its pointers, a shadow, the status snapshot), the condition and
+the data of that load change only at clock edges, so that a reset arriving
+near the edge cannot reach them on different sides of it. The crossings'
+pushes, pops, captures and shadow loads therefore take the crossing stop, and
+the state behind them clears at the first clock edge of its domain's reset:
+the sample port's pairing state, the symbol port's flight stages and beat
+state, the ring's shift register, history's write pointers, half states and
+context holds, the BIST sequencer and result, the coefficient-valid bits and
+the status counters.
 
 The two FIFOs between the interface and the core form one crossing unit, and
 the ring-core handshakes another. Each unit is reset as a whole in this order:

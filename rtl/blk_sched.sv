@@ -267,7 +267,8 @@ module blk_sched #(
   // set only if the commit is still pending through the eighth write.
   assign burst_start = burst_wanted && !coef_read_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // cleared at an edge, not at once, because the status snapshot reads coef_valid
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       burst_active <= 1'b0;
       burst_index <= 3'd0;

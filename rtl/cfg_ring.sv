@@ -11,6 +11,7 @@ module cfg_ring (
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         core_hold,
+  input  logic         core_stop,
   input  logic         core_clear,
   input  logic         test_mode,
   input  logic         scan_en,
@@ -172,12 +173,8 @@ module cfg_ring (
     end
   end
 
-  // A snapshot that the core took while its reset cleared the counters can
-  // mix old and new bits, so the crossing clear empties the copy.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      status_copy <= '0;
-    end else if (ring_clear) begin
       status_copy <= '0;
     end else if (snapshot_take) begin
       status_copy <= snapshot;
@@ -262,7 +259,7 @@ module cfg_ring (
   assign copy_take = (copy_request_seen != copy_ack) && !core_hold;
   assign coef_seen = commit_request_seen != commit_ack;
   assign coef_pending = coef_seen && !core_hold;
-  assign snapshot_load = (snapshot_request == snapshot_ack_seen) && !core_hold;
+  assign snapshot_load = (snapshot_request == snapshot_ack_seen) && !core_stop;
 
   // configuration copy
   logic copy_clk;
@@ -316,7 +313,8 @@ module cfg_ring (
   end
 
   // status counters
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // cleared at an edge, not at once, because the snapshot loads them
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       erased_count <= '0;
       clipped_count <= '0;

@@ -106,7 +106,11 @@ module hist_ctrl (
   end
 
   // write pointers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The pop of the sample FIFO reads these, the half states, the context
+  // holds and the BIST stop. All of them clear at an edge, not at once, so
+  // that a core reset cannot reach the FIFO's read pointer flops on different
+  // sides of one edge.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int c = 0; c < 8; c++) begin
         write_half[c] <= 1'b0;
@@ -150,7 +154,7 @@ module hist_ctrl (
   // half states
   assign tx_index = {tx_chan, tx_half};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < 16; i++) begin
         half_state[i] <= FREE;
@@ -186,7 +190,7 @@ module hist_ctrl (
   end
 
   // contexts
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int c = 0; c < 8; c++) begin
         ctx_valid[c] <= 1'b0;

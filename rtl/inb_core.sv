@@ -51,6 +51,7 @@ module inb_core #(
   logic ring_cross_stop;
   logic ring_cross_clear;
   logic core_ring_hold;
+  logic core_ring_stop;
   logic core_ring_clear;
   logic bist_mode_sync;
   logic port_stop;
@@ -189,10 +190,7 @@ module inb_core #(
     .a_stop    (ring_cross_stop),
     .a_clear   (ring_cross_clear),
     .b_hold    (core_ring_hold),
-    // the core's copy and commit are single toggles, and act on the hold
-    /* verilator lint_off PINCONNECTEMPTY */
-    .b_stop    (),
-    /* verilator lint_on PINCONNECTEMPTY */
+    .b_stop    (core_ring_stop),
     .b_clear   (core_ring_clear)
   );
 
@@ -389,6 +387,7 @@ module inb_core #(
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_sync_n),
     .core_hold    (core_ring_hold),
+    .core_stop    (core_ring_stop),
     .core_clear   (core_ring_clear),
     .test_mode    (test_mode),
     .scan_en      (scan_en),

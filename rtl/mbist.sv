@@ -96,7 +96,9 @@ module mbist (
   assign data_bit = element[0] ^ !writing;
 
   // sequencer
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The sequencer and the result clear at an edge, not at once, because the
+  // FIFO pop reads stopped and the status snapshot reads the result.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= IDLE;
       bist_mode_seen <= 1'b0;
@@ -250,7 +252,7 @@ module mbist (
   end
 
   // result
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
       bist_group <= '0;

@@ -20,6 +20,7 @@ module cfg_ring_tb;
   logic test_mode = 1'b0;
   logic ring_clear;
   logic core_hold;
+  logic core_stop;
   logic core_clear;
   logic ring_sdi = 1'b0;
   logic ring_capture = 1'b0;
@@ -69,9 +70,7 @@ module cfg_ring_tb;
     .a_stop    (ring_stop),
     .a_clear   (ring_clear),
     .b_hold    (core_hold),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .b_stop    (),
-    /* verilator lint_on PINCONNECTEMPTY */
+    .b_stop    (core_stop),
     .b_clear   (core_clear)
   );
 
