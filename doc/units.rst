@@ -329,7 +329,8 @@ Port lists of the smaller units
    ``ring_sdo``            out   1      pin, from a flip-flop
    ``core_clk``            in    1      core clock
    ``core_rst_n``          in    1      core reset from ``u_rst_core``
-   ``core_hold``           in    1      from ``u_xr_ring`` (core side)
+   ``core_hold``           in    1      from ``u_xr_ring`` (core side), for the copy and the commit
+   ``core_stop``           in    1      from ``u_xr_ring`` (core side), for the status snapshot
    ``core_clear``          in    1      from ``u_xr_ring`` (core side)
    ``cfg_word``            out   512    core copy of the eight configuration words
    ``coef_pending``        out   1      core side: a commit waits
