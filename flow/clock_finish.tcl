@@ -253,11 +253,16 @@ foreach entry $::sram_clock_pins {
   set pins [list [$inst findITerm A_CLK] [$inst findITerm A_BIST_CLK]]
   lappend groups [list [$inst getName] $pins [expr {[read_register_arrival $inst] - $::env(SRAM_CLOCK_ADVANCE)}]]
 }
+# The status registers share one buffer. Sign-off bounds each port register's clock to 0.5 ns from their
+# mean, and two buffers chosen apart had landed 0.56 ns from it.
+set early_pins {}
+set early_target 0.0
 foreach port $::env(EARLY_CLOCK_PORTS) {
-  set register [port_register $port]
-  set pin [$register findITerm CLK]
-  lappend groups [list [$register getName] [list $pin] [expr {[pin_arrival $pin] - $::env(PORT_CLOCK_ADVANCE)}]]
+  set pin [[port_register $port] findITerm CLK]
+  lappend early_pins $pin
+  set early_target [expr {$early_target + [pin_arrival $pin] - $::env(PORT_CLOCK_ADVANCE)}]
 }
+lappend groups [list status_registers $early_pins [expr {$early_target / [llength $early_pins]}]]
 
 set moves {}
 foreach group $groups {

@@ -184,8 +184,8 @@ reason = "the ring reset asserts at once and is released through two-stage inb_r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_xr_if.a_hold_q", "u_core.u_xr_if.b_hold_q", "u_core.u_xr_ring.a_hold_q", "u_core.u_xr_ring.b_hold_q"]
-reason = "each side of a crossing reset unit sees the other side's hold through two stages without reset before it clears its crossing registers"
+from = ["u_core.u_xr_if.a_stop_q", "u_core.u_xr_if.b_stop_q", "u_core.u_xr_ring.a_stop_q", "u_core.u_xr_ring.b_stop_q"]
+reason = "each side of a crossing reset unit sees the other side's stop through two stages without reset before it clears its crossing registers"
 
 [[crossing]]
 scheme = "synchroniser"
