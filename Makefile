@@ -346,9 +346,10 @@ BIST_FAULTS = hist_0-read0-0=0 hist_0-read1-31=0 hist_1-read0-5=1 hist_1-read1-2
 BIST_FAULT_CASES = $(foreach fault,$(BIST_FAULTS),$(firstword $(subst =, ,$(fault))))
 PROBE_DIR = $(BUILD)/bench_probes
 PROBE_BIN = $(PROBE_DIR)/obj/inb_tb
-PROBE_FILES = tb/sram_fault.sv tb/wb_probe.sv tb/context_probe.sv tb/crossing_probe.sv $(BENCH_FILES)
+PROBE_FILES = tb/sram_fault.sv tb/wb_probe.sv tb/context_probe.sv tb/crossing_probe.sv tb/commit_probe.sv $(BENCH_FILES)
 PROBE_CASE_RUNS = +test=cases +test=workload
 PROBE_RUNS = $(PROBE_CASE_RUNS) +test=reset_if
+PROBE_COMMIT_RUNS = $(foreach grade,$(GRADES),+test=reset_commit,+period_ns=$(PERIOD_$(grade)))
 
 .PHONY: bist-faults bist-faults-fails bench-probes bench-probes-fails
 
@@ -363,11 +364,18 @@ bist-faults: $(PROBE_BIN)
 	done; exit $$failed
 
 # a run passes only if it also reports its checks: the FIFO clears in every run, the
-# buffers and contexts where a case is played
+# buffers and contexts where a case is played, and the commits that met a setup in
+# reset_commit, which runs at both grades
 bench-probes: $(PROBE_BIN)
 	@failed=0; for run in $(PROBE_RUNS); do \
 	  sh tb/bench_run.sh $(PROBE_DIR)/$$run.log $(PROBE_BIN) $$run +period_ns=$(CORE_PERIOD) || failed=1; \
 	  grep -h 'FIFO clears' $(PROBE_DIR)/$$run.log | sed 's/^/     /' | grep . || failed=1; \
+	done; \
+	for run in $(PROBE_COMMIT_RUNS); do \
+	  sh tb/bench_run.sh $(PROBE_DIR)/$$run.log $(PROBE_BIN) $$(echo $$run | tr ',' ' ') || failed=1; \
+	  for check in 'FIFO clears' 'commits waited'; do \
+	    grep -h "$$check" $(PROBE_DIR)/$$run.log | sed 's/^/     /' | grep . || failed=1; \
+	  done; \
 	done; \
 	for run in $(PROBE_CASE_RUNS); do \
 	  for check in 'working buffers took' 'contexts written'; do \
@@ -456,7 +464,7 @@ $(CLEAR_MUTANT_DIR)/smp_fifo.sv: rtl/smp_fifo.sv
 $(CLEAR_MUTANT_BIN): $(CLEAR_MUTANT_RTL) $(PROBE_FILES) $(DESIGN_JSON)
 	$(call BUILD_BENCH,$(CLEAR_MUTANT_DIR)/obj,$(CLEAR_MUTANT_RTL),$(PROBE_FILES))
 
-bench-probes-fails: $(WB_MUTANT_PLAIN) $(WB_MUTANT_PROBE) $(CONTEXT_MUTANT_BIN) $(CLEAR_MUTANT_BIN)
+bench-probes-fails: $(WB_MUTANT_PLAIN) $(WB_MUTANT_PROBE) $(CONTEXT_MUTANT_BIN) $(CLEAR_MUTANT_BIN) $(PROBE_BIN)
 	@diff rtl/blk_sched.sv $(WB_MUTANT_DIR)/blk_sched.sv | grep '^[<>]'
 	@failed=0; \
 	sh tb/bench_run.sh $(WB_MUTANT_DIR)/plain/+test=cases.log $(WB_MUTANT_PLAIN) +test=cases \
@@ -480,6 +488,11 @@ bench-probes-fails: $(WB_MUTANT_PLAIN) $(WB_MUTANT_PROBE) $(CONTEXT_MUTANT_BIN) 
 	elif ! grep -q 'u_fmt_tx.u_fifo.u_clear_probe: read side after its clear' $(CLEAR_MUTANT_DIR)/+test=reset_if.log; then \
 	  echo "     reset_if failed, but not on the symbol FIFO's read side"; false; \
 	else echo "     reset_if failed on the symbol FIFO's clear as it must"; fi
+	@if sh tb/bench_run.sh $(PROBE_DIR)/early/+test=reset_commit.log $(PROBE_BIN) +test=reset_commit +cut_lead=1003.8 \
+	  +period_ns=$(CORE_PERIOD); then echo "     reset_commit passed with every setup 1 us early"; false; \
+	elif ! grep -q 'no commit met a setup' $(PROBE_DIR)/early/+test=reset_commit.log; then \
+	  echo "     reset_commit failed with every setup 1 us early, but not on the count of commits that met one"; false; \
+	else echo "     reset_commit failed with every setup 1 us early, because no commit met one"; fi
 
 # unit benches, one file list each in tests/unit
 # the ECO's benches run in its patched copy, whose lists name the same paths

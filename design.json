@@ -78,7 +78,7 @@
       "+test=reset_core",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_if",
-      "+test=reset_ring",
+      "+test=reset_ring+reset_commit",
       "+test=beats",
       "+test=commit",
       "+test=bist",

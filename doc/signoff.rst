@@ -642,6 +642,23 @@ context sample 8 never loads, and ``workload`` must fail on context word 248.
 In ``build/bench_clear_mutant`` the symbol FIFO keeps that stage through its
 clear, and ``reset_if`` must fail on that FIFO.
 
+A fifth probe, from ``tb/commit_probe.sv``, is bound into ``blk_sched``. It
+sees the cycles in which a coefficient commit is pending on the core's side,
+the setup reads the coefficient store and a burst writes it. In the test
+``reset_commit`` a ring reset cuts a commit of channel 7 at 48 offsets, from
+0.25 to 12 ns after the ``ring_clk`` edge that takes the update, and held for
+1.0 us. The last sample of a block of channel 2 is taken 63.8 ns before that
+edge, so that the block's coefficient reads are under way when the core sees
+the commit. After each trial channel 7's coefficient-valid bit must read 0, or
+its next block must show the new set (Fermo-INB specification, sections Resets
+and Coefficients). No pin shows whether the commit met the reads, so the probe
+counts the trials in which the commit waited for them and was withdrawn
+before any burst. ``make bench-probes`` runs the test at both grades and fails
+where that count is 0, and ``make bench-probes-fails`` takes the last sample
+1 us earlier, where the test must fail on the count. The design's bench runs
+the test after ``reset_ring`` in one run (``+test=reset_ring+reset_commit``),
+because the sign-off takes at most twelve runs.
+
 The sign-off configuration adds the testbench with ``tb/sram_fault.sv`` and
 ``tb/context_probe.sv`` as an extra bench, with three runs. The ``workload``
 run checks the context words. Two ``bist_fault`` runs take the read1 cases

@@ -125,9 +125,10 @@ module inb_tb;
     end
   endtask
 
+  // a test may move the limit while it runs
   initial begin : watchdog
     #1.0;
-    #(watchdog_ns);
+    while ($realtime < watchdog_ns + 1.0) #(watchdog_ns + 1.0 - $realtime);
     fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_ns / 1000.0));
     finish_run();
   end
@@ -1581,6 +1582,249 @@ module inb_tb;
     check_counters("reset_ring", -1, 0);
   endtask
 
+  // ring reset cutting a commit of channel 7 while a block of channel 2 reads its coefficients
+  // Channel 7 carries the commit case's channel and its two sets, channel 2 filler blocks that are not judged.
+  localparam int CUT_CHAN = 7;
+  localparam int SETUP_CHAN = 2;
+  localparam int CUT_TRIALS = 48;
+  localparam real CUT_STEP = 0.25;
+
+  int setup_first;
+  int setup_blocks;
+  int cut_overlaps;
+
+  // The last sample's Q beat is taken this long before the update edge, so that the setup's eight
+  // coefficient reads start two or three core cycles before the core sees the commit, at either grade.
+  // The lead lies on the if_clk grid, because the ring edges fall 3.8 ns after if_clk edges.
+  real cut_lead = 63.8;
+
+  task automatic compose_cut();
+    int from;
+    int seed;
+    load_case("commit");
+    from = -1;
+    for (int c = 0; c < 8; c++) if (case_channels[c]) from = c;
+    if (from < 0 || variant_count != VARIANTS || case_blocks[from] < 2) begin
+      fail("commit case has no channel with two blocks and a second set");
+      finish_run();
+    end
+    for (int i = 0; i < in_count; i++) in_mem[i][26:24] = 3'(CUT_CHAN);
+    for (int i = 0; i < out_count; i++) begin
+      out_old[i][23:21] = 3'(CUT_CHAN);
+      out_new_1[i][23:21] = 3'(CUT_CHAN);
+      out_new_2[i][23:21] = 3'(CUT_CHAN);
+      out_new_3[i][23:21] = 3'(CUT_CHAN);
+    end
+    if (from != CUT_CHAN) begin
+      cfg_mem[CUT_CHAN] = cfg_mem[from];
+      cfg_mem[from] = '0;
+      for (int j = 0; j < 8; j++) begin
+        coef_mem[8*CUT_CHAN + j] = coef_mem[8*from + j];
+        coef_mem[8*from + j] = '0;
+      end
+    end
+    case_name = "reset_commit";
+    index_case();
+
+    // the setup channel's samples follow those of the case
+    setup_first = in_count;
+    setup_blocks = 0;
+    seed = 5;
+    for (int i = setup_first; i < MAX_IN; i++) begin
+      seed = seed * 1103515245 + 12345;
+      in_mem[i] = {3'(SETUP_CHAN), 12'(seed >> 8), 12'(seed >> 20)};
+    end
+  endtask
+
+  task automatic cut_stream(input int chan, input int to);
+    src_filler = 1'b0;
+    src_only = chan;
+    src_gap = 0.0;
+    src_end = to;
+    src_next_time = $realtime;
+    src_on = 1'b1;
+  endtask
+
+  task automatic cut_block(input int block, input string label);
+    real start;
+    cut_stream(CUT_CHAN, BLOCK * (block + 1));
+    start = $realtime;
+    while (ptr[CUT_CHAN] < SYMBOLS * (block + 1) && $realtime - start < 60000.0) if_cycles(10);
+    if (ptr[CUT_CHAN] < SYMBOLS * (block + 1))
+      fail($sformatf("%s: channel %0d sent %0d symbols of block %0d", label, CUT_CHAN,
+                     ptr[CUT_CHAN] - SYMBOLS * block, block));
+  endtask
+
+  // both channels committed, and block 0 of channel 7 sent with the old set
+  task automatic cut_prepare();
+    commit_channel(SETUP_CHAN, 1'b0);
+    commit_channel(CUT_CHAN, 1'b0);
+    cut_block(0, "reset_commit, first block");
+  endtask
+
+  task automatic cut_restart();
+    src_on = 1'b0;
+    reset_pulse(1'b1, 1'b0, 1'b0);
+    checker_reset();
+    for (int i = 0; i < setup_first; i++) sample_sent[i] = 1'b0;
+    src_chan_scan[CUT_CHAN] = 0;
+    src_first_unsent = 0;
+    accepted[CUT_CHAN] = 0;
+    cut_prepare();
+  endtask
+
+  task automatic cut_trial(input int trial, input real offset, input logic [FRAME-1:0] frame_new,
+                           input logic [FRAME-1:0] frame_old, output bit kept);
+    int last;
+    real planned;
+    real update_at;
+    bit overlap;
+    string label;
+    string seen;
+    label = $sformatf("reset_commit trial %0d", trial);
+    last = setup_first + BLOCK * setup_blocks + BLOCK - 1;
+    setup_blocks++;
+    if (last >= MAX_IN) begin
+      fail($sformatf("%s: no samples left for a block of channel %0d", label, SETUP_CHAN));
+      finish_run();
+    end
+
+    // all but the last sample of the setup channel's block, while the new set is shifted in
+    cut_stream(SETUP_CHAN, last);
+    ring_next_update = -1.0;
+    overlap = 1'b0;
+    update_at = -1.0;
+    planned = -1.0;
+    fork
+      begin
+        ring_load(frame_new, label);
+        if (!ring_image[1032 + CUT_CHAN] || !ring_image[1032 + SETUP_CHAN])
+          fail($sformatf("%s: coefficient-valid bits %b before the update", label, img_valid()));
+        @(posedge ring_clk);
+`ifdef COMMIT_PROBE
+        commit_probe::open();
+`endif
+        #(RING_DRIVE);
+        ring_sdi = 1'b0;
+        ring_capture = 1'b0;
+        ring_update = 1'b1;
+        @(posedge ring_clk);
+        update_at = $realtime;
+        fork
+          begin
+            #(RING_DRIVE);
+            ring_update = 1'b0;
+          end
+        join_none
+        #(offset);
+        reset_pulse(1'b0, 1'b0, 1'b1);
+        ring_idle(SETTLE_RING);
+`ifdef COMMIT_PROBE
+        overlap = commit_probe::cut_in_setup();
+`endif
+      end
+      begin
+        while (ring_next_update < 0.0) #(if_period);
+        planned = ring_next_update;
+        // the I beat is offered at the if_clk edge two before the Q beat's, and picked 4 ns after it
+        #(planned - cut_lead - 2.5 * if_period - $realtime);
+        src_end = last + 1;
+      end
+    join
+    if (update_at - planned > 0.01 || update_at - planned < -0.01)
+      fail($sformatf("%s: update taken at %0.1f ns, planned for %0.1f ns", label, update_at, planned));
+    if (!sample_sent[last] || last_accept_time + 1.0 - (planned - cut_lead) > 0.01 ||
+        last_accept_time + 1.0 - (planned - cut_lead) < -0.01)
+      fail($sformatf("%s: last sample of channel %0d taken %0.1f ns before the update, planned %0.1f ns", label,
+                     SETUP_CHAN, planned - last_accept_time - 1.0, cut_lead));
+    if (overlap) cut_overlaps++;
+
+    // a core status without channel 2's bit is not yet the core's
+    ring_load(frame_old, $sformatf("%s status", label));
+    if (!ring_image[1032 + SETUP_CHAN])
+      fail($sformatf("%s: coefficient-valid bits %b after the ring reset, channel %0d lost its set", label,
+                     img_valid(), SETUP_CHAN));
+    kept = ring_image[1032 + CUT_CHAN];
+    if (!kept) begin
+      seen = "valid bit clear";
+      ring_update_now(1'b0);
+      ring_idle(SETTLE_RING);
+    end else begin
+      // the old set shifted in for the next trial waits until block 1 has shown the set in use
+      cut_block(1, label);
+      if (ptr[CUT_CHAN] < 2 * SYMBOLS) begin
+        seen = "valid bit set, block 1 not sent";
+      end else if (alive[0]) begin
+        fail($sformatf("%s: ring reset %0.2f ns after a commit of channel %0d, its valid bit reads 1 and block 1 used the old set",
+                       label, offset, CUT_CHAN));
+        seen = "valid bit set, old set in use";
+      end else begin
+        seen = alive[1] ? "valid bit set, new set in use" : "valid bit set, block 1 fits neither set";
+      end
+    end
+`ifdef COMMIT_PROBE
+    // times of the edges from the update edge, each edge showing the cycle before it
+    if (overlap) seen = {"cut in a setup, ", seen};
+    if (commit_probe::written_at < 0.0) seen = {"no burst, ", seen};
+    else seen = {$sformatf("burst from %0.1f ns, ", commit_probe::written_at - update_at), seen};
+    if (commit_probe::reads_from < 0.0) seen = {"no setup reads, ", seen};
+    else seen = {$sformatf("setup reads seen from %0.1f to %0.1f ns, ", commit_probe::reads_from - update_at,
+                           commit_probe::reads_to - update_at), seen};
+    note($sformatf("%s: reset %0.2f ns after the update, commit pending seen from %0.1f to %0.1f ns, %s", label, offset,
+                   commit_probe::pending_from - update_at, commit_probe::pending_to - update_at, seen));
+`else
+    note($sformatf("%s: reset %0.2f ns after the update, %s", label, offset, seen));
+`endif
+  endtask
+
+  task automatic test_reset_commit();
+    logic [FRAME-1:0] frame_new;
+    logic [FRAME-1:0] frame_old;
+    int failed_trials;
+    bit kept;
+    string failed;
+    watchdog_ns = $realtime + 40.0e6;
+    src_on = 1'b0;
+    if (ring_period != 100.0) fail($sformatf("reset_commit: ring period %0.2f ns, the lead needs 100 ns", ring_period));
+    void'($value$plusargs("cut_lead=%f", cut_lead));
+    compose_cut();
+    loose_mask = 8'h01 << SETUP_CHAN;
+    strict_order = 1'b0;
+    checker_reset();
+    src_reset_all();
+    power_on();
+    ready_mode = READY_ALWAYS;
+    frame_new = make_frame(CUT_CHAN, 1'b1, 1'b1);
+    frame_old = make_frame(CUT_CHAN, 1'b1, 1'b0);
+    cut_prepare();
+
+    cut_overlaps = 0;
+    failed_trials = 0;
+    failed = "";
+    for (int k = 1; k <= CUT_TRIALS; k++) begin
+      int errors_before;
+      errors_before = errors;
+      cut_trial(k, CUT_STEP * k, frame_new, frame_old, kept);
+      if (errors != errors_before) begin
+        failed_trials++;
+        failed = {failed, $sformatf(" %0.2f", CUT_STEP * k)};
+      end
+      if (kept) cut_restart();
+    end
+    if (failed_trials > 0)
+      note($sformatf("reset_commit: %0d of %0d trials failed, ring reset at%s ns", failed_trials, CUT_TRIALS, failed));
+    else
+      note($sformatf("reset_commit: all %0d trials passed", CUT_TRIALS));
+`ifdef COMMIT_PROBE
+    if (commit_probe::placed != 1) fail($sformatf("commit probe placed in %0d schedulers", commit_probe::placed));
+    note($sformatf("reset_commit: %0d of %0d commits waited for a setup's coefficient reads and were cut by the ring reset",
+                   cut_overlaps, CUT_TRIALS));
+    if (cut_overlaps == 0) fail("reset_commit: no commit met a setup's coefficient reads before the ring reset");
+`else
+    note("reset_commit: the commits that met a setup are counted where tb/commit_probe.sv is built in");
+`endif
+  endtask
+
   // lone beats, and an interface reset between the I and Q beats of both ports
   task automatic test_beats();
     int dummies;
@@ -2162,6 +2406,7 @@ module inb_tb;
       "reset_all": test_reset_core(1'b1);
       "reset_if": test_reset_if();
       "reset_ring": test_reset_ring();
+      "reset_commit": test_reset_commit();
       "beats": test_beats();
       "commit": test_commit();
       "bist": test_bist();
@@ -2172,13 +2417,25 @@ module inb_tb;
     endcase
   endtask
 
+  // A run may chain tests with '+', because the sign-off takes at most twelve runs. Only
+  // reset_commit is written to follow another test.
+  task automatic run_tests(input string names);
+    int from;
+    from = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == "+") begin
+        run_test(names.substr(from, i - 1));
+        from = i + 1;
+      end
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("period_ns=%f", core_period));
     for (int c = 0; c < 8; c++) ptr[c] = 0;
     note($sformatf("test %s, core period %0.3f ns", test_name, core_period));
-    run_test(test_name);
+    run_tests(test_name);
     finish_run();
   end
 
