@@ -10,3 +10,6 @@ SIMULATE_TIMED = poppy sim --threads 1 --seed 1 -sdf max:capture_tb.dut={sdf} -t
 
 # the testbench's BIST runs with delays from SDF, each timing-check report written to {checks}
 SIMULATE_BIST_TIMED = poppy sim --threads 1 --seed 1 -sdf max:inb_tb.dut={sdf} -tchk_report {checks} -f {files} --top {top}
+
+# the testbench's reset race runs with delays from SDF, as the BIST runs, each timing-check report written to {checks}
+SIMULATE_RACE_TIMED = poppy sim --threads 1 --seed 1 -sdf max:inb_tb.dut={sdf} -tchk_report {checks} -f {files} --top {top}
