@@ -118,21 +118,9 @@ def command(name):
 
 
 def bist_clock_paths(source, target):
-    """Copy the delays with each SRAM's A_CLK to A_DOUT rows repeated for A_BIST_CLK.
-
-    The SRAM Liberty times A_DOUT from A_CLK alone, so the SDF leaves the model's A_BIST_CLK path at its
-    1.0 ns default. The wrappers put both clock pins on one net, and the simulator then takes the shorter
-    path for every read, functional reads included, which hides the 6.4 ns access time at the slow corner.
-    """
-    text = source.read_text()
-    pattern = re.compile(r"^(\s*)\(IOPATH A_CLK (A_DOUT\[\d+\]) (.*)$", re.M)
-    text, count = pattern.subn(lambda row: f"{row.group(0)}\n{row.group(1)}(IOPATH A_BIST_CLK {row.group(2)} "
-                                           f"{row.group(3)}", text)
-    cells = len(re.findall(r'^\s*\(CELLTYPE "RM_IHPSG13_\w+"\)', text, re.M))
-    if not count:
-        raise simulation.CannotRun(f"{source} has no A_CLK to A_DOUT delay of an SRAM")
+    """Copy the delays with each SRAM's A_CLK to A_DOUT rows repeated for A_BIST_CLK."""
     out.mkdir(parents=True, exist_ok=True)
-    target.write_text(text)
+    count, cells = simulation.sram_bist_clock_paths(source, target)
     print(f"check-bist-netlist: {source}: {count} SRAM read delays from A_CLK repeated for A_BIST_CLK, "
           f"{cells} SRAM cell entries, in {target}")
     return target
@@ -140,25 +128,13 @@ def bist_clock_paths(source, target):
 
 def annotation(log, log_path):
     """The simulator's summary of the SDF it applied; any cell or instance left without delays fails."""
-    found = re.search(r"^\[sdf\] .*$", log, re.M)
-    if not found:
-        failed.append(f"the run applied no delays, see {log_path}")
-        return
-    line = found.group(0)
-    counts = {name: re.search(pattern, line) for name, pattern in (
-        ("cells", r"cells (\d+)/(\d+) matched \((\d+) not found, (\d+) CELLTYPE mismatch\)"),
-        ("errors", r"parse errors (\d+)"),
-        ("coverage", r"coverage: (\d+) of (\d+) annotatable instances fully annotated \((\d+) partial, (\d+) not, "
-                     r"(\d+) path rows at default\)"))}
-    if not all(counts.values()):
-        failed.append(f"the delay summary could not be read, see {log_path}")
-        return
-    matched, cells, missing, mismatched = (int(value) for value in counts["cells"].groups())
-    full, annotatable, partial, bare, default_rows = (int(value) for value in counts["coverage"].groups())
-    print(f"check-bist-netlist: delays on {matched} of {cells} cells, {full} of {annotatable} instances in full, "
-          f"{partial} in part, {bare} without, {default_rows} path rows at the model's default")
-    if matched != cells or missing or mismatched or int(counts["errors"].group(1)) or bare or default_rows:
-        failed.append(f"delays missing from the run, see {log_path}")
+    problem, counts = simulation.sdf_coverage(log)
+    if counts:
+        print(f"check-bist-netlist: delays on {counts['matched']} of {counts['cells']} cells, {counts['full']} of "
+              f"{counts['annotatable']} instances in full, {counts['partial']} in part, {counts['bare']} without, "
+              f"{counts['default_rows']} path rows at the model's default")
+    if problem:
+        failed.append(f"{problem}, see {log_path}")
 
 
 def timing_checks(name, log, log_path):

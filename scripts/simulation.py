@@ -91,6 +91,51 @@ def run(command, files, top, plusargs, folder, name, timeout):
     return result.returncode, log.read_text(errors="replace"), log, seconds
 
 
+def sram_bist_clock_paths(source, target):
+    """Copy the delays with each SRAM's A_CLK to A_DOUT rows repeated for A_BIST_CLK, and return the number of
+    rows copied and of SRAM cell entries.
+
+    The SRAM Liberty times A_DOUT from A_CLK alone, so the SDF leaves the model's A_BIST_CLK path at its
+    1.0 ns default. The wrappers put both clock pins on one net, and the simulator then takes the shorter
+    path for every read, functional reads included, which hides the 6.4 ns access time at the slow corner.
+    """
+    text = Path(source).read_text()
+    pattern = re.compile(r"^(\s*)\(IOPATH A_CLK (A_DOUT\[\d+\]) (.*)$", re.M)
+    text, count = pattern.subn(lambda row: f"{row.group(0)}\n{row.group(1)}(IOPATH A_BIST_CLK {row.group(2)} "
+                                           f"{row.group(3)}", text)
+    cells = len(re.findall(r'^\s*\(CELLTYPE "RM_IHPSG13_\w+"\)', text, re.M))
+    if not count:
+        raise CannotRun(f"{source} has no A_CLK to A_DOUT delay of an SRAM")
+    Path(target).parent.mkdir(parents=True, exist_ok=True)
+    Path(target).write_text(text)
+    return count, cells
+
+
+def sdf_coverage(log):
+    """The simulator's summary of the SDF that it applied, as a problem and the counts. The problem names a run
+    without delays, a summary that cannot be read, or a cell, instance or path row left without delays, and is
+    None otherwise. The counts, where they could be read, are matched cells, cells, instances in full, in part
+    and without delays, and path rows at the model's default."""
+    found = re.search(r"^\[sdf\] .*$", log, re.M)
+    if not found:
+        return "the run applied no delays", None
+    line = found.group(0)
+    fields = {name: re.search(pattern, line) for name, pattern in (
+        ("cells", r"cells (\d+)/(\d+) matched \((\d+) not found, (\d+) CELLTYPE mismatch\)"),
+        ("errors", r"parse errors (\d+)"),
+        ("coverage", r"coverage: (\d+) of (\d+) annotatable instances fully annotated \((\d+) partial, (\d+) not, "
+                     r"(\d+) path rows at default\)"))}
+    if not all(fields.values()):
+        return "the delay summary could not be read", None
+    matched, cells, missing, mismatched = (int(value) for value in fields["cells"].groups())
+    full, annotatable, partial, bare, default_rows = (int(value) for value in fields["coverage"].groups())
+    counts = dict(matched=matched, cells=cells, full=full, annotatable=annotatable, partial=partial, bare=bare,
+                  default_rows=default_rows)
+    if matched != cells or missing or mismatched or int(fields["errors"].group(1)) or bare or default_rows:
+        return "delays missing from the run", counts
+    return None, counts
+
+
 def bench_lines(log, skipped=("- ",)):
     """The bench's own lines of a log. Lines that start with one of skipped (the simulator's closing lines, watches
     bound beside the bench) may follow the verdict and are left out."""
