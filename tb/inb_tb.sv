@@ -309,6 +309,8 @@ module inb_tb;
   real bist_raised_at = -1.0;
   bit bist_entered = 1'b0;
   bit x_check = 1'b0;
+  // time from a reset pin to the ports, longer on a netlist with delays
+  real reset_response_ns = 0.5;
 
   // sample source
   bit src_on = 1'b0;
@@ -474,11 +476,11 @@ module inb_tb;
       if (mdm_valid === 1'b1 && $isunknown({mdm_data, mdm_chan, mdm_rel}))
         fail($sformatf("unknown modem beat: data %b chan %b rel %b", mdm_data, mdm_chan, mdm_rel));
     end
-    if (if_rst_n === 1'b0 && now - if_reset_at > 0.5) begin
+    if (if_rst_n === 1'b0 && now - if_reset_at > reset_response_ns) begin
       if (smp_ready !== 1'b0) fail($sformatf("smp_ready is %b while if_rst_n is asserted", smp_ready));
       if (mdm_valid !== 1'b0) fail($sformatf("mdm_valid is %b while if_rst_n is asserted", mdm_valid));
     end
-    if (core_rst_n === 1'b0 && now - core_reset_at > 0.5) begin
+    if (core_rst_n === 1'b0 && now - core_reset_at > reset_response_ns) begin
       if (smp_ready !== 1'b0) fail($sformatf("smp_ready is %b while core_rst_n is asserted", smp_ready));
       if (mdm_valid !== 1'b0) fail($sformatf("mdm_valid is %b while core_rst_n is asserted", mdm_valid));
     end
@@ -2147,6 +2149,398 @@ module inb_tb;
     check_counters("burst", 0, 0);
   endtask
 
+  // Reset races on a netlist with delays. An interface or ring reset falls at offsets stepped across the clock
+  // edge of a FIFO push or of a ring update, as set by +race_from_ps, +race_to_ps and +race_step_ps, each offset
+  // from the clock pin's edge to the reset pin's fall. Each trial holds the reset for its minimum length.
+  int race_from_ps = -7000;
+  int race_to_ps = -2500;
+  int race_step_ps = 5;
+  real race_shift_ns = 10.0;
+
+`ifdef RESET_RACE_PROBE
+  localparam byte RACE_OFFERED = 0;
+  localparam byte RACE_TAKEN = 1;
+  localparam byte RACE_STORED = 2;
+
+  int race_serial = 0;
+  byte race_state [logic [26:0]];
+  int race_twice = 0;
+  int race_foreign = 0;
+
+  task automatic race_window(input string name);
+    void'($value$plusargs("race_from_ps=%d", race_from_ps));
+    void'($value$plusargs("race_to_ps=%d", race_to_ps));
+    void'($value$plusargs("race_step_ps=%d", race_step_ps));
+    if (race_step_ps <= 0 || race_to_ps < race_from_ps) begin
+      fail($sformatf("%s: no offsets from %0d to %0d ps by %0d ps", name, race_from_ps, race_to_ps, race_step_ps));
+      finish_run();
+    end
+    watchdog_ns = 1.0e12;
+  endtask
+
+  task automatic race_placed(input int group, input string name);
+    if (reset_race::placed[group] != reset_race::register_widths[group])
+      fail($sformatf("%s: %0d of the %0d flip-flops of %s found in the netlist", name, reset_race::placed[group],
+                     reset_race::register_widths[group], reset_race::register_names[group]));
+  endtask
+
+  function automatic logic [26:0] race_sample(input int number);
+    logic [23:0] mixed;
+    mixed = 24'(number * 24'h9E3779);
+    mixed = mixed ^ (mixed >> 12);
+    return {3'(number % 8), mixed};
+  endfunction
+
+  // the probes read their pins one step after the call
+  task automatic race_sample_pins();
+    reset_race::sample();
+    #0.001;
+  endtask
+
+  // Without coefficients every block is dropped, so history takes no write but the FIFO's. Each must be a
+  // sample that the port took, in its own channel, and written once.
+  task automatic race_judge_writes(input string label);
+    reset_race::history_write write;
+    logic [26:0] key;
+    while (reset_race::writes.size() > 0) begin
+      write = reset_race::writes.pop_front();
+      key = {3'(write.macro), write.data[23:0]};
+      if (write.men !== 1'b1 || write.wen !== 1'b1 || $isunknown({write.address, write.data}) ||
+          write.data[31:24] != 8'd0 || !race_state.exists(key) || race_state[key] == RACE_OFFERED) begin
+        race_foreign++;
+        fail($sformatf("%s: history %0d word %0h written with %h (enable %b, write %b) at %0.3f ns, not a sample that the port took",
+                       label, write.macro, write.address, write.data, write.men, write.wen, write.at));
+      end else if (race_state[key] == RACE_STORED) begin
+        race_twice++;
+        fail($sformatf("%s: history %0d word %0h written with sample %h a second time at %0.3f ns", label,
+                       write.macro, write.address, write.data, write.at));
+      end else begin
+        race_state[key] = RACE_STORED;
+      end
+    end
+  endtask
+
+  function automatic logic [4:0] race_pointer(input int group);
+    logic [4:0] value;
+    for (int b = 0; b < 5; b++) value[b] = reset_race::seen[group][b];
+    if (group == reset_race::GRAY)
+      for (int b = 3; b >= 0; b--) value[b] = value[b] ^ value[b + 1];
+    return value;
+  endfunction
+
+  // One push: 16 to 31 samples fill the FIFO's words from 0, so that the target's word still holds the sample
+  // pushed 16 entries before it. The target's Q beat is taken at the edge before the push.
+  task automatic race_fifo_trial(input int trial, input int offset_ps, inout int counts [8]);
+    string label;
+    int target;
+    int word;
+    int count;
+    real edge_at;
+    real reset_at;
+    real edge_seen;
+    real width;
+    int pulses;
+    logic [4:0] binary_before;
+    logic [4:0] gray_before;
+    logic [4:0] binary_after;
+    logic [4:0] gray_after;
+    bit reached;
+    bit stored;
+    label = $sformatf("race_fifo trial %0d", trial);
+    target = 16 + trial % 16;
+    word = target % 16;
+    count = target + 4;
+    src_reset_all();
+    for (int i = 0; i < count; i++) begin
+      in_mem[i] = race_sample(race_serial);
+      race_state[in_mem[i]] = RACE_OFFERED;
+      race_serial++;
+    end
+    @(posedge if_clk);
+    #(IF_DRIVE + 1.0);
+    stream_start(count, 0.0);
+    while (!sample_sent[target] && src_sent < count) begin
+      if_cycles(1);
+      if (refused_run > 100) begin
+        fail($sformatf("%s: the port refused samples for 100 cycles", label));
+        return;
+      end
+    end
+    edge_at = last_accept_time + 1.0 + if_period;
+    reset_at = edge_at + offset_ps / 1000.0;
+    edge_seen = -1.0;
+    fork
+      begin
+        #(edge_at - 1.0 - $realtime);
+        @(posedge if_clk);
+        edge_seen = $realtime;
+      end
+    join_none
+
+    // a push into the target word is pending before the edge
+    #(edge_at - 9.5 - $realtime);
+    reset_race::pulses.delete();
+    race_sample_pins();
+    binary_before = race_pointer(reset_race::POINTER);
+    gray_before = race_pointer(reset_race::GRAY);
+    reached = binary_before === 5'(16 + word) && gray_before === binary_before &&
+              reset_race::word_enable[word] === 1'b1;
+    for (int w = 0; w < 16; w++) if (w != word && reset_race::word_enable[w] !== 1'b0) reached = 1'b0;
+
+    #(reset_at - $realtime);
+    reset_assert(1'b0, 1'b1, 1'b0);
+    #(edge_at + 3.0 - $realtime);
+    race_sample_pins();
+    binary_after = race_pointer(reset_race::POINTER);
+    gray_after = race_pointer(reset_race::GRAY);
+    // the sender starts again at an I beat, whatever the port showed at the edge
+    source_stop();
+    #(reset_at + RESET_NS - $realtime);
+    reset_release(1'b0, 1'b1, 1'b0);
+    wait_ready_back(3000.0, label);
+    if_cycles(4);
+
+    if (edge_seen < edge_at - 0.0005 || edge_seen > edge_at + 0.0005)
+      fail($sformatf("%s: the push edge came at %0.3f ns, expected %0.3f ns", label, edge_seen, edge_at));
+    if (!reached) begin
+      counts[7]++;
+      fail($sformatf("%s: before the edge the write pointers were %0d and %0d (Gray) and the word enables did not show a push into word %0d",
+                     label, binary_before, gray_before, word));
+    end
+    for (int i = 0; i < count; i++)
+      if (sample_sent[i] && race_state[in_mem[i]] == RACE_OFFERED) race_state[in_mem[i]] = RACE_TAKEN;
+    race_judge_writes(label);
+
+    pulses = 0;
+    width = 0.0;
+    foreach (reset_race::pulses[i])
+      if (reset_race::pulses[i].word == word && reset_race::pulses[i].rise >= edge_at &&
+          reset_race::pulses[i].rise < edge_at + 5.0) begin
+        pulses++;
+        width = reset_race::pulses[i].width;
+      end
+    // The Gray pointer is what the core sees, so a push must leave it where it was or one word on, and on
+    // only over a written word. A word written under a pointer that stays is dropped with the FIFO.
+    stored = race_state[in_mem[target]] == RACE_STORED;
+    if (pulses > 0 && width < 0.8 * if_period / 2.0) counts[6]++;
+    if (!(binary_after inside {binary_before, 5'(binary_before + 1)})) counts[5]++;
+    if (!(gray_after inside {gray_before, 5'(gray_before + 1)})) begin
+      counts[4]++;
+      fail($sformatf("%s: at offset %0d ps the Gray write pointer went from %0d to %0d", label, offset_ps, gray_before,
+                     gray_after));
+    end else if (gray_after == gray_before + 1 && pulses == 0) begin
+      counts[2]++;
+      fail($sformatf("%s: at offset %0d ps the Gray write pointer passed word %0d, which was not written", label,
+                     offset_ps, word));
+    end else if (gray_after == gray_before + 1) begin
+      counts[0]++;
+    end else if (pulses == 0) begin
+      counts[1]++;
+    end else begin
+      counts[3]++;
+    end
+    note($sformatf("%s: offset %0d ps, word %0d, %s, pointer %0d to %0d, Gray pointer %0d to %0d, sample %s", label,
+                   offset_ps, word, pulses == 0 ? "no word clock" : $sformatf("word clock %0.3f ns", width),
+                   binary_before, binary_after, gray_before, gray_after, stored ? "stored" : "lost"));
+  endtask
+
+  // if_rst_n stepped across a push at full rate, with the core not reset
+  task automatic test_race_fifo();
+    int counts [8];
+    int trial;
+    race_window("race_fifo");
+    foreach (counts[i]) counts[i] = 0;
+    checker_reset();
+    src_reset_all();
+    power_on();
+    if (reset_race::history_placed != 8 || reset_race::word_gates_placed != 16)
+      fail($sformatf("race_fifo: probes found %0d history macros and %0d FIFO word gates", reset_race::history_placed,
+                     reset_race::word_gates_placed));
+    race_placed(reset_race::POINTER, "race_fifo");
+    race_placed(reset_race::GRAY, "race_fifo");
+    // writes under the power-on reset, before the controls are known, are not judged
+    reset_race::writes.delete();
+    reset_response_ns = 10.0;
+    ready_mode = READY_ALWAYS;
+    trial = 0;
+    for (int offset = race_from_ps; offset <= race_to_ps; offset += race_step_ps) begin
+      race_fifo_trial(trial, offset, counts);
+      trial++;
+    end
+    if_cycles(50);
+    race_judge_writes("race_fifo");
+    note($sformatf("race_fifo: %0d trials from %0d to %0d ps by %0d ps: word written and Gray pointer moved %0d, neither %0d, Gray pointer moved over an unwritten word %0d, word written and Gray pointer kept %0d, Gray pointer neither kept nor moved by one %0d",
+                   trial, race_from_ps, race_to_ps, race_step_ps, counts[0], counts[1], counts[2], counts[3], counts[4]));
+    note($sformatf("race_fifo: binary pointer neither kept nor moved by one %0d, word clocks under %0.1f ns %0d, trials that missed their push %0d",
+                   counts[5], 0.8 * if_period / 2.0, counts[6], counts[7]));
+    note($sformatf("race_fifo: %0d samples written twice, %0d writes of values the port did not take", race_twice,
+                   race_foreign));
+  endtask
+
+  // the frame shifted in at a faster ring clock, with ring_sdi driven well inside each cycle
+  task automatic race_ring_shift(input logic [FRAME-1:0] frame);
+    real nominal;
+    nominal = ring_period;
+    ring_period = race_shift_ns;
+    for (int j = 0; j < FRAME; j++) begin
+      @(posedge ring_clk);
+      #(0.4 * race_shift_ns);
+      ring_sdi = frame[j];
+      ring_capture = 1'b0;
+      ring_update = 1'b0;
+    end
+    ring_period = nominal;
+  endtask
+
+  function automatic int race_config_differences(input logic [511:0] a, input logic [511:0] b);
+    int count;
+    count = 0;
+    for (int i = 0; i < 512; i++)
+      if (reset_race::present[reset_race::CONFIG][i] && a[i] !== b[i]) count++;
+    return count;
+  endfunction
+
+  // ring_rst_n stepped across an update edge with a whole frame in the ring and no copy or commit busy. The
+  // core's configuration registers that the netlist keeps must then hold the old frame or the new one.
+  task automatic test_race_ring();
+    logic [FRAME-1:0] frames [2];
+    logic [511:0] held;
+    logic [511:0] config_seen;
+    logic [511:0] shadow;
+    logic [FRAME-1:0] ring_seen;
+    int seed;
+    int next;
+    int trial;
+    int counts [5];
+    race_window("race_ring");
+    void'($value$plusargs("race_shift_ns=%f", race_shift_ns));
+    foreach (counts[i]) counts[i] = 0;
+
+    // Two frames that differ in every configuration bit, without a commit. Runs of 16 equal bits keep the
+    // ring's activity low while it shifts.
+    seed = 29;
+    frames[0] = '0;
+    for (int i = 0; i < 32; i++) begin
+      seed = seed * 1103515245 + 12345;
+      frames[0][16*i +: 16] = seed[16] ? 16'hFFFF : 16'h0000;
+    end
+    frames[0][1023:512] = frames[0][511:0];
+    frames[1] = frames[0];
+    frames[1][511:0] = ~frames[0][511:0];
+
+    checker_reset();
+    src_reset_all();
+    power_on();
+    if (reset_race::copy_gates_placed != 1)
+      fail($sformatf("race_ring: probe found %0d configuration copy gates", reset_race::copy_gates_placed));
+    for (int g = reset_race::SHADOW; g < reset_race::GROUPS; g++) race_placed(g, "race_ring");
+    if (reset_race::placed[reset_race::CONFIG] == 0) fail("race_ring: no flip-flop of u_cfg_ring.cfg_word found in the netlist");
+    note($sformatf("race_ring: %0d of the 512 configuration bits are registers in the netlist",
+                   reset_race::placed[reset_race::CONFIG]));
+    ring_load(frames[0], "race_ring, first frame");
+    ring_update_now(1'b0);
+    ring_idle(SETTLE_RING);
+    race_sample_pins();
+    for (int i = 0; i < 512; i++) held[i] = reset_race::seen[reset_race::CONFIG][i];
+    if (race_config_differences(held, frames[0][511:0]) != 0) fail("race_ring: the core did not take the first frame");
+
+    trial = 0;
+    for (int offset = race_from_ps; offset <= race_to_ps; offset += race_step_ps) begin
+      string label;
+      string outcome;
+      real edge_at;
+      real reset_at;
+      real edge_seen;
+      logic request_before;
+      logic request_after;
+      int copies_before;
+      int taken;
+      bit reached;
+      label = $sformatf("race_ring trial %0d", trial);
+      next = race_config_differences(held, frames[0][511:0]) == 0 ? 1 : 0;
+      race_ring_shift(frames[next]);
+
+      // the edge that shifts the last bit in, then the update edge
+      @(posedge ring_clk);
+      edge_at = $realtime + ring_period;
+      reset_at = edge_at + offset / 1000.0;
+      edge_seen = -1.0;
+      fork
+        begin
+          @(posedge ring_clk);
+          edge_seen = $realtime;
+        end
+      join_none
+      #(RING_DRIVE);
+      ring_sdi = 1'b0;
+      ring_update = 1'b1;
+      #(edge_at - 20.0 - $realtime);
+      race_sample_pins();
+      for (int i = 0; i < FRAME; i++) ring_seen[i] = reset_race::seen[reset_race::RING][i];
+      request_before = reset_race::seen[reset_race::COPY_REQUEST][0];
+      copies_before = reset_race::copy_pulses;
+      reached = ring_seen === frames[next] && ring_update === 1'b1 &&
+                reset_race::seen[reset_race::COPY_REQUEST][0] === reset_race::seen[reset_race::COPY_ACK][0] &&
+                reset_race::seen[reset_race::COMMIT_REQUEST][0] === reset_race::seen[reset_race::COMMIT_ACK][0];
+
+      #(reset_at - $realtime);
+      reset_assert(1'b0, 1'b0, 1'b1);
+      #(edge_at + 30.0 - $realtime);
+      race_sample_pins();
+      for (int i = 0; i < 512; i++) shadow[i] = reset_race::seen[reset_race::SHADOW][i];
+      request_after = reset_race::seen[reset_race::COPY_REQUEST][0];
+      ring_update = 1'b0;
+      #(reset_at + RESET_NS - $realtime);
+      reset_release(1'b0, 1'b0, 1'b1);
+      // the ring side stays held for up to 1.0 us after the release
+      ring_idle(int'(RESET_NS / ring_period));
+      race_sample_pins();
+      for (int i = 0; i < 512; i++) config_seen[i] = reset_race::seen[reset_race::CONFIG][i];
+
+      if (edge_seen < edge_at - 0.0005 || edge_seen > edge_at + 0.0005)
+        fail($sformatf("%s: the update edge came at %0.3f ns, expected %0.3f ns", label, edge_seen, edge_at));
+      if (!reached) begin
+        counts[4]++;
+        fail($sformatf("%s: before the edge the ring did not hold the whole frame with ring_update high and no copy or commit busy (first difference at bit %0d)",
+                       label, first_difference(ring_seen, frames[next], FRAME)));
+      end
+      taken = 0;
+      for (int i = 0; i < 512; i++) if (shadow[i] === frames[next][i]) taken++;
+      if (taken != 0 && taken != 512) counts[3]++;
+      if (race_config_differences(config_seen, frames[next][511:0]) == 0) begin
+        outcome = "new";
+        counts[1]++;
+        held = config_seen;
+      end else if (race_config_differences(config_seen, held) == 0) begin
+        outcome = "old";
+        counts[0]++;
+      end else begin
+        outcome = $sformatf("%0d bits from the new, %0d from the old",
+                            reset_race::placed[reset_race::CONFIG] - race_config_differences(config_seen, frames[next][511:0]),
+                            reset_race::placed[reset_race::CONFIG] - race_config_differences(config_seen, held));
+        counts[2]++;
+        fail($sformatf("%s: at offset %0d ps the core's configuration after ring_rst_n is neither frame, %s", label, offset,
+                       outcome));
+        held = config_seen;
+      end
+      note($sformatf("%s: offset %0d ps, shadow took %0d of 512 bits, copy request %b to %b, %0d copies, configuration %s",
+                     label, offset, taken, request_before, request_after,
+                     reset_race::copy_pulses - copies_before, outcome));
+      trial++;
+    end
+    note($sformatf("race_ring: %0d trials from %0d to %0d ps by %0d ps: old frame kept %0d, new frame taken %0d, neither %0d, shadows torn %0d, trials that missed their update %0d",
+                   trial, race_from_ps, race_to_ps, race_step_ps, counts[0], counts[1], counts[2], counts[3], counts[4]));
+  endtask
+`else
+  task automatic test_race_fifo();
+    fail("race_fifo needs tb/reset_race_probe.sv ahead of this file");
+  endtask
+
+  task automatic test_race_ring();
+    fail("race_ring needs tb/reset_race_probe.sv ahead of this file");
+  endtask
+`endif
+
   function automatic int first_difference(input logic [FRAME-1:0] a, input logic [FRAME-1:0] b, input int width);
     for (int i = 0; i < width; i++) if (a[i] !== b[i]) return i;
     return -1;
@@ -2162,6 +2556,8 @@ module inb_tb;
       "reset_all": test_reset_core(1'b1);
       "reset_if": test_reset_if();
       "reset_ring": test_reset_ring();
+      "race_fifo": test_race_fifo();
+      "race_ring": test_race_ring();
       "beats": test_beats();
       "commit": test_commit();
       "bist": test_bist();
