@@ -757,6 +757,69 @@ check-bist-timed-fails: $(FINAL_NETLIST) $(CHECKS_DIR)/bist_slow.sdf
 	tail -3 $(BIST_TIMED_DIR)/slow_fault.log
 	grep -q "coef-read1-63: expected a passing BIST, read done 1 fail 1 group 3$$" $(BIST_TIMED_DIR)/slow_fault.log
 
+# Reset races on the final netlist with delays: if_rst_n stepped across a push of the sample FIFO (race_fifo) and
+# ring_rst_n across a ring update (race_ring), each test at each corner in a simulation of its own on one core.
+# Each window is FROM:TO:STEP, the offset in ps of the reset pin's fall from the clock pin's edge. On release 1.4
+# the reset reaches the FIFO's word gates and write pointers, less the clock's delay to them, from -5.91 to
+# -3.74 ns at the slow corner and from -2.08 to -1.39 ns at the fast one, and race_fifo's windows add about
+# 0.5 ns on each side. The ring's shadows span -12.49 to -1.91 ns and -4.73 to -0.74 ns, but a copy into the
+# core starts only where its toggle loads, from -4.58 ns and -1.75 ns on, so race_ring's windows start 0.4 ns
+# before the toggles and end 0.4 ns after the shadows, in steps that keep a run under 30 minutes. The delays do
+# not depend on the mode, so the timed BIST's files serve. RACE_NETLIST, RACE_SDF_slow and RACE_SDF_fast name
+# another netlist and its delays.
+RACE_TESTS = race_fifo race_ring
+RACE_CORNERS = slow fast
+RACE_NETLIST = $(FINAL_NETLIST)
+RACE_SDF_slow = $(CHECKS_DIR)/bist_slow.sdf
+RACE_SDF_fast = $(CHECKS_DIR)/bist_fast.sdf
+RACE_DIR = $(CHECKS_DIR)/reset_race
+RACE_WINDOW_race_fifo_slow = -6500:-3000:3
+RACE_WINDOW_race_fifo_fast = -2500:-1000:1
+RACE_WINDOW_race_ring_slow = -5000:-1500:30
+RACE_WINDOW_race_ring_fast = -2200:-300:15
+RACE = $(PYTHON) scripts/check_reset_race.py $(RACE_NETLIST) --simulate-timed '$(SIMULATE_RACE_TIMED)' \
+  --flop-models $(CHECK_CELL_MODELS) $(addprefix --model ,$(CHECK_MODELS))
+RACE_SCRIPTS = scripts/check_reset_race.py scripts/simulation.py tb/reset_race_probe.sv tb/inb_tb.sv
+
+.PHONY: check-reset-race check-reset-race-fails
+
+check-reset-race:
+	$(MAKE) --no-print-directory -j 4 $(foreach test,$(RACE_TESTS),$(addprefix $(RACE_DIR)/$(test)_,$(addsuffix /PASS,$(RACE_CORNERS))))
+
+$(RACE_DIR)/%_slow/PASS: $(RACE_NETLIST) $(RACE_SDF_slow) $(RACE_SCRIPTS)
+	rm -f $@
+	mkdir -p $(@D)
+	$(RACE) --test $* --window=$(RACE_WINDOW_$*_slow) --sdf $(RACE_SDF_slow) --out $(@D) > $(@D).log 2>&1 \
+	  || (grep "^check-reset-race" $(@D).log | tail -16; false)
+	grep "^check-reset-race" $(@D).log | tail -6
+	touch $@
+
+$(RACE_DIR)/%_fast/PASS: $(RACE_NETLIST) $(RACE_SDF_fast) $(RACE_SCRIPTS)
+	rm -f $@
+	mkdir -p $(@D)
+	$(RACE) --test $* --window=$(RACE_WINDOW_$*_fast) --sdf $(RACE_SDF_fast) --out $(@D) > $(@D).log 2>&1 \
+	  || (grep "^check-reset-race" $(@D).log | tail -16; false)
+	grep "^check-reset-race" $(@D).log | tail -6
+	touch $@
+
+# In a copy of the netlist, FIFO word 5's gate takes word 4's enable, so that each push into word 4 writes word 5
+# too and the pointer then passes word 5 without writing it: race_fifo must find that sample in history twice. In
+# another copy the configuration copy's gate is always on, so that the core copies the shadow that ring_rst_n
+# clears: race_ring must find a configuration that is neither frame. Both run a few trials at the slow corner.
+RACE_FIFO_GATE = \u_core.u_smp_fifo.g_entry[%].u_gate.u_gate
+RACE_COPY_GATE = \u_core.u_cfg_ring.u_copy_gate.u_gate
+
+check-reset-race-fails: $(RACE_NETLIST) $(RACE_SDF_slow) $(RACE_SCRIPTS)
+	mkdir -p $(RACE_DIR)
+	! $(RACE) --test race_fifo --window=-8000:-7990:10 --sdf $(RACE_SDF_slow) --out $(RACE_DIR)/fifo_joined \
+	  --join '$(subst %,5,$(RACE_FIFO_GATE)):GATE=@$(subst %,4,$(RACE_FIFO_GATE)):GATE' > $(RACE_DIR)/fifo_joined.log 2>&1
+	grep "^check-reset-race" $(RACE_DIR)/fifo_joined.log | tail -4
+	grep -q "^check-reset-race: race_fifo: BENCH FAIL .* written with sample .* a second time" $(RACE_DIR)/fifo_joined.log
+	! $(RACE) --test race_ring --window=-13000:-12950:50 --sdf $(RACE_SDF_slow) --out $(RACE_DIR)/ring_joined \
+	  --join '$(RACE_COPY_GATE):GATE='"1'b1" > $(RACE_DIR)/ring_joined.log 2>&1
+	grep "^check-reset-race" $(RACE_DIR)/ring_joined.log | tail -4
+	grep -q "^check-reset-race: race_ring: BENCH FAIL .* configuration after ring_rst_n is neither frame" $(RACE_DIR)/ring_joined.log
+
 check-xprop: $(CHECK_SYNTH_NETLIST)
 	$(PYTHON) scripts/check_xprop.py --design $(CHECK_DESIGN_JSON) --simulate '$(SIMULATE)' --netlist $(CHECK_SYNTH_NETLIST) \
 	  $(addprefix --model ,$(CHECK_CELL_MODELS) $(CHECK_MODELS)) --out $(CHECKS_DIR)/xprop
