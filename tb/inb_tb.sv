@@ -2457,7 +2457,8 @@ module inb_tb;
       int taken;
       bit reached;
       label = $sformatf("race_ring trial %0d", trial);
-      next = race_config_differences(held, frames[0][511:0]) == 0 ? 1 : 0;
+      // the frame further from the configuration held, which is the other frame unless a trial mixed them
+      next = race_config_differences(held, frames[0][511:0]) < race_config_differences(held, frames[1][511:0]) ? 1 : 0;
       race_ring_shift(frames[next]);
 
       // the edge that shifts the last bit in, then the update edge
