@@ -761,12 +761,12 @@ check-bist-timed-fails: $(FINAL_NETLIST) $(CHECKS_DIR)/bist_slow.sdf
 # ring_rst_n across a ring update (race_ring), each test at each corner in a simulation of its own on one core.
 # Each window is FROM:TO:STEP, the offset in ps of the reset pin's fall from the clock pin's edge. On release 1.4
 # the reset reaches the FIFO's word gates and write pointers, less the clock's delay to them, from -5.91 to
-# -3.74 ns at the slow corner and from -2.08 to -1.39 ns at the fast one, and race_fifo's windows add about
-# 0.5 ns on each side. The ring's shadows span -12.49 to -1.91 ns and -4.73 to -0.74 ns, but a copy into the
-# core starts only where its toggle loads, from -4.58 ns and -1.75 ns on, so race_ring's windows start 0.4 ns
-# before the toggles and end 0.4 ns after the shadows, in steps that keep a run under 30 minutes. The delays do
-# not depend on the mode, so the timed BIST's files serve. RACE_NETLIST, RACE_SDF_slow and RACE_SDF_fast name
-# another netlist and its delays.
+# -3.74 ns at the slow corner and from -2.08 to -1.39 ns at the fast one, and race_fifo's windows add 0.4 ns or
+# more on each side. The ring's shadows span -12.49 to -1.90 ns and -4.73 to -0.74 ns, but a copy into the core
+# starts only where its toggle loads, from -4.57 ns and -1.75 ns on, so race_ring's windows start 0.4 ns before
+# the toggles and end 0.4 ns after the shadows, in steps that keep a run near 20 minutes on an idle machine.
+# The delays do not depend on the mode, so the timed BIST's files serve. RACE_NETLIST, RACE_SDF_slow and
+# RACE_SDF_fast name another netlist and its delays.
 RACE_TESTS = race_fifo race_ring
 RACE_CORNERS = slow fast
 RACE_NETLIST = $(FINAL_NETLIST)
@@ -801,6 +801,28 @@ $(RACE_DIR)/%_fast/PASS: $(RACE_NETLIST) $(RACE_SDF_fast) $(RACE_SCRIPTS)
 	  || (grep "^check-reset-race" $(@D).log | tail -16; false)
 	grep "^check-reset-race" $(@D).log | tail -6
 	touch $@
+
+# The windows must hold the spread of the delays from each reset pin on the sign-off run's layout at each corner,
+# with RACE_MARGIN_PS to spare on each side, and a slow FIFO window that starts at -4.0 ns must not.
+RACE_MARGIN_PS = 300
+RACE_SPREAD = RACE_MARGIN_PS=$(RACE_MARGIN_PS) $(call SIGNOFF_SESSION,$(1),$(SIGNOFF_RUN),constraints/func.sdc) \
+  scripts/reset_race_spread.tcl > $(RACE_DIR)/windows_$(2).log 2>&1
+
+.PHONY: check-reset-race-windows check-reset-race-windows-fails
+
+check-reset-race-windows: $(addprefix reset-race-windows-,$(RACE_CORNERS))
+
+reset-race-windows-%: $(SIGNOFF_RUN)/report.json
+	mkdir -p $(RACE_DIR)
+	RACE_WINDOWS="$(foreach test,$(RACE_TESTS),$(test):$(RACE_WINDOW_$(test)_$*))" $(call RACE_SPREAD,$*,$*) \
+	  || (grep "^reset-race-spread" $(RACE_DIR)/windows_$*.log; false)
+	grep "^reset-race-spread" $(RACE_DIR)/windows_$*.log
+
+check-reset-race-windows-fails: $(SIGNOFF_RUN)/report.json
+	mkdir -p $(RACE_DIR)
+	! RACE_WINDOWS="race_fifo:-4000:-3000 race_ring:$(RACE_WINDOW_race_ring_slow)" $(call RACE_SPREAD,slow,narrow)
+	grep "^reset-race-spread" $(RACE_DIR)/windows_narrow.log
+	grep -q "^reset-race-spread: race_fifo window -4.000 to -3.000 ns does not hold" $(RACE_DIR)/windows_narrow.log
 
 # In a copy of the netlist, FIFO word 5's gate takes word 4's enable, so that each push into word 4 writes word 5
 # too and the pointer then passes word 5 without writing it: race_fifo must find that sample in history twice. In
