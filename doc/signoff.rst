@@ -698,6 +698,76 @@ of each corner. It is not a timing sign-off, since the simulation has neither
 the 5% derate nor the clock uncertainty. The setup margin of the SRAM read
 path at the slow corner belongs to sign-off timing.
 
+Reset races with delays
+-----------------------
+
+``make check-reset-race`` runs two tests of the testbench on the final
+netlist with the delays of the sign-off run at the slow and fast corners, the
+timed BIST's files. Each test at each corner is a simulation of its own on
+one core, and the four run at once. A reset pin falls at offsets stepped
+across one clock edge, each offset taken from the clock pin's edge to the
+reset pin's fall, and is held for its minimum length of 1.0 us. The tests
+read the netlist through ``tb/reset_race_probe.sv``, which is bound into the
+kit's SRAM, clock-gate and flip-flop models and finds the registers of the
+flattened netlist by instance name. The models' timing checks only report,
+as in the timed BIST.
+
+``race_fifo`` streams samples at full rate, each a value that is sent once,
+and asserts ``if_rst_n`` across the ``if_clk`` edge that pushes a sample into
+FIFO word n, with the core not reset. Each trial first fills the words from
+word 0 with 16 to 31 samples, so that word n still holds the sample pushed 16
+entries earlier. No coefficients are committed, so every block is dropped and
+history takes no write but the FIFO's. A trial fails if
+
+- before the edge, the write pointers and word enables do not show a push
+  into word n, or the edge comes at another time,
+- history takes a value that the port did not take, a sample in another
+  channel's macro, or a sample a second time,
+- the Gray write pointer, which the core sees, moves by other than zero or
+  one, or moves over word n without a pulse of word n's clock gate.
+
+``race_ring`` shifts a frame into the ring, raises ``ring_update`` with no
+copy or commit busy, and asserts ``ring_rst_n`` across the update edge. The
+frames alternate, differ in every configuration bit and carry no commit. A
+trial fails if the ring does not hold the whole frame with ``ring_update``
+high before the edge, or if, 1.0 us after the reset's release, the core's
+configuration registers hold neither the old frame nor the new one. Synthesis
+keeps only the configuration bits that the core uses (488 of 512 in release
+1.4), and those are compared. The frame is shifted at 100 MHz in runs of 16 equal bits to
+keep a trial at about 10 s. The update cycle, the reset and the wait after it
+run at 10 MHz.
+
+.. table:: Windows of the reset races
+
+   ============ ====== ====================== ======== ====================================
+   test         corner offsets                trials   registers reached (release 1.4)
+   ============ ====== ====================== ======== ====================================
+   race_fifo    slow   -6.5 to -3.0 ns by 3 ps  1,167  -5.91 to -3.74 ns
+   race_fifo    fast   -2.5 to -1.0 ns by 1 ps  1,501  -2.08 to -1.39 ns
+   race_ring    slow   -5.0 to -1.5 ns by 30 ps   117  -4.57 to -1.90 ns
+   race_ring    fast   -2.2 to -0.3 ns by 15 ps   127  -1.75 to -0.74 ns
+   ============ ====== ====================== ======== ====================================
+
+The last column is the spread over which the reset reaches the registers that
+load at the edge, less the clock's delay to them: the FIFO's word gates and
+write pointers, and the ring's toggles and shadows. A copy into the core
+starts only where a toggle loads, so the ring's window starts at the toggles,
+though the shadows begin to see the reset from -12.49 ns (slow) and -4.73 ns
+(fast). ``make check-reset-race-windows`` times these spreads on the sign-off
+run's layout and fails where a window does not hold them with 0.3 ns to
+spare, and ``check-reset-race-windows-fails`` narrows the slow FIFO window.
+
+``make check-reset-race-fails`` runs a few trials on two copies of the
+netlist at the slow corner. In one, FIFO word 5's gate takes word 4's enable,
+so that each push into word 4 writes word 5 too and the next push passes
+word 5 without writing it, and ``race_fifo`` must find a sample in history
+twice. In the other, the configuration copy's gate is held on, so that the
+core copies the shadows that ``ring_rst_n`` clears, and ``race_ring`` must
+find a configuration that is neither frame.
+
+The runs show the races at the nominal delays of each corner, without the
+derate or any spread of the reset's arrival between trials.
+
 Peak-workload power
 -------------------
 
