@@ -2328,11 +2328,11 @@ module inb_tb;
       counts[4]++;
       fail($sformatf("%s: at offset %0d ps the Gray write pointer went from %0d to %0d", label, offset_ps, gray_before,
                      gray_after));
-    end else if (gray_after == gray_before + 1 && pulses == 0) begin
+    end else if (gray_after == 5'(gray_before + 1) && pulses == 0) begin
       counts[2]++;
       fail($sformatf("%s: at offset %0d ps the Gray write pointer passed word %0d, which was not written", label,
                      offset_ps, word));
-    end else if (gray_after == gray_before + 1) begin
+    end else if (gray_after == 5'(gray_before + 1)) begin
       counts[0]++;
     end else if (pulses == 0) begin
       counts[1]++;
