@@ -1007,7 +1007,7 @@ check-test-enables-fails:
 	grep -q "FAIL 1 faults" $(CHECKS_DIR)/test_enables_fault.log
 
 OWN_CHECKS = check-scan check-capture check-xprop check-em check-tm2 check-trunk check-top-layer check-bist-netlist check-peak-power \
-  check-capture-settling check-read-gates check-floorplan-final check-test-enables check-test-trees unit
+  check-capture-settling check-read-gates check-floorplan-final check-test-enables check-test-trees check-reset-race unit
 
 .PHONY: signoff
 
