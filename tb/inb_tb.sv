@@ -2459,6 +2459,9 @@ module inb_tb;
       label = $sformatf("race_ring trial %0d", trial);
       // the frame further from the configuration held, which is the other frame unless a trial mixed them
       next = race_config_differences(held, frames[0][511:0]) < race_config_differences(held, frames[1][511:0]) ? 1 : 0;
+      // Each idle ring cycle moves the core clock's phase at the update edge by four fifths of its period, so
+      // that the copy and the core's hold meet at five phases as well as at each offset.
+      ring_idle(trial % 5);
       race_ring_shift(frames[next]);
 
       // the edge that shifts the last bit in, then the update edge
