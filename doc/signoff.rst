@@ -733,20 +733,22 @@ trial fails if the ring does not hold the whole frame with ``ring_update``
 high before the edge, or if, 1.0 us after the reset's release, the core's
 configuration registers hold neither the old frame nor the new one. Synthesis
 keeps only the configuration bits that the core uses (488 of 512 in release
-1.4), and those are compared. The frame is shifted at 100 MHz in runs of 16 equal bits to
-keep a trial at about 10 s. The update cycle, the reset and the wait after it
-run at 10 MHz.
+1.4), and those are compared. The frame is shifted at 100 MHz in runs of 16
+equal bits, which keeps a trial near 13 us of simulated time. The update
+cycle, the reset and the wait after it run at 10 MHz, and 0 to 4 idle ring
+cycles before each shift meet the update edge with the core clock at five
+phases.
 
 .. table:: Windows of the reset races
 
-   ============ ====== ====================== ======== ====================================
-   test         corner offsets                trials   registers reached (release 1.4)
-   ============ ====== ====================== ======== ====================================
-   race_fifo    slow   -6.5 to -3.0 ns by 3 ps  1,167  -5.91 to -3.74 ns
-   race_fifo    fast   -2.5 to -1.0 ns by 1 ps  1,501  -2.08 to -1.39 ns
-   race_ring    slow   -5.0 to -1.5 ns by 30 ps   117  -4.57 to -1.90 ns
-   race_ring    fast   -2.2 to -0.3 ns by 15 ps   127  -1.75 to -0.74 ns
-   ============ ====== ====================== ======== ====================================
+   ========= ====== ======================== ====== ===============================
+   test      corner offsets                  trials registers reached (release 1.4)
+   ========= ====== ======================== ====== ===============================
+   race_fifo slow   -6.5 to -3.0 ns by 3 ps  1,167  -5.91 to -3.74 ns
+   race_fifo fast   -2.5 to -1.0 ns by 1 ps  1,501  -2.08 to -1.39 ns
+   race_ring slow   -5.0 to -1.5 ns by 30 ps 117    -4.57 to -1.90 ns
+   race_ring fast   -2.2 to -0.3 ns by 15 ps 127    -1.75 to -0.74 ns
+   ========= ====== ======================== ====== ===============================
 
 The last column is the spread over which the reset reaches the registers that
 load at the edge, less the clock's delay to them: the FIFO's word gates and
@@ -765,8 +767,10 @@ twice. In the other, the configuration copy's gate is held on, so that the
 core copies the shadows that ``ring_rst_n`` clears, and ``race_ring`` must
 find a configuration that is neither frame.
 
-The runs show the races at the nominal delays of each corner, without the
-derate or any spread of the reset's arrival between trials.
+A pass shows the reset races at the nominal delays of each corner. It does
+not cover the 5% derate, and a flip-flop caught in its setup and hold window
+takes the value at its input instead of going metastable. The four
+simulations take about half an hour, so ``make signoff`` does not run them.
 
 Peak-workload power
 -------------------
