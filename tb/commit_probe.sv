@@ -1,5 +1,6 @@
 `timescale 1ns/1ps
-// tb/inb_tb.sv counts the commits that meet a setup only where this file comes before it
+// tb/inb_tb.sv counts the commits that meet a setup, and can delay a commit toggle, only where this file
+// comes before it
 `define COMMIT_PROBE
 
 package commit_probe;
@@ -13,6 +14,15 @@ package commit_probe;
   real written_at = -1.0;
   bit waited = 1'b0;
 
+  // commit toggle resolved late, from +commit_late
+  int late_edges = 0;
+  int late_placed = 0;
+  bit late_armed = 1'b0;
+  real delayed_at = -1.0;
+  real resolved_at = -1.0;
+  bit hold_first = 1'b0;
+  bit core_saw = 1'b0;
+
   function automatic void open();
     pending_from = -1.0;
     pending_to = -1.0;
@@ -20,6 +30,11 @@ package commit_probe;
     reads_to = -1.0;
     written_at = -1.0;
     waited = 1'b0;
+    late_armed = late_edges > 0;
+    delayed_at = -1.0;
+    resolved_at = -1.0;
+    hold_first = 1'b0;
+    core_saw = 1'b0;
     watch = 1'b1;
   endfunction
 
@@ -65,4 +80,66 @@ bind blk_sched commit_wait_probe u_commit_probe (
   .coef_pending(coef_pending),
   .coef_ren(coef_ren),
   .coef_wen(coef_wen)
+);
+
+// Once armed, the first stage of the core's commit synchronizer takes the next
+// toggle one core edge late, as a metastable stage may. The edge at which the
+// stage takes the toggle is found from the stage and its input before that
+// edge, and the stage is set back to its old value at the falling edge after
+// it. In every trial the probe notes the edge at which the second stage takes
+// the toggle and whether the core's hold is high after that edge. A crossing
+// clear at that edge means the core never sees the toggle.
+module commit_late_probe (
+  input logic core_clk,
+  input logic core_hold,
+  input logic core_clear,
+  input logic commit_request,
+  input logic stage,
+  input logic commit_request_seen,
+  input logic commit_ack
+);
+
+  bit put_back = 1'b0;
+  bit judging = 1'b0;
+  logic held;
+
+  initial commit_probe::late_placed++;
+
+  always @(posedge core_clk) begin
+    if (commit_probe::watch) begin
+      if (judging) begin
+        judging = 1'b0;
+        commit_probe::hold_first = core_hold === 1'b1;
+        commit_probe::core_saw = commit_request_seen !== commit_ack;
+      end
+      if (commit_probe::resolved_at < 0.0 && core_clear === 1'b0 && stage !== commit_request_seen) begin
+        commit_probe::resolved_at = $realtime;
+        judging = 1'b1;
+      end
+      if (commit_probe::late_armed && core_clear === 1'b0 && commit_request !== stage) begin
+        commit_probe::late_armed = 1'b0;
+        commit_probe::delayed_at = $realtime;
+        held = stage;
+        put_back = 1'b1;
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (put_back) begin
+      put_back = 1'b0;
+      if (core_clear === 1'b0) cfg_ring.u_commit_request_sync.stage = held;
+    end
+  end
+
+endmodule
+
+bind cfg_ring commit_late_probe u_commit_late_probe (
+  .core_clk(core_clk),
+  .core_hold(core_hold),
+  .core_clear(core_clear),
+  .commit_request(commit_request),
+  .stage(u_commit_request_sync.stage),
+  .commit_request_seen(commit_request_seen),
+  .commit_ack(commit_ack)
 );

@@ -172,6 +172,22 @@ module inb_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
+  // the last core edge and the one before, in simulated time
+  real core_edge_last = 0.0;
+  real core_edge_gap = 0.0;
+
+  always @(posedge core_clk) begin
+    core_edge_gap = $realtime - core_edge_last;
+    core_edge_last = $realtime;
+  end
+
+  function automatic real next_core_edge();
+    real next;
+    next = core_edge_last + core_edge_gap;
+    while (next < $realtime + 0.0005) next += core_edge_gap;
+    return next;
+  endfunction
+
   task automatic if_cycles(input int count);
     repeat (count) @(posedge if_clk);
   endtask
@@ -1591,9 +1607,20 @@ module inb_tb;
   localparam int CUT_TRIALS = 48;
   localparam real CUT_STEP = 0.25;
 
+  // With +commit_late=1 the core's commit synchronizer resolves one edge late
+  // (tb/commit_probe.sv). The toggle then reaches the core at the third core
+  // edge after the update edge, and a ring reset before the first of them
+  // brings the core's hold at that same edge. Each trial places the reset at a
+  // fraction of the time from the update edge to the next core edge.
+  // +commit_late=0 keeps that timing with the synchronizer as it is.
+  localparam int LATE_TRIALS = 16;
+
   int setup_first;
   int setup_blocks;
   int cut_overlaps;
+  int commit_late = -1;
+  int late_trials;
+  real cut_at;
 
   // The last sample's Q beat is taken this long before the update edge, so that the setup's eight
   // coefficient reads start two or three core cycles before the core sees the commit, at either grade.
@@ -1681,6 +1708,7 @@ module inb_tb;
     real planned;
     real update_at;
     bit overlap;
+    real edge_after;
     string label;
     string seen;
     label = $sformatf("reset_commit trial %0d", trial);
@@ -1718,11 +1746,18 @@ module inb_tb;
             ring_update = 1'b0;
           end
         join_none
+        if (commit_late >= 0) begin
+          edge_after = next_core_edge() - update_at;
+          offset = offset * edge_after;
+          if (offset < 0.001) offset = 0.001;
+        end
+        cut_at = offset;
         #(offset);
         reset_pulse(1'b0, 1'b0, 1'b1);
         ring_idle(SETTLE_RING);
 `ifdef COMMIT_PROBE
         overlap = commit_probe::cut_in_setup();
+        if (commit_probe::hold_first) late_trials++;
 `endif
       end
       begin
@@ -1772,8 +1807,27 @@ module inb_tb;
     if (commit_probe::reads_from < 0.0) seen = {"no setup reads, ", seen};
     else seen = {$sformatf("setup reads seen from %0.1f to %0.1f ns, ", commit_probe::reads_from - update_at,
                            commit_probe::reads_to - update_at), seen};
-    note($sformatf("%s: reset %0.2f ns after the update, commit pending seen from %0.1f to %0.1f ns, %s", label, offset,
-                   commit_probe::pending_from - update_at, commit_probe::pending_to - update_at, seen));
+    if (commit_late >= 0) begin
+      string hold;
+      string shown;
+      hold = "low";
+      if (commit_probe::hold_first) hold = "high";
+      shown = "cleared unseen";
+      if (commit_probe::core_saw) shown = "seen by the core";
+      if (commit_probe::pending_from < 0.0) seen = {"commit never pending, ", seen};
+      else seen = {$sformatf("commit pending seen from %0.1f to %0.1f ns, ", commit_probe::pending_from - update_at,
+                             commit_probe::pending_to - update_at), seen};
+      if (commit_probe::resolved_at < 0.0) seen = {"commit toggle never resolved, ", seen};
+      else seen = {$sformatf("toggle resolved at %0.1f ns with the hold %s, %s, ", commit_probe::resolved_at - update_at,
+                             hold, shown), seen};
+      if (commit_probe::delayed_at >= 0.0)
+        seen = {$sformatf("first stage held at %0.1f ns, ", commit_probe::delayed_at - update_at), seen};
+      note($sformatf("%s: reset %0.3f ns after the update, next core edge at %0.3f ns, %s", label, offset, edge_after,
+                     seen));
+    end else begin
+      note($sformatf("%s: reset %0.2f ns after the update, commit pending seen from %0.1f to %0.1f ns, %s", label, offset,
+                     commit_probe::pending_from - update_at, commit_probe::pending_to - update_at, seen));
+    end
 `else
     note($sformatf("%s: reset %0.2f ns after the update, %s", label, offset, seen));
 `endif
@@ -1783,12 +1837,26 @@ module inb_tb;
     logic [FRAME-1:0] frame_new;
     logic [FRAME-1:0] frame_old;
     int failed_trials;
+    int trials;
     bit kept;
     string failed;
     watchdog_ns = $realtime + 40.0e6;
     src_on = 1'b0;
     if (ring_period != 100.0) fail($sformatf("reset_commit: ring period %0.2f ns, the lead needs 100 ns", ring_period));
     void'($value$plusargs("cut_lead=%f", cut_lead));
+    void'($value$plusargs("commit_late=%d", commit_late));
+    if (commit_late > 1) begin
+      fail($sformatf("reset_commit: +commit_late=%0d, a synchronizer is delayed by one edge at most", commit_late));
+      finish_run();
+    end
+`ifdef COMMIT_PROBE
+    commit_probe::late_edges = commit_late;
+`else
+    if (commit_late >= 0) begin
+      fail("reset_commit: +commit_late needs tb/commit_probe.sv ahead of this file");
+      finish_run();
+    end
+`endif
     compose_cut();
     loose_mask = 8'h01 << SETUP_CHAN;
     strict_order = 1'b0;
@@ -1801,27 +1869,38 @@ module inb_tb;
     cut_prepare();
 
     cut_overlaps = 0;
+    late_trials = 0;
     failed_trials = 0;
     failed = "";
-    for (int k = 1; k <= CUT_TRIALS; k++) begin
+    trials = commit_late < 0 ? CUT_TRIALS : LATE_TRIALS;
+    for (int k = 1; k <= trials; k++) begin
       int errors_before;
       errors_before = errors;
-      cut_trial(k, CUT_STEP * k, frame_new, frame_old, kept);
+      cut_trial(k, commit_late < 0 ? CUT_STEP * k : (k - 0.5) / LATE_TRIALS, frame_new, frame_old, kept);
       if (errors != errors_before) begin
         failed_trials++;
-        failed = {failed, $sformatf(" %0.2f", CUT_STEP * k)};
+        if (commit_late < 0) failed = {failed, $sformatf(" %0.2f", cut_at)};
+        else failed = {failed, $sformatf(" %0.3f", cut_at)};
       end
       if (kept) cut_restart();
     end
     if (failed_trials > 0)
-      note($sformatf("reset_commit: %0d of %0d trials failed, ring reset at%s ns", failed_trials, CUT_TRIALS, failed));
+      note($sformatf("reset_commit: %0d of %0d trials failed, ring reset at%s ns", failed_trials, trials, failed));
     else
-      note($sformatf("reset_commit: all %0d trials passed", CUT_TRIALS));
+      note($sformatf("reset_commit: all %0d trials passed", trials));
 `ifdef COMMIT_PROBE
     if (commit_probe::placed != 1) fail($sformatf("commit probe placed in %0d schedulers", commit_probe::placed));
-    note($sformatf("reset_commit: %0d of %0d commits waited for a setup's coefficient reads and were cut by the ring reset",
-                   cut_overlaps, CUT_TRIALS));
-    if (cut_overlaps == 0) fail("reset_commit: no commit met a setup's coefficient reads before the ring reset");
+    if (commit_late < 0) begin
+      note($sformatf("reset_commit: %0d of %0d commits waited for a setup's coefficient reads and were cut by the ring reset",
+                     cut_overlaps, CUT_TRIALS));
+      if (cut_overlaps == 0) fail("reset_commit: no commit met a setup's coefficient reads before the ring reset");
+    end else begin
+      if (commit_probe::late_placed != 1)
+        fail($sformatf("late commit probe placed in %0d ring units", commit_probe::late_placed));
+      note($sformatf("reset_commit: %0d of %0d commit toggles resolved with the core's hold already high, first stage %0d edge late",
+                     late_trials, LATE_TRIALS, commit_late));
+      if (late_trials == 0) fail("reset_commit: no commit toggle resolved with the core's hold already high");
+    end
 `else
     note("reset_commit: the commits that met a setup are counted where tb/commit_probe.sv is built in");
 `endif
