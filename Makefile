@@ -325,6 +325,7 @@ PROBE_FILES = tb/sram_fault.sv tb/wb_probe.sv tb/context_probe.sv tb/crossing_pr
 PROBE_CASE_RUNS = +test=cases +test=workload
 PROBE_RUNS = $(PROBE_CASE_RUNS) +test=reset_if
 PROBE_COMMIT_RUNS = $(foreach grade,$(GRADES),+test=reset_commit,+period_ns=$(PERIOD_$(grade)))
+PROBE_LATE_RUNS = $(foreach grade,$(GRADES),+test=reset_commit,+commit_late=1,+period_ns=$(PERIOD_$(grade)))
 
 .PHONY: bist-faults bist-faults-fails bench-probes bench-probes-fails
 
@@ -339,8 +340,9 @@ bist-faults: $(PROBE_BIN)
 	done; exit $$failed
 
 # a run passes only if it also reports its checks: the FIFO clears in every run, the
-# buffers and contexts where a case is played, and the commits that met a setup in
-# reset_commit, which runs at both grades
+# buffers and contexts where a case is played, and in reset_commit, which runs at both
+# grades, the commits that met a setup and, with a late synchronizer, the toggles that
+# resolved under the hold
 bench-probes: $(PROBE_BIN)
 	@failed=0; for run in $(PROBE_RUNS); do \
 	  sh tb/bench_run.sh $(PROBE_DIR)/$$run.log $(PROBE_BIN) $$run +period_ns=$(CORE_PERIOD) || failed=1; \
@@ -349,6 +351,12 @@ bench-probes: $(PROBE_BIN)
 	for run in $(PROBE_COMMIT_RUNS); do \
 	  sh tb/bench_run.sh $(PROBE_DIR)/$$run.log $(PROBE_BIN) $$(echo $$run | tr ',' ' ') || failed=1; \
 	  for check in 'FIFO clears' 'commits waited'; do \
+	    grep -h "$$check" $(PROBE_DIR)/$$run.log | sed 's/^/     /' | grep . || failed=1; \
+	  done; \
+	done; \
+	for run in $(PROBE_LATE_RUNS); do \
+	  sh tb/bench_run.sh $(PROBE_DIR)/$$run.log $(PROBE_BIN) $$(echo $$run | tr ',' ' ') || failed=1; \
+	  for check in 'FIFO clears' 'hold already high'; do \
 	    grep -h "$$check" $(PROBE_DIR)/$$run.log | sed 's/^/     /' | grep . || failed=1; \
 	  done; \
 	done; \
@@ -439,7 +447,25 @@ $(CLEAR_MUTANT_DIR)/smp_fifo.sv: rtl/smp_fifo.sv
 $(CLEAR_MUTANT_BIN): $(CLEAR_MUTANT_RTL) $(PROBE_FILES) $(DESIGN_JSON)
 	$(call BUILD_BENCH,$(CLEAR_MUTANT_DIR)/obj,$(CLEAR_MUTANT_RTL),$(PROBE_FILES))
 
-bench-probes-fails: $(WB_MUTANT_PLAIN) $(WB_MUTANT_PROBE) $(CONTEXT_MUTANT_BIN) $(CLEAR_MUTANT_BIN) $(PROBE_BIN)
+# A copy whose core side of the ring crossing clears at the third core edge after
+# a ring reset, as before the late toggle's mend: it watches the ring side's hold
+# instead of its stop, and its clear has one stage. reset_commit must pass on it,
+# and fail on the old set with a synchronizer one edge late.
+LATE_MUTANT_DIR = $(BUILD)/bench_late_mutant
+LATE_MUTANT_RTL = $(patsubst rtl/inb_xreset.sv,$(LATE_MUTANT_DIR)/inb_xreset.sv,$(RTL_FILES))
+LATE_MUTANT_BIN = $(LATE_MUTANT_DIR)/obj/inb_tb
+
+$(LATE_MUTANT_DIR)/inb_xreset.sv: rtl/inb_xreset.sv
+	mkdir -p $(LATE_MUTANT_DIR)
+	sed -e 's/\.d     (a_stop_q)/.d     (a_hold_q)/' \
+	  -e 's/b_clear_q <= b_clear_first && b_clear_wanted;/b_clear_q <= b_clear_wanted;/' rtl/inb_xreset.sv > $@
+	test "$$(diff rtl/inb_xreset.sv $@ | grep -c '^>')" = 2 \
+	  || (echo "inb_xreset.sv no longer has the core side's peer watch and two-stage clear"; rm $@; false)
+
+$(LATE_MUTANT_BIN): $(LATE_MUTANT_RTL) $(PROBE_FILES) $(DESIGN_JSON)
+	$(call BUILD_BENCH,$(LATE_MUTANT_DIR)/obj,$(LATE_MUTANT_RTL),$(PROBE_FILES))
+
+bench-probes-fails: $(WB_MUTANT_PLAIN) $(WB_MUTANT_PROBE) $(CONTEXT_MUTANT_BIN) $(CLEAR_MUTANT_BIN) $(LATE_MUTANT_BIN) $(PROBE_BIN)
 	@diff rtl/blk_sched.sv $(WB_MUTANT_DIR)/blk_sched.sv | grep '^[<>]'
 	@failed=0; \
 	sh tb/bench_run.sh $(WB_MUTANT_DIR)/plain/+test=cases.log $(WB_MUTANT_PLAIN) +test=cases \
@@ -468,6 +494,20 @@ bench-probes-fails: $(WB_MUTANT_PLAIN) $(WB_MUTANT_PROBE) $(CONTEXT_MUTANT_BIN) 
 	elif ! grep -q 'no commit met a setup' $(PROBE_DIR)/early/+test=reset_commit.log; then \
 	  echo "     reset_commit failed with every setup 1 us early, but not on the count of commits that met one"; false; \
 	else echo "     reset_commit failed with every setup 1 us early, because no commit met one"; fi
+	@if sh tb/bench_run.sh $(PROBE_DIR)/on_time/+test=reset_commit.log $(PROBE_BIN) +test=reset_commit +commit_late=0 \
+	  +period_ns=$(CORE_PERIOD); then echo "     reset_commit passed with the late timing and a synchronizer on time"; false; \
+	elif ! grep -q 'no commit toggle resolved with' $(PROBE_DIR)/on_time/+test=reset_commit.log; then \
+	  echo "     reset_commit failed with a synchronizer on time, but not on the count of late toggles"; false; \
+	else echo "     reset_commit failed with a synchronizer on time, because no toggle resolved under the hold"; fi
+	@diff rtl/inb_xreset.sv $(LATE_MUTANT_DIR)/inb_xreset.sv | grep '^[<>]'
+	@failed=0; \
+	sh tb/bench_run.sh $(LATE_MUTANT_DIR)/+test=reset_commit.log $(LATE_MUTANT_BIN) +test=reset_commit \
+	  +period_ns=$(CORE_PERIOD) || failed=1; \
+	if sh tb/bench_run.sh $(LATE_MUTANT_DIR)/+test=reset_commit,+commit_late=1.log $(LATE_MUTANT_BIN) +test=reset_commit \
+	  +commit_late=1 +period_ns=$(CORE_PERIOD); then echo "     reset_commit with a late synchronizer passed on the copy"; failed=1; \
+	elif ! grep -q 'block 1 used the old set' $(LATE_MUTANT_DIR)/+test=reset_commit,+commit_late=1.log; then \
+	  echo "     reset_commit with a late synchronizer failed on the copy, but not on the old set"; failed=1; \
+	else echo "     reset_commit with a late synchronizer failed on the copy, on the old set, as it must"; fi; exit $$failed
 
 # unit benches, one file list each in tests/unit
 UNIT_DIR = $(abspath $(BUILD))/unit
