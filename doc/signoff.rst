@@ -650,6 +650,27 @@ where that count is 0, and ``make bench-probes-fails`` takes the last sample
 the test after ``reset_ring`` in one run (``+test=reset_ring+reset_commit``),
 because the sign-off takes at most twelve runs.
 
+The same file binds a second probe into ``cfg_ring`` for ``reset_commit
++commit_late=1``. Without delays the core's commit synchronizer
+(``u_commit_request_sync``) takes the toggle at the second core edge after the
+update edge, and the hold from a ring reset comes at the third core edge after
+``ring_rst_n`` falls, so the core always sees the toggle a cycle before the
+hold. The probe holds the synchronizer's first stage at its old value for one
+more core edge, as a metastable stage may resolve, and ``ring_rst_n`` falls
+between the update edge and the next core edge, at 16 points across that
+interval. The toggle and the hold then reach the core at the same edge, and
+the commit is never pending. The rule and its check are those of
+``reset_commit``. The probe counts the toggles that resolved with the core's
+hold already high, and the test fails where there is none. ``make
+bench-probes`` runs it at both grades. ``make bench-probes-fails`` runs the
+same timing with the synchronizer on time (``+commit_late=0``), which must
+fail on the count. It also builds a copy of ``rtl/inb_xreset.sv`` in
+``build/bench_late_mutant`` whose core side is cleared at the third core edge
+after the ring reset, as before the late toggle's mend. ``reset_commit`` must
+pass on that copy, and the run with the late synchronizer must fail on the old
+set. The mutant check's flattened design has no ``cfg_ring``, so this probe
+also stays in the probe build.
+
 The sign-off configuration adds the testbench with ``tb/sram_fault.sv`` and
 ``tb/context_probe.sv`` as an extra bench, with three runs. The ``workload``
 run checks the context words. Two ``bist_fault`` runs take the read1 cases
