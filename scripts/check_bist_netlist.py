@@ -130,9 +130,7 @@ def annotation(log, log_path):
     """The simulator's summary of the SDF it applied; any cell or instance left without delays fails."""
     problem, counts = simulation.sdf_coverage(log)
     if counts:
-        print(f"check-bist-netlist: delays on {counts['matched']} of {counts['cells']} cells, {counts['full']} of "
-              f"{counts['annotatable']} instances in full, {counts['partial']} in part, {counts['bare']} without, "
-              f"{counts['default_rows']} path rows at the model's default")
+        print(f"check-bist-netlist: {simulation.sdf_coverage_text(counts)}")
     if problem:
         failed.append(f"{problem}, see {log_path}")
 

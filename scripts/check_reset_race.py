@@ -62,9 +62,7 @@ def joined(text):
 def judge(status, log, log_path):
     problem, counts = simulation.sdf_coverage(log)
     if counts:
-        print(f"{prefix} delays on {counts['matched']} of {counts['cells']} cells, {counts['full']} of "
-              f"{counts['annotatable']} instances in full, {counts['partial']} in part, {counts['bare']} without, "
-              f"{counts['default_rows']} path rows at the model's default")
+        print(f"{prefix} {simulation.sdf_coverage_text(counts)}")
     if problem:
         failed.append(f"{problem}, see {log_path}")
     checks = re.search(r"^\[tchk\] .*: (\d+) violation\(s\) on (\d+) instance\(s\)$", log, re.M)

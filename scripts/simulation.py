@@ -136,6 +136,13 @@ def sdf_coverage(log):
     return None, counts
 
 
+def sdf_coverage_text(counts):
+    """The counts of sdf_coverage in one line."""
+    return (f"delays on {counts['matched']} of {counts['cells']} cells, {counts['full']} of "
+            f"{counts['annotatable']} instances in full, {counts['partial']} in part, {counts['bare']} without, "
+            f"{counts['default_rows']} path rows at the model's default")
+
+
 def bench_lines(log, skipped=("- ",)):
     """The bench's own lines of a log. Lines that start with one of skipped (the simulator's closing lines, watches
     bound beside the bench) may follow the verdict and are left out."""
