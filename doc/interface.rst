@@ -146,8 +146,10 @@ coefficients and their channel into the coefficient shadow and starts a
 commit. Without commit, the coefficient shadow and bits 512 to 1026 of the
 readback stay as they were. An update that arrives while a copy or a commit
 is still busy is ignored and sets bit 1042, and so does an update while the
-ring side of the crossing is held by a reset. An update ignored at a
-capture's own edge shows in the next capture. A configuration copy finishes
+ring side of the crossing is held by a reset. The hold starts at the first
+``ring_clk`` edge after ``ring_rst_n`` falls, and an update at that edge is
+taken whole. An update ignored at a capture's own edge shows in the next
+capture. A configuration copy finishes
 within 1 us, and a commit within 2 us.
 
 While the ring side is held, a capture is ignored as well. The ring keeps the
@@ -189,7 +191,7 @@ Requests that meet
                                                          but not sent; BIST then runs
    ``bist_mode`` high when ``core_rst_n`` is released    taken as a rising edge, because the core reset clears
                                                          the synchronizer; BIST runs again
-   a reset during a coefficient burst                    the channel's coefficient-valid bit stays clear
+   a reset while a commit is unfinished                  the channel's coefficient-valid bit is clear
    ===================================================== ==========================================================
 
 Resets

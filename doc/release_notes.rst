@@ -10,7 +10,94 @@ read-back, the report excerpts and the lockup-latch paths. Releases 1.0 and
 another on a die of 2,565.60 um. Releases 1.3 and 1.3.1 are built on a die
 of 2,577.60 um, and their layouts differ in the clock tree. Release 1.4 is
 release 1.3.1's layout with a metal-only ECO, and its release run builds both.
-The newest release comes first.
+Release 1.5 has a layout of its own on the same die, built from RTL that
+holds the ECO's change. The newest release comes first.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 22ae114. It mends two reset faults of release 1.4 in
+the crossings, and it is laid out again from the RTL, which now holds
+release 1.4's clock-gate change itself (run record 022).
+
+- A ring reset that cut an unfinished coefficient commit could leave the
+  channel's old set valid: ``blk_sched`` cleared the valid bit only when the
+  burst started, and a commit that waited for a setup's reads and was then
+  withdrawn by the ring reset left it set. The core now clears the bit as
+  soon as it sees the commit, and each crossing clear rises two edges after
+  its side sees the other side's stop, so that a commit toggle sent before
+  that stop is seen first.
+- A reset that fell just before a clock edge could reach a FIFO word's clock
+  gate and the write pointers on different sides of that edge, or load a
+  ring shadow with part of a frame. Every push, pop, capture, update and the
+  status snapshot now take a stop that changes only at an edge, and the
+  state behind them clears at the first edge of the reset.
+- The two BIST status registers share one clock advance buffer. Two buffers
+  chosen apart had put ``bist_fail``'s clock 0.56 ns from the pair's mean,
+  over the port skew limit of 0.5 ns.
+
+``make release`` of a clean checkout of 22ae114 with an empty ``build/``,
+beside the project's lock, ran from 12:05 to 14:55 on 2026-12-27 (170
+minutes) and passed end to end, with no step run again by hand. Both sign-off
+runs end in **SIGNOFF PASS** under the release bars (30 checks each, the record
+included), and every own check, the timed capture and its failing cases, the
+hand-off read-back (116 of 116) and the excerpts pass. Beside it ran the reset race check on the development build (12:10 to 13:00), the kit's extra DRC rules on the release build's stream once both sign-off runs had ended (13:05 to 14:14) and CI of a later commit (13:52 to 14:07). The
+kit's extra DRC rules (863) leave no marker beside the kit's pad cells.
+
+.. table:: Sign-off figures of release 1.4 (run 021) and release 1.5 (run 022)
+
+   ======================================= ============ ============ ============ ============
+   figure                                  021, 118 MHz 022, 118 MHz 021, 135 MHz 022, 135 MHz
+   ======================================= ============ ============ ============ ============
+   setup slack, slow corner (ns)           +0.762       +0.697       +0.048       +0.171
+   hold slack, fast corner (ns)            +0.100       +0.046       +0.100       +0.046
+   power at the peak workload, slow (mW)   28.13        28.12        29.36        29.36
+   static drop (mV)                        1.82         1.95         1.99         2.11
+   port skew (ns, at most 0.5)             0.457        0.357        0.457        0.357
+   cells after synthesis                   43,849       42,843       43,849       42,843
+   cell area (um2)                         929,114      914,566      929,114      914,566
+   wire length (m)                         3.384        3.233        3.384        3.233
+   mutants, whole and control draw (%)     90, 90       90, 90       90, 90       90, 90
+   ======================================= ============ ============ ============ ============
+
+Release 1.4's ECO scripts, patches and sign-off configurations stay in the
+tree outside the build and CI, and run at commit fd3e42c. After the release commit,
+the probe build gained a test of the late commit toggle (``reset_commit
++commit_late=1``), which the mended RTL passes and a copy of ``inb_xreset``
+with the old clear timing fails.
+
+Open at this release: stuck-at coverage of the capture patterns is not
+measured; the reset
+races use nominal delays, every FIFO trial on this layout pushes whole, and
+``make check-reset-race-windows`` fails on this layout because no path from
+``if_rst_n`` reaches the FIFO's word gates or pointers within a cycle; hold
+into an SRAM input is +0.046 ns; the RTL comparison rests 558 of 26,445
+points on random cycles; the mutants below survive.
+
+Surviving mutants at release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL changed, so the draw is new. Mutants 6, 17 and 28 of the whole draw
+and 91 and 95 of the control draw survive the design's testbench, which keeps
+to the pins. A mutant check with the extra bench of the design configuration
+(a run of ``signoff run --only mutants`` on commit 720a83a's RTL, outside a
+release) catches 6 and 17, as for their counterparts of release 1.4: 96.7% of the
+whole draw and 90% of the control draw.
+
+- Mutant 6 holds a history macro's BIST comparator at 0 in ``mbist`` and
+  needs a faulty macro. The extra bench's ``bist_fault`` runs meet each
+  comparator with a stuck bit.
+- Mutant 17 stops the clock of context sample 8, which no window reads with
+  four taps, so only its history word shows it. The context probe catches it.
+- Mutant 28 keeps the first synchronizer stage of the symbol FIFO's write
+  pointer from its crossing clear, as release 1.4's mutant 27 did. The stage
+  takes the write pointer again at the next edge, and ``fmt_tx`` pops only an
+  edge after the hold falls, so no port shows it. The probe build's FIFO clear
+  probe catches it (``make bench-probes-fails``), but the mutant check
+  flattens ``smp_fifo``, so no bench of the sign-off can hold that probe.
+- Mutants 91 and 95 widen a condition of ``fse_eq``'s pass start and first
+  sample in cycles where the units they feed are not clocked, as release
+  1.4's 90 and 94 did.
 
 Release 1.4
 -----------

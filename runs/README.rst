@@ -9,29 +9,30 @@ the standard cells without fill, and utilization counts standard cells and macro
 
 .. table:: Runs
 
-   ====  ==========  =======  =============  ======  ====  ======  ========  ====  =========  ===========
-   Run   Date        Commit   Stage reached  WNS     TNS   Hold    Overflow  DRC   Area um2   Utilization
-   ====  ==========  =======  =============  ======  ====  ======  ========  ====  =========  ===========
-   001a  2026-12-25  c225807  clock trees    none    none  none    none      none  1,067,810  49.6%
-   001b  2026-12-25  c225807  GDS            +0.789  0.0   +0.100  29        0     1,072,850  49.8%
-   002   2026-12-25  3fc592d  GDS            +0.863  0.0   +0.100  5         0     1,064,050  51.9%
-   003   2026-12-25  e66e3e6  GDS, sign-off  +0.746  0.0   +0.100  17        0     950,141    52.3%
-   004   2026-12-25  5024d2f  GDS, sign-off  +0.923  0.0   +0.101  27        0     959,916    52.6%
-   005   2026-12-25  279b67b  GDS, sign-off  +0.637  0.0   +0.100  19        0     963,120    52.8%
-   006   2026-12-25  3526cd4  GDS, sign-off  +0.707  0.0   +0.100  15        0     949,196    52.4%
-   007   2026-12-25  dc08582  GDS, sign-off  +0.708  0.0   +0.101  35        0     946,710    52.2%
-   008   2026-12-25  26dfff4  GDS, release   +0.708  0.0   +0.101  35        0     946,710    52.2%
-   009   2026-12-26  fbb677b  GDS            +0.708  0.0   +0.101  35        0     946,710    52.2%
-   011   2026-12-26  3328328  GDS, release   +0.708  0.0   +0.101  35        0     946,710    52.2%
-   013   2026-12-26  6c7531a  GDS, sign-off  +0.777  0.0   +0.100  52        0     923,658    53.0%
-   014   2026-12-26  0f4c0d7  GDS, release   +0.777  0.0   +0.100  52        0     923,658    53.0%
-   016   2026-12-26  1146f33  GDS, sign-off  -0.060  -0.1  +0.101  75        0     925,322    52.3%
-   017   2026-12-26  561b227  GDS, release   -0.060  -0.1  +0.101  75        0     925,322    52.3%
-   018   2026-12-26  3aa0489  GDS, timing    -1.024  -10.8 +0.101  267       0     929,114    52.4%
-   019   2026-12-26  c6eb8e9  GDS, release   -1.024  -10.8 +0.101  267       0     929,114    52.4%
-   020   2026-12-26  a159dda  ECO, sign-off  none    none  none    none      0     929,114    52.4%
-   021   2026-12-26  9e191c4  ECO, release   -1.024  -10.8 +0.101  267       0     929,114    52.4%
-   ====  ==========  =======  =============  ======  ====  ======  ========  ====  =========  ===========
+   ====  ==========  =======  =============  ======  =====  ======  ========  ====  =========  ===========
+   Run   Date        Commit   Stage reached  WNS     TNS    Hold    Overflow  DRC   Area um2   Utilization
+   ====  ==========  =======  =============  ======  =====  ======  ========  ====  =========  ===========
+   001a  2026-12-25  c225807  clock trees    none    none   none    none      none  1,067,810  49.6%
+   001b  2026-12-25  c225807  GDS            +0.789  0.0    +0.100  29        0     1,072,850  49.8%
+   002   2026-12-25  3fc592d  GDS            +0.863  0.0    +0.100  5         0     1,064,050  51.9%
+   003   2026-12-25  e66e3e6  GDS, sign-off  +0.746  0.0    +0.100  17        0     950,141    52.3%
+   004   2026-12-25  5024d2f  GDS, sign-off  +0.923  0.0    +0.101  27        0     959,916    52.6%
+   005   2026-12-25  279b67b  GDS, sign-off  +0.637  0.0    +0.100  19        0     963,120    52.8%
+   006   2026-12-25  3526cd4  GDS, sign-off  +0.707  0.0    +0.100  15        0     949,196    52.4%
+   007   2026-12-25  dc08582  GDS, sign-off  +0.708  0.0    +0.101  35        0     946,710    52.2%
+   008   2026-12-25  26dfff4  GDS, release   +0.708  0.0    +0.101  35        0     946,710    52.2%
+   009   2026-12-26  fbb677b  GDS            +0.708  0.0    +0.101  35        0     946,710    52.2%
+   011   2026-12-26  3328328  GDS, release   +0.708  0.0    +0.101  35        0     946,710    52.2%
+   013   2026-12-26  6c7531a  GDS, sign-off  +0.777  0.0    +0.100  52        0     923,658    53.0%
+   014   2026-12-26  0f4c0d7  GDS, release   +0.777  0.0    +0.100  52        0     923,658    53.0%
+   016   2026-12-26  1146f33  GDS, sign-off  -0.060  -0.1   +0.101  75        0     925,322    52.3%
+   017   2026-12-26  561b227  GDS, release   -0.060  -0.1   +0.101  75        0     925,322    52.3%
+   018   2026-12-26  3aa0489  GDS, timing    -1.024  -10.8  +0.101  267       0     929,114    52.4%
+   019   2026-12-26  c6eb8e9  GDS, release   -1.024  -10.8  +0.101  267       0     929,114    52.4%
+   020   2026-12-26  a159dda  ECO, sign-off  none    none   none    none      0     929,114    52.4%
+   021   2026-12-26  9e191c4  ECO, release   -1.024  -10.8  +0.101  267       0     929,114    52.4%
+   022   2026-12-27  22ae114  GDS, release   +0.100  0.0    +0.101  33        0     914,566    52.0%
+   ====  ==========  =======  =============  ======  =====  ======  ========  ====  =========  ===========
 
 Runs 001 and 002 were made from the netlist with six equalizer taps and no engine clock gates, with flow
 settings not yet committed at the time. Run 001 was made on c225807 with a growth of 1.32, and run 002 with
@@ -57,7 +58,9 @@ Its global-route figures are an estimate that the extracted layout did not repea
 release 1.3.1, built from a clean checkout by ``make release``; its netlist and final DEF are run 018's.
 Run 020 is the ECO of release 1.4 on run 019's build: it ran no flow, and its router figure counts the
 violations left after the ECO's route of 17 nets. Run 021 is release 1.4 from a clean checkout; its base
-netlist and final DEF are run 019's, and its ECO's final DEF is run 020's.
+netlist and final DEF are run 019's, and its ECO's final DEF is run 020's. Run 022 is release 1.5, laid out again from
+RTL that mends two reset faults and holds the ECO's change; its flow inputs, netlist and final DEF equal those of
+the development layout of commit d4c6435, which was signed off to record its figures.
 
 Records:
 
@@ -83,12 +86,14 @@ Records:
 - ``019-release-1.3.1.rst``: release 1.3.1 from a clean checkout, the record renewed after a first release run, both grades signed off, the 135 MHz sign-off run again after the kernel stopped it, own checks and the whole hand-off read-back
 - ``020-eco-scan-enable.rst``: the ECO of release 1.4 on release 1.3.1's build, its trials, the nets and layers it changed, sign-off of both ECO configurations against run 019, the memory of one sign-off run, the ECO's own checks
 - ``021-release-1.4.rst``: release 1.4 from a clean checkout, its failed start of the ECO's sign-off runs, the four sign-off runs under the release bars, own checks, hand-off and the kit's extra DRC rules on the ECO's stream
+- ``022-release-1.5.rst``: release 1.5 from a clean checkout, the two reset faults and their tests, the port skew miss of its first layout, both sign-off runs under the release bars, own checks and hand-off
+- ``reset-races-release-1.4.rst``: the timed reset races on release 1.4's netlist, which fail there
 - ``timed-bist-release-1.2.rst``: memory BIST with the sign-off delays on run 014 at both speed grades, the SRAMs' read delay from the BIST clock, sign-off timing at 7.407 ns, supply currents of the busy engine and of BIST at both grades
 - ``timing-checks-release-1.2.rst``: the timing-check reports of the timed capture check on release 1.2, each tied to its check and pins, in four classes, none a fault of the layout
-- ``006-paths-and-clocks.txt`` to ``008-paths-and-clocks.txt``, ``011-paths-and-clocks.txt``, ``014-paths-and-clocks.txt``, ``017-paths-and-clocks.txt``, ``019-paths-and-clocks.txt`` and ``021-paths-and-clocks.txt`` (the ECO's layout), each with ``-135.txt`` for the 135 MHz grade: worst paths of each mode and corner, clock arrivals, drop, EM and trunk widths, written by ``make excerpts``
-- ``006-signoff-excerpt.txt`` to ``008-signoff-excerpt.txt``, ``011-signoff-excerpt.txt``, ``014-signoff-excerpt.txt``, ``017-signoff-excerpt.txt``, ``019-signoff-excerpt.txt`` (both grades) and ``021-signoff-excerpt.txt`` (the base layout and the ECO at both grades): the verdict lines of the whole sign-off runs
+- ``006-paths-and-clocks.txt`` to ``008-paths-and-clocks.txt``, ``011-paths-and-clocks.txt``, ``014-paths-and-clocks.txt``, ``017-paths-and-clocks.txt``, ``019-paths-and-clocks.txt`` ``021-paths-and-clocks.txt`` (the ECO's layout) and ``022-paths-and-clocks.txt``, each with ``-135.txt`` for the 135 MHz grade: worst paths of each mode and corner, clock arrivals, drop, EM and trunk widths, written by ``make excerpts``
+- ``006-signoff-excerpt.txt`` to ``008-signoff-excerpt.txt``, ``011-signoff-excerpt.txt``, ``014-signoff-excerpt.txt``, ``017-signoff-excerpt.txt``, ``019-signoff-excerpt.txt`` (both grades) ``021-signoff-excerpt.txt`` (the base layout and the ECO at both grades) and ``022-signoff-excerpt.txt`` (both grades): the verdict lines of the whole sign-off runs
 
-The picture ``layout.png`` shows the layout of runs 020 and 021 (release 1.4, the same DEF), and ``make picture`` draws
+The picture ``layout.png`` shows the layout of run 022 (release 1.5), and ``make picture`` draws
 it from the layout flow's final DEF. ``eco-nets.png`` shows the nets that the ECO changed, drawn by ``make picture-eco``
 at commit fd3e42c: the cut ``test_mode`` nets in orange and the ``scan_en`` nets routed again in blue. The figures of the
 last whole sign-off are in ``signoff.csv``, which ``signoff run --record`` writes.
