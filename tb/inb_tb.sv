@@ -1790,6 +1790,8 @@ module inb_tb;
       // the old set shifted in for the next trial waits until block 1 has shown the set in use
       cut_block(1, label);
       if (ptr[CUT_CHAN] < 2 * SYMBOLS) begin
+        fail($sformatf("%s: ring reset %0.2f ns after a commit of channel %0d, its valid bit reads 1 and block 1 was not sent",
+                       label, offset, CUT_CHAN));
         seen = "valid bit set, block 1 not sent";
       end else if (alive[0]) begin
         fail($sformatf("%s: ring reset %0.2f ns after a commit of channel %0d, its valid bit reads 1 and block 1 used the old set",
@@ -1797,6 +1799,9 @@ module inb_tb;
         seen = "valid bit set, old set in use";
       end else begin
         seen = alive[1] ? "valid bit set, new set in use" : "valid bit set, block 1 fits neither set";
+        if (!alive[1])
+          fail($sformatf("%s: ring reset %0.2f ns after a commit of channel %0d, its valid bit reads 1 and block 1 fits neither set",
+                         label, offset, CUT_CHAN));
       end
     end
 `ifdef COMMIT_PROBE
