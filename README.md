@@ -62,7 +62,9 @@ chip is one level and sign-off times it whole.
 
 Release 1.5 is commit 22ae114. It mends two reset faults of release 1.4 in
 the crossings, and its layout is built again from the RTL, which now holds
-release 1.4's clock-gate change (`SCE` on `scan_en`) itself.
+release 1.4's clock-gate change (`SCE` on `scan_en`) itself. The commits
+after it change tests, documents and the printing of two check scripts only;
+the RTL, constraints and flow scripts are those of the release.
 
 - A ring reset that cut an unfinished coefficient commit could leave the old
   set valid. The core now clears the channel's valid bit as soon as it sees
