@@ -500,9 +500,9 @@ the status counters.
 The two FIFOs between the interface and the core form one crossing unit, and
 the ring-core handshakes another. Each unit is reset as a whole in this order:
 
-#. A reset of domain X makes the port of X not ready at once and stops the
-   toggles of X's side. X's pushes, pops and shadow loads stop at X's next
-   clock edge, so an edge either completes one whole or does nothing.
+#. A reset of domain X makes the port of X not ready at once. X's side of
+   the unit stops its pushes, pops, shadow loads and toggles by X's next clock
+   edge, and an edge either completes each of them whole or does nothing.
 #. Domain Y sees X's reset through a two-stage synchronizer, so Y's side is
    isolated on a Y clock edge and no register of Y changes asynchronously.
 #. Each side clears its pointers, synchronized copies and toggles only when
