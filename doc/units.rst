@@ -297,7 +297,8 @@ Crossing resets
 
 ``inb_xreset`` joins two domains A and B. It takes both clocks, both raw
 resets (after their pads) and ``test_mode``, and gives each side a ``hold``
-(no toggle, port not ready), a ``stop`` (no push, pop or shadow load) and a
+(port not ready, and no toggle that loads nothing else), a ``stop`` (no
+push, pop, shadow load or snapshot, nor the toggles that go with them) and a
 ``clear`` (clear pointers, synchronized copies and toggles at the next edge).
 A side's ``hold`` follows its own reset at once and the other side's reset
 through two stages of its own clock. Its ``stop`` is the same condition taken
