@@ -123,6 +123,9 @@ Open at this release:
   survive the design's testbench (release notes, Surviving mutants at release
   1.5).
 - The RTL comparison rests 558 of 26,445 points on random cycles.
+- The block-time rule's 2.5 MS/s a channel has no averaging window: a
+  channel that sends at the port's rate during its own pass 0 or last pass can
+  stall its blocks past the budget at a lower average.
 
 ## Building and testing
 
