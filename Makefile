@@ -339,6 +339,15 @@ bist-faults: $(PROBE_BIN)
 	    +period_ns=$(CORE_PERIOD) || failed=1; \
 	done; exit $$failed
 
+# runs that name their own period (1), each of which must report its FIFO clears and
+# the line of its own check (2)
+PROBE_GRADE_RUNS = for run in $(1); do \
+	  sh tb/bench_run.sh $(PROBE_DIR)/$$run.log $(PROBE_BIN) $$(echo $$run | tr ',' ' ') || failed=1; \
+	  for check in 'FIFO clears' $(2); do \
+	    grep -h "$$check" $(PROBE_DIR)/$$run.log | sed 's/^/     /' | grep . || failed=1; \
+	  done; \
+	done;
+
 # a run passes only if it also reports its checks: the FIFO clears in every run, the
 # buffers and contexts where a case is played, and in reset_commit, which runs at both
 # grades, the commits that met a setup and, with a late synchronizer, the toggles that
@@ -348,18 +357,8 @@ bench-probes: $(PROBE_BIN)
 	  sh tb/bench_run.sh $(PROBE_DIR)/$$run.log $(PROBE_BIN) $$run +period_ns=$(CORE_PERIOD) || failed=1; \
 	  grep -h 'FIFO clears' $(PROBE_DIR)/$$run.log | sed 's/^/     /' | grep . || failed=1; \
 	done; \
-	for run in $(PROBE_COMMIT_RUNS); do \
-	  sh tb/bench_run.sh $(PROBE_DIR)/$$run.log $(PROBE_BIN) $$(echo $$run | tr ',' ' ') || failed=1; \
-	  for check in 'FIFO clears' 'commits waited'; do \
-	    grep -h "$$check" $(PROBE_DIR)/$$run.log | sed 's/^/     /' | grep . || failed=1; \
-	  done; \
-	done; \
-	for run in $(PROBE_LATE_RUNS); do \
-	  sh tb/bench_run.sh $(PROBE_DIR)/$$run.log $(PROBE_BIN) $$(echo $$run | tr ',' ' ') || failed=1; \
-	  for check in 'FIFO clears' 'hold already high'; do \
-	    grep -h "$$check" $(PROBE_DIR)/$$run.log | sed 's/^/     /' | grep . || failed=1; \
-	  done; \
-	done; \
+	$(call PROBE_GRADE_RUNS,$(PROBE_COMMIT_RUNS),'commits waited') \
+	$(call PROBE_GRADE_RUNS,$(PROBE_LATE_RUNS),'hold already high') \
 	for run in $(PROBE_CASE_RUNS); do \
 	  for check in 'working buffers took' 'contexts written'; do \
 	    grep -h "$$check" $(PROBE_DIR)/$$run.log | sed 's/^/     /' | grep . || failed=1; \
