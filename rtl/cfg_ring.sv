@@ -54,6 +54,7 @@ module cfg_ring (
   logic copy_ack_seen;
   logic copy_busy;
   logic copy_start;
+  logic copy_send;
   logic copy_take;
   logic recopy_wanted;
   logic recopy_request;
@@ -68,6 +69,7 @@ module cfg_ring (
   logic commit_ack_seen;
   logic commit_busy;
   logic commit_start;
+  logic commit_send;
 
   logic snapshot_request;
   logic snapshot_request_seen;
@@ -91,6 +93,13 @@ module cfg_ring (
   assign recopy_start = recopy_request_seen && !recopy_done && !ring_stop && !ring_resetting && !copy_busy;
   assign copy_start = update_accept || recopy_start;
   assign commit_start = update_accept && ring_bits[COMMIT_BIT];
+
+  // toggles sent
+  // A toggle is one flop, so it can take the ring's reset between edges. Once
+  // the reset has fallen no copy or commit goes to the core. The shadows still
+  // load at the edge, whole, and the core reads them only after a toggle.
+  assign copy_send = copy_start && ring_rst_n;
+  assign commit_send = commit_start && ring_rst_n;
   assign snapshot_take = (snapshot_request_seen != snapshot_ack) && !ring_hold;
 
   // readback image
@@ -189,16 +198,16 @@ module cfg_ring (
       snapshot_ack <= 1'b0;
       recopy_done <= 1'b0;
     end else begin
-      if (copy_start) begin
+      if (copy_send) begin
         copy_request <= !copy_request;
       end
-      if (commit_start) begin
+      if (commit_send) begin
         commit_request <= !commit_request;
       end
       if (snapshot_take) begin
         snapshot_ack <= !snapshot_ack;
       end
-      if (recopy_request_seen && copy_start) begin
+      if (recopy_request_seen && copy_send) begin
         recopy_done <= 1'b1;
       end
     end
@@ -257,7 +266,9 @@ module cfg_ring (
 
   // core side handshake state
   assign copy_take = (copy_request_seen != copy_ack) && !core_hold;
-  assign coef_seen = commit_request_seen != commit_ack;
+  // The clear resets commit_request_seen at once but commit_ack only at the
+  // next edge, so the two differ for that cycle after an odd number of commits.
+  assign coef_seen = (commit_request_seen != commit_ack) && !core_clear;
   assign coef_pending = coef_seen && !core_hold;
   assign snapshot_load = (snapshot_request == snapshot_ack_seen) && !core_stop;
 

@@ -108,9 +108,12 @@ module fmt_tx (
     .rd_pop    (entry_pop)
   );
 
-  // Everything behind a pop changes only at an if_clk edge, so that a reset
-  // cannot reach the FIFO's read pointer flops on different sides of one
-  // edge. mdm_valid alone drops at once, and offer is its copy for the pop.
+  // Everything behind a pop changes only at an if_clk edge, except the
+  // interface's own reset, which stops the pop at once. mdm_valid drops at once
+  // too, so a popped symbol would never be offered, and its entry would let the
+  // core read one more. A reset at the edge can split the pop, but the Gray
+  // pointer changes one bit, and the rest of the read side clears before the
+  // next pop. offer is the copy of mdm_valid for the pop.
   logic offer;
 
   inb_sync u_stop (
@@ -131,7 +134,7 @@ module fmt_tx (
   // modem beats, I then Q
   assign slot_free = !offer || mdm_ready;
   assign i_beat_taken = offer && mdm_ready && !phase_q;
-  assign entry_pop = slot_free && !i_beat_taken && entry_valid && !stop_seen && !hold_seen;
+  assign entry_pop = slot_free && !i_beat_taken && entry_valid && !stop_seen && !hold_seen && if_rst_n;
 
   // same early drop on the core's reset as smp_ready
   assign port_rst_n = if_rst_n && rst_n;
