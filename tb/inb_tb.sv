@@ -1561,6 +1561,147 @@ module inb_tb;
     check_counters("reset_if", 0, 0);
   endtask
 
+  // An interface reset at offsets from the if_clk edge that took a symbol's Q beat, with the symbol
+  // FIFO full behind a modem that takes every beat. The loss is counted up to the first symbol after
+  // the release. A full FIFO of 8 loses at least 8, so a smaller loss means the FIFO was not full.
+  localparam int FULL_OFFSETS = 40;
+  localparam int FULL_PASSES = 2;
+  localparam int FULL_LOSS_MIN = 8;
+  localparam real FULL_FIRST = 0.5;
+  localparam real FULL_STEP = 1.0;
+
+  int full_worst [FULL_OFFSETS];
+
+  // true once the symbol count reaches the given value, at the time the testbench judged its Q beat
+  task automatic full_symbol_wait(input int count, input real limit_ns, output bit seen);
+    real start;
+    start = $realtime;
+    seen = 1'b0;
+    while (symbols_in < count) begin
+      @(symbols_in or posedge if_clk);
+      if (symbols_in < count && $realtime - start > limit_ns) return;
+    end
+    seen = 1'b1;
+  endtask
+
+  task automatic full_trial(input real offset, output int lost);
+    int chan;
+    int expected;
+    int count;
+    bit seen;
+    real start;
+    logic [23:0] s;
+    string label;
+    label = $sformatf("reset_if_full at %0.1f ns", offset);
+    lost = -1;
+
+    // a block with room for the stall, the loss and a symbol after it
+    start = $realtime;
+    while (!(cur_count >= 1 && cur_count <= 100 && mdm_valid === 1'b1)) begin
+      if_cycles(1);
+      if ($realtime - start > 30000.0) begin
+        fail($sformatf("%s: no block at the modem port", label));
+        return;
+      end
+    end
+
+    // fill the symbol FIFO, then take every beat
+    ready_mode = READY_NEVER;
+    if_cycles(25);
+    ready_mode = READY_ALWAYS;
+    full_symbol_wait(symbols_in + 3, 1000.0, seen);
+    if (!seen) begin
+      fail($sformatf("%s: the modem port stopped after the stall", label));
+      return;
+    end
+
+    // the judged Q beat is taken 1 ns later
+    chan = cur_chan;
+    #(1.0 + offset);
+    expected = ptr[chan];
+    count = symbols_in;
+    reset_pulse(1'b0, 1'b1, 1'b0);
+    fork
+      check_modem_restart(label);
+    join_none
+    wait_ready_back(3000.0, label);
+    full_symbol_wait(count + 1, 5000.0, seen);
+    if (!seen) begin
+      fail($sformatf("%s: no symbol after the release", label));
+      return;
+    end
+
+    // first symbol after the release, searched in the reference
+    s = {m_chan, m_rel, m_i, mdm_data};
+    if (s[23:21] != 3'(chan)) begin
+      fail($sformatf("%s: %s after the release, within a block of channel %0d", label, sym_text(s), chan));
+      return;
+    end
+    for (int g = 0; g <= 2 * GAP_MAX && expected + g < chan_out_count[chan]; g++)
+      if (out_old[chan_out[chan][expected + g]] == s) begin
+        lost = g;
+        break;
+      end
+    if (lost < 0) begin
+      fail($sformatf("%s: %s is not among the next %0d symbols of channel %0d", label, sym_text(s),
+                     2 * GAP_MAX + 1, chan));
+      return;
+    end
+
+    // The checker skips at most GAP_MAX symbols, so after a longer loss it is set to the symbol
+    // after this one, to keep judging the rest of the block.
+    if (lost > GAP_MAX) begin
+      ptr[chan] = expected + lost + 1;
+      cur_count = ptr[chan] % SYMBOLS;
+      lost_symbols += lost;
+      fail($sformatf("%s: %0d symbols of channel %0d lost from block %0d symbol %0d, more than %0d",
+                     label, lost, chan, expected / SYMBOLS, expected % SYMBOLS, GAP_MAX));
+    end
+    if (lost < FULL_LOSS_MIN)
+      fail($sformatf("%s: %0d symbols lost, so the symbol FIFO was not full at the reset", label, lost));
+    note($sformatf("%s: %0d symbols of channel %0d lost from block %0d symbol %0d", label, lost, chan,
+                   expected / SYMBOLS, expected % SYMBOLS));
+  endtask
+
+  // every block is in history before the first reset, so that no sample is lost
+  task automatic test_reset_if_full();
+    int lost;
+    string summary;
+    source_stop();
+    inject_queue.delete();
+    src_filler = 1'b0;
+    src_only = -1;
+    loose_mask = '0;
+    strict_order = 1'b0;
+    out_silent = 1'b0;
+    ready_mode = READY_NEVER;
+    load_case("fresh");
+    checker_reset();
+    src_reset_all();
+    power_on();
+    configure(case_channels);
+    stream_start(in_count, 0.0);
+    stream_wait(in_count * 50.0 + 20000.0, "reset_if_full");
+    src_on = 1'b0;
+    if_cycles(100);
+    ready_mode = READY_ALWAYS;
+
+    for (int k = 0; k < FULL_OFFSETS; k++) full_worst[k] = -1;
+    for (int pass = 0; pass < FULL_PASSES; pass++)
+      for (int k = 0; k < FULL_OFFSETS; k++) begin
+        full_trial(FULL_FIRST + k * FULL_STEP, lost);
+        if (lost > full_worst[k]) full_worst[k] = lost;
+      end
+
+    ready_mode = READY_ALWAYS;
+    output_wait(300000.0, "reset_if_full");
+    expect_all_output("reset_if_full");
+    summary = "";
+    for (int k = 0; k < FULL_OFFSETS; k++)
+      summary = {summary, $sformatf(" %0.1f:%0d", FULL_FIRST + k * FULL_STEP, full_worst[k])};
+    note($sformatf("reset_if_full: largest loss by offset (ns:symbols)%s", summary));
+  endtask
+
   // ring reset swept over the handshakes of a commit to channel 7, whose blocks are then judged loosely
   task automatic test_reset_ring();
     int offsets [10] = '{0, 1, 2, 3, 5, 8, 12, 18, 26, 36};
@@ -2887,6 +3028,7 @@ module inb_tb;
       "reset_core": test_reset_core(1'b0);
       "reset_all": test_reset_core(1'b1);
       "reset_if": test_reset_if();
+      "reset_if_full": test_reset_if_full();
       "reset_ring": test_reset_ring();
       "reset_commit": test_reset_commit();
       "race_fifo": test_race_fifo();
@@ -2902,7 +3044,7 @@ module inb_tb;
   endtask
 
   // A run may chain tests with '+', because the sign-off takes at most twelve runs. Only
-  // reset_commit is written to follow another test.
+  // reset_commit and reset_if_full are written to follow another test.
   task automatic run_tests(input string names);
     int from;
     from = 0;
