@@ -77,7 +77,7 @@
       "+test=cases",
       "+test=reset_core",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_if",
+      "+test=reset_if+reset_if_full",
       "+test=reset_ring+reset_commit",
       "+test=beats",
       "+test=commit",
