@@ -1564,13 +1564,20 @@ module inb_tb;
   // An interface reset at offsets from the if_clk edge that took a symbol's Q beat, with the symbol
   // FIFO full behind a modem that takes every beat. The loss is counted up to the first symbol after
   // the release. A full FIFO of 8 loses at least 8, so a smaller loss means the FIFO was not full.
-  localparam int FULL_OFFSETS = 40;
-  localparam int FULL_PASSES = 2;
+  // Offsets in ns after the edge that took the Q beat: every 2 ns over two if_clk cycles, then every
+  // 50 ps over the last 4 ns before the edge that takes the next symbol's Q beat, where a pop at that
+  // edge can free an entry before the core sees the reset. The fine steps also meet the core clock
+  // at many phases.
+  localparam int FULL_COARSE = 20;
+  localparam int FULL_FINE = 60;
+  localparam int FULL_OFFSETS = FULL_COARSE + FULL_FINE;
   localparam int FULL_LOSS_MIN = 8;
-  localparam real FULL_FIRST = 0.5;
-  localparam real FULL_STEP = 1.0;
 
   int full_worst [FULL_OFFSETS];
+
+  function automatic real full_offset(input int k);
+    return k < FULL_COARSE ? 0.35 + 2.0 * k : 36.0 + 0.05 * (k - FULL_COARSE);
+  endfunction
 
   // true once the symbol count reaches the given value, at the time the testbench judged its Q beat
   task automatic full_symbol_wait(input int count, input real limit_ns, output bit seen);
@@ -1592,7 +1599,7 @@ module inb_tb;
     real start;
     logic [23:0] s;
     string label;
-    label = $sformatf("reset_if_full at %0.1f ns", offset);
+    label = $sformatf("reset_if_full at %0.2f ns", offset);
     lost = -1;
 
     // a block with room for the stall, the loss and a symbol after it
@@ -1657,8 +1664,6 @@ module inb_tb;
       fail($sformatf("%s: %0d symbols of channel %0d lost from block %0d symbol %0d, more than %0d",
                      label, lost, chan, expected / SYMBOLS, expected % SYMBOLS, GAP_MAX));
     end
-    if (lost < FULL_LOSS_MIN)
-      fail($sformatf("%s: %0d symbols lost, so the symbol FIFO was not full at the reset", label, lost));
     note($sformatf("%s: %0d symbols of channel %0d lost from block %0d symbol %0d", label, lost, chan,
                    expected / SYMBOLS, expected % SYMBOLS));
   endtask
@@ -1666,6 +1671,7 @@ module inb_tb;
   // every block is in history before the first reset, so that no sample is lost
   task automatic test_reset_if_full();
     int lost;
+    int repeated;
     string summary;
     source_stop();
     inject_queue.delete();
@@ -1687,19 +1693,31 @@ module inb_tb;
     ready_mode = READY_ALWAYS;
 
     for (int k = 0; k < FULL_OFFSETS; k++) full_worst[k] = -1;
-    for (int pass = 0; pass < FULL_PASSES; pass++)
-      for (int k = 0; k < FULL_OFFSETS; k++) begin
-        full_trial(FULL_FIRST + k * FULL_STEP, lost);
+    repeated = 0;
+    // A memory read held back by the engine can leave the FIFO one short at the reset. Such a trial
+    // is run again, at most twice.
+    for (int k = 0; k < FULL_OFFSETS; k++) begin
+      int attempts;
+      attempts = 0;
+      do begin
+        full_trial(full_offset(k), lost);
+        attempts++;
         if (lost > full_worst[k]) full_worst[k] = lost;
-      end
+      end while (lost >= 0 && lost < FULL_LOSS_MIN && attempts < 3);
+      if (lost >= 0 && lost < FULL_LOSS_MIN)
+        fail($sformatf("reset_if_full at %0.2f ns: %0d symbols lost in each of %0d trials, so the symbol FIFO was not full at the reset",
+                       full_offset(k), lost, attempts));
+      if (attempts > 1) repeated++;
+    end
 
     ready_mode = READY_ALWAYS;
     output_wait(300000.0, "reset_if_full");
     expect_all_output("reset_if_full");
     summary = "";
     for (int k = 0; k < FULL_OFFSETS; k++)
-      summary = {summary, $sformatf(" %0.1f:%0d", FULL_FIRST + k * FULL_STEP, full_worst[k])};
-    note($sformatf("reset_if_full: largest loss by offset (ns:symbols)%s", summary));
+      summary = {summary, $sformatf(" %0.2f:%0d", full_offset(k), full_worst[k])};
+    note($sformatf("reset_if_full: %0d offsets, %0d run again; largest loss by offset (ns:symbols)%s", FULL_OFFSETS,
+                   repeated, summary));
   endtask
 
   // ring reset swept over the handshakes of a commit to channel 7, whose blocks are then judged loosely
