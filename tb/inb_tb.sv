@@ -2497,6 +2497,173 @@ module inb_tb;
     check_blanked("ring", 8'h1F);
   endtask
 
+  // ring reset tests on the commit case, whose channel has four blocks and a second set
+  int quiet_chan;
+
+  task automatic quiet_start(input string label);
+    source_stop();
+    inject_queue.delete();
+    ready_mode = READY_ALWAYS;
+    loose_mask = '0;
+    strict_order = 1'b1;
+    load_case("commit");
+    quiet_chan = -1;
+    for (int c = 0; c < 8; c++) if (case_channels[c]) quiet_chan = c;
+    if (quiet_chan < 0 || case_channels != 8'(1 << quiet_chan) || case_blocks[quiet_chan] < 4 ||
+        variant_count != VARIANTS) begin
+      fail($sformatf("%s: commit case has channels %b, %0d variants", label, case_channels, variant_count));
+      finish_run();
+    end
+    checker_reset();
+    src_reset_all();
+    power_on();
+  endtask
+
+  task automatic quiet_block(input int block, input string label);
+    stream_start(BLOCK * (block + 1), 0.0);
+    stream_wait(100000.0, label);
+    output_wait(100000.0, label);
+  endtask
+
+  task automatic quiet_status(input string label, input logic [7:0] valid);
+    if (img_valid() != valid)
+      fail($sformatf("%s: coefficient-valid bits %b, expected %b", label, img_valid(), valid));
+    if (ring_image[1041:1040] != 2'b00) fail($sformatf("%s: busy bits %b", label, ring_image[1041:1040]));
+    check_counters(label, 0, 0);
+  endtask
+
+  // After an odd number of commits both commit toggles stand at 1, and the crossing clear of a ring
+  // reset must not take that for a new commit.
+  task automatic test_reset_ring_idle();
+    string label;
+    label = "reset_ring_idle";
+    quiet_start(label);
+    configure(8'hFF);
+    quiet_block(0, $sformatf("%s, block 0", label));
+    commit_channel(quiet_chan, 1'b1);
+    read_status($sformatf("%s, nine commits", label));
+    quiet_status($sformatf("%s, nine commits", label), 8'hFF);
+
+    reset_pulse(1'b0, 1'b0, 1'b1);
+    ring_idle(10);
+    ring_load(make_frame(quiet_chan, 1'b0, 1'b0), label);
+    show_status($sformatf("%s, 1.0 us after the ring reset", label));
+    quiet_status($sformatf("%s, after the ring reset", label), 8'hFF);
+    quiet_block(1, $sformatf("%s, block 1", label));
+    if (!alive[1])
+      fail($sformatf("%s: block 1 of channel %0d fits variants %b, not the set committed last", label, quiet_chan,
+                     alive));
+    note($sformatf("%s: block 1 of channel %0d sent, variants %b, %0d errors so far", label, quiet_chan, alive, errors));
+    read_status(label);
+    quiet_status(label, 8'hFF);
+  endtask
+
+  // An update at the first ring_clk edge after ring_rst_n fell must not reach the core. Even trials
+  // shift a frame with the channel's SOFT_SHIFT one lower, odd ones a commit of the second set. The
+  // first pair drops the reset 0.2 ns after the last core edge before the update edge, so that the
+  // core's hold rises no earlier than a toggle sent at that edge would be seen.
+  localparam int LATE_UPDATE_TRIALS = 10;
+  real late_offsets [LATE_UPDATE_TRIALS / 2] = '{-1.0, 5.0, 30.0, 60.0, 95.0};
+
+  task automatic late_trial(input int trial, input int block);
+    logic [FRAME-1:0] frame;
+    real offset;
+    real fall_at;
+    real update_edge;
+    real core_edge;
+    string label;
+    int errors_before;
+    errors_before = errors;
+    offset = late_offsets[trial / 2];
+    if (trial % 2 == 0) begin
+      frame = make_frame(quiet_chan, 1'b0, 1'b0);
+      frame[64*quiet_chan + 6] = !frame[64*quiet_chan + 6];
+      label = $sformatf("reset_ring_update trial %0d, configuration", trial);
+    end else begin
+      frame = make_frame(quiet_chan, 1'b1, 1'b1);
+      label = $sformatf("reset_ring_update trial %0d, commit", trial);
+    end
+    ring_load(frame, label);
+    quiet_status(label, 8'(1 << quiet_chan));
+
+    fork
+      begin
+        ring_update_now(1'b0);
+        ring_idle(10);
+      end
+      begin
+        @(posedge ring_clk);
+        update_edge = $realtime + ring_period;
+        if (offset < 0.0) begin
+          core_edge = core_edge_last;
+          while (core_edge + core_edge_gap < update_edge - 0.4) core_edge += core_edge_gap;
+          offset = update_edge - core_edge - 0.2;
+        end
+        label = $sformatf("%s, reset %0.1f ns before the update", label, offset);
+        #(update_edge - offset - $realtime);
+        fall_at = $realtime;
+        reset_assert(1'b0, 1'b0, 1'b1);
+        @(posedge ring_clk);
+        if (ring_update !== 1'b1 || $realtime - fall_at - offset > 0.01 || $realtime - fall_at - offset < -0.01)
+          fail($sformatf("%s: ring_update %b at %0.1f ns after ring_rst_n fell", label, ring_update,
+                         $realtime - fall_at));
+        #(fall_at + RESET_NS - $realtime);
+        reset_release(1'b0, 1'b0, 1'b1);
+      end
+    join
+    ring_idle(10);
+
+    quiet_block(block, label);
+    if (!alive[0])
+      fail($sformatf("%s: block %0d of channel %0d fits variants %b, not the old configuration and set", label, block,
+                     quiet_chan, alive));
+    note($sformatf("%s: block %0d of channel %0d sent, variants %b, %0d errors in the trial", label, block, quiet_chan,
+                   alive, errors - errors_before));
+  endtask
+
+  // Two commits keep the count since the last ring reset even, so that a cleared valid bit here is
+  // not the fault that reset_ring_idle looks for.
+  task automatic late_restart(input string label);
+    if (label.len() > 0) begin
+      read_status(label);
+      quiet_status(label, 8'(1 << quiet_chan));
+      source_drain();
+      reset_pulse(1'b1, 1'b0, 1'b0);
+      checker_reset();
+      src_reset_all();
+    end
+    commit_channel(quiet_chan, 1'b0);
+    commit_channel(quiet_chan, 1'b0);
+  endtask
+
+  task automatic test_reset_ring_update();
+    int block;
+    int errors_before;
+    string failed;
+    quiet_start("reset_ring_update");
+    late_restart("");
+    block = 0;
+    failed = "";
+    for (int t = 0; t < LATE_UPDATE_TRIALS; t++) begin
+      if (block == 4) begin
+        late_restart($sformatf("reset_ring_update after trial %0d", t - 1));
+        block = 0;
+      end
+      errors_before = errors;
+      late_trial(t, block);
+      block++;
+      if (errors != errors_before) begin
+        failed = {failed, $sformatf(" %0d", t)};
+        late_restart($sformatf("reset_ring_update after trial %0d", t));
+        block = 0;
+      end
+    end
+    read_status("reset_ring_update");
+    quiet_status("reset_ring_update", 8'(1 << quiet_chan));
+    if (failed.len() > 0) note($sformatf("reset_ring_update: trials%s failed", failed));
+    else note($sformatf("reset_ring_update: all %0d trials passed", LATE_UPDATE_TRIALS));
+  endtask
+
   // channel 7 takes the four blocks of edges channel 5, and channels 0 to 6 the first block of workload
   localparam int EDGES_CHAN = 5;
   localparam int EDGES_BLOCKS = 4;
@@ -3056,6 +3223,8 @@ module inb_tb;
       "bist": test_bist();
       "bist_fault": test_bist_fault();
       "ring": test_ring();
+      "reset_ring_idle": test_reset_ring_idle();
+      "reset_ring_update": test_reset_ring_update();
       "burst": test_burst();
       default: fail($sformatf("unknown test %s", name));
     endcase
