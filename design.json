@@ -82,7 +82,7 @@
       "+test=beats",
       "+test=commit",
       "+test=bist",
-      "+test=ring",
+      "+test=ring+reset_ring_idle+reset_ring_update",
       "+test=burst"
     ]
   },
