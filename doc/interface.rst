@@ -147,8 +147,9 @@ commit. Without commit, the coefficient shadow and bits 512 to 1026 of the
 readback stay as they were. An update that arrives while a copy or a commit
 is still busy is ignored and sets bit 1042, and so does an update while the
 ring side of the crossing is held by a reset. The hold starts at the first
-``ring_clk`` edge after ``ring_rst_n`` falls, and an update at that edge is
-taken whole. An update ignored at a capture's own edge shows in the next
+``ring_clk`` edge after ``ring_rst_n`` falls. An update at that edge loads the
+shadows, which the reset then clears, but sends no copy or commit to the core.
+An update ignored at a capture's own edge shows in the next
 capture. A configuration copy finishes
 within 1 us, and a commit within 2 us.
 

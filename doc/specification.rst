@@ -497,12 +497,25 @@ state, the ring's shift register, history's write pointers, half states and
 context holds, the BIST sequencer and result, the coefficient-valid bits and
 the status counters.
 
+Two transfers also stop at once when their own domain's reset falls, because
+one more after it would break a rule below. The symbol port pops no symbol
+after ``if_rst_n`` has fallen, since ``mdm_valid`` is already low and the
+freed entry would let the core read one symbol more. The ring sends no copy
+or commit toggle after ``ring_rst_n`` has fallen, so the core keeps its
+configuration and coefficient sets. A reset at the edge may split these
+transfers only where no other side reads the split part. The symbol FIFO's
+read pointer crosses as Gray code, which changes one bit, and its binary copy
+and the port registers clear or reload before the next pop. The ring's
+shadows still load at the edge, whole, and the core reads them only after a
+toggle.
+
 The two FIFOs between the interface and the core form one crossing unit, and
 the ring-core handshakes another. Each unit is reset as a whole in this order:
 
 #. A reset of domain X makes the port of X not ready at once. X's side of
    the unit stops its pushes, pops, shadow loads and toggles by X's next clock
-   edge, and an edge either completes each of them whole or does nothing.
+   edge (the symbol pop and the ring's toggles at once), and an edge either
+   completes each of them whole or does nothing.
 #. Domain Y sees X's reset through a two-stage synchronizer, so Y's side is
    isolated on a Y clock edge and no register of Y changes asynchronously.
 #. Each side clears its pointers, synchronized copies and toggles only when

@@ -136,7 +136,7 @@ coefficient-valid bits of the channels.
    ``scan_en``           in    1      forces every clock gate of the engine on in scan shift
    ``cfg_word``          in    512    configuration words of channels 0 to 7 (core copies)
    ``coef_pending``      in    1      a coefficient commit waits; drops if the ring side is reset
-   ``coef_seen``         in    1      a commit is seen, also under the ring's hold
+   ``coef_seen``         in    1      a commit is seen, also under the ring's hold, not under its clear
    ``coef_chan``         in    3      its channel
    ``coef_set``          in    512    its eight words, stable while ``coef_pending``
    ``coef_ack``          out   1      pulse: the burst of eight writes has finished
@@ -266,7 +266,8 @@ Formatter
 pushes ``{chan, rel, sI, sQ}`` (24 bits) into its own asynchronous FIFO, and
 sends two beats per symbol on the modem port. ``fmt_stop`` (from ``mbist``)
 stops it after the current symbol, and ``fmt_idle`` reports that it has
-stopped.
+stopped. The pop into the port register takes the crossing stop one edge late
+and the interface's synchronized reset at once.
 
 Both asynchronous FIFOs are ``smp_fifo``. Each word is a register of its own
 behind a clock gate on the write side's clock (``g_entry[i].u_gate``), opened
@@ -283,6 +284,10 @@ Configuration ring
 ``coef_valid``, ``bist_done``, ``bist_fail`` and ``bist_group`` for the
 status snapshot. ``cfg_word`` is clocked through ``u_copy_gate``, which opens
 only in the cycle of ``copy_take``, and keeps its asynchronous core reset.
+An update loads the shadows when ``ring_stop`` is low, but its copy and
+commit toggles also need the ring's synchronized reset high. ``coef_seen`` is
+low while the core side's clear is high, because the clear resets
+``commit_request_seen`` at once and ``commit_ack`` only at the next edge.
 
 Memory BIST
 -----------
@@ -335,7 +340,7 @@ Port lists of the smaller units
    ``core_clear``          in    1      from ``u_xr_ring`` (core side)
    ``cfg_word``            out   512    core copy of the eight configuration words
    ``coef_pending``        out   1      core side: a commit waits
-   ``coef_seen``           out   1      core side: a commit is seen, whether held or not
+   ``coef_seen``           out   1      core side: a commit is seen, whether held or not, unless cleared
    ``coef_chan``           out   3      its channel (ring shadow, stable while pending)
    ``coef_set``            out   512    its words (ring shadow, stable while pending)
    ``coef_ack``            in    1      pulse from ``blk_sched``

@@ -3231,7 +3231,8 @@ module inb_tb;
   endtask
 
   // A run may chain tests with '+', because the sign-off takes at most twelve runs. Only
-  // reset_commit and reset_if_full are written to follow another test.
+  // reset_commit, reset_if_full, reset_ring_idle and reset_ring_update are written to follow
+  // another test.
   task automatic run_tests(input string names);
     int from;
     from = 0;
