@@ -2,35 +2,35 @@ name,figure,value
 inb_chip,bench_block_cycles,1124
 inb_chip,bench_power_from_ns,1.09708e+06
 inb_chip,bench_power_to_ns,1.38108e+06
-inb_chip,cell_area_um2,914566
+inb_chip,cell_area_um2,921276
 inb_chip,core_area_um2,3.36682e+06
 inb_chip,die_area_um2,6.64402e+06
-inb_chip,excepted_endpoints,45459
+inb_chip,excepted_endpoints,45467
 inb_chip,exceptions,34
-inb_chip,hold_slack_ns,0.045963
+inb_chip,hold_slack_ns,0.087154
 inb_chip,max_delays_ns,168.474
 inb_chip,period_ns,8.474
-inb_chip,power_mw,28.1204
-inb_chip,setup_slack_ns,0.697439
-inb_chip,synth_cells,42843
-inb_chip,timed_endpoints,79451
-inb_chip,wire_length_um,3.23313e+06
+inb_chip,power_mw,28.3786
+inb_chip,setup_slack_ns,0.761622
+inb_chip,synth_cells,42833
+inb_chip,timed_endpoints,79455
+inb_chip,wire_length_um,3.3358e+06
 inb_chip_135,bench_block_cycles,1121
 inb_chip_135,bench_power_from_ns,1.09708e+06
 inb_chip_135,bench_power_to_ns,1.37188e+06
-inb_chip_135,cell_area_um2,914566
+inb_chip_135,cell_area_um2,921276
 inb_chip_135,core_area_um2,3.36682e+06
 inb_chip_135,die_area_um2,6.64402e+06
-inb_chip_135,excepted_endpoints,45459
+inb_chip_135,excepted_endpoints,45467
 inb_chip_135,exceptions,34
-inb_chip_135,hold_slack_ns,0.045963
+inb_chip_135,hold_slack_ns,0.087154
 inb_chip_135,max_delays_ns,167.407
 inb_chip_135,period_ns,7.407
-inb_chip_135,power_mw,29.3592
-inb_chip_135,setup_slack_ns,0.170677
-inb_chip_135,synth_cells,42843
-inb_chip_135,timed_endpoints,79451
-inb_chip_135,wire_length_um,3.23313e+06
+inb_chip_135,power_mw,29.6335
+inb_chip_135,setup_slack_ns,0.146697
+inb_chip_135,synth_cells,42833
+inb_chip_135,timed_endpoints,79455
+inb_chip_135,wire_length_um,3.3358e+06
 inb_chip_eco,bench_block_cycles,1124
 inb_chip_eco,bench_power_from_ns,1.09708e+06
 inb_chip_eco,bench_power_to_ns,1.38108e+06
