@@ -11,7 +11,77 @@ another on a die of 2,565.60 um. Releases 1.3 and 1.3.1 are built on a die
 of 2,577.60 um, and their layouts differ in the clock tree. Release 1.4 is
 release 1.3.1's layout with a metal-only ECO, and its release run builds both.
 Release 1.5 has a layout of its own on the same die, built from RTL that
-holds the ECO's change. The newest release comes first.
+holds the ECO's change, and release 1.6 has another, built from its mended
+RTL. The newest release comes first.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit 8a32e5b. It mends two faults that release 1.5's
+reset mends brought in, and it is laid out again from the RTL (run record
+023).
+
+- A ring reset with no commit in flight cleared the valid bit of the channel
+  committed last, after an odd number of commits since the previous ring
+  reset. The core side's crossing clear resets the commit toggle's
+  synchronizer at once and the acknowledge toggle an edge later, and
+  ``coef_seen``, which ``blk_sched`` reads without the hold, was 1 for that
+  cycle. It is now low while the clear is high.
+- An interface reset could lose 10 symbols, one more than the 9 the
+  specification allows, because the symbol pop still happened at the first
+  ``if_clk`` edge after ``if_rst_n`` fell, into a port register that the
+  reset no longer offered, and the freed entry let the core read one more.
+  The pop now stops at once on the interface's own reset.
+- For the same reason the ring sends no copy or commit toggle once
+  ``ring_rst_n`` has fallen, so an update at the first ``ring_clk`` edge of a
+  ring reset no longer reaches the core.
+
+``make release`` of a clean checkout of 8a32e5b with an empty ``build/``,
+beside the project's lock, ran from 17:52 to 19:54 on 2026-12-27 (123
+minutes) and passed end to end, with no step run again by hand. Both sign-off
+runs end in **SIGNOFF PASS** under the release bars (30 checks each, the
+record included), and every own check (``check-reset-race`` included), the
+timed capture and its failing cases, the hand-off read-back (116 of 116) and
+the excerpts pass. Its final DEF equals that of the development layout whose
+figures were recorded. The kit's extra DRC rules were not run on this layout.
+
+.. table:: Sign-off figures of release 1.5 (run 022) and release 1.6 (run 023)
+
+   ======================================= ============ ============ ============ ============
+   figure                                  022, 118 MHz 023, 118 MHz 022, 135 MHz 023, 135 MHz
+   ======================================= ============ ============ ============ ============
+   setup slack, slow corner (ns)           +0.697       +0.762       +0.171       +0.147
+   hold slack, fast corner (ns)            +0.046       +0.087       +0.046       +0.087
+   power at the peak workload, slow (mW)   28.12        28.38        29.36        29.63
+   static drop (mV)                        1.95         2.27         2.11         2.48
+   port skew (ns, at most 0.5)             0.357        0.460        0.357        0.460
+   cells after synthesis                   42,843       42,833       42,843       42,833
+   cell area (um2)                         914,566      921,276      914,566      921,276
+   wire length (m)                         3.233        3.336        3.233        3.336
+   mutants, whole and control draw (%)     90, 90       90, 90       90, 90       90, 90
+   ======================================= ============ ============ ============ ============
+
+Release 1.4's ECO scripts, patches and sign-off configurations stay in the
+tree outside the build and CI, and run at commit fd3e42c.
+
+Open at this release: stuck-at coverage of the capture patterns is not
+measured; the reset races use nominal delays, every FIFO trial on this layout
+pushes whole, and ``make check-reset-race-windows`` fails on this layout
+because no path from ``if_rst_n`` reaches the FIFO's word gates or pointers
+within a cycle; the late commit toggle is tested only in the probe build; the
+port skew of the two BIST status registers is 0.460 ns against 0.5 ns; the
+RTL comparison rests 558 of 26,445 points on random cycles; the mutants below
+survive.
+
+Surviving mutants at release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draw and its survivors are those of release 1.5, and the arguments of
+Surviving mutants at release 1.5 hold for them. Mutants 6, 17 and 28 of the
+whole draw and 91 and 95 of the control draw survive the design's
+testbench (90% and 90%). The sign-off runs of the development layout, whose
+benches hold the extra bench but not the three new tests, catch 6 and 17 with
+the extra bench (96.7% and 90%).
 
 Release 1.5
 -----------

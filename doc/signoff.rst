@@ -799,7 +799,8 @@ find a configuration that is neither frame.
 A pass shows the reset races at the nominal delays of each corner. It does
 not cover the 5% derate, and a flip-flop caught in its setup and hold window
 takes the value at its input instead of going metastable. The four
-simulations take about half an hour, so ``make signoff`` does not run them.
+simulations take about half an hour, and ``make signoff`` runs them with its
+other own checks.
 
 Peak-workload power
 -------------------

@@ -32,6 +32,7 @@ the standard cells without fill, and utilization counts standard cells and macro
    020   2026-12-26  a159dda  ECO, sign-off  none    none   none    none      0     929,114    52.4%
    021   2026-12-26  9e191c4  ECO, release   -1.024  -10.8  +0.101  267       0     929,114    52.4%
    022   2026-12-27  22ae114  GDS, release   +0.100  0.0    +0.101  33        0     914,566    52.0%
+   023   2026-12-27  8a32e5b  GDS, release   +0.065  0.0    +0.100  23        0     921,276    52.2%
    ====  ==========  =======  =============  ======  =====  ======  ========  ====  =========  ===========
 
 Runs 001 and 002 were made from the netlist with six equalizer taps and no engine clock gates, with flow
@@ -60,7 +61,9 @@ Run 020 is the ECO of release 1.4 on run 019's build: it ran no flow, and its ro
 violations left after the ECO's route of 17 nets. Run 021 is release 1.4 from a clean checkout; its base
 netlist and final DEF are run 019's, and its ECO's final DEF is run 020's. Run 022 is release 1.5, laid out again from
 RTL that mends two reset faults and holds the ECO's change; its flow inputs, netlist and final DEF equal those of
-the development layout of commit d4c6435, which was signed off to record its figures.
+the development layout of commit d4c6435, which was signed off to record its figures. Run 023 is release
+1.6, laid out again from RTL that mends two faults of release 1.5's reset mends; its netlist and final DEF equal
+those of the development layout of commit 3cead8c, which was signed off to record its figures.
 
 Records:
 
@@ -87,13 +90,14 @@ Records:
 - ``020-eco-scan-enable.rst``: the ECO of release 1.4 on release 1.3.1's build, its trials, the nets and layers it changed, sign-off of both ECO configurations against run 019, the memory of one sign-off run, the ECO's own checks
 - ``021-release-1.4.rst``: release 1.4 from a clean checkout, its failed start of the ECO's sign-off runs, the four sign-off runs under the release bars, own checks, hand-off and the kit's extra DRC rules on the ECO's stream
 - ``022-release-1.5.rst``: release 1.5 from a clean checkout, the two reset faults and their tests, the port skew miss of its first layout, both sign-off runs under the release bars, own checks and hand-off
+- ``023-release-1.6.rst``: release 1.6 from a clean checkout, the two faults of release 1.5's reset mends and their tests, the other crossing ports read, both sign-off runs under the release bars, own checks and hand-off
 - ``reset-races-release-1.4.rst``: the timed reset races on release 1.4's netlist, which fail there
 - ``timed-bist-release-1.2.rst``: memory BIST with the sign-off delays on run 014 at both speed grades, the SRAMs' read delay from the BIST clock, sign-off timing at 7.407 ns, supply currents of the busy engine and of BIST at both grades
 - ``timing-checks-release-1.2.rst``: the timing-check reports of the timed capture check on release 1.2, each tied to its check and pins, in four classes, none a fault of the layout
-- ``006-paths-and-clocks.txt`` to ``008-paths-and-clocks.txt``, ``011-paths-and-clocks.txt``, ``014-paths-and-clocks.txt``, ``017-paths-and-clocks.txt``, ``019-paths-and-clocks.txt`` ``021-paths-and-clocks.txt`` (the ECO's layout) and ``022-paths-and-clocks.txt``, each with ``-135.txt`` for the 135 MHz grade: worst paths of each mode and corner, clock arrivals, drop, EM and trunk widths, written by ``make excerpts``
-- ``006-signoff-excerpt.txt`` to ``008-signoff-excerpt.txt``, ``011-signoff-excerpt.txt``, ``014-signoff-excerpt.txt``, ``017-signoff-excerpt.txt``, ``019-signoff-excerpt.txt`` (both grades) ``021-signoff-excerpt.txt`` (the base layout and the ECO at both grades) and ``022-signoff-excerpt.txt`` (both grades): the verdict lines of the whole sign-off runs
+- ``006-paths-and-clocks.txt`` to ``008-paths-and-clocks.txt``, ``011-paths-and-clocks.txt``, ``014-paths-and-clocks.txt``, ``017-paths-and-clocks.txt``, ``019-paths-and-clocks.txt`` ``021-paths-and-clocks.txt`` (the ECO's layout), ``022-paths-and-clocks.txt`` and ``023-paths-and-clocks.txt``, each with ``-135.txt`` for the 135 MHz grade: worst paths of each mode and corner, clock arrivals, drop, EM and trunk widths, written by ``make excerpts``
+- ``006-signoff-excerpt.txt`` to ``008-signoff-excerpt.txt``, ``011-signoff-excerpt.txt``, ``014-signoff-excerpt.txt``, ``017-signoff-excerpt.txt``, ``019-signoff-excerpt.txt`` (both grades) ``021-signoff-excerpt.txt`` (the base layout and the ECO at both grades), ``022-signoff-excerpt.txt`` and ``023-signoff-excerpt.txt`` (both grades): the verdict lines of the whole sign-off runs
 
-The picture ``layout.png`` shows the layout of run 022 (release 1.5), and ``make picture`` draws
+The picture ``layout.png`` shows the layout of run 023 (release 1.6), and ``make picture`` draws
 it from the layout flow's final DEF. ``eco-nets.png`` shows the nets that the ECO changed, drawn by ``make picture-eco``
 at commit fd3e42c: the cut ``test_mode`` nets in orange and the ``scan_en`` nets routed again in blue. The figures of the
 last whole sign-off are in ``signoff.csv``, which ``signoff run --record`` writes.
