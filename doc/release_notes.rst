@@ -43,7 +43,8 @@ runs end in **SIGNOFF PASS** under the release bars (30 checks each, the
 record included), and every own check (``check-reset-race`` included), the
 timed capture and its failing cases, the hand-off read-back (116 of 116) and
 the excerpts pass. Its final DEF equals that of the development layout whose
-figures were recorded. The kit's extra DRC rules were not run on this layout.
+figures were recorded. After it, the kit's extra DRC rules (863) ran on the
+release build's stream and leave no marker beside the kit's pad cells.
 
 .. table:: Sign-off figures of release 1.5 (run 022) and release 1.6 (run 023)
 

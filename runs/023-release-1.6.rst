@@ -143,6 +143,12 @@ gate), the hand-off with its read-back (116 of 116 items), the lockup-latch
 paths (hold +0.250 ns into a lockup latch at the fast corner) and the
 excerpts of both grades (``runs/023-paths-and-clocks.txt`` and ``-135.txt``).
 
+The kit's extra DRC rules ran on the release build's stream after the release
+had ended (``make extra-drc``, 863 rules, 20:02 to 20:44): no marker beside
+the 971 inside the kit's pad cells. Beside them ran CI of the release commit
+(13 of 13) and ``make bench-probes-fails`` on the development build, whose
+failing copies all fail as they must.
+
 .. table:: Sign-off figures of release 1.5 (run 022) and release 1.6 (run 023)
 
    ======================================= ============ ============ ============ ============
@@ -169,7 +175,6 @@ port skew of the core clock's two port registers, ``bist_done`` and
 Not run or not closed
 ---------------------
 
-- The kit's extra DRC rules were not run on this layout.
 - The reset races use nominal delays without derate, and a flop caught in its
   window takes its input rather than going metastable. On this layout every
   FIFO trial pushes whole, and ``make check-reset-race-windows`` fails,

@@ -12,35 +12,35 @@ or at 135 MHz in the faster speed grade of the same layout, the ports at
 
 <img src="runs/layout.png" alt="layout of the chip" width="320">
 
-The picture shows the layout of release 1.5 (run 022,
-`runs/022-release-1.5.rst`). The release notes (`doc/release_notes.rst`)
+The picture shows the layout of release 1.6 (run 023,
+`runs/023-release-1.6.rst`). The release notes (`doc/release_notes.rst`)
 give every release with its run and what it closed and left open.
 
 ## Targets and results
 
-Figures are from release 1.5 (run 022): the layout of commit 22ae114 built by
+Figures are from release 1.6 (run 023): the layout of commit 8a32e5b built by
 `make release` from a clean checkout, its two sign-off runs under the release
-bars (`runs/022-signoff-excerpt.txt`, which `runs/signoff.csv` matches) and
+bars (`runs/023-signoff-excerpt.txt`, which `runs/signoff.csv` matches) and
 its own checks, unless a row names another run. Timing is flat, because the
 chip is one level and sign-off times it whole.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, 118 MHz grade, setup at slow corner with OCV | 8.474 ns, slack >= 0 | +0.697 ns (`smp_ready` to its pad) | sign-off, `signoff/inb_chip.toml` |
-| core clock, 135 MHz grade, setup at slow corner with OCV | 7.407 ns, slack >= 0 | +0.171 ns (`bist_done` to its pad); period goal 7.407 ns met | sign-off, `signoff/inb_chip_135.toml` |
-| hold, fast corner, every mode, both grades | slack >= 0 | +0.046 ns (`buffer_din[16]` into `A_DIN[16]` of `u_wb_0`) | sign-off |
-| reset of one domain in a crossing | a push, pop or shadow load is whole or absent; an unfinished commit leaves its channel's valid bit clear | the reset races pass on the final netlist at the slow and fast corners (2,668 FIFO and 244 ring trials, no torn pointer or frame); the bench's `reset_commit` passes 48 ring resets at each grade | `make check-reset-race`, bench run `reset_ring+reset_commit` |
-| clock gates' test enable | every `SCE` from `scan_en` | 63 of 63 through an even number of inverters; `test_mode` on 20 multiplexer selects alone; no slew, capacitance or fanout violation on either tree (worst `SCE` slew 0.339 ns, slow) | `make check-test-enables`, `make check-test-trees` |
-| clock gating, every gate in every mode and corner | slack >= 0 | 63 gates; setup +2.866 ns at 118 MHz and +1.799 ns at 135 MHz (slow), +13.654 ns in capture at 40 ns, hold +0.289 ns (fast) | sign-off, `runs/022-paths-and-clocks.txt` and `-135.txt` |
-| scan shift with the three clocks as one set, bist mode, interface and ring clocks | slack >= 0 | met in every mode and corner (81 of 81 slack items at each grade); hold through the lockup latches +0.166 ns at the fast corner | sign-off, `make lockup-paths` |
-| port budgets (sample 13 ns, modem 9 ns, ring 50 ns) | no easier than the specification | met at both grades, sdc check passes; port registers within 0.357 ns of the mean clock arrival (at most 0.5) | sign-off |
+| core clock, 118 MHz grade, setup at slow corner with OCV | 8.474 ns, slack >= 0 | +0.762 ns (`smp_ready` to its pad) | sign-off, `signoff/inb_chip.toml` |
+| core clock, 135 MHz grade, setup at slow corner with OCV | 7.407 ns, slack >= 0 | +0.147 ns (`bist_fail` to its pad); period goal 7.407 ns met | sign-off, `signoff/inb_chip_135.toml` |
+| hold, fast corner, every mode, both grades | slack >= 0 | +0.087 ns (`wb1_addr[3]` into `A_ADDR[3]` of `u_wb_1`) | sign-off |
+| reset of one domain in a crossing | a push, pop or shadow load is whole or absent; an unfinished commit leaves its channel's valid bit clear, and a ring reset with none in flight leaves every bit; an interface reset loses at most 9 symbols | the reset races pass on the final netlist at the slow and fast corners (2,668 FIFO and 244 ring trials, no torn pointer or frame); the bench's `reset_commit` passes 48 ring resets, `reset_ring_idle` keeps every bit, `reset_if_full` loses at most 9 symbols at 80 offsets and `reset_ring_update` passes 10 trials, at each grade | `make check-reset-race`, bench runs `reset_ring+reset_commit`, `reset_if+reset_if_full` and `ring+reset_ring_idle+reset_ring_update` |
+| clock gates' test enable | every `SCE` from `scan_en` | 63 of 63 through an even number of inverters; `test_mode` on 20 multiplexer selects alone; no slew, capacitance or fanout violation on either tree (worst `SCE` slew 0.452 ns, slow) | `make check-test-enables`, `make check-test-trees` |
+| clock gating, every gate in every mode and corner | slack >= 0 | 63 gates; setup +2.722 ns at 118 MHz and +1.655 ns at 135 MHz (slow), +10.698 ns in capture at 40 ns, hold +0.239 ns (fast) | sign-off, `runs/023-paths-and-clocks.txt` and `-135.txt` |
+| scan shift with the three clocks as one set, bist mode, interface and ring clocks | slack >= 0 | met in every mode and corner (81 of 81 slack items at each grade); hold through the lockup latches +0.250 ns at the fast corner | sign-off, `make lockup-paths` |
+| port budgets (sample 13 ns, modem 9 ns, ring 50 ns) | no easier than the specification | met at both grades, sdc check passes; port registers within 0.460 ns of the mean clock arrival (at most 0.5) | sign-off |
 | block with three iterations, each channel at up to 2.5 MS/s | at most 1,150 core cycles | 1,124 at 8.474 ns, 1,121 at 7.407 ns | bench run `workload` of each configuration |
-| cells | about 31,000, `EQ_TAPS` 4 to 8 | 42,843 cells after synthesis at `EQ_TAPS` = 4, the nearest value | sign-off, `runs/sizing-eq-taps.rst` |
-| utilization, square core | 52%, within half a point | 52.02% (core 1,836.48 um, die 2,577.60 um) | `make check-floorplan-final` |
+| cells | about 31,000, `EQ_TAPS` 4 to 8 | 42,833 cells after synthesis at `EQ_TAPS` = 4, the nearest value | sign-off, `runs/sizing-eq-taps.rst` |
+| utilization, square core | 52%, within half a point | 52.22% (core 1,836.48 um, die 2,577.60 um) | `make check-floorplan-final` |
 | die area | at most 6,745,000 um2 | 6,644,022 um2 | sign-off, goal |
-| power at the peak workload, slow corner | goal: at most 34.5 mW at each grade | 28.12 mW at 118 MHz, 29.36 mW at 135 MHz | sign-off, goal |
-| static IR drop per rail | 1.6% at workload power | 0.18% (1.95 mV) at 118 MHz, 0.20% (2.11 mV) at 135 MHz | sign-off |
-| supply EM | 40% of the LEF DC limit | worst 0.267 of that bound at 118 MHz (a Metal1 rail); peak workload with every SRAM access priced 27.87 and 29.27 mW, worst EM ratio scaled to it 0.26 and 0.30 | `make check-em`, `make check-peak-power` |
+| power at the peak workload, slow corner | goal: at most 34.5 mW at each grade | 28.38 mW at 118 MHz, 29.63 mW at 135 MHz | sign-off, goal |
+| static IR drop per rail | 1.6% at workload power | 0.21% (2.27 mV) at 118 MHz, 0.23% (2.48 mV) at 135 MHz | sign-off |
+| supply EM | 40% of the LEF DC limit | worst 0.355 of that bound at 118 MHz (a Metal1 rail); peak workload with every SRAM access priced 28.17 and 29.57 mW, worst EM ratio scaled to it 0.35 and 0.41 | `make check-em`, `make check-peak-power` |
 | core clock trunk | twice minimum width | met on all 4 trunk nets | `make check-trunk` |
 | TopMetal2 spacing (TM2.bR) | 5 um | met (closest 5.00 um) | `make check-tm2` |
 | routing layers | Metal1 to TopMetal2; signals on Metal2 to Metal5 by the layer plan | the 52 ports are the bond pads on TopMetal2; no routed signal above Metal5 | sign-off, `make check-top-layer` |
@@ -48,80 +48,74 @@ chip is one level and sign-off times it whole.
 | LVS | clean | 25 of 25 items | sign-off |
 | memory BIST on the final netlist | passes, and fails on a faulty macro | passes at both grades; 27 injected faults each raise `bist_fail` and name their group; with the slow and fast delays at 7.407 ns it passes | `make check-bist-netlist` and `make check-bist-timed GRADE=135` |
 | scan chains | balanced within 5%, flushed | 4,070 and 4,070 flip-flops, no differing bit | `make check-scan` |
-| scan capture timing, each clock at 40 ns with one clock per capture | slack >= 0 | setup +8.869 ns (slow), hold +0.046 ns (fast) | sign-off, mode `capture` |
-| `scan_en` and `test_mode` settling before a capture edge, `scan_en` at every clock gate's `SCE` | within the procedure's 20 ns | `scan_en` 5.527 ns to its last scan flip-flop (worst `SCE` setup slack +14.630 ns), `test_mode` 7.233 ns, slow corner; 63 of 63 `SCE` pins at each corner | `make check-capture-settling` |
-| scan capture, one clock edge per pattern | every flip-flop takes its RTL register's value, every gate's enable seen 0 and 1 | 52 patterns, none differs; all 63 enables seen 0 and 1; a coefficient word's enable tied low is caught (58 bits, all behind that gate); with the slow and fast delays, one pattern per clock, none differs | `make check-capture`, `make check-capture-enable-fails`, `make check-capture-timed` |
+| scan capture timing, each clock at 40 ns with one clock per capture | slack >= 0 | setup +3.969 ns (slow), hold +0.087 ns (fast) | sign-off, mode `capture` |
+| `scan_en` and `test_mode` settling before a capture edge, `scan_en` at every clock gate's `SCE` | within the procedure's 20 ns | `scan_en` 5.248 ns to its last scan flip-flop (worst `SCE` setup slack +15.054 ns), `test_mode` 7.859 ns, slow corner; 63 of 63 `SCE` pins at each corner | `make check-capture-settling` |
+| scan capture, one clock edge per pattern | every flip-flop takes its RTL register's value, every gate's enable seen 0 and 1 | 50 patterns, none differs; all 63 enables seen 0 and 1; a coefficient word's enable tied low is caught (33 bits, all behind that gate); with the slow and fast delays, one pattern per clock, none differs | `make check-capture`, `make check-capture-enable-fails`, `make check-capture-timed` |
 | gated SRAM read registers | equal to free-running ones | proved for the three wrappers by k-induction, through the shared read module | `make check-read-gates` |
 | hand-off views | handed off and read back | GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of each mode and grade and the scan chain list; all 116 read-back items pass | `make handoff` |
-| flow's own final report | no miss that sign-off does not show | WNS 0, TNS 0, worst setup +0.24 ns at 7.407 ns | the flow |
+| flow's own final report | no miss that sign-off does not show | WNS 0, TNS 0, worst setup +0.23 ns at 7.407 ns | the flow |
 | gate-level simulation, equivalence, RTL against netlist | pass | pass (24 of 24 gate-level runs at each grade); the RTL comparison rests 558 of 26,445 points on 20,000 random cycles, a count that varies from run to run | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20, one proved equivalent) | sign-off, release notes |
 | coverage | 90% lines and branches | 99.5% lines, 99.8% branches | sign-off |
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is commit 22ae114. It mends two reset faults of release 1.4 in
-the crossings, and its layout is built again from the RTL, which now holds
-release 1.4's clock-gate change (`SCE` on `scan_en`) itself. The commits
-after it change tests, documents and the printing of two check scripts only;
-the RTL, constraints and flow scripts are those of the release.
+Release 1.6 is commit 8a32e5b. It mends two faults that release 1.5's reset
+mends brought in, and its layout is built again from the mended RTL with
+release 1.5's flow. The commits after it change documents and records only.
 
-- A ring reset that cut an unfinished coefficient commit could leave the old
-  set valid. The core now clears the channel's valid bit as soon as it sees
-  the commit, and each crossing clear waits two edges after the other side's
-  stop, so that a commit toggle sent before it is seen.
-- A reset that fell just before a clock edge could reach a FIFO word's clock
-  gate and the write pointers on different sides of that edge, or load a ring
-  shadow with part of a frame. Every push, pop, capture, update and snapshot
-  now takes a stop that changes only at an edge, and the state behind them
-  clears at the first edge of the reset (specification, Resets).
+- A ring reset with no commit in flight cleared the valid bit of the channel
+  committed last, after an odd number of commits since the previous ring
+  reset, because the core side's crossing clear resets the two commit
+  toggles at different edges. `coef_seen` is now low under the clear.
+- An interface reset could lose 10 symbols, one more than the specification
+  allows, because the symbol pop still happened at the first `if_clk` edge
+  after `if_rst_n` fell. The pop now stops at once, and for the same reason
+  the ring sends no copy or commit toggle once `ring_rst_n` has fallen.
 
-`make release` of a clean checkout of 22ae114 with an empty `build/` ran
-from 12:05 to 14:55 on 2026-12-27 (170 minutes) and passed end to end, with
+`make release` of a clean checkout of 8a32e5b with an empty `build/` ran
+from 17:52 to 19:54 on 2026-12-27 (123 minutes) and passed end to end, with
 no step run again by hand. Both sign-off runs end in **SIGNOFF PASS** under
-the release bars (30 checks each, record included), and every own check, the
-timed capture and its failing cases, the hand-off read-back (116 of 116) and
-the excerpts pass. Beside it ran the reset race check on the development build (12:10 to 13:00), the kit's extra DRC rules on the release build's stream once both sign-off runs had ended (13:05 to 14:14) and CI of a later commit (13:52 to 14:07). The scripts, patches and sign-off configurations of
+the release bars (30 checks each, record included), and every own check
+(`check-reset-race` included), the timed capture and its failing cases, the
+hand-off read-back (116 of 116) and the excerpts pass. Its final DEF equals
+that of the development layout of 3cead8c, whose figures `runs/signoff.csv`
+records. After it, the kit's extra DRC rules (863) ran on the release build's
+stream (20:02 to 20:44) and leave no marker beside the kit's pad cells. The scripts, patches and sign-off configurations of
 release 1.4's ECO (`eco/`, `flow/eco_scan_enable.tcl`, `flow/net_shapes.tcl`,
 `scripts/draw_nets.py`, `scripts/check_stream_layers.py`,
-`signoff/inb_chip_eco.toml` and `_eco_135.toml`) are no longer needed: they
-stay in the tree, outside the build and CI, and run at commit fd3e42c (`make
-eco`).
+`signoff/inb_chip_eco.toml` and `_eco_135.toml`) stay in the tree, outside
+the build and CI, and run at commit fd3e42c (`make eco`).
 
 Closed at this release:
 
-- Both reset faults, each with a test that fails before the mend and passes
-  after it (record 022): `reset_commit` fails all 48 trials at both grades on
-  release 1.4's RTL, and `check-reset-race` fails on release 1.4's netlist
-  (torn write pointer, mixed configuration).
-- The same hazard was found by reading every register without reset and
-  mended at the sample FIFO's pop (history's state and the BIST stop) and at
-  the status snapshot (counters, valid bits and BIST results).
-- The late commit toggle, a commit synchronizer that resolves one core edge
-  late and meets the ring reset's hold, is tested after the release commit in
-  the probe build (`reset_commit +commit_late=1`, `make bench-probes`): the
-  mended RTL keeps the rule, and a copy of `inb_xreset` with the old clear
-  timing fails it (`make bench-probes-fails`).
-- The 135 MHz grade's margin is wider: +0.171 ns at the `bist_done` pad (release
-  1.4: +0.048 ns), port skew 0.357 ns against 0.5 ns (release 1.4: 0.457), since
-  the two BIST status registers now share one clock advance buffer.
-- The documents state the resets, BIST entry, ring actions and block time as
-  the chip behaves.
+- Both faults, each with a test in the design's testbench that fails on
+  release 1.5's RTL and passes on the mended RTL at both grades (record 023):
+  `reset_ring_idle` (valid bits `11110111` and a dropped block before the
+  mend), `reset_if_full` (80 reset offsets over two `if_clk` cycles, up to 10
+  symbols lost before the mend, at most 9 after) and `reset_ring_update` (an
+  update at the first ring edge of a ring reset; 6 of 10 trials fail at
+  118 MHz and 7 at 135 MHz before the mend).
+- Every comparison of two registers that a crossing clear resets at
+  different edges was read for an unmasked use, and every crossing port for a
+  transfer after its own domain's reset (record 023); the ring's update
+  toggles were the one other case.
 
 Open at this release:
 
 - Stuck-at fault coverage of the capture patterns is not measured.
 - The reset races use nominal delays without derate, and on this layout every
   FIFO trial pushes whole, because the windows come from release 1.4's reset
-  paths and none falls where the stop or the pairing flops sample the reset.
-  `make check-reset-race-windows`, which sizes the windows from the layout's
-  reset paths, fails on this layout: no path from `if_rst_n` reaches the
-  FIFO's word gates or pointers within a cycle any more.
-- Hold is +0.046 ns into an SRAM input at the fast corner (release 1.4:
-  +0.100 ns).
+  paths. `make check-reset-race-windows`, which sizes the windows from the
+  layout's reset paths, fails on this layout: no path from `if_rst_n` reaches
+  the FIFO's word gates or pointers within a cycle.
+- The late commit toggle is tested only in the probe build (`make
+  bench-probes`), and no test aims a core reset at an edge.
+- Port skew at the core clock's two BIST status registers is 0.460 ns
+  against 0.5 ns (release 1.5: 0.357 ns).
 - Mutants 6, 17 and 28 of the whole draw and 91 and 95 of the control draw
   survive the design's testbench (release notes, Surviving mutants at release
-  1.5).
+  1.6).
 - The RTL comparison rests 558 of 26,445 points on random cycles.
 - The block-time rule's 2.5 MS/s a channel has no averaging window: a
   channel that sends at the port's rate during its own pass 0 or last pass can
