@@ -1564,10 +1564,6 @@ module inb_tb;
   // An interface reset at offsets from the if_clk edge that took a symbol's Q beat, with the symbol
   // FIFO full behind a modem that takes every beat. The loss is counted up to the first symbol after
   // the release. A full FIFO of 8 loses at least 8, so a smaller loss means the FIFO was not full.
-  // Offsets in ns after the edge that took the Q beat: every 2 ns over two if_clk cycles, then every
-  // 50 ps over the last 4 ns before the edge that takes the next symbol's Q beat, where a pop at that
-  // edge can free an entry before the core sees the reset. The fine steps also meet the core clock
-  // at many phases.
   localparam int FULL_COARSE = 20;
   localparam int FULL_FINE = 60;
   localparam int FULL_OFFSETS = FULL_COARSE + FULL_FINE;
@@ -1575,6 +1571,10 @@ module inb_tb;
 
   int full_worst [FULL_OFFSETS];
 
+  // Offsets in ns after the edge that took the Q beat: every 2 ns over two if_clk cycles, then every
+  // 50 ps over the last 4 ns before the edge that takes the next symbol's Q beat, where a pop at that
+  // edge can free an entry before the core sees the reset. The fine steps also meet the core clock
+  // at many phases.
   function automatic real full_offset(input int k);
     return k < FULL_COARSE ? 0.35 + 2.0 * k : 36.0 + 0.05 * (k - FULL_COARSE);
   endfunction
