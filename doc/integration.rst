@@ -355,10 +355,11 @@ At the full rate of 2.5 MS/s on all eight channels, a block arrives every
 1,510 core cycles. A block with three iterations took at most 1,124 cycles in
 the testbench's ``workload`` run of sign-off runs 007 and 014, against the
 specification's limit of 1,150, so the engine is idle for 25.6% of its time
-(23.8% at the limit). The limit holds while each channel sends at most
-2.5 MS/s. A channel that sends faster on the sample port stalls its own
-blocks, because its FIFO writes go first on its history macro. Its symbols
-also wait while its next block runs pass 0.
+(23.8% at the limit). The limit holds while consecutive samples of each
+channel are at least 400 ns apart (2.5 MS/s). A channel whose samples come
+closer together on the sample port stalls its own blocks, because its FIFO
+writes go first on its history macro. Its symbols also wait while its next
+block runs pass 0.
 
 Resets
 ------

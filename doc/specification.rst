@@ -362,9 +362,10 @@ so the engine keeps 25% in hand at the budget. The figure ``block_cycles`` is
 measured at the modem port: the longest interval between the first beats of
 consecutive blocks while blocks wait back to back, or the whole latency of a
 block that waited for no other, whichever is larger. The limit of 1,150
-cycles holds while each channel sends at most 2.5 MS/s. A channel that sends
-faster on the port stalls its own blocks, because its FIFO writes go first on
-its history macro. Its symbols also wait while its next block runs pass 0.
+cycles holds while consecutive samples of each channel are at least 400 ns
+apart (2.5 MS/s). A channel whose samples come closer together on the port
+stalls its own blocks, because its FIFO writes go first on its history macro.
+Its symbols also wait while its next block runs pass 0.
 
 The repair of the context samples takes no cycle of its own. Context samples
 ``-D`` to -1 enter the alignment line at the start of the pass, ahead of
