@@ -1705,8 +1705,8 @@ module inb_tb;
         if (lost > full_worst[k]) full_worst[k] = lost;
       end while (lost >= 0 && lost < FULL_LOSS_MIN && attempts < 3);
       if (lost >= 0 && lost < FULL_LOSS_MIN)
-        fail($sformatf("reset_if_full at %0.2f ns: %0d symbols lost in each of %0d trials, so the symbol FIFO was not full at the reset",
-                       full_offset(k), lost, attempts));
+        fail($sformatf("reset_if_full at %0.2f ns: at most %0d symbols lost in each of %0d trials, so the symbol FIFO was not full at the reset",
+                       full_offset(k), full_worst[k], attempts));
       if (attempts > 1) repeated++;
     end
 
