@@ -149,9 +149,8 @@ is still busy is ignored and sets bit 1042, and so does an update while the
 ring side of the crossing is held by a reset. The hold starts at the first
 ``ring_clk`` edge after ``ring_rst_n`` falls. An update at that edge loads the
 shadows, which the reset then clears, but sends no copy or commit to the core.
-An update ignored at a capture's own edge shows in the next
-capture. A configuration copy finishes
-within 1 us, and a commit within 2 us.
+An update ignored at a capture's own edge shows in the next capture. A
+configuration copy finishes within 1 us, and a commit within 2 us.
 
 While the ring side is held, a capture is ignored as well. The ring keeps the
 bits shifted into it, and shifting goes on. The ring side is held for up to
